@@ -64,7 +64,8 @@ Ports
    * - ``fs_rd_tag``
      - in
      - 4
-     - tag of the request answered
+     - tag of the request answered, within 400 cycles of the request
+       (4096 at most, specification, Read side)
    * - ``fs_rd_valid``, ``fs_rd_ready``
      - in, out
      - 1

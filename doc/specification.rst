@@ -772,8 +772,20 @@ earliest) and discards every response in that time (DISCARDED +1).
 The frame store must answer every request within 4096 cycles of its
 transfer. Because the ring restarts at tag 0 after a reset, a response to a
 request made before the reset could otherwise be taken as the answer to a new
-request with the same tag. A response whose tag has no outstanding request
-after the drain time is discarded and counted in the same way.
+request with the same tag.
+
+The 4096 cycles bound only the drain time. To carry playback, the frame store
+must answer each request within 400 cycles of its transfer (the response-time
+budget). An entry is held from its request until its sample is passed on, so
+at a response time of R cycles the table carries at most 16 requests in R+1
+cycles. With both inputs crossfading, each genlocked tick (1687.5 cycles)
+adds 64 requests, which needs R of 420 cycles or less. A store that answers
+later is still served correctly, but read sets then wait, and once the
+queue of pending sets is full, further sets are skipped and counted in
+OVERRUNS.
+
+A response whose tag has no outstanding request after the drain time is
+discarded and counted in DISCARDED, as during the drain time.
 
 Crossfade after a slip
 ~~~~~~~~~~~~~~~~~~~~~~
