@@ -7,16 +7,8 @@ video frame synchronizer's drops and repeats, and hands the result to the
 re-embedder. It is one flat block (top module ``afs``) in sky130hd with ten
 512x32 SRAMs, clocked at 81 MHz.
 
-This document is the block's specification. Every rule that the RTL, the
-reference model and the testbench must agree on is stated here once, with its
-cycle timing. The ports and registers are listed in :doc:`interface`. The
-floorplan, clocking and budgets are in :doc:`implementation`.
-
-Every figure in this document is a design value, not a measurement.
-
-.. contents::
-   :local:
-   :depth: 1
+Its ports and registers are listed in :doc:`interface`, and its floorplan,
+clocking and budgets in :doc:`implementation`.
 
 
 Conventions
@@ -32,8 +24,13 @@ Numbers are two's complement where called signed. ``>>>`` is an arithmetic
 shift right (rounding toward minus infinity). ``sat24(v)`` clamps v to
 [-2^23, 2^23-1]. Counters wrap unless called saturating.
 
-The size parameter ``LANES`` is 2. It may be set to 4, which halves the
-cycles per output sample. Sections that depend on it give the rule for both.
+Figures are design values, except where a run is named.
+
+The size parameter ``LANES`` is 2, and the RTL supports only that value.
+Four lanes would halve the cycles per output sample, but the two extra lanes
+read coefficients too, so the coefficient SRAMs' port 0, which now only
+takes loads, would have to serve lane reads as well. No run has built or
+tested four lanes. Rules that depend on ``LANES`` are written in terms of it.
 
 
 Data flow
