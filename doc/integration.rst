@@ -93,7 +93,9 @@ with at most 0.7 ns of skew.
 No port accepts a transfer while the logic behind it is in reset. While
 ``rst_n`` is low, ``emb_valid``, ``fs_wr_valid`` and ``fs_rq_valid`` are low,
 ``fs_rd_ready`` is low, and the SDI and ``slip_`` inputs are ignored. While
-``reg_rst_n`` is low, ``reg_ack`` is low. Each reset may be asserted alone.
+``reg_rst_n`` is low, ``reg_ack`` is low. Each reset may be asserted alone,
+except at power-up, where ``rst_n`` must be asserted, because the core reset
+also sets up the numbering of register requests.
 The frame synchronizer may keep answering requests made before a core reset,
 and the block discards those responses by their tag.
 
@@ -221,6 +223,21 @@ through, so the whole block shifts on one clock.
      - ``clk`` 25 MHz only
 
 
+Frame synchronizer
+------------------
+
+The block writes each input's converted audio into your frame synchronizer,
+tagged by the input's frame, and plays a frame back when a ``slip_`` event
+names it. It keeps the lengths of the four frames before the one that it is
+writing, and plays only those. An event must therefore name a frame at most
+three frames behind the frame that the block is writing for that input, so
+that the frame is still held when its last sample plays. About 1.5 frames is
+normal. An event that names any other frame, such as one whose audio was
+lost, is crossfaded to silence. After an input's audio has been lost (no
+group-1 packet for 16384 cycles, about 0.2 ms) or the input has been
+disabled, playback resumes at the first event that names a frame written
+whole after the audio returned.
+
 Register port
 -------------
 
@@ -230,9 +247,14 @@ synchronisers, while the address and data are held stable by the handshake.
 Keep your signals stable until ``reg_ack`` rises, and raise no new request
 until it has fallen.
 
-An access that either reset interrupts is neither performed nor acknowledged,
-and a request is served only while both domains are out of reset. Your
-register master therefore needs a time-out, after which it drops ``reg_req``.
+No ``reg_ack`` is given for an access that either reset interrupts, and a
+request is served only while both domains are out of reset. A request that
+you hold through the reset is served once both resets have ended and is
+acknowledged once. Through a register-port reset alone it is never performed
+twice, so holding a COEF_DATA or counter write is safe. Through a core reset
+it is performed again on registers in their reset state, so restart a
+coefficient load from COEF_ADDR 0. Your register master needs a time-out for
+a reset that does not end, after which it drops ``reg_req``.
 The exact outcome of each case is in the Toulonet-AFS specification,
 Register port and resets, and the fields are in the Toulonet-AFS interface,
 Registers.

@@ -279,8 +279,10 @@ Where requests meet
        and an advance that plays on keeps the tick's step of frame and index
    * - tick that finds the set queue full
      - the set is skipped, OVERRUNS +1
-   * - ``slip_`` event naming a frame not written since the playback start
-     - crossfade to silence, then wait for a written frame
+   * - ``slip_`` event naming a frame that is not in the window (not written
+       whole since the playback start or the last loss of the input, or more
+       than four frames behind the frame being written)
+     - crossfade to silence, then wait for a frame in the window
    * - response arrival and delivery of the same entry
      - delivered in the next cycle
    * - ``slip_`` event in the switch cycle or during a mode fade-out
@@ -289,6 +291,14 @@ Where requests meet
      - input 0 first; input 1 waits in its queue
    * - write into the live filter window, or an offer to a full write queue
      - the sample is dropped, DROPPED +1, and the input starts again
+   * - restart of an input with samples in its write queue
+     - the queue is emptied at the edge that clears the live bit, and the
+       samples in it are not written
+   * - ``reg_req`` held through ``reg_rst_n`` after the access was performed
+     - acknowledged once and not performed again; a read returns the data of
+       its first performance
+   * - ``reg_req`` held through ``rst_n``
+     - performed again on the reset registers and acknowledged once
    * - direct output and playback output in one cycle
      - the direct output enters the output buffer first
    * - ``slip_`` events for both inputs

@@ -275,7 +275,8 @@ that ends cycle t+4 of the last one. Loss restarts the input (see Rate tracking)
 A dropped sample (Write queue, Overwrite protection) and a gap of two or
 more packets (Missing packets) clear the live bit in the same way, so that
 the 16 channels of the input start again together. When the live bit is
-set and cleared at the same edge, the clear wins.
+set and cleared at the same edge, the clear wins. Every edge that clears the
+live bit also empties the input's write queue (Write queue).
 STATUS shows the live state of each input.
 
 
@@ -314,6 +315,16 @@ beats, a valid in every cycle). Input 1 then gets 7 of every 15 cycles for 8
 offers, so its queue peaks at 8, 9, 10 and 11 entries. A gap of two or
 more restarts the input and doubles nothing, so four doubled packets in a row
 is the longest run.
+
+The write queue of an input is emptied at every edge that clears its live
+bit, whatever the cause (the loss time-out, a drop, a gap of two or more,
+the input disabled or ``enable`` low) and whether or not the bit was set.
+The head that the writer takes in that cycle is written as usual. Every
+other entry, and an offer of that cycle, is discarded and not counted as
+dropped. Without this, samples queued before a restart that lasts one cycle
+(a gap of two or more in group 1, whose own first offer sets the live bit
+again) would be written after it as sample 0 of their channels, and those
+channels would stay a sample behind the rest of the input.
 
 Overwrite protection
 ~~~~~~~~~~~~~~~~~~~~
@@ -694,17 +705,10 @@ Read side
 
 For each stored-mode input, ``slip_ctrl`` keeps the frame being played (F),
 the index (x), the frame named by the last event that acted (E), the state
-of a crossfade, the lengths of recent frames and the window of written
-frames. A
-frame is in the window when the write side began it (index 0) and ended it (a
-later tag was written) since the playback start, that is, when its tag
-follows the tag in progress at the playback start and precedes the current
-write tag, counted modulo 256. A core reset and a switch to stored mode are
-playback starts. The window is kept from the input's words transferred on
-``fs_wr_`` since the playback start: the first tag, and the newest tag, which
-moves only to a tag 1 to 127 later, so a channel still finishing the previous
-frame does not move it back. Once the newest tag has moved 256 or more tags
-past the first, every tag but the newest is in the window.
+of a crossfade, and a table of the lengths of recent frames. A frame is in
+the window while this table holds its length (below). Only a frame in the
+window is started, run on into or read as the old stream of a crossfade. A
+core reset and a switch to stored mode are playback starts.
 
 Playback runs on from one frame into the next, because a stored frame and an
 output frame need not hold the same number of samples. At 29.97 and
@@ -717,14 +721,45 @@ stream that plays every sample of each frame stays within a sample or two of the
 events.
 
 The length of a frame is the number of samples of the input's first channel
-(channel 16i) written with its tag. When a sample of that channel whose tag
-differs from the previous one's enters the write buffer, the write side
-records the previous tag with its length (the previous sample's index plus
-one, in 12 bits, at the same edge) in a table of four
-entries per input, each holding a tag and its length and indexed by the tag
-modulo 4. A frame's length is known while the entry at its index holds its
-tag. A reset or a switch to stored mode empties the table. The first sample
-of the channel after a reset has no previous sample and records nothing.
+(channel 16i) written with its tag. The table is kept from the input's
+channel-16i words transferred on ``fs_wr_``. A word transferred in cycle c
+is taken in cycle c+1 and compared with the previous such word since the
+table was last emptied. If its tag is exactly one more (modulo 256), and
+the previous word's frame itself began with such a step, the previous tag
+is recorded with its length (the previous word's index plus one, in 12
+bits) at the edge ending cycle c+1. A word whose tag differs from the
+previous one by any other amount records nothing, and neither does the
+next step after it, because the frame that it began was not written from
+its start. The table has four entries per input, each holding a tag and its
+length, and is indexed by the tag modulo 4. A frame's length is known, and
+the frame is in the window, while the entry at its index holds its tag.
+
+The table is emptied at a core reset, at a switch to stored mode (Mode
+change), at the edge at which the input is lost (Input loss), and at the
+edge ending every cycle in which the input is disabled or ``enable`` is low.
+The first channel-16i word after any of these has no previous word, so the
+frame that it is part of is never recorded and the first frame that can
+enter the window is the one after it. Emptying takes precedence over a
+record at the same edge. A drop or a gap of two or more packets restarts the
+input but leaves the table as it is.
+
+These rules keep every frame in the window whole in the store. A frame
+whose audio stopped, a frame that got no sample at all and a frame whose
+start was not written are never recorded. A frame tag keeps counting while
+an input is lost or disabled, so that after 256 frames it comes round to a
+tag that the table may hold; emptying the table there keeps an event from
+playing the audio of 256 frames before.
+
+The table holds the four frames before the one that channel 16i is writing.
+A frame therefore enters the window when channel 16i's first word of the
+next frame has been transferred, and leaves it when that of the frame four
+tags later has. Playback follows the events correctly when each event
+names a frame at most three frames behind the frame that channel 16i is
+writing at the event, so that the frame is still held when its last sample
+plays an output frame later. This is the largest frame-synchronizer delay
+that playback supports, against about 1.5 frames in normal operation. A
+frame four frames behind is still in the window at the event but can leave
+it while it plays.
 
 A ``slip_`` event for the input, with frame F', acts at the edge ending cycle
 t+1 (Playback and output timing). While the input waits, playback starts at
@@ -736,14 +771,18 @@ length is known. Otherwise such an advance sets F to F' and x to 0. Any
 other event, and every event during a crossfade, starts a crossfade (below),
 sets E to F' and counts in SLIPS. The fade-in after a playback start is a crossfade whose
 old stream is silence, so an event during it also starts a crossfade. During
-the fade-out of a mode change, events are ignored. Input loss restarts
-neither the window nor playback.
+the fade-out of a mode change, events are ignored. Input loss empties the
+table (above) but does not stop playback, so the next event whose frame is
+not in the window crossfades to silence.
 
 At each genlocked tick, each playing stored-mode input adds one pending read
 set that keeps the frame, index and crossfade state of that cycle. Then, if
 x+1 is at least the known length of F and F+1 is in the window, F becomes
 F+1 and x becomes 0; otherwise x increments. "At least" lets a stream whose
-next frame entered the window late still move on at a later tick. Read sets are served in order. A set issues one request per cycle
+next frame entered the window late still move on at a later tick. Note that
+while F+1 is not in the window, or the length of F is no longer known, x
+runs on past the end of F until the next event, and those requests read
+words that were not written with F. Read sets are served in order. A set issues one request per cycle
 while ``fs_rq_ready`` is high and the response table has a free entry:
 channels 0 to 15, then, during a crossfade, the old stream's 16 requests. A
 part that reads nothing (silence or a held sample) issues no request and
@@ -755,7 +794,8 @@ A request carries ``fs_rq_addr = {input, frame, index, channel}`` and a 4-bit
 ``fs_rq_tag``, the request count modulo 16, which names its entry in a
 16-entry response table used as a ring. The frame store answers each request
 exactly once, in any order, with ``fs_rd_data`` equal to the word stored at
-that address (the testbench's store returns 0 for a word never written) and
+that address (the testbench's store answers a word never written with a
+value that shows the stale read) and
 ``fs_rd_tag`` equal to the request's tag. A read transferred after a write's
 transfer on ``fs_wr_`` returns that write's word.
 
@@ -801,7 +841,7 @@ store's answer is used as it is. It is read only if E+1 is in the window; otherw
 held for the whole fade, as on the direct path. For the next L output sets
 both are read and blended, L being the fade length (CONTROL, 32 to 256).
 After a crossfade to silence the input waits as after a switch to stored
-mode, but the window is kept. An interrupted crossfade to silence leaves silence as the old stream.
+mode, but the length table is kept. An interrupted crossfade to silence leaves silence as the old stream.
 A set whose new stream is silent and whose old stream is held or silent takes
 no entry; it waits at the head of the queue until the response table is
 empty, then passes its 16 samples on, one in each cycle in which the
@@ -862,7 +902,7 @@ the new path fades in:
   read sets fading in as above with k the set number.
 
 ``slip_ctrl`` sees the switch in the first cycle of the new effective mode.
-At the edge ending that cycle the window restarts and the input's pending
+At the edge ending that cycle the input's length table is emptied and its pending
 read sets are dropped, except the set at the head of the queue, which is
 issued in full. The samples of that set, and of sets already issuing, are not
 output; their entries are freed in order.
@@ -905,12 +945,12 @@ Read side:
   an event that jumps or starts a crossfade sets the index to 0 after it. ``slip_event`` (the SLIPS count)
   is given in cycle t+2.
 * After reset or a switch to stored mode, playback starts at an event whose
-  frame lies between the first and the last tag written since then; only
-  transfers completed before the event's cycle count. Events are ignored in
-  the cycle of a switch. ``restart`` does not affect playback.
-* A tick at the edge ending cycle c tests whether F+1 is in the window with
-  the transfers completed before cycle c-1, the same window that an event
-  acting at that edge sees.
+  frame is in the window. Only transfers completed before the event's cycle
+  on the port count. Events are ignored in the cycle of a switch.
+  ``restart`` does not affect playback.
+* A tick at the edge ending cycle c, and an event acting at that edge, see
+  the length table as registered in cycle c, so a length counts if its word
+  was transferred before cycle c-1.
 * A tick in cycle t gives ``fs_rq_valid`` in cycle t+1 at the earliest. The
   request tag is the allocation count modulo 16. A set leaves the queue when
   its last request is accepted.
@@ -965,6 +1005,11 @@ Register port:
   and a ``reg_req`` still high is taken again in the first cycle in which
   the register side sees both resets released. An access already
   acknowledged keeps ``reg_ack`` high until ``reg_req`` falls.
+* A request whose number equals the core's kept number (Request numbers) is
+  acknowledged at the edge ending the first cycle in which the core sees the
+  synchronised request, without waiting for a coefficient write, and
+  ``reg_rdata`` then shows the read data held from the access that was
+  performed.
 * COEF_ADDR wraps from 0x3FF to 0.
 
 Counters:
@@ -992,7 +1037,29 @@ The register side holds address, write flag and write data in registers that
 no reset clears, and passes a request level to the core through a two-stage
 synchroniser. The core performs the access at one edge (read data into a
 holding register that no reset clears), then returns an acknowledge level
-through a two-stage synchroniser.
+through a two-stage synchroniser. The core performs only a request with a
+new number (Request numbers below).
+
+Request numbers
+~~~~~~~~~~~~~~~
+
+The register side gives each request a one-bit number, held with its
+address and data. At the edge that takes a request, the number inverts if
+``reg_req`` has been low at a register-side edge since the previous request
+was taken, and stays as it is otherwise, which is the case of a request held
+through a reset. The core keeps the number of the last request that it
+performed. A request whose number differs is performed, and its number is
+kept at the same edge. A request with the kept number is only acknowledged,
+so a request is performed once however often a reset makes the register
+side take it again.
+
+``reg_rst_n`` does not clear the number. The core reset clears it to 0,
+through its own ``reset_sync`` on the register-port clock, and marks the next
+request as new, so that the first request after it has number 1. The same
+reset clears the core's kept number to 0. ``rst_n`` must therefore be
+asserted at power-up. After a power-up with ``reg_rst_n`` alone, both
+numbers would be unknown, and the first request could be acknowledged
+without being performed.
 
 Resets
 ~~~~~~
@@ -1018,8 +1085,9 @@ register domain, ``reg_rst_n`` the request synchroniser in the core).
        reset ends, the access is taken again and acknowledged once.
    * - ``reg_rst_n`` low, alone
      - ``reg_ack`` low, register side idle. The core's request synchroniser is
-       cleared. A ``reg_req`` still high when the reset ends is taken as a
-       new request, performed and acknowledged once. Core traffic is
+       cleared. A ``reg_req`` still high when the reset ends is taken again
+       with its number and acknowledged once. It is performed only if the
+       core had not performed it before the reset. Core traffic is
        unaffected.
    * - first cycle after a reset ends
      - A request already high, or raised in that cycle, is served once both
@@ -1030,7 +1098,11 @@ Such an access is not performed by the interrupted request. After that edge,
 a core reset clears whatever the access wrote, and a register-port reset
 leaves a write performed. In every case no ``reg_ack`` is given for the
 interrupted request, and a ``reg_req`` that the master still holds when both
-resets have ended is served from the start.
+resets have ended is served from the start. After a core reset it is
+performed again, on registers that the reset has returned to their reset
+values (COEF_ADDR included, so a coefficient load must be started again).
+After a register-port reset alone it is performed only if the interrupted
+request was not.
 
 Register-side sequence: idle; request taken (address and data held, request
 level raised) when ``reg_req`` is high and the core is out of reset; on the
@@ -1039,10 +1111,12 @@ synchronised acknowledge, ``reg_ack`` rises with ``reg_rdata``; when
 again once the synchronised acknowledge has fallen. A core reset seen while
 the request level is high drops the level and returns the side to idle once
 the synchronised acknowledge is low. A ``reg_req`` still high then is taken
-again as a new request once both domains are out of reset, so the master,
-which has no error response, always gets exactly one ``reg_ack`` for each
-request. An interrupted write can therefore be performed twice (before the
-reset and again after it), which leaves the same value.
+again once both domains are out of reset, so the master, which has no error
+response, always gets exactly one ``reg_ack`` for each request. A repeated
+write would not leave the same value: a COEF_DATA write would load the next
+entry, since COEF_ADDR has already incremented, and a write to a counter
+would clear the counts taken in between. The request number keeps a write
+held through a register-port reset from being performed twice.
 
 Register accesses against status updates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1063,3 +1137,24 @@ substituted the standard cells take 598,537 um2 and the ten SRAMs
 3119.72 um x 2399.04 um (7.484 mm2, 46.02% after rounding to rows and
 sites). From now on an RTL change needs a reason from a report, a review or a
 failing test, and its commit message gives that reason.
+
+Changes after the freeze:
+
+* The playback window is now the frame-length table itself, and a length is
+  recorded only for a frame that began and ended with a tag step of exactly
+  one (Read side), because of design review finding A1. An input at 50 Hz
+  whose audio stopped for 60 ms, while its video went on, came back with
+  tags 21 and 22 inside the window but never written, and the event naming
+  22 played the store's frame 22 from 256 frames before, then jumped to
+  index 0 of frame 23 without a crossfade.
+* The table is also emptied when the input is lost or not enabled, so that
+  a tag that comes round after 256 frames cannot name the earlier pass (A1).
+* The register port numbers its requests, and the core does not perform a
+  request a second time (Request numbers), because of finding A3. A
+  coefficient load from COEF_ADDR 0 with a ``reg_rst_n`` pulse 20 ns after
+  the access edge of the write to entry 0x064 had the held request
+  performed again at 0x065, and every later word landed one entry late.
+* The write queue of an input is emptied at every edge that clears its live
+  bit (Write queue), because of finding A4. A one-cycle restart after a gap
+  of two in group 1 left the samples of channels 14 and 15 in input 1's
+  queue, and channel 15 then stayed one sample behind the other channels.

@@ -228,6 +228,8 @@ module afs
   logic [15:0] offer_tag;
   logic [1:0]  frame_start;
   logic [1:0]  input_drop;
+  logic [1:0]  live_clear;
+  logic [1:0]  lost;
 
   sdi_extract u_sdi_extract_0 (
     .clk                 (clk),
@@ -243,6 +245,8 @@ module afs
     .frame_start         (frame_start[0]),
     .input_drop          (input_drop[0]),
     .live                (live[0]),
+    .live_clear          (live_clear[0]),
+    .lost                (lost[0]),
     .corrected_event     (corrected_event[0]),
     .uncorrectable_event (uncorrectable_event[0]),
     .checksum_event      (checksum_event[0]),
@@ -263,6 +267,8 @@ module afs
     .frame_start         (frame_start[1]),
     .input_drop          (input_drop[1]),
     .live                (live[1]),
+    .live_clear          (live_clear[1]),
+    .lost                (lost[1]),
     .corrected_event     (corrected_event[1]),
     .uncorrectable_event (uncorrectable_event[1]),
     .checksum_event      (checksum_event[1]),
@@ -315,6 +321,7 @@ module afs
     .offer_channel (offer_channel),
     .offer_sample  (offer_sample),
     .offer_tag     (offer_tag),
+    .flush         (live_clear),
     .full          (dline_full),
     .write_slot    (dline_write_slot),
     .wr_valid      (wr_valid),
@@ -567,6 +574,12 @@ module afs
   logic [1:0]  play_kind;
   logic [7:0]  play_step;
 
+  // Empty the frame-length table of an input that is lost or not enabled,
+  // because its frame tags run on meanwhile and can come round to a recorded one.
+  logic [1:0] input_lost;
+
+  assign input_lost = lost | ~({2{enable}} & input_enabled);
+
   slip_ctrl u_slip_ctrl (
     .clk                  (clk),
     .rst_n                (core_rst_n),
@@ -575,6 +588,7 @@ module afs
     .mode_effective       (mode_effective),
     .mode_switch          (mode_switch),
     .gen_tick             (gen_tick),
+    .input_lost           (input_lost),
     .out_valid            (out_valid & ~out_direct),
     .out_channel          (out_channel),
     .out_sample           (out_sample),

@@ -9,6 +9,7 @@ module dline_write
   input  logic [7:0]               offer_channel,
   input  logic [47:0]              offer_sample,
   input  logic [15:0]              offer_tag,
+  input  logic [1:0]               flush,
 
   input  logic [CHANNELS-1:0]      full,
   input  logic [CHANNELS*7-1:0]    write_slot,
@@ -52,7 +53,7 @@ module dline_write
       head_valid[0] <= 1'b0;
     end else begin
       head[0] <= incoming[0];
-      head_valid[0] <= offer_valid[0];
+      head_valid[0] <= offer_valid[0] & ~flush[0];
     end
   end
 
@@ -71,8 +72,9 @@ module dline_write
   assign from_store = head_free & (stored != '0);
 
   // An offer to a full queue enters only if the head leaves in the same cycle.
+  // A flush discards the offer of its cycle with the queue, uncounted.
   assign accept = offer_valid[1] & (~head_valid[1] | (stored != POINTER_BITS'(DEPTH - 1)) | take[1]);
-  assign lost[1] = offer_valid[1] & ~accept;
+  assign lost[1] = offer_valid[1] & ~accept & ~flush[1];
   assign push = accept & ~(head_free & ~from_store);
 
   always_comb begin
@@ -85,6 +87,8 @@ module dline_write
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head[1] <= '0;
+      head_valid[1] <= 1'b0;
+    end else if (flush[1]) begin
       head_valid[1] <= 1'b0;
     end else if (head_free) begin
       head[1] <= from_store ? entry_out : incoming[1];
@@ -104,6 +108,10 @@ module dline_write
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_pointer <= '0;
+      write_pointer <= '0;
+      stored <= '0;
+    end else if (flush[1]) begin
       read_pointer <= '0;
       write_pointer <= '0;
       stored <= '0;

@@ -50,6 +50,20 @@ module reg_port (
     .rst_n_copy ()
   );
 
+  // The request number survives reg_rst_n, so that a request still held
+  // across that reset keeps its number and the core does not perform it
+  // twice. The core reset, seen here through its own synchronizer, clears it
+  // together with the core's copy.
+  logic number_rst_n;
+
+  reset_sync u_number_reset (
+    .clk        (port_clk),
+    .rst_n_in   (rst_n),
+    .scan_mode  (scan_mode),
+    .rst_n_out  (number_rst_n),
+    .rst_n_copy ()
+  );
+
   // synchronize the acknowledge
   logic ack_level;
   logic ack_seen;
@@ -137,6 +151,22 @@ module reg_port (
     end
   end
 
+  // number the requests, counting only a reg_req that fell since the last one was taken
+  logic request_number;
+  logic request_fresh;
+
+  always_ff @(posedge port_clk or negedge number_rst_n) begin
+    if (!number_rst_n) begin
+      request_number <= 1'b0;
+      request_fresh <= 1'b1;
+    end else if (take) begin
+      request_number <= request_number ^ request_fresh;
+      request_fresh <= 1'b0;
+    end else if (!reg_req) begin
+      request_fresh <= 1'b1;
+    end
+  end
+
   // hold request and read data
   always_ff @(posedge port_clk) begin
     if (take) begin
@@ -166,14 +196,30 @@ module reg_port (
     .q     (request_seen)
   );
 
-  assign access_valid = request_seen & ~ack_level;
+  // Perform only a request whose number differs from the last one performed,
+  // and acknowledge a repeated one without touching the registers.
+  logic performed_number;
+  logic request_new;
+  logic repeated;
+
+  assign request_new = request_number ^ performed_number;
+  assign access_valid = request_seen & ~ack_level & request_new;
   assign perform = access_valid & ~access_wait;
+  assign repeated = request_seen & ~ack_level & ~request_new;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      performed_number <= 1'b0;
+    end else if (perform) begin
+      performed_number <= request_number;
+    end
+  end
 
   // raise the acknowledge at the access edge
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       ack_level <= 1'b0;
-    end else if (perform) begin
+    end else if (perform || repeated) begin
       ack_level <= 1'b1;
     end else if (!request_seen) begin
       ack_level <= 1'b0;

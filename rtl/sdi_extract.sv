@@ -15,6 +15,8 @@ module sdi_extract
   output logic [7:0]  frame_tag,
   output logic        frame_start,
   output logic        live,
+  output logic        live_clear,
+  output logic        lost,
   output logic        corrected_event,
   output logic        uncorrectable_event,
   output logic        checksum_event,
@@ -550,6 +552,8 @@ module sdi_extract
   logic [13:0] quiet;
 
   assign first_offer = offer_valid & (offer_group == 2'd0) & (offer_number == 2'd0) & ~offer_second;
+  assign lost = live & ~first_offer & (quiet == 14'(LOSS_CYCLES - 1));
+  assign live_clear = ~enable | input_drop | gap_long | lost;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -562,7 +566,7 @@ module sdi_extract
       live <= 1'b1;
       quiet <= 14'd0;
     end else if (live) begin
-      live <= (quiet != 14'(LOSS_CYCLES - 1));
+      live <= ~lost;
       quiet <= quiet + 14'd1;
     end
   end

@@ -9,6 +9,7 @@ module slip_ctrl
   input  logic [1:0]  mode_effective,
   input  logic [1:0]  mode_switch,
   input  logic        gen_tick,
+  input  logic [1:0]  input_lost,
 
   input  logic        out_valid,
   input  logic [4:0]  out_channel,
@@ -60,7 +61,6 @@ module slip_ctrl
   localparam int TABLE_SIZE = 16;
   localparam int SET_DEPTH = 16;
   localparam int DRAIN_BITS = 12;
-  localparam logic [10:0] INDEX_MAX = 11'h7FF;
 
   logic [8:0] fade_length;
 
@@ -122,61 +122,26 @@ module slip_ctrl
 
   // Record each write a cycle after its transfer, so that an event, which
   // acts a cycle after the port, sees the writes transferred before it.
-  logic       written_valid;
-  logic       written_input;
-  logic [7:0] written_tag;
+  logic        written_valid;
+  logic        written_input;
+  logic        written_first;
+  logic [7:0]  written_tag;
+  logic [10:0] written_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       written_valid <= 1'b0;
       written_input <= 1'b0;
+      written_first <= 1'b0;
       written_tag <= 8'd0;
+      written_index <= 11'd0;
     end else begin
       written_valid <= write_pop;
       written_input <= write_entry[0][47];
+      written_first <= (write_entry[0][27:24] == 4'd0);
       written_tag <= write_entry[0][46:39];
+      written_index <= write_entry[0][38:28];
     end
-  end
-
-  // Keep the window of frames written since the playback start: the newest
-  // tag written and its distance from the first one, which saturates at 256
-  // so that the window stays whole after the tags wrap. An older tag from a
-  // channel still finishing its frame leaves the window as it is.
-  logic [1:0] window_seen;
-  logic [7:0] window_tag [2];
-  logic [8:0] window_span [2];
-  logic [1:0] in_window;
-
-  for (genvar i = 0; i < 2; i++) begin : g_window
-    logic [7:0] ahead;
-    logic [8:0] span_sum;
-    logic [7:0] event_age;
-
-    assign ahead = written_tag - window_tag[i];
-    assign span_sum = window_span[i] + {1'b0, ahead};
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        window_seen[i] <= 1'b0;
-        window_tag[i] <= 8'd0;
-        window_span[i] <= 9'd0;
-      end else if (mode_switch[i]) begin
-        window_seen[i] <= 1'b0;
-      end else if (written_valid && written_input == 1'(i)) begin
-        if (!window_seen[i]) begin
-          window_seen[i] <= 1'b1;
-          window_tag[i] <= written_tag;
-          window_span[i] <= 9'd0;
-        end else if (ahead != 8'd0 && !ahead[7]) begin
-          window_tag[i] <= written_tag;
-          window_span[i] <= (span_sum > 9'd256) ? 9'd256 : span_sum;
-        end
-      end
-    end
-
-    // A frame is in the window when it lies after the first tag and before the newest.
-    assign event_age = window_tag[i] - event_frame;
-    assign in_window[i] = window_seen[i] & (event_age != 8'd0) & ({1'b0, event_age} < window_span[i]);
   end
 
   // follow the slip events and ticks of each input
@@ -191,8 +156,7 @@ module slip_ctrl
   logic [1:0]  old_mode [2];
   logic [1:0]  tick_here;
   logic [1:0]  slipped;
-  logic [1:0]  first_seen;
-  logic [1:0]  first_at_max;
+  logic [1:0]  in_window;
 
   // set descriptor: {input, frame, old frame, index, new read, old read, kind, step}
   localparam int SET_W = 40;
@@ -200,9 +164,13 @@ module slip_ctrl
   logic [SET_W-1:0] tick_set [2];
 
   for (genvar i = 0; i < 2; i++) begin : g_input
-    localparam logic [4:0] FIRST_CHANNEL = 5'(16 * i);
-
-    logic        first_sample;
+    logic        first_word;
+    logic        first_seen;
+    logic        first_whole;
+    logic [7:0]  first_tag;
+    logic [10:0] first_index;
+    logic        step_one;
+    logic        table_clear;
     logic        length_record;
     logic [1:0]  record_entry;
     logic [11:0] record_length;
@@ -226,26 +194,36 @@ module slip_ctrl
     logic [7:0]  named_next;
     logic        frame_next_in_window;
     logic        named_next_in_window;
-    logic [7:0]  frame_next_age;
-    logic [7:0]  named_next_age;
     logic [1:0]  kind;
     logic [8:0]  step_next;
 
-    // Record the length of each frame of the input's first channel when the
-    // next tag enters the write buffer. The first sample after a reset has
-    // no previous frame and records nothing.
-    assign first_sample = out_valid & (out_channel == FIRST_CHANNEL);
-    assign length_record = first_sample & first_seen[i] & (out_tag != last_tag[FIRST_CHANNEL]);
-    assign record_entry = last_tag[FIRST_CHANNEL][1:0];
-    assign record_length = first_at_max[i] ? 12'd2048 : {1'b0, next_index[FIRST_CHANNEL]};
+    // Record the length of a frame of the input's first channel when the
+    // first word of the next tag, exactly one later, has been transferred.
+    // The frame itself must have begun with such a step, so that a frame
+    // whose start was not written never enters the window.
+    assign first_word = written_valid & (written_input == 1'(i)) & written_first;
+    assign step_one = (written_tag == first_tag + 8'd1);
+    assign table_clear = (mode_switch[i] & ~mode_effective[i]) | input_lost[i];
+    assign length_record = first_word & first_whole & step_one;
+    assign record_entry = first_tag[1:0];
+    assign record_length = {1'b0, first_index} + 12'd1;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        first_seen[i] <= 1'b0;
-        first_at_max[i] <= 1'b0;
-      end else if (first_sample) begin
-        first_seen[i] <= 1'b1;
-        first_at_max[i] <= (write_index == INDEX_MAX);
+        first_seen <= 1'b0;
+        first_whole <= 1'b0;
+        first_tag <= 8'd0;
+        first_index <= 11'd0;
+      end else if (table_clear) begin
+        first_seen <= 1'b0;
+        first_whole <= 1'b0;
+      end else if (first_word) begin
+        first_seen <= 1'b1;
+        first_tag <= written_tag;
+        first_index <= written_index;
+        if (written_tag != first_tag) begin
+          first_whole <= first_seen & step_one;
+        end
       end
     end
 
@@ -256,31 +234,28 @@ module slip_ctrl
           length_tag[e] <= 6'd0;
           length_value[e] <= 12'd0;
         end
-      end else if (mode_switch[i] && !mode_effective[i]) begin
+      end else if (table_clear) begin
         length_valid <= 4'd0;
       end else if (length_record) begin
         length_valid[record_entry] <= 1'b1;
-        length_tag[record_entry] <= last_tag[FIRST_CHANNEL][7:2];
+        length_tag[record_entry] <= first_tag[7:2];
         length_value[record_entry] <= record_length;
       end
     end
 
-    // look up the frame played and decide whether the next tick leaves it
+    // look up the frames of the event, of the next tick and of a crossfade's old stream
+    assign in_window[i] = length_valid[event_frame[1:0]] & (length_tag[event_frame[1:0]] == event_frame[7:2]);
     assign frame_known = length_valid[frame[i][1:0]] & (length_tag[frame[i][1:0]] == frame[i][7:2]);
     assign frame_length = length_value[frame[i][1:0]];
     assign index_next = {1'b0, index[i]} + 12'd1;
     assign frame_next = frame[i] + 8'd1;
-    assign frame_next_age = window_tag[i] - frame_next;
-    assign frame_next_in_window = window_seen[i] & (frame_next_age != 8'd0)
-                                & ({1'b0, frame_next_age} < window_span[i]);
+    assign frame_next_in_window = length_valid[frame_next[1:0]] & (length_tag[frame_next[1:0]] == frame_next[7:2]);
     assign frame_ends = frame_known & (index_next >= frame_length) & frame_next_in_window;
 
     // The old stream of a crossfade is the frame after the one that the
     // previous event named.
     assign named_next = named[i] + 8'd1;
-    assign named_next_age = window_tag[i] - named_next;
-    assign named_next_in_window = window_seen[i] & (named_next_age != 8'd0)
-                                & ({1'b0, named_next_age} < window_span[i]);
+    assign named_next_in_window = length_valid[named_next[1:0]] & (length_tag[named_next[1:0]] == named_next[7:2]);
 
     // An event sees the crossfade state that a tick at its edge leaves, so an
     // event at the last tick of a fade is taken as one after the fade.

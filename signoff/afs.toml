@@ -141,8 +141,8 @@ reason = "four-phase request and acknowledge levels, each through a two-flop syn
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_port.access_addr", "u_reg_port.access_wdata", "u_reg_port.access_write"]
-reason = "address, data and direction are held from the request until the acknowledge falls, and the core samples them only after the synchronised request rises"
+from = ["u_reg_port.access_addr", "u_reg_port.access_wdata", "u_reg_port.access_write", "u_reg_port.request_number"]
+reason = "address, data, direction and request number are held from the request until the acknowledge falls, and the core samples them only after the synchronised request rises"
 
 [[crossing]]
 scheme = "qualified"
@@ -159,9 +159,10 @@ reason = "the register-port reset is asserted asynchronously and released throug
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_reg_port.u_link_reset.first_stage", "u_reg_port.u_link_reset.second_stage"]
+to = ["u_reg_port.u_link_reset.first_stage", "u_reg_port.u_link_reset.second_stage",
+      "u_reg_port.u_number_reset.first_stage", "u_reg_port.u_number_reset.second_stage"]
 modes = ["func"]
-reason = "the core reset also clears the register side's link, released through its reset_sync on reg_clk"
+reason = "the core reset also clears the register side's link and its request number, each released through a reset_sync on reg_clk"
 
 [[crossing]]
 scheme = "other"

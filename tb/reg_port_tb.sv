@@ -258,7 +258,25 @@ module reg_port_tb;
     check_once("register-port reset while waiting", acks_before, performed_before, 1);
     check_read("register-port reset while waiting", 12'd6, 32'hBEEF_0006);
 
-    // register-port reset alone after the acknowledge: a new request follows
+    // register-port reset alone after the access edge, before the acknowledge
+    // crosses back: the held write is acknowledged and not performed again
+    $display("register-port reset after the access edge");
+    acks_before = acks;
+    performed_before = performed;
+    request(1'b1, 12'd10, 32'hBEEF_000A);
+    while (performed == performed_before) begin
+      core_cycles(1);
+    end
+    registers[10] = 32'h0000_000A;
+    reg_rst_n = 1'b0;
+    port_cycles(3);
+    reg_rst_n = 1'b1;
+    complete("register-port reset after the access edge", value);
+    check_once("register-port reset after the access edge", acks_before, performed_before, 1);
+    check_read("register-port reset after the access edge", 12'd10, 32'h0000_000A);
+
+    // register-port reset alone after the acknowledge: the held read is
+    // acknowledged again with the data of its first performance
     $display("register-port reset after the acknowledge");
     request(1'b0, 12'd6, 32'd0);
     while (!reg_ack) begin
@@ -274,7 +292,7 @@ module reg_port_tb;
     port_cycles(2);
     reg_rst_n = 1'b1;
     complete("register-port reset after the acknowledge", value);
-    check_once("register-port reset after the acknowledge", acks_before, performed_before, 1);
+    check_once("register-port reset after the acknowledge", acks_before, performed_before, 0);
     if (value !== 32'hBEEF_0006) begin
       fail($sformatf("register-port reset after the acknowledge: read %h", value));
     end

@@ -53,6 +53,7 @@ module slip_ctrl_tb;
     .mode_effective       (2'b10),
     .mode_switch          (2'b00),
     .gen_tick             (gen_tick),
+    .input_lost           (2'b00),
     .out_valid            (out_valid),
     .out_channel          (out_channel),
     .out_sample           (out_sample),
@@ -125,18 +126,16 @@ module slip_ctrl_tb;
   old_source_t old_source = OLD_SILENT;
   int          old_frame = 0;
 
-  bit window_seen = 0;
-  int window_first = 0;
-  int window_newest = 0;
-  bit written_pending = 0;
-  int written_pending_tag = 0;
-
   bit length_known [4];
   int length_tag [4];
   int length_value [4];
   bit first_seen = 0;
+  bit first_whole = 0;
   int first_tag = 0;
   int first_index = 0;
+  bit written_pending = 0;
+  int written_tag = 0;
+  int written_index = 0;
 
   logic [23:0] expected [$];
   logic [63:0] store [logic [23:0]];
@@ -152,12 +151,13 @@ module slip_ctrl_tb;
   int          events_on_ticks = 0;
   int          events_at_fade_ends = 0;
 
+  // a frame is in the window while the length table holds it
   function automatic bit in_window(input int tag);
-    return window_seen && tag > window_first && tag < window_newest;
+    return length_known[tag % 4] && length_tag[tag % 4] == tag;
   endfunction
 
   function automatic bit known(input int tag);
-    return length_known[tag % 4] && length_tag[tag % 4] == tag;
+    return in_window(tag);
   endfunction
 
   // Step the model at each edge from the values of the cycle that it ends.
@@ -178,9 +178,9 @@ module slip_ctrl_tb;
     if (!rst_n) begin
       playing = 0;
       fading = 0;
-      window_seen = 0;
-      written_pending = 0;
       first_seen = 0;
+      first_whole = 0;
+      written_pending = 0;
       for (int e = 0; e < 4; e++) begin
         length_known[e] = 0;
       end
@@ -297,32 +297,26 @@ module slip_ctrl_tb;
       fading = next_fading;
       step = next_step;
 
-      // window, from the transfers of the cycle before
+      // length of each frame of channel 0, a cycle after the transfer of the
+      // next tag's first word, for a frame that began one tag after the last
       if (written_pending) begin
-        if (!window_seen) begin
-          window_seen = 1;
-          window_first = written_pending_tag;
-          window_newest = written_pending_tag;
-        end else if (written_pending_tag > window_newest) begin
-          window_newest = written_pending_tag;
-        end
-      end
-      written_pending = fs_wr_valid && fs_wr_ready && !fs_wr_data[63];
-      written_pending_tag = int'(fs_wr_data[62:55]);
-      if (fs_wr_valid && fs_wr_ready) begin
-        store[fs_wr_data[63:40]] = fs_wr_data;
-      end
-
-      // length of each frame of channel 0, when the next tag enters the buffer
-      if (out_valid && out_channel == 5'd0) begin
-        if (first_seen && int'(out_tag) != first_tag) begin
+        if (first_whole && written_tag == first_tag + 1) begin
           length_known[first_tag % 4] = 1;
           length_tag[first_tag % 4] = first_tag;
           length_value[first_tag % 4] = first_index + 1;
         end
-        first_index = (first_seen && int'(out_tag) == first_tag) ? first_index + 1 : 0;
-        first_tag = int'(out_tag);
+        if (written_tag != first_tag) begin
+          first_whole = first_seen && written_tag == first_tag + 1;
+        end
+        first_tag = written_tag;
+        first_index = written_index;
         first_seen = 1;
+      end
+      written_pending = fs_wr_valid && fs_wr_ready && !fs_wr_data[63] && fs_wr_data[43:40] == 4'd0;
+      written_tag = int'(fs_wr_data[62:55]);
+      written_index = int'(fs_wr_data[54:44]);
+      if (fs_wr_valid && fs_wr_ready) begin
+        store[fs_wr_data[63:40]] = fs_wr_data;
       end
     end
   end
