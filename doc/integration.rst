@@ -242,15 +242,22 @@ ECO revision
 ------------
 
 The ECO revision is for the next stepping of the SDI receiver, which delivers
-audio packets later and in larger bursts. It adds a 4-bit guard field to
-CHANNEL_CONTROL (bits 11:8 of each channel's register, 0x040 to 0x05F). In
-the base revision those bits are reserved and read as 0.
+audio packets later and in larger bursts. It adds one 4-bit guard field,
+common to all 32 channels, in bits 11:8 of CHANNEL_CONTROL at 0x040, beside
+the common threshold in bits 6:0. There is one CHANNEL_CONTROL register, and
+the register at 0x041 is MUTE. In the base revision the guard bits are
+reserved, read as 0 and ignore writes.
 
-In the ECO revision the guard (0 to 15 samples) is added to the channel's
-threshold, so a channel becomes ready once its fill reaches threshold plus
-guard. The reset value 0 gives exactly the base behaviour. A write that
-changes the guard of a running channel resynchronises it and crossfades the
-jump, as a threshold change does.
+In the ECO revision a channel becomes ready once its fill reaches
+min(threshold + guard, 127), so the guard holds issue back by 0 to 15 more
+samples. The reset value 0 gives exactly the base behaviour. Every write sets
+both fields, so write the threshold with its guard, for example 0x440 to
+0x040 for threshold 64 and guard 4. A write that changes the saturated sum
+while an input runs resynchronises the input's channels and crossfades the
+jump, as a threshold change does, and a write that leaves the sum unchanged
+does nothing more than update the fields. Keep threshold + guard at or below
+RATE TARGET. At 127 or more no channel issues at all (Toulonet-AFS
+specification, Sequencer and issue).
 
 The ECO is made on the frozen layout of the base revision. The SRAMs, clock
 tree and power grid do not change, at most 250 cells are added or moved, and

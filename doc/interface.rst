@@ -239,8 +239,10 @@ a write of any value. RO registers ignore writes.
    * - 0x040
      - CHANNEL_CONTROL
      - RW
-     - [6:0] threshold, common to all channels (64); [11:8] guard,
-       reserved, reads 0
+     - [6:0] threshold, common to all channels (64); [11:8] guard, common
+       to all channels (0), in the ECO revision only; the base revision reads
+       the guard as 0 and ignores it. A channel is ready at a fill of
+       min(threshold + guard, 127).
    * - 0x041
      - MUTE
      - RW
@@ -293,6 +295,9 @@ Where requests meet
      - the direct output enters the output buffer first
    * - ``slip_`` events for both inputs
      - one per cycle at the port; each input's event is handled on its own
-   * - threshold write that changes the value
+   * - CHANNEL_CONTROL write that changes min(threshold + guard, 127)
      - every channel of a running input resynchronises and is crossfaded as
-       a slip
+       a slip, once for the write, whichever fields it changed
+   * - CHANNEL_CONTROL write that changes the fields but not
+       min(threshold + guard, 127)
+     - no resynchronisation

@@ -497,19 +497,73 @@ Per-channel state
      - the next sample of the channel is to be crossfaded as a slip
    * - ready
      - 1 bit, registered
-     - fill >= threshold (+ guard), from next-state values
+     - fill >= L, from next-state values
 
-The threshold is CHANNEL_CONTROL ``threshold`` (7 bits, default 64), common
-to all channels. The guard field of that register is reserved in this
-revision and reads as 0. Because overwrite protection stops the fill at 126,
-a threshold above 126 keeps every channel from issuing; program at most 126.
+Ready level
+~~~~~~~~~~~
+
+A channel is ready when its fill reaches the ready level L, which is common
+to all channels. In the base revision L is CHANNEL_CONTROL ``threshold``
+(7 bits, default 64), and the guard field (bits 11:8) is reserved: it reads
+as 0 and a write to it is ignored. The ECO revision adds the guard (4 bits,
+default 0), which holds issue back by up to 15 more samples for a receiver
+that delivers its audio late and in bursts::
+
+    L = min(threshold + guard, 127)
+
+With the guard at 0 the ECO revision behaves exactly as the base revision.
+
+L is kept in a register of its own. A CHANNEL_CONTROL write performed at the
+edge ending cycle c loads threshold, guard and L at that edge, L being formed
+from the written data. CHANNEL_CONTROL shows the new fields in cycle c+1, a
+change of L resynchronises the channels of a running input at the edge ending
+cycle c+1 (Credit), and ``ready`` reflects the new L from cycle c+2. A channel
+can therefore still issue at the edge ending cycle c+1 on its readiness
+against the old L.
 
 ``ready[ch]`` is registered at every edge as
-``signed(W_next - I_next) >= threshold``, where W_next and I_next are the
-values that W and I take at that same edge and the threshold is the one
-registered before that edge. It is therefore current in every cycle without
-a subtraction in the issue loop, and a threshold write reaches it one cycle
-after CHANNEL_CONTROL shows the new value.
+``signed(W_next - I_next) >= L``, where W_next and I_next are the values that
+W and I take at that same edge and L is the value registered before that
+edge. It is therefore current in every cycle without a subtraction or an add
+in the issue loop, which compares a register with a register in both
+revisions.
+
+Unreachable level
+~~~~~~~~~~~~~~~~~
+
+Overwrite protection drops every sample taken at a fill of 126 or more, so a
+fill never exceeds 126, and L = 127 is never met. Every threshold + guard of
+127 or more gives L = 127, and so does a threshold of 127 in the base
+revision. With L = 127, from the write at the edge ending cycle c:
+
+* no channel is ready from cycle c+2 on, and no channel issues after the
+  edge ending cycle c+1; samples that issued before complete as usual;
+* each channel of a running input is resynchronised at the edge ending cycle
+  c+1 if the write changed L, and then at every 17th credit tick, the tick
+  that finds d = 16; STALLS counts a resynchronisation only for a live
+  channel, and no channel becomes live again, so STALLS rises by at most the
+  number of channels that were live at the write and then stays;
+* STATUS ``live`` and ``running`` are unaffected, and the input restarts
+  only if overwrite protection drops a sample (below);
+* no further sample enters the direct-path buffer or the frame-store write
+  buffer, so a direct-mode input gives no output, while the playback of a
+  stored-mode input goes on under its own rules (Frame store, Read side)
+  from the frames already written.
+
+Each resynchronisation puts the channel at the tracked position, where the
+fill is the tracked fill (about RATE ``TARGET``). Between two of them the
+channel stays still for 17 credit ticks, so its fill stays below about
+TARGET + 17 plus the input's burst. At the default TARGET of 96 no sample is
+dropped and the input keeps running. Only a TARGET close enough to 126 for
+that margin to reach it can let overwrite protection drop a sample, which
+restarts the input (DROPPED +1), and its channels then refill and stop again
+at L.
+
+Note that the same holds for a level of 126 or less that the fill does not
+reach. A channel that keeps up sits at about the tracked fill, so a level
+above TARGET makes every channel lag the tracked position by the
+difference, and a level more than about 16 samples above TARGET is not met
+in a running input. Keep L at or below TARGET.
 
 Credit
 ~~~~~~
@@ -518,10 +572,19 @@ At each credit tick of the channel's input (running): if d == 16 the channel
 is resynchronised: P = P_t (the tracker's value in that cycle), d = 0,
 live = 0, slip = 1, and if live was 1 the STALL counter increments.
 Otherwise d = d + 1. Every channel of a running input is also resynchronised
-in the same way when the threshold changes (a register write that changes the
-value), at the edge ending the first cycle in which CHANNEL_CONTROL shows the
-new value, and the STALL counter increments once for each such channel that
-was live.
+in the same way when L changes (a CHANNEL_CONTROL write that gives a new L),
+at the edge ending the first cycle in which CHANNEL_CONTROL shows the written
+value, and the STALL counter increments once for each such channel that was
+live.
+
+In the ECO revision the rule is the same for the guard. A write that changes
+the guard alone resynchronises whenever it changes L, because a running
+channel whose level rises would otherwise stall for up to 15 ticks without a
+crossfade (Toulonet-AFS design review, R7). Threshold and guard written
+together are one write and give one resynchronisation. A write that leaves L
+as it was resynchronises nothing, because no channel's readiness changes.
+Examples are threshold 60 with guard 4 rewritten as threshold 62 with guard
+2, and a guard changed while threshold + guard stays at 127 or more.
 
 Issue
 ~~~~~
@@ -554,7 +617,7 @@ reset it.
 
 When several updates of one channel meet at an edge:
 
-* A resynchronisation (tick at d = 16, or a threshold change while the input
+* A resynchronisation (tick at d = 16, or a change of L while the input
   runs) or a restart beats the state update of an issue at the same edge.
   The sample still issues with its position and slip flag from before the
   edge, and counts as in flight.
