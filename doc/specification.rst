@@ -1218,3 +1218,13 @@ Changes after the freeze:
   bit (Write queue), because of finding A4. A one-cycle restart after a gap
   of two in group 1 left the samples of channels 14 and 15 in input 1's
   queue, and channel 15 then stayed one sample behind the other channels.
+* The rate tracker's fill error is registered in every cycle, and a tick
+  uses the error of the cycle before (Fill loop), because the path from
+  TARGET through the error, the integral and the clamp to the step missed
+  setup by 0.098 ns at ss in the first routed layouts after the freeze. Only
+  a write of W_0 or TARGET in the cycle before a tick tells the two apart.
+* The crossfader's fade flags are one packed vector instead of an unpacked
+  array of single bits, because the sign-off's register-level comparison
+  read that array's bits in reverse order and paired each flag with another
+  channel's (57 registers reported as differing). The behaviour is
+  unchanged.

@@ -179,7 +179,9 @@ module xfade
 
   // look up the channel's fade
   logic [23:0] held [CHANNELS];
-  logic        fade_active [CHANNELS];
+  // A packed vector, because a reader that packs a one-bit unpacked array
+  // numbers its bits from the other end, and register names then pair wrongly.
+  logic [CHANNELS-1:0] fade_active;
   logic [7:0]  fade_position [CHANNELS];
 
   logic        direct_slip;

@@ -171,7 +171,3 @@ to = ["u_core_reset.first_stage", "u_core_reset.second_stage", "u_core_reset.cop
 modes = ["func"]
 reason = "the core's reset_sync has a second last stage (copy_stage) beside second_stage, which gives the register side's view of the core reset, so its first stage feeds two flops; both are two flops from the raw reset"
 
-# Registers that synthesis restructured in the crossfader
-[[retimed]]
-registers = ["u_xfade.*"]
-reason = "synthesis joins the crossfader's fade flags, held-value enable and blend operand with other registers, which the register-by-register comparison could not pair (57 registers in signoff-2); the equivalence checker proves the placed netlist equal to the RTL at every output"
