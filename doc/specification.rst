@@ -407,7 +407,8 @@ Reset, ``enable`` low, the input disabled, or input loss put the unit in its
 start state: run = 0, P_t = 0, step = 2^21, integ = 0, acc = 0,
 inc = 2545166 (2^32 / 1687.5, rounded), count = 0, seq = 0. The same event
 clears the write counts, read positions, deficits and live bits of the
-input's 16 channels (Sequencer), and its frame tag is kept.
+input's 16 channels (Sequencer), and its frame tag is kept. Except at reset,
+it leaves their slip flags as they are.
 
 Start
 ~~~~~
@@ -1063,3 +1064,10 @@ substituted the standard cells take 598,537 um2 and the ten SRAMs
 3119.72 um x 2399.04 um (7.484 mm2, 46.02% after rounding to rows and
 sites). From now on an RTL change needs a reason from a report, a review or a
 failing test, and its commit message gives that reason.
+
+The sequencer's slip flag was changed after freeze, so that a restart leaves
+it as it is and only a resynchronisation sets it, as Credit and Issue state.
+The reason is the gate-level run review_reset from random start seed2, which
+fails the same way at RTL. A sample issued at a restart edge left the flag
+set, so the channel's next sample started the crossfader's fade from 0 a
+second time and came out at half the model's value.

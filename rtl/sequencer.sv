@@ -188,7 +188,10 @@ module sequencer
         position <= pending_here && !hold ? issue_position : position_other;
         deficit <= taken[ch] ? deficit_issue : deficit_other;
         live_q <= taken[ch] | (live_q & ~hold);
-        slip_q <= ~taken[ch] & (slip_q | hold);
+        // Only a resynchronisation sets slip. The crossfader starts its own fade from 0 at a
+        // restart, and a flag set by the restart would start that fade again on the sample after
+        // one that issued at the restart edge.
+        slip_q <= ~taken[ch] & (slip_q | (resync & ~restart[SOURCE]));
       end
     end
 

@@ -1535,7 +1535,6 @@ module afs_tb;
     store.delay_max = 24;
     wait_ticks(2);
     store.no_writes[1] = 1;
-    play.stall_limit = 2 * TICK_PAIR;
     $display("%0.3f ns: input 1 back to stored", $realtime);
     old = play.newest[1] - 8'd3;
     sync.lag = 1;
@@ -1543,6 +1542,10 @@ module afs_tb;
     write_control(control_word(1, 0, 0, 0));
     `AFS_TB_WITHIN(!play.effective_direct[1], (fade_sets + 2) * TICK_PAIR / 2, "switch of input 1 to stored")
     store.no_writes[1] = 0;
+
+    // Restore the limit only now. The set that input 1 kept at the switch can wait behind an
+    // answer of up to 4000 cycles, since the table retires in request order.
+    play.stall_limit = 2 * TICK_PAIR;
 
     // the frame in progress at the switch is partial, and playback starts with the next one
     starts = play.starts[1];
