@@ -415,7 +415,8 @@ Reset, ``enable`` low, the input disabled, or input loss put the unit in its
 start state: run = 0, P_t = 0, step = 2^21, integ = 0, acc = 0,
 inc = 2545166 (2^32 / 1687.5, rounded), count = 0, seq = 0. The same event
 clears the write counts, read positions, deficits and live bits of the
-input's 16 channels (Sequencer), and its frame tag is kept.
+input's 16 channels (Sequencer), and its frame tag is kept. Except at reset,
+it leaves their slip flags as they are.
 
 Start
 ~~~~~
@@ -1228,3 +1229,9 @@ Changes after the freeze:
   read that array's bits in reverse order and paired each flag with another
   channel's (57 registers reported as differing). The behaviour is
   unchanged.
+* The sequencer's slip flag is left as it is by a restart and set only by a
+  resynchronisation (Credit and Issue), because the gate-level run
+  review_reset from random start seed 2 failed, and failed the same way at
+  RTL. A sample issued at a restart edge left the flag set, so the channel's
+  next sample started the crossfader's fade from 0 a second time and came
+  out at half the model's value.
