@@ -256,3 +256,4 @@ The records below say what each run decided.
    routing
    signoff
    gatesim_seed2
+   rtl_compare
