@@ -188,20 +188,25 @@ any skew between the SRAM pins and the centre column comes straight off both
 paths.
 
 The clock-tree stage builds the tree on the placed design. The trunk and
-branches are ``clkinv_16`` stages up to 1.6 mm apart behind a ``clkbuf_16``
-at the port, because at the slow corner an inverter stage costs about half a
-buffer stage. The lane clock gate is copied into leaf gates of at most 100
-registers. The tree builder adds two or three levels below each tap, and
-``clkbuf_16`` cells ahead of whole branches and then of taps bring every
-register tap to within 0.3 ns of the latest and the SRAM clock pins to the
-sequencer's mean. Timing repair follows, with port budgets from the built
+branches are ``clkinv_16`` stages up to 2 mm apart, because at the slow
+corner an inverter stage costs about half a buffer stage. A ``clkbuf_16``
+beside the port drives a short first segment to the first inverter, so that
+the split point gets the true clock through two inverters and each branch
+start inverts it once more, as the taps need. The far loads of the split net
+are shared by two copies of its driver. The lane clock gate is copied into
+leaf gates of at most 24 registers, each with one ``clkbuf_16`` beside it that
+drives its registers, and a branch node drives up to eight gates. The tree
+builder adds two or three levels below each register tap of at most 2,000
+pins, and ``clkbuf_16`` cells ahead of whole branches and then of taps bring
+every register tap to within 0.3 ns of the latest and the SRAM clock pins to
+the sequencer's mean. Timing repair follows, with port budgets from the built
 tree.
 
 The project's clock report measures insertion delay and skew over every
 register and SRAM clock pin at ss, tt and ff, on placement estimates after the
 tree and on extracted wires after routing, and fails on either limit. The
-routed layout misses the insertion limit at ss, with skew within its limit
-(Runs, Clock tree and routing).
+routed layout meets both at ss, with 0.02 ns to spare on insertion delay
+(Runs, Core clock tree).
 
 ``reg_clk`` serves only ``reg_port``. The 48 kHz tick is an enable, and the
 block has no generated clock.

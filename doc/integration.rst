@@ -90,6 +90,15 @@ registers, not to its ``clk`` pin, because the port budgets below count from
 that arrival. The block's own insertion delay is designed for at most 3.5 ns
 with at most 0.7 ns of skew.
 
+The block is timed with ``clk`` driven at its pin by a
+``sky130_fd_sc_hd__buf_2`` that also carries 20 fF outside the block. Inside,
+the pin drives one ``sky130_fd_sc_hd__clkbuf_16`` (7.5 fF) placed beside it.
+The transition at the pin (20% to 80%) is then 0.25 ns at ss, 0.15 ns at tt
+and 0.12 ns at ff, and your clock distribution must deliver ``clk`` to the
+pin with a transition no slower than these. The insertion delay above holds
+only for such an edge. At ss each further 0.25 ns of transition adds about
+0.12 ns to it, which your clock tree must then balance.
+
 No port accepts a transfer while the logic behind it is in reset. While
 ``rst_n`` is low, ``emb_valid``, ``fs_wr_valid`` and ``fs_rq_valid`` are low,
 ``fs_rd_ready`` is low, and the SDI and ``slip_`` inputs are ignored. While

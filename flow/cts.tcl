@@ -12,14 +12,16 @@ set stage_cell sky130_fd_sc_hd__clkinv_16
 set buffer_cell sky130_fd_sc_hd__clkbuf_16
 
 # Set spacings and group sizes
-set stage_length [expr {1600 * $dbu}]
+set stage_length [expr {2000 * $dbu}]
+set first_length [expr {100 * $dbu}]
 set direct_length [expr {1000 * $dbu}]
 set near_length [expr {700 * $dbu}]
 set branch_gap [expr {400 * $dbu}]
-set tap_size 3000
+set tap_size 2000
 set tap_span [expr {1000 * $dbu}]
-set gate_size 100
-set gate_span [expr {250 * $dbu}]
+set gate_size 24
+set gate_span [expr {150 * $dbu}]
+set gate_fanout 8
 set lone_size 24
 set fanout 4
 
@@ -265,9 +267,11 @@ foreach iterm [$root getITerms] {
 set leaves [lmap sink $sinks { lrange $sink 0 1 }]
 
 # Copy each clock gate so that every copy clocks one compact group of the registers behind it
-# and stands at the leaves as a tap of its own
+# through one clock buffer beside it, and stands at the leaves as a tap of its own. A gate with
+# a two-level tree below it took 1.1 ns at ss. A gate that drove two dozen registers itself
+# took 0.6 ns, but gave them a 0.29 ns edge at tt, where the sign-off allows 150 ps.
 set taps {}
-set gated_nets {}
+set gate_leaves {}
 foreach gate $gates {
   set gated [[$gate findITerm GCLK] getNet]
   set registers {}
@@ -299,10 +303,27 @@ foreach gate $gates {
     lassign [middle $group] x y
     put $cell $x $y
     lappend taps [list $x $y gate $cell [llength $group]]
-    lappend gated_nets [[$cell findITerm GCLK] getNet]
     incr copy
   }
   puts "cts: clock gate [$gate getName] split into $copy leaf gates"
+}
+
+# Put a clock buffer beside each leaf gate to drive its registers
+foreach tap $taps {
+  lassign $tap x y - cell
+  set gated [[$cell findITerm GCLK] getNet]
+  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] [$cell getName]_leaf]
+  $leaf setSourceType TIMING
+  set leaf_net [odb::dbNet_create $block [$gated getName]_leaf]
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isOutputSignal]} {
+      move_pin $iterm $leaf_net
+    }
+  }
+  [clock_input $leaf] connect $gated
+  [$leaf getFirstOutput] connect $leaf_net
+  put $leaf $x $y
+  lappend gate_leaves $leaf
 }
 
 # Group the other sinks into taps, one for each group of registers as far as the span allows
@@ -313,10 +334,12 @@ foreach group [gather [partition $sinks $tap_size $tap_span] [expr {$tap_size / 
 puts "cts: [llength $leaves] clock pins in [llength $taps] taps of [join [lsort -integer [lmap tap $taps { lindex $tap 4 }]] ,]"
 
 # Chain taps within the branch gap of one another into branches, the leaf gates apart from the
-# other taps. A leaf gate and its short tree end well before a tap's tree, so the gates share
-# branches of their own, fanned out by the tree builder from a node that carries the true clock,
-# and stay off the taps' paths. Taps apart from every group of registers (SRAM clock buffers on
-# their own) share one more branch.
+# other taps. A leaf gate and its buffer end well before a tap's tree, so the gates share
+# branches of their own and stay off the taps' paths. A branch node that carries the true clock
+# drives its gates directly, because a tree above ten gates cost four levels. Two register taps
+# join only while their pins stay within a tap's size, so that each large group keeps a branch
+# of its own. Taps apart from every group of registers (SRAM clock buffers on their own) share
+# one more branch.
 set branches {}
 foreach tap $taps {
   set joined [list $tap]
@@ -325,7 +348,8 @@ foreach tap $taps {
     set near 0
     foreach member $branch {
       if {([lindex $member 2] eq "gate") == ([lindex $tap 2] eq "gate") &&
-          [distance {*}[lrange $member 0 1] {*}[lrange $tap 0 1]] <= $branch_gap} {
+          [distance {*}[lrange $member 0 1] {*}[lrange $tap 0 1]] <= $branch_gap &&
+          ([lindex $tap 2] eq "gate" || [lindex $tap 4] + [lindex $member 4] <= $tap_size)} {
         set near 1
         break
       }
@@ -381,13 +405,18 @@ lassign [free_spot $split_x $split_y] split_x split_y
 puts "cts: split point at [um $split_x] [um $split_y] um, longest path from the port [um $longest] um"
 
 # Build the trunk from the port to the split point. The first cell is a clock buffer, whose
-# input is a fifth of the inverter's, because the port's driver is weak. The trunk's last
-# repeater drives the branches at the split point, which saves a stage on every path.
+# input is a fifth of the inverter's, because the port's driver is weak. It drives only a short
+# first segment to an inverter, so that its edge stays sharp and the split point gets the true
+# clock through an even count of inverters. A branch start then makes it odd, and the taps need
+# no inverter for parity. The trunk's last repeater drives the branches at the split point,
+# which saves a stage on every path.
 set designed_nets {}
 set designed_cells {}
 set net [add_cell $root_cell $root $port_x $port_y clock_root]
-set split_net [run $net $port_x $port_y $split_x $split_y clock_trunk]
 set trunk_points [list [list $port_x $port_y $net]]
+set first_x [expr {$port_x + ($split_x > $port_x ? 1 : -1) * min($first_length, abs($split_x - $port_x))}]
+set first_net [add_cell $stage_cell $net $first_x $port_y clock_trunk_0]
+set split_net [run $first_net $first_x $port_y $split_x $split_y clock_trunk]
 foreach cell $designed_cells {
   if {[string match clock_trunk_* [$cell getName]]} {
     lappend trunk_points [concat [centre $cell] [list [[$cell getFirstOutput] getNet]]]
@@ -450,7 +479,6 @@ set tap_feeds {}
 set branch_nodes {}
 set gate_cells {}
 set gate_branches {}
-set gate_nets {}
 set index 0
 foreach trunk_point $trunk_points {
   lassign $trunk_point trunk_x trunk_y trunk_net
@@ -471,14 +499,21 @@ foreach trunk_point $trunk_points {
   foreach branch $members point $points feed $feeds {
     if {[lindex $branch 0 2] eq "gate"} {
       set master [expr {[turns $feed] % 2 ? $stage_cell : $buffer_cell}]
-      set node [add_cell $master $feed {*}$point clock_branch_$index]
-      foreach tap $branch {
-        move_pin [[lindex $tap 3] findITerm CLK] $node
-        lappend gate_cells [lindex $tap 3]
-        lappend gate_branches $index
+      set parts [divide $branch [expr {([llength $branch] + $gate_fanout - 1) / $gate_fanout}]]
+      set part_index 0
+      foreach part $parts {
+        set node [add_cell $master $feed {*}[middle $part] clock_branch_${index}_$part_index]
+        foreach tap $part {
+          move_pin [[lindex $tap 3] findITerm CLK] $node
+          lappend gate_cells [lindex $tap 3]
+          lappend gate_branches $index
+        }
+        incr part_index
+      }
+      if {[llength $parts] > 1 && [string match clock_feed_* [$feed getName]]} {
+        set node $feed
       }
       lappend branch_nodes [[$node getFirstOutput] getInst]
-      lappend gate_nets $node
     } elseif {[llength $branch] == 1} {
       lappend tap_feeds [list $feed [lindex $branch 0] clock_branch_$index]
       lappend branch_nodes ""
@@ -499,7 +534,7 @@ foreach trunk_point $trunk_points {
 # inverter pair of its own.
 set tap_cells $gate_cells
 set tap_branches $gate_branches
-set tree_nets $gate_nets
+set tree_nets {}
 foreach entry $tap_feeds {
   lassign $entry net tap name
   lassign $tap x y kind pins
@@ -519,6 +554,37 @@ foreach entry $tap_feeds {
   }
 }
 puts "cts: [llength $designed_cells] designed clock cells"
+
+# Share the split net's far loads between two copies of its driver, each with a wire of its
+# own, and leave the driver its near loads. With the loads of both ends on every copy, each
+# copy's wire ran the whole way and came to 1.9 mm after routing.
+set split_driver [[$split_net getFirstOutput] getInst]
+lassign [centre $split_driver] driver_x driver_y
+set far {}
+set near 0
+foreach iterm [$split_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set length [distance $driver_x $driver_y {*}[centre [$iterm getInst]]]
+  if {$length > $branch_gap} {
+    lappend far [list $length $iterm]
+  } else {
+    incr near
+  }
+}
+set far_nets [expr {$near ? {} : [list $split_net]}]
+while {[llength $far_nets] < 2} {
+  lappend far_nets [add_cell [[$split_driver getMaster] getName] [[clock_input $split_driver] getNet] \
+    $driver_x $driver_y clock_trunk_far_[llength $far_nets]]
+}
+set moved 0
+foreach entry [lsort -integer -decreasing -index 0 $far] {
+  set net [lindex $far_nets [expr {$moved % 2}]]
+  if {$net ne $split_net} {
+    move_pin [lindex $entry 1] $net
+  }
+  incr moved
+}
+puts "cts: $moved far loads of the split net shared by two drivers, $near near loads on [$split_driver getName]"
 
 # Route trunk and branch wires on met4 and met5 at double width and spacing
 create_ndr -name clock_trunk -width {met4:met5 *2} -spacing {met4:met5 *2}
@@ -542,8 +608,8 @@ foreach net $tree_nets {
   }
 }
 
-# Build the local trees below the taps and the leaf gates
-clock_tree_synthesis -clk_nets [lmap net [concat $tree_nets $gated_nets] { $net getName }] \
+# Build the local trees below the taps
+clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] \
   -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16} \
   -sink_clustering_size 30 -sink_clustering_max_diameter 150 -max_skew 0.2 -apply_ndr none -no_tree_balance
 propagate_clocks
@@ -687,7 +753,7 @@ foreach entry $regions {
 }
 
 # Keep the designed cells through later repair
-foreach cell $designed_cells {
+foreach cell [concat $designed_cells $gate_leaves] {
   $cell setDoNotTouch 1
 }
 

@@ -237,6 +237,60 @@ implementation plan defines it.
      - none
      - 0
      - SIGNOFF FAIL, 26 checks passed (gatesim, rtl failed; mutants open)
+   * - cts-3
+     - clock tree and repair, unchanged tree script
+     - 54,550
+     - +0.020
+     - 0.000
+     - +0.200
+     - n/a
+     - n/a
+     - insertion 3.52 to 3.85 ns at ss
+   * - tree-1
+     - final layout and GDS, redesigned tree (cts-6)
+     - 54,550
+     - -0.075
+     - -0.112
+     - +0.199
+     - none
+     - 0
+     - 48.2%, insertion 2.90 to 3.56 ns at ss
+   * - tree-2
+     - final layout and GDS, last trunk stage near the split (cts-7)
+     - 54,550
+     - -0.016
+     - -0.040
+     - +0.202
+     - none
+     - 0
+     - 48.2%, insertion 3.08 to 3.66 ns at ss
+   * - tree-3
+     - final layout and GDS, split net's far loads on two drivers (cts-9)
+     - 54,550
+     - -0.057
+     - -0.057
+     - +0.184
+     - none
+     - 0
+     - 48.1%, insertion 2.97 to 3.57 ns at ss
+   * - tree-4
+     - final layout and GDS, a clock buffer below each leaf gate (cts-10)
+     - 54,550
+     - -0.015
+     - -0.015
+     - +0.168
+     - none
+     - 0
+     - 48.1%, insertion 2.91 to 3.48 ns at ss
+   * - tree-5
+     - final layout and GDS, unchanged tree script, for comparison
+     - 54,550
+     - +0.031
+     - 0.000
+     - +0.171
+     - none
+     - 0
+     - 48.1%, insertion 3.67 to 4.06 ns at ss
 
 Slacks of the cts-trial runs are before any repair after the tree. From cts-1
 on, hold is the worst at ff after repair, slacks up to cts-2 rest on placement
@@ -254,4 +308,5 @@ The records below say what each run decided.
    placement
    cts_trial
    routing
+   clock_tree
    signoff

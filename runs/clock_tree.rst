@@ -1,0 +1,361 @@
+Core clock tree
+===============
+
+These runs redesign the core clock tree so that its insertion delay at ss
+comes within 3.5 ns. Every figure is from the project's clock report, the
+late arrival of the rising clock over every register and SRAM clock pin of
+``clk`` at ss, 1.60 V, 100 C with 5% OCV, on placement estimates after the
+tree stage and on extracted wires after routing. All runs use the placement
+of final-10's RTL (54,550 cells, 9,780 register and 20 SRAM clock pins). A
+trial was judged at the tree stage against 3.3 ns, which leaves 0.2 ns for
+routing. Every routed trial met it but cts-7 (3.317 ns), which was routed to
+compare the two trunk layouts.
+
+Starting point
+--------------
+
+final-10 read 3.67 to 4.06 ns at ss on extracted wires. The unchanged tree
+script on the current placement (cts-3) gives this on placement estimates:
+
+.. code-block:: text
+
+   corner     min_ns     max_ns    skew_ns  sequencer    sram_mean   sram_off
+   ss          3.523      3.846      0.323      3.675        3.616     -0.059
+   clock report: ss latest at u_engine.tag_q[0]$_DFFE_PP0P_/CLK
+
+The latest pin is behind a leaf clock gate. Its path at ss on placement
+estimates of cts-3, and the same trunk stages on the extracted wires of
+tree-5, the unchanged script routed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 12 12 16 11 11
+
+   * - stage
+     - cell
+     - input slew (ns)
+     - load (pF)
+     - wire
+     - delay, estimate (ns)
+     - delay, extracted (ns)
+   * - ``clk`` port
+     - ``buf_2`` model
+     - 0
+     - 0.031
+     - 15 um
+     - 0.190
+     - 0.193
+   * - ``clock_root``
+     - ``clkbuf_16``
+     - 0.247
+     - 0.319
+     - 1,294 um, 2 loads
+     - 0.654
+     - 0.657
+   * - ``clock_trunk_1``
+     - ``clkinv_16``
+     - 0.487
+     - 0.477
+     - 1,544 um, 7 loads
+     - 0.597
+     - 0.674
+   * - branch start
+     - ``clkinv_16``
+     - 0.540
+     - 0.099
+     - 537 um
+     - 0.327
+     -
+   * - branch node and three levels of the tree builder
+     - ``clkbuf_16``, ``clkinv_8``, ``clkinv_16``, ``clkbuf_8``
+     - 0.177
+     - 0.024 to 0.157
+     - up to 627 um
+     - 0.892
+     -
+   * - leaf clock gate
+     - ``sdlclkp_4``
+     - 0.096
+     - 0.053
+     - 78 um
+     - 0.497
+     -
+   * - two levels below the gate
+     - ``clkinv_16``, ``clkinv_8``
+     - 0.269
+     - 0.274, 0.053
+     - 338 um, 71 um
+     - 0.608
+     -
+
+The root stands 15 um from the ``clk`` pin. Both trunk nets got the
+double-width, double-spacing rule on met4 and met5 over their whole length,
+apart from a few microns of via stack at each pin. 1,281 of the root net's
+1,287 um are on met5, and 1,396 and 349 um of the split net's 1,754 um are on
+met4 and met5. The split net drives seven loads (five branch starts at the
+split point, one start at the trunk inverter and one balancing buffer) with
+0.53 ns of slew on estimates and 0.62 ns extracted, and its extracted load is
+0.574 pF.
+
+The time goes to three causes:
+
+* The ten leaf gates sat below a branch node and three levels of the tree
+  builder, 1.29 ns from the split net to the gate input.
+* The trunk's two stages left the split point with the inverted clock, so
+  every register tap fed through a branch start needed a parity inverter.
+* Balancing added 21 buffers to bring the other taps near the gated
+  registers, which were the latest.
+
+The root buffer takes 0.65 ns because it drives 0.32 pF, 0.24 pF of it the
+1.3 mm trunk wire, which is as wide as intended. Cutting that run into shorter
+stages costs more than it saves, because on these wires a ``clkinv_16`` stage
+takes about 0.15 ns plus 0.75 ns per pF at ss.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 54 18 9 9
+
+   * - run
+     - change
+     - insertion at ss, estimates (ns)
+     - skew (ns)
+     - latest group
+   * - cts-3
+     - unchanged script
+     - 3.523 to 3.846
+     - 0.323
+     - leaf gate
+   * - cts-4
+     - root buffer drives a 100 um segment to an inverter, so the split point
+       gets the true clock; branch nodes drive the leaf gates with no tree
+       above them; trunk stages up to 2 mm
+     - 3.065 to 3.455
+     - 0.390
+     - 2,250-pin tap
+   * - cts-5
+     - cts-4 with the split point at the weighted centre of the clock pins,
+       taps of at most 2,000 pins, and the split net shared by two copies of
+       its driver
+     - 3.052 to 3.370
+     - 0.318
+     - leaf gate
+   * - cts-6
+     - cts-5 with the split point back at the least longest path, and leaf
+       gates of at most 24 registers that drive them directly, up to eight
+       gates on a branch node
+     - 2.865 to 3.213
+     - 0.348
+     - 1,101-pin tap
+   * - cts-7
+     - cts-6 with the last trunk inverter 600 um before the split point, and
+       up to twelve gates on a node
+     - 2.985 to 3.317
+     - 0.331
+     - 1,101-pin tap
+   * - cts-8
+     - cts-7 with inverters only in the local trees
+     - 3.029 to 3.407
+     - 0.379
+     - 1,101-pin tap
+   * - cts-9
+     - cts-6 with the split net's far loads on two copies of its driver and
+       its near loads on the driver
+     - 2.895 to 3.215
+     - 0.320
+     - 1,101-pin tap
+   * - cts-10
+     - cts-9 with a ``clkbuf_16`` below each leaf gate to drive its registers
+     - 2.895 to 3.215
+     - 0.320
+     - 1,101-pin tap
+
+The weighted centre (1,511, 1,518 um) lengthened the trunk by 400 um and the
+branches to the east and west groups, and the gated registers became the
+latest again, so cts-6 went back to the split point of least longest path
+(1,500, 1,111 um). In cts-8 the tree builder put an extra level below every
+tap and took twice as long. cts-9 and cts-10 differ only at the leaf gates,
+whose registers are neither the earliest nor the latest, so their figures
+agree.
+
+Routed runs
+-----------
+
+cts-6, cts-7, cts-9 and cts-10 were taken through global route, detailed
+route and finishing to a GDS as tree-1 to tree-4, and the unchanged
+script as tree-5 for comparison. Each detailed route has no DRC or antenna
+violation and no wiring fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 15 15 15
+
+   * - figure
+     - tree-5 (unchanged)
+     - tree-1 (cts-6)
+     - tree-2 (cts-7)
+     - tree-3 (cts-9)
+     - tree-4 (cts-10)
+   * - insertion at ss, extracted (ns)
+     - 3.666 to 4.055
+     - 2.902 to 3.558
+     - 3.084 to 3.659
+     - 2.968 to 3.571
+     - 2.909 to 3.479
+   * - skew at ss (ns)
+     - 0.389
+     - 0.655
+     - 0.574
+     - 0.603
+     - 0.570
+   * - SRAM mean against the sequencer's at ss (ns)
+     - -0.071
+     - -0.067
+     - +0.039
+     - -0.065
+     - -0.072
+   * - latest at tt / ff (ns)
+     - 2.247 / 1.539
+     - 1.976 / 1.352
+     - 2.005 / 1.365
+     - 1.982 / 1.350
+     - 1.940 / 1.332
+   * - setup WNS at ss, flow (ns)
+     - +0.031
+     - -0.075
+     - -0.016
+     - -0.057
+     - -0.015
+   * - hold WNS at ss / ff, flow (ns)
+     - +0.655 / +0.171
+     - +0.722 / +0.199
+     - +0.729 / +0.202
+     - +0.723 / +0.184
+     - +0.727 / +0.168
+   * - hold buffers
+     - 1,237
+     - 1,495
+     - not counted
+     - 1,250
+     - 1,236
+   * - design area (um2)
+     - 3,602,363
+     - 3,606,831
+     - 3,605,451
+     - 3,598,789
+     - 3,598,379
+
+tree-5 gives final-10's figures, so the netlist and placement match.
+
+Routing added 0.35 ns to the latest pin of tree-1, against the 0.2 ns
+allowed for. In tree-1 the two copies of the split net's driver each took
+loads at both ends, so each wire ran the whole way, and one came to 1,887 um
+against 1,454 um of half-perimeter. The wide met4 wire also carries about
+0.23 fF/um extracted against 0.18 fF/um in the estimate. That copy's
+0.62 ns edge slowed the 1.7 mm branch start behind it by 0.12 ns. In tree-2
+balancing had padded the gated registers by one clock buffer on estimates,
+and after routing they were the latest. tree-3 leaves the near loads on the
+driver and gives each copy only far loads, which took the north taps from
+3.558 to 3.479 ns. Its latest pin is now in the 1,455-pin east tap, whose
+1.6 mm branch start takes 0.60 ns.
+
+The sign-off's clock check failed on tree-1 at tt, and tree-2 and
+tree-3 have the same leaf gates:
+
+.. code-block:: text
+
+   fail slew/func/tt_025C_1v80: 294.16 ps (at most 150), u_engine.g_lane[0].u_mac_lane.low_q[24]$_DFF_PP0_/CLK; 559 of 9848 pins over
+
+A leaf gate that drives two dozen registers itself gives them a 0.29 ns edge
+at tt. tree-4 puts a ``clkbuf_16`` beside each leaf gate to drive its
+registers, which gives about 0.1 ns at tt. The gated registers then end
+near 3.37 ns and no longer need padding. tree-4 meets both limits of the
+project's clock report on extracted wires:
+
+.. code-block:: text
+
+   corner     min_ns     max_ns    skew_ns  sequencer    sram_mean   sram_off
+   ss          2.909      3.479      0.570      3.171        3.099     -0.072
+   clock report: ss latest at u_xfade.held[20][2]$_DFFE_PP0P_/CLK
+   tt          1.642      1.940      0.298      1.781        1.735     -0.045
+   ff          1.126      1.332      0.206      1.219        1.187     -0.032
+   clock report: PASS
+
+Its latest path at ss on extracted wires:
+
+.. code-block:: text
+
+   stage                 cell       load       routed wire   delay   arrival
+   clk port              buf_2      0.031 pF        17 um    0.193     0.193
+   clock_root            clkbuf_16  0.060 pF       104 um    0.371     0.564
+   clock_trunk_0         clkinv_16  0.408 pF     1,273 um    0.411     0.975
+   clock_trunk_far_1     clkinv_16  0.415 pF     1,530 um    0.526     1.501
+   branch start          clkinv_16  0.453 pF     1,692 um    0.631     2.132
+   east tap              clkinv_16  0.202 pF       553 um    0.425     2.557
+   tree builder          clkinv_8, clkinv_16, clkbuf_16          0.922     3.479
+
+The trunk nets keep the wide rule on met4 and met5 (1,248 of the 1,273 um of
+``clock_trunk_0_net`` on met5). The SRAM clock pins arrive 0.072 ns before the
+mean of the sequencer's registers at ss, where the plan balances them to
+that mean, against -0.059 ns in cts-3.
+
+The setup misses of tree-1 are the scan outputs ``scan_out[6]`` and
+``scan_out[7]`` (-0.075 and -0.037 ns), held to their 10 ns budget from the
+mean clock arrival at the registers.
+
+``signoff run signoff/afs.toml --only clocks`` passes on tree-4, all 13
+items. The worst clock slew at a register is 125 ps at tt (at most 150), the
+mean arrival at the registers is 2.971 ns at ss, and the port registers lie
+within 0.28 ns of it.
+
+Sign-off's timer against the project's report
+---------------------------------------------
+
+``signoff run signoff/afs.toml --only clocks`` on tree-1 puts the mean clock
+arrival at the registers at 2.996 ns at ss, and the latest register,
+``u_slip_ctrl.table_data[11][2]``, at 3.247 ns, where the project's report
+reads 3.558 ns on the same pin. Timing that pin in the layout tool splits the
+difference:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - timing of ``u_slip_ctrl.table_data[11][2]/CLK`` at ss
+     - arrival (ns)
+   * - flow's extraction, late with 5% OCV (the project's report)
+     - 3.558
+   * - flow's extraction, without OCV
+     - 3.388
+   * - sign-off's extraction, without OCV
+     - 3.247
+   * - the sign-off
+     - 3.247
+
+The sign-off takes each register's arrival midway between early and late,
+which leaves out the 5% late derate (0.17 ns here). Its own extraction of the
+same DEF, with the same max rules but cut resistances of its own, puts about
+10% less capacitance on the trunk nets (0.562 against 0.629 pF on the split
+net), which is the other 0.14 ns. Both time the clock from the ``clk`` port
+with a ``buf_2`` driving it and 20 fF outside, so the driving cell and the
+start point add nothing. Read with the sign-off's SPEF and without OCV, the
+layout tool gives the sign-off's figure, so the two delay calculations agree.
+The project's report is the stricter measure, and the limit is held to it.
+
+Not met or not checked
+----------------------
+
+* tree-4 meets the insertion limit by 0.021 ns only. Its latest paths are
+  the two large register taps that lie 1.6 to 1.7 mm from the split point,
+  three or four levels below their taps, and the routing added 0.26 ns to
+  them against 0.2 ns allowed for.
+* The flow's final report of tree-4 misses setup by 0.015 ns at
+  ``u_sequencer.coef_address[1][7]`` (scan data input), and its hold slack at
+  ff is +0.168 ns, inside the 0.2 ns that repair keeps in hand.
+* Hold repair is within its former size in tree-4 (1,236 buffers against
+  1,237), but tree-1 needed 1,495, most of them ahead of ``u_slip_ctrl``
+  registers, so a tree with more skew inside a unit costs hold buffers.
+* Not run on these layouts: the whole sign-off, the equivalence check with
+  the copied clock gates and the new leaf buffers, and gate-level simulation.
