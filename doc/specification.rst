@@ -755,9 +755,13 @@ A request carries ``fs_rq_addr = {input, frame, index, channel}`` and a 4-bit
 ``fs_rq_tag``, the request count modulo 16, which names its entry in a
 16-entry response table used as a ring. The frame store answers each request
 exactly once, in any order, with ``fs_rd_data`` equal to the word stored at
-that address (the testbench's store returns 0 for a word never written) and
-``fs_rd_tag`` equal to the request's tag. A read transferred after a write's
-transfer on ``fs_wr_`` returns that write's word.
+that address and ``fs_rd_tag`` equal to the request's tag. A read transferred
+after a write's transfer on ``fs_wr_`` returns that write's word. A word
+keeps its value until its address is written again, so a read of a frame whose
+tag has come round returns what was last written there. The block uses the answer's sample as it is, whatever the word
+holds. The testbench's store answers a word never written with the sample
+``{4'hA, address[19:0]}``, a loud negative value, so that a stale read is seen
+at the output rather than heard as silence.
 
 Entries are passed to ``xfade`` in request order. An entry is freed when its
 sample is passed on, never when its response arrives. During a crossfade each

@@ -255,3 +255,4 @@ The records below say what each run decided.
    cts_trial
    routing
    signoff
+   testbench

@@ -25,6 +25,7 @@ module afs_tb;
   real period_ns = 12.345;
   real reg_period_ns = 20.0;
   real reg_offset_ns;
+  real load_reg_period_ns = 20.0;
   string test = "workload";
 
   // inputs, common to the design and the model
@@ -278,6 +279,12 @@ module afs_tb;
     high_ns = real'(high_ps) / 1000.0;
     low_ns = real'(period_ps - high_ps) / 1000.0;
     reg_offset_ns = real'(offset_ps) / 1000.0;
+
+    // A 10 ns reg_clk keeps its edges on the two phases offset and offset + 5 ns, so the table
+    // loads run at that rate wherever neither phase meets a clk edge.
+    if (!hit[offset_ps % 10000] && !hit[(offset_ps + 5000) % 10000]) begin
+      load_reg_period_ns = 10.0;
+    end
     $display("afs_tb: clk %0.3f ns, reg_clk %0.3f ns from %0.3f ns", real'(period_ps) / 1000.0, reg_period_ns,
              reg_offset_ns);
     fork
@@ -422,6 +429,36 @@ module afs_tb;
     end
   end
 
+  // Coefficient loads that wait on a read of their word, as the reference model sees them, and the
+  // waits of two cycles or more, which only a word read in two cycles in a row gives.
+  int load_waits = 0;
+  int long_load_waits = 0;
+  int load_wait_cycles = 0;
+
+  always @(posedge clk) begin
+    if (model.coef_load_valid && !model.coef_load_done) begin
+      load_wait_cycles++;
+      load_waits += load_wait_cycles == 1 ? 1 : 0;
+      long_load_waits += load_wait_cycles == 2 ? 1 : 0;
+    end else begin
+      load_wait_cycles = 0;
+    end
+  end
+
+  // Fullest write queue of input 1 and its lost offers, as the reference model sees them.
+  bit queue_watch = 0;
+  int queue_most = 0;
+  int queue_lost = 0;
+  int queue_wraps = 0;
+
+  always @(posedge clk) begin
+    if (queue_watch) begin
+      queue_most = int'(model.queue_count[1]) > queue_most ? int'(model.queue_count[1]) : queue_most;
+      queue_lost += model.offer_lost[1] ? 1 : 0;
+      queue_wraps += model.writer_pop[1] && model.queue_head[1] == 4'(11) ? 1 : 0;
+    end
+  end
+
   // procedures
 
   logic [31:0] coefficients [0:1023];
@@ -514,6 +551,9 @@ module afs_tb;
     logic [31:0] word;
     logic [17:0] c;
     logic [13:0] d;
+    real period_before;
+    period_before = reg_period_ns;
+    reg_period_ns = load_reg_period_ns;
     regs.write(REG_COEF_ADDR, 32'd0);
     for (int i = 0; i < 1024; i++) begin
       word = coefficients[i];
@@ -528,7 +568,9 @@ module afs_tb;
       end
     end
     regs.expect_value(REG_COEF_ADDR, 32'd0, 32'h3FF, "COEF_ADDR after a full table");
-    $display("%0.3f ns: %0s coefficient table loaded", $realtime, negate ? "negated" : "plain");
+    reg_period_ns = period_before;
+    $display("%0.3f ns: %0s coefficient table loaded with reg_clk at %0.1f ns", $realtime,
+             negate ? "negated" : "plain", load_reg_period_ns);
   endtask
 
   longint enabled_at;
@@ -755,6 +797,55 @@ module afs_tb;
     expect_counter(REG_DROPPED, 0, "DROPPED0");
     expect_counter(REG_DROPPED + 1, 0, "DROPPED1");
     expect_counter(REG_TIMING, 0, "TIMING");
+    load_against_reads();
+  endtask
+
+  // Reload one coefficient word while the engine reads it. Both inputs restart 12 samples above a
+  // target of 60 with proportional and integral shifts of 15 and 31, so that the step stays just
+  // above 1.0 and every channel stays at phase 0, where it reads tap 30, phase 31 in tap cycles 15
+  // and 16 of each sample. A load that meets the first of these reads waits two cycles, and the
+  // output shows whether the read in the second cycle saw the old word.
+  task automatic load_against_reads();
+    localparam int WORD = 30 * 32 + 31;
+    logic [31:0] word;
+    int attempts;
+    int waits_before;
+    for (int c = 0; c < 32; c++) begin
+      sink.check_dc[c] = 0;
+      sink.check_ramp[c] = 0;
+    end
+    regs.write(REG_RATE, rate_word(60, 15, 31, 2));
+    write_control(control_word(1, 1, 1, 0, 0, 0));
+    `AFS_TB_UNTIL(sdi0.words.size() == 0 && sdi1.words.size() == 0)
+    write_control(control_word(1, 1, 1, 0));
+    sdi0.burst_left = 72;
+    sdi1.burst_left = 72;
+    wait_running(2'b11);
+    wait_ticks(1);
+    if (model.position[0][20:16] != 5'd0 || model.position[16][20:16] != 5'd0) begin
+      error($sformatf("channels 0 and 16 are at phases %0d and %0d, not 0", model.position[0][20:16],
+                      model.position[16][20:16]));
+    end
+    reg_period_ns = load_reg_period_ns;
+    waits_before = long_load_waits;
+    attempts = 0;
+    while (long_load_waits - waits_before < 3 && attempts < 1500) begin
+      word = coefficients[WORD];
+      word[31:14] = word[31:14] + (attempts[0] ? 18'd0 : 18'd16);
+      regs.write(REG_COEF_ADDR, 32'(WORD));
+      regs.write(REG_COEF_DATA, word);
+      attempts++;
+    end
+    regs.write(REG_COEF_ADDR, 32'(WORD));
+    regs.write(REG_COEF_DATA, coefficients[WORD]);
+    reg_period_ns = 20.0;
+    if (long_load_waits - waits_before < 3) begin
+      error($sformatf("only %0d of %0d loads of tap 30, phase 31 met its read in two cycles in a row",
+                      long_load_waits - waits_before, attempts));
+    end
+    $display("%0.3f ns: %0d of %0d loads of tap 30, phase 31 waited two cycles on its reads", $realtime,
+             long_load_waits - waits_before, attempts);
+    wait_ticks(2);
   endtask
 
   // Cut an access by reg_rst_n a number of reg_clk cycles after reg_req rises.
@@ -915,7 +1006,7 @@ module afs_tb;
     $display("%0.3f ns: access in the first cycle after rst_n served", $realtime);
   endtask
 
-  localparam int CORRECTED_WORDS [9] = '{4, 6, 7, 24, 25, 26, 27, 28, 29};
+  localparam int CORRECTED_WORDS [12] = '{4, 6, 7, 8, 12, 20, 24, 25, 26, 27, 28, 29};
 
   // Packet errors, input loss, delay-line overflow and each reset alone, both inputs stored.
   task automatic run_faults();
@@ -923,6 +1014,9 @@ module afs_tb;
     logic [31:0] count_before;
     logic [31:0] count_after;
     int cleared;
+    int crossfading_before;
+    int crossfading;
+    int response;
     bring_up(0, 0, 72, 8, 2, 0);
     start_inputs(300, -200, 72);
     sync.lag = 2;
@@ -930,6 +1024,16 @@ module afs_tb;
     play.arm(1);
     start_sync();
     wait_running(2'b11);
+
+    // Answer every read at the response-time budget of 400 cycles while both inputs crossfade at
+    // every event, which must leave OVERRUNS at 0.
+    // +response_cycles=N answers later, past the budget, to see the check fail.
+    response = RESPONSE_BUDGET;
+    void'($value$plusargs("response_cycles=%d", response));
+    store.delay_min = response;
+    store.delay_max = response;
+    crossfading_before = play.both_crossfading;
+    $display("%0.3f ns: store answers every read after %0d cycles", $realtime, response);
     wait_ticks(2);
 
     // Faults on input 0. Each group's faults fall on its consecutive packets, and a correct packet
@@ -966,7 +1070,8 @@ module afs_tb;
     sdi1.inject(3, FAULT_COVERED_AND_CS);
 
     // Every lane corrected in the block number, clock and check words, whose stored copies the
-    // checksum correction reads. Groups 1 and 2 start on opposite halves of a beat.
+    // checksum correction reads, and in the first word of three samples, 16 words from the block
+    // number and two check words. Groups 1 and 2 start on opposite halves of a beat.
     foreach (CORRECTED_WORDS[w]) begin
       for (int g = 1; g <= 2; g++) begin
         sdi0.inject_word(g, CORRECTED_WORDS[w]);
@@ -1021,6 +1126,18 @@ module afs_tb;
     expect_counter(REG_MISSING + 1, sdi1.missing, "MISSING1 after a gap of two packets");
     sdi1.burst_left = 72;
     wait_running(2'b11);
+
+    // end of the answers at the response-time budget
+    store.delay_min = 2;
+    store.delay_max = 24;
+    crossfading = play.both_crossfading - crossfading_before;
+    expect_counter(REG_OVERRUNS, 0, "OVERRUNS with the store at its response-time budget");
+    if (crossfading < 24) begin
+      error($sformatf("both inputs read two streams at only %0d ticks with the store at its response-time budget",
+                      crossfading));
+    end
+    $display("%0.3f ns: both inputs read two streams at %0d ticks with the store at its response-time budget",
+             $realtime, crossfading);
 
     // Counters clear on a write. An event may count again between the write and the read, and
     // CHECKSUM0 is left to show that writes elsewhere keep it.
@@ -1107,10 +1224,55 @@ module afs_tb;
     sdi1.forget_blocks();
     sdi1.burst_left = 72;
     wait_running(2'b11);
+    queue_full();
 
     port_resets();
     core_reset();
     expect_counter(REG_TIMING, 0, "TIMING");
+  endtask
+
+  // Send doubled packets back to back on both inputs, every other packet of each group being lost.
+  // Input 0 takes 8 of every 15.5 cycles, so input 1's queue gains half an entry a packet, wraps
+  // around and fills, and an offer to the full queue is dropped.
+  task automatic queue_full();
+    $display("%0.3f ns: doubled packets back to back on both inputs", $realtime);
+    regs.write(REG_DROPPED, 32'd0);
+    regs.write(REG_DROPPED + 1, 32'd0);
+    for (int k = 0; k < 12; k++) begin
+      for (int g = 1; g <= 4; g++) begin
+        sdi0.inject(g, FAULT_MISSING);
+        sdi0.inject(g, FAULT_NONE);
+        sdi1.inject(g, FAULT_MISSING);
+        sdi1.inject(g, FAULT_NONE);
+      end
+    end
+    sdi0.gaps = 0;
+    sdi1.gaps = 0;
+    sdi0.dense = 1;
+    sdi1.dense = 1;
+    sdi0.burst_left = 24;
+    sdi1.burst_left = 24;
+    queue_watch = 1;
+    `AFS_TB_UNTIL(sdi0.burst_left == 0 && sdi1.burst_left == 0 && sdi0.words.size() == 0 && sdi1.words.size() == 0)
+    wait_cycles(20);
+    queue_watch = 0;
+    $display("%0.3f ns: input 1's queue held up to %0d entries, wrapped %0d times and lost %0d offers", $realtime,
+             queue_most, queue_wraps, queue_lost);
+    if (queue_most != 12 || queue_lost == 0 || queue_wraps == 0) begin
+      error("input 1's write queue was not driven full and round");
+    end
+    sdi0.dense = 0;
+    sdi1.dense = 0;
+    sdi0.gaps = 1;
+    sdi1.gaps = 1;
+    wait_cycles(200);
+    expect_counter(REG_DROPPED, 0, "DROPPED0 after doubled packets back to back");
+    expect_counter(REG_DROPPED + 1, queue_lost, "DROPPED1 after doubled packets back to back");
+    sdi0.forget_blocks();
+    sdi1.forget_blocks();
+    sdi0.burst_left = 72;
+    sdi1.burst_left = 72;
+    wait_running(2'b11);
   endtask
 
   // Drops, repeats and slips during crossfades on both inputs, with input rates 1% off.
@@ -1627,6 +1789,8 @@ module afs_tb;
     endcase
     $display("%0.3f ns: %0s done after %0d cycles, %0d register accesses and %0d requests checked", $realtime, test,
              cycle, regs.accesses, play.requests_checked);
+    $display("%0.3f ns: %0d reads of words never written, answered with the address pattern", $realtime,
+             store.unwritten_reads);
     foreach (port_mismatches[name]) begin
       $display("%0d mismatches on %0s", port_mismatches[name], name);
     end

@@ -63,6 +63,7 @@ package afs_tb_pkg;
   localparam int TICK_PAIR = 3375;
   localparam int TICK_FIRST = 1687;
   localparam int DRAIN_CYCLES = 4096;
+  localparam int RESPONSE_BUDGET = 400;
 
   // core cycle count, kept by the top level
   longint cycle = 0;

@@ -116,6 +116,9 @@ module afs_tb_play (
   logic [7:0] held_first;
   logic [7:0] held_newest;
 
+  // ticks at which both inputs added a set of 32 requests
+  int both_crossfading = 0;
+
   // reporting
   longint stall_limit = 2 * TICK_PAIR;
   bit armed [2];
@@ -327,7 +330,9 @@ module afs_tb_play (
     int sure;
     int maybe;
     int length;
+    int full_reads;
     ticks++;
+    full_reads = 0;
     for (int i = 0; i < 2; i++) begin
       if (state[i] == PLAYING && !effective_direct[i]) begin
         set.frame = frame[i];
@@ -369,6 +374,7 @@ module afs_tb_play (
           end
           pending[i].push_back(set);
           drop_empty(i);
+          full_reads += set.new_read && set.old_read ? 1 : 0;
         end
 
         // run on into the next frame once every sample of this one has played
@@ -396,6 +402,9 @@ module afs_tb_play (
           end
         end
       end
+    end
+    if (full_reads == 2) begin
+      both_crossfading++;
     end
     for (int i = 0; i < 2; i++) begin
       if (switch_ticks[i] > 0) begin

@@ -441,9 +441,12 @@
     `AFS_TB_UNTIL(sink.count[17] > 34 && sink.count[29] > 34)
     write_control(control_word(1, 0, 1, 3));
 
-    // drop to the newest whole frame and repeat it at once: its next frame is unwritten, so the old
-    // stream is the held value, which is 0 while every set so far was in a fade
+    // Drop to the newest whole frame and repeat it at once. Its next frame is unwritten, so the old
+    // stream is the held value, which is 0 while every set so far was in a fade. The case starts
+    // just after a frame of input 0 begins, so that no frame ends before the repeat acts.
     sync.skip[0] = 8;
+    newest = play.newest[0];
+    `AFS_TB_WITHIN(play.newest[0] != newest, 2 * sync.period, "the next frame of input 0")
     wait_cycles(TICK_PAIR);
     at = play.next_tick(cycle + 200) + 400;
     newest = play.newest[0];

@@ -22,6 +22,7 @@ module afs_tb_sdi #(
   int frame_samples = 8;
   longint frame_period = 0;
   bit single = 0;
+  bit dense = 0;
 
   // line timing in 1/256 cycle
   longint now = 0;
@@ -348,8 +349,12 @@ module afs_tb_sdi #(
       next_line += line_period;
     end
 
-    // A burst sends whole lines at once, so the frame tags advance with the audio.
-    if (active && burst_left > 0 && words.size() < 64) begin
+    // A burst sends whole lines at once, so the frame tags advance with the audio. A dense burst
+    // sends packets alone, with no timing reference between them.
+    if (active && burst_left > 0 && words.size() < 64 && dense) begin
+      push_sample();
+      burst_left--;
+    end else if (active && burst_left > 0 && words.size() < 64) begin
       push_line(1'b1);
       burst_left -= single ? 1 : 2;
       next_frame -= frame_period > 0 ? line_period : 0;

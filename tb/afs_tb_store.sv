@@ -50,6 +50,7 @@ module afs_tb_store (
   int          stale_delivered = 0;
   int          writes [2];
   int          requests [2];
+  int          unwritten_reads = 0;
 
   // core reset and drain time
   bit          in_reset = 1;
@@ -96,6 +97,12 @@ module afs_tb_store (
       expect_dc[c] = 0;
     end
   end
+
+  // A word never written reads as a loud negative sample made from its address, so that a stale
+  // read is heard at the output and told apart from silence. A word written long ago keeps its value.
+  function automatic logic [63:0] unwritten_word(logic [23:0] address);
+    return {address, 16'd0, 4'hA, address[19:0]};
+  endfunction
 
   function automatic int pending_count();
     return pending_tag.size();
@@ -184,7 +191,8 @@ module afs_tb_store (
         rq_budget--;
       end
       pending_tag.push_back(fs_rq_tag);
-      pending_data.push_back(memory.exists(fs_rq_addr) ? memory[fs_rq_addr] : 64'd0);
+      pending_data.push_back(memory.exists(fs_rq_addr) ? memory[fs_rq_addr] : unwritten_word(fs_rq_addr));
+      unwritten_reads += memory.exists(fs_rq_addr) ? 0 : 1;
       pending_due.push_back(cycle + longint'($urandom_range(delay_max, delay_min)));
       pending_sent.push_back(cycle);
       pending_stale.push_back(1'b0);
