@@ -312,3 +312,4 @@ The records below say what each run decided.
    signoff
    gatesim_seed2
    rtl_compare
+   testbench
