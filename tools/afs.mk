@@ -130,53 +130,66 @@ CELL_GDS := $(LIBERTY_DIR)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(LIBERTY_DIR)/sky130_sram_macros/gds/$(SRAM_NAME).gds
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+DEF2GDS = $(KLAYOUT_PYTHON) scripts/def2gds.py --top afs --tech $(PLATFORM_DIR)/sky130hd.lyt \
+  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+  $(KIT_DIR)/$(SRAM_NAME).lef --gds $(CELL_GDS) $(SRAM_GDS)
 gds: $(FLOW_DIR)/afs.gds
 $(FLOW_DIR)/afs.gds: $(FLOW_DIR)/08_final.odb scripts/def2gds.py
-	$(call logged,$(KLAYOUT_PYTHON) scripts/def2gds.py --def $(FLOW_DIR)/08_final.def --top afs \
-	  --tech $(PLATFORM_DIR)/sky130hd.lyt \
-	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
-	  $(KIT_DIR)/$(SRAM_NAME).lef --gds $(CELL_GDS) $(SRAM_GDS) --out $@,$(FLOW_DIR)/gds.log)
+	$(call logged,$(DEF2GDS) --def $(FLOW_DIR)/08_final.def --out $@,$(FLOW_DIR)/gds.log)
 	@tail -3 $(FLOW_DIR)/gds.log
 
 layout: gds
 
-# Hand-off views from the routed design. Each corner's timing view is written in a session of
-# its own, from constraints without the driving cells.
+# Hand-off views of each revision, from its routed design, into a folder of its own. Each
+# corner's timing view is written in a session of its own, from constraints without the driving
+# cells.
 MODES := func shift
-HANDOFF_GDS := $(HANDOFF_DIR)/afs.gds
-HANDOFF_LEF := $(HANDOFF_DIR)/afs.lef
-HANDOFF_LIB := $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/afs_$(corner).lib)
-HANDOFF_NETLIST := $(HANDOFF_DIR)/afs.v
-HANDOFF_SPEF := $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/afs_$(corner).spef)
-HANDOFF_SDC := $(foreach mode,$(MODES),$(HANDOFF_DIR)/afs_$(mode).sdc)
+HANDOFF_REVISIONS := afs afs_eco
 .PHONY: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc
-handoff-gds: $(HANDOFF_GDS)
-handoff-lef: $(HANDOFF_LEF)
-handoff-lib: $(HANDOFF_LIB)
-handoff-netlist: $(HANDOFF_NETLIST)
-handoff-spef: $(HANDOFF_SPEF)
-handoff-sdc: $(HANDOFF_SDC)
-handoff: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc
-	@ls -l $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIB) $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_SDC)
 
-$(HANDOFF_GDS): $(FLOW_DIR)/afs.gds
-	@mkdir -p $(dir $@)
-	cp $< $@
-$(HANDOFF_NETLIST): $(FLOW_DIR)/08_final.odb
-	@mkdir -p $(dir $@)
-	cp $(FLOW_DIR)/08_final.v $@
-$(HANDOFF_DIR)/afs_%.spef: $(FLOW_DIR)/08_final.odb
-	@mkdir -p $(dir $@)
-	cp $(FLOW_DIR)/08_final.$*.spef $@
-$(HANDOFF_DIR)/views.sdc: constraints/func.sdc
-	@mkdir -p $(dir $@)
-	grep -v '^set_driving_cell' $< > $@
-$(HANDOFF_DIR)/afs_%.lib: $(FLOW_DIR)/08_final.odb $(HANDOFF_DIR)/views.sdc flow/views.tcl
-	$(call logged,FLOW_CORNER=$* $(LAYPNR) -exit flow/views.tcl,$(HANDOFF_DIR)/views_$*.log)
-$(HANDOFF_LEF): $(FLOW_DIR)/08_final.odb flow/abstract.tcl
-	$(call logged,$(LAYPNR) -exit flow/abstract.tcl,$(HANDOFF_DIR)/abstract.log)
-$(HANDOFF_DIR)/afs_%.sdc: $(FLOW_DIR)/08_final.odb constraints/%.sdc flow/mode_view.tcl
-	$(call logged,FLOW_CORNER=ss FLOW_MODE=$* $(LAYPNR) -exit flow/mode_view.tcl,$(HANDOFF_DIR)/mode_$*.log)
+# Rules for one revision: its name and the folder of its final layout
+define handoff_rules
+$(1)_HANDOFF := $(HANDOFF_DIR)/$(1)
+$(1)_GDS := $$($(1)_HANDOFF)/afs.gds
+$(1)_LEF := $$($(1)_HANDOFF)/afs.lef
+$(1)_LIB := $$(foreach corner,$(CORNERS),$$($(1)_HANDOFF)/afs_$$(corner).lib)
+$(1)_NETLIST := $$($(1)_HANDOFF)/afs.v
+$(1)_SPEF := $$(foreach corner,$(CORNERS),$$($(1)_HANDOFF)/afs_$$(corner).spef)
+$(1)_SDC := $$(foreach mode,$(MODES),$$($(1)_HANDOFF)/afs_$$(mode).sdc)
+$(1)_VIEWS := $$($(1)_GDS) $$($(1)_LEF) $$($(1)_LIB) $$($(1)_NETLIST) $$($(1)_SPEF) $$($(1)_SDC)
+$(1)_ENV := VIEW_SOURCE=$(2) VIEW_DIR=$$($(1)_HANDOFF)
+
+.PHONY: handoff-$(1)
+handoff-$(1): $$($(1)_VIEWS)
+	@ls -l $$^
+handoff-gds: $$($(1)_GDS)
+handoff-lef: $$($(1)_LEF)
+handoff-lib: $$($(1)_LIB)
+handoff-netlist: $$($(1)_NETLIST)
+handoff-spef: $$($(1)_SPEF)
+handoff-sdc: $$($(1)_SDC)
+
+$$($(1)_GDS): $(2)/afs.gds
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+$$($(1)_NETLIST): $(2)/08_final.odb
+	@mkdir -p $$(dir $$@)
+	cp $(2)/08_final.v $$@
+$$($(1)_HANDOFF)/afs_%.spef: $(2)/08_final.odb
+	@mkdir -p $$(dir $$@)
+	cp $(2)/08_final.$$*.spef $$@
+$$($(1)_HANDOFF)/views.sdc: constraints/func.sdc
+	@mkdir -p $$(dir $$@)
+	grep -v '^set_driving_cell' $$< > $$@
+$$($(1)_HANDOFF)/afs_%.lib: $(2)/08_final.odb $$($(1)_HANDOFF)/views.sdc flow/views.tcl
+	$$(call logged,$$($(1)_ENV) FLOW_CORNER=$$* $(LAYPNR) -exit flow/views.tcl,$$($(1)_HANDOFF)/views_$$*.log)
+$$($(1)_LEF): $(2)/08_final.odb flow/abstract.tcl
+	$$(call logged,$$($(1)_ENV) $(LAYPNR) -exit flow/abstract.tcl,$$($(1)_HANDOFF)/abstract.log)
+$$($(1)_HANDOFF)/afs_%.sdc: $(2)/08_final.odb constraints/%.sdc flow/mode_view.tcl
+	$$(call logged,$$($(1)_ENV) FLOW_CORNER=ss FLOW_MODE=$$* $(LAYPNR) -exit flow/mode_view.tcl,$$($(1)_HANDOFF)/mode_$$*.log)
+endef
+
+handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
 # Netlist of the placed design, without taps, for the equivalence check
 placed-netlist: $(FLOW_DIR)/04_place.v
@@ -227,22 +240,28 @@ $(EQUIV_IN)/stages: $(SYNTH_NETLIST)
 	@rm -rf $@ && mkdir -p $(dir $@)
 	cp -r $(SYNTH_DIR)/stages $@
 
-# Fill in the job file, rewriting it only when the settings change
-$(EQUIV_DIR)/job.yaml: tools/equiv.yaml.in FORCE
+# Fill in the job file for a netlist, rewriting it only when the settings change
+define equiv_job
 	@mkdir -p $(dir $@)
 	@sed -e 's|@CELL_LIB@|$(CELL_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' \
-	  -e 's|@BUDGET@|$(EQUIV_BUDGET)|' $< > $@.new
+	  -e 's|@BUDGET@|$(EQUIV_BUDGET)|' -e 's|@NETLIST@|$(1)|' $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: settings changed"; fi
+endef
+$(EQUIV_DIR)/job.yaml: tools/equiv.yaml.in FORCE
+	$(call equiv_job,afs_placed.v)
 
 # The checker refuses a path through a symbolic link, and build/ is one, so it runs in the real
 # folder with its inputs one level below. Only exit 0 passes, and exit 2 (no answer) fails like a
 # difference.
-equiv: $(EQUIV_IN)/afs_ref.v $(EQUIV_IN)/afs_placed.v $(EQUIV_IN)/stages $(EQUIV_DIR)/job.yaml
-	@echo "$(EQCHECK) --config job.yaml > $(EQUIV_DIR)/eqcheck.out"
-	@cd "$$(realpath $(EQUIV_DIR))" && rm -f report.json eqcheck.log eqcheck.out || exit 1; \
+define equiv_run
+	@echo "$(EQCHECK) --config job.yaml > $(1)/eqcheck.out"
+	@cd "$$(realpath $(1))" && rm -f report.json eqcheck.log eqcheck.out || exit 1; \
 	  $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	  grep -E 'Verdict|diagnosis' eqcheck.out; \
 	  [ $$status -eq 0 ] || { echo "FAIL: equivalence, exit $$status"; exit 1; }
+endef
+equiv: $(EQUIV_IN)/afs_ref.v $(EQUIV_IN)/afs_placed.v $(EQUIV_IN)/stages $(EQUIV_DIR)/job.yaml
+	$(call equiv_run,$(EQUIV_DIR))
 	@echo "equiv: PASS"
 
 # Picture of the placed design: OpenROAD draws the DEF that laypnr wrote at 1 um a pixel, where
@@ -262,3 +281,117 @@ routed-image: $(FLOW_DIR)/08_final.odb flow/image.tcl
 	@ls -l doc/images/routed.png
 
 FORCE:
+
+# ECO revision: the patch applied to a copy of the sources, synthesized by the same script in
+# that copy, then a layout stage on the base's final database
+ECO_PATCH ?= eco/guard.patch
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_NETLIST := $(ECO_SYNTH_DIR)/afs.v
+ECO_COPIED := rtl tb tests constraints
+ECO_COPIED_FILES := $(shell find $(ECO_COPIED) -type f 2>/dev/null)
+
+.PHONY: eco-src eco-synth eco eco-gds
+
+# Fresh copy with the patch applied; the patch must apply cleanly. The stamp holds what synthesis
+# reads, so that a change to a testbench alone leaves the ECO's layout alone.
+eco-src: $(ECO_SRC)/patch.inputs
+$(ECO_SRC)/patch.inputs: $(ECO_PATCH) $(ECO_COPIED_FILES)
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	patch -p1 --forward --batch -d $(ECO_SRC) < $(ECO_PATCH)
+	@find $(ECO_SRC) -name '*.orig' -delete
+	@cd $(ECO_SRC) && find rtl constraints -type f | sort | xargs sha256sum > patch.inputs
+
+eco-synth: $(ECO_NETLIST)
+$(ECO_SYNTH_DIR)/synth.inputs: $(ECO_SRC)/patch.inputs tools/synth.tcl FORCE
+	$(call stamp,$(GATESYN))
+$(ECO_NETLIST): $(ECO_SYNTH_DIR)/synth.inputs
+	@mkdir -p $(ECO_SYNTH_DIR)
+	$(call logged,cd $(ECO_SRC) && $(GATESYN) $(CURDIR)/tools/synth.tcl $(CURDIR)/$(ECO_SYNTH_DIR),$(CURDIR)/$(ECO_SYNTH_DIR)/synth.log)
+	@grep -E '^(cells|registers|area|worst slack)' $(ECO_SYNTH_DIR)/results.txt
+
+# Patch for the base's final netlist: cones copied from the new netlist, rewired pins and swept
+# gates, checked by simulation against every register and macro input of the new netlist
+ECO_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(KIT_DIR)/$(SRAM_NAME).lef
+ECO_DIFF = $(PYTHON) scripts/eco_diff.py --new $(ECO_NETLIST) --liberty $(CELL_LIB) --lef $(ECO_LEFS) \
+  --inserted 'scan_out*' --patch $(ECO_PATCH) --rtl $(ECO_SRC)/rtl
+$(ECO_FLOW_DIR)/patch.txt: $(ECO_NETLIST) $(FLOW_DIR)/08_final.odb scripts/eco_diff.py
+	$(call logged,$(ECO_DIFF) --base $(FLOW_DIR)/08_final.v --out $@,$(ECO_FLOW_DIR)/patch.log)
+	@grep -E 'changed|flops,' $(ECO_FLOW_DIR)/patch.log
+
+# Edits on the base's final database up to the incremental global route, then detailed route
+# with antenna repair, then fill and the final views, each from the database before
+eco: $(ECO_FLOW_DIR)/08_final.odb
+$(ECO_FLOW_DIR)/eco_5_grt.inputs: $(ECO_FLOW_DIR)/patch.txt $(FLOW_DIR)/08_final.odb flow/eco/edit.tcl flow/scan.tcl $(FLOW_SETUP) FORCE
+	$(call stamp,$(LAYPNR))
+$(ECO_FLOW_DIR)/eco_5_grt.odb: $(ECO_FLOW_DIR)/eco_5_grt.inputs
+	$(call logged,$(LAYPNR) -exit flow/eco/edit.tcl,$(ECO_FLOW_DIR)/eco_edit.log)
+	@grep -E '^eco: .*(added|routed again|chain)' $(ECO_FLOW_DIR)/eco_edit.log
+
+$(ECO_FLOW_DIR)/eco_6_route.inputs: $(ECO_FLOW_DIR)/eco_5_grt.odb flow/eco/route.tcl $(FLOW_SETUP) FORCE
+	$(call stamp,$(LAYPNR))
+$(ECO_FLOW_DIR)/eco_6_route.odb: $(ECO_FLOW_DIR)/eco_6_route.inputs
+	$(call logged,$(LAYPNR) -exit flow/eco/route.tcl,$(ECO_FLOW_DIR)/eco_route.log)
+	@grep -E '^eco route:' $(ECO_FLOW_DIR)/eco_route.log
+
+$(ECO_FLOW_DIR)/08_final.inputs: $(ECO_FLOW_DIR)/eco_6_route.odb flow/eco/finish.tcl $(FLOW_SETUP) FORCE
+	$(call stamp,$(LAYPNR))
+$(ECO_FLOW_DIR)/08_final.odb: $(ECO_FLOW_DIR)/08_final.inputs
+	$(call logged,$(LAYPNR) -exit flow/eco/finish.tcl,$(ECO_FLOW_DIR)/08_final.log)
+	@echo "eco: base | ECO" && paste -d '|' <(head -7 $(FLOW_DIR)/08_final.timing.txt) <(head -7 $(ECO_FLOW_DIR)/08_final.timing.txt)
+	@sed 's/^/eco: cells and nets /' $(ECO_FLOW_DIR)/eco_counts.txt
+$(ECO_FLOW_DIR)/08_final.v $(ECO_FLOW_DIR)/08_final.def: $(ECO_FLOW_DIR)/08_final.odb
+
+eco-gds: $(ECO_FLOW_DIR)/afs.gds
+$(ECO_FLOW_DIR)/afs.gds: $(ECO_FLOW_DIR)/08_final.odb scripts/def2gds.py
+	$(call logged,$(DEF2GDS) --def $(ECO_FLOW_DIR)/08_final.def --out $@,$(ECO_FLOW_DIR)/gds.log)
+	@tail -3 $(ECO_FLOW_DIR)/gds.log
+
+# Equivalence of the ECO's routed netlist with the patched RTL, as for the base
+ECO_EQUIV_DIR := $(ECO_DIR)/equiv
+ECO_EQUIV_IN := $(ECO_EQUIV_DIR)/in
+.PHONY: equiv-eco
+$(ECO_EQUIV_IN)/afs_ref.v: $(ECO_SRC)/patch.inputs
+	@mkdir -p $(ECO_EQUIV_IN)
+	$(call logged,$(GATESYN) ref --top afs --lib $(CELL_LIB) --lib $(SRAM_LIB) \
+	  $(addprefix --remove-port ,$(SCAN_OUTPUTS)) --findings $(ECO_EQUIV_DIR)/findings.txt --threads $(EQUIV_THREADS) \
+	  -o $@ $(ECO_SRC)/rtl/afs_pkg.sv $$(ls $(ECO_SRC)/rtl/*.sv | grep -v '/afs_pkg.sv$$'),$(ECO_EQUIV_DIR)/reference.log)
+$(ECO_EQUIV_IN)/afs_routed.v: $(ECO_FLOW_DIR)/08_final.v tools/strip_ports.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) tools/strip_ports.py $< $@ $(SCAN_OUTPUTS)
+$(ECO_EQUIV_IN)/stages: $(ECO_NETLIST)
+	@rm -rf $@ && mkdir -p $(dir $@)
+	cp -r $(ECO_SYNTH_DIR)/stages $@
+$(ECO_EQUIV_DIR)/job.yaml: tools/equiv.yaml.in FORCE
+	$(call equiv_job,afs_routed.v)
+equiv-eco: $(ECO_EQUIV_IN)/afs_ref.v $(ECO_EQUIV_IN)/afs_routed.v $(ECO_EQUIV_IN)/stages $(ECO_EQUIV_DIR)/job.yaml
+	$(call equiv_run,$(ECO_EQUIV_DIR))
+	@echo "equiv-eco: PASS"
+
+# The ECO's routed netlist against its synthesized one by simulation, from the same random
+# register values; a screen ahead of the equivalence check, not a proof
+.PHONY: eco-verify
+eco-verify: $(ECO_FLOW_DIR)/08_final.odb scripts/eco_diff.py
+	$(call checked,$(ECO_DIFF) --base $(ECO_FLOW_DIR)/08_final.v --verify,$(ECO_FLOW_DIR)/eco_verify.log)
+
+# Cells added, moved and resized, nets routed again, and the power grid, against the base
+.PHONY: eco-compare
+eco-compare: $(ECO_FLOW_DIR)/08_final.odb $(FLOW_DIR)/08_final.odb scripts/eco_compare.py
+	$(call checked,$(PYTHON) scripts/eco_compare.py $(FLOW_DIR)/08_final.def $(ECO_FLOW_DIR)/08_final.def \
+	  --max-changed 250 --report $(ECO_FLOW_DIR)/eco_compare.txt,$(ECO_FLOW_DIR)/eco_compare.log)
+
+# Clock tree and floorplan checks on the ECO's final layout, whose tree has the new flops as sinks
+.PHONY: clock-report-eco floorplan-check-eco
+clock-report-eco: $(ECO_FLOW_DIR)/08_final.odb
+	$(call checked,STAGE_DIR=$(ECO_FLOW_DIR) CLOCK_STAGE=08_final $(LAYPNR) -exit scripts/clock_report.tcl,$(ECO_FLOW_DIR)/08_final.clock.log)
+floorplan-check-eco: $(ECO_FLOW_DIR)/08_final.odb
+	$(call checked,STAGE_DIR=$(ECO_FLOW_DIR) CHECK_STAGE=08_final CHECK_FLOORPLAN=$(FLOW_DIR)/01_floorplan.def \
+	  CHECK_CHAIN_SPREAD=$$(( $$(grep -c '^flop ' $(ECO_FLOW_DIR)/patch.txt) + 1 )) \
+	  $(LAYPNR) -exit scripts/check_floorplan.tcl,$(ECO_FLOW_DIR)/08_final.floorplan.log)
+
+# Hand-off rules of both revisions, once the ECO's folders are known
+$(eval $(call handoff_rules,afs,$(FLOW_DIR)))
+$(eval $(call handoff_rules,afs_eco,$(ECO_FLOW_DIR)))

@@ -12,6 +12,7 @@ SCAN_NETLIST ?= $(FLOW_DIR)/04_place.v
 XCHECK_NETLIST ?= $(FLOW_DIR)/04_place.v
 ROUTED_NETLIST ?= $(FLOW_DIR)/08_final.v
 SCAN_SPREAD ?= 1
+SCAN_LENGTHS ?=
 SCAN_LOG = $(SCAN_DIR)/$(notdir $(basename $(SCAN_NETLIST))).log
 XCHECK_LOG = $(XCHECK_DIR)/$(notdir $(basename $(XCHECK_NETLIST))).log
 SCAN_BROKEN = $(SCAN_DIR)/$(notdir $(basename $(SCAN_NETLIST))).broken
@@ -48,10 +49,16 @@ endef
 
 .PHONY: scan-flush scan-flush-broken xcheck xcheck-netlist xcheck-mutant
 
-# Scan shift through every chain of a netlist
-scan-flush: $(SCAN_NETLIST) tb/scan_flush_tb.sv
+# Chain lengths traced through a netlist
+%.lengths: %.v scripts/scan_lengths.py scripts/break_scan_chains.py
+	$(PYTHON) scripts/scan_lengths.py $< $@
+
+# Scan shift through every chain of a netlist, each chain held to the length that SCAN_LENGTHS
+# traced where it is given, as for the ECO revision
+scan-flush: $(SCAN_NETLIST) tb/scan_flush_tb.sv $(SCAN_LENGTHS)
 	$(call simulated,$(GATE_SIM) $(SCAN_NETLIST) tb/scan_flush_tb.sv --top scan_flush_tb --seed 1 \
-	  +flops=$(call SCAN_FLOPS,$(SCAN_NETLIST)) +spread=$(SCAN_SPREAD),$(SCAN_LOG),scan flush)
+	  +flops=$(call SCAN_FLOPS,$(SCAN_NETLIST)) +spread=$(SCAN_SPREAD) \
+	  $(if $(SCAN_LENGTHS),+lengths=$$(cat $(SCAN_LENGTHS))),$(SCAN_LOG),scan flush)
 	@echo "scan-flush: PASS on $(SCAN_NETLIST)"
 
 # The same on a copy with two chains broken, which must fail on exactly those chains
@@ -73,6 +80,13 @@ scan-flush-broken: $(SCAN_BROKEN).v tb/scan_flush_tb.sv
 xcheck: $(RTL_SOURCES) $(XCHECK_BENCH)
 	$(call simulated,$(GATE_SIM) $(RTL_ORDERED) $(XCHECK_BENCH) --top xcheck_tb --seed 1,$(XCHECK_DIR)/rtl.log,xcheck)
 	@echo "xcheck: PASS on the RTL"
+
+# The same on the ECO's patched RTL
+ECO_RTL_ORDERED = $(ECO_SRC)/rtl/afs_pkg.sv $(filter-out %/afs_pkg.sv,$(wildcard $(ECO_SRC)/rtl/*.sv))
+.PHONY: xcheck-eco
+xcheck-eco: $(ECO_SRC)/patch.inputs
+	$(call simulated,$(GATE_SIM) $(ECO_RTL_ORDERED) $(addprefix $(ECO_SRC)/,$(XCHECK_BENCH)) --top xcheck_tb --seed 1,$(XCHECK_DIR)/eco_rtl.log,xcheck)
+	@echo "xcheck: PASS on the ECO's RTL"
 
 # The same on a netlist
 xcheck-netlist: $(XCHECK_NETLIST) $(XCHECK_BENCH)
