@@ -26,7 +26,7 @@ check-lock:
 # Flow through global placement, its checks, equivalence and the early sign-off check
 flow-ci: flow-checks floorplan-check equiv early
 
-# Every stage to GDS, the sign-off command and the project's own checks. It runs
+# Both revisions to GDS, the sign-off command and the project's own checks on each. It runs
 # outside CI and needs up to 30 GB. The recipe leaves out $(MAKE) on purpose, since make runs such
 # a line even under -n, and the script calls make itself.
 signoff:

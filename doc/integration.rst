@@ -17,7 +17,10 @@ Hand-off views
 
 Every view is built for both revisions, from the routed database of each,
 and comes with that revision's sign-off results. ``make handoff`` writes the
-views into ``build/handoff/``, and each view has a target of its own.
+views of the base revision into ``build/handoff/afs/`` and those of the ECO
+revision into ``build/handoff/afs_eco/``, with the same file names in both.
+``make handoff-afs`` and ``make handoff-afs_eco`` build one revision, and each
+view has a target of its own that builds it for both.
 
 .. list-table::
    :header-rows: 1
@@ -53,9 +56,10 @@ views into ``build/handoff/``, and each view has a target of its own.
 The SRAM has a typical view only, so timing inside the block that passes
 through an SRAM rests on a derated typical model and is an estimate.
 
-The base revision's views have been built from run final-6, which is not
-signed off and misses the clock insertion limit (Runs, Clock tree and
-routing). The ECO revision's views have not been built.
+The views of both revisions have been built, the base revision's from a final
+layout with the figures of run final-10 and the ECO revision's from run eco-1
+(Runs, ECO revision). Neither revision is signed off, and both miss the clock
+insertion limit with the same tree (Runs, Clock tree and routing).
 
 
 Clocks and resets

@@ -2,9 +2,9 @@ Toulonet-AFS sign-off
 =====================
 
 Toulonet-AFS is signed off when one run of ``make signoff`` from a clean
-checkout gives SIGNOFF PASS and every check of the project's own passes. The
-ECO revision joins the run once it exists. The sign-off command judges the RTL, the testbench, timing, the
-layout and the decks. The project adds the checks that the command does not
+checkout gives SIGNOFF PASS for both revisions and every check of the
+project's own passes on both. The sign-off command judges the RTL, the
+testbench, timing, the layout and the decks. The project adds the checks that the command does not
 make: a scan shift through every chain, a four-state simulation in which no
 control output is unknown after reset, the clock tree's insertion delay and
 skew, and the floorplan check.
@@ -37,10 +37,18 @@ to 30 GB, so the run is made outside CI.
      - ``make power-sources``: the IR check's feed points at the met5 strap
        ends, from the routed DEF, into ``signoff/afs.power.toml``
      - the file is written; a change from the committed one shows in git
+   * - ``eco-gds``
+     - ``make eco-gds``: the ECO revision's synthesis, its stage on the base's
+       final database and its GDS (runs only when ``gds`` passed)
+     - the GDS is written
    * - ``afs``
      - ``signoff run signoff/afs.toml --out build/signoff``, every check in
        both modes at every corner
      - the verdict is SIGNOFF PASS (OPEN counts as a miss)
+   * - ``afs_eco``
+     - ``signoff run signoff/afs_eco.toml --out build/signoff``, the same for
+       the ECO revision, with its ``[frozen]`` table and its own goals
+     - the verdict is SIGNOFF PASS
    * - ``xcheck``
      - the four-state check on the RTL
      - no control output is unknown
@@ -57,6 +65,26 @@ to 30 GB, so the run is made outside CI.
      - ``make floorplan-check``
      - utilization, keep-outs, pin sides, macros, chains and routing layers
        hold to the plan
+   * - ``eco-xcheck``, ``eco-scan-flush``, ``eco-xcheck-netlist``,
+       ``eco-clock-report``, ``eco-floorplan-check``
+     - the same checks on the ECO revision's RTL and routed netlist
+       (``build/eco/flow/08_final.v``), the clock report and the floorplan
+       check on its final layout
+     - as for the base, except that each scan chain must have the length
+       traced in the netlist and the floorplan check lets the chains differ
+       by the flops that the ECO added
+   * - ``eco-compare``
+     - ``make eco-compare``: the ECO's final DEF against the base's
+     - at most 250 cells added and moved together, and every supply shape
+       of the power grid unchanged on every layer
+   * - ``eco-verify``
+     - ``make eco-verify``: the ECO's routed netlist simulated against its
+       synthesized netlist from the same random register values
+     - every register and SRAM input and every output agrees, over 163,840
+       patterns; a screen, not a proof
+   * - ``eco-equiv``
+     - ``make equiv-eco``: the ECO's routed netlist against the patched RTL
+     - the equivalence checker proves them equal
 
 You can run any of the project's checks alone with its make target. Each
 simulation writes its log to ``build/scan`` or ``build/xcheck`` and shows the
@@ -98,7 +126,9 @@ scan flops in the netlist.
        fail on exactly those two chains and pass the other six.
 
 When a revision adds flops to some chains only, as the ECO revision does, set
-``SCAN_SPREAD`` to the largest distance from the mean that it allows.
+``SCAN_LENGTHS`` to a file of the chain lengths traced through the netlist
+(``make build/eco/flow/08_final.lengths`` writes it). Each chain must then have
+exactly its traced length, in place of the rule on the mean.
 
 
 Four-state check after reset

@@ -1,7 +1,10 @@
 # Toulonet-AFS abstract
 
 source flow/setup.tcl
-set handoff_dir build/handoff
+
+# Revision: the folder of its final layout and its hand-off folder
+set flow_dir $::env(VIEW_SOURCE)
+set handoff_dir $::env(VIEW_DIR)
 file mkdir $handoff_dir
 
 read_db $flow_dir/08_final.odb

@@ -4,7 +4,10 @@
 # name the register whose clock arrival is the block's mean (FLOW_MODE: func or shift).
 source flow/setup.tcl
 set mode $::env(FLOW_MODE)
-set handoff_dir build/handoff
+
+# Revision: the folder of its final layout and its hand-off folder
+set flow_dir $::env(VIEW_SOURCE)
+set handoff_dir $::env(VIEW_DIR)
 file mkdir $handoff_dir
 
 set ::clock_tree_built 1

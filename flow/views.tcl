@@ -4,7 +4,10 @@
 # would otherwise count into every arc of the view.
 source flow/setup.tcl
 set corner [lindex $corners 0]
-set handoff_dir build/handoff
+
+# Revision: the folder of its final layout and its hand-off folder
+set flow_dir $::env(VIEW_SOURCE)
+set handoff_dir $::env(VIEW_DIR)
 file mkdir $handoff_dir
 
 set ::clock_tree_built 1

@@ -237,6 +237,15 @@ implementation plan defines it.
      - none
      - 0
      - SIGNOFF FAIL, 26 checks passed (gatesim, rtl failed; mutants open)
+   * - eco-1
+     - guard ECO on final-10's database, to GDS
+     - 55,096 synthesized; 114 added, 63 removed in the layout
+     - +0.031
+     - 0.000
+     - +0.137
+     - none
+     - 0
+     - 48.1%, 122 cells added and moved
 
 Slacks of the cts-trial runs are before any repair after the tree. From cts-1
 on, hold is the worst at ff after repair, slacks up to cts-2 rest on placement
@@ -255,3 +264,4 @@ The records below say what each run decided.
    cts_trial
    routing
    signoff
+   eco

@@ -8,7 +8,7 @@ from collections import defaultdict
 
 CELL = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+ |\S+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+ |[^()\s]+)\s*\)")
-BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*)_\d+$")
+BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
 INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv)_\d+$")
 
 
@@ -30,11 +30,12 @@ def scan_readers(cells, readers, net, inverted=False):
     found = []
     for name, pin in readers.get(net, []):
         master = cells[name]["master"]
+        # Antenna repair leaves inverters with no output net as loads on long nets
         if pin == "SCD":
             found.append((name, inverted))
-        elif BUFFER.match(master):
+        elif BUFFER.match(master) and "X" in cells[name]["pins"]:
             found += scan_readers(cells, readers, cells[name]["pins"]["X"], inverted)
-        elif INVERTER.match(master):
+        elif INVERTER.match(master) and "Y" in cells[name]["pins"]:
             found += scan_readers(cells, readers, cells[name]["pins"]["Y"], not inverted)
     return found
 

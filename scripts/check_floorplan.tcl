@@ -2,6 +2,9 @@
 
 source flow/setup.tcl
 source flow/scan.tcl
+if {[info exists ::env(STAGE_DIR)]} {
+  set flow_dir $::env(STAGE_DIR)
+}
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "04_place"}]
 set floorplan_def [expr {[info exists ::env(CHECK_FLOORPLAN)] ? $::env(CHECK_FLOORPLAN) : "$flow_dir/01_floorplan.def"}]
 read_db $flow_dir/$stage.odb
@@ -250,7 +253,10 @@ proc scan_reach {net scan_out} {
     if {[[$iterm getMTerm] getName] eq "SCD"} {
       lappend flops $inst
     } elseif {[regexp {__(buf|bufbuf|inv|clkbuf|clkinv|clkinvlp|dlygate\w+|dlymetal\w+|clkdlybuf\w+)_\d+$} [[$inst getMaster] getName]]} {
-      lassign [scan_reach [[$inst getFirstOutput] getNet] $scan_out] more more_ends
+      # Antenna repair leaves inverters with no output net as loads on long nets
+      set output [$inst getFirstOutput]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      lassign [scan_reach [$output getNet] $scan_out] more more_ends
       lappend flops {*}$more
       set ends [expr {$ends || $more_ends}]
     }
@@ -296,7 +302,10 @@ puts "check: chain lengths $lengths"
 if {[dict size $seen] != [llength $scan_flops]} {
   lappend problems "[expr {[llength $scan_flops] - [dict size $seen]}] scan flops on no chain"
 }
-if {[llength $lengths] == 8 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+# An ECO stitches its new flops into the nearest chain, so its check allows that many more
+# (CHECK_CHAIN_SPREAD)
+set chain_spread [expr {[info exists ::env(CHECK_CHAIN_SPREAD)] ? $::env(CHECK_CHAIN_SPREAD) : 1}]
+if {[llength $lengths] == 8 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > $chain_spread} {
   lappend problems "chains unbalanced: $lengths"
 }
 set enable [[$block findBTerm scan_en] getNet]

@@ -1,6 +1,9 @@
 # Core clock insertion delay and skew
 
 source flow/setup.tcl
+if {[info exists ::env(STAGE_DIR)]} {
+  set flow_dir $::env(STAGE_DIR)
+}
 set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "05_cts"}]
 set ::clock_tree_built 1
 load_stage $stage

@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 MAKE=${MAKE:-make}
 SIGNOFF=${SIGNOFF:-signoff}
 ROUTED_NETLIST=${ROUTED_NETLIST:-build/flow/08_final.v}
+ECO_NETLIST=${ECO_NETLIST:-build/eco/flow/08_final.v}
 log_dir=build/signoff_steps
 mkdir -p "$log_dir"
 
@@ -63,13 +64,24 @@ run_level() {
 run_step gds "$MAKE" --no-print-directory gds
 layout=${results[-1]}
 
-# Feed points from the routed layout, then the sign-off command and the project's own checks
+# Layout of the ECO revision, a script on the base's final database
+if [ "$layout" = PASS ]; then
+  run_step eco-gds "$MAKE" --no-print-directory eco-gds
+else
+  record eco-gds FAIL "not run, the base did not reach GDS"
+fi
+eco_layout=${results[-1]}
+
+# Feed points from the routed layout, then the sign-off command on both revisions
 if [ "$layout" = PASS ]; then
   run_step power-sources "$MAKE" --no-print-directory power-sources
 else
   record power-sources FAIL "not run, the layout did not reach GDS"
 fi
 run_level afs signoff/afs.toml
+run_level afs_eco signoff/afs_eco.toml
+
+# The project's own checks on the base
 run_step xcheck "$MAKE" --no-print-directory xcheck
 if [ "$layout" = PASS ]; then
   run_step scan-flush "$MAKE" --no-print-directory scan-flush SCAN_NETLIST="$ROUTED_NETLIST"
@@ -79,6 +91,24 @@ if [ "$layout" = PASS ]; then
 else
   for name in scan-flush xcheck-netlist clock-report floorplan-check; do
     record "$name" FAIL "not run, the layout did not reach GDS"
+  done
+fi
+
+# The same on the ECO revision, whose chains are held to the lengths traced in its netlist, and
+# its own targets against the base
+run_step eco-xcheck "$MAKE" --no-print-directory xcheck-eco
+if [ "$eco_layout" = PASS ]; then
+  run_step eco-scan-flush "$MAKE" --no-print-directory scan-flush SCAN_NETLIST="$ECO_NETLIST" \
+    SCAN_LENGTHS="${ECO_NETLIST%.v}.lengths"
+  run_step eco-xcheck-netlist "$MAKE" --no-print-directory xcheck-netlist XCHECK_NETLIST="$ECO_NETLIST"
+  run_step eco-clock-report "$MAKE" --no-print-directory clock-report-eco
+  run_step eco-floorplan-check "$MAKE" --no-print-directory floorplan-check-eco
+  run_step eco-compare "$MAKE" --no-print-directory eco-compare
+  run_step eco-verify "$MAKE" --no-print-directory eco-verify
+  run_step eco-equiv "$MAKE" --no-print-directory equiv-eco
+else
+  for name in eco-scan-flush eco-xcheck-netlist eco-clock-report eco-floorplan-check eco-compare eco-verify eco-equiv; do
+    record "$name" FAIL "not run, the ECO did not reach GDS"
   done
 fi
 

@@ -69,6 +69,9 @@ module scan_flush_tb;
   logic seen [CHAINS][MAX_SHIFTS];
 
   int length [CHAINS];
+  int expected [CHAINS];
+  bit expect_lengths;
+  string lengths_text;
   int compared [CHAINS];
   int first_known [CHAINS];
   bit failed [CHAINS];
@@ -91,6 +94,30 @@ module scan_flush_tb;
       $fatal(1);
     end
     void'($value$plusargs("spread=%d", spread));
+
+    // Take the chain lengths of the netlist where they are given (+lengths=L0,L1,...), as after
+    // an ECO that adds flops to one chain, in place of the spread round the mean.
+    if ($value$plusargs("lengths=%s", lengths_text)) begin
+      int chain;
+      int number;
+      chain = 0;
+      number = 0;
+      for (int index = 0; index <= lengths_text.len(); index++) begin
+        if (index == lengths_text.len() || lengths_text[index] == ",") begin
+          if (chain < CHAINS) expected[chain] = number;
+          chain++;
+          number = 0;
+        end else begin
+          number = number * 10 + (lengths_text[index] - "0");
+        end
+      end
+      if (chain != CHAINS) begin
+        $display("scan flush: FAIL, +lengths gives %0d chains, not %0d", chain, CHAINS);
+        $fatal(1);
+      end
+      expect_lengths = 1'b1;
+      $display("scan flush: chain lengths expected %s", lengths_text);
+    end
     void'($value$plusargs("seed=%d", seed));
 
     // Shift every chain twice over, so that each bit loaded is also seen leaving.
@@ -157,9 +184,17 @@ module scan_flush_tb;
       end
     end
 
-    // Hold each chain within the spread of the mean length, and all chains to the flop count.
+    // Hold each chain to its given length, or else within the spread of the mean length, and all
+    // chains to the flop count.
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (!failed[chain] && (length[chain] * CHAINS - flops > spread * CHAINS ||
+      if (!failed[chain] && expect_lengths) begin
+        if (length[chain] != expected[chain]) begin
+          failed[chain] = 1'b1;
+          failures++;
+          $display("scan flush: chain %0d FAIL, %0d flops where the netlist chains %0d", chain,
+                   length[chain], expected[chain]);
+        end
+      end else if (!failed[chain] && (length[chain] * CHAINS - flops > spread * CHAINS ||
                              flops - length[chain] * CHAINS > spread * CHAINS)) begin
         failed[chain] = 1'b1;
         failures++;
