@@ -291,6 +291,15 @@ implementation plan defines it.
      - none
      - 0
      - 48.1%, insertion 3.67 to 4.06 ns at ss
+   * - eco-1
+     - guard ECO on final-10's database, to GDS
+     - 55,096 synthesized; 114 added, 63 removed in the layout
+     - +0.031
+     - 0.000
+     - +0.137
+     - none
+     - 0
+     - 48.1%, 122 cells added and moved
 
 Slacks of the cts-trial runs are before any repair after the tree. From cts-1
 on, hold is the worst at ff after repair, slacks up to cts-2 rest on placement
@@ -313,3 +322,4 @@ The records below say what each run decided.
    gatesim_seed2
    rtl_compare
    testbench
+   eco
