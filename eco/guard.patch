@@ -53,3 +53,265 @@
          ADDR_MUTE: access_rdata = mute;
          default: access_rdata = 32'd0;
        endcase
+--- a/tb/afs_tb.sv
++++ b/tb/afs_tb.sv
+@@ -1593,6 +1593,7 @@
+   endtask
+ 
+ `include "afs_tb_review.sv"
++`include "afs_tb_guard.sv"
+ 
+   // main sequence
+ 
+@@ -1634,6 +1635,7 @@
+       "review": run_review();
+       "review_reset": run_review_reset();
+       "frames": run_frames();
++      "guard": run_guard();
+       default: fail($sformatf("unknown test %s", test));
+     endcase
+     $display("%0.3f ns: %0s done after %0d cycles, %0d register accesses and %0d requests checked", $realtime, test,
+--- /dev/null
++++ b/tb/afs_tb_guard.sv
+@@ -0,0 +1,241 @@
++// Guard cases of the testbench
++
++  // ready level common to every start, above the target so that each first issue waits
++  localparam int GUARD_TARGET = 72;
++  localparam int GUARD_LEVEL = GUARD_TARGET + 4;
++
++  // CHANNEL_CONTROL as the reference model performs its writes, and the levels derived from it
++  int level_now = 64;
++  int level_before = 64;
++  int threshold_now = 64;
++  int threshold_before = 64;
++  bit level_check = 0;
++  int ready_checked = 0;
++
++  // first issue of each channel after a start
++  longint first_issue [32];
++  int first_fill [32];
++  int first_deficit [32];
++  bit held_back [32];
++
++  // frame-store writes of each channel
++  int stored_words [32];
++
++  // The channel loops and the cases run to variable bounds, so that the simulator keeps one copy of
++  // each body in the main process instead of unrolling it.
++  int channel_count = 32;
++  int guard_cases = 6;
++  int case_guard [6] = '{1, 7, 15, 1, 7, 15};
++  int case_rate [6] = '{50, 50, 50, 5994, 5994, 5994};
++
++  initial begin
++    for (int c = 0; c < 32; c++) begin
++      first_issue[c] = -1;
++      stored_words[c] = 0;
++    end
++  end
++
++  function automatic int ready_level(logic [31:0] word);
++    int sum;
++    sum = int'(word[6:0]) + int'(word[11:8]);
++    return sum > 127 ? 127 : sum;
++  endfunction
++
++  function automatic logic [31:0] channel_word(int threshold, int guard);
++    return 32'(threshold) | 32'(guard) << 8;
++  endfunction
++
++  // Check every channel's ready bit in the model against fill >= L, with L as registered one cycle
++  // before, and note each channel's first issue.
++  always @(negedge clk) begin
++    int fill;
++    if (level_check) begin
++      for (int c = 0; c < channel_count; c++) begin
++        fill = int'($signed(16'(model.write_count[c] - model.position[c][36:21])));
++        if (model.ready[c] !== (fill >= level_before)) begin
++          error($sformatf("channel %0d: ready %b at fill %0d against level %0d", c, model.ready[c], fill,
++                          level_before));
++        end
++        if (first_issue[c] < 0) begin
++          if (model.issue_valid && model.issue_channel == 5'(c)) begin
++            first_issue[c] = cycle;
++            first_fill[c] = fill;
++            first_deficit[c] = int'(model.deficit[c]);
++          end else if (model.deficit[c] != 0 && fill >= threshold_before && fill < level_before) begin
++            held_back[c] = 1;
++          end
++        end
++      end
++      ready_checked++;
++    end
++    level_before = level_now;
++    threshold_before = threshold_now;
++    if (!rst_n) begin
++      level_now = 64;
++      threshold_now = 64;
++    end else if (model.access_write_done && model.access_addr == REG_CHANNEL) begin
++      level_now = ready_level(model.access_wdata);
++      threshold_now = int'(model.access_wdata[6:0]);
++    end
++  end
++
++  always @(posedge clk) begin
++    if (fs_wr_valid && fs_wr_ready) begin
++      stored_words[16 * fs_wr_data[63] + fs_wr_data[43:40]]++;
++    end
++  end
++
++  // Restart both inputs on a new CHANNEL_CONTROL word, refill them to exactly the target and check
++  // that the first issue of every channel waited for threshold + guard.
++  task automatic guard_start(int guard, int rate);
++    int threshold;
++    int words [32];
++    int low_fill;
++    int high_fill;
++    int low_deficit;
++    int high_deficit;
++    threshold = GUARD_LEVEL - guard;
++
++    // Stop the audio and every issue first, so that no sample is in flight when the inputs stop.
++    sdi0.audio = 0;
++    sdi1.audio = 0;
++    regs.write(REG_CHANNEL, channel_word(127, 0));
++    wait_cycles(200);
++    write_control(control_word(1, 1, 0, 0, 0, 0));
++    `AFS_TB_UNTIL(sdi0.words.size() == 0 && sdi1.words.size() == 0)
++    wait_cycles(200);
++
++    // 59.94 Hz frames of 6.8 samples, five of them holding 34, against 50 Hz frames of 6
++    if (rate == 5994 && !sdi0.single) begin
++      regs.write(REG_FRAMES, 32'd6 | 32'h0F << 16);
++      sdi0.single = 1;
++      sdi1.single = 1;
++      sdi0.start(0);
++      sdi1.start(200);
++      sdi0.frame_timer(11475);
++      sdi1.frame_timer(11475);
++    end
++    regs.write(REG_CHANNEL, channel_word(threshold, guard));
++    expect_reg(REG_CHANNEL, channel_word(threshold, guard), "CHANNEL_CONTROL");
++    for (int c = 0; c < channel_count; c++) begin
++      first_issue[c] = -1;
++      held_back[c] = 0;
++      words[c] = c < 16 ? sink.count[c] : stored_words[c];
++    end
++    write_control(control_word(1, 1, 0, 0));
++    sdi0.burst_left = GUARD_TARGET;
++    sdi1.burst_left = GUARD_TARGET;
++    wait_running(2'b11);
++    sdi0.audio = 1;
++    sdi1.audio = 1;
++    for (int c = 0; c < channel_count; c++) begin
++      `AFS_TB_WITHIN(first_issue[c] >= 0, 12 * TICK_PAIR, $sformatf("the first issue of channel %0d", c))
++    end
++    wait_cycles(200);
++
++    // fill at the first issue, and the wait at the threshold alone
++    low_fill = 1000;
++    high_fill = 0;
++    low_deficit = 1000;
++    high_deficit = 0;
++    for (int c = 0; c < channel_count; c++) begin
++      if (first_fill[c] < GUARD_LEVEL) begin
++        error($sformatf("guard %0d: channel %0d first issued at a fill of %0d, below %0d", guard, c, first_fill[c],
++                        GUARD_LEVEL));
++      end
++      if (!held_back[c]) begin
++        error($sformatf("guard %0d: channel %0d never had credit at a fill from %0d to %0d before its first issue",
++                        guard, c, threshold, GUARD_LEVEL - 1));
++      end
++      if ((c < 16 ? sink.count[c] : stored_words[c]) == words[c]) begin
++        error($sformatf("guard %0d: channel %0d gave no sample after its start", guard, c));
++      end
++      low_fill = first_fill[c] < low_fill ? first_fill[c] : low_fill;
++      high_fill = first_fill[c] > high_fill ? first_fill[c] : high_fill;
++      low_deficit = first_deficit[c] < low_deficit ? first_deficit[c] : low_deficit;
++      high_deficit = first_deficit[c] > high_deficit ? first_deficit[c] : high_deficit;
++    end
++    $display("%0.3f ns: %0s Hz, threshold %0d, guard %0d: first issues at fills %0d to %0d with %0d to %0d ticks of credit",
++             $realtime, rate == 5994 ? "59.94" : "50", threshold, guard, low_fill, high_fill, low_deficit, high_deficit);
++  endtask
++
++  // Write CHANNEL_CONTROL on running inputs and check the count of resynchronised live channels.
++  task automatic guard_change(int threshold, int guard, int stalls, string what);
++    logic [31:0] live;
++    live = model.channel_live;
++    if (stalls > 0 && live != 32'hFFFF_FFFF) begin
++      error($sformatf("%0s: channels %h were not live before the write", what, ~live));
++    end
++    regs.write(REG_STALLS, 32'd0);
++    regs.write(REG_CHANNEL, channel_word(threshold, guard));
++    expect_reg(REG_CHANNEL, channel_word(threshold, guard), "CHANNEL_CONTROL");
++    wait_cycles(64);
++    expect_counter(REG_STALLS, stalls, $sformatf("STALLS after %0s", what));
++  endtask
++
++  // case: ready level with the guard at every start, on changes while running, and at saturation
++
++  task automatic run_guard();
++    int direct_before;
++    int stored_before;
++    int delta;
++    bring_up(1, 0, GUARD_TARGET, 8, 2, 0);
++    level_check = 1;
++    start_inputs(0, 200, 0);
++
++    // input 0 direct and input 1 stored, at 50 Hz and then at 59.94 Hz
++    for (int k = 0; k < guard_cases; k++) begin
++      guard_start(case_guard[k], case_rate[k]);
++    end
++
++    // changes of the fields while both inputs run
++    wait_ticks(2);
++    guard_change(61, 6, 32, "a guard change alone");
++    wait_ticks(2);
++    guard_change(68, 2, 32, "a threshold and guard change in one write");
++    wait_ticks(2);
++    guard_change(66, 4, 0, "a change of both fields that keeps the level");
++
++    // Threshold + guard past 127: no channel issues, and the resynchronisations every 17th tick
++    // find no live channel.
++    wait_ticks(2);
++    guard_change(120, 8, 32, "a level of 127");
++    guard_change(120, 15, 0, "a guard change at a level of 127");
++    wait_ticks(1);
++    direct_before = sink.count[0];
++    stored_before = stored_words[16];
++    for (int c = 1; c < 16; c++) begin
++      direct_before += sink.count[c];
++      stored_before += stored_words[16 + c];
++    end
++    wait_ticks(18);
++    delta = -direct_before;
++    for (int c = 0; c < 16; c++) begin
++      delta += sink.count[c];
++    end
++    if (delta != 0) begin
++      error($sformatf("input 0 gave %0d samples at a level of 127", delta));
++    end
++    delta = -stored_before;
++    for (int c = 16; c < 32; c++) begin
++      delta += stored_words[c];
++    end
++    if (delta != 0) begin
++      error($sformatf("input 1 wrote %0d samples to the store at a level of 127", delta));
++    end
++    $display("%0.3f ns: no sample issued for 18 ticks at a level of 127", $realtime);
++    expect_counter(REG_STALLS, 0, "STALLS after 18 ticks at a level of 127");
++    regs.expect_value(REG_STATUS, 32'h33, 32'h33, "STATUS live and running at a level of 127");
++    expect_counter(REG_DROPPED, 0, "DROPPED0");
++    expect_counter(REG_DROPPED + 1, 0, "DROPPED1");
++
++    // back below the fill, where no channel was live to count
++    guard_change(64, 3, 0, "a level of 67 after 127");
++    wait_ticks(2);
++    for (int c = 0; c < channel_count; c++) begin
++      if (!model.channel_live[c]) begin
++        error($sformatf("channel %0d did not issue again after the level of 127", c));
++      end
++    end
++    $display("%0.3f ns: every channel issued again, %0d cycles of ready bits checked", $realtime, ready_checked);
++  endtask

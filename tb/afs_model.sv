@@ -56,6 +56,14 @@ module afs_model (
   localparam int STEP_W = 24;
   localparam logic [STEP_W-1:0] STEP_ONE = 24'h20_0000;
   localparam logic [31:0] NCO_START = 32'd2545166;
+
+  // CHANNEL_CONTROL bits 11:8 hold the guard in the ECO revision and are reserved in the base
+`ifdef AFS_ECO_REVISION
+  localparam bit GUARD_FIELD = 1'b1;
+`else
+  localparam bit GUARD_FIELD = 1'b0;
+`endif
+
   localparam logic [31:0] ID_VALUE = 32'h4146_5301;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -193,6 +201,9 @@ module afs_model (
   logic [4:0]  frame_pattern;
   logic [9:0]  coef_address;
   logic [6:0]  threshold;
+  logic [3:0]  guard;
+  logic [6:0]  level;
+  logic [6:0]  written_level;
   logic        threshold_changed;
   logic [CHANNELS-1:0] mute;
   logic        timing_error;
@@ -482,6 +493,12 @@ module afs_model (
   assign access_wait = access_valid & access_write & (access_addr == ADDR_COEF_DATA) & coef_load_valid;
   assign fade_length = 32 << fade_select;
 
+  // ready level min(threshold + guard, 127) of a CHANNEL_CONTROL write
+  always_comb begin
+    automatic int sum = int'(access_wdata[6:0]) + (GUARD_FIELD ? int'(access_wdata[11:8]) : 0);
+    written_level = sum > 127 ? 7'd127 : 7'(sum);
+  end
+
   always_comb begin
     access_rdata = 32'd0;
     if (access_addr == ADDR_ID)
@@ -503,7 +520,7 @@ module afs_model (
     else if (access_addr == ADDR_FRAME0 || access_addr == ADDR_FRAME1)
       access_rdata = {24'd0, frame_tag[access_addr[0]]};
     else if (access_addr == ADDR_CHANNEL_CONTROL)
-      access_rdata = {25'd0, threshold};
+      access_rdata = {20'd0, guard, 1'b0, threshold};
     else if (access_addr == ADDR_MUTE)
       access_rdata = mute;
   end
@@ -546,6 +563,8 @@ module afs_model (
       coef_load_data <= 32'd0;
       timing_error <= 1'b0;
       threshold <= 7'd64;
+      guard <= 4'd0;
+      level <= 7'd64;
       threshold_changed <= 1'b0;
       mute <= '0;
       for (int number = 0; number < COUNTERS; number++)
@@ -580,6 +599,9 @@ module afs_model (
           end
           ADDR_CHANNEL_CONTROL: begin
             threshold <= access_wdata[6:0];
+            if (GUARD_FIELD)
+              guard <= access_wdata[11:8];
+            level <= written_level;
           end
           ADDR_MUTE: begin
             mute <= access_wdata;
@@ -595,9 +617,9 @@ module afs_model (
       else if (coef_load_done)
         coef_load_valid <= 1'b0;
 
-      // pulse in the first cycle that shows a changed threshold
+      // pulse in the first cycle that shows a changed ready level
       threshold_changed <= access_write_done && access_addr == ADDR_CHANNEL_CONTROL
-                           && access_wdata[6:0] != threshold;
+                           && written_level != level;
 
       // write-one-to-clear, then set by a same-cycle event
       if (timing_event)
@@ -1170,14 +1192,14 @@ module afs_model (
   assign room_direct = 32'(direct_count) + 32'(flight_direct) < BUFFER_DEPTH;
   assign room_store = 32'(store_count) + 32'(flight_store) < BUFFER_DEPTH;
 
-  // Readiness is registered from the next W and I against the threshold as registered before the
-  // same edge. It is written here from present values, with the threshold one cycle late, so that a
-  // threshold write reaches ready one cycle after it shows in CHANNEL_CONTROL.
+  // Readiness is registered from the next W and I against the ready level as registered before the
+  // same edge. It is written here from present values, with the level one cycle late, so that a
+  // CHANNEL_CONTROL write reaches ready one cycle after it shows in the register.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n)
       threshold_before <= 7'd64;
     else
-      threshold_before <= threshold;
+      threshold_before <= level;
   end
 
   always_comb begin

@@ -1414,8 +1414,16 @@ module afs_tb;
     end
     wait_cycles(64);
     expect_counter(REG_STALLS, 32, "STALLS after a threshold change");
-    regs.write(REG_CHANNEL, 32'd66 | 32'hF00);
-    expect_reg(REG_CHANNEL, 32'd66, "CHANNEL_CONTROL with guard bits written");
+
+    // In the ECO revision the bits are the guard, and threshold 51 with guard 15 keeps the ready
+    // level at 66.
+    if (ECO_REVISION) begin
+      regs.write(REG_CHANNEL, 32'd51 | 32'hF00);
+      expect_reg(REG_CHANNEL, 32'hF33, "CHANNEL_CONTROL with the guard written");
+    end else begin
+      regs.write(REG_CHANNEL, 32'd66 | 32'hF00);
+      expect_reg(REG_CHANNEL, 32'd66, "CHANNEL_CONTROL with guard bits written");
+    end
     wait_cycles(64);
     expect_counter(REG_STALLS, 32, "STALLS after a write of the same threshold");
 

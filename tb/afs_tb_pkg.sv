@@ -36,6 +36,13 @@ package afs_tb_pkg;
   localparam logic [31:0] CHANNEL_RESET = 32'h0000_0040;
   localparam logic [31:0] STEP_ONE = 32'h0020_0000;
 
+  // CHANNEL_CONTROL bits 11:8 hold the guard in the ECO revision and are reserved in the base
+`ifdef AFS_ECO_REVISION
+  localparam bit ECO_REVISION = 1'b1;
+`else
+  localparam bit ECO_REVISION = 1'b0;
+`endif
+
   // slip event kinds
   localparam logic [1:0] ADVANCE = 2'd0;
   localparam logic [1:0] DROP = 2'd1;
