@@ -59,6 +59,9 @@
       "build/eco/src/tb/afs_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "AFS_ECO_REVISION"
+    ],
     "data": [
       "build/eco/src/tests/cases/coefficients.hex"
     ],
@@ -72,7 +75,8 @@
       "+test=mode",
       "+test=review",
       "+test=review_reset",
-      "+test=frames"
+      "+test=frames",
+      "+test=guard"
     ]
   },
   "spec": "doc/specification.rst",
