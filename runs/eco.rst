@@ -1,11 +1,12 @@
 ECO revision
 ============
 
-eco-1 is the guard change (``eco/guard.patch``) made on the base's final
-layout by the ECO stage (``make eco-gds``). The base database was the final
-layout with the figures of final-10: setup +0.031 ns at ss and hold +0.171 ns
-at ff on extracted wires. Slacks are at ss with 5% OCV and the SRAM's typical
-view derated by 10%, so every figure that crosses an SRAM is an estimate.
+eco-2 is the guard change (``eco/guard.patch``) made on the base's final
+layout by the ECO stage (``make eco-gds``). The base database was final-13:
+setup +0.006 ns at ss and hold +0.209 ns at ff on extracted wires. Slacks are
+at ss with 5% OCV and the SRAM's typical view derated by 10%, so every figure
+that crosses an SRAM is an estimate. eco-1, the first run of the stage, was
+made on final-10 and is described under the repairs below.
 
 The patch
 ---------
@@ -28,20 +29,26 @@ than the base's also counts as changed.
    eco_diff: registers of u_csr.*, *.u_csr.* are compared by the inputs they read as well
    eco_diff: 19 register and macro inputs changed, 7 of them on their own gates with rewired operands;
              the patched base gives the new values at every register and macro input
-   eco_diff: 11 new flops, 80 copied gates, 19 rewired pins, 63 gates and 0 diodes swept
+   eco_diff: 11 new flops, 92 copied gates, 19 rewired pins, 69 gates and 0 diodes swept
 
 For a changed input the script first tries to keep the base's own gates. When
 the new cone reads a new register where the base cone reads an old one with
 the same bit index, and the base cone computes the new values once that
-register is replaced, only the pins on the old register are rewired. This
-served the seven read-back bits of the threshold (``u_reg_port.read_hold[0]``
-to ``[6]``), whose base gates (six ``o22ai`` and one ``o2bb2ai``) now read
-``programmed_threshold``. The other twelve inputs (``u_csr.threshold``,
-``u_csr.threshold_changed`` and ``read_hold[8]`` to ``[11]``) take a copy of
-their new cone, down to the nets that the base already computes, which are
-found by their values. The script then simulates the patched base and compares
-every register and SRAM input with the new netlist, and stops on any
-difference. Gates whose outputs are no longer read are swept.
+register is replaced, only the pins on the old register are rewired. A gate
+that logic outside the cone also reads is cloned first. This served the seven
+read-back bits of the threshold (``u_reg_port.read_hold[0]`` to ``[6]``). The
+other twelve inputs (``u_csr.threshold``, ``u_csr.threshold_changed`` and
+``read_hold[8]`` to ``[11]``) take a copy of their new cone, down to the nets
+that the base already computes, which are found by their values. Those copies
+read the base's own register-port read decodes and enables, for example.
+
+The script then simulates the patched base and compares every register and
+SRAM input with the new netlist. Where the rewired operands give a wrong
+value, only the inputs concerned take a copy of their new cone: each wrong
+input, and every rewired input whose changed gates lie in the base cone of a
+wrong one. The check is repeated after each such change, and the script stops
+on any difference that is left. Gates whose outputs are no longer read are
+swept.
 
 The layout
 ----------
@@ -52,50 +59,49 @@ and rewires the pins, swaps the new flops for scan flops, sweeps the dead
 gates, and places each new cell at the mean of the cells on its nets. Each new
 flop joins the leaf clock net of its nearest flop on the same clock source,
 traced past the tree's buffers and inverters, and is stitched into the scan
-chain ahead of the nearest rising-edge flop. ``repair_design`` then buffered
-the new nets, and the new cells were legalized with every base cell locked.
+chain ahead of the nearest rising-edge flop. Every base cell is then locked, ``repair_design`` buffers the new nets, and
+the new cells are legalized.
 
-All eleven flops landed in chain 2, which grew from 1,231 to 1,242 flops. The
-guard flops joined ``clknet_leaf_13_clock_branch_1_tap_net`` and the
-programmed threshold ``clknet_leaf_16_clock_branch_1_tap_net``.
+The eleven flops joined ``clknet_leaf_2_clock_branch_2_tap_net`` and
+``clknet_leaf_5_clock_branch_2_tap_net``. Ten landed in chain 2 and one in
+chain 1.
 
-The detailed route rerouted the changed nets and cleared 185 violations in
-five iterations. It found 28 antenna violations on them and repaired them
-with 32 jumpers and two diodes, after which ``check_antennas`` found none, so
-the script's own repair rounds did not run.
+The detailed route rerouted the changed nets and cleared its violations in
+nine iterations (263 after the first). Antenna repair added three diodes, after
+which ``check_antennas`` found none.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20
 
    * - figure
-     - base (final-10)
-     - eco-1
+     - base (final-13)
+     - eco-2
    * - setup WNS at ss (ns)
-     - +0.031
-     - +0.031
+     - +0.006
+     - +0.003
    * - setup TNS at ss (ns)
      - 0.000
      - 0.000
    * - hold WNS at ss (ns)
-     - +0.655
-     - +0.451
+     - +0.783
+     - +0.533
    * - hold WNS at ff (ns)
-     - +0.171
-     - +0.137
+     - +0.209
+     - +0.175
    * - hold WNS in shift mode at ss / ff (ns)
-     - +0.655 / +0.171
-     - +0.641 / +0.166
+     - +0.800 / +0.209
+     - +0.800 / +0.209
    * - router DRC violations, antenna violations
      - 0, 0
      - 0, 0
    * - design area
-     - 3,602,363 um2, 48%
-     - 3,603,106 um2, 48%
+     - 3,610,089 um2, 48%
+     - 3,610,825 um2, 48%
 
 The changes against the base, from the stage's own count and the project's
 comparison of the two DEF files (``make eco-compare``), which also counts the
-two antenna diodes and every net whose wiring changed:
+antenna diodes and every net whose wiring changed:
 
 .. list-table::
    :header-rows: 1
@@ -104,33 +110,59 @@ two antenna diodes and every net whose wiring changed:
    * - figure
      - ECO stage
      - ``eco-compare``
-   * - cells added (11 flops, 80 copied gates, 23 repair buffers)
-     - 114
-     - 116
+   * - cells added (11 flops, 92 copied gates, 26 repair buffers, 3 diodes)
+     - 129
+     - 132
    * - cells removed
-     - 63
-     - 63
+     - 69
+     - 69
    * - cells resized by repair
-     - 8
-     - 8
+     - 0
+     - 0
    * - cells moved
-     - 6
-     - 6
+     - 0
+     - 0
    * - nets rerouted
-     - 243
-     - 304, and 117 new nets
+     - 265
+     - 281, and 132 new nets
    * - power grid shapes changed
      - n/a
      - 0 on met1 to met5
 
-Three of the six moved cells are among the eight that ``repair_design``
-resized, and the other three are two buffers and a gate on nets that it
-repaired. Every base cell was locked during legalization, and the stage does
-not record whether the repair or the legalizer moved them. Cells added and
-moved come to 122, within the limit of 250.
+Cells added and moved come to 132, within the limit of 250.
 
 What had to be repaired
 -----------------------
+
+The first run on final-13 added 287 cells and moved 5, over the limit:
+
+.. code-block:: text
+
+   eco_diff: rewired operands give wrong values at 2 inputs (u_reg_port.read_hold\[2\]$_DFFE_PP_/D,
+             u_reg_port.read_hold\[4\]$_DFFE_PP_/D), so every changed input takes a copy of its new cone
+   eco_diff: 11 new flops, 171 copied gates, 19 rewired pins, 202 gates and 0 diodes swept
+   eco: 287 cells added, 5 moved, 12 resized, 202 removed
+
+In final-13 the read-back of ``threshold[2]`` passes a ``bufinv_8``, and that
+of ``threshold[4]`` a ``bufinv_8`` and two inverters. The script took
+``bufinv`` for a buffer, because its name also matched the buffer pattern, so
+it connected the rewired pins to ``programmed_threshold`` in the wrong
+polarity. Its own check caught that, and it then copied the cones of all
+nineteen changed inputs. ``bufinv`` now counts as an inverter only, and where
+rewiring still gives a wrong value only the inputs concerned fall back to a
+copy. With the old buffer pattern put back by hand, the fallback copied the
+cones of ``read_hold[2]`` and ``[4]`` alone (112 copied gates against 171), and
+the check passed. With one rewired pin pointed at the wrong register, the check
+failed at ``read_hold[0]``.
+
+The five moved cells were base cells that ``repair_design`` upsized (an
+``and2_1`` to ``and2_4``, say), shifted together with a neighbour by the
+repair's own legalization. Base cells were locked only after the repair. They
+are now locked before it, so the repair buffers the new nets instead of
+resizing base cells (26 buffers against 23, no base cell resized or moved).
+
+On final-10 (eco-1), the stage added 114 cells and moved 6 (11 flops, 80
+copied gates, 23 repair buffers). The items below were repaired on that run.
 
 The first try matched the two netlists by structure and found the outputs of
 unchanged logic different (``fs_rq_addr[22]`` through an ``a22o`` whose
@@ -170,24 +202,22 @@ Checks
 ------
 
 ``signoff run signoff/afs_eco.toml --only logic,structure --out build/so_eco_logic``
-on the rerun's layout:
+on eco-2:
 
 .. code-block:: text
 
-   PASS  size         2 of 2 items passed, 14 s
-   PASS  structure    7 of 7 items passed, 51 s
-   PASS  crossings    8 of 8 items passed, 105 s
-   PASS  equiv        6 of 6 items passed, 143 s
-   PASS  frozen       5 of 5 items passed, 257 s
+   PASS  size         2 of 2 items passed, 12 s
+   PASS  structure    7 of 7 items passed, 38 s
+   PASS  crossings    8 of 8 items passed, 83 s
+   PASS  equiv        6 of 6 items passed, 110 s
+   PASS  frozen       5 of 5 items passed, 201 s
            note: clock_tree: frozen.except allows 11 changes
-   PASS  rtl          7 of 7 items passed, 771 s
-           note: not a full proof: 246 of 30281 compare points rest on 20000 random cycles
-                 (g_rate[0].u_rate_track.phase[26], ... and 243 more)
+   PASS  rtl          7 of 7 items passed, 582 s
+           note: not a full proof: 242 of 30327 compare points rest on 20000 random cycles
+                 (g_rate[0].u_rate_track.phase[28], ... and 239 more)
    SIGNOFF PARTIAL afs_eco (not signed off): 6 passed
 
-A run with ``goals`` on the first layout read ``eco_cells_changed`` as 104
-and passed it, and the locked goals on the bench's cycles and the die area had
-no figure in a partial run. The project's own checks on the rerun's layout:
+The project's own checks on eco-2:
 
 .. list-table::
    :header-rows: 1
@@ -198,43 +228,20 @@ no figure in a partial run. The project's own checks on the rerun's layout:
      - figures
    * - ``make eco-compare``
      - pass
-     - 122 cells added and moved, no supply shape changed
+     - 132 cells added and moved, no supply shape changed
    * - ``make eco-verify``
      - pass
      - the routed netlist gives the synthesized netlist's values at every
-       register and SRAM input and output over 262,144 patterns; on the
-       first layout it fails on the three registers above, and on the base's
-       netlist on 16 inputs and 11 missing registers
-   * - ``make scan-flush`` on the ECO's netlist with its traced lengths
-     - pass
-     - 9,859 flops, chain 2 of 1,242 and the rest of 1,231; with the lengths
-       of chains 2 and 7 swapped it fails on those two chains
-   * - ``make xcheck-netlist`` on the ECO's netlist, ``make xcheck-eco``
-     - pass
-     - no control output unknown in 78,836 sampled cycles
-   * - ``make floorplan-check-eco``
-     - pass
-     - utilization 45.96%, chains allowed to differ by 12
-   * - ``make clock-report-eco``
-     - fail
-     - 3.666 to 4.061 ns at ss against 3.5 ns, skew 0.395 ns; the base's tree
-       and the base's miss
-   * - ``make equiv-eco``
-     - fail
-     - no answer within 600 s at four threads (exit 2): 128 points of 5,300
-       to 6,300 gates undecided, and the tree's clones of the lane clock gate
-       (``u_engine.u_lane_clock_gate.u_cell_1`` and on) without a partner
-   * - ``make handoff``
-     - pass
-     - every view of both revisions; the two LEF files are equal
+       register and SRAM input and output over 262,144 patterns
 
-The equivalence checker of ``make equiv-eco`` has not answered on any ECO
-layout. On the first layout a run by hand with the inner stages of both
-syntheses as hints, both resets named and 1,500 s could not close the data of
-``u_csr.threshold[5]`` and ``[6]``, which were then wrong, and gave no answer
-after 1,212 s. The base's routed netlist has not been tried, to tell whether
-the clock gates that the tree cloned keep it from an answer. The sign-off
-command's ``equiv`` and ``rtl`` checks pass on eco-1.
+The random patterns hit the CHANNEL_CONTROL read of a changed read-back bit in
+only 3 to 15 of the 262,144 patterns, so the script's own check and
+``eco-verify`` are weak evidence for those inputs. The sign-off command's
+``equiv`` check is the proof that counts.
 
-The whole sign-off of the ECO revision (timing, layout, decks, bench and
-gate-level simulation) has not been run.
+The scan flush, the four-state simulation, ``floorplan-check-eco``,
+``clock-report-eco``, ``equiv-eco`` and ``make handoff`` were not run on
+eco-2. On eco-1, ``clock-report-eco`` failed on the base's insertion delay
+(3.666 to 4.061 ns at ss against 3.5 ns) and ``equiv-eco`` gave no answer
+within 600 s (exit 2). The whole sign-off of the ECO revision (timing, layout,
+decks, bench and gate-level simulation) has not been run.

@@ -300,6 +300,15 @@ implementation plan defines it.
      - none
      - 0
      - 48.1%, 122 cells added and moved
+   * - eco-2
+     - guard ECO on final-13's database, to GDS
+     - 54,536 synthesized; 129 added, 69 removed in the layout
+     - +0.003
+     - 0.000
+     - +0.175
+     - none
+     - 0
+     - 48%, 132 cells added and moved
 
 Slacks of the cts-trial runs are before any repair after the tree. From cts-1
 on, hold is the worst at ff after repair, slacks up to cts-2 rest on placement

@@ -11,7 +11,8 @@ from collections import defaultdict
 
 sys.setrecursionlimit(1000000)
 
-BUFFER = re.compile(r"__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)\w*_\d+$")
+# A bufinv inverts, so only these names count as buffers
+BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
 INVERTER = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 SEQUENTIAL = re.compile(r"__(s?e?df\w+|dl[xr]\w+|s?dlclkp)_\d+$")
 TIE = re.compile(r"__conb_\d+$")
@@ -630,18 +631,26 @@ class Patch:
                 sys.exit(f"eco_diff: output {port} changes, which this script does not patch")
         return roots
 
-    def build(self, substitute=True):
+    # Patch every changed input, rewiring operands except at the inputs in copied, which take a
+    # copy of their new cone
+    def build(self, copied=frozenset()):
+        self.cells = {}
+        self.nets = set()
+        self.rewires = {}
+        self.flops = {}
+        self.impl_memo = {}
         self.roots = self.changed_roots()
         plans = {}
         replace = {}
         for root, (net, base_net) in sorted(self.roots.items()):
-            plan = self.substitute(net, base_net) if substitute and base_net is not None else None
+            plan = self.substitute(net, base_net) if root not in copied and base_net is not None else None
             if plan and all(replace.get(item, target) == target for item, target in plan[0].items()):
                 plans[root] = plan
                 replace.update(plan[0])
             else:
                 self.rewires[root] = self.implement(net)
         self.substituted = len(plans)
+        self.tainted = {root: plan[1] for root, plan in plans.items()}
         if not plans:
             return
 
@@ -727,6 +736,29 @@ class Patch:
                 if values.get(self.cells[name][1][pin]) != self.new_values.get(net):
                     wrong.append(f"{name}/{pin}")
         return wrong
+
+    # Rewired inputs to copy instead, given the inputs where the patched base is wrong: a wrong
+    # input itself, and every rewired input whose changed gates lie in the base cone of a wrong one
+    def culprits(self, wrong):
+        found = set()
+        for item in wrong:
+            name, pin = item.rsplit("/", 1)
+            if (name, pin) in self.tainted:
+                found.add((name, pin))
+            if name not in self.base.insts:
+                continue
+            cone = set()
+            stack = [self.base.insts[name][1].get(pin)]
+            while stack:
+                net = stack.pop()
+                driver = self.base.driver.get(net)
+                if driver is None or driver[0] == "<port>" or driver[0] in cone or self.base.is_anchor(driver[0]):
+                    continue
+                cone.add(driver[0])
+                stack.extend(other for key, other in self.base.insts[driver[0]][1].items()
+                             if key not in self.base.outputs(driver[0]))
+            found.update(root for root, gates in self.tainted.items() if gates & cone)
+        return found
 
     # Base gates that read nothing once the rewires are made, repeated until none is left
     def sweep(self):
@@ -871,13 +903,20 @@ def main():
         return
     if not args.out:
         sys.exit("eco_diff: --out is needed to write a patch")
+    # Copy the new cone only at the inputs whose rewired operands give wrong values, or disturb
+    # another input, and check the whole patch again after each change
+    copied = set()
     patch.build()
     wrong = patch.check()
-    if wrong and patch.substituted:
+    while wrong and patch.substituted:
+        culprits = patch.culprits(wrong)
+        if not culprits:
+            culprits = set(patch.tainted)
+        copied |= culprits
         print(f"eco_diff: rewired operands give wrong values at {len(wrong)} inputs ({', '.join(wrong[:4])}), "
-              f"so every changed input takes a copy of its new cone")
-        patch = Patch(new, base, functions, args.prefix, args.inserted, units)
-        patch.build(substitute=False)
+              f"so {len(culprits)} changed inputs take a copy of their new cone instead: "
+              f"{', '.join(f'{name}/{pin}' for name, pin in sorted(culprits)[:4])}")
+        patch.build(copied)
         wrong = patch.check()
     if wrong:
         sys.exit(f"eco_diff: the patched base differs from the new netlist at {len(wrong)} inputs: {', '.join(wrong[:10])}")

@@ -355,9 +355,8 @@ for {set chain 0} {$chain < 8} {incr chain} {
 close $chain_file
 save_stage eco_4_stitch
 
-# Repair slew and load on the new nets, then legalize the new cells with every base cell locked
-estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 10
+# Lock every base cell before the repair, whose legalizer would otherwise shift a base cell that
+# it upsizes, and its neighbours
 set locked {}
 foreach inst [$block getInsts] {
   if {![is_new $inst] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -365,6 +364,10 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
+# Repair slew and load on the new nets, then legalize the new cells
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
