@@ -4,4 +4,6 @@
 # again, and keep a round only where it gains. The stage's own report then times each corner
 # on its own extraction.
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-repair_routed_timing -setup_margin 0 -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
+# The setup margin covers the gap to the sign-off's own extraction and timing, which read
+# -0.058 ns where this stage read +0.006 ns on final-13 (an input path from fs_rd_tag).
+repair_routed_timing -setup_margin 0.08 -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
