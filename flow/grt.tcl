@@ -23,11 +23,12 @@ repair_design -case_ports -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
-# Repair slews again with scan_en free. Its tree is constant in both modes, so repair saw none of
-# its slews, while the sign-off read 374 pins of it over the limit at ss (final-9).
-unset_case_analysis [get_ports scan_en]
+# Repair slews again with scan_en and scan_mode free. Their trees are constant in each mode, so
+# repair saw none of their slews, while the sign-off read 374 pins of scan_en over the limit at ss
+# (final-9), and 40 test-enable pins of the leaf clock gates behind scan_mode (final-13).
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -case_ports -slew_margin 20 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $congestion

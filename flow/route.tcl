@@ -13,6 +13,34 @@ if {[info exists ::env(FLOW_ROUTED_REPAIR)]} {
   source $::env(FLOW_ROUTED_REPAIR)
 }
 
+# Take out one hold buffer on each path that still misses the setup margin, where the path's
+# end keeps the whole hold margin, because a buf_1 stage takes under 0.1 ns at ff. The repair
+# above keeps such buffers, and scan_in[7] missed setup at the sign-off by 0.012 ns behind two of
+# them with 0.25 ns of hold slack (final-13 with the scan_mode repair).
+extract_corners 07_repaired
+set trim_margin 0.08
+set trimmed {}
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max $trim_margin -sort_by_slack] {
+  set end [get_property $path endpoint]
+  if {[get_property $end slack_min] < $hold_margin} continue
+  foreach point [get_property $path points] {
+    set pin [get_full_name [get_property $point pin]]
+    if {[regexp {^(hold[0-9]+)/X$} $pin -> inst]
+        && [get_property [get_cells $inst] ref_name] eq "sky130_fd_sc_hd__buf_1"} {
+      lappend trimmed $inst
+      break
+    }
+  }
+}
+puts "route: [llength $trimmed] hold buffers taken out on paths under the setup margin"
+if {[llength $trimmed]} {
+  global_route -start_incremental
+  remove_buffers {*}$trimmed
+  global_route -end_incremental
+  detailed_route -output_drc $flow_dir/07_route.drc.rpt -droute_end_iter 64 -verbose 1
+}
+
 # Check antennas, and repair and route again where any are left
 set antennas [check_antennas -report_file $flow_dir/07_route.antenna.rpt]
 if {$antennas > 0} {
