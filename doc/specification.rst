@@ -1109,19 +1109,26 @@ Request numbers
 ~~~~~~~~~~~~~~~
 
 The register side gives each request a one-bit number, held with its
-address and data. At the edge that takes a request, the number inverts if
-``reg_req`` has been low at a register-side edge since the previous request
-was taken, and stays as it is otherwise, which is the case of a request held
-through a reset. The core keeps the number of the last request that it
-performed. A request whose number differs is performed, and its number is
-kept at the same edge. A request with the kept number is only acknowledged,
-so a request is performed once however often a reset makes the register
-side take it again.
+address and data. The core keeps the number of the last request that it
+performed, and the register side sees that kept number through a two-flop
+synchroniser on its own clock. At the edge that takes a request, the number
+becomes the complement of the kept number as seen there if ``reg_req`` has
+been low at a register-side edge since the previous request was taken, and
+stays as it is otherwise, which is the case of a request held through a
+reset. A request whose number differs from the kept number is performed,
+and its number is kept at the same edge. A request with the kept number is
+only acknowledged, so a request is performed once however often a reset
+makes the register side take it again, and a request that a reset cut
+before its access edge and the master then dropped leaves the next request
+a new number. The kept number changes only at an access edge, at least two
+register-port clock edges before the register side can take another
+request, so the synchronised copy is settled by then.
 
 ``reg_rst_n`` does not clear the number. The core reset clears it to 0,
-through its own ``reset_sync`` on the register-port clock, and marks the next
-request as new, so that the first request after it has number 1. The same
-reset clears the core's kept number to 0. ``rst_n`` must therefore be
+through its own ``reset_sync`` on the register-port clock, clears the
+synchronised copy of the kept number, and marks the next request as new, so
+that the first request after it has number 1. The same reset clears the
+core's kept number to 0. ``rst_n`` must therefore be
 asserted at power-up. After a power-up with ``reg_rst_n`` alone, both
 numbers would be unknown, and the first request could be acknowledged
 without being performed.
@@ -1239,3 +1246,10 @@ Changes after the freeze:
   RTL. A sample issued at a restart edge left the flag set, so the channel's
   next sample started the crossfader's fade from 0 a second time and came
   out at half the model's value.
+* A new request's number is the complement of the core's kept number, seen
+  through a synchroniser, instead of the previous number inverted (Request
+  numbers), because the faults run failed: a write of COEF_ADDR cut by
+  ``reg_rst_n`` one register-port clock after ``reg_req`` rose, and then
+  dropped, had inverted the number without a performance, so the next
+  request carried the kept number and was only acknowledged. Its read of
+  COEF_ADDR returned the previous read's data.

@@ -151,16 +151,19 @@ module reg_port (
     end
   end
 
-  // number the requests, counting only a reg_req that fell since the last one was taken
+  // Number a request that follows a low reg_req as the complement of the core's kept number,
+  // not by counting takes. Two takes with no performance between them, a request cut by
+  // reg_rst_n and then dropped, would otherwise bring the count back to the kept number.
   logic request_number;
   logic request_fresh;
+  logic performed_seen;
 
   always_ff @(posedge port_clk or negedge number_rst_n) begin
     if (!number_rst_n) begin
       request_number <= 1'b0;
       request_fresh <= 1'b1;
     end else if (take) begin
-      request_number <= request_number ^ request_fresh;
+      request_number <= request_fresh ? ~performed_seen : request_number;
       request_fresh <= 1'b0;
     end else if (!reg_req) begin
       request_fresh <= 1'b1;
@@ -214,6 +217,13 @@ module reg_port (
       performed_number <= request_number;
     end
   end
+
+  sync_cell u_performed_sync (
+    .clk   (port_clk),
+    .rst_n (number_rst_n),
+    .d     (performed_number),
+    .q     (performed_seen)
+  );
 
   // raise the acknowledge at the access edge
   always_ff @(posedge clk or negedge core_rst_n) begin

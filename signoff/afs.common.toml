@@ -129,8 +129,8 @@ reason = "a frame-store answer is matched by its tag, so only its sample bits ar
 # functional mode only, since scan_mode bypasses the reset synchronizers.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.ack_level", "u_reg_port.request_level"]
-reason = "four-phase request and acknowledge levels, each through a two-flop sync_cell (specification, Register port and resets)"
+from = ["u_reg_port.ack_level", "u_reg_port.request_level", "u_reg_port.performed_number"]
+reason = "four-phase request and acknowledge levels, and the core's kept request number, each through a two-flop sync_cell (specification, Register port and resets, and Request numbers)"
 
 [[crossing]]
 scheme = "qualified"
