@@ -1,6 +1,251 @@
 Testbench time, frame-store cases and mutants
 =============================================
 
+bench-5
+-------
+
+The RTL changed for three review findings (specification, RTL freeze): the
+playback window is now the frame-length table (A1), the register port numbers
+its requests (A3), and every edge that clears an input's live bit empties its
+write queue (A4). Against the unchanged reference model, the faults,
+backpressure, mode and review runs failed at ``mismatch on fs_rq_valid``. The
+RTL was not changed in this round.
+
+Model and playback reference
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model now keeps the length table from the channel-16i words transferred
+on ``fs_wr_``, each taken a cycle after its transfer, and records a frame only
+when the next tag is exactly one on and the frame itself began with such a
+step. The table is emptied at a core reset, at a switch to stored mode, at the
+loss time-out and in every cycle in which the input is disabled or ``enable``
+is low, ahead of a record at the same edge. The old window of every tag written
+since the playback start is gone. The extractor gives a loss signal (the
+time-out alone) and a live-clear signal (loss, drop, gap of two or more, input
+disabled), and the write queue is emptied at every live-clear edge after the
+head taken in that cycle, with the offer of that cycle discarded and not
+counted. The register port carries a request number on ``reg_clk``, cleared
+only by the core reset through its own two-stage synchronizer, and the core
+acknowledges a request with the kept number without performing it.
+
+The playback reference in the testbench follows the same table, cycle by
+cycle, from the transfers it sees at the port. It takes the loss and
+disabled-input edges from the model, since neither is visible at a port. Its
+check that every request names a frame written since the playback start was
+dropped, because a frame may now be read after it has left the table (index
+running on past the end of a frame whose length is no longer known). With
+these changes all eight runs pass on the current RTL.
+
+Two runs now meet a rule by accident and were kept. In the faults run an
+event of input 1 names a frame that the table no longer holds at about
+1,301,000 ns, so input 1 crossfades to silence and stays silent until its
+link-down case. The cause (the run's repeats leaving the named frame more
+than three frames behind) was not traced. The backpressure run is 17,000
+cycles longer than before, also not traced.
+
+Directed cases
+~~~~~~~~~~~~~~
+
+Each case compares against the model at the ports and also checks an exact
+expectation taken from the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - finding
+     - run
+     - case
+   * - A1
+     - faults
+     - Input 0's audio stops at a frame start and stays away for two frames
+       while the video runs on, so the input is lost 16,384 cycles after its
+       last group-1 packet. Audio returns with a burst, and the frame
+       synchronizer is timed afresh from the frames written. No request may
+       name a frame from the newest one written before the loss to the first
+       one written after the return, because none of them is ever recorded.
+       The playback reference stays armed throughout.
+   * - A3
+     - review_reset
+     - With ``enable`` at 0, COEF_ADDR is set to 0x064 and a COEF_DATA write is
+       held through a ``reg_rst_n`` pulse that starts 20 ns after the core's
+       access edge, while the acknowledge is still in its synchronizer.
+       COEF_ADDR must then read 0x065 and the write must be acknowledged once.
+       Later in the run a read of UNCORRECTABLE0 and a write of SLIPS get the
+       same pulse. The read must return the count before the access edge. For
+       the write, a repeat event is sent 3 cycles after the access edge, and
+       SLIPS must hold the slips counted since that edge.
+   * - A4
+     - faults
+     - Both inputs send four doubled packets back to back from one cycle, and
+       input 1's group-1 packet among them is uncorrectable after a lost one,
+       so that its next group-1 packet has a gap of two. The case checks that
+       the restart edge found channels 14 and 15 queued behind the head, and
+       then compares input 1 with the model for 8 ticks after it runs again.
+
+The specification marks a register as RC when a read returns it and any
+write clears it, so a read cannot clear a counter twice. The write of SLIPS
+stands in for the retried clear.
+
+.. code-block:: text
+
+   1641131.955 ns: input 0 back, first frame written 29
+   2176102.530 ns: no request named frames 16 to 29 of input 0, and playback started again at frame 31
+   3033240.570 ns: input 1 restarted for one cycle with 2 queued samples discarded (channels 1100000000000000)
+   1245.001 ns: coefficient write at entry 064 held across reg_rst_n after its access edge performed once
+   684355.001 ns: SLIPS after a write held across reg_rst_n, counting the slips after its access edge = 1, correct
+
+Each case was seen to fail on the RTL before the fixes. The units that the
+fixes changed (``afs``, ``dline_write``, ``reg_port``, ``sdi_extract`` and
+``slip_ctrl``) were taken from the commit before them into a scratch copy of
+the RTL, and the faults and review_reset runs were repeated with
+``+keep_going``:
+
+.. code-block:: text
+
+   2176102.530 ns: ERROR 544 requests named frames 16 to 29 of input 0, which were never written whole
+   3170350.313 ns: cycle 256812: first MISMATCH on fs_wr_data: design c1805f0000dc090a, model c2000f0000dc090a
+   1245.001 ns: ERROR COEF_ADDR after a load held across reg_rst_n (005) reads 00000066, expected 00000065
+   684355.001 ns: ERROR SLIPS after a write held across reg_rst_n, counting the slips after its access edge reads 0, expected 1
+
+The A4 case on that RTL matched the setup (two samples of channels 14 and 15
+queued at the restart), and the first ``fs_wr_data`` mismatch after it is the
+channel left a sample behind. Its expectation is the model alone. The checks of
+the case setups can be broken with ``+review_break=queue_setup``,
+``late_setup``, ``coef_once``, ``read_once``, ``write_once`` and
+``audio_gap``. These were not run.
+
+A request number fault
+~~~~~~~~~~~~~~~~~~~~~~
+
+With the A4 case in place, the faults run fails in an existing case, on the
+current RTL and the model alike:
+
+.. code-block:: text
+
+   3261335.001 ns: ERROR COEF_ADDR after a write cut by reg_rst_n (005) reads 00000033, expected 00000000
+
+A write of COEF_ADDR is taken by the register side and cut by ``reg_rst_n``
+one ``reg_clk`` cycle after ``reg_req`` rose, before the core's access edge,
+and the master drops ``reg_req``. Taking that request inverted the register
+side's number. The next request, a read of COEF_ADDR, inverts it again and so
+carries the number of the last request performed. The core only acknowledges
+it, and ``reg_rdata`` gives the holding register, which still holds the
+previous read (STATUS, 0x33). A write in its place would be acknowledged and
+lost. The request-number rule (Register port and resets, Request numbers)
+gives this outcome, and the same section's table of resets says that the
+interrupted request is not performed and that the next request is served. The
+RTL before the fixes read 0 here, as expected. Before the A4 case was added,
+the previous read returned 0, so the check passed by chance. The check was
+kept and the faults run fails until the rule is changed, for example by
+inverting the number against the last number performed rather than the last
+taken.
+
+Time
+~~~~
+
+The sign-off's bench check reported 39.2 s for all eight runs (load average 6
+to 7 on 15 cores), against 46 s at a load of 14 to 18 before this round. The
+figures are not comparable under such different loads. A local build of the
+final bench ran the eight runs in 30.8 CPU seconds at a load average of 4.
+The new cases add
+about 95,000 cycles to the faults run, most of them the two frames without
+audio and the refill after the loss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - run
+     - cycles before
+     - cycles after
+   * - workload
+     - 103,810
+     - 103,810
+   * - faults
+     - 206,830
+     - 302,384
+   * - slips
+     - 151,667
+     - 151,667
+   * - backpressure
+     - 190,129
+     - 206,981
+   * - mode
+     - 247,201
+     - 247,201
+   * - review
+     - 185,722
+     - 185,722
+   * - review_reset
+     - 108,260
+     - 108,310
+   * - frames
+     - 240,843
+     - 240,843
+   * - all
+     - 1,434,462
+     - 1,546,918
+
+Mutants
+~~~~~~~
+
+The sign-off drew a new set on the changed RTL (``make bench``, 663 s for the
+mutants at a load average of 3 to 6). Because the faults run fails at the
+request number fault, the measurement was made with one read of COEF_ADDR
+added before that case, so that the stale answer was 0 and every run passed
+with no mutant. That read is not kept. The score is 25 of 30 (26 needed), and
+18 of 20 in control logic (14 needed).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - mutant
+     - change
+     - outcome
+   * - 6
+     - input 1's queue head taken as always valid in the accept term
+     - survives, as before (see bench-4)
+   * - 16
+     - the second stage of the request number's reset synchronizer is never
+       reset
+     - survives. The number is then cleared one ``reg_clk`` edge later, while
+       the register side is still held idle by its own link reset, so no
+       request can be taken in between. No proof was run.
+   * - 18
+     - bit 2 of the kept-set count in ``slip_ctrl`` stuck at 0
+     - survives. It needs four or more read sets of the other input kept at a
+       switch to direct mode. No test was written.
+   * - 24
+     - a threshold change resynchronises channel 9 while input 0 is not
+       running
+     - survives, as before
+   * - 27
+     - input 1's extractor stores a word of the first half of a beat 16
+       words away
+     - survives, as before
+   * - 94, 100
+     - ``blanking`` of input 1's extractor and ``retire_number`` of
+       ``slip_ctrl`` never reset (control logic)
+     - survive. No test was written.
+
+The mutants of the old window (17 and 19 of bench-4) are gone with it. The
+new logic is caught where drawn (1 in the length table, 91 in the queue flush).
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+* The faults run fails at the request number fault above, so the bench check
+  fails.
+* The A4 case has no exact expectation of its own beyond its setup. Its
+  outcome is the model's.
+* The new case-setup checks were not run with ``+review_break``.
+* The playback reference takes the loss and disabled-input edges from the
+  model, so it does not check them independently.
+* Coverage and the gate-level runs were not rerun with the new cases.
+
+
 bench-4
 -------
 

@@ -223,6 +223,8 @@ module afs_model (
   logic [1:0]  frame_start;
   logic [7:0]  frame_tag [2];
   logic [1:0]  live;
+  logic [1:0]  lost;
+  logic [1:0]  live_clear;
   logic [1:0]  offer_valid;
   logic [3:0]  offer_channel [2];
   logic [23:0] offer_sample [2];
@@ -358,6 +360,11 @@ module afs_model (
   logic [31:0] read_hold;
   logic        port_take;
   logic        port_answer;
+  logic [1:0]  number_reset_stages;
+  logic        request_number;
+  logic        request_fresh;
+  logic        performed_number;
+  logic        request_new;
 
   // both resets, released together on reg_clk
   assign both_rst_n = reg_rst_n & rst_n;
@@ -431,6 +438,27 @@ module afs_model (
     end
   end
 
+  // Request numbers: the core reset clears them through its own synchroniser on reg_clk, and
+  // reg_rst_n leaves them alone, so that a request held through it keeps its number.
+  always_ff @(posedge reg_clk or negedge rst_n) begin
+    if (!rst_n)
+      number_reset_stages <= 2'b00;
+    else
+      number_reset_stages <= {number_reset_stages[0], 1'b1};
+  end
+
+  always_ff @(posedge reg_clk or negedge number_reset_stages[1]) begin
+    if (!number_reset_stages[1]) begin
+      request_number <= 1'b0;
+      request_fresh <= 1'b1;
+    end else if (port_take) begin
+      request_number <= request_number ^ request_fresh;
+      request_fresh <= 1'b0;
+    end else if (!reg_req) begin
+      request_fresh <= 1'b1;
+    end
+  end
+
   // held request and read data, never reset
   always_ff @(posedge reg_clk) begin
     if (port_take) begin
@@ -452,8 +480,9 @@ module afs_model (
       request_stages <= {request_stages[0], request_level};
   end
 
-  // core side of the handshake
-  assign access_valid = request_stages[1] & ~ack_level;
+  // core side of the handshake; a request with the number last performed is only acknowledged
+  assign request_new = request_number ^ performed_number;
+  assign access_valid = request_stages[1] & ~ack_level & request_new;
   assign access_write = held_write;
   assign access_addr = held_addr;
   assign access_wdata = held_wdata;
@@ -461,8 +490,15 @@ module afs_model (
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n)
-      ack_level <= 1'b0;
+      performed_number <= 1'b0;
     else if (access_done)
+      performed_number <= request_number;
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      ack_level <= 1'b0;
+    else if (access_done || (request_stages[1] && !ack_level && !request_new))
       ack_level <= 1'b1;
     else if (!request_stages[1])
       ack_level <= 1'b0;
@@ -896,6 +932,14 @@ module afs_model (
     end
   end
 
+  // edges that clear the live bit, whether or not it is set; loss is the time-out alone
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      lost[i] = extract_enable[i] && live[i] && !first_offer[i] && loss_count[i] == 14'(LOSS_CYCLES - 1);
+      live_clear[i] = !extract_enable[i] || drop_restart[i] || gap_restart[i] || lost[i];
+    end
+  end
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       for (int i = 0; i < 2; i++) begin
@@ -969,7 +1013,7 @@ module afs_model (
           live[i] <= 1'b1;
           loss_count[i] <= 14'd0;
         end else if (live[i]) begin
-          if (loss_count[i] == 14'(LOSS_CYCLES - 1))
+          if (lost[i])
             live[i] <= 1'b0;
           loss_count[i] <= loss_count[i] + 14'd1;
         end
@@ -1013,10 +1057,11 @@ module afs_model (
     writer_drop = '0;
     writer_drop[writer_source] = writer_take && !restart[writer_source] && full[wr_channel];
 
-    // a full queue still takes an offer when its head leaves at the same edge
+    // A full queue still takes an offer when its head leaves at the same edge. An offer at an edge
+    // that empties the queue is discarded without being counted.
     for (int i = 0; i < 2; i++) begin
       writer_pop[i] = writer_take && writer_source == 1'(i);
-      offer_lost[i] = offer_valid[i] && queue_count[i] == 4'(QUEUE_DEPTH) && !writer_pop[i];
+      offer_lost[i] = offer_valid[i] && queue_count[i] == 4'(QUEUE_DEPTH) && !writer_pop[i] && !live_clear[i];
     end
   end
 
@@ -1042,6 +1087,10 @@ module afs_model (
         if (writer_pop[i])
           queue_head[i] <= (queue_head[i] == 4'(QUEUE_DEPTH - 1)) ? 4'd0 : queue_head[i] + 4'd1;
         queue_count[i] <= queue_count[i] + 4'(push) - 4'(writer_pop[i]);
+
+        // every edge that clears the live bit empties the queue, after the head taken in its cycle
+        if (live_clear[i])
+          queue_count[i] <= 4'd0;
       end
     end
   end
@@ -1580,87 +1629,82 @@ module afs_model (
         index_count[out_channel] <= index;
         store_word[store_head + store_count[1:0]] <= {out_channel[4], out_tag, index, out_channel[3:0],
                                                      16'd0, out_sample};
-
-        // record the previous frame of the first channel when its tag changes
-        if (out_channel[3:0] == 4'd0 && index_valid[out_channel] && index_tag[out_channel] != out_tag) begin
-          length_known[out_channel[4]][index_tag[out_channel][1:0]] <= 1'b1;
-          length_tag[out_channel[4]][index_tag[out_channel][1:0]] <= index_tag[out_channel];
-          length_count[out_channel[4]][index_tag[out_channel][1:0]] <= 12'(index_count[out_channel]) + 12'd1;
-        end
       end
       if (store_pop)
         store_head <= store_head + 2'd1;
       store_count <= store_count + 3'(out_valid && !out_direct) - 3'(store_pop);
-
-      // Reading (length-switch): a switch to stored mode empties the table, also over a record at
-      // the same edge.
-      for (int i = 0; i < 2; i++)
-        if (playback_start[i])
-          length_known[i] <= 4'd0;
     end
   end
 
-  // window of written frames: first and newest tag written since the playback start
-  logic [1:0]  window_open;
-  logic [7:0]  window_last [2];
-  logic [8:0]  window_span [2];
-  logic [1:0]  seen_open;
-  logic [7:0]  seen_last [2];
-  logic [8:0]  seen_span [2];
+  // Frame lengths from the channel-16i words transferred on fs_wr_, each taken a cycle after its
+  // transfer. A frame is recorded when the next tag follows it by exactly one and it began with
+  // such a step itself, so a frame whose start or end was not written never enters the window.
+  logic [1:0]  taken_valid;
+  logic [7:0]  taken_tag [2];
+  logic [10:0] taken_index [2];
+  logic [1:0]  previous_valid;
+  logic [1:0]  previous_whole;
+  logic [7:0]  previous_tag [2];
+  logic [10:0] previous_index [2];
+  logic [1:0]  table_clear;
+  logic [1:0]  input_lost;
 
   // a switch to stored mode starts playback afresh
   always_comb begin
-    for (int i = 0; i < 2; i++)
+    for (int i = 0; i < 2; i++) begin
       playback_start[i] = mode_switch[i] && !mode_effective[i];
+      input_lost[i] = lost[i] || !extract_enable[i];
+      table_clear[i] = playback_start[i] || input_lost[i];
+    end
   end
 
-  // The slip_ events read the window one cycle late, so that only transfers before the cycle
-  // of the event on the port count.
-  // Reading (window-newest): the last tag is the newest one written. Channels cross a frame
-  // boundary at different times, so a word that carries the tag before it leaves it unchanged.
-  // The span from the first tag saturates at 256, after which every tag but the newest is in the
-  // window.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      window_open <= 2'b00;
-      seen_open <= 2'b00;
+      taken_valid <= 2'b00;
+      previous_valid <= 2'b00;
+      previous_whole <= 2'b00;
       for (int i = 0; i < 2; i++) begin
-        window_last[i] <= 8'd0;
-        window_span[i] <= 9'd0;
-        seen_last[i] <= 8'd0;
-        seen_span[i] <= 9'd0;
+        taken_tag[i] <= 8'd0;
+        taken_index[i] <= 11'd0;
+        previous_tag[i] <= 8'd0;
+        previous_index[i] <= 11'd0;
+        length_known[i] <= 4'd0;
+        for (int entry = 0; entry < 4; entry++) begin
+          length_tag[i][entry] <= 8'd0;
+          length_count[i][entry] <= 12'd0;
+        end
       end
     end else begin
       for (int i = 0; i < 2; i++) begin
-        if (playback_start[i]) begin
-          window_open[i] <= 1'b0;
-          seen_open[i] <= 1'b0;
-        end else begin
-          seen_open[i] <= window_open[i];
-          seen_last[i] <= window_last[i];
-          seen_span[i] <= window_span[i];
-          if (store_pop && store_input == 1'(i)) begin
-            if (!window_open[i]) begin
-              window_open[i] <= 1'b1;
-              window_last[i] <= store_tag;
-              window_span[i] <= 9'd0;
-            end else if (8'(store_tag - window_last[i]) != 8'd0 && 8'(store_tag - window_last[i]) < 8'd128) begin
-              automatic int span = int'(window_span[i]) + int'(8'(store_tag - window_last[i]));
-              window_last[i] <= store_tag;
-              window_span[i] <= (span > 256) ? 9'd256 : 9'(span);
-            end
+        taken_valid[i] <= store_pop && store_input == 1'(i) && fs_wr_data[43:40] == 4'd0;
+        taken_tag[i] <= store_tag;
+        taken_index[i] <= fs_wr_data[54:44];
+
+        // emptying wins over a record and over the word taken at the same edge
+        if (table_clear[i]) begin
+          length_known[i] <= 4'd0;
+          previous_valid[i] <= 1'b0;
+          previous_whole[i] <= 1'b0;
+        end else if (taken_valid[i]) begin
+          automatic logic step_one = previous_valid[i] && taken_tag[i] == previous_tag[i] + 8'd1;
+          if (step_one && previous_whole[i]) begin
+            length_known[i][previous_tag[i][1:0]] <= 1'b1;
+            length_tag[i][previous_tag[i][1:0]] <= previous_tag[i];
+            length_count[i][previous_tag[i][1:0]] <= 12'(previous_index[i]) + 12'd1;
           end
+          if (!previous_valid[i] || taken_tag[i] != previous_tag[i])
+            previous_whole[i] <= step_one;
+          previous_valid[i] <= 1'b1;
+          previous_tag[i] <= taken_tag[i];
+          previous_index[i] <= taken_index[i];
         end
       end
     end
   end
 
-  // a frame strictly between the first and the last tag written
-  function automatic logic in_window(input logic open, input logic [7:0] last, input logic [8:0] span,
-                                     input logic [7:0] frame);
-    logic [7:0] age;
-    age = last - frame;
-    return open && age != 8'd0 && {1'b0, age} < span;
+  // a frame is in the window while the table holds its length
+  function automatic logic in_window(input int i, input logic [7:0] frame);
+    return length_known[i][frame[1:0]] && length_tag[i][frame[1:0]] == frame;
   endfunction
 
   // read side
@@ -1874,7 +1918,7 @@ module afs_model (
         // run on into the next frame once every sample of this one has played
         if (length_known[i][playback[i].frame[1:0]] && length_tag[i][playback[i].frame[1:0]] == playback[i].frame
             && 12'(playback[i].index) + 12'd1 >= length_count[i][playback[i].frame[1:0]]
-            && in_window(seen_open[i], seen_last[i], seen_span[i], playback[i].frame + 8'd1)) begin
+            && in_window(i, playback[i].frame + 8'd1)) begin
           playback_next[i].frame = playback[i].frame + 8'd1;
           playback_next[i].index = 11'd0;
         end else begin
@@ -1905,11 +1949,11 @@ module afs_model (
       automatic logic for_input = event_valid && event_input == 1'(i) && !mode_effective[i]
                                   && !mode_switch[i] && mode_request[i] == mode_effective[i];
       automatic logic advance = event_kind == 2'd0 || event_kind == 2'd3;
-      automatic logic named_written = in_window(seen_open[i], seen_last[i], seen_span[i], event_frame);
+      automatic logic named_written = in_window(i, event_frame);
       automatic logic [7:0] played = playback[i].frame;
       automatic logic [7:0] named = playback[i].named;
       automatic logic played_known = length_known[i][played[1:0]] && length_tag[i][played[1:0]] == played;
-      automatic logic after_named_written = in_window(seen_open[i], seen_last[i], seen_span[i], named + 8'd1);
+      automatic logic after_named_written = in_window(i, named + 8'd1);
 
       if (for_input)
         state.named = event_frame;

@@ -230,7 +230,8 @@ module afs_tb;
     .slip_input  (slip_input),
     .slip_kind   (slip_kind),
     .slip_frame  (slip_frame),
-    .slip_sequence (slip_sequence)
+    .slip_sequence (slip_sequence),
+    .input_lost  (model.input_lost)
   );
 
   assign written_newest[0] = play.newest[0];
@@ -456,6 +457,41 @@ module afs_tb;
       queue_most = int'(model.queue_count[1]) > queue_most ? int'(model.queue_count[1]) : queue_most;
       queue_lost += model.offer_lost[1] ? 1 : 0;
       queue_wraps += model.writer_pop[1] && model.queue_head[1] == 4'(11) ? 1 : 0;
+    end
+  end
+
+  // Channels still queued behind the head of input 1's write queue at a restart after a gap of two.
+  bit restart_watch = 0;
+  int restart_discarded = -1;
+  logic [15:0] restart_channels = '0;
+
+  always @(posedge clk) begin
+    int from;
+    if (restart_watch && model.gap_restart[1]) begin
+      from = model.writer_pop[1] ? 1 : 0;
+      restart_discarded = int'(model.queue_count[1]) - from;
+      restart_channels = '0;
+      for (int k = from; k < int'(model.queue_count[1]); k++) begin
+        restart_channels[model.queue_channel[1][(int'(model.queue_head[1]) + k) % 12]] = 1'b1;
+      end
+    end
+  end
+
+  // Frames of input 0 named by requests while its audio is away and after it returns.
+  bit gap_watch = 0;
+  logic [7:0] gap_first_after = '0;
+  bit gap_returned = 0;
+  int gap_requests [256];
+
+  always @(posedge clk) begin
+    if (gap_watch) begin
+      if (fs_rq_valid && fs_rq_ready && !fs_rq_addr[23]) begin
+        gap_requests[fs_rq_addr[22:15]]++;
+      end
+      if (!gap_returned && sdi0.audio && fs_wr_valid && fs_wr_ready && !fs_wr_data[63]) begin
+        gap_returned = 1;
+        gap_first_after = fs_wr_data[62:55];
+      end
     end
   end
 
@@ -1164,6 +1200,8 @@ module afs_tb;
                       play.sets_checked[1]));
     end
 
+    audio_gap();
+
     // The frame synchronizer here keeps naming new frames while the link is down, so that the
     // events soon name frames that were never written. The playback checks stop here.
     play.armed[0] = 0;
@@ -1225,6 +1263,7 @@ module afs_tb;
     sdi1.burst_left = 72;
     wait_running(2'b11);
     queue_full();
+    queue_restart();
 
     port_resets();
     core_reset();
@@ -1273,6 +1312,110 @@ module afs_tb;
     sdi0.burst_left = 72;
     sdi1.burst_left = 72;
     wait_running(2'b11);
+  endtask
+
+  // A restart of one cycle. Both inputs send four doubled packets back to back, except that input
+  // 1's group-1 packet among them is uncorrectable after a lost one, so that its next group-1
+  // packet, 62 cycles after the first, has a gap of two. Input 1's queue then still holds the
+  // second round of channels 14 and 15, which the restart must discard.
+  task automatic queue_restart();
+    $display("%0.3f ns: doubled packets on both inputs, then a gap of two in input 1's group 1", $realtime);
+    for (int g = 1; g <= 4; g++) begin
+      sdi0.inject(g, FAULT_MISSING);
+      sdi0.inject(g, FAULT_NONE);
+    end
+    sdi1.inject(1, FAULT_MISSING);
+    sdi1.inject(1, FAULT_DOUBLE);
+    for (int g = 2; g <= 4; g++) begin
+      sdi1.inject(g, FAULT_MISSING);
+      sdi1.inject(g, FAULT_NONE);
+    end
+    sdi0.gaps = 0;
+    sdi1.gaps = 0;
+    sdi0.dense = 1;
+    sdi1.dense = 1;
+    restart_discarded = -1;
+    restart_watch = 1;
+
+    // start both bursts in one cycle, with no line due on either link until they have gone
+    `AFS_TB_UNTIL(sdi0.words.size() == 0 && sdi1.words.size() == 0 && sdi0.next_line - sdi0.now > 256 * 200
+                  && sdi1.next_line - sdi1.now > 256 * 200)
+    sdi0.burst_left = 3;
+    sdi1.burst_left = 3;
+    `AFS_TB_UNTIL(sdi0.burst_left == 0 && sdi1.burst_left == 0 && sdi0.words.size() == 0 && sdi1.words.size() == 0)
+    wait_cycles(20);
+    restart_watch = 0;
+    sdi0.dense = 0;
+    sdi1.dense = 0;
+    sdi0.gaps = 1;
+    sdi1.gaps = 1;
+    if (restart_discarded < 2 || !restart_channels[14] || !restart_channels[15] || broken("queue_setup")) begin
+      error($sformatf("input 1 restarted with %0d entries behind its queue head (channels %b), not channels 14 and 15",
+                      restart_discarded, restart_channels));
+    end else begin
+      $display("%0.3f ns: input 1 restarted for one cycle with %0d queued samples discarded (channels %b)", $realtime,
+               restart_discarded, restart_channels);
+    end
+
+    // every channel of input 1 must then follow the model
+    sdi1.forget_blocks();
+    sdi1.burst_left = 72;
+    wait_running(2'b11);
+    wait_ticks(8);
+    $display("%0.3f ns: input 1 follows the model on all 16 channels after the restart", $realtime);
+  endtask
+
+  // Input 0's audio stops at a frame start for two frames while its video runs on, so that the input
+  // is lost and the length table emptied. No request may name a frame from the newest one written
+  // before the loss to the first one written after the return: those were never written whole,
+  // never written at all, or written first after the table was emptied.
+  task automatic audio_gap();
+    int frames;
+    logic [7:0] last_before;
+    logic [7:0] span;
+    int named;
+    frames = sdi0.frames_sent;
+    `AFS_TB_UNTIL(sdi0.frames_sent != frames)
+    frames = sdi0.frames_sent;
+    sdi0.audio = 0;
+    foreach (gap_requests[t]) begin
+      gap_requests[t] = 0;
+    end
+    gap_returned = 0;
+    gap_watch = 1;
+    $display("%0.3f ns: input 0 audio away from a frame start, video running on", $realtime);
+    regs.expect_value(REG_STATUS, 32'h10, 32'h10, "STATUS, input 0 running after its audio stopped");
+    `AFS_TB_WITHIN(!model.live[0], 30000, "the loss of input 0")
+    last_before = play.newest[0];
+    $display("%0.3f ns: input 0 lost, newest frame written %0d", $realtime, last_before);
+    `AFS_TB_UNTIL(sdi0.frames_sent >= frames + 2)
+    sdi0.audio = 1;
+    sdi0.burst_left = 72;
+    wait_running(2'b01);
+    `AFS_TB_WITHIN(gap_returned, 4 * sync.period, "the first word of input 0 after its return")
+    $display("%0.3f ns: input 0 back, first frame written %0d", $realtime, gap_first_after);
+
+    // the frame synchronizer times input 0 afresh from the frames now written
+    sync.started[0] = 0;
+    `AFS_TB_WITHIN(int'(play.state[0]) == 2 && !play.new_silent[0], 6 * sync.period,
+                   "playback of input 0 after its return")
+    wait_cycles(sync.period);
+    gap_watch = 0;
+    span = gap_first_after - last_before;
+    named = 0;
+    for (int k = 0; k <= int'(span); k++) begin
+      named += gap_requests[8'(last_before + 8'(k))];
+    end
+    if (broken("audio_gap")) begin
+      named++;
+    end
+    if (named != 0) begin
+      error($sformatf("%0d requests named frames %0d to %0d of input 0, which were never written whole", named,
+                      last_before, gap_first_after));
+    end else begin
+      $display("%0.3f ns: no request named frames %0d to %0d of input 0, and playback started again at frame %0d",
+               $realtime, last_before, gap_first_after, play.frame[0]);
+    end
   endtask
 
   // Drops, repeats and slips during crossfades on both inputs, with input rates 1% off.

@@ -12,7 +12,8 @@ module afs_tb_play (
   input  logic        slip_input,
   input  logic [1:0]  slip_kind,
   input  logic [7:0]  slip_frame,
-  input  logic        slip_sequence
+  input  logic        slip_sequence,
+  input  logic [1:0]  input_lost
 );
 
   import afs_tb_pkg::*;
@@ -57,27 +58,25 @@ module afs_tb_play (
   longint align_cycle = 0;
   longint ticks = 0;
 
-  // frames written since the playback start
+  // frames written since the playback start, for the event plans
   bit have [2];
   logic [7:0] first [2];
   logic [7:0] newest [2];
 
-  // the window at the start of the cycle before, which a tick tests
-  bit last_have [2];
-  logic [7:0] last_first [2];
-  logic [7:0] last_newest [2];
-  bit tick_have [2];
-  logic [7:0] tick_first [2];
-  logic [7:0] tick_newest [2];
-
-  // Frame lengths of the first channel, taken at the transfer rather than at the write buffer. Both
-  // tests that use a length also need a later frame in the window, which comes long after.
+  // The window is the length table of the first channel. Each edge takes the channel-16i word
+  // transferred in the cycle before; the ticks and events of a cycle see the table as registered.
+  bit taken [2];
+  logic [7:0] taken_tag [2];
+  int taken_index [2];
   bit first_channel_seen [2];
+  bit first_channel_whole [2];
   logic [7:0] first_channel_tag [2];
   int first_channel_index [2];
   bit length_known [2][4];
   logic [7:0] length_tag [2][4];
   int length_count [2][4];
+  bit switch_clear [2];
+  bit switch_due [2];
 
   // playback state
   play_state_t state [2];
@@ -107,14 +106,11 @@ module afs_tb_play (
   // events are ignored at the edge of a switch
   bit switch_just_made [2];
 
-  // event at the port, acting one cycle later with the window as it stood at the port
+  // event at the port, acting one cycle later
   bit held_event = 0;
   bit held_input;
   logic [1:0] held_kind;
   logic [7:0] held_frame;
-  bit held_have;
-  logic [7:0] held_first;
-  logic [7:0] held_newest;
 
   // ticks at which both inputs added a set of 32 requests
   int both_crossfading = 0;
@@ -146,8 +142,9 @@ module afs_tb_play (
       effective_direct[i] = 0;
       switch_ticks[i] = 0;
       have[i] = 0;
-      last_have[i] = 0;
-      first_channel_seen[i] = 0;
+      taken[i] = 0;
+      switch_clear[i] = 0;
+      switch_due[i] = 0;
       forget_lengths(i);
       named_last[i] = 0;
       state[i] = IDLE;
@@ -172,23 +169,39 @@ module afs_tb_play (
     event_on_tick[i] = 0;
   endfunction
 
-  // Window test on a snapshot: after the first tag written and before the newest.
-  function automatic bit window_has(bit seen, logic [7:0] first_tag, logic [7:0] newest_tag, logic [7:0] tag);
-    logic [7:0] span;
-    logic [7:0] age;
-    span = newest_tag - first_tag;
-    age = newest_tag - tag;
-    return seen && age != 8'd0 && age < span;
-  endfunction
-
   function automatic bit in_window(int i, logic [7:0] tag);
-    return window_has(have[i], first[i], newest[i], tag);
+    return length_known[i][tag[1:0]] && length_tag[i][tag[1:0]] == tag;
   endfunction
 
+  // Empty the table; the next channel-16i word has no previous word.
   function automatic void forget_lengths(int i);
     for (int e = 0; e < 4; e++) begin
       length_known[i][e] = 0;
     end
+    first_channel_seen[i] = 0;
+    first_channel_whole[i] = 0;
+  endfunction
+
+  // Take one channel-16i word: a tag exactly one on records the frame before, if that frame
+  // began with such a step too.
+  function automatic void take_first_channel(int i, logic [7:0] tag, int word_index);
+    bit step_one;
+    step_one = first_channel_seen[i] && tag == first_channel_tag[i] + 8'd1;
+    if (step_one && first_channel_whole[i]) begin
+      length_known[i][first_channel_tag[i][1:0]] = 1;
+      length_tag[i][first_channel_tag[i][1:0]] = first_channel_tag[i];
+      length_count[i][first_channel_tag[i][1:0]] = first_channel_index[i] + 1;
+      if (trace) begin
+        $display("%0.3f ns: input %0d frame %0d of %0d samples enters the window", $realtime, i,
+                 first_channel_tag[i], first_channel_index[i] + 1);
+      end
+    end
+    if (!first_channel_seen[i] || tag != first_channel_tag[i]) begin
+      first_channel_whole[i] = step_one;
+    end
+    first_channel_seen[i] = 1;
+    first_channel_tag[i] = tag;
+    first_channel_index[i] = word_index;
   endfunction
 
   function automatic bit length_of(int i, logic [7:0] tag, output int length);
@@ -316,8 +329,7 @@ module afs_tb_play (
     end else begin
       state[i] = WAITING;
       have[i] = 0;
-      last_have[i] = 0;
-      forget_lengths(i);
+      switch_clear[i] = 1;
     end
     if (trace) begin
       $display("%0.3f ns: input %0d switches to %0s mode", $realtime, i, effective_direct[i] ? "direct" : "stored");
@@ -378,8 +390,7 @@ module afs_tb_play (
         end
 
         // run on into the next frame once every sample of this one has played
-        if (length_of(i, frame[i], length) && index[i] + 1 >= length
-            && window_has(tick_have[i], tick_first[i], tick_newest[i], frame[i] + 8'd1)) begin
+        if (length_of(i, frame[i], length) && index[i] + 1 >= length && in_window(i, frame[i] + 8'd1)) begin
           if (trace) begin
             $display("%0.3f ns: input %0d plays on from frame %0d of %0d samples", $realtime, i, frame[i], length);
           end
@@ -458,8 +469,7 @@ module afs_tb_play (
   endfunction
 
   // An event at the edge that ends the cycle after its port cycle.
-  function automatic void take_event(int i, logic [1:0] kind, logic [7:0] named, bit seen, logic [7:0] first_tag,
-                                     logic [7:0] newest_tag);
+  function automatic void take_event(int i, logic [1:0] kind, logic [7:0] named);
     bit named_in;
     bit base_in;
     bit advance;
@@ -467,7 +477,7 @@ module afs_tb_play (
     int length;
     logic [7:0] base;
     logic [7:0] previous;
-    named_in = window_has(seen, first_tag, newest_tag, named);
+    named_in = in_window(i, named);
     advance = kind == ADVANCE || kind == 2'd3;
     if (effective_direct[i] || requested_direct[i] != effective_direct[i] || unknown[i]) begin
       return;
@@ -494,7 +504,7 @@ module afs_tb_play (
         end else begin
           ignored[i]++;
           if (trace || armed[i]) begin
-            $display("%0.3f ns: input %0d ignores the event for frame %0d, outside the written window", $realtime, i,
+            $display("%0.3f ns: input %0d ignores the event for frame %0d, outside the window", $realtime, i,
                      named);
           end
         end
@@ -516,7 +526,7 @@ module afs_tb_play (
           end
         end else begin
           base = previous + 8'd1;
-          base_in = window_has(seen, first_tag, newest_tag, base);
+          base_in = in_window(i, base);
           if (fading[i] && new_silent[i]) begin
             old_source[i] = OLD_SILENT;
           end else begin
@@ -561,10 +571,6 @@ module afs_tb_play (
     read_set_t head;
     bit matched;
     i = address[23];
-    if (have[i] && !in_window(i, address[22:15])) begin
-      complain(i, $sformatf("request %h for frame %0d, outside the frames %0d to %0d written since the playback start",
-                            address, address[22:15], first[i] + 8'd1, newest[i] - 8'd1));
-    end
     matched = 0;
     while (!matched) begin
       if (pending[i].size() == 0) begin
@@ -632,8 +638,9 @@ module afs_tb_play (
       held_event = 0;
       for (int j = 0; j < 2; j++) begin
         have[j] = 0;
-        last_have[j] = 0;
-        first_channel_seen[j] = 0;
+        taken[j] = 0;
+        switch_clear[j] = 0;
+        switch_due[j] = 0;
         forget_lengths(j);
         named_last[j] = 0;
         forget(j);
@@ -647,12 +654,6 @@ module afs_tb_play (
       end
     end else begin
       for (int j = 0; j < 2; j++) begin
-        tick_have[j] = last_have[j];
-        tick_first[j] = last_first[j];
-        tick_newest[j] = last_newest[j];
-        last_have[j] = have[j];
-        last_first[j] = first[j];
-        last_newest[j] = newest[j];
         frame_before[j] = frame[j];
       end
 
@@ -677,7 +678,7 @@ module afs_tb_play (
 
       // event of the cycle before
       if (held_event) begin
-        take_event(held_input, held_kind, held_frame, held_have, held_first, held_newest);
+        take_event(held_input, held_kind, held_frame);
         held_event = 0;
       end
 
@@ -696,9 +697,22 @@ module afs_tb_play (
         held_input = slip_input;
         held_kind = slip_kind;
         held_frame = slip_frame;
-        held_have = have[slip_input];
-        held_first = first[slip_input];
-        held_newest = newest[slip_input];
+      end
+
+      // The table moves at the end of the cycle: the word taken now records, and a loss, a
+      // disabled input, or the first cycle of stored mode empties it instead.
+      for (int j = 0; j < 2; j++) begin
+        if (input_lost[j] || switch_due[j]) begin
+          if (trace && (length_known[j][0] || length_known[j][1] || length_known[j][2] || length_known[j][3])) begin
+            $display("%0.3f ns: input %0d length table emptied", $realtime, j);
+          end
+          forget_lengths(j);
+        end else if (taken[j]) begin
+          take_first_channel(j, taken_tag[j], taken_index[j]);
+        end
+        switch_due[j] = switch_clear[j];
+        switch_clear[j] = 0;
+        taken[j] = 0;
       end
 
       // write transfers move the window
@@ -706,16 +720,11 @@ module afs_tb_play (
         i = fs_wr_data[63];
         tag = fs_wr_data[62:55];
 
-        // a new tag on the first channel ends the length of the frame before it
+        // a channel-16i word is taken in the next cycle
         if (fs_wr_data[43:40] == 4'd0) begin
-          if (first_channel_seen[i] && tag != first_channel_tag[i]) begin
-            length_known[i][first_channel_tag[i][1:0]] = 1;
-            length_tag[i][first_channel_tag[i][1:0]] = first_channel_tag[i];
-            length_count[i][first_channel_tag[i][1:0]] = first_channel_index[i] + 1;
-          end
-          first_channel_seen[i] = 1;
-          first_channel_tag[i] = tag;
-          first_channel_index[i] = fs_wr_data[54:44];
+          taken[i] = 1;
+          taken_tag[i] = tag;
+          taken_index[i] = fs_wr_data[54:44];
         end
 
         if (!have[i]) begin

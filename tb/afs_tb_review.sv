@@ -829,8 +829,92 @@
     $display("%0.3f ns: write in the first cycle after %0s performed", $realtime, core ? "rst_n" : "reg_rst_n");
   endtask
 
+  // Hold an access through a reg_rst_n pulse that starts 20 ns after the core's access edge, while
+  // the acknowledge is still in its synchronizer. The request keeps its number, so the core only
+  // acknowledges it again.
+  bit late_reset_slip = 0;
+  int late_reset_slips = 0;
+
+  task automatic access_across_late_port_reset(bit write, logic [11:0] address, logic [31:0] wdata,
+                                               output logic [31:0] rdata);
+    bit acked;
+    bit ack_early;
+    int slips_before;
+    acks_seen = 0;
+    count_acks = 1;
+    ack_early = 0;
+    fork
+      begin
+        regs.through_reset = 1;
+        regs.access(write, address, wdata, 600, acked, rdata);
+        regs.through_reset = 0;
+      end
+      begin
+        @(posedge reg_req);
+        `AFS_TB_UNTIL(model.access_done)
+        slips_before = play.slips[0] + play.slips[1];
+        if (late_reset_slip) begin
+          sync.send_extra(1, REPEAT, play.named_last[1], cycle + 3);
+        end
+        @(posedge clk);
+        #20;
+        ack_early = reg_ack || acks_seen != 0;
+        reg_rst_n = 1'b0;
+        repeat (6) @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+      end
+    join
+    repeat (8) @(negedge reg_clk);
+    count_acks = 0;
+    late_reset_slips = play.slips[0] + play.slips[1] - slips_before;
+    if (ack_early || broken("late_setup")) begin
+      error($sformatf("%s of %h acknowledged before the reg_rst_n pulse", write ? "write" : "read", address));
+    end
+    if (!acked || acks_seen != 1) begin
+      error($sformatf("%s of %h held across reg_rst_n after the access edge: %0s, %0d acknowledges",
+                      write ? "write" : "read", address, acked ? "acknowledged" : "never acknowledged", acks_seen));
+    end
+  endtask
+
+  // A COEF_DATA write at entry 0x064 is performed once, so COEF_ADDR moves on by one.
+  task automatic coefficient_write_across_port_reset();
+    logic [31:0] rdata;
+    regs.write(REG_COEF_ADDR, 32'h064);
+    access_across_late_port_reset(1'b1, REG_COEF_DATA, coefficients[12'h064], rdata);
+    regs.expect_value(REG_COEF_ADDR, broken("coef_once") ? 32'h066 : 32'h065, 32'h3FF,
+                      "COEF_ADDR after a load held across reg_rst_n");
+    $display("%0.3f ns: coefficient write at entry 064 held across reg_rst_n after its access edge performed once",
+             $realtime);
+    regs.write(REG_COEF_ADDR, 32'd0);
+  endtask
+
+  // A read returns the count before its access edge. A write clears SLIPS once, so a slip counted
+  // between the access edge and the pulse's end is still counted.
+  task automatic counter_access_across_port_reset();
+    logic [31:0] rdata;
+    int count;
+    count = sdi0.uncorrectable;
+    access_across_late_port_reset(1'b0, REG_UNCORRECTABLE, 32'd0, rdata);
+    if (count == 0 || rdata[15:0] != 16'(broken("read_once") ? 0 : count)) begin
+      error($sformatf("UNCORRECTABLE0 read across reg_rst_n returned %0d, expected %0d", rdata[15:0], count));
+    end else begin
+      $display("%0.3f ns: read of UNCORRECTABLE0 held across reg_rst_n after its access edge returned %0d", $realtime,
+               count);
+    end
+    `AFS_TB_WITHIN(int'(play.state[1]) == 2, 12 * sync.period, "playback of input 1")
+    late_reset_slip = 1;
+    access_across_late_port_reset(1'b1, REG_SLIPS, 32'd0, rdata);
+    late_reset_slip = 0;
+    if (late_reset_slips == 0) begin
+      error("no slip counted between the access edge of the SLIPS write and the end of its retry");
+    end
+    expect_counter(REG_SLIPS, broken("write_once") ? 0 : late_reset_slips,
+                   "SLIPS after a write held across reg_rst_n, counting the slips after its access edge");
+  endtask
+
   task automatic register_resets();
     int latency;
+    coefficient_write_across_port_reset();
     regs.write(REG_MUTE, 32'h0000_0011);
     latency = regs.last_latency;
     write_across_reset(1, 0, 32'h0000_A5A5, "before the request reached the core");
@@ -963,6 +1047,7 @@
     wait_running(2'b11);
     wait_ticks(2);
     gap_of_two();
+    counter_access_across_port_reset();
     stale_reads();
     dropped_sample();
     scan_mode_access();
