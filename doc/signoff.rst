@@ -42,11 +42,11 @@ to 30 GB, so the run is made outside CI.
        final database and its GDS (runs only when ``gds`` passed)
      - the GDS is written
    * - ``afs``
-     - ``signoff run signoff/afs.toml --out build/signoff``, every check in
+     - ``signoff run signoff/afs.toml --record --out build/signoff/afs``, every check in
        both modes at every corner
      - the verdict is SIGNOFF PASS (OPEN counts as a miss)
    * - ``afs_eco``
-     - ``signoff run signoff/afs_eco.toml --out build/signoff``, the same for
+     - ``signoff run signoff/afs_eco.toml --record --out build/signoff/afs_eco``, the same for
        the ECO revision, with its ``[frozen]`` table and its own goals
      - the verdict is SIGNOFF PASS
    * - ``xcheck``

@@ -39,7 +39,8 @@ run_step() {
   fi
 }
 
-# Run the sign-off command on a level; only SIGNOFF PASS passes
+# Run the sign-off command on a level, each into a folder of its own since a run empties its
+# folder, and record its figures; only SIGNOFF PASS passes
 run_level() {
   local name=$1
   local config=$2
@@ -48,8 +49,8 @@ run_level() {
     record "$name" FAIL "$config is missing"
     return
   fi
-  echo "signoff: $name: $SIGNOFF run $config --out build/signoff"
-  "$SIGNOFF" run "$config" --out build/signoff 2>&1 | tee "$log"
+  echo "signoff: $name: $SIGNOFF run $config --record --out build/signoff/$name"
+  "$SIGNOFF" run "$config" --record --out "build/signoff/$name" 2>&1 | tee "$log"
   local status=${PIPESTATUS[0]}
   local verdict
   verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" | tail -1)
