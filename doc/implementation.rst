@@ -1,8 +1,8 @@
 Toulonet-AFS implementation
 ===========================
 
-Toulonet-AFS is hardened as one flat block in sky130hd, with about 38,000
-standard cells and ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` SRAMs, closed at
+Toulonet-AFS is hardened as one flat block in sky130hd, with about 55,000
+standard cells (54,915 in synthesis, specification, Size) and ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` SRAMs, closed at
 81 MHz. Audio enters from the SDI receivers on the west side, goes through the
 delay lines and the engine in the middle, is stored in and read back from the
 frame store to the north, and leaves for the re-embedder on the east side. The

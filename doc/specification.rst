@@ -1198,6 +1198,54 @@ that clears it ends cleared and then counted: the result is 1 (or the bit
 set). A read returns the value registered before the access edge.
 
 
+Size
+----
+
+At ``LANES`` = 2 the block is 54,915 standard cells with 9,869 registers and
+ten SRAMs, as synthesized for final-15 (flat, 3,380,268 um2 with the SRAMs).
+The plan's estimate of about 38,000 cells left out most of the per-channel
+and per-frame state. Synthesized with every unit kept apart, the same RTL
+gives 54,762 cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - unit
+     - cells
+     - registers
+   * - ``sequencer``
+     - 17,024
+     - 2,385
+   * - ``slip_ctrl``
+     - 9,864
+     - 2,836
+   * - ``xfade``
+     - 5,736
+     - 1,449
+   * - ``sdi_extract`` (two)
+     - 7,348
+     - 1,188
+   * - ``mac_lane`` (two)
+     - 4,919
+     - 516
+   * - ``rate_track`` (two)
+     - 4,923
+     - 362
+   * - ``csr``
+     - 1,892
+     - 378
+   * - ``dline_write``
+     - 1,663
+     - 484
+   * - ``engine`` (lane sum and output)
+     - 783
+     - 112
+   * - ``reg_port``, ``out_timer``, resets, clock gates and the top
+     - 610
+     - 159
+
+
 RTL freeze
 ----------
 
