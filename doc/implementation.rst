@@ -75,8 +75,10 @@ channels, which carry the read buses toward the lanes, and a middle channel
 for the write path. Every channel keeps room for a row of pin drivers (see
 SRAM pins).
 
-Placement room is kept beside the sequencer for the cells of the ECO revision
-(Toulonet-AFS integration notes, ECO revision).
+Placement room was kept beside the sequencer for the cells of the ECO
+revision. The guard's logic landed in ``csr`` instead, in the south band, and
+its cells were placed in the free sites next to their loads there (Runs, ECO
+revision).
 
 The floorplan script finds the SRAMs and pins by query and derives their
 places from these rules.
