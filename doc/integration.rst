@@ -56,10 +56,10 @@ view has a target of its own that builds it for both.
 The SRAM has a typical view only, so timing inside the block that passes
 through an SRAM rests on a derated typical model and is an estimate.
 
-The views of both revisions have been built, the base revision's from a final
-layout with the figures of run final-10 and the ECO revision's from run eco-1
-(Runs, ECO revision). Neither revision is signed off, and both miss the clock
-insertion limit with the same tree (Runs, Clock tree and routing).
+The views of both revisions have been built, the base revision's from run
+final-15 and the ECO revision's from run eco-3, its ECO on final-15's
+database. Their sign-off results are in the README's table of targets, and
+whatever is not signed off is listed there with its reason.
 
 
 Clocks and resets
@@ -92,7 +92,38 @@ Clocks and resets
 Balance the chip's clock tree to the mean arrival of ``clk`` at the block's
 registers, not to its ``clk`` pin, because the port budgets below count from
 that arrival. The block's own insertion delay is designed for at most 3.5 ns
-with at most 0.7 ns of skew.
+with at most 0.7 ns of skew. The project's clock report gives these figures
+on extracted wires, as the latest rising arrival over every register and SRAM
+clock pin of ``clk`` with 5% late derate (runs final-15 and eco-3):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - corner
+     - base insertion (ns)
+     - base skew (ns)
+     - ECO insertion (ns)
+     - ECO skew (ns)
+   * - ss, 1.60 V, 100 C
+     - 2.960 to 3.477
+     - 0.517
+     - 2.965 to 3.484
+     - 0.520
+   * - tt, 1.80 V, 25 C
+     - 1.666 to 1.938
+     - 0.272
+     - 1.668 to 1.941
+     - 0.272
+   * - ff, 1.95 V, -40 C
+     - 1.138 to 1.330
+     - 0.192
+     - 1.140 to 1.332
+     - 0.192
+
+The sign-off's timer, which takes each arrival midway between early and
+late and extracts the wires itself, reads the same tree about 0.3 ns earlier
+at ss (Runs, Core clock tree).
 
 The block is timed with ``clk`` driven at its pin by a
 ``sky130_fd_sc_hd__buf_2`` that also carries 20 fF outside the block. Inside,
@@ -234,6 +265,42 @@ through, so the whole block shifts on one clock.
      - 1
      - 1
      - ``clk`` 25 MHz only
+
+The chains are stitched by location after placement, so their lengths
+follow the netlist of each revision. Generate your patterns from the netlist
+of the revision that you use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 10 10 10 10 10 10
+
+   * - revision
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - base (final-15)
+     - 1,233
+     - 1,234
+     - 1,233
+     - 1,234
+     - 1,234
+     - 1,233
+     - 1,234
+     - 1,234
+   * - ECO (eco-3)
+     - 1,233
+     - 1,241
+     - 1,237
+     - 1,234
+     - 1,234
+     - 1,233
+     - 1,234
+     - 1,234
 
 
 Frame synchronizer
