@@ -8,7 +8,7 @@ include tools/tests.mk
 include tools/signoff.mk
 include model/model.mk
 
-.PHONY: all test bench check-lock flow-ci clean-signoff signoff power-sources
+.PHONY: all test bench check-lock flow-ci clean-signoff signoff power-sources mutant-proofs
 
 all: place
 
@@ -19,6 +19,15 @@ test: check-lock unit-tests bench flow-ci
 # Locked limits, design description, testbench runs, mutants and, since RTL freeze, coverage
 bench:
 	$(SIGNOFF) run signoff/afs.toml --only lock,design,bench,mutants,coverage --out build/signoff_bench
+
+# Proof that a surviving mutant changes no port, run outside CI
+mutant-proofs:
+	@mkdir -p build/proofs
+	@echo "mutant-proofs: number reset synchronizer without its second-stage reset"
+	@sby -f tests/proofs/number_reset.sby -d build/proofs/number_reset prove > build/proofs/number_reset.log 2>&1 \
+	  || { tail -20 build/proofs/number_reset.log; exit 1; }
+	@grep -q 'DONE (PASS' build/proofs/number_reset.log || { tail -20 build/proofs/number_reset.log; exit 1; }
+	@echo "mutant-proofs: number reset synchronizer PASS"
 
 check-lock:
 	$(SIGNOFF) validate signoff/afs.limits.toml

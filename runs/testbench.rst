@@ -1,6 +1,158 @@
 Testbench time, frame-store cases and mutants
 =============================================
 
+bench-6
+-------
+
+The register port now numbers a request that follows a low ``reg_req`` as
+the complement of the core's kept number, seen on ``reg_clk`` through a
+two-flop synchronizer that the number reset clears (specification, Request
+numbers). The reference model took the previous number inverted. It now
+keeps the same synchronizer, cleared by the same stage of the core reset's
+synchronizer on ``reg_clk``, and numbers a fresh request from its second
+stage. The RTL was not changed.
+
+With the model changed, all eight runs pass. The faults run keeps its check
+of the read of COEF_ADDR after the write cut by ``reg_rst_n``. To see it
+fail, ``rtl/reg_port.sv`` of the commit before the rule change was put into a
+scratch copy of the project with the new model. The faults run then failed
+at that read, first at the model comparison and, with ``+keep_going``, at the
+check itself:
+
+.. code-block:: text
+
+   3261295.001 ns: ERROR mismatch on reg_rdata, reading 005: design 0000000000000033, model 0000000000000000
+   3261335.001 ns: ERROR COEF_ADDR after a write cut by reg_rst_n (005) reads 00000033, expected 00000000
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The sign-off drew the same 30 and 20 mutants as in bench-5. Three survivors
+got a test each (18, 27 and 101, which the first cases had let through), and
+one more (16) was proved to change no output.
+
+Mutant 18 holds bit 2 of the partial sum of slots 0 to 10 in the kept-set
+count of ``slip_ctrl`` at 0. That sum reaches 4 to 7 only with at most 12
+sets pending, where the count cannot meet the full test, except when it
+wraps. With exactly four sets pending in slots 0 to 10 and a pop at the same
+edge, the count becomes 31 instead of 3, and a tick of input 1 alone then
+finds the pool full. A set of input 1 goes to the lowest free slot when input
+0 does not push. The backpressure run (input 0 direct) now empties the
+queue, holds ``fs_rq_ready`` until four sets are pending, lets all but the
+last request of the head set through and places the last one in the cycle
+before a tick. That tick's set must be queued. The mutant fails there:
+
+.. code-block:: text
+
+   1941165.001 ns: 4 read sets pending, the head set completing in the cycle before a tick
+   2049473.693 ns: ERROR mismatch on fs_rq_valid: design 0000000000000000, model 0000000000000001
+   2087005.001 ns: ERROR OVERRUNS after the head set completed before a tick reads 2, expected 1
+
+Mutant 27 inverts bit 4 of the word index in the compare for stored word 17
+(``word_index[0] == 17``), so word 17 is not stored when it comes in the first
+half of a beat, and the copy of the packet before stays. Word 17 is bits 11
+to 4 of the third channel of a group, which the test signal keeps at 0, so
+the stale copy equals the new word. The earlier try with word 17 failed
+because the packet before carried the same fault. The faults run now
+corrects word 17 in groups 1 and 4 of one sample, which start on opposite
+halves of a beat, with the packets before them left whole. The checksum
+correction then reads the stale copy, and the mutant rejects the packet:
+
+.. code-block:: text
+
+   968835.001 ns: ERROR CORRECTED1 reads 27, expected 28
+   969275.001 ns: ERROR CHECKSUM1 reads 3, expected 2
+
+Mutant 16 leaves the second stage of the number reset synchronizer without
+its reset, so the numbers are cleared one ``reg_clk`` edge after ``rst_n``
+falls. In that time the core reset holds the request synchronizer clear, so
+``access_valid`` cannot differ. This was proved with the model checker
+(``make mutant-proofs``): the register port and a copy with that synchronizer
+changed, each output compared, with the core reset made from ``rst_n`` as in
+``afs``, both clocks free and every other input free, from a start of zeros
+with ``scan_mode`` at 0 (PDR, PASS in 17 s). With the core reset as a free
+input instead, the proof fails at step 8 on ``access_valid``.
+
+Mutant 101 survived the first sign-off run with the cases above, where it was
+caught before. It inverts the test for 3FF in ``xyz_first`` of input 1's
+extractor, so a timing reference that starts in the second half of a beat is
+missed. Packets are 31 words long, so that happens only in a line that has
+lost a packet, until the queue of words runs empty again. It was caught
+before only because such a line carried a frame start, and the word-17 case
+moved the later faults to other lines. The faults run now loses a group-1
+packet of input 1 in the line that ends with a frame-start SAV (input 1
+then has 10 missing packets in the plan, not 9). The mutant misses that frame
+start:
+
+.. code-block:: text
+
+   821843.685 ns: input 1 loses a packet in the line of a frame start
+   831688.823 ns: ERROR mismatch on fs_wr_valid: design 0000000000000001, model 0000000000000000
+
+Survivors 6 and 24 stay as before, and so do 94 and 100 in control logic.
+
+The sign-off's mutant check (``make bench``, 248 s) gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - draw
+     - bar
+     - before
+     - after
+   * - all modules
+     - 26 of 30
+     - 25 (6, 16, 18, 24, 27 survive)
+     - 27 (6, 16, 24 survive)
+   * - control logic
+     - 14 of 20
+     - 18 (94, 100 survive)
+     - 18 (94, 100 survive)
+
+Both bars are met, so the mutant row was taken out of the pending list.
+Mutant 16 is still counted as a survivor by the sign-off, whose own proof
+gave no answer within its time. Coverage in the same run is 99.08% of lines
+and 98.26% of branches.
+
+Time
+~~~~
+
+The new cases add about 10,000 cycles to the faults run and 12,000 to the
+backpressure run. The lost packet falls in a wait that the faults run had
+already.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - run
+     - cycles before
+     - cycles after
+   * - faults
+     - 302,384
+     - 312,525
+   * - backpressure
+     - 206,981
+     - 218,808
+   * - all eight
+     - 1,546,918
+     - 1,568,886
+
+The sign-off counted 30.2 s and 31.4 s of simulation for the eight runs in
+two runs, at a load average of about 2 on 15 cores.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+* The proof of mutant 16 covers the register port and the core reset
+  synchronizer only, with scan mode off. It does not cover the rest of the
+  block, which only reads the port's outputs.
+* The new checks were seen to fail only through mutants 18, 27 and 101.
+* Mutants 6 and 24 have no proof.
+* Gate-level runs were not repeated with the new cases.
+
+
 bench-5
 -------
 

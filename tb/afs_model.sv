@@ -375,6 +375,7 @@ module afs_model (
   logic        request_number;
   logic        request_fresh;
   logic        performed_number;
+  logic [1:0]  performed_stages;
   logic        request_new;
 
   // both resets, released together on reg_clk
@@ -458,12 +459,22 @@ module afs_model (
       number_reset_stages <= {number_reset_stages[0], 1'b1};
   end
 
+  // kept number as the register side sees it
+  always_ff @(posedge reg_clk or negedge number_reset_stages[1]) begin
+    if (!number_reset_stages[1])
+      performed_stages <= 2'b00;
+    else
+      performed_stages <= {performed_stages[0], performed_number};
+  end
+
+  // A request after a low reg_req takes the complement of the kept number seen, not the previous
+  // number inverted, so that a request taken and then dropped without an access leaves no trace.
   always_ff @(posedge reg_clk or negedge number_reset_stages[1]) begin
     if (!number_reset_stages[1]) begin
       request_number <= 1'b0;
       request_fresh <= 1'b1;
     end else if (port_take) begin
-      request_number <= request_number ^ request_fresh;
+      request_number <= request_fresh ? ~performed_stages[1] : request_number;
       request_fresh <= 1'b0;
     end else if (!reg_req) begin
       request_fresh <= 1'b1;

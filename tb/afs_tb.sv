@@ -1115,6 +1115,23 @@ module afs_tb;
       end
     end
     `AFS_TB_UNTIL(sdi0.fault_group.size() == 0 && sdi1.fault_group.size() == 0)
+
+    // Word 17 corrected in groups 1 and 4 of one sample, which start on opposite halves of a beat,
+    // with the packet before each left whole. Word 17 is 0 in every packet, so a stored copy kept
+    // from the packet before shows only through the checksum correction.
+    $display("%0.3f ns: word 17 corrected in groups 1 and 4 of both inputs", $realtime);
+    sdi0.inject_word(1, 17);
+    sdi0.inject_word(4, 17);
+    sdi1.inject_word(1, 17);
+    sdi1.inject_word(4, 17);
+    `AFS_TB_UNTIL(sdi0.fault_group.size() == 0 && sdi1.fault_group.size() == 0)
+
+    // Lose a group-1 packet of input 1 in the line that ends with the frame start. Packets are 31
+    // words long, so that SAV then starts in the second half of a beat.
+    `AFS_TB_UNTIL(sdi1.line == 1)
+    $display("%0.3f ns: input 1 loses a packet in the line of a frame start", $realtime);
+    sdi1.inject(1, FAULT_MISSING);
+    `AFS_TB_UNTIL(sdi1.fault_group.size() == 0)
     wait_ticks(3);
 
     // A sample lost in every group of both inputs: the next four packets of each input are doubled
@@ -1136,8 +1153,8 @@ module afs_tb;
     expect_counter(REG_MISSING + 1, sdi1.missing, "MISSING1");
     expect_counter(REG_DROPPED, 0, "DROPPED0 after doubled packets");
     expect_counter(REG_DROPPED + 1, 0, "DROPPED1 after doubled packets");
-    if (sdi0.missing != 12 || sdi1.missing != 9 || sdi0.restarts + sdi1.restarts != 0) begin
-      error($sformatf("the sources counted %0d and %0d gaps and %0d restarts, the plan is 12, 9 and none",
+    if (sdi0.missing != 12 || sdi1.missing != 10 || sdi0.restarts + sdi1.restarts != 0) begin
+      error($sformatf("the sources counted %0d and %0d gaps and %0d restarts, the plan is 12, 10 and none",
                       sdi0.missing, sdi1.missing, sdi0.restarts + sdi1.restarts));
     end
     regs.expect_value(REG_STATUS, 32'h33, 32'h33, "STATUS after gaps of one packet");
@@ -1695,6 +1712,29 @@ module afs_tb;
     wait_ticks(2);
     play.stall_limit = 2 * TICK_PAIR;
     expect_counter(REG_OVERRUNS, play.overruns_sure - base, "OVERRUNS after a tick in the cycle a set completed");
+
+    // Input 1 ticks alone, so its sets fill the lowest slots. With four sets pending from an empty
+    // queue, the head set completes in the cycle before a tick, and that tick's set must be queued.
+    $display("%0.3f ns: 4 read sets pending, the head set completing in the cycle before a tick", $realtime);
+    play.stall_limit = 40 * TICK_PAIR;
+    `AFS_TB_WITHIN(play.queued_sets(1) == 0, 4 * TICK_PAIR, "an empty read queue")
+    store.rq_hold = 1;
+    `AFS_TB_WITHIN(play.queued_sets(1) >= 4, 8 * TICK_PAIR, "4 pending read sets")
+    overruns = play.overruns_sure;
+    store.rq_budget = play.head_left(1) - 1;
+    `AFS_TB_WITHIN(store.rq_budget == 0 && play.head_left(1) == 1, 2000, "all but the last request of the head set")
+    tick_at = play.next_tick(cycle + 8);
+    store.rq_window_from = tick_at - 1;
+    store.rq_window_to = tick_at - 1;
+    `AFS_TB_UNTIL(cycle > tick_at + 2)
+    if (play.pending[1].size() != 4 || play.overruns_sure != overruns) begin
+      error($sformatf("the tick in cycle %0d after the head set completed left %0d sets pending (%0s) and %0d overruns, 4 and none were wanted",
+                      tick_at, play.pending[1].size(), play.describe(1), play.overruns_sure - overruns));
+    end
+    store.rq_hold = 0;
+    wait_ticks(2);
+    play.stall_limit = 2 * TICK_PAIR;
+    expect_counter(REG_OVERRUNS, play.overruns_sure - base, "OVERRUNS after the head set completed before a tick");
 
     // slow responses after the request stall
     regs.write(REG_OVERRUNS, 32'd0);
