@@ -204,10 +204,11 @@ starts, and its findings are added to this table.
        groups as taps, and the lane clock gate split into ten leaf gates.
 
        Trial clock tree run record
-     - cts-trial-2 and cts-trial-3.
-     - this change to the clock plan has not had the independent review that
-       the architecture had; until it has, the plan's clocking section and the
-       trial tree differ
+     - cts-trial-2 and cts-trial-3, then the redesigned tree of the core
+       clock tree run record (final-15: 2.960 to 3.477 ns at ss on extracted
+       wires)
+     - read with the later changes (Review of the changed architecture), no
+       finding; the tree was redesigned since for the insertion limit
 
 Second reading of the plan
 --------------------------
@@ -312,3 +313,122 @@ once with its expectation broken on purpose (``+review_break=NAME``).
        Toulonet-AFS specification, Time bases (Alignment and phase check)
      - Bench run ``review``, unit testbench ``tb/out_timer_tb.sv``
      - passed (94e93c6)
+
+Review of the changed architecture
+----------------------------------
+
+The clock plan as built (inverter trunk, moved split, leaf clock gates), the
+wider east strip and SRAM channels, and the design changes of the second
+reading (``slip_sequence``, block-number stand-ins, input restart, continuous
+playback with the frame-length table, register retry after a reset) were
+read against the requirements once they had landed, as the plan asks for
+later changes. The reading of the clock plan and the floorplan gave no
+finding. The clock tree's insertion delay, which missed its limit on
+final-10, is followed in the clock tree run record. The design changes gave
+A1 to A5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 33 20 6
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - A1
+     - Input 0 at 50 Hz, stored and played about 1.5 frames behind, loses
+       its audio for 60 ms while its video runs on. Frames 21 and 22 get no
+       word and the input is lost. Audio returns in frame 23 and moves the
+       newest tag from 20 to 23, so 21 and 22 fall inside the window. The
+       event naming 22 plays the store's frame 22 from 256 frames (5.1 s)
+       earlier, the index runs past the unrecorded length, and the event for
+       23 jumps to index 0 without a crossfade. The bench's store answered 0
+       for unwritten words, so the bench heard silence and passed.
+     - high
+     - A frame is in the window only while the frame-length table holds
+       its tag. A length is recorded only for a frame that began and ended
+       with a tag step of exactly one, from the words transferred to the
+       store. The table is emptied when the input is lost or disabled. Four
+       entries allow an event to name a frame up to three frames behind the
+       one being written. The bench's store marks words never written.
+
+       Toulonet-AFS specification, Frame store (Read side)
+     - Bench run ``faults`` (audio gap of two frames with input loss; no request may name a frame that was never recorded), with the store answering never-written words with a marked sample
+     - passed (bench-6, 85d05ee)
+   * - A2
+     - Both inputs stored and crossfading add 64 requests a tick
+       (1,687.5 cycles). An entry of the 16-entry response table is held
+       from its request until its sample is passed on, so a store that
+       answers in R cycles carries at most 16 requests in R + 1 cycles. A
+       store answering in 1,000 cycles, well inside the 4,096-cycle bound,
+       filled the queue of read sets in about 50 ticks, after which about
+       one set in six was skipped on both inputs for good.
+     - high
+     - The interface gives the frame store a response-time budget of 400
+       cycles a request, which the table carries with both inputs
+       crossfading (420 cycles at most). The 4,096 cycles remain the bound
+       behind the drain time after a core reset.
+
+       Toulonet-AFS specification, Frame store (Read side)
+     - Bench run ``faults`` (store answering every read after 400 cycles with both inputs crossfading; OVERRUNS must stay 0)
+     - passed (bench-6, 85d05ee)
+   * - A3
+     - A coefficient load with ``enable`` at 0 writes entry 0x064 at the
+       core's access edge, and COEF_ADDR becomes 0x065. ``reg_rst_n`` alone
+       asserts 20 ns later, while the acknowledge is still in its
+       synchroniser. The request that the master still holds is served
+       again after the reset, so the same word lands at 0x065 and every
+       later word one entry late. A retried read of an RC counter clears it
+       twice and loses the counts in between.
+     - medium
+     - The register side numbers its requests with one bit that
+       ``reg_rst_n`` does not clear. A request that follows a low
+       ``reg_req`` takes the complement of the core's kept number, seen
+       through a synchroniser, and a request held through a reset keeps its
+       number. The core performs a request only if its number differs from
+       the last one performed since its own reset, and otherwise only
+       acknowledges it. The first form of the fix inverted the number at
+       each new request, and the faults run then showed a request cut before
+       its access edge and dropped leaving the next request unperformed.
+       This replaces S4's statement that an interrupted write may take
+       effect twice.
+
+       Toulonet-AFS specification, Register port (Request numbers)
+     - Bench runs ``review_reset`` (``reg_rst_n`` 20 ns after the access edge of a COEF_DATA write, of a counter read and of a SLIPS write) and ``faults`` (a request cut before its access edge and dropped, then a read), unit testbench ``tb/reg_port_tb.sv``
+     - passed (bench-6, 85d05ee)
+   * - A4
+     - Input 1's group-1 packet is uncorrectable, groups 2 to 4 follow
+       doubled beside four doubled packets on input 0, and the next group-1
+       packet has a block-number gap of two. The restart lasts one cycle
+       while input 1's queue still holds the second-round samples of
+       channels 14 and 15. Channel 14's sample is lost and channel 15's is
+       written as its sample 0, so channel 15 stays a sample behind the rest
+       for good, the fault that the restart is meant to remove.
+     - medium
+     - Both write queues of an input are emptied at every edge that clears
+       its live bit, whatever the cause. The head being written in that
+       cycle is still written, and the discarded samples are not counted as
+       dropped.
+
+       Toulonet-AFS specification, Delay lines (Write queue)
+     - Bench run ``faults`` (the queue scenario above, set up exactly)
+     - passed (bench-6, 85d05ee)
+   * - A5
+     - The integration notes placed a guard field in each channel's
+       register at 0x040 to 0x05F, while the interface has one
+       CHANNEL_CONTROL with a common threshold at 0x040 and MUTE at 0x041.
+       Software following the notes writes 0x440 to 0x041 for channel 1,
+       which mutes channels 6 and 10 and sets no guard. Built to the notes,
+       the ECO would need 128 flops, 31 decoders, a 32-way read multiplexer
+       and 32 changed compares, far beyond 250 cells on a frozen tree.
+     - high (ECO revision)
+     - One guard common to all channels in CHANNEL_CONTROL bits 11:8. The
+       ready level min(threshold + guard, 127) is registered when the
+       register is written, ahead of the fan-out to the 32 ready compares,
+       and the integration notes describe the same field.
+
+       Toulonet-AFS specification, Sequencer and issue (Ready level)
+     - ECO revision's bench run ``guard`` (guards 1, 7 and 15 in both modes at 50 and 59.94 Hz, guard writes on a running input, the saturated level 127), and the base bench on the ECO revision with the guard at 0
+     - passed (ECO bench at 94c4c94)
