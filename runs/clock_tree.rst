@@ -359,3 +359,91 @@ Not met or not checked
   registers, so a tree with more skew inside a unit costs hold buffers.
 * Not run on these layouts: the whole sign-off, the equivalence check with
   the copied clock gates and the new leaf buffers, and gate-level simulation.
+
+On the final netlist
+--------------------
+
+The fixes of the review of the changed architecture and of the gate-level
+runs changed the netlist (54,287 cells in synthesis). With tree-4's script
+unchanged, final-13 read 3.011 to 3.538 ns at ss on extracted wires (skew
+0.527 ns), 0.038 ns over the limit. Its latest pin, ``u_engine.bank_q[1]``,
+is behind a leaf clock gate, and two trunk stages on its path carried heavy
+loads:
+
+.. code-block:: text
+
+   clock_trunk_far_0      clkinv_16   0.533 pF   0.551 ns
+   clock_feed_3_0_start   clkinv_16   0.468 pF   0.645 ns   (five gate nodes)
+   clock_branch_4_3       clkinv_16   0.221 pF   0.415 ns
+   leaf gate, leaf buffer                        0.680 ns
+
+Trial tree-6 gave the split net three driver copies in place of two, and
+shared the gate nodes of a branch between copies of its start cell, at most
+three nodes a copy. On placement estimates the latest pin came to 3.140 ns
+(3.175 before), but routed it read 2.772 to 3.558 ns with 0.785 ns of skew:
+the gated branch came 0.3 ns earlier, the east register taps, the next
+latest, did not move, and the balancing, done on estimates, no longer padded
+the early taps enough. The trial was taken back.
+
+The sign-off on final-13 (signoff-pre) found two faults that the tree
+brought, and final-14 mends both:
+
+.. code-block:: text
+
+   fail slew/func/ss_100C_1v60: 40 pins over; worst u_engine.u_lane_clock_gate.u_cell_11/SCE 2.85 ns (at most 1.5)
+   fail setup/func/ss_100C_1v60: -0.057669 ns, fs_rd_tag[3] to u_slip_ctrl.table_data[1][1]$_DFFE_PP_/D
+
+* The 35 leaf gates' test enables hang on one net behind ``scan_mode``,
+  which is constant in each mode, so the repair at global routing skipped
+  it. That repair now runs with ``scan_mode`` free as well as ``scan_en``.
+* The routed repair now aims at 0.08 ns of setup slack, the gap between the
+  layout's timing and the sign-off's on final-13 (+0.006 against
+  -0.058 ns). Its remaining miss, ``scan_in[7]`` to the first flop of chain 7
+  at -0.012 ns, ran through two hold buffers that the repair keeps for their
+  hold margin. The routing stage now takes out one ``buf_1`` hold buffer on
+  each path under that margin whose end keeps the whole hold margin (one on
+  final-14).
+
+final-15 is final-14's flow on the last RTL (the register port's request
+number, one more synchronizer). It meets both limits of the project's clock
+report, and its sign-off check of slack, electrical rules and clocks passes
+(setup +0.012 ns, hold +0.181 ns):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - figure at ss, extracted
+     - final-10 (old tree)
+     - final-13
+     - final-14
+     - final-15
+   * - insertion (ns)
+     - 3.666 to 4.055
+     - 3.011 to 3.538
+     - 3.016 to 3.548
+     - 2.960 to 3.477
+   * - skew (ns)
+     - 0.389
+     - 0.527
+     - 0.532
+     - 0.517
+   * - SRAM mean against the sequencer's (ns)
+     - -0.071
+     - -0.043
+     - -0.043
+     - -0.101
+   * - setup WNS, flow / sign-off (ns)
+     - +0.031 / +0.052
+     - +0.006 / -0.058
+     - +0.062 / +0.017
+     - +0.109 / +0.012
+   * - hold WNS, flow / sign-off (ns)
+     - +0.171 / +0.187
+     - +0.209 / +0.205
+     - +0.176 / +0.185
+     - +0.155 / +0.181
+
+The ECO revision (eco-3) keeps the tree and reads 2.965 to 3.484 ns at ss.
+The margin to the limit is 0.023 ns on final-15, so a later netlist change
+can take the tree over it again, as final-13 showed.

@@ -309,6 +309,87 @@ implementation plan defines it.
      - none
      - 0
      - 48%, 132 cells added and moved
+   * - final-11
+     - final layout and GDS, review fixes A1, A3, A4 and packed fade flags (a923539)
+     - 54,398
+     - +0.014
+     - 0.000
+     - +0.172
+     - none
+     - 0
+     - old tree
+   * - rtl-1
+     - sign-off's register-level comparison of final-11
+     - 54,398
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passes without the crossfader waiver
+   * - final-12
+     - final layout and GDS, slip flag kept through a restart
+     - 54,297
+     - +0.023
+     - 0.000
+     - +0.196
+     - none
+     - 0
+     - insertion 3.18 to 3.67 ns at ss
+   * - final-13
+     - final layout and GDS, tree-4's tree on the final netlist
+     - 54,297
+     - +0.006
+     - 0.000
+     - +0.209
+     - none
+     - 0
+     - insertion 3.01 to 3.54 ns at ss
+   * - signoff-pre
+     - whole sign-off of final-13 with the earlier model
+     - 54,297
+     - -0.058
+     - n/a
+     - +0.205
+     - none
+     - 0
+     - SIGNOFF FAIL, 23 checks passed; test-enable slews, one port path, the model
+   * - tree-6
+     - trial: three split-net drivers, gate nodes shared by start-cell copies
+     - 54,297
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0
+     - taken back: 2.77 to 3.56 ns, skew 0.79 ns
+   * - final-14
+     - final layout, test-enable repair, routed setup margin, hold-buffer trim
+     - 54,297
+     - +0.062 (sign-off +0.017)
+     - 0.000
+     - +0.176 (sign-off +0.185)
+     - none
+     - 0
+     - insertion 3.02 to 3.55 ns at ss
+   * - final-15
+     - final layout and GDS, request number from the kept number (9d4ca80)
+     - 54,915
+     - +0.109 (sign-off +0.012)
+     - 0.000
+     - +0.155 (sign-off +0.181)
+     - none
+     - 0
+     - insertion 2.96 to 3.48 ns at ss, skew 0.52 ns
+   * - eco-3
+     - guard ECO on final-15's database, to GDS
+     - 136 added, 0 moved, 73 removed
+     - +0.102
+     - 0.000
+     - +0.154
+     - none
+     - 0
+     - insertion 2.97 to 3.48 ns at ss
 
 Slacks of the cts-trial runs are before any repair after the tree. From cts-1
 on, hold is the worst at ff after repair, slacks up to cts-2 rest on placement
