@@ -144,3 +144,23 @@ The gate-level rows and the mutants are listed in ``signoff/pending``; the
 run started before the gate-level rows were added. The crossfader's
 registers were listed under ``[[retimed]]`` after the run started, so the
 register-level comparison has not yet been run with that entry.
+
+signoff-pre
+-----------
+
+A whole run of ``signoff/afs.toml`` on final-13, the first layout of the
+redesigned clock tree on the final netlist, was started before the
+reference model followed the review fixes, to find layout faults early
+(``--out build/signoff_pre``, not recorded). 23 checks passed, DRC, LVS, IR
+drop, clocks, routing and the register-level comparison among them. The
+bench, coverage, mutant and gate-level checks failed on the model, and two
+faults came from the tree:
+
+.. code-block:: text
+
+   FAIL  electrical  slew/func/ss_100C_1v60: 40 pins over; worst u_engine.u_lane_clock_gate.u_cell_11/SCE 2.85 ns (at most 1.5)
+   FAIL  slack       setup/func/ss_100C_1v60: -0.057669 ns, fs_rd_tag[3] to u_slip_ctrl.table_data[1][1]$_DFFE_PP_/D
+
+Both are mended in final-14 (Runs, Core clock tree), whose slack and
+electrical checks pass (setup +0.017 ns, hold +0.185 ns). final-15 passes
+slack, electrical and clocks (setup +0.012 ns, hold +0.181 ns).
