@@ -252,7 +252,7 @@ proc scan_reach {net scan_out} {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SCD"} {
       lappend flops $inst
-    } elseif {[regexp {__(buf|bufbuf|inv|clkbuf|clkinv|clkinvlp|dlygate\w+|dlymetal\w+|clkdlybuf\w+)_\d+$} [[$inst getMaster] getName]]} {
+    } elseif {[regexp {__(buf|bufbuf|inv|bufinv|clkbuf|clkinv|clkinvlp|dlygate\w+|dlymetal\w+|clkdlybuf\w+)_\d+$} [[$inst getMaster] getName]]} {
       # Antenna repair leaves inverters with no output net as loads on long nets
       set output [$inst getFirstOutput]
       if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
