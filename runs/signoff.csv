@@ -1,15 +1,30 @@
 name,figure,value
 afs,bench_cycles_per_output,32
-afs,cell_area_um2,682794
+afs,cell_area_um2,685242
 afs,core_area_um2,7.48433e+06
 afs,die_area_um2,7.60122e+06
-afs,excepted_endpoints,19000
+afs,excepted_endpoints,19012
 afs,exceptions,16
-afs,hold_slack_ns,0.187303
+afs,hold_slack_ns,0.180626
 afs,max_delays_ns,12
 afs,period_ns,12.345
-afs,power_mw,168.24
-afs,setup_slack_ns,0.052125
-afs,synth_cells,54540
-afs,timed_endpoints,58475
-afs,wire_length_um,4.68929e+06
+afs,power_mw,169.643
+afs,setup_slack_ns,0.012229
+afs,synth_cells,54905
+afs,timed_endpoints,58646
+afs,wire_length_um,4.6207e+06
+afs_eco,bench_cycles_per_output,32
+afs_eco,cell_area_um2,685987
+afs_eco,core_area_um2,7.48433e+06
+afs_eco,die_area_um2,7.60122e+06
+afs_eco,eco_cells_changed,136
+afs_eco,excepted_endpoints,19056
+afs_eco,exceptions,16
+afs_eco,hold_slack_ns,0.180234
+afs_eco,max_delays_ns,12
+afs_eco,period_ns,12.345
+afs_eco,power_mw,169.707
+afs_eco,setup_slack_ns,0.009844
+afs_eco,synth_cells,54832
+afs_eco,timed_endpoints,58712
+afs_eco,wire_length_um,4.64545e+06

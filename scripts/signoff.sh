@@ -54,7 +54,7 @@ run_level() {
   local status=${PIPESTATUS[0]}
   local verdict
   verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" | tail -1)
-  if [ "$status" -eq 0 ] && [ "$verdict" = "SIGNOFF PASS" ]; then
+  if [ "$status" -eq 0 ] && [[ "$verdict" == "SIGNOFF PASS "* ]]; then
     record "$name" PASS "$verdict"
   else
     record "$name" FAIL "exit $status, ${verdict:-no verdict}"
