@@ -164,3 +164,61 @@ faults came from the tree:
 Both are mended in final-14 (Runs, Core clock tree), whose slack and
 electrical checks pass (setup +0.017 ns, hold +0.185 ns). final-15 passes
 slack, electrical and clocks (setup +0.012 ns, hold +0.181 ns).
+
+signoff-4
+---------
+
+``make signoff`` at ``94c4c94`` judged final-15 and its ECO eco-3, from a
+build that was already up to date, so its layout steps rebuilt nothing. A
+clone of ``c974079`` (the same flow inputs) built into an empty folder gave
+byte-identical final DEFs and netlists for both revisions, and GDS files that
+differ only in their library and structure dates (run clean-1). Both levels
+ran with ``--record`` and wrote ``runs/signoff.csv``; the base took 35
+minutes and the ECO revision 37.
+
+.. code-block:: text
+
+   SIGNOFF PASS afs: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: bench_cycles_per_output=32 synth_cells=54905 power_mw=169.64 setup_slack_ns=0.012229 hold_slack_ns=0.18063
+   PASS  mutants      90 % (at least 85), 27 of 30 caught; control 18 of 20
+   PASS  coverage     99.081 % of lines, 98.261 % of branches
+   PASS  ir           drop/VGND 1.1520 % (at most 3), 20.7 mV; drop/VPWR 1.1216 %, 20.2 mV
+   PASS  drc          3 of 3 items passed, 2109 s
+
+   SIGNOFF PASS afs_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   PASS  frozen       ports, pins, outline, clock_tree: 0 changes
+   PASS  goals        eco_cells_changed 136 (at most 250); die_area_um2 7.6012e+06 (at most 7.6012e+06)
+   figures: setup_slack_ns=0.009844 hold_slack_ns=0.180234 cells_added=136 cells_moved=0 nets_rerouted=488
+
+The project's own steps of the same run:
+
+.. code-block:: text
+
+   signoff: xcheck           PASS  xcheck: PASS on the RTL
+   signoff: scan-flush       PASS  scan-flush: PASS on build/flow/08_final.v
+   signoff: xcheck-netlist   FAIL  xcheck: FAIL, first at: scan_out is 00000x10 at 740.760 ns, cycle 1 after release
+   signoff: clock-report     PASS  clock report: PASS
+   signoff: floorplan-check  PASS  6 passed, 0 failed
+   signoff: eco-xcheck       PASS  xcheck: PASS on the ECO's RTL
+   signoff: eco-scan-flush   PASS  scan-flush: PASS on build/eco/flow/08_final.v
+   signoff: eco-xcheck-netlist FAIL  (as xcheck-netlist)
+   signoff: eco-clock-report PASS  clock report: PASS
+   signoff: eco-floorplan-check PASS  6 passed, 0 failed
+   signoff: eco-compare      PASS  eco compare: PASS
+   signoff: eco-verify       PASS  eco_diff: PASS
+   signoff: eco-equiv        FAIL  Verdict: INCONCLUSIVE (exit 2): budget-exhausted 128 compare points are not decided
+
+The four-state check of the routed netlists finds ``scan_out[2]`` unknown
+after reset in functional mode: chain 2, stitched by location, ends on
+``u_reg_port.read_hold[17]``, a register without reset. The ECO's own
+equivalence run leaves 128 points undecided, where the sign-off's ``equiv``
+and ``rtl`` checks pass. The three steps are listed in ``signoff/pending``.
+The script's summary printed FAIL for both levels as well, because it
+compared the whole verdict line with "SIGNOFF PASS"; the script now matches
+the start of the line.
+
+The floorplan check and the scan chain tracer took ``bufinv`` cells for
+logic until ``c974079``, which was committed while this run went on, so the
+run's own steps used the corrected scripts. Before the correction the
+floorplan check failed on final-15's placement (chain 4 breaking after 64
+flops at ``u_csr.mode_request[0]``).
