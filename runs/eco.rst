@@ -245,3 +245,48 @@ eco-2. On eco-1, ``clock-report-eco`` failed on the base's insertion delay
 (3.666 to 4.061 ns at ss against 3.5 ns) and ``equiv-eco`` gave no answer
 within 600 s (exit 2). The whole sign-off of the ECO revision (timing, layout,
 decks, bench and gate-level simulation) has not been run.
+
+eco-3
+-----
+
+eco-3 is the same stage, unchanged, on final-15, the base layout that
+signoff-4 judged. The patch script kept the base's gates for the seven
+read-back bits and copied cones for the other twelve inputs:
+
+.. code-block:: text
+
+   eco_diff: 19 register and macro inputs changed, 7 of them on their own gates with rewired operands; the patched base gives the new values at every register and macro input
+   eco_diff: 11 new flops, 87 copied gates, 19 rewired pins, 73 gates and 0 diodes swept
+   eco: 136 cells added, 0 moved, 0 resized, 73 removed
+   eco: 295 nets routed again
+   eco route: 0 antenna violations left
+   eco route: 0 DRC violations left
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - final-15 (base)
+     - eco-3
+   * - setup WNS at ss, flow / sign-off (ns)
+     - +0.109 / +0.012
+     - +0.102 / +0.010
+   * - hold WNS, flow at ff / sign-off (ns)
+     - +0.155 / +0.181
+     - +0.154 / +0.180
+   * - clock insertion at ss, project's report (ns)
+     - 2.960 to 3.477
+     - 2.965 to 3.484
+   * - scan chains
+     - 1,233 or 1,234 flops each
+     - chain 1 1,241, chain 2 1,237, others as the base
+
+The new flops went into chains 1 and 2, the chains nearest to ``u_csr``. The
+whole sign-off of eco-3 is signoff-4's second level (``runs/signoff.rst``):
+SIGNOFF PASS with 30 checks, the frozen table (no change of ports, pins,
+outline or clock tree) and the goal of at most 250 cells added and moved (136)
+among them. The sign-off counts 488 nets rerouted, where the stage counts
+295 that it routed again; the difference is nets whose wires the router
+moved while it routed those.
+

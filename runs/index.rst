@@ -390,6 +390,24 @@ implementation plan defines it.
      - none
      - 0
      - insertion 2.97 to 3.48 ns at ss
+   * - signoff-4
+     - make signoff of final-15 and eco-3 at 94c4c94
+     - 54,905 / 54,832
+     - +0.012 / +0.010
+     - n/a
+     - +0.181 / +0.180
+     - none
+     - 0
+     - SIGNOFF PASS on both levels; 3 of the project's 18 steps fail (listed)
+   * - clean-1
+     - final-15 and eco-3 rebuilt from an empty build folder (c974079)
+     - 54,915
+     - +0.109
+     - 0.000
+     - +0.155
+     - none
+     - 0
+     - DEFs and netlists byte-identical to signoff-4's
 
 Slacks of the cts-trial runs are before any repair after the tree. From cts-1
 on, hold is the worst at ff after repair, slacks up to cts-2 rest on placement
