@@ -287,6 +287,6 @@ whole sign-off of eco-3 is signoff-4's second level (``runs/signoff.rst``):
 SIGNOFF PASS with 30 checks, the frozen table (no change of ports, pins,
 outline or clock tree) and the goal of at most 250 cells added and moved (136)
 among them. The sign-off counts 488 nets rerouted, where the stage counts
-295 that it routed again; the difference is nets whose wires the router
-moved while it routed those.
+295 that it routed again on purpose; the sign-off compares every net's wires
+with the base's, and the difference between the two counts was not traced.
 
