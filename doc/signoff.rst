@@ -226,5 +226,20 @@ simulation threads.
      - 3 s
      - fails as it must
 
-The routed netlist has not been simulated yet, and ``make signoff`` has not
-been run as a whole.
+On the routed netlists of final-15 and eco-3 (signoff-4), ``scan-flush``
+passed with 9,869 and 9,880 flops in eight chains, and ``xcheck-netlist``
+failed on both: ``scan_out[2]`` is unknown after reset in functional mode,
+because chain 2 ends on ``u_reg_port.read_hold[17]``, a register without
+reset. On the placed netlist of place-3 the same check found no unknown.
+The miss is listed in ``signoff/pending``.
+
+Mutant proofs
+-------------
+
+``make mutant-proofs`` runs the formal proof that a surviving mutant of the
+sign-off's draw changes no output: the register port and the core reset
+synchroniser with the second stage of the request-number reset synchroniser
+left without its reset, against the unchanged units, with ``scan_mode`` at 0.
+It passed in 17 s for bench-6, and fails at step 8 on ``access_valid`` when
+the core reset is made a free input. It runs outside CI, because the sign-off
+does not read its result.
