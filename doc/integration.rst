@@ -238,6 +238,31 @@ SRAM counted at 6 mW. Drops add across the levels of a hierarchy, so that 3%
 is the block's share only if the chip grants it. Your own grid's drop up to
 the strap ends must come out of the chip's share.
 
+In signoff-4, fed at the 40 strap ends of each rail, the worst static drop of
+the base revision was 20.2 mV (1.12%) on ``VPWR`` and 20.7 mV (1.15%) on
+``VGND``, both at the SRAM ``u_coef_1``, with 169.6 mW in the workload run at
+tt. The ECO revision gave the same drops and 169.7 mW. Both power figures are
+estimates, since the SRAM has a typical view only.
+
+
+Not signed off
+--------------
+
+Both revisions passed the sign-off command in signoff-4. Three of the
+project's own checks failed in the same run and are listed with their cause
+in the project's pending list:
+
+* In functional mode ``scan_out[2]`` is unknown after reset in a four-state
+  simulation of either routed netlist, because scan chain 2 ends on
+  ``u_reg_port.read_hold[17]``, a register without reset. Leave ``scan_out``
+  unobserved in functional mode.
+* The project's own equivalence run on the ECO revision's routed netlist
+  gives no answer within its budget. The sign-off's equivalence and
+  register-level checks pass on it.
+
+Every timing and power figure that crosses an SRAM rests on its typical view,
+derated, and is an estimate.
+
 
 Scan
 ----
