@@ -390,7 +390,9 @@ Scan
 Synthesis substitutes muxed-D scan flops. Eight chains are stitched by
 location after global placement, so each chain follows the placement. No
 chain ends on a synchroniser's first stage, because that flop must drive only
-the second stage.
+the second stage. Each chain ends on a flop with an asynchronous clear or
+preset, because its scan output is a functional output too and must be known
+after reset in functional mode.
 
 ``scan_mode`` puts the register-port domain on ``clk`` through ``clock_mux``,
 forces every ``clock_gate`` on and passes the resets straight through their

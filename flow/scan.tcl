@@ -93,6 +93,20 @@ proc behind_clock_mux {inst} {
   return [expr {$source ne "NULL" && [string match *mux2* [[[$source getInst] getMaster] getName]]}]
 }
 
+# A flop that an asynchronous clear or preset sets at reset, so that the scan output that it
+# drives is known after reset in functional mode
+proc reset_by_pin {inst} {
+  foreach pin {RESET_B SET_B} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set source [[$iterm getNet] getFirstOutput]
+    if {$source eq "NULL" || ![string match *conb* [[[$source getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Stitch the scan flops into chains by location: the die is cut into vertical strips of equal
 # flop count, west to east, and each chain climbs the west half of its strip and comes back down
 # the east half, so that it starts and ends at its own ports on the south edge. Falling-edge
@@ -127,11 +141,15 @@ proc stitch_scan_chains {chain_count} {
     }
     set order [concat $falling $rising]
 
-    # End on a core flop that is no synchronizer's first stage, and start on a core flop, since
-    # the scan ports are timed against clk
+    # End on a core flop that is no synchronizer's first stage and that the reset sets, since the
+    # scan output is a functional output too, and start on a core flop, since the scan ports are
+    # timed against clk
     for {set last [expr {[llength $order] - 1}]} {$last > 0} {incr last -1} {
       set inst [lindex $order $last]
-      if {![synchronizer_first_stage $inst] && ![behind_clock_mux $inst]} break
+      if {![synchronizer_first_stage $inst] && ![behind_clock_mux $inst] && [reset_by_pin $inst]} break
+    }
+    if {![reset_by_pin [lindex $order $last]]} {
+      error "scan: chain $chain has no core flop with a reset to end on"
     }
     set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
     for {set first 0} {$first < [llength $order] - 1} {incr first} {
