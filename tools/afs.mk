@@ -350,26 +350,43 @@ $(ECO_FLOW_DIR)/afs.gds: $(ECO_FLOW_DIR)/08_final.odb scripts/def2gds.py
 	$(call logged,$(DEF2GDS) --def $(ECO_FLOW_DIR)/08_final.def --out $@,$(ECO_FLOW_DIR)/gds.log)
 	@tail -3 $(ECO_FLOW_DIR)/gds.log
 
-# Equivalence of the ECO's routed netlist with the patched RTL, as for the base
+# Equivalence of the ECO's routed netlist with the patched RTL, in two proofs: the ECO's
+# synthesized netlist against the patched RTL, as for the base, and the routed netlist against
+# that synthesized netlist, register by register. Proved in one step, the routed netlist, which
+# holds the base's cells and the ECO's new cones, matched neither synthesis's stages, and the
+# checker gave no answer within its budget.
 ECO_EQUIV_DIR := $(ECO_DIR)/equiv
 ECO_EQUIV_IN := $(ECO_EQUIV_DIR)/in
+ECO_GATES_DIR := $(ECO_DIR)/equiv_gates
+ECO_GATES_IN := $(ECO_GATES_DIR)/in
 .PHONY: equiv-eco
 $(ECO_EQUIV_IN)/afs_ref.v: $(ECO_SRC)/patch.inputs
 	@mkdir -p $(ECO_EQUIV_IN)
 	$(call logged,$(GATESYN) ref --top afs --lib $(CELL_LIB) --lib $(SRAM_LIB) \
 	  $(addprefix --remove-port ,$(SCAN_OUTPUTS)) --findings $(ECO_EQUIV_DIR)/findings.txt --threads $(EQUIV_THREADS) \
 	  -o $@ $(ECO_SRC)/rtl/afs_pkg.sv $$(ls $(ECO_SRC)/rtl/*.sv | grep -v '/afs_pkg.sv$$'),$(ECO_EQUIV_DIR)/reference.log)
-$(ECO_EQUIV_IN)/afs_routed.v: $(ECO_FLOW_DIR)/08_final.v tools/strip_ports.py
+$(ECO_EQUIV_IN)/afs_synth.v: $(ECO_NETLIST) tools/strip_ports.py
 	@mkdir -p $(dir $@)
 	$(PYTHON) tools/strip_ports.py $< $@ $(SCAN_OUTPUTS)
 $(ECO_EQUIV_IN)/stages: $(ECO_NETLIST)
 	@rm -rf $@ && mkdir -p $(dir $@)
 	cp -r $(ECO_SYNTH_DIR)/stages $@
 $(ECO_EQUIV_DIR)/job.yaml: tools/equiv.yaml.in FORCE
+	$(call equiv_job,afs_synth.v)
+$(ECO_GATES_IN)/afs_synth.v: $(ECO_EQUIV_IN)/afs_synth.v $(ECO_EQUIV_IN)/afs_ref.v
+	@mkdir -p $(dir $@)
+	cp $(ECO_EQUIV_IN)/afs_synth.v $(ECO_EQUIV_IN)/afs_ref.v.boxes $(dir $@)
+$(ECO_GATES_IN)/afs_routed.v: $(ECO_FLOW_DIR)/08_final.v tools/strip_ports.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) tools/strip_ports.py $< $@ $(SCAN_OUTPUTS)
+$(ECO_GATES_DIR)/job.yaml: tools/equiv_gates.yaml.in FORCE
 	$(call equiv_job,afs_routed.v)
-equiv-eco: $(ECO_EQUIV_IN)/afs_ref.v $(ECO_EQUIV_IN)/afs_routed.v $(ECO_EQUIV_IN)/stages $(ECO_EQUIV_DIR)/job.yaml
+equiv-eco: $(ECO_EQUIV_IN)/afs_ref.v $(ECO_EQUIV_IN)/afs_synth.v $(ECO_EQUIV_IN)/stages $(ECO_EQUIV_DIR)/job.yaml \
+  $(ECO_GATES_IN)/afs_synth.v $(ECO_GATES_IN)/afs_routed.v $(ECO_GATES_DIR)/job.yaml
 	$(call equiv_run,$(ECO_EQUIV_DIR))
-	@echo "equiv-eco: PASS"
+	@echo "equiv-eco: the synthesized netlist equals the patched RTL"
+	$(call equiv_run,$(ECO_GATES_DIR))
+	@echo "equiv-eco: PASS, the routed netlist equals the synthesized netlist, register by register"
 
 # The ECO's routed netlist against its synthesized one by simulation, from the same random
 # register values; a screen ahead of the equivalence check, not a proof
