@@ -59,7 +59,8 @@ to 30 GB, so the run is made outside CI.
      - the four-state check on the routed netlist
      - no control output is unknown
    * - ``clock-report``
-     - ``make clock-report``
+     - ``make clock-report-final``: the clock report on the final layout's
+       extracted wires
      - insertion delay at most 3.5 ns and skew at most 0.7 ns at every corner
    * - ``floorplan-check``
      - ``make floorplan-check``
@@ -80,11 +81,13 @@ to 30 GB, so the run is made outside CI.
    * - ``eco-verify``
      - ``make eco-verify``: the ECO's routed netlist simulated against its
        synthesized netlist from the same random register values
-     - every register and SRAM input and every output agrees, over 163,840
+     - every register and SRAM input and every output agrees, over 262,144
        patterns; a screen, not a proof
    * - ``eco-equiv``
-     - ``make equiv-eco``: the ECO's routed netlist against the patched RTL
-     - the equivalence checker proves them equal
+     - ``make equiv-eco``: the ECO's synthesized netlist against the patched
+       RTL, and its routed netlist against its synthesized netlist, register
+       by register
+     - the equivalence checker proves both pairs equal
 
 You can run any of the project's checks alone with its make target. Each
 simulation writes its log to ``build/scan`` or ``build/xcheck`` and shows the

@@ -586,8 +586,10 @@ foreach entry [lsort -integer -decreasing -index 0 $far] {
 }
 puts "cts: $moved far loads of the split net shared by two drivers, $near near loads on [$split_driver getName]"
 
-# Route trunk and branch wires on met4 and met5 at double width and spacing
-create_ndr -name clock_trunk -width {met4:met5 *2} -spacing {met4:met5 *2}
+# Route trunk and branch wires on met4 and met5 at double spacing and the least width. At
+# double width a trunk wire carried 0.23 fF/um extracted, and on these drivers load costs more
+# delay than the wider wire's lower resistance saves.
+create_ndr -name clock_trunk -spacing {met4:met5 *2}
 set ruled 0
 foreach net [concat [list $root] $designed_nets] {
   if {$net ni $tree_nets} {

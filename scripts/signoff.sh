@@ -87,7 +87,7 @@ run_step xcheck "$MAKE" --no-print-directory xcheck
 if [ "$layout" = PASS ]; then
   run_step scan-flush "$MAKE" --no-print-directory scan-flush SCAN_NETLIST="$ROUTED_NETLIST"
   run_step xcheck-netlist "$MAKE" --no-print-directory xcheck-netlist XCHECK_NETLIST="$ROUTED_NETLIST"
-  run_step clock-report "$MAKE" --no-print-directory clock-report
+  run_step clock-report "$MAKE" --no-print-directory clock-report-final
   run_step floorplan-check "$MAKE" --no-print-directory floorplan-check
 else
   for name in scan-flush xcheck-netlist clock-report floorplan-check; do
