@@ -447,3 +447,105 @@ report, and its sign-off check of slack, electrical rules and clocks passes
 The ECO revision (eco-3) keeps the tree and reads 2.965 to 3.484 ns at ss.
 The margin to the limit is 0.023 ns on final-15, so a later netlist change
 can take the tree over it again, as final-13 showed.
+
+Trunk wires at the least width
+------------------------------
+
+final-16 is final-15's flow with one change in scan stitching (each chain now
+ends on a flop with a reset). The new stitching moved the placement a little,
+and the tree, unchanged, went over the limit on extracted wires:
+
+.. code-block:: text
+
+   corner     min_ns     max_ns    skew_ns  sequencer    sram_mean   sram_off
+   ss          2.916      3.540      0.624      3.242        3.133     -0.108
+   clock report: ss latest at u_xfade.work_new[18]$_DFFE_PP_/CLK
+
+The latest pins are in the 1,452-pin east tap (branch 8), 1.7 mm east of the
+split point. On placement estimates after the tree the same tap read 3.157 to
+3.211 ns, so routing added 0.33 ns to it, against 0.06 to 0.09 ns on the taps
+near the port. The stages that grew are the three long trunk nets, each on one
+``clkinv_16``, routed at double width on met4 and met5 (early arrival at ss,
+from the layout tool's path report):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - stage
+     - load, estimate (pF)
+     - load, extracted (pF)
+     - delay, estimate (ns)
+     - delay, extracted (ns)
+   * - ``clock_trunk_0``
+     - 0.409
+     - 0.416
+     - 0.372
+     - 0.375
+   * - ``clock_trunk_far_1``
+     - 0.341
+     - 0.420
+     - 0.421
+     - 0.473
+   * - ``clock_feed_3_4_start``
+     - 0.332
+     - 0.442
+     - 0.417
+     - 0.523
+   * - tap and three levels of the tree builder
+     - 
+     - 
+     - 1.124
+     - 1.251
+
+The wide wire's extra capacitance costs more than its lower resistance saves:
+a ``clkinv_16`` at ss pays about 0.75 ns per pF, while on a 1.7 mm met4 run
+halving the resistance saves under 0.03 ns. final-17 keeps the rule's double
+spacing on met4 and met5 and drops the double width. The tree and its
+balancing are otherwise unchanged, and the placement is final-16's up to the
+tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure at ss, extracted
+     - final-15
+     - final-16
+     - final-17
+   * - insertion (ns)
+     - 2.960 to 3.477
+     - 2.916 to 3.540
+     - 2.789 to 3.242
+   * - skew (ns)
+     - 0.517
+     - 0.624
+     - 0.453
+   * - SRAM mean against the sequencer's (ns)
+     - -0.101
+     - -0.108
+     - -0.048
+   * - latest tap (branch 8), min to max (ns)
+     - 
+     - 3.429 to 3.540
+     - 3.119 to 3.242
+   * - earliest tap (ns)
+     - 
+     - 2.916 (branch 2)
+     - 2.789 (branch 3)
+   * - setup / hold WNS of the layout (ns)
+     - +0.109 / +0.155
+     - +0.086 / +0.181
+     - +0.086 / +0.157
+
+In final-17 the three trunk stages on the latest path carry 0.323, 0.346 and
+0.356 pF and take 0.306, 0.369 and 0.433 ns. The routed wires of those nets
+are 1,283, 1,435 and 1,678 um long with 0.144, 0.223 and 0.320 pF of wire
+capacitance (0.11 to 0.19 fF/um, mostly met5 on the first). The ECO revision
+on final-17 (eco-4) reads 2.789 to 3.244 ns at ss, skew 0.455 ns. The tt and
+ff figures of final-17 are 1.570 to 1.826 ns and 1.078 to 1.254 ns.
+
+The runs were read from the project's clock report (``make
+clock-report-final``, ``make clock-report-eco``) and from path and net reports
+of the layout tool on ``08_final`` with its SPEF at each corner. final-15's tap
+figures were not kept, so those cells are empty.
