@@ -23,13 +23,17 @@ unit-timer:
 	@tail -1 $(UNIT_DIR)/timer.log | grep -qx 'BENCH PASS' || { tail -20 $(UNIT_DIR)/timer.log; exit 1; }
 	@echo "unit-timer: BENCH PASS"
 
-# Register port: retry after a core reset, register-port reset alone, access after each reset
+# Register port: retry after a core reset, register-port reset alone, access after each reset, each
+# also with one of the two synchronizers of rst_n released a port edge late
 unit-register:
 	@mkdir -p $(UNIT_DIR)
-	@echo "unit-register: tb/reg_port_tb.sv"
-	@$(POPPY) sim --timescale 1ns/1ps rtl/reset_sync.sv rtl/sync_cell.sv rtl/reg_port.sv tb/reg_port_tb.sv \
-	  --top reg_port_tb --seed 1 > $(UNIT_DIR)/register.log 2>&1 || { tail -20 $(UNIT_DIR)/register.log; exit 1; }
-	@tail -1 $(UNIT_DIR)/register.log | grep -qx 'BENCH PASS' || { tail -20 $(UNIT_DIR)/register.log; exit 1; }
+	@for lag in none number link; do \
+	  log=$(UNIT_DIR)/register_$$lag.log; \
+	  echo "unit-register: tb/reg_port_tb.sv, reset lag $$lag"; \
+	  $(POPPY) sim --timescale 1ns/1ps rtl/reset_sync.sv rtl/sync_cell.sv rtl/reg_port.sv tb/reg_port_tb.sv \
+	    --top reg_port_tb --seed 1 +reset_lag=$$lag > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  tail -1 $$log | grep -qx 'BENCH PASS' || { tail -20 $$log; exit 1; }; \
+	done
 	@echo "unit-register: BENCH PASS"
 
 # Extractor: block-number gaps, doubled packets, offer tags and the live bit
