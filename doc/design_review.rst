@@ -432,3 +432,72 @@ A1 to A5.
        Toulonet-AFS specification, Sequencer and issue (Ready level)
      - ECO revision's bench run ``guard`` (guards 1, 7 and 15 in both modes at 50 and 59.94 Hz, guard writes on a running input, the saturated level 127), and the base bench on the ECO revision with the guard at 0
      - passed (ECO bench at 94c4c94)
+
+Reading of the fixes
+~~~~~~~~~~~~~~~~~~~~
+
+The fixes of A1 to A5 were read once more against the specification after
+they had landed: the RTL of the frame store's read side, the write queue, the
+extractor's live bit, the register port and the sequencer, the ECO patch,
+and the reference model's parts for each. Three cases were also run on
+copies outside the project: the ``faults`` run with the store answering at
+400 to 700 cycles, with a probe that printed the read sets waiting at each
+tick, and the register-port unit testbench with one reset synchroniser
+released a port clock edge late. A4 and A5 gave no finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 33 20 6
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - A6
+     - The frame-length table is emptied only at a switch to stored mode, at
+       input loss and while the input is disabled. A stored input whose
+       channels never reach their ready level (a level of 127, which the
+       fill cannot reach) stays live and writes no word, while its frame
+       tags run on. After 256 frames (5.1 s at 50 Hz) an event names a tag
+       equal, modulo 256, to a frame still in the table, and playback starts
+       on audio 5.1 s old, then runs past that frame's end because the next
+       length was never recorded. The reference model follows the same rule.
+       Found by reading only.
+     - medium
+     - Proposed: age the table against the input's own frame tag, so that an
+       entry more than a few frames behind the tag being received leaves
+       the window, in the RTL, the model and the specification. Not made.
+     - none (a run needs more than 256 frames)
+     - open
+   * - A7
+     - The register port's two synchronisers of ``rst_n``, one clearing the
+       request level and one clearing the request number, can release one
+       register-port clock edge apart. With the number's released late, a
+       request held through a core reset is taken with the cleared number 0,
+       the core's kept number is also 0 after its reset, and the request is
+       acknowledged without being performed: a write is lost.
+     - medium
+     - The register side takes a request only once both synchronisers have
+       released.
+
+       Toulonet-AFS specification, Register port (Request numbers)
+     - Register-port unit testbench run three times, with neither, the
+       number's or the level's synchroniser released a port clock edge late
+       (``+reset_lag``); the late number gave six errors on the earlier RTL
+     - passed (unit-register)
+   * - A8
+     - The ``faults`` run checks A2 with OVERRUNS after about 42 ticks of
+       both inputs crossfading, while the queue holds 16 read sets. A store
+       answering in 430 to 460 cycles, over the 400-cycle budget, grew the
+       queue of waiting sets by one every few ticks but did not fill it in
+       that window, so the run still passed; OVERRUNS first counted at 700
+       cycles. The budget itself holds: at 420 cycles no set waited at any
+       tick.
+     - low (test)
+     - Proposed: check that at most one read set waits at each tick over the
+       window, or make the window longer than 16 times the ticks that one
+       set takes to build up. Not made.
+     - none
+     - open

@@ -1128,7 +1128,10 @@ request, so the synchronised copy is settled by then.
 through its own ``reset_sync`` on the register-port clock, clears the
 synchronised copy of the kept number, and marks the next request as new, so
 that the first request after it has number 1. The same reset clears the
-core's kept number to 0. ``rst_n`` must therefore be
+core's kept number to 0. The register side takes no request until both of
+its synchronisers of ``rst_n`` have released, the one that clears the number
+and the one that clears the request level, because they can release one
+register-port clock edge apart. ``rst_n`` must therefore be
 asserted at power-up. After a power-up with ``reg_rst_n`` alone, both
 numbers would be unknown, and the first request could be acknowledged
 without being performed.
@@ -1301,3 +1304,12 @@ Changes after the freeze:
   dropped, had inverted the number without a performance, so the next
   request carried the kept number and was only acknowledged. Its read of
   COEF_ADDR returned the previous read's data.
+* The register side takes a request only once the synchroniser that clears
+  the request number has released as well as the one that clears the
+  request level (Request numbers), because of finding A7 of a later reading
+  of the A1 to A5 fixes. Both synchronise the same ``rst_n`` release, and
+  with the number's synchroniser released one port clock edge late, a
+  request held through a core reset was taken with the cleared number, which
+  equals the core's cleared kept number, so it was acknowledged without
+  being performed. The register-port unit testbench showed six errors with
+  that lag on the earlier RTL.

@@ -90,7 +90,11 @@ module reg_port (
   logic        release_request;
   logic [31:0] read_hold;
 
-  assign take = (port_state == PORT_IDLE) & reg_req & link_rst_n;
+  // Take a request only once both reset synchronizers have released. They see
+  // the same rst_n edge but may release one port edge apart, and a request
+  // taken while the number is still held would reuse the core's kept number
+  // and be acknowledged without being performed.
+  assign take = (port_state == PORT_IDLE) & reg_req & link_rst_n & number_rst_n;
   assign acknowledge = (port_state == PORT_WAIT) & request_level & ack_seen;
   assign release_request = (port_state == PORT_ACK) & ~reg_req;
 

@@ -402,7 +402,7 @@ module afs_model (
 
   // register-side sequence
   // Reading (port-idle): a request is taken at the edge after the side has become idle.
-  assign port_take = port_state == PORT_IDLE && reg_req && port_ready;
+  assign port_take = port_state == PORT_IDLE && reg_req && port_ready && number_reset_stages[1];
   assign port_answer = port_state == PORT_REQUEST && port_ready && ack_seen;
 
   // request level, cleared at once by either reset

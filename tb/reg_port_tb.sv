@@ -51,6 +51,42 @@ module reg_port_tb;
     .access_wait  (access_wait)
   );
 
+  // Release one of the port's two synchronizers of rst_n a port edge late
+  // (+reset_lag=number or +reset_lag=link). Both see the same rst_n edge, so
+  // arrival skew or a metastable first stage can part them by one edge.
+  string      reset_lag;
+  logic [2:0] number_lag_stages;
+  logic [2:0] link_lag_stages;
+
+  always_ff @(posedge reg_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      number_lag_stages <= 3'b000;
+    end else begin
+      number_lag_stages <= {number_lag_stages[1:0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge reg_clk or negedge dut.link_rst_n_in) begin
+    if (!dut.link_rst_n_in) begin
+      link_lag_stages <= 3'b000;
+    end else begin
+      link_lag_stages <= {link_lag_stages[1:0], 1'b1};
+    end
+  end
+
+  initial begin
+    if (!$value$plusargs("reset_lag=%s", reset_lag)) begin
+      reset_lag = "none";
+    end
+    case (reset_lag)
+      "none": ;
+      "number": force dut.number_rst_n = number_lag_stages[2];
+      "link": force dut.link_rst_n = link_lag_stages[2];
+      default: $fatal(1, "unknown reset_lag %s", reset_lag);
+    endcase
+    $display("reset lag: %s", reset_lag);
+  end
+
   // 50 MHz register clock and 81 MHz core clock
   initial reg_clk = 1'b0;
   always #10 reg_clk = ~reg_clk;
