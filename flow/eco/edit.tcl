@@ -365,9 +365,52 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Repair slew and load on the new nets, then legalize the new cells
+# Repair slew and load on the new nets
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 10
+
+# Delay the inputs of new flops that come within the hold margin, reset pins included, with
+# one delay cell a net at the flops, up to three deep. The base's paths keep the hold margin
+# that their own repair gave them, so a general hold repair, which would add buffers on them
+# at placement estimates, is left out.
+set hold_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
+set hold_cells 0
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set short [dict create]
+  foreach inst [$block getInsts] {
+    if {![is_new $inst] || ![[$inst getMaster] isSequential]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK" || [$iterm getNet] eq "NULL"} continue
+      set pin [sta::db_to_sta_pin $iterm]
+      set hold [get_property $pin slack_min]
+      if {$hold eq "INF" || $hold >= $hold_margin} continue
+      if {[get_property $pin slack_max] < $setup_margin + 1.0} {
+        puts "eco: [get_full_name $pin] misses the hold margin ($hold ns), but has too little setup slack to delay"
+        continue
+      }
+      dict lappend short [[$iterm getNet] getName] $pin
+    }
+  }
+  if {![dict size $short]} break
+  dict for {net pins} $short {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [centre [[sta::sta_to_db_pin $pin] getInst]] pin_x pin_y
+      set x [expr {$x + $pin_x / double([llength $pins])}]
+      set y [expr {$y + $pin_y / double([llength $pins])}]
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $hold_delay_cell -load_pins $pins -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name eco_hold -net_name eco_hold
+    incr hold_cells
+    puts "eco: hold round $round, delay cell ahead of [llength $pins] pins of $net"
+  }
+}
+puts "eco: $hold_cells delay cells for hold at the new flops"
+
+# Legalize the new cells
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
