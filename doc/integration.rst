@@ -57,7 +57,7 @@ The SRAM has a typical view only, so timing inside the block that passes
 through an SRAM rests on a derated typical model and is an estimate.
 
 The views of both revisions have been built, the base revision's from run
-final-15 and the ECO revision's from run eco-3, its ECO on final-15's
+final-17 and the ECO revision's from run eco-4, its ECO on final-17's
 database. Their sign-off results are in the README's table of targets, and
 whatever is not signed off is listed there with its reason.
 
@@ -94,7 +94,7 @@ registers, not to its ``clk`` pin, because the port budgets below count from
 that arrival. The block's own insertion delay is designed for at most 3.5 ns
 with at most 0.7 ns of skew. The project's clock report gives these figures
 on extracted wires, as the latest rising arrival over every register and SRAM
-clock pin of ``clk`` with 5% late derate (runs final-15 and eco-3):
+clock pin of ``clk`` with 5% late derate (runs final-17 and eco-4):
 
 .. list-table::
    :header-rows: 1
@@ -106,20 +106,20 @@ clock pin of ``clk`` with 5% late derate (runs final-15 and eco-3):
      - ECO insertion (ns)
      - ECO skew (ns)
    * - ss, 1.60 V, 100 C
-     - 2.960 to 3.477
-     - 0.517
-     - 2.965 to 3.484
-     - 0.520
+     - 2.789 to 3.242
+     - 0.453
+     - 2.789 to 3.244
+     - 0.455
    * - tt, 1.80 V, 25 C
-     - 1.666 to 1.938
-     - 0.272
-     - 1.668 to 1.941
-     - 0.272
+     - 1.570 to 1.826
+     - 0.256
+     - 1.570 to 1.826
+     - 0.256
    * - ff, 1.95 V, -40 C
-     - 1.138 to 1.330
-     - 0.192
-     - 1.140 to 1.332
-     - 0.192
+     - 1.078 to 1.254
+     - 0.176
+     - 1.078 to 1.254
+     - 0.176
 
 The sign-off's timer, which takes each arrival midway between early and
 late and extracts the wires itself, reads the same tree about 0.3 ns earlier
@@ -308,7 +308,7 @@ of the revision that you use.
      - 5
      - 6
      - 7
-   * - base (final-15)
+   * - base (final-17)
      - 1,233
      - 1,234
      - 1,233
@@ -317,7 +317,7 @@ of the revision that you use.
      - 1,233
      - 1,234
      - 1,234
-   * - ECO (eco-3)
+   * - ECO (eco-4)
      - 1,233
      - 1,241
      - 1,237

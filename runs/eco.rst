@@ -290,3 +290,73 @@ among them. The sign-off counts 488 nets rerouted, where the stage counts
 295 that it routed again on purpose; the sign-off compares every net's wires
 with the base's, and the difference between the two counts was not traced.
 
+
+eco-4
+-----
+
+eco-4 is the same stage, unchanged, on final-17, the base layout whose scan
+chains each end on a flop with a reset and whose clock trunk is routed at the
+least width (``runs/clock_tree.rst``). The patch script made the same choices
+as on final-15:
+
+.. code-block:: text
+
+   eco_diff: 19 register and macro inputs changed, 7 of them on their own gates with rewired operands; the patched base gives the new values at every register and macro input
+   eco_diff: 11 new flops, 87 copied gates, 19 rewired pins, 72 gates and 0 diodes swept
+   eco: 133 cells added, 0 moved, 0 resized, 72 removed
+   eco: 293 nets routed again
+   eco route: 0 antenna violations left
+   eco route: 0 DRC violations left
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - final-17 (base)
+     - eco-4
+   * - setup WNS at ss, flow / sign-off subset (ns)
+     - +0.086 / +0.113
+     - +0.081 / +0.112
+   * - hold WNS, flow at ff / sign-off subset (ns)
+     - +0.157 / +0.163
+     - +0.155 / +0.161
+   * - clock insertion at ss, project's report (ns)
+     - 2.789 to 3.242
+     - 2.789 to 3.244
+   * - scan chains
+     - 1,233 or 1,234 flops each
+     - chain 1 1,241, chain 2 1,237, others as the base
+
+The sign-off figures are from ``signoff run ... --only
+slack,electrical,clocks`` on each level (out folders ``build/so_se17`` and
+``build/so_se17_eco``), which passed all three groups on both.
+
+Equivalence in two steps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+On eco-1 and eco-3 the project's equivalence run of the routed ECO netlist
+against the patched RTL gave no answer within 600 s: 128 compare points of
+5,400 to 6,400 gates each were undecided, and the diagnosis named the tree's
+32 copies of the lane clock gate as registers without a partner. The routed
+netlist holds the base's cells with the ECO's copied cones, so the inner stages
+of the ECO's synthesis, which guide the search, match only part of it. A trial
+that gave the base's stages as well left 230 points undecided.
+
+``make equiv-eco`` now proves two pairs, each with ``eqcheck``:
+
+* the ECO's synthesized netlist against the patched RTL, with the job file of
+  the base's proof and the ECO's synthesis stages as guide: EQUIVALENT, mode
+  replace;
+* the ECO's routed netlist against its synthesized netlist, register by
+  register from the first frame (``registers: paired``), with the tree's copies
+  of a clock gate allowed to pair with the one gate (``cloned_gates: allow``,
+  reason in ``tools/equiv_gates.yaml.in``): EQUIVALENT, mode strict.
+
+Together they prove the routed ECO netlist equal to the patched RTL with
+``scan_en`` and ``scan_mode`` at 0. The second step was seen to fail on a copy
+of eco-3's routed netlist with one ``and2_1`` made an ``or2_1``: exit 2, with
+345 points that differ. On eco-4 the four-state check, the scan flush (chain
+lengths as above), ``floorplan-check-eco``, ``eco-compare``, ``eco-verify`` and
+``equiv-eco`` passed when run by hand; the whole sign-off of eco-4 is in
+``runs/signoff.rst``.

@@ -408,6 +408,33 @@ implementation plan defines it.
      - none
      - 0
      - DEFs and netlists byte-identical to signoff-4's
+   * - final-16
+     - final layout, each scan chain ends on a flop with a reset (e0a386d)
+     - 54,915
+     - +0.086
+     - 0.000
+     - +0.181
+     - none
+     - 0
+     - insertion 2.92 to 3.54 ns at ss, over the limit
+   * - final-17
+     - final layout, clock trunk at the least width and double spacing (61a6a12)
+     - 54,915
+     - +0.086 (sign-off +0.113)
+     - 0.000
+     - +0.157 (sign-off +0.163)
+     - none
+     - 0
+     - insertion 2.79 to 3.24 ns at ss, skew 0.45 ns
+   * - eco-4
+     - guard ECO on final-17's database, to GDS
+     - 133 added, 0 moved, 72 removed
+     - +0.081 (sign-off +0.112)
+     - 0.000
+     - +0.155 (sign-off +0.161)
+     - none
+     - 0
+     - insertion 2.79 to 3.24 ns at ss
 
 Slacks of the cts-trial runs are before any repair after the tree. From cts-1
 on, hold is the worst at ff after repair, slacks up to cts-2 rest on placement
