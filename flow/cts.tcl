@@ -601,11 +601,13 @@ foreach net [concat [list $root] $designed_nets] {
 puts "cts: $ruled trunk and branch nets on met4-met5"
 
 # Give the test clock mux a tree of its own
+set mux_inputs {}
 foreach net $tree_nets {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {![$iterm isOutputSignal] && [string match *mux* [[$inst getMaster] getName]]} {
       lappend tree_nets [[$inst getFirstOutput] getNet]
+      lappend mux_inputs [list $iterm $net]
     }
   }
 }
@@ -614,6 +616,15 @@ foreach net $tree_nets {
 clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] \
   -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16} \
   -sink_clustering_size 30 -sink_clustering_max_diameter 150 -max_skew 0.2 -apply_ndr none -no_tree_balance
+
+# Hang the test clock mux on its tap's own net, above the tree builder's levels. Below them and
+# its own tree, the register-port flops took clk 1.3 ns after the mean arrival in shift mode
+# (final-18), over the sign-off's limit of 1.2 ns for registers on port paths.
+foreach entry $mux_inputs {
+  lassign $entry iterm net
+  move_pin $iterm $net
+  puts "cts: [[$iterm getInst] getName] takes clk from [$net getName]"
+}
 propagate_clocks
 estimate_parasitics -placement
 

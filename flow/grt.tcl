@@ -18,6 +18,7 @@ global_route -congestion_report_file $congestion -verbose
 
 # Repair on the routed wires, then legalize and route the changed nets again
 estimate_parasitics -global_routing
+read_constraints
 global_route -start_incremental
 repair_design -case_ports -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin

@@ -8,7 +8,10 @@ propagate_clocks
 # Route in detail, curing antenna violations on the way
 detailed_route -output_drc $flow_dir/07_route.drc.rpt -droute_end_iter 64 -verbose 1
 
-# Repair timing on the extracted wires with the tool's own step, where FLOW_ROUTED_REPAIR names one
+# Repair timing on the extracted wires with the tool's own step, where FLOW_ROUTED_REPAIR names one,
+# against port budgets taken on those wires
+extract_corners 07_detailed
+read_constraints
 if {[info exists ::env(FLOW_ROUTED_REPAIR)]} {
   source $::env(FLOW_ROUTED_REPAIR)
 }
@@ -71,4 +74,5 @@ puts "route: $faults wiring faults"
 save_stage 07_route
 
 extract_corners 07_route
+read_constraints
 report_stage 07_route

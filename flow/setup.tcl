@@ -77,6 +77,17 @@ proc add_shift_mode {} {
   set_mode func
 }
 
+# Read both modes' constraints again once wires are loaded. The port budgets' reference pin is
+# chosen when the constraints are read, as the register nearest the mean clock arrival, and chosen
+# on bare pin loads it sat 0.22 ns earlier than the sign-off's, so that input paths read 0.2 ns
+# better than at the sign-off (scan_in[0] on final-18).
+proc read_constraints {} {
+  set_mode func
+  read_sdc constraints/func.sdc
+  read_sdc -mode shift constraints/shift.sdc
+  propagate_clocks
+}
+
 # Clocks propagated in both modes once the tree is built
 proc propagate_clocks {} {
   foreach mode {func shift} {

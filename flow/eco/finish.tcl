@@ -19,4 +19,5 @@ write_verilog -remove_cells $physical $flow_dir/08_final.v
 save_stage 08_final
 
 extract_corners 08_final
+read_constraints
 report_stage 08_final
