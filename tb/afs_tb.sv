@@ -178,6 +178,7 @@ module afs_tb;
   afs_tb_store store (
     .clk         (clk),
     .rst_n       (rst_n),
+    .input_frames (input_frames),
     .fs_wr_data  (fs_wr_data),
     .fs_wr_valid (fs_wr_valid),
     .fs_wr_ready (fs_wr_ready),
@@ -1840,6 +1841,8 @@ module afs_tb;
     end
   endtask
 
+`include "afs_tb_stale.sv"
+
   // Mode changes while both inputs play with crossfades, and playback starts after a switch.
   task automatic run_mode();
     int earlier [16];
@@ -1975,6 +1978,7 @@ module afs_tb;
       "faults": run_faults();
       "slips": run_slips();
       "backpressure": run_backpressure();
+      "stale_table": run_stale_table();
       "mode": run_mode();
       "review": run_review();
       "review_reset": run_review_reset();
@@ -1997,10 +2001,14 @@ module afs_tb;
     $finish;
   end
 
-  // Stop a run that hangs.
+  // Stop a run that hangs. A run may raise the limit before it is reached.
+  realtime watchdog_limit = 8ms;
+
   initial begin
-    #(8ms);
-    fail("watchdog: run did not finish within 8 ms of simulated time");
+    while ($realtime < watchdog_limit) begin
+      #(watchdog_limit - $realtime);
+    end
+    fail($sformatf("watchdog: run did not finish within %0.0f ms of simulated time", watchdog_limit / 1ms));
   end
 
 endmodule

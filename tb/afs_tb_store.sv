@@ -2,6 +2,7 @@
 module afs_tb_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  int          input_frames [2],
   input  logic [63:0] fs_wr_data,
   input  logic        fs_wr_valid,
   output logic        fs_wr_ready,
@@ -37,6 +38,7 @@ module afs_tb_store (
   bit check_dc [32];
   int expect_dc [32];
   int dc_checked = 0;
+  int age_limit = 0;
 
   // contents and outstanding requests
   logic [63:0] memory [logic [23:0]];
@@ -51,6 +53,11 @@ module afs_tb_store (
   int          writes [2];
   int          requests [2];
   int          unwritten_reads = 0;
+
+  // input frame received at each word's last write, and reads of words older than age_limit
+  int          written_frame [logic [23:0]];
+  int          stale_reads = 0;
+  int          oldest_read = 0;
 
   // core reset and drain time
   bit          in_reset = 1;
@@ -171,6 +178,27 @@ module afs_tb_store (
     last_index[channel] = index;
     newest_tag[input_index] = tag;
     memory[address] = word;
+    written_frame[address] = input_frames[input_index];
+  endfunction
+
+  // Check that a read names a word written at most age_limit input frames ago. The age is counted
+  // in frames received on the link, which run on while the input writes nothing.
+  function automatic void check_age(logic [23:0] address);
+    int input_index;
+    int age;
+    input_index = address[23];
+    if (age_limit <= 0 || !written_frame.exists(address)) begin
+      return;
+    end
+    age = input_frames[input_index] - written_frame[address];
+    oldest_read = age > oldest_read ? age : oldest_read;
+    if (age > age_limit) begin
+      stale_reads++;
+      if (stale_reads == 1) begin
+        error($sformatf("input %0d read frame %0d index %0d channel %0d, written %0d received frames ago (limit %0d)",
+                        input_index, address[22:15], address[14:4], address[3:0], age, age_limit));
+      end
+    end
   endfunction
 
   // Record transfers at the edge.
@@ -187,6 +215,7 @@ module afs_tb_store (
       end
       outstanding[fs_rq_tag] = 1'b1;
       requests[fs_rq_addr[23]]++;
+      check_age(fs_rq_addr);
       if (rq_budget > 0) begin
         rq_budget--;
       end
