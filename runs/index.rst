@@ -435,6 +435,15 @@ implementation plan defines it.
      - none
      - 0
      - insertion 2.79 to 3.24 ns at ss
+   * - signoff-5
+     - make signoff of final-17 and eco-4 from an empty build (61a6a12)
+     - 54,905 / 54,832
+     - +0.113 / +0.112
+     - n/a
+     - +0.163 / +0.161
+     - none
+     - 0
+     - SIGNOFF PASS on both levels; all 18 steps pass
 
 Slacks of the cts-trial runs are before any repair after the tree. From cts-1
 on, hold is the worst at ff after repair, slacks up to cts-2 rest on placement

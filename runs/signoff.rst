@@ -222,3 +222,35 @@ logic until ``c974079``, which was committed while this run went on, so the
 run's own steps used the corrected scripts. Before the correction the
 floorplan check failed on final-15's placement (chain 4 breaking after 64
 flops at ``u_csr.mode_request[0]``).
+
+signoff-5
+---------
+
+``make signoff`` at ``61a6a12`` (committed as ``b4d57ac`` with one record
+file changed while the run went on) judged final-17 and its ECO eco-4, from
+an empty build folder, so every stage from synthesis to GDS ran. The final
+DEFs of both revisions came out byte-identical to those of final-17 and
+eco-4 built earlier the same day. The whole run took 69 minutes: 7 for both
+layouts to GDS, 31 and 30 for the two sign-off levels, and about one for the
+project's steps.
+
+.. code-block:: text
+
+   SIGNOFF PASS afs: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: synth_cells=54905 power_mw=170.35 setup_slack_ns=0.11267 hold_slack_ns=0.16271
+   PASS  mutants      90 % (at least 85), 27 of 30 caught; control 18 of 20
+   PASS  coverage     99.081 % of lines, 98.261 % of branches
+   PASS  ir           drop/VGND 1.1542 % (at most 3), 20.8 mV; drop/VPWR 1.1238 %, 20.2 mV
+   PASS  drc          3 of 3 items passed, 1854 s
+
+   SIGNOFF PASS afs_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   PASS  frozen       ports, pins, outline, clock_tree: 0 changes
+   PASS  goals        eco_cells_changed 133 (at most 250); die_area_um2 7.6012e+06 (at most 7.6012e+06)
+   figures: setup_slack_ns=0.11213 hold_slack_ns=0.16054 cells_added=133 cells_moved=0 nets_rerouted=525 power_mw=170.42
+
+   signoff: PASS, all 18 steps
+
+Every project step passed, the four-state check of both routed netlists and
+the ECO's equivalence in two steps among them. The base's clock step now
+reads the clock report on the final layout's extracted wires (2.789 to
+3.242 ns at ss); in signoff-4 it read the placement estimates after the tree.
