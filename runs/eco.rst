@@ -360,3 +360,61 @@ of eco-3's routed netlist with one ``and2_1`` made an ``or2_1``: exit 2, with
 lengths as above), ``floorplan-check-eco``, ``eco-compare``, ``eco-verify`` and
 ``equiv-eco`` passed when run by hand; the whole sign-off of eco-4 is in
 ``runs/signoff.rst``.
+
+eco-5
+-----
+
+eco-5 is the stage on final-18, the base layout with the register port's
+change for finding A7 (the RTL's one changed term gave 54,604 cells in
+synthesis against 54,915, and a new placement). The patch script made the
+same choices as before. The new flops now all fell into chain 1, beside
+``u_csr.rate_target``, ``u_csr.frame_base`` and ``u_csr.threshold``, on
+three leaf clock nets of branch 2.
+
+The stage as it stood repaired slew and load of the new nets but not hold,
+and on final-18 the reset removal check of two new flops failed after
+routing:
+
+.. code-block:: text
+
+   u_csr.programmed_threshold[4]$_DFFE_PP0P_/RESET_B (sky130_fd_sc_hd__sdfrtp_1)    1.420    1.408   -0.012 (VIOLATED)
+   u_csr.programmed_threshold[3]$_DFFE_PP0P_/RESET_B (sky130_fd_sc_hd__sdfrtp_1)    1.420    1.408   -0.012 (VIOLATED)
+
+At global routing the same pins read -0.099 ns at ff. The stage now puts a
+``dlygate4sd3_1`` ahead of the new flops' inputs that come within the
+0.2 ns hold margin on placement estimates, one a net and up to three deep,
+and leaves the base's paths alone. On final-18 it added four, on three reset
+nets:
+
+.. code-block:: text
+
+   eco: hold round 1, delay cell ahead of 3 pins of net21398
+   eco: hold round 1, delay cell ahead of 2 pins of net21397
+   eco: hold round 1, delay cell ahead of 2 pins of net21396
+   eco: hold round 2, delay cell ahead of 1 pins of net21397
+   eco: 156 cells added, 0 moved, 0 resized, 72 removed
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - final-18 (base)
+     - eco-5
+   * - setup WNS at ss, flow (ns)
+     - +0.088
+     - +0.089
+   * - hold WNS at ss / ff, flow (ns)
+     - +0.766 / +0.210
+     - +0.586 / +0.168
+   * - clock insertion at ss, project's report (ns)
+     - 2.793 to 3.249
+     - 2.794 to 3.242
+   * - scan chains
+     - 1,233 or 1,234 flops each
+     - chain 1 1,245, others as the base
+   * - nets routed again by the stage
+     - 
+     - 320
+
+The sign-off figures of both are in ``runs/signoff.rst`` (signoff-6).
