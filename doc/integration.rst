@@ -248,17 +248,15 @@ estimates, since the SRAM has a typical view only.
 Not signed off
 --------------
 
-Both revisions passed the sign-off command in signoff-4. Three of the
-project's own checks failed in the same run and are listed with their cause
-in the project's pending list:
-
-* In functional mode ``scan_out[2]`` is unknown after reset in a four-state
-  simulation of either routed netlist, because scan chain 2 ends on
-  ``u_reg_port.read_hold[17]``, a register without reset. Leave ``scan_out``
-  unobserved in functional mode.
-* The project's own equivalence run on the ECO revision's routed netlist
-  gives no answer within its budget. The sign-off's equivalence and
-  register-level checks pass on it.
+Both revisions passed the sign-off command and every one of the project's
+own checks in signoff-6. The design review lists two findings that stay
+open. Under A6, a stored input whose channels never reach their ready level
+(a ready level of 127) for 256 frames can, at the next event, start playback
+on audio 5.1 s old. Keep the ready level (the threshold, plus the guard in
+the ECO revision) at or below TARGET, as the specification asks
+(Unreachable level). A frame store that takes no write from a live stored
+input for that long was not examined and may reach the same case.
+A8 concerns only the strength of a bench run.
 
 Every timing and power figure that crosses an SRAM rests on its typical view,
 derated, and is an estimate.
