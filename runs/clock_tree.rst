@@ -549,3 +549,8 @@ The runs were read from the project's clock report (``make
 clock-report-final``, ``make clock-report-eco``) and from path and net reports
 of the layout tool on ``08_final`` with its SPEF at each corner. final-15's tap
 figures were not kept, so those cells are empty.
+
+final-18, with the register port's change for finding A7 and a new
+placement, keeps the tree of final-17 and reads 2.793 to 3.249 ns at ss
+(skew 0.456 ns), 1.571 to 1.806 ns at tt and 1.079 to 1.233 ns at ff; its
+ECO revision (eco-5) reads 2.794 to 3.242 ns at ss.

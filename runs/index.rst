@@ -444,6 +444,33 @@ implementation plan defines it.
      - none
      - 0
      - SIGNOFF PASS on both levels; all 18 steps pass
+   * - final-18
+     - final layout, register request taken after both reset synchronizers (89ae97b)
+     - 54,604
+     - +0.088 (sign-off @B_SETUP@)
+     - 0.000
+     - +0.210 (sign-off @B_HOLD@)
+     - none
+     - 0
+     - insertion 2.79 to 3.25 ns at ss, skew 0.46 ns
+   * - eco-5
+     - guard ECO on final-18's database, with hold delays at the new flops (484dd02)
+     - 156 added, 0 moved, 72 removed
+     - +0.089 (sign-off @E_SETUP@)
+     - 0.000
+     - +0.168 (sign-off @E_HOLD@)
+     - none
+     - 0
+     - insertion 2.79 to 3.24 ns at ss
+   * - signoff-6
+     - make signoff of final-18 and eco-5 from an empty build (@COMMIT@)
+     - @B_CELLS@ / @E_CELLS@
+     - @B_SETUP@ / @E_SETUP@
+     - n/a
+     - @B_HOLD@ / @E_HOLD@
+     - none
+     - 0
+     - @S6_RESULT@
 
 Slacks of the cts-trial runs are before any repair after the tree. From cts-1
 on, hold is the worst at ff after repair, slacks up to cts-2 rest on placement
