@@ -57,7 +57,7 @@ The SRAM has a typical view only, so timing inside the block that passes
 through an SRAM rests on a derated typical model and is an estimate.
 
 The views of both revisions have been built, the base revision's from run
-final-17 and the ECO revision's from run eco-4, its ECO on final-17's
+final-18 and the ECO revision's from run eco-5, its ECO on final-18's
 database. Their sign-off results are in the README's table of targets, and
 whatever is not signed off is listed there with its reason.
 
@@ -94,7 +94,7 @@ registers, not to its ``clk`` pin, because the port budgets below count from
 that arrival. The block's own insertion delay is designed for at most 3.5 ns
 with at most 0.7 ns of skew. The project's clock report gives these figures
 on extracted wires, as the latest rising arrival over every register and SRAM
-clock pin of ``clk`` with 5% late derate (runs final-17 and eco-4):
+clock pin of ``clk`` with 5% late derate (runs final-18 and eco-5):
 
 .. list-table::
    :header-rows: 1
@@ -106,20 +106,20 @@ clock pin of ``clk`` with 5% late derate (runs final-17 and eco-4):
      - ECO insertion (ns)
      - ECO skew (ns)
    * - ss, 1.60 V, 100 C
-     - 2.789 to 3.242
-     - 0.453
-     - 2.789 to 3.244
-     - 0.455
+     - 2.793 to 3.249
+     - 0.456
+     - 2.794 to 3.242
+     - 0.448
    * - tt, 1.80 V, 25 C
-     - 1.570 to 1.826
-     - 0.256
-     - 1.570 to 1.826
-     - 0.256
+     - 1.571 to 1.806
+     - 0.235
+     - 1.572 to 1.802
+     - 0.230
    * - ff, 1.95 V, -40 C
-     - 1.078 to 1.254
-     - 0.176
-     - 1.078 to 1.254
-     - 0.176
+     - 1.079 to 1.233
+     - 0.154
+     - 1.079 to 1.230
+     - 0.151
 
 The sign-off's timer, which takes each arrival midway between early and
 late and extracts the wires itself, reads the same tree about 0.3 ns earlier
@@ -238,11 +238,11 @@ SRAM counted at 6 mW. Drops add across the levels of a hierarchy, so that 3%
 is the block's share only if the chip grants it. Your own grid's drop up to
 the strap ends must come out of the chip's share.
 
-In signoff-4, fed at the 40 strap ends of each rail, the worst static drop of
-the base revision was 20.2 mV (1.12%) on ``VPWR`` and 20.7 mV (1.15%) on
-``VGND``, both at the SRAM ``u_coef_1``, with 169.6 mW in the workload run at
-tt. The ECO revision gave the same drops and 169.7 mW. Both power figures are
-estimates, since the SRAM has a typical view only.
+In signoff-6, fed at the 40 strap ends of each rail, the worst static drop of
+the base revision was @B_IR_TEXT@, both at the SRAM ``u_coef_1``, with
+@B_POWER@ mW in the workload run at tt. The ECO revision gave @E_IR_TEXT@ and
+@E_POWER@ mW. Both power figures are estimates, since the SRAM has a typical
+view only.
 
 
 Not signed off
@@ -306,7 +306,7 @@ of the revision that you use.
      - 5
      - 6
      - 7
-   * - base (final-17)
+   * - base (final-18)
      - 1,233
      - 1,234
      - 1,233
@@ -315,10 +315,10 @@ of the revision that you use.
      - 1,233
      - 1,234
      - 1,234
-   * - ECO (eco-4)
+   * - ECO (eco-5)
      - 1,233
-     - 1,241
-     - 1,237
+     - 1,245
+     - 1,233
      - 1,234
      - 1,234
      - 1,233
