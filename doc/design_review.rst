@@ -464,13 +464,17 @@ released a port clock edge late. A4 and A5 gave no finding.
        equal, modulo 256, to a frame still in the table, and playback starts
        on audio 5.1 s old, then runs past that frame's end because the next
        length was never recorded. The reference model follows the same rule.
-       Found by reading only.
      - medium
      - Proposed: age the table against the input's own frame tag, so that an
        entry more than a few frames behind the tag being received leaves
        the window, in the RTL, the model and the specification. Not made.
-     - none (a run needs more than 256 frames)
-     - open
+     - Bench run ``stale_table`` (``make stale-table``): frames of four
+       samples, input 0 raised to level 127 while stored and running, 264
+       frames; every read of input 0 must name a word written at most 8
+       received frames before. It fails as expected: 448 reads older than
+       that, the oldest 259 frames, the first at frame 11 written 258 frames
+       earlier.
+     - open, the run fails (listed)
    * - A7
      - The register port's two synchronisers of ``rst_n``, one clearing the
        request level and one clearing the request number, can release one
