@@ -503,5 +503,7 @@ released a port clock edge late. A4 and A5 gave no finding.
      - Proposed: check that at most one read set waits at each tick over the
        window, or make the window longer than 16 times the ticks that one
        set takes to build up. Not made.
-     - none
+     - Bench run ``faults`` with ``+response_cycles=430``, ``445`` and
+       ``460``, run by hand on a copy: each ended with BENCH PASS; 520
+       failed on the request latency and 700 on OVERRUNS
      - open
