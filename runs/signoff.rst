@@ -254,3 +254,43 @@ Every project step passed, the four-state check of both routed netlists and
 the ECO's equivalence in two steps among them. The base's clock step now
 reads the clock report on the final layout's extracted wires (2.789 to
 3.242 ns at ss); in signoff-4 it read the placement estimates after the tree.
+
+signoff-6
+---------
+
+``make signoff`` at ``05d0b70`` judged final-18 and eco-5 from an empty build
+folder. final-18 carries the register port's change for finding A7, which
+changed synthesis (54,604 cells) and the placement. The base level failed on
+two checks:
+
+.. code-block:: text
+
+   FAIL  slack        fail setup/func/ss_100C_1v60: -0.11612 ns (at least 0), scan_in[0] to u_sdi_extract_1.history[2][5]$_DFFE_PP0P_/SCD; 5 of 20294 endpoints miss, by 0.3938 ns in all
+   FAIL  clocks       fail port_skew/shift/ss_100C_1v60/clk: 1.3251 ns (at most 1.2), u_reg_port.reg_rdata[16]$_DFFE_PP_/CLK at 4.262, mean 2.937; 83 of 1013 port registers over
+   SIGNOFF FAIL afs (not signed off): 27 passed; failed: slack, clocks
+
+The layout tool had read the same scan-in path at +0.089 ns. The port
+budgets count from a reference pin that ``at_mean_arrival`` picks, when the
+constraints are read, as the register nearest the mean clock arrival. The
+flow read its constraints with each stage's database, before any wires were
+loaded, and so picked ``g_rate[0].u_rate_track.increment[2]``, whose clock
+arrives at 2.851 ns at ss on the extracted wires, where the sign-off picked
+``u_sequencer.g_channel[22].position[32]`` at 3.071 ns. Every input path
+therefore read about 0.2 ns better in the flow than at the sign-off, which
+the routed repair's 0.08 ns setup margin had covered until final-18. Read
+again after the extracted wires of final-18 were loaded, the constraints
+give the reference ``u_sequencer.g_channel[10].position[32]`` at 3.034 ns,
+and the same path reads -0.094 ns in the flow, against -0.116 ns at the
+sign-off.
+
+In shift mode the 83 register-port flops take ``clk`` through the test
+clock mux, which hung below a leaf of branch 2's tree and drove a tree of
+its own. With the register-port flops spread a little wider by the new
+placement, that tree's middle buffer carried 0.188 pF against 0.086 pF and
+the flops came 0.29 ns later than on final-17, which had passed with
+1.146 ns against the 1.2 ns limit.
+
+Both are mended in the flow for final-19: the constraints are read again
+once wires are loaded, before the repair at global routing, before the
+routed repair and before each stage's report, and the tree stage hangs the
+test clock mux on its tap's own net, above the tree builder's levels.
