@@ -205,7 +205,7 @@ starts, and its findings are added to this table.
 
        Trial clock tree run record
      - cts-trial-2 and cts-trial-3, then the redesigned tree of the core
-       clock tree run record (final-17: 2.789 to 3.242 ns at ss on extracted
+       clock tree run record (final-18: 2.793 to 3.249 ns at ss on extracted
        wires)
      - read with the later changes (Review of the changed architecture), no
        finding; the tree was redesigned since for the insertion limit
@@ -464,13 +464,17 @@ released a port clock edge late. A4 and A5 gave no finding.
        equal, modulo 256, to a frame still in the table, and playback starts
        on audio 5.1 s old, then runs past that frame's end because the next
        length was never recorded. The reference model follows the same rule.
-       Found by reading only.
      - medium
      - Proposed: age the table against the input's own frame tag, so that an
        entry more than a few frames behind the tag being received leaves
        the window, in the RTL, the model and the specification. Not made.
-     - none (a run needs more than 256 frames)
-     - open
+     - Bench run ``stale_table`` (``make stale-table``): frames of four
+       samples, input 0 raised to level 127 while stored and running, 264
+       frames; every read of input 0 must name a word written at most 8
+       received frames before. It fails as expected: 448 reads older than
+       that, the oldest 259 frames, the first at frame 11 written 258 frames
+       earlier.
+     - open, the run fails (listed)
    * - A7
      - The register port's two synchronisers of ``rst_n``, one clearing the
        request level and one clearing the request number, can release one
@@ -499,5 +503,7 @@ released a port clock edge late. A4 and A5 gave no finding.
      - Proposed: check that at most one read set waits at each tick over the
        window, or make the window longer than 16 times the ticks that one
        set takes to build up. Not made.
-     - none
+     - Bench run ``faults`` with ``+response_cycles=430``, ``445`` and
+       ``460``, run by hand on a copy: each ended with BENCH PASS; 520
+       failed on the request latency and 700 on OVERRUNS
      - open
