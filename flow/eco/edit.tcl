@@ -245,6 +245,11 @@ proc nearest_flops {x y} {
   return [lmap item [lsort -integer -index 1 $found] {lindex $item 0}]
 }
 
+# Give each leaf net at most two new flops, since its buffer was sized for the flops that it
+# had. Six new flops on a clkbuf_8 leaf of eight gave its pins 179 ps of slew at tt on final-19,
+# over the sign-off's 150 ps, and the frozen tree may not be resized.
+set leaf_new_limit 2
+set leaf_new [dict create]
 set sources [dict create]
 foreach name $new_flops {
   set inst [$block findInst $name]
@@ -255,6 +260,7 @@ foreach name $new_flops {
     if {![dict exists $sources [$net getName]]} {
       dict set sources [$net getName] [clock_source $net]
     }
+    if {[dict exists $leaf_new [$net getName]] && [dict get $leaf_new [$net getName]] >= $leaf_new_limit} continue
     if {[same_source $wanted [dict get $sources [$net getName]]]} {
       set leaf $net
       break
@@ -264,6 +270,7 @@ foreach name $new_flops {
     error "eco: no flop near $name on the clock of [lindex $wanted 0]"
   }
   [$inst findITerm CLK] connect $leaf
+  dict incr leaf_new [$leaf getName]
   touch $leaf
   puts "eco: $name on leaf clock net [$leaf getName], beside [$neighbour getName]"
 }
