@@ -245,39 +245,73 @@ proc nearest_flops {x y} {
   return [lmap item [lsort -integer -index 1 $found] {lindex $item 0}]
 }
 
-# Give each leaf net at most two new flops, since its buffer was sized for the flops that it
-# had. Six new flops on a clkbuf_8 leaf of eight gave its pins 179 ps of slew at tt on final-19,
-# over the sign-off's 150 ps, and the frozen tree may not be resized.
+# Hang each new flop on the leaf net whose buffer stands nearest to it, among the leaves of its
+# nearest flops, with at most two new flops on a leaf, since a leaf's buffer was sized for the
+# flops that it had and the frozen tree may not be resized. On final-19, six new flops on the
+# leaf of the nearest flop gave its pins 179 ps of slew at tt, and two on each such leaf still
+# 171 ps, over the sign-off's 150 ps.
 set leaf_new_limit 2
+set leaf_reach [expr {75 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 set leaf_new [dict create]
 set sources [dict create]
 foreach name $new_flops {
   set inst [$block findInst $name]
   set wanted [dict get $clock_roots $name]
-  set leaf ""
-  foreach neighbour [lrange [nearest_flops {*}[centre $inst]] 0 199] {
+  lassign [centre $inst] x y
+  set candidates {}
+  foreach neighbour [lrange [nearest_flops $x $y] 0 199] {
     set net [[$neighbour findITerm CLK] getNet]
     if {![dict exists $sources [$net getName]]} {
       dict set sources [$net getName] [clock_source $net]
     }
     if {[dict exists $leaf_new [$net getName]] && [dict get $leaf_new [$net getName]] >= $leaf_new_limit} continue
-    if {[same_source $wanted [dict get $sources [$net getName]]]} {
-      set leaf $net
-      break
-    }
+    if {![same_source $wanted [dict get $sources [$net getName]]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [centre [$driver getInst]] driver_x driver_y
+    lappend candidates [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $net $neighbour]
   }
-  if {$leaf eq ""} {
+  if {![llength $candidates]} {
     error "eco: no flop near $name on the clock of [lindex $wanted 0]"
   }
+  lassign [lindex [lsort -integer -index 0 $candidates] 0] distance leaf neighbour
   [$inst findITerm CLK] connect $leaf
   dict incr leaf_new [$leaf getName]
   touch $leaf
-  puts "eco: $name on leaf clock net [$leaf getName], beside [$neighbour getName]"
+  puts "eco: $name on leaf clock net [$leaf getName], beside [$neighbour getName], [expr {$distance / 1000}] um from its buffer"
+
+  # Move the flop towards the leaf's buffer until it stands within the reach of the leaf's own
+  # flops, since the new flops, placed at the middle of their loads, stood 200 to 260 um from the
+  # nearest leaf buffer on final-19
+  if {$distance > $leaf_reach} {
+    lassign [centre [[$leaf getFirstOutput] getInst]] driver_x driver_y
+    set share [expr {1.0 - double($leaf_reach) / $distance}]
+    set box [$inst getBBox]
+    set new_x [expr {int($x + ($driver_x - $x) * $share) - [$box getDX] / 2}]
+    set new_y [expr {int($y + ($driver_y - $y) * $share) - [$box getDY] / 2}]
+    $inst setLocation $new_x $new_y
+    puts "eco: $name moved to [expr {$leaf_reach / 1000}] um from the buffer of [$leaf getName]"
+  }
+}
+
+# The scan_en branch of the nearest scan flop whose branch driver is larger than size 1. A
+# clkbuf_1 branch of ten enables that took two new flops read 1.525 ns of slew at ss on final-19
+# (at most 1.5), and repair on placement estimates had not seen it.
+proc enable_branch {inst} {
+  foreach neighbour [nearest_flops {*}[centre $inst]] {
+    if {![string match sky130_fd_sc_hd__sdf* [[$neighbour getMaster] getName]]} continue
+    set net [[$neighbour findITerm SCE] getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [regexp {_1$} [[[$driver getInst] getMaster] getName]]} continue
+    return $net
+  }
+  error "eco: no scan_en branch near [$inst getName]"
 }
 
 # Stitch each new flop into the nearest chain, ahead of the nearest rising-edge core flop, so
 # that falling-edge flops still lead and every chain still ends where it did. Its scan enable
-# joins that flop's branch of the scan_en tree.
+# joins a nearby branch of the scan_en tree.
 foreach name $new_flops {
   set inst [$block findInst $name]
   set next ""
@@ -302,7 +336,7 @@ foreach name $new_flops {
   set enable [$inst findITerm SCE]
   touch [$enable getNet]
   $enable disconnect
-  $enable connect [[$next findITerm SCE] getNet]
+  $enable connect [enable_branch $inst]
   foreach net [list $chain_net $output [$enable getNet]] {
     touch $net
   }
@@ -372,9 +406,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Repair slew and load on the new nets
+# Repair slew and load on the new nets, then again with scan_en and scan_mode free, as the base's
+# global routing stage does, because each new flop joins a branch of the scan_en tree. Without the
+# second pass 13 scan enable pins read 1.525 ns of slew at ss on final-19 (at most 1.5).
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 10
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # Delay the inputs of new flops that come within the hold margin, reset pins included, with
 # one delay cell a net at the flops, up to three deep. The base's paths keep the hold margin
