@@ -205,7 +205,7 @@ starts, and its findings are added to this table.
 
        Trial clock tree run record
      - cts-trial-2 and cts-trial-3, then the redesigned tree of the core
-       clock tree run record (final-18: 2.793 to 3.249 ns at ss on extracted
+       clock tree run record (final-19: 2.804 to 3.193 ns at ss on extracted
        wires)
      - read with the later changes (Review of the changed architecture), no
        finding; the tree was redesigned since for the insertion limit

@@ -57,7 +57,7 @@ The SRAM has a typical view only, so timing inside the block that passes
 through an SRAM rests on a derated typical model and is an estimate.
 
 The views of both revisions have been built, the base revision's from run
-final-18 and the ECO revision's from run eco-5, its ECO on final-18's
+final-19 and the ECO revision's from run eco-6, its ECO on final-19's
 database. Their sign-off results are in the README's table of targets, and
 whatever is not signed off is listed there with its reason.
 
@@ -94,7 +94,7 @@ registers, not to its ``clk`` pin, because the port budgets below count from
 that arrival. The block's own insertion delay is designed for at most 3.5 ns
 with at most 0.7 ns of skew. The project's clock report gives these figures
 on extracted wires, as the latest rising arrival over every register and SRAM
-clock pin of ``clk`` with 5% late derate (runs final-18 and eco-5):
+clock pin of ``clk`` with 5% late derate (runs final-19 and eco-6):
 
 .. list-table::
    :header-rows: 1
@@ -106,20 +106,20 @@ clock pin of ``clk`` with 5% late derate (runs final-18 and eco-5):
      - ECO insertion (ns)
      - ECO skew (ns)
    * - ss, 1.60 V, 100 C
-     - 2.793 to 3.249
-     - 0.456
-     - 2.794 to 3.242
-     - 0.448
+     - 2.804 to 3.193
+     - 0.390
+     - 2.805 to 3.193
+     - 0.388
    * - tt, 1.80 V, 25 C
-     - 1.571 to 1.806
-     - 0.235
-     - 1.572 to 1.802
-     - 0.230
+     - 1.577 to 1.773
+     - 0.196
+     - 1.578 to 1.773
+     - 0.195
    * - ff, 1.95 V, -40 C
-     - 1.079 to 1.233
-     - 0.154
-     - 1.079 to 1.230
-     - 0.151
+     - 1.083 to 1.214
+     - 0.131
+     - 1.084 to 1.214
+     - 0.130
 
 The sign-off's timer, which takes each arrival midway between early and
 late and extracts the wires itself, reads the same tree about 0.3 ns earlier
@@ -238,7 +238,7 @@ SRAM counted at 6 mW. Drops add across the levels of a hierarchy, so that 3%
 is the block's share only if the chip grants it. Your own grid's drop up to
 the strap ends must come out of the chip's share.
 
-In signoff-6, fed at the 40 strap ends of each rail, the worst static drop of
+In signoff-7, fed at the 40 strap ends of each rail, the worst static drop of
 the base revision was @B_IR_TEXT@, both at the SRAM ``u_coef_1``, with
 @B_POWER@ mW in the workload run at tt. The ECO revision gave @E_IR_TEXT@ and
 @E_POWER@ mW. Both power figures are estimates, since the SRAM has a typical
@@ -249,7 +249,7 @@ Not signed off
 --------------
 
 Both revisions passed the sign-off command and every one of the project's
-own checks in signoff-6. The design review lists two findings that stay
+own checks in signoff-7. The design review lists two findings that stay
 open. Under A6, a stored input whose channels never reach their ready level
 (a ready level of 127) for 256 frames can, at the next event, start playback
 on audio 5.1 s old. Keep the ready level (the threshold, plus the guard in
@@ -306,7 +306,7 @@ of the revision that you use.
      - 5
      - 6
      - 7
-   * - base (final-18)
+   * - base (final-19)
      - 1,233
      - 1,234
      - 1,233
@@ -315,7 +315,7 @@ of the revision that you use.
      - 1,233
      - 1,234
      - 1,234
-   * - ECO (eco-5)
+   * - ECO (eco-6)
      - 1,233
      - 1,245
      - 1,233

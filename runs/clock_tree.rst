@@ -554,3 +554,11 @@ final-18, with the register port's change for finding A7 and a new
 placement, keeps the tree of final-17 and reads 2.793 to 3.249 ns at ss
 (skew 0.456 ns), 1.571 to 1.806 ns at tt and 1.079 to 1.233 ns at ff; its
 ECO revision (eco-5) reads 2.794 to 3.242 ns at ss.
+
+final-19 reads the constraints again once wires are loaded and hangs the
+test clock mux on its branch 2 tap's net, above the tree builder's levels,
+in place of one of its leaves. The register-port flops then take ``clk`` in
+shift mode 0.41 ns after the mean arrival at ss in the sign-off's count,
+against 1.33 ns on final-18, where the limit is 1.2 ns. The core tree reads
+2.804 to 3.193 ns at ss (skew 0.390 ns), 1.577 to 1.773 ns at tt and 1.083 to
+1.214 ns at ff; its ECO revision (eco-6) reads 2.805 to 3.193 ns at ss.

@@ -417,4 +417,45 @@ nets:
      - 
      - 320
 
-The sign-off figures of both are in ``runs/signoff.rst`` (signoff-6).
+signoff-6 failed on final-18 and was stopped during the ECO level, so eco-5
+was not signed off.
+
+eco-6
+-----
+
+eco-6 is the same stage on final-19, whose flow reads the constraints again
+once wires are loaded and hangs the test clock mux on its tap's net
+(``runs/signoff.rst``, signoff-6). The patch script copied 97 gates (87
+before), and the hold step put one delay cell ahead of six reset pins of the
+new flops:
+
+.. code-block:: text
+
+   eco_diff: 11 new flops, 97 copied gates, 19 rewired pins, 71 gates and 0 diodes swept
+   eco: hold round 1, delay cell ahead of 6 pins of net22789
+   eco: 148 cells added, 0 moved, 0 resized, 71 removed
+   eco: 309 nets routed again
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - final-19 (base)
+     - eco-6
+   * - setup WNS at ss, flow (ns)
+     - +0.011
+     - +0.003
+   * - hold WNS at ss / ff, flow (ns)
+     - +0.752 / +0.208
+     - +0.522 / +0.130
+   * - clock insertion at ss, project's report (ns)
+     - 2.804 to 3.193
+     - 2.805 to 3.193
+   * - scan chains
+     - 1,233 or 1,234 flops each
+     - chain 1 1,245, others as the base
+
+The flow's setup figures now rest on the same reference pin as the
+sign-off's, so they are no longer about 0.2 ns optimistic on input paths;
+the sign-off figures are in ``runs/signoff.rst`` (signoff-7).

@@ -447,23 +447,50 @@ implementation plan defines it.
    * - final-18
      - final layout, register request taken after both reset synchronizers (89ae97b)
      - 54,604
-     - +0.088 (sign-off @B_SETUP@)
+     - +0.088 (sign-off -0.116)
      - 0.000
-     - +0.210 (sign-off @B_HOLD@)
+     - +0.210 (sign-off +0.206)
      - none
      - 0
      - insertion 2.79 to 3.25 ns at ss, skew 0.46 ns
    * - eco-5
      - guard ECO on final-18's database, with hold delays at the new flops (484dd02)
      - 156 added, 0 moved, 72 removed
-     - +0.089 (sign-off @E_SETUP@)
+     - +0.089 (no sign-off)
      - 0.000
-     - +0.168 (sign-off @E_HOLD@)
+     - +0.168 (no sign-off)
      - none
      - 0
      - insertion 2.79 to 3.24 ns at ss
    * - signoff-6
-     - make signoff of final-18 and eco-5 from an empty build (@COMMIT@)
+     - make signoff of final-18 and eco-5 from an empty build (05d0b70)
+     - 54,594 / n/a
+     - -0.116 / n/a
+     - n/a
+     - +0.206 / n/a
+     - none
+     - 0
+     - SIGNOFF FAIL on afs (slack at a scan-in path, shift-mode port skew); stopped during the ECO level
+   * - final-19
+     - final layout, constraints read again on loaded wires, test clock mux on its tap's net (3f3a605)
+     - 54,604
+     - +0.011 (sign-off +0.042)
+     - 0.000
+     - +0.208 (sign-off +0.172)
+     - none
+     - 0
+     - insertion 2.80 to 3.19 ns at ss, skew 0.39 ns
+   * - eco-6
+     - guard ECO on final-19's database
+     - 148 added, 0 moved, 71 removed
+     - +0.003 (sign-off @E_SETUP@)
+     - 0.000
+     - +0.130 (sign-off @E_HOLD@)
+     - none
+     - 0
+     - insertion 2.81 to 3.19 ns at ss
+   * - signoff-7
+     - make signoff of final-19 and eco-6 from an empty build (@COMMIT@)
      - @B_CELLS@ / @E_CELLS@
      - @B_SETUP@ / @E_SETUP@
      - n/a
