@@ -423,9 +423,14 @@ was not signed off.
 eco-6
 -----
 
-eco-6 is the same stage on final-19, whose flow reads the constraints again
+eco-6 is the stage on final-19, whose flow reads the constraints again
 once wires are loaded and hangs the test clock mux on its tap's net
-(``runs/signoff.rst``, signoff-6). The patch script copied 97 gates (87
+(``runs/signoff.rst``, signoff-6). Its first run put six new flops on one
+``clkbuf_8`` leaf of eight flops, and the sign-off's clock check then read
+179 ps of slew at tt on that leaf's pins (at most 150 ps; 36 pins over, with
+setup +0.048 ns and hold +0.122 ns). The stage now gives each leaf net at
+most two new flops, since the frozen tree may not be resized, and the eleven
+flops take six leaf nets of branch 2. The patch script copied 97 gates (87
 before), and the hold step put one delay cell ahead of six reset pins of the
 new flops:
 
@@ -448,7 +453,7 @@ new flops:
      - +0.003
    * - hold WNS at ss / ff, flow (ns)
      - +0.752 / +0.208
-     - +0.522 / +0.130
+     - +0.554 / +0.144
    * - clock insertion at ss, project's report (ns)
      - 2.804 to 3.193
      - 2.805 to 3.193
