@@ -108,13 +108,13 @@ clock pin of ``clk`` with 5% late derate (runs final-19 and eco-6):
    * - ss, 1.60 V, 100 C
      - 2.804 to 3.193
      - 0.390
-     - 2.805 to 3.193
-     - 0.388
+     - 2.805 to 3.191
+     - 0.386
    * - tt, 1.80 V, 25 C
      - 1.577 to 1.773
      - 0.196
-     - 1.578 to 1.773
-     - 0.195
+     - 1.578 to 1.772
+     - 0.194
    * - ff, 1.95 V, -40 C
      - 1.083 to 1.214
      - 0.131

@@ -561,4 +561,4 @@ in place of one of its leaves. The register-port flops then take ``clk`` in
 shift mode 0.41 ns after the mean arrival at ss in the sign-off's count,
 against 1.33 ns on final-18, where the limit is 1.2 ns. The core tree reads
 2.804 to 3.193 ns at ss (skew 0.390 ns), 1.577 to 1.773 ns at tt and 1.083 to
-1.214 ns at ff; its ECO revision (eco-6) reads 2.805 to 3.193 ns at ss.
+1.214 ns at ff; its ECO revision (eco-6) reads 2.805 to 3.191 ns at ss.

@@ -425,20 +425,41 @@ eco-6
 
 eco-6 is the stage on final-19, whose flow reads the constraints again
 once wires are loaded and hangs the test clock mux on its tap's net
-(``runs/signoff.rst``, signoff-6). Its first run put six new flops on one
-``clkbuf_8`` leaf of eight flops, and the sign-off's clock check then read
-179 ps of slew at tt on that leaf's pins (at most 150 ps; 36 pins over, with
-setup +0.048 ns and hold +0.122 ns). The stage now gives each leaf net at
-most two new flops, since the frozen tree may not be resized, and the eleven
-flops take six leaf nets of branch 2. The patch script copied 97 gates (87
-before), and the hold step put one delay cell ahead of six reset pins of the
-new flops:
+(``runs/signoff.rst``, signoff-6). The new flops, placed at the middle of
+their loads, stood 200 to 260 um from the nearest leaf buffer of their clock,
+and the sign-off's checks of slew and clocks (``--only
+slack,clocks,electrical`` on the ECO level) found three faults in turn, each
+mended in the stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - stage as run
+     - sign-off's finding
+   * - every new flop on the leaf net of its nearest flop (six on one
+       ``clkbuf_8`` leaf of eight)
+     - clock pin slew at tt 178.6 ps (at most 150), 36 pins over
+   * - at most two new flops a leaf net
+     - clock pin slew at tt 170.6 ps, 61 pins over
+   * - the leaf whose buffer stands nearest, at most two a leaf, each new
+       flop moved to 75 um from that buffer
+     - clocks pass; two new flops on a ``clkbuf_1`` branch of ten scan
+       enables read 1.525 ns of slew at ss (at most 1.5)
+   * - a new flop's scan enable joins the nearest branch whose driver is
+       larger than size 1
+     - slack, clocks and electrical pass (below)
+
+The frozen tree may not be resized or given new buffers, so the stage has
+to spread the new flops over the leaves and bring them near the buffers.
+The patch script copied 97 gates (87 before), and no hold delay cell was
+needed:
 
 .. code-block:: text
 
    eco_diff: 11 new flops, 97 copied gates, 19 rewired pins, 71 gates and 0 diodes swept
-   eco: hold round 1, delay cell ahead of 6 pins of net22789
-   eco: 148 cells added, 0 moved, 0 resized, 71 removed
+   eco: 0 delay cells for hold at the new flops
+   eco: 141 cells added, 0 moved, 0 resized, 71 removed
    eco: 309 nets routed again
 
 .. list-table::
@@ -450,13 +471,13 @@ new flops:
      - eco-6
    * - setup WNS at ss, flow (ns)
      - +0.011
-     - +0.003
+     - +0.004
    * - hold WNS at ss / ff, flow (ns)
      - +0.752 / +0.208
-     - +0.554 / +0.144
+     - +0.467 / +0.119
    * - clock insertion at ss, project's report (ns)
      - 2.804 to 3.193
-     - 2.805 to 3.193
+     - 2.805 to 3.191
    * - scan chains
      - 1,233 or 1,234 flops each
      - chain 1 1,245, others as the base

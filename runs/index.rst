@@ -481,11 +481,11 @@ implementation plan defines it.
      - 0
      - insertion 2.80 to 3.19 ns at ss, skew 0.39 ns
    * - eco-6
-     - guard ECO on final-19's database, at most two new flops a leaf net
-     - 148 added, 0 moved, 71 removed
-     - +0.003 (sign-off @E_SETUP@)
+     - guard ECO on final-19's database, new flops spread over leaf nets near their buffers
+     - 141 added, 0 moved, 71 removed
+     - +0.004 (sign-off @E_SETUP@)
      - 0.000
-     - +0.144 (sign-off @E_HOLD@)
+     - +0.119 (sign-off @E_HOLD@)
      - none
      - 0
      - insertion 2.81 to 3.19 ns at ss
