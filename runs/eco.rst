@@ -460,7 +460,7 @@ needed:
    eco_diff: 11 new flops, 97 copied gates, 19 rewired pins, 71 gates and 0 diodes swept
    eco: 0 delay cells for hold at the new flops
    eco: 141 cells added, 0 moved, 0 resized, 71 removed
-   eco: 309 nets routed again
+   eco: 308 nets routed again
 
 .. list-table::
    :header-rows: 1
