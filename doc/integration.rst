@@ -239,9 +239,9 @@ is the block's share only if the chip grants it. Your own grid's drop up to
 the strap ends must come out of the chip's share.
 
 In signoff-7, fed at the 40 strap ends of each rail, the worst static drop of
-the base revision was @B_IR_TEXT@, both at the SRAM ``u_coef_1``, with
-@B_POWER@ mW in the workload run at tt. The ECO revision gave @E_IR_TEXT@ and
-@E_POWER@ mW. Both power figures are estimates, since the SRAM has a typical
+the base revision was 20.1 mV (1.12%) on ``VPWR`` and 20.7 mV (1.15%) on ``VGND``, both at the SRAM ``u_coef_1``, with
+168.6 mW in the workload run at tt. The ECO revision gave 20.1 mV (1.12%) on ``VPWR`` and 20.7 mV (1.15%) on ``VGND`` and
+168.7 mW. Both power figures are estimates, since the SRAM has a typical
 view only.
 
 

@@ -462,6 +462,10 @@ needed:
    eco: 141 cells added, 0 moved, 0 resized, 71 removed
    eco: 308 nets routed again
 
+``make eco-compare`` and the sign-off's goal count 145 cells added, the
+cells of the routing stage's antenna repair among them, and the sign-off
+counts 548 nets rerouted against the stage's 308.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30

@@ -483,21 +483,21 @@ implementation plan defines it.
    * - eco-6
      - guard ECO on final-19's database, new flops spread over leaf nets near their buffers
      - 141 added, 0 moved, 71 removed
-     - +0.004 (sign-off @E_SETUP@)
+     - +0.004 (sign-off +0.048)
      - 0.000
-     - +0.119 (sign-off @E_HOLD@)
+     - +0.119 (sign-off +0.115)
      - none
      - 0
      - insertion 2.81 to 3.19 ns at ss
    * - signoff-7
-     - make signoff of final-19 and eco-6 from an empty build (@COMMIT@)
-     - @B_CELLS@ / @E_CELLS@
-     - @B_SETUP@ / @E_SETUP@
+     - make signoff of final-19 and eco-6 from an empty build (5be6cc4)
+     - 54,594 / 54,854
+     - +0.042 / +0.048
      - n/a
-     - @B_HOLD@ / @E_HOLD@
+     - +0.172 / +0.115
      - none
      - 0
-     - @S6_RESULT@
+     - SIGNOFF PASS on both levels; all 18 steps pass
 
 Slacks of the cts-trial runs are before any repair after the tree. From cts-1
 on, hold is the worst at ff after repair, slacks up to cts-2 rest on placement

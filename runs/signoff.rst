@@ -294,3 +294,33 @@ Both are mended in the flow for final-19: the constraints are read again
 once wires are loaded, before the repair at global routing, before the
 routed repair and before each stage's report, and the tree stage hangs the
 test clock mux on its tap's own net, above the tree builder's levels.
+
+signoff-7
+---------
+
+``make signoff`` at ``5be6cc4`` judged final-19 and eco-6 from an empty build
+folder, in 70 minutes. Both final DEFs came out byte-identical to the
+layouts on which the sign-off's slack, clocks and electrical checks had
+passed alone (``--only``) before the run.
+
+.. code-block:: text
+
+   SIGNOFF PASS afs: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: synth_cells=54594 power_mw=168.58 setup_slack_ns=0.042179 hold_slack_ns=0.17234
+   PASS  mutants      90 % (at least 85), 27 of 30 caught; control 18 of 20
+   PASS  coverage     99.081 % of lines, 98.261 % of branches
+   PASS  ir           drop/VGND 1.1481 % (at most 3), 20.7 mV; drop/VPWR 1.1171 %, 20.1 mV
+   PASS  drc          3 of 3 items passed, 1888 s
+
+   SIGNOFF PASS afs_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   PASS  frozen       ports, pins, outline, clock_tree: 0 changes
+   PASS  goals        eco_cells_changed 145 (at most 250); die_area_um2 7.6012e+06 (at most 7.6012e+06)
+   figures: setup_slack_ns=0.047789 hold_slack_ns=0.114728 cells_added=145 cells_moved=0 nets_rerouted=548 power_mw=168.65
+
+   signoff: PASS, all 18 steps
+
+In the clock check the register-port flops sit 0.41 ns from the mean
+arrival in shift mode at ss (1.33 ns on final-18), and the ECO's new flops'
+clock pins are within the 150 ps slew limit at tt (the whole design's worst
+is 119 ps). The surviving mutants are those of signoff-5 (6, 16, 24, and 94
+and 100 in control logic).
