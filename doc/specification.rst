@@ -809,7 +809,38 @@ whose audio stopped, a frame that got no sample at all and a frame whose
 start was not written are never recorded. A frame tag keeps counting while
 an input is lost or disabled, so that after 256 frames it comes round to a
 tag that the table may hold; emptying the table there keeps an event from
-playing the audio of 256 frames before.
+playing the audio of 256 frames before. An input that stays live and
+enabled but writes nothing, such as a stored input whose channels never
+reach their ready level, keeps its table while its tags run on as well:
+aging (below) empties the table there before the tags come round.
+
+Aging: the table and the previous word also age against the input's own
+frame tag R (Timing reference and frame start), the tag of the frame that the
+input is receiving. The age of a tag T is (R - T) modulo 256. At the edge
+ending cycle c, with R, the table and the previous word as registered in
+that cycle:
+
+* an entry whose tag has an age of 128 or more is emptied;
+* a record is made only if the recorded tag's age is below 128;
+* a previous word whose tag has an age of 128 or more is forgotten, as at an
+  emptying: the next channel-16i word has no previous word, so its frame is
+  never recorded.
+
+A record into an entry wins over the aging of the tag that the entry held
+before. Emptying for the reasons above takes precedence over both. An entry
+therefore never holds a tag 128 or more frames behind the tag being
+received, and an event or a tick finds in the window only a frame that
+began less than 128 frames before the input's current frame. Because the
+tag has 8 bits, the frame 256 frames back has the current frame's tag;
+aging removes it 128 frames before that can happen.
+
+A live input that writes normally is never aged early. A sample carries the
+tag registered when its packet was taken, so channel 16i writes frame T
+while R is T plus at most the frames that its delay line holds (a fill of at
+most 127 samples: at most 64 frames of two or more samples, and less than
+one frame at the standard frame lengths of 800 to 1920 samples), and the
+four frames that the table holds are at most four more behind. The rule
+therefore needs frames of at least two samples.
 
 The table holds the four frames before the one that channel 16i is writing.
 A frame therefore enters the window when channel 16i's first word of the
@@ -821,6 +852,11 @@ plays an output frame later. This is the largest frame-synchronizer delay
 that playback supports, against about 1.5 frames in normal operation. A
 frame four frames behind is still in the window at the event but can leave
 it while it plays.
+
+An event whose frame is not in the window, because it was never recorded,
+was emptied or has aged out, reads nothing of it: an input that waits
+ignores the event, and a playing input crossfades to silence (below). A
+tick moves F on to F+1 only while F+1 is in the window.
 
 A ``slip_`` event for the input, with frame F', acts at the edge ending cycle
 t+1 (Playback and output timing). While the input waits, playback starts at
@@ -1313,3 +1349,12 @@ Changes after the freeze:
   equals the core's cleared kept number, so it was acknowledged without
   being performed. The register-port unit testbench showed six errors with
   that lag on the earlier RTL.
+* The frame-length table and the previous channel-16i word age against the
+  input's own frame tag, and an entry 128 or more frames behind it leaves
+  the window (Read side, Aging), because of finding A6 of the same reading.
+  A stored input that stays live and running below its ready level writes
+  nothing while its tags run on, and the table had been emptied only at a
+  mode switch, a loss or a disable: the bench run ``stale_table`` (frames of
+  four samples, the ready level raised to 127) saw 448 reads of input 0
+  older than 8 received frames, the oldest 259 frames, after the tag came
+  round to a recorded one.
