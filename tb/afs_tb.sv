@@ -1995,9 +1995,9 @@ module afs_tb;
     if (errors > 0) begin
       $display("%0d checks failed, %0d mismatches with the model", errors, mismatches);
       $display("BENCH FAIL");
-    end else begin
-      $display("BENCH PASS");
+      $fatal(1, "%0d checks failed", errors);
     end
+    $display("BENCH PASS");
     $finish;
   end
 

@@ -86,12 +86,13 @@ package afs_tb_pkg;
     end
   endfunction
 
-  // Report a failure that leaves nothing to check, and stop the run.
+  // Report a failure that leaves nothing to check, and stop the run. $fatal gives a nonzero exit
+  // status in every simulator, where $finish gives 0.
   function automatic void fail(string message);
     errors++;
     $display("%0.3f ns: ERROR %s", $realtime, message);
     $display("BENCH FAIL");
-    $finish;
+    $fatal(1, "run stopped after %0d failed checks", errors);
   endfunction
 
   // Format an 8-bit value as a user data word with even parity.

@@ -476,11 +476,11 @@ module slip_ctrl_tb;
         || jumps == 0 || slips < 2 || frame_ends < 10 || events_on_ticks == 0 || events_at_fade_ends == 0) begin
       fail("a case of the plan was not reached");
     end
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
+    if (errors > 0) begin
       $display("BENCH FAIL");
+      $fatal(1, "%0d checks failed", errors);
     end
+    $display("BENCH PASS");
     $finish;
   end
 

@@ -76,8 +76,11 @@ module xfade_tb;
 
   initial begin
     for (int delay = 0; delay <= 5; delay++) restart_case(delay);
-    if (failures == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL");
+    if (failures > 0) begin
+      $display("BENCH FAIL");
+      $fatal(1, "%0d cases failed", failures);
+    end
+    $display("BENCH PASS");
     $finish;
   end
 endmodule
