@@ -1063,13 +1063,16 @@ module afs_tb;
     wait_running(2'b11);
 
     // Answer every read at the response-time budget of 400 cycles while both inputs crossfade at
-    // every event, which must leave OVERRUNS at 0.
-    // +response_cycles=N answers later, past the budget, to see the check fail.
+    // every event. The table turns 16 requests in R+1 cycles, and a tick of both inputs
+    // crossfading takes four turns, 1604 cycles at R = 400 against a tick of 1687, so each tick's
+    // sets must have issued before the next tick, and OVERRUNS stays at 0.
+    // +response_cycles=N answers later, past the budget, to see the checks fail.
     response = RESPONSE_BUDGET;
     void'($value$plusargs("response_cycles=%d", response));
     store.delay_min = response;
     store.delay_max = response;
     crossfading_before = play.both_crossfading;
+    play.budget_watch = 1;
     $display("%0.3f ns: store answers every read after %0d cycles", $realtime, response);
     wait_ticks(2);
 
@@ -1184,8 +1187,15 @@ module afs_tb;
     // end of the answers at the response-time budget
     store.delay_min = 2;
     store.delay_max = 24;
+    play.budget_watch = 0;
     crossfading = play.both_crossfading - crossfading_before;
     expect_counter(REG_OVERRUNS, 0, "OVERRUNS with the store at its response-time budget");
+    if (play.late_ticks > 0) begin
+      error($sformatf("%0d of %0d ticks found read sets of an earlier tick pending, up to %0d, the first in cycle %0d",
+                      play.late_ticks, play.watched_ticks, play.late_sets_most, play.first_late_tick));
+    end else begin
+      $display("%0.3f ns: no read set of an earlier tick pending at any of %0d ticks", $realtime, play.watched_ticks);
+    end
     if (crossfading < 24) begin
       error($sformatf("both inputs read two streams at only %0d ticks with the store at its response-time budget",
                       crossfading));

@@ -115,6 +115,13 @@ module afs_tb_play (
   // ticks at which both inputs added a set of 32 requests
   int both_crossfading = 0;
 
+  // Read sets of earlier ticks still pending at a tick, counted while budget_watch is set
+  bit budget_watch = 0;
+  int watched_ticks = 0;
+  int late_ticks = 0;
+  int late_sets_most = 0;
+  longint first_late_tick = -1;
+
   // reporting
   longint stall_limit = 2 * TICK_PAIR;
   bit armed [2];
@@ -343,8 +350,18 @@ module afs_tb_play (
     int maybe;
     int length;
     int full_reads;
+    int late;
     ticks++;
     full_reads = 0;
+    if (budget_watch) begin
+      late = queued_sets(0);
+      watched_ticks++;
+      if (late > 0) begin
+        late_ticks++;
+        first_late_tick = first_late_tick < 0 ? at : first_late_tick;
+      end
+      late_sets_most = late > late_sets_most ? late : late_sets_most;
+    end
     for (int i = 0; i < 2; i++) begin
       if (state[i] == PLAYING && !effective_direct[i]) begin
         set.frame = frame[i];
