@@ -10,6 +10,7 @@ module slip_ctrl
   input  logic [1:0]  mode_switch,
   input  logic        gen_tick,
   input  logic [1:0]  input_lost,
+  input  logic [15:0] frame_tag,
 
   input  logic        out_valid,
   input  logic [4:0]  out_channel,
@@ -63,6 +64,12 @@ module slip_ctrl
   localparam int DRAIN_BITS = 12;
 
   logic [8:0] fade_length;
+
+  function automatic logic aged(input logic [7:0] received, input logic [7:0] tag);
+    logic [7:0] age;
+    age = received - tag;
+    return age[7];
+  endfunction
 
   assign fade_length = 9'd32 << fade_select;
 
@@ -171,6 +178,9 @@ module slip_ctrl
     logic [10:0] first_index;
     logic        step_one;
     logic        table_clear;
+    logic [7:0]  received_tag;
+    logic        first_aged;
+    logic [3:0]  entry_aged;
     logic        length_record;
     logic [1:0]  record_entry;
     logic [11:0] record_length;
@@ -204,9 +214,18 @@ module slip_ctrl
     assign first_word = written_valid & (written_input == 1'(i)) & written_first;
     assign step_one = (written_tag == first_tag + 8'd1);
     assign table_clear = (mode_switch[i] & ~mode_effective[i]) | input_lost[i];
-    assign length_record = first_word & first_whole & step_one;
+    assign length_record = first_word & first_whole & step_one & ~first_aged;
     assign record_entry = first_tag[1:0];
     assign record_length = {1'b0, first_index} + 12'd1;
+
+    // Age the previous word and the table against the tag being received. A tag 128 or more
+    // frames behind leaves for good, before the 8-bit tag can come round to it.
+    assign received_tag = frame_tag[8*i +: 8];
+    assign first_aged = aged(received_tag, first_tag);
+
+    for (genvar e = 0; e < 4; e++) begin : g_entry
+      assign entry_aged[e] = aged(received_tag, {length_tag[e], 2'(e)});
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -221,9 +240,14 @@ module slip_ctrl
         first_seen <= 1'b1;
         first_tag <= written_tag;
         first_index <= written_index;
-        if (written_tag != first_tag) begin
+        if (first_aged) begin
+          first_whole <= 1'b0;
+        end else if (written_tag != first_tag) begin
           first_whole <= first_seen & step_one;
         end
+      end else if (first_aged) begin
+        first_seen <= 1'b0;
+        first_whole <= 1'b0;
       end
     end
 
@@ -236,10 +260,16 @@ module slip_ctrl
         end
       end else if (table_clear) begin
         length_valid <= 4'd0;
-      end else if (length_record) begin
-        length_valid[record_entry] <= 1'b1;
-        length_tag[record_entry] <= first_tag[7:2];
-        length_value[record_entry] <= record_length;
+      end else begin
+        for (int e = 0; e < 4; e++) begin
+          if (length_record && record_entry == 2'(e)) begin
+            length_valid[e] <= 1'b1;
+            length_tag[e] <= first_tag[7:2];
+            length_value[e] <= record_length;
+          end else if (entry_aged[e]) begin
+            length_valid[e] <= 1'b0;
+          end
+        end
       end
     end
 

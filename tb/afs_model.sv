@@ -1718,22 +1718,40 @@ module afs_model (
           length_known[i] <= 4'd0;
           previous_valid[i] <= 1'b0;
           previous_whole[i] <= 1'b0;
-        end else if (taken_valid[i]) begin
-          automatic logic step_one = previous_valid[i] && taken_tag[i] == previous_tag[i] + 8'd1;
-          if (step_one && previous_whole[i]) begin
+        end else begin
+          // an aged previous word counts as none, and an aged entry leaves unless recorded anew
+          automatic logic has_previous = previous_valid[i] && !tag_aged(i, previous_tag[i]);
+          automatic logic step_one = has_previous && taken_tag[i] == previous_tag[i] + 8'd1;
+          automatic logic record = taken_valid[i] && step_one && previous_whole[i];
+          for (int entry = 0; entry < 4; entry++) begin
+            if (length_known[i][entry] && tag_aged(i, length_tag[i][entry])
+                && !(record && previous_tag[i][1:0] == 2'(entry)))
+              length_known[i][entry] <= 1'b0;
+          end
+          if (record) begin
             length_known[i][previous_tag[i][1:0]] <= 1'b1;
             length_tag[i][previous_tag[i][1:0]] <= previous_tag[i];
             length_count[i][previous_tag[i][1:0]] <= 12'(previous_index[i]) + 12'd1;
           end
-          if (!previous_valid[i] || taken_tag[i] != previous_tag[i])
-            previous_whole[i] <= step_one;
-          previous_valid[i] <= 1'b1;
-          previous_tag[i] <= taken_tag[i];
-          previous_index[i] <= taken_index[i];
+          if (taken_valid[i]) begin
+            if (!has_previous || taken_tag[i] != previous_tag[i])
+              previous_whole[i] <= step_one;
+            previous_valid[i] <= 1'b1;
+            previous_tag[i] <= taken_tag[i];
+            previous_index[i] <= taken_index[i];
+          end else if (!has_previous) begin
+            previous_valid[i] <= 1'b0;
+            previous_whole[i] <= 1'b0;
+          end
         end
       end
     end
   end
+
+  // a tag is aged once it is 128 or more frames behind the tag that the input receives
+  function automatic logic tag_aged(input int i, input logic [7:0] tag);
+    return 8'(frame_tag[i] - tag) >= 8'd128;
+  endfunction
 
   // a frame is in the window while the table holds its length
   function automatic logic in_window(input int i, input logic [7:0] frame);

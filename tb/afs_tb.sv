@@ -232,7 +232,8 @@ module afs_tb;
     .slip_kind   (slip_kind),
     .slip_frame  (slip_frame),
     .slip_sequence (slip_sequence),
-    .input_lost  (model.input_lost)
+    .input_lost  (model.input_lost),
+    .frame_tag   ({model.frame_tag[1], model.frame_tag[0]})
   );
 
   assign written_newest[0] = play.newest[0];

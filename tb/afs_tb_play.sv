@@ -13,7 +13,8 @@ module afs_tb_play (
   input  logic [1:0]  slip_kind,
   input  logic [7:0]  slip_frame,
   input  logic        slip_sequence,
-  input  logic [1:0]  input_lost
+  input  logic [1:0]  input_lost,
+  input  logic [15:0] frame_tag
 );
 
   import afs_tb_pkg::*;
@@ -202,6 +203,25 @@ module afs_tb_play (
     first_channel_seen[i] = 1;
     first_channel_tag[i] = tag;
     first_channel_index[i] = word_index;
+  endfunction
+
+  // Age the table and the previous word against the tag being received; a record at the same
+  // edge comes after this and so wins.
+  function automatic void age_lengths(int i);
+    logic [7:0] received;
+    received = frame_tag[8*i +: 8];
+    if (first_channel_seen[i] && 8'(received - first_channel_tag[i]) >= 8'd128) begin
+      first_channel_seen[i] = 0;
+      first_channel_whole[i] = 0;
+    end
+    for (int e = 0; e < 4; e++) begin
+      if (length_known[i][e] && 8'(received - length_tag[i][e]) >= 8'd128) begin
+        length_known[i][e] = 0;
+        if (trace) begin
+          $display("%0.3f ns: input %0d frame %0d ages out of the window", $realtime, i, length_tag[i][e]);
+        end
+      end
+    end
   endfunction
 
   function automatic bit length_of(int i, logic [7:0] tag, output int length);
@@ -707,8 +727,11 @@ module afs_tb_play (
             $display("%0.3f ns: input %0d length table emptied", $realtime, j);
           end
           forget_lengths(j);
-        end else if (taken[j]) begin
-          take_first_channel(j, taken_tag[j], taken_index[j]);
+        end else begin
+          age_lengths(j);
+          if (taken[j]) begin
+            take_first_channel(j, taken_tag[j], taken_index[j]);
+          end
         end
         switch_due[j] = switch_clear[j];
         switch_clear[j] = 0;

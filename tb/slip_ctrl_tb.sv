@@ -44,6 +44,8 @@ module slip_ctrl_tb;
   logic        discarded_event;
   logic        overrun_event;
 
+  logic [15:0] received_tag;
+
   // Input 1 stays in direct mode, so only input 0 plays.
   slip_ctrl dut (
     .clk                  (clk),
@@ -54,6 +56,7 @@ module slip_ctrl_tb;
     .mode_switch          (2'b00),
     .gen_tick             (gen_tick),
     .input_lost           (2'b00),
+    .frame_tag            (received_tag),
     .out_valid            (out_valid),
     .out_channel          (out_channel),
     .out_sample           (out_sample),
@@ -364,6 +367,9 @@ module slip_ctrl_tb;
 
   int written_frame = 0;
   int sample_in_frame = 0;
+
+  // The input receives the frame that it writes.
+  assign received_tag = {2{8'(written_frame)}};
 
   always @(negedge clk) begin
     int phase;
