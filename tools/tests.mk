@@ -63,8 +63,9 @@ unit-playback:
 	@tail -1 $(UNIT_DIR)/playback.log | grep -qx 'BENCH PASS' || { tail -20 $(UNIT_DIR)/playback.log; exit 1; }
 	@echo "unit-playback: BENCH PASS"
 
-# Top-level run that shows design review finding A6, which is open. It fails until the frame-length
-# table ages against the input's frame tag, so neither make test nor make signoff runs it.
+# Top-level run of design review finding A6: a stored input that writes nothing while its frame tags
+# come round, about 1.8 M cycles. It is too long for the sign-off's bench runs, so make test runs it
+# here. The simulator prints its warning summary after the bench's last line.
 STALE_BENCH := tb/afs_model.sv tb/afs_tb_pkg.sv tb/afs_tb_sdi.sv tb/afs_tb_store.sv tb/afs_tb_sync.sv \
   tb/afs_tb_sink.sv tb/afs_tb_play.sv tb/afs_tb_regs.sv tb/afs_tb.sv
 .PHONY: stale-table
@@ -72,7 +73,8 @@ stale-table:
 	@mkdir -p $(UNIT_DIR)
 	@echo "stale-table: tb/afs_tb_stale.sv, about 1.8 M cycles"
 	@$(GATE_SIM) -I tb $(RTL_ORDERED) $(STALE_BENCH) --top afs_tb --seed 1 +test=stale_table \
-	  > $(UNIT_DIR)/stale_table.log 2>&1 || { tail -20 $(UNIT_DIR)/stale_table.log; exit 1; }
-	@grep -E 'ERROR|frames since|reads of input' $(UNIT_DIR)/stale_table.log | head -12
-	@tail -1 $(UNIT_DIR)/stale_table.log | grep -qx 'BENCH PASS' || { echo "stale-table: BENCH FAIL"; exit 1; }
+	  > $(UNIT_DIR)/stale_table.log 2>&1; status=$$?; \
+	  grep -E 'ERROR|frames since|reads of input|FATAL' $(UNIT_DIR)/stale_table.log | head -12; \
+	  last="$$(grep -v '^poppy: ' $(UNIT_DIR)/stale_table.log | tail -1)"; \
+	  [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || { echo "stale-table: BENCH FAIL, exit $$status"; exit 1; }
 	@echo "stale-table: BENCH PASS"
