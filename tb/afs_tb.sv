@@ -1990,6 +1990,7 @@ module afs_tb;
       "slips": run_slips();
       "backpressure": run_backpressure();
       "stale_table": run_stale_table();
+      "aging": run_aging();
       "mode": run_mode();
       "review": run_review();
       "review_reset": run_review_reset();

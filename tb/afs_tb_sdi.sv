@@ -23,6 +23,8 @@ module afs_tb_sdi #(
   longint frame_period = 0;
   bit single = 0;
   bit dense = 0;
+  bit hold_frames = 0;
+  int quick_frames = 0;
 
   // line timing in 1/256 cycle
   longint now = 0;
@@ -297,10 +299,11 @@ module afs_tb_sdi #(
     sample_number++;
   endfunction
 
-  // One line: EAV, two samples of audio in the blanking, SAV.
+  // One line: EAV, two samples of audio in the blanking, SAV. While frames are held every line is
+  // a blanking line, so that no SAV of a line starts a frame.
   function automatic void push_line(bit with_audio);
     bit blank;
-    blank = frame_period == 0 && line == 0;
+    blank = hold_frames || (frame_period == 0 && line == 0);
     push_trs(blank, 1'b1, 1'b0);
     if (with_audio) begin
       push_sample();
@@ -314,7 +317,7 @@ module afs_tb_sdi #(
     for (int i = 0; i < 8; i++) begin
       words.push_back({2'b00, 10'h200});
     end
-    push_trs(blank, 1'b0, frame_period == 0 && line == 1);
+    push_trs(blank, 1'b0, frame_period == 0 && !hold_frames && line == 1);
     line = (line + 1) % (frame_samples / 2);
   endfunction
 
@@ -343,6 +346,12 @@ module afs_tb_sdi #(
       push_trs(1'b1, 1'b0, 1'b0);
       push_trs(1'b0, 1'b0, 1'b1);
       next_frame += frame_period;
+    end
+    // Quick frames: a blanking SAV and an active SAV, four beats in all, between the lines
+    if (active && quick_frames > 0 && words.size() < 64) begin
+      push_trs(1'b1, 1'b0, 1'b0);
+      push_trs(1'b0, 1'b0, 1'b1);
+      quick_frames--;
     end
     if (active && now >= next_line) begin
       push_line(audio);

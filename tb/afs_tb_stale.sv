@@ -1,4 +1,4 @@
-// Stale frame-table case of the testbench
+// Stale frame-table cases of the testbench
 
   // Frames of four samples are the shortest that the SDI source marks with its lines. The tags of
   // input 0 then come round in about 1.8 M cycles, past the 8 ms watchdog of the other runs.
@@ -61,4 +61,130 @@
 
     $display("%0.3f ns: %0d reads of input 0 older than %0d frames, the oldest %0d frames, over %0d frames", $realtime,
              store.stale_reads, STALE_AGE_LIMIT, store.oldest_read, received);
+  endtask
+
+  // case: table entries that leave the window at an age of 128 frames
+
+  // Requests of input 0 for each frame, counted while aging_watch is set
+  bit aging_watch = 0;
+  int aging_requests [256];
+  int aging_total = 0;
+
+  always @(posedge clk) begin
+    if (aging_watch && fs_rq_valid && fs_rq_ready && !fs_rq_addr[23]) begin
+      aging_requests[fs_rq_addr[22:15]]++;
+      aging_total++;
+    end
+  end
+
+  function automatic void clear_aging_requests();
+    foreach (aging_requests[t]) begin
+      aging_requests[t] = 0;
+    end
+    aging_total = 0;
+  endfunction
+
+  // Send quick frames on input 0 until its frame tag reads a given value.
+  task automatic advance_tag(logic [7:0] target);
+    logic [31:0] value;
+    sdi0.quick_frames = int'(8'(target - 8'(sdi0.frames_sent)));
+    `AFS_TB_WITHIN(sdi0.quick_frames == 0 && 8'(sdi0.frames_sent) == target, 4000, $sformatf("frame tag %0d", target))
+    wait_cycles(8);
+    read_reg(REG_FRAME, value);
+    if (value[7:0] != target) begin
+      error($sformatf("FRAME0 reads %0d after the quick frames, %0d were sent", value[7:0], target));
+    end
+  endtask
+
+  // Send an event for input 0 at least 300 cycles after a tick, so that the sets given before it have
+  // issued, and count the requests that follow it over two ticks.
+  task automatic aging_event(logic [1:0] kind, logic [7:0] frame, logic [7:0] tag);
+    `AFS_TB_UNTIL(cycle > play.next_tick(cycle) - TICK_FIRST + 300)
+    clear_aging_requests();
+    sync.send_extra(0, kind, frame);
+    $display("%0.3f ns: event for frame %0d at frame tag %0d, an age of %0d", $realtime, frame, tag, 8'(tag - frame));
+    wait_ticks(2);
+  endtask
+
+  // A stored input that waits holds frames W-3 to W-1 in its table, W being the frame that it
+  // writes, and then writes nothing more. Quick frames take its frame tag to W+125, so that W-3 is
+  // 128 frames behind and leaves the window while W-2 and W-1 stay. An event naming W-3 is then
+  // ignored, and one naming W-2 starts playback. One more frame takes W-2 out, and a repeat of it
+  // crossfades to silence from W-1.
+  task automatic run_aging();
+    logic [7:0] writing;
+    logic [7:0] received;
+    int ignored;
+    int starts;
+    int silent;
+    int errors_before;
+    frame_samples = STALE_FRAME_SAMPLES;
+    bring_up(0, 1, 72, 8, 2, 0);
+    play.arm(0);
+    start_inputs(0, 300, 72);
+
+    // align the tick grid without the frame synchronizer's events
+    sync.sequence_extra_at = cycle + 4;
+    `AFS_TB_WITHIN(play.aligned, 100, "the tick grid")
+    wait_running(2'b11);
+
+    // fill the table of the waiting input, then stop its writes
+    `AFS_TB_WITHIN(play.have[0] && 8'(store.last_tag[0] - play.first[0]) >= 8'd4, 40 * TICK_PAIR,
+                   "four frames written by input 0")
+    regs.write(REG_CHANNEL, 32'd127);
+    wait_ticks(2);
+    writing = store.last_tag[0];
+    for (int k = 1; k <= 3; k++) begin
+      if (!play.in_window(0, writing - 8'(k))) begin
+        error($sformatf("frame %0d is not in input 0's window, which should hold frames %0d to %0d", writing - 8'(k),
+                        writing - 8'd3, writing - 8'd1));
+      end
+    end
+    if (int'(play.state[0]) != 1) begin
+      error("input 0 does not wait for an event");
+    end
+    received = 8'(sdi0.frames_sent);
+    $display("%0.3f ns: input 0 writes frame %0d at frame tag %0d, its table holds frames %0d to %0d", $realtime,
+             writing, received, writing - 8'd3, writing - 8'd1);
+    if (8'(received - writing) >= 8'd125) begin
+      error($sformatf("frame tag %0d is already 125 or more frames past frame %0d", received, writing));
+    end
+
+    // take the tag to W+125 with the lines holding their frame starts
+    sdi0.hold_frames = 1;
+    received = writing + (broken("aging_tag") ? 8'd124 : 8'd125);
+    advance_tag(received);
+    aging_watch = 1;
+    errors_before = errors;
+
+    // an event for W-3, 128 frames behind, is ignored
+    ignored = play.ignored[0];
+    aging_event(ADVANCE, writing - 8'd3, received);
+    if (aging_total != 0 || play.ignored[0] != ignored + 1) begin
+      error($sformatf("input 0 made %0d requests after an event for a frame 128 frames behind its tag", aging_total));
+    end
+
+    // an event for W-2, 127 frames behind, starts playback there
+    starts = play.starts[0];
+    aging_event(ADVANCE, writing - 8'd2, received);
+    if (aging_requests[writing - 8'd2] < 32 || play.starts[0] != starts + 1) begin
+      error($sformatf("input 0 made %0d requests of frame %0d after an event for it 127 frames behind its tag",
+                      aging_requests[writing - 8'd2], writing - 8'd2));
+    end
+
+    // One more frame takes W-2 out of the window while it plays. A repeat of it crossfades to
+    // silence, and the old stream reads W-1, still 127 frames behind.
+    received++;
+    advance_tag(received);
+    silent = play.silent_fades[0];
+    aging_event(REPEAT, writing - 8'd2, received);
+    if (aging_requests[writing - 8'd2] != 0 || aging_requests[writing - 8'd1] < 32 ||
+        play.silent_fades[0] != silent + 1) begin
+      error($sformatf("after a repeat of frame %0d, 128 frames behind, input 0 made %0d requests of it and %0d of frame %0d",
+                      writing - 8'd2, aging_requests[writing - 8'd2], aging_requests[writing - 8'd1], writing - 8'd1));
+    end
+    aging_watch = 0;
+    if (errors == errors_before) begin
+      $display("%0.3f ns: frames 128 behind the tag left the window, frames 127 behind stayed", $realtime);
+    end
   endtask
