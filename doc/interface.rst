@@ -282,9 +282,11 @@ Where requests meet
    * - tick that finds the set queue full
      - the set is skipped, OVERRUNS +1
    * - ``slip_`` event naming a frame that is not in the window (not written
-       whole since the playback start or the last loss of the input, or more
-       than four frames behind the frame being written)
-     - crossfade to silence, then wait for a frame in the window
+       whole since the playback start or the last loss of the input, more
+       than four frames behind the frame being written, or 128 or more
+       frames behind the frame that the input is receiving)
+     - crossfade to silence, then wait for a frame in the window; an input
+       that waits ignores the event
    * - response arrival and delivery of the same entry
      - delivered in the next cycle
    * - ``slip_`` event in the switch cycle or during a mode fade-out

@@ -828,11 +828,14 @@ that cycle:
 
 A record into an entry wins over the aging of the tag that the entry held
 before. Emptying for the reasons above takes precedence over both. An entry
-therefore never holds a tag 128 or more frames behind the tag being
-received, and an event or a tick finds in the window only a frame that
-began less than 128 frames before the input's current frame. Because the
-tag has 8 bits, the frame 256 frames back has the current frame's tag;
-aging removes it 128 frames before that can happen.
+is therefore emptied at the first edge at which its tag is 128 frames
+behind the registered tag R, and an event or a tick, which sees the table
+as registered, finds in the window only a frame whose tag is at most 128
+frames behind R as registered in the same cycle. Because the tag has 8 bits, the frame
+256 frames back has the current frame's tag; aging removes it 128 frames
+before that can happen. Note that an input whose events keep naming the same
+frame (a frame synchronizer that repeats it) can therefore play that frame
+until it is 128 frames old, about 2.6 s at 50 Hz.
 
 A live input that writes normally is never aged early. A sample carries the
 tag registered when its packet was taken, so channel 16i writes frame T
@@ -840,7 +843,8 @@ while R is T plus at most the frames that its delay line holds (a fill of at
 most 127 samples: at most 64 frames of two or more samples, and less than
 one frame at the standard frame lengths of 800 to 1920 samples), and the
 four frames that the table holds are at most four more behind. The rule
-therefore needs frames of at least two samples.
+therefore needs received frames of at least two samples. The frame length
+here is what the input's timing references mark, not the FRAMES setting.
 
 The table holds the four frames before the one that channel 16i is writing.
 A frame therefore enters the window when channel 16i's first word of the
