@@ -65,14 +65,19 @@
 
   // case: table entries that leave the window at an age of 128 frames
 
-  // Requests of input 0 for each frame, counted while aging_watch is set
+  // Requests of input 0 for each frame and the highest index named, counted while aging_watch is set
   bit aging_watch = 0;
   int aging_requests [256];
+  int aging_index_most [256];
   int aging_total = 0;
 
   always @(posedge clk) begin
+    int index;
     if (aging_watch && fs_rq_valid && fs_rq_ready && !fs_rq_addr[23]) begin
+      index = int'(fs_rq_addr[14:4]);
       aging_requests[fs_rq_addr[22:15]]++;
+      aging_index_most[fs_rq_addr[22:15]] = index > aging_index_most[fs_rq_addr[22:15]] ? index :
+                                             aging_index_most[fs_rq_addr[22:15]];
       aging_total++;
     end
   end
@@ -80,6 +85,7 @@
   function automatic void clear_aging_requests();
     foreach (aging_requests[t]) begin
       aging_requests[t] = 0;
+      aging_index_most[t] = -1;
     end
     aging_total = 0;
   endfunction
@@ -109,8 +115,9 @@
   // A stored input that waits holds frames W-3 to W-1 in its table, W being the frame that it
   // writes, and then writes nothing more. Quick frames take its frame tag to W+125, so that W-3 is
   // 128 frames behind and leaves the window while W-2 and W-1 stay. An event naming W-3 is then
-  // ignored, and one naming W-2 starts playback. One more frame takes W-2 out, and a repeat of it
-  // crossfades to silence from W-1.
+  // ignored, and one naming W-2 starts playback. One more frame takes W-2 out while it plays, so
+  // that the ticks run on past its end instead of moving on to W-1, and a repeat of it crossfades
+  // to silence from W-1.
   task automatic run_aging();
     logic [7:0] writing;
     logic [7:0] received;
@@ -172,10 +179,22 @@
                       aging_requests[writing - 8'd2], writing - 8'd2));
     end
 
-    // One more frame takes W-2 out of the window while it plays. A repeat of it crossfades to
-    // silence, and the old stream reads W-1, still 127 frames behind.
+    // One more frame takes W-2 out of the window while it plays. Its length is then no longer
+    // known, so the ticks run on past its four samples and never move on to W-1.
     received++;
     advance_tag(received);
+    clear_aging_requests();
+    wait_ticks(4);
+    if (aging_requests[writing - 8'd1] != 0 || aging_index_most[writing - 8'd2] < STALE_FRAME_SAMPLES) begin
+      error($sformatf("input 0 made %0d requests of frame %0d and read frame %0d up to index %0d after frame %0d left the window",
+                      aging_requests[writing - 8'd1], writing - 8'd1, writing - 8'd2, aging_index_most[writing - 8'd2],
+                      writing - 8'd2));
+    end else begin
+      $display("%0.3f ns: frame %0d read on to index %0d after it left the window", $realtime, writing - 8'd2,
+               aging_index_most[writing - 8'd2]);
+    end
+
+    // A repeat of W-2 crossfades to silence, and the old stream reads W-1, still 127 frames behind.
     silent = play.silent_fades[0];
     aging_event(REPEAT, writing - 8'd2, received);
     if (aging_requests[writing - 8'd2] != 0 || aging_requests[writing - 8'd1] < 32 ||
