@@ -1064,9 +1064,9 @@ module afs_tb;
     wait_running(2'b11);
 
     // Answer every read at the response-time budget of 400 cycles while both inputs crossfade at
-    // every event. The table turns 16 requests in R+1 cycles, and a tick of both inputs
-    // crossfading takes four turns, 1604 cycles at R = 400 against a tick of 1687, so each tick's
-    // sets must have issued before the next tick, and OVERRUNS stays at 0.
+    // every event. A tick of both inputs crossfading gives 64 requests, four turns of the 16-entry
+    // table of a little over R cycles each, about 1600 cycles at R = 400 against a tick of 1687.
+    // Every set must therefore have issued before the next tick, and OVERRUNS stays at 0.
     // +response_cycles=N answers later, past the budget, to see the checks fail.
     response = RESPONSE_BUDGET;
     void'($value$plusargs("response_cycles=%d", response));
