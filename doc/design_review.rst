@@ -465,16 +465,20 @@ released a port clock edge late. A4 and A5 gave no finding.
        on audio 5.1 s old, then runs past that frame's end because the next
        length was never recorded. The reference model follows the same rule.
      - medium
-     - Proposed: age the table against the input's own frame tag, so that an
-       entry more than a few frames behind the tag being received leaves
-       the window, in the RTL, the model and the specification. Not made.
-     - Bench run ``stale_table`` (``make stale-table``): frames of four
-       samples, input 0 raised to level 127 while stored and running, 264
-       frames; every read of input 0 must name a word written at most 8
-       received frames before. It fails as expected: 448 reads older than
-       that, the oldest 259 frames, the first at frame 11 written 258 frames
-       earlier.
-     - open, the run fails (listed)
+     - The table and the previous channel-16i word age against the input's
+       own frame tag, and an entry 128 or more frames behind it leaves the
+       window, in the RTL, the model and the specification. Made after
+       release 1.0.
+
+       Toulonet-AFS specification, Frame store (Read side)
+     - Bench run ``stale_table`` (``make stale-table``, part of ``make
+       test``): frames of four samples, input 0 raised to level 127 while
+       stored and running, 264 frames; every read of input 0 must name a
+       word written at most 8 received frames before. The earlier RTL gave
+       448 reads older than that, the oldest 259 frames; now none, the
+       oldest 3. Bench run ``aging``: events 128 and 127 frames behind the
+       frame tag, and a frame that leaves the window while it plays
+     - passed (bench-7)
    * - A7
      - The register port's two synchronisers of ``rst_n``, one clearing the
        request level and one clearing the request number, can release one
@@ -500,10 +504,14 @@ released a port clock edge late. A4 and A5 gave no finding.
        cycles. The budget itself holds: at 420 cycles no set waited at any
        tick.
      - low (test)
-     - Proposed: check that at most one read set waits at each tick over the
-       window, or make the window longer than 16 times the ticks that one
-       set takes to build up. Not made.
-     - Bench run ``faults`` with ``+response_cycles=430``, ``445`` and
-       ``460``, run by hand on a copy: each ended with BENCH PASS; 520
-       failed on the request latency and 700 on OVERRUNS
-     - open
+     - The ``faults`` run also fails when a read set of an earlier tick is
+       still pending at a tick of the window. A tick of both inputs
+       crossfading gives 64 requests, four turns of the 16-entry table of a
+       little over R cycles each (the tags come round every 402 cycles at
+       R = 400), 1608 cycles against a tick of 1687, so within the budget
+       every set has issued before the next tick.
+     - Bench run ``faults``: no set pending at any of its 39 ticks at 400
+       cycles. With ``+response_cycles=430`` it fails at 24 of the 39 ticks,
+       and also at 425, 445 and 460; 420 and 422 pass, since the window is
+       too short for them
+     - closed, passed (bench-7)
