@@ -90,12 +90,16 @@
     aging_total = 0;
   endfunction
 
-  // Send quick frames on input 0 until its frame tag reads a given value.
+  // Send quick frames on input 0 until its frame tag reads a given value. They hold no samples, and
+  // FRAMES is 0 while they pass, because at a nominal count above 0 the frame loop would give a
+  // credit tick at each of them and the stall would move the read positions.
   task automatic advance_tag(logic [7:0] target);
     logic [31:0] value;
+    regs.write(REG_FRAMES, 32'd0);
     sdi0.quick_frames = int'(8'(target - 8'(sdi0.frames_sent)));
     `AFS_TB_WITHIN(sdi0.quick_frames == 0 && 8'(sdi0.frames_sent) == target, 4000, $sformatf("frame tag %0d", target))
     wait_cycles(8);
+    regs.write(REG_FRAMES, 32'(frame_samples));
     read_reg(REG_FRAME, value);
     if (value[7:0] != target) begin
       error($sformatf("FRAME0 reads %0d after the quick frames, %0d were sent", value[7:0], target));
@@ -112,13 +116,16 @@
     wait_ticks(2);
   endtask
 
-  // A stored input that waits holds frames W-3 to W-1 in its table, W being the frame that it
-  // writes, and then writes nothing more. Quick frames take its frame tag to W+125, so that W-3 is
-  // 128 frames behind and leaves the window while W-2 and W-1 stay. An event naming W-3 is then
-  // ignored, and one naming W-2 starts playback. One more frame takes W-2 out while it plays, so
-  // that the ticks run on past its end instead of moving on to W-1, and a repeat of it crossfades
-  // to silence from W-1.
+  // A stored input waits without events while it writes. Its frame tag is first taken to P+128
+  // right after channel 0 writes the first word of a frame P, so that this word is forgotten and
+  // P+1 never enters the window, and an event naming P+1 is ignored. The input then holds frames
+  // W-3 to W-1 in its table, W being the frame that it writes, and writes nothing more. Quick
+  // frames take the tag to W+125, where W-3 is 128 frames behind and has left the window while
+  // W-2 and W-1 stay. An event naming W-3 is ignored, and one naming W-2 starts playback. One more
+  // frame takes W-2 out while it plays, so that the ticks run on past its end instead of moving on
+  // to W-1, and a repeat of it crossfades to silence from W-1.
   task automatic run_aging();
+    logic [7:0] previous;
     logic [7:0] writing;
     logic [7:0] received;
     int ignored;
@@ -134,10 +141,32 @@
     sync.sequence_extra_at = cycle + 4;
     `AFS_TB_WITHIN(play.aligned, 100, "the tick grid")
     wait_running(2'b11);
+    errors_before = errors;
+
+    // forget the word of frame P
+    `AFS_TB_WITHIN(play.have[0] && store.last_index[0] == 0 && store.last_tag[0] != play.first[0], 12 * TICK_PAIR,
+                   "the first word of a frame of input 0")
+    previous = store.last_tag[0];
+    sdi0.hold_frames = 1;
+    advance_tag(previous + (broken("aging_word") ? 8'd127 : 8'd128));
+    if (store.last_tag[0] != previous || store.last_index[0] != 0) begin
+      error($sformatf("channel 0 wrote frame %0d index %0d before frame %0d was 128 frames behind the tag",
+                      store.last_tag[0], store.last_index[0], previous));
+    end
+
+    // an event for P+1, after P+2 has begun, is ignored
+    `AFS_TB_WITHIN(store.last_tag[0] == previous + 8'd2, 12 * TICK_PAIR, "the first word of the second frame after it")
+    wait_cycles(4);
+    aging_watch = 1;
+    ignored = play.ignored[0];
+    aging_event(ADVANCE, previous + 8'd1, previous + 8'd128);
+    if (aging_total != 0 || play.ignored[0] != ignored + 1) begin
+      error($sformatf("input 0 made %0d requests after an event for frame %0d, which followed a forgotten word",
+                      aging_total, previous + 8'd1));
+    end
 
     // fill the table of the waiting input, then stop its writes
-    `AFS_TB_WITHIN(play.have[0] && 8'(store.last_tag[0] - play.first[0]) >= 8'd4, 40 * TICK_PAIR,
-                   "four frames written by input 0")
+    `AFS_TB_WITHIN(store.last_tag[0] == previous + 8'd6, 40 * TICK_PAIR, "four more frames written by input 0")
     regs.write(REG_CHANNEL, 32'd127);
     wait_ticks(2);
     writing = store.last_tag[0];
@@ -157,12 +186,9 @@
       error($sformatf("frame tag %0d is already 125 or more frames past frame %0d", received, writing));
     end
 
-    // take the tag to W+125 with the lines holding their frame starts
-    sdi0.hold_frames = 1;
+    // take the tag to W+125
     received = writing + (broken("aging_tag") ? 8'd124 : 8'd125);
     advance_tag(received);
-    aging_watch = 1;
-    errors_before = errors;
 
     // an event for W-3, 128 frames behind, is ignored
     ignored = play.ignored[0];
@@ -179,8 +205,7 @@
                       aging_requests[writing - 8'd2], writing - 8'd2));
     end
 
-    // One more frame takes W-2 out of the window while it plays. Its length is then no longer
-    // known, so the ticks run on past its four samples and never move on to W-1.
+    // one more frame: W-2 read on past its end
     received++;
     advance_tag(received);
     clear_aging_requests();
@@ -194,7 +219,7 @@
                aging_index_most[writing - 8'd2]);
     end
 
-    // A repeat of W-2 crossfades to silence, and the old stream reads W-1, still 127 frames behind.
+    // a repeat of W-2 fades to silence from W-1
     silent = play.silent_fades[0];
     aging_event(REPEAT, writing - 8'd2, received);
     if (aging_requests[writing - 8'd2] != 0 || aging_requests[writing - 8'd1] < 32 ||
@@ -204,6 +229,7 @@
     end
     aging_watch = 0;
     if (errors == errors_before) begin
-      $display("%0.3f ns: frames 128 behind the tag left the window, frames 127 behind stayed", $realtime);
+      $display("%0.3f ns: a forgotten word and frames 128 behind the tag left the window, frames 127 behind stayed",
+               $realtime);
     end
   endtask
