@@ -512,6 +512,6 @@ released a port clock edge late. A4 and A5 gave no finding.
        every set has issued before the next tick.
      - Bench run ``faults``: no set pending at any of its 39 ticks at 400
        cycles. With ``+response_cycles=430`` it fails at 24 of the 39 ticks,
-       and also at 425, 445 and 460; 420 and 422 pass, since the window is
+       and it fails from 423 cycles on; 420 to 422 pass, since the window is
        too short for them
      - closed, passed (bench-7)

@@ -1,6 +1,337 @@
 Testbench time, frame-store cases and mutants
 =============================================
 
+bench-7
+-------
+
+Two faults of the testbench were mended (the exit status of a failing run and
+finding A8), and the frame-length table aging (finding A6), which landed in
+the RTL and the reference model at the same time, got its runs. No change of the RTL was needed. All figures are
+from the branch head after the merge of the aging change.
+
+Exit status
+~~~~~~~~~~~
+
+A failing run of the top-level bench printed ``BENCH FAIL`` and then called
+``$finish``, so it ended with exit 0. The playback and crossfader unit
+benches did the same. The sign-off judges a run by its last line, but a make
+target or a run by hand that looks at the exit status took such a run as
+passed. These benches now call ``$fatal`` after the ``BENCH FAIL`` line, both
+at the final count of errors and in ``fail()``, which a stopped run and the
+watchdog use. The other unit benches did so already.
+
+The review_reset run with ``+review_break=coef_once`` expects the wrong
+COEF_ADDR after a register-port reset. An unknown run name stops in
+``fail()``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - run
+     - simulator
+     - exit before
+     - exit after
+   * - ``+test=review_reset +review_break=coef_once``
+     - the simulator, as ``tools/tests.mk`` runs it
+     - 0
+     - 1
+   * - the same
+     - Verilator, the sign-off's build
+     - not run
+     - 1
+   * - ``+test=none``
+     - Verilator, the sign-off's build
+     - not run
+     - 1
+   * - ``+test=review_reset``
+     - the simulator
+     - not run
+     - 0
+
+.. code-block:: text
+
+   1245.001 ns: ERROR COEF_ADDR after a load held across reg_rst_n (005) reads 00000065, expected 00000066
+   BENCH FAIL
+   [1337087000] %Fatal: afs_tb.sv:2010: Assertion failed in afs_tb.unnamedblk106: 1 checks failed
+
+``make stale-table`` now passes only with exit 0 and ``BENCH PASS`` as the
+bench's last line, since the simulator prints its warnings after that line.
+
+Response-time budget (A8)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The faults run answers every read 400 cycles after its transfer while both
+inputs crossfade, and checked only OVERRUNS. That counter moves once the
+queue of 16 read sets is full, and a store a little over the budget lets the
+queue grow too slowly to fill in the 39 ticks of the run's window, so stores
+at 430 to 460 cycles passed.
+
+The new check follows from the budget. A tick with both inputs crossfading
+gives 64 requests, four turns of the 16-entry response table, and an entry
+is held from its request until its sample is passed on. In this run the
+request tags come round every 402 cycles at R = 400, so the four turns take
+1608 cycles against a tick of 1687, and every set of a tick has issued
+before the next tick. The playback reference now counts, at each tick of the
+window, the sets of earlier ticks that still wait, and the run fails when any
+tick finds one. Past the budget each tick hands about 4(R+2) - 1687.5 cycles
+of table work to the next, and a set is found waiting once that sum exceeds
+the slack after the tick's last request, about 1687.5 - 3(R+2) - 16 cycles.
+
+To see the check fail, give the run a later store:
+
+.. code-block:: sh
+
+   build/signoff_bench/bench/obj/bench +verilator+seed+1 +test=faults +response_cycles=430 +period_ns=12.345
+
+.. code-block:: text
+
+   425095.001 ns: store answers every read after 430 cycles
+   1258995.001 ns: OVERRUNS with the store at its response-time budget = 0, correct
+   1258995.001 ns: ERROR 24 of 39 ticks found read sets of an earlier tick pending, up to 2, the first in cycle 61523
+   BENCH FAIL
+
+It exits 1. With ``+response_cycles=400`` and with no plusarg the run
+passes (exit 0):
+
+.. code-block:: text
+
+   1258775.001 ns: OVERRUNS with the store at its response-time budget = 0, correct
+   1258775.001 ns: no read set of an earlier tick pending at any of 39 ticks
+
+In the simulator the same run gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - response (cycles)
+     - ticks with a set waiting
+     - most sets waiting
+     - OVERRUNS
+   * - 400
+     - 0 of 39
+     - 0
+     - 0
+   * - 420
+     - 0
+     - 0
+     - 0
+   * - 421
+     - 0
+     - 0
+     - 0
+   * - 422
+     - 0
+     - 0
+     - 0
+   * - 423
+     - 6
+     - 1
+     - 0
+   * - 424
+     - 12
+     - 1
+     - 0
+   * - 425
+     - 16
+     - 1
+     - 0
+   * - 430
+     - 24
+     - 2
+     - 0
+   * - 445
+     - 29
+     - 4
+     - 0
+   * - 460
+     - 30
+     - 6
+     - 0
+
+Note that the tags come round at R+2, one cycle later than the R+1 that the
+specification's bound on the table uses, so in steady crossfading the table
+carries at most 419 cycles rather than 420. The budget of 400 is not
+affected, and the specification was not changed.
+
+Frame-length table aging (A6)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the merge of the aging change, ``make stale-table`` passes, and
+``make test`` now runs it as its own step. The run before the merge, with the
+same make target:
+
+.. code-block:: text
+
+   21895703.078 ns: ERROR input 0 read frame 11 index 0 channel 0, written 258 received frames ago (limit 8)
+   22708695.001 ns: 448 reads of input 0 older than 8 frames, the oldest 259 frames, over 264 frames
+   stale-table: BENCH FAIL, exit 1
+
+and after it (10 s):
+
+.. code-block:: text
+
+   22708695.001 ns: 0 reads of input 0 older than 8 frames, the oldest 3 frames, over 264 frames
+   stale-table: BENCH PASS
+
+The stale_table run takes 1.8 M cycles, too long for the sign-off's bench.
+The new run ``aging`` shows the edge of the rule in 72,773 cycles, so that
+the gate-level runs and the mutants see it. Input 0 is stored and gets no
+event while it writes. The SDI source can now send quick frames, a blanking
+SAV and an active SAV (four beats) each, with every line a blanking line so
+that no line starts a frame. The audio lines go on, so the input stays live.
+The quick frames hold no samples, and FRAMES is 0 while they pass. At a
+nominal count of 4 the frame loop gave a credit tick at each quick frame,
+the stall moved the read positions and input 0 stopped writing. The
+specification's condition of two samples a frame concerns an input that
+writes, and input 0 writes nothing while its tag runs on.
+
+The run takes the tag to P+128 right after channel 0 writes the first word
+of a frame P, so that this word is forgotten and P+1 never enters the
+window. It then lets input 0 fill its table, raises the ready level to 127
+and takes the tag to W+125, W being the frame being written (Verilator, the
+sign-off's build):
+
+.. code-block:: text
+
+   396842.370 ns: event for frame 10 at frame tag 137, an age of 127
+   396860.888 ns: input 0 ignores the event for frame 10, outside the window
+   688554.720 ns: input 0 writes frame 15 at frame tag 137, its table holds frames 12 to 14
+   689375.001 ns: event for frame 12 at frame tag 140, an age of 128
+   689400.353 ns: input 0 ignores the event for frame 12, outside the window
+   731033.865 ns: event for frame 13 at frame tag 140, an age of 127
+   731052.383 ns: input 0 starts playback at frame 13
+   856718.310 ns: frame 13 read on to index 5 after it left the window
+   856718.310 ns: event for frame 13 at frame tag 141, an age of 128
+   856736.828 ns: input 0 crossfades from frame 14 to silence
+
+Each step is checked at ``fs_rq_`` (no request after an ignored event, 32 or
+more requests of the frame that starts, none of frame 14 while frame 13 reads
+on, and after the repeat none of frame 13 and 32 or more of frame 14), besides
+the comparison with the model. ``+review_break=aging_tag`` stops the tag one
+frame short of W+125 and fails four checks, and ``+review_break=aging_word``
+stops it at P+127 and fails four from the first. Both exit 1.
+
+Results
+~~~~~~~
+
+``signoff run signoff/afs.toml -j 4 --only lock,design,bench,mutants,coverage
+--out build/signoff_bench`` (the checks of ``make bench``, 8 minutes):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - check
+     - before (3835ec2)
+     - first form of the aging run
+     - after
+   * - bench runs
+     - 8 of 8 pass
+     - 9 of 9 pass
+     - 9 of 9 pass
+   * - line coverage
+     - 99.08% (bench-6)
+     - 98.71%
+     - 99.09%
+   * - branch coverage
+     - 98.26% (bench-6)
+     - 97.93%
+     - 98.27%
+   * - mutants, all modules
+     - 27 of 30 (bench-6)
+     - 27 of 30
+     - 27 of 30 (6, 16, 24 survive)
+   * - mutants, control logic
+     - 18 of 20 (bench-6)
+     - 18 of 20
+     - 18 of 20 (94, 100 survive)
+
+The first form of the aging run had no case of frame P. The two branches of
+``slip_ctrl`` that forget the previous word were then the only lines of the
+aging change that no run reached. The aging run is the shortest, so the
+mutant check tries it first, and it is the run that catches 30 of the 45
+mutants caught, mutant 1 (``first_aged`` in ``slip_ctrl``) among them.
+
+Each run on its own, in Verilator's build of the sign-off, one after the
+other at a load average of about 3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 23 23 24
+
+   * - run
+     - cycles
+     - seconds before (3835ec2)
+     - seconds after
+   * - workload
+     - 103,810
+     - 1.68
+     - 1.71
+   * - faults
+     - 312,525
+     - 5.10
+     - 5.12
+   * - slips
+     - 151,667
+     - 2.51
+     - 2.54
+   * - backpressure
+     - 218,808
+     - 3.51
+     - 3.67
+   * - mode
+     - 247,201
+     - 4.01
+     - 4.07
+   * - review
+     - 185,722
+     - 3.03
+     - 3.09
+   * - review_reset
+     - 108,310
+     - 1.72
+     - 1.81
+   * - frames
+     - 240,843
+     - 3.99
+     - 4.11
+   * - aging
+     - 72,773
+     - 
+     - 1.17
+   * - all
+     - 1,641,659 (1,568,886 before)
+     - 25.55
+     - 27.29
+
+The sign-off's bench check counted 25.9 s of simulation before and 27.5 s
+after, each with the machine shared.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+* Gate-level runs were not repeated, so the aging run has not yet run on a
+  netlist.
+* The flow steps of ``make test`` (synthesis, placement, equivalence, the
+  early check and the floorplan check) were not run, since no RTL or
+  constraint changed in this round. Its lock check, unit benches and
+  stale-table run passed, and the sign-off checks above are those of
+  ``make bench``.
+* The ECO revision's bench (``eco/design.json``) does not include the aging
+  run and was not run.
+* The new ``$fatal`` of the playback and crossfader unit benches was not seen
+  to fail, since neither has a switch that breaks an expectation.
+* The faults run cannot tell a store at 420 to 422 cycles from one within the
+  budget, because a set of an earlier tick would wait only after more ticks
+  of crossfading than its window holds. It fails from 423 cycles on.
+* The branch of ``slip_ctrl`` for a channel-16i word that arrives in the very
+  cycle in which the previous word ages is reached, but a change of it alone
+  shows at no port in this run, because the forgetting in the cycles before
+  already clears the same state.
+
+
 bench-6
 -------
 
