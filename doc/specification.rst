@@ -822,9 +822,9 @@ that cycle:
 
 * an entry whose tag has an age of 128 or more is emptied;
 * a record is made only if the recorded tag's age is below 128;
-* a previous word whose tag has an age of 128 or more is forgotten, as at an
-  emptying: the next channel-16i word has no previous word, so its frame is
-  never recorded.
+* a previous word whose tag has an age of 128 or more is forgotten: a
+  channel-16i word taken at that edge or later has no previous word, so its
+  frame is never recorded.
 
 A record into an entry wins over the aging of the tag that the entry held
 before. Emptying for the reasons above takes precedence over both. An entry
