@@ -45,6 +45,8 @@ module slip_ctrl_tb;
   logic        overrun_event;
 
   logic [15:0] received_tag;
+  bit          scripted = 0;
+  int          received = 0;
 
   // Input 1 stays in direct mode, so only input 0 plays.
   slip_ctrl dut (
@@ -101,6 +103,13 @@ module slip_ctrl_tb;
     end
   endtask
 
+  // Report a failed case check even after the model has reported ten
+  // mismatches, so that every case that fails is named in the log.
+  task automatic case_fail(input string text);
+    errors++;
+    $display("ERROR: cycle %0d: %s", cycle, text);
+  endtask
+
   // stored frame j holds N samples for even j and N+1 for odd j
   function automatic int stored_length(input int frame);
     return SHORT_FRAME + (frame % 2);
@@ -153,6 +162,8 @@ module slip_ctrl_tb;
   int          frame_ends = 0;
   int          events_on_ticks = 0;
   int          events_at_fade_ends = 0;
+  int          ring = 0;
+  int          record_wins = 0;
 
   // a frame is in the window while the length table holds it
   function automatic bit in_window(input int tag);
@@ -161,6 +172,15 @@ module slip_ctrl_tb;
 
   function automatic bit known(input int tag);
     return in_window(tag);
+  endfunction
+
+  function automatic int next_tag(input int tag);
+    return (tag + 1) % 256;
+  endfunction
+
+  // age of a tag against the input's received tag
+  function automatic int age(input int tag);
+    return (int'(received_tag[7:0]) - tag + 256) % 256;
   endfunction
 
   // Step the model at each edge from the values of the cycle that it ends.
@@ -176,11 +196,20 @@ module slip_ctrl_tb;
     bit          next_fading;
     int          next_step;
     logic [23:0] address;
+    bit          previous_aged;
+    int          recorded;
 
     cycle <= cycle + 1;
     if (!rst_n) begin
       playing = 0;
       fading = 0;
+      frame = 0;
+      index = 0;
+      named = 0;
+      step = 0;
+      new_silent = 0;
+      old_source = OLD_SILENT;
+      ring = 0;
       first_seen = 0;
       first_whole = 0;
       written_pending = 0;
@@ -200,8 +229,8 @@ module slip_ctrl_tb;
 
       // check requests against the sets queued before this edge
       if (fs_rq_valid && fs_rq_ready) begin
-        if (fs_rq_tag != 4'(requests)) begin
-          fail($sformatf("request tag %0d, expected %0d", fs_rq_tag, requests % 16));
+        if (fs_rq_tag != 4'(ring)) begin
+          fail($sformatf("request tag %0d, expected %0d", fs_rq_tag, ring % 16));
         end
         if (expected.size() == 0) begin
           fail($sformatf("request %h with no read set pending", fs_rq_addr));
@@ -213,7 +242,8 @@ module slip_ctrl_tb;
                            address[22:15], address[14:4], address[3:0]));
           end
         end
-        if (!store.exists(fs_rq_addr)) begin
+        // the aging cases write channel 0 alone
+        if (!store.exists(fs_rq_addr) && !scripted) begin
           unwritten++;
           if (unwritten <= 3) begin
             $display("cycle %0d: read of frame %0d index %0d, never written", cycle, fs_rq_addr[22:15],
@@ -221,6 +251,7 @@ module slip_ctrl_tb;
           end
         end
         requests++;
+        ring++;
       end
 
       // take the set, then step the frame and index
@@ -235,8 +266,8 @@ module slip_ctrl_tb;
             expected.push_back({1'b0, 8'(old_frame), 11'(step), 4'(c)});
           end
         end
-        ends = known(frame) && index + 1 == length_value[frame % 4] && in_window(frame + 1);
-        next_frame = ends ? frame + 1 : frame;
+        ends = known(frame) && index + 1 >= length_value[frame % 4] && in_window(next_tag(frame));
+        next_frame = ends ? next_tag(frame) : frame;
         next_index = ends ? 0 : index + 1;
         frame_ends += ends;
         if (fading) begin
@@ -254,7 +285,7 @@ module slip_ctrl_tb;
         events_on_ticks += gen_tick;
         events_at_fade_ends += tick && fading && !next_fading;
         follows = next_playing && !next_fading && (event_kind == ADVANCE || event_kind == 2'd3)
-                && event_tag == named + 1 && in_window(event_tag);
+                && event_tag == next_tag(named) && in_window(event_tag);
         if (!next_playing) begin
           if (in_window(event_tag)) begin
             next_playing = 1;
@@ -282,10 +313,10 @@ module slip_ctrl_tb;
           next_index = 0;
           next_fading = 1;
           next_step = 0;
-          old_frame = named + 1;
+          old_frame = next_tag(named);
           if (next_fading && new_silent) begin
             old_source = OLD_SILENT;
-          end else if (in_window(named + 1)) begin
+          end else if (in_window(old_frame)) begin
             old_source = OLD_READ;
           end else begin
             old_source = OLD_HELD;
@@ -300,20 +331,38 @@ module slip_ctrl_tb;
       fading = next_fading;
       step = next_step;
 
-      // length of each frame of channel 0, a cycle after the transfer of the
-      // next tag's first word, for a frame that began one tag after the last
+      // Record the length of each frame of channel 0 a cycle after the
+      // transfer of the next tag's first word, for a frame that began one tag
+      // after the last. A previous word 128 or more frames behind the
+      // received tag counts as none.
+      previous_aged = first_seen && age(first_tag) >= 128;
+      recorded = -1;
       if (written_pending) begin
-        if (first_whole && written_tag == first_tag + 1) begin
-          length_known[first_tag % 4] = 1;
-          length_tag[first_tag % 4] = first_tag;
-          length_value[first_tag % 4] = first_index + 1;
+        if (first_whole && !previous_aged && written_tag == next_tag(first_tag)) begin
+          recorded = first_tag % 4;
+          record_wins += length_known[recorded] && age(length_tag[recorded]) >= 128;
+          length_known[recorded] = 1;
+          length_tag[recorded] = first_tag;
+          length_value[recorded] = first_index + 1;
         end
-        if (written_tag != first_tag) begin
-          first_whole = first_seen && written_tag == first_tag + 1;
+        if (previous_aged) begin
+          first_whole = 0;
+        end else if (written_tag != first_tag) begin
+          first_whole = first_seen && written_tag == next_tag(first_tag);
         end
         first_tag = written_tag;
         first_index = written_index;
         first_seen = 1;
+      end else if (previous_aged) begin
+        first_seen = 0;
+        first_whole = 0;
+      end
+
+      // age the other entries against the received tag of the same cycle
+      for (int e = 0; e < 4; e++) begin
+        if (e != recorded && length_known[e] && age(length_tag[e]) >= 128) begin
+          length_known[e] = 0;
+        end
       end
       written_pending = fs_wr_valid && fs_wr_ready && !fs_wr_data[63] && fs_wr_data[43:40] == 4'd0;
       written_tag = int'(fs_wr_data[62:55]);
@@ -368,22 +417,25 @@ module slip_ctrl_tb;
   int written_frame = 0;
   int sample_in_frame = 0;
 
-  // The input receives the frame that it writes.
-  assign received_tag = {2{8'(written_frame)}};
+  // The input receives the frame that it writes, but for the aging cases,
+  // which set the received tag and drive the write side themselves.
+  assign received_tag = scripted ? {8'd0, 8'(received)} : {2{8'(written_frame)}};
 
   always @(negedge clk) begin
     int phase;
     phase = int'(cycle % TICK_CYCLES);
-    gen_tick = rst_n && phase == TICK_PHASE;
-    out_valid = rst_n && phase >= WRITE_PHASE && phase < WRITE_PHASE + 16;
-    out_channel = 5'(phase - WRITE_PHASE);
-    out_tag = 8'(written_frame);
-    out_sample = {8'(written_frame), 12'(sample_in_frame), 4'(phase - WRITE_PHASE)};
-    if (rst_n && phase == WRITE_PHASE + 16) begin
-      sample_in_frame++;
-      if (sample_in_frame == stored_length(written_frame)) begin
-        written_frame++;
-        sample_in_frame = 0;
+    if (!scripted) begin
+      gen_tick = rst_n && phase == TICK_PHASE;
+      out_valid = rst_n && phase >= WRITE_PHASE && phase < WRITE_PHASE + 16;
+      out_channel = 5'(phase - WRITE_PHASE);
+      out_tag = 8'(written_frame);
+      out_sample = {8'(written_frame), 12'(sample_in_frame), 4'(phase - WRITE_PHASE)};
+      if (rst_n && phase == WRITE_PHASE + 16) begin
+        sample_in_frame++;
+        if (sample_in_frame == stored_length(written_frame)) begin
+          written_frame++;
+          sample_in_frame = 0;
+        end
       end
     end
   end
@@ -401,11 +453,263 @@ module slip_ctrl_tb;
     event_input = 1'b0;
     event_kind = kind;
     event_frame = 8'(tag);
-    $display("cycle %0d: %s to frame %0d, playing frame %0d index %0d, writing frame %0d", cycle, text, tag,
-             frame, index, written_frame);
+    $display("cycle %0d: %s to frame %0d, playing frame %0d index %0d, receiving frame %0d", cycle, text, tag,
+             frame, index, scripted ? received : written_frame);
     @(negedge clk);
     event_valid = 1'b0;
   endtask
+
+  // Aging cases: the bench drives the received tag, channel 0 words and ticks
+  // itself, and checks the requests and samples of the set after each tick.
+
+  localparam int DRAIN_CYCLES = 4096;
+
+  logic [23:0] requested [$];
+  int          played = 0;
+  int          played_nonzero = 0;
+  int          slips_seen = 0;
+  longint      reset_cycle = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && fs_rq_valid && fs_rq_ready) begin
+      requested.push_back(fs_rq_addr);
+    end
+    if (rst_n && play_valid && play_ready && !play_channel[4]) begin
+      played++;
+      played_nonzero += (play_new != 24'd0);
+    end
+    slips_seen += rst_n && slip_event;
+  end
+
+  // Restart the unit; the model restarts with it.
+  task automatic restart(input string text);
+    $display("cycle %0d: %s", cycle, text);
+    rst_n = 1'b0;
+    gen_tick = 1'b0;
+    out_valid = 1'b0;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    reset_cycle = cycle;
+  endtask
+
+  // Write one frame of channel 0, a word every other cycle.
+  task automatic write_frame(input int tag, input int samples);
+    for (int s = 0; s < samples; s++) begin
+      out_valid = 1'b1;
+      out_channel = 5'd0;
+      out_tag = 8'(tag);
+      out_sample = {8'(tag), 12'(s), 4'd0};
+      @(negedge clk);
+      out_valid = 1'b0;
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic write_frames(input int first, input int count, input int samples);
+    for (int f = 0; f < count; f++) begin
+      write_frame((first + f) % 256, samples);
+    end
+  endtask
+
+  // Give one tick once the sets before it are requested, and leave its set
+  // time to issue and pass on.
+  task automatic give_tick();
+    longint limit;
+    limit = cycle + 2000;
+    while (expected.size() > 0 && cycle < limit) begin
+      @(negedge clk);
+    end
+    if (expected.size() > 0) begin
+      fail($sformatf("%0d requests of queued sets not issued in 2000 cycles", expected.size()));
+      expected.delete();
+    end
+    repeat (20) @(negedge clk);
+    requested.delete();
+    played = 0;
+    played_nonzero = 0;
+    gen_tick = 1'b1;
+    @(negedge clk);
+    gen_tick = 1'b0;
+    repeat (TICK_CYCLES) @(negedge clk);
+  endtask
+
+  // check that the next tick's set reads the given frame and index first
+  task automatic expect_set(input int tag, input int from, input string text);
+    logic [23:0] address;
+    address = {1'b0, 8'(tag), 11'(from), 4'd0};
+    give_tick();
+    if (requested.size() == 0) begin
+      case_fail($sformatf("%s: no request, expected frame %0d index %0d", text, tag, from));
+    end else if (requested[0] != address) begin
+      case_fail($sformatf("%s: request for frame %0d index %0d, expected frame %0d index %0d", text,
+                          requested[0][22:15], requested[0][14:4], tag, from));
+    end else begin
+      $display("cycle %0d: %s: set reads frame %0d index %0d", cycle, text, tag, from);
+    end
+  endtask
+
+  // check that the input waits: its next tick takes no set
+  task automatic expect_waiting(input string text);
+    give_tick();
+    if (requested.size() > 0 || played > 0) begin
+      case_fail($sformatf("%s: %0d requests and %0d samples after the tick, expected none (first frame %0d)", text,
+                          requested.size(), played, requested.size() > 0 ? requested[0][22:15] : 0));
+    end else begin
+      $display("cycle %0d: %s: input waits", cycle, text);
+    end
+  endtask
+
+  // check that the next tick's set reads nothing and passes 16 silent samples on
+  task automatic expect_silence(input string text);
+    give_tick();
+    if (requested.size() > 0) begin
+      case_fail($sformatf("%s: request for frame %0d index %0d, expected silence", text, requested[0][22:15],
+                          requested[0][14:4]));
+    end else if (played != 16 || played_nonzero > 0) begin
+      case_fail($sformatf("%s: %0d samples, %0d of them not silent, expected 16 silent", text, played,
+                          played_nonzero));
+    end else begin
+      $display("cycle %0d: %s: set is silent", cycle, text);
+    end
+  endtask
+
+  // Age limit. Frames 20 to 23 enter the window. The unit takes events a
+  // cycle after the block's slip_ port and acts on them at the edge ending
+  // that cycle, with the table as registered in it. An event in the first
+  // cycle that shows an entry 128 frames behind therefore still finds it,
+  // and an event a cycle later does not.
+  task automatic age_limit_case();
+    int base;
+    int slips_before;
+    base = 20;
+    restart("aging: age limit, frames 19 to 24 written");
+    received = base + 4;
+    write_frames(base - 1, 6, 3);
+    wait_until(reset_cycle + DRAIN_CYCLES + 4);
+
+    // frame 20 a cycle after it is 128 behind, while waiting
+    received = base + 128;
+    @(negedge clk);
+    send(ADVANCE, base, "aging 1, aged a cycle before, waiting");
+    expect_waiting("aging 1, aged a cycle before, waiting");
+
+    // frame 21 in the first cycle in which it is 128 behind, while waiting
+    received = base + 129;
+    send(ADVANCE, base + 1, "aging 1, ages at this edge, waiting");
+    expect_set(base + 1, 0, "aging 1, ages at this edge, waiting");
+
+    // frame 22 in the first cycle in which it is 128 behind, while playing
+    received = base + 130;
+    send(DROP, base + 2, "aging 1, ages at this edge, playing");
+    expect_set(base + 2, 0, "aging 1, ages at this edge, playing");
+
+    // frame 23 a cycle after it is 128 behind, while playing
+    slips_before = slips_seen;
+    received = base + 131;
+    @(negedge clk);
+    send(DROP, base + 3, "aging 1, aged a cycle before, playing");
+    expect_silence("aging 1, aged a cycle before, playing");
+    if (slips_seen != slips_before + 1) begin
+      case_fail($sformatf("aging 1, aged a cycle before, playing: %0d slips counted, expected 1",
+                          slips_seen - slips_before));
+    end
+  endtask
+
+  // A record into entry 0 (frame 44) at the edge at which its old tag
+  // (frame 40) reaches 128 frames behind the received tag.
+  task automatic record_case();
+    int base;
+    base = 40;
+    restart("aging: record and aging at one edge, frames 39 to 44 written");
+    received = base + 4;
+    write_frames(base - 1, 6, 3);
+    received = base + 127;
+    repeat (4) @(negedge clk);
+
+    // The word in cycle a is transferred in a+1 and recorded at the edge
+    // ending a+2, the first cycle that shows the received tag 168.
+    out_valid = 1'b1;
+    out_channel = 5'd0;
+    out_tag = 8'(base + 5);
+    out_sample = {8'(base + 5), 12'd0, 4'd0};
+    @(negedge clk);
+    out_valid = 1'b0;
+    @(negedge clk);
+    received = base + 128;
+    wait_until(reset_cycle + DRAIN_CYCLES + 4);
+    send(ADVANCE, base + 4, "aging 2, recorded as its entry ages");
+    expect_set(base + 4, 0, "aging 2, recorded as its entry ages");
+  endtask
+
+  // Previous word 255 ages before frame 0 is written, so frame 0 is taken as
+  // having no previous word and only frame 1 enters the window.
+  task automatic previous_word_case();
+    restart("aging: aged previous word, frames 254 and 255, then 0 to 2 written");
+    received = 0;
+    write_frames(254, 2, 3);
+    received = 127;
+    repeat (8) @(negedge clk);
+    write_frames(0, 3, 3);
+    wait_until(reset_cycle + DRAIN_CYCLES + 4);
+    send(ADVANCE, 0, "aging 3, frame after the aged word");
+    expect_waiting("aging 3, frame after the aged word");
+    send(ADVANCE, 1, "aging 3, second frame after the aged word");
+    expect_set(1, 0, "aging 3, second frame after the aged word");
+  endtask
+
+  // Writing stops at frame 64 while 256 frames are received, then resumes at
+  // tag 64. The old entries and the resumed frame must stay out of the
+  // window, and frame 65 plays with its own length of 3.
+  task automatic resume_case();
+    restart("aging: resumption after 256 frames, frames 59 to 64 written");
+    received = 64;
+    write_frames(59, 6, 3);
+    for (int k = 1; k <= 256; k++) begin
+      received = (64 + k) % 256;
+      @(negedge clk);
+    end
+    write_frame(64, 3);
+    received = 65;
+    write_frame(65, 3);
+    received = 66;
+    write_frame(66, 3);
+    received = 67;
+    write_frame(67, 1);
+    wait_until(reset_cycle + DRAIN_CYCLES + 4);
+    send(ADVANCE, 63, "aging 4, old entry");
+    expect_waiting("aging 4, old entry");
+    send(ADVANCE, 64, "aging 4, resumed frame");
+    expect_waiting("aging 4, resumed frame");
+    send(ADVANCE, 65, "aging 4, first whole frame");
+    expect_set(65, 0, "aging 4, first whole frame");
+    expect_set(65, 1, "aging 4, first whole frame");
+    expect_set(65, 2, "aging 4, first whole frame");
+    expect_set(66, 0, "aging 4, end of the first whole frame");
+  endtask
+
+  // Frames 80 and 81 of two samples are in the window. With the received tag
+  // at 80, frame 81 is 255 frames behind and ages while frame 80 stays, so
+  // the tick at the end of frame 80 must not move on.
+  task automatic next_frame_case();
+    restart("aging: tick at the end of a frame whose next frame aged, frames 79 to 82 written");
+    received = 82;
+    write_frames(79, 3, 2);
+    write_frame(82, 1);
+    wait_until(reset_cycle + DRAIN_CYCLES + 4);
+    send(ADVANCE, 80, "aging 5, start");
+    expect_set(80, 0, "aging 5, start");
+    received = 80;
+    expect_set(80, 1, "aging 5, last sample of the frame");
+    expect_set(80, 2, "aging 5, next frame aged");
+  endtask
+
+  // Stop a run that hangs, as a failure.
+  initial begin
+    wait (cycle == 200000);
+    $display("ERROR: cycle %0d: run did not end", cycle);
+    $display("BENCH FAIL");
+    $finish;
+  end
 
   // Frame synchronizer: one event per output frame, with a double advance,
   // a repeat and a drop, on ticks and between them.
@@ -481,6 +785,22 @@ module slip_ctrl_tb;
     if (sets < 500 || old_sets < 2 * FADE_SETS || plays_on_current == 0 || plays_on_previous == 0
         || jumps == 0 || slips < 2 || frame_ends < 10 || events_on_ticks == 0 || events_at_fade_ends == 0) begin
       fail("a case of the plan was not reached");
+    end
+
+    // aging cases, each from a reset
+    scripted = 1;
+    age_limit_case();
+    record_case();
+    previous_word_case();
+    resume_case();
+    next_frame_case();
+    give_tick();
+    $display("cycle %0d: %0d records into an entry at the edge at which it aged", cycle, record_wins);
+    if (record_wins == 0) begin
+      fail("no record met the aging of its entry");
+    end
+    if (expected.size() > 0) begin
+      fail($sformatf("%0d requests of queued sets never issued", expected.size()));
     end
     if (errors == 0) begin
       $display("BENCH PASS");
