@@ -54,7 +54,8 @@ unit-xfade:
 	@tail -1 $(UNIT_DIR)/xfade.log | grep -qx 'BENCH PASS' || { tail -20 $(UNIT_DIR)/xfade.log; exit 1; }
 	@echo "unit-xfade: BENCH PASS"
 
-# Playback: frames of N and N+1 samples against output frames of N+1 and N ticks, advances, a repeat and a drop
+# Playback: frames of N and N+1 samples against output frames of N+1 and N ticks, advances, a repeat and a drop,
+# then the aging of the frame-length table against the received frame tag
 unit-playback:
 	@mkdir -p $(UNIT_DIR)
 	@echo "unit-playback: tb/slip_ctrl_tb.sv"
