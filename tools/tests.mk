@@ -55,11 +55,14 @@ unit-xfade:
 	@echo "unit-xfade: BENCH PASS"
 
 # Playback: frames of N and N+1 samples against output frames of N+1 and N ticks, advances, a repeat and a drop,
-# then the aging of the frame-length table against the received frame tag
+# then the aging of the frame-length table against the received frame tag. PLAYBACK_RTL names another
+# copy of the RTL to run it on.
+PLAYBACK_RTL ?= rtl
+
 unit-playback:
 	@mkdir -p $(UNIT_DIR)
-	@echo "unit-playback: tb/slip_ctrl_tb.sv"
-	@$(POPPY) sim --timescale 1ns/1ps rtl/afs_pkg.sv rtl/slip_ctrl.sv tb/slip_ctrl_tb.sv \
+	@echo "unit-playback: tb/slip_ctrl_tb.sv on $(PLAYBACK_RTL)"
+	@$(POPPY) sim --timescale 1ns/1ps $(PLAYBACK_RTL)/afs_pkg.sv $(PLAYBACK_RTL)/slip_ctrl.sv tb/slip_ctrl_tb.sv \
 	  --top slip_ctrl_tb --seed 1 > $(UNIT_DIR)/playback.log 2>&1 || { tail -20 $(UNIT_DIR)/playback.log; exit 1; }
 	@tail -1 $(UNIT_DIR)/playback.log | grep -qx 'BENCH PASS' || { tail -20 $(UNIT_DIR)/playback.log; exit 1; }
 	@echo "unit-playback: BENCH PASS"
