@@ -600,3 +600,115 @@ What was not checked
 * The load-conflict case was seen to fail only through mutant 0.
 * Coverage was not rerun.
 * Gate-level runs were not rerun with the new cases.
+
+Aging cases of the playback unit bench
+--------------------------------------
+
+The playback unit run (``make unit-playback``) has a second phase for the
+aging of the frame-length table (specification, Frame store, Read side,
+Aging). Each case starts from a reset, writes channel 0 words, sets the
+input's received frame tag directly and, after the drain time, gives events
+and ticks. The checks are made at the unit's ports: the first request of the
+set that follows each tick, the samples passed on, and ``slip_event``. The
+bench's reference model now ages the table and the previous word as well,
+counts tags modulo 256 and moves on when x+1 is at least the length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - case
+     - expected at the ports
+   * - 1
+     - Frames 20 to 23 are in the window. An event in the first cycle that
+       shows its frame 128 behind still finds it: frame 21 starts while
+       waiting, and frame 22 is read by the crossfade while playing. An event
+       a cycle later does not: frame 20 is ignored while waiting, and frame
+       23 gives a silent set and one slip while playing.
+   * - 2
+     - Frame 44 is recorded into entry 0 at the edge at which frame 40, held
+       there, becomes 128 behind. An event naming 44 must start it. The model
+       counts this coincidence (1).
+   * - 3
+     - The previous word, of frame 255, ages at received tag 127 before
+       frames 0 to 2 are written. Frame 0 must be ignored and frame 1 must
+       start.
+   * - 4
+     - Frames 59 to 64 are written, 256 frames are received without a write,
+       then frame 64 is written again, then 65 to 67. Frames 63 and 64 must be
+       ignored. Frame 65 plays its 3 samples and moves on to 66.
+   * - 5
+     - Frames 80 and 81 hold 2 samples each. After the start at 80 the received
+       tag is set to 80, so frame 81 is 255 behind and ages while 80 stays.
+       The tick at the end of frame 80 must not move on, and the next set
+       reads frame 80 index 2.
+
+The unit takes a ``slip_`` event a cycle after the block's port, because
+``afs`` registers it, and acts at the edge that ends the event's cycle at
+the unit. The first try placed the events as on the block's port, a cycle
+early. The RTL and the model then agreed with each other and disagreed with
+the bench, so the bench was corrected. In normal operation the next frame
+cannot age before the frame being played. Case 5 uses the only tag at which
+it does, to test the tick's window check alone.
+
+To see the cases fail, three copies of ``rtl/`` were made in the build folder
+and the bench was run on each with ``PLAYBACK_RTL``:
+
+.. code-block:: text
+
+   make unit-playback
+   make unit-playback PLAYBACK_RTL=build/mut_a   # aged() returns 1'b0
+   make unit-playback PLAYBACK_RTL=build/mut_b   # aged() is age >= 127
+   make unit-playback PLAYBACK_RTL=build/mut_c   # aging wins over a record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - RTL
+     - result
+     - failing checks
+   * - ``rtl/``
+     - BENCH PASS
+     - none
+   * - without aging
+     - BENCH FAIL
+     - case 1 a cycle after aging, waiting and playing; case 3 frame 0;
+       case 4 old entry and resumed frame; case 5
+   * - limit at 127
+     - BENCH FAIL
+     - case 1 at the edge, waiting and playing; case 3 frame 1 (frame 0 is
+       127 behind there, so it counts as an aged previous word)
+   * - aging over records
+     - BENCH FAIL
+     - case 2
+
+.. code-block:: text
+
+   without aging:
+   ERROR: cycle 82618: aging 1, aged a cycle before, waiting: 16 requests and 16 samples after the tick, expected none (first frame 20)
+   ERROR: cycle 82985: aging 1, aged a cycle before, playing: request for frame 23 index 0, expected silence
+   ERROR: cycle 91435: aging 3, frame after the aged word: 16 requests and 16 samples after the tick, expected none (first frame 0)
+   ERROR: cycle 95782: aging 4, old entry: 16 requests and 16 samples after the tick, expected none (first frame 63)
+   ERROR: cycle 95904: aging 4, resumed frame: 32 requests and 16 samples after the tick, expected none (first frame 64)
+   ERROR: cycle 100856: aging 5, next frame aged: request for frame 81 index 0, expected frame 80 index 2
+   limit at 127:
+   ERROR: cycle 82740: aging 1, ages at this edge, waiting: no request, expected frame 21 index 0
+   ERROR: cycle 84862: aging 1, ages at this edge, playing: no request, expected frame 22 index 0
+   ERROR: cycle 95557: aging 3, second frame after the aged word: no request, expected frame 1 index 0
+   aging over records:
+   ERROR: cycle 87210: aging 2, recorded as its entry ages: no request, expected frame 44 index 0
+
+The whole target takes 0.25 s. The aging phase adds about 22,600 cycles to
+the 78,400 of the first phase, and ``make unit-tests`` takes 3.9 s. A
+watchdog fails a run that reaches cycle 200,000. It was seen to fail with
+the limit set to 1,000 in a scratch copy of the bench.
+
+Not checked:
+
+* Emptying at a mode switch, an input loss or a disabled input, at the same
+  edge as aging. The bench ties those ports off.
+* A channel 0 word taken at the edge at which the previous word ages.
+* Input 1's tag (``frame_tag[15:8]``), because input 1 stays in direct mode.
+* ``make test`` as a whole, the top-level bench and the sign-off were not
+  rerun. Only the unit targets were.
