@@ -343,7 +343,7 @@ netlist holds the base's cells with the ECO's copied cones, so the inner stages
 of the ECO's synthesis, which guide the search, match only part of it. A trial
 that gave the base's stages as well left 230 points undecided.
 
-``make equiv-eco`` now proves two pairs, each with ``eqcheck``:
+``make equiv-eco`` now proves two pairs, each with the equivalence checker:
 
 * the ECO's synthesized netlist against the patched RTL, with the job file of
   the base's proof and the ECO's synthesis stages as guide: EQUIVALENT, mode
