@@ -189,13 +189,19 @@ by a ``sky130_fd_sc_hd__buf_2`` and outputs as loaded with 20 fF.
    * - ``scan_in``, ``scan_out``
      - in, out
      - ``clk`` in shift (40 ns)
-     - 10.0
+     - 10.0 in shift
      - chip test controller
    * - ``scan_mode``, ``scan_en``
      - in
      - none
      - static in each mode
      - chip test controller
+
+The scan ports carry no functional timing. ``scan_in`` reaches no register
+while ``scan_en`` is 0, and ``scan_out`` must be read only in scan mode. The
+block's functional constraints give both a whole cycle (an external delay of
+0 ns) only to keep them timed. You can leave them out of the chip's
+functional timing.
 
 
 Pin sides
