@@ -409,6 +409,14 @@ floorplan-check-eco: $(ECO_FLOW_DIR)/08_final.odb
 	  CHECK_CHAIN_SPREAD=$$(( $$(grep -c '^flop ' $(ECO_FLOW_DIR)/patch.txt) + 1 )) \
 	  $(LAYPNR) -exit scripts/check_floorplan.tcl,$(ECO_FLOW_DIR)/08_final.floorplan.log)
 
+# Worst functional setup path of each group at ss on the final layout's extracted wires, into
+# 08_final.margins.txt beside the database
+.PHONY: margin-report margin-report-eco
+margin-report: $(FLOW_DIR)/08_final.odb
+	$(call checked,$(LAYPNR) -exit scripts/margin_report.tcl,$(FLOW_DIR)/08_final.margins.log)
+margin-report-eco: $(ECO_FLOW_DIR)/08_final.odb
+	$(call checked,STAGE_DIR=$(ECO_FLOW_DIR) $(LAYPNR) -exit scripts/margin_report.tcl,$(ECO_FLOW_DIR)/08_final.margins.log)
+
 # Hand-off rules of both revisions, once the ECO's folders are known
 $(eval $(call handoff_rules,afs,$(FLOW_DIR)))
 $(eval $(call handoff_rules,afs_eco,$(ECO_FLOW_DIR)))
