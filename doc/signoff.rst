@@ -7,7 +7,8 @@ project's own passes on both. The sign-off command judges the RTL, the
 testbench, timing, the layout and the decks. The project adds the checks that the command does not
 make: a scan shift through every chain, a four-state simulation in which no
 control output is unknown after reset, the clock tree's insertion delay and
-skew, and the floorplan check.
+skew, a report of the setup margin of each path group, and the floorplan
+check.
 
 
 Running the sign-off
@@ -62,15 +63,20 @@ to 30 GB, so the run is made outside CI.
      - ``make clock-report-final``: the clock report on the final layout's
        extracted wires
      - insertion delay at most 3.5 ns and skew at most 0.7 ns at every corner
+   * - ``margins``
+     - ``make margin-report``: the worst functional setup path of each group
+       at ss on the final layout's extracted wires (Setup margins)
+     - the report is made, and every group appears in it exactly once with
+       a slack, a start point and an end point
    * - ``floorplan-check``
      - ``make floorplan-check``
      - utilization, keep-outs, pin sides, macros, chains and routing layers
        hold to the plan
    * - ``eco-xcheck``, ``eco-scan-flush``, ``eco-xcheck-netlist``,
-       ``eco-clock-report``, ``eco-floorplan-check``
+       ``eco-clock-report``, ``eco-margins``, ``eco-floorplan-check``
      - the same checks on the ECO revision's RTL and routed netlist
-       (``build/eco/flow/08_final.v``), the clock report and the floorplan
-       check on its final layout
+       (``build/eco/flow/08_final.v``), the clock report, the margin report
+       and the floorplan check on its final layout
      - as for the base, except that each scan chain must have the length
        traced in the netlist and the floorplan check lets the chains differ
        by the flops that the ECO added
@@ -93,6 +99,52 @@ You can run any of the project's checks alone with its make target. Each
 simulation writes its log to ``build/scan`` or ``build/xcheck`` and shows the
 testbench's progress lines as they come.
 
+
+Setup margins
+-------------
+
+The margin report loads a final layout with the SPEF that the finishing
+stage extracted for ss (``08_final.ss.spef``), reads the constraints again
+on those wires, as the flow and the sign-off do, and finds the worst setup
+path of the functional mode in each group below. It loads the ss corner
+alone, because the sign-off times one corner in each session and the port
+budgets' reference pin is chosen over the corners loaded. The slack is a
+margin to watch and is not judged against a limit. The sign-off's ``slack``
+check judges it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - group
+     - paths
+   * - ``reg_reg``
+     - from a flop to a flop, on ``clk`` or ``reg_clk`` or between them
+   * - ``sram_reg``
+     - from an SRAM to a flop
+   * - ``reg_sram``
+     - from a flop to an SRAM pin
+   * - ``in_sdi``, ``in_fs``, ``in_slip``, ``in_emb``
+     - from the inputs ``sdi0_*`` and ``sdi1_*``, ``fs_*``, ``slip_*`` and
+       ``emb_*``
+   * - ``in_reg``
+     - from ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata``
+   * - ``out_fs``, ``out_emb``, ``out_reg``
+     - to the outputs ``fs_*``, ``emb_*``, and ``reg_ack`` with
+       ``reg_rdata``
+   * - ``scan_in``, ``scan_out``
+     - from ``scan_in`` and to ``scan_out``, which carry no functional
+       timing but stay timed with a whole cycle
+   * - ``all``
+     - every path of the mode, the clock gates' enables and the resets
+       among them
+
+The report is written to ``08_final.margins.txt`` beside the database, one
+line a group with its slack in ns, start point and end point. The make
+target fails when a port pattern matches nothing, a group has no timed path
+or the SPEF is missing. The ``margins`` step of ``make signoff`` then prints
+the table and fails when a group is missing or repeated or a line does not
+read.
 
 Scan shift
 ----------

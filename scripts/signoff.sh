@@ -61,6 +61,56 @@ run_level() {
   fi
 }
 
+# Groups of the margin report, each of which must appear exactly once
+margin_groups=(reg_reg sram_reg reg_sram in_sdi in_fs in_slip in_emb in_reg out_fs out_emb out_reg
+  scan_in scan_out all)
+
+# Run a margin report and print its table. A report that is not made, a group that is missing or
+# repeated, and a line that does not read as group, slack, start and end each fail the step.
+run_margins() {
+  local name=$1
+  local target=$2
+  local report=$3
+  local log=$log_dir/$name.log
+  rm -f "$report"
+  echo "signoff: $name: $MAKE $target"
+  "$MAKE" --no-print-directory "$target" > "$log" 2>&1
+  local status=$?
+  if [ "$status" -ne 0 ] || [ ! -s "$report" ]; then
+    record "$name" FAIL "exit $status, $(grep -v '^\s*$' "$log" | tail -1 | cut -c1-100)"
+    return
+  fi
+  margin_table "$report"
+  if [ "${#margin_problems[@]}" -ne 0 ]; then
+    record "$name" FAIL "${margin_problems[*]:0:3}"
+  else
+    record "$name" PASS "${#margin_groups[@]} groups, worst $(awk '$1 == "all" { print $2 }' "$report") ns"
+  fi
+}
+
+# Print the report as a table, and keep in margin_problems what does not read
+margin_table() {
+  local report=$1
+  margin_problems=()
+  printf 'signoff: %-9s %9s  %s\n' group slack_ns "start -> end"
+  local group slack start end rest
+  while read -r group slack start end rest; do
+    if [ -z "$end" ] || [ -n "$rest" ] || ! [[ "$slack" =~ ^-?[0-9]+\.[0-9]+$ ]] \
+      || [[ " ${margin_groups[*]} " != *" $group "* ]]; then
+      margin_problems+=("unread line: $group $slack $start")
+      continue
+    fi
+    printf 'signoff: %-9s %9s  %s -> %s\n' "$group" "$slack" "$start" "$end"
+  done < "$report"
+  for group in "${margin_groups[@]}"; do
+    local count
+    count=$(awk -v group="$group" '$1 == group' "$report" | wc -l)
+    if [ "$count" -ne 1 ]; then
+      margin_problems+=("group $group found $count times")
+    fi
+  done
+}
+
 # Layout of the base revision, from synthesis to GDS
 run_step gds "$MAKE" --no-print-directory gds
 layout=${results[-1]}
@@ -88,9 +138,10 @@ if [ "$layout" = PASS ]; then
   run_step scan-flush "$MAKE" --no-print-directory scan-flush SCAN_NETLIST="$ROUTED_NETLIST"
   run_step xcheck-netlist "$MAKE" --no-print-directory xcheck-netlist XCHECK_NETLIST="$ROUTED_NETLIST"
   run_step clock-report "$MAKE" --no-print-directory clock-report-final
+  run_margins margins margin-report build/flow/08_final.margins.txt
   run_step floorplan-check "$MAKE" --no-print-directory floorplan-check
 else
-  for name in scan-flush xcheck-netlist clock-report floorplan-check; do
+  for name in scan-flush xcheck-netlist clock-report margins floorplan-check; do
     record "$name" FAIL "not run, the layout did not reach GDS"
   done
 fi
@@ -103,12 +154,14 @@ if [ "$eco_layout" = PASS ]; then
     SCAN_LENGTHS="${ECO_NETLIST%.v}.lengths"
   run_step eco-xcheck-netlist "$MAKE" --no-print-directory xcheck-netlist XCHECK_NETLIST="$ECO_NETLIST"
   run_step eco-clock-report "$MAKE" --no-print-directory clock-report-eco
+  run_margins eco-margins margin-report-eco build/eco/flow/08_final.margins.txt
   run_step eco-floorplan-check "$MAKE" --no-print-directory floorplan-check-eco
   run_step eco-compare "$MAKE" --no-print-directory eco-compare
   run_step eco-verify "$MAKE" --no-print-directory eco-verify
   run_step eco-equiv "$MAKE" --no-print-directory equiv-eco
 else
-  for name in eco-scan-flush eco-xcheck-netlist eco-clock-report eco-floorplan-check eco-compare eco-verify eco-equiv; do
+  for name in eco-scan-flush eco-xcheck-netlist eco-clock-report eco-margins eco-floorplan-check eco-compare eco-verify \
+    eco-equiv; do
     record "$name" FAIL "not run, the ECO did not reach GDS"
   done
 fi
