@@ -64,11 +64,13 @@ set_output_delay {*}$core_side -min 0.0 [get_ports {emb_data* emb_channel* emb_v
 
 # Scan ports
 # With scan_en held at 0 no flop takes the data of scan_in, and the chip reads scan_out only in
-# scan mode. Both therefore get a whole cycle from the mean clock arrival, which keeps them timed
-# without an exception. The 10 ns shift budget applies in the shift mode alone.
-set_input_delay {*}$core_side -max 0.0 [get_ports scan_in*]
+# scan mode, so these ports have no functional budget of their own. They keep the quarter of the
+# cycle that the shift mode leaves outside the block (10 of 40 ns), which keeps them timed without
+# an exception. The sign-off refuses a whole cycle (0 ns from the mean clock arrival), because an
+# outside that takes no time is no budget.
+set_input_delay {*}$core_side -max 3.1 [get_ports scan_in*]
 set_input_delay {*}$core_side -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core_side -max 0.0 [get_ports scan_out*]
+set_output_delay {*}$core_side -max 3.1 [get_ports scan_out*]
 set_output_delay {*}$core_side -min 0.0 [get_ports scan_out*]
 
 # Register port

@@ -325,6 +325,45 @@ and mask pins are exempted from it with that reason and held to the
 constraints' limit instead (Routing).
 
 
+Scan ports
+~~~~~~~~~~
+
+The scan ports are timed in both modes, and their budgets count from the
+mean clock arrival, as for every other port. A budget here is the delay
+outside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 12 56
+
+   * - ports
+     - ``func`` (ns)
+     - ``shift`` (ns)
+     - in the functional mode
+   * - ``scan_in[7:0]``
+     - 3.1
+     - 10.0
+     - ``scan_en`` is held at 0, so no flop takes the data of ``scan_in``.
+       The equivalence runs, which hold ``scan_en`` at 0, prove that it
+       reaches no register.
+   * - ``scan_out[7:0]``
+     - 3.1
+     - 10.0
+     - The chip passes ``scan_out`` to the tester only in scan mode.
+
+Neither port has a functional budget of its own, so each keeps the share of
+the cycle that the shift mode leaves outside the block, 10 of 40 ns or a
+quarter, which is 3.1 ns of the 12.345 ns cycle. The ports then stay timed
+without a timing exception. A whole cycle (0 ns) was tried first and the
+sign-off's constraint check refused it, because a budget of 0 ns from the
+mean clock arrival leaves the outside no time. A false path would need a
+proof that the port's data is never used, and nothing in the block proves
+that for ``scan_out``. Before release 1.1 the functional mode held these
+ports to the 10 ns shift budget. That budget had no source in the chip, and
+its paths were the worst setup paths of the layout and stopped the routed
+repair (Runs, Whole sign-off runs, signoff-budget).
+
+
 Routing
 -------
 

@@ -199,8 +199,8 @@ by a ``sky130_fd_sc_hd__buf_2`` and outputs as loaded with 20 fF.
 
 The scan ports carry no functional timing. ``scan_in`` reaches no register
 while ``scan_en`` is 0, and ``scan_out`` must be read only in scan mode. The
-block's functional constraints give both a whole cycle (an external delay of
-0 ns) only to keep them timed. You can leave them out of the chip's
+block's functional constraints give both 3.1 ns, a quarter of the cycle as in
+shift, only to keep them timed. You can leave them out of the chip's
 functional timing.
 
 

@@ -134,7 +134,7 @@ check judges it.
        ``reg_rdata``
    * - ``scan_in``, ``scan_out``
      - from ``scan_in`` and to ``scan_out``, which carry no functional
-       timing but stay timed with a whole cycle
+       timing but stay timed with a budget of 3.1 ns
    * - ``all``
      - every path of the mode, the clock gates' enables and the resets
        among them

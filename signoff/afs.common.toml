@@ -26,19 +26,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are substituted after the floorplan and stitched by location after global placement"
 
-# Scan ports get a whole cycle in the functional mode, where scan_in reaches no register and
-# scan_out is not read
+# Scan ports keep in the functional mode the share of the cycle that the shift mode leaves
+# outside (10 of 40 ns), since scan_in reaches no register and scan_out is not read there
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 3.1]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 3.1]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
 
