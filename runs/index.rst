@@ -498,6 +498,24 @@ implementation plan defines it.
      - none
      - 0
      - SIGNOFF PASS on both levels; all 18 steps pass
+   * - budget-1
+     - final layout, scan ports with a whole cycle in the functional mode
+     - 54,604
+     - +0.540 (sign-off +0.569)
+     - 0.000
+     - +0.208 (sign-off +0.204)
+     - none
+     - 0
+     - sign-off's sdc check fails on the 0 ns scan budgets
+   * - budget-2
+     - final layout, scan ports with 3.1 ns in the functional mode
+     - 54,604
+     - +0.540 (sign-off +0.569)
+     - 0.000
+     - +0.208 (sign-off +0.204)
+     - none
+     - 0
+     - sdc, constrained and slack: all three pass
 
 Slacks of the cts-trial runs are before any repair after the tree. From cts-1
 on, hold is the worst at ff after repair, slacks up to cts-2 rest on placement

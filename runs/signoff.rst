@@ -324,3 +324,161 @@ arrival in shift mode at ss (1.33 ns on final-18), and the ECO's new flops'
 clock pins are within the 150 ps slew limit at tt (the whole design's worst
 is 119 ps). The surviving mutants are those of signoff-5 (6, 16, 24, and 94
 and 100 in control logic).
+
+signoff-budget
+--------------
+
+The functional mode held ``scan_in`` and ``scan_out`` to the 10 ns shift
+budget against the 12.345 ns cycle. That budget has no source in the
+functional mode, because ``scan_en`` is 0 there and the chip reads
+``scan_out`` only in scan mode. Its paths were the worst setup paths of
+final-19, which this branch rebuilt unchanged (budget-0), and held the routed
+repair at +0.011 ns. The sign-off read the same layout as in signoff-7:
+
+.. code-block:: text
+
+   setup/func/ss_100C_1v60: 0.042179 ns, scan_in[1] to g_rate[1].u_rate_track.phase[28]$_DFFE_PP0P_/SCD
+   output_setup/func/ss_100C_1v60: 0.25304 ns, u_core_reset.second_stage$_DFF_PN0_/Q to scan_out[1]
+
+A whole cycle (``-max 0``) was tried first (budget-1). It removed the scan
+paths from the top of the list, but ``signoff run --only
+sdc,constrained,slack`` failed the constraint check:
+
+.. code-block:: text
+
+   fail input_delay/func: scan_in[0], scan_in[1], scan_in[2] and 5 more: [0, 0] ns against the mean clock arrival at ss_100C_1v60 (max above 0)
+   fail output_delay/func: scan_out[0], scan_out[1], scan_out[2] and 5 more: [0, 0] ns against the mean clock arrival at ss_100C_1v60 (max above 0)
+
+A budget of 0 ns from the mean clock arrival leaves the outside no time, and
+the sign-off takes it for no budget. A false path is proved only for
+``scan_in``, by the equivalence runs with ``scan_en`` at 0. The scan ports
+therefore keep the share of the cycle that the shift mode leaves outside the
+block, 10 of 40 ns, which is 3.1 ns at 12.345 ns (Toulonet-AFS
+implementation, Scan ports). The layout with that budget (budget-2) came out
+with the same figures as budget-1 apart from the scan paths, and
+``signoff run --only sdc,constrained,slack --out build/so_sdc2`` passed all
+three checks. The worst functional setup path is now an input from the frame
+store, at the sign-off as in the flow:
+
+.. code-block:: text
+
+   setup/func/ss_100C_1v60: 0.56869 ns, fs_wr_ready to u_slip_ctrl.write_entry[2][35]$_DFFE_PP0P_/D
+   output_setup/func/ss_100C_1v60: 1.3859 ns, u_slip_ctrl.head_set[11]$_DFFE_PP0P_/Q to fs_rq_valid
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure, ss
+     - budget-0 (10 ns)
+     - budget-1 (0 ns)
+     - budget-2 (3.1 ns)
+   * - flow setup WNS, final report (ns)
+     - +0.011
+     - +0.540
+     - +0.540
+   * - sign-off setup, ``func`` (ns)
+     - +0.042 (``scan_in[1]``)
+     - +0.569 (``fs_wr_ready``)
+     - +0.569 (``fs_wr_ready``)
+   * - sign-off output setup, ``func`` (ns)
+     - +0.253 (``scan_out[1]``)
+     - +1.386 (``fs_rq_valid``)
+     - +1.386 (``fs_rq_valid``)
+   * - sign-off hold, worst corner (ns)
+     - +0.172
+     - +0.204
+     - +0.204
+   * - ``sdc``, ``constrained``
+     - pass, pass
+     - fail, pass
+     - pass, pass
+   * - design area (um2)
+     - 3,607,657
+     - 3,626,252
+     - 3,626,252
+
+The margin report (``make margin-report``) gives the worst functional setup
+path of each group on the flow's own extraction at ss, with the ss corner
+alone loaded:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 62
+
+   * - group
+     - budget-0 (ns)
+     - budget-2 (ns)
+     - path on budget-2
+   * - ``reg_reg``
+     - 0.250
+     - 0.770
+     - ``u_sequencer.g_channel[26].position[21]`` to
+       ``u_sequencer.g_channel[6].ready_q``
+   * - ``sram_reg``
+     - 0.706
+     - 1.424
+     - ``u_dline_1.u_macro/dout1[7]`` to lane 0's ``sample_q[7]``
+   * - ``reg_sram``
+     - 0.501
+     - 1.003
+     - ``u_csr.enable`` to ``u_dline_7.u_macro/addr0[2]``
+   * - ``in_sdi``
+     - 5.011
+     - 4.515
+     - ``sdi1_data[26]`` to ``u_sdi_extract_1.chroma[1][6]``
+   * - ``in_fs``
+     - 0.461
+     - 0.539
+     - ``fs_wr_ready`` to ``u_slip_ctrl.write_entry[2][35]``
+   * - ``in_slip``
+     - 2.272
+     - 2.183
+     - ``slip_sequence`` to ``event_sequence``
+   * - ``in_emb``
+     - 1.262
+     - 1.149
+     - ``emb_ready`` to ``u_xfade.output_entry[2][7]``
+   * - ``in_reg``
+     - 4.948
+     - 5.628
+     - ``reg_req`` to ``u_reg_port.access_addr[8]``
+   * - ``out_fs``
+     - 1.529
+     - 1.196
+     - ``u_slip_ctrl.head_set[11]`` to ``fs_rq_valid``
+   * - ``out_emb``
+     - 3.605
+     - 3.642
+     - ``u_xfade.output_count[2]`` to ``emb_valid``
+   * - ``out_reg``
+     - 8.574
+     - 8.621
+     - ``u_reg_port.reg_rdata[24]`` to ``reg_rdata[24]``
+   * - ``scan_in``
+     - 0.084
+     - 6.091
+     - ``scan_in[6]`` to lane 0's ``word_q[3]/SCD``
+   * - ``scan_out``
+     - 0.009
+     - 6.440
+     - ``u_xfade.fade_position[5][3]`` to ``scan_out[7]``
+   * - ``all``
+     - 0.009
+     - 0.539
+     - the ``in_fs`` path
+
+The report was seen to fail on bad inputs. ``make margin-report`` with
+``08_final.ss.spef`` moved aside stopped with "build/flow/08_final.odb or
+build/flow/08_final.ss.spef is missing" and exit 2. Run by hand, a copy of
+the script whose ``emb_*`` pattern was changed to ``embx_*`` stopped with
+"no input port matches embx_*", and the table of the ``margins`` step, on a
+copy of the report without the ``in_slip`` line and with one slack garbled,
+named both faults. The design area grew by
+0.5% between budget-0 and budget-1, at the repair after global routing,
+which was not looked into.
+
+Not run: ``make signoff``, the other checks of the sign-off (clocks,
+electrical, gate-level simulation and the rest) and the project's clock
+report on budget-2, and the ECO revision on budget-2 with
+``make margin-report-eco``.
