@@ -321,8 +321,11 @@ What was not checked
   ``make bench``.
 * The ECO revision's bench (``eco/design.json``) does not include the aging
   run and was not run.
-* The new ``$fatal`` of the playback and crossfader unit benches was not seen
-  to fail, since neither has a switch that breaks an expectation.
+* The new ``$fatal`` of the crossfader unit bench was not seen to fail,
+  since it has no switch that breaks an expectation. That of the playback
+  unit bench was seen once, on a scratch copy of ``slip_ctrl`` whose aging
+  never fires (``make unit-playback PLAYBACK_RTL=...``): 246 checks failed,
+  exit 1.
 * The faults run cannot tell a store at 420 to 422 cycles from one within the
   budget, because a set of an earlier tick would wait only after more ticks
   of crossfading than its window holds. It fails from 423 cycles on.
