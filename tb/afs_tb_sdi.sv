@@ -347,7 +347,7 @@ module afs_tb_sdi #(
       push_trs(1'b0, 1'b0, 1'b1);
       next_frame += frame_period;
     end
-    // Quick frames: a blanking SAV and an active SAV, four beats in all, between the lines
+    // quick frames of two SAVs, between the lines
     if (active && quick_frames > 0 && words.size() < 64) begin
       push_trs(1'b1, 1'b0, 1'b0);
       push_trs(1'b0, 1'b0, 1'b1);
