@@ -921,10 +921,11 @@ request with the same tag.
 
 The 4096 cycles bound only the drain time. To carry playback, the frame store
 must answer each request within 400 cycles of its transfer (the response-time
-budget). An entry is held from its request until its sample is passed on, so
-at a response time of R cycles the table carries at most 16 requests in R+1
+budget). An entry is held from its request until its sample is passed on,
+and its tag can be requested again in the cycle after that, so at a
+response time of R cycles the table carries at most 16 requests in R+2
 cycles. With both inputs crossfading, each genlocked tick (1687.5 cycles)
-adds 64 requests, which needs R of 420 cycles or less. A store that answers
+adds 64 requests, which needs R of 419 cycles or less. A store that answers
 later is still served correctly, but read sets then wait, and once the
 queue of pending sets is full, further sets are skipped and counted in
 OVERRUNS.
