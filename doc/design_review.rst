@@ -515,3 +515,99 @@ released a port clock edge late. A4 and A5 gave no finding.
        and it fails from 423 cycles on; 420 to 422 pass, since the window is
        too short for them
      - closed, passed (bench-7)
+
+Reading of the aging fix
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fix of A6 is an RTL change after freeze, so it was read before release
+by a reader with no part in it, given the requirements, the rule
+(Toulonet-AFS specification, Frame store, Read side), the RTL of
+``slip_ctrl`` and the top, the reference model and the playback reference.
+The reader worked the cases of A1 (an input whose audio stops for 60 ms
+while its tags run on), A6 (a stored input below its ready level for 256
+frames and more, then writing again, at its last written tag modulo 256 and
+at a tag of the old table) and the 8-bit tag wrap of a live input that
+writes normally, by reading and by throw-away bench cases run on copies
+(level lowered after 1, 100, 252, 254 and 256 frames, and a synchronizer
+that repeats one frame). Every case ran with no mismatch against the model
+and no read older than the window allows. The aging logic itself gave no
+finding. Three findings concern how the fix was tested, documented and
+released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 33 20 6
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - No run of the sign-off's bench, of CI or of ``make test`` exercised
+       the aging: with ``aged`` made constant 0 in a copy of the RTL (the
+       RTL before the fix), all eight sign-off bench runs passed. Only
+       ``stale_table`` failed, and its make target judged the last log line,
+       which was a simulator warning, so it reported BENCH FAIL on a passing
+       run.
+     - high (test)
+     - The playback unit bench drives the frame tag directly and checks the
+       age limit at its exact edge, a record against an aging at one edge,
+       a forgotten previous word, resumption after 256 frames and a tick
+       into an aged frame. The top-level bench gained the short run
+       ``aging`` in the sign-off's list (both revisions), and
+       ``stale_table`` runs in ``make test``, judged by its exit status and
+       result line.
+     - ``make unit-playback`` (fails on copies without aging, with the limit
+       at 127, and with aging winning over a record); bench runs ``aging``
+       and ``stale_table`` (bench-7)
+     - fixed
+   * - R2
+     - The interface's row for an event outside the window did not give the
+       128-frame age. With a frame synchronizer that repeats one frame while
+       the input writes nothing, playback reads that frame until it is 128
+       frames old (oldest read 118 received frames in the reader's case) and
+       then fades to silence, which the interface did not tell.
+     - medium (document)
+     - The interface row names the age. The specification gives the exact
+       edge at which an entry leaves and states that a repeated frame can
+       play until it is 128 frames old (about 2.6 s at 50 Hz).
+
+       Toulonet-AFS interface, Where requests meet; Toulonet-AFS
+       specification, Frame store (Read side, Aging)
+     - Bench run ``aging``: an event 127 frames behind starts playback, one
+       128 behind is ignored, and a frame that ages out while it plays is
+       read on past its end until a repeat fades to silence
+     - fixed
+   * - R3
+     - The commits after release 1.0 changed the RTL, while the README still
+       named 1.0's netlist and layout. The new path from the extractor's
+       frame tag to ``slip_ctrl`` had not been synthesized or timed.
+     - medium (release)
+     - Both revisions rebuilt from the new RTL and signed off as release 1.1.
+     - ``make signoff`` (signoff-8)
+     - see the README
+
+Lesser points of the same reading, and what became of them:
+
+* The specification said that an entry never holds a tag 128 frames
+  behind, while the registered table holds it for the one cycle in which R
+  shows that age. The text now gives that edge.
+* The rule needs received frames of at least two samples. The
+  specification now says so and that the frame length is the one that the
+  timing references mark, not the FRAMES setting.
+* A restart after a gap of two or more packets keeps the table. If it falls
+  in the middle of a frame while the 16 channels of the input stand one
+  issue apart, channel 16i's recorded length could exceed another
+  channel's count by one, and playback would read one word of that channel
+  that was never written. This lies outside the fix and was reasoned only,
+  not shown by a run. It stays open as a weakness (README).
+* The unit bench's cases found the rule loose about a channel-16i word taken
+  at the edge that forgets an aged previous word. The specification now
+  says that such a word has no previous word, as the RTL and the model do.
+  No run distinguishes the two readings at a port.
+
+Not checked by the reading: synthesis and timing of the new path (done by
+the layouts of release 1.1), a core reset, a switch to stored mode, and a
+loss or a disabled input combined with aging, which were reasoned only.
