@@ -458,6 +458,42 @@ puts "eco: $hold_cells delay cells for hold at the new flops"
 
 # Legalize the new cells
 detailed_placement
+
+# Repair slew and load on the new logic once it is legal, with every base cell and every net
+# between base cells held. Placement estimates read the new long nets at about 60% of their
+# routed load, so the margins are wide: on final-20 a nor2_1 of the guard's compare drove 0.07 pF
+# at 1.88 ns after routing. Setup repair is left out, because it also removed buffers that this
+# repair had just inserted.
+set held_cells {}
+foreach inst $locked {
+  lappend held_cells [$inst getName]
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set joins_new 0
+  foreach iterm [$net getITerms] {
+    if {[is_new [$iterm getInst]]} {
+      set joins_new 1
+      break
+    }
+  }
+  if {!$joins_new} {
+    lappend held_nets [$net getName]
+  }
+}
+set held_cells [get_cells $held_cells]
+set held_nets [get_nets $held_nets]
+set_dont_touch $held_cells
+set_dont_touch $held_nets
+estimate_parasitics -placement
+repair_design -slew_margin 40 -cap_margin 40
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 40 -cap_margin 40
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+unset_dont_touch $held_nets
+unset_dont_touch $held_cells
+detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
