@@ -20,7 +20,7 @@ test: check-lock unit-tests bench flow-ci
 bench:
 	$(SIGNOFF) run signoff/afs.toml --only lock,design,bench,mutants,coverage --out build/signoff_bench
 
-# Proof that a surviving mutant changes no port, run outside CI
+# Proofs that surviving mutants change no port, run outside CI
 mutant-proofs:
 	@mkdir -p build/proofs
 	@echo "mutant-proofs: number reset synchronizer without its second-stage reset"
@@ -28,6 +28,11 @@ mutant-proofs:
 	  || { tail -20 build/proofs/number_reset.log; exit 1; }
 	@grep -q 'DONE (PASS' build/proofs/number_reset.log || { tail -20 build/proofs/number_reset.log; exit 1; }
 	@echo "mutant-proofs: number reset synchronizer PASS"
+	@echo "mutant-proofs: write queue with the head-valid term of accept held at 0"
+	@sby -f tests/proofs/queue_accept.sby -d build/proofs/queue_accept prove > build/proofs/queue_accept.log 2>&1 \
+	  || { tail -20 build/proofs/queue_accept.log; exit 1; }
+	@grep -q 'DONE (PASS' build/proofs/queue_accept.log || { tail -20 build/proofs/queue_accept.log; exit 1; }
+	@echo "mutant-proofs: write queue PASS"
 
 check-lock:
 	$(SIGNOFF) validate signoff/afs.limits.toml
