@@ -72,7 +72,8 @@
       "+test=mode",
       "+test=review",
       "+test=review_reset",
-      "+test=frames"
+      "+test=frames",
+      "+test=restarts"
     ]
   },
   "spec": "doc/specification.rst",

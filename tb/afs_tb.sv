@@ -1843,6 +1843,7 @@ module afs_tb;
   endtask
 
 `include "afs_tb_stale.sv"
+`include "afs_tb_mutants.sv"
 
   // Mode changes while both inputs play with crossfades, and playback starts after a switch.
   task automatic run_mode();
@@ -1980,6 +1981,7 @@ module afs_tb;
       "slips": run_slips();
       "backpressure": run_backpressure();
       "stale_table": run_stale_table();
+      "restarts": run_restarts();
       "mode": run_mode();
       "review": run_review();
       "review_reset": run_review_reset();
