@@ -240,10 +240,28 @@ flops in eight chains) and ``xcheck-netlist`` found no unknown on either.
 Mutant proofs
 -------------
 
-``make mutant-proofs`` runs the formal proof that a surviving mutant of the
-sign-off's draw changes no output: the register port and the core reset
-synchroniser with the second stage of the request-number reset synchroniser
-left without its reset, against the unchanged units, with ``scan_mode`` at 0.
-It passed in 17 s for bench-6, and fails at step 8 on ``access_valid`` when
-the core reset is made a free input. It runs outside CI, because the sign-off
-does not read its result.
+``make mutant-proofs`` runs the formal proofs that the two surviving mutants
+of the sign-off's draw change no output. Each compares a unit with a changed
+copy at every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - mutant
+     - proof
+     - seen to fail
+   * - 16
+     - the register port and the core reset synchroniser, with the second
+       stage of the request-number reset synchroniser left without its
+       reset, ``scan_mode`` at 0 (``tests/proofs/number_reset.sby``); PASS in
+       17 s
+     - at step 8 on ``access_valid`` with the core reset a free input
+   * - 6
+     - the write queue with the head-valid term of ``accept`` held at 0,
+       every input free, every register compared as well
+       (``tests/proofs/queue_accept.sby``); PASS by induction in 2 s
+     - at step 12 on ``dropped_event`` with the term held at 1 (task
+       ``broken``)
+
+They run outside CI, because the sign-off does not read their results.

@@ -1,6 +1,151 @@
 Testbench time, frame-store cases and mutants
 =============================================
 
+Surviving mutants 6, 24, 94 and 100
+-----------------------------------
+
+The sign-off's draw on the RTL with the aged frame-length table gave the same
+numbers as before (``signoff run signoff/afs.toml --only design,mutants``).
+Mutant 100 now stands at ``rtl/slip_ctrl.sv:769``, since lines were added
+above it. Mutant 6 is proved to change no output, and 24, 94 and 100 are
+caught by a new bench run, ``restarts`` (``tb/afs_tb_mutants.sv``), with
+input 0 direct and input 1 stored at 4 samples a frame. The RTL was not
+changed.
+
+Mutant 6 holds ``~head_valid[1]`` at 0 in ``accept`` of the write queue.
+That term matters only with the head of input 1 empty and 11 entries stored,
+and an empty head always comes with an empty store: the head is refilled from
+the store at every edge where it is free, and a flush empties both, so no
+edge leads into such a state. ``make mutant-proofs`` now also runs ``tests/proofs/queue_accept.sby``: the unit and a copy changed by
+the same stuck-at on the same cell, every input free, every port and every
+register compared, from a start of zeros. No assumption on the inputs is
+needed, because the proof holds for any sequence of offers, flushes and full
+bits. The induction closes at depth 2 and the proof passed in 2 s. At
+depth 1 the step fails on the entries, from a start that no edge leads into,
+as the earlier run of the model checker on this unit did (bench-4). The
+``broken`` task holds the term at 1 instead, and
+the base case fails at step 12 on ``dropped_event``.
+
+Mutant 24 lets a threshold change resynchronise channel 9 while input 0 is
+not running. Between a restart and the first credit tick the channel already
+holds its restart values, except the slip flag, which an issue clears and a
+restart leaves as it is. A set flag shows only on the direct path, and only
+if the channel's fade-in has gone past its first step before its first new
+sample. That happens when a sample issued before the restart reaches the
+crossfader after it. The case holds ``emb_ready`` low until a sample of
+channel 9 waits in the direct buffer, restarts input 0 by clearing and
+setting its enable bit in CONTROL, releases the output once the input is
+live, and writes a ready level of 66 while the input refills. In the
+reference model the first new sample of channel 9 continues its fade-in at
+step 2, which the case checks as its setup, and the comparison holds the
+design to it. The mutant starts a new crossfade from the held value instead:
+
+.. code-block:: text
+
+   263726.235 ns: channel 9 waits in the direct buffer after 5 single transfers
+   280835.001 ns: ready level 66 written while input 0 refills after its restart
+   347554.958 ns: ERROR mismatch on emb_data: design 00000000ffff6700, model 00000000fffecf00
+
+Mutant 94 leaves ``blanking`` of input 1's extractor without its reset. A
+core reset that falls after a blanking SAV and ends before the next active
+line's SAV then lets that SAV count as a frame start, one frame early. The
+case asserts ``rst_n`` for 20 cycles, 8 cycles after the blanking SAV of
+input 1, and reads FRAME1 after the next SAV, which must be 0. In the
+sign-off's mutant run the reset of the read-set case had already fallen in
+a blanking line of input 1 (a frame of 4 samples is two lines), and the
+mutant failed there on the frame tag of a written word:
+
+.. code-block:: text
+
+   506570.903 ns: ERROR mismatch on fs_wr_data: design 84000000002133ef, model 83800000002133ef
+
+With ``+keep_going`` the run goes on to the blanking case, which fails on its
+own check as well:
+
+.. code-block:: text
+
+   657050.280 ns: rst_n low in the vertical blanking of input 1
+   698855.001 ns: cycle 56610: first MISMATCH on reg_rdata, reading 023: design 0000000000000001, model 0000000000000000
+   698895.001 ns: ERROR FRAME1 after rst_n in the vertical blanking reads 1, expected 0
+
+Mutant 100 leaves ``retire_number`` of ``slip_ctrl`` without its reset, so a
+core reset in the middle of a read set leaves the count of its retired
+entries. The case asserts ``rst_n`` as channel 7 of a read set of input 1
+is taken at the output, then starts playback afresh. The mutant numbers the
+first set after the reset from the stale count:
+
+.. code-block:: text
+
+   432840.390 ns: rst_n low as channel 7 of a read set of input 1 leaves the block
+   612577.418 ns: ERROR mismatch on emb_channel: design 0000000000000019, model 0000000000000010
+
+The failing lines above are from the sign-off's mutant run
+(``signoff run signoff/afs.toml --only design,bench,mutants``), which
+simulates its own mutated netlist. Each mutant was also written by hand into
+a copy of the RTL under ``build/mut`` (the continuous assignment of channel 9,
+and the register moved to a block without reset), and the ``restarts`` run,
+built with Verilator as the sign-off builds the bench, failed on each at the
+first mismatch: 24 at 347,332.748 ns on ``emb_data``, 94 at 506,570.903 ns on
+``fs_wr_data`` and 100 at 612,528.038 ns on ``emb_channel``. The unchanged
+RTL passes the run. The checks of the case setups can be broken with
+``+review_break=refill_step`` and ``+review_break=blanking``, and both then
+fail as they must.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - draw
+     - bar
+     - before
+     - after
+   * - all modules
+     - 26 of 30
+     - 27 (6, 16, 24 survive)
+     - 28 (6, 16 survive)
+   * - control logic
+     - 14 of 20
+     - 18 (94, 100 survive)
+     - 20
+
+The sign-off still counts 6 and 16 as survivors, since its own proof gives
+no answer for either in its time. Both are proved by ``make mutant-proofs``
+(19 s for the two).
+
+Time
+~~~~
+
+The ``restarts`` run takes 56,614 cycles, most of them the coefficient load
+and the refills after the two core resets. In the sign-off's bench check the
+nine runs took 27.2 s of simulation in all, of which 0.97 s for
+``restarts``, at a load average of 6 to 9 on 15 cores.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - run
+     - cycles before
+     - cycles after
+   * - restarts
+     - none
+     - 56,614
+   * - all nine
+     - 1,568,886
+     - 1,625,500
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+* The ``restarts`` run was not added to the ECO revision's bench
+  (``eco/design.json``), whose sign-off draws its own mutants.
+* The proof of mutant 6 covers the write queue alone. It needs nothing from
+  the rest of the block, because every input of the unit is free.
+* The channel 9 case finds its moment from the reference model's direct
+  buffer, so it depends on the model keeping that buffer as the design does.
+* Coverage and the gate-level runs were not repeated with the new run.
+
+
 bench-6
 -------
 
