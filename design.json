@@ -73,7 +73,8 @@
       "+test=review",
       "+test=review_reset",
       "+test=frames",
-      "+test=restarts"
+      "+test=restarts",
+      "+test=aging"
     ]
   },
   "spec": "doc/specification.rst",

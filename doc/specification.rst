@@ -822,9 +822,9 @@ that cycle:
 
 * an entry whose tag has an age of 128 or more is emptied;
 * a record is made only if the recorded tag's age is below 128;
-* a previous word whose tag has an age of 128 or more is forgotten, as at an
-  emptying: the next channel-16i word has no previous word, so its frame is
-  never recorded.
+* a previous word whose tag has an age of 128 or more is forgotten: a
+  channel-16i word taken at that edge or later has no previous word, so its
+  frame is never recorded.
 
 A record into an entry wins over the aging of the tag that the entry held
 before. Emptying for the reasons above takes precedence over both. An entry
@@ -921,10 +921,11 @@ request with the same tag.
 
 The 4096 cycles bound only the drain time. To carry playback, the frame store
 must answer each request within 400 cycles of its transfer (the response-time
-budget). An entry is held from its request until its sample is passed on, so
-at a response time of R cycles the table carries at most 16 requests in R+1
+budget). An entry is held from its request until its sample is passed on,
+and its tag can be requested again in the cycle after that, so at a
+response time of R cycles the table carries at most 16 requests in R+2
 cycles. With both inputs crossfading, each genlocked tick (1687.5 cycles)
-adds 64 requests, which needs R of 420 cycles or less. A store that answers
+adds 64 requests, which needs R of 419 cycles or less. A store that answers
 later is still served correctly, but read sets then wait, and once the
 queue of pending sets is full, further sets are skipped and counted in
 OVERRUNS.

@@ -1064,13 +1064,16 @@ module afs_tb;
     wait_running(2'b11);
 
     // Answer every read at the response-time budget of 400 cycles while both inputs crossfade at
-    // every event, which must leave OVERRUNS at 0.
-    // +response_cycles=N answers later, past the budget, to see the check fail.
+    // every event. A tick of both inputs crossfading gives 64 requests, four turns of the 16-entry
+    // table of a little over R cycles each, about 1600 cycles at R = 400 against a tick of 1687.
+    // Every set must therefore have issued before the next tick, and OVERRUNS stays at 0.
+    // +response_cycles=N answers later, past the budget, to see the checks fail.
     response = RESPONSE_BUDGET;
     void'($value$plusargs("response_cycles=%d", response));
     store.delay_min = response;
     store.delay_max = response;
     crossfading_before = play.both_crossfading;
+    play.budget_watch = 1;
     $display("%0.3f ns: store answers every read after %0d cycles", $realtime, response);
     wait_ticks(2);
 
@@ -1185,8 +1188,15 @@ module afs_tb;
     // end of the answers at the response-time budget
     store.delay_min = 2;
     store.delay_max = 24;
+    play.budget_watch = 0;
     crossfading = play.both_crossfading - crossfading_before;
     expect_counter(REG_OVERRUNS, 0, "OVERRUNS with the store at its response-time budget");
+    if (play.late_ticks > 0) begin
+      error($sformatf("%0d of %0d ticks found read sets of an earlier tick pending, up to %0d, the first in cycle %0d",
+                      play.late_ticks, play.watched_ticks, play.late_sets_most, play.first_late_tick));
+    end else begin
+      $display("%0.3f ns: no read set of an earlier tick pending at any of %0d ticks", $realtime, play.watched_ticks);
+    end
     if (crossfading < 24) begin
       error($sformatf("both inputs read two streams at only %0d ticks with the store at its response-time budget",
                       crossfading));
@@ -1982,6 +1992,7 @@ module afs_tb;
       "backpressure": run_backpressure();
       "stale_table": run_stale_table();
       "restarts": run_restarts();
+      "aging": run_aging();
       "mode": run_mode();
       "review": run_review();
       "review_reset": run_review_reset();
@@ -1998,9 +2009,9 @@ module afs_tb;
     if (errors > 0) begin
       $display("%0d checks failed, %0d mismatches with the model", errors, mismatches);
       $display("BENCH FAIL");
-    end else begin
-      $display("BENCH PASS");
+      $fatal(1, "%0d checks failed", errors);
     end
+    $display("BENCH PASS");
     $finish;
   end
 
