@@ -5,7 +5,8 @@ Surviving mutants 6, 24, 94 and 100
 -----------------------------------
 
 The sign-off's draw on the RTL with the aged frame-length table gave the same
-numbers as before (``signoff run signoff/afs.toml --only design,mutants``).
+numbers as before (``signoff run signoff/afs.toml --only design,bench,mutants``,
+repeated after each merge of the main line, 5 minutes).
 Mutant 100 now stands at ``rtl/slip_ctrl.sv:769``, since lines were added
 above it. Mutant 6 is proved to change no output, and 24, 94 and 100 are
 caught by a new bench run, ``restarts`` (``tb/afs_tb_mutants.sv``), with
@@ -116,9 +117,11 @@ Time
 ~~~~
 
 The ``restarts`` run takes 56,614 cycles, most of them the coefficient load
-and the refills after the two core resets. In the sign-off's bench check the
-nine runs took 27.2 s of simulation in all, of which 0.97 s for
-``restarts``, at a load average of 6 to 9 on 15 cores.
+and the refills after the two core resets. Before the merge of the aging run
+the sign-off's bench check counted 27.2 s of simulation for nine runs, 0.97 s
+of them for ``restarts``, at a load average of 6 to 9 on 15 cores. After it
+the ten runs took 36.9 s, 1.14 s of them for ``restarts``, at a load average
+of 9. The limit is 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -130,9 +133,9 @@ nine runs took 27.2 s of simulation in all, of which 0.97 s for
    * - restarts
      - none
      - 56,614
-   * - all nine
-     - 1,568,886
-     - 1,625,500
+   * - all runs (with ``aging``)
+     - 1,641,659
+     - 1,698,273
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
