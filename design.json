@@ -73,6 +73,7 @@
       "+test=review",
       "+test=review_reset",
       "+test=frames",
+      "+test=restarts",
       "+test=aging"
     ]
   },
