@@ -76,6 +76,7 @@
       "+test=review",
       "+test=review_reset",
       "+test=frames",
+      "+test=restarts",
       "+test=aging",
       "+test=guard"
     ]
