@@ -185,25 +185,38 @@ anchor east_strip [expr {($east_left + $core_urx) / 2}] [expr {($core_lly + $cor
 anchor south_band [expr {($core_llx + $core_urx) / 2}] [expr {($core_lly + $south_top) / 2}] \
   $core_width [expr {$south_top - $core_lly}] {u_reg_port. u_csr.}
 
-# Clock and reset at the southwest corner, scan ports spread along the south edge
-proc port_names {pattern} { return [lmap port [get_ports $pattern] { get_full_name $port }] }
-place_pin -pin_name clk -layer met2 -location [list [expr {$core_llx + 20.0}] 0] -force_to_die_boundary
-place_pin -pin_name rst_n -layer met2 -location [list [expr {$core_llx + 30.0}] 0] -force_to_die_boundary
-for {set chain 0} {$chain < 8} {incr chain} {
-  set x [expr {$core_llx + ($chain + 0.5) * $core_width / 8.0}]
-  place_pin -pin_name scan_in\[$chain\] -layer met2 -location [list [expr {$x - 4.0}] 0] -force_to_die_boundary
-  place_pin -pin_name scan_out\[$chain\] -layer met2 -location [list [expr {$x + 4.0}] 0] -force_to_die_boundary
+# Put every signal pin where release 1.0 placed it, since the pins are frozen from that release
+# on. There the SDI inputs went to the west edge (input 0 above the middle), the frame store and
+# slip ports to the north, the re-embedder to the east, and the register port, clock, reset and
+# scan ports to the south; the table holds that layout's exact shapes.
+set pin_table flow/pins.txt
+set tech [ord::get_db_tech]
+set file [open $pin_table]
+set placed 0
+foreach line [split [read $file] \n] {
+  if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+  if {[llength $line] != 7} {
+    error "floorplan: $pin_table: cannot read line: $line"
+  }
+  lassign $line name layer_name x1 y1 x2 y2 status
+  set bterm [$block findBTerm $name]
+  set layer [$tech findLayer $layer_name]
+  if {$bterm eq "NULL" || $layer eq "NULL"} {
+    error "floorplan: $pin_table names $name on $layer_name, which the design or the kit lacks"
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+  $bpin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : $status}]
+  incr placed
 }
-
-# Port edges by interface
-set middle [expr {$die_ury / 2.0}]
-set_io_pin_constraint -pin_names [port_names sdi0_*] -region left:$middle-$die_ury
-set_io_pin_constraint -pin_names [port_names sdi1_*] -region left:0-$middle
-set_io_pin_constraint -pin_names [concat [port_names fs_*] [port_names slip_*]] -region top:*
-set_io_pin_constraint -pin_names [port_names emb_*] -region right:*
-set_io_pin_constraint -pin_names [concat [port_names reg_*] [port_names {scan_mode scan_en}]] \
-  -region bottom:[expr {$core_llx + $west_strip}]-[expr {$core_urx - $east_strip}]
-place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 15
+close $file
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  if {[llength [$bterm getBPins]] != 1} {
+    error "floorplan: port [$bterm getName] has [llength [$bterm getBPins]] pins after $pin_table"
+  }
+}
+puts "floorplan: $placed pins placed from $pin_table"
 
 # SRAM pin drivers
 source flow/sram_pins.tcl
