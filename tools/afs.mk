@@ -76,7 +76,7 @@ $(SRAM_VIEWS) &: scripts/sram_views.tcl $(SRAM_LEF) $(SRAM_LIB)
 
 # Layout stages: laypnr, each from the database of the stage before
 floorplan: $(FLOW_DIR)/01_floorplan.odb
-$(FLOW_DIR)/01_floorplan.inputs: $(SYNTH_NETLIST) flow/floorplan.tcl flow/sram_pins.tcl flow/scan.tcl $(FLOW_SETUP) FORCE
+$(FLOW_DIR)/01_floorplan.inputs: $(SYNTH_NETLIST) flow/floorplan.tcl flow/pins.txt flow/sram_pins.tcl flow/scan.tcl $(FLOW_SETUP) FORCE
 	$(call stamp,$(LAYPNR))
 $(FLOW_DIR)/01_floorplan.odb: $(FLOW_DIR)/01_floorplan.inputs
 	$(call logged,$(LAYPNR) -exit flow/floorplan.tcl,$(FLOW_DIR)/01_floorplan.log)
