@@ -57,9 +57,51 @@ The SRAM has a typical view only, so timing inside the block that passes
 through an SRAM rests on a derated typical model and is an estimate.
 
 The views of both revisions have been built, the base revision's from run
-final-19 and the ECO revision's from run eco-6, its ECO on final-19's
+final-20 and the ECO revision's from run eco-7, its ECO on final-20's
 database. Their sign-off results are in the README's table of targets, and
 whatever is not signed off is listed there with its reason.
+
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 fixes one functional fault of the frame store and changes the
+functional budget of the scan ports. Replace every view of both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - view
+     - change from 1.0
+   * - netlist
+     - new, from the changed RTL: ``slip_ctrl`` takes each input's frame tag
+       from the extractor and ages its frame-length table against it
+       (@CELLS@). The scan chains are stitched anew, so generate scan
+       patterns again from the netlist of the revision that you use.
+   * - Liberty, SPEF
+     - new, from the new layouts; the port arcs moved by up to @ARCS@
+   * - SDC
+     - in the functional mode ``scan_in`` and ``scan_out`` have a budget of
+       3.1 ns instead of 10 ns (Port budgets); the shift mode is unchanged
+   * - GDS
+     - new placement and routing inside the same outline
+   * - LEF
+     - @LEF@
+   * - ECO revision
+     - the same guard change as in 1.0, made again by its script on the new
+       base layout (@ECOCELLS@)
+
+The behaviour at the ports changes in one case only. An input that stays
+live and enabled but writes nothing to the frame store, such as a stored
+input whose channels never reach their ready level, no longer keeps its
+recorded frames for ever: a frame 128 or more frames behind the tag that
+the input is receiving leaves the playback window, and an event that names
+it is treated as one outside the window (Toulonet-AFS specification, Frame
+store, Read side). In 1.0 such an input could, after 256 frames, start
+playback on audio 5.1 s old (design review finding A6). A frame
+synchronizer that repeats one frame can still have it played until it is
+128 frames old.
 
 
 Clocks and resets
@@ -254,15 +296,10 @@ view only.
 Not signed off
 --------------
 
-Both revisions passed the sign-off command and every one of the project's
-own checks in signoff-7. The design review lists two findings that stay
-open. Under A6, a stored input whose channels never reach their ready level
-(a ready level of 127) for 256 frames can, at the next event, start playback
-on audio 5.1 s old. Keep the ready level (the threshold, plus the guard in
-the ECO revision) at or below TARGET, as the specification asks
-(Unreachable level). A frame store that takes no write from a live stored
-input for that long was not examined and may reach the same case.
-A8 concerns only the strength of a bench run.
+@NOTSIGNED@ The design review's findings A6 and A8 are closed in release
+1.1. A restart of an input in the middle of a frame, while its channels
+stand one issue apart, may let playback read one word that was never
+written; this was found by reading and has not been shown by a run.
 
 Every timing and power figure that crosses an SRAM rests on its typical view,
 derated, and is an estimate.

@@ -489,3 +489,48 @@ counts 548 nets rerouted against the stage's 308.
 The flow's setup figures now rest on the same reference pin as the
 sign-off's, so they are no longer about 0.2 ns optimistic on input paths;
 the sign-off figures are in ``runs/signoff.rst`` (signoff-7).
+
+eco-7 and eco-8
+---------------
+
+The same patch on final-20, the first base of release 1.1, gave the same
+kind of change: 11 new flops and their cones, 134 cells added and none
+moved. The flow's own report had no setup or hold miss above 0.1 ns apart
+from one, but ``signoff run --only slack,clocks,electrical,sdc,constrained,exceptions``
+failed the ECO level's electrical check (eco-7):
+
+.. code-block:: text
+
+   fail slew/func/ss_100C_1v60: 4 pins over; worst eco__058056_/Y 1.784 ns (at most 1.479)
+   fail capacitance/func/ss_100C_1v60: 2 pins over; worst eco__058056_/Y 61.87 fF (at most 50.36)
+
+A ``nor2_1`` of the guard's compare drove two loads 170 um apart. The
+stage's repair runs before legalizing, on placement estimates that read the
+new long nets at about 60% of their routed load, so it saw no fault there.
+The stage now repairs slew and load a second time after legalizing, with
+margins of 40% and with every base cell and every net between base cells
+held (``set_dont_touch``), then legalizes again. A setup repair in the same
+place was tried and left out, because it removed buffers that the slew
+repair had just inserted, and a second nor2_1 kept 1.61 ns of slew.
+eco-8, with the slew repair alone, had no slew or load miss in the flow's
+report and passed the sign-off in signoff-8:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - eco-7
+     - eco-8
+   * - cells added, moved (stage)
+     - 134, 0
+     - 146, 0
+   * - slew misses at ss, flow report
+     - 9 pins, worst 1.88 ns
+     - none
+   * - setup WNS at ss, flow (ns)
+     - -0.011 (a read-back path against its 12 ns bound)
+     - +0.514
+   * - sign-off electrical
+     - fail (4 pins of slew, 2 of load)
+     - pass (signoff-8)

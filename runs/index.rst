@@ -516,6 +516,42 @@ implementation plan defines it.
      - none
      - 0
      - sdc, constrained and slack: all three pass
+   * - final-20
+     - final layout of release 1.1's first RTL: frame-length table aging, scan ports at 3.1 ns in the functional mode (4dcb2d9)
+     - 54,666
+     - +0.514 (sign-off +0.716)
+     - 0.000
+     - +0.209 (sign-off +0.204)
+     - none
+     - 0
+     - insertion 2.86 to 3.44 ns at ss, skew 0.58 ns; 302 of 401 pins away from 1.0's places
+   * - eco-7
+     - guard ECO on final-20's database, as in eco-6
+     - 134 added, 0 moved, 59 removed
+     - -0.011 (no sign-off)
+     - 0.000
+     - n/a
+     - none
+     - 0
+     - sign-off electrical fails on 4 pins of slew behind new cells
+   * - eco-8
+     - guard ECO on final-20, slew and load repaired again after legalizing
+     - 146 added, 0 moved, 59 removed
+     - +0.514 (sign-off +0.719)
+     - 0.000
+     - +0.209 (sign-off +0.204)
+     - none
+     - 0
+     - insertion 2.86 to 3.44 ns at ss
+   * - signoff-8
+     - make signoff of final-20 and eco-8 from an empty build (4dcb2d9)
+     - 54,260 / 54,498
+     - +0.716 / +0.719
+     - n/a
+     - +0.204 / +0.204
+     - none
+     - 0
+     - SIGNOFF PASS on both levels; all 20 steps pass; not released, since the pins had moved
 
 Slacks of the cts-trial runs are before any repair after the tree. From cts-1
 on, hold is the worst at ff after repair, slacks up to cts-2 rest on placement
