@@ -1194,3 +1194,33 @@ Not checked:
 * Input 1's tag (``frame_tag[15:8]``), because input 1 stays in direct mode.
 * ``make test`` as a whole, the top-level bench and the sign-off were not
   rerun. Only the unit targets were.
+
+bench-8
+-------
+
+The sign-off's bench runs of both revisions, with ``aging`` and ``restarts``
+added to both lists (the ECO revision's list also has ``guard``), were timed
+on an idle machine at ``4dcb2d9`` (load average about 2), each with
+``signoff run CONFIG --only design,bench`` and its own folder:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - level
+     - runs
+     - simulation (s)
+     - verdict
+   * - ``afs``
+     - 10
+     - 33.4
+     - bench 14 of 14 items pass
+   * - ``afs_eco``
+     - 11
+     - 32.8
+     - bench 15 of 15 items pass
+
+The sign-off itself counted 38.7 s (``afs``) and 33.7 s (``afs_eco``) in
+signoff-8, whose base level ran its bench while the layouts of the other
+revision and a CI run loaded the machine. The limit is 40 s, so about 6 s
+are left on an idle machine.
