@@ -58,8 +58,8 @@ foreach entry $grown {
     [expr {double($x2 - $x1) / $dbu}] [expr {double($y2 - $y1) / $dbu}] $count]
 }
 
-# Move the ports beside their logic and place again from the anchored places
-place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 15
+# Place again from the anchored places. The pins stay where the floorplan put them, frozen since
+# release 1.0, whose layout had moved them beside their logic at this point.
 global_placement -timing_driven -density 0.55 -incremental
 
 # Drop the regions now that the units stand in place. Repair and clock buffers join no group,
