@@ -500,40 +500,81 @@ foreach inst $locked {
 check_placement
 global_connect
 
-# Count what changed against the base
-set added 0
-set moved 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $base_cells $name]} {
-    incr added
-    foreach iterm [$inst getITerms] {
-      touch [$iterm getNet]
+# Count what changed against the base, touching the nets of every new cell
+proc count_changes {} {
+  global block base_cells added moved resized
+  set added 0
+  set moved 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $base_cells $name]} {
+      incr added
+      foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+      }
+      continue
     }
-    continue
-  }
-  lassign [dict get $base_cells $name] x y master
-  if {[list {*}[$inst getLocation]] ne [list $x $y]} {
-    incr moved
-  }
-  if {[[$inst getMaster] getName] ne $master} {
-    incr resized
+    lassign [dict get $base_cells $name] x y master
+    if {[list {*}[$inst getLocation]] ne [list $x $y]} {
+      incr moved
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      incr resized
+    }
   }
 }
+count_changes
 puts "eco: $added cells added, $moved moved, $resized resized, $swept removed"
 
 # Route the touched nets again, the leaf clock nets of the new flops among them
-set rerouted 0
 foreach name [lsort [dict keys $touched]] {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  incr rerouted
 }
 global_route -end_incremental -congestion_report_file $flow_dir/eco_5_grt.congestion.rpt
+
+# Repair slew and load on the new logic a third time, on the global routes, which follow the
+# detours round the SRAMs that placement estimates miss: on final-21 an o21ai_0 of the guard
+# drove 2.09 ns of slew after routing to a flop 76 um away. Base cells and nets stay held.
+global_route -start_incremental
+set_dont_touch $held_cells
+set_dont_touch $held_nets
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+unset_dont_touch $held_nets
+unset_dont_touch $held_cells
+set locked {}
+foreach inst [$block getInsts] {
+  if {![is_new $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_connect
+global_route -end_incremental -congestion_report_file $flow_dir/eco_5_grt.congestion.rpt
+
+# Count again for the record
+count_changes
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    incr rerouted
+  }
+}
+puts "eco: after the repair on global routes, $added cells added, $moved moved, $resized resized, $swept removed"
 puts "eco: $rerouted nets routed again"
 set file [open $flow_dir/eco_counts.txt w]
 puts $file "added $added\nmoved $moved\nresized $resized\nremoved $swept\nrerouted $rerouted"
