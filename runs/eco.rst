@@ -534,3 +534,31 @@ report and passed the sign-off in signoff-8:
    * - sign-off electrical
      - fail (4 pins of slew, 2 of load)
      - pass (signoff-8)
+
+eco-9 and eco-10
+----------------
+
+On final-21, whose pins are 1.0's again, the ECO with the repair after
+legalizing (eco-9) still left one slew miss in the flow's own report:
+
+.. code-block:: text
+
+   eco__070118_/Y                          1.49    2.09   -0.60 (VIOLATED)
+   u_csr.programmed_threshold[5]$_DFFE_PP0P_/D    1.50    2.09   -0.59 (VIOLATED)
+
+The ``o21ai_0`` stood 76 um from its flop, but its route went round the
+coefficient SRAM beside it, which placement estimates do not see. The stage
+now routes the changes globally, repairs slew and load on the new logic once
+more on those routes (margins of 20%, base cells and nets held), legalizes,
+and routes the changes again (eco-10). That left no slew or load miss in the
+flow's report. The legalizer moved one base inverter (``_049652_``) by
+0.92 um although the base cells were locked, so the stage counts one cell
+moved:
+
+.. code-block:: text
+
+   eco: 148 cells added, 0 moved, 0 resized, 62 removed
+   eco: after the repair on global routes, 155 cells added, 1 moved, 0 resized, 62 removed
+   eco: 288 nets routed again
+
+Why the legalizer moved a locked cell was not found.
