@@ -78,6 +78,24 @@ stitch_scan_chains 8
 
 # Buffer the ports, then repair slew and load, scan_en included, then setup, and legalize
 buffer_ports
+
+# Move each port buffer beside its pin. The pins are fixed from release 1.0, and a buffer left
+# at its driver's place can sit across the die: on final-21 the buffers of the constant bits of
+# fs_wr_data stood 2.2 mm from their pins, with 1.99 ns of slew at the ports.
+set inset [expr {5 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set moved_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] != 1} continue
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![string match *buf* [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  $inst setLocation $x $y
+  incr moved_buffers
+}
+puts "place: $moved_buffers port buffers moved beside their pins"
 estimate_parasitics -placement
 repair_design -case_ports -slew_margin 20 -cap_margin 10
 detailed_placement
