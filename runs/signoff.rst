@@ -542,9 +542,8 @@ final-21 failed the sign-off's electrical check on both levels
 
 The constant bits of ``fs_wr_data`` are driven through port buffers from
 tie cells. ``buffer_ports`` had left those buffers beside their ties near
-the south edge, 2.2 mm from their pins on the north edge. In release 1.0 the
-pin placer had worked around that by putting the pins near the buffers'
-region. Placement now moves each port buffer beside its pin before the
+the south edge, 2.2 mm from their pins on the north edge. In final-19 the
+same buffers stood beside their pins. Placement now moves each port buffer beside its pin before the
 repair (319 buffers), and final-22 passed those six checks on both levels:
 
 .. list-table::
