@@ -552,6 +552,69 @@ implementation plan defines it.
      - none
      - 0
      - SIGNOFF PASS on both levels; all 20 steps pass; not released, since the pins had moved
+   * - pins-1
+     - final layout with the floorplan's pins from release 1.0's table (a959862)
+     - 54,666
+     - +0.499 (no sign-off)
+     - 0.000
+     - +0.210
+     - none
+     - 0
+     - 379 of 401 pins moved again by the placement's pin placer
+   * - final-21
+     - final layout, pins kept at 1.0's places through placement (acd2800)
+     - 54,666
+     - +0.266 (sign-off +0.449)
+     - 0.000
+     - +0.208
+     - none
+     - 0
+     - insertion 2.76 to 3.12 ns at ss; sign-off electrical fails on 15 port slews
+   * - eco-9
+     - guard ECO on final-21, slew repaired after legalizing
+     - 148 added, 0 moved, 62 removed
+     - +0.264 (no sign-off)
+     - 0.000
+     - +0.208
+     - none
+     - 0
+     - one slew miss behind a new o21ai_0 (2.09 ns)
+   * - eco-10
+     - guard ECO on final-21, slew repaired again on global routes
+     - 155 added, 1 moved, 62 removed
+     - +0.262 (sign-off +0.449)
+     - 0.000
+     - +0.208
+     - none
+     - 0
+     - sign-off electrical fails on the base's port slews
+   * - final-22
+     - final layout, port buffers moved beside their frozen pins (1a7477a)
+     - @CELLS22@
+     - +0.872 (sign-off @SETUP22@)
+     - 0.000
+     - +0.209 (sign-off @HOLD22@)
+     - none
+     - 0
+     - insertion @CLK22@ ns at ss, skew @SKEW22@ ns
+   * - eco-11
+     - guard ECO on final-22's database (1a7477a)
+     - 153 added, 1 moved, 69 removed
+     - +0.429 (sign-off @SETUPE@)
+     - 0.000
+     - +0.209 (sign-off @HOLDE@)
+     - none
+     - 0
+     - insertion @CLKE@ ns at ss
+   * - signoff-9
+     - make signoff of final-22 and eco-11 from an empty build (1a7477a)
+     - @SOCELLS@
+     - @SETUP22@ / @SETUPE@
+     - n/a
+     - @HOLD22@ / @HOLDE@
+     - none
+     - 0
+     - @VERDICT@
 
 Slacks of the cts-trial runs are before any repair after the tree. From cts-1
 on, hold is the worst at ff after repair, slacks up to cts-2 rest on placement
