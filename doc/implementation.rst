@@ -80,8 +80,12 @@ revision. The guard's logic landed in ``csr`` instead, in the south band, and
 its cells were placed in the free sites next to their loads there (Runs, ECO
 revision).
 
-The floorplan script finds the SRAMs and pins by query and derives their
-places from these rules.
+The floorplan script finds the SRAMs by query and derives their places from
+these rules. The pins were placed by these rules up to release 1.0, the last
+time beside their logic after global placement, and are frozen since: the
+floorplan now builds each signal pin from a table of 1.0's layout
+(``flow/pins.txt``, written by ``scripts/pin_table.py``), and placement
+moves each port buffer beside its pin before the first repair.
 
 
 Outline
