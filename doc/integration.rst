@@ -57,7 +57,7 @@ The SRAM has a typical view only, so timing inside the block that passes
 through an SRAM rests on a derated typical model and is an estimate.
 
 The views of both revisions have been built, the base revision's from run
-final-20 and the ECO revision's from run eco-7, its ECO on final-20's
+final-22 and the ECO revision's from run eco-11, its ECO on final-22's
 database. Their sign-off results are in the README's table of targets, and
 whatever is not signed off is listed there with its reason.
 
@@ -77,20 +77,24 @@ functional budget of the scan ports. Replace every view of both revisions.
    * - netlist
      - new, from the changed RTL: ``slip_ctrl`` takes each input's frame tag
        from the extractor and ages its frame-length table against it
-       (@CELLS@). The scan chains are stitched anew, so generate scan
+       (54,666 cells and 9,869 registers in the synthesis report, 62 more cells than 1.0). The scan chains are stitched anew, so generate scan
        patterns again from the netlist of the revision that you use.
    * - Liberty, SPEF
-     - new, from the new layouts; the port arcs moved by up to @ARCS@
+     - new, from the new layouts of both revisions; each corner is still written
+       in a run of its own
    * - SDC
      - in the functional mode ``scan_in`` and ``scan_out`` have a budget of
        3.1 ns instead of 10 ns (Port budgets); the shift mode is unchanged
    * - GDS
      - new placement and routing inside the same outline
    * - LEF
-     - @LEF@
+     - unchanged apart from the pins' antenna areas: the outline, all 401
+       signal pin shapes, the supply pins and the obstructions are those of
+       1.0 (LEF of both releases compared); the power grid and the SRAM
+       places are also 1.0's
    * - ECO revision
      - the same guard change as in 1.0, made again by its script on the new
-       base layout (@ECOCELLS@)
+       base layout (155 cells added and one moved, against 145 and none in 1.0)
 
 The behaviour at the ports changes in one case only. An input that stays
 live and enabled but writes nothing to the frame store, such as a stored
@@ -136,7 +140,7 @@ registers, not to its ``clk`` pin, because the port budgets below count from
 that arrival. The block's own insertion delay is designed for at most 3.5 ns
 with at most 0.7 ns of skew. The project's clock report gives these figures
 on extracted wires, as the latest rising arrival over every register and SRAM
-clock pin of ``clk`` with 5% late derate (runs final-19 and eco-6):
+clock pin of ``clk`` with 5% late derate (runs final-22 and eco-11):
 
 .. list-table::
    :header-rows: 1
@@ -148,20 +152,20 @@ clock pin of ``clk`` with 5% late derate (runs final-19 and eco-6):
      - ECO insertion (ns)
      - ECO skew (ns)
    * - ss, 1.60 V, 100 C
-     - 2.804 to 3.193
-     - 0.390
-     - 2.805 to 3.191
-     - 0.386
+     - 2.897 to 3.370
+     - 0.473
+     - 2.910 to 3.372
+     - 0.462
    * - tt, 1.80 V, 25 C
-     - 1.577 to 1.773
-     - 0.196
-     - 1.578 to 1.772
-     - 0.194
+     - 1.637 to 1.900
+     - 0.263
+     - 1.641 to 1.901
+     - 0.260
    * - ff, 1.95 V, -40 C
-     - 1.083 to 1.214
-     - 0.131
-     - 1.084 to 1.214
-     - 0.130
+     - 1.121 to 1.311
+     - 0.191
+     - 1.121 to 1.312
+     - 0.192
 
 The sign-off's timer, which takes each arrival midway between early and
 late and extracts the wires itself, reads the same tree about 0.3 ns earlier
@@ -296,7 +300,8 @@ view only.
 Not signed off
 --------------
 
-@NOTSIGNED@ The design review's findings A6 and A8 are closed in release
+Both revisions passed the sign-off command and every one of the
+project's own steps in signoff-9. The design review's findings A6 and A8 are closed in release
 1.1. A restart of an input in the middle of a frame, while its channels
 stand one issue apart, may let playback read one word that was never
 written; this was found by reading and has not been shown by a run.
@@ -349,7 +354,7 @@ of the revision that you use.
      - 5
      - 6
      - 7
-   * - base (final-19)
+   * - base (final-22)
      - 1,233
      - 1,234
      - 1,233
@@ -358,10 +363,10 @@ of the revision that you use.
      - 1,233
      - 1,234
      - 1,234
-   * - ECO (eco-6)
+   * - ECO (eco-11)
      - 1,233
-     - 1,245
-     - 1,233
+     - 1,234
+     - 1,244
      - 1,234
      - 1,234
      - 1,233
@@ -379,7 +384,9 @@ writing, and plays only those. An event must therefore name a frame at most
 three frames behind the frame that the block is writing for that input, so
 that the frame is still held when its last sample plays. About 1.5 frames is
 normal. An event that names any other frame, such as one whose audio was
-lost, is crossfaded to silence. After an input's audio has been lost (no
+lost, is crossfaded to silence. A recorded frame also leaves once it is 128 frames
+behind the frame that the input is receiving, so a repeated frame plays for
+at most about 2.6 s at 50 Hz. After an input's audio has been lost (no
 group-1 packet for 16384 cycles, about 0.2 ms) or the input has been
 disabled, playback resumes at the first event that names a frame written
 whole after the audio returned.
