@@ -590,31 +590,31 @@ implementation plan defines it.
      - sign-off electrical fails on the base's port slews
    * - final-22
      - final layout, port buffers moved beside their frozen pins (1a7477a)
-     - @CELLS22@
-     - +0.872 (sign-off @SETUP22@)
+     - 54,666
+     - +0.872 (sign-off +0.879)
      - 0.000
-     - +0.209 (sign-off @HOLD22@)
+     - +0.209 (sign-off +0.204)
      - none
      - 0
-     - insertion @CLK22@ ns at ss, skew @SKEW22@ ns
+     - insertion 2.90 to 3.37 ns at ss, skew 0.47 ns
    * - eco-11
      - guard ECO on final-22's database (1a7477a)
      - 153 added, 1 moved, 69 removed
-     - +0.429 (sign-off @SETUPE@)
+     - +0.429 (sign-off +0.567)
      - 0.000
-     - +0.209 (sign-off @HOLDE@)
+     - +0.209 (sign-off +0.204)
      - none
      - 0
-     - insertion @CLKE@ ns at ss
+     - insertion 2.91 to 3.37 ns at ss
    * - signoff-9
      - make signoff of final-22 and eco-11 from an empty build (1a7477a)
-     - @SOCELLS@
-     - @SETUP22@ / @SETUPE@
+     - 54,260 / 54,498
+     - +0.879 / +0.567
      - n/a
-     - @HOLD22@ / @HOLDE@
+     - +0.204 / +0.204
      - none
      - 0
-     - @VERDICT@
+     - SIGNOFF PASS on both levels; all 20 steps pass; release 1.1
 
 Slacks of the cts-trial runs are before any repair after the tree. From cts-1
 on, hold is the worst at ff after repair, slacks up to cts-2 rest on placement

@@ -574,3 +574,79 @@ repair (319 buffers), and final-22 passed those six checks on both levels:
      - 2.857 to 3.436
      - 2.759 to 3.117
      - 2.897 to 3.370
+
+signoff-9
+---------
+
+``make signoff`` at ``1a7477a`` judged final-22 and eco-11 from an empty
+build folder, in 76 minutes, while local CI ran beside it for the first
+seven. Both revisions keep release 1.0's pins, outline, SRAM places, grid
+and clock structure. This is release 1.1.
+
+.. code-block:: text
+
+   SIGNOFF PASS afs: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: synth_cells=54656 power_mw=169.1 setup_slack_ns=0.87937 hold_slack_ns=0.20445
+   PASS  mutants      93.333 % (at least 85), 28 of 30 caught; control 100 %, 20 of 20
+   PASS  coverage     99.09 % of lines, 98.273 % of branches
+   PASS  ir           drop/VGND 1.1507 % (at most 3), 20.7 mV; drop/VPWR 1.1201 %, 20.2 mV
+   setup/func/ss_100C_1v60 0.87937 ns, u_dline_0.u_macro/dout1[8] to u_engine.g_lane[0].u_mac_lane.sample_q[8]$_DFFE_PP0P_/D
+
+   SIGNOFF PASS afs_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   PASS  frozen       ports, pins, outline, clock_tree: 0 changes
+   PASS  goals        eco_cells_changed 156 (at most 250); die_area_um2 7.6012e+06 (at most 7.6012e+06)
+   figures: setup_slack_ns=0.566635 hold_slack_ns=0.204446 cells_added=155 cells_moved=1 nets_rerouted=598
+
+   signoff: margins          PASS  14 groups, worst 0.882 ns
+   signoff: eco-margins      PASS  14 groups, worst 0.429 ns
+   signoff: PASS, all 20 steps
+
+The margin report of the base gives, at ss on the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - group
+     - slack (ns)
+     - worst path
+   * - register or SRAM to register
+     - 0.882
+     - ``u_dline_0.u_macro/dout1[8]`` to a lane's ``sample_q[8]``
+   * - SRAM to register
+     - 0.882
+     - the same path
+   * - register to SRAM
+     - 0.978
+     - ``u_csr.input_enabled[0]`` to ``u_dline_7.u_macro/addr0[4]``
+   * - frame store inputs
+     - 0.903
+     - ``fs_rd_tag[0]`` to ``u_slip_ctrl.table_data[9][18]``
+   * - re-embedder inputs
+     - 1.155
+     - ``emb_ready`` to ``u_xfade.output_entry[2][5]``
+   * - frame store outputs
+     - 1.464
+     - ``u_slip_ctrl.head_set[11]`` to ``fs_rq_addr[18]``
+   * - slip inputs
+     - 1.820
+     - ``slip_sequence`` to ``event_sequence``
+   * - re-embedder outputs, SDI inputs, register port
+     - 3.523, 4.713, 6.633 and 8.205
+     - (``doc/signoff.rst``, Setup margins)
+   * - scan ports (3.1 ns functional budget)
+     - 6.511 and 6.317
+     - ``scan_in[7]`` and ``scan_out[6]``
+
+In the ECO revision the worst group is register to SRAM at 0.429 ns
+(``u_csr.input_enabled[0]`` to ``u_dline_6.u_macro/addr0[3]``); the others
+are within 0.01 ns of the base's. The register group takes SRAM pins at
+either end as well, so it repeats the worst of the SRAM groups. The project's
+clock report read 2.897 to 3.370 ns at ss on the base and 2.910 to 3.372 ns
+on the ECO revision (skew 0.473 and 0.462 ns), 0.130 ns inside the 3.5 ns
+limit; the latest tap is a sequencer ``ready_q`` register.
+
+``make handoff`` rebuilt both revisions' views from final-22 and eco-11.
+Their LEF matches release 1.0's in size, all 403 pins' shapes and every
+obstruction; only the pins' antenna areas differ. The bench runs took 34.2 s
+(base) and 32.8 s (ECO revision) of simulation in this run.
