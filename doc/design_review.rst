@@ -585,9 +585,13 @@ released.
        named 1.0's netlist and layout. The new path from the extractor's
        frame tag to ``slip_ctrl`` had not been synthesized or timed.
      - medium (release)
-     - Both revisions rebuilt from the new RTL and signed off as release 1.1.
-     - ``make signoff`` (signoff-8)
-     - see the README
+     - Both revisions rebuilt from the new RTL, in release 1.0's pins,
+       outline, SRAM places, grid and clock structure, and signed off as
+       release 1.1. The new path from the frame tag meets setup with the
+       rest of the block.
+     - ``make signoff`` at ``1a7477a`` (signoff-9): SIGNOFF PASS on both
+       revisions, all 20 project steps
+     - fixed
 
 Lesser points of the same reading, and what became of them:
 

@@ -490,7 +490,7 @@ signoff-8
 (final-20 and eco-8) from an empty build folder, in 86 minutes, while local
 CI ran beside it for the first nine. final-20 has the aging RTL and the
 scan ports' 3.1 ns functional budget; eco-8 has the ECO stage's second slew
-repair after legalizing (runs/eco.rst).
+repair after legalizing (Runs, ECO revision).
 
 .. code-block:: text
 
@@ -633,7 +633,7 @@ The margin report of the base gives, at ss on the flow's extraction:
      - ``slip_sequence`` to ``event_sequence``
    * - re-embedder outputs, SDI inputs, register port
      - 3.523, 4.713, 6.633 and 8.205
-     - (``doc/signoff.rst``, Setup margins)
+     - (Toulonet-AFS sign-off, Setup margins)
    * - scan ports (3.1 ns functional budget)
      - 6.511 and 6.317
      - ``scan_in[7]`` and ``scan_out[6]``
