@@ -290,11 +290,11 @@ SRAM counted at 6 mW. Drops add across the levels of a hierarchy, so that 3%
 is the block's share only if the chip grants it. Your own grid's drop up to
 the strap ends must come out of the chip's share.
 
-In signoff-7, fed at the 40 strap ends of each rail, the worst static drop of
-the base revision was 20.1 mV (1.12%) on ``VPWR`` and 20.7 mV (1.15%) on ``VGND``, both at the SRAM ``u_coef_1``, with
-168.6 mW in the workload run at tt. The ECO revision gave 20.1 mV (1.12%) on ``VPWR`` and 20.7 mV (1.15%) on ``VGND`` and
-168.7 mW. Both power figures are estimates, since the SRAM has a typical
-view only.
+In signoff-9, fed at the 40 strap ends of each rail, the worst static drop of
+the base revision was 20.2 mV (1.12%) on ``VPWR`` and 20.7 mV (1.15%) on
+``VGND``, both at the SRAM ``u_coef_1``, with 169.1 mW in the workload run
+at tt. The ECO revision gave the same drops and 169.2 mW. Both power figures
+are estimates, since the SRAM has a typical view only.
 
 
 Not signed off

@@ -285,9 +285,9 @@ On the routed netlists of final-15 and eco-3 (signoff-4), ``xcheck-netlist``
 failed on both: ``scan_out[2]`` was unknown after reset in functional mode,
 because chain 2 ended on ``u_reg_port.read_hold[17]``, a register without
 reset, where the placed netlist of place-3 had shown no unknown. Each
-chain now ends on a flop with an asynchronous clear or preset. In signoff-5
-and signoff-7 ``scan-flush`` passed on both routed netlists (9,869 and 9,880
-flops in eight chains) and ``xcheck-netlist`` found no unknown on either.
+chain now ends on a flop with an asynchronous clear or preset. In signoff-5,
+signoff-7 and signoff-9 ``scan-flush`` passed on both routed netlists (9,869
+and 9,880 flops in eight chains) and ``xcheck-netlist`` found no unknown on either.
 
 Mutant proofs
 -------------
