@@ -86,7 +86,10 @@ functional budget of the scan ports. Replace every view of both revisions.
      - in the functional mode ``scan_in`` and ``scan_out`` have a budget of
        3.1 ns instead of 10 ns (Port budgets); the shift mode is unchanged
    * - GDS
-     - new placement and routing inside the same outline
+     - new placement and routing inside the same outline; the SRAMs and the
+       power grid are where they were in 1.0, and the clock tree has the
+       same 66 trunk and branch cells, placed after the registers up to
+       153 um from their 1.0 places
    * - LEF
      - unchanged apart from the pins' antenna areas: the outline, all 401
        signal pin shapes, the supply pins and the obstructions are those of
