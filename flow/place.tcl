@@ -73,6 +73,9 @@ foreach group [$block getGroups] {
 }
 save_stage 03_global
 
+# Add the spare cells, whose flops join the chains
+source flow/spares.tcl
+
 # Stitch the scan chains by location
 stitch_scan_chains 8
 
