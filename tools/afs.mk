@@ -88,7 +88,7 @@ $(FLOW_DIR)/02_pdn.odb: $(FLOW_DIR)/02_pdn.inputs
 	$(call logged,$(LAYPNR) -exit flow/pdn.tcl,$(FLOW_DIR)/02_pdn.log)
 
 place: $(FLOW_DIR)/04_place.odb
-$(FLOW_DIR)/04_place.inputs: $(FLOW_DIR)/02_pdn.odb flow/place.tcl flow/scan.tcl $(FLOW_SETUP) FORCE
+$(FLOW_DIR)/04_place.inputs: $(FLOW_DIR)/02_pdn.odb flow/place.tcl flow/spares.tcl flow/scan.tcl $(FLOW_SETUP) FORCE
 	$(call stamp,$(LAYPNR))
 $(FLOW_DIR)/04_place.odb: $(FLOW_DIR)/04_place.inputs
 	$(call logged,$(LAYPNR) -exit flow/place.tcl,$(FLOW_DIR)/04_place.log)
