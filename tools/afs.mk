@@ -322,6 +322,52 @@ $(ECO_FLOW_DIR)/patch.txt: $(ECO_NETLIST) $(FLOW_DIR)/08_final.odb scripts/eco_d
 	$(call logged,$(ECO_DIFF) --base $(FLOW_DIR)/08_final.v --out $@,$(ECO_FLOW_DIR)/patch.log)
 	@grep -E 'changed|flops,' $(ECO_FLOW_DIR)/patch.log
 
+# The patch's copied gates on the spare cells' gate types, for a change in metal alone: the
+# copied gates as one module, mapped by gatesyn to those types and written back into the patch.
+# buf_4 repeats a net where two outputs are equal or an output equals an input, and conb_1 gives
+# a constant.
+ECO_SPARE_GATES := $(addprefix sky130_fd_sc_hd__,nand2_2 nor2_2 inv_2 mux2_2 xnor2_2 a21oi_2 o21ai_2 buf_4 conb_1)
+ECO_CONE_TOP := eco_patch_cone
+ECO_MAP = $(PYTHON) scripts/eco_map.py --liberty $(CELL_LIB) --module $(ECO_CONE_TOP)
+.PHONY: eco-map eco-map-check
+eco-map: $(ECO_FLOW_DIR)/patch_mapped.txt
+
+$(ECO_FLOW_DIR)/patch_cone.v: $(ECO_FLOW_DIR)/patch.txt scripts/eco_map.py
+	$(call logged,$(ECO_MAP) --patch $< --write-cone $@,$(ECO_FLOW_DIR)/patch_cone.log)
+	@grep -E '^eco_map: cone' $(ECO_FLOW_DIR)/patch_cone.log
+$(ECO_FLOW_DIR)/patch_cone_mapped.v: $(ECO_FLOW_DIR)/patch_cone.v tools/eco_map.tcl
+	$(call logged,$(GATESYN) tools/eco_map.tcl $(CELL_LIB) $< $@ $(ECO_CONE_TOP) $(ECO_SPARE_GATES),$(ECO_FLOW_DIR)/patch_map.log)
+	@grep -E '^(cells|area)' $(ECO_FLOW_DIR)/patch_map.log
+$(ECO_FLOW_DIR)/patch_mapped.txt: $(ECO_FLOW_DIR)/patch.txt $(ECO_FLOW_DIR)/patch_cone_mapped.v scripts/eco_map.py
+	$(call logged,$(ECO_MAP) --patch $< --mapped $(ECO_FLOW_DIR)/patch_cone_mapped.v \
+	  --allowed $(ECO_SPARE_GATES) --out $@,$(ECO_FLOW_DIR)/patch_mapped.log)
+	@sed -n '/^eco_map: after/,$$p' $(ECO_FLOW_DIR)/patch_mapped.log
+
+# Equivalence of the mapping, in two proofs against the cone of the patch: the mapped module,
+# and the cone written back from the mapped patch, which covers the renaming too. Both are
+# combinational, so registers: paired claims equal outputs for every input. ECO_MAP_CANDIDATE
+# takes another mapped module in place of synthesis's.
+ECO_MAP_CANDIDATE ?= $(ECO_FLOW_DIR)/patch_cone_mapped.v
+ECO_MAP_EQUIV_DIR := $(ECO_DIR)/map_equiv
+ECO_MAP_PATCH_EQUIV_DIR := $(ECO_DIR)/map_equiv_patch
+$(ECO_FLOW_DIR)/patch_mapped_cone.v: $(ECO_FLOW_DIR)/patch_mapped.txt scripts/eco_map.py
+	$(call logged,$(ECO_MAP) --patch $< --write-cone $@,$(ECO_FLOW_DIR)/patch_mapped_cone.log)
+
+# Fill in the job of one proof and copy its two modules into in/
+define eco_map_job
+	@rm -rf $(1)/in && mkdir -p $(1)/in
+	cp $(2) $(1)/in/golden.v
+	cp $(3) $(1)/in/candidate.v
+	@sed -e 's|@CELL_LIB@|$(CELL_LIB)|' -e 's|@TOP@|$(ECO_CONE_TOP)|' tools/eco_map_equiv.yaml.in > $(1)/job.yaml
+endef
+eco-map-check: $(ECO_FLOW_DIR)/patch_cone.v $(ECO_MAP_CANDIDATE) $(ECO_FLOW_DIR)/patch_mapped_cone.v tools/eco_map_equiv.yaml.in
+	$(call eco_map_job,$(ECO_MAP_EQUIV_DIR),$(ECO_FLOW_DIR)/patch_cone.v,$(ECO_MAP_CANDIDATE))
+	$(call equiv_run,$(ECO_MAP_EQUIV_DIR))
+	@echo "eco-map-check: $(ECO_MAP_CANDIDATE) equals the cone of the patch"
+	$(call eco_map_job,$(ECO_MAP_PATCH_EQUIV_DIR),$(ECO_FLOW_DIR)/patch_cone.v,$(ECO_FLOW_DIR)/patch_mapped_cone.v)
+	$(call equiv_run,$(ECO_MAP_PATCH_EQUIV_DIR))
+	@echo "eco-map-check: PASS, the mapped patch computes the cone of the patch"
+
 # Edits on the base's final database up to the incremental global route, then detailed route
 # with antenna repair, then fill and the final views, each from the database before
 eco: $(ECO_FLOW_DIR)/08_final.odb
