@@ -562,3 +562,107 @@ moved:
    eco: 288 nets routed again
 
 Why the legalizer moved a locked cell was not found.
+
+Spare gate mapping (map-1)
+--------------------------
+
+Release 1.2 builds the guard revision from spare cells in metal alone, so
+the patch's copied gates must use the spare cells' gate types: ``nand2_2``,
+``nor2_2``, ``inv_2``, ``mux2_2``, ``xnor2_2``, ``a21oi_2`` and ``o21ai_2``,
+with ``buf_4`` where a net must repeat another and ``conb_1`` for a constant.
+``make eco-map`` writes the copied gates of ``patch.txt`` as one module of
+continuous assignments from each master's Liberty function
+(``scripts/eco_map.py --write-cone``), maps it by synthesis with every other
+cell barred, and writes ``patch_mapped.txt``, in which the mapped gates
+(``eco_map_N``, inner nets ``eco_map_net_N``) replace the copied gates. The
+new flops, clock roots, rewired pins and swept cells stay as they were, and
+so do the nets that a flop or a rewired pin reads. The module's inputs are
+the nets that the copied gates read and do not drive, and each net that
+something outside the copied gates reads is an output of its own, so no net
+of the patch is lost. ``make eco-map-check`` proves the mapped module and the
+cone written back from ``patch_mapped.txt`` equal to the original cone.
+
+map-1 ran on a base layout built from the same RTL, constraints and scripts as
+``33448c8`` (setup +0.872 ns, hold +0.209 ns at ff in the flow's report), with
+the ECO netlist of ``make eco-synth``. That base has no spare cells yet. The
+lines below come from the patch script, from the mapping script on
+``patch.txt`` and on ``patch_mapped.txt``, and from the check.
+
+.. code-block:: text
+
+   eco_diff: 11 new flops, 94 copied gates, 19 rewired pins, 68 gates and 1 diodes swept
+   eco_map: cone eco_patch_cone with 87 inputs, 30 outputs, 67 inner nets, 11 gates deep
+   eco_map: 30 outputs kept, 67 nets of the copied gates replaced by 116 inner nets of the mapped gates
+   eco_map: cone eco_patch_cone with 87 inputs, 30 outputs, 116 inner nets, 15 gates deep
+   eco-map-check: PASS, the mapped patch computes the cone of the patch
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - gates by type
+     - patch.txt
+     - patch_mapped.txt
+   * - ``nand2`` (``_1``, ``b_1``; spare ``_2``)
+     - 12
+     - 38
+   * - ``nor2`` (``_1``; spare ``_2``)
+     - 13
+     - 23
+   * - inverters (``_1`` to ``_8``; spare ``inv_2``)
+     - 12
+     - 24
+   * - ``a21oi`` (``_1``; spare ``_2``)
+     - 8
+     - 23
+   * - ``o21ai`` (``_0``, ``_1``; spare ``_2``)
+     - 6
+     - 21
+   * - ``mux2_2``
+     - 0
+     - 17
+   * - ``xnor2``, ``xor2``
+     - 7
+     - 0
+   * - ``fa_1``
+     - 3
+     - 0
+   * - other AND-OR and OR-AND gates, ``and2`` to ``and4``, ``or2``,
+       ``nand3``, ``buf_12``
+     - 33
+     - 0
+   * - total
+     - 94
+     - 146
+   * - gates on the longest path
+     - 11
+     - 15
+
+The mapping takes 52 more gates and four more levels of logic ahead of
+``u_csr.threshold`` and the register port's read-back registers. The
+release's spare cells must hold at least this many gates of each type.
+
+To see that the check fails, ``make eco-map-check`` was run with
+``ECO_MAP_CANDIDATE`` set to a copy of the mapped module in which ``A1`` and
+``B1`` of one ``a21oi_2`` were swapped. It stopped with two outputs that
+differ (``eco__024837_``, ``eco__024847_``). ``scripts/eco_map.py`` was seen
+to stop with exit 1 on a master that the library lacks (``nor2_7``), on a
+latch given as a gate, on a Liberty function that it cannot parse, on a mapped
+gate outside the spare types (``nand2_1``) and on an output of the mapped
+module left undriven.
+
+As a trial, the ECO's edit stage (``flow/eco/edit.tcl``) was run on a copy of
+the base with ``patch_mapped.txt`` in place of ``patch.txt``. It took the
+patch as it is and went through its global route:
+
+.. code-block:: text
+
+   eco: 11 new flops, 19 pins rewired
+   eco: 69 cells swept
+   eco: 157 new cells placed beside their loads
+   eco: after the repair on global routes, 198 cells added, 0 moved, 0 resized, 69 removed
+
+That stage still creates and places new cells, so the trial says only that
+the mapped patch can be read. Assigning the mapped gates to spare cells, the
+detailed route, timing of the deeper cone and the sign-off of a guard
+revision built from spares were not run.

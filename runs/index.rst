@@ -615,6 +615,16 @@ implementation plan defines it.
      - none
      - 0
      - SIGNOFF PASS on both levels; all 20 steps pass; release 1.1
+   * - map-1
+     - guard ECO patch mapped to the spare gate types and proved equal; the
+       ECO's edit stage read it through global routing as a trial
+     - 146 gates for 94; trial 198 added, 0 moved, 69 removed
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Slacks of the cts-trial runs are before any repair after the tree. From cts-1
 on, hold is the worst at ff after repair, slacks up to cts-2 rest on placement
