@@ -662,7 +662,18 @@ patch as it is and went through its global route:
    eco: 157 new cells placed beside their loads
    eco: after the repair on global routes, 198 cells added, 0 moved, 0 resized, 69 removed
 
+On global routes the stage's report gave setup +0.688 ns at ss, against
++0.872 ns for the base on extracted wires, and hold +0.166 ns at ff. It also
+showed one slew miss at a base driver, which the base's final report does not
+have:
+
+.. code-block:: text
+
+   rebuffer3940/A                          1.50    1.59   -0.09 (VIOLATED)
+   _072821_/Y                              1.50    1.59   -0.09 (VIOLATED)
+
 That stage still creates and places new cells, so the trial says only that
-the mapped patch can be read. Assigning the mapped gates to spare cells, the
-detailed route, timing of the deeper cone and the sign-off of a guard
-revision built from spares were not run.
+the mapped patch can be read, and its slacks rest on global routes. The slew
+miss was not traced. Assigning the mapped gates to spare cells, the detailed
+route, timing on extracted wires and the sign-off of a guard revision built
+from spares were not run.

@@ -619,9 +619,9 @@ implementation plan defines it.
      - guard ECO patch mapped to the spare gate types and proved equal; the
        ECO's edit stage read it through global routing as a trial
      - 146 gates for 94; trial 198 added, 0 moved, 69 removed
-     - not timed
-     - n/a
-     - n/a
+     - +0.688 (trial, global routes)
+     - 0.000
+     - +0.166 (trial, global routes)
      - n/a
      - n/a
      - n/a
