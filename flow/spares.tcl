@@ -11,25 +11,33 @@ set spare_field {
   buf_4 2 dlygate4sd3_1 1 diode_2 1
 }
 set spare_dense [concat $spare_field {sdfstp_1 1 buf_4 4 buf_8 1}]
+
+# The south band's dense groups are sized from a trial binding of the guard change, with room
+# for a second change of its size: the change bound 171 gates, 11 flops and 58 slew buffers there,
+# and about one spare in five had a pin under other nets' met1.
+set spare_band {
+  sdfrtp_1 2 sdfstp_1 1 nand2_2 8 nor2_2 6 inv_2 4 mux2_2 4 xnor2_2 2 a21oi_2 4 o21ai_2 4
+  buf_4 6 buf_8 1 dlygate4sd3_1 1 diode_2 2
+}
 set spare_field_pitch 300
 set spare_field_clearance 30
 set spare_dense_clearance 20
 
-# Dense points in um: the south band below the coefficient SRAM, the sequencer, slip_ctrl
+# Dense points in um: the south band below the coefficient SRAM, round csr and reg_port, then
+# the sequencer and slip_ctrl
 set spare_dense_points {}
-foreach x {1250 1300 1350 1400 1450 1500 1550 1600} {
-  lappend spare_dense_points [list $x 60]
-}
-foreach x {1300 1400 1500 1600} {
-  lappend spare_dense_points [list $x 105]
+foreach x {1225 1275 1325 1375 1425 1475 1525 1575 1625 1675} {
+  foreach y {50 100} {
+    lappend spare_dense_points [list $x $y $spare_band]
+  }
 }
 foreach x {1300 1400 1500 1600} {
   foreach y {1300 1600} {
-    lappend spare_dense_points [list $x $y]
+    lappend spare_dense_points [list $x $y $spare_dense]
   }
 }
 foreach x {1400 1600 1800 2000} {
-  lappend spare_dense_points [list $x 2180]
+  lappend spare_dense_points [list $x 2180 $spare_dense]
 }
 
 # Register-side spare flops, on the register port's clock and reset, in the dense groups
@@ -240,21 +248,21 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitc
 set port_centre [[$block findInst u_port_clock_mux.u_mux] getLocation]
 set dense_points {}
 foreach point $spare_dense_points {
-  lassign $point x y
+  lassign $point x y cells
   set x [expr {round($x * $dbu)}]
   set y [expr {round($y * $dbu)}]
   set distance [expr {abs($x - [lindex $port_centre 0]) + abs($y - [lindex $port_centre 1])}]
-  lappend dense_points [list $x $y $distance]
+  lappend dense_points [list $x $y $distance $cells]
 }
 set near_port [lrange [lsort -integer -index 2 $dense_points] 0 [expr {$spare_port_groups - 1}]]
 set dense 0
 foreach point $dense_points {
-  lassign $point x y
+  lassign $point x y distance cells
   if {![spare_point_free $x $y $spare_dense_clearance]} {
     error "spares: dense point [expr {$x / $dbu}] [expr {$y / $dbu}] is not free"
   }
   set port_flops [expr {$point in $near_port ? 1 : 0}]
-  spare_group [format spare_d%02d $dense] $x $y $spare_dense $port_flops
+  spare_group [format spare_d%02d $dense] $x $y $cells $port_flops
   incr dense
 }
 puts "spares: $field field groups and $dense dense groups, $spare_cells cells"
