@@ -368,9 +368,35 @@ eco-map-check: $(ECO_FLOW_DIR)/patch_cone.v $(ECO_MAP_CANDIDATE) $(ECO_FLOW_DIR)
 	$(call equiv_run,$(ECO_MAP_PATCH_EQUIV_DIR))
 	@echo "eco-map-check: PASS, the mapped patch computes the cone of the patch"
 
-# Edits on the base's final database up to the incremental global route, then detailed route
-# with antenna repair, then fill and the final views, each from the database before
+# The guard revision as a change of metal alone: the mapped patch bound to spare cells on the
+# base's final database, the changed nets routed in a scratch session that holds every other
+# net's wiring, their wiring spliced into the bound design, then the final views. ECO_STYLE=cells
+# builds the all-layer revision of release 1.1 instead, with new cells.
+ECO_STYLE ?= metal
+ECO_COMPARE_OPTIONS := $(if $(filter metal,$(ECO_STYLE)),--metal-only --changed-nets $(ECO_FLOW_DIR)/eco_changed_nets.txt)
 eco: $(ECO_FLOW_DIR)/08_final.odb
+ifeq ($(ECO_STYLE),metal)
+$(ECO_FLOW_DIR)/eco_5_bind.inputs: $(ECO_FLOW_DIR)/patch_mapped.txt $(FLOW_DIR)/08_final.odb flow/eco/bind.tcl $(FLOW_SETUP) FORCE
+	$(call stamp,$(LAYPNR))
+$(ECO_FLOW_DIR)/eco_5_bind.odb: $(ECO_FLOW_DIR)/eco_5_bind.inputs
+	$(call logged,$(LAYPNR) -exit flow/eco/bind.tcl,$(ECO_FLOW_DIR)/eco_bind.log)
+	@grep -E '^eco: .*(spares bound|cells added|touched|spare buffers)' $(ECO_FLOW_DIR)/eco_bind.log
+$(ECO_FLOW_DIR)/eco_6_scratch.def: $(ECO_FLOW_DIR)/eco_5_bind.odb flow/eco/metal_route.tcl
+	$(call logged,$(LAYPNR) -exit flow/eco/metal_route.tcl,$(ECO_FLOW_DIR)/eco_route.log)
+	@grep -E '^eco route:' $(ECO_FLOW_DIR)/eco_route.log
+$(ECO_FLOW_DIR)/eco_6_route.def: $(ECO_FLOW_DIR)/eco_6_scratch.def scripts/def_splice.py
+	$(call logged,$(PYTHON) scripts/def_splice.py --design $(ECO_FLOW_DIR)/eco_5_bind.def --routed $< \
+	  --nets $(ECO_FLOW_DIR)/eco_changed_nets.txt --out $@,$(ECO_FLOW_DIR)/eco_splice.log)
+	@tail -1 $(ECO_FLOW_DIR)/eco_splice.log
+$(ECO_FLOW_DIR)/eco_6_route.odb: $(ECO_FLOW_DIR)/eco_6_route.def flow/eco/metal_import.tcl
+	$(call logged,$(LAYPNR) -exit flow/eco/metal_import.tcl,$(ECO_FLOW_DIR)/eco_import.log)
+$(ECO_FLOW_DIR)/08_final.inputs: $(ECO_FLOW_DIR)/eco_6_route.odb flow/eco/metal_finish.tcl $(FLOW_SETUP) FORCE
+	$(call stamp,$(LAYPNR))
+$(ECO_FLOW_DIR)/08_final.odb: $(ECO_FLOW_DIR)/08_final.inputs
+	$(call logged,$(LAYPNR) -exit flow/eco/metal_finish.tcl,$(ECO_FLOW_DIR)/08_final.log)
+	@echo "eco: base | ECO" && paste -d '|' <(head -7 $(FLOW_DIR)/08_final.timing.txt) <(head -7 $(ECO_FLOW_DIR)/08_final.timing.txt)
+	@sed 's/^/eco: /' $(ECO_FLOW_DIR)/eco_counts.txt
+else
 $(ECO_FLOW_DIR)/eco_5_grt.inputs: $(ECO_FLOW_DIR)/patch.txt $(FLOW_DIR)/08_final.odb flow/eco/edit.tcl flow/scan.tcl $(FLOW_SETUP) FORCE
 	$(call stamp,$(LAYPNR))
 $(ECO_FLOW_DIR)/eco_5_grt.odb: $(ECO_FLOW_DIR)/eco_5_grt.inputs
@@ -389,6 +415,7 @@ $(ECO_FLOW_DIR)/08_final.odb: $(ECO_FLOW_DIR)/08_final.inputs
 	$(call logged,$(LAYPNR) -exit flow/eco/finish.tcl,$(ECO_FLOW_DIR)/08_final.log)
 	@echo "eco: base | ECO" && paste -d '|' <(head -7 $(FLOW_DIR)/08_final.timing.txt) <(head -7 $(ECO_FLOW_DIR)/08_final.timing.txt)
 	@sed 's/^/eco: cells and nets /' $(ECO_FLOW_DIR)/eco_counts.txt
+endif
 $(ECO_FLOW_DIR)/08_final.v $(ECO_FLOW_DIR)/08_final.def: $(ECO_FLOW_DIR)/08_final.odb
 
 eco-gds: $(ECO_FLOW_DIR)/afs.gds
@@ -444,7 +471,7 @@ eco-verify: $(ECO_FLOW_DIR)/08_final.odb scripts/eco_diff.py
 .PHONY: eco-compare
 eco-compare: $(ECO_FLOW_DIR)/08_final.odb $(FLOW_DIR)/08_final.odb scripts/eco_compare.py
 	$(call checked,$(PYTHON) scripts/eco_compare.py $(FLOW_DIR)/08_final.def $(ECO_FLOW_DIR)/08_final.def \
-	  --max-changed 250 --report $(ECO_FLOW_DIR)/eco_compare.txt,$(ECO_FLOW_DIR)/eco_compare.log)
+	  --max-changed 250 $(ECO_COMPARE_OPTIONS) --report $(ECO_FLOW_DIR)/eco_compare.txt,$(ECO_FLOW_DIR)/eco_compare.log)
 
 # Clock tree and floorplan checks on the ECO's final layout, whose tree has the new flops as sinks
 .PHONY: clock-report-eco floorplan-check-eco

@@ -11,7 +11,11 @@ set_dont_use {*}
 unset_dont_use $spare_cells
 
 read_rtl -top $top $cone_file
-synthesize -effort max -tries 8
+
+# Build for speed: the cone's longest path runs from the register port to csr's threshold under
+# a 12 ns bound, and spare gates stand further apart than new cells would. At a 1 ns period the
+# mapped cone was 11 gates deep and 171 gates, against 15 deep and 146 gates for area.
+synthesize -effort max -period 1 -tries 8
 
 report_results
 report_cell_usage
