@@ -5,22 +5,6 @@ set ::clock_tree_built 1
 load_stage 06_grt
 propagate_clocks
 
-# Keep met1 off the open outputs of spare gates. A later metal-only change routes to them while
-# every other net's wiring is held, and in a trial on a layout without this one spare in five had
-# a pin under other nets' met1. Finishing takes the blockages out again.
-set spare_blockages 0
-set met1 [[ord::get_db_tech] findLayer met1]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match spare_* [$inst getName]] || ![$inst isDoNotTouch]} continue
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] ne "NULL"} continue
-    set box [$iterm getBBox]
-    odb::dbObstruction_create [ord::get_db_block] $met1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    incr spare_blockages
-  }
-}
-puts "route: met1 kept off $spare_blockages spare outputs"
-
 # Route in detail, curing antenna violations on the way
 detailed_route -output_drc $flow_dir/07_route.drc.rpt -droute_end_iter 64 -verbose 1
 
