@@ -50,3 +50,19 @@ signoff:
 # so that the sign-off configuration reads without a build.
 power-sources: $(FLOW_DIR)/08_final.def scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py $< signoff/afs.power.toml
+
+# Mask layers that the ECO revision may change: the metals, their vias and the contact from li1
+# to met1, on which the router lands at cell pins
+GDS_ALLOWED := mcon met1 via met2 via2 met3 via3 met4 via4 met5
+GDS_THREADS ?= 4
+.PHONY: gds-compare gds-layers-test
+
+# Base and ECO revision GDS compared layer by layer; any other layer or a changed instance fails
+gds-compare: $(FLOW_DIR)/afs.gds $(ECO_FLOW_DIR)/afs.gds scripts/gds_layers.py
+	$(KLAYOUT_PYTHON) scripts/gds_layers.py $(FLOW_DIR)/afs.gds $(ECO_FLOW_DIR)/afs.gds --top afs \
+	  --allow $(GDS_ALLOWED) --threads $(GDS_THREADS) --report $(ECO_FLOW_DIR)/gds_layers.txt
+
+# The comparison on small layouts written by the test: a metal change passes, poly or a moved
+# instance fails
+gds-layers-test: scripts/gds_layers.py tests/gds_layers_test.py
+	$(KLAYOUT_PYTHON) tests/gds_layers_test.py build/gds_layers_test
