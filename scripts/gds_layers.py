@@ -87,6 +87,9 @@ LAYER_NAMES = {
 }
 
 
+TEXT_KEY = "text"
+
+
 def layer_name(key):
     return LAYER_NAMES.get(key, "")
 
@@ -131,17 +134,17 @@ def layer_index(layout, key):
     return index
 
 
-def flat_texts(layout, top, index):
-    texts = collections.Counter()
-    if not any(any(True for _ in cell.shapes(index).each(db.Shapes.STexts)) for cell in layout.each_cell()):
-        return texts
-    iterator = top.begin_shapes_rec(index)
-    iterator.shape_flags = db.Shapes.STexts
-    while not iterator.at_end():
-        text = iterator.shape().text.transformed(iterator.trans())
-        texts[(text.string, text.x, text.y)] += 1
-        iterator.next()
-    return texts
+def text_marks(top, index, store):
+    texts = db.Texts(top.begin_shapes_rec(index), store)
+    return texts.count(), texts.polygons(1, TEXT_KEY)
+
+
+def listed_texts(marks, limit, dbu):
+    listed = []
+    for polygon in itertools.islice(marks.each(), limit):
+        center = polygon.bbox().center()
+        listed.append(f"{polygon.properties().get(TEXT_KEY)} at ({center.x * dbu:.3f}, {center.y * dbu:.3f})")
+    return listed
 
 
 def cell_layers(layout):
@@ -226,19 +229,21 @@ def main():
             boxes = [str(polygon.bbox().to_dtype(dbu)) for polygon in itertools.islice(difference.each(), args.listed)]
             details.append(f"{gds_number(key)} {layer_name(key)}: first differing shapes {'; '.join(boxes)}")
 
-        # Compare text labels as their own rows
-        first_texts = flat_texts(first, first_top, first_index)
-        second_texts = flat_texts(second, second_top, second_index)
-        if first_texts or second_texts:
-            only_first, only_second = counter_difference(first_texts, second_texts)
-            count = sum(only_first.values()) + sum(only_second.values())
+        # Compare text labels as their own rows. Each label becomes a 2 dbu square that carries its
+        # string, so that the shape store compares them without flattening.
+        first_count, first_marks = text_marks(first_top, first_index, store)
+        second_count, second_marks = text_marks(second_top, second_index, store)
+        if first_count or second_count:
+            only_first = first_marks.not_(second_marks, db.Region.SamePropertiesConstraint)
+            only_second = second_marks.not_(first_marks, db.Region.SamePropertiesConstraint)
+            count = only_first.count() + only_second.count()
             verdict = "same" if count == 0 else ("allowed" if is_allowed else "FAIL")
-            text_rows.append([layer_name(key) or "unknown", gds_number(key), sum(first_texts.values()),
-                              sum(second_texts.values()), count, "yes" if is_allowed else "no", verdict])
+            text_rows.append([layer_name(key) or "unknown", gds_number(key), first_count, second_count, count,
+                              "yes" if is_allowed else "no", verdict])
             if count and not is_allowed:
                 failed.append(f"{gds_number(key)} labels")
-            for side, texts in (("first", only_first), ("second", only_second)):
-                listed = [f"{name} at ({x * dbu:.3f}, {y * dbu:.3f})" for name, x, y in sorted(texts)][:args.listed]
+            for side, marks in (("first", only_first), ("second", only_second)):
+                listed = listed_texts(marks, args.listed, dbu)
                 if listed:
                     details.append(f"{gds_number(key)} labels only in the {side}: {'; '.join(listed)}")
         print(f"gds layers: {gds_number(key):>7} {layer_name(key) or 'unknown':<20} {polygons} shapes differ, "

@@ -10,10 +10,11 @@ SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts
 METAL = ["mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4", "via4", "met5"]
 
 
-def make_layout(path, extra_wire=False, poly_change=False, moved=False, top_name="afs"):
+def make_layout(path, extra_wire=False, poly_change=False, moved=False, label="A", top_name="afs"):
     layout = db.Layout()
     layout.dbu = 0.001
     nwell, diff, poly, licon, li1 = (layout.layer(*key) for key in ((64, 20), (65, 20), (66, 20), (66, 44), (67, 20)))
+    li1_label = layout.layer(67, 5)
     mcon, met1, met1_label, via, met2 = (layout.layer(*key) for key in ((67, 44), (68, 20), (68, 5), (68, 44), (69, 20)))
 
     # Build an inverter-like cell and a tap cell
@@ -24,6 +25,7 @@ def make_layout(path, extra_wire=False, poly_change=False, moved=False, top_name
     inverter.shapes(poly).insert(db.Box(595, 105, 925 if poly_change else 745, 2615))
     inverter.shapes(licon).insert(db.Box(255, 360, 425, 530))
     inverter.shapes(li1).insert(db.Box(255, 360, 425, 2300))
+    inverter.shapes(li1_label).insert(db.Text(label, db.Trans(340, 1200)))
     inverter.shapes(mcon).insert(db.Box(255, 2635, 425, 2805))
     inverter.shapes(met1).insert(db.Box(0, 2480, 1380, 2960))
     inverter.shapes(met1_label).insert(db.Text("VPWR", db.Trans(690, 2720)))
@@ -67,13 +69,14 @@ def run(name, expected, first, second, allow, needle=None):
 def main():
     folder = sys.argv[1] if len(sys.argv) > 1 else "build/gds_layers_test"
     os.makedirs(folder, exist_ok=True)
-    paths = {name: os.path.join(folder, f"{name}.gds") for name in ("base", "metal", "poly", "moved", "other_top")}
+    paths = {name: os.path.join(folder, f"{name}.gds") for name in ("base", "metal", "poly", "moved", "label", "other_top")}
 
     # Write the base and its changed copies
     make_layout(paths["base"])
     make_layout(paths["metal"], extra_wire=True)
     make_layout(paths["poly"], poly_change=True)
     make_layout(paths["moved"], moved=True)
+    make_layout(paths["label"], label="Y")
     make_layout(paths["other_top"], top_name="core")
     print(f"gds layers test: wrote {len(paths)} layouts in {folder}")
 
@@ -84,6 +87,7 @@ def main():
         run("extra met1 wire and via, nothing allowed", 1, paths["base"], paths["metal"], False, "68/20 shapes"),
         run("wider poly in a cell", 1, paths["base"], paths["poly"], True, "66/20 shapes"),
         run("moved instance", 1, paths["base"], paths["moved"], True, "top instances only in the second"),
+        run("renamed li1 label", 1, paths["base"], paths["label"], True, "67/5 labels"),
         run("missing file", 1, paths["base"], os.path.join(folder, "missing.gds"), True, "cannot read"),
         run("no top cell afs", 1, paths["base"], paths["other_top"], True, "has no cell afs"),
     ]
