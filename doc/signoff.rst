@@ -119,7 +119,11 @@ check judges it.
    * - group
      - paths
    * - ``reg_reg``
-     - from a flop to a flop, on ``clk`` or ``reg_clk`` or between them
+     - from a register to a register, on ``clk`` or ``reg_clk`` or between
+       them, the SRAMs included, because their read port counts as a register
+   * - ``flop_flop``
+     - from a standard-cell flop to a standard-cell flop, with no SRAM or
+       other macro pin on the path
    * - ``sram_reg``
      - from an SRAM to a flop
    * - ``reg_sram``
@@ -141,8 +145,10 @@ check judges it.
 
 The report is written to ``08_final.margins.txt`` beside the database, one
 line a group with its slack in ns, start point and end point. The make
-target fails when a port pattern matches nothing, a group has no timed path
-or the SPEF is missing. The ``margins`` step of ``make signoff`` then prints
+target fails when a port pattern matches nothing, a group has no timed path,
+a worst ``flop_flop`` path passes a macro pin or the SPEF is missing. The
+macros are taken from the database's block masters, because the SRAM's
+Liberty view does not mark it as a macro. The ``margins`` step of ``make signoff`` then prints
 the table and fails when a group is missing or repeated or a line does not
 read.
 

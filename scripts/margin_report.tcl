@@ -23,14 +23,31 @@ read_spef -corner ss $spef
 read_constraints
 puts "margin report: $flow_dir/$stage.odb with $spef, functional mode at ss"
 
-# Find the flops and SRAMs
+# Find the macros, SRAMs and flops. The SRAM's read port has a clock-to-output arc, so
+# all_registers returns the SRAMs too, and the timer's is_macro property is false for them
+# because their Liberty view does not mark them as macros. The macros are therefore taken from
+# the database's block masters.
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set macros [$inst getName] 1
+  }
+}
 set srams [get_cells -hierarchical -filter "ref_name == $sram_master"]
+foreach sram $srams {
+  if {![dict exists $macros [get_full_name $sram]]} {
+    error "margin report: SRAM [get_full_name $sram] is not a block in the database"
+  }
+}
+set registers [all_registers -edge_triggered]
 set flops {}
-foreach cell [all_registers -edge_triggered] {
-  if {![get_property $cell is_macro]} {
+foreach cell $registers {
+  if {![dict exists $macros [get_full_name $cell]]} {
     lappend flops $cell
   }
 }
+puts "margin report: [llength $registers] registers, [dict size $macros] macros, [llength $srams] SRAMs,\
+  [llength $flops] flops"
 if {![llength $srams] || ![llength $flops]} {
   error "margin report: [llength $srams] SRAMs and [llength $flops] flops found"
 }
@@ -48,9 +65,11 @@ proc port_group {patterns direction} {
   return $found
 }
 
-# Groups: name, start points and end points (empty for any)
+# Groups: name, start points and end points (empty for any). reg_reg takes every register,
+# SRAMs included, as it always has, and flop_flop the standard-cell flops alone.
 set groups [list \
-  reg_reg [list -from $flops -to $flops] \
+  reg_reg [list -from $registers -to $registers] \
+  flop_flop [list -from $flops -to $flops] \
   sram_reg [list -from $srams -to $flops] \
   reg_sram [list -from $flops -to $srams] \
   in_sdi [list -from [port_group {sdi0_* sdi1_*} input]] \
@@ -73,6 +92,18 @@ foreach {name selection} $groups {
     -endpoint_path_count 1 -sort_by_slack]
   if {![llength $paths]} {
     error "margin report: no timed path in group $name"
+  }
+
+  # Check that no worst flop-to-flop path touches a macro pin, from the launch on
+  if {$name eq "flop_flop"} {
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[dict exists $macros [get_full_name [get_cells -of_objects $pin]]]} {
+          error "margin report: flop_flop path passes macro pin [get_full_name $pin]"
+        }
+      }
+    }
   }
   set path [lindex $paths 0]
   set slack [format %.3f [get_property $path slack]]

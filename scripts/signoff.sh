@@ -62,7 +62,7 @@ run_level() {
 }
 
 # Groups of the margin report, each of which must appear exactly once
-margin_groups=(reg_reg sram_reg reg_sram in_sdi in_fs in_slip in_emb in_reg out_fs out_emb out_reg
+margin_groups=(reg_reg flop_flop sram_reg reg_sram in_sdi in_fs in_slip in_emb in_reg out_fs out_emb out_reg
   scan_in scan_out all)
 
 # Run a margin report and print its table. A report that is not made, a group that is missing or
