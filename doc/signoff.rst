@@ -148,9 +148,34 @@ line a group with its slack in ns, start point and end point. The make
 target fails when a port pattern matches nothing, a group has no timed path,
 a worst ``flop_flop`` path passes a macro pin or the SPEF is missing. The
 macros are taken from the database's block masters, because the SRAM's
-Liberty view does not mark it as a macro. The ``margins`` step of ``make signoff`` then prints
-the table and fails when a group is missing or repeated or a line does not
-read.
+Liberty view does not mark it as a macro. The ``margins`` step of
+``make signoff`` then prints the table and fails when a group is missing or
+repeated or a line does not read.
+
+Mask layers of the ECO revision
+-------------------------------
+
+From release 1.2 the ECO revision must differ from the base only in the
+metal and via masks: met1 to met5, via to via4, and mcon, which counts as
+the via of met1 because the router lands on cell pins through it. The pin
+and label datatypes of those layers may differ too. ``make gds-compare``
+compares ``build/flow/afs.gds`` with ``build/eco/flow/afs.gds`` layer by
+layer, flattening each layer and taking the XOR of the merged shapes in
+KLayout's hierarchical mode with four threads (``GDS_THREADS``). It also
+compares the text labels of each layer, the cell names of each file and the
+placements of the top cell's instances. An instance or cell that differs is
+allowed only if it holds nothing but allowed layers, as a via cell does,
+because a metal-only change must keep every instance. The table goes to
+``build/eco/flow/gds_layers.txt``, and the target fails when any other layer,
+label or instance differs, or when a file or its top cell ``afs`` cannot be
+read. A layer that is not in the sky130 layer map is shown by its number and
+is never allowed. A comparison of a routed GDS with itself took about
+5.5 minutes.
+
+``make gds-layers-test`` writes small layouts and checks that an added met1
+wire with its via passes, and that a wider poly shape, a moved instance, a
+renamed li1 label, a missing file and a missing top cell each fail.
+
 
 Scan shift
 ----------
