@@ -78,7 +78,8 @@
       "+test=frames",
       "+test=restarts",
       "+test=aging",
-      "+test=guard"
+      "+test=guard",
+      "+test=guard_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -55,7 +55,7 @@
        endcase
 --- a/tb/afs_tb.sv
 +++ b/tb/afs_tb.sv
-@@ -1593,6 +1593,7 @@
+@@ -1953,6 +1953,7 @@
    endtask
  
  `include "afs_tb_review.sv"
@@ -63,17 +63,18 @@
  
    // main sequence
  
-@@ -1634,6 +1635,7 @@
+@@ -1997,6 +1998,8 @@
        "review": run_review();
        "review_reset": run_review_reset();
        "frames": run_frames();
 +      "guard": run_guard();
++      "guard_reset": run_guard_reset();
        default: fail($sformatf("unknown test %s", test));
      endcase
      $display("%0.3f ns: %0s done after %0d cycles, %0d register accesses and %0d requests checked", $realtime, test,
 --- /dev/null
 +++ b/tb/afs_tb_guard.sv
-@@ -0,0 +1,241 @@
+@@ -0,0 +1,375 @@
 +// Guard cases of the testbench
 +
 +  // ready level common to every start, above the target so that each first issue waits
@@ -161,15 +162,66 @@
 +    end
 +  end
 +
-+  // Restart both inputs on a new CHANNEL_CONTROL word, refill them to exactly the target and check
-+  // that the first issue of every channel waited for threshold + guard.
-+  task automatic guard_start(int guard, int rate);
-+    int threshold;
-+    int words [32];
++  // output count of each channel when its first issue was armed
++  int start_words [32];
++
++  // Samples of a channel so far, at the output of a direct input or in the store of a stored one.
++  function automatic int channel_words(int c);
++    return c < 16 || control[2] ? sink.count[c] : stored_words[c];
++  endfunction
++
++  // Wait for the next first issue of every channel.
++  function automatic void arm_first_issues();
++    for (int c = 0; c < channel_count; c++) begin
++      first_issue[c] = -1;
++      held_back[c] = 0;
++      start_words[c] = channel_words(c);
++    end
++  endfunction
++
++  // Check that the first issue of every channel since it was armed waited for threshold + guard.
++  task automatic expect_first_issues(int threshold, int guard, string what);
++    int level;
 +    int low_fill;
 +    int high_fill;
 +    int low_deficit;
 +    int high_deficit;
++    level = threshold + guard;
++    for (int c = 0; c < channel_count; c++) begin
++      `AFS_TB_WITHIN(first_issue[c] >= 0, 12 * TICK_PAIR, $sformatf("the first issue of channel %0d", c))
++    end
++    wait_cycles(200);
++
++    // fill at the first issue, and the wait at the threshold alone
++    low_fill = 1000;
++    high_fill = 0;
++    low_deficit = 1000;
++    high_deficit = 0;
++    for (int c = 0; c < channel_count; c++) begin
++      if (first_fill[c] < level) begin
++        error($sformatf("guard %0d: channel %0d first issued at a fill of %0d, below %0d", guard, c, first_fill[c],
++                        level));
++      end
++      if (!held_back[c]) begin
++        error($sformatf("guard %0d: channel %0d never had credit at a fill from %0d to %0d before its first issue",
++                        guard, c, threshold, level - 1));
++      end
++      if (channel_words(c) == start_words[c]) begin
++        error($sformatf("guard %0d: channel %0d gave no sample after its start", guard, c));
++      end
++      low_fill = first_fill[c] < low_fill ? first_fill[c] : low_fill;
++      high_fill = first_fill[c] > high_fill ? first_fill[c] : high_fill;
++      low_deficit = first_deficit[c] < low_deficit ? first_deficit[c] : low_deficit;
++      high_deficit = first_deficit[c] > high_deficit ? first_deficit[c] : high_deficit;
++    end
++    $display("%0.3f ns: %0s, threshold %0d, guard %0d: first issues at fills %0d to %0d with %0d to %0d ticks of credit",
++             $realtime, what, threshold, guard, low_fill, high_fill, low_deficit, high_deficit);
++  endtask
++
++  // Restart both inputs on a new CHANNEL_CONTROL word, refill them to exactly the target and check
++  // that the first issue of every channel waited for threshold + guard.
++  task automatic guard_start(int guard, int rate);
++    int threshold;
 +    threshold = GUARD_LEVEL - guard;
 +
 +    // Stop the audio and every issue first, so that no sample is in flight when the inputs stop.
@@ -193,46 +245,14 @@
 +    end
 +    regs.write(REG_CHANNEL, channel_word(threshold, guard));
 +    expect_reg(REG_CHANNEL, channel_word(threshold, guard), "CHANNEL_CONTROL");
-+    for (int c = 0; c < channel_count; c++) begin
-+      first_issue[c] = -1;
-+      held_back[c] = 0;
-+      words[c] = c < 16 ? sink.count[c] : stored_words[c];
-+    end
++    arm_first_issues();
 +    write_control(control_word(1, 1, 0, 0));
 +    sdi0.burst_left = GUARD_TARGET;
 +    sdi1.burst_left = GUARD_TARGET;
 +    wait_running(2'b11);
 +    sdi0.audio = 1;
 +    sdi1.audio = 1;
-+    for (int c = 0; c < channel_count; c++) begin
-+      `AFS_TB_WITHIN(first_issue[c] >= 0, 12 * TICK_PAIR, $sformatf("the first issue of channel %0d", c))
-+    end
-+    wait_cycles(200);
-+
-+    // fill at the first issue, and the wait at the threshold alone
-+    low_fill = 1000;
-+    high_fill = 0;
-+    low_deficit = 1000;
-+    high_deficit = 0;
-+    for (int c = 0; c < channel_count; c++) begin
-+      if (first_fill[c] < GUARD_LEVEL) begin
-+        error($sformatf("guard %0d: channel %0d first issued at a fill of %0d, below %0d", guard, c, first_fill[c],
-+                        GUARD_LEVEL));
-+      end
-+      if (!held_back[c]) begin
-+        error($sformatf("guard %0d: channel %0d never had credit at a fill from %0d to %0d before its first issue",
-+                        guard, c, threshold, GUARD_LEVEL - 1));
-+      end
-+      if ((c < 16 ? sink.count[c] : stored_words[c]) == words[c]) begin
-+        error($sformatf("guard %0d: channel %0d gave no sample after its start", guard, c));
-+      end
-+      low_fill = first_fill[c] < low_fill ? first_fill[c] : low_fill;
-+      high_fill = first_fill[c] > high_fill ? first_fill[c] : high_fill;
-+      low_deficit = first_deficit[c] < low_deficit ? first_deficit[c] : low_deficit;
-+      high_deficit = first_deficit[c] > high_deficit ? first_deficit[c] : high_deficit;
-+    end
-+    $display("%0.3f ns: %0s Hz, threshold %0d, guard %0d: first issues at fills %0d to %0d with %0d to %0d ticks of credit",
-+             $realtime, rate == 5994 ? "59.94" : "50", threshold, guard, low_fill, high_fill, low_deficit, high_deficit);
++    expect_first_issues(threshold, guard, rate == 5994 ? "59.94 Hz" : "50 Hz");
 +  endtask
 +
 +  // Write CHANNEL_CONTROL on running inputs and check the count of resynchronised live channels.
@@ -314,4 +334,119 @@
 +      end
 +    end
 +    $display("%0.3f ns: every channel issued again, %0d cycles of ready bits checked", $realtime, ready_checked);
++  endtask
++
++  // case: core reset alone in traffic with a guard set, and an access in the first cycle after it
++
++  // Register-port cycles after the end of a core reset, counted at the falling edge of reg_clk as
++  // the reference model sees them: the first in which both synchronizers of rst_n have released,
++  // and the one whose edge takes a request.
++  int port_cycle = -1;
++  int port_open_cycle = -1;
++  int port_take_cycle = -1;
++
++  always @(negedge reg_clk) begin
++    if (!rst_n) begin
++      port_cycle = 0;
++      port_open_cycle = -1;
++      port_take_cycle = -1;
++    end else if (port_cycle >= 0) begin
++      port_cycle++;
++      if (port_open_cycle < 0 && model.port_ready && model.number_reset_stages[1]) begin
++        port_open_cycle = port_cycle;
++      end
++      if (port_take_cycle < 0 && model.port_take) begin
++        port_take_cycle = port_cycle;
++      end
++    end
++  end
++
++  // Assert rst_n alone as a sample issues, so that earlier samples are still in the engine, hold it
++  // for 20 cycles and release it at a falling edge of clk. reg_rst_n stays high.
++  task automatic core_reset_in_traffic(string what);
++    `AFS_TB_WITHIN(model.issue_valid, TICK_PAIR, "an issue")
++    rst_n = 1'b0;
++    $display("%0.3f ns: rst_n low alone %0s, issue of channel %0d, %0d outputs so far", $realtime, what,
++             model.issue_channel, sink.count.sum());
++    control = CONTROL_RESET;
++    wait_cycles(20);
++    rst_n = 1'b1;
++  endtask
++
++  // Access CHANNEL_CONTROL with reg_req raised at the first falling edge of reg_clk after rst_n
++  // rises. The request must wait for both synchronizers of rst_n and be taken at the edge ending
++  // the first cycle in which they have both released.
++  task automatic first_channel_access(bit write, logic [31:0] wdata, output logic [31:0] rdata);
++    bit acked;
++    regs.access(write, REG_CHANNEL, wdata, 400, acked, rdata);
++    if (!acked || regs.last_acks != 1) begin
++      error($sformatf("%0s of CHANNEL_CONTROL in the first cycle after rst_n: %0s, %0d acknowledges",
++                      write ? "write" : "read", acked ? "acknowledged" : "never acknowledged", regs.last_acks));
++    end
++    if (port_open_cycle <= 1 || port_take_cycle != port_open_cycle) begin
++      error($sformatf("request after rst_n taken in port cycle %0d, both synchronizers released in cycle %0d",
++                      port_take_cycle, port_open_cycle));
++    end
++    $display("%0.3f ns: %0s of CHANNEL_CONTROL raised in port cycle 1 after rst_n, taken in cycle %0d, %0d port cycles",
++             $realtime, write ? "write" : "read", port_take_cycle, regs.last_latency);
++  endtask
++
++  // Settings that the core reset cleared, with the table kept in the SRAMs and its word below tap 0
++  // loaded again, then both inputs refilled to exactly the target. The modes are written with
++  // enable low, where they take effect at once and without a fade.
++  task automatic restart_after_core_reset();
++    sdi0.audio = 0;
++    sdi1.audio = 0;
++    regs.write(REG_COEF_ADDR, 32'd0);
++    regs.write(REG_COEF_DATA, coefficients[0]);
++    regs.write(REG_RATE, rate_word(GUARD_TARGET, 8, 20, 2));
++    regs.write(REG_FRAMES, 32'(frame_samples));
++    write_control(control_word(0, 1, 1, 0));
++    `AFS_TB_UNTIL(sdi0.words.size() == 0 && sdi1.words.size() == 0)
++    write_control(control_word(1, 1, 1, 0));
++    sdi0.burst_left = GUARD_TARGET;
++    sdi1.burst_left = GUARD_TARGET;
++    wait_running(2'b11);
++    sdi0.audio = 1;
++    sdi1.audio = 1;
++  endtask
++
++  task automatic run_guard_reset();
++    logic [31:0] rdata;
++    bring_up(1, 1, GUARD_TARGET, 8, 2, 0);
++    level_check = 1;
++
++    // traffic on both direct inputs at a level of 69
++    regs.write(REG_CHANNEL, channel_word(60, 9));
++    expect_reg(REG_CHANNEL, channel_word(60, 9), "CHANNEL_CONTROL before rst_n");
++    start_inputs(0, 200, GUARD_TARGET);
++    wait_running(2'b11);
++    wait_ticks(4);
++
++    // read in the first cycle after a core reset: threshold 64 and guard 0
++    core_reset_in_traffic("with threshold 60 and guard 9");
++    first_channel_access(1'b0, 32'd0, rdata);
++    if (rdata != CHANNEL_RESET) begin
++      error($sformatf("CHANNEL_CONTROL read in the first cycle after rst_n is %h, expected %h", rdata,
++                      CHANNEL_RESET));
++    end else begin
++      $display("%0.3f ns: CHANNEL_CONTROL reads %h, threshold and guard at their reset values", $realtime, rdata);
++    end
++
++    // traffic again at a level of 67
++    regs.write(REG_CHANNEL, channel_word(62, 5));
++    restart_after_core_reset();
++    wait_ticks(4);
++
++    // write in the first cycle after a second core reset, at a level above the target
++    core_reset_in_traffic("with threshold 62 and guard 5");
++    first_channel_access(1'b1, channel_word(GUARD_LEVEL - 11, 11), rdata);
++    expect_reg(REG_CHANNEL, channel_word(GUARD_LEVEL - 11, 11), "CHANNEL_CONTROL written in the first cycle after rst_n");
++
++    // the refilled channels wait for the written threshold + guard
++    arm_first_issues();
++    restart_after_core_reset();
++    expect_first_issues(GUARD_LEVEL - 11, 11, "after rst_n");
++    wait_ticks(2);
++    $display("%0.3f ns: %0d cycles of ready bits checked", $realtime, ready_checked);
 +  endtask
