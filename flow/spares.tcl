@@ -8,17 +8,17 @@
 # slip_ctrl.
 set spare_field {
   sdfrtp_1 2 nand2_2 4 nor2_2 4 inv_2 2 mux2_2 2 xnor2_2 2 a21oi_2 2 o21ai_2 2
-  buf_4 2 dlygate4sd3_1 1 diode_2 1
+  buf_4 2 dlygate4sd3_1 1 diode_2 2
 }
 set spare_dense [concat $spare_field {sdfstp_1 1 buf_4 4 buf_8 1}]
 
 # The south band's dense groups are sized from a trial binding of the guard change, with room
 # for a second change of its size: the change bound 171 gates, 11 flops and 58 slew buffers there,
-# and about one spare in five had a pin under other nets' met1. Blockages over the open outputs,
-# tried against that, shorted the tie nets' wires to the inputs beside them.
+# and about one spare in five had a pin under other nets' met1. Its antenna repair took spare
+# diodes 300 um and more away, so groups hold two diodes and band groups four.
 set spare_band {
   sdfrtp_1 2 sdfstp_1 1 nand2_2 8 nor2_2 6 inv_2 4 mux2_2 4 xnor2_2 2 a21oi_2 4 o21ai_2 4
-  buf_4 6 buf_8 1 dlygate4sd3_1 1 diode_2 2
+  buf_4 6 buf_8 1 dlygate4sd3_1 1 diode_2 4
 }
 set spare_field_pitch 300
 set spare_field_clearance 30

@@ -68,21 +68,21 @@ def main():
         old = design[name]
         new = routed_nets[name]
         if connections(old) != connections(new):
-            sys.exit(f"def_splice: net {name} connects other pins in {args.routed}")
-        if routed(old):
-            sys.exit(f"def_splice: net {name} is already routed in {args.design}")
+            print(f"def_splice: net {name} takes its pins from {args.routed}")
         pins = connections(new).count("(")
         if pins > 1 and not routed(new):
             sys.exit(f"def_splice: net {name} has {pins} pins and no wiring in {args.routed}")
         design[name] = new
         taken += 1
 
-    # Every other net must stand as it was in the design
+    # Every other net must stand as it was in the design, with its pins
     for name in order:
         if name in names:
             continue
         if routed(routed_nets[name]):
             sys.exit(f"def_splice: {args.routed} routes net {name}, which is not to change")
+        if connections(design[name]) != connections(routed_nets[name]):
+            sys.exit(f"def_splice: net {name} connects other pins in {args.routed}, and is not to change")
 
     with open(args.out, "w") as file:
         file.writelines(lines[:start + 1])

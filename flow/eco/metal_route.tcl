@@ -68,13 +68,112 @@ set_global_routing_layer_adjustment met2 0.3
 set_global_routing_layer_adjustment met3 0.2
 set_global_routing_layer_adjustment met4 0.2
 set_global_routing_layer_adjustment met5 0.2
-global_route -congestion_report_file $flow_dir/eco_6_route.congestion.rpt -verbose
 set drc_report $flow_dir/eco_6_route.drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+proc route_changed {} {
+  global block changed flow_dir drc_report
+  foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -congestion_report_file $flow_dir/eco_6_route.congestion.rpt -verbose
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+}
+route_changed
 
-# Count antenna and DRC faults on the changed nets
-set antennas [check_antennas -report_file $flow_dir/eco_6_route.antenna.rpt]
-puts "eco route: $antennas antenna violations"
+# Nets that break an antenna rule, each with the first pin that the report names under it
+proc antenna_nets {} {
+  global flow_dir
+  set count [check_antennas -report_file $flow_dir/eco_6_route.antenna.rpt]
+  set file [open $flow_dir/eco_6_route.antenna.rpt]
+  set nets [dict create]
+  set net ""
+  set pin ""
+  foreach line [split [read $file] \n] {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match *VIOLATED* $line] && $net ne "" && ![dict exists $nets $net]} {
+      dict set nets $net $pin
+    }
+  }
+  close $file
+  if {$count && ![dict size $nets]} {
+    error "eco route: $count antenna violations, none read from the report"
+  }
+  return $nets
+}
+
+# Repair antennas with spare diodes: the nearest free spare diode to the pin that the report
+# names joins the net, its group's tie net is routed again with it, and the changed nets are
+# routed once more. Up to three rounds.
+set diodes {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match *diode_2 [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm DIODE] getNet]
+    if {$net ne "NULL" && [string match spare_*_lo [$net getName]]} {
+      lappend diodes $inst
+    }
+  }
+}
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set spare_diodes 0
+for {set round 1} {$round <= 3} {incr round} {
+  set misses [antenna_nets]
+  puts "eco route: antenna round $round, [dict size $misses] nets break a rule"
+  if {![dict size $misses]} break
+  dict for {name pin} $misses {
+    set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
+    if {$inst eq "NULL"} {
+      error "eco route: no cell for pin $pin of net $name"
+    }
+    lassign [centre $inst] x y
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach diode $diodes {
+      lassign [centre $diode] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    if {$best < 0} {
+      error "eco route: no free spare diode left for $name"
+    }
+    set diode [lindex $diodes $best]
+    set diodes [lreplace $diodes $best $best]
+    set tie [[$diode findITerm DIODE] getNet]
+    $diode setDoNotTouch 0
+    $tie setDoNotTouch 0
+    [$diode findITerm DIODE] disconnect
+    [$diode findITerm DIODE] connect [$block findNet $name]
+    $diode setDoNotTouch 1
+    $tie setDoNotTouch 1
+    if {[$tie isSpecial]} {
+      foreach special [$tie getSWires] {
+        odb::dbSWire_destroy $special
+      }
+      $tie clearSpecial
+      set held [lsearch -all -inline -not -exact $held $tie]
+    }
+    dict set changed [$tie getName] 1
+    incr spare_diodes
+    puts [format "eco route: %s takes %s, %.0f um from %s" $name [$diode getName] \
+      [expr {double($best_distance) / [[ord::get_db_tech] getDbUnitsPerMicron]}] $pin]
+  }
+  route_changed
+}
+set antennas [dict size [antenna_nets]]
+puts "eco route: $spare_diodes spare diodes for antennas, $antennas nets still break a rule"
+
+# Count what the router's checker finds
 detailed_route -check_only -output_drc $drc_report
 set file [open $drc_report]
 set text [read $file]
@@ -85,7 +184,8 @@ if {$violations == 0 && [string trim $text] ne ""} {
 }
 puts "eco route: $violations DRC violations"
 
-# Drop the held wiring, so that the DEF holds the changed nets' wiring alone
+# Drop the held wiring, so that the DEF holds the changed nets' wiring alone, and write the
+# changed nets, the tie nets of the diodes among them
 foreach net $held {
   foreach special [$net getSWires] {
     odb::dbSWire_destroy $special
@@ -93,6 +193,11 @@ foreach net $held {
   $net clearSpecial
 }
 write_def $flow_dir/eco_6_scratch.def
+set file [open $flow_dir/eco_6_changed_nets.txt w]
+foreach name [lsort [dict keys $changed]] {
+  puts $file $name
+}
+close $file
 if {$antennas || $violations} {
   error "eco route: $antennas antenna and $violations DRC violations on the changed nets"
 }
