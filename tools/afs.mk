@@ -373,7 +373,7 @@ eco-map-check: $(ECO_FLOW_DIR)/patch_cone.v $(ECO_MAP_CANDIDATE) $(ECO_FLOW_DIR)
 # net's wiring, their wiring spliced into the bound design, then the final views. ECO_STYLE=cells
 # builds the all-layer revision of release 1.1 instead, with new cells.
 ECO_STYLE ?= metal
-ECO_COMPARE_OPTIONS := $(if $(filter metal,$(ECO_STYLE)),--metal-only --changed-nets $(ECO_FLOW_DIR)/eco_changed_nets.txt)
+ECO_COMPARE_OPTIONS := $(if $(filter metal,$(ECO_STYLE)),--metal-only --changed-nets $(ECO_FLOW_DIR)/eco_6_changed_nets.txt)
 eco: $(ECO_FLOW_DIR)/08_final.odb
 ifeq ($(ECO_STYLE),metal)
 $(ECO_FLOW_DIR)/eco_5_bind.inputs: $(ECO_FLOW_DIR)/patch_mapped.txt $(FLOW_DIR)/08_final.odb flow/eco/bind.tcl $(FLOW_SETUP) FORCE
@@ -386,7 +386,7 @@ $(ECO_FLOW_DIR)/eco_6_scratch.def: $(ECO_FLOW_DIR)/eco_5_bind.odb flow/eco/metal
 	@grep -E '^eco route:' $(ECO_FLOW_DIR)/eco_route.log
 $(ECO_FLOW_DIR)/eco_6_route.def: $(ECO_FLOW_DIR)/eco_6_scratch.def scripts/def_splice.py
 	$(call logged,$(PYTHON) scripts/def_splice.py --design $(ECO_FLOW_DIR)/eco_5_bind.def --routed $< \
-	  --nets $(ECO_FLOW_DIR)/eco_changed_nets.txt --out $@,$(ECO_FLOW_DIR)/eco_splice.log)
+	  --nets $(ECO_FLOW_DIR)/eco_6_changed_nets.txt --out $@,$(ECO_FLOW_DIR)/eco_splice.log)
 	@tail -1 $(ECO_FLOW_DIR)/eco_splice.log
 $(ECO_FLOW_DIR)/eco_6_route.odb: $(ECO_FLOW_DIR)/eco_6_route.def flow/eco/metal_import.tcl
 	$(call logged,$(LAYPNR) -exit flow/eco/metal_import.tcl,$(ECO_FLOW_DIR)/eco_import.log)
@@ -489,6 +489,18 @@ margin-report: $(FLOW_DIR)/08_final.odb
 	$(call checked,$(LAYPNR) -exit scripts/margin_report.tcl,$(FLOW_DIR)/08_final.margins.log)
 margin-report-eco: $(ECO_FLOW_DIR)/08_final.odb
 	$(call checked,STAGE_DIR=$(ECO_FLOW_DIR) $(LAYPNR) -exit scripts/margin_report.tcl,$(ECO_FLOW_DIR)/08_final.margins.log)
+
+# Worst setup path at ss that the ECO left untouched, in the ECO and in the base
+.PHONY: eco-untouched
+eco-untouched: $(ECO_FLOW_DIR)/08_final.odb $(FLOW_DIR)/08_final.odb scripts/untouched_paths.tcl
+	$(call checked,STAGE_DIR=$(ECO_FLOW_DIR) CHANGED_NETS=$(ECO_FLOW_DIR)/eco_6_changed_nets.txt \
+	  UNTOUCHED_RESULT=$(ECO_FLOW_DIR)/eco_untouched.txt $(LAYPNR) -exit scripts/untouched_paths.tcl,$(ECO_FLOW_DIR)/eco_untouched.log)
+	$(call checked,UNTOUCHED_RESULT=$(ECO_FLOW_DIR)/eco_untouched.txt $(LAYPNR) -exit scripts/untouched_paths.tcl,$(ECO_FLOW_DIR)/eco_untouched_base.log)
+
+# Table of the spare cells for the integration notes, from the base's final layout
+.PHONY: spare-table
+spare-table: $(FLOW_DIR)/08_final.odb scripts/spare_table.tcl
+	$(call checked,SPARE_TABLE=doc/spare_cells.rst $(LAYPNR) -exit scripts/spare_table.tcl,$(FLOW_DIR)/spare_table.log)
 
 # Hand-off rules of both revisions, once the ECO's folders are known
 $(eval $(call handoff_rules,afs,$(FLOW_DIR)))
