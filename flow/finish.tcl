@@ -5,14 +5,6 @@ set ::clock_tree_built 1
 load_stage 07_route
 propagate_clocks
 
-# Take out the blockages over the spare outputs
-set spare_blockages 0
-foreach obstruction [[ord::get_db_block] getObstructions] {
-  odb::dbObstruction_destroy $obstruction
-  incr spare_blockages
-}
-puts "finish: $spare_blockages blockages over spare outputs taken out"
-
 # Fill the gaps in the rows
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 check_placement

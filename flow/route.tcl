@@ -5,52 +5,6 @@ set ::clock_tree_built 1
 load_stage 06_grt
 propagate_clocks
 
-# Keep a met1 landing free on the open output of each spare gate: a small blockage over the
-# middle of the pin's largest li1 shape. A later metal-only change routes to these outputs while
-# every other net's wiring is held, and in a trial one spare in five had its pins under other
-# nets' met1. A blockage over the pin's whole box shorted the tie nets to the inputs beside it.
-# Finishing takes the blockages out again.
-set block [ord::get_db_block]
-set met1 [[ord::get_db_tech] findLayer met1]
-set half [expr {round(0.17 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-set spare_blockages 0
-foreach inst [$block getInsts] {
-  if {![string match spare_* [$inst getName]] || ![$inst isDoNotTouch]} continue
-  set master [$inst getMaster]
-  lassign [$inst getLocation] origin_x origin_y
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] ne "NULL"} continue
-    set largest {}
-    set largest_area -1
-    foreach mpin [[$iterm getMTerm] getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "li1"} continue
-        set area [expr {[$box getDX] * [$box getDY]}]
-        if {$area > $largest_area} {
-          set largest_area $area
-          set largest [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-        }
-      }
-    }
-    if {![llength $largest]} {
-      error "route: no li1 shape on [$inst getName]/[[$iterm getMTerm] getName]"
-    }
-    lassign $largest x y
-    switch [$inst getOrient] {
-      R0 { }
-      MX { set y [expr {[$master getHeight] - $y}] }
-      R180 { set x [expr {[$master getWidth] - $x}]; set y [expr {[$master getHeight] - $y}] }
-      MY { set x [expr {[$master getWidth] - $x}] }
-      default { error "route: [$inst getName] stands in orientation [$inst getOrient]" }
-    }
-    set x [expr {$origin_x + $x}]
-    set y [expr {$origin_y + $y}]
-    odb::dbObstruction_create $block $met1 [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
-    incr spare_blockages
-  }
-}
-puts "route: met1 landings kept on $spare_blockages spare outputs"
-
 # Route in detail, curing antenna violations on the way
 detailed_route -output_drc $flow_dir/07_route.drc.rpt -droute_end_iter 64 -verbose 1
 

@@ -14,8 +14,10 @@ set spare_dense [concat $spare_field {sdfstp_1 1 buf_4 4 buf_8 1}]
 
 # The south band's dense groups are sized from a trial binding of the guard change, with room
 # for a second change of its size: the change bound 171 gates, 11 flops and 58 slew buffers there,
-# and about one spare in five had a pin under other nets' met1. Its antenna repair took spare
-# diodes 300 um and more away, so groups hold two diodes and band groups four.
+# and about one spare in five had a pin under other nets' met1, which the base leaves free: a met1
+# blockage over an open output, even a small one in the pin's middle, broke the spacing of the
+# tie nets at the inputs beside it. The trial's antenna repair took spare diodes 300 um and more
+# away, so groups hold two diodes and band groups four.
 set spare_band {
   sdfrtp_1 2 sdfstp_1 1 nand2_2 8 nor2_2 6 inv_2 4 mux2_2 4 xnor2_2 2 a21oi_2 4 o21ai_2 4
   buf_4 6 buf_8 1 dlygate4sd3_1 1 diode_2 4

@@ -591,7 +591,7 @@ proc take_spare {master x y} {
 
 # Free spare buffer that splits the way from a driver to its loads most evenly, with the least
 # detour; a buf_8 where it stands as well placed as the best buf_4. Nothing further than the
-# loads themselves is taken.
+# loads themselves is taken, nor a buffer off the way by more than a quarter of it and 30 um.
 proc splitting_buffer {dx dy x y} {
   global free
   set direct [expr {abs($x - $dx) + abs($y - $dy)}]
@@ -602,8 +602,9 @@ proc splitting_buffer {dx dy x y} {
       lassign $spare inst sx sy
       set first [expr {abs($sx - $dx) + abs($sy - $dy)}]
       set second [expr {abs($x - $sx) + abs($y - $sy)}]
-      set cost [expr {max($first, $second) + ($first + $second - $direct)}]
-      if {$first < $direct && (![llength $best] || $cost < [lindex $best 2])} {
+      set detour [expr {$first + $second - $direct}]
+      set cost [expr {max($first, $second) + $detour}]
+      if {$first < $direct && $detour <= $direct / 4 + 30000 && (![llength $best] || $cost < [lindex $best 2])} {
         set best [list $master $index $cost]
       }
       incr index

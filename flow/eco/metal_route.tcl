@@ -78,7 +78,7 @@ proc route_changed {} {
     }
   }
   global_route -congestion_report_file $flow_dir/eco_6_route.congestion.rpt -verbose
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1 -bridge_antennas
 }
 route_changed
 
@@ -105,9 +105,10 @@ proc antenna_nets {} {
   return $nets
 }
 
-# Repair antennas with spare diodes: the nearest free spare diode to the pin that the report
-# names joins the net, its group's tie net is routed again with it, and the changed nets are
-# routed once more. Up to three rounds.
+# The router cures antennas with metal bridges alone, since repeaters would be new cells. Repair
+# what is left with spare diodes: the nearest free spare diode within 100 um of the pin that the
+# report names joins the net, its group's tie net is routed again with it, and the changed nets
+# are routed once more. Up to three rounds. A diode further away adds wire of its own.
 set diodes {}
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]] && [string match *diode_2 [[$inst getMaster] getName]]} {
@@ -144,8 +145,9 @@ for {set round 1} {$round <= 3} {incr round} {
       }
       incr index
     }
-    if {$best < 0} {
-      error "eco route: no free spare diode left for $name"
+    if {$best < 0 || $best_distance > 100 * [[ord::get_db_tech] getDbUnitsPerMicron]} {
+      puts "eco route: $name has no free spare diode within 100 um of $pin"
+      continue
     }
     set diode [lindex $diodes $best]
     set diodes [lreplace $diodes $best $best]
