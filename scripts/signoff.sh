@@ -159,9 +159,11 @@ if [ "$eco_layout" = PASS ]; then
   run_step eco-compare "$MAKE" --no-print-directory eco-compare
   run_step eco-verify "$MAKE" --no-print-directory eco-verify
   run_step eco-equiv "$MAKE" --no-print-directory equiv-eco
+  run_step eco-untouched "$MAKE" --no-print-directory eco-untouched
+  run_step gds-compare "$MAKE" --no-print-directory gds-compare
 else
   for name in eco-scan-flush eco-xcheck-netlist eco-clock-report eco-margins eco-floorplan-check eco-compare eco-verify \
-    eco-equiv; do
+    eco-equiv eco-untouched gds-compare; do
     record "$name" FAIL "not run, the ECO did not reach GDS"
   done
 fi

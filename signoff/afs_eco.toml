@@ -7,13 +7,15 @@ synth = "build/eco/synth/afs.v"
 def = "build/eco/flow/08_final.def"
 gds = "build/eco/flow/afs.gds"
 
-# The ECO is a script on the base's final layout, which keeps its ports, pins, outline and
-# clock tree. The new flops join existing leaf clock nets, so the tree gains sinks and no cell.
+# The ECO binds spare cells of the base by a change of metal and vias alone, so the base's cells,
+# their places, the fill and li1 stay as they were, with its ports, pins, outline and clock tree.
+# The bound spare flops were clock tree sinks in the base already.
 [frozen]
 start = "build/flow/08_final.def"
-keep = ["ports", "pins", "outline", "clock_tree"]
+keep = ["ports", "pins", "outline", "clock_tree", "base_layers"]
+layers = ["li1"]
 except = ["u_csr.guard*", "u_csr.programmed_threshold*"]
-reason = "the guard field (u_csr.guard, four flops) and the threshold as written (u_csr.programmed_threshold, seven flops), which CHANNEL_CONTROL reads back while u_csr.threshold now holds the guarded sum, are new registers of the ECO, each connected to the leaf clock net of its nearest flop on the same clock"
+reason = "the guard field (u_csr.guard, four flops) and the threshold as written (u_csr.programmed_threshold, seven flops) are spare flops of the base, each bound to its register and renamed to it, which changes no mask; the project's ECO compare shows each at its base place with its base master"
 
 # At most 250 cells added or moved
 [[goal]]

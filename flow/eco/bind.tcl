@@ -187,10 +187,20 @@ proc pins_reachable {inst} {
   }
   return 1
 }
+set avoided [dict create]
+if {[file exists $flow_dir/eco_avoid.txt]} {
+  set file [open $flow_dir/eco_avoid.txt]
+  foreach name [split [string trim [read $file]] \n] {
+    dict set avoided $name 1
+  }
+  close $file
+  puts "eco: [dict size $avoided] spares left out where an earlier attempt's route did not close"
+}
 set shut 0
 dict for {master list} $free {
   set open {}
   foreach spare $list {
+    if {[dict exists $avoided [[lindex $spare 0] getName]]} continue
     if {[pins_reachable [lindex $spare 0]]} {
       lappend open $spare
     } else {

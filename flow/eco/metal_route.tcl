@@ -79,8 +79,67 @@ proc route_changed {} {
   }
   global_route -congestion_report_file $flow_dir/eco_6_route.congestion.rpt -verbose
   detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1 -bridge_antennas
+
+
+  # Go on from the wires once if violations are left, since a further call may close the route
+  if {[drc_count] > 0} {
+    puts "eco route: detailed route again"
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1 -bridge_antennas -or_seed 1
+  }
+}
+
+# Violations that the router's checker finds
+proc drc_count {} {
+  global drc_report
+  detailed_route -check_only -output_drc $drc_report
+  set file [open $drc_report]
+  set text [read $file]
+  close $file
+  set violations [regexp -all -line {^\s*violation type} $text]
+  if {$violations == 0 && [string trim $text] ne ""} {
+    error "eco route: $drc_report holds no violation that this script can read"
+  }
+  return $violations
 }
 route_changed
+
+# Where the route does not close, the spares under the violations are written out, so that the
+# binding leaves them out in its next attempt. Their pins crowd under held wiring.
+proc avoid_crowded {} {
+  global block flow_dir drc_report
+  set file [open $drc_report]
+  set text [read $file]
+  close $file
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set names {}
+  foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    set x1 [expr {round(($x1 - 1) * $dbu)}]
+    set y1 [expr {round(($y1 - 1) * $dbu)}]
+    set x2 [expr {round(($x2 + 1) * $dbu)}]
+    set y2 [expr {round(($y2 + 1) * $dbu)}]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMax] < $x1 || [$box xMin] > $x2 || [$box yMax] < $y1 || [$box yMin] > $y2} continue
+      if {[string match spare_* [$inst getName]] && ![string match *_tie [$inst getName]]} {
+        lappend names [$inst getName]
+      }
+    }
+  }
+  set file [open $flow_dir/eco_avoid.txt a]
+  foreach name [lsort -unique $names] {
+    puts $file $name
+  }
+  close $file
+  return [llength [lsort -unique $names]]
+}
+set violations [drc_count]
+if {$violations} {
+  set avoided [avoid_crowded]
+  if {$avoided} {
+    error "eco route: $violations DRC violations left, $avoided spares under them written to $flow_dir/eco_avoid.txt"
+  }
+  error "eco route: $violations DRC violations left, with no spare under them"
+}
 
 # Nets that break an antenna rule, each with the first pin that the report names under it
 proc antenna_nets {} {
@@ -108,7 +167,7 @@ proc antenna_nets {} {
 # The router cures antennas with metal bridges alone, since repeaters would be new cells. Repair
 # what is left with spare diodes: the nearest free spare diode within 100 um of the pin that the
 # report names joins the net, its group's tie net is routed again with it, and the changed nets
-# are routed once more. Up to three rounds. A diode further away adds wire of its own.
+# are routed once more. Up to two rounds. A diode further away adds wire of its own.
 set diodes {}
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]] && [string match *diode_2 [[$inst getMaster] getName]]} {
@@ -123,7 +182,7 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 set spare_diodes 0
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 2} {incr round} {
   set misses [antenna_nets]
   puts "eco route: antenna round $round, [dict size $misses] nets break a rule"
   if {![dict size $misses]} break
@@ -172,18 +231,15 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   route_changed
 }
+
+# Bridge what is left on the detailed routes by a change of layer, then route once more
+if {[dict size [antenna_nets]]} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only -ratio_margin 10
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1 -bridge_antennas
+}
 set antennas [dict size [antenna_nets]]
 puts "eco route: $spare_diodes spare diodes for antennas, $antennas nets still break a rule"
-
-# Count what the router's checker finds
-detailed_route -check_only -output_drc $drc_report
-set file [open $drc_report]
-set text [read $file]
-close $file
-set violations [regexp -all -line {^\s*violation type} $text]
-if {$violations == 0 && [string trim $text] ne ""} {
-  error "eco route: $drc_report holds no violation that this script can read"
-}
+set violations [drc_count]
 puts "eco route: $violations DRC violations"
 
 # Drop the held wiring, so that the DEF holds the changed nets' wiring alone, and write the
