@@ -378,12 +378,20 @@ eco: $(ECO_FLOW_DIR)/08_final.odb
 ifeq ($(ECO_STYLE),metal)
 $(ECO_FLOW_DIR)/eco_5_bind.inputs: $(ECO_FLOW_DIR)/patch_mapped.txt $(FLOW_DIR)/08_final.odb flow/eco/bind.tcl $(FLOW_SETUP) FORCE
 	$(call stamp,$(LAYPNR))
-$(ECO_FLOW_DIR)/eco_5_bind.odb: $(ECO_FLOW_DIR)/eco_5_bind.inputs
-	$(call logged,$(LAYPNR) -exit flow/eco/bind.tcl,$(ECO_FLOW_DIR)/eco_bind.log)
-	@grep -E '^eco: .*(spares bound|cells added|touched|spare buffers)' $(ECO_FLOW_DIR)/eco_bind.log
-$(ECO_FLOW_DIR)/eco_6_scratch.def: $(ECO_FLOW_DIR)/eco_5_bind.odb flow/eco/metal_route.tcl
-	$(call logged,$(LAYPNR) -exit flow/eco/metal_route.tcl,$(ECO_FLOW_DIR)/eco_route.log)
-	@grep -E '^eco route:' $(ECO_FLOW_DIR)/eco_route.log
+# Binding and the route of the changed nets go together, up to three attempts: where the route
+# does not close, the next binding leaves out the spares under its violations.
+$(ECO_FLOW_DIR)/eco_6_scratch.def: $(ECO_FLOW_DIR)/eco_5_bind.inputs flow/eco/metal_route.tcl
+	@rm -f $(ECO_FLOW_DIR)/eco_avoid.txt
+	@for attempt in 1 2 3; do \
+	  echo "eco: binding and routing, attempt $$attempt"; \
+	  $(LAYPNR) -exit flow/eco/bind.tcl > $(ECO_FLOW_DIR)/eco_bind.log 2>&1 || { tail -30 $(ECO_FLOW_DIR)/eco_bind.log; exit 1; }; \
+	  grep -E '^eco: .*(spares bound|cells added|touched|spare buffers|left out)' $(ECO_FLOW_DIR)/eco_bind.log; \
+	  if $(LAYPNR) -exit flow/eco/metal_route.tcl > $(ECO_FLOW_DIR)/eco_route.log 2>&1; then \
+	    grep -E '^eco route: [0-9]|round' $(ECO_FLOW_DIR)/eco_route.log; exit 0; fi; \
+	  grep -E '^eco route: [0-9]|round|Error' $(ECO_FLOW_DIR)/eco_route.log; \
+	  grep -q 'written to' $(ECO_FLOW_DIR)/eco_route.log || exit 1; \
+	done; exit 1
+$(ECO_FLOW_DIR)/eco_5_bind.odb: $(ECO_FLOW_DIR)/eco_6_scratch.def
 $(ECO_FLOW_DIR)/eco_6_route.def: $(ECO_FLOW_DIR)/eco_6_scratch.def scripts/def_splice.py
 	$(call logged,$(PYTHON) scripts/def_splice.py --design $(ECO_FLOW_DIR)/eco_5_bind.def --routed $< \
 	  --nets $(ECO_FLOW_DIR)/eco_6_changed_nets.txt --out $@,$(ECO_FLOW_DIR)/eco_splice.log)
