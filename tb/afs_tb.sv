@@ -1854,6 +1854,7 @@ module afs_tb;
 
 `include "afs_tb_stale.sv"
 `include "afs_tb_mutants.sv"
+`include "afs_tb_split.sv"
 
   // Mode changes while both inputs play with crossfades, and playback starts after a switch.
   task automatic run_mode();
@@ -1992,6 +1993,7 @@ module afs_tb;
       "backpressure": run_backpressure();
       "stale_table": run_stale_table();
       "restarts": run_restarts();
+      "split_restart": run_split_restart();
       "aging": run_aging();
       "mode": run_mode();
       "review": run_review();

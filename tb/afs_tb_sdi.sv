@@ -26,6 +26,13 @@ module afs_tb_sdi #(
   bit hold_frames = 0;
   int quick_frames = 0;
 
+  // samples whose packets are not sent, and a sample whose group-1 packet waits at the head of the
+  // link until hold_sample is set back to -1
+  int hole_from = -1;
+  int hole_length = 0;
+  int hold_sample = -1;
+  bit held = 0;
+
   // line timing in 1/256 cycle
   longint now = 0;
   longint next_line = 0;
@@ -33,8 +40,8 @@ module afs_tb_sdi #(
   int line = 0;
   longint next_frame = 0;
 
-  // stream state
-  logic [11:0] words [$];
+  // stream state, with the first word of the held packet marked in bit 12
+  logic [12:0] words [$];
   int sample_number = 0;
   int burst_left = 0;
   logic [7:0] block_number [4];
@@ -168,6 +175,7 @@ module afs_tb_sdi #(
     bit sent;
     bit good;
     bit fixed;
+    bit in_hole;
 
     // header
     w[0] = 10'h000;
@@ -200,7 +208,8 @@ module afs_tb_sdi #(
 
     // apply a queued fault
     kind = -1;
-    for (int f = 0; f < fault_group.size(); f++) begin
+    in_hole = hole_from >= 0 && n >= hole_from && n < hole_from + hole_length;
+    for (int f = 0; f < fault_group.size() && !in_hole; f++) begin
       if (fault_group[f] == group) begin
         kind = int'(fault_kind[f]);
         word = fault_word[f];
@@ -279,6 +288,10 @@ module afs_tb_sdi #(
       end
       default: ;
     endcase
+    if (in_hole) begin
+      sent = 0;
+      good = 0;
+    end
     if (fixed) begin
       corrected++;
     end
@@ -287,7 +300,7 @@ module afs_tb_sdi #(
     // queue the words, marking the CS of a good group-1 packet
     if (sent) begin
       for (int i = 0; i < 31; i++) begin
-        words.push_back({i == 30 && good && group == 1, 1'b0, w[i]});
+        words.push_back({i == 0 && group == 1 && n == hold_sample, i == 30 && good && group == 1, 1'b0, w[i]});
       end
     end
   endfunction
@@ -321,8 +334,12 @@ module afs_tb_sdi #(
     line = (line + 1) % (frame_samples / 2);
   endfunction
 
+  function automatic bit at_hold(int position);
+    return hold_sample >= 0 && words.size() > position && words[position][12];
+  endfunction
+
   function automatic logic [9:0] next_word();
-    logic [11:0] word;
+    logic [12:0] word;
     if (words.size() == 0) begin
       return 10'h200;
     end
@@ -374,9 +391,10 @@ module afs_tb_sdi #(
     end else if (burst_left < 0) begin
       burst_left = 0;
     end
-    if (active && !(gaps && $urandom_range(15) == 0)) begin
+    held = active && at_hold(0);
+    if (active && !held && !(gaps && $urandom_range(15) == 0)) begin
       first = next_word();
-      second = next_word();
+      second = at_hold(0) ? 10'h200 : next_word();
       data <= {10'h040, second, 10'h040, first};
       valid <= 1'b1;
     end else begin
