@@ -24,10 +24,14 @@
   int split_unwritten [SPLIT_CASES];
   int split_outputs [SPLIT_CASES];
   string split_first_read [SPLIT_CASES];
+  string split_setup [SPLIT_CASES];
 
-  // issues of input 0 per channel, and the counts at the last restart
+  // issues of input 0 per channel, the counts at the last restart, and the frame tags of the
+  // sample that channel 0 issued last and of the one that it will issue next
   int split_issued [16];
   int split_at_restart [16];
+  logic [7:0] split_tag_now;
+  logic [7:0] split_tag_next;
   bit split_armed = 0;
   longint split_restart_at = -1;
 
@@ -45,6 +49,7 @@
   int split_outside = 0;
   int split_run_on = 0;
   int split_run_on_outputs = 0;
+  int split_stray_outputs = 0;
   int split_marked [$];
   bit split_trace = $test$plusargs("split_trace");
 
@@ -76,9 +81,21 @@
                      split_place_name(split_place[c]));
   endfunction
 
+  // Read the frame tag of the middle tap (tap 32) of channel 0 at a position from the model's delay
+  // line, so that a case knows the frame of a sample at its issue, before the sample is written.
+  function automatic logic [7:0] split_middle_tag(logic [36:0] position);
+    int n;
+    n = int'(position[36:21]) + 32;
+    return model.dline_memory[(8 / afs_pkg::LANES) * (n % afs_pkg::LANES)][(n % 128) / afs_pkg::LANES][31:24];
+  endfunction
+
   always @(posedge clk) begin
     if (model.issue_valid && model.issue_channel < 5'd16) begin
       split_issued[model.issue_channel[3:0]]++;
+    end
+    if (model.issue_valid && model.issue_channel == 5'd0) begin
+      split_tag_now = split_middle_tag(model.position[0]);
+      split_tag_next = split_middle_tag(model.position[0] + 37'(model.step[0]));
     end
 
     // The restart takes effect at the end of the cycle in which the input is not live, and an
@@ -111,6 +128,7 @@
         error($sformatf("%0s: channel %0d output %0d, the store's answer for a word never written",
                         split_name(split_marked[0]), emb_channel, $signed(emb_data[31:8])));
       end else begin
+        split_stray_outputs++;
         error($sformatf("channel %0d output %0d, the store's answer for a word never written", emb_channel,
                         $signed(emb_data[31:8])));
       end
@@ -161,6 +179,21 @@
     `AFS_TB_WITHIN(split_issued[channel] > count, 12 * TICK_PAIR, what)
   endtask
 
+  // Note a case whose setup missed its plan. The bench prints only its first 20 errors, so the
+  // judgement of each case repeats it.
+  function automatic void split_setup_error(int c, string message);
+    split_setup[c] = message;
+    error($sformatf("%0s: %0s", split_name(c), message));
+  endfunction
+
+  function automatic bit split_aimed(int place, int index, int aimed, logic [7:0] frame);
+    case (place)
+      SPLIT_BEFORE: return split_tag_now == frame && split_tag_next != frame;
+      SPLIT_AFTER: return split_tag_now != frame;
+      default: return index == aimed;
+    endcase
+  endfunction
+
   // case: a gap of two or more packets with channels 0 to split-1 of a sample issued and the rest not
 
   task automatic split_case(int c, ref logic [7:0] fresh);
@@ -197,13 +230,18 @@
     sdi0.hole_length = split_gap[c];
     sdi0.hold_sample = sdi0.sample_number + split_gap[c];
     `AFS_TB_WITHIN(sdi0.held, (split_gap[c] + 4) * TICK_PAIR / 2, $sformatf("%0s: the restarting packet", split_name(c)))
-    if (split_issued[0] - base >= aimed) begin
-      error($sformatf("%0s: the restarting packet was held only after channel 0 issued index %0d", split_name(c),
-                      split_issued[0] - base));
-    end
 
-    // release it after channel 0 issues the aimed sample and channels up to split-1 follow
-    split_wait_issue(0, base + aimed - 1, $sformatf("%0s: the aimed sample of channel 0", split_name(c)));
+    // Release it after channel 0 issues the aimed sample and channels up to split-1 follow. Just
+    // before a boundary the aimed sample is the last of the frame, and just after it the first of
+    // the next, whatever the frame's length.
+    do begin
+      split_wait_issue(0, split_issued[0], $sformatf("%0s: the aimed sample of channel 0", split_name(c)));
+      if (split_issued[0] - base > aimed + 4) begin
+        split_setup_error(c, $sformatf("channel 0 issued index %0d of frame %0d without the aimed sample",
+                                       split_issued[0] - base, frame));
+        break;
+      end
+    end while (!split_aimed(split_place[c], split_issued[0] - base, aimed, frame));
     reference = split_issued[(split_at[c] + 15) % 16];
     if (split_at[c] != 1) begin
       split_wait_issue((split_at[c] + 15) % 16, reference, $sformatf("%0s: the issue of channel %0d", split_name(c),
@@ -229,8 +267,8 @@
       end
     end
     if (ahead > 0 || (behind > 0 && behind != 16 - split) || split != split_at[c] || broken("split_at")) begin
-      error($sformatf("%0s: at the restart %0d channels stood behind channel 0 from channel %0d and %0d ahead",
-                      split_name(c), behind, split, ahead));
+      split_setup_error(c, $sformatf("at the restart %0d channels stood behind channel 0 from channel %0d and %0d ahead",
+                                     behind, split, ahead));
     end
 
     // channel 0's last word before the restart and its first after it
@@ -264,8 +302,8 @@
       place = SPLIT_BEFORE;
     end
     if (place != split_place[c] || broken("split_place")) begin
-      error($sformatf("%0s: the restart came after index %0d of frame %0d, the case's frame being %0d", split_name(c),
-                      split_index[c], split_frame[c], frame));
+      split_setup_error(c, $sformatf("the restart came after index %0d of frame %0d, the case's frame being %0d",
+                                     split_index[c], split_frame[c], frame));
     end
     $display("%0.3f ns: %0s: restart in cycle %0d after index %0d of frame %0d, channel 0 went on at index %0d of frame %0d",
              $realtime, split_name(c), split_restart_cycle[c], split_index[c], split_frame[c], split_next_index[c],
@@ -287,8 +325,11 @@
       short += split_written[frame][ch] < first ? 1 : 0;
     end
     if (split_read_most[frame] < least - 1 || broken("split_reads")) begin
-      error($sformatf("%0s: playback read frame %0d only up to index %0d, which holds %0d to %0d words a channel, so the case was not exercised",
-                      split_name(c), frame, split_read_most[frame], least, first));
+      split_setup_error(c, $sformatf("playback read frame %0d only up to index %0d, which holds %0d to %0d words a channel, so the case was not exercised",
+                                     frame, split_read_most[frame], least, first));
+    end
+    if (split_setup[c] != "") begin
+      $display("%0.3f ns: %0s SETUP FAILED: %0s", $realtime, split_name(c), split_setup[c]);
     end
     if (split_unwritten[c] > 0) begin
       $display("%0.3f ns: %0s FAILED: frame %0d holds %0d words of channel 0 and %0d channels hold fewer (least %0d); %0d reads and %0d outputs of unwritten words, first %0s",
@@ -304,6 +345,7 @@
     logic [7:0] fresh;
     logic [7:0] last;
     int failed;
+    int missed;
     int cases;
     cases = SPLIT_CASES;
     void'($value$plusargs("split_cases=%d", cases));
@@ -329,6 +371,7 @@
       split_unwritten[c] = 0;
       split_outputs[c] = 0;
       split_first_read[c] = "";
+      split_setup[c] = "";
     end
     fresh = store.last_tag[0] + 8'd1;
     for (int c = 0; c < cases; c++) begin
@@ -341,17 +384,19 @@
     wait_ticks(4);
     split_watch = 0;
     failed = 0;
+    missed = 0;
     for (int c = 0; c < cases; c++) begin
       split_judge(c);
       failed += split_unwritten[c] > 0 ? 1 : 0;
+      missed += split_setup[c] != "" ? 1 : 0;
     end
     if (play.sets_checked[0] < 200 * cases) begin
       error($sformatf("only %0d read sets of input 0 were checked", play.sets_checked[0]));
     end
     $display("%0.3f ns: %0d read sets and %0d requests of input 0 matched the playback reference", $realtime,
              play.sets_checked[0], play.requests_checked);
-    $display("%0.3f ns: %0d reads ran on past the end of a frame whose next frame was not yet in the window (%0d outputs)",
-             $realtime, split_run_on, split_run_on_outputs);
-    $display("%0.3f ns: %0d of %0d cases read words never written within their frame, %0d such reads outside the cases",
-             $realtime, failed, cases, split_outside);
+    $display("%0.3f ns: %0d reads ran on past the end of a frame whose next frame was not yet in the window (%0d outputs), %0d other outputs of unwritten words",
+             $realtime, split_run_on, split_run_on_outputs, split_stray_outputs);
+    $display("%0.3f ns: %0d of %0d cases read words never written within their frame, %0d such reads outside the cases, %0d cases missed their setup",
+             $realtime, failed, cases, split_outside, missed);
   endtask
