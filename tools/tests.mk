@@ -82,3 +82,19 @@ stale-table:
 	  last="$$(grep -v '^poppy: ' $(UNIT_DIR)/stale_table.log | tail -1)"; \
 	  [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || { echo "stale-table: BENCH FAIL, exit $$status"; exit 1; }
 	@echo "stale-table: BENCH PASS"
+
+# Top-level run of restarts after a gap of two or more packets while the 16 channels of input 0
+# stand one issue apart: 48 cases, about 20 M cycles. It fails on release 1.1 and is listed in
+# signoff/pending, so make signoff runs it and make test leaves it out. The SRAM model's access
+# lines are left out of the log, which would otherwise pass 4 GB.
+.PHONY: split-restart
+split-restart:
+	@mkdir -p $(UNIT_DIR)
+	@echo "split-restart: tb/afs_tb_split.sv, 48 cases, about 20 M cycles"
+	@$(GATE_SIM) -I tb $(RTL_ORDERED) $(STALE_BENCH) --top afs_tb --seed 1 +test=split_restart 2>&1 \
+	  | grep -av -E '^ +[0-9]+ (Reading|Writing) ' | tee $(UNIT_DIR)/split_restart.log \
+	  | grep --line-buffered -E ': case [0-9]+ \(.*(restart in|passed|FAILED)|reads ran on|cases read|matched the'; \
+	  status=$${PIPESTATUS[0]}; \
+	  last="$$(grep -v '^poppy: ' $(UNIT_DIR)/split_restart.log | tail -1)"; \
+	  [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || { echo "split-restart: BENCH FAIL, exit $$status"; exit 1; }
+	@echo "split-restart: BENCH PASS"
