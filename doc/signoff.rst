@@ -53,6 +53,12 @@ to 30 GB, so the run is made outside CI.
    * - ``xcheck``
      - the four-state check on the RTL
      - no control output is unknown
+   * - ``split-restart``
+     - ``make split-restart``: the bench run ``split_restart`` on the RTL,
+       48 restarts of input 0 after a gap of 2 to 4 packets with its
+       channels one issue apart
+     - no word is read or output that was never written within its frame's
+       recorded length, and every case reaches its planned split and place
    * - ``scan-flush``
      - the scan flush on the routed netlist
      - every chain passes
