@@ -298,6 +298,12 @@ Where requests meet
    * - restart of an input with samples in its write queue
      - the queue is emptied at the edge that clears the live bit, and the
        samples in it are not written
+   * - restart of a stored input between the issues of its channels in one
+       round
+     - the first sample after the restart of each channel that issued before
+       it is not written to the frame store if it continues the frame, and a
+       frame that channel 16i ended a word ahead is recorded one word shorter
+       (Toulonet-AFS specification, Frame store, Write side)
    * - ``reg_req`` held through ``reg_rst_n`` after the access was performed
      - acknowledged once and not performed again; a read returns the data of
        its first performance

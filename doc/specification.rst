@@ -754,12 +754,61 @@ Frame store
 Write side
 ~~~~~~~~~~
 
-Each stored-mode sample becomes one word on ``fs_wr_``. Its address is
+Each stored-mode sample becomes one word on ``fs_wr_``, but for a sample
+dropped after a restart (below). Its address is
 ``{input, frame tag, index, channel[3:0]}`` (24 bits, input in bit 23), and
 ``fs_wr_data = {address, 16'd0, sample}``. The index counts the channel's
 samples since its tag last changed (11 bits, wrapping): a sample
 whose tag differs from the previous sample's tag of that channel has index 0.
 Words leave the buffer in order, one per cycle while ``fs_wr_ready`` is high.
+
+A restart of the input clears the write counts and positions of its 16
+channels, but a sample that issued before it still completes, and each
+channel's index runs on. The round robin issues the input's channels in
+order, so a restart inside a round leaves channels 16i to 16i+p-1 one word
+ahead of channels 16i+p to 16i+15 in the frame being written. To keep every
+channel of the input at the same count, the first stored sample of each
+channel after a restart is compared with the last word of its input's
+channel 16i+15 before it enters the buffer. The samples issued up to the
+restart edge leave the engine within 39 cycles, so the 16 channels are
+marked as restarted at the edge ending the 39th cycle after the last cycle
+of the restart, and a channel's next stored sample clears its mark. A marked
+channel is one word ahead when its own last word and channel 16i+15's have
+the same tag and its next index is one more than channel 16i+15's, or when
+its tag is one more than channel 16i+15's and its next index is 1. Its
+sample is then handled as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - first sample after a restart, one word ahead
+     - outcome
+   * - same tag as the channel's previous word
+     - dropped: not written, and the channel's tag and index are unchanged,
+       so that its next sample takes the index of the other channels' same
+       sample
+   * - another tag (channel 16i only)
+     - written as usual and marked short, so that the frame before is
+       recorded one word shorter (Read side)
+
+Channel 16i+15 is never ahead of itself. Without a restart nothing is
+compared, dropped or marked. The comparison is limited to the first sample
+after a restart because a channel can be a word ahead of channel 16i+15 in
+normal operation as well: after a stall of the write buffer over a
+genlocked tick, the round robin can come back to channel 16i for its next
+sample before channels 16i+p to 16i+15 have issued their last one. Those
+samples are all written and the counts end equal. A dropped sample still
+leaves the samples in flight, so issue is not affected.
+
+Note that the input's rounds start at channel 16i only while the other
+input issues between them. A round starts at another channel of the input
+after its deficits were cleared inside a round (a restart, a change of L or
+a mode switch) while the other input issued nothing before the input's next
+round. A restart inside such a round can leave channel 16i+15 among the
+channels ahead. The rule then leaves the input's channels apart, and if
+channel 16i is ahead as well, playback can read one word that was never
+written.
 
 Read side
 ~~~~~~~~~
@@ -782,13 +831,15 @@ stream that plays every sample of each frame stays within a sample or two of the
 events.
 
 The length of a frame is the number of samples of the input's first channel
-(channel 16i) written with its tag. The table is kept from the input's
+(channel 16i) written with its tag, less one when channel 16i ended the
+frame one word ahead (Write side). The table is kept from the input's
 channel-16i words transferred on ``fs_wr_``. A word transferred in cycle c
 is taken in cycle c+1 and compared with the previous such word since the
 table was last emptied. If its tag is exactly one more (modulo 256), and
 the previous word's frame itself began with such a step, the previous tag
 is recorded with its length (the previous word's index plus one, in 12
-bits) at the edge ending cycle c+1. A word whose tag differs from the
+bits, or the index itself when the word is marked short, and nothing when
+that is 0) at the edge ending cycle c+1. A word whose tag differs from the
 previous one by any other amount records nothing, and neither does the
 next step after it, because the frame that it began was not written from
 its start. The table has four entries per input, each holding a tag and its
@@ -1363,3 +1414,15 @@ Changes after the freeze:
   four samples, the ready level raised to 127) saw 448 reads of input 0
   older than 8 received frames, the oldest 259 frames, after the tag came
   round to a recorded one.
+* The first stored sample of a channel after a restart, when the channel is
+  one word ahead of its input's channel 16i+15, is dropped if it continues
+  the frame, and marks the frame as one word shorter if it starts the next
+  one (Write side, Read side), because
+  the bench run ``split_restart`` failed in 45 of its 48 cases. A restart
+  after a gap of two or more packets, with channels 0 to p-1 of input 0 one
+  issue ahead of channels p to 15, left those behind one word short in the
+  frame, while the table took channel 0's count. Playback then read the last
+  index of channels p to 15, which was never written. In case 1 (gap of 2,
+  split at channel 1) the restart came after channel 0 wrote index 64 of
+  frame 7, and playback read index 64 of channel 1, which had written 64
+  words of that frame.
