@@ -1612,6 +1612,7 @@ module afs_model (
 
   // write side
   logic [63:0] store_word [BUFFER_DEPTH];
+  logic        store_short [BUFFER_DEPTH];
   logic [1:0]  store_head;
   logic [7:0]  index_tag [CHANNELS];
   logic [10:0] index_count [CHANNELS];
@@ -1633,6 +1634,53 @@ module afs_model (
   assign store_input = fs_wr_data[63];
   assign store_tag = fs_wr_data[62:55];
 
+  // the tag of a channel's last word and its next index, both 0 before its first word
+  function automatic logic [7:0] word_tag(input logic [4:0] channel);
+    return index_valid[channel] ? index_tag[channel] : 8'd0;
+  endfunction
+
+  function automatic logic [10:0] word_next(input logic [4:0] channel);
+    return index_valid[channel] ? index_count[channel] + 11'd1 : 11'd0;
+  endfunction
+
+  // A channel's first sample after a restart of its input, one word ahead of the input's channel
+  // 16i+15 as a restart inside a round leaves it, is dropped if it continues the frame. Channel
+  // 16i's then marks the frame before as one word short if it starts the next frame. The samples
+  // issued up to the restart edge come out in the 39 cycles after it, so the channels are marked
+  // as restarted at the edge 39 cycles after the last restart cycle.
+  logic [5:0] restart_wait [2];
+  logic [CHANNELS-1:0] restarted;
+  logic store_behind;
+  logic store_drop;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      restart_wait[0] <= 6'd0;
+      restart_wait[1] <= 6'd0;
+      restarted <= '0;
+    end else begin
+      if (out_valid && !out_direct)
+        restarted[out_channel] <= 1'b0;
+      for (int i = 0; i < 2; i++) begin
+        if (restart[i])
+          restart_wait[i] <= 6'd39;
+        else if (restart_wait[i] != 6'd0)
+          restart_wait[i] <= restart_wait[i] - 6'd1;
+        if (restart_wait[i] == 6'd1)
+          restarted[16 * i +: 16] <= '1;
+      end
+    end
+  end
+
+  always_comb begin
+    automatic logic [4:0] final_channel = {out_channel[4], 4'd15};
+    store_behind = restarted[out_channel]
+                   && ((word_tag(out_channel) == word_tag(final_channel)
+                        && word_next(out_channel) == word_next(final_channel) + 11'd1)
+                       || (word_tag(out_channel) == word_tag(final_channel) + 8'd1 && word_next(out_channel) == 11'd1));
+    store_drop = store_behind && out_tag == word_tag(out_channel);
+  end
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       store_head <= 2'd0;
@@ -1651,7 +1699,7 @@ module afs_model (
       end
     end else begin
       // engine output of a stored-mode channel
-      if (out_valid && !out_direct) begin
+      if (out_valid && !out_direct && !store_drop) begin
         automatic logic [10:0] index;
         if (!index_valid[out_channel] || index_tag[out_channel] != out_tag)
           index = 11'd0;
@@ -1662,10 +1710,11 @@ module afs_model (
         index_count[out_channel] <= index;
         store_word[store_head + store_count[1:0]] <= {out_channel[4], out_tag, index, out_channel[3:0],
                                                      16'd0, out_sample};
+        store_short[store_head + store_count[1:0]] <= store_behind;
       end
       if (store_pop)
         store_head <= store_head + 2'd1;
-      store_count <= store_count + 3'(out_valid && !out_direct) - 3'(store_pop);
+      store_count <= store_count + 3'(out_valid && !out_direct && !store_drop) - 3'(store_pop);
     end
   end
 
@@ -1673,6 +1722,7 @@ module afs_model (
   // transfer. A frame is recorded when the next tag follows it by exactly one and it began with
   // such a step itself, so a frame whose start or end was not written never enters the window.
   logic [1:0]  taken_valid;
+  logic [1:0]  taken_short;
   logic [7:0]  taken_tag [2];
   logic [10:0] taken_index [2];
   logic [1:0]  previous_valid;
@@ -1694,6 +1744,7 @@ module afs_model (
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       taken_valid <= 2'b00;
+      taken_short <= 2'b00;
       previous_valid <= 2'b00;
       previous_whole <= 2'b00;
       for (int i = 0; i < 2; i++) begin
@@ -1710,6 +1761,7 @@ module afs_model (
     end else begin
       for (int i = 0; i < 2; i++) begin
         taken_valid[i] <= store_pop && store_input == 1'(i) && fs_wr_data[43:40] == 4'd0;
+        taken_short[i] <= store_short[store_head];
         taken_tag[i] <= store_tag;
         taken_index[i] <= fs_wr_data[54:44];
 
@@ -1722,7 +1774,8 @@ module afs_model (
           // an aged previous word counts as none, and an aged entry leaves unless recorded anew
           automatic logic has_previous = previous_valid[i] && !tag_aged(i, previous_tag[i]);
           automatic logic step_one = has_previous && taken_tag[i] == previous_tag[i] + 8'd1;
-          automatic logic record = taken_valid[i] && step_one && previous_whole[i];
+          automatic logic record = taken_valid[i] && step_one && previous_whole[i]
+                                   && !(taken_short[i] && previous_index[i] == 11'd0);
           for (int entry = 0; entry < 4; entry++) begin
             if (length_known[i][entry] && tag_aged(i, length_tag[i][entry])
                 && !(record && previous_tag[i][1:0] == 2'(entry)))
@@ -1731,7 +1784,7 @@ module afs_model (
           if (record) begin
             length_known[i][previous_tag[i][1:0]] <= 1'b1;
             length_tag[i][previous_tag[i][1:0]] <= previous_tag[i];
-            length_count[i][previous_tag[i][1:0]] <= 12'(previous_index[i]) + 12'd1;
+            length_count[i][previous_tag[i][1:0]] <= 12'(previous_index[i]) + (taken_short[i] ? 12'd0 : 12'd1);
           end
           if (taken_valid[i]) begin
             if (!has_previous || taken_tag[i] != previous_tag[i])

@@ -73,6 +73,7 @@ module afs_tb_play (
   bit first_channel_whole [2];
   logic [7:0] first_channel_tag [2];
   int first_channel_index [2];
+  bit taken_short [2];
   bit length_known [2][4];
   logic [7:0] length_tag [2][4];
   int length_count [2][4];
@@ -191,17 +192,20 @@ module afs_tb_play (
   endfunction
 
   // Take one channel-16i word: a tag exactly one on records the frame before, if that frame
-  // began with such a step too.
-  function automatic void take_first_channel(int i, logic [7:0] tag, int word_index);
+  // began with such a step too. A word marked short records one word less, and nothing for a
+  // frame of one word.
+  function automatic void take_first_channel(int i, logic [7:0] tag, int word_index, bit short);
     bit step_one;
+    int length;
     step_one = first_channel_seen[i] && tag == first_channel_tag[i] + 8'd1;
-    if (step_one && first_channel_whole[i]) begin
+    length = first_channel_index[i] + (short ? 0 : 1);
+    if (step_one && first_channel_whole[i] && length > 0) begin
       length_known[i][first_channel_tag[i][1:0]] = 1;
       length_tag[i][first_channel_tag[i][1:0]] = first_channel_tag[i];
-      length_count[i][first_channel_tag[i][1:0]] = first_channel_index[i] + 1;
+      length_count[i][first_channel_tag[i][1:0]] = length;
       if (trace) begin
         $display("%0.3f ns: input %0d frame %0d of %0d samples enters the window", $realtime, i,
-                 first_channel_tag[i], first_channel_index[i] + 1);
+                 first_channel_tag[i], length);
       end
     end
     if (!first_channel_seen[i] || tag != first_channel_tag[i]) begin
@@ -747,7 +751,7 @@ module afs_tb_play (
         end else begin
           age_lengths(j);
           if (taken[j]) begin
-            take_first_channel(j, taken_tag[j], taken_index[j]);
+            take_first_channel(j, taken_tag[j], taken_index[j], taken_short[j]);
           end
         end
         switch_due[j] = switch_clear[j];
@@ -760,11 +764,13 @@ module afs_tb_play (
         i = fs_wr_data[63];
         tag = fs_wr_data[62:55];
 
-        // a channel-16i word is taken in the next cycle
+        // A channel-16i word is taken in the next cycle. Whether it ends the frame before one word
+        // short depends on the samples that the restart cut, so the mark is the model's.
         if (fs_wr_data[43:40] == 4'd0) begin
           taken[i] = 1;
           taken_tag[i] = tag;
           taken_index[i] = fs_wr_data[54:44];
+          taken_short[i] = model.store_short[model.store_head];
         end
 
         if (!have[i]) begin

@@ -58,6 +58,7 @@ module slip_ctrl_tb;
     .mode_switch          (2'b00),
     .gen_tick             (gen_tick),
     .input_lost           (2'b00),
+    .restart              (2'b00),
     .frame_tag            (received_tag),
     .out_valid            (out_valid),
     .out_channel          (out_channel),
