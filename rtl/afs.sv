@@ -589,6 +589,7 @@ module afs
     .mode_switch          (mode_switch),
     .gen_tick             (gen_tick),
     .input_lost           (input_lost),
+    .restart              (restart),
     .frame_tag            (frame_tag),
     .out_valid            (out_valid & ~out_direct),
     .out_channel          (out_channel),

@@ -10,6 +10,7 @@ module slip_ctrl
   input  logic [1:0]  mode_switch,
   input  logic        gen_tick,
   input  logic [1:0]  input_lost,
+  input  logic [1:0]  restart,
   input  logic [15:0] frame_tag,
 
   input  logic        out_valid,
@@ -77,8 +78,60 @@ module slip_ctrl
   logic [7:0]  last_tag [CHANNELS];
   logic [10:0] next_index [CHANNELS];
   logic [10:0] write_index;
+  logic        same_frame;
+  logic [4:0]  final_channel;
+  logic        ahead_of_final;
+  logic        write_drop;
+  logic        write_short;
+  logic [5:0]  restart_wait [2];
+  logic [CHANNELS-1:0] fresh;
 
-  assign write_index = (out_tag == last_tag[out_channel]) ? next_index[out_channel] : 11'd0;
+  assign same_frame = (out_tag == last_tag[out_channel]);
+  assign write_index = same_frame ? next_index[out_channel] : 11'd0;
+
+  // Mark every channel of an input once the samples issued up to its restart have come out of
+  // the engine, 39 cycles after the restart edge. Each channel's next word is its first sample
+  // after the restart.
+  for (genvar i = 0; i < 2; i++) begin : g_restart_wait
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        restart_wait[i] <= 6'd0;
+      end else if (restart[i]) begin
+        restart_wait[i] <= 6'd39;
+      end else if (restart_wait[i] != 6'd0) begin
+        restart_wait[i] <= restart_wait[i] - 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fresh <= '0;
+    end else begin
+      if (out_valid) begin
+        fresh[out_channel] <= 1'b0;
+      end
+      for (int i = 0; i < 2; i++) begin
+        if (restart_wait[i] == 6'd1) begin
+          fresh[16*i +: 16] <= '1;
+        end
+      end
+    end
+  end
+
+  // Compare a channel's first sample after a restart with the input's last channel, which issues
+  // last in each round. A restart inside a round leaves the channels that issued before it one
+  // word ahead, because their sample still completes. Drop that first sample if it continues the
+  // frame, and mark channel 16i's if it starts the next one, so that the table records the
+  // shorter count.
+  assign final_channel = {out_channel[4], 4'd15};
+  assign ahead_of_final = fresh[out_channel]
+                        & (((last_tag[out_channel] == last_tag[final_channel])
+                            & (next_index[out_channel] == next_index[final_channel] + 11'd1))
+                           | ((last_tag[out_channel] == last_tag[final_channel] + 8'd1)
+                              & (next_index[out_channel] == 11'd1)));
+  assign write_drop = ahead_of_final & same_frame;
+  assign write_short = ahead_of_final & ~same_frame;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -86,30 +139,30 @@ module slip_ctrl
         last_tag[ch] <= 8'd0;
         next_index[ch] <= 11'd0;
       end
-    end else if (out_valid) begin
+    end else if (out_valid && !write_drop) begin
       last_tag[out_channel] <= out_tag;
       next_index[out_channel] <= write_index + 11'd1;
     end
   end
 
   // buffer the writes, head in entry 0
-  logic [47:0] write_entry [WRITE_DEPTH];
+  logic [48:0] write_entry [WRITE_DEPTH];
   logic [2:0]  write_count;
   logic        write_push;
   logic        write_pop;
   logic [2:0]  write_slot;
-  logic [47:0] write_word;
+  logic [48:0] write_word;
 
-  assign write_push = out_valid;
+  assign write_push = out_valid & ~write_drop;
   assign write_pop = fs_wr_valid & fs_wr_ready;
   assign write_slot = write_count - {2'd0, write_pop};
-  assign write_word = {out_channel[4], out_tag, write_index, out_channel[3:0], out_sample};
+  assign write_word = {write_short, out_channel[4], out_tag, write_index, out_channel[3:0], out_sample};
   assign store_occupancy_next = write_count + {2'd0, write_push} - {2'd0, write_pop};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int e = 0; e < WRITE_DEPTH; e++) begin
-        write_entry[e] <= 48'd0;
+        write_entry[e] <= 49'd0;
       end
       write_count <= 3'd0;
     end else begin
@@ -132,6 +185,7 @@ module slip_ctrl
   logic        written_valid;
   logic        written_input;
   logic        written_first;
+  logic        written_short;
   logic [7:0]  written_tag;
   logic [10:0] written_index;
 
@@ -140,12 +194,14 @@ module slip_ctrl
       written_valid <= 1'b0;
       written_input <= 1'b0;
       written_first <= 1'b0;
+      written_short <= 1'b0;
       written_tag <= 8'd0;
       written_index <= 11'd0;
     end else begin
       written_valid <= write_pop;
       written_input <= write_entry[0][47];
       written_first <= (write_entry[0][27:24] == 4'd0);
+      written_short <= write_entry[0][48];
       written_tag <= write_entry[0][46:39];
       written_index <= write_entry[0][38:28];
     end
@@ -214,9 +270,10 @@ module slip_ctrl
     assign first_word = written_valid & (written_input == 1'(i)) & written_first;
     assign step_one = (written_tag == first_tag + 8'd1);
     assign table_clear = (mode_switch[i] & ~mode_effective[i]) | input_lost[i];
-    assign length_record = first_word & first_whole & step_one & ~first_aged;
+    assign length_record = first_word & first_whole & step_one & ~first_aged
+                         & ~(written_short & (first_index == 11'd0));
     assign record_entry = first_tag[1:0];
-    assign record_length = {1'b0, first_index} + 12'd1;
+    assign record_length = written_short ? {1'b0, first_index} : {1'b0, first_index} + 12'd1;
 
     // Age the previous word and the table against the tag being received. A tag 128 or more
     // frames behind leaves for good, before the 8-bit tag can come round to it.
