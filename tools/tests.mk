@@ -84,9 +84,10 @@ stale-table:
 	@echo "stale-table: BENCH PASS"
 
 # Top-level run of restarts after a gap of two or more packets while the 16 channels of input 0
-# stand one issue apart: 48 cases, about 20 M cycles. It fails on release 1.1 and is listed in
-# signoff/pending, so make signoff runs it and make test leaves it out. The SRAM model's access
-# lines are left out of the log, which would otherwise pass 4 GB.
+# stand one issue apart: 48 cases, about 20 M cycles and 2.5 to 4 minutes with 4 threads. Like
+# stale-table it is too long for the sign-off's bench runs, so make test runs it here, and make
+# signoff runs it as a step of its own. The SRAM model's access lines are left out of the log,
+# which would otherwise pass 4 GB.
 .PHONY: split-restart
 split-restart:
 	@mkdir -p $(UNIT_DIR)
