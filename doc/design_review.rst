@@ -605,8 +605,9 @@ Lesser points of the same reading, and what became of them:
   in the middle of a frame while the 16 channels of the input stand one
   issue apart, channel 16i's recorded length could exceed another
   channel's count by one, and playback would read one word of that channel
-  that was never written. This lies outside the fix and was reasoned only,
-  not shown by a run. It stays open as a weakness (README).
+  that was never written. This lay outside the fix and was reasoned only.
+  The bench run ``split_restart`` later showed it, and it is finding A9
+  below.
 * The unit bench's cases found the rule loose about a channel-16i word taken
   at the edge that forgets an aged previous word. The specification now
   says that such a word has no previous word, as the RTL and the model do.
@@ -615,3 +616,46 @@ Lesser points of the same reading, and what became of them:
 Not checked by the reading: synthesis and timing of the new path (done by
 the layouts of release 1.1), a core reset, a switch to stored mode, and a
 loss or a disabled input combined with aging, which were reasoned only.
+
+
+Restart inside an issue round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench run ``split_restart``, written after release 1.1 from the lesser
+point above, showed the fault, and its fix is an RTL change after freeze
+(Toulonet-AFS specification, Frame store, Write side, and its list of
+changes after the freeze). No reader without a part in the fix has read it
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 33 20 6
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - A9
+     - A restart after a gap of two or more packets while input 0's
+       channels stand one issue apart (channels 0 to p-1 have issued sample
+       k, channels p to 15 have not). The issued samples still complete and
+       each channel's index runs on, so channels 0 to p-1 end the frame a
+       word ahead, while the table records channel 0's count. In case 1
+       (gap of 2, split at channel 1) the restart came after channel 0
+       wrote index 64 of frame 7, and playback read index 64 of channel 1,
+       which had written 64 words of that frame. 45 of the run's 48 cases
+       failed on release 1.1.
+     - high (function)
+     - The first stored sample of each channel after a restart, if the
+       channel is a word ahead of channel 16i+15, is dropped when it
+       continues the frame, and channel 16i's marks the frame one word
+       shorter when it starts the next one. The channels are marked 39
+       cycles after the restart, so that normal operation, where a stall
+       can also put a channel a word ahead, is unchanged. A round that
+       starts at another channel than 16i, possible only while the other
+       input issues nothing, is left open and stated in the specification.
+     - ``make split-restart`` (48 of 48 cases pass, in ``make test``);
+       sign-off bench run ``backpressure`` for normal operation
+     - fixed

@@ -615,6 +615,15 @@ implementation plan defines it.
      - none
      - 0
      - SIGNOFF PASS on both levels; all 20 steps pass; release 1.1
+   * - synth-fix
+     - synthesis of the restart fix (testbench record)
+     - 55,151
+     - -2.49 (estimate)
+     - -1,171
+     - n/a
+     - n/a
+     - n/a
+     - 3,381,455 um2 with the SRAMs, before scan
 
 Slacks of the cts-trial runs are before any repair after the tree. From cts-1
 on, hold is the worst at ff after repair, slacks up to cts-2 rest on placement
