@@ -649,14 +649,28 @@ proc electrical_misses {} {
   return [dict keys $nets]
 }
 
-# Repair slew and load on the touched nets with spare buffers. A net that misses takes the free
-# spare buffer nearest to its driver, or halfway to its far loads where the driver is a buffer
-# already, and the loads more than 100 um from the driver move behind it. A buf_8 takes nets
-# that span more than 700 um.
+# Repair slew and load on the touched nets with spare buffers, and split the nets that broke an
+# antenna rule in an earlier attempt. A net that misses takes the free spare buffer that best
+# splits the way from its driver to its loads more than 100 um away, and those loads move
+# behind it.
 set_max_transition 1.4 [current_design]
 set spare_buffers 0
+set split {}
+if {[file exists $flow_dir/eco_split.txt]} {
+  set file [open $flow_dir/eco_split.txt]
+  set split [lsort -unique [split [string trim [read $file]] \n]]
+  close $file
+  puts "eco: [llength $split] nets that broke an antenna rule in an earlier attempt are split"
+}
 for {set round 1} {$round <= 5} {incr round} {
   set misses [electrical_misses]
+  if {$round == 1} {
+    foreach name $split {
+      if {[$block findNet $name] ne "NULL" && $name ni $misses} {
+        lappend misses $name
+      }
+    }
+  }
   puts "eco: slew and load round $round, [llength $misses] touched nets miss"
   if {![llength $misses]} break
   global_route -start_incremental

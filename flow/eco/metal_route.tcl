@@ -61,17 +61,19 @@ foreach net [$block getNets] {
 }
 puts "eco route: [llength $held] nets held"
 
-# Route the changed nets, globally with the base's layer adjustments, then in detail
-set_routing_layers -signal met1-met5 -clock met3-met5
+# Route the changed nets, globally with the base's layer adjustments, then in detail. Signals
+# keep below met5, on which the change's long nets broke the side-area antenna ratio by up to
+# twice.
+set_routing_layers -signal met1-met4 -clock met3-met5
 set_global_routing_layer_adjustment met1 0.3
 set_global_routing_layer_adjustment met2 0.3
 set_global_routing_layer_adjustment met3 0.2
 set_global_routing_layer_adjustment met4 0.2
 set_global_routing_layer_adjustment met5 0.2
 set drc_report $flow_dir/eco_6_route.drc.rpt
-proc route_changed {} {
-  global block changed flow_dir drc_report
-  foreach name [dict keys $changed] {
+proc route_changed {names} {
+  global block flow_dir drc_report
+  foreach name $names {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -101,7 +103,7 @@ proc drc_count {} {
   }
   return $violations
 }
-route_changed
+route_changed [dict keys $changed]
 
 # Where the route does not close, the spares under the violations are written out, so that the
 # binding leaves them out in its next attempt. Their pins crowd under held wiring.
@@ -165,9 +167,9 @@ proc antenna_nets {} {
 }
 
 # The router cures antennas with metal bridges alone, since repeaters would be new cells. Repair
-# what is left with spare diodes: the nearest free spare diode within 100 um of the pin that the
-# report names joins the net, its group's tie net is routed again with it, and the changed nets
-# are routed once more. Up to two rounds. A diode further away adds wire of its own.
+# what is left with spare diodes: the nearest free spare diode within 150 um of the pin that the
+# report names joins the net, and the net and its diode's tie net are routed again around the
+# other changed nets' wires. Up to two rounds. A diode further away adds wire of its own.
 set diodes {}
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]] && [string match *diode_2 [[$inst getMaster] getName]]} {
@@ -186,6 +188,7 @@ for {set round 1} {$round <= 2} {incr round} {
   set misses [antenna_nets]
   puts "eco route: antenna round $round, [dict size $misses] nets break a rule"
   if {![dict size $misses]} break
+  set rerouted {}
   dict for {name pin} $misses {
     set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
     if {$inst eq "NULL"} {
@@ -204,8 +207,8 @@ for {set round 1} {$round <= 2} {incr round} {
       }
       incr index
     }
-    if {$best < 0 || $best_distance > 100 * [[ord::get_db_tech] getDbUnitsPerMicron]} {
-      puts "eco route: $name has no free spare diode within 100 um of $pin"
+    if {$best < 0 || $best_distance > 150 * [[ord::get_db_tech] getDbUnitsPerMicron]} {
+      puts "eco route: $name has no free spare diode within 150 um of $pin"
       continue
     }
     set diode [lindex $diodes $best]
@@ -225,11 +228,13 @@ for {set round 1} {$round <= 2} {incr round} {
       set held [lsearch -all -inline -not -exact $held $tie]
     }
     dict set changed [$tie getName] 1
+    lappend rerouted $name [$tie getName]
     incr spare_diodes
     puts [format "eco route: %s takes %s, %.0f um from %s" $name [$diode getName] \
       [expr {double($best_distance) / [[ord::get_db_tech] getDbUnitsPerMicron]}] $pin]
   }
-  route_changed
+  if {![llength $rerouted]} break
+  route_changed [lsort -unique $rerouted]
 }
 
 # Bridge what is left on the detailed routes by a change of layer, then route once more
@@ -257,5 +262,10 @@ foreach name [lsort [dict keys $changed]] {
 }
 close $file
 if {$antennas || $violations} {
-  error "eco route: $antennas antenna and $violations DRC violations on the changed nets"
+  set file [open $flow_dir/eco_split.txt a]
+  foreach name [dict keys [antenna_nets]] {
+    puts $file $name
+  }
+  close $file
+  error "eco route: $antennas antenna and $violations DRC violations on the changed nets, nets written to $flow_dir/eco_split.txt"
 }
