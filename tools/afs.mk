@@ -379,9 +379,10 @@ ifeq ($(ECO_STYLE),metal)
 $(ECO_FLOW_DIR)/eco_5_bind.inputs: $(ECO_FLOW_DIR)/patch_mapped.txt $(FLOW_DIR)/08_final.odb flow/eco/bind.tcl $(FLOW_SETUP) FORCE
 	$(call stamp,$(LAYPNR))
 # Binding and the route of the changed nets go together, up to three attempts: where the route
-# does not close, the next binding leaves out the spares under its violations.
+# does not close, the next binding leaves out the spares under its violations and splits the
+# nets that broke an antenna rule.
 $(ECO_FLOW_DIR)/eco_6_scratch.def: $(ECO_FLOW_DIR)/eco_5_bind.inputs flow/eco/metal_route.tcl
-	@rm -f $(ECO_FLOW_DIR)/eco_avoid.txt
+	@rm -f $(ECO_FLOW_DIR)/eco_avoid.txt $(ECO_FLOW_DIR)/eco_split.txt
 	@for attempt in 1 2 3; do \
 	  echo "eco: binding and routing, attempt $$attempt"; \
 	  $(LAYPNR) -exit flow/eco/bind.tcl > $(ECO_FLOW_DIR)/eco_bind.log 2>&1 || { tail -30 $(ECO_FLOW_DIR)/eco_bind.log; exit 1; }; \
