@@ -219,7 +219,7 @@ proc root_net {net} {
       return $net
     }
     set inst [$driver getInst]
-    if {![regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} {
+    if {![regexp {__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$} [[$inst getMaster] getName]]} {
       return $net
     }
     set net [[$inst findITerm A] getNet]
