@@ -81,7 +81,7 @@ foreach line $lines {
     }
   }
 }
-puts "eco: [dict size $cells] cells and flops, [llength $rewires] rewired pins, [llength $removed] cells to tie off"
+puts "eco: [dict size $cells] cells and flops, [llength $rewires] rewired pins, [llength $removed] gates that it no longer reads"
 
 # Spare types: a gate binds to a spare of its own master, a flop to a scan flop of its kind of
 # any size, since placement's repair resized some spare flops
@@ -107,7 +107,7 @@ dict for {master list} $free {
 
 # Drop the spares whose pins the base's met1 wiring has shut in. The changed nets are routed
 # while every other net's wiring is held, and the router needs a met1 landing on each pin. The
-# tie nets and the nets of rewired and tied-off pins are routed again, so their wires are free.
+# tie nets and the nets of rewired pins are routed again, so their wires are free.
 set freed [dict create]
 foreach entry $rewires {
   lassign $entry name pin net_name
@@ -116,15 +116,6 @@ foreach entry $rewires {
     dict set freed [[[$inst findITerm $pin] getNet] getName] 1
   }
   dict set freed $net_name 1
-}
-foreach name $removed {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
-      dict set freed [[$iterm getNet] getName] 1
-    }
-  }
 }
 set bucket [expr {5 * $dbu}]
 set met1 [dict create]
@@ -523,44 +514,30 @@ foreach entry $rewires {
   touch $net
 }
 
-# Tie off the gates that the change no longer reads: each stays in place with its inputs on the
-# nearest spare group's tie net and its output open
-set ties {}
-foreach inst [$block getInsts] {
-  if {[string match spare_*_tie [$inst getName]]} {
-    lappend ties [list [[$inst findITerm LO] getNet] {*}[centre $inst]]
-  }
-}
+# Leave the gates that the change no longer reads where they are. Their inputs stay on the
+# nets that drive them, and their outputs now drive nothing but one another. Tying their inputs
+# to the spare groups' tie nets instead routed some 150 nets again, and in a trial left a
+# spacing fault among held wires that no binding removed.
+set unread 0
 foreach name $removed {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
-    error "eco: no cell $name to tie off"
+    error "eco: no cell $name of the patch's unread gates"
   }
-  lassign [centre $inst] x y
-  set tie [lindex [lsort -integer -index 1 [lmap entry $ties {
-    list [lindex $entry 0] [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
-  }]] 0 0]
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    touch $net
-    $iterm disconnect
-    if {[$iterm isInputSignal]} {
-      $tie setDoNotTouch 0
-      $iterm connect $tie
-      $tie setDoNotTouch 1
-      touch $tie
-    }
-    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach reader [[$iterm getNet] getITerms] {
+      if {[$reader isInputSignal] && [lsearch -exact $removed [[$reader getInst] getName]] < 0} {
+        error "eco: $name, which the change no longer reads, still drives [[$reader getInst] getName]"
       }
-      dict unset ::touched [$net getName]
-      odb::dbNet_destroy $net
+    }
+    if {[llength [[$iterm getNet] getBTerms]]} {
+      error "eco: $name, which the change no longer reads, still drives a port"
     }
   }
+  incr unread
 }
-puts "eco: [dict size $bound] spares bound, [llength $removed] cells tied off"
+puts "eco: [dict size $bound] spares bound, $unread cells left unread in place"
 
 # Route the touched nets globally
 proc route_touched {} {
