@@ -607,6 +607,18 @@ proc splitting_buffer {dx dy x y} {
   return $spare
 }
 
+# Time the global routes pessimistically. The changed nets are routed around every other net's
+# held wiring and below met5, and on eco-12's first attempt the extracted wires read up to
+# 1.26 ns slower on the guard's worst path than these estimates at the kit's layer values, with
+# slews of up to 2.67 ns where the estimates gave under 1.4 ns. Capacitance counts 1.5 times and
+# resistance 1.3 times here.
+foreach {layer capacitance resistance} {
+  met1 1.72375E-04 8.929e-04 met2 1.36233E-04 8.929e-04 met3 2.14962E-04 1.567e-04
+  met4 1.48128E-04 1.567e-04 met5 1.54087E-04 1.781e-05
+} {
+  set_layer_rc -layer $layer -capacitance [expr {1.5 * $capacitance}] -resistance [expr {1.3 * $resistance}]
+}
+
 # Slew and load misses on the touched nets at a tighter limit than the sign-off's 1.5 ns, since
 # global routes and spares far from their loads leave less certain wires than placement did
 proc electrical_misses {} {
@@ -630,7 +642,7 @@ proc electrical_misses {} {
 # antenna rule in an earlier attempt. A net that misses takes the free spare buffer that best
 # splits the way from its driver to its loads more than 100 um away, and those loads move
 # behind it.
-set_max_transition 1.4 [current_design]
+set_max_transition 1.2 [current_design]
 set spare_buffers 0
 set split {}
 if {[file exists $flow_dir/eco_split.txt]} {
@@ -703,6 +715,68 @@ for {set round 1} {$round <= 5} {incr round} {
   route_touched
 }
 set_max_transition 1.5 [current_design]
+
+# Repair setup on the change's paths by load isolation: on each path that comes within the setup
+# margin, the touched net that drives more than one load takes a spare buffer beside its driver,
+# and every load but the path's own moves behind it. Up to three rounds.
+proc touched_net_of {pin} {
+  global touched block
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    return ""
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL" || ![dict exists $touched [$net getName]]} {
+    return ""
+  }
+  return $net
+}
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -global_routing
+  set paths [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+    -slack_max $setup_margin -sort_by_slack]
+  set isolated 0
+  set done [dict create]
+  global_route -start_incremental
+  foreach path $paths {
+    set points [get_property $path points]
+    for {set index 1} {$index < [llength $points]} {incr index} {
+      set pin [get_property [lindex $points $index] pin]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq "" || ![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![dict exists $touched [$net getName]] || [dict exists $done [$net getName]]} continue
+      set loads {}
+      foreach other [$net getITerms] {
+        if {$other ne $iterm && [$other isInputSignal]} {
+          lappend loads $other
+        }
+      }
+      if {[llength $loads] < 1 || [$net getFirstOutput] eq "NULL"} continue
+      dict set done [$net getName] 1
+      lassign [centre [[$net getFirstOutput] getInst]] dx dy
+      lassign [nearest_spare sky130_fd_sc_hd__buf_4 core $dx $dy] index distance
+      if {$index < 0 || $distance > 60 * $dbu} continue
+      set buffer [take_spare sky130_fd_sc_hd__buf_4 $dx $dy]
+      set output [odb::dbNet_create $block [$buffer getName]_x]
+      foreach other $loads {
+        move_pin $other $output
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      $buffer setDoNotTouch 1
+      touch $net
+      touch $output
+      incr spare_buffers
+      incr isolated
+      puts [format "eco: %s keeps %s and hands %d other loads to %s" [$net getName] [get_full_name $pin] \
+        [llength $loads] [$buffer getName]]
+    }
+  }
+  route_touched
+  puts "eco: setup round $round, [llength $paths] paths within the margin, $isolated nets isolated"
+  if {!$isolated} break
+}
 
 # Delay the inputs of bound flops and rewired base pins that come within the hold margin with a
 # spare delay cell at each such net, as long as setup allows
