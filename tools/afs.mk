@@ -460,7 +460,7 @@ $(ECO_GATES_IN)/afs_synth.v: $(ECO_EQUIV_IN)/afs_synth.v $(ECO_EQUIV_IN)/afs_ref
 	cp $(ECO_EQUIV_IN)/afs_synth.v $(ECO_EQUIV_IN)/afs_ref.v.boxes $(dir $@)
 $(ECO_GATES_IN)/afs_routed.v: $(ECO_FLOW_DIR)/08_final.v tools/strip_ports.py
 	@mkdir -p $(dir $@)
-	$(PYTHON) tools/strip_ports.py $< $@ $(SCAN_OUTPUTS)
+	$(PYTHON) tools/strip_ports.py --drop-unused-spares $< $@ $(SCAN_OUTPUTS)
 $(ECO_GATES_DIR)/job.yaml: tools/equiv_gates.yaml.in FORCE
 	$(call equiv_job,afs_routed.v)
 equiv-eco: $(ECO_EQUIV_IN)/afs_ref.v $(ECO_EQUIV_IN)/afs_synth.v $(ECO_EQUIV_IN)/stages $(ECO_EQUIV_DIR)/job.yaml \

@@ -4,9 +4,33 @@
 import re
 import sys
 
-source, target, *ports = sys.argv[1:]
+arguments = sys.argv[1:]
+drop_spares = "--drop-unused-spares" in arguments
+arguments = [argument for argument in arguments if argument != "--drop-unused-spares"]
+source, target, *ports = arguments
 with open(source) as file:
     text = file.read()
+
+# Spare flops that no change has bound hold D on their group's tie net and drive only the next
+# flop's scan input. In a register-by-register proof they have no partner, so the copy leaves
+# them out and ties their outputs low; with scan_en at 0 nothing reads those scan inputs.
+dropped = 0
+if drop_spares:
+    pattern = re.compile(r"^\s*sky130_fd_sc_hd__sdf\w+\s+(spare_\w+)\s*\((.*?)\);\n", re.M | re.S)
+
+    def unused(match):
+        global dropped
+        if not re.search(r"\.D\(\s*spare_\w+_lo\s*\)", match.group(2)):
+            return match.group(0)
+        output = re.search(r"\.Q\(\s*([^)\s]+)\s*\)", match.group(2))
+        if not output:
+            sys.exit(f"strip_ports: spare flop {match.group(1)} has no output net in {source}")
+        dropped += 1
+        return f" assign {output.group(1)} = 1'b0;\n"
+
+    text = pattern.sub(unused, text)
+    if not dropped:
+        sys.exit(f"strip_ports: no unused spare flop in {source}")
 
 # Take the ports off the module header
 start = text.index("(")
@@ -27,4 +51,4 @@ for port in ports:
 
 with open(target, "w") as file:
     file.write(text[:start + 1] + ",\n    ".join(kept) + body)
-print(f"strip_ports: {target} without {', '.join(ports)}")
+print(f"strip_ports: {target} without {', '.join(ports)}" + (f" and {dropped} unused spare flops" if drop_spares else ""))
