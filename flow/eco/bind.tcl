@@ -579,9 +579,12 @@ proc take_spare {master x y} {
 # Free spare buffer that splits the way from a driver to its loads most evenly, with the least
 # detour; a buf_8 where it stands as well placed as the best buf_4. Nothing further than the
 # loads themselves is taken, nor a buffer off the way by more than a quarter of it and 30 um.
-proc splitting_buffer {dx dy x y} {
-  global free
+# A driver that is no buffer reaches at most 250 um: on eco-12 a base nor gate drove a spare
+# buffer 806 um away at 2.66 ns of slew.
+proc splitting_buffer {dx dy x y strong} {
+  global free dbu
   set direct [expr {abs($x - $dx) + abs($y - $dy)}]
+  set reach [expr {$strong ? $direct : min($direct, 250 * $dbu)}]
   set best {}
   foreach master {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_4} {
     set index 0
@@ -591,7 +594,8 @@ proc splitting_buffer {dx dy x y} {
       set second [expr {abs($x - $sx) + abs($y - $sy)}]
       set detour [expr {$first + $second - $direct}]
       set cost [expr {max($first, $second) + $detour}]
-      if {$first < $direct && $detour <= $direct / 4 + 30000 && (![llength $best] || $cost < [lindex $best 2])} {
+      if {$first < $direct && $first <= $reach && $detour <= $direct / 4 + 30000 &&
+          (![llength $best] || $cost < [lindex $best 2])} {
         set best [list $master $index $cost]
       }
       incr index
@@ -610,13 +614,13 @@ proc splitting_buffer {dx dy x y} {
 # Time the global routes pessimistically. The changed nets are routed around every other net's
 # held wiring and below met5, and on eco-12's first attempt the extracted wires read up to
 # 1.26 ns slower on the guard's worst path than these estimates at the kit's layer values, with
-# slews of up to 2.67 ns where the estimates gave under 1.4 ns. Capacitance counts 1.5 times and
-# resistance 1.3 times here.
+# slews of up to 2.67 ns where the estimates gave under 1.4 ns. Capacitance counts 1.3 times and
+# resistance 1.2 times here.
 foreach {layer capacitance resistance} {
   met1 1.72375E-04 8.929e-04 met2 1.36233E-04 8.929e-04 met3 2.14962E-04 1.567e-04
   met4 1.48128E-04 1.567e-04 met5 1.54087E-04 1.781e-05
 } {
-  set_layer_rc -layer $layer -capacitance [expr {1.5 * $capacitance}] -resistance [expr {1.3 * $resistance}]
+  set_layer_rc -layer $layer -capacitance [expr {1.3 * $capacitance}] -resistance [expr {1.2 * $resistance}]
 }
 
 # Slew and load misses on the touched nets at a tighter limit than the sign-off's 1.5 ns, since
@@ -687,13 +691,23 @@ for {set round 1} {$round <= 5} {incr round} {
       set y_min [expr {min($y_min, $ly)}]
       set y_max [expr {max($y_max, $ly)}]
     }
+    if {![llength $far] && $name in $split} {
+      foreach iterm [$net getITerms] {
+        if {$iterm ne $driver && [$iterm isInputSignal]} {
+          lappend far $iterm
+          lassign [centre [$iterm getInst]] lx ly
+          set x [expr {$x + $lx}]
+          set y [expr {$y + $ly}]
+        }
+      }
+    }
     if {![llength $far]} {
       puts "eco: $name misses with every load within 100 um of its driver"
       continue
     }
     set x [expr {$x / [llength $far]}]
     set y [expr {$y / [llength $far]}]
-    set buffer [splitting_buffer $dx $dy $x $y]
+    set buffer [splitting_buffer $dx $dy $x $y [regexp {__buf_\d+$} [[[$driver getInst] getMaster] getName]]]
     if {$buffer eq ""} {
       puts "eco: $name misses, and no free spare buffer stands between its driver and loads"
       continue

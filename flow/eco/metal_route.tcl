@@ -61,10 +61,10 @@ foreach net [$block getNets] {
 }
 puts "eco route: [llength $held] nets held"
 
-# Route the changed nets, globally with the base's layer adjustments, then in detail. Signals
-# keep below met5, on which the change's long nets broke the side-area antenna ratio by up to
-# twice.
-set_routing_layers -signal met1-met4 -clock met3-met5
+# Route the changed nets, globally with the base's layer adjustments, then in detail. Kept below
+# met5 on eco-12 and eco-13, one net of 630 um between its pins took 2111 um of wire round the
+# held wiring, so met5 stays open and its antennas go to diodes, bridges or a split.
+set_routing_layers -signal met1-met5 -clock met3-met5
 set_global_routing_layer_adjustment met1 0.3
 set_global_routing_layer_adjustment met2 0.3
 set_global_routing_layer_adjustment met3 0.2
