@@ -378,33 +378,33 @@ eco: $(ECO_FLOW_DIR)/08_final.odb
 ifeq ($(ECO_STYLE),metal)
 $(ECO_FLOW_DIR)/eco_5_bind.inputs: $(ECO_FLOW_DIR)/patch_mapped.txt $(FLOW_DIR)/08_final.odb flow/eco/bind.tcl $(FLOW_SETUP) FORCE
 	$(call stamp,$(LAYPNR))
-# Binding and the route of the changed nets go together, up to three attempts: where the route
-# does not close, the next binding leaves out the spares under its violations and splits the
-# nets that broke an antenna rule.
-$(ECO_FLOW_DIR)/eco_6_scratch.def: $(ECO_FLOW_DIR)/eco_5_bind.inputs flow/eco/metal_route.tcl
+# Binding, the route of the changed nets, the splice and the final views go together, in up to
+# three attempts: where the route does not close, the next binding leaves out the spares under
+# its violations, and the nets that break an antenna rule, miss a slew or load limit, or slow a
+# path that misses setup are split in the next binding.
+$(ECO_FLOW_DIR)/08_final.odb: $(ECO_FLOW_DIR)/eco_5_bind.inputs flow/eco/metal_route.tcl flow/eco/metal_import.tcl \
+  flow/eco/metal_finish.tcl scripts/def_splice.py
 	@rm -f $(ECO_FLOW_DIR)/eco_avoid.txt $(ECO_FLOW_DIR)/eco_split.txt
 	@for attempt in 1 2 3; do \
-	  echo "eco: binding and routing, attempt $$attempt"; \
+	  echo "eco: attempt $$attempt"; \
 	  $(LAYPNR) -exit flow/eco/bind.tcl > $(ECO_FLOW_DIR)/eco_bind.log 2>&1 || { tail -30 $(ECO_FLOW_DIR)/eco_bind.log; exit 1; }; \
-	  grep -E '^eco: .*(spares bound|cells added|touched|spare buffers|left out)' $(ECO_FLOW_DIR)/eco_bind.log; \
-	  if $(LAYPNR) -exit flow/eco/metal_route.tcl > $(ECO_FLOW_DIR)/eco_route.log 2>&1; then \
-	    grep -E '^eco route: [0-9]|round' $(ECO_FLOW_DIR)/eco_route.log; exit 0; fi; \
-	  grep -E '^eco route: [0-9]|round|Error' $(ECO_FLOW_DIR)/eco_route.log; \
-	  grep -q 'written to' $(ECO_FLOW_DIR)/eco_route.log || exit 1; \
+	  grep -E '^eco: .*(spares bound|cells added|touched|spare buffers|left out|round)' $(ECO_FLOW_DIR)/eco_bind.log; \
+	  if ! $(LAYPNR) -exit flow/eco/metal_route.tcl > $(ECO_FLOW_DIR)/eco_route.log 2>&1; then \
+	    grep -E '^eco route: [0-9]|round|Error' $(ECO_FLOW_DIR)/eco_route.log; \
+	    grep -q 'written to' $(ECO_FLOW_DIR)/eco_route.log && continue; exit 1; fi; \
+	  grep -E '^eco route: [0-9]|round' $(ECO_FLOW_DIR)/eco_route.log; \
+	  $(PYTHON) scripts/def_splice.py --design $(ECO_FLOW_DIR)/eco_5_bind.def --routed $(ECO_FLOW_DIR)/eco_6_scratch.def \
+	    --nets $(ECO_FLOW_DIR)/eco_6_changed_nets.txt --out $(ECO_FLOW_DIR)/eco_6_route.def \
+	    > $(ECO_FLOW_DIR)/eco_splice.log 2>&1 || { tail -5 $(ECO_FLOW_DIR)/eco_splice.log; exit 1; }; \
+	  tail -1 $(ECO_FLOW_DIR)/eco_splice.log; \
+	  $(LAYPNR) -exit flow/eco/metal_import.tcl > $(ECO_FLOW_DIR)/eco_import.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/eco_import.log; exit 1; }; \
+	  if $(LAYPNR) -exit flow/eco/metal_finish.tcl > $(ECO_FLOW_DIR)/08_final.log 2>&1; then \
+	    echo "eco: base | ECO" && paste -d '|' <(head -7 $(FLOW_DIR)/08_final.timing.txt) <(head -7 $(ECO_FLOW_DIR)/08_final.timing.txt); \
+	    sed 's/^/eco: /' $(ECO_FLOW_DIR)/eco_counts.txt; exit 0; fi; \
+	  head -7 $(ECO_FLOW_DIR)/08_final.timing.txt; grep -E '^eco finish|Error' $(ECO_FLOW_DIR)/08_final.log; \
+	  grep -q 'written to' $(ECO_FLOW_DIR)/08_final.log && continue; exit 1; \
 	done; exit 1
-$(ECO_FLOW_DIR)/eco_5_bind.odb: $(ECO_FLOW_DIR)/eco_6_scratch.def
-$(ECO_FLOW_DIR)/eco_6_route.def: $(ECO_FLOW_DIR)/eco_6_scratch.def scripts/def_splice.py
-	$(call logged,$(PYTHON) scripts/def_splice.py --design $(ECO_FLOW_DIR)/eco_5_bind.def --routed $< \
-	  --nets $(ECO_FLOW_DIR)/eco_6_changed_nets.txt --out $@,$(ECO_FLOW_DIR)/eco_splice.log)
-	@tail -1 $(ECO_FLOW_DIR)/eco_splice.log
-$(ECO_FLOW_DIR)/eco_6_route.odb: $(ECO_FLOW_DIR)/eco_6_route.def flow/eco/metal_import.tcl
-	$(call logged,$(LAYPNR) -exit flow/eco/metal_import.tcl,$(ECO_FLOW_DIR)/eco_import.log)
-$(ECO_FLOW_DIR)/08_final.inputs: $(ECO_FLOW_DIR)/eco_6_route.odb flow/eco/metal_finish.tcl $(FLOW_SETUP) FORCE
-	$(call stamp,$(LAYPNR))
-$(ECO_FLOW_DIR)/08_final.odb: $(ECO_FLOW_DIR)/08_final.inputs
-	$(call logged,$(LAYPNR) -exit flow/eco/metal_finish.tcl,$(ECO_FLOW_DIR)/08_final.log)
-	@echo "eco: base | ECO" && paste -d '|' <(head -7 $(FLOW_DIR)/08_final.timing.txt) <(head -7 $(ECO_FLOW_DIR)/08_final.timing.txt)
-	@sed 's/^/eco: /' $(ECO_FLOW_DIR)/eco_counts.txt
+$(ECO_FLOW_DIR)/eco_5_bind.odb $(ECO_FLOW_DIR)/eco_6_route.def: $(ECO_FLOW_DIR)/08_final.odb
 else
 $(ECO_FLOW_DIR)/eco_5_grt.inputs: $(ECO_FLOW_DIR)/patch.txt $(FLOW_DIR)/08_final.odb flow/eco/edit.tcl flow/scan.tcl $(FLOW_SETUP) FORCE
 	$(call stamp,$(LAYPNR))
