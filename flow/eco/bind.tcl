@@ -579,12 +579,12 @@ proc take_spare {master x y} {
 # Free spare buffer that splits the way from a driver to its loads most evenly, with the least
 # detour; a buf_8 where it stands as well placed as the best buf_4. Nothing further than the
 # loads themselves is taken, nor a buffer off the way by more than a quarter of it and 30 um.
-# A driver that is no buffer reaches at most 250 um: on eco-12 a base nor gate drove a spare
-# buffer 806 um away at 2.66 ns of slew.
+# A driver that is no buffer reaches at most 250 um, and a buffer 700 um: on eco-12 a base gate
+# drove a spare buffer 806 um away at 2.66 ns of slew.
 proc splitting_buffer {dx dy x y strong} {
   global free dbu
   set direct [expr {abs($x - $dx) + abs($y - $dy)}]
-  set reach [expr {$strong ? $direct : min($direct, 250 * $dbu)}]
+  set reach [expr {min($direct, ($strong ? 700 : 250) * $dbu)}]
   set best {}
   foreach master {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_4} {
     set index 0
@@ -649,6 +649,7 @@ proc electrical_misses {} {
 set_max_transition 1.2 [current_design]
 set spare_buffers 0
 set split {}
+set split_done [dict create]
 if {[file exists $flow_dir/eco_split.txt]} {
   set file [open $flow_dir/eco_split.txt]
   set split [lsort -unique [split [string trim [read $file]] \n]]
@@ -657,11 +658,9 @@ if {[file exists $flow_dir/eco_split.txt]} {
 }
 for {set round 1} {$round <= 5} {incr round} {
   set misses [electrical_misses]
-  if {$round == 1} {
-    foreach name $split {
-      if {[$block findNet $name] ne "NULL" && $name ni $misses} {
-        lappend misses $name
-      }
+  foreach name $split {
+    if {[$block findNet $name] ne "NULL" && $name ni $misses && ![dict exists $split_done $name]} {
+      lappend misses $name
     }
   }
   puts "eco: slew and load round $round, [llength $misses] touched nets miss"
@@ -707,6 +706,7 @@ for {set round 1} {$round <= 5} {incr round} {
     }
     set x [expr {$x / [llength $far]}]
     set y [expr {$y / [llength $far]}]
+    dict set split_done $name 1
     set buffer [splitting_buffer $dx $dy $x $y [regexp {__buf_\d+$} [[[$driver getInst] getMaster] getName]]]
     if {$buffer eq ""} {
       puts "eco: $name misses, and no free spare buffer stands between its driver and loads"

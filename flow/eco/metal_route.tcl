@@ -61,15 +61,15 @@ foreach net [$block getNets] {
 }
 puts "eco route: [llength $held] nets held"
 
-# Route the changed nets, globally with the base's layer adjustments, then in detail. Kept below
-# met5 on eco-12 and eco-13, one net of 630 um between its pins took 2111 um of wire round the
-# held wiring, so met5 stays open and its antennas go to diodes, bridges or a split.
-set_routing_layers -signal met1-met5 -clock met3-met5
-set_global_routing_layer_adjustment met1 0.3
-set_global_routing_layer_adjustment met2 0.3
-set_global_routing_layer_adjustment met3 0.2
-set_global_routing_layer_adjustment met4 0.2
-set_global_routing_layer_adjustment met5 0.2
+# Route the changed nets below met5, then in detail. On met5 the change's long nets broke the
+# side-area antenna ratio by up to twice, and no bridge can lift a wire above the top layer. The
+# held wiring already takes its tracks in the global route, so only 10% of each layer is kept in
+# reserve, not the base's 20 to 30%: on eco-13, with the base's reserve, one net of 630 um between
+# its pins took 2111 um of wire round the held wiring.
+set_routing_layers -signal met1-met4 -clock met3-met5
+foreach layer {met1 met2 met3 met4 met5} {
+  set_global_routing_layer_adjustment $layer 0.1
+}
 set drc_report $flow_dir/eco_6_route.drc.rpt
 proc route_changed {names} {
   global block flow_dir drc_report
