@@ -363,6 +363,14 @@
     $display("%0.3f ns: input 0 plays frame %0d, every read of it checked against the words written", $realtime,
              play.frame[0]);
 
+    // +split_alone disables input 1, so that nothing issues between the rounds of input 0 and
+    // the round robin resumes after a restart at the channel after the last one issued
+    if ($test$plusargs("split_alone")) begin
+      write_control(control_word(1, 0, 1, 0, 1, 0));
+      wait_ticks(2);
+      $display("%0.3f ns: input 1 disabled, input 0 issues alone", $realtime);
+    end
+
     // every split position with each gap length, the places in the frame taken in turn
     for (int c = 0; c < SPLIT_CASES; c++) begin
       split_gap[c] = SPLIT_GAPS[c / 16];
