@@ -99,3 +99,17 @@ split-restart:
 	  last="$$(grep -v '^poppy: ' $(UNIT_DIR)/split_restart.log | tail -1)"; \
 	  [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || { echo "split-restart: BENCH FAIL, exit $$status"; exit 1; }
 	@echo "split-restart: BENCH PASS"
+
+# The same 48 cases with input 1 disabled, so that nothing issues between the rounds of input 0
+# and the round after a restart begins after the last channel issued
+.PHONY: split-alone
+split-alone:
+	@mkdir -p $(UNIT_DIR)
+	@echo "split-alone: tb/afs_tb_split.sv with input 1 disabled, 48 cases, about 12 M cycles"
+	@$(GATE_SIM) -I tb $(RTL_ORDERED) $(STALE_BENCH) --top afs_tb --seed 1 +test=split_restart +split_alone 2>&1 \
+	  | grep -av -E '^ +[0-9]+ (Reading|Writing) ' | tee $(UNIT_DIR)/split_alone.log \
+	  | grep --line-buffered -E ': case [0-9]+ \(.*(restart in|passed|FAILED)|reads ran on|cases read|matched the|disabled'; \
+	  status=$${PIPESTATUS[0]}; \
+	  last="$$(grep -v '^poppy: ' $(UNIT_DIR)/split_alone.log | tail -1)"; \
+	  [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || { echo "split-alone: BENCH FAIL, exit $$status"; exit 1; }
+	@echo "split-alone: BENCH PASS"
