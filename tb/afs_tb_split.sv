@@ -34,6 +34,7 @@
   logic [7:0] split_tag_next;
   bit split_armed = 0;
   longint split_restart_at = -1;
+  int split_round_start = -1;
 
   // words written per frame and channel of input 0, the highest index read per frame, and the case
   // whose restart fell in each frame
@@ -104,6 +105,13 @@
       split_armed = 0;
       split_restart_at = cycle;
       split_at_restart = split_issued;
+      split_round_start = -1;
+    end
+
+    // note the channel that begins input 0's first round after the restart
+    if (split_restart_at >= 0 && split_round_start < 0 && !model.restart[0] && model.issue_valid
+        && model.issue_channel < 5'd16) begin
+      split_round_start = int'(model.issue_channel);
     end
 
     if (fs_wr_valid && fs_wr_ready && !fs_wr_data[63]) begin
@@ -305,9 +313,9 @@
       split_setup_error(c, $sformatf("the restart came after index %0d of frame %0d, the case's frame being %0d",
                                      split_index[c], split_frame[c], frame));
     end
-    $display("%0.3f ns: %0s: restart in cycle %0d after index %0d of frame %0d, channel 0 went on at index %0d of frame %0d",
+    $display("%0.3f ns: %0s: restart in cycle %0d after index %0d of frame %0d, channel 0 went on at index %0d of frame %0d, the next round began at channel %0d",
              $realtime, split_name(c), split_restart_cycle[c], split_index[c], split_frame[c], split_next_index[c],
-             split_next_frame[c]);
+             split_next_frame[c], split_round_start);
   endtask
 
   // Judge a case once playback has read past its frame.
