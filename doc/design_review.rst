@@ -659,3 +659,123 @@ yet.
      - ``make split-restart`` (48 of 48 cases pass, in ``make test``);
        sign-off bench run ``backpressure`` for normal operation
      - fixed
+
+
+Reading of the restart fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fix of A9 is an RTL change after freeze, so it was read by a reader with
+no part in it, given the requirements, the rule (Toulonet-AFS
+specification, Frame store, Write side and Read side), the RTL of
+``slip_ctrl`` and the top, the reference model and the playback reference.
+The rule was read against the issue rules (Toulonet-AFS specification,
+Sequencer and issue) and the engine's pipeline, then the model and the RTL
+against the rule.
+
+The bench run ``split_restart`` passes on the change, 48 of 48 cases, which
+take each split position at each place in the frame. The reader worked
+these further cases by reading and found them handled: a first sample after
+the restart one tag on with channel 16i one word into the next frame
+(nothing recorded for a frame of one word, and the frame after it whole),
+two restarts close together and a restart while a marked channel's sample
+is in flight (the marks are set again, and the comparison with channel
+16i+15 still finds the channels ahead), a restart of the other input (marks
+of its own), a core reset, a loss, a switch to stored mode with marks still
+set (the table is emptied, so nothing is recorded from the stale counts), a
+write-buffer stall (the comparison is made at the engine output, and a
+dropped sample leaves the in-flight count), an entry 128 frames old, and the
+delay of 39 cycles. The delay is exact with 2 lanes. A sample issued at the
+edge ending the last restart cycle R is seen in cycle R+39, where the mark is
+not yet set, and the first sample issued after the restart is seen in cycle
+R+40 or later.
+
+One case fails. It was shown by the bench run ``split_restart`` with input 1
+disabled (``make split-alone``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 33 20 6
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - F1
+     - The rule assumes that channel 16i+15 issues last in the round after
+       the restart. That round begins after the last channel issued, which
+       is channel 16i+p-1 when the other input issues nothing during the
+       refill. With input 1 disabled, input 0's rounds run from channel 0
+       to 15.
+       In case 1 (gap of 2, split at channel 1) the restart came after
+       channel 0 wrote index 64 of frame 7 and before channels 1 to 15 did.
+       Nothing issued during the refill, so the round-robin pointer stayed
+       at channel 0, and when the input ran again the first round began at
+       channel 1. Channels 1 to 15 wrote their first sample at index 0 of
+       frame 8, channel 15 included. Channel 0's first sample was then
+       compared with channel 15's new word (frame 8, next index 1), found
+       not ahead and not marked short, so frame 7 was recorded with 65
+       samples while channels 1 to 15 held 64. Playback read index 64 of
+       channels 1 to 15 from cycle 1864868 (30 reads, 30 outputs of words
+       never written), with no mismatch against the model. With input 1
+       running, the same case began its next round at channel 0 and
+       passed. Of the 48 cases with input 1 disabled, cases 1, 17 and 33
+       fail. They are the cases whose rounds began at channel 0 before the
+       restart, each following a restart at channel 0. The others restart
+       inside rounds that begin at another channel, the case that the
+       specification leaves open. The fault holds whenever the other input
+       issues nothing during the refill, for example when both inputs lose
+       their audio together.
+     - high (function)
+     - Decide which channels are ahead at the edge that sets the marks,
+       when every sample issued before the restart has left the engine and
+       no new one has: compare each channel with channel 16i+15 there and
+       keep the result as the channel's mark, or keep a copy of channel
+       16i+15's tag and next index taken at that edge and compare with the
+       copy. Either makes the outcome independent of the order of the
+       next round. Comparing with the least count of the 16 channels
+       instead of channel 16i+15 would also close the case that the
+       specification leaves open (a restart inside a round that starts at
+       another channel). The model must follow the same rule.
+     - ``make split-alone`` (new, in ``make test``): 3 of 48 cases fail
+       on the change
+     - open
+
+Lesser points of the same reading:
+
+* The specification's note on rounds that start at another channel leaves
+  open only a restart inside such a round, and the interface's row for a
+  restart between the issues of one round gives no exception at all. F1
+  shows that a restart inside a round that starts at channel 16i already
+  fails while the other input is silent. Both texts must follow the fix of
+  F1.
+* The playback reference takes the short mark from the reference model, so
+  a wrong rule shared by the model and the RTL passes every comparison, as
+  F1 did. Only the unwritten-read check of ``split_restart`` found it. The
+  reference could take each frame's length from the words written by the
+  16 channels instead.
+* ``split_restart`` ran only with input 1 running in direct mode, which
+  always issues between the rounds of input 0. Input 1 stored, a restart of
+  input 1, and both inputs restarting together were not run. The playback
+  unit testbench ties the new ``restart`` input to 0, so no unit case
+  drives the marks, the drop or the short bit.
+* The 39 cycles are T+7 with 2 lanes, and the RTL and the model hold the
+  constant 39 rather than deriving it from ``LANES``. With more lanes the
+  marks would come later than needed, which does no harm because the
+  refill takes far longer, but the specification should give the delay as
+  T+7.
+* A channel two words ahead was reasoned only. The specification states
+  that after a write-buffer stall over a tick the round robin can come back
+  to channel 16i before channels 16i+p to 16i+15 have issued their last
+  sample, and the testbench record shows it in the bench run
+  ``backpressure``. A restart at that moment leaves channel 16i two words
+  ahead of channel 16i+15, and the rule, which tests for exactly one word,
+  writes channel 16i's first sample at the higher index. No run was made.
+* The change raised the reads that run on past a frame's end from 1,184 to
+  1,728 in ``split_restart``, and each gave an output of a word never
+  written. The specification permits them, but the increase was not traced.
+
+Not checked by the reading: the unit testbench of ``slip_ctrl`` with the
+restart input driven, synthesis, the netlists and equivalence of the
+change, and the sign-off's bench runs.
