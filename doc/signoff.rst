@@ -59,6 +59,10 @@ to 30 GB, so the run is made outside CI.
        channels one issue apart
      - no word is read or output that was never written within its frame's
        recorded length, and every case reaches its planned split and place
+   * - ``split-alone``
+     - ``make split-alone``: the same 48 cases with input 1 disabled, so
+       that nothing issues between the rounds of input 0
+     - as for ``split-restart``
    * - ``scan-flush``
      - the scan flush on the routed netlist
      - every chain passes

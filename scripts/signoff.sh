@@ -135,6 +135,7 @@ run_level afs_eco signoff/afs_eco.toml
 # The project's own checks on the base
 run_step xcheck "$MAKE" --no-print-directory xcheck
 run_step split-restart "$MAKE" --no-print-directory split-restart
+run_step split-alone "$MAKE" --no-print-directory split-alone
 if [ "$layout" = PASS ]; then
   run_step scan-flush "$MAKE" --no-print-directory scan-flush SCAN_NETLIST="$ROUTED_NETLIST"
   run_step xcheck-netlist "$MAKE" --no-print-directory xcheck-netlist XCHECK_NETLIST="$ROUTED_NETLIST"
