@@ -105,7 +105,7 @@ split-restart:
 .PHONY: split-alone
 split-alone:
 	@mkdir -p $(UNIT_DIR)
-	@echo "split-alone: tb/afs_tb_split.sv with input 1 disabled, 48 cases, about 12 M cycles"
+	@echo "split-alone: tb/afs_tb_split.sv with input 1 disabled, 48 cases, about 20 M cycles"
 	@$(GATE_SIM) -I tb $(RTL_ORDERED) $(STALE_BENCH) --top afs_tb --seed 1 +test=split_restart +split_alone 2>&1 \
 	  | grep -av -E '^ +[0-9]+ (Reading|Writing) ' | tee $(UNIT_DIR)/split_alone.log \
 	  | grep --line-buffered -E ': case [0-9]+ \(.*(restart in|passed|FAILED)|reads ran on|cases read|matched the|disabled'; \
