@@ -756,7 +756,8 @@ Lesser points of the same reading:
   reference could take each frame's length from the words written by the
   16 channels instead.
 * ``split_restart`` ran only with input 1 running in direct mode, which
-  always issues between the rounds of input 0. Input 1 stored, a restart of
+  always issues between the rounds of input 0. In each of its 48 cases the
+  round after the restart began at channel 0. Input 1 stored, a restart of
   input 1, and both inputs restarting together were not run. The playback
   unit testbench ties the new ``restart`` input to 0, so no unit case
   drives the marks, the drop or the short bit.
@@ -776,6 +777,9 @@ Lesser points of the same reading:
   1,728 in ``split_restart``, and each gave an output of a word never
   written. The specification permits them, but the increase was not traced.
 
-Not checked by the reading: the unit testbench of ``slip_ctrl`` with the
-restart input driven, synthesis, the netlists and equivalence of the
-change, and the sign-off's bench runs.
+Runs made on the change: ``make split-restart`` (48 of 48 pass),
+``make split-alone`` (3 of 48 fail) and ``make unit-playback`` (passes,
+with the restart input tied to 0). Not checked by the reading: a unit case
+with the restart input driven, synthesis, the netlists and equivalence of
+the change, the sign-off's bench runs, and a trial of the proposed fix of
+F1.
