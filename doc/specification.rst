@@ -765,18 +765,25 @@ Words leave the buffer in order, one per cycle while ``fs_wr_ready`` is high.
 A restart of the input clears the write counts and positions of its 16
 channels, but a sample that issued before it still completes, and each
 channel's index runs on. The round robin issues the input's channels in
-order, so a restart inside a round leaves channels 16i to 16i+p-1 one word
-ahead of channels 16i+p to 16i+15 in the frame being written. To keep every
-channel of the input at the same count, the first stored sample of each
-channel after a restart is compared with the last word of its input's
-channel 16i+15 before it enters the buffer. The samples issued up to the
-restart edge leave the engine within 39 cycles, so the 16 channels are
-marked as restarted at the edge ending the 39th cycle after the last cycle
-of the restart, and a channel's next stored sample clears its mark. A marked
-channel is one word ahead when its own last word and channel 16i+15's have
-the same tag and its next index is one more than channel 16i+15's, or when
-its tag is one more than channel 16i+15's and its next index is 1. Its
-sample is then handled as follows:
+channel order, so a restart inside a round leaves the channels that issued in
+that round one word ahead of the others in the frame being written. To keep
+every channel of the input at the same count, the first stored sample of each
+channel after a restart is compared with the input's least count before it
+enters the buffer. The samples issued up to the restart edge leave the engine
+within T+7 cycles (39 with 2 lanes), so the 16 channels are marked as
+restarted at the edge ending the (T+7)th cycle after the last cycle of the
+restart, and a channel's next stored sample clears its mark. The least count
+is taken at that same edge, when every sample issued before the restart has
+been stored and no later one has. It is the tag and next index of the channel
+that follows, in channel order within the input, the input's last stored
+sample up to and including that edge (channel 16i+1 after channel 16i, channel
+16i after channel 16i+15, and channel 16i after a core reset). The copy is
+kept until the next marking, because the round after the restart can begin
+with any channel and its words must not change the reference. A marked
+channel is one word ahead when its own last word has the copied tag and its
+next index is one more than the copied index, or when its tag is one more
+than the copied tag and its next index is 1. Its sample is then handled as
+follows:
 
 .. list-table::
    :header-rows: 1
@@ -792,23 +799,20 @@ sample is then handled as follows:
      - written as usual and marked short, so that the frame before is
        recorded one word shorter (Read side)
 
-Channel 16i+15 is never ahead of itself. Without a restart nothing is
+The outcome does not depend on where the round before the restart began or on
+which channel begins the round after it. Without a restart nothing is
 compared, dropped or marked. The comparison is limited to the first sample
-after a restart because a channel can be a word ahead of channel 16i+15 in
-normal operation as well: after a stall of the write buffer over a
-genlocked tick, the round robin can come back to channel 16i for its next
-sample before channels 16i+p to 16i+15 have issued their last one. Those
-samples are all written and the counts end equal. A dropped sample still
-leaves the samples in flight, so issue is not affected.
+after a restart because a channel can be a word ahead of others in normal
+operation as well: after a stall of the write buffer over a genlocked tick,
+the round robin can come back to channel 16i for its next sample before
+channels 16i+p to 16i+15 have issued their last one. Those samples are all
+written and the counts end equal. A dropped sample still leaves the samples
+in flight, so issue is not affected.
 
-Note that the input's rounds start at channel 16i only while the other
-input issues between them. A round starts at another channel of the input
-after its deficits were cleared inside a round (a restart, a change of L or
-a mode switch) while the other input issued nothing before the input's next
-round. A restart inside such a round can leave channel 16i+15 among the
-channels ahead. The rule then leaves the input's channels apart, and if
-channel 16i is ahead as well, playback can read one word that was never
-written.
+Note that a restart at that moment of such a stall can leave channel 16i two
+words ahead of channel 16i+15. The rule handles one word only, so the
+input's channels can then stay a word apart, and playback can read one word
+that was never written.
 
 Read side
 ~~~~~~~~~
@@ -1426,3 +1430,14 @@ Changes after the freeze:
   split at channel 1) the restart came after channel 0 wrote index 64 of
   frame 7, and playback read index 64 of channel 1, which had written 64
   words of that frame.
+* The least count of the input after a restart is copied at the edge that
+  marks its channels, from the channel after its last stored sample, instead
+  of being read live from channel 16i+15 (Write side), because the bench run
+  ``split_restart`` with input 1 disabled failed in 3 of its 48 cases. With
+  nothing issued by the other input during the refill, the round after a
+  restart began at the split channel, so channel 16i+15 wrote its first new
+  word before channel 16i was compared with it. In case 1 (gap of 2, split at
+  channel 1) frame 7 was recorded with 65 samples while channels 1 to 15 held
+  64, and playback read index 64 of those channels, which was never written.
+  The copy also covers a restart inside a round that begins at a channel other
+  than 16i.
