@@ -1643,13 +1643,18 @@ module afs_model (
     return index_valid[channel] ? index_count[channel] + 11'd1 : 11'd0;
   endfunction
 
-  // A channel's first sample after a restart of its input, one word ahead of the input's channel
-  // 16i+15 as a restart inside a round leaves it, is dropped if it continues the frame. Channel
+  // A channel's first sample after a restart of its input, one word ahead of the input's least
+  // count as a restart inside a round leaves it, is dropped if it continues the frame. Channel
   // 16i's then marks the frame before as one word short if it starts the next frame. The samples
-  // issued up to the restart edge come out in the 39 cycles after it, so the channels are marked
-  // as restarted at the edge 39 cycles after the last restart cycle.
+  // issued up to the restart edge come out in the T+7 cycles after it, so the channels are marked
+  // as restarted at the edge T+7 cycles after the last restart cycle. The least count is that of
+  // the channel after the input's last stored sample, since the round robin goes in channel order,
+  // and it is copied at that edge because the next round may begin with any channel.
   logic [5:0] restart_wait [2];
   logic [CHANNELS-1:0] restarted;
+  logic [3:0] last_stored [2];
+  logic [7:0] least_tag [2];
+  logic [10:0] least_next [2];
   logic store_behind;
   logic store_drop;
 
@@ -1658,26 +1663,40 @@ module afs_model (
       restart_wait[0] <= 6'd0;
       restart_wait[1] <= 6'd0;
       restarted <= '0;
+      last_stored[0] <= 4'd15;
+      last_stored[1] <= 4'd15;
+      least_tag[0] <= 8'd0;
+      least_tag[1] <= 8'd0;
+      least_next[0] <= 11'd0;
+      least_next[1] <= 11'd0;
     end else begin
-      if (out_valid && !out_direct)
+      if (out_valid && !out_direct) begin
         restarted[out_channel] <= 1'b0;
+        last_stored[out_channel[4]] <= out_channel[3:0];
+      end
       for (int i = 0; i < 2; i++) begin
         if (restart[i])
-          restart_wait[i] <= 6'd39;
+          restart_wait[i] <= 6'(OUTPUT_DELAY);
         else if (restart_wait[i] != 6'd0)
           restart_wait[i] <= restart_wait[i] - 6'd1;
-        if (restart_wait[i] == 6'd1)
+        if (restart_wait[i] == 6'd1) begin
+          automatic logic [3:0] last = (out_valid && !out_direct && out_channel[4] == 1'(i))
+                                       ? out_channel[3:0] : last_stored[i];
+          automatic logic [4:0] least = {1'(i), last + 4'd1};
           restarted[16 * i +: 16] <= '1;
+          least_tag[i] <= word_tag(least);
+          least_next[i] <= word_next(least);
+        end
       end
     end
   end
 
   always_comb begin
-    automatic logic [4:0] final_channel = {out_channel[4], 4'd15};
+    automatic logic i = out_channel[4];
     store_behind = restarted[out_channel]
-                   && ((word_tag(out_channel) == word_tag(final_channel)
-                        && word_next(out_channel) == word_next(final_channel) + 11'd1)
-                       || (word_tag(out_channel) == word_tag(final_channel) + 8'd1 && word_next(out_channel) == 11'd1));
+                   && ((word_tag(out_channel) == least_tag[i]
+                        && word_next(out_channel) == least_next[i] + 11'd1)
+                       || (word_tag(out_channel) == least_tag[i] + 8'd1 && word_next(out_channel) == 11'd1));
     store_drop = store_behind && out_tag == word_tag(out_channel);
   end
 
