@@ -79,25 +79,27 @@ module slip_ctrl
   logic [10:0] next_index [CHANNELS];
   logic [10:0] write_index;
   logic        same_frame;
-  logic [4:0]  final_channel;
-  logic        ahead_of_final;
+  logic        ahead;
   logic        write_drop;
   logic        write_short;
   logic [5:0]  restart_wait [2];
   logic [CHANNELS-1:0] fresh;
+  logic [3:0]  behind_channel [2];
+  logic [7:0]  behind_tag [2];
+  logic [10:0] behind_next [2];
 
   assign same_frame = (out_tag == last_tag[out_channel]);
   assign write_index = same_frame ? next_index[out_channel] : 11'd0;
 
   // Mark every channel of an input once the samples issued up to its restart have come out of
-  // the engine, 39 cycles after the restart edge. Each channel's next word is its first sample
-  // after the restart.
+  // the engine, TAP_CYCLES + 7 cycles after the restart edge. Each channel's next word is its
+  // first sample after the restart.
   for (genvar i = 0; i < 2; i++) begin : g_restart_wait
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         restart_wait[i] <= 6'd0;
       end else if (restart[i]) begin
-        restart_wait[i] <= 6'd39;
+        restart_wait[i] <= 6'(TAP_CYCLES + 7);
       end else if (restart_wait[i] != 6'd0) begin
         restart_wait[i] <= restart_wait[i] - 6'd1;
       end
@@ -119,19 +121,47 @@ module slip_ctrl
     end
   end
 
-  // Compare a channel's first sample after a restart with the input's last channel, which issues
-  // last in each round. A restart inside a round leaves the channels that issued before it one
-  // word ahead, because their sample still completes. Drop that first sample if it continues the
-  // frame, and mark channel 16i's if it starts the next one, so that the table records the
-  // shorter count.
-  assign final_channel = {out_channel[4], 4'd15};
-  assign ahead_of_final = fresh[out_channel]
-                        & (((last_tag[out_channel] == last_tag[final_channel])
-                            & (next_index[out_channel] == next_index[final_channel] + 11'd1))
-                           | ((last_tag[out_channel] == last_tag[final_channel] + 8'd1)
-                              & (next_index[out_channel] == 11'd1)));
-  assign write_drop = ahead_of_final & same_frame;
-  assign write_short = ahead_of_final & ~same_frame;
+  // Track the channel after each input's last stored sample. Within an input the round robin
+  // goes in channel order, so that channel holds the input's least count.
+  for (genvar i = 0; i < 2; i++) begin : g_behind
+    logic [3:0] channel_now;
+
+    assign channel_now = (out_valid && out_channel[4] == 1'(i)) ? out_channel[3:0] + 4'd1
+                                                                 : behind_channel[i];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        behind_channel[i] <= 4'd0;
+      end else begin
+        behind_channel[i] <= channel_now;
+      end
+    end
+
+    // Copy that channel's tag and next index at the edge that marks the input. The next round
+    // can begin with any channel, so a live comparison would see words written after the
+    // restart. The channel is never the one written at this edge.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        behind_tag[i] <= 8'd0;
+        behind_next[i] <= 11'd0;
+      end else if (restart_wait[i] == 6'd1) begin
+        behind_tag[i] <= last_tag[{1'(i), channel_now}];
+        behind_next[i] <= next_index[{1'(i), channel_now}];
+      end
+    end
+  end
+
+  // Compare a channel's first sample after a restart with the copy. A restart inside a round
+  // leaves the channels that issued before it one word ahead, because their sample still
+  // completes. Drop that first sample if it continues the frame, and mark channel 16i's if it
+  // starts the next one, so that the table records the shorter count.
+  assign ahead = fresh[out_channel]
+               & (((last_tag[out_channel] == behind_tag[out_channel[4]])
+                   & (next_index[out_channel] == behind_next[out_channel[4]] + 11'd1))
+                  | ((last_tag[out_channel] == behind_tag[out_channel[4]] + 8'd1)
+                     & (next_index[out_channel] == 11'd1)));
+  assign write_drop = ahead & same_frame;
+  assign write_short = ahead & ~same_frame;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
