@@ -45,6 +45,8 @@ module slip_ctrl_tb;
   logic        overrun_event;
 
   logic [15:0] received_tag;
+  logic [1:0]  restart_pulse = 2'b00;
+  int          short_tag = -1;
   bit          scripted = 0;
   int          received = 0;
 
@@ -58,7 +60,7 @@ module slip_ctrl_tb;
     .mode_switch          (2'b00),
     .gen_tick             (gen_tick),
     .input_lost           (2'b00),
-    .restart              (2'b00),
+    .restart              (restart_pulse),
     .frame_tag            (received_tag),
     .out_valid            (out_valid),
     .out_channel          (out_channel),
@@ -344,7 +346,7 @@ module slip_ctrl_tb;
           record_wins += length_known[recorded] && age(length_tag[recorded]) >= 128;
           length_known[recorded] = 1;
           length_tag[recorded] = first_tag;
-          length_value[recorded] = first_index + 1;
+          length_value[recorded] = (first_tag == short_tag) ? first_index : first_index + 1;
         end
         if (previous_aged) begin
           first_whole = 0;
@@ -704,6 +706,116 @@ module slip_ctrl_tb;
     expect_set(80, 2, "aging 5, next frame aged");
   endtask
 
+  // Restart cases: the bench issues the 16 channels of input 0 itself, a word
+  // every other cycle, restarts the input inside a round, and checks the words
+  // written and the lengths that playback follows.
+
+  task automatic issue(input int channel, input int tag);
+    out_valid = 1'b1;
+    out_channel = 5'(channel);
+    out_tag = 8'(tag);
+    out_sample = {8'(tag), 12'(channel), 4'd1};
+    @(negedge clk);
+    out_valid = 1'b0;
+    @(negedge clk);
+  endtask
+
+  // Issue one round of the given tag, from channel first to first-1 in channel order.
+  task automatic issue_round(input int tag, input int first);
+    for (int c = 0; c < 16; c++) begin
+      issue((first + c) % 16, tag);
+    end
+  endtask
+
+  // Restart input 0 for one cycle and wait until the samples issued before it would have left
+  // the engine, with a margin.
+  task automatic restart_input();
+    restart_pulse = 2'b01;
+    @(negedge clk);
+    restart_pulse = 2'b00;
+    repeat (60) @(negedge clk);
+  endtask
+
+  // Check that every channel of input 0 wrote exactly the given number of words of a frame.
+  task automatic expect_words(input int tag, input int count, input string text);
+    int bad;
+    bad = 0;
+    for (int c = 0; c < 16; c++) begin
+      for (int n = 0; n <= count; n++) begin
+        if (store.exists({1'b0, 8'(tag), 11'(n), 4'(c)}) != (n < count)) begin
+          bad++;
+          if (bad <= 3) begin
+            case_fail($sformatf("%s: channel %0d index %0d of frame %0d %s", text, c, n, tag,
+                                n < count ? "missing" : "written"));
+          end
+        end
+      end
+    end
+    if (bad == 0) begin
+      $display("cycle %0d: %s: 16 channels wrote %0d words of frame %0d", cycle, text, count, tag);
+    end
+  endtask
+
+  // Rounds begin at channel 0. The restart comes after channel 0 wrote index 2 of frame 142, the
+  // last of that frame, and the next round begins at channel 1 with frame 143, as when the other
+  // input is silent. Channel 15 writes its new word before channel 0, so frame 142 must still be
+  // recorded with the 2 words of channels 1 to 15.
+  task automatic restart_short_case();
+    restart("restart 1: frame 142 ends at a restart after channel 0, next round from channel 1");
+    short_tag = 142;
+    for (int tag = 140; tag <= 141; tag++) begin
+      received = tag;
+      repeat (3) issue_round(tag, 0);
+    end
+    received = 142;
+    repeat (2) issue_round(142, 0);
+    issue(0, 142);
+    restart_input();
+    received = 143;
+    repeat (3) issue_round(143, 1);
+    received = 144;
+    repeat (3) issue_round(144, 1);
+    received = 145;
+    issue_round(145, 1);
+    wait_until(reset_cycle + DRAIN_CYCLES + 4);
+    expect_words(143, 3, "restart 1, frame after the restart");
+    send(ADVANCE, 142, "restart 1, frame ended by the restart");
+    expect_set(142, 0, "restart 1, frame ended by the restart");
+    expect_set(142, 1, "restart 1, last word of channels 1 to 15");
+    expect_set(143, 0, "restart 1, next frame");
+    short_tag = -1;
+  endtask
+
+  // Rounds begin at channel 5. The restart comes inside a round of frame 171 after channels 5 to
+  // 15, 0 and 1 issued index 1, and the next round begins at channel 2 in the same frame. The
+  // first sample of channels 5 to 15, 0 and 1 after the restart is dropped, so that every channel
+  // writes 4 words of frame 171.
+  task automatic restart_drop_case();
+    restart("restart 2: restart inside a round from channel 5, next round from channel 2");
+    for (int tag = 169; tag <= 170; tag++) begin
+      received = tag;
+      repeat (4) issue_round(tag, 5);
+    end
+    received = 171;
+    issue_round(171, 5);
+    for (int c = 5; c < 18; c++) begin
+      issue(c % 16, 171);
+    end
+    restart_input();
+    repeat (3) issue_round(171, 2);
+    received = 172;
+    repeat (4) issue_round(172, 2);
+    received = 173;
+    issue_round(173, 2);
+    wait_until(reset_cycle + DRAIN_CYCLES + 4);
+    expect_words(171, 4, "restart 2, frame of the restart");
+    send(ADVANCE, 171, "restart 2, frame of the restart");
+    for (int n = 0; n < 4; n++) begin
+      expect_set(171, n, "restart 2, frame of the restart");
+    end
+    expect_set(172, 0, "restart 2, next frame");
+  endtask
+
   // Stop a run that hangs, as a failure.
   initial begin
     wait (cycle == 200000);
@@ -795,6 +907,8 @@ module slip_ctrl_tb;
     previous_word_case();
     resume_case();
     next_frame_case();
+    restart_short_case();
+    restart_drop_case();
     give_tick();
     $display("cycle %0d: %0d records into an entry at the edge at which it aged", cycle, record_wins);
     if (record_wins == 0) begin
