@@ -85,8 +85,8 @@ module slip_ctrl
   logic [5:0]  restart_wait [2];
   logic [CHANNELS-1:0] fresh;
   logic [3:0]  behind_channel [2];
-  logic [7:0]  behind_tag [2];
-  logic [10:0] behind_next [2];
+  logic [1:0]  behind_tag [2];
+  logic [1:0]  behind_next [2];
 
   assign same_frame = (out_tag == last_tag[out_channel]);
   assign write_index = same_frame ? next_index[out_channel] : 11'd0;
@@ -139,14 +139,16 @@ module slip_ctrl
 
     // Copy that channel's tag and next index at the edge that marks the input. The next round
     // can begin with any channel, so a live comparison would see words written after the
-    // restart. The channel is never the one written at this edge.
+    // restart. The channel is never the one written at this edge. Keep only the low two bits
+    // of each, to save two 19-bit multiplexers. The channels of an input stand at most two words
+    // apart, so the comparison modulo 4 gives the same outcome as the full one.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        behind_tag[i] <= 8'd0;
-        behind_next[i] <= 11'd0;
+        behind_tag[i] <= 2'd0;
+        behind_next[i] <= 2'd0;
       end else if (restart_wait[i] == 6'd1) begin
-        behind_tag[i] <= last_tag[{1'(i), channel_now}];
-        behind_next[i] <= next_index[{1'(i), channel_now}];
+        behind_tag[i] <= last_tag[{1'(i), channel_now}][1:0];
+        behind_next[i] <= next_index[{1'(i), channel_now}][1:0];
       end
     end
   end
@@ -156,9 +158,9 @@ module slip_ctrl
   // completes. Drop that first sample if it continues the frame, and mark channel 16i's if it
   // starts the next one, so that the table records the shorter count.
   assign ahead = fresh[out_channel]
-               & (((last_tag[out_channel] == behind_tag[out_channel[4]])
-                   & (next_index[out_channel] == behind_next[out_channel[4]] + 11'd1))
-                  | ((last_tag[out_channel] == behind_tag[out_channel[4]] + 8'd1)
+               & (((last_tag[out_channel][1:0] == behind_tag[out_channel[4]])
+                   & (next_index[out_channel][1:0] == behind_next[out_channel[4]] + 2'd1))
+                  | ((last_tag[out_channel][1:0] == behind_tag[out_channel[4]] + 2'd1)
                      & (next_index[out_channel] == 11'd1)));
   assign write_drop = ahead & same_frame;
   assign write_short = ahead & ~same_frame;
