@@ -736,6 +736,19 @@ module slip_ctrl_tb;
     repeat (60) @(negedge clk);
   endtask
 
+  // Restart input 0 in cycle R, and give the sample that issued at the edge ending R in cycle
+  // R+T+7, the last cycle in which it can leave the engine.
+  task automatic restart_in_flight(input int channel, input int tag);
+    longint restart_cycle;
+    restart_cycle = cycle;
+    restart_pulse = 2'b01;
+    @(negedge clk);
+    restart_pulse = 2'b00;
+    wait_until(restart_cycle + afs_pkg::TAP_CYCLES + 7);
+    issue(channel, tag);
+    repeat (20) @(negedge clk);
+  endtask
+
   // Check that every channel of input 0 wrote exactly the given number of words of a frame.
   task automatic expect_words(input int tag, input int count, input string text);
     int bad;
@@ -756,10 +769,10 @@ module slip_ctrl_tb;
     end
   endtask
 
-  // Rounds begin at channel 0. The restart comes after channel 0 wrote index 2 of frame 142, the
-  // last of that frame, and the next round begins at channel 1 with frame 143, as when the other
-  // input is silent. Channel 15 writes its new word before channel 0, so frame 142 must still be
-  // recorded with the 2 words of channels 1 to 15.
+  // Rounds begin at channel 0. The restart comes after channel 0 issued index 2 of frame 142, the
+  // last of that frame, which is written as the restart's marks are set. The next round begins at
+  // channel 1 with frame 143, as when the other input is silent. Channel 15 writes its new word
+  // before channel 0, so frame 142 must still be recorded with the 2 words of channels 1 to 15.
   task automatic restart_short_case();
     restart("restart 1: frame 142 ends at a restart after channel 0, next round from channel 1");
     short_tag = 142;
@@ -769,8 +782,7 @@ module slip_ctrl_tb;
     end
     received = 142;
     repeat (2) issue_round(142, 0);
-    issue(0, 142);
-    restart_input();
+    restart_in_flight(0, 142);
     received = 143;
     repeat (3) issue_round(143, 1);
     received = 144;
