@@ -655,7 +655,8 @@ yet.
        cycles after the restart, so that normal operation, where a stall
        can also put a channel a word ahead, is unchanged. A round that
        starts at another channel than 16i, possible only while the other
-       input issues nothing, is left open and stated in the specification.
+       input issues nothing, was left open. The fix of F1 below closes it,
+       since the comparison is now with the input's least count.
      - ``make split-restart`` (48 of 48 cases pass, in ``make test``);
        sign-off bench run ``backpressure`` for normal operation
      - fixed
@@ -738,9 +739,16 @@ disabled (``make split-alone``).
        instead of channel 16i+15 would also close the case that the
        specification leaves open (a restart inside a round that starts at
        another channel). The model must follow the same rule.
-     - ``make split-alone`` (new, in ``make test``): 3 of 48 cases fail
-       on the change
-     - open
+     - ``make split-alone`` (new, in ``make test``): 3 of 48 cases failed
+       on the change of A9 and all 48 pass on the fix. The playback unit
+       bench's restart cases (a round after the restart from channel 1, and
+       a restart inside a round from channel 5) fail on the change of A9 and
+       pass on the fix. The first case also gives the sample in flight at
+       the restart in the last cycle it can leave the engine, so it fails
+       with the marking delay one cycle short
+     - fixed. The least count is copied at the marking edge from the
+       channel after the input's last stored sample, and every marked
+       channel is compared with the copy
 
 Lesser points of the same reading:
 
@@ -776,6 +784,21 @@ Lesser points of the same reading:
 * The change raised the reads that run on past a frame's end from 1,184 to
   1,728 in ``split_restart``, and each gave an output of a word never
   written. The specification permits them, but the increase was not traced.
+
+What became of these points with the fix of F1:
+
+* The specification states the rule without the exception, and the
+  interface's row for a restart between the issues of one round holds as it
+  stands.
+* The delay is given as T+7 and derived from the tap cycles in the RTL and
+  the model.
+* The playback unit bench drives ``restart`` in two cases, which fail on the
+  change of A9.
+* Still open: the playback reference takes the short mark from the model,
+  ``split_restart`` was not run with input 1 stored, with a restart of input
+  1 or with both inputs restarting together, the channel two words ahead is
+  stated in the specification and not run, and the run-on reads were not
+  traced.
 
 Runs made on the change: ``make split-restart`` (48 of 48 pass),
 ``make split-alone`` (3 of 48 fail) and ``make unit-playback`` (passes,
