@@ -624,6 +624,15 @@ implementation plan defines it.
      - n/a
      - n/a
      - 3,381,455 um2 with the SRAMs, before scan
+   * - synth-fix2
+     - synthesis of the restart fix with the copied least count (testbench record)
+     - 55,192
+     - -2.63 (estimate)
+     - -1,983
+     - n/a
+     - n/a
+     - n/a
+     - 3,382,530 um2 with the SRAMs, before scan
 
 Slacks of the cts-trial runs are before any repair after the tree. From cts-1
 on, hold is the worst at ff after repair, slacks up to cts-2 rest on placement
