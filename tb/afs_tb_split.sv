@@ -34,6 +34,7 @@
   logic [7:0] split_tag_next;
   bit split_armed = 0;
   longint split_restart_at = -1;
+  int split_round_start = -1;
 
   // words written per frame and channel of input 0, the highest index read per frame, and the case
   // whose restart fell in each frame
@@ -104,6 +105,13 @@
       split_armed = 0;
       split_restart_at = cycle;
       split_at_restart = split_issued;
+      split_round_start = -1;
+    end
+
+    // note the channel that begins input 0's first round after the restart
+    if (split_restart_at >= 0 && split_round_start < 0 && !model.restart[0] && model.issue_valid
+        && model.issue_channel < 5'd16) begin
+      split_round_start = int'(model.issue_channel);
     end
 
     if (fs_wr_valid && fs_wr_ready && !fs_wr_data[63]) begin
@@ -305,9 +313,9 @@
       split_setup_error(c, $sformatf("the restart came after index %0d of frame %0d, the case's frame being %0d",
                                      split_index[c], split_frame[c], frame));
     end
-    $display("%0.3f ns: %0s: restart in cycle %0d after index %0d of frame %0d, channel 0 went on at index %0d of frame %0d",
+    $display("%0.3f ns: %0s: restart in cycle %0d after index %0d of frame %0d, channel 0 went on at index %0d of frame %0d, the next round began at channel %0d",
              $realtime, split_name(c), split_restart_cycle[c], split_index[c], split_frame[c], split_next_index[c],
-             split_next_frame[c]);
+             split_next_frame[c], split_round_start);
   endtask
 
   // Judge a case once playback has read past its frame.
@@ -362,6 +370,14 @@
     split_watch = 1;
     $display("%0.3f ns: input 0 plays frame %0d, every read of it checked against the words written", $realtime,
              play.frame[0]);
+
+    // +split_alone disables input 1, so that nothing issues between the rounds of input 0 and
+    // the round robin resumes after a restart at the channel after the last one issued
+    if ($test$plusargs("split_alone")) begin
+      write_control(control_word(1, 0, 1, 0, 1, 0));
+      wait_ticks(2);
+      $display("%0.3f ns: input 1 disabled, input 0 issues alone", $realtime);
+    end
 
     // every split position with each gap length, the places in the frame taken in turn
     for (int c = 0; c < SPLIT_CASES; c++) begin
