@@ -18,8 +18,8 @@ extract_corners 08_final
 read_constraints
 report_stage 08_final
 
-# Hand the changed nets that miss a slew or load limit, or that slow a path that misses setup
-# with a slew above 0.6 ns, back to the binding to be split, and fail
+# Hand the changed nets that miss a slew or load limit, or that take more than 1.2 ns with their
+# load's stage on a path that misses setup, back to the binding to be split, and fail
 set changed [dict create]
 set file [open $flow_dir/eco_6_changed_nets.txt]
 foreach name [split [string trim [read $file]] \n] {
@@ -38,19 +38,22 @@ foreach line [split $text \n] {
     dict set split [$net getName] 1
   }
 }
-foreach mode {func} {
-  set_mode $mode
-  foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0 \
-      -sort_by_slack] {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "" || $iterm eq "NULL" || ![$iterm isInputSignal]} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL" || ![dict exists $changed [$net getName]]} continue
-      if {[get_property $point slew] > 0.6} {
-        dict set split [$net getName] 1
-      }
+set_mode func
+foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0 \
+    -sort_by_slack] {
+  set points [get_property $path points]
+  for {set index 1} {$index < [llength $points] - 1} {incr index} {
+    set pin [get_property [lindex $points $index] pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL" || ![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![dict exists $changed [$net getName]]} continue
+
+    # Wire and load stage together, from the driver's output to the load's output
+    set stage [expr {[get_property [lindex $points [expr {$index + 1}]] arrival] - \
+      [get_property [lindex $points [expr {$index - 1}]] arrival]}]
+    if {$stage > 1.2} {
+      dict set split [$net getName] 1
     }
   }
 }

@@ -61,12 +61,12 @@ foreach net [$block getNets] {
 }
 puts "eco route: [llength $held] nets held"
 
-# Route the changed nets below met5, then in detail. On met5 the change's long nets broke the
-# side-area antenna ratio by up to twice, and no bridge can lift a wire above the top layer. The
-# held wiring already takes its tracks in the global route, so only 10% of each layer is kept in
-# reserve, not the base's 20 to 30%: on eco-13, with the base's reserve, one net of 630 um between
-# its pins took 2111 um of wire round the held wiring.
-set_routing_layers -signal met1-met4 -clock met3-met5
+# Route the changed nets on met1 to met5, then in detail. The held wiring already takes its
+# tracks in the global route, so only 10% of each layer is kept in reserve, not the base's 20 to
+# 30%. Kept below met5, nets of the south band detoured round the coefficient SRAM: on eco-14 one
+# of 138 um between its pins took 2750 um of wire. Antennas on met5, where no bridge can lift a
+# wire, go to spare diodes or back to the binding to be split.
+set_routing_layers -signal met1-met5 -clock met3-met5
 foreach layer {met1 met2 met3 met4 met5} {
   set_global_routing_layer_adjustment $layer 0.1
 }
