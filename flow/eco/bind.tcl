@@ -41,6 +41,7 @@ set lines [split [string trim [read $file]] \n]
 close $file
 puts "eco: [llength $lines] lines in $patch_file"
 set cells [dict create]
+set new_nets [dict create]
 set connections [dict create]
 set clock_roots [dict create]
 set rewires {}
@@ -54,6 +55,7 @@ foreach line $lines {
         error "eco: net $name is already in the base"
       }
       odb::dbNet_create $block $name
+      dict set new_nets $name 1
     }
     cell - flop {
       lassign $words name master
@@ -454,6 +456,49 @@ proc untie {inst} {
   }
 }
 
+# A base net that a bound gate reads may have copies behind buffers, which carry the same value.
+# The gate takes the copy with a pin nearest to it: on eco-15 the patch read a rate tracker's step
+# register 1.9 mm away, where a buffered copy of it ran to csr's read multiplexer.
+proc net_distance {net x y} {
+  set best -1
+  foreach iterm [$net getITerms] {
+    lassign [centre [$iterm getInst]] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best < 0 || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+proc nearest_copy {net inst} {
+  lassign [centre $inst] x y
+  set best $net
+  set best_distance [net_distance $net $x $y]
+  set queue [list $net]
+  set seen [dict create [$net getName] 1]
+  while {[llength $queue] && [dict size $seen] < 200} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set buffer [$iterm getInst]
+      if {[string match spare_* [$buffer getName]] ||
+          ![regexp {__(buf|bufbuf|dlygate\w*|dlymetal\w*)_\d+$} [[$buffer getMaster] getName]]} continue
+      set output [[$buffer findITerm X] getNet]
+      if {$output eq "NULL" || [dict exists $seen [$output getName]]} continue
+      dict set seen [$output getName] 1
+      lappend queue $output
+      set distance [net_distance $output $x $y]
+      if {$distance >= 0 && $distance < $best_distance} {
+        set best $output
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+set copies 0
+
 # Connect the bound gates. A bound flop keeps its clock, reset and scan pins, takes its data,
 # hands its scan reader to its new output net and takes its register's name.
 dict for {name inst} $bound {
@@ -493,8 +538,16 @@ dict for {name inst} $bound {
     if {$iterm eq "NULL"} {
       error "eco: [$inst getName] has no pin $pin for $name"
     }
-    $iterm connect [$block findNet $net_name]
-    touch [$block findNet $net_name]
+    set net [$block findNet $net_name]
+    if {[$iterm isInputSignal] && ![dict exists $new_nets $net_name]} {
+      set net [nearest_copy $net $inst]
+      if {[$net getName] ne $net_name} {
+        incr copies
+        puts "eco: $name/$pin reads [$net getName], a buffered copy of $net_name"
+      }
+    }
+    $iterm connect $net
+    touch $net
   }
   $inst setDoNotTouch 1
 }
@@ -537,7 +590,7 @@ foreach name $removed {
   }
   incr unread
 }
-puts "eco: [dict size $bound] spares bound, $unread cells left unread in place"
+puts "eco: [dict size $bound] spares bound, $unread cells left unread in place, $copies inputs on buffered copies"
 
 # Route the touched nets globally
 proc route_touched {} {
@@ -707,7 +760,11 @@ for {set round 1} {$round <= 5} {incr round} {
     set x [expr {$x / [llength $far]}]
     set y [expr {$y / [llength $far]}]
     dict set split_done $name 1
-    set buffer [splitting_buffer $dx $dy $x $y [regexp {__buf_\d+$} [[[$driver getInst] getMaster] getName]]]
+    set strong [regexp {__buf_\d+$} [[[$driver getInst] getMaster] getName]]
+    set buffer [splitting_buffer $dx $dy $x $y $strong]
+    if {$buffer eq "" && !$strong} {
+      set buffer [splitting_buffer $dx $dy $x $y 1]
+    }
     if {$buffer eq ""} {
       puts "eco: $name misses, and no free spare buffer stands between its driver and loads"
       continue
