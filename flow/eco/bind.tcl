@@ -629,39 +629,46 @@ proc take_spare {master x y} {
   return $spare
 }
 
-# Free spare buffer that splits the way from a driver to its loads most evenly, with the least
-# detour; a buf_8 where it stands as well placed as the best buf_4. Nothing further than the
-# loads themselves is taken, nor a buffer off the way by more than a quarter of it and 30 um.
-# A driver that is no buffer reaches at most 250 um, and a buffer 700 um: on eco-12 a base gate
-# drove a spare buffer 806 um away at 2.66 ns of slew.
+# Free spare buffer for a net that misses. Behind a buffer it splits the way to the far loads
+# most evenly with the least detour, within 700 um and a detour of a quarter of the way and 30 um.
+# Behind any other driver it is the buffer nearest to the driver within 250 um, since on eco-12
+# a base gate drove a spare buffer 806 um away at 2.66 ns of slew. A way of more than 1 mm takes
+# a buf_8 where one is free, since on eco-15 a buf_4 drove 0.40 pF of a 1.9 mm net.
 proc splitting_buffer {dx dy x y strong} {
   global free dbu
   set direct [expr {abs($x - $dx) + abs($y - $dy)}]
-  set reach [expr {min($direct, ($strong ? 700 : 250) * $dbu)}]
-  set best {}
-  foreach master {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_4} {
+  set masters {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_4}
+  if {$direct <= 1000 * $dbu} {
+    set masters {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8}
+  }
+  foreach master $masters {
+    set best {}
     set index 0
     foreach spare [dict get $free $master] {
       lassign $spare inst sx sy
       set first [expr {abs($sx - $dx) + abs($sy - $dy)}]
       set second [expr {abs($x - $sx) + abs($y - $sy)}]
       set detour [expr {$first + $second - $direct}]
-      set cost [expr {max($first, $second) + $detour}]
-      if {$first < $direct && $first <= $reach && $detour <= $direct / 4 + 30000 &&
-          (![llength $best] || $cost < [lindex $best 2])} {
-        set best [list $master $index $cost]
+      if {$strong} {
+        set fits [expr {$first < $direct && $first <= 700 * $dbu && $detour <= $direct / 4 + 30 * $dbu}]
+        set cost [expr {max($first, $second) + $detour}]
+      } else {
+        set fits [expr {$first <= min($direct, 250 * $dbu) && $detour <= 2 * $first + 30 * $dbu}]
+        set cost $first
+      }
+      if {$fits && (![llength $best] || $cost < [lindex $best 1])} {
+        set best [list $index $cost]
       }
       incr index
     }
+    if {[llength $best]} {
+      set spare [lindex [lindex [dict get $free $master] [lindex $best 0]] 0]
+      dict set free $master [lreplace [dict get $free $master] [lindex $best 0] [lindex $best 0]]
+      untie $spare
+      return $spare
+    }
   }
-  if {![llength $best]} {
-    return ""
-  }
-  lassign $best master index
-  set spare [lindex [lindex [dict get $free $master] $index] 0]
-  dict set free $master [lreplace [dict get $free $master] $index $index]
-  untie $spare
-  return $spare
+  return ""
 }
 
 # Time the global routes pessimistically. The changed nets are routed around every other net's
@@ -762,9 +769,6 @@ for {set round 1} {$round <= 5} {incr round} {
     dict set split_done $name 1
     set strong [regexp {__buf_\d+$} [[[$driver getInst] getMaster] getName]]
     set buffer [splitting_buffer $dx $dy $x $y $strong]
-    if {$buffer eq "" && !$strong} {
-      set buffer [splitting_buffer $dx $dy $x $y 1]
-    }
     if {$buffer eq ""} {
       puts "eco: $name misses, and no free spare buffer stands between its driver and loads"
       continue
