@@ -207,6 +207,7 @@ def main():
     store.threads = args.threads
     keys = sorted({(info.layer, info.datatype) for layout in (first, second) for info in layout.layer_infos()})
     layer_rows = []
+    unchanged = set()
     text_rows = []
     details = []
     failed = []
@@ -220,6 +221,8 @@ def main():
         polygons = difference.count()
         area = difference.area() * dbu * dbu
         is_allowed = key in allowed
+        if polygons == 0:
+            unchanged.add(key)
         verdict = "same" if polygons == 0 else ("allowed" if is_allowed else "FAIL")
         layer_rows.append([layer_name(key) or "unknown", gds_number(key), polygons, f"{area:.3f}",
                            "yes" if is_allowed else "no", verdict])
@@ -256,8 +259,13 @@ def main():
     layers_of = {**first_layers, **second_layers}
     cell_rows = []
 
+    # A via cell of the router may also hold li1, as the pad of a contact from met1 to a cell pin.
+    # Such a cell counts as allowed where the merged li1 of the two files is the same, so that the
+    # pad lies on li1 that was there.
+    li1_unchanged = {key for key in unchanged if key[0] == 67 and key[1] in (5, 16, 20)}
+
     def add_cell_row(label, names, count, listed):
-        is_allowed = all(layers_of[name] <= allowed for name in names)
+        is_allowed = all(layers_of[name] <= allowed | li1_unchanged for name in names)
         verdict = "same" if not count else ("allowed" if is_allowed else "FAIL")
         cell_rows.append([label, count, "yes" if is_allowed else "no", verdict])
         if count and not is_allowed:

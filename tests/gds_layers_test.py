@@ -10,7 +10,7 @@ SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts
 METAL = ["mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4", "via4", "met5"]
 
 
-def make_layout(path, extra_wire=False, poly_change=False, moved=False, label="A", top_name="afs"):
+def make_layout(path, extra_wire=False, poly_change=False, moved=False, label="A", top_name="afs", pin_contact=None):
     layout = db.Layout()
     layout.dbu = 0.001
     nwell, diff, poly, licon, li1 = (layout.layer(*key) for key in ((64, 20), (65, 20), (66, 20), (66, 44), (67, 20)))
@@ -50,6 +50,17 @@ def make_layout(path, extra_wire=False, poly_change=False, moved=False, label="A
     if extra_wire:
         top.shapes(met1).insert(db.Box(2300, 3600, 6300, 3740))
         top.insert(db.CellInstArray(via_cell.cell_index(), db.Trans(6200, 3670)))
+
+    # A contact from met1 to an inverter's li1 pin with the router's li1-to-met1 via cell, whose
+    # li1 pad lies on the pin or, placed 300 nm beside it, off the pin
+    if pin_contact is not None:
+        contact = layout.create_cell("via_l1m1")
+        contact.shapes(li1).insert(db.Box(-85, -85, 85, 85))
+        contact.shapes(mcon).insert(db.Box(-85, -85, 85, 85))
+        contact.shapes(met1).insert(db.Box(-145, -115, 145, 115))
+        x = 2340 + (300 if pin_contact == "off" else 0)
+        top.insert(db.CellInstArray(contact.cell_index(), db.Trans(x, 1200)))
+        top.shapes(met1).insert(db.Box(x - 70, 1200, x + 70, 3340))
     layout.write(path)
 
 
@@ -69,7 +80,8 @@ def run(name, expected, first, second, allow, needle=None):
 def main():
     folder = sys.argv[1] if len(sys.argv) > 1 else "build/gds_layers_test"
     os.makedirs(folder, exist_ok=True)
-    paths = {name: os.path.join(folder, f"{name}.gds") for name in ("base", "metal", "poly", "moved", "label", "other_top")}
+    paths = {name: os.path.join(folder, f"{name}.gds")
+             for name in ("base", "metal", "poly", "moved", "label", "other_top", "contact_on", "contact_off")}
 
     # Write the base and its changed copies
     make_layout(paths["base"])
@@ -78,6 +90,8 @@ def main():
     make_layout(paths["moved"], moved=True)
     make_layout(paths["label"], label="Y")
     make_layout(paths["other_top"], top_name="core")
+    make_layout(paths["contact_on"], pin_contact="on")
+    make_layout(paths["contact_off"], pin_contact="off")
     print(f"gds layers test: wrote {len(paths)} layouts in {folder}")
 
     # Compare each with the base
@@ -88,6 +102,8 @@ def main():
         run("wider poly in a cell", 1, paths["base"], paths["poly"], True, "66/20 shapes"),
         run("moved instance", 1, paths["base"], paths["moved"], True, "top instances only in the second"),
         run("renamed li1 label", 1, paths["base"], paths["label"], True, "67/5 labels"),
+        run("new contact with its li1 pad on a pin", 0, paths["base"], paths["contact_on"], True, "PASS"),
+        run("new contact with its li1 pad off the pin", 1, paths["base"], paths["contact_off"], True, "67/20 shapes"),
         run("missing file", 1, paths["base"], os.path.join(folder, "missing.gds"), True, "cannot read"),
         run("no top cell afs", 1, paths["base"], paths["other_top"], True, "has no cell afs"),
     ]
