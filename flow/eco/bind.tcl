@@ -634,13 +634,14 @@ proc take_spare {master x y} {
 # Behind any other driver it is the buffer nearest to the driver within 250 um, since on eco-12
 # a base gate drove a spare buffer 806 um away at 2.66 ns of slew. A way of more than 1 mm takes
 # a buf_8 where one is free, since on eco-15 a buf_4 drove 0.40 pF of a 1.9 mm net. A net that
-# an earlier attempt handed back may take a buffer off the way by half of it and 100 um.
+# an earlier attempt handed back takes a buf_8 first, and may take a buffer off the way by half
+# of it and 100 um.
 proc splitting_buffer {dx dy x y strong {loose 0}} {
   global free dbu
   set direct [expr {abs($x - $dx) + abs($y - $dy)}]
   set allowed [expr {$loose ? $direct / 2 + 100 * $dbu : $direct / 4 + 30 * $dbu}]
   set masters {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_4}
-  if {$direct <= 1000 * $dbu} {
+  if {$direct <= 1000 * $dbu && !$loose} {
     set masters {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8}
   }
   foreach master $masters {
@@ -770,9 +771,10 @@ for {set round 1} {$round <= 5} {incr round} {
     set y [expr {$y / [llength $far]}]
     dict set split_done $name 1
     set strong [regexp {__buf_\d+$} [[[$driver getInst] getMaster] getName]]
-    set buffer [splitting_buffer $dx $dy $x $y $strong]
-    if {$buffer eq "" && $strong && $name in $split} {
-      set buffer [splitting_buffer $dx $dy $x $y $strong 1]
+    set handed_back [expr {$name in $split}]
+    set buffer [splitting_buffer $dx $dy $x $y $strong $handed_back]
+    if {$buffer eq "" && $handed_back} {
+      set buffer [splitting_buffer $dx $dy $x $y $strong 0]
     }
     if {$buffer eq ""} {
       puts "eco: $name misses, and no free spare buffer stands between its driver and loads"
