@@ -442,6 +442,89 @@ forces every ``clock_gate`` on and passes the resets straight through their
 ``reset_sync``. Shift mode therefore has one clock, ``clk`` at 25 MHz.
 
 
+Spare cells
+-----------
+
+From release 1.2 the base carries spare cells, so that the ECO revision and
+every later fix can be made by a change of met1 to met5 and their vias alone
+(Toulonet-AFS integration notes, Spare cells and later fixes). Spare cells are
+placed after the first global placement and are counted apart from the
+design's size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 44 28
+
+   * - group
+     - count
+     - cells in each group
+     - place
+   * - field
+     - 65
+     - 2 ``sdfrtp_1``, 4 ``nand2_2``, 4 ``nor2_2``, 2 ``inv_2``, 2 ``mux2_2``,
+       2 ``xnor2_2``, 2 ``a21oi_2``, 2 ``o21ai_2``, 2 ``buf_4``,
+       1 ``dlygate4sd3_1``, 2 ``diode_2`` and a ``conb_1`` that ties them
+       (26 cells)
+     - a 300 um grid over the core; a point that an SRAM covers moves up to
+       140 um to the nearest free place, and is dropped where another group
+       stands within half a pitch
+   * - south band
+     - 20
+     - 2 ``sdfrtp_1``, 1 ``sdfstp_1``, 8 ``nand2_2``, 6 ``nor2_2``,
+       4 ``inv_2``, 4 ``mux2_2``, 2 ``xnor2_2``, 4 ``a21oi_2``,
+       4 ``o21ai_2``, 6 ``buf_4``, 1 ``buf_8``, 1 ``dlygate4sd3_1``,
+       4 ``diode_2`` and the tie (48 cells)
+     - two rows, at y = 50 and 100 um and x = 1225 to 1675 um in 50 um
+       steps, below the coefficient SRAM round ``csr`` and ``reg_port``
+   * - dense
+     - 12
+     - the field group's cells and 1 ``sdfstp_1``, 4 more ``buf_4`` and a
+       ``buf_8`` (32 cells)
+     - 50 to 100 um apart round the sequencer (8) and ``slip_ctrl`` (4)
+
+That is 2,939 spare cells and 97 ties, 228 of them flops. Spare gates have
+their inputs on their group's tie net, their outputs open, and
+``dont_touch``. Spare flops are clocked by ungated ``clk`` and take the core
+reset, hold D low and are stitched into the scan chains, so that a change
+needs no clock-tree or chain edit and the tree is balanced with them as sinks.
+Two flops in the south-band groups nearest ``reg_port`` are on the register
+port's clock and reset instead, and carry ``port`` in their names. Flops are
+not ``dont_touch``, because the tree builder must connect them, and
+placement's repair resized 25 of them to ``sdfrtp_2``.
+
+The change of a fix lands mostly round ``csr`` and ``reg_port``, where the
+control registers are. The south band holds it below the coefficient SRAM,
+so the band's groups are sized from a trial binding of the guard change on a
+placement with the first plan's groups (spares-1 and trial-1 in Runs,
+Spare cells), with its global route and slew repair, plus the same again for
+a second change:
+
+* The guard change, mapped for speed onto the spare gate types, binds 11
+  flops (one of them an ``sdfstp``) and 171 to 192 gates, 38 to 71 of them
+  ``nand2``, and took 25 to 60 spare buffers for slew, load and setup.
+* About one spare in five has a pin under other nets' met1 in the routed
+  base, so the binding leaves it out. A met1 blockage over the open outputs,
+  tried against that, broke the met1 spacing of the tie nets at the inputs
+  beside them.
+* Antenna repair on the trial took spare diodes 300 um and more away, so
+  every group holds two diodes and each band group four.
+
+A field group lies within 150 um of every point of the standard-cell area in
+x and in y, so a gate bound at the farthest usable field spare stands up to
+300 um from where it belongs and drives up to 300 um more wire, about 45 fF
+at ss. By the slow Liberty that adds 0.27 ns to a ``nand2_2`` stage, about
+0.6 ns to the rising output of a ``nor2_2``, ``o21ai_2`` or ``a21oi_2``, and
+0.15 ns to a ``buf_4``, so a path of the change that takes three such spares
+loses up to about 1.8 ns. A gate bound in a south-band group stands within
+50 um of its place and loses under 0.1 ns.
+
+The spares add 0.24 points of utilization. The clock tree with the spare
+flops as sinks was measured before routing (cts-trial-3 in Runs, Spare
+cells): insertion at ss on placement estimates 2.976 to 3.307 ns, against
+3.029 to 3.352 ns for release 1.1's netlist laid out the same way, with the
+latest tap at an SRAM clock pin instead of a ``slip_ctrl`` register.
+
+
 Modes and corners
 -----------------
 

@@ -16,6 +16,7 @@ hands the result to the re-embedder. It is one block in sky130hd with ten
    units
    implementation
    integration
+   spare_cells
    signoff
    design_review
    protocol_model

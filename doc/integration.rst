@@ -437,9 +437,48 @@ does nothing more than update the fields. Keep threshold + guard at or below
 RATE TARGET. At 127 or more no channel issues at all (Toulonet-AFS
 specification, Sequencer and issue).
 
-The ECO is made on the frozen layout of the base revision. The SRAMs, clock
-tree and power grid do not change, at most 250 cells are added or moved, and
-the new flops join existing clock leaves and scan chains. The outline and pins
-stay the same, so the ECO revision's views replace the base revision's in
-place. The scan chains are longer by the added flops, so generate your scan
-patterns from the netlist of the revision that you use.
+From release 1.2 the ECO revision is a change of met1 to met5 and their
+vias alone on the base's routed layout: its 11 new registers and its gates are
+spare cells of the base, bound by metal, so every cell, its place, the fill,
+li1 and the power grid are the base's, and the two revisions' GDS differ in
+the masks of the table below only. The bound spare flops take their
+registers' names, which changes no mask. The outline and pins stay the same,
+so the ECO revision's views replace the base revision's in place. The spare
+flops were in the scan chains already, so the chains keep their lengths, but
+the bound flops now hold data: generate your scan patterns from the netlist of
+the revision that you use.
+
+
+Spare cells and later fixes
+---------------------------
+
+The base carries 2,939 spare cells in 97 groups, each group with a tie cell
+(Toulonet-AFS implementation, Spare cells). The table of every spare, with
+its type, place, clock and reset, is generated from the base's final layout
+(``make spare-table``, Toulonet-AFS spare cells). The ECO revision uses some
+of them; what it leaves is listed in Runs, Spare cells and the metal-only ECO.
+
+Spare gates have their inputs on their group's tie net (``spare_<group>_lo``),
+their outputs open and ``dont_touch``. Spare flops hold D on the tie net, are
+clocked by ungated ``clk`` and reset by the core reset, except the two named
+``..._port0``, which are on the register port's clock and reset, and they are
+in the scan chains. To bind a later fix by metal alone:
+
+1. Synthesize the changed RTL and take the cones that differ from the base
+   (``scripts/eco_diff.py``), then map them onto the spare gate types
+   (``make eco-map``, proved by ``make eco-map-check``).
+2. Bind each new register to a free spare flop of the same clock, edge and
+   reset, and rename it to its register. Bind the gates to free spares of
+   their type, nearest to where their nets pull them. The ECO stage
+   (``flow/eco/bind.tcl``) does both, stops on a clock or reset that no spare
+   has, and leaves out spares whose pins lie under other nets' met1.
+3. Repair slew, load and setup with spare buffers, hold with spare delay
+   cells, and antennas with spare diodes or by bridging on the detailed
+   routes. Gates that the fix no longer reads stay in place on their input
+   nets, with their outputs driving nothing.
+4. Route only the changed nets, with every other net's wiring held
+   (``flow/eco/metal_route.tcl``), and splice their wiring into the bound
+   design (``scripts/def_splice.py``).
+5. Check that the layout's cells, places and fill are the base's
+   (``make eco-compare``) and that the two GDS differ only in metal and via
+   masks (``make gds-compare``).

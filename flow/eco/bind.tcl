@@ -741,10 +741,26 @@ for {set round 1} {$round <= 5} {incr round} {
     set x_max $dx
     set y_min $dy
     set y_max $dy
+
+    # The far loads are those round the farthest one, so that loads on another side of the
+    # driver stay on it: on eco-17 a rate tracker's own load went behind a chain of buffers
+    # that ran 1 mm the other way to csr
+    set farthest {}
+    set farthest_distance 0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+      lassign [centre [$iterm getInst]] lx ly
+      set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
+      if {$distance > $farthest_distance} {
+        set farthest [list $lx $ly]
+        set farthest_distance $distance
+      }
+    }
     foreach iterm [$net getITerms] {
       if {$iterm eq $driver || ![$iterm isInputSignal]} continue
       lassign [centre [$iterm getInst]] lx ly
       if {abs($lx - $dx) + abs($ly - $dy) <= 100 * $dbu} continue
+      if {abs($lx - [lindex $farthest 0]) + abs($ly - [lindex $farthest 1]) > $farthest_distance / 2} continue
       lappend far $iterm
       set x [expr {$x + $lx}]
       set y [expr {$y + $ly}]
