@@ -633,7 +633,7 @@ proc take_spare {master x y} {
 # most evenly with the least detour, within 700 um and a detour of a quarter of the way and 30 um.
 # Behind any other driver it is the buffer nearest to the driver within 250 um, since on eco-12
 # a base gate drove a spare buffer 806 um away at 2.66 ns of slew. A way of more than 1 mm takes
-# a buf_8 where one is free, since on eco-15 a buf_4 drove 0.40 pF of a 1.9 mm net. A net that
+# a buf_8 where one is free, since on eco-16 a buf_4 drove 0.40 pF of a 1.9 mm net. A net that
 # an earlier attempt handed back takes a buf_8 first, and may take a buffer off the way by half
 # of it and 100 um.
 proc splitting_buffer {dx dy x y strong {loose 0}} {
@@ -675,7 +675,7 @@ proc splitting_buffer {dx dy x y strong {loose 0}} {
 }
 
 # Time the global routes pessimistically. The changed nets are routed around every other net's
-# held wiring and below met5, and on eco-12's first attempt the extracted wires read up to
+# held wiring and below met5, and on eco-12 the extracted wires read up to
 # 1.26 ns slower on the guard's worst path than these estimates at the kit's layer values, with
 # slews of up to 2.67 ns where the estimates gave under 1.4 ns. Capacitance counts 1.3 times and
 # resistance 1.2 times here.
@@ -743,7 +743,7 @@ for {set round 1} {$round <= 5} {incr round} {
     set y_max $dy
 
     # The far loads are those round the farthest one, so that loads on another side of the
-    # driver stay on it: on eco-17 a rate tracker's own load went behind a chain of buffers
+    # driver stay on it: on eco-19 a rate tracker's own load went behind a chain of buffers
     # that ran 1 mm the other way to csr
     set farthest {}
     set farthest_distance 0
