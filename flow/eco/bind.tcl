@@ -457,7 +457,7 @@ proc untie {inst} {
 }
 
 # A base net that a bound gate reads may have copies behind buffers, which carry the same value.
-# The gate takes the copy with a pin nearest to it: on eco-15 the patch read a rate tracker's step
+# The gate takes the copy with a pin nearest to it: on eco-16 the patch read a rate tracker's step
 # register 1.9 mm away, where a buffered copy of it ran to csr's read multiplexer.
 proc net_distance {net x y} {
   set best -1
@@ -633,7 +633,7 @@ proc take_spare {master x y} {
 # most evenly with the least detour, within 700 um and a detour of a quarter of the way and 30 um.
 # Behind any other driver it is the buffer nearest to the driver within 250 um, since on eco-12
 # a base gate drove a spare buffer 806 um away at 2.66 ns of slew. A way of more than 1 mm takes
-# a buf_8 where one is free, since on eco-16 a buf_4 drove 0.40 pF of a 1.9 mm net. A net that
+# a buf_8 where one is free, since on eco-17 a buf_4 drove 0.40 pF of a 1.9 mm net. A net that
 # an earlier attempt handed back takes a buf_8 first, and may take a buffer off the way by half
 # of it and 100 um.
 proc splitting_buffer {dx dy x y strong {loose 0}} {
@@ -743,7 +743,7 @@ for {set round 1} {$round <= 5} {incr round} {
     set y_max $dy
 
     # The far loads are those round the farthest one, so that loads on another side of the
-    # driver stay on it: on eco-19 a rate tracker's own load went behind a chain of buffers
+    # driver stay on it: on eco-20 a rate tracker's own load went behind a chain of buffers
     # that ran 1 mm the other way to csr
     set farthest {}
     set farthest_distance 0

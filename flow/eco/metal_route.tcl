@@ -63,7 +63,7 @@ puts "eco route: [llength $held] nets held"
 
 # Route the changed nets on met1 to met5, then in detail. The held wiring already takes its
 # tracks in the global route, so only 10% of each layer is kept in reserve, not the base's 20 to
-# 30%. Kept below met5, nets of the south band detoured round the coefficient SRAM: on eco-14 one
+# 30%. Kept below met5, nets of the south band detoured round the coefficient SRAM: on eco-15 one
 # of 138 um between its pins took 2750 um of wire. Antennas on met5, where no bridge can lift a
 # wire, go to spare diodes or back to the binding to be split.
 set_routing_layers -signal met1-met5 -clock met3-met5
