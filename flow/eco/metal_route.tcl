@@ -145,18 +145,26 @@ if {$violations} {
 
 # Nets that break an antenna rule, each with the first pin that the report names under it
 proc antenna_nets {} {
-  global flow_dir
+  global flow_dir on_top
   set count [check_antennas -report_file $flow_dir/eco_6_route.antenna.rpt]
   set file [open $flow_dir/eco_6_route.antenna.rpt]
   set nets [dict create]
+  set on_top [dict create]
   set net ""
   set pin ""
+  set layer ""
   foreach line [split [read $file] \n] {
     if {[regexp {^Net: (\S+)} $line -> net]} {
       set pin ""
     } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
-    } elseif {[string match *VIOLATED* $line] && $net ne "" && ![dict exists $nets $net]} {
-      dict set nets $net $pin
+    } elseif {[regexp {^\s+Layer:\s+(\S+)} $line -> layer]} {
+    } elseif {[string match *VIOLATED* $line] && $net ne ""} {
+      if {![dict exists $nets $net]} {
+        dict set nets $net $pin
+      }
+      if {$layer eq "met5"} {
+        dict set on_top $net 1
+      }
     }
   }
   close $file
@@ -188,6 +196,17 @@ for {set round 1} {$round <= 2} {incr round} {
   set misses [antenna_nets]
   puts "eco route: antenna round $round, [dict size $misses] nets break a rule"
   if {![dict size $misses]} break
+
+  # A net that breaks the rule on met5, where no bridge reaches, is routed again below it
+  if {[dict size $on_top]} {
+    puts "eco route: [dict size $on_top] nets routed again below met5: [join [dict keys $on_top] {, }]"
+    set_routing_layers -signal met1-met4 -clock met3-met5
+    route_changed [dict keys $on_top]
+    set_routing_layers -signal met1-met5 -clock met3-met5
+    set misses [antenna_nets]
+    puts "eco route: antenna round $round, [dict size $misses] nets break a rule below met5"
+    if {![dict size $misses]} break
+  }
   set rerouted {}
   dict for {name pin} $misses {
     set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
