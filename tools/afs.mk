@@ -129,7 +129,7 @@ $(FLOW_DIR)/08_final.odb: $(FLOW_DIR)/08_final.inputs
 CELL_GDS := $(LIBERTY_DIR)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(LIBERTY_DIR)/sky130_sram_macros/gds/$(SRAM_NAME).gds
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
-KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 DEF2GDS = $(KLAYOUT_PYTHON) scripts/def2gds.py --top afs --tech $(PLATFORM_DIR)/sky130hd.lyt \
   --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
   $(KIT_DIR)/$(SRAM_NAME).lef --gds $(CELL_GDS) $(SRAM_GDS)
