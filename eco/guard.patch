@@ -55,7 +55,7 @@
        endcase
 --- a/tb/afs_tb.sv
 +++ b/tb/afs_tb.sv
-@@ -1953,6 +1953,7 @@
+@@ -1954,6 +1954,7 @@
    endtask
  
  `include "afs_tb_review.sv"
@@ -63,7 +63,7 @@
  
    // main sequence
  
-@@ -1997,6 +1998,8 @@
+@@ -2000,6 +2001,8 @@
        "review": run_review();
        "review_reset": run_review_reset();
        "frames": run_frames();
@@ -71,7 +71,7 @@
 +      "guard_reset": run_guard_reset();
        default: fail($sformatf("unknown test %s", test));
      endcase
-     $display("%0.3f ns: %0s done after %0d cycles, %0d register accesses and %0d requests checked", $realtime, test,
+     if ($test$plusargs("split_short")) begin
 --- /dev/null
 +++ b/tb/afs_tb_guard.sv
 @@ -0,0 +1,375 @@

@@ -1994,6 +1994,7 @@ module afs_tb;
       "stale_table": run_stale_table();
       "restarts": run_restarts();
       "split_restart": run_split_restart();
+      "split_short": run_split_short();
       "aging": run_aging();
       "mode": run_mode();
       "review": run_review();
@@ -2001,6 +2002,9 @@ module afs_tb;
       "frames": run_frames();
       default: fail($sformatf("unknown test %s", test));
     endcase
+    if ($test$plusargs("split_short")) begin
+      split_short_after_reset();
+    end
     $display("%0.3f ns: %0s done after %0d cycles, %0d register accesses and %0d requests checked", $realtime, test,
              cycle, regs.accesses, play.requests_checked);
     $display("%0.3f ns: %0d reads of words never written, answered with the address pattern", $realtime,

@@ -54,6 +54,9 @@
   int split_marked [$];
   bit split_trace = $test$plusargs("split_trace");
 
+  // samples sent at once after each restart, so that the input refills in a few hundred cycles
+  int split_refill = 0;
+
   initial begin
     foreach (split_issued[c]) begin
       split_issued[c] = 0;
@@ -217,15 +220,15 @@
 
     // start from channel 0's first word of a frame that no restart has touched
     `AFS_TB_WITHIN(store.last_index[0] == 0 && $signed(8'(store.last_tag[0] - fresh)) >= 0,
-                   3 * SPLIT_FRAME_SAMPLES * TICK_PAIR / 2, $sformatf("%0s: a new frame of channel 0", split_name(c)))
+                   3 * frame_samples * TICK_PAIR / 2, $sformatf("%0s: a new frame of channel 0", split_name(c)))
     frame = store.last_tag[0];
     base = split_issued[0];
     case (split_place[c])
       SPLIT_EARLY: aimed = 12;
-      SPLIT_MIDDLE: aimed = SPLIT_FRAME_SAMPLES / 2;
-      SPLIT_LATE: aimed = SPLIT_FRAME_SAMPLES - 28;
-      SPLIT_BEFORE: aimed = SPLIT_FRAME_SAMPLES - 1;
-      default: aimed = SPLIT_FRAME_SAMPLES;
+      SPLIT_MIDDLE: aimed = frame_samples / 2;
+      SPLIT_LATE: aimed = frame_samples - 28;
+      SPLIT_BEFORE: aimed = frame_samples - 1;
+      default: aimed = frame_samples;
     endcase
 
     // Open the hole a few samples ahead and hold its restarting packet at the head of the link.
@@ -261,6 +264,9 @@
     `AFS_TB_WITHIN(split_restart_at >= 0, 200, $sformatf("%0s: the restart of input 0", split_name(c)))
     split_restart_cycle[c] = split_restart_at;
     sdi0.hole_from = -1;
+    if (split_refill > 0) begin
+      sdi0.burst_left = split_refill;
+    end
 
     // check which channels stood behind channel 0 at the restart
     behind = 0;
@@ -300,11 +306,11 @@
       place = SPLIT_AFTER;
     end else if (split_frame[c] != frame) begin
       place = -1;
-    end else if (split_index[c] < SPLIT_FRAME_SAMPLES / 3) begin
+    end else if (split_index[c] < frame_samples / 3) begin
       place = SPLIT_EARLY;
-    end else if (split_index[c] < 2 * SPLIT_FRAME_SAMPLES / 3) begin
+    end else if (split_index[c] < 2 * frame_samples / 3) begin
       place = SPLIT_MIDDLE;
-    end else if (split_index[c] < SPLIT_FRAME_SAMPLES - 3) begin
+    end else if (split_index[c] < frame_samples - 3) begin
       place = SPLIT_LATE;
     end else begin
       place = SPLIT_BEFORE;
@@ -349,6 +355,19 @@
     end
   endfunction
 
+  // Plan every split position with each gap length, the places in the frame taken in turn.
+  function automatic void split_plan();
+    for (int c = 0; c < SPLIT_CASES; c++) begin
+      split_gap[c] = SPLIT_GAPS[c / 16];
+      split_at[c] = c % 16;
+      split_place[c] = c % 5;
+      split_unwritten[c] = 0;
+      split_outputs[c] = 0;
+      split_first_read[c] = "";
+      split_setup[c] = "";
+    end
+  endfunction
+
   task automatic run_split_restart();
     logic [7:0] fresh;
     logic [7:0] last;
@@ -379,16 +398,7 @@
       $display("%0.3f ns: input 1 disabled, input 0 issues alone", $realtime);
     end
 
-    // every split position with each gap length, the places in the frame taken in turn
-    for (int c = 0; c < SPLIT_CASES; c++) begin
-      split_gap[c] = SPLIT_GAPS[c / 16];
-      split_at[c] = c % 16;
-      split_place[c] = c % 5;
-      split_unwritten[c] = 0;
-      split_outputs[c] = 0;
-      split_first_read[c] = "";
-      split_setup[c] = "";
-    end
+    split_plan();
     fresh = store.last_tag[0] + 8'd1;
     for (int c = 0; c < cases; c++) begin
       split_case(c, fresh);
@@ -415,4 +425,145 @@
              $realtime, split_run_on, split_run_on_outputs, split_stray_outputs);
     $display("%0.3f ns: %0d of %0d cases read words never written within their frame, %0d such reads outside the cases, %0d cases missed their setup",
              $realtime, failed, cases, split_outside, missed);
+  endtask
+
+  // Judge a case whose frame went on after the restart by the words that each channel wrote of it.
+  // The dropped first samples must leave all 16 channels at channel 0's count.
+  function automatic int split_judge_counts(int c);
+    logic [7:0] frame;
+    int first;
+    int differ;
+    frame = split_frame[c];
+    first = split_written[frame][0];
+    differ = 0;
+    if (split_next_frame[c] != frame) begin
+      split_setup_error(c, $sformatf("channel 0 went on at frame %0d after the restart in frame %0d", split_next_frame[c],
+                                     frame));
+    end
+    for (int ch = 1; ch < 16; ch++) begin
+      if (split_written[frame][ch] != first || (broken("split_count") && ch == split_at[c])) begin
+        differ++;
+        error($sformatf("%0s: channel %0d wrote %0d words of frame %0d, channel 0 wrote %0d", split_name(c), ch,
+                        split_written[frame][ch], frame, first));
+      end
+    end
+    if (split_setup[c] != "") begin
+      $display("%0.3f ns: %0s SETUP FAILED: %0s", $realtime, split_name(c), split_setup[c]);
+    end else if (differ > 0) begin
+      $display("%0.3f ns: %0s FAILED: %0d channels wrote another count of frame %0d than channel 0 (%0d words)",
+               $realtime, split_name(c), differ, frame, first);
+    end else begin
+      $display("%0.3f ns: %0s passed: all 16 channels wrote %0d words of frame %0d", $realtime, split_name(c), first,
+               frame);
+    end
+    return differ;
+  endfunction
+
+  // run: split_restart cases early in the frame, without playback, for the sign-off's bench list
+
+  // Each case is judged by the words written, and the model comparison checks every write. The
+  // cases run in list order, and input 1 is disabled from list position split_alone_from on.
+  localparam int SPLIT_SHORT [2] = '{20, 5};
+  localparam int SPLIT_SHORT_ALONE_FROM = 1;
+  localparam int SPLIT_SHORT_FRAME_SAMPLES = 124;
+
+  task automatic run_split_short();
+    split_short_cases();
+  endtask
+
+  // +split_short follows another run with these cases, after a core reset
+  task automatic split_short_after_reset();
+    sync.running = 0;
+    sdi0.audio = 0;
+    sdi1.audio = 0;
+    @(negedge clk);
+    rst_n = 1'b0;
+    control = CONTROL_RESET;
+    $display("%0.3f ns: rst_n low, split_restart cases follow", $realtime);
+    wait_cycles(20);
+    rst_n = 1'b1;
+    `AFS_TB_UNTIL(sdi0.words.size() == 0 && sdi1.words.size() == 0)
+    sdi0.audio = 1;
+    sdi1.audio = 1;
+    for (int t = 0; t < 256; t++) begin
+      for (int c = 0; c < 16; c++) begin
+        split_written[t][c] = 0;
+      end
+    end
+    split_short_cases();
+  endtask
+
+  task automatic split_alone();
+    write_control(control_word(1, 0, 1, 0, 1, 0));
+    $display("%0.3f ns: input 1 disabled, input 0 issues alone", $realtime);
+  endtask
+
+  task automatic split_short_cases();
+    int picked [$];
+    string list;
+    int alone_from;
+    int value;
+    int failed;
+    logic [7:0] fresh;
+
+    // read the case list, for example +split_pick=20,5
+    foreach (SPLIT_SHORT[k]) begin
+      picked.push_back(SPLIT_SHORT[k]);
+    end
+    if ($value$plusargs("split_pick=%s", list)) begin
+      picked.delete();
+      value = 0;
+      for (int k = 0; k <= list.len(); k++) begin
+        if (k == list.len() || list[k] == ",") begin
+          picked.push_back(value);
+          value = 0;
+        end else begin
+          value = 10 * value + int'(list[k] - "0");
+        end
+      end
+    end
+    alone_from = SPLIT_SHORT_ALONE_FROM;
+    void'($value$plusargs("split_alone_from=%d", alone_from));
+    split_plan();
+    foreach (picked[k]) begin
+      if (picked[k] < 0 || picked[k] >= SPLIT_CASES || !(picked[k] % 5 inside {SPLIT_EARLY, SPLIT_AFTER})) begin
+        fail($sformatf("case %0d is not a case of a frame that goes on after the restart", picked[k]));
+      end
+    end
+
+    // bring up as split_restart does, with no frame synchronizer
+    frame_samples = SPLIT_SHORT_FRAME_SAMPLES;
+    bring_up(0, 1, SPLIT_TARGET, 8, 5, 0);
+    sdi0.gaps = 0;
+
+    // The first sample that input 0 stores is about 28 samples into the link's first frame. Start
+    // that frame 40 samples later, so that the first whole stored frame begins within 12 samples.
+    sdi0.line = frame_samples / 2 - 20;
+    start_inputs(0, 300, SPLIT_TARGET);
+    wait_running(2'b11);
+    split_refill = SPLIT_TARGET;
+
+    // begin with the first whole frame
+    `AFS_TB_WITHIN(store.seen[0], 4 * TICK_PAIR, "the first stored word of input 0")
+    fresh = store.last_tag[0] + 8'd1;
+
+    // Disable input 1 once the case before has restarted, so that the next case can begin with
+    // the first word of the next frame.
+    failed = 0;
+    foreach (picked[k]) begin
+      if (k == 0 && alone_from == 0) begin
+        split_alone();
+      end
+      split_case(picked[k], fresh);
+      if (k + 1 == alone_from) begin
+        split_alone();
+      end
+
+      // every channel of input 0 has moved on to a later frame
+      `AFS_TB_WITHIN(store.last_tag[15] != split_frame[picked[k]], frame_samples * TICK_PAIR / 2,
+                     $sformatf("%0s: the end of frame %0d", split_name(picked[k]), split_frame[picked[k]]))
+      failed += split_judge_counts(picked[k]) > 0 || split_setup[picked[k]] != "" ? 1 : 0;
+    end
+    split_refill = 0;
+    $display("%0.3f ns: %0d of %0d cases failed", $realtime, failed, picked.size());
   endtask
