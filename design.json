@@ -74,7 +74,8 @@
       "+test=review_reset",
       "+test=frames",
       "+test=restarts",
-      "+test=aging"
+      "+test=aging",
+      "+test=split_short"
     ]
   },
   "spec": "doc/specification.rst",

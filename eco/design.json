@@ -76,7 +76,7 @@
       "+test=review",
       "+test=review_reset",
       "+test=frames",
-      "+test=restarts",
+      "+test=restarts +split_short",
       "+test=aging",
       "+test=guard",
       "+test=guard_reset"
