@@ -30,7 +30,8 @@ proc source_of {net} {
   error "spare table: no source found within 40 stages"
 }
 
-# Clock of a spare flop by the timer, and its reset by the synchronizer behind the reset mux
+# Clock of a spare flop by the timer, and its reset by the synchronizer behind the gate that
+# drives the reset tree
 proc clock_of {inst} {
   set clocks [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] { get_name $clock }]
   if {![llength $clocks]} {
@@ -40,12 +41,13 @@ proc clock_of {inst} {
 }
 proc reset_of {inst pin} {
   set source [source_of [[$inst findITerm $pin] getNet]]
-  set mux [[ord::get_db_block] findInst $source]
-  if {$mux ne "NULL" && [string match *mux2* [[$mux getMaster] getName]]} {
-    foreach input {A0 A1} {
-      set driver [[[$mux findITerm $input] getNet] getFirstOutput]
-      if {$driver ne "NULL" && [string match *second_stage* [[$driver getInst] getName]]} {
-        return [regsub {\.second_stage.*$} [[$driver getInst] getName] ""]
+  set gate [[ord::get_db_block] findInst $source]
+  if {$gate ne "NULL"} {
+    foreach iterm [$gate getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set driver [source_of [$iterm getNet]]
+      if {[string match *second_stage* $driver]} {
+        return [regsub {\.second_stage.*$} $driver ""]
       }
     }
   }
