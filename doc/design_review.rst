@@ -806,3 +806,115 @@ with the restart input tied to 0). Not checked by the reading: a unit case
 with the restart input driven, synthesis, the netlists and equivalence of
 the change, the sign-off's bench runs, and a trial of the proposed fix of
 F1.
+
+
+Review of the spare-cell plan
+-----------------------------
+
+Release 1.2 gives the base spare cells and makes the ECO revision from them by
+a change of metal and vias alone (Toulonet-AFS implementation, Spare cells).
+That plan was read against the requirements, the rest of the plan and
+release 1.1 as built, by one reader with no part in it, with the gate counts
+of S2 and S3 from a mapping of the guard patch by hand. The scan chains'
+balance, one delay cell a group and about 1.4% more clock sinks gave no
+failing case. The dense groups stand near the latest clock tap, so the tree
+was measured on a trial before routing (cts-trial-3 in Runs, Spare cells and
+the metal-only ECO).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 33 20 6
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - S1
+     - Spare flops that take the nearest leaf's clock and reset hang on
+       ``reg_clk`` and ``reg_rst_n`` beside ``csr``, where ``reg_port``'s 83
+       flops stand. ``u_csr.guard[0]`` bound to one sees ``write_channel``
+       high for one 12.345 ns ``clk`` cycle, which holds a ``reg_clk`` edge
+       only 62% of the time, so about 38% of CHANNEL_CONTROL writes would
+       leave the guard unchanged, and a core reset alone would not clear it.
+     - high
+     - Spare flops hang on ungated ``clk`` and take the core reset. Two, in
+       the south-band groups nearest ``reg_port``, are on the register
+       port's clock and reset and carry ``port`` in their names. The binding
+       traces each new register's clock to its source and edge and its
+       reset to its synchronizer and stops where the spare differs. The
+       spare table gives every spare flop's clock and reset (226 on ``clk``
+       with ``u_core_reset``, 2 on ``reg_clk`` with the port reset).
+     - ECO bench run ``guard_reset``, a core reset alone in mid-traffic
+       with a guard set and an access in the first cycle after it, which
+       fails on copies with the guard on ``reg_rst_n`` or on ``reg_clk``
+       (bench-9); crossings and equivalence of the ECO revision
+       (signoff-10)
+     - fixed
+   * - S2
+     - The south band is one row of groups, so the guard change's 11 flops,
+       about 35 ``xnor2`` and ``mux2`` and about 30 slew buffers would take
+       groups 0.9 to 1.4 mm away, and in 1.1 a ``nor2_1`` with loads 170 um
+       apart already read 1.784 ns of slew against 1.479 ns. The plan's
+       totals also disagreed (a 300 um grid gives about 51 groups).
+     - high
+     - Field groups on a 300 um grid (65), dense groups round the
+       sequencer and ``slip_ctrl`` (12), and 20 south-band groups 50 um
+       apart in two rows below the coefficient SRAM, sized from trial
+       bindings of the guard change with global route and slew repair: the
+       change took 165 to 192 gates, 11 flops and 25 to 60 buffers, one spare
+       in five has a pin under other nets' met1, and the band holds twice
+       that. The ECO binds gates where their nets pull them, splits long
+       nets with spare buffers within a driver's reach, and hands nets that
+       miss a limit after routing back to a second binding.
+     - trial-1 and trial-2, and eco-21 with its spares used and left by type
+       and group (Runs, Spare cells and the metal-only ECO); the electrical
+       check of the ECO revision (signoff-10)
+     - fixed
+   * - S3
+     - ``programmed_threshold`` resets to 64, so its bit 6 is a set flop.
+       Built from an ``sdfrtp`` it would be stored inverted, and the ECO's
+       equivalence step, which pairs registers of the same polarity, would
+       fail there.
+     - medium
+     - Each dense and south-band group holds an ``sdfstp``. Bit 6 binds to
+       one (``spare_d11_sdfstp_0`` in eco-21).
+     - equivalence of the ECO revision, register by register (signoff-10)
+     - fixed
+   * - S4
+     - With ``scan_en`` and ``scan_mode`` held at 0 an unused spare flop
+       drives only the next flop's scan input, so an equivalence job that
+       refuses unread logic refuses the placed base in CI and the ECO
+       revision, and the guard registers keep their spare names and find no
+       partner. Run on eco-12, the ECO's register-by-register proof stopped
+       with exit 2: 109 points rest on registers without partner.
+     - medium
+     - The base's job compares in mode replace, with the layout's registers
+       free, which accepts unread spares as they are (written in its job
+       file). The ECO's register-by-register job takes a copy of the routed
+       netlist without its unused spare flops, their outputs tied low,
+       which scan_en at 0 never reads; the reason is in the job file and
+       the copying script. The binding renames each bound spare flop to its
+       register.
+     - ``make equiv`` on the base with spares (PASS, final-24, and in CI);
+       the ECO's two proofs (``make equiv-eco``, PASS on eco-21 and in
+       signoff-10)
+     - fixed
+   * - S5
+     - In 1.1 the ECO stage routed 288 nets and the sign-off counted 598
+       routed again, and the untouched path from
+       ``u_csr.input_enabled[0]`` to ``u_dline_6`` ``addr0[3]`` fell from
+       +0.978 to +0.429 ns. A metal-only change has no cell left to repair a
+       path that this slows.
+     - medium
+     - The changed nets are routed in a scratch session from the DEF in
+       which every other net's wiring is held as special wiring, and their
+       wiring is spliced into the bound design. The ECO compare fails on any
+       net routed again that the change did not touch, and the worst
+       untouched path is timed in both revisions.
+     - eco-21: 339 nets touched, 121 of them routed differently from the
+       base and none that the change did not touch (``make eco-compare``);
+       worst untouched path +0.453 ns in both revisions (``make
+       eco-untouched``); the sign-off's count in signoff-10
+     - fixed

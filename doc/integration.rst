@@ -57,16 +57,130 @@ The SRAM has a typical view only, so timing inside the block that passes
 through an SRAM rests on a derated typical model and is an estimate.
 
 The views of both revisions have been built, the base revision's from run
-final-22 and the ECO revision's from run eco-11, its ECO on final-22's
-database. Their sign-off results are in the README's table of targets, and
+final-24 and the ECO revision's from run eco-21, its metal-only ECO on
+final-24's database, both as rebuilt by signoff-10. Their sign-off results are in the README's table of targets, and
 whatever is not signed off is listed there with its reason.
 
 
-Changes from release 1.0
+Changes from release 1.1
 ------------------------
 
-Release 1.1 fixes one functional fault of the frame store and changes the
-functional budget of the scan ports. Replace every view of both revisions.
+Release 1.2 adds spare cells to the base, builds the ECO revision from them
+by a change of metal and vias alone, and fixes one functional fault of the
+frame store's write side. Replace every view of both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - view
+     - change from 1.1
+   * - netlist
+     - new, from the changed RTL: ``slip_ctrl`` takes each input's restart
+       and keeps the channels' words of a frame equal across it (design
+       review findings A9 and F1), 55,192 cells in the synthesis report;
+       the base also holds 2,939 spare cells and 97 tie cells, which are not
+       part of the design's size (Spare cells and later fixes). The spare
+       flops are in the scan chains, so generate scan patterns again
+   * - Liberty, SPEF
+     - new, from the new layouts of both revisions, each corner written in a
+       run of its own
+   * - SDC
+     - unchanged
+   * - GDS
+     - new placement and routing inside the same outline, with the spare
+       groups; the SRAMs and the power grid are where they were
+   * - LEF
+     - the outline, the 401 signal pins and the supply pins come from the
+       same floorplan script and pin table as in 1.1, and the power grid
+       from the same script; this release's LEF was not compared with
+       1.1's file, which was not rebuilt
+   * - ECO revision
+     - the same guard change, now made from spare cells by a change of
+       metal and vias alone: no cell is added, moved or resized against the
+       base, and the two revisions' GDS differ in the masks of the table
+       below only
+
+The project's mask comparison (``make gds-compare``) finds the two
+revisions' GDS equal on every other layer, li1 and all layers below it,
+text and pin layers included, with every standard cell instance in place:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 22 22 22
+
+   * - mask
+     - GDS
+     - shapes that differ
+     - area that differs (um2)
+     - what changed
+   * - mcon
+     - 67/44
+     - 5,605
+     - 33.0
+     - contacts from met1 to cell pins
+   * - met1
+     - 68/20
+     - 36,403
+     - 2,058.1
+     - wires
+   * - via
+     - 68/44
+     - 5,028
+     - 65.4
+     - vias
+   * - met2
+     - 69/20
+     - 42,824
+     - 3,778.6
+     - wires
+   * - via2
+     - 69/44
+     - 1,408
+     - 56.3
+     - vias
+   * - met3
+     - 70/20
+     - 11,329
+     - 5,632.0
+     - wires
+   * - via3
+     - 70/44
+     - 782
+     - 31.3
+     - vias
+   * - met4
+     - 71/20
+     - 5,726
+     - 5,220.9
+     - wires
+   * - via4
+     - 71/44
+     - 77
+     - 31.1
+     - vias
+   * - met5
+     - 72/20
+     - 75
+     - 5,236.9
+     - wires
+
+Each new contact to a cell pin has its li1 pad on the pin's own li1, so the
+li1 mask does not change.
+
+The behaviour at the ports changes in one case. After an input restarts
+following a gap of two or more packets while its 16 channels stand one issue
+apart, every channel holds the same number of words of the frame in which the
+restart fell, so playback never reads a word that was not written
+(Toulonet-AFS specification, Frame store, Write side). In 1.1 playback could
+read one such word of each channel that stood behind.
+
+
+Changes in release 1.1 from release 1.0
+---------------------------------------
+
+Release 1.1 fixed one functional fault of the frame store and changed the
+functional budget of the scan ports.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +257,7 @@ registers, not to its ``clk`` pin, because the port budgets below count from
 that arrival. The block's own insertion delay is designed for at most 3.5 ns
 with at most 0.7 ns of skew. The project's clock report gives these figures
 on extracted wires, as the latest rising arrival over every register and SRAM
-clock pin of ``clk`` with 5% late derate (runs final-22 and eco-11):
+clock pin of ``clk`` with 5% late derate (runs final-24 and eco-21):
 
 .. list-table::
    :header-rows: 1
@@ -155,20 +269,20 @@ clock pin of ``clk`` with 5% late derate (runs final-22 and eco-11):
      - ECO insertion (ns)
      - ECO skew (ns)
    * - ss, 1.60 V, 100 C
-     - 2.897 to 3.370
-     - 0.473
-     - 2.910 to 3.372
-     - 0.462
+     - 2.975 to 3.462
+     - 0.486
+     - 2.977 to 3.474
+     - 0.497
    * - tt, 1.80 V, 25 C
-     - 1.637 to 1.900
-     - 0.263
-     - 1.641 to 1.901
-     - 0.260
+     - 1.679 to 1.945
+     - 0.266
+     - 1.680 to 1.951
+     - 0.271
    * - ff, 1.95 V, -40 C
-     - 1.121 to 1.311
-     - 0.191
-     - 1.121 to 1.312
-     - 0.192
+     - 1.157 to 1.338
+     - 0.181
+     - 1.157 to 1.341
+     - 0.184
 
 The sign-off's timer, which takes each arrival midway between early and
 late and extracts the wires itself, reads the same tree about 0.3 ns earlier
@@ -340,8 +454,9 @@ through, so the whole block shifts on one clock.
      - 1
      - ``clk`` 25 MHz only
 
-The chains are stitched by location after placement, so their lengths
-follow the netlist of each revision. Generate your patterns from the netlist
+The chains are stitched by location after placement, spare flops included,
+so the ECO revision's chains have the base's lengths, with its bound spare
+flops holding data. Generate your patterns from the netlist
 of the revision that you use.
 
 .. list-table::
@@ -357,24 +472,24 @@ of the revision that you use.
      - 5
      - 6
      - 7
-   * - base (final-22)
-     - 1,233
-     - 1,234
-     - 1,233
-     - 1,234
-     - 1,234
-     - 1,233
-     - 1,234
-     - 1,234
-   * - ECO (eco-11)
-     - 1,233
-     - 1,234
-     - 1,244
-     - 1,234
-     - 1,234
-     - 1,233
-     - 1,234
-     - 1,234
+   * - base (final-24)
+     - 1,270
+     - 1,270
+     - 1,270
+     - 1,271
+     - 1,270
+     - 1,270
+     - 1,270
+     - 1,271
+   * - ECO (eco-21)
+     - 1,270
+     - 1,270
+     - 1,270
+     - 1,271
+     - 1,270
+     - 1,270
+     - 1,270
+     - 1,271
 
 
 Frame synchronizer

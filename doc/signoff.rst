@@ -91,9 +91,12 @@ to 30 GB, so the run is made outside CI.
        traced in the netlist and the floorplan check lets the chains differ
        by the flops that the ECO added
    * - ``eco-compare``
-     - ``make eco-compare``: the ECO's final DEF against the base's
-     - at most 250 cells added and moved together, and every supply shape
-       of the power grid unchanged on every layer
+     - ``make eco-compare``: the ECO's final DEF against the base's, as a
+       metal-only change, with the nets that the change touched
+     - no cell added, removed, moved or resized, fill included, each renamed
+       cell at its base place with its base master, no net routed again
+       that the change did not touch, and every supply shape of the power
+       grid unchanged on every layer
    * - ``eco-verify``
      - ``make eco-verify``: the ECO's routed netlist simulated against its
        synthesized netlist from the same random register values
@@ -104,6 +107,14 @@ to 30 GB, so the run is made outside CI.
        RTL, and its routed netlist against its synthesized netlist, register
        by register
      - the equivalence checker proves both pairs equal
+   * - ``eco-untouched``
+     - ``make eco-untouched``: the ECO revision's worst setup path at ss
+       whose nets the change left alone, and the same path in the base
+     - both are timed on their extracted wires
+   * - ``gds-compare``
+     - ``make gds-compare``: the two revisions' GDS, mask by mask (Mask
+       layers of the ECO revision)
+     - only met1 to met5, their vias and mcon differ
 
 You can run any of the project's checks alone with its make target. Each
 simulation writes its log to ``build/scan`` or ``build/xcheck`` and shows the
@@ -175,16 +186,21 @@ KLayout's hierarchical mode with four threads (``GDS_THREADS``). It also
 compares the text labels of each layer, the cell names of each file and the
 placements of the top cell's instances. An instance or cell that differs is
 allowed only if it holds nothing but allowed layers, as a via cell does,
-because a metal-only change must keep every instance. The table goes to
+because a metal-only change must keep every instance. The router's contact
+from met1 to a cell pin also holds an li1 pad, so such a via cell is
+allowed where the merged li1 of the two files is the same, that is where
+each pad lies on li1 that was there. The table goes to
 ``build/eco/flow/gds_layers.txt``, and the target fails when any other layer,
 label or instance differs, or when a file or its top cell ``afs`` cannot be
 read. A layer that is not in the sky130 layer map is shown by its number and
 is never allowed. A comparison of a routed GDS with itself took about
 5.5 minutes.
 
-``make gds-layers-test`` writes small layouts and checks that an added met1
-wire with its via passes, and that a wider poly shape, a moved instance, a
-renamed li1 label, a missing file and a missing top cell each fail.
+``make gds-layers-test``, part of ``make test``, writes small layouts and
+checks that an added met1 wire with its via and a new contact whose li1 pad
+lies on a pin pass, and that a wider poly shape, a moved instance, a renamed
+li1 label, a contact whose pad lies off the pin, a missing file and a
+missing top cell each fail.
 
 
 Scan shift

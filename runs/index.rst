@@ -625,6 +625,33 @@ implementation plan defines it.
      - n/a
      - n/a
      - n/a
+   * - spares-1
+     - spare cells on release 1.1's RTL, to final (trial layout)
+     - 2,282 spare cells on 54,666
+     - +0.537
+     - 0.000
+     - +0.208
+     - none
+     - 0
+     - 89 spare groups
+   * - trial-1
+     - bindings of the guard change on spares-1, global route
+     - 146 to 171 gates bound
+     - -3.399 to +0.645 (global routes)
+     - n/a
+     - n/a
+     - n/a
+     - 2 (route of the last binding)
+     - 25 antenna nets
+   * - spares-2
+     - 20 larger south-band groups, to final (trial layout)
+     - 2,939 spare cells
+     - +0.654
+     - 0.000
+     - +0.210
+     - none
+     - 0
+     - blockage variants: 3,005 and 1,254 violations
    * - synth-fix
      - synthesis of the restart fix (testbench record)
      - 55,151
@@ -634,6 +661,51 @@ implementation plan defines it.
      - n/a
      - n/a
      - 3,381,455 um2 with the SRAMs, before scan
+   * - final-23
+     - fix of A9 with spares, to GDS
+     - 55,151 in synthesis
+     - +0.087 (sign-off +0.355)
+     - 0.000
+     - +0.208 (sign-off +0.195)
+     - none
+     - 0
+     - not released
+   * - eco-12
+     - metal-only guard ECO on final-23, below met5
+     - 0 added, 0 moved
+     - -0.880
+     - -0.880
+     - +0.207
+     - none
+     - 0
+     - slews up to 2.67 ns
+   * - eco-13
+     - as eco-12, pessimistic estimates, load isolation
+     - 0 added, 0 moved
+     - -0.848
+     - -1.186
+     - +0.200
+     - none
+     - 0
+     - a 630 um net routed in 2,111 um
+   * - eco-14
+     - as eco-13 with met5 open
+     - none written
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0
+     - 2 antenna nets on met5 in every attempt
+   * - eco-15
+     - below met5, 10% reserve
+     - none written
+     - -3.086
+     - -3.700
+     - +0.203
+     - none
+     - 0
+     - a 138 um net routed in 2,750 um
    * - synth-fix2
      - synthesis of the restart fix with the copied least count (testbench record)
      - 55,192
@@ -643,6 +715,33 @@ implementation plan defines it.
      - n/a
      - n/a
      - 3,382,530 um2 with the SRAMs, before scan
+   * - final-24
+     - fix of F1 with spares, to GDS; release 1.2's base
+     - 55,192 in synthesis
+     - +0.453
+     - 0.000
+     - +0.208
+     - none
+     - 0
+     - insertion 2.98 to 3.46 ns at ss
+   * - eco-16 to eco-20
+     - metal-only guard ECO on final-24, three attempts each
+     - 0 added, 0 moved
+     - +0.453
+     - 0.000
+     - +0.204
+     - none
+     - 0
+     - 1 to 3 changed nets over the slew limit, by up to 0.27 ns
+   * - eco-21
+     - metal-only guard ECO on final-24
+     - 0 added, 0 moved, 11 renamed
+     - +0.453
+     - 0.000
+     - +0.205
+     - none
+     - 0
+     - 339 nets touched, none untouched routed again
 
 Slacks of the cts-trial runs are before any repair after the tree. From cts-1
 on, hold is the worst at ff after repair, slacks up to cts-2 rest on placement
@@ -666,3 +765,4 @@ The records below say what each run decided.
    rtl_compare
    testbench
    eco
+   spares

@@ -1,0 +1,293 @@
+Spare cells and the metal-only ECO
+==================================
+
+Release 1.2 places spare cells in the base after global placement and builds
+the ECO revision from them by a change of metal and vias alone. These runs
+sized the spare groups, measured the clock tree with them, and brought the
+binding, the route of the changed nets and the splice to a layout that adds,
+moves and resizes nothing. Slacks are at ss with the flow's extraction unless
+marked as global-route estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - run
+     - layout
+     - what it decided
+   * - spares-1
+     - release 1.1's RTL, 65 field and 24 dense groups (12 in the south
+       band), 2,282 spare cells
+     - the placement takes the spares: setup +0.537 ns, hold +0.208 ns at ff
+       after routing
+   * - cts-trial-3
+     - spares-1 and final-24 after the tree, on placement estimates
+     - the tree balances the spare flops with the rest (below)
+   * - trial-1
+     - bindings of the guard change on spares-1, global route and slew
+       repair only
+     - the south band needs more spares of every type, more buffers and a
+       mapping for speed
+   * - spares-2
+     - 20 larger south-band groups, two diodes a group, 2,939 spare cells
+     - setup +0.654 ns; met1 blockages over spare outputs given up
+   * - final-23
+     - the fix of A9, spares of spares-2
+     - setup +0.087 ns in the flow, +0.355 ns by the sign-off (slack,
+       clocks and electrical only), hold +0.195 ns
+   * - eco-12 to eco-15
+     - metal-only ECO on final-23
+     - route below met5 detours round the held wiring; the binder must
+       time pessimistically and keep drivers near their buffers
+   * - final-24
+     - the fix of F1, spares of spares-2; release 1.2's base
+     - setup +0.453 ns, hold +0.208 ns; clock 2.975 to 3.462 ns at ss
+   * - eco-16 to eco-21
+     - metal-only ECO on final-24
+     - eco-21 closes: nothing added, moved or resized, no DRC or antenna
+       fault, setup and hold as the base's
+
+The cell count of the base's sign-off includes the spares. They are 2,939
+cells and 97 tie cells, of which 228 are flops, in 97 groups.
+
+
+Trial bindings and the size of the groups
+-----------------------------------------
+
+trial-1 bound the guard patch on spares-1 in three forms of the binder. The
+patch's 94 gates, mapped for area onto the spare types, became 146 gates 15
+deep. Replacing each buffer that repair inserted with the nearest spare
+buffer took 76 buffers, some 600 um from where repair had put them, and left
+the change's paths at -3.399 ns on global routes. Binding each gate to the
+spare that adds least wire, and splitting nets with spare buffers, took 58
+buffers but left 18 nets that no free buffer could split, and the path from
+the register port's write data to ``u_csr.threshold_changed`` ran through 20
+stages at 14.46 ns against its 12 ns bound. Mapped for speed (171 gates, 11
+deep), the change's paths met with +0.645 ns on global routes. The route of
+that binding left 25 nets over an antenna ratio and 2 shorts in the south
+band.
+
+The trial showed what the spares must hold. About one spare in five
+(453 to 597 of about 2,300) has a pin under other nets' met1, so the binder
+leaves it out. The change bound 40 to 71 ``nand2``, 20 to 30 each of
+``nor2``, ``inv``, ``a21oi`` and ``o21ai``, 15 to 18 ``mux2``, 11 flops with
+one ``sdfstp``, and 25 to 60 buffers, nearly all in the south band. spares-2
+therefore sets 20 groups of 47 cells there, which hold about twice that, and
+gives every group two diodes and each band group four, since antenna repair
+on trial-1 took diodes 300 um and more away.
+
+Blockages on met1 were tried in spares-2 to keep the open outputs
+reachable. A blockage over each output pin's box left 3,005 violations
+after detailed routing, 2,631 of them met1 shorts of the tie nets at the
+inputs beside the outputs. A 0.34 um blockage in the middle of the pin's
+largest li1 shape still left 1,254 met1 spacing violations. Both were given
+up, and the binder's check of met1 over each pin stands instead.
+
+
+Clock tree with the spare flops
+-------------------------------
+
+The spare flops are sinks of ``clk`` from the start, so the tree is built and
+balanced with them. The project's clock report on the trees, at ss:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - tree
+     - insertion (ns)
+     - skew (ns)
+     - latest tap
+   * - 1.1's netlist, same flow, placement estimates
+     - 3.029 to 3.352
+     - 0.323
+     - ``u_slip_ctrl.hold[2][7]``
+   * - spares-1, placement estimates
+     - 2.976 to 3.307
+     - 0.331
+     - ``u_dline_4`` clock pin
+   * - final-24, placement estimates (cts-trial-3)
+     - 3.105 to 3.414
+     - 0.308
+     - ``spare_f46_sdfrtp_0``
+   * - final-24, extracted wires
+     - 2.975 to 3.462
+     - 0.486
+     - ``u_slip_ctrl.last_tag[24][5]``
+
+The latest tap on final-24 is a register that the fix of F1 added to
+``slip_ctrl``. It leaves 0.038 ns of the 3.5 ns insertion limit, against
+0.130 ns in release 1.1.
+
+
+Metal-only ECO on final-23
+--------------------------
+
+eco-12 was the first whole run: binding, slew repair with spare buffers, the
+changed nets routed below met5 in a session that holds every other net's
+wiring, the splice and the final views. It added, moved and resized nothing
+and left no DRC or antenna fault, but the extracted wires read 1.26 ns slower
+than the global-route estimates on the guard's worst path (-0.880 ns, from
+``u_reg_port.access_addr[8]`` to ``u_csr.threshold[4]`` under the 12 ns
+bound), with slews of up to 2.67 ns, where a base gate drove a spare buffer
+806 um away.
+
+eco-13 timed the global routes with 1.5 times the layers' capacitance and
+repaired setup by load isolation, and still read -0.848 ns: one net of 630 um
+between its pins took 2,111 um of wire round the held wiring. eco-14 opened
+met5 and left two nets over the side-area antenna ratio on met5, where no
+bridge can lift a wire. eco-15 kept below met5 with only 10% of each layer in
+reserve over the held wiring, and a south-band net of 138 um took 2,750 um
+round the coefficient SRAM (-3.086 ns). From these the route opens met5 and
+takes any net that breaks an antenna rule there below it again, the global
+route keeps 10% in reserve, drivers that are no buffer reach their spare
+buffer within 250 um, and the final views hand every changed net that misses
+a limit or slows a failing path back to the binding.
+
+
+Metal-only ECO on final-24
+--------------------------
+
+Each run makes up to three attempts of binding, route, splice and final
+views. eco-16 timed every path as the base does, but left one slew miss:
+the patch reads a rate tracker's step register 1.9 mm away in csr's read
+multiplexer. eco-17 read the nearest buffered copy of a base net instead,
+which moved 7 inputs, and left a buf_4 driving 0.40 pF of such a net. eco-18
+to eco-20 bounded each driver's reach, took buf_8 for the ways over 1 mm and
+found, in eco-20, a rate tracker's own load sent behind a chain of buffers
+that ran 1 mm the other way. eco-21 split off only the loads round a net's
+farthest one and closed in its first attempt:
+
+.. code-block:: text
+
+   eco: 176 spares bound, 70 cells left unread in place, 7 inputs on buffered copies
+   eco: 42 spare buffers and 0 spare delay cells for slew, load and hold
+   eco: 0 cells added, 0 removed, 0 moved, 0 resized, 11 renamed
+   eco: 339 nets touched by the change
+   eco route: 1 nets routed again below met5: spare_f11_buf_0_x
+   eco route: 0 spare diodes for antennas, 0 nets still break a rule
+   eco route: 0 DRC violations
+   def_splice: 339 nets spliced into build/eco/flow/eco_6_route.def
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - base (final-24)
+     - ECO revision (eco-21)
+   * - setup at ss
+     - +0.453 ns
+     - +0.453 ns
+   * - hold at ff
+     - +0.208 ns
+     - +0.205 ns
+   * - worst path that the change left untouched
+     - +0.453 ns
+     - +0.453 ns (the same path, a MAC lane's ``low_q[32]``)
+   * - cells added, removed, moved, resized
+     - n/a
+     - 0, 0, 0, 0; 11 spare flops renamed to their registers
+   * - nets touched, routed differently, routed again untouched
+     - n/a
+     - 339, 121, 0 (``make eco-compare``)
+
+The guard change's 85 copied gates, mapped for speed, are 165 spare gates:
+55 ``nand2``, 29 ``inv``, 23 ``o21ai``, 22 ``a21oi``, 19 ``nor2``, 15
+``mux2`` and 2 ``xnor2``. Its 11 registers bound spare flops 10 ``sdfrtp``
+and, for ``programmed_threshold[6]``, ``spare_d11_sdfstp_0``. The 70 gates
+that the change no longer reads stay in place on their input nets. Spares
+used and left, by type and group (dense counts the south band's groups and
+the 12 round the sequencer and ``slip_ctrl``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 19 19 20 20
+
+   * - type
+     - dense used
+     - dense left
+     - field used
+     - field left
+   * - ``nand2_2``
+     - 45
+     - 163
+     - 10
+     - 250
+   * - ``nor2_2``
+     - 17
+     - 151
+     - 2
+     - 258
+   * - ``inv_2``
+     - 25
+     - 79
+     - 4
+     - 126
+   * - ``a21oi_2``
+     - 16
+     - 88
+     - 6
+     - 124
+   * - ``o21ai_2``
+     - 18
+     - 86
+     - 5
+     - 125
+   * - ``mux2_2``
+     - 14
+     - 90
+     - 1
+     - 129
+   * - ``xnor2_2``
+     - 2
+     - 62
+     - 0
+     - 130
+   * - ``buf_4``
+     - 24
+     - 168
+     - 18
+     - 112
+   * - ``buf_8``
+     - 0
+     - 32
+     - 0
+     - 0
+   * - ``sdfrtp``
+     - 10
+     - 56
+     - 0
+     - 130
+   * - ``sdfstp_1``
+     - 1
+     - 31
+     - 0
+     - 0
+   * - ``dlygate4sd3_1``
+     - 0
+     - 32
+     - 0
+     - 65
+   * - ``diode_2``
+     - 0
+     - 104
+     - 0
+     - 130
+
+The counts left include the 519 spares whose pins other nets' met1 covered
+in eco-21's binding, which a later binding leaves out as well.
+
+The equivalence of eco-21 was proved in both steps (``make equiv-eco``): the
+ECO's synthesized netlist against the patched RTL, and the routed netlist,
+without its 217 unused spare flops, against that netlist register by
+register. Run on eco-12 with the unused spares left in, the second proof
+stopped with exit 2 (109 points resting on registers without partner).
+The sign-off's frozen check on eco-21 kept the ports, pins, outline, clock
+tree and base layers, with the 11 bound flops' old and new names excepted,
+and counted 306 changes of li1: the new and removed contacts from met1 to
+cell pins, whose li1 pads lie on the pins (see the mask comparison of
+signoff-10).
+
+Not run: a second change bound to the spares that this one left, and a
+binding of the guard change on the sequencer's or ``slip_ctrl``'s groups.
