@@ -93,8 +93,10 @@ frame store's write side. Replace every view of both revisions.
    * - LEF
      - the outline, the 401 signal pins and the supply pins come from the
        same floorplan script and pin table as in 1.1, and the power grid
-       from the same script; this release's LEF was not compared with
-       1.1's file, which was not rebuilt
+       from the same script; the pins of final-24's DEF, written as a table
+       by ``scripts/pin_table.py``, equal release 1.0's table
+       (``flow/pins.txt``) in every pin. This release's LEF was not compared
+       with 1.1's file, which was not rebuilt
    * - ECO revision
      - the same guard change, now made from spare cells by a change of
        metal and vias alone: no cell is added, moved or resized against the
