@@ -657,8 +657,9 @@ yet.
        starts at another channel than 16i, possible only while the other
        input issues nothing, was left open. The fix of F1 below closes it,
        since the comparison is now with the input's least count.
-     - ``make split-restart`` (48 of 48 cases pass, in ``make test``);
-       sign-off bench run ``backpressure`` for normal operation
+     - ``make split-restart`` (48 of 48 cases pass, in ``make test`` and
+       as a step of ``make signoff``, signoff-11); sign-off bench runs
+       ``backpressure`` for normal operation and ``split_short``
      - fixed
 
 
@@ -739,7 +740,8 @@ disabled (``make split-alone``).
        instead of channel 16i+15 would also close the case that the
        specification leaves open (a restart inside a round that starts at
        another channel). The model must follow the same rule.
-     - ``make split-alone`` (new, in ``make test``): 3 of 48 cases failed
+     - ``make split-alone`` (new, in ``make test`` and as a step of ``make
+       signoff``, signoff-11): 3 of 48 cases failed
        on the change of A9 and all 48 pass on the fix. The playback unit
        bench's restart cases (a round after the restart from channel 1, and
        a restart inside a round from channel 5) fail on the change of A9 and
@@ -850,7 +852,7 @@ the metal-only ECO).
        with a guard set and an access in the first cycle after it, which
        fails on copies with the guard on ``reg_rst_n`` or on ``reg_clk``
        (bench-9); crossings and equivalence of the ECO revision
-       (signoff-10)
+       (signoff-11)
      - fixed
    * - S2
      - The south band is one row of groups, so the guard change's 11 flops,
@@ -870,7 +872,7 @@ the metal-only ECO).
        miss a limit after routing back to a second binding.
      - trial-1 and trial-2, and eco-21 with its spares used and left by type
        and group (Runs, Spare cells and the metal-only ECO); the electrical
-       check of the ECO revision (signoff-10)
+       check of the ECO revision (signoff-11)
      - fixed
    * - S3
      - ``programmed_threshold`` resets to 64, so its bit 6 is a set flop.
@@ -880,7 +882,7 @@ the metal-only ECO).
      - medium
      - Each dense and south-band group holds an ``sdfstp``. Bit 6 binds to
        one (``spare_d11_sdfstp_0`` in eco-21).
-     - equivalence of the ECO revision, register by register (signoff-10)
+     - equivalence of the ECO revision, register by register (signoff-11)
      - fixed
    * - S4
      - With ``scan_en`` and ``scan_mode`` held at 0 an unused spare flop
@@ -899,7 +901,7 @@ the metal-only ECO).
        register.
      - ``make equiv`` on the base with spares (PASS, final-24, and in CI);
        the ECO's two proofs (``make equiv-eco``, PASS on eco-21 and in
-       signoff-10)
+       signoff-11)
      - fixed
    * - S5
      - In 1.1 the ECO stage routed 288 nets and the sign-off counted 598
@@ -916,5 +918,5 @@ the metal-only ECO).
      - eco-21: 339 nets touched, 121 of them routed differently from the
        base and none that the change did not touch (``make eco-compare``);
        worst untouched path +0.453 ns in both revisions (``make
-       eco-untouched``); the sign-off's count in signoff-10
+       eco-untouched``); the sign-off's count in signoff-11
      - fixed

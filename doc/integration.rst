@@ -58,7 +58,7 @@ through an SRAM rests on a derated typical model and is an estimate.
 
 The views of both revisions have been built, the base revision's from run
 final-24 and the ECO revision's from run eco-21, its metal-only ECO on
-final-24's database, both as rebuilt by signoff-10. Their sign-off results are in the README's table of targets, and
+final-24's database, both as rebuilt by signoff-11. Their sign-off results are in the README's table of targets, and
 whatever is not signed off is listed there with its reason.
 
 
@@ -95,8 +95,10 @@ frame store's write side. Replace every view of both revisions.
        same floorplan script and pin table as in 1.1, and the power grid
        from the same script; the pins of final-24's DEF, written as a table
        by ``scripts/pin_table.py``, equal release 1.0's table
-       (``flow/pins.txt``) in every pin. This release's LEF was not compared
-       with 1.1's file, which was not rebuilt
+       (``flow/pins.txt``) in every pin. The two revisions' LEF files from
+       ``make handoff`` give the same size and the same 403 pins with the
+       same shapes (antenna figures aside). This release's LEF was not
+       compared with 1.1's file, which was not rebuilt
    * - ECO revision
      - the same guard change, now made from spare cells by a change of
        metal and vias alone: no cell is added, moved or resized against the

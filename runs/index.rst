@@ -742,6 +742,33 @@ implementation plan defines it.
      - none
      - 0
      - 339 nets touched, none untouched routed again
+   * - signoff-10
+     - make signoff of final-24 and eco-21 from an empty build (48fe6ec), cut off by a stop of the machine
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - results lost, not used
+   * - signoff-11
+     - make signoff of final-24 and eco-21 from an empty build (afa87bc)
+     - 54,804 / 54,903 (synthesized, no spares); 70,119 placed with 3,036 spares
+     - +0.520 / +0.523
+     - n/a
+     - +0.202 / +0.202
+     - none
+     - 0
+     - SIGNOFF PASS on the base, OPEN on the ECO revision (li1 tool row); 23 of 24 steps pass; release 1.2
+   * - bench-10
+     - bench check alone on the idle machine of signoff-11, both revisions and 1.1's base
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 65.9 s (11 runs), 70.9 s (12), 69.7 s (1.1's 10)
 
 Slacks of the cts-trial runs are before any repair after the tree. From cts-1
 on, hold is the worst at ff after repair, slacks up to cts-2 rest on placement

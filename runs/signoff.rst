@@ -650,3 +650,118 @@ limit; the latest tap is a sequencer ``ready_q`` register.
 Their LEF matches release 1.0's in size, all 403 pins' shapes and every
 obstruction; only the pins' antenna areas differ. The bench runs took 34.2 s
 (base) and 32.8 s (ECO revision) of simulation in this run.
+
+signoff-10
+----------
+
+``make signoff`` at ``48fe6ec`` from an empty build folder was cut off by a
+stop of the machine during the ECO revision's sign-off. Its results were
+lost with the build folder and are not used; the base's sign-off had passed
+by then.
+
+signoff-11
+----------
+
+``make signoff`` at ``afa87bc`` judged final-24 and eco-21 from an empty
+build folder on a freshly provided machine (15 cores at 2.0 GHz), in 179
+minutes, with nothing else running. The layouts are the ones recorded in
+``runs/spares.rst``, rebuilt: the flow's slacks, the clock report, the
+ECO compare, the mask table and the scan chains equal that record's. This is release 1.2.
+
+.. code-block:: text
+
+   SIGNOFF PASS afs: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: synth_cells=55182 power_mw=173.45 setup_slack_ns=0.51976 hold_slack_ns=0.20216
+   PASS  bench        15 of 15 items passed; note: the runs took 71 s in all
+   PASS  mutants      93.333 % (at least 85), 28 of 30 caught; control 100 %, 20 of 20
+   PASS  coverage     99.114 % of lines, 98.328 % of branches
+   PASS  ir           drop/VGND 1.1709 % (at most 3), 21.1 mV; drop/VPWR 1.1401 %, 20.5 mV
+   setup/func/ss_100C_1v60 0.51976 ns, fs_rq_ready to u_slip_ctrl.set_count[1]$_DFF_PP0_/D
+   hold/func/ff_n40C_1v95 0.20216 ns, u_reg_port.u_ack_sync.first_stage to second_stage
+
+   SIGNOFF OPEN afs_eco (not signed off): 29 passed; open: frozen
+   OPEN  frozen       6 of 7 items passed
+         fail layer/li1: 306 changes: _002846_ (L1M1_PR new at 1197.86 203.15),
+         _002849_ (L1M1_PR gone from 1193.93 216.75), ... [open: tool: ...]
+         ports, pins, outline, clock_tree, base_layers: 0 changes
+   PASS  goals        eco_cells_changed 11 (at most 250)
+   figures: setup_slack_ns=0.52332 hold_slack_ns=0.20219 cells_added=11 cells_removed=11
+            cells_moved=0 cells_resized=0 nets_rerouted=350
+
+   signoff: margins          PASS  15 groups, worst 0.453 ns
+   signoff: eco-margins      PASS  15 groups, worst 0.453 ns
+   signoff: eco-compare      PASS  cells added 0, removed 0, moved 0, resized 0, renamed 11;
+                                   nets rerouted that the change did not touch 0, of 339 touched
+   signoff: eco-untouched    PASS  untouched paths: base 0.453 ns, ECO 0.453 ns
+   signoff: gds-compare      PASS  959 s with 4 threads; mcon, met1 to met5 and via to via4
+                                   differ, li1 and below do not
+   signoff: FAIL, 1 of 24 steps did not pass (afs_eco: SIGNOFF OPEN)
+
+The base passes. The ECO revision's verdict is OPEN on one item, the li1
+layer of ``frozen``, which stands in ``signoff/pending`` as a fault of the
+tool: it counts each contact from met1 to a cell pin that the change adds or
+removes (via ``L1M1_PR``, whose li1 pad lies on the pin's own li1) as a
+change of li1. The item was tried again in this run, with the same result
+(306 changes, 17 of them on renamed flops that ``except`` names). The
+project's GDS compare finds li1 and every layer below it unchanged.
+
+The sign-off counts the 11 bound spare flops, renamed to their registers, as
+11 cells added and 11 removed; its ``cells_moved`` and ``cells_resized`` are
+0 and its base-layer item finds the same cells in the same places. The
+project's ECO compare finds each renamed flop at its base place with its
+base type. The ECO goal of at most 250 cells added or moved is met (11), but
+the release asked for ``cells_added`` of 0, which this naming misses.
+
+The margin report of the base gives, at ss on the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - group
+     - slack (ns)
+     - worst path
+   * - register or SRAM to register, and flop to flop
+     - 0.453
+     - ``u_engine.g_lane[0].u_mac_lane.coef_q[2]`` to ``low_q[32]`` of the same lane
+   * - frame store inputs
+     - 0.502
+     - ``fs_rq_ready`` to ``u_slip_ctrl.set_count[1]``
+   * - register to SRAM
+     - 0.581
+     - ``u_csr.enable`` to ``u_coef_1.u_macro/csb0``
+   * - re-embedder inputs
+     - 0.943
+     - ``emb_ready`` to ``u_xfade.output_entry[1][6]``
+   * - frame store outputs
+     - 1.040
+     - ``u_slip_ctrl.head_set[11]`` to ``fs_rq_valid``
+   * - SRAM to register
+     - 1.224
+     - ``u_dline_4.u_macro/dout1[5]`` to a lane's ``sample_q[5]``
+   * - slip inputs, re-embedder outputs, SDI inputs, register port in and out
+     - 2.577, 4.128, 4.314, 6.389 and 8.341
+     - (Toulonet-AFS sign-off, Setup margins)
+   * - scan ports (3.1 ns functional budget)
+     - 6.198 and 6.377
+     - ``scan_in[7]`` and ``scan_out[1]``
+
+The ECO revision's groups are within 0.03 ns of the base's (register to
+SRAM 0.560, frame store inputs 0.508). The project's clock report read 2.975
+to 3.462 ns at ss on the base and 2.977 to 3.474 ns on the ECO revision
+(skew 0.486 and 0.497 ns), 0.038 and 0.026 ns inside the 3.5 ns limit; the
+latest tap is a ``u_slip_ctrl.last_tag`` register. The sign-off's own
+``clock_skew_ns`` figure, which has no limit in the sign-off, read 0.661 and
+0.697 ns; its port skew at ss was 0.283 ns (limit 0.5).
+
+The bench runs took 71 s (base, 11 runs) and 76 s (ECO revision, 12
+runs) of simulation in this run, against 34.2 and 32.8 s for 1.1's lists in
+signoff-9 on the earlier machine. On the idle machine after this run the bench check alone took 65.9 s and
+70.9 s, and release 1.1's ten runs 69.7 s (bench-10 in ``runs/testbench.rst``),
+so the 40 s limit is missed on this machine by both releases.
+
+``make handoff`` then rebuilt both revisions' views from final-24 and eco-21,
+each corner's Liberty in a run of its own. The two LEF files give the same
+size (3139.96 by 2420.8 um) and the same 403 pins with the same shapes,
+antenna figures aside. ``make routed-image`` redrew ``doc/images/routed.png``
+from final-24.

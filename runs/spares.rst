@@ -287,7 +287,7 @@ The sign-off's frozen check on eco-21 kept the ports, pins, outline, clock
 tree and base layers, with the 11 bound flops' old and new names excepted,
 and counted 306 changes of li1: the new and removed contacts from met1 to
 cell pins, whose li1 pads lie on the pins (see the mask comparison of
-signoff-10).
+signoff-11).
 
 Not run: a second change bound to the spares that this one left, and a
 binding of the guard change on the sequencer's or ``slip_ctrl``'s groups.
