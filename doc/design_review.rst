@@ -895,8 +895,9 @@ the metal-only ECO).
        file). The ECO's register-by-register job takes a copy of the routed
        netlist without its unused spare flops, their outputs tied low,
        which scan_en at 0 never reads; the reason is in the job file and
-       the copying script. The binding renames each bound spare flop to its
-       register.
+       the copying script. Bound spare flops keep their names in the
+       layout, and the copy gives each its register's name from the
+       binding's map.
      - ``make equiv`` on the base with spares (PASS, final-24, and in CI);
        the ECO's two proofs (``make equiv-eco``, PASS on eco-21 and in
        signoff-10)

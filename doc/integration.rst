@@ -558,9 +558,12 @@ From release 1.2 the ECO revision is a change of met1 to met5 and their
 vias alone on the base's routed layout: its 11 new registers and its gates are
 spare cells of the base, bound by metal, so every cell, its place, the fill,
 li1 and the power grid are the base's, and the two revisions' GDS differ in
-the masks of the table below only. The bound spare flops take their
-registers' names, which changes no mask. The outline and pins stay the same,
-so the ECO revision's views replace the base revision's in place. The spare
+the masks of the table below only. The bound spare flops keep their
+instance names, so both revisions' netlists hold the same instances, and the
+binding lists each one's register in ``build/eco/flow/eco_bound_flops.txt``
+(``spare_d09_sdfrtp_1`` holds ``u_csr.guard[0]``, for example). The outline
+and pins stay the same, so the ECO revision's views replace the base
+revision's in place. The spare
 flops were in the scan chains already, so the chains keep their lengths, but
 the bound flops now hold data: generate your scan patterns from the netlist of
 the revision that you use.
@@ -585,7 +588,8 @@ in the scan chains. To bind a later fix by metal alone:
    (``scripts/eco_diff.py``), then map them onto the spare gate types
    (``make eco-map``, proved by ``make eco-map-check``).
 2. Bind each new register to a free spare flop of the same clock, edge and
-   reset, and rename it to its register. Bind the gates to free spares of
+   reset. The flop keeps its spare name, and the binding lists its register
+   in ``build/eco/flow/eco_bound_flops.txt``. Bind the gates to free spares of
    their type, nearest to where their nets pull them. The ECO stage
    (``flow/eco/bind.tcl``) does both, stops on a clock or reset that no spare
    has, and leaves out spares whose pins lie under other nets' met1.

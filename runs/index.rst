@@ -742,6 +742,15 @@ implementation plan defines it.
      - none
      - 0
      - 339 nets touched, none untouched routed again
+   * - eco-22
+     - metal-only guard ECO on final-24, spares keep their names
+     - 0 added, 0 moved, 0 renamed
+     - +0.453
+     - 0.000
+     - +0.205
+     - none
+     - 0
+     - as eco-21 apart from the 11 flops' names
 
 Slacks of the cts-trial runs are before any repair after the tree. From cts-1
 on, hold is the worst at ff after repair, slacks up to cts-2 rest on placement

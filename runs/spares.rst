@@ -291,3 +291,110 @@ signoff-10).
 
 Not run: a second change bound to the spares that this one left, and a
 binding of the guard change on the sequencer's or ``slip_ctrl``'s groups.
+
+
+Keeping the spares' names
+-------------------------
+
+Up to eco-21 the binding renamed each bound spare flop to its register. The
+sign-off's frozen check compares the layout with the base by instance name,
+so it counted each of the 11 renamed flops as one cell removed and one added
+(``cells_added`` 11, ``cells_removed`` 11), though none moved or changed
+master. In eco-22 every spare keeps its own name, and the binding writes the
+bound flops with their registers, masters and places to
+``build/eco/flow/eco_bound_flops.txt`` (``spare_d09_sdfrtp_1`` holds
+``u_csr.guard[0]``, for example). The checks that pair registers by name read
+that map: the register-by-register proof of ``make equiv-eco`` takes a copy
+of the routed netlist with the bound flops under their registers' names, and
+``make eco-verify`` renames them in its own reading. When the route of an
+attempt does not close, the bound flops are left off the list of spares to
+avoid, as the renamed flops were.
+
+The binding chose the same spares and made the same routes as in eco-21.
+With the 11 names mapped back, the final DEF holds the same 677,859
+statements, and the netlist, the timing report and the chain lengths are the
+same. The GDS has the same shapes and cell references, and differs only in
+the name property of the 11 flop references. ``make eco-gds`` printed:
+
+.. code-block:: text
+
+   eco: 176 spares bound, 70 cells left unread in place, 7 inputs on buffered copies
+   eco: 42 spare buffers and 0 spare delay cells for slew, load and hold
+   eco: 0 cells added, 0 removed, 0 moved, 0 resized, 0 renamed
+   eco: 339 nets touched by the change
+   eco route: 0 DRC violations
+   def_splice: 339 nets spliced into build/eco/flow/eco_6_route.def
+   worst slack max 0.453|worst slack max 0.453
+   worst hold slack ff 0.208|worst hold slack ff 0.205
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - eco-21
+     - eco-22
+   * - sign-off ``cells_added``, ``cells_removed``
+     - 11, 11
+     - 0, 0
+   * - sign-off ``cells_moved``, ``cells_resized``
+     - 0, 0
+     - 0, 0
+   * - sign-off ``nets_rerouted``
+     - not recorded
+     - 350
+   * - frozen check, changes of li1 (open, a fault of the tool)
+     - 306
+     - 306
+   * - ``make eco-compare``: added, removed, moved, resized, renamed
+     - 0, 0, 0, 0, 11
+     - 0, 0, 0, 0, 0
+   * - setup at ss, hold at ff
+     - +0.453 ns, +0.205 ns
+     - +0.453 ns, +0.205 ns
+
+The frozen check's list of excepted names lost ``spare_*_sdfstp_*``, which
+matched no change any more. The names of the guard and threshold nets and of
+the removed spare output nets still match 17 changes of li1, the contacts
+from met1 to the bound flops' pins, and stay with a new reason.
+
+Checks run on eco-22, each with its result:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check
+     - result
+   * - ``make eco-compare``
+     - PASS, 0 cells added, removed, moved, resized or renamed, 121 nets
+       routed differently, none untouched routed again
+   * - ``make eco-verify``
+     - PASS over 262,144 random patterns, with the 11 flops renamed from the
+       map
+   * - ``make equiv-eco`` (4 threads)
+     - PASS in both steps, the second in 6 s
+   * - ``make eco-untouched``
+     - PASS, worst untouched path +0.453 ns in both revisions
+   * - ``make scan-flush`` on the ECO netlist with its traced lengths
+     - PASS, 10,162 flops in 8 chains
+   * - ``make xcheck-netlist`` on the ECO netlist
+     - PASS, 0 unknown samples in 78,836 cycles
+   * - sign-off, ``--only frozen,equiv,rtl,structure,crossings``
+     - structure, crossings, equiv and rtl PASS, frozen OPEN (li1 only).
+       rtl rests on random cycles for 243 of its 30,528 points, as its note
+       says
+
+The map matters to the project's own checks. Without it, ``make eco-verify``
+failed: 11 registers were missing from the routed netlist and 11 register
+inputs differed. Run by hand without the map, the register-by-register proof
+still passed, because the checker paired the 11 flops by its own search, but
+it took 98 s against 6 s. With two registers swapped in the map, the proof
+stopped undecided (exit 2), since the swapped pair could not be matched. The
+copying script fails on a map entry that names no cell and on an empty map.
+
+Not run: the whole sign-off (``make signoff``), its other checks on eco-22
+(bench, timing, layout, DRC, LVS, power and IR among them),
+``make gds-compare``, ``make clock-report-eco``, ``make margin-report-eco``,
+``make floorplan-check-eco`` and ``make handoff``. The timing report and the
+GDS shapes are the same as eco-21's.

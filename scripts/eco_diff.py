@@ -858,6 +858,23 @@ def changed_units(patch_path, rtl_dir):
     return units
 
 
+# Give the bound spare flops of a layout their registers' names from the binding's map. The
+# layout keeps the spare names, and the comparison pairs registers by name.
+def rename_bound_flops(netlist, path):
+    with open(path) as file:
+        entries = [line.split() for line in file if line.strip()]
+    if not entries:
+        sys.exit(f"eco_diff: {path} lists no bound flop")
+    for spare, register, master, *_ in entries:
+        if netlist.insts.get(spare, (None,))[0] != master:
+            sys.exit(f"eco_diff: {netlist.path} has no {master} named {spare}")
+        if register in netlist.insts:
+            sys.exit(f"eco_diff: {netlist.path} already has a cell named {register}")
+        netlist.insts[register] = netlist.insts.pop(spare)
+    netlist.index()
+    print(f"eco_diff: {len(entries)} bound spare flops of {netlist.path} under their registers' names")
+
+
 def tcl_word(text):
     return "{" + text + "}"
 
@@ -875,6 +892,7 @@ def main():
     parser.add_argument("--out", help="patch file to write")
     parser.add_argument("--verify", action="store_true",
                         help="only compare: fail where --base differs from --new at a register, macro input or output")
+    parser.add_argument("--bound-flops", help="map of the spare flops bound in --base to their registers")
     args = parser.parse_args()
 
     print(f"eco_diff: reading {args.new} and {args.base}")
@@ -882,6 +900,8 @@ def main():
     functions = read_functions(args.liberty)
     new = Netlist(args.new, cells)
     base = Netlist(args.base, cells)
+    if args.bound_flops:
+        rename_bound_flops(base, args.bound_flops)
     print(f"eco_diff: {len(new.insts)} cells in the new netlist, {len(base.insts)} in the base")
 
     units = changed_units(args.patch, args.rtl) if args.patch else []

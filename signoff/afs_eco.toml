@@ -9,13 +9,13 @@ gds = "build/eco/flow/afs.gds"
 
 # The ECO binds spare cells of the base by a change of metal and vias alone, so the base's cells,
 # their places, the fill and li1 stay as they were, with its ports, pins, outline and clock tree.
-# The bound spare flops were clock tree sinks in the base already, under their spare names.
+# The bound spare flops keep their names, and they were clock tree sinks in the base already.
 [frozen]
 start = "build/flow/08_final.def"
 keep = ["ports", "pins", "outline", "clock_tree", "base_layers"]
 layers = ["li1"]
-except = ["u_csr.guard*", "u_csr.programmed_threshold*", "spare_*_sdfrtp_*", "spare_*_sdfstp_*"]
-reason = "the guard field (u_csr.guard, four flops) and the threshold as written (u_csr.programmed_threshold, seven flops) are spare flops of the base (spare_*_sdfrtp_*, spare_*_sdfstp_*), each bound to its register and renamed to it, which changes no mask; the project's ECO compare shows each at its base place with its base master"
+except = ["u_csr.guard*", "u_csr.programmed_threshold*", "spare_*_sdfrtp_*"]
+reason = "the guard field (u_csr.guard, four flops) and the threshold as written (u_csr.programmed_threshold, seven flops) are bound to spare flops of the base, which keep their names and places. Their new output nets take contacts from met1 to the flops' pins, and the spare output nets that the binding removes (spare_*_sdfrtp_*_q) lose theirs, which changes no mask"
 
 # At most 250 cells added or moved
 [[goal]]

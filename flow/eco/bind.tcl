@@ -499,8 +499,10 @@ proc nearest_copy {net inst} {
 }
 set copies 0
 
-# Connect the bound gates. A bound flop keeps its clock, reset and scan pins, takes its data,
-# hands its scan reader to its new output net and takes its register's name.
+# Connect the bound gates. A bound flop keeps its clock, reset and scan pins, takes its data
+# and hands its scan reader to its new output net. It keeps its own name too, because the
+# sign-off counts a renamed cell as one removed and one added. The map of bound flops written
+# below gives each one's register.
 dict for {name inst} $bound {
   lassign [dict get $cells $name] operation master
   untie $inst
@@ -530,7 +532,6 @@ dict for {name inst} $bound {
       }
       odb::dbNet_destroy $scan_net
     }
-    $inst rename $name
     continue
   }
   dict for {pin net_name} $pins {
@@ -919,8 +920,8 @@ foreach iterm $endpoints {
 route_touched
 puts "eco: $spare_buffers spare buffers and $spare_delays spare delay cells for slew, load and hold"
 
-# Count what changed against the base: a metal-only change adds, removes, moves and resizes
-# nothing, and renames only the bound flops
+# Count what changed against the base: a metal-only change adds, removes, moves, resizes and
+# renames nothing
 set added 0
 set moved 0
 set resized 0
@@ -957,14 +958,13 @@ foreach name [lsort [dict keys $touched]] {
 close $file
 puts "eco: $added cells added, $removed_cells removed, $moved moved, $resized resized, [llength $renamed] renamed"
 puts "eco: $rerouted nets touched by the change"
-if {$added || $removed_cells || $moved || $resized} {
+if {$added || $removed_cells || $moved || $resized || [llength $renamed]} {
   error "eco: the change is not metal-only"
 }
 
 # Spares used and left by type and group kind (field or dense)
 set used [dict create]
 foreach inst [$block getInsts] {
-  set name [$inst getName]
   set id [$inst getId]
   if {![dict exists $base_cells $id]} continue
   set base_name [lindex [dict get $base_cells $id] 0]
@@ -972,7 +972,7 @@ foreach inst [$block getInsts] {
   set master [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] ""]
   set group [expr {$group eq "f" ? "field" : "dense"}]
   set state left
-  if {$name ne $base_name || ![$inst isDoNotTouch] && ![string match *sdf* $master]} {
+  if {![$inst isDoNotTouch] && ![string match *sdf* $master]} {
     set state used
   } else {
     foreach iterm [$inst getITerms] {
@@ -995,11 +995,18 @@ foreach key [lsort [dict keys $used]] {
   puts $file "spares $key [dict get $used $key]"
 }
 close $file
-set file [open $flow_dir/eco_renamed.txt w]
-foreach entry $renamed {
-  puts $file [join $entry " "]
+
+# Write each bound flop with its register, master and place
+set entries {}
+dict for {name inst} $bound {
+  if {[lindex [dict get $cells $name] 0] eq "flop"} {
+    lappend entries [join [list [$inst getName] $name [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] " "]
+  }
 }
+set file [open $flow_dir/eco_bound_flops.txt w]
+puts $file [join [lsort $entries] \n]
 close $file
+puts "eco: [llength $entries] bound flops keep their spare names, listed in $flow_dir/eco_bound_flops.txt"
 foreach key [lsort [dict keys $used]] {
   puts "eco: spares $key [dict get $used $key]"
 }

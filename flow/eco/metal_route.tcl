@@ -106,11 +106,19 @@ proc drc_count {} {
 route_changed [dict keys $changed]
 
 # Where the route does not close, the spares under the violations are written out, so that the
-# binding leaves them out in its next attempt. Their pins crowd under held wiring.
+# binding leaves them out in its next attempt. Their pins crowd under held wiring. Bound flops
+# keep their spare names and are left off the list, so that a later attempt binds each register
+# to the same spare flop.
 proc avoid_crowded {} {
   global block flow_dir drc_report
   set file [open $drc_report]
   set text [read $file]
+  close $file
+  set bound_flops [dict create]
+  set file [open $flow_dir/eco_bound_flops.txt]
+  foreach line [split [string trim [read $file]] \n] {
+    dict set bound_flops [lindex [split $line] 0] 1
+  }
   close $file
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set names {}
@@ -122,7 +130,8 @@ proc avoid_crowded {} {
     foreach inst [$block getInsts] {
       set box [$inst getBBox]
       if {[$box xMax] < $x1 || [$box xMin] > $x2 || [$box yMax] < $y1 || [$box yMin] > $y2} continue
-      if {[string match spare_* [$inst getName]] && ![string match *_tie [$inst getName]]} {
+      if {[string match spare_* [$inst getName]] && ![string match *_tie [$inst getName]] &&
+          ![dict exists $bound_flops [$inst getName]]} {
         lappend names [$inst getName]
       }
     }
