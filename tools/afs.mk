@@ -374,6 +374,10 @@ eco-map-check: $(ECO_FLOW_DIR)/patch_cone.v $(ECO_MAP_CANDIDATE) $(ECO_FLOW_DIR)
 # builds the all-layer revision of release 1.1 instead, with new cells.
 ECO_STYLE ?= metal
 ECO_COMPARE_OPTIONS := $(if $(filter metal,$(ECO_STYLE)),--metal-only --changed-nets $(ECO_FLOW_DIR)/eco_6_changed_nets.txt)
+
+# Bound spare flops keep their names in the layout; this map gives each one's register to the
+# checks that pair registers by name
+ECO_BOUND_FLOPS := $(if $(filter metal,$(ECO_STYLE)),$(ECO_FLOW_DIR)/eco_bound_flops.txt)
 eco: $(ECO_FLOW_DIR)/08_final.odb
 ifeq ($(ECO_STYLE),metal)
 $(ECO_FLOW_DIR)/eco_5_bind.inputs: $(ECO_FLOW_DIR)/patch_mapped.txt $(FLOW_DIR)/08_final.odb flow/eco/bind.tcl $(FLOW_SETUP) FORCE
@@ -404,7 +408,7 @@ $(ECO_FLOW_DIR)/08_final.odb: $(ECO_FLOW_DIR)/eco_5_bind.inputs flow/eco/metal_r
 	  head -7 $(ECO_FLOW_DIR)/08_final.timing.txt; grep -E '^eco finish|Error' $(ECO_FLOW_DIR)/08_final.log; \
 	  grep -q 'written to' $(ECO_FLOW_DIR)/08_final.log && continue; exit 1; \
 	done; exit 1
-$(ECO_FLOW_DIR)/eco_5_bind.odb $(ECO_FLOW_DIR)/eco_6_route.def: $(ECO_FLOW_DIR)/08_final.odb
+$(ECO_FLOW_DIR)/eco_5_bind.odb $(ECO_FLOW_DIR)/eco_6_route.def $(ECO_BOUND_FLOPS): $(ECO_FLOW_DIR)/08_final.odb
 else
 $(ECO_FLOW_DIR)/eco_5_grt.inputs: $(ECO_FLOW_DIR)/patch.txt $(FLOW_DIR)/08_final.odb flow/eco/edit.tcl flow/scan.tcl $(FLOW_SETUP) FORCE
 	$(call stamp,$(LAYPNR))
@@ -458,9 +462,10 @@ $(ECO_EQUIV_DIR)/job.yaml: tools/equiv.yaml.in FORCE
 $(ECO_GATES_IN)/afs_synth.v: $(ECO_EQUIV_IN)/afs_synth.v $(ECO_EQUIV_IN)/afs_ref.v
 	@mkdir -p $(dir $@)
 	cp $(ECO_EQUIV_IN)/afs_synth.v $(ECO_EQUIV_IN)/afs_ref.v.boxes $(dir $@)
-$(ECO_GATES_IN)/afs_routed.v: $(ECO_FLOW_DIR)/08_final.v tools/strip_ports.py
+$(ECO_GATES_IN)/afs_routed.v: $(ECO_FLOW_DIR)/08_final.v $(ECO_BOUND_FLOPS) tools/strip_ports.py
 	@mkdir -p $(dir $@)
-	$(PYTHON) tools/strip_ports.py --drop-unused-spares $< $@ $(SCAN_OUTPUTS)
+	$(PYTHON) tools/strip_ports.py --drop-unused-spares $(if $(ECO_BOUND_FLOPS),--bound-flops $(ECO_BOUND_FLOPS)) \
+	  $< $@ $(SCAN_OUTPUTS)
 $(ECO_GATES_DIR)/job.yaml: tools/equiv_gates.yaml.in FORCE
 	$(call equiv_job,afs_routed.v)
 equiv-eco: $(ECO_EQUIV_IN)/afs_ref.v $(ECO_EQUIV_IN)/afs_synth.v $(ECO_EQUIV_IN)/stages $(ECO_EQUIV_DIR)/job.yaml \
@@ -473,8 +478,9 @@ equiv-eco: $(ECO_EQUIV_IN)/afs_ref.v $(ECO_EQUIV_IN)/afs_synth.v $(ECO_EQUIV_IN)
 # The ECO's routed netlist against its synthesized one by simulation, from the same random
 # register values; a screen ahead of the equivalence check, not a proof
 .PHONY: eco-verify
-eco-verify: $(ECO_FLOW_DIR)/08_final.odb scripts/eco_diff.py
-	$(call checked,$(ECO_DIFF) --base $(ECO_FLOW_DIR)/08_final.v --verify,$(ECO_FLOW_DIR)/eco_verify.log)
+eco-verify: $(ECO_FLOW_DIR)/08_final.odb $(ECO_BOUND_FLOPS) scripts/eco_diff.py
+	$(call checked,$(ECO_DIFF) --base $(ECO_FLOW_DIR)/08_final.v $(if $(ECO_BOUND_FLOPS),--bound-flops $(ECO_BOUND_FLOPS)) \
+	  --verify,$(ECO_FLOW_DIR)/eco_verify.log)
 
 # Cells added, moved and resized, nets routed again, and the power grid, against the base
 .PHONY: eco-compare
