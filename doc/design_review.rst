@@ -899,10 +899,11 @@ the metal-only ECO).
        which scan_en at 0 never reads; the reason is in the job file and
        the copying script. Bound spare flops keep their names in the
        layout, and the copy gives each its register's name from the
-       binding's map.
+       binding's map (from eco-22, after release 1.2, whose binding renamed
+       them).
      - ``make equiv`` on the base with spares (PASS, final-24, and in CI);
-       the ECO's two proofs (``make equiv-eco``, PASS on eco-21 and in
-       signoff-11)
+       the ECO's two proofs (``make equiv-eco``, PASS on eco-21 in
+       signoff-11, and on eco-22)
      - fixed
    * - S5
      - In 1.1 the ECO stage routed 288 nets and the sign-off counted 598

@@ -563,7 +563,10 @@ li1 and the power grid are the base's, and the two revisions' GDS differ in
 the masks of the table below only. The bound spare flops keep their
 instance names, so both revisions' netlists hold the same instances, and the
 binding lists each one's register in ``build/eco/flow/eco_bound_flops.txt``
-(``spare_d09_sdfrtp_1`` holds ``u_csr.guard[0]``, for example). The outline
+(``spare_d09_sdfrtp_1`` holds ``u_csr.guard[0]``, for example). In release
+1.2 itself (``afa87bc``) the binding still renamed the bound flops to their
+registers, so that release's ECO netlist names them ``u_csr.guard[0]`` and so
+on, at the same places and with the same masks. The outline
 and pins stay the same, so the ECO revision's views replace the base
 revision's in place. The spare
 flops were in the scan chains already, so the chains keep their lengths, but
