@@ -778,6 +778,15 @@ implementation plan defines it.
      - none
      - 0
      - as eco-21 apart from the 11 flops' names
+   * - signoff-12
+     - sign-off of the ECO revision alone on eco-22, on signoff-11's build
+     - 54,903 (synthesized)
+     - +0.523
+     - n/a
+     - +0.202
+     - none
+     - 0
+     - 29 pass, frozen open (li1 tool row), record compared with 1.1's figures; cells_added 0
 
 Slacks of the cts-trial runs are before any repair after the tree. From cts-1
 on, hold is the worst at ff after repair, slacks up to cts-2 rest on placement

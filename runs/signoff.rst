@@ -765,3 +765,33 @@ each corner's Liberty in a run of its own. The two LEF files give the same
 size (3139.96 by 2420.8 um) and the same 403 pins with the same shapes,
 antenna figures aside. ``make routed-image`` redrew ``doc/images/routed.png``
 from final-24.
+
+signoff-12
+----------
+
+``signoff run signoff/afs_eco.toml`` judged eco-22, the ECO stage that keeps
+the bound spare flops' names (``runs/spares.rst``, Keeping the spares'
+names), on a copy of signoff-11's build with the base unchanged, from the
+branch that made the change (on ``afa87bc``). It was not run through ``make
+signoff`` and not from an empty build, so it is no release.
+
+.. code-block:: text
+
+   SIGNOFF FAIL afs_eco (not signed off): 29 passed; failed: record; open: frozen
+   OPEN  frozen       6 of 7 items passed
+         ports, pins, outline, clock_tree, base_layers, listed: pass
+         fail layer/li1: 306 changes [open: tool: ...]
+   PASS  goals        3 of 3 items passed (eco_cells_changed 0)
+   FAIL  record       11 of 17 items passed
+         fail eco_cells_changed: 0, recorded as 156
+         fail power_mw: 173.5, recorded as 169.18
+   figures: setup_slack_ns=0.52332 hold_slack_ns=0.20219 cells_added=0 cells_removed=0
+            cells_moved=0 cells_resized=0 nets_rerouted=350
+
+The record check compared with the figures committed on that branch, which
+were release 1.1's from signoff-9. Against signoff-11's figures every
+recorded figure is equal (setup, hold, power, wire length, cell area,
+endpoints and exceptions) except ``eco_cells_changed``, which falls from 11
+to 0 as intended. The bench runs took 77 s together, with local CI running
+on the machine beside them.
+

@@ -393,8 +393,9 @@ it took 98 s against 6 s. With two registers swapped in the map, the proof
 stopped undecided (exit 2), since the swapped pair could not be matched. The
 copying script fails on a map entry that names no cell and on an empty map.
 
-Not run: the whole sign-off (``make signoff``), its other checks on eco-22
-(bench, timing, layout, DRC, LVS, power and IR among them),
+The whole sign-off of the ECO revision was then run on eco-22 alone
+(signoff-12 in ``runs/signoff.rst``), with every check of the
+configuration. Not run on eco-22: ``make signoff`` from an empty build,
 ``make gds-compare``, ``make clock-report-eco``, ``make margin-report-eco``,
 ``make floorplan-check-eco`` and ``make handoff``. The timing report and the
 GDS shapes are the same as eco-21's.
