@@ -292,8 +292,22 @@ height in the west and east columns. Channel ch belongs to group
 ``u_dline_(q + (8/LANES) * (n mod LANES))`` at word address
 ``(ch mod (4*LANES)) * (128/LANES) + (n mod 128) / LANES``.
 
-An SRAM word is ``{tag[7:0], sample[23:0]}``: the frame tag that the sample
-carried, and the sample.
+An SRAM word is ``{tag[7:0], sample[23:0]}``: the frame tag of the sample,
+and the sample.
+
+Sample number n of every channel of an input belongs to one frame, so that
+every channel of a frame holds the same samples. The groups of an input come
+in packets of their own, and a frame start can fall between the packets of
+one sample period, or after a lost packet whose stand-in is doubled later.
+The writer therefore keeps, for each input, the newest carried tag N, the
+tag O before it, a boundary B, and M, one more than the highest sample
+number that any channel of the input has written (0 after a restart, since
+W is then 0). When the writer takes a sample whose carried tag differs from
+N, O becomes N, N becomes the carried tag and B becomes M, all at the edge
+ending that cycle. A sample n that carries N is written with tag O if
+``n - B`` is negative, and with its carried tag otherwise. Both differences
+are taken on the 7-bit slot numbers, read as signed. Every other sample is
+written with its carried tag. A restart sets M and B to 0.
 
 Write queue
 ~~~~~~~~~~~
@@ -497,7 +511,7 @@ Per-channel state
      - read position: integer I, phase p (5 bits), fraction f (16 bits)
    * - d
      - 5 bits
-     - credit deficit, 0 to 16
+     - credit deficit, 0 to 17
    * - live
      - 1 bit
      - the channel has issued since its last start or resync
@@ -507,6 +521,13 @@ Per-channel state
    * - ready
      - 1 bit, registered
      - fill >= L, from next-state values
+   * - present
+     - 1 bit, registered
+     - fill > 0, from next-state values
+   * - eligible
+     - 1 bit, registered
+     - d is at least the d of every channel of the input that is ready after
+       the edge (below)
 
 Ready level
 ~~~~~~~~~~~
@@ -526,9 +547,9 @@ L is kept in a register of its own. A CHANNEL_CONTROL write performed at the
 edge ending cycle c loads threshold, guard and L at that edge, L being formed
 from the written data. CHANNEL_CONTROL shows the new fields in cycle c+1, a
 change of L resynchronises the channels of a running input at the edge ending
-cycle c+1 (Credit), and ``ready`` reflects the new L from cycle c+2. A channel
-can therefore still issue at the edge ending cycle c+1 on its readiness
-against the old L.
+cycle c+1 (Credit), and ``ready`` reflects the new L from cycle c+2. A running
+input issues nothing at the edge ending cycle c+1, and a channel of an input
+that is not running can still issue there on its readiness against the old L.
 
 ``ready[ch]`` is registered at every edge as
 ``signed(W_next - I_next) >= L``, where W_next and I_next are the values that
@@ -549,7 +570,8 @@ revision. With L = 127, from the write at the edge ending cycle c:
   edge ending cycle c+1; samples that issued before complete as usual;
 * each channel of a running input is resynchronised at the edge ending cycle
   c+1 if the write changed L, and then at every 17th credit tick, the tick
-  that finds d = 16; STALLS counts a resynchronisation only for a live
+  that finds every present channel at d >= 16 (for a channel that is not
+  present, the tick that finds its d = 16); STALLS counts a resynchronisation only for a live
   channel, and no channel becomes live again, so STALLS rises by at most the
   number of channels that were live at the write and then stays;
 * STATUS ``live`` and ``running`` are unaffected, and the input restarts
@@ -577,14 +599,37 @@ in a running input. Keep L at or below TARGET.
 Credit
 ~~~~~~
 
-At each credit tick of the channel's input (running): if d == 16 the channel
-is resynchronised: P = P_t (the tracker's value in that cycle), d = 0,
-live = 0, slip = 1, and if live was 1 the STALL counter increments.
-Otherwise d = d + 1. Every channel of a running input is also resynchronised
-in the same way when L changes (a CHANNEL_CONTROL write that gives a new L),
-at the edge ending the first cycle in which CHANNEL_CONTROL shows the written
-value, and the STALL counter increments once for each such channel that was
-live.
+The 16 channels of an input share one read position and one tick, so that
+each of them issues the same samples. Round-robin issue still takes them one
+at a time, and inside a round the channels that have issued stand one credit
+below the others. The updates of a whole input below keep that step, so that
+no channel gains or loses a sample against the others.
+
+A channel is present while its fill is above 0. A channel of a source that
+does not embed its group is never present. Let D be the least d of the
+present channels of the input in the cycle of the update. A present channel
+with d = D + 1 has not yet issued the sample of the current round, and is
+said to be behind.
+
+At each credit tick of a running input:
+
+* if every present channel of the input has d >= 16, the input is
+  resynchronised (below);
+* otherwise a channel with d = 16 that is not behind is resynchronised alone:
+  P = P_t (the tracker's value in that cycle), d = 0, live = 0, slip = 1,
+  and if live was 1 the STALL counter increments;
+* every other channel takes d = d + 1, so that a behind channel can reach 17.
+
+A resynchronisation of the input updates each of its 16 channels at one
+edge. A behind channel takes P = P_t - step (the input's step in that cycle)
+and d = 1, so that it still issues the sample of the round, and every other
+channel takes P = P_t and d = 0. Each channel takes live = 0 and slip = 1,
+and the STALL counter increments once for each channel that was live. An
+input whose present channels all have d >= 16 issues nothing until that
+tick. The input is also resynchronised when L changes while it runs (a
+CHANNEL_CONTROL write that gives a new L), at the edge ending the first
+cycle in which CHANNEL_CONTROL shows the written value. With no present
+channel, no channel is behind.
 
 In the ECO revision the rule is the same for the guard. A write that changes
 the guard alone resynchronises whenever it changes L, because a running
@@ -605,7 +650,7 @@ cycle in which the sequencer is not busy (including cycle a+T), it issues the
 first channel in round-robin order, starting after the last channel issued
 (after 31 comes 0), that has:
 
-* ``ready[ch]`` = 1,
+* ``ready[ch]`` = 1 and ``eligible[ch]`` = 1,
 * ``d > 0`` (in this cycle, before any tick of this cycle), and
 * room in its destination: the direct-path buffer for a direct-mode input,
   the frame-store write buffer for a stored-mode input.
@@ -624,14 +669,24 @@ issued always completes, even if ``enable`` falls. The round-robin pointer
 is reset so that channel 0 is the first candidate, and ``enable`` does not
 reset it.
 
+A channel issues only while it is eligible, so that no ready channel of an
+input issues the next round's sample before the others have issued this
+round's. ``eligible[ch]`` is registered at every edge: it is 1 when d[ch],
+as registered before the edge, is at least d[k] for every channel k of the
+same input whose ``ready`` is 1 after the edge. An input issues nothing in a
+cycle that ends with an update of the whole input: a resynchronisation, or
+``mode_switch`` (Mode change).
+
 When several updates of one channel meet at an edge:
 
-* A resynchronisation (tick at d = 16, or a change of L while the input
-  runs) or a restart beats the state update of an issue at the same edge.
-  The sample still issues with its position and slip flag from before the
-  edge, and counts as in flight.
-* An issue and a credit tick at the same edge (d < 16) leave d unchanged.
-* ``mode_switch`` sets d to 0 even with a tick or an issue at that edge.
+* A restart or a resynchronisation of the channel alone beats the state
+  update of an issue at the same edge. The sample still issues with its
+  position and slip flag from before the edge, and counts as in flight.
+* An issue and a credit tick at the same edge (no resynchronisation) leave d
+  unchanged.
+* ``mode_switch`` sets d to 1 for a behind channel (Credit) and to 0 for
+  every other channel of the input, whatever the tick at that edge, and
+  leaves the positions as they are.
 * A sample written while the input is held in restart goes to slot 0, W
   stays 0, and nothing is counted as dropped.
 * An offer to a write queue holding 12 entries is accepted if the head leaves
@@ -708,8 +763,8 @@ For tap k < 32 the lane reads stored tap k, phase p, direct form::
 
 For tap k >= 32 the lane reads the mirror. If p <= 30: stored tap 63-k,
 phase 30-p. If p = 31: stored tap 62-k, phase 31; for k = 63 this is the word
-below stored tap 0, which is c = 0 with d = the c of tap 0, phase 0, taken
-from a register (Coefficient loads). Mirrored form::
+below stored tap 0, which is c = 0 with d = the whole 18-bit c of tap 0,
+phase 0, taken from a register (Coefficient loads). Mirrored form::
 
     coef = c + d - ((d * f) >>> 16)
 
@@ -802,17 +857,12 @@ follows:
 The outcome does not depend on where the round before the restart began or on
 which channel begins the round after it. Without a restart nothing is
 compared, dropped or marked. The comparison is limited to the first sample
-after a restart because a channel can be a word ahead of others in normal
-operation as well: after a stall of the write buffer over a genlocked tick,
-the round robin can come back to channel 16i for its next sample before
-channels 16i+p to 16i+15 have issued their last one. Those samples are all
-written and the counts end equal. A dropped sample still leaves the samples
-in flight, so issue is not affected.
-
-Note that a restart at that moment of such a stall can leave channel 16i two
-words ahead of channel 16i+15. The rule handles one word only, so the
-input's channels can then stay a word apart, and playback can read one word
-that was never written.
+after a restart because inside every round the channels that have issued
+are a word ahead of the others in normal operation as well. Those samples
+are all written and the counts end equal. No ready channel gets a second
+word ahead of another, because each issues only while it is eligible
+(Issue). A dropped sample still leaves the samples in flight, so issue is
+not affected.
 
 Read side
 ~~~~~~~~~
@@ -834,9 +884,10 @@ whenever it is shorter. Since both sequences average the same count, a
 stream that plays every sample of each frame stays within a sample or two of the
 events.
 
-The length of a frame is the number of samples of the input's first channel
-(channel 16i) written with its tag, less one when channel 16i ended the
-frame one word ahead (Write side). The table is kept from the input's
+Every channel of an input that writes a frame writes the same number of its
+samples (Storage, Credit), so the length of a frame is the number of samples
+of the input's first channel (channel 16i) written with its tag, less one
+when channel 16i ended the frame one word ahead (Write side). The table is kept from the input's
 channel-16i words transferred on ``fs_wr_``. A word transferred in cycle c
 is taken in cycle c+1 and compared with the previous such word since the
 table was last emptied. If its tag is exactly one more (modulo 256), and
@@ -1052,7 +1103,8 @@ input. Let k count the genlocked ticks after the write (k = 0 from the first
 tick after the write until the next). Every sample of the input that passes
 the crossfader in that time is output as ``new - ((new * (k + 1)) >>> s)``.
 At the L-th tick the mode switches: the input's effective mode changes, the
-deficits of its 16 channels are cleared, and its samples are no longer output.
+deficits of its 16 channels are cleared as the Issue rules give, and its
+samples are no longer output.
 Samples still in the old path's buffers are discarded by the crossfader. Then
 the new path fades in:
 
