@@ -997,6 +997,15 @@ takes no table entry and no tag. In a set whose old stream reads nothing,
 each new-stream response is passed on when it reaches the head of the
 table, without the holding buffer.
 
+A channel that has written no word since the input's length table was last
+emptied plays silence in stored mode, as a source that embeds fewer than
+four groups leaves the other channels unwritten. Its request takes its table
+entry and tag in its cycle as usual, whatever ``fs_rq_ready``, but is not
+sent on ``fs_rq_``, and the entry holds a zero sample as its answer. A
+channel counts as written from the cycle after its first word's transfer,
+the cycle in which the table takes the word, and emptying the table forgets
+it at the same edges.
+
 A request carries ``fs_rq_addr = {input, frame, index, channel}`` and a 4-bit
 ``fs_rq_tag``, the request count modulo 16, which names its entry in a
 16-entry response table used as a ring. The frame store answers each request
