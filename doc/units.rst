@@ -181,11 +181,9 @@ high.
      - the sample's channel, slip flag and destination (1 = direct path), as
        at the issue
    * - ``coef_below``
-     - registered: the c of tap 0, phase 0 (14 bits, see the note below)
-
-``coef_below`` carries the low 14 bits of that c, because the word below tap
-0 uses it as its difference d, which is 14 bits wide. A c of tap 0, phase 0
-outside the 14-bit range is a table error that you must avoid.
+     - registered: the whole 18-bit c of tap 0, phase 0, which the word below
+       tap 0 uses as its difference d. The last lane therefore takes an
+       18-bit difference, and sign-extends the 14-bit d of every stored word.
 
 ``direct_occupancy`` and ``store_occupancy`` (0 to 4) are the registered entry
 counts of the destination buffers in ``xfade`` and ``slip_ctrl``.

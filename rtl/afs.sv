@@ -341,7 +341,7 @@ module afs
   logic [1:0]               coef_csb0;
   logic [8:0]               coef_addr0;
   logic [31:0]              coef_din0;
-  logic [13:0]              coef_below;
+  logic [17:0]              coef_below;
   logic [2:0]               direct_occupancy_next;
   logic [2:0]               store_occupancy_next;
 

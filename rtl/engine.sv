@@ -21,7 +21,7 @@ module engine
 
   input  logic [DLINE_SRAMS*32-1:0] dline_dout1,
   input  logic [63:0]               coef_dout1,
-  input  logic [13:0]               coef_below,
+  input  logic [17:0]               coef_below,
 
   output logic                      out_valid,
   output logic [4:0]                out_channel,
@@ -106,7 +106,6 @@ module engine
 
   // run the lanes
   logic [31:0]             lane_sample_word [LANES];
-  logic [31:0]             lane_coef_word [LANES];
   logic signed [ACC_W-1:0] lane_acc [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
@@ -116,18 +115,28 @@ module engine
     assign offset = parity_q + LANE_BITS'(l);
     assign lane_sample_word[l] = dline_word[{offset, bank_q}];
 
+    // The word below tap 0 takes the whole c of tap 0, phase 0 as its difference, so the last
+    // lane carries an 18-bit difference and widens each stored word's to match.
+    localparam int SLOPE_W = (l == LANES - 1) ? 18 : 14;
+
+    logic [31:0]          stored_word;
+    logic [18+SLOPE_W-1:0] lane_coef_word;
+
+    assign stored_word = coef_word[1'(l % 2) ^ swap_q];
+
     if (l == LANES - 1) begin : g_below
-      assign lane_coef_word[l] = below_q ? {18'd0, coef_below} : coef_word[1'(l % 2) ^ swap_q];
+      assign lane_coef_word = below_q ? {18'd0, coef_below}
+                                      : {stored_word[31:14], {4{stored_word[13]}}, stored_word[13:0]};
     end else begin : g_stored
-      assign lane_coef_word[l] = coef_word[1'(l % 2) ^ swap_q];
+      assign lane_coef_word = stored_word;
     end
 
-    mac_lane u_mac_lane (
+    mac_lane #(.SLOPE_W(SLOPE_W)) u_mac_lane (
       .clk       (lane_clk),
       .rst_n     (rst_n),
       .load      (stage_valid[1]),
       .sample_in (lane_sample_word[l][23:0]),
-      .word_in   (lane_coef_word[l]),
+      .word_in   (lane_coef_word),
       .weight    (weight_q),
       .mirrored  (mirror_hold),
       .first     (stage_first[5]),

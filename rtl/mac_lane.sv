@@ -1,12 +1,14 @@
 // Multiply-accumulate lane
 module mac_lane
   import afs_pkg::*;
-(
+#(
+  parameter int SLOPE_W = 14
+) (
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       load,
   input  logic signed [SAMPLE_W-1:0] sample_in,
-  input  logic [31:0]                word_in,
+  input  logic [17+SLOPE_W:0]        word_in,
   input  logic [16:0]                weight,
   input  logic                       mirrored,
   input  logic                       first,
@@ -15,7 +17,7 @@ module mac_lane
 
   // register the sample and the coefficient word
   logic signed [SAMPLE_W-1:0] sample_q;
-  logic [31:0]                word_q;
+  logic [17+SLOPE_W:0]        word_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -32,16 +34,16 @@ module mac_lane
   // equals floor((c*2^16 + d*(2^16-f) + 2^16-1) / 2^16), so the engine supplies
   // weight = 2^16-f for mirrored taps and the lane adds 2^16-1 here.
   logic signed [17:0]         coef_base;
-  logic signed [13:0]         coef_slope;
-  logic signed [34:0]         interpolated;
+  logic signed [SLOPE_W-1:0]  coef_slope;
+  logic signed [SLOPE_W+21:0] interpolated;
   logic signed [COEF_W-1:0]   coef_q;
   logic signed [SAMPLE_W-1:0] sample_hold;
 
-  assign coef_base = word_q[31:14];
-  assign coef_slope = word_q[13:0];
-  assign interpolated = $signed({coef_base, 16'd0})
-                      + coef_slope * $signed({1'b0, weight})
-                      + $signed({19'd0, {16{mirrored}}});
+  assign coef_base = word_q[17+SLOPE_W:SLOPE_W];
+  assign coef_slope = word_q[SLOPE_W-1:0];
+  assign interpolated = (SLOPE_W+22)'($signed({coef_base, 16'd0}))
+                      + (SLOPE_W+22)'(coef_slope * $signed({1'b0, weight}))
+                      + (SLOPE_W+22)'($signed({17'd0, {16{mirrored}}}));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
