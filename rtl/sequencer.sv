@@ -38,7 +38,7 @@ module sequencer
   output logic [1:0]                  coef_csb0,
   output logic [8:0]                  coef_addr0,
   output logic [31:0]                 coef_din0,
-  output logic [13:0]                 coef_below,
+  output logic [17:0]                 coef_below,
 
   output logic                        tap_valid,
   output logic                        tap_first,
@@ -79,11 +79,16 @@ module sequencer
 
   // per-channel state
   logic [CHANNELS-1:0]                   ready;
+  logic [CHANNELS-1:0]                   ready_next;
+  logic [CHANNELS-1:0]                   present;
+  logic [CHANNELS-1:0]                   eligible;
+  logic [CHANNELS-1:0]                   behind;
+  logic [CHANNELS*5-1:0]                 deficits;
   logic [CHANNELS-1:0]                   has_credit;
   logic [CHANNELS-1:0]                   slip;
   logic [CHANNELS-1:0]                   taken;
   logic [CHANNELS-1:0]                   live;
-  logic [CHANNELS-1:0]                   deficit_full;
+  logic [CHANNELS-1:0]                   alone_full;
   logic [CHANNELS*16-1:0]                integer_part;
   logic [CHANNELS*5-1:0]                 phase;
   logic [CHANNELS*16-1:0]                fraction;
@@ -98,9 +103,69 @@ module sequencer
 
   // select the restart or resynchronisation position
   logic [POS_W-1:0] restart_position [2];
+  logic [POS_W-1:0] behind_position [2];
 
   for (genvar i = 0; i < 2; i++) begin : g_restart_position
     assign restart_position[i] = restart[i] ? '0 : track_position[POS_W*i +: POS_W];
+    assign behind_position[i] = track_position[POS_W*i +: POS_W] - POS_W'(step[STEP_W*i +: STEP_W]);
+  end
+
+  // Find each input's least deficit among its present channels, and the largest among the channels
+  // that are ready after this edge. Whole-input updates keep the one-credit step of a round through
+  // the first, and eligibility keeps every ready channel within that step through the second.
+  localparam int LEVELS = DEFICIT_MAX + 2;
+
+  logic [1:0] any_present;
+  logic [1:0] all_full;
+  logic [1:0] whole_resync;
+  logic [1:0] resynced;
+  logic [4:0] least_deficit [2];
+  logic [4:0] ready_deficit [2];
+
+  for (genvar i = 0; i < 2; i++) begin : g_input_deficit
+    logic [LEVELS-1:0] present_levels;
+    logic [LEVELS-1:0] ready_levels;
+
+    always_comb begin
+      present_levels = '0;
+      ready_levels = '0;
+      for (int ch = 0; ch < 16; ch++) begin
+        for (int v = 0; v < LEVELS; v++) begin
+          present_levels[v] = present_levels[v]
+                            | (present[16*i + ch] & (deficits[5*(16*i + ch) +: 5] == 5'(v)));
+          ready_levels[v] = ready_levels[v]
+                          | (ready_next[16*i + ch] & (deficits[5*(16*i + ch) +: 5] == 5'(v)));
+        end
+      end
+    end
+
+    always_comb begin
+      least_deficit[i] = '0;
+      for (int v = LEVELS - 1; v >= 0; v--) begin
+        if (present_levels[v]) least_deficit[i] = 5'(v);
+      end
+      ready_deficit[i] = '0;
+      for (int v = 0; v < LEVELS; v++) begin
+        if (ready_levels[v]) ready_deficit[i] = 5'(v);
+      end
+    end
+
+    // every present channel has d of 16 or 17
+    assign any_present[i] = |present[16*i +: 16];
+    assign all_full[i] = any_present[i] & (least_deficit[i] >= 5'(DEFICIT_MAX));
+
+    assign whole_resync[i] = running[i] & ~restart[i]
+                           & (threshold_changed | (credit_tick[i] & all_full[i]));
+
+    // hold issue in the cycle after a whole-input resynchronisation, whose readiness and first-tap
+    // words still follow the old position
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        resynced[i] <= 1'b0;
+      end else begin
+        resynced[i] <= whole_resync[i];
+      end
+    end
   end
 
   for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_channel
@@ -115,9 +180,10 @@ module sequencer
     logic [15:0]      position_integer;
     logic             write_hit;
     logic             tick;
-    logic             threshold_resync;
-    logic             tick_resync;
+    logic             alone_resync;
     logic             resync;
+    logic             eligible_q;
+    logic             present_q;
     logic             hold;
     logic             pending_here;
     logic [7:0]       full_limit;
@@ -131,9 +197,11 @@ module sequencer
     assign position_integer = position[POS_W-1:INTEGER_LSB];
     assign write_hit = wr_valid & (wr_channel == 5'(ch));
     assign tick = credit_tick[SOURCE];
-    assign threshold_resync = threshold_changed & running[SOURCE];
-    assign tick_resync = tick & (deficit == 5'(DEFICIT_MAX));
-    assign resync = threshold_resync | tick_resync;
+    // A channel is behind when it has not yet issued the sample of the current round.
+    assign behind[ch] = present_q & (deficit == least_deficit[SOURCE] + 5'd1);
+    assign alone_full[ch] = (deficit == 5'(DEFICIT_MAX)) & ~behind[ch] & ~all_full[SOURCE];
+    assign alone_resync = tick & alone_full[ch];
+    assign resync = whole_resync[SOURCE] | alone_resync;
     assign hold = restart[SOURCE] | resync;
 
     // The grant comes late in the cycle, so it only selects between results
@@ -164,11 +232,22 @@ module sequencer
     end
 
     // update position and credit
-    assign position_other = hold ? restart_position[SOURCE] : position;
-
     always_comb begin
-      if (hold || mode_switch[SOURCE]) begin
+      if (whole_resync[SOURCE] && behind[ch]) begin
+        position_other = behind_position[SOURCE];
+      end else if (hold) begin
+        position_other = restart_position[SOURCE];
+      end else begin
+        position_other = position;
+      end
+    end
+
+    // A behind channel keeps the credit of its round through a whole-input update.
+    always_comb begin
+      if (restart[SOURCE] || alone_resync) begin
         deficit_other = '0;
+      end else if (whole_resync[SOURCE] || mode_switch[SOURCE]) begin
+        deficit_other = 5'(behind[ch]);
       end else if (tick) begin
         deficit_other = deficit + 5'd1;
       end else begin
@@ -176,7 +255,7 @@ module sequencer
       end
     end
 
-    assign deficit_issue = mode_switch[SOURCE] ? 5'd0 : deficit - 5'd1 + 5'(tick);
+    assign deficit_issue = deficit - 5'd1 + 5'(tick);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -195,15 +274,22 @@ module sequencer
       end
     end
 
-    // Readiness and first-tap words follow the position one edge late after a
-    // resynchronisation and two edges late after an issue. Nothing reads them
-    // then: the sequencer is busy for the whole sample, and a resynchronised
-    // channel has no credit.
+    // Readiness, presence and first-tap words follow the position one edge late
+    // after a resynchronisation and two edges late after an issue. Nothing reads
+    // them then: the sequencer is busy for the whole sample, a channel
+    // resynchronised alone has no credit, and the input holds issue for a cycle
+    // after a whole-input resynchronisation.
+    assign ready_next[ch] = $signed(fill_next) >= $signed({9'd0, channel_threshold});
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         ready_q <= 1'b0;
+        present_q <= 1'b0;
+        eligible_q <= 1'b0;
       end else begin
-        ready_q <= $signed(fill_next) >= $signed({9'd0, channel_threshold});
+        ready_q <= ready_next[ch];
+        present_q <= $signed(fill_next) > 16'sd0;
+        eligible_q <= deficit >= ready_deficit[SOURCE];
       end
     end
 
@@ -229,10 +315,12 @@ module sequencer
 
     // export to the shared logic
     assign ready[ch] = ready_q;
+    assign present[ch] = present_q;
+    assign eligible[ch] = eligible_q;
+    assign deficits[5*ch +: 5] = deficit;
     assign has_credit[ch] = |deficit;
     assign slip[ch] = slip_q;
     assign live[ch] = live_q;
-    assign deficit_full[ch] = (deficit == 5'(DEFICIT_MAX));
     assign integer_part[16*ch +: 16] = position_integer;
     assign phase[5*ch +: 5] = position[PHASE_LSB +: 5];
     assign fraction[16*ch +: 16] = position[15:0];
@@ -295,7 +383,17 @@ module sequencer
     return spread;
   endfunction
 
-  assign request = ready & has_credit & {{16{room[1]}}, {16{room[0]}}} & {CHANNELS{enable & ~busy}};
+  // An input issues nothing at the edge of a whole-input update, nor while all its present channels
+  // wait for the tick that resynchronises them.
+  logic [1:0] input_open;
+
+  for (genvar i = 0; i < 2; i++) begin : g_open
+    assign input_open[i] = room[i] & ~(threshold_changed & running[i]) & ~mode_switch[i] & ~all_full[i]
+                         & ~resynced[i];
+  end
+
+  assign request = ready & eligible & has_credit & {{16{input_open[1]}}, {16{input_open[0]}}}
+                 & {CHANNELS{enable & ~busy}};
   assign request_upper = request & upper_mask;
   assign grant = (|request_upper) ? request_upper & ~lower_or(request_upper) : request & ~lower_or(request);
   assign issue = |grant;
@@ -525,12 +623,12 @@ module sequencer
   assign coef_din0 = coef_load_data;
   assign coef_load_done = load_now;
 
-  // hold the difference of the word below tap 0
+  // hold the c of tap 0, phase 0 for the word below tap 0
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_below <= '0;
     end else if (load_now && coef_load_index == 10'd0) begin
-      coef_below <= coef_load_data[27:14];
+      coef_below <= coef_load_data[31:14];
     end
   end
 
@@ -545,15 +643,14 @@ module sequencer
   logic [5:0] stall_backlog;
   logic [5:0] stall_waiting;
 
-  // A threshold change resynchronises every live channel of a running input,
-  // a tick those with a full deficit. Both counts come from registers, so the
-  // late tick only selects.
+  // A whole-input resynchronisation counts every live channel of the input, a tick otherwise those
+  // resynchronised alone. Both counts come from registers, so the late tick only selects.
   for (genvar i = 0; i < 2; i++) begin : g_stall
     logic [4:0]  live_count;
     logic [4:0]  full_count;
     logic [15:0] live_full;
 
-    assign live_full = live[16*i +: 16] & deficit_full[16*i +: 16];
+    assign live_full = live[16*i +: 16] & alone_full[16*i +: 16];
 
     always_comb begin
       live_count = '0;
@@ -568,7 +665,7 @@ module sequencer
     always_comb begin
       if (restart[i]) begin
         stall_input[i] = '0;
-      end else if (threshold_changed && running[i]) begin
+      end else if (whole_resync[i]) begin
         stall_input[i] = live_count;
       end else if (credit_tick[i]) begin
         stall_input[i] = full_count;
@@ -577,8 +674,7 @@ module sequencer
       end
     end
 
-    assign stall_now[i] = ~restart[i] & ((threshold_changed & running[i] & (|live[16*i +: 16]))
-                                        | (credit_tick[i] & (|live_full)));
+    assign stall_now[i] = (whole_resync[i] & (|live[16*i +: 16])) | (~restart[i] & credit_tick[i] & (|live_full));
   end
 
   assign stall_count = 6'(stall_input[0]) + 6'(stall_input[1]);
