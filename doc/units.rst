@@ -138,7 +138,8 @@ Delay-line writes (``dline_write``)
 ending this cycle; W of that channel increments at the same edge. ``full``
 comes from the ``sequencer``: ``signed(W - I) >= 126`` from registered values.
 ``write_slot`` also comes from the ``sequencer``: the registered W[6:0] of
-each channel, the slot of its next sample.
+each channel, the slot of its next sample. ``restart`` is the rate tracker's
+level for each input, which sets the input's slot marks for frame tags to 0.
 ``sram_*`` drive port 0 of the eight delay-line SRAMs (one ``csb`` low at a
 time, shared address and data). ``dropped_event`` is a pulse an input, in
 the cycle of the lost offer or of the dropped write, and ``input_drop`` is

@@ -322,6 +322,7 @@ module afs
     .offer_sample  (offer_sample),
     .offer_tag     (offer_tag),
     .flush         (live_clear),
+    .restart       (restart),
     .full          (dline_full),
     .write_slot    (dline_write_slot),
     .wr_valid      (wr_valid),

@@ -10,6 +10,7 @@ module dline_write
   input  logic [47:0]              offer_sample,
   input  logic [15:0]              offer_tag,
   input  logic [1:0]               flush,
+  input  logic [1:0]               restart,
 
   input  logic [CHANNELS-1:0]      full,
   input  logic [CHANNELS*7-1:0]    write_slot,
@@ -150,10 +151,75 @@ module dline_write
   assign write = (|take) & ~full[channel];
   assign sram_index = 3'({slot[LANE_BITS-1:0], channel[4:GROUP_BITS]});
 
+  // Tag sample n of every channel of an input with one frame. A frame start can fall between the
+  // packets of one sample period, so a sample that carries the new tag but lies before the boundary
+  // (the input's highest written slot when that tag first came) takes the tag before it.
+  logic [7:0] carried_tag;
+  logic [7:0] tag_written;
+  logic [7:0] newest_tag [2];
+  logic [7:0] previous_tag [2];
+  logic [6:0] mark [2];
+  logic [6:0] boundary [2];
+  logic [1:0] boundary_open;
+  logic       tag_changes;
+  logic [6:0] base;
+  logic [6:0] from_base;
+  logic       before_base;
+
+  assign carried_tag = chosen[35:28];
+  assign tag_changes = carried_tag != newest_tag[take[1]];
+  assign base = tag_changes ? mark[take[1]] : boundary[take[1]];
+  assign from_base = slot - base;
+  assign before_base = from_base[6] & (tag_changes | boundary_open[take[1]]);
+  assign tag_written = !before_base ? carried_tag
+                     : tag_changes ? newest_tag[take[1]] : previous_tag[take[1]];
+
+  for (genvar i = 0; i < 2; i++) begin : g_boundary
+    logic       writing;
+    logic [6:0] slot_after;
+    logic [6:0] rise;
+    logic [6:0] mark_next;
+    logic [6:0] boundary_next;
+    logic [6:0] span;
+
+    assign writing = write & (take[1] == 1'(i));
+    assign slot_after = slot + 7'd1;
+    assign rise = slot_after - mark[i];
+    assign mark_next = (writing && !rise[6] && rise != 7'd0) ? slot_after : mark[i];
+    assign boundary_next = (writing && tag_changes) ? mark[i] : boundary[i];
+    assign span = mark_next - boundary_next;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        newest_tag[i] <= 8'd0;
+        previous_tag[i] <= 8'd0;
+      end else if (writing && tag_changes) begin
+        newest_tag[i] <= carried_tag;
+        previous_tag[i] <= newest_tag[i];
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        mark[i] <= 7'd0;
+        boundary[i] <= 7'd0;
+        boundary_open[i] <= 1'b0;
+      end else if (restart[i]) begin
+        mark[i] <= 7'd0;
+        boundary[i] <= 7'd0;
+        boundary_open[i] <= 1'b0;
+      end else begin
+        mark[i] <= mark_next;
+        boundary[i] <= boundary_next;
+        boundary_open[i] <= ((writing & tag_changes) | boundary_open[i]) & (span < 7'd32);
+      end
+    end
+  end
+
   assign wr_valid = write;
   assign wr_channel = channel;
   assign sram_addr = {channel[GROUP_BITS-1:0], slot[6:LANE_BITS]};
-  assign sram_din = chosen[35:4];
+  assign sram_din = {tag_written, chosen[27:4]};
 
   always_comb begin
     sram_csb = '1;
