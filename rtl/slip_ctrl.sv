@@ -210,6 +210,25 @@ module slip_ctrl
   end
 
   assign fs_wr_valid = (write_count != 3'd0);
+
+  // Note each channel that has written a word since its input's length table was last emptied.
+  // A channel of a group that the source does not embed plays silence.
+  logic [CHANNELS-1:0] channel_written;
+  logic [1:0]          emptied;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      channel_written <= '0;
+    end else begin
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        if (emptied[ch / 16]) begin
+          channel_written[ch] <= 1'b0;
+        end else if (write_pop && write_entry[0][47] == 1'(ch / 16) && write_entry[0][27:24] == 4'(ch % 16)) begin
+          channel_written[ch] <= 1'b1;
+        end
+      end
+    end
+  end
   assign fs_wr_data = {write_entry[0][47:24], 16'd0, write_entry[0][23:0]};
 
   // Record each write a cycle after its transfer, so that an event, which
@@ -302,6 +321,7 @@ module slip_ctrl
     assign first_word = written_valid & (written_input == 1'(i)) & written_first;
     assign step_one = (written_tag == first_tag + 8'd1);
     assign table_clear = (mode_switch[i] & ~mode_effective[i]) | input_lost[i];
+    assign emptied[i] = table_clear;
     assign length_record = first_word & first_whole & step_one & ~first_aged
                          & ~(written_short & (first_index == 11'd0));
     assign record_entry = first_tag[1:0];
@@ -697,6 +717,8 @@ module slip_ctrl
   logic       request_old;
   logic       request_last;
   logic       request_done;
+  logic       request_valid;
+  logic       request_silent;
   logic [4:0] alloc_pointer;
   logic [4:0] retire_pointer;
   logic       table_room;
@@ -704,11 +726,15 @@ module slip_ctrl
   assign table_room = ~((alloc_pointer[4] != retire_pointer[4]) & (alloc_pointer[3:0] == retire_pointer[3:0]));
   assign request_old = request_number[4] | ~head_new_read;
   assign request_last = (request_number[3:0] == 4'd15) & (request_old | ~head_old_read);
-  assign fs_rq_valid = head_valid & (head_new_read | head_old_read) & ~draining & table_room;
+  assign request_valid = head_valid & (head_new_read | head_old_read) & ~draining & table_room;
+  assign request_silent = ~channel_written[{head_input, request_number[3:0]}];
+  assign fs_rq_valid = request_valid & ~request_silent;
   assign fs_rq_tag = alloc_pointer[3:0];
   assign fs_rq_addr = request_old ? {head_input, head_old_frame, 3'd0, head_step, request_number[3:0]}
                                    : {head_input, head_frame, head_index, request_number[3:0]};
-  assign request_done = fs_rq_valid & fs_rq_ready;
+
+  // A silent request takes its entry without the port, answered at once with a zero sample.
+  assign request_done = request_valid & (fs_rq_ready | request_silent);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -802,12 +828,12 @@ module slip_ctrl
         retire_pointer <= retire_pointer + 5'd1;
       end
       for (int e = 0; e < TABLE_SIZE; e++) begin
-        if (request_done && alloc_pointer[3:0] == 4'(e)) begin
+        if (request_done && !request_silent && alloc_pointer[3:0] == 4'(e)) begin
           outstanding[e] <= 1'b1;
         end else if (response_match && fs_rd_tag == 4'(e)) begin
           outstanding[e] <= 1'b0;
         end
-        if (response_match && fs_rd_tag == 4'(e)) begin
+        if ((response_match && fs_rd_tag == 4'(e)) || (request_done && request_silent && alloc_pointer[3:0] == 4'(e))) begin
           arrived[e] <= 1'b1;
         end else if (retire && retire_pointer[3:0] == 4'(e)) begin
           arrived[e] <= 1'b0;
@@ -820,6 +846,8 @@ module slip_ctrl
     for (int e = 0; e < TABLE_SIZE; e++) begin
       if (response_match && fs_rd_tag == 4'(e)) begin
         table_data[e] <= fs_rd_data[23:0];
+      end else if (request_done && request_silent && alloc_pointer[3:0] == 4'(e)) begin
+        table_data[e] <= 24'd0;
       end
     end
   end
