@@ -300,14 +300,18 @@ every channel of a frame holds the same samples. The groups of an input come
 in packets of their own, and a frame start can fall between the packets of
 one sample period, or after a lost packet whose stand-in is doubled later.
 The writer therefore keeps, for each input, the newest carried tag N, the
-tag O before it, a boundary B, and M, one more than the highest sample
-number that any channel of the input has written (0 after a restart, since
-W is then 0). When the writer takes a sample whose carried tag differs from
-N, O becomes N, N becomes the carried tag and B becomes M, all at the edge
-ending that cycle. A sample n that carries N is written with tag O if
-``n - B`` is negative, and with its carried tag otherwise. Both differences
-are taken on the 7-bit slot numbers, read as signed. Every other sample is
-written with its carried tag. A restart sets M and B to 0.
+tag O before it, two slot numbers M and B, and a flag that marks the
+boundary B as open. At each write of slot n, M becomes n + 1 if n + 1 - M is
+positive, so that M is one more than the highest slot written. When the
+writer takes a sample whose carried tag differs from N, that sample is
+written with tag N if n - M is negative, and O becomes N, N becomes the
+carried tag, B becomes M and the boundary opens, all at the edge ending that
+cycle. While the boundary is open, a sample that carries N is written with
+tag O if n - B is negative. Every other sample is written with its carried
+tag. The boundary closes at the edge after which M - B is 32 or more, and a
+restart sets M and B to 0 and closes it at every edge of the restart, ahead
+of these updates. Slot numbers and their differences are 7 bits, and
+``n - M``, ``n + 1 - M`` and ``n - B`` are read as signed.
 
 Write queue
 ~~~~~~~~~~~
@@ -674,8 +678,10 @@ input issues the next round's sample before the others have issued this
 round's. ``eligible[ch]`` is registered at every edge: it is 1 when d[ch],
 as registered before the edge, is at least d[k] for every channel k of the
 same input whose ``ready`` is 1 after the edge. An input issues nothing in a
-cycle that ends with an update of the whole input: a resynchronisation, or
-``mode_switch`` (Mode change).
+cycle that ends with an update of the whole input (a resynchronisation, or
+``mode_switch``), nor in the cycle after a resynchronisation of the whole
+input, in which ``ready``, ``present`` and ``eligible`` still follow the old
+positions.
 
 When several updates of one channel meet at an edge:
 
