@@ -551,7 +551,8 @@ samples. The reset value 0 gives exactly the base behaviour. Every write sets
 both fields, so write the threshold with its guard, for example 0x440 to
 0x040 for threshold 64 and guard 4. A write that changes the saturated sum
 while an input runs resynchronises the input's channels and crossfades the
-jump, as a threshold change does, and a write that leaves the sum unchanged
+jump (direct mode; a stored input's jump is stored and played as it is), as a
+threshold change does, and a write that leaves the sum unchanged
 does nothing more than update the fields. Keep threshold + guard at or below
 RATE TARGET. At 127 or more no channel issues at all (Toulonet-AFS
 specification, Sequencer and issue).

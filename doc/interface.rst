@@ -315,7 +315,8 @@ Where requests meet
      - one per cycle at the port; each input's event is handled on its own
    * - CHANNEL_CONTROL write that changes min(threshold + guard, 127)
      - every channel of a running input resynchronises and is crossfaded as
-       a slip, once for the write, whichever fields it changed
+       a slip (direct mode; a stored input's jump is stored and played as it
+       is), once for the write, whichever fields it changed
    * - CHANNEL_CONTROL write that changes the fields but not
        min(threshold + guard, 127)
      - no resynchronisation

@@ -337,10 +337,12 @@ model showed to fail. The models check the decision given here.
 #. **A core reset drops a valid.** ``fs_rq_valid`` and ``fs_wr_valid`` fall
    at a core reset without a transfer. The interface must allow this as the
    one exception to a valid staying high until its transfer.
-#. **Crossfade request order.** Requesting all 16 new parts and then all 16
-   old parts deadlocks, because the first channel's pair needs an entry
-   beyond the table. In a crossfade set each channel's new part must be
-   followed by its old part, and a pair is passed on when both have arrived.
+#. **Crossfade request order.** A crossfade set requests its 16 new parts
+   (channels 0 to 15) and then its 16 old parts. Each new-stream response
+   moves, in request order, into a 16-entry holding buffer, which frees its
+   table entry, and each old-stream response is passed on with its held
+   partner. The holding buffer keeps this order free of deadlock. Without it
+   the 16 new parts would fill the table and no pair could complete.
 #. **Response table as a ring.** The tag is the request count modulo 16. An
    entry is freed when its sample, or its channel's pair, is passed to the
    crossfader, never when its response arrives. ``fs_rd_ready`` is high in

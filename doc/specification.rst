@@ -209,8 +209,9 @@ Outcome of a packet
      - discarded, UNCORRECTABLE counter +1 (checksum not judged)
    * - correctable, checksum bad
      - discarded, CHECKSUM counter +1
-   * - input disabled (CONTROL) or ``enable`` low
-     - ignored, nothing counted
+   * - input disabled (CONTROL) or ``enable`` low in a cycle of judging,
+       offer or count
+     - that step is not taken
 
 Let t be the cycle in which the beat holding CS is on the port. An accepted
 packet of group g offers its four samples (CH1 to CH4, channels ch0 to ch0+3)
@@ -218,9 +219,9 @@ to the write queue of its input in cycle t+4, one sample a cycle in channel
 order, so the last is offered in cycle t+7. The offer carries the channel,
 the 24-bit sample and the frame tag as registered in cycle t, so the four
 samples of a packet always carry one tag. The counters of the table increment
-at the edge ending cycle t+4. A packet is ignored unless its input is enabled
-and ``enable`` is high in its CS cycle t, and its offers and counts are also
-given only in cycles in which both hold.
+at the edge ending cycle t+4. Its block number is judged, and its offers and
+counts are given, only in cycles in which its input is enabled and ``enable``
+is high. The enables in cycle t do not matter.
 
 Missing packets
 ~~~~~~~~~~~~~~~
