@@ -145,7 +145,8 @@ Registers
 ---------
 
 Addresses are word addresses on ``reg_addr``. Unlisted addresses read as 0
-and ignore writes. Counters are 16 bits, saturate at 65535 and are cleared by
+and ignore writes. Bits that a register does not list read 0 and ignore
+writes. Counters are 16 bits, saturate at 65535 and are cleared by
 a write of any value. RO registers ignore writes.
 
 .. list-table::
@@ -207,7 +208,8 @@ a write of any value. RO registers ignore writes.
    * - 0x018
      - SLIPS
      - RC
-     - crossfaded ``slip_`` events
+     - crossfaded ``slip_`` events. An event that starts playback (fade-in
+       from silence) is not counted.
    * - 0x019
      - STALLS
      - RC

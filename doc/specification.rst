@@ -102,6 +102,8 @@ Timing reference and frame start
 A timing reference is the chroma sequence 3FF, 000, 000, XYZ. In XYZ, bit 8
 is F, bit 7 is V and bit 6 is H (H = 0 for SAV). A frame start is an SAV with
 F = 0 and V = 0 when the previous SAV of that input had V = 1 or F = 1.
+The first SAV after a core reset has no previous SAV and is never a frame
+start.
 
 The input's frame tag is an 8-bit counter, cleared by reset. For a frame
 start whose XYZ word is in the beat on the port in cycle t, the tag increments
@@ -857,7 +859,8 @@ edge ending every cycle in which the input is disabled or ``enable`` is low.
 The first channel-16i word after any of these has no previous word, so the
 frame that it is part of is never recorded and the first frame that can
 enter the window is the one after it. Emptying takes precedence over a
-record at the same edge. A drop or a gap of two or more packets restarts the
+record at the same edge, and the word taken at that edge is not kept as the
+previous word. A drop or a gap of two or more packets restarts the
 input but leaves the table as it is.
 
 These rules keep every frame in the window whole in the store. A frame
@@ -926,7 +929,8 @@ without a crossfade, an advance (kind 0 or 3) to F' = E+1 in the window sets
 E to F' and plays on, provided F is F', or F is the previous E and its
 length is known. Otherwise such an advance sets F to F' and x to 0. Any
 other event, and every event during a crossfade, starts a crossfade (below),
-sets E to F' and counts in SLIPS. The fade-in after a playback start is a crossfade whose
+sets E to F' and counts in SLIPS. An event that starts playback (fade-in from
+silence) is not counted. The fade-in after a playback start is a crossfade whose
 old stream is silence, so an event during it also starts a crossfade. During
 the fade-out of a mode change, events are ignored. Input loss empties the
 table (above) but does not stop playback, so the next event whose frame is
@@ -1052,7 +1056,8 @@ A write of CONTROL that changes an input's mode starts a fade-out of that
 input. Let k count the genlocked ticks after the write (k = 0 from the first
 tick after the write until the next). Every sample of the input that passes
 the crossfader in that time is output as ``new - ((new * (k + 1)) >>> s)``.
-At the L-th tick the mode switches: the input's effective mode changes, the
+At the first tick at which the count of ticks reaches or passes L, the mode
+switches: the input's effective mode changes, the
 deficits of its 16 channels are cleared, and its samples are no longer output.
 Samples still in the old path's buffers are discarded by the crossfader. Then
 the new path fades in:
@@ -1062,6 +1067,10 @@ the new path fades in:
 * stored: playback waits for a ``slip_`` event whose frame is in the window
   (Frame store, Read side), then plays that frame from index 0, the first L
   read sets fading in as above with k the set number.
+
+A fade-out that starts while the direct fade-in of an earlier switch runs
+replaces it. The fade-in's tick count runs on, and its factor applies again if
+a write back to the effective mode ends the fade-out.
 
 ``slip_ctrl`` sees the switch in the first cycle of the new effective mode.
 At the edge ending that cycle the input's length table is emptied and its pending
@@ -1154,7 +1163,9 @@ Crossfader:
   A playback crossfade from a held old stream blends from it for all L sets. ``restart``
   clears it and starts a fade from 0 on the channel's next sample.
 * A factor above L (after the fade length is shortened during a fade) is not
-  limited; the result keeps its low 24 bits.
+  limited; the result keeps its low 24 bits. A crossfade ends with its first
+  sample for which k + 1 >= L, L as registered when that sample is taken (for
+  playback, when its set is added at the tick).
 
 Register port:
 
