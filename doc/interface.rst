@@ -145,7 +145,8 @@ Registers
 ---------
 
 Addresses are word addresses on ``reg_addr``. Unlisted addresses read as 0
-and ignore writes. Counters are 16 bits, saturate at 65535 and are cleared by
+and ignore writes. Bits that a register does not list read 0 and ignore
+writes. Counters are 16 bits, saturate at 65535 and are cleared by
 a write of any value. RO registers ignore writes.
 
 .. list-table::
@@ -207,7 +208,8 @@ a write of any value. RO registers ignore writes.
    * - 0x018
      - SLIPS
      - RC
-     - crossfaded ``slip_`` events
+     - crossfaded ``slip_`` events. An event that starts playback (fade-in
+       from silence) is not counted.
    * - 0x019
      - STALLS
      - RC
@@ -315,7 +317,8 @@ Where requests meet
      - one per cycle at the port; each input's event is handled on its own
    * - CHANNEL_CONTROL write that changes min(threshold + guard, 127)
      - every channel of a running input resynchronises and is crossfaded as
-       a slip, once for the write, whichever fields it changed
+       a slip (direct mode; a stored input's jump is stored and played as it
+       is), once for the write, whichever fields it changed
    * - CHANNEL_CONTROL write that changes the fields but not
        min(threshold + guard, 127)
      - no resynchronisation
