@@ -1130,7 +1130,11 @@ Samples still in the old path's buffers are discarded by the crossfader. Then
 the new path fades in:
 
 * direct: from the first genlocked tick after the switch, with k counting
-  ticks from 0, samples are output as ``(new * (k + 1)) >>> s`` for L ticks;
+  ticks from 0, samples are output as ``(new * (k + 1)) >>> s`` for L ticks.
+  A channel that has had no direct sample since its input last restarted
+  (or since reset) crossfades its first L direct samples from its held value,
+  the last sample played, under that factor (k = 0, 1, ...); the others take
+  the factor alone;
 * stored: playback waits for a ``slip_`` event whose frame is in the window
   (Frame store, Read side), then plays that frame from index 0, the first L
   read sets fading in as above with k the set number.
