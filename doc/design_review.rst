@@ -122,11 +122,13 @@ starts, and its findings are added to this table.
        A guard raised on a running channel stalled it for up to 15 ticks
        without a crossfade.
      - medium
-     - Credit is a per-channel deficit of 0 to 16 ticks. A tick that finds 16
-       resynchronises the channel to the tracked position, and the jump is
-       crossfaded as a slip and counted in STALLS. A threshold change on a
-       running channel does the same, and so does a guard change in the ECO
-       revision.
+     - Credit is a per-channel deficit of 0 to 17 ticks. A tick that finds
+       every present channel of an input at 16 or more resynchronises the
+       input to the tracked position, keeping the one-credit step of a round,
+       and the jump is crossfaded as a slip (direct mode; a stored input's
+       jump is stored and played as it is) and counted in STALLS. A threshold
+       change on a running input does the same, and so does a guard change in
+       the ECO revision.
 
        Toulonet-AFS specification, Sequencer and issue (Credit)
      - Bench run ``backpressure``, a stall shorter than the 16-tick limit (no

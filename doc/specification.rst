@@ -524,7 +524,8 @@ Per-channel state
      - the channel has issued since its last start or resync
    * - slip
      - 1 bit
-     - the next sample of the channel is to be crossfaded as a slip
+     - the next sample of the channel is to be crossfaded as a slip (direct
+       mode)
    * - ready
      - 1 bit, registered
      - fill >= L, from next-state values
