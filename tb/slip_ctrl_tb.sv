@@ -46,6 +46,7 @@ module slip_ctrl_tb;
 
   logic [15:0] received_tag;
   logic [1:0]  restart_pulse = 2'b00;
+  logic [1:0]  lost = 2'b00;
   int          short_tag = -1;
   bit          scripted = 0;
   int          received = 0;
@@ -59,7 +60,7 @@ module slip_ctrl_tb;
     .mode_effective       (2'b10),
     .mode_switch          (2'b00),
     .gen_tick             (gen_tick),
-    .input_lost           (2'b00),
+    .input_lost           (lost),
     .restart              (restart_pulse),
     .frame_tag            (received_tag),
     .out_valid            (out_valid),
@@ -151,6 +152,9 @@ module slip_ctrl_tb;
   bit written_pending = 0;
   int written_tag = 0;
   int written_index = 0;
+  bit channel_written [16];
+  longint silent_requests = 0;
+  longint last_silent = -1000;
 
   logic [23:0] expected [$];
   logic [63:0] store [logic [23:0]];
@@ -219,6 +223,9 @@ module slip_ctrl_tb;
       for (int e = 0; e < 4; e++) begin
         length_known[e] = 0;
       end
+      for (int c = 0; c < 16; c++) begin
+        channel_written[c] = 0;
+      end
       expected.delete();
     end else begin
       tick = gen_tick && playing;
@@ -245,7 +252,7 @@ module slip_ctrl_tb;
                            address[22:15], address[14:4], address[3:0]));
           end
         end
-        // the aging cases write channel 0 alone
+        // the scripted cases read on past the frames that they write
         if (!store.exists(fs_rq_addr) && !scripted) begin
           unwritten++;
           if (unwritten <= 3) begin
@@ -337,10 +344,17 @@ module slip_ctrl_tb;
       // Record the length of each frame of channel 0 a cycle after the
       // transfer of the next tag's first word, for a frame that began one tag
       // after the last. A previous word 128 or more frames behind the
-      // received tag counts as none.
+      // received tag counts as none. An input loss empties the table and
+      // drops the word taken at the same edge.
       previous_aged = first_seen && age(first_tag) >= 128;
       recorded = -1;
-      if (written_pending) begin
+      if (lost[0]) begin
+        first_seen = 0;
+        first_whole = 0;
+        for (int e = 0; e < 4; e++) begin
+          length_known[e] = 0;
+        end
+      end else if (written_pending) begin
         if (first_whole && !previous_aged && written_tag == next_tag(first_tag)) begin
           recorded = first_tag % 4;
           record_wins += length_known[recorded] && age(length_tag[recorded]) >= 128;
@@ -362,7 +376,7 @@ module slip_ctrl_tb;
       end
 
       // age the other entries against the received tag of the same cycle
-      for (int e = 0; e < 4; e++) begin
+      for (int e = 0; e < 4 && !lost[0]; e++) begin
         if (e != recorded && length_known[e] && age(length_tag[e]) >= 128) begin
           length_known[e] = 0;
         end
@@ -372,6 +386,30 @@ module slip_ctrl_tb;
       written_index = int'(fs_wr_data[54:44]);
       if (fs_wr_valid && fs_wr_ready) begin
         store[fs_wr_data[63:40]] = fs_wr_data;
+      end
+
+      // Note the channels written since the table was last emptied, from
+      // the cycle after the transfer. The model places a silent request as
+      // it reaches the head of the queue, so a channel must not become
+      // written while a set that reads it may still be issuing.
+      for (int c = 0; c < 16; c++) begin
+        if (lost[0]) begin
+          channel_written[c] = 0;
+        end else if (fs_wr_valid && fs_wr_ready && !fs_wr_data[63] && fs_wr_data[43:40] == 4'(c)
+                     && !channel_written[c]) begin
+          channel_written[c] = 1;
+          if (expected.size() > 0 || cycle - last_silent < 64) begin
+            fail($sformatf("channel %0d first written while a set issues, so its request cannot be placed", c));
+          end
+        end
+      end
+
+      // take the requests of unwritten channels without the port, each with its tag
+      while (expected.size() > 0 && !channel_written[expected[0][3:0]]) begin
+        void'(expected.pop_front());
+        ring++;
+        silent_requests++;
+        last_silent = cycle;
       end
     end
   end
@@ -402,7 +440,8 @@ module slip_ctrl_tb;
     if (chosen >= 0) begin
       fs_rd_valid = 1'b1;
       fs_rd_tag = pending_tag[chosen];
-      fs_rd_data = store.exists(pending_address[chosen]) ? store[pending_address[chosen]] : 64'd0;
+      fs_rd_data = store.exists(pending_address[chosen]) ? store[pending_address[chosen]]
+                                                         : {40'd0, 4'hA, pending_address[chosen][19:0]};
       pending_tag.delete(chosen);
       pending_address.delete(chosen);
       pending_due.delete(chosen);
@@ -462,12 +501,16 @@ module slip_ctrl_tb;
     event_valid = 1'b0;
   endtask
 
-  // Aging cases: the bench drives the received tag, channel 0 words and ticks
-  // itself, and checks the requests and samples of the set after each tick.
+  // Aging and silence cases: the bench drives the received tag, the words of
+  // the 16 channels and ticks itself, and checks the requests and samples of
+  // the set after each tick.
 
   localparam int DRAIN_CYCLES = 4096;
 
   logic [23:0] requested [$];
+  logic [3:0]  requested_tag [$];
+  logic [4:0]  played_channel [$];
+  logic [23:0] played_sample [$];
   int          played = 0;
   int          played_nonzero = 0;
   int          slips_seen = 0;
@@ -476,10 +519,13 @@ module slip_ctrl_tb;
   always @(posedge clk) begin
     if (rst_n && fs_rq_valid && fs_rq_ready) begin
       requested.push_back(fs_rq_addr);
+      requested_tag.push_back(fs_rq_tag);
     end
     if (rst_n && play_valid && play_ready && !play_channel[4]) begin
       played++;
       played_nonzero += (play_new != 24'd0);
+      played_channel.push_back(play_channel);
+      played_sample.push_back(play_new);
     end
     slips_seen += rst_n && slip_event;
   end
@@ -495,22 +541,27 @@ module slip_ctrl_tb;
     reset_cycle = cycle;
   endtask
 
-  // Write one frame of channel 0, a word every other cycle.
-  task automatic write_frame(input int tag, input int samples);
+  // Write one frame of the given channels in channel order, a word every other cycle.
+  task automatic write_frame(input int tag, input int samples, input logic [15:0] channels = 16'hFFFF);
     for (int s = 0; s < samples; s++) begin
-      out_valid = 1'b1;
-      out_channel = 5'd0;
-      out_tag = 8'(tag);
-      out_sample = {8'(tag), 12'(s), 4'd0};
-      @(negedge clk);
-      out_valid = 1'b0;
-      @(negedge clk);
+      for (int c = 0; c < 16; c++) begin
+        if (channels[c]) begin
+          out_valid = 1'b1;
+          out_channel = 5'(c);
+          out_tag = 8'(tag);
+          out_sample = {8'(tag), 12'(s), 4'(c)};
+          @(negedge clk);
+          out_valid = 1'b0;
+          @(negedge clk);
+        end
+      end
     end
   endtask
 
-  task automatic write_frames(input int first, input int count, input int samples);
+  task automatic write_frames(input int first, input int count, input int samples,
+                              input logic [15:0] channels = 16'hFFFF);
     for (int f = 0; f < count; f++) begin
-      write_frame((first + f) % 256, samples);
+      write_frame((first + f) % 256, samples, channels);
     end
   endtask
 
@@ -528,6 +579,9 @@ module slip_ctrl_tb;
     end
     repeat (20) @(negedge clk);
     requested.delete();
+    requested_tag.delete();
+    played_channel.delete();
+    played_sample.delete();
     played = 0;
     played_nonzero = 0;
     gen_tick = 1'b1;
@@ -828,6 +882,96 @@ module slip_ctrl_tb;
     expect_set(172, 0, "restart 2, next frame");
   endtask
 
+  // Check the set of the next tick: a port request for each given channel
+  // alone, in channel order, then 16 samples in channel order, the word read
+  // for a requested channel and zero for the others. Every set of the
+  // silence case takes 16 tags from a multiple of 16, so a request's tag is
+  // its channel whether or not the channels before it were sent.
+  task automatic expect_channels(input int tag, input int from, input logic [15:0] channels,
+                                 input string text);
+    int          port;
+    int          bad;
+    logic [23:0] address;
+    logic [23:0] sample;
+    give_tick();
+    bad = 0;
+
+    // compare the port requests
+    port = 0;
+    for (int c = 0; c < 16; c++) begin
+      if (channels[c]) begin
+        address = {1'b0, 8'(tag), 11'(from), 4'(c)};
+        if (port >= requested.size()) begin
+          bad++;
+          case_fail($sformatf("%s: no request for channel %0d", text, c));
+        end else if (requested[port] != address || requested_tag[port] != 4'(c)) begin
+          bad++;
+          case_fail($sformatf("%s: request for frame %0d index %0d channel %0d with tag %0d, expected channel %0d %s",
+                              text, requested[port][22:15], requested[port][14:4], requested[port][3:0],
+                              requested_tag[port], c, "with its own number as tag"));
+        end
+        port++;
+      end
+    end
+    if (requested.size() > port) begin
+      bad++;
+      case_fail($sformatf("%s: %0d port requests, expected %0d (first extra for channel %0d)", text,
+                          requested.size(), port, requested[port][3:0]));
+    end
+
+    // compare the samples passed on
+    if (played_channel.size() != 16) begin
+      bad++;
+      case_fail($sformatf("%s: %0d samples passed on, expected 16", text, played_channel.size()));
+    end
+    for (int n = 0; n < played_channel.size() && n < 16; n++) begin
+      address = {1'b0, 8'(tag), 11'(from), 4'(n)};
+      sample = !channels[n] ? 24'd0 : store.exists(address) ? store[address][23:0] : {4'hA, address[19:0]};
+      if (played_channel[n] != 5'(n) || played_sample[n] != sample) begin
+        bad++;
+        case_fail($sformatf("%s: sample %0d is %h of channel %0d, expected %h of channel %0d", text, n,
+                            played_sample[n], played_channel[n], sample, n));
+      end
+    end
+    if (bad == 0) begin
+      $display("cycle %0d: %s: %0d channels requested, %0d silent, tags and samples in order", cycle, text,
+               port, 16 - port);
+    end
+  endtask
+
+  // Silence. After a reset only channels 0, 3, 4, 9 and 14 write, so the
+  // others play zero without a request. An input loss then empties the table
+  // and forgets them all, and playback runs on in frame 201 past its length.
+  // Channels written after the loss are requested again, channels 3 and 9
+  // among them, whose words of frame 201 are still in the store.
+  task automatic silence_case();
+    logic [15:0] group;
+    logic [15:0] later;
+    group = 16'h4219;
+    later = 16'h820A;
+    restart("silence: channels 0, 3, 4, 9 and 14 write frames 200 to 203");
+    received = 203;
+    write_frames(200, 4, 4, group);
+    wait_until(reset_cycle + DRAIN_CYCLES + 4);
+    send(ADVANCE, 201, "silence 1, start");
+    expect_channels(201, 0, group, "silence 1, channels 0, 3, 4, 9 and 14 written since the reset");
+
+    // lose the input for a cycle
+    $display("cycle %0d: silence 2, input loss", cycle);
+    lost = 2'b01;
+    @(negedge clk);
+    lost = 2'b00;
+    expect_channels(201, 1, 16'h0000, "silence 2, no channel written since the loss");
+
+    // write channels 1, 3, 9 and 15, then every channel
+    received = 204;
+    write_frame(204, 1, later);
+    expect_channels(201, 2, later, "silence 3, channels 1, 3, 9 and 15 written since the loss");
+    received = 205;
+    write_frame(205, 1);
+    expect_channels(201, 3, 16'hFFFF, "silence 4, every channel written since the loss");
+  endtask
+
   // Stop a run that hangs, as a failure.
   initial begin
     wait (cycle == 200000);
@@ -921,8 +1065,10 @@ module slip_ctrl_tb;
     next_frame_case();
     restart_short_case();
     restart_drop_case();
+    silence_case();
     give_tick();
     $display("cycle %0d: %0d records into an entry at the edge at which it aged", cycle, record_wins);
+    $display("cycle %0d: %0d requests of unwritten channels taken without the port", cycle, silent_requests);
     if (record_wins == 0) begin
       fail("no record met the aging of its entry");
     end
