@@ -55,8 +55,9 @@ unit-xfade:
 	@echo "unit-xfade: BENCH PASS"
 
 # Playback: frames of N and N+1 samples against output frames of N+1 and N ticks, advances, a repeat and a drop,
-# then the aging of the frame-length table against the received frame tag. PLAYBACK_RTL names another
-# copy of the RTL to run it on.
+# then the aging of the frame-length table against the received frame tag, restarts, and the silence of
+# channels that wrote nothing since the table was emptied. PLAYBACK_RTL names another copy of the RTL to
+# run it on.
 PLAYBACK_RTL ?= rtl
 
 unit-playback:
