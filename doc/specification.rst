@@ -1014,9 +1014,10 @@ emptied plays silence in stored mode, as a source that embeds fewer than
 four groups leaves the other channels unwritten. Its request takes its table
 entry and tag in its cycle as usual, whatever ``fs_rq_ready``, but is not
 sent on ``fs_rq_``, and the entry holds a zero sample as its answer. A
-channel counts as written from the cycle after its first word's transfer,
-the cycle in which the table takes the word, and emptying the table forgets
-it at the same edges.
+channel counts as written from the cycle after the table takes its first
+word (a word transferred in cycle c is taken in cycle c+1). Emptying the
+table forgets every channel of the input at the same edges, ahead of a word
+taken at that edge.
 
 A request carries ``fs_rq_addr = {input, frame, index, channel}`` and a 4-bit
 ``fs_rq_tag``, the request count modulo 16, which names its entry in a

@@ -211,8 +211,40 @@ module slip_ctrl
 
   assign fs_wr_valid = (write_count != 3'd0);
 
-  // Note each channel that has written a word since its input's length table was last emptied.
-  // A channel of a group that the source does not embed plays silence.
+  assign fs_wr_data = {write_entry[0][47:24], 16'd0, write_entry[0][23:0]};
+
+  // Record each write a cycle after its transfer, so that an event, which
+  // acts a cycle after the port, sees the writes transferred before it.
+  logic        written_valid;
+  logic        written_input;
+  logic        written_first;
+  logic        written_short;
+  logic [3:0]  written_channel;
+  logic [7:0]  written_tag;
+  logic [10:0] written_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written_valid <= 1'b0;
+      written_input <= 1'b0;
+      written_first <= 1'b0;
+      written_short <= 1'b0;
+      written_channel <= 4'd0;
+      written_tag <= 8'd0;
+      written_index <= 11'd0;
+    end else begin
+      written_valid <= write_pop;
+      written_input <= write_entry[0][47];
+      written_first <= (write_entry[0][27:24] == 4'd0);
+      written_short <= write_entry[0][48];
+      written_channel <= write_entry[0][27:24];
+      written_tag <= write_entry[0][46:39];
+      written_index <= write_entry[0][38:28];
+    end
+  end
+
+  // Note each channel whose word the length table has taken since it was last emptied. A channel
+  // of a group that the source does not embed plays silence.
   logic [CHANNELS-1:0] channel_written;
   logic [1:0]          emptied;
 
@@ -223,38 +255,10 @@ module slip_ctrl
       for (int ch = 0; ch < CHANNELS; ch++) begin
         if (emptied[ch / 16]) begin
           channel_written[ch] <= 1'b0;
-        end else if (write_pop && write_entry[0][47] == 1'(ch / 16) && write_entry[0][27:24] == 4'(ch % 16)) begin
+        end else if (written_valid && written_input == 1'(ch / 16) && written_channel == 4'(ch % 16)) begin
           channel_written[ch] <= 1'b1;
         end
       end
-    end
-  end
-  assign fs_wr_data = {write_entry[0][47:24], 16'd0, write_entry[0][23:0]};
-
-  // Record each write a cycle after its transfer, so that an event, which
-  // acts a cycle after the port, sees the writes transferred before it.
-  logic        written_valid;
-  logic        written_input;
-  logic        written_first;
-  logic        written_short;
-  logic [7:0]  written_tag;
-  logic [10:0] written_index;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      written_valid <= 1'b0;
-      written_input <= 1'b0;
-      written_first <= 1'b0;
-      written_short <= 1'b0;
-      written_tag <= 8'd0;
-      written_index <= 11'd0;
-    end else begin
-      written_valid <= write_pop;
-      written_input <= write_entry[0][47];
-      written_first <= (write_entry[0][27:24] == 4'd0);
-      written_short <= write_entry[0][48];
-      written_tag <= write_entry[0][46:39];
-      written_index <= write_entry[0][38:28];
     end
   end
 
