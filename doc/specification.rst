@@ -306,7 +306,7 @@ The writer therefore keeps, for each input, the newest carried tag N, the
 tag O before it, two slot numbers M and B, and a flag that marks the
 boundary B as open. At each write of slot n, M becomes n + 1 if n + 1 - M is
 positive, so that M is one more than the highest slot written. When the
-writer takes a sample whose carried tag differs from N, that sample is
+writer writes a sample whose carried tag differs from N, that sample is
 written with tag N if n - M is negative, and O becomes N, N becomes the
 carried tag, B becomes M and the boundary opens, all at the edge ending that
 cycle. While the boundary is open, a sample that carries N is written with
@@ -314,7 +314,9 @@ tag O if n - B is negative. Every other sample is written with its carried
 tag. The boundary closes at the edge after which M - B is 32 or more, and a
 restart sets M and B to 0 and closes it at every edge of the restart, ahead
 of these updates. Slot numbers and their differences are 7 bits, and
-``n - M``, ``n + 1 - M`` and ``n - B`` are read as signed.
+``n - M``, ``n + 1 - M`` and ``n - B`` are read as signed. A core reset sets
+N, O, M and B to 0 and closes the boundary. A sample that overwrite
+protection drops is not written and changes none of them.
 
 Write queue
 ~~~~~~~~~~~
@@ -621,9 +623,9 @@ said to be behind.
 
 At each credit tick of a running input:
 
-* if every present channel of the input has d >= 16, the input is
-  resynchronised (below);
-* otherwise a channel with d = 16 that is not behind is resynchronised alone:
+* if the input has a present channel and every present channel has
+  d >= 16, the input is resynchronised (below);
+* otherwise a channel with d >= 16 that is not behind is resynchronised alone:
   P = P_t (the tracker's value in that cycle), d = 0, live = 0, slip = 1,
   and if live was 1 the STALL counter increments;
 * every other channel takes d = d + 1, so that a behind channel can reach 17.
@@ -633,8 +635,8 @@ edge. A behind channel takes P = P_t - step (the input's step in that cycle)
 and d = 1, so that it still issues the sample of the round, and every other
 channel takes P = P_t and d = 0. Each channel takes live = 0 and slip = 1,
 and the STALL counter increments once for each channel that was live. An
-input whose present channels all have d >= 16 issues nothing until that
-tick. The input is also resynchronised when L changes while it runs (a
+input that has a present channel, and whose present channels all have
+d >= 16, issues nothing until that tick. The input is also resynchronised when L changes while it runs (a
 CHANNEL_CONTROL write that gives a new L), at the edge ending the first
 cycle in which CHANNEL_CONTROL shows the written value. With no present
 channel, no channel is behind.
@@ -1009,15 +1011,17 @@ takes no table entry and no tag. In a set whose old stream reads nothing,
 each new-stream response is passed on when it reaches the head of the
 table, without the holding buffer.
 
-A channel that has written no word since the input's length table was last
-emptied plays silence in stored mode, as a source that embeds fewer than
-four groups leaves the other channels unwritten. Its request takes its table
-entry and tag in its cycle as usual, whatever ``fs_rq_ready``, but is not
-sent on ``fs_rq_``, and the entry holds a zero sample as its answer. A
-channel counts as written from the cycle after the table takes its first
-word (a word transferred in cycle c is taken in cycle c+1). Emptying the
-table forgets every channel of the input at the same edges, ahead of a word
-taken at that edge.
+A channel that has written no word since the last playback start of its
+input (a core reset or a switch to stored mode) plays silence in stored
+mode, as a source that embeds fewer than four groups leaves the other
+channels unwritten. Its request takes its table entry and tag in its cycle
+as usual, whatever ``fs_rq_ready``, but is not sent on ``fs_rq_``, and the
+entry holds a zero sample as its answer. A channel counts as written from
+the cycle after the table takes its first word (a word transferred in cycle
+c is taken in cycle c+1), and a switch to stored mode forgets every channel
+of the input at the edge ending its first cycle, ahead of a word taken at
+that edge. A request that waits on the port (``fs_rq_valid`` high and
+``fs_rq_ready`` low at the edge before) is sent whatever its channel's mark.
 
 A request carries ``fs_rq_addr = {input, frame, index, channel}`` and a 4-bit
 ``fs_rq_tag``, the request count modulo 16, which names its entry in a

@@ -97,10 +97,20 @@ foreach {kind flop} {core u_core_reset.second_stage port u_reg_port.u_port_reset
   if {$inst eq "NULL"} {
     error "spares: no reset synchronizer $flop"
   }
+  # Placement can buffer the synchronizer's output, so look through buffers to the muxes.
   set roots {}
-  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [string match *mux2* [[[$iterm getInst] getMaster] getName]]} {
-      lappend roots [[[$iterm getInst] findITerm X] getNet]
+  set nets [list [[$inst findITerm Q] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match *mux2* $master]} {
+        lappend roots [[$load findITerm X] getNet]
+      } elseif {[regexp {__(buf|clkbuf)_\d+$} $master]} {
+        lappend nets [[$load findITerm X] getNet]
+      }
     }
   }
   if {[llength $roots] != 1} {

@@ -79,7 +79,9 @@ module sequencer
 
   // per-channel state
   logic [CHANNELS-1:0]                   ready;
-  logic [CHANNELS-1:0]                   ready_next;
+  logic [CHANNELS-1:0]                   ready_now;
+  logic [CHANNELS-1:0]                   ready_short;
+  logic [CHANNELS-1:0]                   full_deficit;
   logic [CHANNELS-1:0]                   present;
   logic [CHANNELS-1:0]                   eligible;
   logic [CHANNELS-1:0]                   behind;
@@ -113,7 +115,15 @@ module sequencer
   // Find each input's least deficit among its present channels, and the largest among the channels
   // that are ready after this edge. Whole-input updates keep the one-credit step of a round through
   // the first, and eligibility keeps every ready channel within that step through the second.
-  localparam int LEVELS = DEFICIT_MAX + 2;
+  function automatic logic [5:0] lesser(input logic [5:0] a, input logic [5:0] b);
+    if (!a[5]) return b;
+    if (!b[5]) return a;
+    return (b[4:0] < a[4:0]) ? b : a;
+  endfunction
+
+  function automatic logic [4:0] greater(input logic [4:0] a, input logic [4:0] b);
+    return (b > a) ? b : a;
+  endfunction
 
   logic [1:0] any_present;
   logic [1:0] all_full;
@@ -121,38 +131,42 @@ module sequencer
   logic [1:0] resynced;
   logic [4:0] least_deficit [2];
   logic [4:0] ready_deficit [2];
+  logic [4:0] written_deficit [2];
 
   for (genvar i = 0; i < 2; i++) begin : g_input_deficit
-    logic [LEVELS-1:0] present_levels;
-    logic [LEVELS-1:0] ready_levels;
+    logic [5:0] least_stage [5][16];
+    logic [4:0] ready_stage [5][16];
 
+    // compare in a tree of four stages
     always_comb begin
-      present_levels = '0;
-      ready_levels = '0;
       for (int ch = 0; ch < 16; ch++) begin
-        for (int v = 0; v < LEVELS; v++) begin
-          present_levels[v] = present_levels[v]
-                            | (present[16*i + ch] & (deficits[5*(16*i + ch) +: 5] == 5'(v)));
-          ready_levels[v] = ready_levels[v]
-                          | (ready_next[16*i + ch] & (deficits[5*(16*i + ch) +: 5] == 5'(v)));
+        least_stage[0][ch] = {present[16*i + ch], deficits[5*(16*i + ch) +: 5]};
+        ready_stage[0][ch] = ready_now[16*i + ch] ? deficits[5*(16*i + ch) +: 5] : 5'd0;
+      end
+      for (int s = 0; s < 4; s++) begin
+        for (int n = 0; n < 16; n++) begin
+          if (n < (8 >> s)) begin
+            least_stage[s + 1][n] = lesser(least_stage[s][2*n], least_stage[s][2*n + 1]);
+            ready_stage[s + 1][n] = greater(ready_stage[s][2*n], ready_stage[s][2*n + 1]);
+          end else begin
+            least_stage[s + 1][n] = '0;
+            ready_stage[s + 1][n] = '0;
+          end
         end
       end
     end
 
-    always_comb begin
-      least_deficit[i] = '0;
-      for (int v = LEVELS - 1; v >= 0; v--) begin
-        if (present_levels[v]) least_deficit[i] = 5'(v);
-      end
-      ready_deficit[i] = '0;
-      for (int v = 0; v < LEVELS; v++) begin
-        if (ready_levels[v]) ready_deficit[i] = 5'(v);
-      end
-    end
+    assign least_deficit[i] = least_stage[4][0][4:0];
+    assign ready_deficit[i] = ready_stage[4][0];
+
+    // The write of this edge can make one more channel ready. Take its deficit by the late channel
+    // number alone, to keep the fill's add off this path.
+    assign written_deficit[i] = (wr_valid && wr_channel[4] == 1'(i) && ready_short[{1'(i), wr_channel[3:0]}])
+                              ? deficits[5*{1'(i), wr_channel[3:0]} +: 5] : 5'd0;
 
     // every present channel has d of 16 or 17
     assign any_present[i] = |present[16*i +: 16];
-    assign all_full[i] = any_present[i] & (least_deficit[i] >= 5'(DEFICIT_MAX));
+    assign all_full[i] = any_present[i] & (&(~present[16*i +: 16] | full_deficit[16*i +: 16]));
 
     assign whole_resync[i] = running[i] & ~restart[i]
                            & (threshold_changed | (credit_tick[i] & all_full[i]));
@@ -184,11 +198,12 @@ module sequencer
     logic             resync;
     logic             eligible_q;
     logic             present_q;
+    logic             present_now;
+    logic             present_short;
     logic             hold;
     logic             pending_here;
     logic [7:0]       full_limit;
     logic [15:0]      fill;
-    logic [15:0]      fill_next;
     logic [6:0]       channel_threshold;
     logic [POS_W-1:0] position_other;
     logic [4:0]       deficit_issue;
@@ -199,7 +214,7 @@ module sequencer
     assign tick = credit_tick[SOURCE];
     // A channel is behind when it has not yet issued the sample of the current round.
     assign behind[ch] = present_q & (deficit == least_deficit[SOURCE] + 5'd1);
-    assign alone_full[ch] = (deficit == 5'(DEFICIT_MAX)) & ~behind[ch] & ~all_full[SOURCE];
+    assign alone_full[ch] = full_deficit[ch] & ~behind[ch] & ~all_full[SOURCE];
     assign alone_resync = tick & alone_full[ch];
     assign resync = whole_resync[SOURCE] | alone_resync;
     assign hold = restart[SOURCE] | resync;
@@ -213,7 +228,6 @@ module sequencer
     // In the cycle after an issue the position register still lags by the
     // integer step, so the full limit rises by that step.
     assign fill = write_count - position_integer;
-    assign fill_next = fill + 16'(write_hit);
     assign channel_threshold = threshold;
     assign full_limit = pending_here ? 8'd126 + 8'(issue_increment) : 8'd126;
     // A restarting input clears W and I at the end of the cycle, so its stale fill must not drop
@@ -279,7 +293,11 @@ module sequencer
     // them then: the sequencer is busy for the whole sample, a channel
     // resynchronised alone has no credit, and the input holds issue for a cycle
     // after a whole-input resynchronisation.
-    assign ready_next[ch] = $signed(fill_next) >= $signed({9'd0, channel_threshold});
+    // Split readiness after the edge into the fill before it and this edge's write, which comes late.
+    assign ready_now[ch] = $signed(fill) >= $signed({9'd0, channel_threshold});
+    assign ready_short[ch] = $signed(fill) == $signed({9'd0, channel_threshold}) - 16'sd1;
+    assign present_now = $signed(fill) > 16'sd0;
+    assign present_short = fill == 16'd0;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -287,9 +305,9 @@ module sequencer
         present_q <= 1'b0;
         eligible_q <= 1'b0;
       end else begin
-        ready_q <= ready_next[ch];
-        present_q <= $signed(fill_next) > 16'sd0;
-        eligible_q <= deficit >= ready_deficit[SOURCE];
+        ready_q <= ready_now[ch] | (write_hit & ready_short[ch]);
+        present_q <= present_now | (write_hit & present_short);
+        eligible_q <= (deficit >= ready_deficit[SOURCE]) & (deficit >= written_deficit[SOURCE]);
       end
     end
 
@@ -318,6 +336,7 @@ module sequencer
     assign present[ch] = present_q;
     assign eligible[ch] = eligible_q;
     assign deficits[5*ch +: 5] = deficit;
+    assign full_deficit[ch] = deficit >= 5'(DEFICIT_MAX);
     assign has_credit[ch] = |deficit;
     assign slip[ch] = slip_q;
     assign live[ch] = live_q;

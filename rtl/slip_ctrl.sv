@@ -243,17 +243,17 @@ module slip_ctrl
     end
   end
 
-  // Note each channel whose word the length table has taken since it was last emptied. A channel
-  // of a group that the source does not embed plays silence.
+  // Note each channel whose word the length table has taken since the input's last playback start.
+  // A channel of a group that the source does not embed plays silence.
   logic [CHANNELS-1:0] channel_written;
-  logic [1:0]          emptied;
+  logic [1:0]          playback_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       channel_written <= '0;
     end else begin
       for (int ch = 0; ch < CHANNELS; ch++) begin
-        if (emptied[ch / 16]) begin
+        if (playback_start[ch / 16]) begin
           channel_written[ch] <= 1'b0;
         end else if (written_valid && written_input == 1'(ch / 16) && written_channel == 4'(ch % 16)) begin
           channel_written[ch] <= 1'b1;
@@ -325,7 +325,7 @@ module slip_ctrl
     assign first_word = written_valid & (written_input == 1'(i)) & written_first;
     assign step_one = (written_tag == first_tag + 8'd1);
     assign table_clear = (mode_switch[i] & ~mode_effective[i]) | input_lost[i];
-    assign emptied[i] = table_clear;
+    assign playback_start[i] = mode_switch[i] & ~mode_effective[i];
     assign length_record = first_word & first_whole & step_one & ~first_aged
                          & ~(written_short & (first_index == 11'd0));
     assign record_entry = first_tag[1:0];
@@ -723,6 +723,7 @@ module slip_ctrl
   logic       request_done;
   logic       request_valid;
   logic       request_silent;
+  logic       request_waiting;
   logic [4:0] alloc_pointer;
   logic [4:0] retire_pointer;
   logic       table_room;
@@ -731,7 +732,7 @@ module slip_ctrl
   assign request_old = request_number[4] | ~head_new_read;
   assign request_last = (request_number[3:0] == 4'd15) & (request_old | ~head_old_read);
   assign request_valid = head_valid & (head_new_read | head_old_read) & ~draining & table_room;
-  assign request_silent = ~channel_written[{head_input, request_number[3:0]}];
+  assign request_silent = ~channel_written[{head_input, request_number[3:0]}] & ~request_waiting;
   assign fs_rq_valid = request_valid & ~request_silent;
   assign fs_rq_tag = alloc_pointer[3:0];
   assign fs_rq_addr = request_old ? {head_input, head_old_frame, 3'd0, head_step, request_number[3:0]}
@@ -739,6 +740,15 @@ module slip_ctrl
 
   // A silent request takes its entry without the port, answered at once with a zero sample.
   assign request_done = request_valid & (fs_rq_ready | request_silent);
+
+  // A request that waits on the port stays there, even if its channel's mark is cleared.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_waiting <= 1'b0;
+    end else begin
+      request_waiting <= fs_rq_valid & ~fs_rq_ready;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
