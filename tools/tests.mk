@@ -3,7 +3,7 @@
 POPPY ?= poppy
 UNIT_DIR := build/unit
 
-.PHONY: unit-tests unit-timer unit-register unit-extract unit-xfade unit-playback tools-check
+.PHONY: unit-tests unit-timer unit-register unit-extract unit-xfade unit-playback tools-check power-up
 
 # Fail at once when a tool of the flow is missing
 tools-check:
@@ -24,7 +24,8 @@ unit-timer:
 	@echo "unit-timer: BENCH PASS"
 
 # Register port: retry after a core reset, register-port reset alone, access after each reset, each
-# also with one of the two synchronizers of rst_n released a port edge late
+# also with one of the two synchronizers of rst_n released a port edge late, and, without that lag,
+# each reset falling inside the capture window of an edge
 unit-register:
 	@mkdir -p $(UNIT_DIR)
 	@for lag in none number link; do \
@@ -113,3 +114,24 @@ split-alone:
 	  last="$$(grep -v '^poppy: ' $(UNIT_DIR)/split_alone.log | tail -1)"; \
 	  [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || { echo "split-alone: BENCH FAIL, exit $$status"; exit 1; }
 	@echo "split-alone: BENCH PASS"
+
+# Top-level power-up with rst_n alone and reg_rst_n high throughout, one run a seed, each with the
+# register port starting from random two-state values drawn from the seed
+POWER_SEEDS ?= $(shell seq 1 32)
+power-up:
+	@mkdir -p $(UNIT_DIR)
+	@echo "power-up: tb/afs_tb_power.sv, seeds $(firstword $(POWER_SEEDS)) to $(lastword $(POWER_SEEDS))"
+	@failed=""; \
+	for seed in $(POWER_SEEDS); do \
+	  log=$(UNIT_DIR)/power_$$seed.log; \
+	  $(GATE_SIM) -I tb $(RTL_ORDERED) $(STALE_BENCH) --top afs_tb --seed $$seed +test=power \
+	    --two-state=random:$$seed --two-state-module reg_port > $$log 2>&1; status=$$?; \
+	  last="$$(grep -v '^poppy: ' $$log | tail -1)"; \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	    echo "power-up: seed $$seed PASS"; \
+	  else \
+	    echo "power-up: seed $$seed FAIL, exit $$status"; grep -m 3 'ERROR' $$log; failed="$$failed $$seed"; \
+	  fi; \
+	done; \
+	[ -z "$$failed" ] || { echo "power-up: BENCH FAIL, seeds$$failed"; exit 1; }
+	@echo "power-up: BENCH PASS"
