@@ -1855,6 +1855,7 @@ module afs_tb;
 `include "afs_tb_stale.sv"
 `include "afs_tb_mutants.sv"
 `include "afs_tb_split.sv"
+`include "afs_tb_power.sv"
 
   // Mode changes while both inputs play with crossfades, and playback starts after a switch.
   task automatic run_mode();
@@ -1988,6 +1989,7 @@ module afs_tb;
     power_on_reset();
     case (test)
       "workload": run_workload();
+      "power": run_power();
       "faults": run_faults();
       "slips": run_slips();
       "backpressure": run_backpressure();

@@ -51,6 +51,55 @@ module reg_port_tb;
     .access_wait  (access_wait)
   );
 
+  // Copy of the port whose resets may fall a few picoseconds after those of dut. A reset that falls
+  // inside the capture window of an edge reaches the registers behind it on paths of different
+  // lengths, so some take the value of a reset that came before the edge and others the value of
+  // one that came after it. The cases below build that state in dut from both copies.
+  logic        late_reg_hold;
+  logic        late_core_hold;
+  logic        late_reg_rst_n;
+  logic        late_rst_n;
+  logic        late_core_rst_n;
+  logic        late_reg_ack;
+  logic [31:0] late_reg_rdata;
+  logic        late_access_valid;
+  logic        late_access_write;
+  logic [11:0] late_access_addr;
+  logic [31:0] late_access_wdata;
+  logic [31:0] late_access_rdata;
+
+  assign late_reg_rst_n = reg_rst_n | late_reg_hold;
+  assign late_rst_n = rst_n | late_core_hold;
+
+  reset_sync u_late_core_reset (
+    .clk        (clk),
+    .rst_n_in   (late_rst_n),
+    .scan_mode  (1'b0),
+    .rst_n_out  (late_core_rst_n),
+    .rst_n_copy ()
+  );
+
+  reg_port late (
+    .port_clk     (reg_clk),
+    .reg_rst_n    (late_reg_rst_n),
+    .clk          (clk),
+    .rst_n        (late_rst_n),
+    .core_rst_n   (late_core_rst_n),
+    .scan_mode    (1'b0),
+    .reg_req      (reg_req),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (late_reg_ack),
+    .reg_rdata    (late_reg_rdata),
+    .access_valid (late_access_valid),
+    .access_write (late_access_write),
+    .access_addr  (late_access_addr),
+    .access_wdata (late_access_wdata),
+    .access_rdata (late_access_rdata),
+    .access_wait  (access_wait)
+  );
+
   // Release one of the port's two synchronizers of rst_n a port edge late
   // (+reset_lag=number or +reset_lag=link). Both see the same rst_n edge, so
   // arrival skew or a metastable first stage can part them by one edge.
@@ -100,10 +149,15 @@ module reg_port_tb;
   int          acks;
   int          errors;
 
+  // At the edge of a split reset the registers take the access as the late copy sees it when
+  // csr_late is set.
+  logic        csr_late;
+
   assign access_rdata = registers[access_addr[3:0]];
+  assign late_access_rdata = registers[late_access_addr[3:0]];
 
   always @(posedge clk) begin
-    if (core_rst_n && access_valid && !access_wait) begin
+    if (core_rst_n && (csr_late ? late_access_valid : access_valid) && !access_wait) begin
       performed <= performed + 1;
       if (access_write) begin
         registers[access_addr[3:0]] <= access_wdata;
@@ -198,12 +252,142 @@ module reg_port_tb;
     end
   endtask
 
+  // Assert both resets, release them, and read once, so that dut and the late copy hold the same
+  // state, read data included.
+  task automatic align_copies();
+    logic [31:0] data;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    port_cycles(4);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    port_cycles(6);
+    access("alignment read", 1'b0, 12'd1, 32'd0, data);
+  endtask
+
+  // Assert reg_rst_n 1 ps before the access edge of a write in dut and 1 ps after it in the late
+  // copy, and keep the late copy's outcome in the core-side registers of one group. With
+  // number_late the kept number and the acknowledge level come from the late copy and the register
+  // write and read data from dut, otherwise the other way round. The master holds the request
+  // through the reset. It must be acknowledged once and performed once.
+  task automatic split_port_reset(input string name, input bit number_late);
+    realtime period;
+    realtime edge_before;
+    logic [31:0] data;
+    int acks_start;
+    int performed_start;
+    $display("%s", name);
+    align_copies();
+    acks_start = acks;
+    performed_start = performed;
+    @(posedge clk);
+    edge_before = $realtime;
+    @(posedge clk);
+    period = $realtime - edge_before;
+    request(1'b1, 12'd12, 32'hBEEF_000C);
+
+    // find the cycle before the access edge
+    do begin
+      @(posedge clk);
+      edge_before = $realtime;
+      #0.001;
+    end while (!(access_valid && !access_wait));
+
+    // cut inside the capture window
+    #(edge_before + period - 0.001 - $realtime);
+    csr_late = !number_late;
+    late_reg_hold = 1'b1;
+    reg_rst_n = 1'b0;
+    #0.002;
+    late_reg_hold = 1'b0;
+    csr_late = 1'b0;
+    if (number_late) begin
+      force dut.performed_number = late.performed_number;
+      force dut.ack_level = late.ack_level;
+    end else begin
+      force dut.read_hold = late.read_hold;
+    end
+    #0.001;
+    release dut.performed_number;
+    release dut.ack_level;
+    release dut.read_hold;
+    $display("%0.3f ns: reg_rst_n in the window of the access edge: written %0d times, kept number %b of request %b",
+             $realtime, performed - performed_start, dut.performed_number, dut.request_number);
+
+    // release, serve the held request, and read it back
+    port_cycles(3);
+    reg_rst_n = 1'b1;
+    complete(name, data);
+    check_once(name, acks_start, performed_start, 1);
+    check_read(name, 12'd12, 32'hBEEF_000C);
+  endtask
+
+  // Assert rst_n 1 ps before the port edge at which an acknowledge already synchronised must rise,
+  // in dut, and 1 ps after it in the late copy, and keep the late copy's port state (state_late)
+  // or its reg_ack and reg_rdata. The read was performed before the reset, so it must be
+  // acknowledged once, with its data, and reg_ack must fall after reg_req.
+  task automatic split_core_reset(input string name, input bit state_late);
+    logic [31:0] data;
+    int acks_start;
+    int performed_start;
+    int waited;
+    $display("%s", name);
+    align_copies();
+    registers[3] = 32'h0000_5A03;
+    acks_start = acks;
+    performed_start = performed;
+    request(1'b0, 12'd3, 32'd0);
+
+    // find the port edge after which the synchronised acknowledge is high
+    waited = 0;
+    while (!dut.ack_seen && waited < 40) begin
+      port_cycles(1);
+      waited++;
+    end
+    if (!dut.ack_seen || reg_ack) begin
+      fail($sformatf("%s: acknowledge not synchronised before reg_ack", name));
+    end
+
+    // cut inside the capture window of the next port edge
+    #(20.0 - 1.0 - 0.001);
+    late_core_hold = 1'b1;
+    rst_n = 1'b0;
+    #0.002;
+    late_core_hold = 1'b0;
+    if (state_late) begin
+      force dut.port_state = type(dut.port_state)'(late.port_state);
+    end else begin
+      force dut.reg_ack = late.reg_ack;
+      force dut.reg_rdata = late.reg_rdata;
+    end
+    #0.001;
+    release dut.port_state;
+    release dut.reg_ack;
+    release dut.reg_rdata;
+    $display("%0.3f ns: rst_n in the window of the acknowledge edge: reg_ack %b in dut, %b in the late copy",
+             $realtime, reg_ack, late_reg_ack);
+
+    // the master finishes the handshake while the core is in reset
+    complete(name, data);
+    check_once(name, acks_start, performed_start, 1);
+    if (data !== 32'h0000_5A03) begin
+      fail($sformatf("%s: read %h", name, data));
+    end
+    core_cycles(5);
+    rst_n = 1'b1;
+    port_cycles(6);
+    check_read({name, ", after the reset"}, 12'd3, 32'h0000_5A03);
+  endtask
+
   logic [31:0] value;
   int          acks_before;
   int          performed_before;
 
   initial begin
     errors = 0;
+    late_reg_hold = 1'b0;
+    late_core_hold = 1'b0;
+    csr_late = 1'b0;
     acks = 0;
     performed = 0;
     reg_req = 1'b0;
@@ -366,6 +550,14 @@ module reg_port_tb;
     access_wait = 1'b0;
     complete("both resets", value);
     check_once("both resets", acks_before, performed_before, 1);
+
+    // resets that fall inside the capture window of an edge, with dut and its late copy in step
+    if (reset_lag == "none") begin
+      split_port_reset("register-port reset in the window of the access edge, kept number late", 1'b1);
+      split_port_reset("register-port reset in the window of the access edge, register write late", 1'b0);
+      split_core_reset("core reset in the window of the acknowledge edge, port state late", 1'b1);
+      split_core_reset("core reset in the window of the acknowledge edge, reg_ack late", 1'b0);
+    end
 
     port_cycles(10);
     if (errors == 0) begin
