@@ -95,12 +95,13 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # Asynchronous resets
 # The core reset is asserted asynchronously and released through reset synchronizers in both
-# domains, so only its spread across the die is bounded.
+# domains, and the register side also samples it through a two-flop synchronizer on reg_clk, so
+# only its spread across the die is bounded.
 set_max_delay 12.0 -ignore_clock_latency -from [get_ports rst_n]
 # Assertion is asynchronous, so no hold relation exists.
 set_false_path -hold -from [get_ports rst_n]
-# The register-port reset is asserted asynchronously and released through its own synchronizer,
-# so only its spread is bounded.
+# The register-port reset clears registers on reg_clk alone and is released through reset
+# synchronizers there, so only its spread is bounded.
 set_max_delay 12.0 -ignore_clock_latency -from [get_ports reg_rst_n]
 # Assertion is asynchronous, so no hold relation exists.
 set_false_path -hold -from [get_ports reg_rst_n]

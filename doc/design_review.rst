@@ -94,9 +94,11 @@ starts, and its findings are added to this table.
        with cleared address and data.
      - high
      - The held address, write data and read data registers are not reset.
-       Each reset clears the other domain's receiving synchroniser. An access
-       that a reset interrupts is neither performed nor acknowledged, and a
-       request is served only while both domains are out of reset.
+       Each reset reaches the other domain through a synchroniser alone: the
+       core sees the request level fall, and the register side sees
+       ``rst_n`` through two flops. An access that a reset interrupts is
+       neither performed nor acknowledged, and a request is served only
+       while both domains are out of reset.
 
        Toulonet-AFS specification, Register port and resets (Resets)
      - Bench run ``resets``, each reset alone during a read and during a

@@ -306,7 +306,11 @@ No port accepts a transfer while the logic behind it is in reset. While
 ``fs_rd_ready`` is low, and the SDI and ``slip_`` inputs are ignored. While
 ``reg_rst_n`` is low, ``reg_ack`` is low. Each reset may be asserted alone,
 except at power-up, where ``rst_n`` must be asserted, because the core reset
-also sets up the numbering of register requests.
+also sets up the numbering of register requests. Hold each reset low for at
+least three ``reg_clk`` cycles with both clocks running. The register side
+samples ``rst_n`` on ``reg_clk`` and misses a shorter pulse, and the core
+sees ``reg_rst_n`` only through the register request, two or three ``clk``
+cycles after it asserts.
 The frame synchronizer may keep answering requests made before a core reset,
 and the block discards those responses by their tag.
 
@@ -523,7 +527,10 @@ Keep your signals stable until ``reg_ack`` rises, and raise no new request
 until it has fallen.
 
 No ``reg_ack`` is given for an access that either reset interrupts, and a
-request is served only while both domains are out of reset. A request that
+request is served only while both domains are out of reset. An acknowledge
+that rises up to two ``reg_clk`` cycles after ``rst_n`` falls still stands,
+and the core reset then clears what that access wrote, as it does for any
+access acknowledged before it. A request that
 you hold through the reset is served once both resets have ended and is
 acknowledged once. Through a register-port reset alone it is never performed
 twice, so holding a COEF_DATA or counter write is safe. Through a core reset

@@ -308,7 +308,10 @@ Where requests meet
      - acknowledged once and not performed again; a read returns the data of
        its first performance
    * - ``reg_req`` held through ``rst_n``
-     - performed again on the reset registers and acknowledged once
+     - performed again on the reset registers and acknowledged once, unless
+       ``reg_ack`` rose before the register side saw the reset (up to the
+       second ``reg_clk`` edge after ``rst_n`` falls); the reset then clears
+       what the access wrote
    * - direct output and playback output in one cycle
      - the direct output enters the output buffer first
    * - ``slip_`` events for both inputs

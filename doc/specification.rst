@@ -1160,12 +1160,17 @@ Register port:
 * ``reg_rdata`` is a register on the register-port clock, not reset, loaded
   at the edge that raises ``reg_ack``.
 * The register side takes a request only when both resets are released in
-  its own domain. One ``reset_sync`` on ``reg_rst_n & rst_n`` serves it.
-* A core reset clears the request level and the acknowledge synchroniser at
-  once. An access not yet acknowledged is dropped, the side returns to idle,
-  and a ``reg_req`` still high is taken again in the first cycle in which
-  the register side sees both resets released. An access already
-  acknowledged keeps ``reg_ack`` high until ``reg_req`` falls.
+  its own domain. One ``reset_sync`` on ``reg_rst_n & rst_n`` serves it,
+  beside the two-flop view of ``rst_n`` (Resets).
+* A core reset clears the request level at once, and the register side's
+  view of it falls at the second ``reg_clk`` edge after ``rst_n`` falls. Up
+  to that edge a synchronised acknowledge still raises ``reg_ack``. After it,
+  an access not yet acknowledged is dropped, the side returns to idle once
+  the synchronised acknowledge is low, and a ``reg_req`` still high is taken
+  again in the first cycle in which the register side sees both resets
+  released. An access already acknowledged keeps ``reg_ack`` high until
+  ``reg_req`` falls.
+* ``reg_ack`` is high in the acknowledge state alone.
 * A request whose number equals the core's kept number (Request numbers) is
   acknowledged at the edge ending the first cycle in which the core sees the
   synchronised request, without waiting for a coefficient write, and
@@ -1224,21 +1229,28 @@ request, so the synchronised copy is settled by then.
 through its own ``reset_sync`` on the register-port clock, clears the
 synchronised copy of the kept number, and marks the next request as new, so
 that the first request after it has number 1. The same reset clears the
-core's kept number to 0. The register side takes no request until both of
-its synchronisers of ``rst_n`` have released, the one that clears the number
-and the one that clears the request level, because they can release one
-register-port clock edge apart. ``rst_n`` must therefore be
-asserted at power-up. After a power-up with ``reg_rst_n`` alone, both
-numbers would be unknown, and the first request could be acknowledged
-without being performed.
+core's kept number to 0. The register side takes no request until its view
+of ``rst_n`` (Resets) and both of its reset synchronisers of ``rst_n`` have
+released, the one that clears the number and the one that clears the request
+level, because they can release one register-port clock edge apart. ``rst_n``
+must therefore be asserted at power-up. After a power-up with ``reg_rst_n``
+alone, both numbers would be unknown, and the first request could be
+acknowledged without being performed.
 
 Resets
 ~~~~~~
 
 ``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through
-a ``reset_sync`` in their own domain. Each also clears the other domain's
-receiving synchroniser (``rst_n`` clears the acknowledge synchroniser in the
-register domain, ``reg_rst_n`` the request synchroniser in the core).
+a ``reset_sync`` in their own domain. ``reg_rst_n`` clears only the register
+domain, the acknowledge synchroniser included. The core sees the request
+level fall through its request synchroniser, two or three ``clk`` edges after
+``reg_rst_n`` asserts, so every register behind it sees an access performed
+whole at one edge or not at all. ``rst_n`` also clears the register side's
+request level and request number at once, through a ``reset_sync`` on
+``reg_clk`` each. The register side decides ``reg_ack`` and its state from a
+view of ``rst_n`` taken through a two-flop synchroniser on ``reg_clk``, which
+falls at the second edge after ``rst_n`` falls and rises at the same edge as
+the two reset synchronisers.
 
 .. list-table::
    :header-rows: 1
@@ -1250,43 +1262,50 @@ register domain, ``reg_rst_n`` the request synchroniser in the core).
      - Core state is reset: counters, registers, positions, queues, tags and
        outstanding requests. No ``emb_``, ``fs_wr_`` or ``fs_rq_`` valid, and
        ``fs_rd_ready`` low. A ``fs_wr_`` or ``fs_rq_`` word whose valid was
-       high is dropped without a transfer. The register side sees the core reset (``rst_n``
-       through a ``reset_sync`` in the register domain) and drops the request
-       level of a pending access. If ``reg_req`` is still high when the core
-       reset ends, the access is taken again and acknowledged once.
+       high is dropped without a transfer. The request level of a pending
+       access drops at once, and the register side returns to idle when its
+       view of ``rst_n`` falls, unless ``reg_ack`` has risen before. If
+       ``reg_req`` is still high when the core reset ends, the access is
+       taken again and acknowledged once.
    * - ``reg_rst_n`` low, alone
-     - ``reg_ack`` low, register side idle. The core's request synchroniser is
-       cleared. A ``reg_req`` still high when the reset ends is taken again
-       with its number and acknowledged once. It is performed only if the
-       core had not performed it before the reset. Core traffic is
-       unaffected.
+     - ``reg_ack`` low, register side idle, request level low. The core
+       performs no access after it sees the level fall. A ``reg_req`` still
+       high when the reset ends is taken again with its number and
+       acknowledged once. It is performed only if the core had not performed
+       it before it saw the level fall. Core traffic is unaffected.
    * - first cycle after a reset ends
      - A request already high, or raised in that cycle, is served once both
        domains are out of reset.
 
-A reset interrupts an access when it asserts before the core's access edge.
-Such an access is not performed by the interrupted request. After that edge,
-a core reset clears whatever the access wrote, and a register-port reset
-leaves a write performed. In every case no ``reg_ack`` is given for the
-interrupted request, and a ``reg_req`` that the master still holds when both
-resets have ended is served from the start. After a core reset it is
-performed again, on registers that the reset has returned to their reset
-values (COEF_ADDR included, so a coefficient load must be started again).
-After a register-port reset alone it is performed only if the interrupted
-request was not.
+A core reset interrupts an access when it asserts before the core's access
+edge, and a register-port reset when the core sees the request level fall
+before that edge. Such an access is not performed by the interrupted
+request. After that edge, a core reset clears whatever the access wrote, and
+a register-port reset leaves a write performed. No ``reg_ack`` is given for a
+request whose reset reaches the register side first: ``reg_rst_n`` at once,
+``rst_n`` when the view falls. An acknowledge that rises before that stands,
+and a core reset then clears what the access wrote, as after any
+acknowledged access. A ``reg_req`` that the master still holds, without a
+``reg_ack``, when both resets have ended is served from the start. After a
+core reset it is performed again, on registers that the reset has returned
+to their reset values (COEF_ADDR included, so a coefficient load must be
+started again). After a register-port reset alone it is performed only if
+the interrupted request was not.
 
 Register-side sequence: idle; request taken (address and data held, request
 level raised) when ``reg_req`` is high and the core is out of reset; on the
 synchronised acknowledge, ``reg_ack`` rises with ``reg_rdata``; when
 ``reg_req`` falls, the request level and ``reg_ack`` fall; the side is idle
-again once the synchronised acknowledge has fallen. A core reset seen while
-the request level is high drops the level and returns the side to idle once
-the synchronised acknowledge is low. A ``reg_req`` still high then is taken
-again once both domains are out of reset, so the master, which has no error
-response, always gets exactly one ``reg_ack`` for each request. A repeated
-write would not leave the same value: a COEF_DATA write would load the next
-entry, since COEF_ADDR has already incremented, and a write to a counter
-would clear the counts taken in between. The request number keeps a write
+again once the synchronised acknowledge has fallen. ``reg_ack`` is high in
+the acknowledge state alone, so after a power-up with ``rst_n`` asserted it is
+low, whatever values the register side starts with. A core reset seen before
+the acknowledge returns the side to idle once the synchronised acknowledge
+is low. A ``reg_req`` still high then is taken again once both domains are
+out of reset, so the master, which has no error response, always gets
+exactly one ``reg_ack`` for each request. A repeated write would not leave
+the same value: a COEF_DATA write would load the next entry, since COEF_ADDR
+has already incremented, and a write to a counter would clear the counts
+taken in between. The request number keeps a write
 held through a register-port reset from being performed twice.
 
 Register accesses against status updates
@@ -1441,3 +1460,18 @@ Changes after the freeze:
   64, and playback read index 64 of those channels, which was never written.
   The copy also covers a restart inside a round that begins at a channel other
   than 16i.
+* The register side decides ``reg_ack`` and its state from a two-flop view of
+  ``rst_n``, its acknowledge synchroniser is cleared by ``reg_rst_n`` alone,
+  ``reg_ack`` is high in the acknowledge state alone, and ``reg_rst_n`` no
+  longer clears the core's request synchroniser (Resets), because of three
+  faults of the register port. After a power-up with ``rst_n`` alone,
+  ``reg_ack`` stayed high with no request in 4 of 32 random start states of
+  the register side (top-level run ``power``). ``reg_rst_n`` cleared the
+  request synchroniser asynchronously, so when it fell inside the capture
+  window of an access edge, the kept number and the register write could
+  disagree, and a held write was lost or performed twice. ``rst_n`` cleared
+  the request level and the acknowledge synchroniser, from which ``reg_ack``
+  and the state take their next values, so a reset inside the window of the
+  acknowledge edge could leave ``reg_ack`` high in idle, or the state in
+  PORT_ACK with ``reg_ack`` low. The register-port unit testbench shows each
+  of these four cases.

@@ -33,10 +33,10 @@ module reg_port (
     .rst_n_copy ()
   );
 
-  // The request level and the acknowledge synchronizer are cleared by either
-  // reset, so that a core reset withdraws a request at once and the core
-  // never performs it after its own reset ends. Both resets are combined
-  // ahead of one synchronizer to keep the release free of pulses.
+  // The request level is cleared by either reset, so that a core reset
+  // withdraws a request at once and the core never performs it after its own
+  // reset ends. Both resets are combined ahead of one synchronizer to keep the
+  // release free of pulses.
   logic link_rst_n_in;
   logic link_rst_n;
 
@@ -64,13 +64,28 @@ module reg_port (
     .rst_n_copy ()
   );
 
-  // synchronize the acknowledge
+  // Decide reg_ack and the state from rst_n sampled through two flops, not
+  // from registers that rst_n clears at once, so that a core reset close to a
+  // port edge leaves the two in step. The view releases at the same edge as
+  // the two reset synchronizers of rst_n, and it sees a reset only if rst_n
+  // stays low over a port edge.
+  logic core_ready;
+
+  sync_cell u_core_sync (
+    .clk   (port_clk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (core_ready)
+  );
+
+  // Synchronize the acknowledge. The core reset clears the level in the core,
+  // and the synchronizer follows it.
   logic ack_level;
   logic ack_seen;
 
   sync_cell u_ack_sync (
     .clk   (port_clk),
-    .rst_n (link_rst_n),
+    .rst_n (port_rst_n),
     .d     (ack_level),
     .q     (ack_seen)
   );
@@ -90,12 +105,12 @@ module reg_port (
   logic        release_request;
   logic [31:0] read_hold;
 
-  // Take a request only once both reset synchronizers have released. They see
-  // the same rst_n edge but may release one port edge apart, and a request
-  // taken while the number is still held would reuse the core's kept number
-  // and be acknowledged without being performed.
-  assign take = (port_state == PORT_IDLE) & reg_req & link_rst_n & number_rst_n;
-  assign acknowledge = (port_state == PORT_WAIT) & request_level & ack_seen;
+  // Take a request only once the view of rst_n and both reset synchronizers
+  // have released. They see the same rst_n edge but may release one port edge
+  // apart, and a request taken while the number is still held would reuse the
+  // core's kept number and be acknowledged without being performed.
+  assign take = (port_state == PORT_IDLE) & reg_req & core_ready & link_rst_n & number_rst_n;
+  assign acknowledge = (port_state == PORT_WAIT) & core_ready & ack_seen;
   assign release_request = (port_state == PORT_ACK) & ~reg_req;
 
   always_ff @(posedge port_clk or negedge port_rst_n) begin
@@ -109,11 +124,11 @@ module reg_port (
           end
         end
         PORT_WAIT: begin
-          // A cleared request level means that the core was reset meanwhile.
-          // Go back to idle, so that a request still held is taken again once
-          // both resets have ended and is acknowledged exactly once.
-          if (!request_level) begin
-            port_state <= ack_seen ? PORT_DRAIN : PORT_IDLE;
+          // The core reset has withdrawn the request level. Go back to idle
+          // once the acknowledge is low, so that a request still held is taken
+          // again after the reset and is acknowledged exactly once.
+          if (!core_ready) begin
+            port_state <= PORT_DRAIN;
           end else if (ack_seen) begin
             port_state <= PORT_ACK;
           end
@@ -145,13 +160,13 @@ module reg_port (
     end
   end
 
+  // Hold reg_ack high in PORT_ACK alone. rst_n alone may start the block, so
+  // reg_ack must follow the state from whatever value it powers up with.
   always_ff @(posedge port_clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
       reg_ack <= 1'b0;
-    end else if (acknowledge) begin
-      reg_ack <= 1'b1;
-    end else if (release_request) begin
-      reg_ack <= 1'b0;
+    end else begin
+      reg_ack <= acknowledge | ((port_state == PORT_ACK) & reg_req);
     end
   end
 
@@ -189,16 +204,16 @@ module reg_port (
     end
   end
 
-  // synchronize the request
-  logic request_rst_n;
+  // Synchronize the request. reg_rst_n does not reach the core. It clears the
+  // request level, whose fall reaches the core through this synchronizer at a
+  // clk edge, so that every register behind it sees an access performed at
+  // that edge or none.
   logic request_seen;
   logic perform;
 
-  assign request_rst_n = core_rst_n & reg_rst_n;
-
   sync_cell u_request_sync (
     .clk   (clk),
-    .rst_n (request_rst_n),
+    .rst_n (core_rst_n),
     .d     (request_level),
     .q     (request_seen)
   );

@@ -147,8 +147,10 @@ reason = "the read data are held in the core until the request falls, and reg_rd
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
+to = ["u_reg_port.u_port_reset.first_stage", "u_reg_port.u_port_reset.second_stage",
+      "u_reg_port.u_link_reset.first_stage", "u_reg_port.u_link_reset.second_stage"]
 modes = ["func"]
-reason = "the register-port reset is asserted asynchronously and released through reset_sync in each domain it clears"
+reason = "the register-port reset clears registers on reg_clk alone and is released through reset_sync there (u_port_reset, and u_link_reset with rst_n); the core sees the request level fall through u_request_sync (specification, Register port and resets, Resets)"
 
 [[crossing]]
 scheme = "reset"
@@ -156,12 +158,19 @@ from = ["rst_n"]
 to = ["u_reg_port.u_link_reset.first_stage", "u_reg_port.u_link_reset.second_stage",
       "u_reg_port.u_number_reset.first_stage", "u_reg_port.u_number_reset.second_stage"]
 modes = ["func"]
-reason = "the core reset also clears the register side's link and its request number, each released through a reset_sync on reg_clk"
+reason = "the core reset also clears the register side's request level and its request number, each released through a reset_sync on reg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_reg_port.u_core_sync.first_stage"]
+modes = ["func"]
+reason = "the register side decides reg_ack and its state from rst_n taken through a two-flop sync_cell on reg_clk, not from the registers that rst_n clears at once (specification, Register port and resets, Resets)"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
 to = ["u_core_reset.first_stage", "u_core_reset.second_stage", "u_core_reset.copy_stage"]
 modes = ["func"]
-reason = "the core's reset_sync has a second last stage (copy_stage) beside second_stage, which gives the register side's view of the core reset, so its first stage feeds two flops; both are two flops from the raw reset"
+reason = "the core's reset_sync keeps a copy of its second stage (copy_stage), which drives fs_rd_ready so that the port is driven by a flop and not through the reset tree, so its first stage feeds two flops; both are two flops from the raw reset"
 
