@@ -1549,18 +1549,3 @@ Changes after the freeze:
   64, and playback read index 64 of those channels, which was never written.
   The copy also covers a restart inside a round that begins at a channel other
   than 16i.
-* The register side decides ``reg_ack`` and its state from a two-flop view of
-  ``rst_n``, its acknowledge synchroniser is cleared by ``reg_rst_n`` alone,
-  ``reg_ack`` is high in the acknowledge state alone, and ``reg_rst_n`` no
-  longer clears the core's request synchroniser (Resets), because of three
-  faults of the register port. After a power-up with ``rst_n`` alone,
-  ``reg_ack`` stayed high with no request in 4 of 32 random start states of
-  the register side (top-level run ``power``). ``reg_rst_n`` cleared the
-  request synchroniser asynchronously, so when it fell inside the capture
-  window of an access edge, the kept number and the register write could
-  disagree, and a held write was lost or performed twice. ``rst_n`` cleared
-  the request level and the acknowledge synchroniser, from which ``reg_ack``
-  and the state take their next values, so a reset inside the window of the
-  acknowledge edge could leave ``reg_ack`` high in idle, or the state in
-  PORT_ACK with ``reg_ack`` low. The register-port unit testbench shows each
-  of these four cases.
