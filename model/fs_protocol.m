@@ -4,12 +4,14 @@ const
   -- 0 is the design. Each other value puts back one rule that the checks
   -- must catch:
   --   1 no drain time after a core reset
-  --   2 crossfade set requests all new parts, then all old parts
+  --   2 no holding buffer: a new part waits in the table for its old part
   --   3 playback may start in the frame that was in progress at the start
   --   4 the old stream of a slip is read even where it is not written
   --   5 an entry is freed when its response arrives
   --   6 a switch to direct mode keeps the input's pending sets
   --   7 a tick moves the frame played on without testing the window
+  --  11 a set that reads nothing is passed on without waiting for the
+  --     samples of earlier sets
   VARIANT: 0;
 
   INPUTS: 1;
@@ -30,6 +32,8 @@ type
   SetIndex: 0..INPUTS*PENDING-1;
   SetCount: 0..INPUTS*PENDING;
   Position: 0..2*CHANNELS-1;
+  HoldSlot: 0..CHANNELS-1;
+  HoldCount: 0..CHANNELS;
   EntryCount: 0..ENTRIES;
   Sequence: 0..2*ENTRIES-1;
 
@@ -78,6 +82,11 @@ type
     gold: boolean;
   end;
 
+  Held: record
+    input: InputId;
+    channel: ChannelId;
+  end;
+
   -- A request's address is checked as it is issued. From there on the
   -- request and its response carry only its issue number, which identifies
   -- it, and the frame store holds at most one request a tag.
@@ -95,6 +104,8 @@ var
   table: array[Tag] of Entry;
   head: Tag;
   used: EntryCount;
+  hold: array[HoldSlot] of Held;
+  held: HoldCount;
   draining: boolean;
   store: array[Tag] of Request;
   delivered: Sequence;
@@ -169,9 +180,23 @@ end;
 
 -- Request order within a set
 
+-- A set requests the new stream's channels, then the old stream's. A part
+-- that reads nothing issues no request, and position counts the requests
+-- issued.
+
+function NewReads(n: SetIndex): boolean;
+begin
+  return sets[n].new.kind = SRC_FRAME;
+end;
+
+function OldReads(n: SetIndex): boolean;
+begin
+  return sets[n].old.kind = SRC_FRAME;
+end;
+
 function PairSet(n: SetIndex): boolean;
 begin
-  return sets[n].old.kind != SRC_NONE;
+  return NewReads(n) & OldReads(n);
 end;
 
 function LastPosition(n: SetIndex): Position;
@@ -182,26 +207,17 @@ begin
   return CHANNELS - 1;
 end;
 
-function PositionChannel(n: SetIndex; p: Position): ChannelId;
+function PositionChannel(p: Position): ChannelId;
 begin
-  if !PairSet(n) then
-    return p;
-  end;
-  if VARIANT = 2 then
-    return p % CHANNELS;
-  end;
-  return p / 2;
+  return p % CHANNELS;
 end;
 
 function PositionStream(n: SetIndex; p: Position): Stream;
 begin
-  if !PairSet(n) then
+  if NewReads(n) & p < CHANNELS then
     return NEW_PART;
   end;
-  if VARIANT = 2 then
-    if p < CHANNELS then return NEW_PART; else return OLD_PART; end;
-  end;
-  if p % 2 = 0 then return NEW_PART; else return OLD_PART; end;
+  return OLD_PART;
 end;
 
 function PositionSource(n: SetIndex; p: Position): Source;
@@ -210,13 +226,6 @@ begin
     return sets[n].new;
   end;
   return sets[n].old;
-end;
-
-function PositionKind(n: SetIndex; p: Position): SourceKind;
-var source: Source;
-begin
-  source := PositionSource(n, p);
-  return source.kind;
 end;
 
 function Tail(): Tag;
@@ -319,6 +328,8 @@ begin
   end;
   head := 0;
   used := 0;
+  undefine hold;
+  held := 0;
   delivered := 0;
   for t: Tag do
     if store[t].valid then
@@ -554,17 +565,17 @@ end;
 
 -- Request side
 
-procedure Allocate(n: SetIndex; arrived: boolean);
+procedure Allocate(n: SetIndex);
 var t: Tag;
 begin
   t := Tail();
   assert !table[t].busy "entry allocated while it holds an undelivered sample";
   table[t].busy := true;
-  table[t].arrived := arrived;
+  table[t].arrived := false;
   table[t].input := sets[n].input;
-  table[t].channel := PositionChannel(n, position);
+  table[t].channel := PositionChannel(position);
   table[t].stream := PositionStream(n, position);
-  table[t].pair := PairSet(n) & table[t].stream = NEW_PART;
+  table[t].pair := PairSet(n);
   table[t].source := PositionSource(n, position);
   table[t].discard := sets[n].discard;
   table[t].gsequence := (delivered + used) % (2*ENTRIES);
@@ -587,7 +598,7 @@ end;
 
 rule "issue request"
   set_count > 0 & !draining & used < ENTRIES
-  & PositionKind(0, position) = SRC_FRAME
+  & (NewReads(0) | OldReads(0))
 ==>
 var source: Source;
 begin
@@ -602,16 +613,7 @@ begin
   store[Tail()].valid := true;
   store[Tail()].stale := false;
   store[Tail()].gsequence := (delivered + used) % (2*ENTRIES);
-  Allocate(0, false);
-  NextPosition();
-end;
-
-rule "issue local entry"
-  set_count > 0 & !draining & used < ENTRIES
-  & PositionKind(0, position) != SRC_FRAME
-==>
-begin
-  Allocate(0, true);
+  Allocate(0);
   NextPosition();
 end;
 
@@ -654,12 +656,9 @@ end;
 
 -- Delivery to the crossfader
 
-procedure Deliver(t: Tag);
+procedure Retire(t: Tag);
 begin
   assert table[t].gsequence = delivered "delivery out of request order";
-  if !table[t].discard then
-    assert !table[t].gold "sample of an earlier playback period played";
-  end;
   undefine table[t];
   table[t].busy := false;
   delivered := (delivered + 1) % (2*ENTRIES);
@@ -669,32 +668,74 @@ begin
   end;
 end;
 
-rule "deliver sample"
-  table[head].busy & table[head].arrived & !table[head].pair
-==>
+procedure Output(t: Tag);
 begin
-  Deliver(head);
-end;
-
-function Partner(): Tag;
-begin
-  if VARIANT = 2 then
-    return (head + CHANNELS) % ENTRIES;
+  if !table[t].discard then
+    assert !table[t].gold "sample of an earlier playback period played";
   end;
-  return (head + 1) % ENTRIES;
 end;
 
-rule "deliver crossfade pair"
-  table[head].busy & table[head].arrived & table[head].pair
-  & Partner() != head & table[Partner()].busy & table[Partner()].arrived
+-- Without the holding buffer a new part could leave the table only with its
+-- old part, which is requested a stream's length later in the ring.
+function PartnerArrived(): boolean;
+var t: Tag;
+begin
+  t := (head + CHANNELS) % ENTRIES;
+  return t != head & table[t].busy & table[t].arrived;
+end;
+
+rule "move new part to the holding buffer"
+  table[head].busy & table[head].arrived
+  & table[head].pair & table[head].stream = NEW_PART
+  & (VARIANT != 2 | PartnerArrived())
 ==>
 begin
-  assert table[Partner()].stream = OLD_PART
-         & table[Partner()].channel = table[head].channel
-         & table[Partner()].input = table[head].input
-    "crossfade pair does not match";
-  Deliver(head);
-  Deliver(head);
+  assert held < CHANNELS "holding buffer overflow";
+  hold[held].input := table[head].input;
+  hold[held].channel := table[head].channel;
+  held := held + 1;
+  Retire(head);
+end;
+
+rule "deliver sample"
+  table[head].busy & table[head].arrived
+  & !(table[head].pair & table[head].stream = NEW_PART)
+==>
+begin
+  if table[head].pair then
+    assert held > 0 "old part passed on without a held new part";
+    assert hold[0].channel = table[head].channel
+           & hold[0].input = table[head].input
+      "crossfade pair does not match";
+    for s: HoldSlot do
+      if s + 1 < held then
+        hold[s] := hold[s + 1];
+      end;
+    end;
+    held := held - 1;
+    undefine hold[held];
+  end;
+  Output(head);
+  Retire(head);
+end;
+
+-- A set that reads nothing waits at the head of the queue until every
+-- earlier set has passed its samples on.
+rule "pass set that reads nothing"
+  set_count > 0 & !NewReads(0) & !OldReads(0)
+  & (VARIANT = 11 | used = 0)
+==>
+var i: InputId;
+begin
+  assert held = 0 & !exists t: Tag do table[t].busy end
+    "set passed on ahead of an earlier set's samples";
+  if !sets[0].discard then
+    assert !sets[0].gold "sample of an earlier playback period played";
+  end;
+  i := sets[0].input;
+  play[i].pending := play[i].pending - 1;
+  PopSet();
+  position := 0;
 end;
 
 
@@ -765,14 +806,23 @@ invariant "pending sets match the queue"
   end;
 
 liveness "reads drain"
-  resets < RESETS | (set_count = 0 & used = 0);
+  resets < RESETS | (set_count = 0 & used = 0 & held = 0);
 
 liveness "every input plays"
   forall i: InputId do play[i].mode = PLAYING end;
 
-cover "crossfade pair ready"
-  table[head].busy & table[head].pair & table[head].arrived
-  & table[(head + 1) % ENTRIES].busy & table[(head + 1) % ENTRIES].arrived;
+-- The two covers below are left out in variant 2, which has no holding
+-- buffer, so that its run goes on to the drain property.
+cover "old part ready with its held new part"
+  VARIANT = 2
+  | (table[head].busy & table[head].arrived & table[head].pair
+     & table[head].stream = OLD_PART & held > 0);
+
+cover "holding buffer full"
+  VARIANT = 2 | held = CHANNELS;
+
+cover "set that reads nothing waits for earlier sets"
+  set_count > 0 & !NewReads(0) & !OldReads(0) & used > 0;
 
 cover "old stream held"
   exists i: InputId do play[i].old.kind = SRC_HOLD end;
