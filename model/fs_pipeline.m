@@ -4,10 +4,13 @@ const
   -- 0 is the design. Each other value puts back one rule that the checks
   -- must catch:
   --   1 no drain time after a core reset
+  --   2 no holding buffer: a new part waits in the table for its old part
   --   5 an entry is freed when its response arrives
   --   8 a count of pending sets, addressed from the live playback registers
   --   9 a tick in the cycle of an event advances the new frame's index
   --  10 every advance restarts the named frame at index 0
+  --  12 the holding decision is taken from the set at the head of the
+  --     queue, not from the set whose entries are passed on
   VARIANT: 0;
 
   CHANNELS: 2;
@@ -26,6 +29,10 @@ type
   SetIndex: 0..PENDING-1;
   SetCount: 0..PENDING;
   Position: 0..2*CHANNELS-1;
+  HoldSlot: 0..CHANNELS-1;
+  HoldCount: 0..CHANNELS;
+  FlightSlot: 0..1;
+  FlightCount: 0..2;
   EntryCount: 0..ENTRIES;
   Sequence: 0..2*ENTRIES-1;
 
@@ -54,10 +61,13 @@ type
 
   -- The address of a request is checked against the reference as the
   -- request is loaded. From there on a request and its response carry only
-  -- its issue number, which identifies it.
+  -- its issue number, which identifies it. The channel, part and pairing
+  -- of an entry are kept for the checks only, because the block derives
+  -- them from the set in flight and its count of entries passed on.
   Entry: record
     busy: boolean;
     arrived: boolean;
+    channel: ChannelId;
     stream: Stream;
     pair: boolean;
     gsequence: Sequence;
@@ -85,10 +95,16 @@ var
   rq_tag: Tag;
   rq_sequence: Sequence;
 
-  -- response table and the register towards the crossfader
+  -- response table, sets in flight, holding buffer and the register
+  -- towards the crossfader
   table: array[Tag] of Entry;
   head: Tag;
   used: EntryCount;
+  flight: array[FlightSlot] of boolean;
+  flight_count: FlightCount;
+  retire_number: Position;
+  hold: array[HoldSlot] of ChannelId;
+  held: HoldCount;
   play_valid: boolean;
   draining: boolean;
 
@@ -108,19 +124,17 @@ var
   resets: 0..RESETS;
 
 
--- Request order within a set
+-- Request order within a set: the new stream's channels, then in a
+-- crossfade the old stream's
 
-function PositionChannel(fade: boolean; p: Position): ChannelId;
+function PositionChannel(p: Position): ChannelId;
 begin
-  if fade then
-    return p / 2;
-  end;
-  return p;
+  return p % CHANNELS;
 end;
 
 function PositionStream(fade: boolean; p: Position): Stream;
 begin
-  if fade & p % 2 = 1 then
+  if fade & p >= CHANNELS then
     return OLD_PART;
   end;
   return NEW_PART;
@@ -145,7 +159,7 @@ end;
 function HeadAddress(p: Position): Address;
 var a: Address;
 begin
-  a.channel := PositionChannel(HeadFade(), p);
+  a.channel := PositionChannel(p);
   if VARIANT = 8 then
     -- a count of pending sets, addressed from the live playback registers
     a.index := index;
@@ -169,7 +183,7 @@ end;
 function Expected(p: Position): Address;
 var a: Address;
 begin
-  a.channel := PositionChannel(gsets[0].fade, p);
+  a.channel := PositionChannel(p);
   if PositionStream(gsets[0].fade, p) = OLD_PART then
     a.frame := gsets[0].old;
     a.index := 0;
@@ -180,15 +194,46 @@ begin
   return a;
 end;
 
-function HeadReady(): boolean;
+
+-- Passing on in request order
+
+function HeadArrived(): boolean;
 begin
-  if !table[head].busy | !table[head].arrived then
-    return false;
+  return table[head].busy & table[head].arrived;
+end;
+
+-- The new part of a set that reads both streams moves into the holding
+-- buffer, which frees its entry for the old part.
+function Holding(): boolean;
+begin
+  if VARIANT = 12 then
+    return set_count > 0 & sets[0].fade & retire_number < CHANNELS;
   end;
-  if !table[head].pair then
-    return true;
+  return flight_count > 0 & flight[0] & retire_number < CHANNELS;
+end;
+
+-- Without the holding buffer a new part could leave the table only with its
+-- old part, which is requested a stream's length later in the ring.
+function PartnerArrived(): boolean;
+var t: Tag;
+begin
+  t := (head + CHANNELS) % ENTRIES;
+  return t != head & table[t].busy & table[t].arrived;
+end;
+
+function LastRetire(): boolean;
+begin
+  return retire_number % CHANNELS = CHANNELS - 1
+         & (retire_number >= CHANNELS | !flight[0]);
+end;
+
+procedure PopFlight();
+begin
+  if flight_count = 2 then
+    flight[0] := flight[1];
   end;
-  return table[(head + 1) % ENTRIES].busy & table[(head + 1) % ENTRIES].arrived;
+  flight_count := flight_count - 1;
+  undefine flight[flight_count];
 end;
 
 
@@ -268,6 +313,11 @@ begin
   end;
   head := 0;
   used := 0;
+  undefine flight;
+  flight_count := 0;
+  retire_number := 0;
+  undefine hold;
+  held := 0;
   play_valid := false;
   gmode := WAITING;
   gframe := 0;
@@ -327,11 +377,11 @@ ruleset tick: boolean; event: EventChoice; rq_ready: boolean;
   ==>
   var
     rq_fire: boolean;
+    holds: boolean;
     deliver: boolean;
     load: boolean;
     push: boolean;
     popped: boolean;
-    pair: boolean;
     slip: boolean;
     jump: boolean;
     d: Offset;
@@ -350,7 +400,8 @@ ruleset tick: boolean; event: EventChoice; rq_ready: boolean;
   begin
     -- decisions from registered values
     rq_fire := rq_valid & rq_ready;
-    deliver := (!play_valid | play_ready) & HeadReady();
+    holds := HeadArrived() & Holding() & (VARIANT != 2 | PartnerArrived());
+    deliver := HeadArrived() & !Holding() & (!play_valid | play_ready);
     load := (!rq_valid | rq_fire) & set_count > 0 & !draining & used < ENTRIES;
     was_used := used;
     was_head := head;
@@ -400,25 +451,52 @@ ruleset tick: boolean; event: EventChoice; rq_ready: boolean;
       store[t].valid := false;
     end;
 
-    -- delivery to the crossfader, a single entry or a crossfade pair
+    -- head entry into the holding buffer, or passed to the crossfader
     if play_valid & play_ready then
       play_valid := false;
     end;
+    if holds then
+      if !table[head].pair | table[head].stream != NEW_PART then
+        error "sample moved into the holding buffer is not a crossfade's new part";
+      end;
+      assert held < CHANNELS "holding buffer overflow";
+      hold[held] := table[head].channel;
+      held := held + 1;
+    end;
     if deliver then
-      pair := table[head].pair;
-      for n: 0..1 do
-        if n = 0 | pair then
-          assert table[head].gsequence = delivered "delivery out of request order";
-          undefine table[head];
-          table[head].busy := false;
-          head := (head + 1) % ENTRIES;
-          delivered := (delivered + 1) % (2*ENTRIES);
-          if VARIANT != 5 then
-            used := used - 1;
+      if table[head].pair & table[head].stream = NEW_PART then
+        error "crossfade's new part passed on without its old part";
+      end;
+      if table[head].pair then
+        assert held > 0 "old part passed on without a held new part";
+        assert hold[0] = table[head].channel "crossfade pair does not match";
+        for s: HoldSlot do
+          if s + 1 < held then
+            hold[s] := hold[s + 1];
           end;
         end;
+        held := held - 1;
+        undefine hold[held];
       end;
       play_valid := true;
+    end;
+    if holds | deliver then
+      assert table[head].gsequence = delivered "delivery out of request order";
+      assert table[head].channel = retire_number % CHANNELS
+        "sample passed on with another channel's number";
+      undefine table[head];
+      table[head].busy := false;
+      head := (head + 1) % ENTRIES;
+      delivered := (delivered + 1) % (2*ENTRIES);
+      if VARIANT != 5 then
+        used := used - 1;
+      end;
+      if LastRetire() then
+        retire_number := 0;
+        PopFlight();
+      else
+        retire_number := retire_number + 1;
+      end;
     end;
 
     -- next request, with its entry allocated as it is loaded
@@ -431,13 +509,19 @@ ruleset tick: boolean; event: EventChoice; rq_ready: boolean;
       request := HeadAddress(position);
       assert request = Expected(position)
         "request address differs from the set given at its tick";
+      if position = 0 then
+        assert flight_count < 2 "third set in flight";
+        flight[flight_count] := HeadFade();
+        flight_count := flight_count + 1;
+      end;
       rq_valid := true;
       rq_tag := t;
       rq_sequence := issued;
       table[t].busy := true;
       table[t].arrived := false;
+      table[t].channel := PositionChannel(position);
       table[t].stream := PositionStream(HeadFade(), position);
-      table[t].pair := HeadFade() & table[t].stream = NEW_PART;
+      table[t].pair := HeadFade();
       table[t].gsequence := issued;
       issued := (issued + 1) % (2*ENTRIES);
       used := used + 1;
@@ -603,11 +687,20 @@ invariant "pending sets match the reference"
   VARIANT = 8 | set_count = gset_count;
 
 liveness "reads drain"
-  resets < RESETS | (set_count = 0 & used = 0 & !rq_valid);
+  resets < RESETS | (set_count = 0 & used = 0 & !rq_valid & held = 0);
 
-cover "crossfade pair waits for its partner"
-  table[head].busy & table[head].pair & table[head].arrived
-  & table[(head + 1) % ENTRIES].busy & !table[(head + 1) % ENTRIES].arrived;
+-- The two covers below are left out in variant 2, which has no holding
+-- buffer, so that its run goes on to the drain property.
+cover "old part waits with its new part held"
+  VARIANT = 2
+  | (held > 0 & table[head].busy & table[head].stream = OLD_PART
+     & !table[head].arrived);
+
+cover "holding buffer full"
+  VARIANT = 2 | held = CHANNELS;
+
+cover "two sets in flight"
+  flight_count = 2;
 
 cover "read sets full"
   set_count = PENDING & used = ENTRIES;

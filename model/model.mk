@@ -5,7 +5,7 @@ MODEL_BUILD ?= build/model_check
 
 # variants that each model must catch
 MODEL_PROTOCOL_VARIANTS := 1 2 3 4 5 6 7 11
-MODEL_PIPELINE_VARIANTS := 1 5 8 9 10
+MODEL_PIPELINE_VARIANTS := 1 2 5 8 9 10 12
 
 .PHONY: model model-broken model-tools
 
