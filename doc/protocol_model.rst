@@ -12,13 +12,20 @@ RTL is written:
   event, taken atomically, and a message that a state does not expect is an
   error.
 * ``model/fs_pipeline.m`` models the read pipeline of ``slip_ctrl`` cycle by
-  cycle, with its set queue, request register, response table and output
-  register, and with no stall or bypass beyond the rules of the
-  specification.
+  cycle, with its set queue, request register, response table, sets in
+  flight, holding buffer and output register, and with no stall or bypass
+  beyond the rules of the specification.
 
-Both run at the smallest size at which requests collide: two table entries
-(tags), two channels, and frame tags modulo 4 (message model) or 3 (pipeline
-model).
+Both run at the smallest size at which requests collide. The block's 16
+channels, 16 table entries and 16-entry holding buffer are scaled together
+to 2, and frame tags are taken modulo 4 (message model) or 3 (pipeline
+model). The scaling keeps the relations that the request order depends on.
+The holding buffer holds one stream's part of a set, and so does the table,
+so a crossfade set (4 requests against 2 entries, as 32 against 16 in the
+block) never fits in the table: its old parts get entries only as its new
+parts move into the holding buffer. Two entries are also the fewest at which
+two requests are outstanding together, a response overtakes an earlier one
+and the ring reuses a tag.
 
 
 Running the models
@@ -72,14 +79,20 @@ Contents
      - One pending set, captured at the genlocked tick with its frame and
        crossfade state. A tick that finds the set queue full is an overrun.
    * - request side
-     - Requests in set order, one entry a request. In a crossfade each
-       channel's new part is followed by its old part. A part that reads
-       nothing (silence or the held sample) takes an entry that is marked
-       arrived at once, so that it reaches the crossfader in order.
+     - Requests in set order, one entry a request. A set requests the new
+       stream's channels and then, in a crossfade, the old stream's. A part
+       that reads nothing (silence or the held sample) issues no request and
+       takes no entry. A set that reads nothing waits at the head of the
+       queue until the table is empty, then passes its samples on.
    * - response table
-     - A ring of two entries. The tag is the entry at the tail. An entry is
-       freed when its sample, or the pair of its channel, is passed to the
-       crossfader.
+     - A ring of two entries. The tag is the entry at the tail. Entries leave
+       the table from the head in request order, and an entry is freed when
+       its sample is passed to the crossfader or moved into the holding
+       buffer.
+   * - holding buffer
+     - Two samples. In a set that reads both streams, each new part moves
+       into it when it reaches the head of the table, and each old part is
+       passed on with the oldest held sample.
    * - frame store
      - Holds every outstanding request and answers each once, in any order.
        A core reset leaves it as it is, and its requests from before the
@@ -119,6 +132,8 @@ Size
    * - channels
      - 2
    * - response table entries (tags)
+     - 2
+   * - holding buffer entries
      - 2
    * - frame tags
      - modulo 4
@@ -170,13 +185,27 @@ which the frame store holds its response because ``fs_rd_ready`` is low.
    * - request register
      - ``fs_rq_valid``, tag and address. It loads when empty or transferring,
        while a set is pending, the drain time is over and the registered
-       count of busy entries is below 2. The entry is taken at the load.
+       count of busy entries is below 2. The entry is taken at the load. A
+       crossfade set loads the new stream's channels, then the old stream's.
    * - response table
      - A ring of two entries with head and count. A response marks its entry
-       arrived at the edge ending its cycle.
+       arrived at the edge ending its cycle. An arrived head entry leaves the
+       table in the next cycle, into the holding buffer or the output
+       register, and is freed at that edge.
+   * - sets in flight
+     - Two slots, each with the crossfade flag of a set that has entries in
+       the table, and the count of the oldest set's entries passed on. A set
+       enters as its first request loads and leaves with its last entry.
+       While the oldest set is a crossfade whose new parts have not all left
+       the table, the head entry moves into the holding buffer. The entries
+       keep their channel and part only for the checks.
+   * - holding buffer
+     - Two samples. A new part moves in whether or not the crossfader is
+       ready.
    * - output register
-     - Towards the crossfader. It loads the head entry, or the crossfade pair
-       at the head, when both have arrived, and frees them at that edge.
+     - Towards the crossfader. It loads an arrived head entry that does not
+       move into the holding buffer, with the oldest held sample if the
+       entry is an old part, when it is empty or its sample is taken.
    * - reference
      - The read sets that the specification gives, kept from the same ticks
        and events. Every request address is compared with it.
@@ -207,6 +236,10 @@ Size
    * - channels
      - 2
    * - response table entries (tags)
+     - 2
+   * - holding buffer entries
+     - 2
+   * - sets in flight
      - 2
    * - frame tags
      - modulo 3, held as offsets from the frame last named
@@ -241,29 +274,38 @@ Properties
        of the set given at its tick (pipeline model). A response whose tag
        has no outstanding request after the drain time is an error.
    * - order
-     - Entries reach the crossfader in request order, a crossfade pair holds
-       the new and old part of one channel, and no sample of an earlier
-       playback period is output. Events act in their order because each is
-       taken whole (message model) or compared with the reference (pipeline
-       model).
+     - Entries leave the table in request order. The holding buffer never
+       overflows, and each old part of a set that reads both streams is
+       passed on with a held new part of its own channel. A set that reads
+       nothing is passed on only when no earlier sample is in the table or
+       the holding buffer. The pipeline model also checks the decisions that
+       the block takes from its sets in flight: only a crossfade's new part
+       moves into the holding buffer, no new part is passed on without its
+       old part, and the channel number is the entry's own. No sample of an
+       earlier playback period is output. Events act in their order because
+       each is taken whole (message model) or compared with the reference
+       (pipeline model).
    * - deadlock freedom
-     - From every state, a state with no pending set and no busy entry can
-       be reached. The check counts only states after the last allowed reset,
-       because a reset would always empty the table. Every state reachable
-       without a reset is also reached after both resets, taken at the start.
-       The message model also checks that every input can always reach
-       playback again.
+     - From every state, a state with no pending set, no busy entry and no
+       held sample can be reached. The check counts only states after the
+       last allowed reset, because a reset would always empty the table.
+       Every state reachable without a reset is also reached after both
+       resets, taken at the start. The message model also checks that every
+       input can always reach playback again.
    * - cover
-     - Each model must reach its interesting states (a crossfade pair ready,
-       a held old stream, a fade to silence, a discarded entry, a stale
-       response in the drain time, a full table and a full set queue), so
-       that no check passes by never being tried.
+     - Each model must reach its interesting states (an old part with its
+       new part held, a full holding buffer, a set that reads nothing
+       waiting for earlier sets, two sets in flight, a held old stream, a
+       fade to silence, a discarded entry, a stale response in the drain
+       time, a full table and a full set queue), so that no check passes by
+       never being tried.
 
 
 Results
 -------
 
-Runs of ``make model`` with rumur 2025.02.02 and 4 threads:
+Run of ``make model`` at commit ``c0a34bd`` with rumur 2025.02.02 and 4
+threads, on a machine shared with other work:
 
 .. list-table::
    :header-rows: 1
@@ -275,19 +317,22 @@ Runs of ``make model`` with rumur 2025.02.02 and 4 threads:
      - time
      - result
    * - message
-     - 549,810
-     - 16,024,648
-     - 18 s
-     - no error, all 8 covers reached
+     - 626,806
+     - 18,384,038
+     - 22 s
+     - no error, all 10 covers reached
    * - pipeline
-     - 714,087
-     - 24,362,328
-     - 84 s
-     - no error, all 5 covers reached
+     - 1,072,863
+     - 36,338,052
+     - 127 s
+     - no error, all 7 covers reached
 
-The times exclude about 10 s of compilation per model. With frame offsets
-modulo 4, the pipeline model reached about 2 million states and did not
-finish its deadlock property within five minutes. Modulo 3 still tells the
+The times exclude about 8 s of generation and compilation per model, and the
+whole run took 2 min 46 s. The pipeline model spends about 64 s exploring
+its states and the rest on its deadlock property. With frame offsets
+modulo 4 (the same commit with ``FRAMES`` set to 4), the pipeline model
+explored about 3.1 million states in 210 s and had not finished its
+deadlock property when the five minutes ran out. Modulo 3 still tells the
 frame played, the frame named, the old stream and a drop apart, because
 each lies within a frame of the frame named.
 
@@ -316,6 +361,13 @@ What the models leave out
   synchronizer's delay appear only as the order of events they allow.
 * The counters (DISCARDED, SLIPS, OVERRUNS). The models only show when they
   count.
+* The exact cycles of the crossfader's valid and of ``fs_rq_valid``. The
+  block drives both from its registered table, pointers and head set, and
+  frees an entry only in the cycle in which the crossfader takes its sample.
+  The pipeline model registers both, so it frees an entry as its sample
+  enters the output register and requests a freed entry a cycle later than
+  the block. The order of requests, entries and samples is the same in
+  both.
 
 
 Decisions the models forced
@@ -342,9 +394,9 @@ model showed to fail. The models check the decision given here.
    beyond the table. In a crossfade set each channel's new part must be
    followed by its old part, and a pair is passed on when both have arrived.
 #. **Response table as a ring.** The tag is the request count modulo 16. An
-   entry is freed when its sample, or its channel's pair, is passed to the
-   crossfader, never when its response arrives. ``fs_rd_ready`` is high in
-   every cycle out of reset.
+   entry is freed when its sample is passed to the crossfader or moved into
+   the holding buffer, never when its response arrives. ``fs_rd_ready`` is
+   high in every cycle out of reset.
 #. **Playback start.** "Written since the switch" must exclude the frame in
    progress at the switch, because its first samples were never written,
    and it must exclude the frame still being written. A frame counts when the
@@ -393,8 +445,11 @@ Broken rules
 ------------
 
 Each line is one run of ``make model-broken``. The trace summary is the path
-that the verifier reported in the run recorded here. Because the search uses
-several threads, a rerun can report another path to the same error.
+that the verifier reported in the run recorded here (at commit ``c0a34bd``,
+4 min 47 s in all). Because the search uses several threads, a rerun can
+report another path to the same error. The two variants without the holding
+buffer take longest, 19 s and 142 s, because a deadlock is reported only
+after the whole state space has been explored.
 
 .. list-table::
    :header-rows: 1
@@ -407,16 +462,17 @@ several threads, a rerun can report another path to the same error.
    * - message 1
      - no drain time after a core reset
      - frame store holds two requests with one tag
-     - Playback starts and the first request gets tag 0. The core is reset,
-       playback starts again after two frames, and the first new request
-       gets tag 0 while the old one is still outstanding.
+     - Playback starts with a fade-in and a change to direct mode fades out.
+       The fade-out's first request gets tag 0. The core is reset, playback
+       starts again, and the first new request gets tag 0 while the old one
+       is still outstanding.
    * - message 2
-     - crossfade requests all new parts, then all old parts
+     - no holding buffer, so a new part waits in the table for its old part
      - liveness property "reads drain" violated
-     - Playback starts with a fade-in, whose sets are crossfades from
-       silence. The new parts of channels 0 and 1 take both entries, the
-       silent old part of channel 0 gets no entry, and the pair of channel 0
-       can never be passed on.
+     - After both resets, playback reaches a crossfade set that reads both
+       streams, and its new part of channel 0 takes the entry freed by the
+       sample before it. The new parts of channels 0 and 1 then fill both
+       entries and wait for their old parts, which can never get an entry.
    * - message 3
      - playback may start in the frame in progress at the start
      - request for a frame not written since the playback start
@@ -426,42 +482,58 @@ several threads, a rerun can report another path to the same error.
    * - message 4
      - the old stream is read even where it is not written
      - request for a frame not written since the playback start
-     - Playback starts on the newest complete frame with a fade-in. A second
-       event for the same frame, during the fade-in, starts a crossfade whose
-       old stream is the frame still being written, and its request is
-       issued.
+     - Playback starts on the newest complete frame with a fade-in. An event
+       for a frame outside the window, during the fade-in, starts a
+       crossfade to silence whose old stream is the frame still being
+       written, and its request is issued.
    * - message 5
      - an entry is freed when its response arrives (broken on purpose)
      - entry allocated while it holds an undelivered sample
-     - A change to direct mode fades out. Channel 0's silent part takes
-       entry 0 and its old part entry 1. The response for entry 1 lowers the
-       count, and channel 1's silent part is then given entry 1, whose sample
-       has not been passed on.
+     - A change to direct mode fades out, and its set reads only the old
+       stream. Channel 0's request takes entry 0, its response lowers the
+       count, and channel 1's request is given entry 0, whose sample has
+       not been passed on.
    * - message 6
      - a switch to direct mode keeps the input's pending sets
-     - sample of an earlier playback period played
-     - Playback starts with a fade-in, and an event for a frame not yet
-       complete starts a crossfade to silence. Its set is queued, the fade
-       ends in waiting, and a change to direct mode ends the period at once.
-       The queued set is kept, issued and its samples are played.
+     - request for a frame not written since the playback start
+     - Playback starts with a fade-in and a change to direct mode fades out.
+       A tick queues a set that reads the old stream, the fade ends the
+       period and the set is kept. After a switch back to stored mode the
+       set's request is issued for a frame of the earlier period.
    * - message 7
      - a tick moves the frame played on without testing the window
      - request for a frame not written since the playback start
-     - Playback starts on the newest complete frame with a fade-in. A tick
-       that ends that frame moves playback on to the frame still being
-       written, and its request is issued.
+     - Playback starts on the newest complete frame with a fade-in, and two
+       more events lead back to it. A tick that ends that frame moves
+       playback on to the frame still being written, and the next tick's
+       request for it is issued.
+   * - message 11
+     - a set that reads nothing is passed on without waiting for earlier
+       sets
+     - set passed on ahead of an earlier set's samples
+     - A crossfade with the old stream held issues the new parts of
+       channels 0 and 1. An event for a frame outside the window starts a
+       crossfade to silence, and the next tick's set, which reads nothing,
+       is passed on while both entries still wait for their responses.
    * - pipeline 1
      - no drain time after a core reset
      - response to a request made before the reset taken
      - A request with tag 0 is transferred and the core is reset. Playback
        restarts, the next request takes tag 0, and the frame store's answer
        to the old request arrives and is taken.
+   * - pipeline 2
+     - no holding buffer, so a new part waits in the table for its old part
+     - liveness property "reads drain" violated
+     - After both resets, a drop starts a crossfade and the next tick queues
+       its set. The new parts of channels 0 and 1 take both entries and wait
+       for their old parts, which can never be loaded.
    * - pipeline 5
      - an entry is freed when its response arrives (broken on purpose)
      - entry allocated while it holds an undelivered sample
-     - A crossfade set loads channel 0's new part (tag 0) and old part
-       (tag 1). The response for tag 0 lowers the count, and the next load
-       takes tag 1, which still waits for its response.
+     - A plain set loads channel 0 (tag 0) and channel 1 (tag 1). The
+       response for tag 0 lowers the count, and in the cycle in which tag
+       1's request transfers, the next load takes tag 1, which still waits
+       for its response.
    * - pipeline 8
      - a count of pending sets, addressed from the live registers
      - request address differs from the set given at its tick
@@ -471,9 +543,9 @@ several threads, a rerun can report another path to the same error.
    * - pipeline 9
      - a tick in the cycle of an event advances the new frame's index
      - request address differs from the set given at its tick
-     - Playback starts, and a repeat comes in the cycle of a tick. The next
-       tick's set reads the repeated frame at index 1, where the reference
-       reads index 0.
+     - Playback starts, a drop starts a crossfade, and a second drop comes
+       in the cycle of a tick. A later set reads the dropped-to frame at
+       index 1, where the reference reads index 0.
    * - pipeline 10
      - every advance restarts the named frame at index 0
      - request address differs from the set given at its tick
@@ -481,6 +553,14 @@ several threads, a rerun can report another path to the same error.
        on in the first frame. The block restarts at the second frame, and
        the first tick's set reads it where the reference reads the first
        frame.
+   * - pipeline 12
+     - the holding decision is taken from the set at the head of the queue,
+       not from the set whose entries are passed on
+     - sample moved into the holding buffer is not a crossfade's new part
+     - A plain set loads both its requests, a repeat starts a crossfade, and
+       the next tick queues its set at the head of the queue. The plain
+       set's channel 0 response then reaches the head of the table and is
+       moved into the holding buffer.
 
 While the pipeline model was written, one more counterexample came from the
 model itself. It computed the next tag from the head pointer after that
@@ -501,9 +581,10 @@ Cases for the testbench
    playback then matches the model.
 #. **Crossfade with a full table.** Give a drop while the bench's frame
    store answers slowly and in reverse order, so that the table fills during
-   the crossfade sets. Check that each channel's new and old requests are
-   adjacent on ``fs_rq_``, that requests keep flowing, and that the output
-   matches the model.
+   the crossfade sets. Check that each set's 16 new requests come before its
+   16 old requests on ``fs_rq_``, that the old requests keep flowing as the
+   new responses move into the holding buffer, and that the output matches
+   the model.
 #. **Start in a partial frame.** Switch an input from direct to stored mode
    in the middle of a frame, and let the frame synchronizer name that frame
    as soon as it ends. Check that playback does not start with it but with
@@ -545,6 +626,14 @@ Cases for the testbench
    Check that playback moves on at the end of each frame, that no index
    beyond a frame's length is read, and that advances play on, in the frame
    named and in the frame before it.
+#. **Set that reads nothing behind outstanding reads.** While the table
+   still holds a set's entries, start a crossfade to silence whose old
+   stream is held. Check that its 16 samples follow every sample of the set
+   before it.
+#. **Plain set ahead of a crossfade set.** Queue a plain set and then a
+   crossfade set, and answer the plain set's requests slowly. Check that the
+   plain set's samples are passed on directly and that each old sample of
+   the crossfade is paired with its own channel's new sample.
 #. **Two advances in one output frame.** Give a second advance a cycle after
    the first while the frame before is still played. Check that playback
    jumps to the second frame at index 0.
