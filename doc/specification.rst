@@ -1024,7 +1024,7 @@ that edge. A request that waits on the port (``fs_rq_valid`` high and
 ``fs_rq_ready`` low at the edge before) is sent whatever its channel's mark.
 
 A request carries ``fs_rq_addr = {input, frame, index, channel}`` and a 4-bit
-``fs_rq_tag``, the request count modulo 16, which names its entry in a
+``fs_rq_tag``, the request count modulo 16 (silent requests included), which names its entry in a
 16-entry response table used as a ring. The frame store answers each request
 exactly once, in any order, with ``fs_rd_data`` equal to the word stored at
 that address and ``fs_rd_tag`` equal to the request's tag. A read transferred
