@@ -356,9 +356,15 @@ module afs_model (
   } port_state_t;
 
   port_state_t port_state;
-  logic        both_rst_n;
   logic [1:0]  port_reset_stages;
-  logic        port_ready;
+  logic        port_rst_n;
+  logic        both_rst_n;
+  logic [1:0]  link_reset_stages;
+  logic        link_rst_n;
+  logic [1:0]  number_reset_stages;
+  logic        number_rst_n;
+  logic [1:0]  core_view_stages;
+  logic        core_view;
   logic [1:0]  ack_stages;
   logic        ack_seen;
   logic        request_level;
@@ -366,33 +372,58 @@ module afs_model (
   logic [11:0] held_addr;
   logic [31:0] held_wdata;
   logic [1:0]  request_stages;
-  logic        request_clear_n;
   logic        ack_level;
   logic [31:0] read_hold;
   logic        port_take;
   logic        port_answer;
-  logic [1:0]  number_reset_stages;
   logic        request_number;
   logic        request_fresh;
   logic        performed_number;
   logic [1:0]  performed_stages;
   logic        request_new;
 
-  // both resets, released together on reg_clk
-  assign both_rst_n = reg_rst_n & rst_n;
-
-  always_ff @(posedge reg_clk or negedge both_rst_n) begin
-    if (!both_rst_n)
+  // register-side reset, reg_rst_n alone
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n)
       port_reset_stages <= 2'b00;
     else
       port_reset_stages <= {port_reset_stages[0], 1'b1};
   end
 
-  assign port_ready = port_reset_stages[1];
+  assign port_rst_n = port_reset_stages[1];
 
-  // acknowledge synchroniser, cleared by either reset
+  // request-level reset, both resets released together
+  assign both_rst_n = reg_rst_n & rst_n;
+
   always_ff @(posedge reg_clk or negedge both_rst_n) begin
     if (!both_rst_n)
+      link_reset_stages <= 2'b00;
+    else
+      link_reset_stages <= {link_reset_stages[0], 1'b1};
+  end
+
+  assign link_rst_n = link_reset_stages[1];
+
+  // request-number reset, rst_n alone
+  always_ff @(posedge reg_clk or negedge rst_n) begin
+    if (!rst_n)
+      number_reset_stages <= 2'b00;
+    else
+      number_reset_stages <= {number_reset_stages[0], 1'b1};
+  end
+
+  assign number_rst_n = number_reset_stages[1];
+
+  // two-flop view of rst_n, not reset
+  always_ff @(posedge reg_clk) begin
+    core_view_stages <= {core_view_stages[0], rst_n};
+  end
+
+  assign core_view = core_view_stages[1];
+
+  // acknowledge synchroniser, cleared by reg_rst_n alone
+  always_ff @(posedge reg_clk or negedge port_rst_n) begin
+    if (!port_rst_n)
       ack_stages <= 2'b00;
     else
       ack_stages <= {ack_stages[0], ack_level};
@@ -402,12 +433,14 @@ module afs_model (
 
   // register-side sequence
   // Reading (port-idle): a request is taken at the edge after the side has become idle.
-  assign port_take = port_state == PORT_IDLE && reg_req && port_ready && number_reset_stages[1];
-  assign port_answer = port_state == PORT_REQUEST && port_ready && ack_seen;
+  // Reading (ack-window): the view of rst_n falls at the second reg_clk edge after rst_n falls, and
+  // a decision at that edge still sees it high, so a synchronised acknowledge there raises reg_ack.
+  assign port_take = port_state == PORT_IDLE && reg_req && core_view && link_rst_n && number_rst_n;
+  assign port_answer = port_state == PORT_REQUEST && core_view && ack_seen;
 
   // request level, cleared at once by either reset
-  always_ff @(posedge reg_clk or negedge both_rst_n) begin
-    if (!both_rst_n)
+  always_ff @(posedge reg_clk or negedge link_rst_n) begin
+    if (!link_rst_n)
       request_level <= 1'b0;
     else if (port_take)
       request_level <= 1'b1;
@@ -415,13 +448,13 @@ module afs_model (
       request_level <= 1'b0;
   end
 
-  // A core reset does not reset this sequence, so that an acknowledged access keeps reg_ack until
-  // reg_req falls. An access that it drops before the acknowledge goes back to idle, and a reg_req
-  // still high is taken again once port_ready rises.
-  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
-    if (!reg_rst_n) begin
+  // The core reset reaches this sequence only through the view of rst_n, so that an access
+  // acknowledged before the view falls keeps reg_ack until reg_req falls. An access not yet
+  // acknowledged when it falls goes back to idle, and a reg_req still high is taken again after the
+  // reset.
+  always_ff @(posedge reg_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       port_state <= PORT_IDLE;
-      reg_ack <= 1'b0;
     end else begin
       case (port_state)
         PORT_IDLE: begin
@@ -429,18 +462,14 @@ module afs_model (
             port_state <= PORT_REQUEST;
         end
         PORT_REQUEST: begin
-          if (!port_ready) begin
+          if (!core_view)
             port_state <= PORT_DONE;
-          end else if (ack_seen) begin
-            reg_ack <= 1'b1;
+          else if (ack_seen)
             port_state <= PORT_ACK;
-          end
         end
         PORT_ACK: begin
-          if (!reg_req) begin
-            reg_ack <= 1'b0;
+          if (!reg_req)
             port_state <= PORT_DONE;
-          end
         end
         default: begin
           if (!ack_seen)
@@ -450,27 +479,21 @@ module afs_model (
     end
   end
 
-  // Request numbers: the core reset clears them through its own synchroniser on reg_clk, and
-  // reg_rst_n leaves them alone, so that a request held through it keeps its number.
-  always_ff @(posedge reg_clk or negedge rst_n) begin
-    if (!rst_n)
-      number_reset_stages <= 2'b00;
-    else
-      number_reset_stages <= {number_reset_stages[0], 1'b1};
-  end
+  assign reg_ack = port_state == PORT_ACK;
 
   // kept number as the register side sees it
-  always_ff @(posedge reg_clk or negedge number_reset_stages[1]) begin
-    if (!number_reset_stages[1])
+  always_ff @(posedge reg_clk or negedge number_rst_n) begin
+    if (!number_rst_n)
       performed_stages <= 2'b00;
     else
       performed_stages <= {performed_stages[0], performed_number};
   end
 
-  // A request after a low reg_req takes the complement of the kept number seen, not the previous
-  // number inverted, so that a request taken and then dropped without an access leaves no trace.
-  always_ff @(posedge reg_clk or negedge number_reset_stages[1]) begin
-    if (!number_reset_stages[1]) begin
+  // Request numbers survive reg_rst_n, so that a request held through it keeps its number. A request
+  // after a low reg_req takes the complement of the kept number seen, not the previous number
+  // inverted, so that a request taken and then dropped without an access leaves no trace.
+  always_ff @(posedge reg_clk or negedge number_rst_n) begin
+    if (!number_rst_n) begin
       request_number <= 1'b0;
       request_fresh <= 1'b1;
     end else if (port_take) begin
@@ -492,11 +515,12 @@ module afs_model (
       reg_rdata <= read_hold;
   end
 
-  // request synchroniser, also cleared by the register-port reset
-  assign request_clear_n = core_rst_n & reg_rst_n;
-
-  always_ff @(posedge clk or negedge request_clear_n) begin
-    if (!request_clear_n)
+  // Cleared by the core reset alone. reg_rst_n reaches the core as the fall of the request level,
+  // so that every register sees an access performed whole at one edge or not at all.
+  // Reading (request-fall): the core sees the level fall at the second clk edge after reg_rst_n
+  // falls, never the third.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n)
       request_stages <= 2'b00;
     else
       request_stages <= {request_stages[0], request_level};
