@@ -911,11 +911,18 @@ module afs_tb;
     logic [31:0] rdata;
     int latency;
 
-    // early in a write: not performed
+    // Early in a write. It is performed whole if the core saw the request level before reg_rst_n
+    // made it fall, and not at all otherwise. The model decides which, through the read-back.
     $display("%0.3f ns: reg_rst_n during a write", $realtime);
     port_reset_during(1'b1, REG_COEF_ADDR, 32'h155, 1);
     reg_rst_n = 1'b1;
-    expect_reg(REG_COEF_ADDR, 32'd0, "COEF_ADDR after a write cut by reg_rst_n");
+    regs.access(1'b0, REG_COEF_ADDR, 32'd0, 200, acked, rdata);
+    if (!acked || regs.last_acks != 1 || (rdata != 32'd0 && rdata != 32'h155)) begin
+      error($sformatf("COEF_ADDR after a write of 155 cut by reg_rst_n: acked %b, %0d acknowledges, data %h",
+                      acked, regs.last_acks, rdata));
+    end else begin
+      $display("%0.3f ns: write cut by reg_rst_n %s", $realtime, rdata == 32'd0 ? "not performed" : "performed");
+    end
 
     // early in a read, then a request already high when the reset ends
     $display("%0.3f ns: reg_rst_n during a read", $realtime);

@@ -755,20 +755,26 @@
   // case: register accesses across each reset alone
 
   int acks_seen = 0;
+  int acks_in_core_reset = 0;
   bit count_acks = 0;
   logic ack_before = 1'b0;
 
   always @(posedge reg_clk) begin
     if (count_acks && reg_ack && !ack_before) begin
       acks_seen++;
+      acks_in_core_reset += rst_n ? 0 : 1;
     end
     ack_before = reg_ack;
   end
 
+  // An acknowledge that rises while rst_n is low stands, and the reset then clears what the write
+  // left in MUTE. Any other acknowledge comes from the write taken again after the resets.
   task automatic write_across_reset(bit core, int after, logic [31:0] value, string when);
     bit acked;
     logic [31:0] rdata;
+    logic [31:0] expected;
     acks_seen = 0;
+    acks_in_core_reset = 0;
     count_acks = 1;
     fork
       begin
@@ -799,11 +805,15 @@
     if (!acked || acks_seen != (broken("acks") ? 2 : 1)) begin
       error($sformatf("write held across %0s %0s: %0s, %0d acknowledges", core ? "rst_n" : "reg_rst_n", when,
                       acked ? "acknowledged" : "never acknowledged", acks_seen));
+    end else if (acks_in_core_reset > 0) begin
+      $display("%0.3f ns: write held across rst_n %0s acknowledged once, before the register side saw the reset",
+               $realtime, when);
     end else begin
       $display("%0.3f ns: write held across %0s %0s acknowledged once", $realtime, core ? "rst_n" : "reg_rst_n", when);
     end
-    expect_reg(REG_MUTE, broken("register") ? ~value : value, $sformatf("MUTE after a write across %0s %0s",
-                                                                        core ? "rst_n" : "reg_rst_n", when));
+    expected = acks_in_core_reset > 0 ? 32'd0 : value;
+    expect_reg(REG_MUTE, broken("register") ? ~expected : expected,
+               $sformatf("MUTE after a write across %0s %0s", core ? "rst_n" : "reg_rst_n", when));
   endtask
 
   task automatic access_after_reset(bit core, logic [31:0] value);
