@@ -3,8 +3,8 @@
   // The power run (+test=power) keeps reg_rst_n high from time 0 and holds rst_n low for 200 to
   // 2000 ns, drawn from the seed. Run it with the register port starting from random two-state
   // values, so that the core reset alone must bring the register side to idle. The model's register
-  // side is reset by reg_rst_n alone and stays unknown in this run, so the comparison is off and
-  // the run checks the port itself.
+  // side starts unknown and reaches idle through its view of rst_n, so the comparison starts once
+  // the resets have ended.
   localparam int POWER_QUIET_CYCLES = 100;
 
   realtime power_reset_end;
@@ -30,7 +30,10 @@
     // wait for the end of the core reset and its synchronizers
     wait (rst_n === 1'b1);
     repeat (4) @(negedge clk);
-    $display("%0.3f ns: rst_n released at %0.3f ns, reg_rst_n high throughout", $realtime, power_reset_end);
+    release comparing;
+    comparing = 1;
+    $display("%0.3f ns: rst_n released at %0.3f ns, reg_rst_n high throughout, comparing with the model", $realtime,
+             power_reset_end);
 
     // no acknowledge while no request is made
     acks_before = regs.acks;
