@@ -132,6 +132,7 @@ module sequencer
   logic [4:0] least_deficit [2];
   logic [4:0] ready_deficit [2];
   logic [4:0] written_deficit [2];
+  logic [1:0] least_15;
 
   for (genvar i = 0; i < 2; i++) begin : g_input_deficit
     logic [5:0] least_stage [5][16];
@@ -167,6 +168,19 @@ module sequencer
     // every present channel has d of 16 or 17
     assign any_present[i] = |present[16*i +: 16];
     assign all_full[i] = any_present[i] & (&(~present[16*i +: 16] | full_deficit[16*i +: 16]));
+
+    // Outside a whole-input resynchronisation, a channel at d >= 16 is behind only at d = 16 with a
+    // least deficit of 15. Find that case without the compare tree, to keep the tick's
+    // resynchronisations and their count short.
+    logic [15:0] at_15;
+    logic [15:0] from_15;
+
+    for (genvar ch = 0; ch < 16; ch++) begin : g_full_levels
+      assign at_15[ch] = present[16*i + ch] & (deficits[5*(16*i + ch) +: 5] == 5'd15);
+      assign from_15[ch] = ~present[16*i + ch] | (deficits[5*(16*i + ch) +: 5] >= 5'd15);
+    end
+
+    assign least_15[i] = (|at_15) & (&from_15);
 
     assign whole_resync[i] = running[i] & ~restart[i]
                            & (threshold_changed | (credit_tick[i] & all_full[i]));
@@ -214,7 +228,8 @@ module sequencer
     assign tick = credit_tick[SOURCE];
     // A channel is behind when it has not yet issued the sample of the current round.
     assign behind[ch] = present_q & (deficit == least_deficit[SOURCE] + 5'd1);
-    assign alone_full[ch] = full_deficit[ch] & ~behind[ch] & ~all_full[SOURCE];
+    assign alone_full[ch] = full_deficit[ch] & ~all_full[SOURCE]
+                          & ~(present_q & (deficit == 5'd16) & least_15[SOURCE]);
     assign alone_resync = tick & alone_full[ch];
     assign resync = whole_resync[SOURCE] | alone_resync;
     assign hold = restart[SOURCE] | resync;
