@@ -264,6 +264,8 @@ module afs_model (
   logic [CHANNELS-1:0] channel_live;
   logic [CHANNELS-1:0] channel_slip;
   logic [CHANNELS-1:0] ready;
+  logic [CHANNELS-1:0] present;
+  logic [CHANNELS-1:0] eligible;
   logic [CHANNELS-1:0] full;
   logic        issue_valid;
   logic [4:0]  issue_channel;
@@ -1240,8 +1242,13 @@ module afs_model (
   // ==========================================================================
   // sequencer
 
-  logic [CHANNELS-1:0] eligible;
+  logic [CHANNELS-1:0] candidate;
   logic [6:0]  threshold_before;
+  logic [4:0]  deficit_before [CHANNELS];
+  logic [CHANNELS-1:0] behind;
+  logic [1:0]  input_stalled;
+  logic [1:0]  input_resync;
+  logic [1:0]  issue_hold;
   logic [CHANNELS-1:0] resync;
   logic [4:0]  last_issued;
   logic        room_direct;
@@ -1252,24 +1259,66 @@ module afs_model (
   assign room_direct = 32'(direct_count) + 32'(flight_direct) < BUFFER_DEPTH;
   assign room_store = 32'(store_count) + 32'(flight_store) < BUFFER_DEPTH;
 
-  // Readiness is registered from the next W and I against the ready level as registered before the
-  // same edge. It is written here from present values, with the level one cycle late, so that a
-  // CHANNEL_CONTROL write reaches ready one cycle after it shows in the register.
+  // Readiness and presence are registered from the next W and I, readiness against the ready level
+  // as registered before the same edge. Both are written here from the current values, with the
+  // level one cycle late, so that a CHANNEL_CONTROL write reaches ready one cycle after it shows in
+  // the register. Eligibility is registered from the deficits before the edge and the readiness
+  // after it, so it is written here with the deficits one cycle late.
   always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n)
+    if (!core_rst_n) begin
       threshold_before <= 7'd64;
-    else
+      for (int ch = 0; ch < CHANNELS; ch++)
+        deficit_before[ch] <= 5'd0;
+    end else begin
       threshold_before <= level;
+      for (int ch = 0; ch < CHANNELS; ch++)
+        deficit_before[ch] <= deficit[ch];
+    end
   end
 
   always_comb begin
     for (int ch = 0; ch < CHANNELS; ch++) begin
       automatic logic [15:0] fill = write_count[ch] - position[ch][36:21];
       ready[ch] = $signed(fill) >= $signed({9'd0, threshold_before});
+      present[ch] = $signed(fill) > 16'sd0;
       full[ch] = $signed(fill) >= 16'sd126;
-      eligible[ch] = ready[ch] && deficit[ch] != 5'd0
-                     && (mode_effective[ch / 16] ? room_direct : room_store);
     end
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      eligible[ch] = 1'b1;
+      for (int k = 16 * (ch / 16); k < 16 * (ch / 16) + 16; k++)
+        if (ready[k] && deficit_before[ch] < deficit_before[k])
+          eligible[ch] = 1'b0;
+    end
+  end
+
+  // least deficit D of the present channels, and the behind channels at D + 1
+  // Reading (no-present): an input without a present channel counts as stalled, so each of its
+  // ticks resynchronises it whole and it issues nothing.
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      automatic int least = 32;
+      input_stalled[i] = 1'b1;
+      for (int ch = 16 * i; ch < 16 * i + 16; ch++) begin
+        if (present[ch] && int'(deficit[ch]) < least)
+          least = int'(deficit[ch]);
+        if (present[ch] && deficit[ch] < 5'(DEFICIT_MAX))
+          input_stalled[i] = 1'b0;
+      end
+      for (int ch = 16 * i; ch < 16 * i + 16; ch++)
+        behind[ch] = present[ch] && int'(deficit[ch]) == least + 1;
+    end
+  end
+
+  // An input issues nothing while its present channels all stand at 16 or more, nor in a cycle that
+  // ends with an update of the whole input.
+  // Reading (hold-restart): the hold of a change of L applies to a running input in restart too, and
+  // mode_switch holds whatever else meets it.
+  always_comb begin
+    for (int i = 0; i < 2; i++)
+      issue_hold[i] = input_stalled[i] || mode_switch[i] || (threshold_changed && running[i]);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      candidate[ch] = ready[ch] && eligible[ch] && deficit[ch] != 5'd0 && !issue_hold[ch / 16]
+                      && (mode_effective[ch / 16] ? room_direct : room_store);
   end
 
   // round robin from the channel after the last issued
@@ -1279,7 +1328,7 @@ module afs_model (
     if (enable && !job_active) begin
       for (int offset = 1; offset <= CHANNELS; offset++) begin
         automatic logic [4:0] ch = last_issued + 5'(offset);
-        if (!issue_valid && eligible[ch]) begin
+        if (!issue_valid && candidate[ch]) begin
           issue_valid = 1'b1;
           issue_channel = ch;
         end
@@ -1287,13 +1336,17 @@ module afs_model (
     end
   end
 
-  // resynchronisations at this edge, counted one a cycle in STALLS
+  // Resynchronisations at this edge, of a whole input or of a channel alone, counted one a cycle in
+  // STALLS. A channel alone stands at 16 and is not behind, and a behind channel goes on to 17.
   always_comb begin
     stall_new = 6'd0;
+    for (int i = 0; i < 2; i++)
+      input_resync[i] = !restart[i] && ((threshold_changed && running[i])
+                                        || (credit_tick[i] && input_stalled[i]));
     for (int ch = 0; ch < CHANNELS; ch++) begin
       automatic int i = ch / 16;
-      resync[ch] = !restart[i] && ((threshold_changed && running[i])
-                                   || (credit_tick[i] && deficit[ch] == 5'(DEFICIT_MAX)));
+      resync[ch] = input_resync[i]
+                   || (!restart[i] && credit_tick[i] && deficit[ch] == 5'(DEFICIT_MAX) && !behind[ch]);
       if (resync[ch] && channel_live[ch])
         stall_new = stall_new + 6'd1;
     end
@@ -1327,16 +1380,22 @@ module afs_model (
           write_count[ch] <= write_count[ch] + 16'd1;
 
         // A restart or a resynchronisation beats the issue. The sample still issues from the
-        // values before the edge.
+        // values before the edge. A behind channel of a whole input stays one step back with one
+        // credit, so that it still issues the sample of the round.
         // Reading (switch-resync): mode_switch does not stop a resynchronisation at its edge, and
-        // both leave d at 0.
+        // both leave d at 1 for a behind channel and 0 for the others.
         if (restart[i]) begin
           position[ch] <= '0;
           deficit[ch] <= 5'd0;
           channel_live[ch] <= 1'b0;
         end else if (resync[ch]) begin
-          position[ch] <= track_position[i];
-          deficit[ch] <= 5'd0;
+          if (input_resync[i] && behind[ch]) begin
+            position[ch] <= track_position[i] - POS_W'(step[i]);
+            deficit[ch] <= 5'd1;
+          end else begin
+            position[ch] <= track_position[i];
+            deficit[ch] <= 5'd0;
+          end
           channel_live[ch] <= 1'b0;
           channel_slip[ch] <= 1'b1;
         end else begin
@@ -1345,8 +1404,10 @@ module afs_model (
             channel_live[ch] <= 1'b1;
             channel_slip[ch] <= 1'b0;
           end
+          // Reading (deficit-range): d counts on in 5 bits past 17, where a channel above 16 is
+          // not behind at a tick that does not resynchronise the input.
           if (mode_switch[i])
-            deficit[ch] <= 5'd0;
+            deficit[ch] <= 5'(behind[ch]);
           else
             deficit[ch] <= deficit[ch] - 5'(issued) + 5'(credit_tick[i]);
         end
