@@ -1071,6 +1071,12 @@ module afs_model (
   logic [1:0]  writer_pop;
   logic [1:0]  offer_lost;
   logic [1:0]  writer_drop;
+  logic [7:0]  tag_newest [2];
+  logic [7:0]  tag_before [2];
+  logic [6:0]  tag_boundary [2];
+  logic [6:0]  slot_end [2];
+  logic [6:0]  writer_slot;
+  logic [7:0]  stored_tag;
 
   // input 0 first
   always_comb begin
@@ -1103,6 +1109,47 @@ module afs_model (
   // A lost offer needs a full queue that does not pop, and a drop needs a pop, so the two never
   // meet in one cycle.
   assign dropped_event = offer_lost | writer_drop;
+
+  // A sample that carries the newest tag N, below the boundary B where N began, belongs to the frame
+  // before. Slot differences are signed in 7 bits.
+  // Reading (slot-wrap): the rule is taken as written, so a sample 64 to 127 slots past B also
+  // reads as below it and takes the tag O, which a frame longer than 64 samples reaches.
+  always_comb begin
+    writer_slot = restart[writer_source] ? 7'd0 : write_count[wr_channel][6:0];
+    stored_tag = writer_tag;
+    if (writer_tag == tag_newest[writer_source] && $signed(writer_slot - tag_boundary[writer_source]) < 0)
+      stored_tag = tag_before[writer_source];
+  end
+
+  // Track the newest carried tag, the tag before it, where it began, and one past the highest slot
+  // written.
+  // Reading (tag-taken): every sample that the writer takes moves N, a dropped one and one written
+  // in restart included, and M follows only the samples written outside restart.
+  // Reading (slot-end): M is a 7-bit slot number and moves to n + 1 when that is ahead of it.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      for (int i = 0; i < 2; i++) begin
+        tag_newest[i] <= 8'd0;
+        tag_before[i] <= 8'd0;
+        tag_boundary[i] <= 7'd0;
+        slot_end[i] <= 7'd0;
+      end
+    end else begin
+      if (writer_take && writer_tag != tag_newest[writer_source]) begin
+        tag_before[writer_source] <= tag_newest[writer_source];
+        tag_newest[writer_source] <= writer_tag;
+        tag_boundary[writer_source] <= slot_end[writer_source];
+      end
+      if (wr_valid && !restart[writer_source] && $signed(writer_slot + 7'd1 - slot_end[writer_source]) > 0)
+        slot_end[writer_source] <= writer_slot + 7'd1;
+      for (int i = 0; i < 2; i++) begin
+        if (restart[i]) begin
+          tag_boundary[i] <= 7'd0;
+          slot_end[i] <= 7'd0;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -1137,7 +1184,7 @@ module afs_model (
       automatic int n = restart[writer_source] ? 0 : int'(write_count[wr_channel]);
       automatic int sram = ch / CHANNELS_PER_GROUP + BANK_STRIDE * (n % LANES);
       automatic int address = (ch % CHANNELS_PER_GROUP) * CHANNEL_WORDS + (n % DLINE_SLOTS) / LANES;
-      dline_memory[sram][address] <= {writer_tag, writer_sample};
+      dline_memory[sram][address] <= {stored_tag, writer_sample};
     end
   end
 
