@@ -216,7 +216,7 @@ module afs_model (
   logic [9:0]  coef_load_index;
   logic [31:0] coef_load_data;
   logic        coef_load_done;
-  logic [13:0] coef_below;
+  logic [17:0] coef_below;
 
   // slip_ port register
   logic        event_valid;
@@ -1525,9 +1525,9 @@ module afs_model (
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n)
-      coef_below <= 14'd0;
+      coef_below <= 18'd0;
     else if (coef_load_done && coef_load_index == 10'd0)
-      coef_below <= coef_load_data[27:14];
+      coef_below <= coef_load_data[31:14];
   end
 
   // ==========================================================================
