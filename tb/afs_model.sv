@@ -1858,6 +1858,7 @@ module afs_model (
   logic [10:0] previous_index [2];
   logic [1:0]  table_clear;
   logic [1:0]  input_lost;
+  logic [CHANNELS-1:0] channel_written;
 
   // a switch to stored mode starts playback afresh
   always_comb begin
@@ -1924,6 +1925,23 @@ module afs_model (
             previous_whole[i] <= 1'b0;
           end
         end
+      end
+    end
+  end
+
+  // Channels with a word transferred since their input's length table was last emptied, from the
+  // cycle after the transfer.
+  // Reading (written-clear): a transfer in a cycle whose edge empties the table still counts, as the
+  // table takes that word in the next cycle.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      channel_written <= '0;
+    end else begin
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        if (store_pop && fs_wr_data[63] == 1'(ch / 16) && fs_wr_data[43:40] == 4'(ch % 16))
+          channel_written[ch] <= 1'b1;
+        else if (table_clear[ch / 16])
+          channel_written[ch] <= 1'b0;
       end
     end
   end
@@ -2000,6 +2018,8 @@ module afs_model (
   logic [4:0]  part;
   logic        part_old;
   logic [4:0]  last_part;
+  logic        request_open;
+  logic        request_silent;
   logic        allocate;
   logic        set_done;
   logic [1:0]  leaving;
@@ -2041,8 +2061,15 @@ module afs_model (
   assign part_old = part[4];
   assign last_part = old_reads ? 5'd31 : 5'd15;
   assign table_tail = table_head + table_count[3:0];
-  assign fs_rq_valid = set_count != 5'd0 && !head_quiet && !draining && table_count < 5'(TABLE_DEPTH);
-  assign allocate = fs_rq_valid && fs_rq_ready;
+  assign request_open = set_count != 5'd0 && !head_quiet && !draining && table_count < 5'(TABLE_DEPTH);
+
+  // A request of a channel not yet written takes its entry and tag without the port, answered with
+  // silence.
+  // Reading (silent-parts): this holds for the old stream's requests of a crossfade as well, and
+  // such a request still waits for the drain time and a free entry.
+  assign request_silent = !channel_written[{head_set.input_number, part[3:0]}];
+  assign fs_rq_valid = request_open && !request_silent;
+  assign allocate = request_open && (request_silent || fs_rq_ready);
   assign set_done = allocate && part == last_part;
   assign fs_rq_tag = fs_rq_valid ? table_tail : 4'd0;
   assign fs_rq_addr = !fs_rq_valid ? 24'd0
@@ -2280,7 +2307,7 @@ module afs_model (
 
       // an accepted request takes the entry at the tail
       if (allocate) begin
-        table_entry[table_tail].arrived <= 1'b0;
+        table_entry[table_tail].arrived <= request_silent;
         table_entry[table_tail].discard <= head_set.discard || leaving[head_set.input_number];
         table_entry[table_tail].input_number <= head_set.input_number;
         table_entry[table_tail].channel <= part[3:0];
