@@ -102,6 +102,8 @@ Timing reference and frame start
 A timing reference is the chroma sequence 3FF, 000, 000, XYZ. In XYZ, bit 8
 is F, bit 7 is V and bit 6 is H (H = 0 for SAV). A frame start is an SAV with
 F = 0 and V = 0 when the previous SAV of that input had V = 1 or F = 1.
+The first SAV after a core reset has no previous SAV and is never a frame
+start.
 
 The input's frame tag is an 8-bit counter, cleared by reset. For a frame
 start whose XYZ word is in the beat on the port in cycle t, the tag increments
@@ -209,8 +211,9 @@ Outcome of a packet
      - discarded, UNCORRECTABLE counter +1 (checksum not judged)
    * - correctable, checksum bad
      - discarded, CHECKSUM counter +1
-   * - input disabled (CONTROL) or ``enable`` low
-     - ignored, nothing counted
+   * - input disabled (CONTROL) or ``enable`` low in a cycle of judging,
+       offer or count
+     - that step is not taken
 
 Let t be the cycle in which the beat holding CS is on the port. An accepted
 packet of group g offers its four samples (CH1 to CH4, channels ch0 to ch0+3)
@@ -218,9 +221,9 @@ to the write queue of its input in cycle t+4, one sample a cycle in channel
 order, so the last is offered in cycle t+7. The offer carries the channel,
 the 24-bit sample and the frame tag as registered in cycle t, so the four
 samples of a packet always carry one tag. The counters of the table increment
-at the edge ending cycle t+4. A packet is ignored unless its input is enabled
-and ``enable`` is high in its CS cycle t, and its offers and counts are also
-given only in cycles in which both hold.
+at the edge ending cycle t+4. Its block number is judged, and its offers and
+counts are given, only in cycles in which its input is enabled and ``enable``
+is high. The enables in cycle t do not matter.
 
 Missing packets
 ~~~~~~~~~~~~~~~
@@ -300,14 +303,20 @@ every channel of a frame holds the same samples. The groups of an input come
 in packets of their own, and a frame start can fall between the packets of
 one sample period, or after a lost packet whose stand-in is doubled later.
 The writer therefore keeps, for each input, the newest carried tag N, the
-tag O before it, a boundary B, and M, one more than the highest sample
-number that any channel of the input has written (0 after a restart, since
-W is then 0). When the writer takes a sample whose carried tag differs from
-N, O becomes N, N becomes the carried tag and B becomes M, all at the edge
-ending that cycle. A sample n that carries N is written with tag O if
-``n - B`` is negative, and with its carried tag otherwise. Both differences
-are taken on the 7-bit slot numbers, read as signed. Every other sample is
-written with its carried tag. A restart sets M and B to 0.
+tag O before it, two slot numbers M and B, and a flag that marks the
+boundary B as open. At each write of slot n, M becomes n + 1 if n + 1 - M is
+positive, so that M is one more than the highest slot written. When the
+writer writes a sample whose carried tag differs from N, that sample is
+written with tag N if n - M is negative, and O becomes N, N becomes the
+carried tag, B becomes M and the boundary opens, all at the edge ending that
+cycle. While the boundary is open, a sample that carries N is written with
+tag O if n - B is negative. Every other sample is written with its carried
+tag. The boundary closes at the edge after which M - B is 32 or more, and a
+restart sets M and B to 0 and closes it at every edge of the restart, ahead
+of these updates. Slot numbers and their differences are 7 bits, and
+``n - M``, ``n + 1 - M`` and ``n - B`` are read as signed. A core reset sets
+N, O, M and B to 0 and closes the boundary. A sample that overwrite
+protection drops is not written and changes none of them.
 
 Write queue
 ~~~~~~~~~~~
@@ -517,7 +526,8 @@ Per-channel state
      - the channel has issued since its last start or resync
    * - slip
      - 1 bit
-     - the next sample of the channel is to be crossfaded as a slip
+     - the next sample of the channel is to be crossfaded as a slip (direct
+       mode)
    * - ready
      - 1 bit, registered
      - fill >= L, from next-state values
@@ -613,9 +623,9 @@ said to be behind.
 
 At each credit tick of a running input:
 
-* if every present channel of the input has d >= 16, the input is
-  resynchronised (below);
-* otherwise a channel with d = 16 that is not behind is resynchronised alone:
+* if the input has a present channel and every present channel has
+  d >= 16, the input is resynchronised (below);
+* otherwise a channel with d >= 16 that is not behind is resynchronised alone:
   P = P_t (the tracker's value in that cycle), d = 0, live = 0, slip = 1,
   and if live was 1 the STALL counter increments;
 * every other channel takes d = d + 1, so that a behind channel can reach 17.
@@ -625,8 +635,8 @@ edge. A behind channel takes P = P_t - step (the input's step in that cycle)
 and d = 1, so that it still issues the sample of the round, and every other
 channel takes P = P_t and d = 0. Each channel takes live = 0 and slip = 1,
 and the STALL counter increments once for each channel that was live. An
-input whose present channels all have d >= 16 issues nothing until that
-tick. The input is also resynchronised when L changes while it runs (a
+input that has a present channel, and whose present channels all have
+d >= 16, issues nothing until that tick. The input is also resynchronised when L changes while it runs (a
 CHANNEL_CONTROL write that gives a new L), at the edge ending the first
 cycle in which CHANNEL_CONTROL shows the written value. With no present
 channel, no channel is behind.
@@ -674,8 +684,10 @@ input issues the next round's sample before the others have issued this
 round's. ``eligible[ch]`` is registered at every edge: it is 1 when d[ch],
 as registered before the edge, is at least d[k] for every channel k of the
 same input whose ``ready`` is 1 after the edge. An input issues nothing in a
-cycle that ends with an update of the whole input: a resynchronisation, or
-``mode_switch`` (Mode change).
+cycle that ends with an update of the whole input (a resynchronisation, or
+``mode_switch``), nor in the cycle after a resynchronisation of the whole
+input, in which ``ready``, ``present`` and ``eligible`` still follow the old
+positions.
 
 When several updates of one channel meet at an edge:
 
@@ -907,7 +919,8 @@ edge ending every cycle in which the input is disabled or ``enable`` is low.
 The first channel-16i word after any of these has no previous word, so the
 frame that it is part of is never recorded and the first frame that can
 enter the window is the one after it. Emptying takes precedence over a
-record at the same edge. A drop or a gap of two or more packets restarts the
+record at the same edge, and the word taken at that edge is not kept as the
+previous word. A drop or a gap of two or more packets restarts the
 input but leaves the table as it is.
 
 These rules keep every frame in the window whole in the store. A frame
@@ -976,7 +989,8 @@ without a crossfade, an advance (kind 0 or 3) to F' = E+1 in the window sets
 E to F' and plays on, provided F is F', or F is the previous E and its
 length is known. Otherwise such an advance sets F to F' and x to 0. Any
 other event, and every event during a crossfade, starts a crossfade (below),
-sets E to F' and counts in SLIPS. The fade-in after a playback start is a crossfade whose
+sets E to F' and counts in SLIPS. An event that starts playback (fade-in from
+silence) is not counted. The fade-in after a playback start is a crossfade whose
 old stream is silence, so an event during it also starts a crossfade. During
 the fade-out of a mode change, events are ignored. Input loss empties the
 table (above) but does not stop playback, so the next event whose frame is
@@ -997,14 +1011,17 @@ takes no table entry and no tag. In a set whose old stream reads nothing,
 each new-stream response is passed on when it reaches the head of the
 table, without the holding buffer.
 
-A channel that has written no word since the input's length table was last
-emptied plays silence in stored mode, as a source that embeds fewer than
-four groups leaves the other channels unwritten. Its request takes its table
-entry and tag in its cycle as usual, whatever ``fs_rq_ready``, but is not
-sent on ``fs_rq_``, and the entry holds a zero sample as its answer. A
-channel counts as written from the cycle after its first word's transfer,
-the cycle in which the table takes the word, and emptying the table forgets
-it at the same edges.
+A channel that has written no word since the last playback start of its
+input (a core reset or a switch to stored mode) plays silence in stored
+mode, as a source that embeds fewer than four groups leaves the other
+channels unwritten. Its request takes its table entry and tag in its cycle
+as usual, whatever ``fs_rq_ready``, but is not sent on ``fs_rq_``, and the
+entry holds a zero sample as its answer. A channel counts as written from
+the cycle after the table takes its first word (a word transferred in cycle
+c is taken in cycle c+1), and a switch to stored mode forgets every channel
+of the input at the edge ending its first cycle, ahead of a word taken at
+that edge. A request that waits on the port (``fs_rq_valid`` high and
+``fs_rq_ready`` low at the edge before) is sent whatever its channel's mark.
 
 A request carries ``fs_rq_addr = {input, frame, index, channel}`` and a 4-bit
 ``fs_rq_tag``, the request count modulo 16, which names its entry in a
@@ -1111,17 +1128,26 @@ A write of CONTROL that changes an input's mode starts a fade-out of that
 input. Let k count the genlocked ticks after the write (k = 0 from the first
 tick after the write until the next). Every sample of the input that passes
 the crossfader in that time is output as ``new - ((new * (k + 1)) >>> s)``.
-At the L-th tick the mode switches: the input's effective mode changes, the
-deficits of its 16 channels are cleared as the Issue rules give, and its
-samples are no longer output.
+At the first tick at which the count of ticks reaches or passes L, the mode
+switches: the input's effective mode changes, the deficits of its 16
+channels are cleared as the Issue rules give, and its samples are no longer
+output.
 Samples still in the old path's buffers are discarded by the crossfader. Then
 the new path fades in:
 
 * direct: from the first genlocked tick after the switch, with k counting
-  ticks from 0, samples are output as ``(new * (k + 1)) >>> s`` for L ticks;
+  ticks from 0, samples are output as ``(new * (k + 1)) >>> s`` for L ticks.
+  A channel that has had no direct sample since its input last restarted
+  (or since reset) crossfades its first L direct samples from its held value,
+  the last sample played, under that factor (k = 0, 1, ...); the others take
+  the factor alone;
 * stored: playback waits for a ``slip_`` event whose frame is in the window
   (Frame store, Read side), then plays that frame from index 0, the first L
   read sets fading in as above with k the set number.
+
+A fade-out that starts while the direct fade-in of an earlier switch runs
+replaces it. The fade-in's tick count runs on, and its factor applies again if
+a write back to the effective mode ends the fade-out.
 
 ``slip_ctrl`` sees the switch in the first cycle of the new effective mode.
 At the edge ending that cycle the input's length table is emptied and its pending
@@ -1214,7 +1240,9 @@ Crossfader:
   A playback crossfade from a held old stream blends from it for all L sets. ``restart``
   clears it and starts a fade from 0 on the channel's next sample.
 * A factor above L (after the fade length is shortened during a fade) is not
-  limited; the result keeps its low 24 bits.
+  limited; the result keeps its low 24 bits. A crossfade ends with its first
+  sample for which k + 1 >= L, L as registered when that sample is taken (for
+  playback, when its set is added at the tick).
 
 Register port:
 

@@ -322,6 +322,7 @@ module afs
     .offer_sample  (offer_sample),
     .offer_tag     (offer_tag),
     .flush         (live_clear),
+    .restart       (restart),
     .full          (dline_full),
     .write_slot    (dline_write_slot),
     .wr_valid      (wr_valid),
@@ -341,7 +342,7 @@ module afs
   logic [1:0]               coef_csb0;
   logic [8:0]               coef_addr0;
   logic [31:0]              coef_din0;
-  logic [13:0]              coef_below;
+  logic [17:0]              coef_below;
   logic [2:0]               direct_occupancy_next;
   logic [2:0]               store_occupancy_next;
 
