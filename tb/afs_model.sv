@@ -783,8 +783,8 @@ module afs_model (
     scan_t next;
     next = state;
 
-    // frame start: SAV with F = V = 0 after an SAV with F or V set
-    // Reading (first-sav): the previous-SAV bit resets to 0, so no frame start before a blanking SAV.
+    // frame start: SAV with F = V = 0 after an SAV with F or V set; the first SAV after reset has
+    // no previous SAV
     if (state.history[2] == 10'h3FF && state.history[1] == 10'h000 && state.history[0] == 10'h000
         && !word[6]) begin
       if (!word[8] && !word[7] && state.blank)
@@ -902,7 +902,6 @@ module afs_model (
   longint      pending_cycle [2];
   packet_t     pending_packet [2];
   logic [7:0]  pending_tag [2];
-  logic [1:0]  pending_enabled;
   logic [1:0]  pending_twice;
   logic [1:0]  pending_restart;
   logic [13:0] loss_count [2];
@@ -937,7 +936,7 @@ module afs_model (
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       automatic longint offset = now - pending_cycle[i];
-      automatic logic active = pending[i] && pending_enabled[i] && extract_enable[i];
+      automatic logic active = pending[i] && extract_enable[i];
       automatic longint offers = pending_twice[i] ? 8 : 4;
       offer_valid[i] = active && pending_packet[i].accepted && offset >= 0 && offset < offers;
       offer_channel[i] = {pending_packet[i].group, offset[1:0]};
@@ -959,7 +958,7 @@ module afs_model (
       automatic logic [7:0] block = pending_packet[i].block;
       automatic int gap = (int'(block) - int'(kept_block[i][g]) + 254) % 255;
       automatic logic judged;
-      block_keep[i] = pending[i] && pending_enabled[i] && pending_packet[i].accepted
+      block_keep[i] = pending[i] && pending_packet[i].accepted
                       && now == pending_cycle[i] - 1;
       judged = block_keep[i] && block != 8'd0 && kept_valid[i][g] && live[i] && extract_enable[i];
       gap_twice[i] = judged && gap == 1;
@@ -991,7 +990,6 @@ module afs_model (
       end
       frame_start <= 2'b00;
       pending <= 2'b00;
-      pending_enabled <= 2'b00;
       pending_twice <= 2'b00;
       pending_restart <= 2'b00;
       drop_restart <= 2'b00;
@@ -1007,16 +1005,13 @@ module afs_model (
         if (frame_pipe[i][1])
           frame_tag[i] <= frame_tag[i] + 8'd1;
 
-        // judge a packet in the cycle of its CS beat
-        // Reading (extract-enable): a packet is ignored unless its input is enabled and enable is
-        // high in the CS cycle, and offers and counts are also suppressed in any later cycle in
-        // which either is low.
+        // judge a packet in the cycle of its CS beat; the enables of later cycles gate its judging,
+        // offers and counts, those of this cycle nothing
         if (scan_next[i].complete) begin
           pending[i] <= 1'b1;
           pending_cycle[i] <= now + 4;
           pending_packet[i] <= judge_packet(scan_next[i].words);
           pending_tag[i] <= frame_tag[i];
-          pending_enabled[i] <= extract_enable[i];
           pending_twice[i] <= 1'b0;
           pending_restart[i] <= 1'b0;
         end else if (pending[i] && now - pending_cycle[i] >= (pending_twice[i] ? 7 : 3)) begin
@@ -1075,6 +1070,8 @@ module afs_model (
   logic [7:0]  tag_before [2];
   logic [6:0]  tag_boundary [2];
   logic [6:0]  slot_end [2];
+  logic [1:0]  boundary_open;
+  logic        tag_changes;
   logic [6:0]  writer_slot;
   logic [7:0]  stored_tag;
 
@@ -1110,22 +1107,24 @@ module afs_model (
   // meet in one cycle.
   assign dropped_event = offer_lost | writer_drop;
 
-  // A sample that carries the newest tag N, below the boundary B where N began, belongs to the frame
-  // before. Slot differences are signed in 7 bits.
-  // Reading (slot-wrap): the rule is taken as written, so a sample 64 to 127 slots past B also
-  // reads as below it and takes the tag O, which a frame longer than 64 samples reaches.
+  // A sample that carries a new tag but lies below M belongs to the frame of N, and one that carries
+  // N below the open boundary B to the frame of O. Slot differences are signed in 7 bits.
   always_comb begin
     writer_slot = restart[writer_source] ? 7'd0 : write_count[wr_channel][6:0];
+    tag_changes = writer_tag != tag_newest[writer_source];
     stored_tag = writer_tag;
-    if (writer_tag == tag_newest[writer_source] && $signed(writer_slot - tag_boundary[writer_source]) < 0)
+    if (tag_changes && $signed(writer_slot - slot_end[writer_source]) < 0)
+      stored_tag = tag_newest[writer_source];
+    else if (!tag_changes && boundary_open[writer_source]
+             && $signed(writer_slot - tag_boundary[writer_source]) < 0)
       stored_tag = tag_before[writer_source];
   end
 
-  // Track the newest carried tag, the tag before it, where it began, and one past the highest slot
-  // written.
-  // Reading (tag-taken): every sample that the writer takes moves N, a dropped one and one written
-  // in restart included, and M follows only the samples written outside restart.
-  // Reading (slot-end): M is a 7-bit slot number and moves to n + 1 when that is ahead of it.
+  // Track the newest carried tag, the tag before it, one past the highest slot written and the
+  // boundary where the newest tag began. Only written samples move them.
+  // Reading (restart-ahead): "ahead of these updates" is read as taking precedence over them, so
+  // at every edge of a restart M and B end at 0 and the boundary closed whatever the write of that
+  // edge, while N and O still follow a sample written in restart.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       for (int i = 0; i < 2; i++) begin
@@ -1133,20 +1132,32 @@ module afs_model (
         tag_before[i] <= 8'd0;
         tag_boundary[i] <= 7'd0;
         slot_end[i] <= 7'd0;
+        boundary_open[i] <= 1'b0;
       end
     end else begin
-      if (writer_take && writer_tag != tag_newest[writer_source]) begin
-        tag_before[writer_source] <= tag_newest[writer_source];
-        tag_newest[writer_source] <= writer_tag;
-        tag_boundary[writer_source] <= slot_end[writer_source];
-      end
-      if (wr_valid && !restart[writer_source] && $signed(writer_slot + 7'd1 - slot_end[writer_source]) > 0)
-        slot_end[writer_source] <= writer_slot + 7'd1;
       for (int i = 0; i < 2; i++) begin
-        if (restart[i]) begin
-          tag_boundary[i] <= 7'd0;
-          slot_end[i] <= 7'd0;
+        automatic logic writing = wr_valid && writer_source == 1'(i);
+        automatic logic [6:0] end_next = slot_end[i];
+        automatic logic [6:0] boundary_next = tag_boundary[i];
+        automatic logic open_next = boundary_open[i];
+        if (writing && $signed(writer_slot + 7'd1 - slot_end[i]) > 0)
+          end_next = writer_slot + 7'd1;
+        if (writing && tag_changes) begin
+          tag_before[i] <= tag_newest[i];
+          tag_newest[i] <= writer_tag;
+          boundary_next = slot_end[i];
+          open_next = 1'b1;
         end
+        if (7'(end_next - boundary_next) >= 7'd32)
+          open_next = 1'b0;
+        if (restart[i]) begin
+          end_next = 7'd0;
+          boundary_next = 7'd0;
+          open_next = 1'b0;
+        end
+        slot_end[i] <= end_next;
+        tag_boundary[i] <= boundary_next;
+        boundary_open[i] <= open_next;
       end
     end
   end
@@ -1295,6 +1306,7 @@ module afs_model (
   logic [CHANNELS-1:0] behind;
   logic [1:0]  input_stalled;
   logic [1:0]  input_resync;
+  logic [1:0]  input_resynced;
   logic [1:0]  issue_hold;
   logic [CHANNELS-1:0] resync;
   logic [4:0]  last_issued;
@@ -1314,10 +1326,12 @@ module afs_model (
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       threshold_before <= 7'd64;
+      input_resynced <= 2'b00;
       for (int ch = 0; ch < CHANNELS; ch++)
         deficit_before[ch] <= 5'd0;
     end else begin
       threshold_before <= level;
+      input_resynced <= input_resync;
       for (int ch = 0; ch < CHANNELS; ch++)
         deficit_before[ch] <= deficit[ch];
     end
@@ -1338,31 +1352,29 @@ module afs_model (
     end
   end
 
-  // least deficit D of the present channels, and the behind channels at D + 1
-  // Reading (no-present): an input without a present channel counts as stalled, so each of its
-  // ticks resynchronises it whole and it issues nothing.
+  // least deficit D of the present channels, and the behind channels at D + 1; an input stalls when
+  // it has a present channel and all of them stand at 16 or more
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       automatic int least = 32;
-      input_stalled[i] = 1'b1;
       for (int ch = 16 * i; ch < 16 * i + 16; ch++) begin
         if (present[ch] && int'(deficit[ch]) < least)
           least = int'(deficit[ch]);
-        if (present[ch] && deficit[ch] < 5'(DEFICIT_MAX))
-          input_stalled[i] = 1'b0;
       end
+      input_stalled[i] = least >= DEFICIT_MAX && least < 32;
       for (int ch = 16 * i; ch < 16 * i + 16; ch++)
         behind[ch] = present[ch] && int'(deficit[ch]) == least + 1;
     end
   end
 
-  // An input issues nothing while its present channels all stand at 16 or more, nor in a cycle that
-  // ends with an update of the whole input.
+  // An input issues nothing while it stalls, in a cycle that ends with an update of the whole input,
+  // nor in the cycle after a resynchronisation of the whole input.
   // Reading (hold-restart): the hold of a change of L applies to a running input in restart too, and
   // mode_switch holds whatever else meets it.
   always_comb begin
     for (int i = 0; i < 2; i++)
-      issue_hold[i] = input_stalled[i] || mode_switch[i] || (threshold_changed && running[i]);
+      issue_hold[i] = input_stalled[i] || mode_switch[i] || (threshold_changed && running[i])
+                      || input_resynced[i];
     for (int ch = 0; ch < CHANNELS; ch++)
       candidate[ch] = ready[ch] && eligible[ch] && deficit[ch] != 5'd0 && !issue_hold[ch / 16]
                       && (mode_effective[ch / 16] ? room_direct : room_store);
@@ -1384,7 +1396,8 @@ module afs_model (
   end
 
   // Resynchronisations at this edge, of a whole input or of a channel alone, counted one a cycle in
-  // STALLS. A channel alone stands at 16 and is not behind, and a behind channel goes on to 17.
+  // STALLS. A channel alone stands at 16 or more and is not behind, and a behind channel goes on to
+  // 17.
   always_comb begin
     stall_new = 6'd0;
     for (int i = 0; i < 2; i++)
@@ -1393,7 +1406,7 @@ module afs_model (
     for (int ch = 0; ch < CHANNELS; ch++) begin
       automatic int i = ch / 16;
       resync[ch] = input_resync[i]
-                   || (!restart[i] && credit_tick[i] && deficit[ch] == 5'(DEFICIT_MAX) && !behind[ch]);
+                   || (!restart[i] && credit_tick[i] && deficit[ch] >= 5'(DEFICIT_MAX) && !behind[ch]);
       if (resync[ch] && channel_live[ch])
         stall_new = stall_new + 6'd1;
     end
@@ -1451,8 +1464,6 @@ module afs_model (
             channel_live[ch] <= 1'b1;
             channel_slip[ch] <= 1'b0;
           end
-          // Reading (deficit-range): d counts on in 5 bits past 17, where a channel above 16 is
-          // not behind at a tick that does not resynchronise the input.
           if (mode_switch[i])
             deficit[ch] <= 5'(behind[ch]);
           else
@@ -1929,19 +1940,27 @@ module afs_model (
     end
   end
 
-  // Channels with a word transferred since their input's length table was last emptied, from the
-  // cycle after the transfer.
-  // Reading (written-clear): a transfer in a cycle whose edge empties the table still counts, as the
-  // table takes that word in the next cycle.
+  // Channels with a word taken since their input's last playback start, from the cycle after the
+  // take. A word transferred in cycle c is taken in cycle c+1.
+  // Reading (forget-ahead): "ahead of a word taken at that edge" is read as taking precedence over
+  // it, so a word taken at the edge ending the first cycle of stored mode, transferred before the
+  // switch, does not count.
+  logic        word_taken;
+  logic [4:0]  word_taken_channel;
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      word_taken <= 1'b0;
+      word_taken_channel <= 5'd0;
       channel_written <= '0;
     end else begin
+      word_taken <= store_pop;
+      word_taken_channel <= {fs_wr_data[63], fs_wr_data[43:40]};
       for (int ch = 0; ch < CHANNELS; ch++) begin
-        if (store_pop && fs_wr_data[63] == 1'(ch / 16) && fs_wr_data[43:40] == 4'(ch % 16))
-          channel_written[ch] <= 1'b1;
-        else if (table_clear[ch / 16])
+        if (playback_start[ch / 16])
           channel_written[ch] <= 1'b0;
+        else if (word_taken && word_taken_channel == 5'(ch))
+          channel_written[ch] <= 1'b1;
       end
     end
   end
@@ -2064,10 +2083,19 @@ module afs_model (
   assign request_open = set_count != 5'd0 && !head_quiet && !draining && table_count < 5'(TABLE_DEPTH);
 
   // A request of a channel not yet written takes its entry and tag without the port, answered with
-  // silence.
+  // silence, unless it already waits on the port.
   // Reading (silent-parts): this holds for the old stream's requests of a crossfade as well, and
   // such a request still waits for the drain time and a free entry.
-  assign request_silent = !channel_written[{head_set.input_number, part[3:0]}];
+  logic        request_waiting;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      request_waiting <= 1'b0;
+    else
+      request_waiting <= fs_rq_valid && !fs_rq_ready;
+  end
+
+  assign request_silent = !channel_written[{head_set.input_number, part[3:0]}] && !request_waiting;
   assign fs_rq_valid = request_open && !request_silent;
   assign allocate = request_open && (request_silent || fs_rq_ready);
   assign set_done = allocate && part == last_part;
@@ -2424,6 +2452,9 @@ module afs_model (
   // whose old frame is not written holds.
   // Reading (held-fade-in): a playback start leaves the held value as it is, so a crossfade from
   // held samples that interrupts a fade-in blends from the last value taken outside a fade.
+  // Reading (direct-first): a channel's first direct samples since a restart or reset blend from the
+  // held value, 0 after the restart or the last sample played since, with k counting the channel's
+  // samples, and the mode fade-in factor then applies to the blend as to every direct sample.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       mode_effective <= 2'b00;
@@ -2479,9 +2510,8 @@ module afs_model (
         i = int'(ch[4]);
         value = direct_sample[direct_head];
         if (direct_slip[direct_head] || start_pending[ch]) begin
-          automatic logic [23:0] old_value = start_pending[ch] ? 24'd0 : held_value[ch];
-          value = blend(old_value, value, 1, fade_shift);
-          channel_fade_old[ch] <= old_value;
+          value = blend(held_value[ch], value, 1, fade_shift);
+          channel_fade_old[ch] <= held_value[ch];
           channel_fade_step[ch] <= 9'd1;
           channel_fade_active[ch] <= 1'b1;
         end else if (channel_fade_active[ch]) begin
