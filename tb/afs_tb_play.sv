@@ -95,6 +95,25 @@ module afs_tb_play (
   // read sets given at ticks and not yet fully requested
   read_set_t pending [2][$];
   int requested [2];
+  longint last_request [2];
+
+  // A channel that has written nothing since the playback start of its input is read as silence
+  // without a request on the port. Each channel counts as written from the cycle after the table
+  // takes its word, and a switch to stored mode forgets the channels of its input.
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+  longint written_from [2][16];
+  bit word_taken = 0;
+  bit word_input;
+  logic [3:0] word_channel;
+  bit request_waited = 0;
+  int silent_skipped = 0;
+
+  // A set whose last requests may all go silent is taken as done at its last request on the port.
+  // Should a channel of it be written before its turn, its request still matches here.
+  bit gone_valid [2];
+  read_set_t gone_set [2];
+  int gone_requested [2];
+  longint gone_after [2];
 
   // an input whose sets are not known makes every overrun decision uncertain
   bit unknown [2];
@@ -160,10 +179,46 @@ module afs_tb_play (
       armed[i] = 0;
       unknown[i] = 0;
       requested[i] = 0;
+      last_request[i] = 0;
+      gone_valid[i] = 0;
       new_requests[i] = 0;
+      forget_written(i);
       clear_counts(i);
     end
   end
+
+  function automatic void forget_written(int i);
+    for (int c = 0; c < 16; c++) begin
+      written_from[i][c] = NEVER;
+    end
+  endfunction
+
+  // Channel of request number r of a set, and whether that request may have been answered
+  // with silence in a cycle after a given one.
+  function automatic int set_channel(read_set_t set, int r);
+    return set.new_read && r < 16 ? r : r - (set.new_read ? 16 : 0);
+  endfunction
+
+  function automatic bit may_skip(int i, int channel, longint after);
+    return written_from[i][channel] > after + 1;
+  endfunction
+
+  // Requests of a set from number r on, whether all of them may go without the port.
+  function automatic bit all_may_skip(int i, read_set_t set, int r, longint after);
+    int total;
+    total = (set.new_read ? 16 : 0) + (set.old_read ? 16 : 0);
+    for (int k = r; k < total; k++) begin
+      if (!may_skip(i, set_channel(set, k), after)) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // First cycle after which the head set's next request can come.
+  function automatic longint head_after(int i);
+    return pending[i][0].tick_cycle > last_request[i] ? pending[i][0].tick_cycle : last_request[i];
+  endfunction
 
   function automatic void clear_counts(int i);
     slips[i] = 0;
@@ -267,7 +322,9 @@ module afs_tb_play (
     count = 0;
     for (int i = 0; i < 2; i++) begin
       foreach (pending[i][s]) begin
-        if (with_optional || (!pending[i][s].optional && (pending[i][s].new_read || pending[i][s].old_read))) begin
+        if (with_optional || (!pending[i][s].optional && (pending[i][s].new_read || pending[i][s].old_read)
+                              && !all_may_skip(i, pending[i][s], s == 0 ? requested[i] : 0,
+                                               s == 0 ? head_after(i) : pending[i][s].tick_cycle))) begin
           count++;
         end
       end
@@ -488,18 +545,26 @@ module afs_tb_play (
       end
     end
     pending[i].delete();
+    gone_valid[i] = 0;
   endfunction
 
   function automatic bit plays_stored(int i);
     return !effective_direct[i] && state[i] != IDLE;
   endfunction
 
-  // Requests still due from the head set of an input.
+  // Requests still due on the port from the head set of an input, for channels written now.
   function automatic int head_left(int i);
+    int total;
+    int left;
     if (pending[i].size() == 0) begin
       return 0;
     end
-    return (pending[i][0].new_read ? 16 : 0) + (pending[i][0].old_read ? 16 : 0) - requested[i];
+    total = (pending[i][0].new_read ? 16 : 0) + (pending[i][0].old_read ? 16 : 0);
+    left = 0;
+    for (int r = requested[i]; r < total; r++) begin
+      left += written_from[i][set_channel(pending[i][0], r)] <= cycle ? 1 : 0;
+    end
+    return left;
   endfunction
 
   // A set that reads nothing leaves the queue once it is at the head.
@@ -602,7 +667,22 @@ module afs_tb_play (
     endcase
   endfunction
 
-  // Compare a request with the next one due from the sets of its input.
+  // The last request of the head set of an input has come or gone silent.
+  function automatic void finish_set(int i);
+    requested[i] = 0;
+    if (armed[i]) begin
+      sets_checked[i]++;
+      if (pending[i][0].old_read) begin
+        old_sets_checked[i]++;
+      end
+    end
+    void'(pending[i].pop_front());
+    read_sets_done++;
+    drop_empty(i);
+  endfunction
+
+  // Compare a request with the next one due from the sets of its input. A due request of a channel
+  // that may have been unwritten at its turn can have gone without the port.
   function automatic void take_request(logic [23:0] address);
     int i;
     logic [7:0] want_frame;
@@ -611,7 +691,11 @@ module afs_tb_play (
     int total;
     read_set_t head;
     bit matched;
+    bit new_part;
     i = address[23];
+    if (take_gone(i, address)) begin
+      return;
+    end
     matched = 0;
     while (!matched) begin
       if (pending[i].size() == 0) begin
@@ -620,17 +704,18 @@ module afs_tb_play (
       end
       head = pending[i][0];
       total = (head.new_read ? 16 : 0) + (head.old_read ? 16 : 0);
-      if (head.new_read && requested[i] < 16) begin
-        want_frame = head.frame;
-        want_index = head.index;
-        want_channel = requested[i];
-      end else begin
-        want_frame = head.old_frame;
-        want_index = head.old_index;
-        want_channel = requested[i] - (head.new_read ? 16 : 0);
-      end
+      new_part = head.new_read && requested[i] < 16;
+      want_frame = new_part ? head.frame : head.old_frame;
+      want_index = new_part ? head.index : head.old_index;
+      want_channel = set_channel(head, requested[i]);
       if (address[22:15] == want_frame && address[14:4] == 11'(want_index) && address[3:0] == 4'(want_channel)) begin
         matched = 1;
+      end else if (may_skip(i, want_channel, head_after(i))) begin
+        silent_skipped++;
+        requested[i]++;
+        if (requested[i] == total) begin
+          finish_set(i);
+        end
       end else if (requested[i] == 0 && head.optional) begin
         void'(pending[i].pop_front());
         optional_skipped++;
@@ -639,29 +724,65 @@ module afs_tb_play (
       end else begin
         complain(i, $sformatf("request frame %0d index %0d channel %0d where frame %0d index %0d channel %0d of the %0s stream was due (set of the tick in cycle %0d)",
                               address[22:15], address[14:4], address[3:0], want_frame, want_index, want_channel,
-                              head.new_read && requested[i] < 16 ? "new" : "old", head.tick_cycle));
+                              new_part ? "new" : "old", head.tick_cycle));
         forget(i);
         requested[i] = 0;
         return;
       end
     end
+    if (written_from[i][want_channel] > cycle && !request_waited) begin
+      complain(i, $sformatf("request of channel %0d sent on the port, which has written nothing since the playback start",
+                            want_channel));
+    end
     requests_checked++;
-    if (head.new_read && requested[i] < 16) begin
+    last_request[i] = cycle;
+    if (new_part) begin
       new_requests[i]++;
     end
     requested[i]++;
     if (requested[i] == total) begin
-      requested[i] = 0;
-      if (armed[i]) begin
-        sets_checked[i]++;
-        if (head.old_read) begin
-          old_sets_checked[i]++;
-        end
-      end
-      void'(pending[i].pop_front());
-      read_sets_done++;
-      drop_empty(i);
+      finish_set(i);
+    end else if (all_may_skip(i, head, requested[i], cycle)) begin
+      gone_valid[i] = 1;
+      gone_set[i] = head;
+      gone_requested[i] = requested[i];
+      gone_after[i] = cycle;
+      finish_set(i);
     end
+  endfunction
+
+  // A request of a set taken as done, if its channels before it may have gone silent.
+  function automatic bit take_gone(int i, logic [23:0] address);
+    int total;
+    int channel;
+    bit new_part;
+    if (!gone_valid[i]) begin
+      return 0;
+    end
+    total = (gone_set[i].new_read ? 16 : 0) + (gone_set[i].old_read ? 16 : 0);
+    for (int k = gone_requested[i]; k < total; k++) begin
+      channel = set_channel(gone_set[i], k);
+      new_part = gone_set[i].new_read && k < 16;
+      if (address[22:15] == (new_part ? gone_set[i].frame : gone_set[i].old_frame)
+          && address[14:4] == 11'(new_part ? gone_set[i].index : gone_set[i].old_index)
+          && address[3:0] == 4'(channel)) begin
+        if (written_from[i][channel] > cycle && !request_waited) begin
+          complain(i, $sformatf("request of channel %0d sent on the port, which has written nothing since the playback start",
+                                channel));
+        end
+        requests_checked++;
+        last_request[i] = cycle;
+        new_requests[i] += new_part ? 1 : 0;
+        gone_requested[i] = k + 1;
+        gone_after[i] = cycle;
+        return 1;
+      end
+      if (!may_skip(i, channel, gone_after[i])) begin
+        break;
+      end
+    end
+    gone_valid[i] = 0;
+    return 0;
   endfunction
 
   always @(posedge clk) begin
@@ -677,6 +798,8 @@ module afs_tb_play (
       aligned = 0;
       fade_sets = 64;
       held_event = 0;
+      word_taken = 0;
+      request_waited = 0;
       for (int j = 0; j < 2; j++) begin
         have[j] = 0;
         taken[j] = 0;
@@ -686,6 +809,9 @@ module afs_tb_play (
         named_last[j] = 0;
         forget(j);
         requested[j] = 0;
+        last_request[j] = 0;
+        gone_valid[j] = 0;
+        forget_written(j);
         requested_direct[j] = 0;
         effective_direct[j] = 0;
         switch_ticks[j] = 0;
@@ -700,7 +826,8 @@ module afs_tb_play (
 
       // a set left unrequested for too long means the read side has stopped
       for (int j = 0; j < 2; j++) begin
-        if (pending[j].size() > 0 && !pending[j][0].optional && now - pending[j][0].tick_cycle > stall_limit) begin
+        if (pending[j].size() > 0 && !pending[j][0].optional && now - pending[j][0].tick_cycle > stall_limit
+            && !all_may_skip(j, pending[j][0], requested[j], head_after(j))) begin
           complain(j, $sformatf("read set of the tick in cycle %0d not requested after %0d cycles",
                                 pending[j][0].tick_cycle, stall_limit));
         end
@@ -742,6 +869,16 @@ module afs_tb_play (
 
       // The table moves at the end of the cycle: the word taken now records, and a loss, a
       // disabled input, or the first cycle of stored mode empties it instead.
+      // The word taken now marks its channel from the next cycle on, unless the first cycle of
+      // stored mode forgets the input's channels at this edge.
+      for (int j = 0; j < 2; j++) begin
+        if (switch_due[j]) begin
+          forget_written(j);
+        end else if (word_taken && word_input == 1'(j) && written_from[j][word_channel] == NEVER) begin
+          written_from[j][word_channel] = now + 1;
+        end
+      end
+      word_taken = 0;
       for (int j = 0; j < 2; j++) begin
         if (input_lost[j] || switch_due[j]) begin
           if (trace && (length_known[j][0] || length_known[j][1] || length_known[j][2] || length_known[j][3])) begin
@@ -763,6 +900,9 @@ module afs_tb_play (
       if (fs_wr_valid && fs_wr_ready) begin
         i = fs_wr_data[63];
         tag = fs_wr_data[62:55];
+        word_taken = 1;
+        word_input = i;
+        word_channel = fs_wr_data[43:40];
 
         // A channel-16i word is taken in the next cycle. Whether it ends the frame before one word
         // short depends on the samples that the restart cut, so the mark is the model's.
@@ -789,6 +929,7 @@ module afs_tb_play (
       if (fs_rq_valid && fs_rq_ready) begin
         take_request(fs_rq_addr);
       end
+      request_waited = fs_rq_valid && !fs_rq_ready;
     end
   end
 

@@ -202,15 +202,17 @@
         end
       end
 
-      // A request of channel 0 within a few cycles of one of channel 15 starts the old stream of the set.
+      // A request that goes back in channel order within a few cycles of the one before starts the
+      // old stream of the set. Channels that wrote nothing are not requested, so the last channel
+      // of a stream need not be 15.
       if (fs_rq_valid && fs_rq_ready) begin
         i = fs_rq_addr[23];
         channel = fs_rq_addr[3:0];
         if (i == 0 && cycle - last_request[0] > 1000) begin
           tick_seen(cycle);
         end
-        if (channel == 0) begin
-          old_part[i] = cycle - last_request[i] < 100 && last_channel[i] == 15 && !old_part[i];
+        if (channel <= last_channel[i]) begin
+          old_part[i] = cycle - last_request[i] < 100 && !old_part[i];
         end
         last_request[i] = cycle;
         last_channel[i] = channel;
