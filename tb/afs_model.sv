@@ -1148,6 +1148,9 @@ module afs_model (
           boundary_next = slot_end[i];
           open_next = 1'b1;
         end
+        // Reading (boundary-span): M - B is not among the signed differences, so it is taken as
+        // unsigned in 7 bits, on the values after the edge, the edge that opens the boundary
+        // included.
         if (7'(end_next - boundary_next) >= 7'd32)
           open_next = 1'b0;
         if (restart[i]) begin
