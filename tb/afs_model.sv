@@ -216,7 +216,7 @@ module afs_model (
   logic [9:0]  coef_load_index;
   logic [31:0] coef_load_data;
   logic        coef_load_done;
-  logic [13:0] coef_below;
+  logic [17:0] coef_below;
 
   // slip_ port register
   logic        event_valid;
@@ -264,6 +264,8 @@ module afs_model (
   logic [CHANNELS-1:0] channel_live;
   logic [CHANNELS-1:0] channel_slip;
   logic [CHANNELS-1:0] ready;
+  logic [CHANNELS-1:0] present;
+  logic [CHANNELS-1:0] eligible;
   logic [CHANNELS-1:0] full;
   logic        issue_valid;
   logic [4:0]  issue_channel;
@@ -805,8 +807,8 @@ module afs_model (
     scan_t next;
     next = state;
 
-    // frame start: SAV with F = V = 0 after an SAV with F or V set
-    // Reading (first-sav): the previous-SAV bit resets to 0, so no frame start before a blanking SAV.
+    // frame start: SAV with F = V = 0 after an SAV with F or V set; the first SAV after reset has
+    // no previous SAV
     if (state.history[2] == 10'h3FF && state.history[1] == 10'h000 && state.history[0] == 10'h000
         && !word[6]) begin
       if (!word[8] && !word[7] && state.blank)
@@ -924,7 +926,6 @@ module afs_model (
   longint      pending_cycle [2];
   packet_t     pending_packet [2];
   logic [7:0]  pending_tag [2];
-  logic [1:0]  pending_enabled;
   logic [1:0]  pending_twice;
   logic [1:0]  pending_restart;
   logic [13:0] loss_count [2];
@@ -959,7 +960,7 @@ module afs_model (
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       automatic longint offset = now - pending_cycle[i];
-      automatic logic active = pending[i] && pending_enabled[i] && extract_enable[i];
+      automatic logic active = pending[i] && extract_enable[i];
       automatic longint offers = pending_twice[i] ? 8 : 4;
       offer_valid[i] = active && pending_packet[i].accepted && offset >= 0 && offset < offers;
       offer_channel[i] = {pending_packet[i].group, offset[1:0]};
@@ -981,7 +982,7 @@ module afs_model (
       automatic logic [7:0] block = pending_packet[i].block;
       automatic int gap = (int'(block) - int'(kept_block[i][g]) + 254) % 255;
       automatic logic judged;
-      block_keep[i] = pending[i] && pending_enabled[i] && pending_packet[i].accepted
+      block_keep[i] = pending[i] && pending_packet[i].accepted
                       && now == pending_cycle[i] - 1;
       judged = block_keep[i] && block != 8'd0 && kept_valid[i][g] && live[i] && extract_enable[i];
       gap_twice[i] = judged && gap == 1;
@@ -1013,7 +1014,6 @@ module afs_model (
       end
       frame_start <= 2'b00;
       pending <= 2'b00;
-      pending_enabled <= 2'b00;
       pending_twice <= 2'b00;
       pending_restart <= 2'b00;
       drop_restart <= 2'b00;
@@ -1029,16 +1029,13 @@ module afs_model (
         if (frame_pipe[i][1])
           frame_tag[i] <= frame_tag[i] + 8'd1;
 
-        // judge a packet in the cycle of its CS beat
-        // Reading (extract-enable): a packet is ignored unless its input is enabled and enable is
-        // high in the CS cycle, and offers and counts are also suppressed in any later cycle in
-        // which either is low.
+        // judge a packet in the cycle of its CS beat; the enables of later cycles gate its judging,
+        // offers and counts, those of this cycle nothing
         if (scan_next[i].complete) begin
           pending[i] <= 1'b1;
           pending_cycle[i] <= now + 4;
           pending_packet[i] <= judge_packet(scan_next[i].words);
           pending_tag[i] <= frame_tag[i];
-          pending_enabled[i] <= extract_enable[i];
           pending_twice[i] <= 1'b0;
           pending_restart[i] <= 1'b0;
         end else if (pending[i] && now - pending_cycle[i] >= (pending_twice[i] ? 7 : 3)) begin
@@ -1093,6 +1090,14 @@ module afs_model (
   logic [1:0]  writer_pop;
   logic [1:0]  offer_lost;
   logic [1:0]  writer_drop;
+  logic [7:0]  tag_newest [2];
+  logic [7:0]  tag_before [2];
+  logic [6:0]  tag_boundary [2];
+  logic [6:0]  slot_end [2];
+  logic [1:0]  boundary_open;
+  logic        tag_changes;
+  logic [6:0]  writer_slot;
+  logic [7:0]  stored_tag;
 
   // input 0 first
   always_comb begin
@@ -1125,6 +1130,64 @@ module afs_model (
   // A lost offer needs a full queue that does not pop, and a drop needs a pop, so the two never
   // meet in one cycle.
   assign dropped_event = offer_lost | writer_drop;
+
+  // A sample that carries a new tag but lies below M belongs to the frame of N, and one that carries
+  // N below the open boundary B to the frame of O. Slot differences are signed in 7 bits.
+  always_comb begin
+    writer_slot = restart[writer_source] ? 7'd0 : write_count[wr_channel][6:0];
+    tag_changes = writer_tag != tag_newest[writer_source];
+    stored_tag = writer_tag;
+    if (tag_changes && $signed(writer_slot - slot_end[writer_source]) < 0)
+      stored_tag = tag_newest[writer_source];
+    else if (!tag_changes && boundary_open[writer_source]
+             && $signed(writer_slot - tag_boundary[writer_source]) < 0)
+      stored_tag = tag_before[writer_source];
+  end
+
+  // Track the newest carried tag, the tag before it, one past the highest slot written and the
+  // boundary where the newest tag began. Only written samples move them.
+  // Reading (restart-ahead): "ahead of these updates" is read as taking precedence over them, so
+  // at every edge of a restart M and B end at 0 and the boundary closed whatever the write of that
+  // edge, while N and O still follow a sample written in restart.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      for (int i = 0; i < 2; i++) begin
+        tag_newest[i] <= 8'd0;
+        tag_before[i] <= 8'd0;
+        tag_boundary[i] <= 7'd0;
+        slot_end[i] <= 7'd0;
+        boundary_open[i] <= 1'b0;
+      end
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        automatic logic writing = wr_valid && writer_source == 1'(i);
+        automatic logic [6:0] end_next = slot_end[i];
+        automatic logic [6:0] boundary_next = tag_boundary[i];
+        automatic logic open_next = boundary_open[i];
+        if (writing && $signed(writer_slot + 7'd1 - slot_end[i]) > 0)
+          end_next = writer_slot + 7'd1;
+        if (writing && tag_changes) begin
+          tag_before[i] <= tag_newest[i];
+          tag_newest[i] <= writer_tag;
+          boundary_next = slot_end[i];
+          open_next = 1'b1;
+        end
+        // Reading (boundary-span): M - B is not among the signed differences, so it is taken as
+        // unsigned in 7 bits, on the values after the edge, the edge that opens the boundary
+        // included.
+        if (7'(end_next - boundary_next) >= 7'd32)
+          open_next = 1'b0;
+        if (restart[i]) begin
+          end_next = 7'd0;
+          boundary_next = 7'd0;
+          open_next = 1'b0;
+        end
+        slot_end[i] <= end_next;
+        tag_boundary[i] <= boundary_next;
+        boundary_open[i] <= open_next;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -1159,7 +1222,7 @@ module afs_model (
       automatic int n = restart[writer_source] ? 0 : int'(write_count[wr_channel]);
       automatic int sram = ch / CHANNELS_PER_GROUP + BANK_STRIDE * (n % LANES);
       automatic int address = (ch % CHANNELS_PER_GROUP) * CHANNEL_WORDS + (n % DLINE_SLOTS) / LANES;
-      dline_memory[sram][address] <= {writer_tag, writer_sample};
+      dline_memory[sram][address] <= {stored_tag, writer_sample};
     end
   end
 
@@ -1264,8 +1327,14 @@ module afs_model (
   // ==========================================================================
   // sequencer
 
-  logic [CHANNELS-1:0] eligible;
+  logic [CHANNELS-1:0] candidate;
   logic [6:0]  threshold_before;
+  logic [4:0]  deficit_before [CHANNELS];
+  logic [CHANNELS-1:0] behind;
+  logic [1:0]  input_stalled;
+  logic [1:0]  input_resync;
+  logic [1:0]  input_resynced;
+  logic [1:0]  issue_hold;
   logic [CHANNELS-1:0] resync;
   logic [4:0]  last_issued;
   logic        room_direct;
@@ -1276,24 +1345,66 @@ module afs_model (
   assign room_direct = 32'(direct_count) + 32'(flight_direct) < BUFFER_DEPTH;
   assign room_store = 32'(store_count) + 32'(flight_store) < BUFFER_DEPTH;
 
-  // Readiness is registered from the next W and I against the ready level as registered before the
-  // same edge. It is written here from present values, with the level one cycle late, so that a
-  // CHANNEL_CONTROL write reaches ready one cycle after it shows in the register.
+  // Readiness and presence are registered from the next W and I, readiness against the ready level
+  // as registered before the same edge. Both are written here from the current values, with the
+  // level one cycle late, so that a CHANNEL_CONTROL write reaches ready one cycle after it shows in
+  // the register. Eligibility is registered from the deficits before the edge and the readiness
+  // after it, so it is written here with the deficits one cycle late.
   always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n)
+    if (!core_rst_n) begin
       threshold_before <= 7'd64;
-    else
+      input_resynced <= 2'b00;
+      for (int ch = 0; ch < CHANNELS; ch++)
+        deficit_before[ch] <= 5'd0;
+    end else begin
       threshold_before <= level;
+      input_resynced <= input_resync;
+      for (int ch = 0; ch < CHANNELS; ch++)
+        deficit_before[ch] <= deficit[ch];
+    end
   end
 
   always_comb begin
     for (int ch = 0; ch < CHANNELS; ch++) begin
       automatic logic [15:0] fill = write_count[ch] - position[ch][36:21];
       ready[ch] = $signed(fill) >= $signed({9'd0, threshold_before});
+      present[ch] = $signed(fill) > 16'sd0;
       full[ch] = $signed(fill) >= 16'sd126;
-      eligible[ch] = ready[ch] && deficit[ch] != 5'd0
-                     && (mode_effective[ch / 16] ? room_direct : room_store);
     end
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      eligible[ch] = 1'b1;
+      for (int k = 16 * (ch / 16); k < 16 * (ch / 16) + 16; k++)
+        if (ready[k] && deficit_before[ch] < deficit_before[k])
+          eligible[ch] = 1'b0;
+    end
+  end
+
+  // least deficit D of the present channels, and the behind channels at D + 1; an input stalls when
+  // it has a present channel and all of them stand at 16 or more
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      automatic int least = 32;
+      for (int ch = 16 * i; ch < 16 * i + 16; ch++) begin
+        if (present[ch] && int'(deficit[ch]) < least)
+          least = int'(deficit[ch]);
+      end
+      input_stalled[i] = least >= DEFICIT_MAX && least < 32;
+      for (int ch = 16 * i; ch < 16 * i + 16; ch++)
+        behind[ch] = present[ch] && int'(deficit[ch]) == least + 1;
+    end
+  end
+
+  // An input issues nothing while it stalls, in a cycle that ends with an update of the whole input,
+  // nor in the cycle after a resynchronisation of the whole input.
+  // Reading (hold-restart): the hold of a change of L applies to a running input in restart too, and
+  // mode_switch holds whatever else meets it.
+  always_comb begin
+    for (int i = 0; i < 2; i++)
+      issue_hold[i] = input_stalled[i] || mode_switch[i] || (threshold_changed && running[i])
+                      || input_resynced[i];
+    for (int ch = 0; ch < CHANNELS; ch++)
+      candidate[ch] = ready[ch] && eligible[ch] && deficit[ch] != 5'd0 && !issue_hold[ch / 16]
+                      && (mode_effective[ch / 16] ? room_direct : room_store);
   end
 
   // round robin from the channel after the last issued
@@ -1303,7 +1414,7 @@ module afs_model (
     if (enable && !job_active) begin
       for (int offset = 1; offset <= CHANNELS; offset++) begin
         automatic logic [4:0] ch = last_issued + 5'(offset);
-        if (!issue_valid && eligible[ch]) begin
+        if (!issue_valid && candidate[ch]) begin
           issue_valid = 1'b1;
           issue_channel = ch;
         end
@@ -1311,13 +1422,18 @@ module afs_model (
     end
   end
 
-  // resynchronisations at this edge, counted one a cycle in STALLS
+  // Resynchronisations at this edge, of a whole input or of a channel alone, counted one a cycle in
+  // STALLS. A channel alone stands at 16 or more and is not behind, and a behind channel goes on to
+  // 17.
   always_comb begin
     stall_new = 6'd0;
+    for (int i = 0; i < 2; i++)
+      input_resync[i] = !restart[i] && ((threshold_changed && running[i])
+                                        || (credit_tick[i] && input_stalled[i]));
     for (int ch = 0; ch < CHANNELS; ch++) begin
       automatic int i = ch / 16;
-      resync[ch] = !restart[i] && ((threshold_changed && running[i])
-                                   || (credit_tick[i] && deficit[ch] == 5'(DEFICIT_MAX)));
+      resync[ch] = input_resync[i]
+                   || (!restart[i] && credit_tick[i] && deficit[ch] >= 5'(DEFICIT_MAX) && !behind[ch]);
       if (resync[ch] && channel_live[ch])
         stall_new = stall_new + 6'd1;
     end
@@ -1351,16 +1467,22 @@ module afs_model (
           write_count[ch] <= write_count[ch] + 16'd1;
 
         // A restart or a resynchronisation beats the issue. The sample still issues from the
-        // values before the edge.
+        // values before the edge. A behind channel of a whole input stays one step back with one
+        // credit, so that it still issues the sample of the round.
         // Reading (switch-resync): mode_switch does not stop a resynchronisation at its edge, and
-        // both leave d at 0.
+        // both leave d at 1 for a behind channel and 0 for the others.
         if (restart[i]) begin
           position[ch] <= '0;
           deficit[ch] <= 5'd0;
           channel_live[ch] <= 1'b0;
         end else if (resync[ch]) begin
-          position[ch] <= track_position[i];
-          deficit[ch] <= 5'd0;
+          if (input_resync[i] && behind[ch]) begin
+            position[ch] <= track_position[i] - POS_W'(step[i]);
+            deficit[ch] <= 5'd1;
+          end else begin
+            position[ch] <= track_position[i];
+            deficit[ch] <= 5'd0;
+          end
           channel_live[ch] <= 1'b0;
           channel_slip[ch] <= 1'b1;
         end else begin
@@ -1370,7 +1492,7 @@ module afs_model (
             channel_slip[ch] <= 1'b0;
           end
           if (mode_switch[i])
-            deficit[ch] <= 5'd0;
+            deficit[ch] <= 5'(behind[ch]);
           else
             deficit[ch] <= deficit[ch] - 5'(issued) + 5'(credit_tick[i]);
         end
@@ -1441,9 +1563,9 @@ module afs_model (
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n)
-      coef_below <= 14'd0;
+      coef_below <= 18'd0;
     else if (coef_load_done && coef_load_index == 10'd0)
-      coef_below <= coef_load_data[27:14];
+      coef_below <= coef_load_data[31:14];
   end
 
   // ==========================================================================
@@ -1774,6 +1896,7 @@ module afs_model (
   logic [10:0] previous_index [2];
   logic [1:0]  table_clear;
   logic [1:0]  input_lost;
+  logic [CHANNELS-1:0] channel_written;
 
   // a switch to stored mode starts playback afresh
   always_comb begin
@@ -1840,6 +1963,31 @@ module afs_model (
             previous_whole[i] <= 1'b0;
           end
         end
+      end
+    end
+  end
+
+  // Channels with a word taken since their input's last playback start, from the cycle after the
+  // take. A word transferred in cycle c is taken in cycle c+1.
+  // Reading (forget-ahead): "ahead of a word taken at that edge" is read as taking precedence over
+  // it, so a word taken at the edge ending the first cycle of stored mode, transferred before the
+  // switch, does not count.
+  logic        word_taken;
+  logic [4:0]  word_taken_channel;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      word_taken <= 1'b0;
+      word_taken_channel <= 5'd0;
+      channel_written <= '0;
+    end else begin
+      word_taken <= store_pop;
+      word_taken_channel <= {fs_wr_data[63], fs_wr_data[43:40]};
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        if (playback_start[ch / 16])
+          channel_written[ch] <= 1'b0;
+        else if (word_taken && word_taken_channel == 5'(ch))
+          channel_written[ch] <= 1'b1;
       end
     end
   end
@@ -1916,6 +2064,8 @@ module afs_model (
   logic [4:0]  part;
   logic        part_old;
   logic [4:0]  last_part;
+  logic        request_open;
+  logic        request_silent;
   logic        allocate;
   logic        set_done;
   logic [1:0]  leaving;
@@ -1957,8 +2107,24 @@ module afs_model (
   assign part_old = part[4];
   assign last_part = old_reads ? 5'd31 : 5'd15;
   assign table_tail = table_head + table_count[3:0];
-  assign fs_rq_valid = set_count != 5'd0 && !head_quiet && !draining && table_count < 5'(TABLE_DEPTH);
-  assign allocate = fs_rq_valid && fs_rq_ready;
+  assign request_open = set_count != 5'd0 && !head_quiet && !draining && table_count < 5'(TABLE_DEPTH);
+
+  // A request of a channel not yet written takes its entry and tag without the port, answered with
+  // silence, unless it already waits on the port.
+  // Reading (silent-parts): this holds for the old stream's requests of a crossfade as well, and
+  // such a request still waits for the drain time and a free entry.
+  logic        request_waiting;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      request_waiting <= 1'b0;
+    else
+      request_waiting <= fs_rq_valid && !fs_rq_ready;
+  end
+
+  assign request_silent = !channel_written[{head_set.input_number, part[3:0]}] && !request_waiting;
+  assign fs_rq_valid = request_open && !request_silent;
+  assign allocate = request_open && (request_silent || fs_rq_ready);
   assign set_done = allocate && part == last_part;
   assign fs_rq_tag = fs_rq_valid ? table_tail : 4'd0;
   assign fs_rq_addr = !fs_rq_valid ? 24'd0
@@ -2196,7 +2362,7 @@ module afs_model (
 
       // an accepted request takes the entry at the tail
       if (allocate) begin
-        table_entry[table_tail].arrived <= 1'b0;
+        table_entry[table_tail].arrived <= request_silent;
         table_entry[table_tail].discard <= head_set.discard || leaving[head_set.input_number];
         table_entry[table_tail].input_number <= head_set.input_number;
         table_entry[table_tail].channel <= part[3:0];
@@ -2313,6 +2479,9 @@ module afs_model (
   // whose old frame is not written holds.
   // Reading (held-fade-in): a playback start leaves the held value as it is, so a crossfade from
   // held samples that interrupts a fade-in blends from the last value taken outside a fade.
+  // Reading (direct-first): a channel's first direct samples since a restart or reset blend from the
+  // held value, 0 after the restart or the last sample played since, with k counting the channel's
+  // samples, and the mode fade-in factor then applies to the blend as to every direct sample.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       mode_effective <= 2'b00;
@@ -2368,9 +2537,8 @@ module afs_model (
         i = int'(ch[4]);
         value = direct_sample[direct_head];
         if (direct_slip[direct_head] || start_pending[ch]) begin
-          automatic logic [23:0] old_value = start_pending[ch] ? 24'd0 : held_value[ch];
-          value = blend(old_value, value, 1, fade_shift);
-          channel_fade_old[ch] <= old_value;
+          value = blend(held_value[ch], value, 1, fade_shift);
+          channel_fade_old[ch] <= held_value[ch];
           channel_fade_step[ch] <= 9'd1;
           channel_fade_active[ch] <= 1'b1;
         end else if (channel_fade_active[ch]) begin
