@@ -47,18 +47,23 @@ module slip_ctrl_tb;
   logic [15:0] received_tag;
   logic [1:0]  restart_pulse = 2'b00;
   logic [1:0]  lost = 2'b00;
+  logic [1:0]  mode_request = 2'b10;
+  logic [1:0]  mode_effective = 2'b10;
+  logic [1:0]  mode_switch = 2'b00;
+  bit          port_held = 0;
   int          short_tag = -1;
   bit          scripted = 0;
   int          received = 0;
 
-  // Input 1 stays in direct mode, so only input 0 plays.
+  // Input 1 stays in direct mode, so only input 0 plays. Input 0 leaves
+  // stored mode only in the silence case.
   slip_ctrl dut (
     .clk                  (clk),
     .rst_n                (rst_n),
     .fade_select          (2'd0),
-    .mode_request         (2'b10),
-    .mode_effective       (2'b10),
-    .mode_switch          (2'b00),
+    .mode_request         (mode_request),
+    .mode_effective       (mode_effective),
+    .mode_switch          (mode_switch),
     .gen_tick             (gen_tick),
     .input_lost           (lost),
     .restart              (restart_pulse),
@@ -153,10 +158,13 @@ module slip_ctrl_tb;
   int written_tag = 0;
   int written_index = 0;
   bit channel_written [16];
+  bit taken_pending = 0;
+  int taken_channel = 0;
   longint silent_requests = 0;
   longint last_silent = -1000;
 
   logic [23:0] expected [$];
+  int          set_left [$];
   logic [63:0] store [logic [23:0]];
   longint      requests = 0;
   longint      unwritten = 0;
@@ -190,6 +198,15 @@ module slip_ctrl_tb;
     return (int'(received_tag[7:0]) - tag + 256) % 256;
   endfunction
 
+  // take the next request of the queued sets, sent or silent
+  function automatic logic [23:0] take_request();
+    set_left[0]--;
+    if (set_left[0] == 0) begin
+      void'(set_left.pop_front());
+    end
+    return expected.pop_front();
+  endfunction
+
   // Step the model at each edge from the values of the cycle that it ends.
   always @(posedge clk) begin
     bit          tick;
@@ -205,6 +222,10 @@ module slip_ctrl_tb;
     logic [23:0] address;
     bit          previous_aged;
     int          recorded;
+    bit          stored_start;
+    int          pushed;
+    bit          table_clear;
+    bit          waiting;
 
     cycle <= cycle + 1;
     if (!rst_n) begin
@@ -220,6 +241,7 @@ module slip_ctrl_tb;
       first_seen = 0;
       first_whole = 0;
       written_pending = 0;
+      taken_pending = 0;
       for (int e = 0; e < 4; e++) begin
         length_known[e] = 0;
       end
@@ -227,9 +249,15 @@ module slip_ctrl_tb;
         channel_written[c] = 0;
       end
       expected.delete();
+      set_left.delete();
     end else begin
-      tick = gen_tick && playing;
-      take_event = event_valid && event_input == 1'b0;
+      // A switch ends playback. Events count only in stored mode outside a
+      // mode change, and ticks only in stored mode.
+      tick = gen_tick && playing && !mode_effective[0];
+      take_event = event_valid && event_input == 1'b0 && !mode_effective[0] && mode_request[0] == mode_effective[0]
+                 && !mode_switch[0];
+      stored_start = mode_switch[0] && !mode_effective[0];
+      table_clear = lost[0] || stored_start;
       event_tag = int'(event_frame);
       next_frame = frame;
       next_index = index;
@@ -245,7 +273,7 @@ module slip_ctrl_tb;
         if (expected.size() == 0) begin
           fail($sformatf("request %h with no read set pending", fs_rq_addr));
         end else begin
-          address = expected.pop_front();
+          address = take_request();
           if (fs_rq_addr != address) begin
             fail($sformatf("request for frame %0d index %0d channel %0d, expected frame %0d index %0d channel %0d",
                            fs_rq_addr[22:15], fs_rq_addr[14:4], fs_rq_addr[3:0],
@@ -267,14 +295,20 @@ module slip_ctrl_tb;
       // take the set, then step the frame and index
       if (tick) begin
         sets++;
+        pushed = 0;
         for (int c = 0; c < 16 && !new_silent; c++) begin
           expected.push_back({1'b0, 8'(frame), 11'(index), 4'(c)});
+          pushed++;
         end
         if (fading && old_source == OLD_READ) begin
           old_sets++;
           for (int c = 0; c < 16; c++) begin
             expected.push_back({1'b0, 8'(old_frame), 11'(step), 4'(c)});
+            pushed++;
           end
+        end
+        if (pushed > 0) begin
+          set_left.push_back(pushed);
         end
         ends = known(frame) && index + 1 >= length_value[frame % 4] && in_window(next_tag(frame));
         next_frame = ends ? next_tag(frame) : frame;
@@ -335,6 +369,17 @@ module slip_ctrl_tb;
         end
         named = event_tag;
       end
+
+      // A switch either way ends playback and drops the sets queued behind
+      // the head, whose requests all go out. The model keeps every set, so
+      // the cases switch with at most one set queued.
+      if (mode_switch[0]) begin
+        next_playing = 0;
+        next_fading = 0;
+        if (set_left.size() > 1) begin
+          fail($sformatf("switch with %0d read sets queued, which the model cannot drop", set_left.size()));
+        end
+      end
       playing = next_playing;
       frame = next_frame;
       index = next_index;
@@ -344,11 +389,11 @@ module slip_ctrl_tb;
       // Record the length of each frame of channel 0 a cycle after the
       // transfer of the next tag's first word, for a frame that began one tag
       // after the last. A previous word 128 or more frames behind the
-      // received tag counts as none. An input loss empties the table and
-      // drops the word taken at the same edge.
+      // received tag counts as none. An input loss or a switch to stored
+      // mode empties the table and drops the word taken at the same edge.
       previous_aged = first_seen && age(first_tag) >= 128;
       recorded = -1;
-      if (lost[0]) begin
+      if (table_clear) begin
         first_seen = 0;
         first_whole = 0;
         for (int e = 0; e < 4; e++) begin
@@ -376,7 +421,7 @@ module slip_ctrl_tb;
       end
 
       // age the other entries against the received tag of the same cycle
-      for (int e = 0; e < 4 && !lost[0]; e++) begin
+      for (int e = 0; e < 4 && !table_clear; e++) begin
         if (e != recorded && length_known[e] && age(length_tag[e]) >= 128) begin
           length_known[e] = 0;
         end
@@ -388,25 +433,34 @@ module slip_ctrl_tb;
         store[fs_wr_data[63:40]] = fs_wr_data;
       end
 
-      // Note the channels written since the table was last emptied, from
-      // the cycle after the transfer. The model places a silent request as
-      // it reaches the head of the queue, so a channel must not become
-      // written while a set that reads it may still be issuing.
-      for (int c = 0; c < 16; c++) begin
-        if (lost[0]) begin
+      // Note the channels written since the last playback start, from the
+      // cycle after the table takes their word, itself a cycle after the
+      // transfer. A switch to stored mode forgets them at the edge ending
+      // its first cycle, and a word taken at that edge does not count (the
+      // reading of "ahead of a word taken at that edge" that the top-level
+      // model takes). The model places a silent request as it reaches the
+      // head of the queue, so a channel must not become written while a set
+      // that reads it may still be issuing.
+      if (stored_start) begin
+        for (int c = 0; c < 16; c++) begin
           channel_written[c] = 0;
-        end else if (fs_wr_valid && fs_wr_ready && !fs_wr_data[63] && fs_wr_data[43:40] == 4'(c)
-                     && !channel_written[c]) begin
-          channel_written[c] = 1;
-          if (expected.size() > 0 || cycle - last_silent < 64) begin
-            fail($sformatf("channel %0d first written while a set issues, so its request cannot be placed", c));
-          end
+        end
+      end else if (taken_pending && !channel_written[taken_channel]) begin
+        channel_written[taken_channel] = 1;
+        if (expected.size() > 0 || cycle - last_silent < 64) begin
+          fail($sformatf("channel %0d first written while a set issues, so its request cannot be placed",
+                         taken_channel));
         end
       end
+      taken_pending = fs_wr_valid && fs_wr_ready && !fs_wr_data[63];
+      taken_channel = int'(fs_wr_data[43:40]);
 
-      // take the requests of unwritten channels without the port, each with its tag
-      while (expected.size() > 0 && !channel_written[expected[0][3:0]]) begin
-        void'(expected.pop_front());
+      // Take the requests of unwritten channels without the port, each with
+      // its tag. A request that waits on the port at this edge is sent
+      // whatever its channel's mark.
+      waiting = fs_rq_valid && !fs_rq_ready;
+      while (expected.size() > 0 && !channel_written[expected[0][3:0]] && !waiting) begin
+        void'(take_request());
         ring++;
         silent_requests++;
         last_silent = cycle;
@@ -446,7 +500,7 @@ module slip_ctrl_tb;
       pending_address.delete(chosen);
       pending_due.delete(chosen);
     end
-    fs_rq_ready = ($urandom_range(0, 9) < 8);
+    fs_rq_ready = ($urandom_range(0, 9) < 8) && !port_held;
     play_ready = ($urandom_range(0, 9) < 9);
   end
 
@@ -576,6 +630,7 @@ module slip_ctrl_tb;
     if (expected.size() > 0) begin
       fail($sformatf("%0d requests of queued sets not issued in 2000 cycles", expected.size()));
       expected.delete();
+      set_left.delete();
     end
     repeat (20) @(negedge clk);
     requested.delete();
@@ -939,15 +994,77 @@ module slip_ctrl_tb;
     end
   endtask
 
+  // Switch input 0 to direct mode (1) or back to stored mode (0). The
+  // requested mode changes first, and a few cycles stand for the fade-out.
+  // mode_switch is high in the first cycle of the new effective mode. With
+  // release_writes the write port opens a cycle before that cycle.
+  task automatic switch_mode(input logic direct, input bit release_writes = 0);
+    $display("cycle %0d: input 0 switches to %s mode", cycle, direct ? "direct" : "stored");
+    mode_request[0] = direct;
+    repeat (3) @(negedge clk);
+    if (release_writes) begin
+      fs_wr_ready = 1'b1;
+    end
+    @(negedge clk);
+    mode_effective[0] = direct;
+    mode_switch[0] = 1'b1;
+    @(negedge clk);
+    mode_switch[0] = 1'b0;
+  endtask
+
+  // Hold the port from before the next tick, so that the set's first
+  // request, for channel 0, waits on it across a switch to direct mode and
+  // back to stored mode, which forgets every channel. The request must
+  // still go out, alone and with tag 0, while the other 15 requests take
+  // their tags without the port. The switch discards the set's samples.
+  task automatic expect_waiting_request(input int tag, input int from, input string text);
+    logic [23:0] address;
+    int          bad;
+    address = {1'b0, 8'(tag), 11'(from), 4'd0};
+    bad = 0;
+    port_held = 1;
+    give_tick();
+    if (!fs_rq_valid || fs_rq_addr != address || fs_rq_tag != 4'd0) begin
+      bad++;
+      case_fail($sformatf("%s: no request for frame %0d index %0d channel 0 with tag 0 waits on the port", text,
+                          tag, from));
+    end
+    switch_mode(1'b1);
+    switch_mode(1'b0);
+    repeat (4) @(negedge clk);
+
+    // open the port and let the set finish
+    port_held = 0;
+    repeat (200) @(negedge clk);
+    if (requested.size() != 1) begin
+      bad++;
+      case_fail($sformatf("%s: %0d port requests, expected 1", text, requested.size()));
+    end
+    if (requested.size() > 0 && (requested[0] != address || requested_tag[0] != 4'd0)) begin
+      bad++;
+      case_fail($sformatf("%s: request for frame %0d index %0d channel %0d with tag %0d, expected channel 0 with tag 0",
+                          text, requested[0][22:15], requested[0][14:4], requested[0][3:0], requested_tag[0]));
+    end
+    if (played_channel.size() != 0) begin
+      bad++;
+      case_fail($sformatf("%s: %0d samples passed on, expected none", text, played_channel.size()));
+    end
+    if (bad == 0) begin
+      $display("cycle %0d: %s: the waiting request went out alone, no sample passed on", cycle, text);
+    end
+  endtask
+
   // Silence. After a reset only channels 0, 3, 4, 9 and 14 write, so the
-  // others play zero without a request. An input loss then empties the table
-  // and forgets them all, and playback runs on in frame 201 past its length.
-  // Channels written after the loss are requested again, channels 3 and 9
-  // among them, whose words of frame 201 are still in the store.
+  // others play zero without a request. An input loss empties the table but
+  // keeps the marks, and playback runs on in frame 201 past its length. A
+  // switch to direct mode and back to stored mode forgets the marks, so only
+  // the channels written since are requested once playback starts again.
   task automatic silence_case();
     logic [15:0] group;
+    logic [15:0] pair;
     logic [15:0] later;
     group = 16'h4219;
+    pair = 16'h8001;
     later = 16'h820A;
     restart("silence: channels 0, 3, 4, 9 and 14 write frames 200 to 203");
     received = 203;
@@ -961,15 +1078,42 @@ module slip_ctrl_tb;
     lost = 2'b01;
     @(negedge clk);
     lost = 2'b00;
-    expect_channels(201, 1, 16'h0000, "silence 2, no channel written since the loss");
+    expect_channels(201, 1, group, "silence 2, the same channels after the loss");
+
+    // Hold a word of channel 5 and one of channel 6 in the write buffer
+    // through direct mode. Channel 5's is transferred in the last cycle
+    // before the switch to stored mode and taken at the edge that forgets
+    // the marks, so it does not count. Channel 6's is taken a cycle later.
+    fs_wr_ready = 1'b0;
+    write_frame(204, 1, 16'h0060);
+    switch_mode(1'b1);
+    switch_mode(1'b0, 1);
+
+    // channels 0 and 15 write frames 204 to 206, and playback starts at 205
+    received = 206;
+    write_frames(204, 3, 4, pair);
+    repeat (20) @(negedge clk);
+    send(ADVANCE, 205, "silence 3, start after the switch");
+    expect_channels(205, 0, pair | 16'h0040, "silence 3, channels 0, 6 and 15 written since the switch");
 
     // write channels 1, 3, 9 and 15, then every channel
-    received = 204;
-    write_frame(204, 1, later);
-    expect_channels(201, 2, later, "silence 3, channels 1, 3, 9 and 15 written since the loss");
-    received = 205;
-    write_frame(205, 1);
-    expect_channels(201, 3, 16'hFFFF, "silence 4, every channel written since the loss");
+    received = 207;
+    write_frame(207, 1, later);
+    expect_channels(205, 1, pair | 16'h0040 | later, "silence 4, channels 1, 3 and 9 written as well");
+    received = 208;
+    write_frame(208, 1);
+    expect_channels(205, 2, 16'hFFFF, "silence 5, every channel written since the switch");
+
+    // a request that waits on the port across a switch to stored mode
+    expect_waiting_request(205, 3, "silence 6, request waiting across a switch");
+
+    // The next start reads channels 0 and 15 alone, with tags 0 and 15, so
+    // the silent requests of the discarded set took their tags.
+    received = 212;
+    write_frames(210, 3, 4, pair);
+    repeat (20) @(negedge clk);
+    send(ADVANCE, 211, "silence 7, start after the second switch");
+    expect_channels(211, 0, pair, "silence 7, channels 0 and 15 written since the second switch");
   endtask
 
   // Stop a run that hangs, as a failure.
