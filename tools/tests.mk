@@ -57,8 +57,8 @@ unit-xfade:
 
 # Playback: frames of N and N+1 samples against output frames of N+1 and N ticks, advances, a repeat and a drop,
 # then the aging of the frame-length table against the received frame tag, restarts, and the silence of
-# channels that wrote nothing since the table was emptied. PLAYBACK_RTL names another copy of the RTL to
-# run it on.
+# channels that wrote nothing since the input's playback start, across an input loss and mode switches.
+# PLAYBACK_RTL names another copy of the RTL to run it on.
 PLAYBACK_RTL ?= rtl
 
 unit-playback:
