@@ -1019,8 +1019,8 @@ as usual, whatever ``fs_rq_ready``, but is not sent on ``fs_rq_``, and the
 entry holds a zero sample as its answer. A channel counts as written from
 the cycle after the table takes its first word (a word transferred in cycle
 c is taken in cycle c+1), and a switch to stored mode forgets every channel
-of the input at the edge ending its first cycle, ahead of a word taken at
-that edge. A request that waits on the port (``fs_rq_valid`` high and
+of the input at the edge ending its first cycle. A word taken at that edge
+does not count. A request that waits on the port (``fs_rq_valid`` high and
 ``fs_rq_ready`` low at the edge before) is sent whatever its channel's mark.
 
 A request carries ``fs_rq_addr = {input, frame, index, channel}`` and a 4-bit
