@@ -612,9 +612,11 @@ foreach net $tree_nets {
   }
 }
 
-# Build the local trees below the taps
+# Build the local trees below the taps. Name the inverters first: with the buffers first, the
+# builder gave a 1,468-pin tap three levels of clkbuf_16, 0.34 ns slower than its inverter levels,
+# and the latest register reached 3.59 ns at ss after routing.
 clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] \
-  -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16} \
+  -buf_list {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_size 30 -sink_clustering_max_diameter 150 -max_skew 0.2 -apply_ndr none -no_tree_balance
 
 # Hang the test clock mux on its tap's own net, above the tree builder's levels. Below them and
