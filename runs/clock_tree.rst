@@ -562,3 +562,46 @@ shift mode 0.41 ns after the mean arrival at ss in the sign-off's count,
 against 1.33 ns on final-18, where the limit is 1.2 ns. The core tree reads
 2.804 to 3.193 ns at ss (skew 0.390 ns), 1.577 to 1.773 ns at tt and 1.083 to
 1.214 ns at ff; its ECO revision (eco-6) reads 2.805 to 3.191 ns at ss.
+
+Inverters first below the taps
+------------------------------
+
+The sequencer, frame-tag and silence changes of release 1.3 add about 6,000
+cells and 170 registers. Their first two routes, final-25 (at ``44a652e``) and
+final-26 (at ``b861c38``, the same RTL as final-27), kept the tree script of
+final-24. final-26 read 3.024 to 3.593 ns at ss after routing, over the limit,
+with the latest register (``u_xfade.held[6][14]``) behind the east tap of
+1,468 pins. Below that tap the tree builder had chosen three levels of
+``clkbuf_16`` (0.37, 0.41 and 0.37 ns), where the same tap of the base at
+``f82add3``, rebuilt in this session, has two ``clkinv_16`` levels and a
+``clkbuf_16`` leaf (0.25, 0.24 and 0.32 ns). That base rebuild read 2.975 to
+3.462 ns, as final-24 did.
+
+The tree stage was run again from final-26's placement with two buffer lists
+(figures at ss on placement estimates, from ``make clock-report``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 18 18
+
+   * - run
+     - ``-buf_list`` below the taps
+     - insertion (ns)
+     - skew (ns)
+   * - final-26, tree stage
+     - ``clkbuf_8 clkbuf_16 clkinv_8 clkinv_16``
+     - 3.070 to 3.500
+     - 0.431
+   * - tree-7
+     - ``clkinv_8 clkinv_16 clkbuf_16``
+     - 2.992 to 3.286
+     - 0.294
+   * - tree-8
+     - ``clkinv_16 clkbuf_16``
+     - 2.986 to 3.296
+     - 0.310
+
+tree-7's list is now the flow's. Routed on (final-27), it reads 2.871 to
+3.407 ns at ss (skew 0.535 ns, latest ``u_xfade.work_factor[3]``), 1.619 to
+1.916 ns at tt and 1.105 to 1.315 ns at ff, and the sign-off's slack check
+gives +0.509 ns setup and +0.202 ns hold (``signoff run --only slack``).

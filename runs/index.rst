@@ -787,6 +787,42 @@ implementation plan defines it.
      - none
      - 0
      - 29 pass, frozen open (li1 tool row), record compared with 1.1's figures; cells_added 0
+   * - final-25
+     - first route of the whole-input, frame-tag, silence and register-port changes (``44a652e``), to GDS
+     - about 61,000 in synthesis
+     - +0.118 (sign-off)
+     - 0.000
+     - +0.180
+     - none
+     - 0
+     - STALLS count behind the least-deficit tree
+   * - final-26
+     - the same with the lone resynchronisation off the tree (``b861c38``), to GDS
+     - 60,970 in synthesis
+     - +0.385 (sign-off)
+     - 0.000
+     - +0.205
+     - none
+     - 0
+     - insertion 3.024 to 3.593 ns at ss, over 3.5
+   * - tree-7, tree-8
+     - tree stage of final-26's placement with inverters first below the taps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - insertion 2.992 to 3.286 and 2.986 to 3.296 ns, estimates
+   * - final-27
+     - tree-7's tree on final-26's RTL, to GDS
+     - 60,970 in synthesis
+     - +0.509 (sign-off)
+     - 0.000
+     - +0.202
+     - none
+     - 0
+     - insertion 2.871 to 3.407 ns at ss, skew 0.535
 
 Slacks of the cts-trial runs are before any repair after the tree. From cts-1
 on, hold is the worst at ff after repair, slacks up to cts-2 rest on placement
