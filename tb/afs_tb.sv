@@ -1855,6 +1855,7 @@ module afs_tb;
 `include "afs_tb_stale.sv"
 `include "afs_tb_mutants.sv"
 `include "afs_tb_split.sv"
+`include "afs_tb_reads.sv"
 
   // Mode changes while both inputs play with crossfades, and playback starts after a switch.
   task automatic run_mode();
@@ -2009,6 +2010,10 @@ module afs_tb;
              cycle, regs.accesses, play.requests_checked);
     $display("%0.3f ns: %0d reads of words never written, answered with the address pattern", $realtime,
              store.unwritten_reads);
+    if (reads_check[0] || reads_check[1]) begin
+      $display("%0.3f ns: %0d frame-store reads judged against channel 16i's words, %0d of words never written",
+               $realtime, reads_judged, reads_unwritten);
+    end
     foreach (port_mismatches[name]) begin
       $display("%0d mismatches on %0s", port_mismatches[name], name);
     end
