@@ -1856,6 +1856,7 @@ module afs_tb;
 `include "afs_tb_mutants.sv"
 `include "afs_tb_split.sv"
 `include "afs_tb_reads.sv"
+`include "afs_tb_step.sv"
 
   // Mode changes while both inputs play with crossfades, and playback starts after a switch.
   task automatic run_mode();
@@ -1997,6 +1998,16 @@ module afs_tb;
       "split_restart": run_split_restart();
       "split_short": run_split_short();
       "aging": run_aging();
+      "step_level": run_step_level();
+      "step_stall": run_step_stall();
+      "step_emb_stall": run_step_emb_stall();
+      "step_switch": run_step_switch();
+      "step_switch_stored": run_step_switch_stored();
+      "step_skew": run_step_skew();
+      "step_lost": run_step_lost();
+      "step_groups": run_step_groups();
+      "step_below_tap": run_step_below_tap();
+      "step_all": run_step_all();
       "mode": run_mode();
       "review": run_review();
       "review_reset": run_review_reset();
