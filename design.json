@@ -75,7 +75,8 @@
       "+test=frames",
       "+test=restarts",
       "+test=aging",
-      "+test=split_short"
+      "+test=split_short",
+      "+test=step_all"
     ]
   },
   "spec": "doc/specification.rst",
