@@ -591,8 +591,9 @@ revision. With L = 127, from the write at the edge ending cycle c:
   stored-mode input goes on under its own rules (Frame store, Read side)
   from the frames already written.
 
-Each resynchronisation puts the channel at the tracked position, where the
-fill is the tracked fill (about RATE ``TARGET``). Between two of them the
+Each resynchronisation puts the channel at the tracked position (a behind
+channel, which cannot issue here, at the next one), where the fill is the
+tracked fill (about RATE ``TARGET``). Between two of them the
 channel stays still for 17 credit ticks, so its fill stays below about
 TARGET + 17 plus the input's burst. At the default TARGET of 96 no sample is
 dropped and the input keeps running. Only a TARGET close enough to 126 for
@@ -631,10 +632,17 @@ At each credit tick of a running input:
 * every other channel takes d = d + 1, so that a behind channel can reach 17.
 
 A resynchronisation of the input updates each of its 16 channels at one
-edge. A behind channel takes P = P_t - step (the input's step in that cycle)
-and d = 1, so that it still issues the sample of the round, and every other
-channel takes P = P_t and d = 0. Each channel takes live = 0 and slip = 1,
-and the STALL counter increments once for each channel that was live. An
+edge. Every channel that is not behind takes P = P_t (the tracker's value in
+that cycle), d = 0 and slip = 1. A behind channel keeps P and slip, takes
+d = 1 and is marked, so that it still issues the sample of the round from
+its old position. At the edge after that issue, where the step would be
+added, it takes the P_t of the resynchronisation in place of P + step, and
+slip = 1, so that its next sample is the others' next sample and starts its
+crossfade with theirs. A behind channel that still carries the mark of an
+earlier resynchronisation is moved as the others are, and its mark is
+cleared, so that a channel that cannot issue keeps its fill. A restart or a
+resynchronisation of the channel alone also clears the mark. Each channel takes live = 0, and the STALL counter
+increments once for each channel that was live. An
 input that has a present channel, and whose present channels all have
 d >= 16, issues nothing until that tick. The input is also resynchronised when L changes while it runs (a
 CHANNEL_CONTROL write that gives a new L), at the edge ending the first
@@ -685,9 +693,7 @@ round's. ``eligible[ch]`` is registered at every edge: it is 1 when d[ch],
 as registered before the edge, is at least d[k] for every channel k of the
 same input whose ``ready`` is 1 after the edge. An input issues nothing in a
 cycle that ends with an update of the whole input (a resynchronisation, or
-``mode_switch``), nor in the cycle after a resynchronisation of the whole
-input, in which ``ready``, ``present`` and ``eligible`` still follow the old
-positions.
+``mode_switch``).
 
 When several updates of one channel meet at an edge:
 
@@ -698,7 +704,9 @@ When several updates of one channel meet at an edge:
   unchanged.
 * ``mode_switch`` sets d to 1 for a behind channel (Credit) and to 0 for
   every other channel of the input, whatever the tick at that edge, and
-  leaves the positions as they are.
+  leaves the positions as they are. A behind channel's next sample, the one
+  of the round that the switch interrupted, goes to the destination of the
+  old mode, and room is judged there.
 * A sample written while the input is held in restart goes to slot 0, W
   stays 0, and nothing is counted as dropped.
 * An offer to a write queue holding 12 entries is accepted if the head leaves
@@ -812,7 +820,8 @@ Destinations
 The engine output of a direct-mode input's channel enters the direct-path
 buffer (4 entries, in ``xfade``) at the edge ending cycle T+7. That of a
 stored-mode input's channel enters the frame-store write buffer (4 entries, in
-``slip_ctrl``) at the same edge. The input's mode is taken at the issue.
+``slip_ctrl``) at the same edge. The input's mode is taken at the issue (for
+the sample of a round interrupted by a mode switch, the old mode; Issue).
 
 
 Frame store

@@ -91,6 +91,7 @@ module sequencer
   logic [CHANNELS-1:0]                   taken;
   logic [CHANNELS-1:0]                   live;
   logic [CHANNELS-1:0]                   alone_full;
+  logic [CHANNELS-1:0]                   old_mode;
   logic [CHANNELS*16-1:0]                integer_part;
   logic [CHANNELS*5-1:0]                 phase;
   logic [CHANNELS*16-1:0]                fraction;
@@ -105,11 +106,9 @@ module sequencer
 
   // select the restart or resynchronisation position
   logic [POS_W-1:0] restart_position [2];
-  logic [POS_W-1:0] behind_position [2];
 
   for (genvar i = 0; i < 2; i++) begin : g_restart_position
     assign restart_position[i] = restart[i] ? '0 : track_position[POS_W*i +: POS_W];
-    assign behind_position[i] = track_position[POS_W*i +: POS_W] - POS_W'(step[STEP_W*i +: STEP_W]);
   end
 
   // Find each input's least deficit among its present channels, and the largest among the channels
@@ -128,7 +127,7 @@ module sequencer
   logic [1:0] any_present;
   logic [1:0] all_full;
   logic [1:0] whole_resync;
-  logic [1:0] resynced;
+  logic [POS_W-1:0] resync_position [2];
   logic [4:0] least_deficit [2];
   logic [4:0] ready_deficit [2];
   logic [4:0] written_deficit [2];
@@ -185,13 +184,13 @@ module sequencer
     assign whole_resync[i] = running[i] & ~restart[i]
                            & (threshold_changed | (credit_tick[i] & all_full[i]));
 
-    // hold issue in the cycle after a whole-input resynchronisation, whose readiness and first-tap
-    // words still follow the old position
+    // keep the tracked position of the last whole-input resynchronisation for the behind channels,
+    // which take it once they have issued the sample of their round
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        resynced[i] <= 1'b0;
-      end else begin
-        resynced[i] <= whole_resync[i];
+        resync_position[i] <= '0;
+      end else if (whole_resync[i]) begin
+        resync_position[i] <= track_position[POS_W*i +: POS_W];
       end
     end
   end
@@ -222,6 +221,10 @@ module sequencer
     logic [POS_W-1:0] position_other;
     logic [4:0]       deficit_issue;
     logic [4:0]       deficit_other;
+    logic             keeps_round;
+    logic             defer_jump_q;
+    logic             defer_mode_q;
+    logic             jumps;
 
     assign position_integer = position[POS_W-1:INTEGER_LSB];
     assign write_hit = wr_valid & (wr_channel == 5'(ch));
@@ -233,6 +236,10 @@ module sequencer
     assign alone_resync = tick & alone_full[ch];
     assign resync = whole_resync[SOURCE] | alone_resync;
     assign hold = restart[SOURCE] | resync;
+    // A behind channel still marked from an earlier resynchronisation, which it did not issue
+    // through, is moved as the others are, so that a channel that cannot issue keeps its fill.
+    assign keeps_round = whole_resync[SOURCE] & behind[ch] & ~defer_jump_q;
+    assign jumps = pending_here & defer_jump_q & ~hold;
 
     // The grant comes late in the cycle, so it only selects between results
     // prepared without it.
@@ -261,10 +268,10 @@ module sequencer
     end
 
     // update position and credit
+    // A behind channel keeps its position through a whole-input resynchronisation, issues the
+    // sample of its round from there, and takes the resynchronised position with that issue.
     always_comb begin
-      if (whole_resync[SOURCE] && behind[ch]) begin
-        position_other = behind_position[SOURCE];
-      end else if (hold) begin
+      if (hold && !keeps_round) begin
         position_other = restart_position[SOURCE];
       end else begin
         position_other = position;
@@ -293,21 +300,47 @@ module sequencer
         live_q <= 1'b0;
         slip_q <= 1'b1;
       end else begin
-        position <= pending_here && !hold ? issue_position : position_other;
+        position <= jumps ? resync_position[SOURCE] : pending_here && !hold ? issue_position : position_other;
         deficit <= taken[ch] ? deficit_issue : deficit_other;
         live_q <= taken[ch] | (live_q & ~hold);
-        // Only a resynchronisation sets slip. The crossfader starts its own fade from 0 at a
-        // restart, and a flag set by the restart would start that fade again on the sample after
-        // one that issued at the restart edge.
-        slip_q <= ~taken[ch] & (slip_q | (resync & ~restart[SOURCE]));
+        // Only a resynchronisation sets slip, for a behind channel once it has taken the new
+        // position. The crossfader starts its own fade from 0 at a restart, and a flag set by the
+        // restart would start that fade again on the sample after one that issued at the restart
+        // edge.
+        slip_q <= ~taken[ch] & (slip_q | (resync & ~restart[SOURCE] & ~keeps_round) | jumps);
       end
     end
 
+    // Mark a behind channel's round through whole-input updates: its jump to the resynchronised
+    // position after a resynchronisation, and its old destination after a mode switch.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        defer_jump_q <= 1'b0;
+        defer_mode_q <= 1'b0;
+      end else if (restart[SOURCE] || alone_resync) begin
+        defer_jump_q <= 1'b0;
+        defer_mode_q <= 1'b0;
+      end else begin
+        if (whole_resync[SOURCE]) begin
+          defer_jump_q <= keeps_round;
+        end else if (jumps) begin
+          defer_jump_q <= 1'b0;
+        end
+        if (mode_switch[SOURCE]) begin
+          defer_mode_q <= behind[ch];
+        end else if (taken[ch]) begin
+          defer_mode_q <= 1'b0;
+        end
+      end
+    end
+
+    assign old_mode[ch] = defer_mode_q;
+
     // Readiness, presence and first-tap words follow the position one edge late
     // after a resynchronisation and two edges late after an issue. Nothing reads
-    // them then: the sequencer is busy for the whole sample, a channel
-    // resynchronised alone has no credit, and the input holds issue for a cycle
-    // after a whole-input resynchronisation.
+    // them then: the sequencer is busy for the whole sample, and a channel that a
+    // resynchronisation moves has no credit, since a behind channel keeps its
+    // position.
     // Split readiness after the edge into the fill before it and this edge's write, which comes late.
     assign ready_now[ch] = $signed(fill) >= $signed({9'd0, channel_threshold});
     assign ready_short[ch] = $signed(fill) == $signed({9'd0, channel_threshold}) - 16'sd1;
@@ -380,7 +413,6 @@ module sequencer
   logic                 tail_direct_next;
   logic                 room_direct;
   logic                 room_store;
-  logic [1:0]           room;
 
   assign tail_valid_next = tap_end | (tail_valid & (tail_count != 3'd0));
   assign tail_direct_next = tap_end ? current_direct : tail_direct;
@@ -399,8 +431,11 @@ module sequencer
     end
   end
 
-  for (genvar i = 0; i < 2; i++) begin : g_room
-    assign room[i] = mode_effective[i] ? room_direct : room_store;
+  // A behind channel's round after a mode switch goes to the old destination.
+  logic [CHANNELS-1:0] channel_room;
+
+  for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_room
+    assign channel_room[ch] = (mode_effective[ch / 16] ^ old_mode[ch]) ? room_direct : room_store;
   end
 
   // arbitrate by round robin from the last channel issued
@@ -422,11 +457,10 @@ module sequencer
   logic [1:0] input_open;
 
   for (genvar i = 0; i < 2; i++) begin : g_open
-    assign input_open[i] = room[i] & ~(threshold_changed & running[i]) & ~mode_switch[i] & ~all_full[i]
-                         & ~resynced[i];
+    assign input_open[i] = ~(threshold_changed & running[i]) & ~mode_switch[i] & ~all_full[i];
   end
 
-  assign request = ready & eligible & has_credit & {{16{input_open[1]}}, {16{input_open[0]}}}
+  assign request = ready & eligible & has_credit & channel_room & {{16{input_open[1]}}, {16{input_open[0]}}}
                  & {CHANNELS{enable & ~busy}};
   assign request_upper = request & upper_mask;
   assign grant = (|request_upper) ? request_upper & ~lower_or(request_upper) : request & ~lower_or(request);
@@ -464,7 +498,7 @@ module sequencer
       select_fraction = select_fraction | (fraction[16*ch +: 16] & {16{grant[ch]}});
       select_parity = select_parity | (parity[LANE_BITS*ch +: LANE_BITS] & {LANE_BITS{grant[ch]}});
       select_slip = select_slip | (slip[ch] & grant[ch]);
-      select_direct = select_direct | (mode_effective[ch / 16] & grant[ch]);
+      select_direct = select_direct | ((mode_effective[ch / 16] ^ old_mode[ch]) & grant[ch]);
     end
   end
 
