@@ -657,7 +657,11 @@ proc splitting_buffer {dx dy x y strong {loose 0}} {
         set fits [expr {$first < $direct && $first <= 700 * $dbu && $detour <= $allowed}]
         set cost [expr {max($first, $second) + $detour}]
       } else {
-        set fits [expr {$first <= min($direct, 250 * $dbu) && $detour <= 2 * $first + 30 * $dbu}]
+        # A net handed back by an earlier attempt may reach twice as far from a weak driver: on
+        # final-27 the rate trackers' step[11], read by the guard's copy of the register read
+        # multiplexer, had no free spare buffer within 250 um of its inverter.
+        set reach [expr {($loose ? 500 : 250) * $dbu}]
+        set fits [expr {$first <= min($direct, $reach) && $detour <= 2 * $first + 30 * $dbu}]
         set cost $first
       }
       if {$fits && (![llength $best] || $cost < [lindex $best 1])} {
