@@ -635,9 +635,8 @@ A resynchronisation of the input updates each of its 16 channels at one
 edge. Every channel that is not behind takes P = P_t (the tracker's value in
 that cycle), d = 0 and slip = 1. A behind channel keeps P and slip, takes
 d = 1 and is marked, so that it still issues the sample of the round from
-its old position. At the edge after that issue, where the step would be
-added, it takes the P_t of the resynchronisation in place of P + step, and
-slip = 1, so that its next sample is the others' next sample and starts its
+its old position. At that issue it takes the P_t of the resynchronisation
+in place of P + step, and slip = 1, so that its next sample is the others' next sample and starts its
 crossfade with theirs. A behind channel that still carries the mark of an
 earlier resynchronisation is moved as the others are, and its mark is
 cleared, so that a channel that cannot issue keeps its fill. A restart or a
