@@ -1333,9 +1333,13 @@ module afs_model (
   logic [CHANNELS-1:0] behind;
   logic [1:0]  input_stalled;
   logic [1:0]  input_resync;
-  logic [1:0]  input_resynced;
   logic [1:0]  issue_hold;
   logic [CHANNELS-1:0] resync;
+  logic [POS_W-1:0] resync_position [2];
+  logic [CHANNELS-1:0] round_mark;
+  logic [CHANNELS-1:0] switch_mark;
+  logic [CHANNELS-1:0] switch_old_direct;
+  logic [CHANNELS-1:0] channel_direct;
   logic [4:0]  last_issued;
   logic        room_direct;
   logic        room_store;
@@ -1345,6 +1349,12 @@ module afs_model (
   assign room_direct = 32'(direct_count) + 32'(flight_direct) < BUFFER_DEPTH;
   assign room_store = 32'(store_count) + 32'(flight_store) < BUFFER_DEPTH;
 
+  // destination of each channel's next sample, the old mode's for a round that a switch interrupted
+  always_comb begin
+    for (int ch = 0; ch < CHANNELS; ch++)
+      channel_direct[ch] = switch_mark[ch] ? switch_old_direct[ch] : mode_effective[ch / 16];
+  end
+
   // Readiness and presence are registered from the next W and I, readiness against the ready level
   // as registered before the same edge. Both are written here from the current values, with the
   // level one cycle late, so that a CHANNEL_CONTROL write reaches ready one cycle after it shows in
@@ -1353,12 +1363,10 @@ module afs_model (
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       threshold_before <= 7'd64;
-      input_resynced <= 2'b00;
       for (int ch = 0; ch < CHANNELS; ch++)
         deficit_before[ch] <= 5'd0;
     end else begin
       threshold_before <= level;
-      input_resynced <= input_resync;
       for (int ch = 0; ch < CHANNELS; ch++)
         deficit_before[ch] <= deficit[ch];
     end
@@ -1394,17 +1402,16 @@ module afs_model (
     end
   end
 
-  // An input issues nothing while it stalls, in a cycle that ends with an update of the whole input,
-  // nor in the cycle after a resynchronisation of the whole input.
+  // An input issues nothing while it stalls, nor in a cycle that ends with an update of the whole
+  // input.
   // Reading (hold-restart): the hold of a change of L applies to a running input in restart too, and
   // mode_switch holds whatever else meets it.
   always_comb begin
     for (int i = 0; i < 2; i++)
-      issue_hold[i] = input_stalled[i] || mode_switch[i] || (threshold_changed && running[i])
-                      || input_resynced[i];
+      issue_hold[i] = input_stalled[i] || mode_switch[i] || (threshold_changed && running[i]);
     for (int ch = 0; ch < CHANNELS; ch++)
       candidate[ch] = ready[ch] && eligible[ch] && deficit[ch] != 5'd0 && !issue_hold[ch / 16]
-                      && (mode_effective[ch / 16] ? room_direct : room_store);
+                      && (channel_direct[ch] ? room_direct : room_store);
   end
 
   // round robin from the channel after the last issued
@@ -1449,12 +1456,22 @@ module afs_model (
       end
       channel_live <= '0;
       channel_slip <= '0;
+      round_mark <= '0;
+      switch_mark <= '0;
+      switch_old_direct <= '0;
       last_issued <= 5'd31;
       stall_pending <= 8'd0;
+      for (int i = 0; i < 2; i++)
+        resync_position[i] <= '0;
     end else begin
       if (issue_valid)
         last_issued <= issue_channel;
       stall_pending <= stall_pending + 8'(stall_new) - 8'(stall_event);
+
+      // keep the tracked position of the last whole-input resynchronisation
+      for (int i = 0; i < 2; i++)
+        if (input_resync[i])
+          resync_position[i] <= track_position[i];
 
       for (int ch = 0; ch < CHANNELS; ch++) begin
         automatic int i = ch / 16;
@@ -1467,34 +1484,55 @@ module afs_model (
           write_count[ch] <= write_count[ch] + 16'd1;
 
         // A restart or a resynchronisation beats the issue. The sample still issues from the
-        // values before the edge. A behind channel of a whole input stays one step back with one
-        // credit, so that it still issues the sample of the round.
+        // values before the edge. A behind channel of a whole input keeps its position, slip and
+        // one credit, and is marked, so that it issues the sample of the round from there.
         // Reading (switch-resync): mode_switch does not stop a resynchronisation at its edge, and
         // both leave d at 1 for a behind channel and 0 for the others.
+        // Reading (marked-switch): a marked behind channel that a resynchronisation moves at the
+        // edge of a mode_switch takes d = 1 from the switch, which sets d whatever else meets it.
         if (restart[i]) begin
           position[ch] <= '0;
           deficit[ch] <= 5'd0;
           channel_live[ch] <= 1'b0;
+          round_mark[ch] <= 1'b0;
         end else if (resync[ch]) begin
-          if (input_resync[i] && behind[ch]) begin
-            position[ch] <= track_position[i] - POS_W'(step[i]);
+          if (input_resync[i] && behind[ch] && !round_mark[ch]) begin
             deficit[ch] <= 5'd1;
+            round_mark[ch] <= 1'b1;
           end else begin
             position[ch] <= track_position[i];
-            deficit[ch] <= 5'd0;
+            deficit[ch] <= 5'(input_resync[i] && mode_switch[i] && behind[ch]);
+            channel_slip[ch] <= 1'b1;
+            round_mark[ch] <= 1'b0;
           end
           channel_live[ch] <= 1'b0;
-          channel_slip[ch] <= 1'b1;
         end else begin
+          // Reading (jump-edge): the edge after the issue at which the step would be added is the
+          // issue edge itself, so a marked channel takes the kept position there.
           if (issued) begin
-            position[ch] <= position[ch] + POS_W'(step[i]);
+            position[ch] <= round_mark[ch] ? resync_position[i] : position[ch] + POS_W'(step[i]);
             channel_live[ch] <= 1'b1;
-            channel_slip[ch] <= 1'b0;
+            channel_slip[ch] <= round_mark[ch];
+            round_mark[ch] <= 1'b0;
           end
           if (mode_switch[i])
             deficit[ch] <= 5'(behind[ch]);
           else
             deficit[ch] <= deficit[ch] - 5'(issued) + 5'(credit_tick[i]);
+        end
+
+        // Mark the round that a mode switch interrupts with the old destination.
+        // Reading (switch-mark): the mark of a switch is cleared by the channel's next issue, a
+        // restart or a resynchronisation of the channel alone, and a whole-input resynchronisation
+        // leaves it, because the next sample goes to the old destination whatever moves it.
+        // Reading (switch-again): a later switch marks again from the behind channels alone, and a
+        // channel that it leaves unmarked has the current mode, which is the old destination of the
+        // earlier switch.
+        if (restart[i] || (resync[ch] && !input_resync[i]) || issued)
+          switch_mark[ch] <= 1'b0;
+        if (!restart[i] && mode_switch[i]) begin
+          switch_mark[ch] <= behind[ch];
+          switch_old_direct[ch] <= !mode_effective[i];
         end
       end
     end
@@ -1673,7 +1711,7 @@ module afs_model (
         job_phase <= 5'(phase);
         job_fraction <= fraction;
         job_slip <= channel_slip[issue_channel];
-        job_direct <= mode_effective[issue_channel[4]];
+        job_direct <= channel_direct[issue_channel];
         job_issue_cycle <= now;
         job_active <= 1'b1;
         job_tap <= 6'd1;
@@ -1713,7 +1751,7 @@ module afs_model (
         if (issue_valid) begin
           finish_channel <= issue_channel;
           finish_slip <= channel_slip[issue_channel];
-          finish_direct <= mode_effective[issue_channel[4]];
+          finish_direct <= channel_direct[issue_channel];
           finish_issue_cycle <= now;
         end else begin
           finish_channel <= job_channel;
@@ -1744,10 +1782,10 @@ module afs_model (
 
       // samples issued and not yet in their destination buffer
       flight_direct <= flight_direct
-                       + 3'(issue_valid && mode_effective[issue_channel[4]])
+                       + 3'(issue_valid && channel_direct[issue_channel])
                        - 3'(out_valid && out_direct);
       flight_store <= flight_store
-                      + 3'(issue_valid && !mode_effective[issue_channel[4]])
+                      + 3'(issue_valid && !channel_direct[issue_channel])
                       - 3'(out_valid && !out_direct);
     end
   end
