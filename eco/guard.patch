@@ -352,7 +352,7 @@
 +      port_take_cycle = -1;
 +    end else if (port_cycle >= 0) begin
 +      port_cycle++;
-+      if (port_open_cycle < 0 && model.port_ready && model.number_reset_stages[1]) begin
++      if (port_open_cycle < 0 && model.core_view && model.link_rst_n && model.number_rst_n) begin
 +        port_open_cycle = port_cycle;
 +      end
 +      if (port_take_cycle < 0 && model.port_take) begin
