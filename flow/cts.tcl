@@ -555,9 +555,11 @@ foreach entry $tap_feeds {
 }
 puts "cts: [llength $designed_cells] designed clock cells"
 
-# Share the split net's far loads between two copies of its driver, each with a wire of its
+# Share the split net's far loads among three copies of its driver, each with a wire of its
 # own, and leave the driver its near loads. With the loads of both ends on every copy, each
-# copy's wire ran the whole way and came to 1.9 mm after routing.
+# copy's wire ran the whole way and came to 1.9 mm after routing. Two copies took 0.52 ns with
+# six feeds each once the split net had twelve far loads.
+set far_copies 3
 set split_driver [[$split_net getFirstOutput] getInst]
 lassign [centre $split_driver] driver_x driver_y
 set far {}
@@ -572,19 +574,19 @@ foreach iterm [$split_net getITerms] {
   }
 }
 set far_nets [expr {$near ? {} : [list $split_net]}]
-while {[llength $far_nets] < 2} {
+while {[llength $far_nets] < $far_copies} {
   lappend far_nets [add_cell [[$split_driver getMaster] getName] [[clock_input $split_driver] getNet] \
     $driver_x $driver_y clock_trunk_far_[llength $far_nets]]
 }
 set moved 0
 foreach entry [lsort -integer -decreasing -index 0 $far] {
-  set net [lindex $far_nets [expr {$moved % 2}]]
+  set net [lindex $far_nets [expr {$moved % $far_copies}]]
   if {$net ne $split_net} {
     move_pin [lindex $entry 1] $net
   }
   incr moved
 }
-puts "cts: $moved far loads of the split net shared by two drivers, $near near loads on [$split_driver getName]"
+puts "cts: $moved far loads of the split net shared by [llength $far_nets] drivers, $near near loads on [$split_driver getName]"
 
 # Route trunk and branch wires on met4 and met5 at double spacing and the least width. At
 # double width a trunk wire carried 0.23 fF/um extracted, and on these drivers load costs more
@@ -614,10 +616,12 @@ foreach net $tree_nets {
 
 # Build the local trees below the taps. Name the inverters first: with the buffers first, the
 # builder gave a 1,468-pin tap three levels of clkbuf_16, 0.34 ns slower than its inverter levels,
-# and the latest register reached 3.59 ns at ss after routing.
+# and the latest register reached 3.59 ns at ss after routing. With three copies of the split
+# driver, clusters of up to 40 pins within 200 um gave a latest tap of 3.314 ns at the tree stage,
+# against 3.453 ns with clusters of 30 within 150 um.
 clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] \
   -buf_list {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_size 30 -sink_clustering_max_diameter 150 -max_skew 0.2 -apply_ndr none -no_tree_balance
+  -sink_clustering_size 40 -sink_clustering_max_diameter 200 -max_skew 0.2 -apply_ndr none -no_tree_balance
 
 # Hang the test clock mux on its tap's own net, above the tree builder's levels. Below them and
 # its own tree, the register-port flops took clk 1.3 ns after the mean arrival in shift mode
