@@ -605,3 +605,47 @@ tree-7's list is now the flow's. Routed on (final-27), it reads 2.871 to
 3.407 ns at ss (skew 0.535 ns, latest ``u_xfade.work_factor[3]``), 1.619 to
 1.916 ns at tt and 1.105 to 1.315 ns at ff, and the sign-off's slack check
 gives +0.509 ns setup and +0.202 ns hold (``signoff run --only slack``).
+
+The round mend (``06e33e6``: a behind channel keeps its position through a
+whole-input update) adds about 140 registers more, and the same script gave
+a far worse tree (final-28): 2.888 to 3.854 ns at ss, skew 0.966 ns, and
+sign-off setup at -3.801 ns on frame-store inputs captured by early taps. The
+split net then had twelve far loads, six on each copy of its driver (0.52 ns),
+and the east branch's feed and tap took 0.60 and 0.44 ns. Each trial below
+starts from final-28's placement:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - run
+     - change from final-28
+     - tree stage, estimates (ns)
+     - routed (ns)
+   * - tree-9, final-29
+     - three copies of the split driver
+     - latest tap 3.453
+     - 2.766 to 3.648, skew 0.881
+   * - tree-10
+     - four copies
+     - latest tap 3.570
+     - not routed
+   * - tree-11, final-30
+     - three copies, clusters of up to 40 pins within 200 um below the taps
+     - 2.986 to 3.314
+     - 2.826 to 3.510, skew 0.684
+   * - final-31
+     - final-30 with a branch fed from the trunk point of the shortest path from the port
+     - latest tap 3.340
+     - 2.933 to 3.607
+
+final-30's latest register is ``u_sdi_extract_0.cs[7]``, on the branch at
+the west edge (220, 1778 um) fed from the split point 1,840 um away (feed
+0.69 ns, tap 0.43 ns). Feeding that branch from the trunk's start in
+final-31 made it early, but the sequencer's gated branch then came last at
+3.607 ns, so the change was not kept. final-30's script is the flow's at
+``310dbfc``. It misses the 3.5 ns limit by 10 ps at ss, with the skew at
+0.684 ns of 0.7, and the sign-off's slack check reads +0.680 ns setup and
++0.206 ns hold. The trials were read from ``make clock-report`` and ``make
+clock-report-final`` and from path reports of the layout tool on the routed
+database with its ss SPEF.

@@ -823,6 +823,60 @@ implementation plan defines it.
      - none
      - 0
      - insertion 2.871 to 3.407 ns at ss, skew 0.535
+   * - final-28
+     - the round mend (``06e33e6``), to GDS, with final-27's tree script
+     - 61,356 in synthesis
+     - -3.801 (sign-off)
+     - n/a
+     - +0.202
+     - none
+     - 0
+     - insertion 2.888 to 3.854 ns at ss, skew 0.966; frame-store inputs late against early taps
+   * - tree-9, tree-10
+     - tree stage of final-28's placement, three and four copies of the split driver
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - latest tap 3.453 and 3.570 ns, estimates
+   * - final-29
+     - tree-9 routed
+     - as final-28
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0
+     - insertion 2.766 to 3.648 ns at ss, skew 0.881
+   * - tree-11
+     - three copies and clusters of 40 within 200 um
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - insertion 2.986 to 3.314 ns, estimates
+   * - final-30
+     - tree-11 routed (``310dbfc``'s flow)
+     - as final-28
+     - +0.680 (sign-off)
+     - 0.000
+     - +0.206
+     - none
+     - 0
+     - insertion 2.826 to 3.510 ns at ss (10 ps over), skew 0.684
+   * - final-31
+     - final-30 with far branches fed from the trunk's start, to GDS
+     - as final-28
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0
+     - insertion 2.933 to 3.607 ns at ss, not kept
 
 Slacks of the cts-trial runs are before any repair after the tree. From cts-1
 on, hold is the worst at ff after repair, slacks up to cts-2 rest on placement
