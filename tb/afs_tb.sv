@@ -2010,6 +2010,7 @@ module afs_tb;
       "step_level": run_step_level();
       "step_stall": run_step_stall();
       "step_emb_stall": run_step_emb_stall();
+      "step_one_issued": run_step_one_issued();
       "step_switch": run_step_switch();
       "step_switch_stored": run_step_switch_stored();
       "step_skew": run_step_skew();

@@ -26,8 +26,9 @@
 
   // test source
 
-  // A source sends each sample as one packet for every group that it embeds, the packet of group g
-  // (g-1) spreads after that of group 1, and a frame start before the first sample of each frame.
+  // A source sends each sample as one packet for every group that it embeds, the packets a spread
+  // apart in group order from its first group (group 1 unless the case sets another, after 4 comes
+  // 1), and a frame start before the first sample of each frame.
   // The prefill goes at once, and the other samples follow one a sample period from the end of the
   // prefill, or from a time that the case sets.
   typedef struct {
@@ -45,6 +46,7 @@
   int step_prefill [2];
   int step_frame [2];
   int step_spread [2];
+  int step_first_group [2];
   logic [3:0] step_groups [2];
   int step_signal [32];
   int step_early_start [2];
@@ -66,6 +68,7 @@
     step_prefill[i] = 0;
     step_frame[i] = 6;
     step_spread[i] = 0;
+    step_first_group[i] = 1;
     step_groups[i] = 4'hF;
     step_early_start[i] = -1;
     step_early_frame[i] = -1;
@@ -163,12 +166,14 @@
     if (n % step_frame[i] == 0 && n != step_early_start[i]) begin
       step_add(i, at > 64 * 256 ? at - 64 * 256 : 0, 1, 0, n);
     end
-    for (int g = 1; g <= 4; g++) begin
+    for (int k = 0; k < 4; k++) begin
+      int g;
+      g = (step_first_group[i] + k - 1) % 4 + 1;
       if (g == 4 && n + 1 == step_early_start[i]) begin
         step_add(i, at + longint'(5 * step_spread[i]) * 128, 1, 0, n);
       end
       if (step_groups[i][g-1]) begin
-        step_add(i, at + longint'((g - 1) * step_spread[i]) * 256, 0, g, n);
+        step_add(i, at + longint'(k * step_spread[i]) * 256, 0, g, n);
       end
     end
     step_next_sample[i]++;
@@ -219,8 +224,8 @@
       sdi1.active = 1;
     end
     step_source_on[i] = 1;
-    $display("%0.3f ns: source %0d on: %0d samples at once, frames of %0d, groups %b, %0d cycles between groups",
-             $realtime, i, prefill, step_frame[i], step_groups[i], step_spread[i]);
+    $display("%0.3f ns: source %0d on: %0d samples at once, frames of %0d, groups %b from group %0d, %0d cycles between groups",
+             $realtime, i, prefill, step_frame[i], step_groups[i], step_first_group[i], step_spread[i]);
   endtask
 
   // round starts and outputs
@@ -230,6 +235,11 @@
   logic [7:0] step_first_tag [2];
   longint step_first_output_at [2];
   int step_words [32];
+
+  // channel of the last output, and of each output while recorded
+  int step_last_channel = -1;
+  bit step_order_record = 0;
+  int step_order [$];
 
   always @(posedge clk) begin
     if (fs_wr_valid && fs_wr_ready) begin
@@ -241,6 +251,12 @@
     end
     if (emb_valid && emb_ready && emb_channel[3:0] == 4'd0) begin
       step_first_output_at[emb_channel[4]] = cycle;
+    end
+    if (emb_valid && emb_ready) begin
+      step_last_channel = int'(emb_channel);
+      if (step_order_record) begin
+        step_order.push_back(int'(emb_channel));
+      end
     end
   end
 
@@ -256,9 +272,11 @@
 
   // Channels of one group carry the same signal. Between two genlocked ticks each gives the same
   // outputs as the first channel of its group, in the same order. Only rounds that began and ended
-  // with the comparison on are judged.
+  // with the comparison on are judged. While step_join is set, ticks do not end a round, so that a
+  // round that an output stall holds back is judged whole.
   int step_group_of [32];
   bit step_compare = 0;
+  bit step_join = 0;
   bit step_round_whole = 0;
   logic signed [23:0] step_round [32][$];
   int step_rounds_compared = 0;
@@ -317,7 +335,7 @@
     if (emb_valid && emb_ready && step_group_of[emb_channel] >= 0) begin
       step_round[emb_channel].push_back($signed(emb_data[31:8]));
     end
-    if (play.is_tick(cycle)) begin
+    if (play.is_tick(cycle) && !step_join) begin
       if (step_compare && step_round_whole) begin
         step_compare_round();
       end
@@ -373,6 +391,10 @@
       step_words[c] = 0;
     end
     step_compare = 0;
+    step_join = 0;
+    step_last_channel = -1;
+    step_order_record = 0;
+    step_order.delete();
     step_rounds_compared = 0;
     step_rounds_unequal = 0;
     step_silent_checked = 0;
@@ -581,6 +603,91 @@
     wait_ticks(6);
     step_compare = 0;
     step_verdict("step_emb_stall", 0, 8);
+  endtask
+
+  // case: a ready-level change after the first issue of a round that channel 8 opens
+
+  // From a raised level, channels 8 to 15 get ahead of channels 0 to 7, because their groups come
+  // first, and channel 8, the first of them after channel 15, opens the round. A stall of emb_ready
+  // leaves room for exactly that one sample. The level is raised by 4 between two rounds and changed
+  // back after six credit ticks, when channel 8 alone has issued the round (d = 5 against 6 for
+  // every other channel).
+  localparam int STEP_RAISED_LEVEL = 76;
+
+  task automatic run_step_one_issued();
+    string text;
+    bit in_order;
+    step_clear();
+    step_bring_up(1, 1, 1, 0, 72, 6);
+    for (int c = 0; c < 16; c++) begin
+      step_signal[c] = 1;
+      step_group_of[c] = 0;
+    end
+    step_signal[9] = step_break == "signal" ? 2 : 1;
+    step_start_source(0, 72);
+    wait_running(2'b01);
+
+    // Send groups 3 and 4 first from here on. Until group 1 has made the input live, a group-3
+    // sample is taken in restart and goes to slot 0, which would put channels 8 to 11 a sample ahead.
+    step_first_group[0] = 3;
+    step_spread[0] = 200;
+    $display("%0.3f ns: source 0 sends groups 3, 4, 1 and 2, 200 cycles apart", $realtime);
+
+    // every channel gives the same ramp before the stall
+    wait_ticks(2);
+    step_compare = 1;
+    wait_ticks(4);
+
+    // Hold emb_ready low from channel 8's output of a round, and judge that round whole. Channels
+    // 9 to 15 complete it and fill seven of the eight places of the direct-path and output buffers.
+    step_last_channel = -1;
+    `AFS_TB_WITHIN(step_last_channel == 8, 2 * TICK_PAIR, "an output of channel 8")
+    sink.hold = 1;
+    step_join = 1;
+    $display("%0.3f ns: emb_ready held low from channel 8's output", $realtime);
+    wait_cycles(300);
+
+    // raise the level between two rounds
+    if (!step_quiet) begin
+      regs.write(REG_CHANNEL, 32'(STEP_RAISED_LEVEL));
+      $display("%0.3f ns: ready level %0d written after the round", $realtime, STEP_RAISED_LEVEL);
+    end
+
+    // change the level back halfway between the sixth and seventh credit ticks after the raise
+    for (int k = 0; k < 6; k++) begin
+      `AFS_TB_WITHIN(play.is_tick(cycle), TICK_PAIR, "a genlocked tick")
+      @(negedge clk);
+    end
+    wait_cycles(800);
+    if (!step_quiet) begin
+      regs.write(REG_CHANNEL, 32'd64);
+      $display("%0.3f ns: ready level 64 written six ticks after the raise", $realtime);
+    end
+
+    // release the output, and see channel 8's sample follow the seven held ones
+    step_order_record = 1;
+    sink.hold = 0;
+    `AFS_TB_WITHIN(step_order.size() >= 8, 400, "eight outputs after the stall")
+    text = "";
+    in_order = 1;
+    for (int k = 0; k < 8; k++) begin
+      text = {text, $sformatf(" %0d", step_order[k])};
+      in_order = in_order && step_order[k] == (k < 7 ? 9 + k : 8);
+    end
+    $display("%0.3f ns: first outputs after the stall from channels%0s", $realtime, text);
+    if (!step_quiet && !in_order) begin
+      step_error($sformatf("the outputs after the stall come from channels%0s, not 9 to 15 and then 8", text));
+    end
+
+    // End the held round at the next tick. Without the level changes the channels first spend the
+    // credit of the stall, over about three ticks.
+    if (step_quiet) begin
+      wait_ticks(4);
+    end
+    step_join = 0;
+    wait_ticks(6);
+    step_compare = 0;
+    step_verdict("step_one_issued", 0, 8);
   endtask
 
   // case 1c: a direct input switched to stored mode and back, each switch at a genlocked tick
@@ -893,6 +1000,8 @@
     run_step_stall();
     step_core_reset();
     run_step_emb_stall();
+    step_core_reset();
+    run_step_one_issued();
     step_core_reset();
     run_step_switch();
     step_core_reset();
