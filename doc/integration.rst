@@ -62,6 +62,67 @@ final-24's database, both as rebuilt by signoff-11. Their sign-off results are i
 whatever is not signed off is listed there with its reason.
 
 
+Changes from release 1.2
+------------------------
+
+Release 1.3 mends functional faults of the sequencer, the delay-line writer,
+the playback controller, the engine's word below tap 0 and the register
+port, with a new layout of the base in the same outline, pins, SRAM places,
+power grid and spare plan, and the ECO revision made again from it by a
+change of metal and vias alone. Replace every view of both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - view
+     - change from 1.2
+   * - netlist
+     - new, from the changed RTL (61,356 cells in the synthesis
+       report of the release's build); the spare cells are placed by the
+       same plan, and the spare flops are in the scan chains, so generate
+       scan patterns again
+   * - Liberty, SPEF
+     - new, from the new layouts of both revisions, each corner written in a
+       run of its own
+   * - SDC
+     - unchanged apart from comments
+   * - GDS
+     - new placement, clock tree and routing inside the same outline
+   * - LEF
+     - written again from the new layout; the floorplan and pin scripts
+       are those of 1.2, so the outline and pin places stay, while the
+       routing obstructions follow the new routing (they were not compared
+       with 1.2's)
+   * - ECO revision
+     - the same guard change, made from the new base's spare cells by a
+       change of metal and vias alone
+
+The behaviour at the ports changes as follows (Toulonet-AFS specification,
+sections named):
+
+* An input's 16 channels stay in step through a change of the ready level, a
+  stall of 16 credit ticks or more and a mode switch (Sequencer and issue,
+  Credit and Issue). Channels that carry one signal give equal outputs, and
+  every channel of a stored frame holds the frame's recorded number of
+  words. An input whose present channels all reach a deficit of 16 no
+  longer drains its credits when the stall ends, but waits for its next
+  credit tick, which resynchronises it.
+* Sample n of every channel of an input belongs to one frame, also when a
+  frame start falls between the groups' packets of one sample period or
+  after a lost packet (Delay lines, Storage).
+* A channel of a stored input that has written no word since the input's
+  last playback start plays silence, and its requests are not sent on
+  ``fs_rq_``, so the tags that the frame store sees skip them (Frame store,
+  Read side).
+* The word below stored tap 0 takes the whole 18-bit c of tap 0, phase 0,
+  so every coefficient table gives the specified outputs (Coefficients).
+* ``reg_ack`` is high only in the register side's acknowledge state, and is
+  low after every power-up that asserts ``rst_n``. ``reg_rst_n`` reaches the
+  core only through the register request, so a write that it cuts is
+  performed whole or not at all (Register port and resets). Hold each reset
+  for three ``reg_clk`` cycles (Clocks and resets).
+
 Changes from release 1.1
 ------------------------
 

@@ -399,3 +399,30 @@ configuration. Not run on eco-22: ``make signoff`` from an empty build,
 ``make gds-compare``, ``make clock-report-eco``, ``make margin-report-eco``,
 ``make floorplan-check-eco`` and ``make handoff``. The timing report and the
 GDS shapes are the same as eco-21's.
+
+eco-23: the guard change on final-30
+------------------------------------
+
+The ECO stage at ``7f7fa72`` (the flow and ECO scripts of ``310dbfc``) was run
+with ``make eco-gds`` on final-30, the base layout of the functional mends,
+rebuilt from an empty build folder. It does not close. Each of its three
+attempts ended with 3 DRC violations after detailed routing (16 rounds in the
+first, 24 in the others) and no spare under them, so the stage failed and
+wrote no ECO layout:
+
+* attempt 1: the violations name the changed net ``net811``, a net of 16
+  loads that the binding touched for one spare's input, where its new wiring
+  meets held wiring at a base gate's pin. It was handed back to be split.
+* attempts 2 and 3: with ``net811`` split behind a spare buffer, the
+  violations move to the split's net ``spare_d20_buf_4_x`` at the same
+  place, and handing it back again gives the same result.
+
+A trial of the route script that, where no spare lies under a violation,
+leaves out the spares that read the violating changed nets (so that the
+binding takes another copy of the signal) was run in the same way. It found
+no such spare reader on those nets, left nothing out, and ended with the
+same 3 violations; the trial was not kept. The ECO revision of the mended
+RTL is therefore open: no ECO layout, and no sign-off of it, exists at this
+commit. What was not tried: a binding that moves the guard's far input to
+another buffered copy of its source net, and a route of the three violating
+nets with the held base wiring of the neighbouring pin released.
