@@ -65,11 +65,14 @@ whatever is not signed off is listed there with its reason.
 Changes from release 1.2
 ------------------------
 
-Release 1.3 mends functional faults of the sequencer, the delay-line writer,
-the playback controller, the engine's word below tap 0 and the register
-port, with a new layout of the base in the same outline, pins, SRAM places,
-power grid and spare plan, and the ECO revision made again from it by a
-change of metal and vias alone. Replace every view of both revisions.
+The next release, 1.3, which is not yet signed off, mends functional faults
+of the sequencer, the delay-line writer, the playback controller, the
+engine's word below tap 0 and the register port, with a new layout of the
+base in the same outline, pins, SRAM places, power grid and spare plan.
+Replace every view of the base. The ECO revision's metal-only stage does not
+yet close on the new base (three DRC violations left at one base gate's pin),
+so no ECO revision of the mended RTL exists yet; release 1.2's ECO revision
+does not carry the mends.
 
 .. list-table::
    :header-rows: 1
@@ -83,8 +86,7 @@ change of metal and vias alone. Replace every view of both revisions.
        same plan, and the spare flops are in the scan chains, so generate
        scan patterns again
    * - Liberty, SPEF
-     - new, from the new layouts of both revisions, each corner written in a
-       run of its own
+     - new, from the new layout, each corner written in a run of its own
    * - SDC
      - unchanged apart from comments
    * - GDS
@@ -95,8 +97,8 @@ change of metal and vias alone. Replace every view of both revisions.
        routing obstructions follow the new routing (they were not compared
        with 1.2's)
    * - ECO revision
-     - the same guard change, made from the new base's spare cells by a
-       change of metal and vias alone
+     - the same guard change, to be made from the new base's spare cells
+       by a change of metal and vias alone; not yet closed
 
 The behaviour at the ports changes as follows (Toulonet-AFS specification,
 sections named):
@@ -144,8 +146,7 @@ frame store's write side. Replace every view of both revisions.
        part of the design's size (Spare cells and later fixes). The spare
        flops are in the scan chains, so generate scan patterns again
    * - Liberty, SPEF
-     - new, from the new layouts of both revisions, each corner written in a
-       run of its own
+     - new, from the new layout, each corner written in a run of its own
    * - SDC
      - unchanged
    * - GDS
