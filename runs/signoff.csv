@@ -1,18 +1,18 @@
 name,figure,value
 afs,bench_cycles_per_output,32
-afs,cell_area_um2,745989
+afs,cell_area_um2,809839
 afs,core_area_um2,7.48433e+06
 afs,die_area_um2,7.60122e+06
-afs,excepted_endpoints,19634
+afs,excepted_endpoints,20280
 afs,exceptions,16
-afs,hold_slack_ns,0.202158
+afs,hold_slack_ns,0.20562
 afs,max_delays_ns,12
 afs,period_ns,12.345
-afs,power_mw,173.455
-afs,setup_slack_ns,0.519759
-afs,synth_cells,55182
-afs,timed_endpoints,59950
-afs,wire_length_um,4.95984e+06
+afs,power_mw,172.828
+afs,setup_slack_ns,0.680439
+afs,synth_cells,61346
+afs,timed_endpoints,61816
+afs,wire_length_um,5.47882e+06
 afs_eco,bench_cycles_per_output,32
 afs_eco,cell_area_um2,745989
 afs_eco,core_area_um2,7.48433e+06

@@ -795,3 +795,37 @@ endpoints and exceptions) except ``eco_cells_changed``, which falls from 11
 to 0 as intended. The bench runs took 77 s together, with local CI running
 on the machine beside them.
 
+
+signoff-14
+----------
+
+``signoff run signoff/afs.toml --record --out build/signoff/afs`` at
+``7f7fa72`` judged final-30, the base layout of the functional mends, rebuilt
+by ``make gds`` from an empty build folder (the flow's final report: setup
++0.739 ns, hold +0.208 ns at ff). It took 37 minutes, with the ECO stage and
+a bench run beside it at the start. The ECO revision was not judged, since
+its stage does not close on final-30 (eco-23 in ``runs/spares.rst``), and
+``make signoff`` was not run.
+
+.. code-block:: text
+
+   SIGNOFF FAIL afs (not signed off): 28 passed; failed: electrical
+   FAIL  electrical   17 of 19 items passed
+         fail slew/func/ss_100C_1v60: 10 pins over; worst
+              u_slip_ctrl.write_entry[3][48]$_DFFE_PP0P_/SCE 1.546 ns (at most 1.5)
+         fail slew/shift/ss_100C_1v60: the same 10 pins
+   PASS  bench        16 of 16 items passed, 228 s
+   PASS  mutants      survivors 6 and 16 only (mutant 22 is caught)
+   PASS  drc          3 of 3 items passed
+   figures: synth_cells=61346 power_mw=172.83 setup_slack_ns=0.68044 hold_slack_ns=0.20562
+
+The 10 pins over the slew limit are one net, ``net6733``: the output of
+``rebuffer6733``, an ``inv_1`` that timing repair put in, its nine
+``SCE`` loads (flops whose scan multiplexer synthesis uses as the enable
+multiplexer) and the input of ``rebuffer6734``. The flow's own timer reads
+0.011 ns at those pins on its own extraction of the same layout (a probe
+reading ``slew_max`` of the pins with 08_final's SPEF loaded), so the flow's
+repair never sees the net; why the two timers differ by that much was not
+found. Mending it needs the driver upsized on the routed layout and the
+base judged again, which did not fit in the session. The mutant run shows
+that ``step_one_issued`` catches mutant 22.
