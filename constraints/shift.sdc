@@ -69,6 +69,12 @@ set_output_delay {*}$core_side -min 0.0 $register_outputs
 # The reset synchronizers are bypassed in scan mode and the tester holds both resets off during
 # shift, so only their spread across the die is bounded.
 set_max_delay 12.0 -ignore_clock_latency -from [get_ports rst_n]
+# Give rst_n an input delay of 0 against the clock. The register side's synchronizer takes
+# rst_n at a data pin, which the timer counts as unconstrained unless the arrival there has a
+# clock. Paths from the port then start at the clock's mean arrival (1.9 ns at ss on the clock
+# tree of final-32), so the set_max_delay above is tighter by that much. No hold check is added.
+set_input_delay {*}$core_side -max 0.0 [get_ports rst_n]
+set_input_delay {*}$core_side -min 0.0 [get_ports rst_n]
 # Assertion is asynchronous, so no hold relation exists.
 set_false_path -hold -from [get_ports rst_n]
 # The register-port reset is held off during shift, so only its spread is bounded.
