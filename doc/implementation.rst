@@ -94,8 +94,8 @@ Outline
 Utilization is the standard-cell area plus the SRAM area, divided by the core
 area. The cell area is that of the netlist at floorplan after scan flops are
 substituted, before tap cells, clock tree and repair buffers are added. The
-floorplan check in CI measures exactly this figure, and the outline is
-computed from the same one at a target of 46% and an aspect ratio of 1.3::
+outline was computed from this figure at a target of 46% and an aspect ratio
+of 1.3::
 
     core area = (cell area + SRAM area) / 0.46
     width     = sqrt(1.3 * core area)
@@ -122,7 +122,11 @@ computed from the same one at a target of 46% and an aspect ratio of 1.3::
      - 1.300:1
 
 The outline was fixed at RTL freeze (specification, RTL freeze), from the
-netlist of that time after scan substitution.
+netlist of that time after scan substitution. Later RTL keeps it, so the
+utilization grows with the netlist. The floorplan check in CI holds the core
+to 3119.72 um x 2399.04 um and prints the utilization of the current netlist.
+The functional mends after release 1.2 bring it to 46.72% (651,200 um2 of
+cells, final-32).
 
 At this size the west strip and the two delay-line columns take
 0.4 + 2 x 0.683 = 1.77 mm of the width, which leaves about 1.30 mm for the

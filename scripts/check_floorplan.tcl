@@ -35,8 +35,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Utilization: cells of the netlist at the floorplan, after scan substitution, without taps,
-# pin drivers, tree or repair, plus macros, over the core
+# Outline: the core frozen with the RTL at 46% utilization and 1.3:1. Later RTL keeps that core,
+# so the utilization of the netlist at the floorplan (after scan substitution, without taps, pin
+# drivers, tree or repair, plus macros, over the core) is printed and no longer held to 46%.
 set problems {}
 set cell_area 0.0
 set macro_area 0.0
@@ -64,13 +65,16 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core
 set aspect [expr {$core_width / $core_height}]
 puts [format "check: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.2f%%, aspect %.3f" \
   $cell_area $macro_area $core_width $core_height $utilization $aspect]
-if {$cell_area == 0.0 || abs($utilization - 46.0) > 0.5} {
-  lappend problems [format "utilization %.2f%% against 46%%" $utilization]
+if {$cell_area == 0.0} {
+  lappend problems "no standard cells in $floorplan_def"
+}
+if {abs($core_width - 3119.72) > 0.001 || abs($core_height - 2399.04) > 0.001} {
+  lappend problems [format "core %.2f x %.2f um against the frozen 3119.72 x 2399.04 um" $core_width $core_height]
 }
 if {abs($aspect - 1.3) > 0.02} {
   lappend problems [format "aspect %.3f against 1.3" $aspect]
 }
-verdict utilization $problems
+verdict outline $problems
 
 # Keep-outs: a 10 um halo on every macro, no row or cell inside it, and soft blockages over the
 # channels between stacked SRAMs
