@@ -44,6 +44,32 @@ if {[llength $trimmed]} {
   detailed_route -output_drc $flow_dir/07_route.drc.rpt -droute_end_iter 64 -verbose 1
 }
 
+# Repair slews on the extracted wires with scan_en and scan_mode free, and route the changed nets
+# again. The repair above also times the shift mode, where scan_en switches, and can rebuffer that
+# tree after the global-route stage's own repair. In final-30 it left an inv_1 driving nine scan
+# enable pins, which the sign-off read at 1.546 ns at ss against the 1.5 ns limit, while this tool,
+# with scan_en held at 0, read no slew there.
+extract_corners 07_trimmed
+unset_case_analysis [get_ports {scan_en scan_mode}]
+report_check_types -max_slew -max_capacitance -violators -scenes ss
+set masters_before [lmap inst [get_cells *] { get_property $inst ref_name }]
+global_route -start_incremental
+repair_design -case_ports -slew_margin 20 -cap_margin 10
+set masters_after [lmap inst [get_cells *] { get_property $inst ref_name }]
+if {$masters_after ne $masters_before} {
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route -output_drc $flow_dir/07_route.drc.rpt -droute_end_iter 64 -verbose 1
+  puts "route: slew repair changed the netlist, routed again"
+} else {
+  global_route -end_incremental
+  puts "route: slew repair changed nothing"
+}
+extract_corners 07_slews
+report_check_types -max_slew -max_capacitance -violators -scenes ss
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
 # Check antennas, and repair and route again where any are left
 set antennas [check_antennas -report_file $flow_dir/07_route.antenna.rpt]
 if {$antennas > 0} {
