@@ -877,6 +877,15 @@ implementation plan defines it.
      - none
      - 0
      - insertion 2.933 to 3.607 ns at ss, not kept
+   * - final-32
+     - final-30's tree; slews repaired on routed wires with the scan controls free
+     - 61,356 (synthesis)
+     - +0.514 (sign-off)
+     - 0.000
+     - +0.205
+     - none
+     - 0
+     - insertion 2.827 to 3.498 ns at ss, skew 0.671
 
 Slacks of the cts-trial runs are before any repair after the tree. From cts-1
 on, hold is the worst at ff after repair, slacks up to cts-2 rest on placement

@@ -829,3 +829,42 @@ repair never sees the net; why the two timers differ by that much was not
 found. Mending it needs the driver upsized on the routed layout and the
 base judged again, which did not fit in the session. The mutant run shows
 that ``step_one_issued`` catches mutant 22.
+
+
+final-32: scan-enable slews after the routed repair
+---------------------------------------------------
+
+The 10 pins of signoff-14 are scan-enable (``SCE``) pins of scan flops. The
+flow times the functional mode with ``scan_en`` held at 0, so the net is a
+constant there and the flow's timer gives it a slew of a few picoseconds. The
+global-route stage repairs slews once more with ``scan_en`` and ``scan_mode``
+free, but the repair on routed wires that follows detailed routing also times
+the shift mode, where ``scan_en`` switches, and rebuffered the tree after that
+repair. The sign-off reads slews without the case analysis.
+
+The route stage now repairs slews and loads once more on the extracted wires,
+with the two controls free, and routes the changed nets again. In final-32,
+at ``c655374``'s constraints, it found 24 slew and 4 capacitance faults
+against its 20% and 10% margins, resized 21 cells and added 11 buffers. The
+pin of signoff-14's worst fault (``u_slip_ctrl.write_entry[3][48]`` ``SCE``)
+now reads 1.103 ns at ss with the controls free, behind a ``buf_1`` that
+drives it alone.
+
+``signoff run signoff/afs.toml --only slack,electrical,clocks`` on final-32:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 224 s
+   PASS  slack        45 of 45 items passed, 225 s
+   PASS  clocks       13 of 13 items passed, 379 s
+   figures: period_ns=12.345 setup_slack_ns=0.51353 hold_slack_ns=0.20511
+
+The project's clock report (``make clock-report-final``) reads the insertion
+at ss as 2.827 to 3.498 ns with a skew of 0.671 ns, within the 3.5 ns and
+0.7 ns limits by 2 and 29 ps. The tree is that of final-30; only the wires
+changed. The same layout also passes the placed-design constraint check of
+``make test`` in both modes, since ``rst_n`` now has an input delay of 0
+against the clock (``c655374``), and the floorplan check, which now holds the
+core to the frozen outline and prints the utilization, 46.72% for the mended
+netlist. That check was seen to fail on a copy of the placed database with
+the core one row lower.
