@@ -715,6 +715,7 @@ proc electrical_misses {} {
 # splits the way from its driver to its loads more than 100 um away, and those loads move
 # behind it.
 set_max_transition 1.2 [current_design]
+set isolation_stage 0.5
 set spare_buffers 0
 set split {}
 set split_done [dict create]
@@ -797,6 +798,21 @@ for {set round 1} {$round <= 5} {incr round} {
     if {$buffer eq "" && $handed_back} {
       set buffer [splitting_buffer $dx $dy $x $y $strong 0]
     }
+    # Failing that, a spare buffer beside the driver takes every load with slack to spare. On
+    # eco-24 an inv_1 of csr's read decoding, which the change gave more loads, stood at its
+    # capacitance limit with its loads round it and no spare buffer on the way to them.
+    if {$buffer eq ""} {
+      lassign [nearest_spare sky130_fd_sc_hd__buf_4 core $dx $dy] index distance
+      set far {}
+      foreach iterm [$net getITerms] {
+        if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+        if {[get_property [sta::db_to_sta_pin $iterm] slack_max] < $setup_margin + $isolation_stage} continue
+        lappend far $iterm
+      }
+      if {$index >= 0 && $distance <= 60 * $dbu && [llength $far]} {
+        set buffer [take_spare sky130_fd_sc_hd__buf_4 $dx $dy]
+      }
+    }
     if {$buffer eq ""} {
       puts "eco: $name misses, and no free spare buffer stands between its driver and loads"
       continue
@@ -821,7 +837,9 @@ set_max_transition 1.5 [current_design]
 
 # Repair setup on the change's paths by load isolation: on each path that comes within the setup
 # margin, the touched net that drives more than one load takes a spare buffer beside its driver,
-# and every load but the path's own moves behind it. Up to three rounds.
+# and the loads with slack to spare move behind it. Loads with less slack than the margin and a
+# buffer stage stay, because on eco-24 a load of one path's net went behind two buffers in turn
+# and its own path then missed by 0.395 ns. Up to three rounds.
 proc touched_net_of {pin} {
   global touched block
   set iterm [sta::sta_to_db_pin $pin]
@@ -851,9 +869,9 @@ for {set round 1} {$round <= 3} {incr round} {
       if {$net eq "NULL" || ![dict exists $touched [$net getName]] || [dict exists $done [$net getName]]} continue
       set loads {}
       foreach other [$net getITerms] {
-        if {$other ne $iterm && [$other isInputSignal]} {
-          lappend loads $other
-        }
+        if {$other eq $iterm || ![$other isInputSignal]} continue
+        if {[get_property [sta::db_to_sta_pin $other] slack_max] < $setup_margin + $isolation_stage} continue
+        lappend loads $other
       }
       if {[llength $loads] < 1 || [$net getFirstOutput] eq "NULL"} continue
       dict set done [$net getName] 1
