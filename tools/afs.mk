@@ -383,13 +383,14 @@ ifeq ($(ECO_STYLE),metal)
 $(ECO_FLOW_DIR)/eco_5_bind.inputs: $(ECO_FLOW_DIR)/patch_mapped.txt $(FLOW_DIR)/08_final.odb flow/eco/bind.tcl $(FLOW_SETUP) FORCE
 	$(call stamp,$(LAYPNR))
 # Binding, the route of the changed nets, the splice and the final views go together, in up to
-# three attempts: where the route does not close, the next binding leaves out the spares under
+# five attempts: where the route does not close, the next binding leaves out the spares under
 # its violations, and the nets that break an antenna rule, miss a slew or load limit, or slow a
-# path that misses setup are split in the next binding.
+# path that misses setup are split in the next binding. Each of eco-24's first three attempts
+# handed back one or two other nets that missed a load limit by under 0.01 pF on extracted wires.
 $(ECO_FLOW_DIR)/08_final.odb: $(ECO_FLOW_DIR)/eco_5_bind.inputs flow/eco/metal_route.tcl flow/eco/metal_import.tcl \
   flow/eco/metal_finish.tcl scripts/def_splice.py
 	@rm -f $(ECO_FLOW_DIR)/eco_avoid.txt $(ECO_FLOW_DIR)/eco_split.txt
-	@for attempt in 1 2 3; do \
+	@for attempt in 1 2 3 4 5; do \
 	  echo "eco: attempt $$attempt"; \
 	  $(LAYPNR) -exit flow/eco/bind.tcl > $(ECO_FLOW_DIR)/eco_bind.log 2>&1 || { tail -30 $(ECO_FLOW_DIR)/eco_bind.log; exit 1; }; \
 	  grep -E '^eco: .*(spares bound|cells added|touched|spare buffers|left out|round)' $(ECO_FLOW_DIR)/eco_bind.log; \
