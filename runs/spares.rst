@@ -426,3 +426,59 @@ RTL is therefore open: no ECO layout, and no sign-off of it, exists at this
 commit. What was not tried: a binding that moves the guard's far input to
 another buffered copy of its source net, and a route of the three violating
 nets with the held base wiring of the neighbouring pin released.
+
+
+eco-24: the guard change on final-32
+------------------------------------
+
+``make eco-gds`` on final-32 (the base with the slew repair on routed wires,
+``79d2f26``) no longer met the DRC fault of eco-23: each attempt's route
+closed or left one violation. Its three attempts failed on timing and load
+instead. The first read -0.422 ns and the others -0.395 ns, on the
+sequencer's ``eligible_q`` paths from ``u_csr.threshold``:
+
+.. code-block:: text
+
+   rebuffer31984/Y (sky130_fd_sc_hd__inv_2)      0.359    6.135
+   spare_f36_buf_1/X (sky130_fd_sc_hd__buf_4)     0.404    6.539
+   spare_f36_buf_0/X (sky130_fd_sc_hd__buf_4)     0.436    6.976
+   _061352_/Y (sky130_fd_sc_hd__nor2_1)           0.388    7.364
+   ...
+   u_sequencer.g_channel[20].eligible_q$_DFF_PP0_/D  slack -0.395
+
+The binding's load isolation had handled the threshold net twice: a first
+path kept ``_054187_`` on the net and handed the 9 other loads to
+``spare_f36_buf_1``, and a second kept ``_071643_`` on that buffer's net and
+handed 8 loads on to ``spare_f36_buf_0``. ``_061352_``, on a third path, was
+left behind both buffers. Isolation now hands on only the loads whose setup
+slack exceeds the margin (0.3 ns) by a buffer stage (0.5 ns). A net that
+misses a slew or load limit with no spare buffer on the way from its driver
+to its loads, which the final views handed back in every attempt
+(``_009332_``, an ``inv_1`` of csr's read decoding at 0.12 pF of 0.12), now
+takes a ``buf_4`` within 60 um of its driver for its loads with slack to
+spare.
+
+With both changes the worst path read +0.121, +0.095 and +0.085 ns in the
+three attempts, and each attempt handed back one or two other nets whose load
+reached its limit by under 0.01 pF on the extracted wires
+(``g_rate[1].u_rate_track.step[8]`` and ``_009332_``, then
+``u_reg_port.access_wdata[1]``, then ``eco_map_net_25``). The stage now makes
+up to five attempts. The fourth left one DRC violation over a spare, and the
+fifth closed:
+
+.. code-block:: text
+
+   eco: 282 spares bound, 124 cells left unread in place, 9 inputs on buffered copies
+   eco: 61 spare buffers and 0 spare delay cells for slew, load and hold
+   eco: 0 cells added, 0 removed, 0 moved, 0 resized, 0 renamed
+   eco: 544 nets touched by the change
+   eco route: 0 DRC violations
+   worst slack max 0.497|worst slack max 0.105
+   worst hold slack ff 0.208|worst hold slack ff 0.208
+
+``signoff run signoff/afs_eco.toml --only slack,electrical,clocks,frozen``
+on the result passed slack (setup +0.294 ns, hold +0.205 ns), electrical and
+clocks, and left frozen open on its li1 item alone, now with 496 contacts
+counted against 306 in eco-22. The guard change is larger on the mended RTL:
+282 spares bound against 176 on final-24. Setup in the ECO revision is
+0.22 ns below the base's at the sign-off, on the guard's own paths.
