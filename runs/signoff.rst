@@ -868,3 +868,46 @@ against the clock (``c655374``), and the floorplan check, which now holds the
 core to the frozen outline and prints the utilization, 46.72% for the mended
 netlist. That check was seen to fail on a copy of the placed database with
 the core one row lower.
+
+
+signoff-15
+----------
+
+``make signoff`` at ``7d27df2``, started from an empty build folder, built
+final-32 and the ECO revision on it (eco-24, which closed in its fifth
+attempt as before) and ran the sign-off on both and the project's steps. It
+took 1 h 40 min.
+
+.. code-block:: text
+
+   SIGNOFF PASS afs: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN afs_eco (not signed off): 29 passed; open: frozen
+         fail layer/li1: 496 changes [open: tool: ...]
+   afs      figures: synth_cells=61346 setup_slack_ns=0.51353 hold_slack_ns=0.20511 power_mw=172.88
+   afs_eco  figures: synth_cells=61508 setup_slack_ns=0.29405 hold_slack_ns=0.20511 power_mw=172.94
+   signoff: FAIL, 3 of 24 steps did not pass (afs_eco, eco-clock-report, eco-equiv)
+
+The base is signed off. Its mutant run leaves survivors 6 and 16 only, its
+bench runs took 131 s together on the loaded machine, and the margin report's
+worst group reads +0.529 ns. The ECO revision passes every check but the li1
+item of ``frozen``, which stays open on the fault of the tool in
+``signoff/pending`` (tried again: 496 contacts counted, 0 li1 shapes differ in
+``make gds-compare``). ``eco-compare`` reads 0 cells added, removed, moved,
+resized or renamed, 544 nets touched, 201 of them rerouted and none untouched
+rerouted.
+
+Two of the project's steps failed on the ECO revision:
+
+* ``eco-clock-report``: the insertion at ss reads 2.853 to 3.538 ns, 38 ps
+  over the 3.5 ns limit, against 2.827 to 3.498 ns in the base. The changed
+  nets' wires beside the trunk added 12 fF to ``clock_trunk_0_net`` and
+  19 fF to ``clock_trunk_far_1_net`` in the ss SPEF, which moves every tap by
+  26 to 40 ps.
+* ``eco-equiv``: the first step (the ECO's synthesized netlist against the
+  patched RTL) passed; the second, register by register with
+  ``cloned_gates: allow``, stopped undecided (exit 2) on 35 copies of the lane
+  clock gate that it found no partner for. Since final-30 each copy takes its
+  clock through its own ``clock_pad`` buffer of the tree, and ten copies take
+  their enable from a buffered copy of the net. Run by hand in mode
+  ``replace`` (registers free, as in the base's proof) on the same inputs,
+  the second step's pair gave EQUIVALENT in under a minute.
