@@ -911,3 +911,14 @@ Two of the project's steps failed on the ECO revision:
   their enable from a buffered copy of the net. Run by hand in mode
   ``replace`` (registers free, as in the base's proof) on the same inputs,
   the second step's pair gave EQUIVALENT in under a minute.
+
+The ss SPEF of the ECO revision puts the new capacitance of the trunk nets on
+coupling to changed nets (``net10193`` 10.6 fF and ``spare_d00_buf_6_x``
+8.4 fF on ``clock_trunk_far_1_net``, ``spare_d00_buf_3_x`` 8.2 fF on
+``clock_trunk_0_net``), which run mostly on met1 to met3 while the trunk's
+own wiring, unchanged, runs mostly on met4. A trial of the ECO route that
+took the global-route cells crossed by the upper tree's met3 to met5 wires
+(230 wires of the nets that the ``clock_*`` cells drive) out of the changed
+nets' capacity on the same layer left the routes, the worst slack and the
+clock report exactly as before, so the coupling is not on the trunk's own
+layer; the trial was not kept, and the miss stands.
