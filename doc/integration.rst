@@ -65,14 +65,11 @@ whatever is not signed off is listed there with its reason.
 Changes from release 1.2
 ------------------------
 
-The next release, 1.3, which is not yet signed off, mends functional faults
-of the sequencer, the delay-line writer, the playback controller, the
-engine's word below tap 0 and the register port, with a new layout of the
-base in the same outline, pins, SRAM places, power grid and spare plan.
-Replace every view of the base. The ECO revision's metal-only stage does not
-yet close on the new base (three DRC violations left at one base gate's pin),
-so no ECO revision of the mended RTL exists yet; release 1.2's ECO revision
-does not carry the mends.
+Release 1.3 mends functional faults of the sequencer, the delay-line
+writer, the playback controller, the engine's word below tap 0 and the
+register port, with a new layout of the base in the same outline, pins, SRAM
+places, power grid and spare plan, and the guard change made again from the
+new base's spare cells. Replace every view of both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +85,9 @@ does not carry the mends.
    * - Liberty, SPEF
      - new, from the new layout, each corner written in a run of its own
    * - SDC
-     - unchanged apart from comments
+     - ``rst_n`` has an input delay of 0 against the core clock in both
+       modes, so its 12 ns bound counts from the clock's mean arrival; the
+       other lines are unchanged apart from comments
    * - GDS
      - new placement, clock tree and routing inside the same outline
    * - LEF
@@ -97,8 +96,8 @@ does not carry the mends.
        routing obstructions follow the new routing (they were not compared
        with 1.2's)
    * - ECO revision
-     - the same guard change, to be made from the new base's spare cells
-       by a change of metal and vias alone; not yet closed
+     - the same guard change, made from the new base's spare cells by a
+       change of metal and vias alone
 
 The behaviour at the ports changes as follows (Toulonet-AFS specification,
 sections named):
@@ -323,7 +322,8 @@ registers, not to its ``clk`` pin, because the port budgets below count from
 that arrival. The block's own insertion delay is designed for at most 3.5 ns
 with at most 0.7 ns of skew. The project's clock report gives these figures
 on extracted wires, as the latest rising arrival over every register and SRAM
-clock pin of ``clk`` with 5% late derate (runs final-24 and eco-21):
+clock pin of ``clk`` with 5% late derate (runs final-32 and eco-24). The ECO
+revision misses the 3.5 ns at ss by 38 ps:
 
 .. list-table::
    :header-rows: 1
@@ -335,24 +335,24 @@ clock pin of ``clk`` with 5% late derate (runs final-24 and eco-21):
      - ECO insertion (ns)
      - ECO skew (ns)
    * - ss, 1.60 V, 100 C
-     - 2.975 to 3.462
-     - 0.486
-     - 2.977 to 3.474
-     - 0.497
+     - 2.827 to 3.498
+     - 0.671
+     - 2.853 to 3.538
+     - 0.685
    * - tt, 1.80 V, 25 C
-     - 1.679 to 1.945
-     - 0.266
-     - 1.680 to 1.951
-     - 0.271
+     - 1.597 to 1.965
+     - 0.368
+     - 1.610 to 1.984
+     - 0.373
    * - ff, 1.95 V, -40 C
-     - 1.157 to 1.338
-     - 0.181
-     - 1.157 to 1.341
-     - 0.184
+     - 1.101 to 1.347
+     - 0.245
+     - 1.109 to 1.358
+     - 0.249
 
 The sign-off's timer, which takes each arrival midway between early and
-late and extracts the wires itself, reads the same tree about 0.3 ns earlier
-at ss (Runs, Core clock tree).
+late and extracts the wires itself, read the tree of final-24 about 0.3 ns
+earlier at ss (Runs, Core clock tree).
 
 The block is timed with ``clk`` driven at its pin by a
 ``sky130_fd_sc_hd__buf_2`` that also carries 20 fF outside the block. Inside,
