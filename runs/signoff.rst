@@ -922,3 +922,8 @@ took the global-route cells crossed by the upper tree's met3 to met5 wires
 nets' capacity on the same layer left the routes, the worst slack and the
 clock report exactly as before, so the coupling is not on the trunk's own
 layer; the trial was not kept, and the miss stands.
+
+After the run, ``make handoff`` wrote the hand-off views of both revisions
+from the same build. The ECO stage ran again for it, since a route script
+had been tried and put back in between, and wrote a DEF equal byte for byte
+to signoff-15's.
