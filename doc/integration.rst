@@ -105,8 +105,8 @@ sections named):
 * An input's 16 channels stay in step through a change of the ready level, a
   stall of 16 credit ticks or more and a mode switch (Sequencer and issue,
   Credit and Issue). Channels that carry one signal give equal outputs, and
-  every channel of a stored frame holds the frame's recorded number of
-  words. An input whose present channels all reach a deficit of 16 no
+  every channel that writes a stored frame whole holds the frame's recorded
+  number of words. An input whose present channels all reach a deficit of 16 no
   longer drains its credits when the stall ends, but waits for its next
   credit tick, which resynchronises it.
 * Sample n of every channel of an input belongs to one frame, also when a

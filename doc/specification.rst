@@ -904,10 +904,14 @@ whenever it is shorter. Since both sequences average the same count, a
 stream that plays every sample of each frame stays within a sample or two of the
 events.
 
-Every channel of an input that writes a frame writes the same number of its
-samples (Storage, Credit), so the length of a frame is the number of samples
+Every channel of an input that writes a whole frame writes the same number of
+its samples (Storage, Credit), so the length of a frame is the number of samples
 of the input's first channel (channel 16i) written with its tag, less one
-when channel 16i ended the frame one word ahead (Write side). The table is kept from the input's
+when channel 16i ended the frame one word ahead (Write side). A channel whose
+group the source stops or starts embedding within a frame writes only part of
+it, and one whose group the source does not embed writes none of it; which
+channels wrote a frame whole is marked as the frame is recorded (Reading
+written words, below). The table is kept from the input's
 channel-16i words transferred on ``fs_wr_``. A word transferred in cycle c
 is taken in cycle c+1 and compared with the previous such word since the
 table was last emptied. If its tag is exactly one more (modulo 256), and
@@ -931,7 +935,8 @@ record at the same edge, and the word taken at that edge is not kept as the
 previous word. A drop or a gap of two or more packets restarts the
 input but leaves the table as it is.
 
-These rules keep every frame in the window whole in the store. A frame
+These rules keep every frame in the window whole in the store for channel
+16i, and the marks below tell which other channels wrote it whole. A frame
 whose audio stopped, a frame that got no sample at all and a frame whose
 start was not written are never recorded. A frame tag keeps counting while
 an input is lost or disabled, so that after 256 frames it comes round to a
@@ -1010,26 +1015,52 @@ x+1 is at least the known length of F and F+1 is in the window, F becomes
 F+1 and x becomes 0; otherwise x increments. "At least" lets a stream whose
 next frame entered the window late still move on at a later tick. Note that
 while F+1 is not in the window, or the length of F is no longer known, x
-runs on past the end of F until the next event, and those requests read
-words that were not written with F. Read sets are served in order. A set issues one request per cycle
-while ``fs_rq_ready`` is high and the response table has a free entry:
+runs on past the end of F until the next event, and those requests are
+silent (Reading written words, below). Read sets are served in order. A set issues no request in its first cycle at
+the head of the queue, then one request per cycle while ``fs_rq_ready``
+is high and the response table has a free entry:
 channels 0 to 15, then, during a crossfade, the old stream's 16 requests. A
 part that reads nothing (silence or a held sample) issues no request and
 takes no table entry and no tag. In a set whose old stream reads nothing,
 each new-stream response is passed on when it reaches the head of the
 table, without the holding buffer.
 
-A channel that has written no word since the last playback start of its
-input (a core reset or a switch to stored mode) plays silence in stored
-mode, as a source that embeds fewer than four groups leaves the other
-channels unwritten. Its request takes its table entry and tag in its cycle
-as usual, whatever ``fs_rq_ready``, but is not sent on ``fs_rq_``, and the
-entry holds a zero sample as its answer. A channel counts as written from
-the cycle after the table takes its first word (a word transferred in cycle
-c is taken in cycle c+1), and a switch to stored mode forgets every channel
-of the input at the edge ending its first cycle. A word taken at that edge
-does not count. A request that waits on the port (``fs_rq_valid`` high and
-``fs_rq_ready`` low at the edge before) is sent whatever its channel's mark.
+Reading written words: playback reads only words that were written. A
+request of channel c for index x of frame G (the new stream's F and x, or the
+old stream's frame and fade step) in cycle t reads the store only if, with
+the table and marks as registered in cycle t-1, G is in the window, c is
+marked for G, and x is below G's recorded length.
+Otherwise the request is silent, and the channel plays silence for that word
+in stored mode. So a channel plays silence for a frame that it did not write
+whole, such as one of a group that the source does not embed, or one whose
+group the source stopped or started embedding within the frame, and every
+channel plays silence past the end of a frame or for a frame that has left
+the window. A silent request takes its table entry and tag in its cycle as
+usual, whatever ``fs_rq_ready``, but is not sent on ``fs_rq_``, and the entry
+holds a zero sample as its answer. A request that waits on the port
+(``fs_rq_valid`` high and ``fs_rq_ready`` low at the edge before) is sent
+whatever the window, the marks and the recorded lengths then say.
+
+Marks: at the edge at which the table records frame T with length L (above),
+the entry of T is marked for channel 16i and for each other channel of the
+input that has written word L-1 of T (index L-1, tag T). A channel's words of
+one tag are numbered from 0 without a gap (Write side), so a marked channel
+wrote every word of T below L. Each record replaces the marks of its entry;
+an entry's marks count only while the entry holds its tag. The block decides
+"has written" from the words taken by the table (a word transferred in cycle
+c is taken in cycle c+1), against channel 16i's last word taken, at position
+p = (tag t, index n). For each other channel it notes a word taken with tag t
+and index n-1, n or n+1, or with tag t+1 and index 0. When channel 16i's next
+word is taken with tag t and index n+1, the notes at n+1 become those at n and
+those at n become those at n-1; when it is taken with tag t+1 and index 0,
+the notes at index 0 of t+1 become those at n; the other notes are cleared.
+All of them are cleared when channel 16i's word is any other or has no
+previous word (above), and at every emptying of the table.
+At a record (channel 16i's word with tag t+1 taken, T = t), a channel is
+marked if it has a note at n, or, for a record marked short (L = n), a note
+at n-1 or n. All notes and indexes are modulo their widths (8 and 11 bits).
+Since no channel gets more than one word ahead of another (Write side),
+these notes see every word that decides a mark.
 
 A request carries ``fs_rq_addr = {input, frame, index, channel}`` and a 4-bit
 ``fs_rq_tag``, the request count modulo 16 (silent requests included), which names its entry in a
@@ -1082,8 +1113,8 @@ index 0, where E is the frame named by the event before (for an interrupted
 crossfade, the frame that it was moving to). Its index is the fade step k, so
 it does not run into the next frame, which at full frame length is far
 longer than a fade. With a shortened FRAMES setting, where frame E+1 holds
-fewer samples than the fade, the old stream reads past its end and the frame
-store's answer is used as it is. It is read only if E+1 is in the window; otherwise each channel's last output sample is
+fewer samples than the fade, the old stream is silent past its end (Reading
+written words). It is read only if E+1 is in the window; otherwise each channel's last output sample is
 held for the whole fade, as on the direct path. For the next L output sets
 both are read and blended, L being the fade length (CONTROL, 32 to 256).
 After a crossfade to silence the input waits as after a switch to stored
@@ -1207,7 +1238,7 @@ Read side:
 * A tick at the edge ending cycle c, and an event acting at that edge, see
   the length table as registered in cycle c, so a length counts if its word
   was transferred before cycle c-1.
-* A tick in cycle t gives ``fs_rq_valid`` in cycle t+1 at the earliest. The
+* A tick in cycle t gives ``fs_rq_valid`` in cycle t+2 at the earliest. The
   request tag is the allocation count modulo 16. A set leaves the queue when
   its last request is accepted.
 * A response accepted in cycle r can reach the crossfader in cycle r+1.

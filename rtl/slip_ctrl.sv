@@ -243,24 +243,13 @@ module slip_ctrl
     end
   end
 
-  // Note each channel whose word the length table has taken since the input's last playback start.
-  // A channel of a group that the source does not embed plays silence.
-  logic [CHANNELS-1:0] channel_written;
-  logic [1:0]          playback_start;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      channel_written <= '0;
-    end else begin
-      for (int ch = 0; ch < CHANNELS; ch++) begin
-        if (playback_start[ch / 16]) begin
-          channel_written[ch] <= 1'b0;
-        end else if (written_valid && written_input == 1'(ch / 16) && written_channel == 4'(ch % 16)) begin
-          channel_written[ch] <= 1'b1;
-        end
-      end
-    end
-  end
+  // Mark, for each frame that enters the length table, the channels that wrote it whole: every
+  // word up to the frame's recorded length. Only a marked channel of a frame in the window reads
+  // the frame, and only below its recorded length; every other request is silent.
+  logic [15:0] channel_whole [2][4];
+  logic [3:0]  table_valid [2];
+  logic [5:0]  table_tag [2][4];
+  logic [11:0] table_length [2][4];
 
   // follow the slip events and ticks of each input
   logic [1:0]  playing;
@@ -325,7 +314,6 @@ module slip_ctrl
     assign first_word = written_valid & (written_input == 1'(i)) & written_first;
     assign step_one = (written_tag == first_tag + 8'd1);
     assign table_clear = (mode_switch[i] & ~mode_effective[i]) | input_lost[i];
-    assign playback_start[i] = mode_switch[i] & ~mode_effective[i];
     assign length_record = first_word & first_whole & step_one & ~first_aged
                          & ~(written_short & (first_index == 11'd0));
     assign record_entry = first_tag[1:0];
@@ -384,6 +372,80 @@ module slip_ctrl
           end
         end
       end
+    end
+
+    // Follow where the input's other channels stand against channel 16i's last word, at
+    // (first_tag, first_index), written as position x: a channel's words of a tag are numbered
+    // from 0 without a gap, so a channel that wrote word x of that tag wrote every word before
+    // it. Besides x, note x-1 (for a record marked short), and x+1 and the next tag's word 0,
+    // which a channel ahead of channel 16i after a restart can write before channel 16i does.
+    logic        word_other;
+    logic        word_same_tag;
+    logic        word_next_tag;
+    logic        step_same;
+    logic        word_step;
+    logic [15:0] other_at;
+    logic [15:0] at_before;
+    logic [15:0] at_word;
+    logic [15:0] at_after;
+    logic [15:0] at_next;
+
+    assign word_other = written_valid & (written_input == 1'(i)) & ~written_first;
+    assign word_same_tag = (written_tag == first_tag);
+    assign word_next_tag = (written_tag == first_tag + 8'd1);
+    assign other_at = 16'd1 << written_channel;
+    assign step_same = first_seen & ~first_aged & word_same_tag & (written_index == first_index + 11'd1);
+    assign word_step = first_seen & ~first_aged & word_next_tag & (written_index == 11'd0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        at_before <= '0;
+        at_word <= '0;
+        at_after <= '0;
+        at_next <= '0;
+      end else if (table_clear) begin
+        at_before <= '0;
+        at_word <= '0;
+        at_after <= '0;
+        at_next <= '0;
+      end else if (first_word) begin
+        // channel 16i moves x on: the notes follow it one word or one tag on, else start again
+        at_before <= step_same ? at_word : '0;
+        at_word <= step_same ? at_after : word_step ? at_next : '0;
+        at_after <= '0;
+        at_next <= '0;
+      end else if (word_other) begin
+        if (word_same_tag && written_index == first_index - 11'd1) begin
+          at_before <= at_before | other_at;
+        end
+        if (word_same_tag && written_index == first_index) begin
+          at_word <= at_word | other_at;
+        end
+        if (word_same_tag && written_index == first_index + 11'd1) begin
+          at_after <= at_after | other_at;
+        end
+        if (word_next_tag && written_index == 11'd0) begin
+          at_next <= at_next | other_at;
+        end
+      end
+    end
+
+    // A record of length x+1 needs word x, one of length x (marked short) word x-1. Channel 16i
+    // wrote the frame whole by definition.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int e = 0; e < 4; e++) begin
+          channel_whole[i][e] <= '0;
+        end
+      end else if (length_record) begin
+        channel_whole[i][record_entry] <= (written_short ? (at_before | at_word) : at_word) | 16'd1;
+      end
+    end
+
+    assign table_valid[i] = length_valid;
+    for (genvar e = 0; e < 4; e++) begin : g_table
+      assign table_tag[i][e] = length_tag[e];
+      assign table_length[i][e] = length_value[e];
     end
 
     // look up the frames of the event, of the next tick and of a crossfade's old stream
@@ -731,8 +793,47 @@ module slip_ctrl
   assign table_room = ~((alloc_pointer[4] != retire_pointer[4]) & (alloc_pointer[3:0] == retire_pointer[3:0]));
   assign request_old = request_number[4] | ~head_new_read;
   assign request_last = (request_number[3:0] == 4'd15) & (request_old | ~head_old_read);
-  assign request_valid = head_valid & (head_new_read | head_old_read) & ~draining & table_room;
-  assign request_silent = ~channel_written[{head_input, request_number[3:0]}] & ~request_waiting;
+  assign request_valid = head_valid & ~head_fresh & (head_new_read | head_old_read) & ~draining & table_room;
+
+  // A request reads the store only if its frame is in the window, its channel wrote the frame
+  // whole and its index is below the frame's recorded length. The outcome for each channel of
+  // both parts of the head set is registered, so that only the request count and the part select
+  // it on the way to fs_rq_valid, and the head set's first request waits a cycle for it.
+  logic [15:0] entry_new [2][4];
+  logic [15:0] entry_old [2][4];
+  logic [15:0] new_readable;
+  logic [15:0] old_readable;
+  logic        head_fresh;
+  logic        request_written;
+
+  for (genvar i = 0; i < 2; i++) begin : g_readable
+    for (genvar e = 0; e < 4; e++) begin : g_entry
+      logic held_new;
+      logic held_old;
+
+      assign held_new = table_valid[i][e] & (table_tag[i][e] == head_frame[7:2])
+                      & ({1'b0, head_index} < table_length[i][e]);
+      assign held_old = table_valid[i][e] & (table_tag[i][e] == head_old_frame[7:2])
+                      & ({4'd0, head_step} < table_length[i][e]);
+      assign entry_new[i][e] = {16{held_new}} & channel_whole[i][e];
+      assign entry_old[i][e] = {16{held_old}} & channel_whole[i][e];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      new_readable <= '0;
+      old_readable <= '0;
+      head_fresh <= 1'b1;
+    end else begin
+      new_readable <= entry_new[head_input][head_frame[1:0]];
+      old_readable <= entry_old[head_input][head_old_frame[1:0]];
+      head_fresh <= set_pop | ~head_valid;
+    end
+  end
+
+  assign request_written = request_old ? old_readable[request_number[3:0]] : new_readable[request_number[3:0]];
+  assign request_silent = ~request_written & ~request_waiting;
   assign fs_rq_valid = request_valid & ~request_silent;
   assign fs_rq_tag = alloc_pointer[3:0];
   assign fs_rq_addr = request_old ? {head_input, head_old_frame, 3'd0, head_step, request_number[3:0]}

@@ -1925,16 +1925,26 @@ module afs_model (
   // transfer. A frame is recorded when the next tag follows it by exactly one and it began with
   // such a step itself, so a frame whose start or end was not written never enters the window.
   logic [1:0]  taken_valid;
+  logic [1:0]  taken_other;
   logic [1:0]  taken_short;
   logic [7:0]  taken_tag [2];
   logic [10:0] taken_index [2];
+  logic [3:0]  taken_channel [2];
   logic [1:0]  previous_valid;
   logic [1:0]  previous_whole;
   logic [7:0]  previous_tag [2];
   logic [10:0] previous_index [2];
   logic [1:0]  table_clear;
   logic [1:0]  input_lost;
-  logic [CHANNELS-1:0] channel_written;
+
+  // Channels marked at each record as having written the frame whole, by entry. The marks come
+  // from notes of the other channels' words taken at channel 16i's last position (tag t, index n):
+  // index n-1, n and n+1 of tag t, and index 0 of tag t+1.
+  logic [15:0] frame_marks [2][4];
+  logic [15:0] note_before [2];
+  logic [15:0] note_at [2];
+  logic [15:0] note_after [2];
+  logic [15:0] note_next [2];
 
   // a switch to stored mode starts playback afresh
   always_comb begin
@@ -1948,32 +1958,45 @@ module afs_model (
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       taken_valid <= 2'b00;
+      taken_other <= 2'b00;
       taken_short <= 2'b00;
       previous_valid <= 2'b00;
       previous_whole <= 2'b00;
       for (int i = 0; i < 2; i++) begin
         taken_tag[i] <= 8'd0;
         taken_index[i] <= 11'd0;
+        taken_channel[i] <= 4'd0;
         previous_tag[i] <= 8'd0;
         previous_index[i] <= 11'd0;
         length_known[i] <= 4'd0;
+        note_before[i] <= '0;
+        note_at[i] <= '0;
+        note_after[i] <= '0;
+        note_next[i] <= '0;
         for (int entry = 0; entry < 4; entry++) begin
           length_tag[i][entry] <= 8'd0;
           length_count[i][entry] <= 12'd0;
+          frame_marks[i][entry] <= '0;
         end
       end
     end else begin
       for (int i = 0; i < 2; i++) begin
         taken_valid[i] <= store_pop && store_input == 1'(i) && fs_wr_data[43:40] == 4'd0;
+        taken_other[i] <= store_pop && store_input == 1'(i) && fs_wr_data[43:40] != 4'd0;
         taken_short[i] <= store_short[store_head];
         taken_tag[i] <= store_tag;
         taken_index[i] <= fs_wr_data[54:44];
+        taken_channel[i] <= fs_wr_data[43:40];
 
         // emptying wins over a record and over the word taken at the same edge
         if (table_clear[i]) begin
           length_known[i] <= 4'd0;
           previous_valid[i] <= 1'b0;
           previous_whole[i] <= 1'b0;
+          note_before[i] <= '0;
+          note_at[i] <= '0;
+          note_after[i] <= '0;
+          note_next[i] <= '0;
         end else begin
           // an aged previous word counts as none, and an aged entry leaves unless recorded anew
           automatic logic has_previous = previous_valid[i] && !tag_aged(i, previous_tag[i]);
@@ -1989,6 +2012,10 @@ module afs_model (
             length_known[i][previous_tag[i][1:0]] <= 1'b1;
             length_tag[i][previous_tag[i][1:0]] <= previous_tag[i];
             length_count[i][previous_tag[i][1:0]] <= 12'(previous_index[i]) + (taken_short[i] ? 12'd0 : 12'd1);
+
+            // a frame of length n+1 needs word n, one marked short (length n) word n-1 or n
+            frame_marks[i][previous_tag[i][1:0]] <= (taken_short[i] ? note_before[i] | note_at[i] : note_at[i])
+                                                    | 16'd1;
           end
           if (taken_valid[i]) begin
             if (!has_previous || taken_tag[i] != previous_tag[i])
@@ -2000,32 +2027,33 @@ module afs_model (
             previous_valid[i] <= 1'b0;
             previous_whole[i] <= 1'b0;
           end
+
+          // move the notes with channel 16i, one word or one tag on, or start them again
+          if (taken_valid[i]) begin
+            automatic logic word_on = has_previous && taken_tag[i] == previous_tag[i]
+                                      && taken_index[i] == previous_index[i] + 11'd1;
+            automatic logic tag_on = step_one && taken_index[i] == 11'd0;
+            note_before[i] <= word_on ? note_at[i] : '0;
+            note_at[i] <= word_on ? note_after[i] : tag_on ? note_next[i] : '0;
+            note_after[i] <= '0;
+            note_next[i] <= '0;
+          end else if (!has_previous) begin
+            note_before[i] <= '0;
+            note_at[i] <= '0;
+            note_after[i] <= '0;
+            note_next[i] <= '0;
+          end else if (taken_other[i]) begin
+            automatic logic [15:0] channel_bit = 16'd1 << taken_channel[i];
+            if (taken_tag[i] == previous_tag[i] && taken_index[i] == previous_index[i] - 11'd1)
+              note_before[i] <= note_before[i] | channel_bit;
+            if (taken_tag[i] == previous_tag[i] && taken_index[i] == previous_index[i])
+              note_at[i] <= note_at[i] | channel_bit;
+            if (taken_tag[i] == previous_tag[i] && taken_index[i] == previous_index[i] + 11'd1)
+              note_after[i] <= note_after[i] | channel_bit;
+            if (taken_tag[i] == previous_tag[i] + 8'd1 && taken_index[i] == 11'd0)
+              note_next[i] <= note_next[i] | channel_bit;
+          end
         end
-      end
-    end
-  end
-
-  // Channels with a word taken since their input's last playback start, from the cycle after the
-  // take. A word transferred in cycle c is taken in cycle c+1.
-  // Reading (forget-ahead): "ahead of a word taken at that edge" is read as taking precedence over
-  // it, so a word taken at the edge ending the first cycle of stored mode, transferred before the
-  // switch, does not count.
-  logic        word_taken;
-  logic [4:0]  word_taken_channel;
-
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      word_taken <= 1'b0;
-      word_taken_channel <= 5'd0;
-      channel_written <= '0;
-    end else begin
-      word_taken <= store_pop;
-      word_taken_channel <= {fs_wr_data[63], fs_wr_data[43:40]};
-      for (int ch = 0; ch < CHANNELS; ch++) begin
-        if (playback_start[ch / 16])
-          channel_written[ch] <= 1'b0;
-        else if (word_taken && word_taken_channel == 5'(ch))
-          channel_written[ch] <= 1'b1;
       end
     end
   end
@@ -2133,10 +2161,22 @@ module afs_model (
   end
 
   // Requests of the set at the head: channels 0 to 15 of the new stream, then during a crossfade
-  // the 16 of the old stream. A part that reads nothing is skipped without a cycle, a table entry
-  // or a tag, and a set that reads nothing at all is quiet.
+  // the 16 of the old stream, none in the set's first cycle at the head. A part that reads nothing
+  // is skipped without a cycle, a table entry or a tag, and a set that reads nothing at all is
+  // quiet.
   // Reading (skip-cycle): skipped parts take no cycle, so a set starts with its first reading
   // part and leaves the queue when its last request is accepted.
+  // Reading (fresh-quiet): only requests wait for the set's first cycle at the head, so a quiet set
+  // can pass samples in that cycle.
+  logic        head_fresh;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      head_fresh <= 1'b1;
+    else
+      head_fresh <= set_count == 5'd0 || set_done || quiet_done;
+  end
+
   assign head_set = read_set[0];
   assign new_reads = !head_set.silent;
   assign old_reads = head_set.fading && head_set.old_source == SOURCE_FRAME;
@@ -2145,22 +2185,50 @@ module afs_model (
   assign part_old = part[4];
   assign last_part = old_reads ? 5'd31 : 5'd15;
   assign table_tail = table_head + table_count[3:0];
-  assign request_open = set_count != 5'd0 && !head_quiet && !draining && table_count < 5'(TABLE_DEPTH);
+  assign request_open = set_count != 5'd0 && !head_fresh && !head_quiet && !draining
+                        && table_count < 5'(TABLE_DEPTH);
 
-  // A request of a channel not yet written takes its entry and tag without the port, answered with
+  // A request reads the store only if, with the table and marks of the cycle before, its frame is
+  // in the window, its channel is marked for that frame and its index is below the frame's
+  // recorded length. Any other request takes its entry and tag without the port, answered with
   // silence, unless it already waits on the port.
-  // Reading (silent-parts): this holds for the old stream's requests of a crossfade as well, and
-  // such a request still waits for the drain time and a free entry.
+  // Reading (silent-parts): a silent request still waits for the drain time and a free entry.
   logic        request_waiting;
+  logic [7:0]  request_frame;
+  logic [11:0] request_index;
+  logic        request_reads;
+  logic [3:0]  window_known_before [2];
+  logic [7:0]  window_tag_before [2][4];
+  logic [11:0] window_count_before [2][4];
+  logic [15:0] window_marks_before [2][4];
 
   always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n)
+    if (!core_rst_n) begin
       request_waiting <= 1'b0;
-    else
+      for (int i = 0; i < 2; i++) begin
+        window_known_before[i] <= 4'd0;
+        for (int entry = 0; entry < 4; entry++) begin
+          window_tag_before[i][entry] <= 8'd0;
+          window_count_before[i][entry] <= 12'd0;
+          window_marks_before[i][entry] <= '0;
+        end
+      end
+    end else begin
       request_waiting <= fs_rq_valid && !fs_rq_ready;
+      window_known_before <= length_known;
+      window_tag_before <= length_tag;
+      window_count_before <= length_count;
+      window_marks_before <= frame_marks;
+    end
   end
 
-  assign request_silent = !channel_written[{head_set.input_number, part[3:0]}] && !request_waiting;
+  assign request_frame = part_old ? head_set.old_frame : head_set.frame;
+  assign request_index = part_old ? 12'(head_set.step) : 12'(head_set.index);
+  assign request_reads = window_known_before[head_set.input_number][request_frame[1:0]]
+                         && window_tag_before[head_set.input_number][request_frame[1:0]] == request_frame
+                         && window_marks_before[head_set.input_number][request_frame[1:0]][part[3:0]]
+                         && request_index < window_count_before[head_set.input_number][request_frame[1:0]];
+  assign request_silent = !request_reads && !request_waiting;
   assign fs_rq_valid = request_open && !request_silent;
   assign allocate = request_open && (request_silent || fs_rq_ready);
   assign set_done = allocate && part == last_part;

@@ -1865,6 +1865,7 @@ module afs_tb;
 `include "afs_tb_power.sv"
 `include "afs_tb_reads.sv"
 `include "afs_tb_step.sv"
+`include "afs_tb_stopped.sv"
 
   // Mode changes while both inputs play with crossfades, and playback starts after a switch.
   task automatic run_mode();
@@ -2018,6 +2019,7 @@ module afs_tb;
       "step_groups": run_step_groups();
       "step_below_tap": run_step_below_tap();
       "step_all": run_step_all();
+      "stopped_groups": run_stopped_groups();
       "mode": run_mode();
       "review": run_review();
       "review_reset": run_review_reset();

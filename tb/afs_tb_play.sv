@@ -80,6 +80,27 @@ module afs_tb_play (
   bit switch_clear [2];
   bit switch_due [2];
 
+  // Channels marked at each record as having written the frame whole. Words of the other channels
+  // are noted at channel 16i's last word (index n of its tag) when they stand at index n-1, n or
+  // n+1 of that tag, or at index 0 of the next one.
+  logic [15:0] marks [2][4];
+  logic [15:0] noted_before [2];
+  logic [15:0] noted_at [2];
+  logic [15:0] noted_after [2];
+  logic [15:0] noted_next [2];
+
+  // The table and marks of each input as they stood before each of their recent changes, with the
+  // last cycle that saw them, so that a request that went silent can be judged in its own cycle.
+  typedef struct packed {
+    logic [3:0]        known;
+    logic [3:0][7:0]   tag;
+    logic [3:0][11:0]  length;
+    logic [3:0][15:0]  marks;
+  } window_t;
+
+  window_t window_before [2][$];
+  longint window_until [2][$];
+
   // playback state
   play_state_t state [2];
   logic [7:0] frame [2];
@@ -97,14 +118,14 @@ module afs_tb_play (
   int requested [2];
   longint last_request [2];
 
-  // A channel that has written nothing since the playback start of its input is read as silence
-  // without a request on the port. Each channel counts as written from the cycle after the table
-  // takes its word, and a switch to stored mode forgets the channels of its input.
-  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
-  longint written_from [2][16];
+  // A request reads the store only for a frame in the window, a channel marked for it and an index
+  // below its recorded length, with the table of the cycle before. Any other request goes without
+  // the port. Each edge takes the word transferred in the cycle before.
   bit word_taken = 0;
   bit word_input;
   logic [3:0] word_channel;
+  logic [7:0] word_tag;
+  int word_index;
   bit request_waited = 0;
   int silent_skipped = 0;
 
@@ -182,25 +203,77 @@ module afs_tb_play (
       last_request[i] = 0;
       gone_valid[i] = 0;
       new_requests[i] = 0;
-      forget_written(i);
+      window_before[i].delete();
+      window_until[i].delete();
+      for (int e = 0; e < 4; e++) begin
+        marks[i][e] = '0;
+      end
       clear_counts(i);
     end
   end
 
-  function automatic void forget_written(int i);
-    for (int c = 0; c < 16; c++) begin
-      written_from[i][c] = NEVER;
-    end
-  endfunction
-
-  // Channel of request number r of a set, and whether that request may have been answered
-  // with silence in a cycle after a given one.
+  // Channel, frame and index of request number r of a set.
   function automatic int set_channel(read_set_t set, int r);
     return set.new_read && r < 16 ? r : r - (set.new_read ? 16 : 0);
   endfunction
 
-  function automatic bit may_skip(int i, int channel, longint after);
-    return written_from[i][channel] > after + 1;
+  function automatic logic [7:0] set_frame(read_set_t set, int r);
+    return set.new_read && r < 16 ? set.frame : set.old_frame;
+  endfunction
+
+  function automatic int set_index(read_set_t set, int r);
+    return set.new_read && r < 16 ? set.index : set.old_index;
+  endfunction
+
+  function automatic window_t window_now(int i);
+    window_t window;
+    for (int e = 0; e < 4; e++) begin
+      window.known[e] = length_known[i][e];
+      window.tag[e] = length_tag[i][e];
+      window.length[e] = 12'(length_count[i][e]);
+      window.marks[e] = marks[i][e];
+    end
+    return window;
+  endfunction
+
+  function automatic bit reads_in(window_t window, logic [7:0] frame, int index, int channel);
+    return window.known[frame[1:0]] && window.tag[frame[1:0]] == frame && window.marks[frame[1:0]][channel]
+           && index < int'(window.length[frame[1:0]]);
+  endfunction
+
+  // The table and marks as registered in a cycle
+  function automatic window_t window_at(int i, longint at);
+    foreach (window_until[i][k]) begin
+      if (window_until[i][k] >= at) begin
+        return window_before[i][k];
+      end
+    end
+    return window_now(i);
+  endfunction
+
+  // Whether request number r of a set reads the store with the table of this cycle, which a
+  // request in the next cycle sees.
+  function automatic bit reads_now(int i, read_set_t set, int r);
+    return reads_in(window_now(i), set_frame(set, r), set_index(set, r), set_channel(set, r));
+  endfunction
+
+  function automatic bit reads_at(int i, read_set_t set, int r, longint at);
+    return reads_in(window_at(i, at), set_frame(set, r), set_index(set, r), set_channel(set, r));
+  endfunction
+
+  // Whether request number r of a set may have gone silent in a cycle after a given one, under
+  // the table of the cycle before it.
+  function automatic bit may_skip(int i, read_set_t set, int r, longint after);
+    if (!reads_at(i, set, r, cycle - 1)) begin
+      return 1;
+    end
+    foreach (window_until[i][k]) begin
+      if (window_until[i][k] >= after
+          && !reads_in(window_before[i][k], set_frame(set, r), set_index(set, r), set_channel(set, r))) begin
+        return 1;
+      end
+    end
+    return 0;
   endfunction
 
   // Requests of a set from number r on, whether all of them may go without the port.
@@ -208,7 +281,7 @@ module afs_tb_play (
     int total;
     total = (set.new_read ? 16 : 0) + (set.old_read ? 16 : 0);
     for (int k = r; k < total; k++) begin
-      if (!may_skip(i, set_channel(set, k), after)) begin
+      if (!may_skip(i, set, k, after)) begin
         return 0;
       end
     end
@@ -244,6 +317,37 @@ module afs_tb_play (
     end
     first_channel_seen[i] = 0;
     first_channel_whole[i] = 0;
+    forget_notes(i);
+  endfunction
+
+  function automatic void forget_notes(int i);
+    noted_before[i] = '0;
+    noted_at[i] = '0;
+    noted_after[i] = '0;
+    noted_next[i] = '0;
+  endfunction
+
+  // Note a word of another channel against channel 16i's last word.
+  function automatic void take_other_channel(int i, int channel, logic [7:0] tag, int word_index);
+    logic [15:0] channel_bit;
+    logic [10:0] here;
+    if (!first_channel_seen[i]) begin
+      return;
+    end
+    channel_bit = 16'd1 << channel;
+    here = 11'(first_channel_index[i]);
+    if (tag == first_channel_tag[i] && 11'(word_index) == here - 11'd1) begin
+      noted_before[i] |= channel_bit;
+    end
+    if (tag == first_channel_tag[i] && 11'(word_index) == here) begin
+      noted_at[i] |= channel_bit;
+    end
+    if (tag == first_channel_tag[i] && 11'(word_index) == here + 11'd1) begin
+      noted_after[i] |= channel_bit;
+    end
+    if (tag == first_channel_tag[i] + 8'd1 && word_index == 0) begin
+      noted_next[i] |= channel_bit;
+    end
   endfunction
 
   // Take one channel-16i word: a tag exactly one on records the frame before, if that frame
@@ -251,6 +355,7 @@ module afs_tb_play (
   // frame of one word.
   function automatic void take_first_channel(int i, logic [7:0] tag, int word_index, bit short);
     bit step_one;
+    bit word_on;
     int length;
     step_one = first_channel_seen[i] && tag == first_channel_tag[i] + 8'd1;
     length = first_channel_index[i] + (short ? 0 : 1);
@@ -258,11 +363,28 @@ module afs_tb_play (
       length_known[i][first_channel_tag[i][1:0]] = 1;
       length_tag[i][first_channel_tag[i][1:0]] = first_channel_tag[i];
       length_count[i][first_channel_tag[i][1:0]] = length;
+      marks[i][first_channel_tag[i][1:0]] = (short ? noted_before[i] | noted_at[i] : noted_at[i]) | 16'd1;
       if (trace) begin
-        $display("%0.3f ns: input %0d frame %0d of %0d samples enters the window", $realtime, i,
-                 first_channel_tag[i], length);
+        $display("%0.3f ns: input %0d frame %0d of %0d samples enters the window, channels %h marked", $realtime, i,
+                 first_channel_tag[i], length, marks[i][first_channel_tag[i][1:0]]);
       end
     end
+
+    // the notes follow channel 16i one word or one tag on, and start again after any other word
+    word_on = first_channel_seen[i] && tag == first_channel_tag[i]
+              && 11'(word_index) == 11'(first_channel_index[i]) + 11'd1;
+    if (word_on) begin
+      noted_before[i] = noted_at[i];
+      noted_at[i] = noted_after[i];
+    end else if (step_one && word_index == 0) begin
+      noted_before[i] = '0;
+      noted_at[i] = noted_next[i];
+    end else begin
+      noted_before[i] = '0;
+      noted_at[i] = '0;
+    end
+    noted_after[i] = '0;
+    noted_next[i] = '0;
     if (!first_channel_seen[i] || tag != first_channel_tag[i]) begin
       first_channel_whole[i] = step_one;
     end
@@ -279,6 +401,7 @@ module afs_tb_play (
     if (first_channel_seen[i] && 8'(received - first_channel_tag[i]) >= 8'd128) begin
       first_channel_seen[i] = 0;
       first_channel_whole[i] = 0;
+      forget_notes(i);
     end
     for (int e = 0; e < 4; e++) begin
       if (length_known[i][e] && 8'(received - length_tag[i][e]) >= 8'd128) begin
@@ -562,7 +685,7 @@ module afs_tb_play (
     total = (pending[i][0].new_read ? 16 : 0) + (pending[i][0].old_read ? 16 : 0);
     left = 0;
     for (int r = requested[i]; r < total; r++) begin
-      left += written_from[i][set_channel(pending[i][0], r)] <= cycle ? 1 : 0;
+      left += reads_now(i, pending[i][0], r) ? 1 : 0;
     end
     return left;
   endfunction
@@ -681,8 +804,21 @@ module afs_tb_play (
     drop_empty(i);
   endfunction
 
-  // Compare a request with the next one due from the sets of its input. A due request of a channel
-  // that may have been unwritten at its turn can have gone without the port.
+  // Why a request in this cycle must go silent.
+  function automatic string why_silent(int i, logic [7:0] frame, int index, int channel);
+    window_t window;
+    window = window_at(i, cycle - 1);
+    if (!window.known[frame[1:0]] || window.tag[frame[1:0]] != frame) begin
+      return "whose frame is not in the window";
+    end
+    if (!window.marks[frame[1:0]][channel]) begin
+      return "whose channel did not write the frame whole";
+    end
+    return $sformatf("past the frame's recorded length of %0d", window.length[frame[1:0]]);
+  endfunction
+
+  // Compare a request with the next one due from the sets of its input. A due request that the
+  // table may have made silent at its turn can have gone without the port.
   function automatic void take_request(logic [23:0] address);
     int i;
     logic [7:0] want_frame;
@@ -710,7 +846,7 @@ module afs_tb_play (
       want_channel = set_channel(head, requested[i]);
       if (address[22:15] == want_frame && address[14:4] == 11'(want_index) && address[3:0] == 4'(want_channel)) begin
         matched = 1;
-      end else if (may_skip(i, want_channel, head_after(i))) begin
+      end else if (may_skip(i, head, requested[i], head_after(i))) begin
         silent_skipped++;
         requested[i]++;
         if (requested[i] == total) begin
@@ -730,9 +866,9 @@ module afs_tb_play (
         return;
       end
     end
-    if (written_from[i][want_channel] > cycle && !request_waited) begin
-      complain(i, $sformatf("request of channel %0d sent on the port, which has written nothing since the playback start",
-                            want_channel));
+    if (!reads_at(i, head, requested[i], cycle - 1) && !request_waited) begin
+      complain(i, $sformatf("request of frame %0d index %0d channel %0d sent on the port, %0s", want_frame, want_index,
+                            want_channel, why_silent(i, want_frame, want_index, want_channel)));
     end
     requests_checked++;
     last_request[i] = cycle;
@@ -766,9 +902,9 @@ module afs_tb_play (
       if (address[22:15] == (new_part ? gone_set[i].frame : gone_set[i].old_frame)
           && address[14:4] == 11'(new_part ? gone_set[i].index : gone_set[i].old_index)
           && address[3:0] == 4'(channel)) begin
-        if (written_from[i][channel] > cycle && !request_waited) begin
-          complain(i, $sformatf("request of channel %0d sent on the port, which has written nothing since the playback start",
-                                channel));
+        if (!reads_at(i, gone_set[i], k, cycle - 1) && !request_waited) begin
+          complain(i, $sformatf("request of frame %0d index %0d channel %0d sent on the port, %0s", address[22:15],
+                                address[14:4], channel, why_silent(i, address[22:15], address[14:4], channel)));
         end
         requests_checked++;
         last_request[i] = cycle;
@@ -777,7 +913,7 @@ module afs_tb_play (
         gone_after[i] = cycle;
         return 1;
       end
-      if (!may_skip(i, channel, gone_after[i])) begin
+      if (!may_skip(i, gone_set[i], k, gone_after[i])) begin
         break;
       end
     end
@@ -811,7 +947,8 @@ module afs_tb_play (
         requested[j] = 0;
         last_request[j] = 0;
         gone_valid[j] = 0;
-        forget_written(j);
+        window_before[j].delete();
+        window_until[j].delete();
         requested_direct[j] = 0;
         effective_direct[j] = 0;
         switch_ticks[j] = 0;
@@ -867,19 +1004,17 @@ module afs_tb_play (
         held_frame = slip_frame;
       end
 
-      // The table moves at the end of the cycle: the word taken now records, and a loss, a
-      // disabled input, or the first cycle of stored mode empties it instead.
-      // The word taken now marks its channel from the next cycle on, unless the first cycle of
-      // stored mode forgets the input's channels at this edge.
-      for (int j = 0; j < 2; j++) begin
-        if (switch_due[j]) begin
-          forget_written(j);
-        end else if (word_taken && word_input == 1'(j) && written_from[j][word_channel] == NEVER) begin
-          written_from[j][word_channel] = now + 1;
-        end
+      // requests against the sets due, before the table moves
+      if (fs_rq_valid && fs_rq_ready) begin
+        take_request(fs_rq_addr);
       end
-      word_taken = 0;
+      request_waited = fs_rq_valid && !fs_rq_ready;
+
+      // The table moves at the end of the cycle: the word taken now records or is noted, and a
+      // loss, a disabled input, or the first cycle of stored mode empties it instead.
       for (int j = 0; j < 2; j++) begin
+        window_t kept;
+        kept = window_now(j);
         if (input_lost[j] || switch_due[j]) begin
           if (trace && (length_known[j][0] || length_known[j][1] || length_known[j][2] || length_known[j][3])) begin
             $display("%0.3f ns: input %0d length table emptied", $realtime, j);
@@ -889,12 +1024,23 @@ module afs_tb_play (
           age_lengths(j);
           if (taken[j]) begin
             take_first_channel(j, taken_tag[j], taken_index[j], taken_short[j]);
+          end else if (word_taken && word_input == 1'(j)) begin
+            take_other_channel(j, int'(word_channel), word_tag, word_index);
+          end
+        end
+        if (window_now(j) != kept) begin
+          window_before[j].push_back(kept);
+          window_until[j].push_back(now);
+          if (window_until[j].size() > 8) begin
+            void'(window_before[j].pop_front());
+            void'(window_until[j].pop_front());
           end
         end
         switch_due[j] = switch_clear[j];
         switch_clear[j] = 0;
         taken[j] = 0;
       end
+      word_taken = 0;
 
       // write transfers move the window
       if (fs_wr_valid && fs_wr_ready) begin
@@ -903,6 +1049,8 @@ module afs_tb_play (
         word_taken = 1;
         word_input = i;
         word_channel = fs_wr_data[43:40];
+        word_tag = tag;
+        word_index = fs_wr_data[54:44];
 
         // A channel-16i word is taken in the next cycle. Whether it ends the frame before one word
         // short depends on the samples that the restart cut, so the mark is the model's.
@@ -924,12 +1072,6 @@ module afs_tb_play (
           end
         end
       end
-
-      // requests against the sets due
-      if (fs_rq_valid && fs_rq_ready) begin
-        take_request(fs_rq_addr);
-      end
-      request_waited = fs_rq_valid && !fs_rq_ready;
     end
   end
 

@@ -1,18 +1,13 @@
 // Frame-store read check against the words written
 
-  // Every channel of a frame holds the samples that channel 16i holds, so a read of frame F, index x
-  // of any channel must find a word written with F once channel 16i has written index x or beyond
-  // under F. A read past channel 16i's last index is left alone, because playback runs on past the
-  // end of a frame while the next one is not in the window. Frame tags are unwrapped from the
-  // newest tag written, so that a word of the frame 256 tags back never counts.
-  //
-  // A frame that channel 16i ended one word ahead at a restart is recorded one word shorter (Write
-  // side), and a run-on read of its last index would be judged here all the same. The step cases
-  // restart no stored input while it writes.
+  // Playback reads only words that were written, so a read of frame F, index x of any channel must
+  // find a word that its channel wrote with F. A read past the end of a frame is silent and never
+  // reaches the port, so a read past channel 16i's last index of F fails as well. Frame tags are
+  // unwrapped from the newest tag written, so that a word of the frame 256 tags back never counts.
   bit reads_check [2];
   bit reads_record = 0;
   int reads_judged = 0;
-  int reads_past_end = 0;
+  int reads_before_writes = 0;
   int reads_unwritten = 0;
   int reads_shown = 0;
   bit reads_tagged [2];
@@ -93,16 +88,12 @@
       return;
     end
     if (!reads_tagged[i]) begin
-      reads_past_end++;
+      reads_before_writes++;
       return;
     end
     frame = reads_unwrap(i, address[22:15]);
     key = reads_key(i, frame, 0);
     last_index = reads_last_index.exists(key) ? reads_last_index[key] : -1;
-    if (int'(address[14:4]) > last_index) begin
-      reads_past_end++;
-      return;
-    end
     reads_judged++;
     if (reads_written_frame.exists(address) && reads_written_frame[address] == frame) begin
       return;

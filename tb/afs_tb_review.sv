@@ -50,6 +50,7 @@
   int fade_check = 0;
   logic [7:0] fade_new;
   logic [7:0] fade_old;
+  int fade_old_length = 4096;
   bit fade_any_frame = 0;
   longint fade_from = 0;
   int fade_shift = 8;
@@ -71,7 +72,6 @@
   bit unwritten_check = 0;
   int unwritten_reads = 0;
   int reads_checked = 0;
-  int old_past_end = 0;
 
   // 59.94 Hz shrunk to N = 34, just above the shortest fade: a frame lasts 34.8 ticks on both
   // sides, and five frames hold 174 samples
@@ -134,7 +134,16 @@
     if (!fade_any_frame && set.frame != fade_new && !(mode == 1 && set.frame == fade_new + 8'd1)) begin
       return;
     end
-    if (mode == 1) begin
+
+    // The old stream is silent past the end of its frame.
+    if (mode == 1 && step >= fade_old_length) begin
+      if (set.old_read) begin
+        error($sformatf("channel %0d set %0d: old stream read frame %0d index %0d, past the end of its %0d samples",
+                        16 * follow_input + channel, step, set.old_frame, set.old_index, fade_old_length));
+        return;
+      end
+      old_sample = 24'sd0;
+    end else if (mode == 1) begin
       if (!set.old_read || set.old_frame != fade_old + (broken("old_frame") ? 8'd1 : 8'd0) ||
           set.old_index != step) begin
         error($sformatf("channel %0d set %0d of frame %0d: old stream read %0s, where frame %0d index %0d was due",
@@ -203,8 +212,8 @@
       end
 
       // A request that goes back in channel order within a few cycles of the one before starts the
-      // old stream of the set. Channels that wrote nothing are not requested, so the last channel
-      // of a stream need not be 15.
+      // old stream of the set. Silent requests do not reach the port, so the last channel of a
+      // stream need not be 15.
       if (fs_rq_valid && fs_rq_ready) begin
         i = fs_rq_addr[23];
         channel = fs_rq_addr[3:0];
@@ -219,12 +228,7 @@
         if (i == 0 && channel == 0 && !old_part[i] && position_check) begin
           frames_set(fs_rq_addr[22:15], fs_rq_addr[14:4]);
         end
-        // The old stream of a crossfade reads at the fade step, which passes the end of a frame
-        // shorter than the fade.
-        if (i == 0 && unwritten_check && old_part[i] && !written.exists(fs_rq_addr)
-            && stored_count.exists(fs_rq_addr[22:15]) && fs_rq_addr[14:4] >= stored_count[fs_rq_addr[22:15]]) begin
-          old_past_end++;
-        end else if (i == 0 && unwritten_check) begin
+        if (i == 0 && unwritten_check) begin
           reads_checked++;
           if (!written.exists(fs_rq_addr)) begin
             unwritten_reads++;
@@ -482,6 +486,9 @@
     fade_check = 1;
     fade_new = moved + 8'd2;
     fade_old = moved + 8'd1;
+    if (!play.length_of(0, fade_old, fade_old_length)) begin
+      error($sformatf("frame %0d, the old stream of the drop, is not in the window", fade_old));
+    end
     fade_from = at + 1;
     fade_limit = 8;
     fade_checked = 0;
@@ -664,7 +671,6 @@
     `AFS_TB_WITHIN(int'(play.state[0]) == 2 && int'(play.state[1]) == 2, 2 * sync.period, "playback of both inputs")
     $display("%0.3f ns: playback started, every read of input 0 checked against the words written", $realtime);
     unwritten_check = 1;
-    old_past_end = 0;
     position_check = 1;
 
     // Lengthen the fade between the end of both fade-ins and the next event. Input 1 then repeats
@@ -685,6 +691,9 @@
     fade_check = 1;
     fade_new = repeated;
     fade_old = repeated + 8'd1;
+    if (!play.length_of(1, fade_old, fade_old_length)) begin
+      error($sformatf("frame %0d, the old stream of the repeat, is not in the window", fade_old));
+    end
     fade_from = play.is_tick(input1_event_at + 1) ? input1_event_at + 200 : input1_event_at + 1;
     fade_shift = 6;
     fade_limit = length + 2;

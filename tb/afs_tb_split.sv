@@ -149,10 +149,9 @@
     end
   end
 
-  // Judge a read after the store has taken the writes of the same edge. A read at or past channel
-  // 0's count of its frame runs on past the frame's end, which the playback reference checks and
-  // the specification permits while the next frame is not in the window. Any other read of a word
-  // never written fails.
+  // Judge a read after the store has taken the writes of the same edge. A read of a word never
+  // written fails, counted apart when it lies at or past channel 0's count of its frame, where
+  // playback runs on past the frame's end in silence.
   always @(negedge clk) begin
     logic [7:0] frame;
     int c;
@@ -170,6 +169,7 @@
       if (int'(split_read_address[14:4]) >= split_written[frame][0]) begin
         split_run_on++;
         split_marked.push_back(-2);
+        error($sformatf("past the end of the frame: %0s", read));
       end else if (c >= 0) begin
         split_marked.push_back(c);
         split_unwritten[c]++;
@@ -421,7 +421,7 @@
     end
     $display("%0.3f ns: %0d read sets and %0d requests of input 0 matched the playback reference", $realtime,
              play.sets_checked[0], play.requests_checked);
-    $display("%0.3f ns: %0d reads ran on past the end of a frame whose next frame was not yet in the window (%0d outputs), %0d other outputs of unwritten words",
+    $display("%0.3f ns: %0d reads past the end of a frame (%0d outputs), %0d other outputs of unwritten words",
              $realtime, split_run_on, split_run_on_outputs, split_stray_outputs);
     $display("%0.3f ns: %0d of %0d cases read words never written within their frame, %0d such reads outside the cases, %0d cases missed their setup",
              $realtime, failed, cases, split_outside, missed);

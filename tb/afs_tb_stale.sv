@@ -65,19 +65,14 @@
 
   // case: table entries that leave the window at an age of 128 frames
 
-  // Requests of input 0 for each frame and the highest index named, counted while aging_watch is set
+  // Requests of input 0 for each frame, counted while aging_watch is set
   bit aging_watch = 0;
   int aging_requests [256];
-  int aging_index_most [256];
   int aging_total = 0;
 
   always @(posedge clk) begin
-    int index;
     if (aging_watch && fs_rq_valid && fs_rq_ready && !fs_rq_addr[23]) begin
-      index = int'(fs_rq_addr[14:4]);
       aging_requests[fs_rq_addr[22:15]]++;
-      aging_index_most[fs_rq_addr[22:15]] = index > aging_index_most[fs_rq_addr[22:15]] ? index :
-                                             aging_index_most[fs_rq_addr[22:15]];
       aging_total++;
     end
   end
@@ -85,7 +80,6 @@
   function automatic void clear_aging_requests();
     foreach (aging_requests[t]) begin
       aging_requests[t] = 0;
-      aging_index_most[t] = -1;
     end
     aging_total = 0;
   endfunction
@@ -123,7 +117,7 @@
   // frames take the tag to W+125, where W-3 is 128 frames behind and has left the window while
   // W-2 and W-1 stay. An event naming W-3 is ignored, and one naming W-2 starts playback. One more
   // frame takes W-2 out while it plays, so that the ticks run on past its end instead of moving on
-  // to W-1, and a repeat of it crossfades to silence from W-1.
+  // to W-1, and its requests go silent. A repeat of it then crossfades to silence from W-1.
   task automatic run_aging();
     logic [7:0] previous;
     logic [7:0] writing;
@@ -205,18 +199,18 @@
                       aging_requests[writing - 8'd2], writing - 8'd2));
     end
 
-    // one more frame: W-2 read on past its end
+    // one more frame: playback runs on in W-2 without a request
     received++;
     advance_tag(received);
     clear_aging_requests();
     wait_ticks(4);
-    if (aging_requests[writing - 8'd1] != 0 || aging_index_most[writing - 8'd2] < STALE_FRAME_SAMPLES) begin
-      error($sformatf("input 0 made %0d requests of frame %0d and read frame %0d up to index %0d after frame %0d left the window",
-                      aging_requests[writing - 8'd1], writing - 8'd1, writing - 8'd2, aging_index_most[writing - 8'd2],
-                      writing - 8'd2));
+    if (aging_requests[writing - 8'd1] != 0 || aging_requests[writing - 8'd2] != 0 || play.frame[0] != writing - 8'd2) begin
+      error($sformatf("input 0 made %0d requests of frame %0d and %0d of frame %0d after frame %0d left the window, playing frame %0d",
+                      aging_requests[writing - 8'd1], writing - 8'd1, aging_requests[writing - 8'd2], writing - 8'd2,
+                      writing - 8'd2, play.frame[0]));
     end else begin
-      $display("%0.3f ns: frame %0d read on to index %0d after it left the window", $realtime, writing - 8'd2,
-               aging_index_most[writing - 8'd2]);
+      $display("%0.3f ns: frame %0d left the window and played on silently to index %0d", $realtime, writing - 8'd2,
+               play.index[0]);
     end
 
     // a repeat of W-2 fades to silence from W-1

@@ -400,7 +400,7 @@
     step_silent_checked = 0;
     step_loud = 0;
     reads_judged = 0;
-    reads_past_end = 0;
+    reads_before_writes = 0;
     reads_unwritten = 0;
     reads_shown = 0;
     reads_record = 1;

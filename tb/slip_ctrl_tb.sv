@@ -11,6 +11,11 @@ module slip_ctrl_tb;
   localparam logic [1:0] DROP = 2'd1;
   localparam logic [1:0] REPEAT = 2'd2;
 
+  // play_kind of a crossfade whose old stream is read, of a fade-in and of one from the held samples
+  localparam logic [1:0] KIND_CROSS = 2'd1;
+  localparam logic [1:0] KIND_FADE_IN = 2'd2;
+  localparam logic [1:0] KIND_HELD = 2'd3;
+
   logic        clk;
   logic        rst_n;
   logic        gen_tick;
@@ -56,7 +61,7 @@ module slip_ctrl_tb;
   int          received = 0;
 
   // Input 1 stays in direct mode, so only input 0 plays. Input 0 leaves
-  // stored mode only in the silence case.
+  // stored mode only in the marks case.
   slip_ctrl dut (
     .clk                  (clk),
     .rst_n                (rst_n),
@@ -157,11 +162,30 @@ module slip_ctrl_tb;
   bit written_pending = 0;
   int written_tag = 0;
   int written_index = 0;
-  bit channel_written [16];
   bit taken_pending = 0;
   int taken_channel = 0;
+  int taken_tag = 0;
+  int taken_index = 0;
   longint silent_requests = 0;
-  longint last_silent = -1000;
+
+  // Channels marked at each record as having written the frame whole, and the notes of the other
+  // channels' words at channel 0's last word (index n of its tag): index n-1, n or n+1 of that tag,
+  // or index 0 of the next one.
+  logic [15:0] marks [4];
+  logic [15:0] noted_before = '0;
+  logic [15:0] noted_at = '0;
+  logic [15:0] noted_after = '0;
+  logic [15:0] noted_next = '0;
+
+  // the table and marks as registered in the cycle that an edge ends
+  bit          before_known [4];
+  int          before_tag [4];
+  int          before_length [4];
+  logic [15:0] before_marks [4];
+
+  // requests taken as silent in the last cycles, which the unit may not have reached yet
+  logic [23:0] silent_address [$];
+  longint      silent_cycle [$];
 
   logic [23:0] expected [$];
   int          set_left [$];
@@ -187,6 +211,30 @@ module slip_ctrl_tb;
 
   function automatic bit known(input int tag);
     return in_window(tag);
+  endfunction
+
+  // A request reads the store for a frame in the window, a channel marked for it and an index
+  // below its length, with the table of the cycle before the request.
+  function automatic bit reads(input logic [23:0] address);
+    int tag;
+    tag = int'(address[22:15]);
+    return in_window(tag) && marks[tag % 4][address[3:0]] && int'(address[14:4]) < length_value[tag % 4];
+  endfunction
+
+  function automatic bit read_before(input logic [23:0] address);
+    int tag;
+    int e;
+    tag = int'(address[22:15]);
+    e = tag % 4;
+    return before_known[e] && before_tag[e] == tag && before_marks[e][address[3:0]]
+           && int'(address[14:4]) < before_length[e];
+  endfunction
+
+  function automatic void forget_notes();
+    noted_before = '0;
+    noted_at = '0;
+    noted_after = '0;
+    noted_next = '0;
   endfunction
 
   function automatic int next_tag(input int tag);
@@ -226,6 +274,9 @@ module slip_ctrl_tb;
     int          pushed;
     bit          table_clear;
     bit          waiting;
+    bit          word_on;
+    bit          tag_on;
+    logic [15:0] channel_bit;
 
     cycle <= cycle + 1;
     if (!rst_n) begin
@@ -242,14 +293,15 @@ module slip_ctrl_tb;
       first_whole = 0;
       written_pending = 0;
       taken_pending = 0;
+      forget_notes();
       for (int e = 0; e < 4; e++) begin
         length_known[e] = 0;
-      end
-      for (int c = 0; c < 16; c++) begin
-        channel_written[c] = 0;
+        marks[e] = '0;
       end
       expected.delete();
       set_left.delete();
+      silent_address.delete();
+      silent_cycle.delete();
     end else begin
       // A switch ends playback. Events count only in stored mode outside a
       // mode change, and ticks only in stored mode.
@@ -280,8 +332,7 @@ module slip_ctrl_tb;
                            address[22:15], address[14:4], address[3:0]));
           end
         end
-        // the scripted cases read on past the frames that they write
-        if (!store.exists(fs_rq_addr) && !scripted) begin
+        if (!store.exists(fs_rq_addr)) begin
           unwritten++;
           if (unwritten <= 3) begin
             $display("cycle %0d: read of frame %0d index %0d, never written", cycle, fs_rq_addr[22:15],
@@ -388,14 +439,22 @@ module slip_ctrl_tb;
 
       // Record the length of each frame of channel 0 a cycle after the
       // transfer of the next tag's first word, for a frame that began one tag
-      // after the last. A previous word 128 or more frames behind the
-      // received tag counts as none. An input loss or a switch to stored
-      // mode empties the table and drops the word taken at the same edge.
+      // after the last, and mark the channels noted at its last word. A
+      // previous word 128 or more frames behind the received tag counts as
+      // none. An input loss or a switch to stored mode empties the table and
+      // drops the word taken at the same edge.
+      for (int e = 0; e < 4; e++) begin
+        before_known[e] = length_known[e];
+        before_tag[e] = length_tag[e];
+        before_length[e] = length_value[e];
+        before_marks[e] = marks[e];
+      end
       previous_aged = first_seen && age(first_tag) >= 128;
       recorded = -1;
       if (table_clear) begin
         first_seen = 0;
         first_whole = 0;
+        forget_notes();
         for (int e = 0; e < 4; e++) begin
           length_known[e] = 0;
         end
@@ -406,7 +465,14 @@ module slip_ctrl_tb;
           length_known[recorded] = 1;
           length_tag[recorded] = first_tag;
           length_value[recorded] = (first_tag == short_tag) ? first_index : first_index + 1;
+          marks[recorded] = (first_tag == short_tag ? noted_before | noted_at : noted_at) | 16'd1;
         end
+        word_on = first_seen && !previous_aged && written_tag == first_tag && written_index == (first_index + 1) % 2048;
+        tag_on = first_seen && !previous_aged && written_tag == next_tag(first_tag) && written_index == 0;
+        noted_before = word_on ? noted_at : '0;
+        noted_at = word_on ? noted_after : tag_on ? noted_next : '0;
+        noted_after = '0;
+        noted_next = '0;
         if (previous_aged) begin
           first_whole = 0;
         end else if (written_tag != first_tag) begin
@@ -418,6 +484,21 @@ module slip_ctrl_tb;
       end else if (previous_aged) begin
         first_seen = 0;
         first_whole = 0;
+        forget_notes();
+      end else if (taken_pending && first_seen) begin
+        channel_bit = 16'd1 << taken_channel;
+        if (taken_tag == first_tag && taken_index == (first_index + 2047) % 2048) begin
+          noted_before |= channel_bit;
+        end
+        if (taken_tag == first_tag && taken_index == first_index) begin
+          noted_at |= channel_bit;
+        end
+        if (taken_tag == first_tag && taken_index == (first_index + 1) % 2048) begin
+          noted_after |= channel_bit;
+        end
+        if (taken_tag == next_tag(first_tag) && taken_index == 0) begin
+          noted_next |= channel_bit;
+        end
       end
 
       // age the other entries against the received tag of the same cycle
@@ -429,41 +510,44 @@ module slip_ctrl_tb;
       written_pending = fs_wr_valid && fs_wr_ready && !fs_wr_data[63] && fs_wr_data[43:40] == 4'd0;
       written_tag = int'(fs_wr_data[62:55]);
       written_index = int'(fs_wr_data[54:44]);
+      taken_pending = fs_wr_valid && fs_wr_ready && !fs_wr_data[63] && fs_wr_data[43:40] != 4'd0;
+      taken_channel = int'(fs_wr_data[43:40]);
+      taken_tag = written_tag;
+      taken_index = written_index;
       if (fs_wr_valid && fs_wr_ready) begin
         store[fs_wr_data[63:40]] = fs_wr_data;
       end
 
-      // Note the channels written since the last playback start, from the
-      // cycle after the table takes their word, itself a cycle after the
-      // transfer. A switch to stored mode forgets them at the edge ending
-      // its first cycle, and a word taken at that edge does not count (the
-      // reading of "ahead of a word taken at that edge" that the top-level
-      // model takes). The model places a silent request as it reaches the
-      // head of the queue, so a channel must not become written while a set
-      // that reads it may still be issuing.
-      if (stored_start) begin
-        for (int c = 0; c < 16; c++) begin
-          channel_written[c] = 0;
-        end
-      end else if (taken_pending && !channel_written[taken_channel]) begin
-        channel_written[taken_channel] = 1;
-        if (expected.size() > 0 || cycle - last_silent < 64) begin
-          fail($sformatf("channel %0d first written while a set issues, so its request cannot be placed",
-                         taken_channel));
-        end
-      end
-      taken_pending = fs_wr_valid && fs_wr_ready && !fs_wr_data[63];
-      taken_channel = int'(fs_wr_data[43:40]);
-
-      // Take the requests of unwritten channels without the port, each with
-      // its tag. A request that waits on the port at this edge is sent
-      // whatever its channel's mark.
+      // Take the silent requests without the port, each with its tag, with
+      // the table of the cycle that this edge ends. A request that waits on
+      // the port at this edge is sent whatever the table holds.
       waiting = fs_rq_valid && !fs_rq_ready;
-      while (expected.size() > 0 && !channel_written[expected[0][3:0]] && !waiting) begin
+      while (expected.size() > 0 && !read_before(expected[0]) && !waiting) begin
+        silent_address.push_back(expected[0]);
+        silent_cycle.push_back(cycle);
         void'(take_request());
         ring++;
         silent_requests++;
-        last_silent = cycle;
+      end
+
+      // The model takes a silent request as it reaches the head of the queue,
+      // and the unit one a cycle, so the window must not change for a
+      // request taken silent in the last 64 cycles.
+      while (silent_cycle.size() > 0 && cycle - silent_cycle[0] >= 64) begin
+        void'(silent_address.pop_front());
+        void'(silent_cycle.pop_front());
+      end
+      for (int e = 0; e < 4; e++) begin
+        if (before_known[e] != length_known[e] || before_tag[e] != length_tag[e]
+            || before_length[e] != length_value[e] || before_marks[e] != marks[e]) begin
+          foreach (silent_address[k]) begin
+            if (reads(silent_address[k])) begin
+              fail($sformatf("frame %0d channel %0d becomes readable while its silent request may still issue",
+                             silent_address[k][22:15], silent_address[k][3:0]));
+            end
+          end
+          break;
+        end
       end
     end
   end
@@ -555,9 +639,9 @@ module slip_ctrl_tb;
     event_valid = 1'b0;
   endtask
 
-  // Aging and silence cases: the bench drives the received tag, the words of
-  // the 16 channels and ticks itself, and checks the requests and samples of
-  // the set after each tick.
+  // Aging, restart and marks cases: the bench drives the received tag, the
+  // words of the 16 channels and ticks itself, and checks the requests and
+  // samples of the set after each tick.
 
   localparam int DRAIN_CYCLES = 4096;
 
@@ -565,6 +649,7 @@ module slip_ctrl_tb;
   logic [3:0]  requested_tag [$];
   logic [4:0]  played_channel [$];
   logic [23:0] played_sample [$];
+  logic [1:0]  played_kind [$];
   int          played = 0;
   int          played_nonzero = 0;
   int          slips_seen = 0;
@@ -580,6 +665,7 @@ module slip_ctrl_tb;
       played_nonzero += (play_new != 24'd0);
       played_channel.push_back(play_channel);
       played_sample.push_back(play_new);
+      played_kind.push_back(play_kind);
     end
     slips_seen += rst_n && slip_event;
   end
@@ -637,6 +723,7 @@ module slip_ctrl_tb;
     requested_tag.delete();
     played_channel.delete();
     played_sample.delete();
+    played_kind.delete();
     played = 0;
     played_nonzero = 0;
     gen_tick = 1'b1;
@@ -671,15 +758,20 @@ module slip_ctrl_tb;
     end
   endtask
 
-  // check that the next tick's set reads nothing and passes 16 silent samples on
-  task automatic expect_silence(input string text);
+  // check that the next tick's set reads nothing and passes 16 silent samples of a kind on
+  task automatic expect_silence(input string text, input logic [1:0] kind);
+    int other_kinds;
     give_tick();
+    other_kinds = 0;
+    foreach (played_kind[n]) begin
+      other_kinds += played_kind[n] != kind;
+    end
     if (requested.size() > 0) begin
       case_fail($sformatf("%s: request for frame %0d index %0d, expected silence", text, requested[0][22:15],
                           requested[0][14:4]));
-    end else if (played != 16 || played_nonzero > 0) begin
-      case_fail($sformatf("%s: %0d samples, %0d of them not silent, expected 16 silent", text, played,
-                          played_nonzero));
+    end else if (played != 16 || played_nonzero > 0 || other_kinds > 0) begin
+      case_fail($sformatf("%s: %0d samples, %0d of them not silent and %0d not of kind %0d, expected 16 silent",
+                          text, played, played_nonzero, other_kinds, kind));
     end else begin
       $display("cycle %0d: %s: set is silent", cycle, text);
     end
@@ -689,7 +781,10 @@ module slip_ctrl_tb;
   // cycle after the block's slip_ port and acts on them at the edge ending
   // that cycle, with the table as registered in it. An event in the first
   // cycle that shows an entry 128 frames behind therefore still finds it,
-  // and an event a cycle later does not.
+  // and an event a cycle later does not. The frame that such an event finds
+  // leaves the window at the same edge, so the set after it is silent, and
+  // its kind shows what the event did: a fade-in, a crossfade whose streams
+  // were read, or a crossfade to silence from the held samples.
   task automatic age_limit_case();
     int base;
     int slips_before;
@@ -708,19 +803,19 @@ module slip_ctrl_tb;
     // frame 21 in the first cycle in which it is 128 behind, while waiting
     received = base + 129;
     send(ADVANCE, base + 1, "aging 1, ages at this edge, waiting");
-    expect_set(base + 1, 0, "aging 1, ages at this edge, waiting");
+    expect_silence("aging 1, ages at this edge, waiting", KIND_FADE_IN);
 
     // frame 22 in the first cycle in which it is 128 behind, while playing
     received = base + 130;
     send(DROP, base + 2, "aging 1, ages at this edge, playing");
-    expect_set(base + 2, 0, "aging 1, ages at this edge, playing");
+    expect_silence("aging 1, ages at this edge, playing", KIND_CROSS);
 
     // frame 23 a cycle after it is 128 behind, while playing
     slips_before = slips_seen;
     received = base + 131;
     @(negedge clk);
     send(DROP, base + 3, "aging 1, aged a cycle before, playing");
-    expect_silence("aging 1, aged a cycle before, playing");
+    expect_silence("aging 1, aged a cycle before, playing", KIND_HELD);
     if (slips_seen != slips_before + 1) begin
       case_fail($sformatf("aging 1, aged a cycle before, playing: %0d slips counted, expected 1",
                           slips_seen - slips_before));
@@ -801,7 +896,10 @@ module slip_ctrl_tb;
 
   // Frames 80 and 81 of two samples are in the window. With the received tag
   // at 80, frame 81 is 255 frames behind and ages while frame 80 stays, so
-  // the tick at the end of frame 80 must not move on.
+  // the tick at the end of frame 80 must not move on, and playback runs on
+  // past its end in silence. Frame 81 is then written and recorded again,
+  // and the first tick after that moves on to its index 0, which a stream
+  // that had moved on to the aged frame would have passed.
   task automatic next_frame_case();
     restart("aging: tick at the end of a frame whose next frame aged, frames 79 to 82 written");
     received = 82;
@@ -812,7 +910,12 @@ module slip_ctrl_tb;
     expect_set(80, 0, "aging 5, start");
     received = 80;
     expect_set(80, 1, "aging 5, last sample of the frame");
-    expect_set(80, 2, "aging 5, next frame aged");
+    expect_channels(80, 2, 16'h0000, "aging 5, next frame aged, past the end of frame 80");
+    received = 82;
+    write_frames(80, 2, 2);
+    write_frame(82, 1);
+    expect_channels(80, 3, 16'h0000, "aging 5, frame 81 back in the window");
+    expect_channels(81, 0, 16'hFFFF, "aging 5, moved on to frame 81");
   endtask
 
   // Restart cases: the bench issues the 16 channels of input 0 itself, a word
@@ -882,7 +985,12 @@ module slip_ctrl_tb;
   // last of that frame, which is written as the restart's marks are set. The next round begins at
   // channel 1 with frame 143, as when the other input is silent. Channel 15 writes its new word
   // before channel 0, so frame 142 must still be recorded with the 2 words of channels 1 to 15.
+  // Channel 9 leaves out its second round of frame 142, so it is not marked for that short record.
+  // Playback starts before frame 143 is whole, so it runs on in silence past the recorded length,
+  // at index 2, which channel 0 wrote, and at index 3.
   task automatic restart_short_case();
+    logic [15:0] without_9;
+    without_9 = 16'hFDFF;
     restart("restart 1: frame 142 ends at a restart after channel 0, next round from channel 1");
     short_tag = 142;
     for (int tag = 140; tag <= 141; tag++) begin
@@ -890,20 +998,28 @@ module slip_ctrl_tb;
       repeat (3) issue_round(tag, 0);
     end
     received = 142;
-    repeat (2) issue_round(142, 0);
+    issue_round(142, 0);
+    for (int c = 0; c < 16; c++) begin
+      if (c != 9) begin
+        issue(c, 142);
+      end
+    end
     restart_in_flight(0, 142);
     received = 143;
-    repeat (3) issue_round(143, 1);
+    issue_round(143, 1);
+    wait_until(reset_cycle + DRAIN_CYCLES + 4);
+    send(ADVANCE, 142, "restart 1, frame ended by the restart");
+    expect_channels(142, 0, without_9, "restart 1, frame ended by the restart, channel 9 a word short");
+    expect_channels(142, 1, without_9, "restart 1, last word of channels 1 to 15");
+    expect_channels(142, 2, 16'h0000, "restart 1, past the recorded length, where channel 0 wrote a word");
+    repeat (2) issue_round(143, 1);
     received = 144;
     repeat (3) issue_round(144, 1);
     received = 145;
     issue_round(145, 1);
-    wait_until(reset_cycle + DRAIN_CYCLES + 4);
     expect_words(143, 3, "restart 1, frame after the restart");
-    send(ADVANCE, 142, "restart 1, frame ended by the restart");
-    expect_set(142, 0, "restart 1, frame ended by the restart");
-    expect_set(142, 1, "restart 1, last word of channels 1 to 15");
-    expect_set(143, 0, "restart 1, next frame");
+    expect_channels(142, 3, 16'h0000, "restart 1, frame 143 now in the window");
+    expect_channels(143, 0, 16'hFFFF, "restart 1, next frame");
     short_tag = -1;
   endtask
 
@@ -939,8 +1055,8 @@ module slip_ctrl_tb;
 
   // Check the set of the next tick: a port request for each given channel
   // alone, in channel order, then 16 samples in channel order, the word read
-  // for a requested channel and zero for the others. Every set of the
-  // silence case takes 16 tags from a multiple of 16, so a request's tag is
+  // for a requested channel and zero for the others. Every set of a
+  // scripted case takes 16 tags from a multiple of 16, so a request's tag is
   // its channel whether or not the channels before it were sent.
   task automatic expect_channels(input int tag, input int from, input logic [15:0] channels,
                                  input string text);
@@ -1054,66 +1170,85 @@ module slip_ctrl_tb;
     end
   endtask
 
-  // Silence. After a reset only channels 0, 3, 4, 9 and 14 write, so the
-  // others play zero without a request. An input loss empties the table but
-  // keeps the marks, and playback runs on in frame 201 past its length. A
-  // switch to direct mode and back to stored mode forgets the marks, so only
-  // the channels written since are requested once playback starts again.
-  task automatic silence_case();
-    logic [15:0] group;
+  // Marks. Channel 10 starts after the first sample of frame 195 and channel 5
+  // stops a sample before its end, so neither is marked for frame 195 and
+  // both play zero there without a request, also for the words that they
+  // wrote. Channel 10 writes nothing of frames 193 and 194, and channel 5
+  // nothing of frame 196. An input loss empties the table, so the frame being
+  // played leaves the window and every channel goes silent.
+  task automatic marks_case();
+    logic [15:0] without_10;
+    logic [15:0] without_5;
     logic [15:0] pair;
     logic [15:0] later;
-    group = 16'h4219;
+    without_10 = 16'hFBFF;
+    without_5 = 16'hFFDF;
     pair = 16'h8001;
     later = 16'h820A;
-    restart("silence: channels 0, 3, 4, 9 and 14 write frames 200 to 203");
-    received = 203;
-    write_frames(200, 4, 4, group);
+    restart("marks: frames 193 to 197, channel 10 starts and channel 5 stops in frame 195");
+    received = 197;
+    write_frame(193, 1, without_10);
+    write_frame(194, 4, without_10);
+    write_frame(195, 1, without_10);
+    write_frame(195, 2);
+    write_frame(195, 1, without_5);
+    write_frame(196, 4, without_5);
+    write_frame(197, 1, without_5);
     wait_until(reset_cycle + DRAIN_CYCLES + 4);
-    send(ADVANCE, 201, "silence 1, start");
-    expect_channels(201, 0, group, "silence 1, channels 0, 3, 4, 9 and 14 written since the reset");
+    send(ADVANCE, 194, "marks 1, start");
+    for (int n = 0; n < 4; n++) begin
+      expect_channels(194, n, without_10, "marks 1, channel 10 not yet embedded");
+    end
+    for (int n = 0; n < 4; n++) begin
+      expect_channels(195, n, without_10 & without_5, "marks 1, channels 5 and 10 wrote part of the frame");
+    end
+    expect_channels(196, 0, without_5, "marks 1, channel 5 stopped");
+    expect_channels(196, 1, without_5, "marks 1, channel 5 stopped");
 
     // lose the input for a cycle
-    $display("cycle %0d: silence 2, input loss", cycle);
+    $display("cycle %0d: marks 2, input loss", cycle);
     lost = 2'b01;
     @(negedge clk);
     lost = 2'b00;
-    expect_channels(201, 1, group, "silence 2, the same channels after the loss");
+    expect_channels(196, 2, 16'h0000, "marks 2, frame out of the window after the loss");
 
-    // Hold a word of channel 5 and one of channel 6 in the write buffer
-    // through direct mode. Channel 5's is transferred in the last cycle
-    // before the switch to stored mode and taken at the edge that forgets
-    // the marks, so it does not count. Channel 6's is taken a cycle later.
+    // Hold a word of channel 0 and one of channel 6 in the write buffer
+    // through direct mode. Channel 0's is transferred in the last cycle
+    // before the switch to stored mode and taken at the edge that empties the
+    // table, so it is not kept as the previous word, and frame 205 does not
+    // begin with a step.
     fs_wr_ready = 1'b0;
-    write_frame(204, 1, 16'h0060);
+    write_frame(204, 1, 16'h0041);
     switch_mode(1'b1);
     switch_mode(1'b0, 1);
 
-    // channels 0 and 15 write frames 204 to 206, and playback starts at 205
-    received = 206;
-    write_frames(204, 3, 4, pair);
-    repeat (20) @(negedge clk);
-    send(ADVANCE, 205, "silence 3, start after the switch");
-    expect_channels(205, 0, pair | 16'h0040, "silence 3, channels 0, 6 and 15 written since the switch");
-
-    // write channels 1, 3, 9 and 15, then every channel
+    // channels 0 and 15 write frames 205 to 207, and playback starts at 206
     received = 207;
-    write_frame(207, 1, later);
-    expect_channels(205, 1, pair | 16'h0040 | later, "silence 4, channels 1, 3 and 9 written as well");
+    write_frames(205, 3, 4, pair);
+    repeat (20) @(negedge clk);
+    send(ADVANCE, 205, "marks 3, frame after the held word");
+    expect_waiting("marks 3, frame after the held word");
+    send(ADVANCE, 206, "marks 3, start after the switch");
+    expect_channels(206, 0, pair, "marks 3, channels 0 and 15 wrote the frame");
+
+    // later frames written by more channels leave the marks of frame 206
     received = 208;
-    write_frame(208, 1);
-    expect_channels(205, 2, 16'hFFFF, "silence 5, every channel written since the switch");
+    write_frame(208, 1, later);
+    expect_channels(206, 1, pair, "marks 4, channels 1, 3 and 9 wrote a later frame");
+    received = 209;
+    write_frame(209, 1);
+    expect_channels(206, 2, pair, "marks 4, every channel wrote a later frame");
 
     // a request that waits on the port across a switch to stored mode
-    expect_waiting_request(205, 3, "silence 6, request waiting across a switch");
+    expect_waiting_request(206, 3, "marks 5, request waiting across a switch");
 
     // The next start reads channels 0 and 15 alone, with tags 0 and 15, so
     // the silent requests of the discarded set took their tags.
     received = 212;
     write_frames(210, 3, 4, pair);
     repeat (20) @(negedge clk);
-    send(ADVANCE, 211, "silence 7, start after the second switch");
-    expect_channels(211, 0, pair, "silence 7, channels 0 and 15 written since the second switch");
+    send(ADVANCE, 211, "marks 6, start after the second switch");
+    expect_channels(211, 0, pair, "marks 6, channels 0 and 15 wrote the frame");
   endtask
 
   // Stop a run that hangs, as a failure.
@@ -1209,12 +1344,15 @@ module slip_ctrl_tb;
     next_frame_case();
     restart_short_case();
     restart_drop_case();
-    silence_case();
+    marks_case();
     give_tick();
     $display("cycle %0d: %0d records into an entry at the edge at which it aged", cycle, record_wins);
-    $display("cycle %0d: %0d requests of unwritten channels taken without the port", cycle, silent_requests);
+    $display("cycle %0d: %0d silent requests taken without the port", cycle, silent_requests);
     if (record_wins == 0) begin
       fail("no record met the aging of its entry");
+    end
+    if (unwritten > 0) begin
+      fail($sformatf("%0d reads of words never written", unwritten));
     end
     if (expected.size() > 0) begin
       fail($sformatf("%0d requests of queued sets never issued", expected.size()));
