@@ -56,8 +56,9 @@ unit-xfade:
 	@echo "unit-xfade: BENCH PASS"
 
 # Playback: frames of N and N+1 samples against output frames of N+1 and N ticks, advances, a repeat and a drop,
-# then the aging of the frame-length table against the received frame tag, restarts, and the silence of
-# channels that wrote nothing since the input's playback start, across an input loss and mode switches.
+# then the aging of the frame-length table against the received frame tag, restarts with a short record, the
+# silence of channels that wrote a frame in part or not at all, of reads past a frame's recorded length and of a
+# frame that left the window, across an input loss and mode switches.
 # PLAYBACK_RTL names another copy of the RTL to run it on.
 PLAYBACK_RTL ?= rtl
 
@@ -85,6 +86,20 @@ stale-table:
 	  [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || { echo "stale-table: BENCH FAIL, exit $$status"; exit 1; }
 	@echo "stale-table: BENCH PASS"
 
+# Top-level run of groups 3 and 4 of a stored input that stop in the middle of a frame while it plays,
+# about 0.4 M cycles after a lead-in of 250,000. Like stale-table it is not among the sign-off's bench runs.
+.PHONY: stopped-groups
+stopped-groups:
+	@mkdir -p $(UNIT_DIR)
+	@echo "stopped-groups: tb/afs_tb_stopped.sv, about 0.4 M cycles"
+	@$(GATE_SIM) -I tb $(RTL_ORDERED) $(STALE_BENCH) --top afs_tb --seed 1 +test=stopped_groups 2>&1 \
+	  | tee $(UNIT_DIR)/stopped_groups.log \
+	  | grep --line-buffered -E 'ERROR|plays frame|source 0 sends|last word|silent from|outputs of words|requests of words'; \
+	  status=$${PIPESTATUS[0]}; \
+	  last="$$(grep -v '^poppy: ' $(UNIT_DIR)/stopped_groups.log | tail -1)"; \
+	  [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || { echo "stopped-groups: BENCH FAIL, exit $$status"; exit 1; }
+	@echo "stopped-groups: BENCH PASS"
+
 # Top-level run of restarts after a gap of two or more packets while the 16 channels of input 0
 # stand one issue apart: 48 cases, about 20 M cycles and 2.5 to 4 minutes with 4 threads. Like
 # stale-table it is too long for the sign-off's bench runs, so make test runs it here, and make
@@ -96,7 +111,7 @@ split-restart:
 	@echo "split-restart: tb/afs_tb_split.sv, 48 cases, about 20 M cycles"
 	@$(GATE_SIM) -I tb $(RTL_ORDERED) $(STALE_BENCH) --top afs_tb --seed 1 +test=split_restart 2>&1 \
 	  | grep -av -E '^ +[0-9]+ (Reading|Writing) ' | tee $(UNIT_DIR)/split_restart.log \
-	  | grep --line-buffered -E ': case [0-9]+ \(.*(restart in|passed|FAILED)|reads ran on|cases read|matched the'; \
+	  | grep --line-buffered -E ': case [0-9]+ \(.*(restart in|passed|FAILED)|reads past the end|cases read|matched the'; \
 	  status=$${PIPESTATUS[0]}; \
 	  last="$$(grep -v '^poppy: ' $(UNIT_DIR)/split_restart.log | tail -1)"; \
 	  [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || { echo "split-restart: BENCH FAIL, exit $$status"; exit 1; }
@@ -110,7 +125,7 @@ split-alone:
 	@echo "split-alone: tb/afs_tb_split.sv with input 1 disabled, 48 cases, about 20 M cycles"
 	@$(GATE_SIM) -I tb $(RTL_ORDERED) $(STALE_BENCH) --top afs_tb --seed 1 +test=split_restart +split_alone 2>&1 \
 	  | grep -av -E '^ +[0-9]+ (Reading|Writing) ' | tee $(UNIT_DIR)/split_alone.log \
-	  | grep --line-buffered -E ': case [0-9]+ \(.*(restart in|passed|FAILED)|reads ran on|cases read|matched the|disabled'; \
+	  | grep --line-buffered -E ': case [0-9]+ \(.*(restart in|passed|FAILED)|reads past the end|cases read|matched the|disabled'; \
 	  status=$${PIPESTATUS[0]}; \
 	  last="$$(grep -v '^poppy: ' $(UNIT_DIR)/split_alone.log | tail -1)"; \
 	  [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || { echo "split-alone: BENCH FAIL, exit $$status"; exit 1; }
