@@ -83,18 +83,22 @@ Contents
        stream's channels and then, in a crossfade, the old stream's. A part
        that reads nothing (silence or the held sample) issues no request and
        takes no entry. A set that reads nothing waits at the head of the
-       queue until the table is empty, then passes its samples on.
+       queue until the table is empty, then passes its samples on. Whether
+       a request reads the store is a free choice. A silent request takes
+       its entry and tag like any other but is not sent, and its entry
+       holds its answer at once.
    * - response table
-     - A ring of two entries. The tag is the entry at the tail. Entries leave
-       the table from the head in request order, and an entry is freed when
-       its sample is passed to the crossfader or moved into the holding
-       buffer.
+     - A ring of two entries. The tag is the entry at the tail, so the tags
+       that the frame store sees skip those of silent requests. Entries of
+       both kinds leave the table from the head in request order, and an
+       entry is freed when its sample is passed to the crossfader or moved
+       into the holding buffer.
    * - holding buffer
      - Two samples. In a set that reads both streams, each new part moves
        into it when it reaches the head of the table, and each old part is
        passed on with the oldest held sample.
    * - frame store
-     - Holds every outstanding request and answers each once, in any order.
+     - Holds every sent request and answers each once, in any order.
        A core reset leaves it as it is, and its requests from before the
        reset become stale.
    * - frame synchronizer
@@ -116,7 +120,9 @@ reset is left. That is the response-time limit that the frame store must
 meet.
 
 A request's address is checked as it is issued. From there on the request and
-its response carry only their issue number, which identifies them.
+its response carry only their issue number, which identifies them. A request
+is issued and transferred in one step, so no request waits on the port here,
+and the rule for a waiting request is checked in the pipeline model only.
 
 Size
 ~~~~
@@ -161,8 +167,11 @@ Contents
 Each rule of the model is one clock cycle. Its inputs are free in every
 cycle: the genlocked tick, a ``slip_`` event (none, advance, or a drop or
 repeat of any frame), ``fs_rq_ready``, the frame store's choice of response,
-and the crossfader's ready. A separate rule is a cycle in core reset, in
-which the frame store holds its response because ``fs_rd_ready`` is low.
+the crossfader's ready, and whether the request at the head reads the store
+or is silent. The frame store raises ``fs_rq_ready`` only while
+``fs_rq_valid`` is high, as a valid and ready handshake allows. A separate
+rule is a cycle in core reset, in which the frame store holds its response
+because ``fs_rd_ready`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -181,24 +190,32 @@ which the frame store holds its response because ``fs_rd_ready`` is low.
    * - set queue
      - Two descriptors with frame, index and crossfade. A tick pushes one if
        the registered count is below 2. A set leaves the queue when its last
-       request is loaded.
+       request is loaded. A flag marks the first cycle of a set at the head,
+       which follows a pop or a push into an empty queue.
    * - request register
      - ``fs_rq_valid``, tag and address. It loads when empty or transferring,
-       while a set is pending, the drain time is over and the registered
-       count of busy entries is below 2. The entry is taken at the load. A
-       crossfade set loads the new stream's channels, then the old stream's.
+       while a set is pending and past its first cycle at the head, the drain
+       time is over and the registered count of busy entries is below 2. The
+       entry is taken at the load. A crossfade set loads the new stream's
+       channels, then the old stream's. A silent request takes its entry
+       and tag at the load as well, but leaves the register empty. A
+       request in the register stays there until it transfers, even when
+       the choice in a later cycle is silent.
    * - response table
      - A ring of two entries with head and count. A response marks its entry
-       arrived at the edge ending its cycle. An arrived head entry leaves the
-       table in the next cycle, into the holding buffer or the output
-       register, and is freed at that edge.
+       arrived at the edge ending its cycle, and a silent request marks its
+       entry arrived, with the zero sample, at the edge of its load. An
+       arrived head entry leaves the table in the next cycle, into the
+       holding buffer or the output register, and is freed at that edge.
    * - sets in flight
      - Two slots, each with the crossfade flag of a set that has entries in
        the table, and the count of the oldest set's entries passed on. A set
        enters as its first request loads and leaves with its last entry.
        While the oldest set is a crossfade whose new parts have not all left
        the table, the head entry moves into the holding buffer. The entries
-       keep their channel and part only for the checks.
+       keep their channel, part and whether their request was silent only
+       for the checks. Of the sample, an entry keeps only whether it is the
+       zero answer or a word from the store.
    * - holding buffer
      - Two samples. A new part moves in whether or not the crossfader is
        ready.
@@ -212,15 +229,25 @@ which the frame store holds its response because ``fs_rd_ready`` is low.
 
 Every decision in a cycle uses the values registered at its start, so an
 arrival is passed on at the earliest in the next cycle and a freed entry is
-taken again at the earliest in the next cycle. The model has one input,
-leaves out mode changes and the written window (the message model covers
-them), and reads every old stream from the store, at the fade step, which is
-0 in a crossfade of one set. Every frame holds two samples and its length
-is known. A tick at the last index ends the frame played while that frame is
-the one last named or the one before, which stands for the next frame being
-in the window. The frame played then stays within a frame of the frame
-named, as it does when the frame synchronizer names one frame per output
-frame.
+taken again at the earliest in the next cycle. The first cycle of a set at
+the head is the one in which the block registers whether each of the set's
+requests reads the store. A set that reaches the head during the drain time
+has passed that cycle when the drain time ends.
+
+The model has one input, leaves out mode changes and the written window (the
+message model covers them), and requests every old stream, at the fade step,
+which is 0 in a crossfade of one set. Every frame holds two samples and its
+length is known. A tick at the last index ends the frame played while that
+frame is the one last named or the one before, which stands for the next
+frame being in the window. The frame played then stays within a frame of the
+frame named, as it does when the frame synchronizer names one frame per
+output frame.
+
+The checks tell requests apart by their issue number. These numbers count
+from the oldest entry not yet passed on, and all of them move down by one
+as an entry leaves the table. The checks only compare issue numbers with
+each other, so counting them from the reset would double the states without
+adding a case.
 
 Size
 ~~~~
@@ -264,27 +291,33 @@ Properties
      - check
    * - ownership
      - A busy entry waiting for its response has exactly one outstanding
-       request with its tag, and an outstanding request has a busy entry
-       waiting for it. The frame store never holds two requests with one
-       tag. An entry is never taken while it holds an undelivered sample.
+       request with its tag, on ``fs_rq_`` or in the frame store, and an
+       outstanding request has a busy entry waiting for it. A silent entry
+       therefore never waits for a response. The frame store never holds two
+       requests with one tag. An entry is never taken while it holds an
+       undelivered sample. In the pipeline model a request on ``fs_rq_``
+       stays there, with its tag, until it transfers.
    * - data
      - A response is taken only for the request of its own issue, never for
-       a request made before a reset. Each request reads a frame written
-       completely since the playback start (message model) and the address
-       of the set given at its tick (pipeline model). A response whose tag
-       has no outstanding request after the drain time is an error.
+       a request made before a reset and never for a silent request. Each
+       request names a frame written completely since the playback start
+       (message model) and the address of the set given at its tick
+       (pipeline model). A response whose tag has no outstanding request
+       after the drain time is an error. In the pipeline model every sample
+       that leaves the table is its own request's answer: the zero sample
+       for a silent request and a word from the store for a sent one.
    * - order
-     - Entries leave the table in request order. The holding buffer never
-       overflows, and each old part of a set that reads both streams is
-       passed on with a held new part of its own channel. A set that reads
-       nothing is passed on only when no earlier sample is in the table or
-       the holding buffer. The pipeline model also checks the decisions that
-       the block takes from its sets in flight: only a crossfade's new part
-       moves into the holding buffer, no new part is passed on without its
-       old part, and the channel number is the entry's own. No sample of an
-       earlier playback period is output. Events act in their order because
-       each is taken whole (message model) or compared with the reference
-       (pipeline model).
+     - Entries of both kinds leave the table in request order. The holding
+       buffer never overflows, and each old part of a set that reads both
+       streams is passed on with a held new part of its own channel. A set
+       that reads nothing is passed on only when no earlier sample is in the
+       table or the holding buffer. The pipeline model also checks the
+       decisions that the block takes from its sets in flight: only a
+       crossfade's new part moves into the holding buffer, no new part is
+       passed on without its old part, and the channel number is the entry's
+       own. No sample of an earlier playback period is output. Events act in
+       their order because each is taken whole (message model) or compared
+       with the reference (pipeline model).
    * - deadlock freedom
      - From every state, a state with no pending set, no busy entry and no
        held sample can be reached. The check counts only states after the
@@ -297,15 +330,22 @@ Properties
        new part held, a full holding buffer, a set that reads nothing
        waiting for earlier sets, two sets in flight, a held old stream, a
        fade to silence, a discarded entry, a stale response in the drain
-       time, a full table and a full set queue), so that no check passes by
-       never being tried.
+       time, a full table, a full set queue, a silent entry behind an
+       outstanding one, and a silent new part and a silent old part of a
+       crossfade at the holding buffer), so that no check passes by never
+       being tried. The pipeline model must also hold a set in its first
+       cycle at the head while an entry is free and the port is empty, take
+       a silent request in a cycle with ``fs_rq_ready`` low, and keep a
+       waiting request on the port in a cycle whose choice is silent. The
+       last two covers are counted in the cycle rule, because they concern
+       its inputs.
 
 
 Results
 -------
 
-Run of ``make model`` at commit ``c0a34bd`` with rumur 2025.02.02 and 4
-threads, on a machine shared with other work:
+Run of ``make model`` with rumur 2025.02.02 and 4 threads, on a 15-core
+machine shared with other work:
 
 .. list-table::
    :header-rows: 1
@@ -317,24 +357,32 @@ threads, on a machine shared with other work:
      - time
      - result
    * - message
-     - 626,806
-     - 18,384,038
-     - 22 s
-     - no error, all 10 covers reached
+     - 1,255,198
+     - 36,871,612
+     - 33 s
+     - no error, all 13 covers reached
    * - pipeline
-     - 1,072,863
-     - 36,338,052
-     - 127 s
-     - no error, all 7 covers reached
+     - 843,993
+     - 33,929,728
+     - 96 s
+     - no error, all 13 covers reached
 
 The times exclude about 8 s of generation and compilation per model, and the
-whole run took 2 min 46 s. The pipeline model spends about 64 s exploring
-its states and the rest on its deadlock property. With frame offsets
-modulo 4 (the same commit with ``FRAMES`` set to 4), the pipeline model
-explored about 3.1 million states in 210 s and had not finished its
-deadlock property when the five minutes ran out. Modulo 3 still tells the
-frame played, the frame named, the old stream and a drop apart, because
-each lies within a frame of the frame named.
+whole run took 2 min 17 s. The pipeline model spends about 45 s exploring
+its states and the rest on its deadlock property. About 13% of its rules
+fired are cycles in which a request waits on the port while the choice is
+silent, which is how the model checks that the request stays there.
+
+Counting issue numbers from the oldest entry (Pipeline model, Contents)
+halves the pipeline model's states. With issue numbers counted from the
+reset, the model has 1,675,539 states and takes 186 s, and its variant
+without the holding buffer takes 232 s, which leaves too little room under
+the five-minute limit on a shared machine. With frame offsets modulo 4
+(``FRAMES`` set to 4), the pipeline model explores about 2.4 million states
+in 2.5 minutes and is about half way through its deadlock property when the
+five minutes run out. Modulo 3 still tells the frame played, the frame
+named, the old stream and a drop apart, because each lies within a frame of
+the frame named.
 
 
 What the models leave out
@@ -351,12 +399,20 @@ What the models leave out
   but no model shows it.
 * Sample values, the blend arithmetic, ``play_kind`` and everything after
   the crossfader's input. The fade step appears only as the old stream's
-  index in the pipeline model.
-* Frame lengths and the table that records them. The message model takes
-  whether a tick ends the frame played, and whether a length is known, as
-  free choices, and the pipeline model gives every frame two samples. An
-  unknown length that lets the index run past the end of a frame is
-  therefore not an error in either.
+  index in the pipeline model, and a sample only as the zero answer of a
+  silent request or a word from the store.
+* Frame lengths, the length table and its marks. Whether a request reads
+  the store is a free choice in both models, made once for each request, so
+  they check every mix of silent and sent requests, including mixes that
+  the marks cannot give. How the block decides that a request is silent
+  (the window, the marks, the notes behind them and the recorded lengths)
+  is left to the testbench. The message model also takes whether a tick
+  ends the frame played, and whether a length is known, as free choices,
+  and the pipeline model gives every frame two samples. In the block a
+  request past the end of a frame, or for a frame that has left the
+  window, is silent. The models reach such requests only as free choices,
+  and the message model still requires every request, silent or sent, to
+  name a frame written since the playback start.
 * Time. The drain time, the frame store's response time and the frame
   synchronizer's delay appear only as the order of events they allow.
 * The counters (DISCARDED, SLIPS, OVERRUNS). The models only show when they
@@ -364,10 +420,22 @@ What the models leave out
 * The exact cycles of the crossfader's valid and of ``fs_rq_valid``. The
   block drives both from its registered table, pointers and head set, and
   frees an entry only in the cycle in which the crossfader takes its sample.
-  The pipeline model registers both, so it frees an entry as its sample
-  enters the output register and requests a freed entry a cycle later than
-  the block. The order of requests, entries and samples is the same in
-  both.
+  The pipeline model registers both, so a request reaches its port a cycle
+  after the block's (a tick in cycle t gives a request there in cycle t+3
+  at the earliest), an entry is freed as its sample enters the output
+  register, and a freed entry is requested a cycle later than in the block.
+  The order of requests, entries and samples is the same in both. The
+  message model has no cycles, and a set there can issue at any step after
+  it reaches the head.
+* The registered read decision. In a set's first cycle at the head the
+  block registers whether each of the set's requests reads the store, and
+  the pipeline model only waits that cycle, because whether a request is
+  silent is a free choice at its load. No check sees this wait. The checks
+  concern ownership, data and order, and the same model without the wait
+  passes all of them. Whether the block waits that cycle, and decides from
+  the table and marks of the cycle before each request, is therefore left
+  to the testbench. The cover of the wait shows only that the model takes
+  it.
 
 
 Decisions the models forced
@@ -447,11 +515,12 @@ Broken rules
 ------------
 
 Each line is one run of ``make model-broken``. The trace summary is the path
-that the verifier reported in the run recorded here (at commit ``c0a34bd``,
-4 min 47 s in all). Because the search uses several threads, a rerun can
-report another path to the same error. The two variants without the holding
-buffer take longest, 19 s and 142 s, because a deadlock is reported only
-after the whole state space has been explored.
+that the verifier reported in the run recorded here (3 min 49 s in all).
+Because the search uses several threads, a rerun can report another path,
+or another check that fails on the same rule. The two variants without the
+holding buffer take longest, 29 s and 101 s, because a deadlock is reported
+only after the whole state space has been explored. Every other variant is
+caught within 7 s.
 
 .. list-table::
    :header-rows: 1
@@ -479,8 +548,8 @@ after the whole state space has been explored.
      - playback may start in the frame in progress at the start
      - request for a frame not written since the playback start
      - One frame starts after power-up, an event names the frame that
-       was in progress before it, playback starts, and the first tick
-       requests it.
+       was in progress before it, and playback starts. The first tick's set
+       requests that frame.
    * - message 4
      - the old stream is read even where it is not written
      - request for a frame not written since the playback start
@@ -497,11 +566,12 @@ after the whole state space has been explored.
        not been passed on.
    * - message 6
      - a switch to direct mode keeps the input's pending sets
-     - request for a frame not written since the playback start
-     - Playback starts with a fade-in and a change to direct mode fades out.
-       A tick queues a set that reads the old stream, the fade ends the
-       period and the set is kept. After a switch back to stored mode the
-       set's request is issued for a frame of the earlier period.
+     - sample of an earlier playback period played
+     - Playback starts with a fade-in, an event for a frame outside the
+       window starts a crossfade to silence, and a change to direct mode
+       fades out. A tick queues a set that reads nothing, and the next tick
+       ends the fade-out and the period. The set is kept, and its samples
+       are then passed on.
    * - message 7
      - a tick moves the frame played on without testing the window
      - request for a frame not written since the playback start
@@ -513,10 +583,21 @@ after the whole state space has been explored.
      - a set that reads nothing is passed on without waiting for earlier
        sets
      - set passed on ahead of an earlier set's samples
-     - A crossfade with the old stream held issues the new parts of
-       channels 0 and 1. An event for a frame outside the window starts a
-       crossfade to silence, and the next tick's set, which reads nothing,
-       is passed on while both entries still wait for their responses.
+     - Playback starts with a fade-in, and the first tick queues a set. An
+       event for a frame outside the window starts a crossfade to silence
+       with the old stream held, and the set issues its new parts of
+       channels 0 and 1. The next tick's set, which reads nothing, is passed
+       on while both entries still wait for their responses.
+   * - message 13
+     - a silent request is sent and its response is used
+     - response matched to a silent request
+     - Playback starts with a fade-in, and the first tick's first request
+       is silent. It is sent all the same, and the frame store answers it.
+   * - message 14
+     - a silent request is marked outstanding
+     - invariant "each outstanding request owns its table entry" failed
+     - Playback starts, and the first tick's first request is silent. Its
+       entry waits for a response, although no request was sent.
    * - pipeline 1
      - no drain time after a core reset
      - response to a request made before the reset taken
@@ -526,28 +607,30 @@ after the whole state space has been explored.
    * - pipeline 2
      - no holding buffer, so a new part waits in the table for its old part
      - liveness property "reads drain" violated
-     - After both resets, a drop starts a crossfade and the next tick queues
-       its set. The new parts of channels 0 and 1 take both entries and wait
-       for their old parts, which can never be loaded.
+     - After both resets, playback starts, an event starts a crossfade, and
+       the next tick queues a crossfade set. After its first cycle at the
+       head, the set's new parts of channels 0 and 1 take both entries and
+       wait for their old parts, which can never be loaded.
    * - pipeline 5
      - an entry is freed when its response arrives (broken on purpose)
      - entry allocated while it holds an undelivered sample
-     - A plain set loads channel 0 (tag 0) and channel 1 (tag 1). The
+     - A crossfade set loads channel 0 (tag 0) and channel 1 (tag 1). The
        response for tag 0 lowers the count, and in the cycle in which tag
        1's request transfers, the next load takes tag 1, which still waits
        for its response.
    * - pipeline 8
      - a count of pending sets, addressed from the live registers
      - request address differs from the set given at its tick
-     - A repeat starts a crossfade and the next tick queues a crossfade set.
-       The crossfade flag clears at that tick, and the set is then issued as
+     - An event other than an advance starts a crossfade and the next tick
+       queues a crossfade set. The crossfade flag clears at that tick, so
+       the set, which loads a cycle after it reaches the head, is issued as
        a plain set.
    * - pipeline 9
      - a tick in the cycle of an event advances the new frame's index
      - request address differs from the set given at its tick
-     - Playback starts, a drop starts a crossfade, and a second drop comes
-       in the cycle of a tick. A later set reads the dropped-to frame at
-       index 1, where the reference reads index 0.
+     - An advance starts playback, and a repeat comes in the cycle of the
+       first tick. The next tick's set reads the repeated frame at index 1,
+       where the reference reads index 0.
    * - pipeline 10
      - every advance restarts the named frame at index 0
      - request address differs from the set given at its tick
@@ -559,10 +642,44 @@ after the whole state space has been explored.
      - the holding decision is taken from the set at the head of the queue,
        not from the set whose entries are passed on
      - sample moved into the holding buffer is not a crossfade's new part
-     - A plain set loads both its requests, a repeat starts a crossfade, and
-       the next tick queues its set at the head of the queue. The plain
-       set's channel 0 response then reaches the head of the table and is
+     - A tick queues a plain set, whose two requests are silent, and a
+       repeat starts a crossfade. The next tick queues its set, which comes
+       to the head of the queue as the plain set's last request loads. The
+       plain set's channel 1 entry then reaches the head of the table and is
        moved into the holding buffer.
+   * - pipeline 13
+     - a silent request is sent and its response is used
+     - response matched to a silent request
+     - A crossfade set's request for its new part of channel 0 is silent,
+       but it is loaded on the port with tag 0. It transfers as channel 1's
+       request loads, and the frame store's answer is matched to its entry.
+   * - pipeline 14
+     - a silent request is marked outstanding
+     - invariant "each outstanding request owns its table entry" failed
+     - Playback starts, and the first tick's channel 0 request is silent.
+       Its entry waits for a response with no request on the port or in
+       the frame store.
+   * - pipeline 15
+     - a silent request waits for ``fs_rq_ready``
+     - invariant "each outstanding request owns its table entry" failed
+     - Playback starts, and the first tick's channel 0 request is silent.
+       It is held in the request register until ``fs_rq_ready``, off the
+       port, so its entry waits for a request that the frame store never
+       sees. Because the frame store raises ``fs_rq_ready`` only with
+       ``fs_rq_valid``, the request would never leave.
+   * - pipeline 16
+     - a request waiting on ``fs_rq_`` turns silent and is withdrawn
+     - request withdrawn from ``fs_rq_`` before its transfer
+     - The first tick's set loads channel 0's request on the port, and
+       ``fs_rq_ready`` stays low. In the next cycle the choice is silent,
+       and the request leaves the port without a transfer.
+   * - pipeline 17
+     - the zero sample is not written for a silent request, so its entry
+       keeps an earlier word
+     - sample passed on is not the answer to its request
+     - A crossfade set's channel 0 request is silent, and its entry is
+       marked arrived without the zero sample. In the next cycle it moves
+       into the holding buffer.
 
 While the pipeline model was written, one more counterexample came from the
 model itself. It computed the next tag from the head pointer after that
@@ -639,3 +756,15 @@ Cases for the testbench
 #. **Two advances in one output frame.** Give a second advance a cycle after
    the first while the frame before is still played. Check that playback
    jumps to the second frame at index 0.
+#. **Silent requests among sent ones.** Play a frame that some channels did
+   not write whole (a group that the source stops embedding within the
+   frame), and hold ``fs_rq_ready`` low for a few cycles while its sets are
+   issued. Check that the silent requests take their entries while
+   ``fs_rq_ready`` is low, that ``fs_rq_tag`` skips their tags, that their
+   channels play zero samples in request order, including during a
+   crossfade, and that DISCARDED does not count.
+#. **Request waiting as its frame leaves the window.** Hold ``fs_rq_ready``
+   low while a request waits on ``fs_rq_``, and let the record of a later
+   frame replace its frame's entry in the length table. Check that the
+   request stays on the port with its tag and address until it transfers,
+   and that its answer is played.

@@ -11,6 +11,11 @@ const
   --  10 every advance restarts the named frame at index 0
   --  12 the holding decision is taken from the set at the head of the
   --     queue, not from the set whose entries are passed on
+  --  13 a silent request is sent on fs_rq_ and its response is used
+  --  14 a silent request is marked outstanding
+  --  15 a silent request waits for fs_rq_ready
+  --  16 a request waiting on fs_rq_ turns silent and is withdrawn
+  --  17 a silent request's entry is not written with the zero sample
   VARIANT: 0;
 
   CHANNELS: 2;
@@ -63,13 +68,17 @@ type
   -- request is loaded. From there on a request and its response carry only
   -- its issue number, which identifies it. The channel, part and pairing
   -- of an entry are kept for the checks only, because the block derives
-  -- them from the set in flight and its count of entries passed on.
+  -- them from the set in flight and its count of entries passed on. So is
+  -- silent, whether its request was silent. Of the sample only zero is
+  -- kept: whether the entry holds the zero answer or a word from the store.
   Entry: record
     busy: boolean;
     arrived: boolean;
+    zero: boolean;
     channel: ChannelId;
     stream: Stream;
     pair: boolean;
+    silent: boolean;
     gsequence: Sequence;
   end;
 
@@ -90,6 +99,7 @@ var
   -- pending read sets and the request register on fs_rq_
   sets: array[SetIndex] of ReadSet;
   set_count: SetCount;
+  head_fresh: boolean;
   position: Position;
   rq_valid: boolean;
   rq_tag: Tag;
@@ -120,7 +130,6 @@ var
   gsets: array[SetIndex] of ReadSet;
   gset_count: SetCount;
   issued: Sequence;
-  delivered: Sequence;
   resets: 0..RESETS;
 
 
@@ -195,6 +204,20 @@ begin
 end;
 
 
+-- Request port
+
+-- The frame store raises fs_rq_ready only while fs_rq_valid is high, which
+-- a valid and ready handshake allows. A silent request held in the request
+-- register (variant 15) is not on the port.
+function PortValid(): boolean;
+begin
+  if !rq_valid then
+    return false;
+  end;
+  return !(VARIANT = 15 & table[rq_tag].silent);
+end;
+
+
 -- Passing on in request order
 
 function HeadArrived(): boolean;
@@ -219,6 +242,26 @@ var t: Tag;
 begin
   t := (head + CHANNELS) % ENTRIES;
   return t != head & table[t].busy & table[t].arrived;
+end;
+
+-- Issue numbers count from the oldest entry not yet passed on, and every
+-- number moves down by one as an entry leaves the table. The checks only
+-- compare issue numbers with each other, so this merges states that differ
+-- only in how many samples have left.
+procedure Renumber();
+begin
+  for t: Tag do
+    if table[t].busy then
+      table[t].gsequence := (table[t].gsequence + 2*ENTRIES - 1) % (2*ENTRIES);
+    end;
+    if store[t].valid & !store[t].stale then
+      store[t].gsequence := (store[t].gsequence + 2*ENTRIES - 1) % (2*ENTRIES);
+    end;
+  end;
+  if rq_valid then
+    rq_sequence := (rq_sequence + 2*ENTRIES - 1) % (2*ENTRIES);
+  end;
+  issued := (issued + 2*ENTRIES - 1) % (2*ENTRIES);
 end;
 
 function LastRetire(): boolean;
@@ -303,6 +346,7 @@ begin
   undefine old;
   undefine sets;
   set_count := 0;
+  head_fresh := true;
   position := 0;
   rq_valid := false;
   undefine rq_tag;
@@ -327,7 +371,6 @@ begin
   undefine gsets;
   gset_count := 0;
   issued := 0;
-  delivered := 0;
 end;
 
 -- The frame store keeps its requests and holds its response while the
@@ -368,12 +411,19 @@ begin
   return x = INDEXES - 1 & (f = 0 | f = FRAMES - 1);
 end;
 
+-- Whether a request reads is a free choice (silent), made as the request
+-- is loaded. It stands for the window, the marks and the recorded lengths.
+-- While a request waits on the port the choice is free as well, and the
+-- block must keep the request on the port whatever it is.
+
 ruleset tick: boolean; event: EventChoice; rq_ready: boolean;
-        answered: TagChoice; play_ready: boolean do
+        answered: TagChoice; play_ready: boolean; silent: boolean do
   rule "cycle"
     (answered < ENTRIES -> store[answered].valid)
-    & (rq_ready -> rq_valid)
+    & (rq_ready -> PortValid())
     & (play_ready -> play_valid)
+    & (silent -> (rq_valid & !rq_ready)
+                 | (set_count > 0 & !head_fresh & !draining & used < ENTRIES))
   ==>
   var
     rq_fire: boolean;
@@ -397,14 +447,23 @@ ruleset tick: boolean; event: EventChoice; rq_ready: boolean;
     was_gfading: boolean;
     was_used: EntryCount;
     was_head: Tag;
+    was_rq_valid: boolean;
+    was_rq_sequence: Sequence;
   begin
     -- decisions from registered values
     rq_fire := rq_valid & rq_ready;
     holds := HeadArrived() & Holding() & (VARIANT != 2 | PartnerArrived());
     deliver := HeadArrived() & !Holding() & (!play_valid | play_ready);
-    load := (!rq_valid | rq_fire) & set_count > 0 & !draining & used < ENTRIES;
+    load := (!rq_valid | rq_fire) & set_count > 0 & !head_fresh & !draining
+            & used < ENTRIES;
     was_used := used;
     was_head := head;
+    was_rq_valid := rq_valid;
+    if rq_valid then
+      was_rq_sequence := rq_sequence;
+    else
+      undefine was_rq_sequence;
+    end;
     was_mode := mode;
     was_frame := frame;
     was_index := index;
@@ -440,9 +499,11 @@ ruleset tick: boolean; event: EventChoice; rq_ready: boolean;
       else
         assert !store[t].stale
           "response to a request made before the reset taken";
+        assert !table[t].silent "response matched to a silent request";
         assert store[t].gsequence = table[t].gsequence
           "response does not answer the request of its tag";
         table[t].arrived := true;
+        table[t].zero := false;
         if VARIANT = 5 then
           used := used - 1;
         end;
@@ -481,13 +542,14 @@ ruleset tick: boolean; event: EventChoice; rq_ready: boolean;
       play_valid := true;
     end;
     if holds | deliver then
-      assert table[head].gsequence = delivered "delivery out of request order";
+      assert table[head].gsequence = 0 "delivery out of request order";
+      assert table[head].zero = table[head].silent
+        "sample passed on is not the answer to its request";
       assert table[head].channel = retire_number % CHANNELS
         "sample passed on with another channel's number";
       undefine table[head];
       table[head].busy := false;
       head := (head + 1) % ENTRIES;
-      delivered := (delivered + 1) % (2*ENTRIES);
       if VARIANT != 5 then
         used := used - 1;
       end;
@@ -514,11 +576,22 @@ ruleset tick: boolean; event: EventChoice; rq_ready: boolean;
         flight[flight_count] := HeadFade();
         flight_count := flight_count + 1;
       end;
-      rq_valid := true;
-      rq_tag := t;
-      rq_sequence := issued;
       table[t].busy := true;
-      table[t].arrived := false;
+      table[t].silent := silent;
+      if silent then
+        cover "silent request taken while fs_rq_ready is low" !rq_ready;
+      end;
+      if silent & VARIANT != 13 & VARIANT != 14 & VARIANT != 15 then
+        table[t].arrived := true;
+        table[t].zero := VARIANT != 17;
+      else
+        table[t].arrived := false;
+      end;
+      if !silent | VARIANT = 13 | VARIANT = 15 then
+        rq_valid := true;
+        rq_tag := t;
+        rq_sequence := issued;
+      end;
       table[t].channel := PositionChannel(position);
       table[t].stream := PositionStream(HeadFade(), position);
       table[t].pair := HeadFade();
@@ -530,6 +603,24 @@ ruleset tick: boolean; event: EventChoice; rq_ready: boolean;
         popped := true;
       else
         position := position + 1;
+      end;
+    end;
+
+    -- A request that waits on the port stays there whatever the choice.
+    if silent & was_rq_valid & !rq_ready then
+      if VARIANT = 16 then
+        table[rq_tag].silent := true;
+        table[rq_tag].arrived := true;
+        table[rq_tag].zero := true;
+        rq_valid := false;
+        undefine rq_tag;
+        undefine rq_sequence;
+      end;
+      cover "request waiting on the port stays sent" rq_valid;
+    end;
+    if was_rq_valid & !rq_fire then
+      if !rq_valid | rq_sequence != was_rq_sequence then
+        error "request withdrawn from fs_rq_ before its transfer";
       end;
     end;
 
@@ -575,6 +666,10 @@ ruleset tick: boolean; event: EventChoice; rq_ready: boolean;
         undefine set.old;
       end;
     end;
+
+    -- A set loads nothing in its first cycle at the head, in which the block
+    -- registers whether each of its requests reads the store.
+    head_fresh := popped | set_count = 0;
     if popped then
       if VARIANT = 8 then
         set_count := set_count - 1;
@@ -651,6 +746,11 @@ ruleset tick: boolean; event: EventChoice; rq_ready: boolean;
     if draining & !exists u: Tag do store[u].valid & store[u].stale end then
       draining := false;
     end;
+
+    -- renumber from the new head
+    if holds | deliver then
+      Renumber();
+    end;
   end;
 end;
 
@@ -673,7 +773,7 @@ end;
 
 invariant "each outstanding request owns its table entry"
   forall t: Tag do
-    ((rq_valid & rq_tag = t) | (store[t].valid & !store[t].stale))
+    ((PortValid() & rq_tag = t) | (store[t].valid & !store[t].stale))
     = (table[t].busy & !table[t].arrived)
     & !(rq_valid & rq_tag = t & store[t].valid & !store[t].stale)
   end;
@@ -689,7 +789,7 @@ invariant "pending sets match the reference"
 liveness "reads drain"
   resets < RESETS | (set_count = 0 & used = 0 & !rq_valid & held = 0);
 
--- The two covers below are left out in variant 2, which has no holding
+-- The four covers below are left out in variant 2, which has no holding
 -- buffer, so that its run goes on to the drain property.
 cover "old part waits with its new part held"
   VARIANT = 2
@@ -699,8 +799,23 @@ cover "old part waits with its new part held"
 cover "holding buffer full"
   VARIANT = 2 | held = CHANNELS;
 
+cover "silent new part ready for the holding buffer"
+  VARIANT = 2 | (HeadArrived() & Holding() & table[head].silent);
+
+cover "silent old part ready with its held new part"
+  VARIANT = 2
+  | (held > 0 & HeadArrived() & table[head].stream = OLD_PART
+     & table[head].silent);
+
 cover "two sets in flight"
   flight_count = 2;
+
+cover "silent entry waits behind an outstanding entry"
+  table[head].busy & !table[head].arrived
+  & table[(head + 1) % ENTRIES].busy & table[(head + 1) % ENTRIES].silent;
+
+cover "head set waits its first cycle with an entry free"
+  head_fresh & set_count > 0 & !rq_valid & !draining & used < ENTRIES;
 
 cover "read sets full"
   set_count = PENDING & used = ENTRIES;
@@ -708,8 +823,9 @@ cover "read sets full"
 cover "stale response during the drain time"
   draining & exists t: Tag do store[t].valid & store[t].stale end;
 
+-- Variant 8 keeps no set descriptors, so this cover is left out there.
 cover "crossfade set pending behind a plain set"
-  set_count = 2 & !sets[0].fade & sets[1].fade;
+  VARIANT = 8 | (set_count = 2 & !sets[0].fade & sets[1].fade);
 
 cover "advance plays on while the frame before it is played"
   mode = PLAYING & frame = FRAMES - 1;

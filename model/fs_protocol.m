@@ -12,6 +12,8 @@ const
   --   7 a tick moves the frame played on without testing the window
   --  11 a set that reads nothing is passed on without waiting for the
   --     samples of earlier sets
+  --  13 a silent request is sent on fs_rq_ and its response is used
+  --  14 a silent request is marked outstanding
   VARIANT: 0;
 
   INPUTS: 1;
@@ -72,6 +74,7 @@ type
   Entry: record
     busy: boolean;
     arrived: boolean;
+    silent: boolean;
     input: InputId;
     channel: ChannelId;
     stream: Stream;
@@ -565,18 +568,24 @@ end;
 
 -- Request side
 
-procedure Allocate(n: SetIndex);
+procedure Allocate(n: SetIndex; silent: boolean);
 var t: Tag;
 begin
   t := Tail();
   assert !table[t].busy "entry allocated while it holds an undelivered sample";
   table[t].busy := true;
-  table[t].arrived := false;
+  table[t].silent := silent;
   table[t].input := sets[n].input;
   table[t].channel := PositionChannel(position);
   table[t].stream := PositionStream(n, position);
   table[t].pair := PairSet(n);
   table[t].source := PositionSource(n, position);
+  if silent & VARIANT != 13 & VARIANT != 14 then
+    table[t].arrived := true;
+    undefine table[t].source.age;
+  else
+    table[t].arrived := false;
+  end;
   table[t].discard := sets[n].discard;
   table[t].gsequence := (delivered + used) % (2*ENTRIES);
   table[t].gold := sets[n].gold;
@@ -596,25 +605,34 @@ begin
   end;
 end;
 
-rule "issue request"
-  set_count > 0 & !draining & used < ENTRIES
-  & (NewReads(0) | OldReads(0))
-==>
-var source: Source;
-begin
-  source := PositionSource(0, position);
-  if !sets[0].discard then
-    assert play[sets[0].input].written[source.age]
-      "request for a frame not written since the playback start";
+-- Whether a request reads is a free choice (silent). It stands for the
+-- marks and the recorded lengths. A silent request takes its entry and tag
+-- but is not sent, and its entry holds its answer at once. Issue and
+-- transfer are one step, so no request waits on the port.
+
+ruleset silent: boolean do
+  rule "issue request"
+    set_count > 0 & !draining & used < ENTRIES
+    & (NewReads(0) | OldReads(0))
+  ==>
+  var source: Source;
+  begin
+    source := PositionSource(0, position);
+    if !sets[0].discard then
+      assert play[sets[0].input].written[source.age]
+        "request for a frame not written since the playback start";
+    end;
+    if !silent | VARIANT = 13 then
+      if store[Tail()].valid then
+        error "frame store holds two requests with one tag";
+      end;
+      store[Tail()].valid := true;
+      store[Tail()].stale := false;
+      store[Tail()].gsequence := (delivered + used) % (2*ENTRIES);
+    end;
+    Allocate(0, silent);
+    NextPosition();
   end;
-  if store[Tail()].valid then
-    error "frame store holds two requests with one tag";
-  end;
-  store[Tail()].valid := true;
-  store[Tail()].stale := false;
-  store[Tail()].gsequence := (delivered + used) % (2*ENTRIES);
-  Allocate(0);
-  NextPosition();
 end;
 
 
@@ -633,6 +651,7 @@ ruleset t: Tag do
       end;
     else
       assert !store[t].stale "response to a request made before the reset taken";
+      assert !table[t].silent "response matched to a silent request";
       assert store[t].gsequence = table[t].gsequence
         "response does not answer the request of its tag";
       table[t].arrived := true;
@@ -811,7 +830,7 @@ liveness "reads drain"
 liveness "every input plays"
   forall i: InputId do play[i].mode = PLAYING end;
 
--- The two covers below are left out in variant 2, which has no holding
+-- The four covers below are left out in variant 2, which has no holding
 -- buffer, so that its run goes on to the drain property.
 cover "old part ready with its held new part"
   VARIANT = 2
@@ -820,6 +839,16 @@ cover "old part ready with its held new part"
 
 cover "holding buffer full"
   VARIANT = 2 | held = CHANNELS;
+
+cover "silent new part ready for the holding buffer"
+  VARIANT = 2
+  | (table[head].busy & table[head].arrived & table[head].pair
+     & table[head].stream = NEW_PART & table[head].silent);
+
+cover "silent old part ready with its held new part"
+  VARIANT = 2
+  | (table[head].busy & table[head].arrived & table[head].pair
+     & table[head].stream = OLD_PART & held > 0 & table[head].silent);
 
 cover "set that reads nothing waits for earlier sets"
   set_count > 0 & !NewReads(0) & !OldReads(0) & used > 0;
@@ -838,6 +867,10 @@ cover "stale response during the drain time"
 
 cover "table full"
   used = ENTRIES;
+
+cover "silent entry waits behind an outstanding entry"
+  table[head].busy & !table[head].arrived
+  & table[(head + 1) % ENTRIES].busy & table[(head + 1) % ENTRIES].silent;
 
 cover "frame played runs ahead of the frame named"
   exists i: InputId do

@@ -4,8 +4,8 @@ MODEL_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_BUILD ?= build/model_check
 
 # variants that each model must catch
-MODEL_PROTOCOL_VARIANTS := 1 2 3 4 5 6 7 11
-MODEL_PIPELINE_VARIANTS := 1 2 5 8 9 10 12
+MODEL_PROTOCOL_VARIANTS := 1 2 3 4 5 6 7 11 13 14
+MODEL_PIPELINE_VARIANTS := 1 2 5 8 9 10 12 13 14 15 16 17
 
 .PHONY: model model-broken model-tools
 
