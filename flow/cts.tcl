@@ -475,6 +475,20 @@ proc spread {net x y taps name} {
 # through a node at their middle. A branch nearer the port than the split point ends early and
 # is delayed to match when the tree is balanced. At the split point only a near branch hangs on
 # the trunk's wire, and each of the others has a start cell.
+# Pick the trunk point that feeds a branch: the nearest, or an earlier one within the branch
+# gap of that distance, because each later point adds the trunk's stages ahead of it. The port's
+# own point is left out, so that the root keeps its one short load.
+proc feed_point {point} {
+  upvar #0 trunk_points trunk_points branch_gap branch_gap
+  set lengths [lmap other $trunk_points { distance {*}$point {*}[lrange $other 0 1] }]
+  set least [tcl::mathfunc::min {*}[lrange $lengths 1 end]]
+  for {set index 1} {$index < [llength $trunk_points]} {incr index} {
+    if {[lindex $lengths $index] <= $least + $branch_gap} {
+      return $index
+    }
+  }
+}
+
 set tap_feeds {}
 set branch_nodes {}
 set gate_cells {}
@@ -486,9 +500,7 @@ foreach trunk_point $trunk_points {
   set points {}
   foreach branch $main_branches {
     set point [middle $branch]
-    set nearest [lindex [lsort -integer -index 0 [lmap other $trunk_points {
-      list [distance {*}$point {*}[lrange $other 0 1]] [lsearch -exact $trunk_points $other]
-    }]] 0 1]
+    set nearest [feed_point $point]
     if {[lindex $trunk_points $nearest] eq $trunk_point} {
       lappend members $branch
       lappend points $point
@@ -555,11 +567,34 @@ foreach entry $tap_feeds {
 }
 puts "cts: [llength $designed_cells] designed clock cells"
 
-# Share the split net's far loads among three copies of its driver, each with a wire of its
-# own, and leave the driver its near loads. With the loads of both ends on every copy, each
-# copy's wire ran the whole way and came to 1.9 mm after routing. Two copies took 0.52 ns with
-# six feeds each once the split net had twelve far loads.
-set far_copies 3
+# Find the longest distance from a clock cell through the designed cells below it
+proc reach {inst} {
+  set longest 0
+  lassign [centre $inst] x y
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    set length [distance $x $y {*}[centre $load]]
+    if {[string match clock_* [$load getName]]} {
+      set length [expr {$length + [reach $load]}]
+    }
+    set longest [expr {max($longest, $length)}]
+  }
+  return $longest
+}
+
+# Share the split net's far loads among copies of its driver, each with a wire of its own, and
+# leave the driver its near loads. With the loads of both ends on every copy, each copy's wire ran
+# the whole way and came to 1.9 mm after routing. The three loads with the longest way on to
+# their registers get a copy each, and the others share two. On three shared copies of four
+# loads each, the latest branches of final-32 took 0.53 ns at their copy and 0.68 ns at their
+# start, which drove a slow edge.
+set far_copies 2
+set far_dedicated 3
 set split_driver [[$split_net getFirstOutput] getInst]
 lassign [centre $split_driver] driver_x driver_y
 set far {}
@@ -568,19 +603,23 @@ foreach iterm [$split_net getITerms] {
   if {[$iterm isOutputSignal]} continue
   set length [distance $driver_x $driver_y {*}[centre [$iterm getInst]]]
   if {$length > $branch_gap} {
-    lappend far [list $length $iterm]
+    lappend far [list [expr {$length + [reach [$iterm getInst]]}] $iterm]
   } else {
     incr near
   }
 }
 set far_nets [expr {$near ? {} : [list $split_net]}]
-while {[llength $far_nets] < $far_copies} {
+while {[llength $far_nets] < $far_copies + $far_dedicated} {
   lappend far_nets [add_cell [[$split_driver getMaster] getName] [[clock_input $split_driver] getNet] \
     $driver_x $driver_y clock_trunk_far_[llength $far_nets]]
 }
 set moved 0
 foreach entry [lsort -integer -decreasing -index 0 $far] {
-  set net [lindex $far_nets [expr {$moved % $far_copies}]]
+  if {$moved < $far_dedicated} {
+    set net [lindex $far_nets end-$moved]
+  } else {
+    set net [lindex $far_nets [expr {($moved - $far_dedicated) % $far_copies}]]
+  }
   if {$net ne $split_net} {
     move_pin [lindex $entry 1] $net
   }

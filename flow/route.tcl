@@ -67,7 +67,41 @@ if {$masters_after ne $masters_before} {
   puts "route: slew repair changed nothing"
 }
 extract_corners 07_slews
-report_check_types -max_slew -max_capacitance -violators -scenes ss
+
+# Size up the drivers of the nets that still break a limit, and route again. A buffer that the
+# repair adds is routed round crowded gcells, which it cannot see, and can break the limit
+# itself: in final-33 a buf_2 drove a 0.42 pF detour with a 3.2 ns slew.
+for {set round 1} {$round <= 3} {incr round} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators -scenes ss}
+  puts $text
+  set drivers {}
+  foreach {match pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $text] {
+    set net [get_nets -of_objects [get_pins $pin]]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      lappend drivers [get_cells -of_objects $driver]
+    }
+  }
+  set sized 0
+  foreach inst [lsort -unique $drivers] {
+    set master [get_property $inst ref_name]
+    if {![regexp {^(sky130_fd_sc_hd__(?:buf|inv|clkbuf))_(\d+)$} $master -> family size]} {
+      puts "route: [get_full_name $inst] ($master) breaks a limit and is not a buffer or inverter"
+      continue
+    }
+    set next [dict get {1 4 2 8 4 8 6 12 8 16 12 16 16 16} $size]
+    if {$next == $size} continue
+    replace_cell $inst ${family}_$next
+    puts "route: [get_full_name $inst] sized from $master to ${family}_$next"
+    incr sized
+  }
+  if {!$sized} break
+  global_route -start_incremental
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route -output_drc $flow_dir/07_route.drc.rpt -droute_end_iter 64 -verbose 1
+  extract_corners 07_slews
+}
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # Check antennas, and repair and route again where any are left

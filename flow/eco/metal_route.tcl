@@ -26,10 +26,24 @@ foreach name [split [string trim [read $file]] \n] {
 close $file
 puts "eco route: [dict size $changed] changed nets"
 
+# Keep the changed nets a spacing clear of the clock trunk's wires. Held as special wiring, the
+# trunk loses its double-spacing rule, and on eco-24 a changed net ran 0.68 um beside a trunk
+# wire on met4 for about 530 um, which added 51 fF to the trunk. The trunk's long wires on met4
+# and met5 are therefore held one spacing wider on each side, which the rule kept free of other
+# nets. The short wires at its pins follow the default rule and are held as they are.
+proc clear_of {net layer shape} {
+  if {[$net getNonDefaultRule] eq "NULL" || [$layer getName] ni {met4 met5}} {
+    return 0
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [expr {max([$shape getDX], [$shape getDY]) >= 10 * $dbu}]
+}
+
 # Hold every other routed net: its wires become special wires, which the router keeps
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
 set held {}
+set widened 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
@@ -52,14 +66,19 @@ foreach net [$block getNets] {
       odb::dbSBox_create $special $via [expr {([$box xMin] + [$box xMax]) / 2}] \
         [expr {([$box yMin] + [$box yMax]) / 2}] NONE
     } else {
-      odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      set layer [$shape getTechLayer]
+      set clear [clear_of $net $layer $shape]
+      set gap [expr {$clear ? [$layer getSpacing] : 0}]
+      incr widened $clear
+      odb::dbSBox_create $special $layer [expr {[$shape xMin] - $gap}] [expr {[$shape yMin] - $gap}] \
+        [expr {[$shape xMax] + $gap}] [expr {[$shape yMax] + $gap}] NONE
     }
   }
   odb::dbWire_destroy $wire
   $net setSpecial
   lappend held $net
 }
-puts "eco route: [llength $held] nets held"
+puts "eco route: [llength $held] nets held, $widened clock trunk wires widened by a spacing"
 
 # Route the changed nets on met1 to met5, then in detail. The held wiring already takes its
 # tracks in the global route, so only 10% of each layer is kept in reserve, not the base's 20 to
@@ -90,18 +109,38 @@ proc route_changed {names} {
   }
 }
 
-# Violations that the router's checker finds
-proc drc_count {} {
-  global drc_report
+# Violations that the router's checker finds on the changed nets, each as its bounding box in
+# microns. One between held nets alone comes from their widened copies in this session, since
+# their own wiring is not changed, and is left out.
+proc changed_violations {} {
+  global drc_report changed
   detailed_route -check_only -output_drc $drc_report
   set file [open $drc_report]
   set text [read $file]
   close $file
-  set violations [regexp -all -line {^\s*violation type} $text]
-  if {$violations == 0 && [string trim $text] ne ""} {
-    error "eco route: $drc_report holds no violation that this script can read"
+  set entries [regexp -all -inline {violation type:[^\n]*\n\s*srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text]
+  set types [regexp -all -line {^\s*violation type} $text]
+  if {$types * 6 != [llength $entries] || ($types == 0 && [string trim $text] ne "")} {
+    error "eco route: $drc_report holds $types violations, [expr {[llength $entries] / 6}] of them readable"
   }
-  return $violations
+  set boxes {}
+  foreach {match sources x1 y1 x2 y2} $entries {
+    set nets [lmap {name net} [regexp -all -inline {net:(\S+)} $sources] { set net }]
+    set touched [expr {![llength $nets]}]
+    foreach net $nets {
+      if {[dict exists $changed $net]} {
+        set touched 1
+      }
+    }
+    if {$touched} {
+      lappend boxes [list $x1 $y1 $x2 $y2]
+    }
+  }
+  puts "eco route: [llength $boxes] violations on changed nets, [expr {$types - [llength $boxes]}] between held nets alone"
+  return $boxes
+}
+proc drc_count {} {
+  return [llength [changed_violations]]
 }
 route_changed [dict keys $changed]
 
@@ -110,10 +149,7 @@ route_changed [dict keys $changed]
 # keep their spare names and are left off the list, so that a later attempt binds each register
 # to the same spare flop.
 proc avoid_crowded {} {
-  global block flow_dir drc_report
-  set file [open $drc_report]
-  set text [read $file]
-  close $file
+  global block flow_dir
   set bound_flops [dict create]
   set file [open $flow_dir/eco_bound_flops.txt]
   foreach line [split [string trim [read $file]] \n] {
@@ -122,7 +158,8 @@ proc avoid_crowded {} {
   close $file
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set names {}
-  foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+  foreach area [changed_violations] {
+    lassign $area x1 y1 x2 y2
     set x1 [expr {round(($x1 - 1) * $dbu)}]
     set y1 [expr {round(($y1 - 1) * $dbu)}]
     set x2 [expr {round(($x2 + 1) * $dbu)}]
