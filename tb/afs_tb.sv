@@ -1356,6 +1356,22 @@ module afs_tb;
   // second round of channels 14 and 15, which the restart must discard.
   task automatic queue_restart();
     $display("%0.3f ns: doubled packets on both inputs, then a gap of two in input 1's group 1", $realtime);
+    sdi0.gaps = 0;
+    sdi1.gaps = 0;
+    sdi0.dense = 1;
+    sdi1.dense = 1;
+    restart_discarded = -1;
+    restart_watch = 1;
+
+    // Queue the faults only once no line is due on either link until the bursts have gone. A line
+    // sent in between would take them, and where lines fall depends on the random beat gaps.
+    `AFS_TB_UNTIL(sdi0.words.size() == 0 && sdi1.words.size() == 0 && sdi0.next_line - sdi0.now > 256 * 200
+                  && sdi1.next_line - sdi1.now > 256 * 200)
+    @(posedge clk);
+    if (sdi0.fault_group.size() != 0 || sdi1.fault_group.size() != 0) begin
+      error($sformatf("%0d and %0d faults still queued before the restart case", sdi0.fault_group.size(),
+                      sdi1.fault_group.size()));
+    end
     for (int g = 1; g <= 4; g++) begin
       sdi0.inject(g, FAULT_MISSING);
       sdi0.inject(g, FAULT_NONE);
@@ -1366,16 +1382,8 @@ module afs_tb;
       sdi1.inject(g, FAULT_MISSING);
       sdi1.inject(g, FAULT_NONE);
     end
-    sdi0.gaps = 0;
-    sdi1.gaps = 0;
-    sdi0.dense = 1;
-    sdi1.dense = 1;
-    restart_discarded = -1;
-    restart_watch = 1;
 
-    // start both bursts in one cycle, with no line due on either link until they have gone
-    `AFS_TB_UNTIL(sdi0.words.size() == 0 && sdi1.words.size() == 0 && sdi0.next_line - sdi0.now > 256 * 200
-                  && sdi1.next_line - sdi1.now > 256 * 200)
+    // start both bursts in one cycle, between the falling edges that drive the links
     sdi0.burst_left = 3;
     sdi1.burst_left = 3;
     `AFS_TB_UNTIL(sdi0.burst_left == 0 && sdi1.burst_left == 0 && sdi0.words.size() == 0 && sdi1.words.size() == 0)
