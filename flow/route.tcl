@@ -68,11 +68,52 @@ if {$masters_after ne $masters_before} {
 }
 extract_corners 07_slews
 
+# Split the net of a driver at its largest size by a buffer at the point of its wire farthest
+# from both ends. Such a net has been routed round crowded gcells: in final-35 a clkbuf_16 reached
+# a load 320 um away over 1.9 mm of wire.
+proc split_net {inst} {
+  set output [lindex [get_pins -of_objects $inst -filter "direction == output"] 0]
+  set net [get_nets -of_objects $output]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if {[llength $loads] != 1} {
+    puts "route: [get_full_name $net] has [llength $loads] loads and is not split"
+    return 0
+  }
+  set wire [[sta::sta_to_db_net $net] getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set ends [lmap pin [list $output [lindex $loads 0]] { [[sta::sta_to_db_pin $pin] getInst] getLocation }]
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  set best -1
+  while {[$shapes next $shape]} {
+    set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+    set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+    set near [tcl::mathfunc::min {*}[lmap end $ends { expr {abs($x - [lindex $end 0]) + abs($y - [lindex $end 1])} }]]
+    if {$near > $best} {
+      set best $near
+      set point [list $x $y]
+    }
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign $point x y
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $loads \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name route_split -net_name route_split
+  puts [format "route: %s split by a buffer at %.1f %.1f um" [get_full_name $net] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  return 1
+}
+
 # Size up the drivers of the nets that still break a limit, and route again. A buffer that the
 # repair adds is routed round crowded gcells, which it cannot see, and can break the limit
-# itself: in final-33 a buf_2 drove a 0.42 pF detour with a 3.2 ns slew.
+# itself: in final-33 a buf_2 drove a 0.42 pF detour with a 3.2 ns slew. The slew limit is taken
+# 7% tighter here, because the sign-off read 1.542 ns on final-34 where this tool read less
+# than 1.5 ns.
 for {set round 1} {$round <= 3} {incr round} {
+  set_max_transition 1.4 [current_design]
   with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators -scenes ss}
+  set_max_transition 1.5 [current_design]
   puts $text
   set drivers {}
   foreach {match pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $text] {
@@ -82,6 +123,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
   set sized 0
+  global_route -start_incremental
   foreach inst [lsort -unique $drivers] {
     set master [get_property $inst ref_name]
     if {![regexp {^(sky130_fd_sc_hd__(?:buf|inv|clkbuf))_(\d+)$} $master -> family size]} {
@@ -89,13 +131,18 @@ for {set round 1} {$round <= 3} {incr round} {
       continue
     }
     set next [dict get {1 4 2 8 4 8 6 12 8 16 12 16 16 16} $size]
-    if {$next == $size} continue
+    if {$next == $size} {
+      incr sized [split_net $inst]
+      continue
+    }
     replace_cell $inst ${family}_$next
     puts "route: [get_full_name $inst] sized from $master to ${family}_$next"
     incr sized
   }
-  if {!$sized} break
-  global_route -start_incremental
+  if {!$sized} {
+    global_route -end_incremental
+    break
+  }
   detailed_placement
   check_placement
   global_route -end_incremental
