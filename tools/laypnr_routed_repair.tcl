@@ -5,5 +5,6 @@
 # on its own extraction.
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 # The setup margin covers the gap to the sign-off's own extraction and timing, which read
-# -0.058 ns where this stage read +0.006 ns on final-13 (an input path from fs_rd_tag).
-repair_routed_timing -setup_margin 0.08 -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
+# -0.143 ns where the flow read +0.114 ns on final-34 (u_csr.rate_kf to a rate tracker's
+# increment), and -0.058 ns where this stage read +0.006 ns on final-13.
+repair_routed_timing -setup_margin 0.3 -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
