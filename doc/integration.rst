@@ -62,6 +62,31 @@ final-24's database, both as rebuilt by signoff-11. Their sign-off results are i
 whatever is not signed off is listed there with its reason.
 
 
+Changes after release 1.3
+-------------------------
+
+The head after release 1.3 is not a release. It mends one functional fault of
+the frame store's read side, with a new layout of the base in the same
+outline, pins, SRAM places, power grid and spare plan (run final-36). No ECO
+revision has been made on that base, so only the base revision's views can
+be built from it.
+
+The behaviour at the ports changes as follows (Toulonet-AFS specification,
+Frame store, Read side):
+
+* A channel of a stored input plays silence for each frame that it did not
+  write whole, such as a frame in which the source stopped or started
+  embedding its group, and for every frame after its group has left the
+  source. Its requests for those frames are not sent on ``fs_rq_``, so the
+  tags that the frame store sees skip them.
+* Every channel plays silence past the recorded end of a frame and for a
+  frame that has left the playback window, where release 1.3 read the words
+  that the frame store held there. With a shortened FRAMES setting the old
+  stream of a crossfade is silent past its frame's end.
+* A read set issues no request in its first cycle at the head of the queue,
+  so a tick in cycle t gives ``fs_rq_valid`` in cycle t+2 at the earliest,
+  one cycle later than in release 1.3.
+
 Changes from release 1.2
 ------------------------
 

@@ -1588,3 +1588,13 @@ Changes after the freeze:
   64, and playback read index 64 of those channels, which was never written.
   The copy also covers a restart inside a round that begins at a channel other
   than 16i.
+* A request reads the store only for a frame in the window whose channel is
+  marked as having written it whole, and below its recorded length (Read
+  side, Reading written words and Marks), because the top-level run
+  ``stopped_groups`` failed. A source that stopped embedding groups 3 and 4
+  of input 0 while playback ran left channels 8 to 15 counted as written
+  since the playback start: playback requested word 5 of frame 27, of which
+  they had written five words, and every word of theirs of the later
+  frames, 480 requests of unwritten words in the run, and played the store's
+  stale contents on those channels. The read decision is registered, so a
+  read set issues no request in its first cycle at the head of the queue.

@@ -649,3 +649,122 @@ final-31 made it early, but the sequencer's gated branch then came last at
 +0.206 ns hold. The trials were read from ``make clock-report`` and ``make
 clock-report-final`` and from path reports of the layout tool on the routed
 database with its ss SPEF.
+
+ECO coupling and the tree after the read-side mend
+--------------------------------------------------
+
+eco-24 read 2.853 to 3.538 ns at ss against final-32's 2.827 to 3.498 ns. Per
+net in the ss SPEF of both, the split-net copy ``clock_trunk_far_1_net``
+grew by 44.6 fF, 51 fF of it coupling to one changed net,
+``spare_d00_buf_6_x``, which ran 0.68 um from the trunk's centre line on met4
+for about 530 um. The ECO route holds every unchanged net as special wiring,
+which loses the trunk's double-spacing rule. Three attempts followed, each
+judged on the extracted ss figures of the project's clock report:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - run
+     - change
+     - clock report at ss, routed
+   * - eco-25 (on final-32)
+     - the trunk's long met4 and met5 wires held one spacing wider in the ECO
+       route (the flow's from this change)
+     - 2.844 to 3.524 ns; ``clock_trunk_far_1_net`` +11.8 fF over final-32, none of it
+       to a single changed net
+   * - eco-26 (on final-32)
+     - eco-25 and a copy of those wires on the layers above and below, so
+       that changed nets cross two layers away
+     - no layout: five antenna faults on changed nets in each of the five
+       attempts
+   * - tree-12 to tree-20 (on final-32's placement and on the mended RTL's)
+     - the tree's branch feeds and split-net copies, below
+     - see the table below
+
+What eco-25 leaves is spread over the trunk's nets (+8 to +14 fF each, most
+of it counted as ground) by crossings of the changed nets, which no route
+setting removes without the faults of eco-26.
+
+The tree trials changed one thing each against the flow's script, on
+final-32's placement unless noted. Global-route figures are the clock report
+with wires estimated from the global route (``estimate_parasitics
+-global_routing``), which read final-32's unchanged script 0.27 ns above its
+routed figure and varied by about 0.05 ns between trials that differ only in
+the routing of a few nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - run
+     - change
+     - global route (ns)
+     - routed (ns)
+   * - tree-12
+     - unchanged script
+     - 3.058 to 3.772
+     - final-32: 2.827 to 3.498
+   * - tree-13
+     - the three split-net loads with the longest way on get a copy each,
+       three more copies share the rest
+     - 3.023 to 3.753
+     - not routed
+   * - tree-14, tree-15
+     - ``-distance_between_buffers`` 400 and 250 um for the tree builder
+     - tree stage 3.604 and 3.673
+     - not routed
+   * - tree-16
+     - a branch about as near an earlier trunk point as its nearest one (within
+       the branch gap) is fed from the earlier point
+     - 3.070 to 3.754
+     - not routed
+   * - tree-17
+     - tree-16 with four shared copies
+     - 3.784
+     - not routed
+   * - tree-18
+     - tree-16, three copies for the longest ways, two shared
+     - 3.705
+     - 2.819 to 3.479
+   * - tree-19
+     - tree-18 with four own copies
+     - 3.795
+     - not routed
+   * - tree-20
+     - tree-18 with taps of at most 1,000 pins
+     - 3.945
+     - not routed
+
+On the mended RTL's placement (final-33's), tree-18's script gave final-34,
+2.838 to 3.502 ns with a skew of 0.663 ns, and the unchanged script gave
+2.726 to 3.465 ns with a skew of 0.740 ns, over its limit, and a routed setup
+slack of -0.558 ns. An inverter-only list for the tree builder read 3.372 ns
+at the tree stage against 3.319 ns. Placement with the placer's routability
+mode, against the mended RTL's overflow (below), gave 3.473 ns with a routed
+setup slack of -0.151 ns with the unchanged script and 3.682 ns with
+tree-18's. final-34's latest register is behind branch 6 (1,725 pins, north
+of the split point), whose path is the split net's driver (0.47 ns with eight
+loads), its own copy (0.58 ns on a 0.42 pF wire), the start (0.47 ns), the
+tap (0.42 ns) and three levels of the tree builder (1.00 ns).
+
+The mended RTL's first placement overflowed global routing by 4,601 tracks
+on 2,287 gcell edges, 505 of them short of tracks, mostly between 1,000 and
+1,400 um in x and 800 and 1,200 um in y, against 790 tracks and none short for
+final-32; its routed slews needed the flow's new sizing rounds after the
+route's repair. The flow keeps tree-18's script, the sizing rounds and
+eco-25's route rule.
+
+The same placement and tree with the routed repair's setup margin at 0.3 ns
+(final-35), and then with the route's split of nets at their driver's
+largest size (final-36), read:
+
+.. code-block:: text
+
+   final-35  ss  2.838  3.494  skew 0.656
+   final-36  ss  2.838  3.493  skew 0.655   tt 1.613 to 1.962, ff 1.107 to 1.331
+   clock report: ss latest at u_sequencer.g_channel[18].write_count[12]$_DFF_PP0_/CLK
+   clock report: PASS
+
+So the base meets the limit by 7 ps, and the ECO revision, whose changed
+nets added 26 ps on eco-25, would not meet it by the same margin.

@@ -886,6 +886,42 @@ implementation plan defines it.
      - none
      - 0
      - insertion 2.827 to 3.498 ns at ss, skew 0.671
+   * - final-33
+     - RTL with the read side's marks (``3a546d7``), final-32's flow
+     - 62,929 (synthesis)
+     - +0.094 (flow)
+     - 0.000
+     - +0.185
+     - 4,601 tracks at global route, 505 edges short
+     - 0
+     - slews up to 3.37 ns on repair buffers routed round the centre; insertion 2.726 to 3.467 ns, skew 0.741 (over)
+   * - final-34
+     - tree-18's script and the route's sizing rounds (``af0fb9a``)
+     - as final-33
+     - -0.143 (sign-off)
+     - n/a
+     - +0.179 (sign-off)
+     - as final-33
+     - 0
+     - two slews of 1.542 and 1.535 ns at the sign-off; insertion 2.838 to 3.502 ns, skew 0.663
+   * - final-35
+     - routed repair's setup margin 0.3 ns
+     - as final-33
+     - pass (sign-off, 45 of 45 items)
+     - 0.000
+     - n/a
+     - as final-33
+     - 0
+     - two slews of 1.509 and 1.504 ns at the sign-off; insertion 2.838 to 3.494 ns, skew 0.656
+   * - final-36
+     - nets at their driver's largest size split on their wire (``fb2b71e``)
+     - as final-33
+     - +0.300 (flow)
+     - 0.000
+     - +0.190 (flow)
+     - as final-33
+     - 0
+     - insertion 2.838 to 3.493 ns, skew 0.655; sign-off in runs/signoff.rst
 
 Slacks of the cts-trial runs are before any repair after the tree. From cts-1
 on, hold is the worst at ff after repair, slacks up to cts-2 rest on placement

@@ -482,3 +482,43 @@ clocks, and left frozen open on its li1 item alone, now with 496 contacts
 counted against 306 in eco-22. The guard change is larger on the mended RTL:
 282 spares bound against 176 on final-24. Setup in the ECO revision is
 0.22 ns below the base's at the sign-off, on the guard's own paths.
+
+
+eco-25 to eco-28: the guard change with the trunk kept clear, and on final-34
+-----------------------------------------------------------------------------
+
+eco-25 is ``make eco-gds`` on final-32 with the ECO route's clock trunk held a
+spacing wider (runs/clock_tree.rst, ECO coupling). It closed in its second
+attempt at 2.844 to 3.524 ns of clock insertion at ss, against eco-24's 2.853
+to 3.538 ns. eco-26 added copies of the trunk on the layers above and below
+and left five antenna faults on changed nets in all five attempts.
+
+final-34 is the base laid out again on the mended read side of the frame
+store (runs/clock_tree.rst). The guard change did not close on it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - run
+     - ECO route
+     - result
+   * - eco-27
+     - trunk held a spacing wider (the flow's)
+     - five attempts, worst setup -2.42, -1.91, -1.96, -3.50 and -3.50 ns at
+       the guard's ``u_sequencer.g_channel[*].eligible_q`` endpoints;
+       610 spares barred by the base's met1 wiring (553 on final-32),
+       251 bound
+   * - eco-28
+     - eco-24's route, without the wider trunk
+     - first two attempts -2.13 and -2.38 ns on the same endpoints; stopped
+       in the third
+
+In eco-27's last attempt the spare buffer ``spare_d09_buf_1`` (buf_4, at
+1,460 by 92 um) drove 0.57 pF towards the sequencer, with a 2.42 ns slew
+against the limit of 1.5 ns. So on final-34 the binding reaches the guard's
+inputs only through far spares, whatever the trunk rule. What was not tried:
+a spare plan denser round the sequencer, which is a new base layout, and a
+binding that gives the guard's inputs buffered copies of their sources
+nearer the sequencer. No ECO revision exists at this commit, and the ECO
+revision's row in ``signoff/pending`` says so.
