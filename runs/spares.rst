@@ -494,7 +494,8 @@ to 3.538 ns. eco-26 added copies of the trunk on the layers above and below
 and left five antenna faults on changed nets in all five attempts.
 
 final-34 is the base laid out again on the mended read side of the frame
-store (runs/clock_tree.rst). The guard change did not close on it:
+store, and final-36 the base that the flow now gives (runs/clock_tree.rst).
+The guard change did not close on either:
 
 .. list-table::
    :header-rows: 1
@@ -513,10 +514,14 @@ store (runs/clock_tree.rst). The guard change did not close on it:
      - eco-24's route, without the wider trunk
      - first two attempts -2.13 and -2.38 ns on the same endpoints; stopped
        in the third
+   * - eco-29, on final-36
+     - trunk held a spacing wider (the flow's)
+     - five attempts, worst setup -0.75, -1.53, -2.01, -1.96 and -1.73 ns on
+       the same endpoints; 610 spares barred
 
 In eco-27's last attempt the spare buffer ``spare_d09_buf_1`` (buf_4, at
 1,460 by 92 um) drove 0.57 pF towards the sequencer, with a 2.42 ns slew
-against the limit of 1.5 ns. So on final-34 the binding reaches the guard's
+against the limit of 1.5 ns. So on these bases the binding reaches the guard's
 inputs only through far spares, whatever the trunk rule. What was not tried:
 a spare plan denser round the sequencer, which is a new base layout, and a
 binding that gives the guard's inputs buffered copies of their sources
