@@ -1,18 +1,18 @@
 name,figure,value
 afs,bench_cycles_per_output,32
-afs,cell_area_um2,808682
+afs,cell_area_um2,790979
 afs,core_area_um2,7.48433e+06
 afs,die_area_um2,7.60122e+06
-afs,excepted_endpoints,20290
+afs,excepted_endpoints,20772
 afs,exceptions,16
-afs,hold_slack_ns,0.205114
+afs,hold_slack_ns,0.178009
 afs,max_delays_ns,12
 afs,period_ns,12.345
-afs,power_mw,172.877
-afs,setup_slack_ns,0.513534
-afs,synth_cells,61346
-afs,timed_endpoints,61816
-afs,wire_length_um,5.47616e+06
+afs,power_mw,173.766
+afs,setup_slack_ns,0.322786
+afs,synth_cells,62919
+afs,timed_endpoints,63308
+afs,wire_length_um,5.59007e+06
 afs_eco,bench_cycles_per_output,32
 afs_eco,cell_area_um2,808682
 afs_eco,core_area_um2,7.48433e+06

@@ -927,3 +927,42 @@ After the run, ``make handoff`` wrote the hand-off views of both revisions
 from the same build. The ECO stage ran again for it, since a route script
 had been tried and put back in between, and wrote a DEF equal byte for byte
 to signoff-15's.
+
+
+signoff-16
+----------
+
+``signoff run signoff/afs.toml --record`` on final-36, the base laid out on
+the read side's marks, from the up-to-date build at ``13ebf49`` (not from an
+empty build folder), and the base's project steps run by hand with the
+commands of ``scripts/signoff.sh``. ``make signoff`` was not run, because its
+ECO step cannot make the ECO revision on this base (eco-29,
+``runs/spares.rst``), so no ECO revision was signed off.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+   PASS  slack        45 of 45 items passed      setup +0.323 ns, hold +0.178 ns
+   PASS  electrical   19 of 19 items passed
+   PASS  clocks       13 of 13 items passed      port skew 0.427 ns at ss
+   PASS  mutants      2 of 2 items passed        27 of 30 (survivors 6, 16, 17), 20 of 20
+   PASS  lvs          10 of 10 items passed
+   FAIL  drc          3 of 4 items passed
+           fail rule/m4.7: 1 of 'm4.7 : min. m4 holes area : 0.2um²' at (1108.38, 725.13) in afs
+   SIGNOFF FAIL afs (not signed off): 28 passed; failed: drc
+
+The hole lies between the met4 wires of ``net5804`` (an L of two vertical
+pieces joined at y = 724.66 um) and the end of ``net432`` on the same track,
+0.3 um below; the router's own check, which has no hole rule, reads no
+violation there. It was not mended: a route of those nets again in the final
+stage, and the sign-off's 37-minute DRC on the result, did not fit in the
+time left. Coverage 99.19% of lines and 98.65% of branches, IR drop VPWR
+1.15% and VGND 1.18%, 173.8 mW in the workload run, 62,919 cells in the
+sign-off's count.
+
+The project's steps on the base all passed: power-sources, clock-report
+(2.838 to 3.493 ns at ss, skew 0.655 ns), scan-flush and xcheck-netlist on
+the routed netlist, margins (15 groups), floorplan-check (6 of 6), xcheck,
+split-restart and split-alone. The hand-off views of the base were rebuilt
+with ``make handoff-afs``. From a fresh clone with an empty ``HOME``,
+``.ci/run`` passed at ``13ebf49`` in 24 minutes beside this run.
