@@ -67,7 +67,7 @@ Changes after release 1.3
 
 The head after release 1.3 is not a release. It mends one functional fault of
 the frame store's read side, with a new layout of the base in the same
-outline, pins, SRAM places, power grid and spare plan (run final-36). No ECO
+outline, pins, SRAM places, power grid and spare plan (run final-37). No ECO
 revision has been made on that base, so only the base revision's views can
 be built from it.
 

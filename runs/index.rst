@@ -922,6 +922,15 @@ implementation plan defines it.
      - as final-33
      - 0
      - insertion 2.838 to 3.493 ns, skew 0.655; sign-off in runs/signoff.rst
+   * - final-37
+     - final-36 with the two nets at its met4 hole routed again in the final stage
+     - as final-33
+     - +0.325 (sign-off)
+     - 0.000
+     - +0.178 (sign-off)
+     - as final-33
+     - 0
+     - sign-off's drc, slack, electrical and lvs pass
 
 Slacks of the cts-trial runs are before any repair after the tree. From cts-1
 on, hold is the worst at ff after repair, slacks up to cts-2 rest on placement

@@ -954,9 +954,12 @@ ECO step cannot make the ECO revision on this base (eco-29,
 The hole lies between the met4 wires of ``net5804`` (an L of two vertical
 pieces joined at y = 724.66 um) and the end of ``net432`` on the same track,
 0.3 um below; the router's own check, which has no hole rule, reads no
-violation there. It was not mended: a route of those nets again in the final
-stage, and the sign-off's 37-minute DRC on the result, did not fit in the
-time left. Coverage 99.19% of lines and 98.65% of branches, IR drop VPWR
+violation there. The final stage now routes those two nets again
+(``flow/finish.tcl``), which gives final-37. ``signoff run signoff/afs.toml
+--only drc,slack,electrical,lvs`` on final-37 passed all four (drc 3 of 3
+items, slack 45 of 45 with setup +0.325 ns and hold +0.178 ns, electrical 19
+of 19, lvs 10 of 10; SIGNOFF PARTIAL, as every --only run is). No whole
+sign-off of final-37 has run at this commit. Coverage 99.19% of lines and 98.65% of branches, IR drop VPWR
 1.15% and VGND 1.18%, 173.8 mW in the workload run, 62,919 cells in the
 sign-off's count.
 
