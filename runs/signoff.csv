@@ -9,10 +9,10 @@ afs,hold_slack_ns,0.178009
 afs,max_delays_ns,12
 afs,period_ns,12.345
 afs,power_mw,173.766
-afs,setup_slack_ns,0.322786
+afs,setup_slack_ns,0.324647
 afs,synth_cells,62919
 afs,timed_endpoints,63308
-afs,wire_length_um,5.59007e+06
+afs,wire_length_um,5.59006e+06
 afs_eco,bench_cycles_per_output,32
 afs_eco,cell_area_um2,808682
 afs_eco,core_area_um2,7.48433e+06

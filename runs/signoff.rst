@@ -969,3 +969,19 @@ the routed netlist, margins (15 groups), floorplan-check (6 of 6), xcheck,
 split-restart and split-alone. The hand-off views of the base were rebuilt
 with ``make handoff-afs``. From a fresh clone with an empty ``HOME``,
 ``.ci/run`` passed at ``13ebf49`` in 24 minutes beside this run.
+
+
+signoff-17
+----------
+
+``signoff run signoff/afs.toml --record`` on final-37 from the up-to-date
+build at ``a8096aa`` (not from an empty build folder):
+
+.. code-block:: text
+
+   SIGNOFF PASS afs: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: synth_cells=62919 power_mw=173.77 setup_slack_ns=0.32465 hold_slack_ns=0.17801
+
+The base's project steps were not run again on final-37; on final-36, which
+differs in the wiring of two nets, they all passed (signoff-16). No ECO
+revision exists on this base, so ``make signoff`` as a whole was not run.
