@@ -1189,10 +1189,11 @@ replaces it. The fade-in's tick count runs on, and its factor applies again if
 a write back to the effective mode ends the fade-out.
 
 ``slip_ctrl`` sees the switch in the first cycle of the new effective mode.
-At the edge ending that cycle the input's length table is emptied and its pending
-read sets are dropped, except the set at the head of the queue, which is
-issued in full. The samples of that set, and of sets already issuing, are not
-output; their entries are freed in order.
+At the edge ending that cycle the input's pending read sets are dropped,
+except the set at the head of the queue, which is issued in full, and at a
+switch to stored mode the input's length table is emptied. The samples of
+that set, and of sets already issuing, are not output, and their entries are
+freed in order.
 
 The mode used by the sequencer, the rate tracker and the slip controller is
 the effective mode. CONTROL reads back the requested mode.
