@@ -287,8 +287,10 @@ Storage
 ~~~~~~~
 
 Each channel has a circular delay line of 128 samples. Sample number n of a
-channel (n counts the channel's written samples from 0) is held in slot
-n mod 128. With LANES = 2 the eight delay SRAMs form four bank pairs,
+channel is held in slot n mod 128. The channel's write count W[ch] (Write
+queue) numbers its samples: a write is sample W[ch], and W[ch] increments.
+A channel whose group leaves the source and comes back takes the input's
+numbering again when it returns (Groups that leave and return). With LANES = 2 the eight delay SRAMs form four bank pairs,
 ``u_dline_q`` and ``u_dline_(q+4)``, which the floorplan places at the same
 height in the west and east columns. Channel ch belongs to group
 ``q = ch / (4*LANES)``, and sample n of it lies in SRAM
@@ -318,6 +320,41 @@ of these updates. Slot numbers and their differences are 7 bits, and
 N, O, M and B to 0 and closes the boundary. A sample that overwrite
 protection drops is not written and changes none of them.
 
+Groups that leave and return
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A source can stop embedding a group and start again while the input runs,
+since each group comes in packets of its own. Group 1 cannot leave, because
+the input is lost without it (Input loss), so channel 16i numbers the input's
+sample periods. The block assumes that the group-1 packet leads the packets
+of its sample period.
+
+Each channel other than channel 16i counts, in 2 bits that stop at 3, the
+writes of channel 16i since its own last write. The count is cleared by the
+channel's write and at every edge of a restart. It is 1 at each write in
+normal operation, and 2 at most when a lost packet is doubled later (Missing
+packets). A channel with a count of 3 is absent. An absent channel goes on
+issuing while its fill allows, so that the samples already in its delay line
+still play.
+
+The next write of an absent channel rejoins the input's numbering: it is
+written as sample W[16i] - 1, the number of channel 16i's last sample, with W
+values as registered in that cycle, and W[ch] becomes W[16i]. The channel
+then warms up. A warming channel is neither ready nor present (Sequencer and
+issue), so it issues nothing until every slot that its filter reads holds a
+sample written since it rejoined. With S the channel's writes since it
+rejoined (counted from 1 at the rejoining write and stopping at 127), the
+channel stops warming at the edge ending the first cycle in which S is 127 or
+the fill (Overwrite protection) lies between 0 and S. A restart ends the
+warm-up. Since the fill stays close to the tracked fill, a returning channel
+issues again about TARGET samples after it rejoins, like every other channel
+of the input after a restart, and its position and credit follow the rules of
+a channel that is not present (Credit) until then.
+
+A group that pauses for a single sample period while its block numbers run
+on gives a count of 2 at its next write, as a doubled packet does, and its
+channels stay a sample behind channel 16i until the next restart.
+
 Write queue
 ~~~~~~~~~~~
 
@@ -325,7 +362,8 @@ Each input has a write queue of 12 entries. An offer in cycle t enters the
 queue at the edge ending t. In each cycle the writer takes the head of input
 0's queue if it is not empty, else the head of input 1's, and writes it
 through port 0 of its SRAM at the edge ending that cycle. The channel's write
-count W[ch] (16 bits) increments at the same edge. An offer to a full queue
+count W[ch] (16 bits) increments at the same edge, or takes the input's
+numbering (Groups that leave and return). An offer to a full queue
 is lost and counted as dropped at the edge ending its cycle, and the input's
 live bit is cleared at the edge ending the next cycle. Input 0's queue never
 holds more than its head. The depth of 12 covers the worst case at the port:
@@ -538,6 +576,14 @@ Per-channel state
      - 1 bit, registered
      - d is at least the d of every channel of the input that is ready after
        the edge (below)
+   * - missed
+     - 2 bits
+     - writes of channel 16i since the channel's own last write, stopping at
+       3 (absent), for every channel other than channel 16i (Delay lines)
+   * - warming, S
+     - 1 bit, 7 bits
+     - the channel has rejoined and waits for its window to fill, and its
+       writes since (Delay lines)
 
 Ready level
 ~~~~~~~~~~~
@@ -564,7 +610,7 @@ that is not running can still issue there on its readiness against the old L.
 ``ready[ch]`` is registered at every edge as
 ``signed(W_next - I_next) >= L``, where W_next and I_next are the values that
 W and I take at that same edge and L is the value registered before that
-edge. It is therefore current in every cycle without a subtraction or an add
+edge, and as 0 while the channel is warming (as registered before the edge). It is therefore current in every cycle without a subtraction or an add
 in the issue loop, which compares a register with a register in both
 revisions.
 
@@ -591,15 +637,18 @@ revision. With L = 127, from the write at the edge ending cycle c:
   stored-mode input goes on under its own rules (Frame store, Read side)
   from the frames already written.
 
-Each resynchronisation puts the channel at the tracked position (a behind
-channel, which cannot issue here, at the next one), where the fill is the
-tracked fill (about RATE ``TARGET``). Between two of them the
-channel stays still for 17 credit ticks, so its fill stays below about
-TARGET + 17 plus the input's burst. At the default TARGET of 96 no sample is
-dropped and the input keeps running. Only a TARGET close enough to 126 for
-that margin to reach it can let overwrite protection drop a sample, which
-restarts the input (DROPPED +1), and its channels then refill and stop again
-at L.
+Each resynchronisation puts a channel that is not behind at the tracked
+position, where the fill is the tracked fill (about RATE ``TARGET``). Between
+two of them the channel stays still for 17 credit ticks, so its fill stays
+below about TARGET + 17 plus the input's burst, and at the default TARGET of
+96 it drops no sample. A channel that was behind at the write keeps its old
+position until it can issue the sample of its round (Credit), so its fill
+rises by one with each of its samples. If the level stays unreachable, such a
+channel reaches a fill of 126 about 126 - TARGET samples after the write, and
+overwrite protection then restarts the whole input (DROPPED +1). After the
+restart no channel is behind, and the channels refill and stop at L as
+above. A TARGET close enough to 126 for the margin above to reach it can let
+overwrite protection drop a sample as well.
 
 Note that the same holds for a level of 126 or less that the fill does not
 reach. A channel that keeps up sits at about the tracked fill, so a level
@@ -616,7 +665,8 @@ at a time, and inside a round the channels that have issued stand one credit
 below the others. The updates of a whole input below keep that step, so that
 no channel gains or loses a sample against the others.
 
-A channel is present while its fill is above 0. A channel of a source that
+A channel is present while its fill is above 0 and it is not warming (Delay
+lines). ``present`` is registered like ``ready``. A channel of a source that
 does not embed its group is never present. Let D be the least d of the
 present channels of the input in the cycle of the update. A present channel
 with d = D + 1 has not yet issued the sample of the current round, and is
@@ -637,10 +687,12 @@ that cycle), d = 0 and slip = 1. A behind channel keeps P and slip, takes
 d = 1 and is marked, so that it still issues the sample of the round from
 its old position. At that issue it takes the P_t of the resynchronisation
 in place of P + step, and slip = 1, so that its next sample is the others' next sample and starts its
-crossfade with theirs. A behind channel that still carries the mark of an
-earlier resynchronisation is moved as the others are, and its mark is
-cleared, so that a channel that cannot issue keeps its fill. A restart or a
-resynchronisation of the channel alone also clears the mark. Each channel takes live = 0, and the STALL counter
+crossfade with theirs. A behind channel that is already marked, because it
+could not issue since an earlier resynchronisation, is treated in the same
+way and takes the P_t of the newest one at its issue. So no channel loses the
+sample of its round, however many resynchronisations meet it before it can
+issue. A restart or a resynchronisation of the channel alone clears the
+mark. Each channel takes live = 0, and the STALL counter
 increments once for each channel that was live. An
 input that has a present channel, and whose present channels all have
 d >= 16, issues nothing until that tick. The input is also resynchronised when L changes while it runs (a
@@ -905,7 +957,7 @@ stream that plays every sample of each frame stays within a sample or two of the
 events.
 
 Every channel of an input that writes a whole frame writes the same number of
-its samples (Storage, Credit), so the length of a frame is the number of samples
+its samples (Storage, Groups that leave and return, Credit), so the length of a frame is the number of samples
 of the input's first channel (channel 16i) written with its tag, less one
 when channel 16i ended the frame one word ahead (Write side). A channel whose
 group the source stops or starts embedding within a frame writes only part of

@@ -195,6 +195,15 @@ module sequencer
     end
   end
 
+  // count of each input's channel 16i, the input's sample numbering, and its writes
+  logic [15:0] leading_count [2];
+  logic [1:0]  leading_write;
+
+  for (genvar i = 0; i < 2; i++) begin : g_leading
+    assign leading_count[i] = first_write_count[16*i +: 16];
+    assign leading_write[i] = wr_valid & (wr_channel == 5'(16 * i));
+  end
+
   for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_channel
     localparam int SOURCE = ch / 16;
 
@@ -225,6 +234,10 @@ module sequencer
     logic             defer_jump_q;
     logic             defer_mode_q;
     logic             jumps;
+    logic             absent;
+    logic             rejoins;
+    logic             warming_q;
+    logic             held;
 
     assign position_integer = position[POS_W-1:INTEGER_LSB];
     assign write_hit = wr_valid & (wr_channel == 5'(ch));
@@ -236,9 +249,9 @@ module sequencer
     assign alone_resync = tick & alone_full[ch];
     assign resync = whole_resync[SOURCE] | alone_resync;
     assign hold = restart[SOURCE] | resync;
-    // A behind channel still marked from an earlier resynchronisation, which it did not issue
-    // through, is moved as the others are, so that a channel that cannot issue keeps its fill.
-    assign keeps_round = whole_resync[SOURCE] & behind[ch] & ~defer_jump_q;
+    // A behind channel keeps its round through every later update too, even while it cannot issue,
+    // so that it never loses the sample of that round against the others.
+    assign keeps_round = whole_resync[SOURCE] & behind[ch];
     assign jumps = pending_here & defer_jump_q & ~hold;
 
     // The grant comes late in the cycle, so it only selects between results
@@ -256,12 +269,67 @@ module sequencer
     // a sample; the sample goes to slot 0 instead.
     assign full[ch] = ~restart[SOURCE] & ($signed(fill) >= $signed({8'd0, full_limit}));
 
+    // A channel whose group the source stopped is absent once channel 16i has been written three
+    // times since its own last write. Its next write rejoins the input's numbering as channel 16i's
+    // last sample, and the channel is held back until its filter window holds no older sample.
+    if (ch % 16 == 0) begin : g_leader
+      assign absent = 1'b0;
+      assign warming_q = 1'b0;
+    end else begin : g_follower
+      logic [1:0] missed;
+      logic [6:0] since_rejoin;
+      logic       warming;
+      logic       fresh;
+
+      assign absent = missed == 2'd3;
+
+      // count the leading channel's writes since this channel's own
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          missed <= '0;
+        end else if (restart[SOURCE] || write_hit) begin
+          missed <= '0;
+        end else if (leading_write[SOURCE] && !absent) begin
+          missed <= missed + 2'd1;
+        end
+      end
+
+      // Hold the channel while its fill reaches back past its first sample after rejoining.
+      assign fresh = (since_rejoin == 7'd127)
+                   | (fill[15:7] == '0 && fill[6:0] <= since_rejoin);
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          warming <= 1'b0;
+          since_rejoin <= '0;
+        end else if (restart[SOURCE]) begin
+          warming <= 1'b0;
+          since_rejoin <= '0;
+        end else if (rejoins) begin
+          warming <= 1'b1;
+          since_rejoin <= 7'd1;
+        end else begin
+          warming <= warming & ~fresh;
+          if (write_hit && since_rejoin != 7'd127) begin
+            since_rejoin <= since_rejoin + 7'd1;
+          end
+        end
+      end
+
+      assign warming_q = warming;
+    end
+
+    assign rejoins = write_hit & absent;
+    assign held = warming_q;
+
     // count written samples
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         write_count <= '0;
       end else if (restart[SOURCE]) begin
         write_count <= '0;
+      end else if (rejoins) begin
+        write_count <= leading_count[SOURCE];
       end else begin
         write_count <= write_count + 16'(write_hit);
       end
@@ -344,10 +412,11 @@ module sequencer
     // resynchronisation moves has no credit, since a behind channel keeps its
     // position.
     // Split readiness after the edge into the fill before it and this edge's write, which comes late.
-    assign ready_now[ch] = $signed(fill) >= $signed({9'd0, channel_threshold});
-    assign ready_short[ch] = $signed(fill) == $signed({9'd0, channel_threshold}) - 16'sd1;
-    assign present_now = $signed(fill) > 16'sd0;
-    assign present_short = fill == 16'd0;
+    // A warming channel is neither ready nor present.
+    assign ready_now[ch] = ~held & ($signed(fill) >= $signed({9'd0, channel_threshold}));
+    assign ready_short[ch] = ~held & ($signed(fill) == $signed({9'd0, channel_threshold}) - 16'sd1);
+    assign present_now = ~held & ($signed(fill) > 16'sd0);
+    assign present_short = ~held & (fill == 16'd0);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -394,7 +463,8 @@ module sequencer
     assign phase[5*ch +: 5] = position[PHASE_LSB +: 5];
     assign fraction[16*ch +: 16] = position[15:0];
     assign parity[LANE_BITS*ch +: LANE_BITS] = position_integer[LANE_BITS-1:0];
-    assign write_slot[7*ch +: 7] = restart[SOURCE] ? 7'd0 : write_count[6:0];
+    assign write_slot[7*ch +: 7] = restart[SOURCE] ? 7'd0
+                                 : absent ? leading_count[SOURCE][6:0] - 7'd1 : write_count[6:0];
 
     if (ch % 16 == 0) begin : g_first_count
       assign first_write_count[16*SOURCE +: 16] = write_count;
