@@ -115,6 +115,18 @@ module csr
   end
 
   // write channel control and mute
+  logic [6:0] programmed_threshold;
+
+  // Keep the written field apart from the level that the sequencer reads. The read-back and the
+  // change compare then load none of the level's nets, and an ECO of this register leaves them alone.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      programmed_threshold <= 7'd64;
+    end else if (write_channel) begin
+      programmed_threshold <= access_wdata[6:0];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       threshold <= 7'd64;
@@ -127,7 +139,7 @@ module csr
     if (!rst_n) begin
       threshold_changed <= 1'b0;
     end else begin
-      threshold_changed <= write_channel & (access_wdata[6:0] != threshold);
+      threshold_changed <= write_channel & (access_wdata[6:0] != programmed_threshold);
     end
   end
 
@@ -241,7 +253,7 @@ module csr
         ADDR_STEP1: access_rdata = {8'd0, step[2*STEP_W-1:STEP_W]};
         ADDR_FRAME0: access_rdata = {24'd0, frame_tag[7:0]};
         ADDR_FRAME1: access_rdata = {24'd0, frame_tag[15:8]};
-        ADDR_CHANNEL_CONTROL: access_rdata = {25'd0, threshold};
+        ADDR_CHANNEL_CONTROL: access_rdata = {25'd0, programmed_threshold};
         ADDR_MUTE: access_rdata = mute;
         default: access_rdata = 32'd0;
       endcase
