@@ -100,6 +100,45 @@ stopped-groups:
 	  [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || { echo "stopped-groups: BENCH FAIL, exit $$status"; exit 1; }
 	@echo "stopped-groups: BENCH PASS"
 
+# Top-level run of the ready level raised to 127 inside a round of stored input 0 and set back
+# 3,000 cycles later, after a lead-in of 200,000 cycles; about 0.3 M cycles
+.PHONY: level-change
+level-change:
+	@mkdir -p $(UNIT_DIR)
+	@echo "level-change: tb/afs_tb_level.sv, about 0.3 M cycles"
+	@$(GATE_SIM) -I tb $(RTL_ORDERED) $(STALE_BENCH) --top afs_tb --seed 1 +test=level_change 2>&1 \
+	  | tee $(UNIT_DIR)/level_change.log \
+	  | grep --line-buffered -E 'ERROR|plays frame|CHANNEL_CONTROL =|resynchronised|frames of input 0 from|outputs of words|level_change (passed|FAILED)'; \
+	  status=$${PIPESTATUS[0]}; \
+	  last="$$(grep -v '^poppy: ' $(UNIT_DIR)/level_change.log | tail -1)"; \
+	  [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || { echo "level-change: BENCH FAIL, exit $$status"; exit 1; }
+	@echo "level-change: BENCH PASS"
+
+# Top-level runs of groups 3 and 4 of both inputs that start, or stop and come back 100 sample
+# periods later, in the middle of a frame after a lead-in of 250,000 cycles; about 0.75 and 0.95 M
+# cycles, one run a case
+RETURN_CASES ?= absent stopped
+.PHONY: group-return
+group-return:
+	@mkdir -p $(UNIT_DIR)
+	@failed=""; \
+	for name in $(RETURN_CASES); do \
+	  log=$(UNIT_DIR)/group_return_$$name.log; \
+	  echo "group-return: tb/afs_tb_return.sv, case $$name"; \
+	  $(GATE_SIM) -I tb $(RTL_ORDERED) $(STALE_BENCH) --top afs_tb --seed 1 +test=group_return +return_case=$$name 2>&1 \
+	    | tee $$log \
+	    | grep --line-buffered -E 'ERROR|plays frame|sources 0 and 1|judged on|must write|checked at the output|frames of input 0 with|gave .* outputs over|outputs of words|group_return (passed|FAILED)'; \
+	  status=$${PIPESTATUS[0]}; \
+	  last="$$(grep -v '^poppy: ' $$log | tail -1)"; \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	    echo "group-return: case $$name PASS"; \
+	  else \
+	    echo "group-return: case $$name FAIL, exit $$status"; failed="$$failed $$name"; \
+	  fi; \
+	done; \
+	[ -z "$$failed" ] || { echo "group-return: BENCH FAIL, cases$$failed"; exit 1; }
+	@echo "group-return: BENCH PASS"
+
 # Top-level run of restarts after a gap of two or more packets while the 16 channels of input 0
 # stand one issue apart: 48 cases, about 20 M cycles and 2.5 to 4 minutes with 4 threads. Like
 # stale-table it is too long for the sign-off's bench runs, so make test runs it here, and make
