@@ -1874,6 +1874,9 @@ module afs_tb;
 `include "afs_tb_reads.sv"
 `include "afs_tb_step.sv"
 `include "afs_tb_stopped.sv"
+`include "afs_tb_frames.sv"
+`include "afs_tb_level.sv"
+`include "afs_tb_return.sv"
 
   // Mode changes while both inputs play with crossfades, and playback starts after a switch.
   task automatic run_mode();
@@ -2028,6 +2031,8 @@ module afs_tb;
       "step_below_tap": run_step_below_tap();
       "step_all": run_step_all();
       "stopped_groups": run_stopped_groups();
+      "level_change": run_level_change();
+      "group_return": run_group_return();
       "mode": run_mode();
       "review": run_review();
       "review_reset": run_review_reset();
