@@ -266,6 +266,8 @@ module afs_model (
   logic [CHANNELS-1:0] ready;
   logic [CHANNELS-1:0] present;
   logic [CHANNELS-1:0] eligible;
+  logic [CHANNELS-1:0] warming;
+  logic [CHANNELS-1:0] warming_before;
   logic [CHANNELS-1:0] full;
   logic        issue_valid;
   logic [4:0]  issue_channel;
@@ -1098,6 +1100,9 @@ module afs_model (
   logic        tag_changes;
   logic [6:0]  writer_slot;
   logic [7:0]  stored_tag;
+  logic [1:0]  missed [CHANNELS];
+  logic        rejoining;
+  logic [15:0] writer_number;
 
   // input 0 first
   always_comb begin
@@ -1131,10 +1136,22 @@ module afs_model (
   // meet in one cycle.
   assign dropped_event = offer_lost | writer_drop;
 
+  // Number the sample. The write of a channel that missed three of channel 16i's writes takes
+  // the number of channel 16i's last sample.
+  always_comb begin
+    rejoining = wr_valid && !restart[writer_source] && wr_channel[3:0] != 4'd0 && missed[wr_channel] == 2'd3;
+    if (restart[writer_source])
+      writer_number = 16'd0;
+    else if (rejoining)
+      writer_number = write_count[{writer_source, 4'd0}] - 16'd1;
+    else
+      writer_number = write_count[wr_channel];
+  end
+
   // A sample that carries a new tag but lies below M belongs to the frame of N, and one that carries
   // N below the open boundary B to the frame of O. Slot differences are signed in 7 bits.
   always_comb begin
-    writer_slot = restart[writer_source] ? 7'd0 : write_count[wr_channel][6:0];
+    writer_slot = writer_number[6:0];
     tag_changes = writer_tag != tag_newest[writer_source];
     stored_tag = writer_tag;
     if (tag_changes && $signed(writer_slot - slot_end[writer_source]) < 0)
@@ -1219,7 +1236,7 @@ module afs_model (
   always @(posedge clk) begin
     if (core_rst_n && wr_valid) begin
       automatic int ch = int'(wr_channel);
-      automatic int n = restart[writer_source] ? 0 : int'(write_count[wr_channel]);
+      automatic int n = int'(writer_number);
       automatic int sram = ch / CHANNELS_PER_GROUP + BANK_STRIDE * (n % LANES);
       automatic int address = (ch % CHANNELS_PER_GROUP) * CHANNEL_WORDS + (n % DLINE_SLOTS) / LANES;
       dline_memory[sram][address] <= {stored_tag, writer_sample};
@@ -1338,6 +1355,7 @@ module afs_model (
   logic [POS_W-1:0] resync_position [2];
   logic [CHANNELS-1:0] round_mark;
   logic [CHANNELS-1:0] switch_mark;
+  logic [6:0]  rejoined_writes [CHANNELS];
   logic [CHANNELS-1:0] switch_old_direct;
   logic [CHANNELS-1:0] channel_direct;
   logic [4:0]  last_issued;
@@ -1356,17 +1374,23 @@ module afs_model (
   end
 
   // Readiness and presence are registered from the next W and I, readiness against the ready level
-  // as registered before the same edge. Both are written here from the current values, with the
+  // as registered before the same edge. They are written here from the current values, with the
   // level one cycle late, so that a CHANNEL_CONTROL write reaches ready one cycle after it shows in
   // the register. Eligibility is registered from the deficits before the edge and the readiness
   // after it, so it is written here with the deficits one cycle late.
+  // Reading (warm-ready): both are 0 after an edge that ends a cycle of warm-up, and also after the
+  // rejoining write's edge, because a warming channel is neither ready nor present. The warm-up as
+  // registered before the edge alone would let the channel issue from its old window in the cycle
+  // after it rejoins.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       threshold_before <= 7'd64;
+      warming_before <= '0;
       for (int ch = 0; ch < CHANNELS; ch++)
         deficit_before[ch] <= 5'd0;
     end else begin
       threshold_before <= level;
+      warming_before <= warming;
       for (int ch = 0; ch < CHANNELS; ch++)
         deficit_before[ch] <= deficit[ch];
     end
@@ -1375,8 +1399,8 @@ module afs_model (
   always_comb begin
     for (int ch = 0; ch < CHANNELS; ch++) begin
       automatic logic [15:0] fill = write_count[ch] - position[ch][36:21];
-      ready[ch] = $signed(fill) >= $signed({9'd0, threshold_before});
-      present[ch] = $signed(fill) > 16'sd0;
+      ready[ch] = $signed(fill) >= $signed({9'd0, threshold_before}) && !warming_before[ch] && !warming[ch];
+      present[ch] = $signed(fill) > 16'sd0 && !warming_before[ch] && !warming[ch];
       full[ch] = $signed(fill) >= 16'sd126;
     end
     for (int ch = 0; ch < CHANNELS; ch++) begin
@@ -1477,31 +1501,33 @@ module afs_model (
         automatic int i = ch / 16;
         automatic logic issued = issue_valid && issue_channel == 5'(ch);
 
-        // write count
+        // write count, or the input's numbering at a rejoining write
         if (restart[i])
           write_count[ch] <= 16'd0;
         else if (wr_valid && wr_channel == 5'(ch))
-          write_count[ch] <= write_count[ch] + 16'd1;
+          write_count[ch] <= rejoining ? write_count[16 * i] : write_count[ch] + 16'd1;
 
         // A restart or a resynchronisation beats the issue. The sample still issues from the
         // values before the edge. A behind channel of a whole input keeps its position, slip and
-        // one credit, and is marked, so that it issues the sample of the round from there.
+        // one credit, and is marked, so that it issues the sample of the round from there, also
+        // when an earlier resynchronisation marked it already.
         // Reading (switch-resync): mode_switch does not stop a resynchronisation at its edge, and
         // both leave d at 1 for a behind channel and 0 for the others.
-        // Reading (marked-switch): a marked behind channel that a resynchronisation moves at the
-        // edge of a mode_switch takes d = 1 from the switch, which sets d whatever else meets it.
+        // Reading (marked-moved): a whole-input resynchronisation that finds a marked channel not
+        // behind moves it with the others and clears its mark, because its next issue must then
+        // step on from P_t rather than take P_t a second time.
         if (restart[i]) begin
           position[ch] <= '0;
           deficit[ch] <= 5'd0;
           channel_live[ch] <= 1'b0;
           round_mark[ch] <= 1'b0;
         end else if (resync[ch]) begin
-          if (input_resync[i] && behind[ch] && !round_mark[ch]) begin
+          if (input_resync[i] && behind[ch]) begin
             deficit[ch] <= 5'd1;
             round_mark[ch] <= 1'b1;
           end else begin
             position[ch] <= track_position[i];
-            deficit[ch] <= 5'(input_resync[i] && mode_switch[i] && behind[ch]);
+            deficit[ch] <= 5'd0;
             channel_slip[ch] <= 1'b1;
             round_mark[ch] <= 1'b0;
           end
@@ -1533,6 +1559,49 @@ module afs_model (
         if (!restart[i] && mode_switch[i]) begin
           switch_mark[ch] <= behind[ch];
           switch_old_direct[ch] <= !mode_effective[i];
+        end
+      end
+    end
+  end
+
+  // Count channel 16i's writes since each other channel's own write, saturating at 3 (absent). A
+  // channel that rejoins warms up until its filter window holds only samples written since.
+  // Reading (warm-window): "the fill lies between 0 and S" is read as 0 <= fill <= S, both ends
+  // included, because a fill of S puts I on the rejoining sample itself.
+  // Reading (warm-again): a rejoining write in the cycle that would end an earlier warm-up starts a
+  // new one.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      warming <= '0;
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        missed[ch] <= 2'd0;
+        rejoined_writes[ch] <= 7'd0;
+      end
+    end else begin
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        automatic int i = ch / 16;
+        automatic logic written = wr_valid && wr_channel == 5'(ch);
+        automatic logic first_written = wr_valid && wr_channel == 5'(16 * i);
+        automatic logic [15:0] fill = write_count[ch] - position[ch][36:21];
+        automatic logic window_full = rejoined_writes[ch] == 7'd127
+                                      || ($signed(fill) >= 16'sd0 && $signed(fill) <= $signed({9'd0, rejoined_writes[ch]}));
+
+        if (restart[i] || ch % 16 == 0 || written)
+          missed[ch] <= 2'd0;
+        else if (first_written && missed[ch] != 2'd3)
+          missed[ch] <= missed[ch] + 2'd1;
+
+        if (restart[i]) begin
+          warming[ch] <= 1'b0;
+          rejoined_writes[ch] <= 7'd0;
+        end else if (written && rejoining) begin
+          warming[ch] <= 1'b1;
+          rejoined_writes[ch] <= 7'd1;
+        end else begin
+          if (written && rejoined_writes[ch] != 7'd127)
+            rejoined_writes[ch] <= rejoined_writes[ch] + 7'd1;
+          if (warming[ch] && window_full)
+            warming[ch] <= 1'b0;
         end
       end
     end
