@@ -677,8 +677,10 @@ At each credit tick of a running input:
 * if the input has a present channel and every present channel has
   d >= 16, the input is resynchronised (below);
 * otherwise a channel with d >= 16 that is not behind is resynchronised alone:
-  P = P_t (the tracker's value in that cycle), d = 0, live = 0, slip = 1,
-  and if live was 1 the STALL counter increments;
+  P = P_t (the tracker's value in that cycle), d = 1, live = 0, slip = 1,
+  and if live was 1 the STALL counter increments. At the tick the channels
+  that keep up stand at P_t with one credit, so the channel issues the
+  round's sample with them and stays in step;
 * every other channel takes d = d + 1, so that a behind channel can reach 17.
 
 A resynchronisation of the input updates each of its 16 channels at one

@@ -346,10 +346,14 @@ module sequencer
       end
     end
 
-    // A behind channel keeps the credit of its round through a whole-input update.
+    // A behind channel keeps the credit of its round through a whole-input update. A channel
+    // resynchronised alone takes the tick's credit, because the others stand at P_t with it and
+    // issue the round's sample from there.
     always_comb begin
-      if (restart[SOURCE] || alone_resync) begin
+      if (restart[SOURCE]) begin
         deficit_other = '0;
+      end else if (alone_resync) begin
+        deficit_other = 5'd1;
       end else if (mode_switch[SOURCE]) begin
         deficit_other = 5'(behind[ch]);
       end else if (whole_resync[SOURCE]) begin
