@@ -17,7 +17,9 @@ set first_length [expr {100 * $dbu}]
 set direct_length [expr {1000 * $dbu}]
 set near_length [expr {700 * $dbu}]
 set branch_gap [expr {400 * $dbu}]
-set tap_size 2000
+# A tap of 1,740 pins got a fourth tree level and reached 3.705 ns at ss; at most 1,600 pins a
+# tap, it was split in two and the latest register came to 3.474 ns.
+set tap_size 1600
 set tap_span [expr {1000 * $dbu}]
 set gate_size 24
 set gate_span [expr {150 * $dbu}]
