@@ -626,8 +626,9 @@ revision. With L = 127, from the write at the edge ending cycle c:
   edge ending cycle c+1; samples that issued before complete as usual;
 * each channel of a running input is resynchronised at the edge ending cycle
   c+1 if the write changed L, and then at every 17th credit tick, the tick
-  that finds every present channel at d >= 16 (for a channel that is not
-  present, the tick that finds its d = 16); STALLS counts a resynchronisation only for a live
+  that finds every present channel at d >= 16 (a channel that is not
+  present is resynchronised alone at each tick that finds its d = 16, every
+  16th tick, since it starts again from d = 1); STALLS counts a resynchronisation only for a live
   channel, and no channel becomes live again, so STALLS rises by at most the
   number of channels that were live at the write and then stays;
 * STATUS ``live`` and ``running`` are unaffected, and the input restarts
@@ -756,7 +757,8 @@ When several updates of one channel meet at an edge:
 * An issue and a credit tick at the same edge (no resynchronisation) leave d
   unchanged.
 * ``mode_switch`` sets d to 1 for a behind channel (Credit) and to 0 for
-  every other channel of the input, whatever the tick at that edge, and
+  every other channel of the input, whatever the tick or a resynchronisation
+  of the channel alone at that edge, and
   leaves the positions as they are. A behind channel's next sample, the one
   of the round that the switch interrupted, goes to the destination of the
   old mode, and room is judged there.
