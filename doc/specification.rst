@@ -757,8 +757,12 @@ When several updates of one channel meet at an edge:
 * An issue and a credit tick at the same edge (no resynchronisation) leave d
   unchanged.
 * ``mode_switch`` sets d to 1 for a behind channel (Credit) and to 0 for
-  every other channel of the input, whatever the tick or a resynchronisation
-  of the channel alone at that edge, and
+  every other channel of the input, whatever the tick at that edge, but for
+  a channel resynchronised alone at that edge, which takes d = 1 as at any
+  tick (Credit). Such a channel has not issued for 16 credit ticks, and it
+  is not present once its group has stopped. If it can issue after the
+  switch all the same, it stands a sample ahead of the other channels until
+  its next resynchronisation. The mode switch
   leaves the positions as they are. A behind channel's next sample, the one
   of the round that the switch interrupted, goes to the destination of the
   old mode, and room is judged there.

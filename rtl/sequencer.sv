@@ -352,10 +352,10 @@ module sequencer
     always_comb begin
       if (restart[SOURCE]) begin
         deficit_other = '0;
-      end else if (mode_switch[SOURCE]) begin
-        deficit_other = 5'(behind[ch]);
       end else if (alone_resync) begin
         deficit_other = 5'd1;
+      end else if (mode_switch[SOURCE]) begin
+        deficit_other = 5'(behind[ch]);
       end else if (whole_resync[SOURCE]) begin
         deficit_other = 5'(keeps_round);
       end else if (tick) begin
