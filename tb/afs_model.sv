@@ -1512,9 +1512,9 @@ module afs_model (
         // one credit, and is marked, so that it issues the sample of the round from there, also
         // when an earlier resynchronisation marked it already.
         // A channel resynchronised alone takes the tick's credit, as the channels that keep up do.
-        // Reading (switch-resync): mode_switch does not stop a resynchronisation at its edge, and
-        // d then follows the switch (1 for a behind channel, 0 for the others) whatever the tick,
-        // so a channel resynchronised alone at a switch takes 0 like the rest of its input.
+        // Reading (switch-resync): mode_switch does not stop a resynchronisation at its edge, which
+        // moves the channels as usual. A channel resynchronised alone there takes d = 1 and can
+        // issue a sample ahead of its input, and every other channel takes the switch's d.
         // Reading (marked-moved): a whole-input resynchronisation that finds a marked channel not
         // behind moves it with the others and clears its mark, because its next issue must then
         // step on from P_t rather than take P_t a second time.
@@ -1529,7 +1529,7 @@ module afs_model (
             round_mark[ch] <= 1'b1;
           end else begin
             position[ch] <= track_position[i];
-            deficit[ch] <= 5'(!input_resync[i] && !mode_switch[i]);
+            deficit[ch] <= 5'(!input_resync[i]);
             channel_slip[ch] <= 1'b1;
             round_mark[ch] <= 1'b0;
           end
