@@ -62,23 +62,23 @@ final-24's database, both as rebuilt by signoff-11. Their sign-off results are i
 whatever is not signed off is listed there with its reason.
 
 
-Changes after release 1.3
--------------------------
+Changes from release 1.3
+------------------------
 
-The head after release 1.3 is not a release. It mends one functional fault of
-the frame store's read side, with a new layout of the base in the same
-outline, pins, SRAM places, power grid and spare plan (run final-37). No ECO
-revision has been made on that base, so only the base revision's views can
-be built from it.
+Release 1.4 mends functional faults of the frame store's read side and of
+the sequencer, with a new layout of the base in the same outline, pins, SRAM
+places, power grid and spare plan, and the guard change made again from the
+new base's spare cells by a change of metal and vias alone. Replace every
+view of both revisions.
 
 The behaviour at the ports changes as follows (Toulonet-AFS specification,
-Frame store, Read side):
+sections named):
 
 * A channel of a stored input plays silence for each frame that it did not
   write whole, such as a frame in which the source stopped or started
   embedding its group, and for every frame after its group has left the
   source. Its requests for those frames are not sent on ``fs_rq_``, so the
-  tags that the frame store sees skip them.
+  tags that the frame store sees skip them (Frame store, Read side).
 * Every channel plays silence past the recorded end of a frame and for a
   frame that has left the playback window, where release 1.3 read the words
   that the frame store held there. With a shortened FRAMES setting the old
@@ -86,6 +86,27 @@ Frame store, Read side):
 * A read set issues no request in its first cycle at the head of the queue,
   so a tick in cycle t gives ``fs_rq_valid`` in cycle t+2 at the earliest,
   one cycle later than in release 1.3.
+* A channel that is behind in its round when its input is resynchronised
+  issues the sample of that round before it takes the new position, however
+  many resynchronisations meet it first, so every channel of a frame that it
+  writes whole holds the frame's recorded number of words (Sequencer and
+  issue, Credit). While a ready level that no fill reaches is held, the fill
+  of such a channel rises, and the input restarts once (DROPPED +1) about
+  126 - TARGET samples after the change (Unreachable level).
+* A channel whose group the source starts embedding, or embeds again, while
+  the input runs takes up the input's sample numbering at its first write,
+  and issues, is written and is output like the other channels once its
+  filter window holds only samples written since, about TARGET samples
+  later. Its writes leave the other channels' frame tags as they are (Delay
+  lines, Groups that leave and return). A group that pauses for a single
+  sample period while its block numbers run on stays a sample behind
+  channel 16i until the input restarts.
+* A channel resynchronised alone after a stall of its own takes the tick's
+  credit and issues in step with the other channels. Release 1.3 left it one
+  sample behind them until the next resynchronisation of the whole input.
+
+CHANNEL_CONTROL reads back the written threshold from a register of its own
+in both revisions, with the same value as before.
 
 Changes from release 1.2
 ------------------------

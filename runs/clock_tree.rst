@@ -768,3 +768,79 @@ largest size (final-36), read:
 
 So the base meets the limit by 7 ps, and the ECO revision, whose changed
 nets added 26 ps on eco-25, would not meet it by the same margin.
+
+
+Taps after the rejoin state
+---------------------------
+
+The sequencer's per-channel rejoin state (about 300 registers) made the
+largest tap 1,740 pins. On that RTL (final-38, ``bcab669``) the tree builder
+gave it a fourth level, a ``clkbuf_16`` of 0.47 ns, and its registers were
+the latest:
+
+.. code-block:: text
+
+   final-38  ss  2.973  3.705  skew 0.733
+   clock report: ss latest at u_sequencer.g_channel[8].g_follower.warming$_DFF_PP0_/CLK
+   tap clock_branch_6_tap   1740 pins  max 3.705  clkbuf_0 -> clkbuf_2_4_0 -> clkbuf_3_8__f -> clkbuf_leaf_76
+
+Trials on final-38's placement, and later on final-40's, changed one thing
+each against the flow's script. The tree stage's latest tap is the balance
+rounds' figure on placement estimates; routed figures are the clock report on
+extracted wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 16 28
+
+   * - run
+     - change
+     - tree stage (ns)
+     - routed at ss (ns)
+   * - tree-21
+     - taps of at most 1,600 pins (the flow's from ``26e3529``)
+     - 3.277 (3.422 before)
+     - 2.892 to 3.474, skew 0.582, setup +0.551
+   * - tree-22
+     - the tree builder's clusters of 50 pins in place of 40
+     - 3.405
+     - not routed (global route 3.763)
+   * - tree-23
+     - on final-40's placement: tap span 700 um in place of 1,000 um
+     - 3.694
+     - not routed (global route 4.018)
+   * - tree-24
+     - on final-40's: clusters of 300 um across in place of 200 um
+     - 3.554
+     - not routed (global route 3.990)
+   * - tree-25
+     - on final-40's: four split-net copies of their own, two shared
+     - 3.356 (3.391 before)
+     - 2.935 to 3.508, skew 0.573
+   * - tree-26
+     - on final-40's: four copies of their own, one shared
+     - 3.404
+     - not routed (global route 3.772)
+   * - tree-27, tree-28
+     - on final-40's: taps of at most 1,250 pins, with and without tree-25
+     - 3.471, 3.473
+     - not routed (global route 3.876, 3.891)
+
+The base at ``26e3529`` (final-39) read 2.862 to 3.451 ns (skew 0.590) and
+its ECO revision 2.876 to 3.457 ns (eco-31). A later change of the
+sequencer's credit rule at a mode switch (``5e02097``) gave a netlist of
+66,166 cells against 65,536, and its layout (final-40) read 2.910 to 3.661 ns
+with 0.751 ns of skew. Its latest tap, 1,296 pins behind one balance buffer,
+was fed 0.37 ns later than the tree stage had it; the next, 1,295 pins, had
+four levels again. None of the trials above brought it within 3.5 ns, so that
+change was taken back (``a875d09``) and the flow kept tree-21's script. The
+layout of ``a875d09`` (final-41, with the final stage's reroute of final-36's
+two nets gone) came out with a final DEF byte for byte equal to final-39's, at
+2.862 to 3.451 ns, and its ECO revision (eco-32) equal to eco-31, at 2.876 to
+3.457 ns.
+
+The routed maximum came 0.21 to 0.27 ns above the tree stage's latest tap in
+every routed run (final-37, final-39, final-40, tree-21, tree-25), and the
+balance buffers added on placement estimates landed up to 0.37 ns late. So
+the tree's margin rests on the tree stage reading 3.25 ns or less, which a
+change of a few hundred cells in the sequencer can move by 0.15 ns.

@@ -931,6 +931,42 @@ implementation plan defines it.
      - as final-33
      - 0
      - sign-off's drc, slack, electrical and lvs pass
+   * - final-38
+     - RTL with the group rejoin and the kept round (``bcab669``), final-37's flow
+     - 65,794 (synthesis)
+     - +0.318 (flow)
+     - 0.000
+     - +0.209 (flow)
+     - 1,197 tracks at global route, none short
+     - 0
+     - insertion 2.973 to 3.705 ns at ss, skew 0.733 (both over); not kept
+   * - final-39
+     - RTL of ``f8198b4``, taps of at most 1,600 pins (``26e3529``)
+     - 65,536 (synthesis)
+     - +0.596 (flow)
+     - 0.000
+     - +0.205 (flow)
+     - as final-38
+     - 0
+     - insertion 2.862 to 3.451 ns, skew 0.590; sign-off's slack, electrical, clocks and drc pass; ECO eco-31
+   * - final-40
+     - RTL of ``5e02097``, final-39's flow without the reroute of final-36's two nets
+     - 66,166 (synthesis)
+     - +0.325 (flow)
+     - 0.000
+     - +0.203 (flow)
+     - n/a
+     - 0
+     - insertion 2.910 to 3.661 ns, skew 0.751 (both over); not kept
+   * - final-41
+     - RTL of ``a875d09`` (as ``f8198b4``), final-40's flow
+     - 65,536 (synthesis)
+     - +0.596 (flow)
+     - 0.000
+     - +0.205 (flow)
+     - as final-38
+     - 0
+     - final DEF equal to final-39's; ECO eco-32
 
 Slacks of the cts-trial runs are before any repair after the tree. From cts-1
 on, hold is the worst at ff after repair, slacks up to cts-2 rest on placement

@@ -527,3 +527,61 @@ a spare plan denser round the sequencer, which is a new base layout, and a
 binding that gives the guard's inputs buffered copies of their sources
 nearer the sequencer. No ECO revision exists at this commit, and the ECO
 revision's row in ``signoff/pending`` says so.
+
+
+eco-30 to eco-32: the level kept apart from the written threshold
+-----------------------------------------------------------------
+
+eco-30 is the guard change on final-37 with the change compare taken from a
+copy of the level (``u_csr.threshold_copy``, seven more spare flops), so that
+it adds no load to the level's nets. It still missed setup in all five
+attempts (-1.05, -0.84, -2.64, -3.45 and -3.38 ns), at the same
+``eligible_q`` endpoints. The path of the last attempt shows why:
+
+.. code-block:: text
+
+   u_csr.threshold[3]$_DFFE_PP0P_/Q (sdfrtp_2)    0.899    4.174
+   _055109_/Y (inv_12)                            0.323    4.771
+   spare_d07_buf_6/X (buf_8)                      0.370    5.162
+   spare_d14_buf_6/X (buf_8)                      0.231    5.402
+   spare_d16_buf_6/X (buf_8)                      0.478    5.881
+   spare_f14_buf_1/X (buf_4)                      1.257    7.172
+   spare_f29_buf_1/X (buf_4)                      1.422    8.656
+   _055110_/X (buf_6)                             0.963    9.684
+   ...
+   u_sequencer.g_channel[31].eligible_q$_DFF_PP0_/D          slack -3.376
+
+The read-back's gates, which the change rewires from the level to the new
+``programmed_threshold``, hung on the level's buffer tree. Their nets counted
+as changed, so they were routed again and repaired through five far spare
+buffers ahead of the base's buffer ``_055110_``.
+
+From ``bcab669`` the base keeps the written threshold in a register of its
+own (``u_csr.programmed_threshold``), which the read-back and the change
+compare read. The guard change then rewires only the level's D pins, and the
+nets from the level to the 32 ready compares are not touched:
+
+.. code-block:: text
+
+   eco_diff: 12 register and macro inputs changed, 0 of them on their own gates with rewired operands
+   eco_diff: 11 new flops, 106 copied gates, 12 rewired pins, 65 gates and 0 diodes swept
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - run
+     - base
+     - result
+   * - eco-30
+     - final-37
+     - five attempts, -0.84 to -3.45 ns at ``eligible_q``; not kept
+   * - eco-31
+     - final-39
+     - closed in its second attempt: 209 spares bound, 47 spare buffers for
+       slew and load, 405 nets touched, 0 cells added, removed, moved or
+       resized; setup +0.472 ns (base +0.596 ns), hold +0.206 ns at ff;
+       clock insertion 2.876 to 3.457 ns at ss
+   * - eco-32
+     - final-41
+     - the same two attempts, and a final DEF equal to eco-31's
