@@ -1508,11 +1508,12 @@ set). A read returns the value registered before the access edge.
 Size
 ----
 
-At ``LANES`` = 2 the block is 54,915 standard cells with 9,869 registers and
-ten SRAMs, as synthesized for final-15 (flat, 3,380,268 um2 with the SRAMs).
-The plan's estimate of about 38,000 cells left out most of the per-channel
-and per-frame state. Synthesized with every unit kept apart, the same RTL
-gives 54,762 cells:
+At ``LANES`` = 2 the block is 65,536 standard cells with 10,801 registers
+and ten SRAMs, as synthesized for final-41 (flat). The plan's estimate of
+about 38,000 cells left out most of the per-channel and per-frame state.
+Synthesized with every unit kept apart, the RTL of final-15 (54,915 cells
+flat, 9,869 registers) gave the breakdown below. No such run was made on
+the current RTL.
 
 .. list-table::
    :header-rows: 1
