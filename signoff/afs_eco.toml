@@ -14,8 +14,8 @@ gds = "build/eco/flow/afs.gds"
 start = "build/flow/08_final.def"
 keep = ["ports", "pins", "outline", "clock_tree", "base_layers"]
 layers = ["li1"]
-except = ["u_csr.guard*", "u_csr.programmed_threshold*", "spare_*_sdfrtp_*"]
-reason = "the guard field (u_csr.guard, four flops) and the threshold as written (u_csr.programmed_threshold, seven flops) are bound to spare flops of the base, which keep their names and places. Their new output nets take contacts from met1 to the flops' pins, and the spare output nets that the binding removes (spare_*_sdfrtp_*_q) lose theirs, which changes no mask"
+except = ["u_csr.guard*", "u_csr.threshold_copy*", "spare_*_sdfrtp_*"]
+reason = "the guard field (u_csr.guard, four flops) and the copy of the ready level that the change compare reads (u_csr.threshold_copy, seven flops) are bound to spare flops of the base, which keep their names and places. Their new output nets take contacts from met1 to the flops' pins, and the spare output nets that the binding removes (spare_*_sdfrtp_*_q) lose theirs, which changes no mask"
 
 # At most 250 cells added or moved
 [[goal]]
