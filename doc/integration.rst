@@ -56,9 +56,9 @@ view has a target of its own that builds it for both.
 The SRAM has a typical view only, so timing inside the block that passes
 through an SRAM rests on a derated typical model and is an estimate.
 
-The views of both revisions have been built, the base revision's from run
-final-24 and the ECO revision's from run eco-21, its metal-only ECO on
-final-24's database, both as rebuilt by signoff-11. Their sign-off results are in the README's table of targets, and
+The views of release 1.4 have not yet been built: make them with ``make
+handoff`` from final-41 and eco-32 (signoff-18). The views last built are
+release 1.2's, from final-24 and eco-21. Their sign-off results are in the README's table of targets, and
 whatever is not signed off is listed there with its reason.
 
 

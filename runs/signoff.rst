@@ -985,3 +985,36 @@ build at ``a8096aa`` (not from an empty build folder):
 The base's project steps were not run again on final-37; on final-36, which
 differs in the wiring of two nets, they all passed (signoff-16). No ECO
 revision exists on this base, so ``make signoff`` as a whole was not run.
+
+
+signoff-18
+----------
+
+``make signoff`` at ``8afa44a``, started from an empty build folder, built
+final-41 and the ECO revision on it (eco-32, closed in its second attempt),
+ran the sign-off on both and the project's steps. It took about 75 minutes,
+with local CI beside it for the first 18.
+
+.. code-block:: text
+
+   SIGNOFF PASS afs: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL afs_eco (not signed off): 28 passed; failed: frozen; not applicable: lock, rebuilt, levels, faults, record
+         fail listed: 1 frozen.except names that match no change: u_csr.programmed_threshold*
+         fail layer/li1: 376 changes [open: tool: ...]
+   afs      figures: synth_cells=65526 setup_slack_ns=0.62196 hold_slack_ns=0.20102 power_mw=175.22
+   afs_eco  figures: synth_cells=66393 setup_slack_ns=0.62107 hold_slack_ns=0.20421 power_mw=175.26
+   signoff: FAIL, 1 of 24 steps did not pass
+
+The base is signed off: mutants 27 of 30 (survivors 6, 16, 17) and 18 of 20
+in control logic (survivors 94 and 95, both in the sequencer's rejoin
+logic), IR drop 20.7 mV (1.15%), bench runs 132 s together. The project's
+clock report reads 2.862 to 3.451 ns for the base and 2.876 to 3.457 ns for
+the ECO revision. Every ECO step passed, the register-paired equivalence
+included, and the GDS compare found only metal and via masks changed.
+
+The ECO revision's ``frozen`` check failed on an exception of
+``signoff/afs_eco.toml`` that still named ``u_csr.programmed_threshold``,
+a base register since ``bcab669``, and on the li1 item of the tool, tried
+again. ``d00c116`` names ``u_csr.threshold_copy`` instead. signoff-19, a
+whole ``make signoff`` at ``d00c116`` from an empty build folder, was
+started and has no result on record here.
