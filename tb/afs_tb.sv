@@ -1877,6 +1877,7 @@ module afs_tb;
 `include "afs_tb_frames.sv"
 `include "afs_tb_level.sv"
 `include "afs_tb_return.sv"
+`include "afs_tb_rejoin.sv"
 
   // Mode changes while both inputs play with crossfades, and playback starts after a switch.
   task automatic run_mode();
@@ -2033,6 +2034,7 @@ module afs_tb;
       "stopped_groups": run_stopped_groups();
       "level_change": run_level_change();
       "group_return": run_group_return();
+      "group_rejoin": run_group_rejoin();
       "mode": run_mode();
       "review": run_review();
       "review_reset": run_review_reset();
