@@ -625,11 +625,10 @@ revision. With L = 127, from the write at the edge ending cycle c:
 * no channel is ready from cycle c+2 on, and no channel issues after the
   edge ending cycle c+1; samples that issued before complete as usual;
 * each channel of a running input is resynchronised at the edge ending cycle
-  c+1 if the write changed L, and then at every 16th credit tick, the tick
-  that finds every present channel at d >= 16, since a resynchronisation at
-  a tick leaves d = 1 (a channel that is not present is resynchronised alone
-  at each tick that finds its d = 16, also every 16th tick, since it starts
-  again from d = 1); STALLS counts a resynchronisation only for a live
+  c+1 if the write changed L, and then at every 17th credit tick, the tick
+  that finds every present channel at d >= 16 (a channel that is not
+  present is resynchronised alone at each tick that finds its d = 16, every
+  16th tick, since it starts again from d = 1); STALLS counts a resynchronisation only for a live
   channel, and no channel becomes live again, so STALLS rises by at most the
   number of channels that were live at the write and then stays;
 * STATUS ``live`` and ``running`` are unaffected, and the input restarts
@@ -641,8 +640,8 @@ revision. With L = 127, from the write at the edge ending cycle c:
 
 Each resynchronisation puts a channel that is not behind at the tracked
 position, where the fill is the tracked fill (about RATE ``TARGET``). Between
-two of them the channel stays still for 16 credit ticks, so its fill stays
-below about TARGET + 16 plus the input's burst, and at the default TARGET of
+two of them the channel stays still for 17 credit ticks, so its fill stays
+below about TARGET + 17 plus the input's burst, and at the default TARGET of
 96 it drops no sample. A channel that was behind at the write keeps its old
 position until it can issue the sample of its round (Credit), so its fill
 rises by one with each of its samples. If the level stays unreachable, such a
@@ -704,15 +703,8 @@ CHANNEL_CONTROL write that gives a new L), at the edge ending the first
 cycle in which CHANNEL_CONTROL shows the written value. With no present
 channel, no channel is behind.
 
-At the edge of a credit tick, every channel of a resynchronised input takes
-one credit more (d = 1, and d = 2 for a behind channel), because P_t is then
-the position of the tick's round, from which the channels that keep up
-issue at every tick. The input issues that round's sample from P_t and
-stays aligned with the tracker as after a restart, so a channel
-resynchronised alone at a later tick stands with the others.
-
-In the ECO revision a change of L by the guard resynchronises the input in
-the same way. A write that changes the guard alone resynchronises whenever it changes L, because a running
+In the ECO revision the rule is the same for the guard. A write that changes
+the guard alone resynchronises whenever it changes L, because a running
 channel whose level rises would otherwise stall for up to 15 ticks without a
 crossfade (Toulonet-AFS design review, R7). Threshold and guard written
 together are one write and give one resynchronisation. A write that leaves L
@@ -765,10 +757,12 @@ When several updates of one channel meet at an edge:
 * An issue and a credit tick at the same edge (no resynchronisation) leave d
   unchanged.
 * ``mode_switch`` sets d to 1 for a behind channel (Credit) and to 0 for
-  every other channel of the input, each plus 1 if the input's credit tick
-  is at that edge, so that the input keeps that tick's credit as at any
-  tick. A channel resynchronised alone at that edge takes d = 1 as at any
-  tick (Credit). The mode switch
+  every other channel of the input, whatever the tick at that edge, but for
+  a channel resynchronised alone at that edge, which takes d = 1 as at any
+  tick (Credit). Such a channel has not issued for 16 credit ticks, and it
+  is not present once its group has stopped. If it can issue after the
+  switch all the same, it stands a sample ahead of the other channels until
+  its next resynchronisation. The mode switch
   leaves the positions as they are. A behind channel's next sample, the one
   of the round that the switch interrupted, goes to the destination of the
   old mode, and room is judged there.

@@ -346,19 +346,18 @@ module sequencer
       end
     end
 
-    // A behind channel keeps the credit of its round through a whole-input update, and every
-    // channel keeps the credit of a tick at the same edge. At a tick the channels that keep up
-    // stand at P_t, so a channel resynchronised alone takes the tick's credit and issues the
-    // round's sample with them.
+    // A behind channel keeps the credit of its round through a whole-input update. A channel
+    // resynchronised alone takes the tick's credit, because the others stand at P_t with it and
+    // issue the round's sample from there.
     always_comb begin
       if (restart[SOURCE]) begin
         deficit_other = '0;
       end else if (alone_resync) begin
         deficit_other = 5'd1;
       end else if (mode_switch[SOURCE]) begin
-        deficit_other = 5'(behind[ch]) + 5'(tick);
+        deficit_other = 5'(behind[ch]);
       end else if (whole_resync[SOURCE]) begin
-        deficit_other = 5'(keeps_round) + 5'(tick);
+        deficit_other = 5'(keeps_round);
       end else if (tick) begin
         deficit_other = deficit + 5'd1;
       end else begin
