@@ -56,10 +56,11 @@ view has a target of its own that builds it for both.
 The SRAM has a typical view only, so timing inside the block that passes
 through an SRAM rests on a derated typical model and is an estimate.
 
-The views of release 1.4 have not yet been built: make them with ``make
-handoff`` from final-41 and eco-32 (signoff-18). The views last built are
-release 1.2's, from final-24 and eco-21. Their sign-off results are in the README's table of targets, and
-whatever is not signed off is listed there with its reason.
+The views of release 1.4 were built with ``make handoff`` from final-41 and
+eco-32, in the build folder of signoff-19. Their sign-off results are in the
+README's table of targets, and whatever is not signed off is listed there
+with its reason. The ECO revision's views come from a layout that is
+SIGNOFF OPEN, not signed off, on one item of the sign-off tool.
 
 
 Changes from release 1.3
@@ -104,6 +105,10 @@ sections named):
 * A channel resynchronised alone after a stall of its own takes the tick's
   credit and issues in step with the other channels. Release 1.3 left it one
   sample behind them until the next resynchronisation of the whole input.
+  After a resynchronisation of the whole input at a credit tick, which a
+  stall of the output brings, such a channel issues one sample ahead of the
+  others instead, until the next resynchronisation of the whole input or a
+  restart. This is an open fault of release 1.4.
 
 CHANNEL_CONTROL reads back the written threshold from a register of its own
 in both revisions, with the same value as before.

@@ -844,3 +844,47 @@ every routed run (final-37, final-39, final-40, tree-21, tree-25), and the
 balance buffers added on placement estimates landed up to 0.37 ns late. So
 the tree's margin rests on the tree stage reading 3.25 ns or less, which a
 change of a few hundred cells in the sequencer can move by 0.15 ns.
+
+
+Taps after the tick-credit change
+---------------------------------
+
+``899f871`` gave every channel of an input the tick's credit at a
+whole-input resynchronisation or mode switch in the cycle of a credit tick.
+Synthesis gave 66,089 cells against 65,526, and the layout (final-42, in an
+empty build folder) read 2.891 to 3.604 ns at ss, skew 0.713 ns. The tree
+stage's latest tap was 3.375 ns against final-41's 3.245 ns, and the routed
+maximum came 0.23 ns above it, as in the runs before. Per tap on extracted
+wires, the two over the limit were the largest:
+
+.. code-block:: text
+
+   tap clock_branch_9_tap   1468 pins  max 3.604  u_xfade.out_count[1][5]
+   tap clock_branch_7_tap   1296 pins  max 3.538  u_sequencer.g_channel[1].write_count[3]
+   tap clock_branch_8_tap    923 pins  max 3.463  u_sequencer.g_channel[1].position[7]
+
+Branch 9 is fed through a far trunk stage and a feed stage that each drive
+0.35 to 0.38 pF of wire and take 0.48 to 0.52 ns, where a near stage takes
+0.3 ns. Two trials on final-42's placement changed one setting each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 16 28
+
+   * - run
+     - change
+     - tree stage (ns)
+     - global route at ss (ns)
+   * - tree-29
+     - trunk and feed stages of at most 1,500 um in place of 2,000 um
+     - 3.540
+     - 3.930, not routed further
+   * - tree-30
+     - taps of at most 1,400 pins
+     - 3.375 (the same 45 taps, the tap of 1,468 pins not split by the
+       limit; the script's size limit was not read further)
+     - 3.838, not routed further
+
+Neither brought the tree stage down, and the change was taken back
+(``841939e``) to keep release 1.4's layout. The fault that it mends stays
+open (``runs/testbench.rst``, A channel a sample ahead after a stall).

@@ -967,6 +967,15 @@ implementation plan defines it.
      - as final-38
      - 0
      - final DEF equal to final-39's; ECO eco-32
+   * - final-42
+     - RTL of ``899f871`` (tick credit at whole-input updates), final-41's flow
+     - 66,089 (synthesis)
+     - +0.732 (flow)
+     - 0.000
+     - +0.209 (flow)
+     - 446 tracks at global route, none short
+     - 0
+     - insertion 2.891 to 3.604 ns, skew 0.713 (both over); not kept, ``899f871`` taken back
 
 Slacks of the cts-trial runs are before any repair after the tree. From cts-1
 on, hold is the worst at ff after repair, slacks up to cts-2 rest on placement
