@@ -249,7 +249,8 @@ accepted packet is kept at the edge ending cycle t+3.
      - the four samples are offered in cycles t+4 to t+7
    * - 1
      - the four samples are offered twice, in cycles t+4 to t+7 as stand-ins
-       for the missing packet and again in cycles t+8 to t+11; MISSING +1
+       for the missing packet, marked as stand-ins, and again in cycles
+       t+8 to t+11; MISSING +1
    * - 2 or more
      - the input restarts as at a loss (its live bit is cleared at the edge
        ending cycle t+3), the samples are offered in cycles t+4 to t+7, and
@@ -324,42 +325,74 @@ Groups that leave and return
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A source can stop embedding a group and start again while the input runs,
-since each group comes in packets of its own. Group 1 cannot leave, because
-the input is lost without it (Input loss), so channel 16i numbers the input's
-sample periods. The block assumes that the group-1 packet leads the packets
-of its sample period.
+since each group comes in packets of its own, and the packets of one sample
+period can come in any order. Group 1 cannot leave, because the input is lost
+without it (Input loss), so channel 16i numbers the input's sample periods.
+Each other group is numbered against it: the block learns which groups lead
+group 1 in a sample period, and counts for each of their channels how far
+the channel's own numbering lags the input's.
 
-Each channel other than channel 16i counts, in 2 bits that stop at 3, the
-writes of channel 16i since its own last write. The count is cleared by the
-channel's write and at every edge of a restart. It is 1 at each write in
-normal operation, and 2 at most when a lost packet is doubled later (Missing
-packets). A channel with a count of 3 is absent. An absent channel goes on
-issuing while its fill allows, so that the samples already in its delay line
-still play.
+The order is learned from the port. An input starts afresh after a core
+reset, and at every edge ending a cycle in which it is disabled, ``enable``
+is low or its loss time-out fires (Input loss). It stays fresh until the
+edge that sets its live bit by a group-1 first offer. Each group other than
+group 1 has a lead bit, cleared at every edge that starts the input afresh.
+While the input is fresh, the first offer of an accepted packet of the group
+sets the bit at the edge ending its cycle. A restart by a dropped sample or a
+gap of two or more keeps the bits, because the source has not changed. The
+block therefore takes the groups that come ahead of group 1's first packet
+after a fresh start as leading it in every sample period. It assumes that a
+source starts with the first packet of a sample period and keeps the order of
+its packets.
 
-The next write of an absent channel rejoins the input's numbering: it is
-written as sample W[16i] - 1, the number of channel 16i's last sample, with W
-values as registered in that cycle, and W[ch] becomes W[16i]. The channel
-then warms up. A warming channel is neither ready nor present (Sequencer and
-issue), so it issues nothing until every slot that its filter reads holds a
-sample written since it rejoined. With S the channel's writes since it
-rejoined (counted from 1 at the rejoining write and stopping at 127), the
-channel stops warming at the edge ending the first cycle in which S is 127 or
-the fill (Overwrite protection) lies between 0 and S. A restart ends the
-warm-up. Since the fill stays close to the tracked fill, a returning channel
-issues again about TARGET samples after it rejoins, like every other channel
-of the input after a restart, and its position and credit follow the rules of
-a channel that is not present (Credit) until then.
+For a write of a channel of groups 2 to 4, the input's number for it is::
 
-A group that pauses for a single sample period while its block numbers run
-on gives a count of 2 at its next write, as a doubled packet does, and its
-channels stay a sample behind channel 16i until the next restart.
+    n = W[16i] - 1 + lead - stand_in
+
+with W values as registered in that cycle, where ``lead`` is the group's lead
+bit and ``stand_in`` marks the first round of a doubled packet (Missing
+packets). The channel keeps a lag, a 3-bit signed count from -4 to 3, which
+is ``n - W[ch]`` for a write that is not a stand-in while the channel keeps
+up. It is 0 at each write in normal operation, -1 or -2 while a lost
+group-1 packet waits for its stand-in, and k when the group has missed k
+sample periods. At every edge outside a restart, a write of channel 16i
+raises the lag by 1, stopping at 3 (3 or more), and a write of the channel
+lowers it by 1, stopping at -4, or sets it as below.
+
+A write of the channel rejoins the input's numbering when the lag is at least
+1, or at least 2 for a stand-in. It is written as sample n, W[ch] becomes
+n + 1, and the lag becomes -1 (0 for a stand-in). Every other write is sample
+W[ch] as usual. A lost packet of the group is doubled and so needs no
+rejoin, and a lost group-1 packet lowers the lag for a while and never raises
+it.
+
+At every edge of a restart, W[ch] becomes 0 and the lag -1, except for a
+channel of a leading group. Such a channel takes W[ch] = 1 and a lag of -1
+if it is written at that edge or was written at an earlier edge of the same
+restart, and W[ch] = 0 with a lag of 0 otherwise. A sample written while the
+input is held in restart goes to slot 0. A leading group's sample written
+then belongs to the sample period of group 1's first packet, so it is sample
+0 with it.
+
+A channel that rejoins then warms up. A warming channel is neither ready nor
+present (Sequencer and issue), so it issues nothing until every slot that its
+filter reads holds a sample written since it rejoined. With S the channel's
+writes since it rejoined (counted from 1 at the rejoining write and stopping
+at 127), the channel stops warming at the edge ending the first cycle in
+which S is 127 or the fill (Overwrite protection) lies between 0 and S. A
+restart ends the warm-up. Since the fill stays close to the tracked fill, a
+returning channel issues again about TARGET samples after it rejoins, like
+every other channel of the input after a restart, and its position and
+credit follow the rules of a channel that is not present (Credit) until then.
+While its group is away, a channel goes on issuing while its fill allows, so
+that the samples already in its delay line still play.
 
 Write queue
 ~~~~~~~~~~~
 
 Each input has a write queue of 12 entries. An offer in cycle t enters the
-queue at the edge ending t. In each cycle the writer takes the head of input
+queue at the edge ending t, with its channel, sample, frame tag and
+stand-in mark. In each cycle the writer takes the head of input
 0's queue if it is not empty, else the head of input 1's, and writes it
 through port 0 of its SRAM at the edge ending that cycle. The channel's write
 count W[ch] (16 bits) increments at the same edge, or takes the input's
@@ -576,10 +609,10 @@ Per-channel state
      - 1 bit, registered
      - d is at least the d of every channel of the input that is ready after
        the edge (below)
-   * - missed
-     - 2 bits
-     - writes of channel 16i since the channel's own last write, stopping at
-       3 (absent), for every channel other than channel 16i (Delay lines)
+   * - lag
+     - 3 bits, signed
+     - how far the channel's numbering lags the input's, for the channels
+       of groups 2 to 4 (Delay lines)
    * - warming, S
      - 1 bit, 7 bits
      - the channel has rejoined and waits for its window to fill, and its
@@ -610,9 +643,13 @@ that is not running can still issue there on its readiness against the old L.
 ``ready[ch]`` is registered at every edge as
 ``signed(W_next - I_next) >= L``, where W_next and I_next are the values that
 W and I take at that same edge and L is the value registered before that
-edge, and as 0 while the channel is warming (as registered before the edge). It is therefore current in every cycle without a subtraction or an add
-in the issue loop, which compares a register with a register in both
-revisions.
+edge. It is registered as 0 while the channel is warming (as registered
+before the edge) and at the edge of a rejoining write (Groups that leave and
+return). At an edge that sets the channel's position by a resynchronisation
+(Credit), I_next is I as registered before that edge, and the channel is not
+issued in the next cycle (Issue). Registered this way, ready needs no
+subtraction or add in the issue loop, which compares a register with a
+register in both revisions.
 
 Unreachable level
 ~~~~~~~~~~~~~~~~~
@@ -625,10 +662,11 @@ revision. With L = 127, from the write at the edge ending cycle c:
 * no channel is ready from cycle c+2 on, and no channel issues after the
   edge ending cycle c+1; samples that issued before complete as usual;
 * each channel of a running input is resynchronised at the edge ending cycle
-  c+1 if the write changed L, and then at every 17th credit tick, the tick
-  that finds every present channel at d >= 16 (a channel that is not
-  present is resynchronised alone at each tick that finds its d = 16, every
-  16th tick, since it starts again from d = 1); STALLS counts a resynchronisation only for a live
+  c+1 if the write changed L, and then at every 16th credit tick, the tick
+  that finds every present channel at d >= 16, since a resynchronisation at
+  a tick leaves d = 1 (a channel that is not present is resynchronised alone
+  at each tick that finds its d = 16, also every 16th tick, since it starts
+  again from d = 1); STALLS counts a resynchronisation only for a live
   channel, and no channel becomes live again, so STALLS rises by at most the
   number of channels that were live at the write and then stays;
 * STATUS ``live`` and ``running`` are unaffected, and the input restarts
@@ -640,8 +678,8 @@ revision. With L = 127, from the write at the edge ending cycle c:
 
 Each resynchronisation puts a channel that is not behind at the tracked
 position, where the fill is the tracked fill (about RATE ``TARGET``). Between
-two of them the channel stays still for 17 credit ticks, so its fill stays
-below about TARGET + 17 plus the input's burst, and at the default TARGET of
+two of them the channel stays still for 16 credit ticks, so its fill stays
+below about TARGET + 16 plus the input's burst, and at the default TARGET of
 96 it drops no sample. A channel that was behind at the write keeps its old
 position until it can issue the sample of its round (Credit), so its fill
 rises by one with each of its samples. If the level stays unreachable, such a
@@ -703,8 +741,15 @@ CHANNEL_CONTROL write that gives a new L), at the edge ending the first
 cycle in which CHANNEL_CONTROL shows the written value. With no present
 channel, no channel is behind.
 
-In the ECO revision the rule is the same for the guard. A write that changes
-the guard alone resynchronises whenever it changes L, because a running
+At the edge of a credit tick, every channel of a resynchronised input takes
+one credit more (d = 1, and d = 2 for a behind channel), because P_t is then
+the position of the tick's round, from which the channels that keep up
+issue at every tick. The input issues that round's sample from P_t and
+stays aligned with the tracker as after a restart, so a channel
+resynchronised alone at a later tick stands with the others.
+
+In the ECO revision a change of L by the guard resynchronises the input in
+the same way. A write that changes the guard alone resynchronises whenever it changes L, because a running
 channel whose level rises would otherwise stall for up to 15 ticks without a
 crossfade (Toulonet-AFS design review, R7). Threshold and guard written
 together are one write and give one resynchronisation. A write that leaves L
@@ -723,6 +768,8 @@ first channel in round-robin order, starting after the last channel issued
 (after 31 comes 0), that has:
 
 * ``ready[ch]`` = 1 and ``eligible[ch]`` = 1,
+* a position that no resynchronisation set at the edge that began this
+  cycle,
 * ``d > 0`` (in this cycle, before any tick of this cycle), and
 * room in its destination: the direct-path buffer for a direct-mode input,
   the frame-store write buffer for a stored-mode input.
@@ -757,17 +804,16 @@ When several updates of one channel meet at an edge:
 * An issue and a credit tick at the same edge (no resynchronisation) leave d
   unchanged.
 * ``mode_switch`` sets d to 1 for a behind channel (Credit) and to 0 for
-  every other channel of the input, whatever the tick at that edge, but for
-  a channel resynchronised alone at that edge, which takes d = 1 as at any
-  tick (Credit). Such a channel has not issued for 16 credit ticks, and it
-  is not present once its group has stopped. If it can issue after the
-  switch all the same, it stands a sample ahead of the other channels until
-  its next resynchronisation. The mode switch
+  every other channel of the input, each plus 1 if the input's credit tick
+  is at that edge, so that the input keeps that tick's credit as at any
+  tick. A channel resynchronised alone at that edge takes d = 1 as at any
+  tick (Credit). The mode switch
   leaves the positions as they are. A behind channel's next sample, the one
   of the round that the switch interrupted, goes to the destination of the
   old mode, and room is judged there.
 * A sample written while the input is held in restart goes to slot 0, W
-  stays 0, and nothing is counted as dropped.
+  becomes 0 or 1 (Groups that leave and return), and nothing is counted as
+  dropped.
 * An offer to a write queue holding 12 entries is accepted if the head leaves
   at the same edge.
 
