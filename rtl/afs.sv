@@ -226,6 +226,8 @@ module afs
   logic [7:0]  offer_channel;
   logic [47:0] offer_sample;
   logic [15:0] offer_tag;
+  logic [1:0]  offer_stand_in;
+  logic [5:0]  lead;
   logic [1:0]  frame_start;
   logic [1:0]  input_drop;
   logic [1:0]  live_clear;
@@ -241,6 +243,8 @@ module afs
     .offer_channel       (offer_channel[3:0]),
     .offer_sample        (offer_sample[23:0]),
     .offer_tag           (offer_tag[7:0]),
+    .offer_stand_in      (offer_stand_in[0]),
+    .lead                (lead[2:0]),
     .frame_tag           (frame_tag[7:0]),
     .frame_start         (frame_start[0]),
     .input_drop          (input_drop[0]),
@@ -263,6 +267,8 @@ module afs
     .offer_channel       (offer_channel[7:4]),
     .offer_sample        (offer_sample[47:24]),
     .offer_tag           (offer_tag[15:8]),
+    .offer_stand_in      (offer_stand_in[1]),
+    .lead                (lead[5:3]),
     .frame_tag           (frame_tag[15:8]),
     .frame_start         (frame_start[1]),
     .input_drop          (input_drop[1]),
@@ -308,6 +314,7 @@ module afs
   // delay-line writes
   logic                wr_valid;
   logic [4:0]          wr_channel;
+  logic                wr_stand_in;
   logic [CHANNELS-1:0] dline_full;
   logic [CHANNELS*7-1:0] dline_write_slot;
   logic [DLINE_SRAMS-1:0] dline_csb0;
@@ -321,12 +328,14 @@ module afs
     .offer_channel (offer_channel),
     .offer_sample  (offer_sample),
     .offer_tag     (offer_tag),
+    .offer_stand_in (offer_stand_in),
     .flush         (live_clear),
     .restart       (restart),
     .full          (dline_full),
     .write_slot    (dline_write_slot),
     .wr_valid      (wr_valid),
     .wr_channel    (wr_channel),
+    .wr_stand_in   (wr_stand_in),
     .sram_csb      (dline_csb0),
     .sram_addr     (dline_addr0),
     .sram_din      (dline_din0),
@@ -375,6 +384,8 @@ module afs
     .track_position        (track_position),
     .wr_valid              (wr_valid),
     .wr_channel            (wr_channel),
+    .wr_stand_in           (wr_stand_in),
+    .lead                  (lead),
     .full                  (dline_full),
     .write_slot            (dline_write_slot),
     .first_write_count     (first_write_count),

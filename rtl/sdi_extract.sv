@@ -12,6 +12,8 @@ module sdi_extract
   output logic [3:0]  offer_channel,
   output logic [23:0] offer_sample,
   output logic [7:0]  offer_tag,
+  output logic        offer_stand_in,
+  output logic [3:1]  lead,
   output logic [7:0]  frame_tag,
   output logic        frame_start,
   output logic        live,
@@ -544,6 +546,7 @@ module sdi_extract
   assign offer_valid = offer_pending & enable;
   assign offer_channel = {offer_group, offer_number};
   assign offer_sample = held[0];
+  assign offer_stand_in = offer_again;
 
   // Live after the first group-1 CH1 offer of a packet, lost after 16384
   // cycles without one. A drop or a long gap clears it, and a clear beats a
@@ -568,6 +571,28 @@ module sdi_extract
     end else if (live) begin
       live <= ~lost;
       quiet <= quiet + 14'd1;
+    end
+  end
+
+  // Learn the groups that lead group 1 in a sample period. An input that starts afresh, after a
+  // reset, a loss or while disabled, may come from another source, so its order is taken anew from
+  // the packets ahead of group 1's first one. A drop or a long gap keeps the order.
+  logic afresh;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      afresh <= 1'b1;
+      lead <= '0;
+    end else if (!enable || lost) begin
+      afresh <= 1'b1;
+      lead <= '0;
+    end else begin
+      if (first_offer) begin
+        afresh <= 1'b0;
+      end
+      if (afresh && offer_valid && offer_number == 2'd0 && offer_group != 2'd0) begin
+        lead[offer_group] <= 1'b1;
+      end
     end
   end
 

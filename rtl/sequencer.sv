@@ -19,6 +19,8 @@ module sequencer
 
   input  logic                        wr_valid,
   input  logic [4:0]                  wr_channel,
+  input  logic                        wr_stand_in,
+  input  logic [5:0]                  lead,
   output logic [CHANNELS-1:0]         full,
   output logic [CHANNELS*7-1:0]       write_slot,
   output logic [31:0]                 first_write_count,
@@ -92,6 +94,7 @@ module sequencer
   logic [CHANNELS-1:0]                   live;
   logic [CHANNELS-1:0]                   alone_full;
   logic [CHANNELS-1:0]                   old_mode;
+  logic [CHANNELS-1:0]                   moved;
   logic [CHANNELS*16-1:0]                integer_part;
   logic [CHANNELS*5-1:0]                 phase;
   logic [CHANNELS*16-1:0]                fraction;
@@ -198,11 +201,36 @@ module sequencer
   // count of each input's channel 16i, the input's sample numbering, and its writes
   logic [15:0] leading_count [2];
   logic [1:0]  leading_write;
+  logic [6:0]  slot_before_last [2];
+  logic [6:0]  last_slot [2];
+  logic [1:0]  restart_held;
 
   for (genvar i = 0; i < 2; i++) begin : g_leading
     assign leading_count[i] = first_write_count[16*i +: 16];
     assign leading_write[i] = wr_valid & (wr_channel == 5'(16 * i));
+    assign slot_before_last[i] = leading_count[i][6:0] - 7'd2;
+    assign last_slot[i] = leading_count[i][6:0] - 7'd1;
+
+    // note a restart that went on from the edge before
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        restart_held[i] <= 1'b0;
+      end else begin
+        restart_held[i] <= restart[i];
+      end
+    end
   end
+
+  // Take the number after a rejoining write from the written channel's input and group. Only the
+  // slot, which addresses the SRAM in the same cycle, is formed in each channel.
+  logic [3:0]  group_leads [2];
+  logic        written_leads;
+  logic [15:0] rejoin_count;
+
+  assign group_leads[0] = {lead[2:0], 1'b0};
+  assign group_leads[1] = {lead[5:3], 1'b0};
+  assign written_leads = group_leads[wr_channel[4]][wr_channel[3:2]];
+  assign rejoin_count = leading_count[wr_channel[4]] + {{15{wr_stand_in & ~written_leads}}, wr_stand_in ^ written_leads};
 
   for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_channel
     localparam int SOURCE = ch / 16;
@@ -233,9 +261,12 @@ module sequencer
     logic             keeps_round;
     logic             defer_jump_q;
     logic             defer_mode_q;
+    logic             moved_q;
     logic             jumps;
-    logic             absent;
     logic             rejoins;
+    logic             rejoin_due;
+    logic [6:0]       rejoin_slot;
+    logic [15:0]      restart_count;
     logic             warming_q;
     logic             held;
 
@@ -269,28 +300,52 @@ module sequencer
     // a sample; the sample goes to slot 0 instead.
     assign full[ch] = ~restart[SOURCE] & ($signed(fill) >= $signed({8'd0, full_limit}));
 
-    // A channel whose group the source stopped is absent once channel 16i has been written three
-    // times since its own last write. Its next write rejoins the input's numbering as channel 16i's
-    // last sample, and the channel is held back until its filter window holds no older sample.
-    if (ch % 16 == 0) begin : g_leader
-      assign absent = 1'b0;
+    // Number the channels of groups 2 to 4 against channel 16i. The lag counts how far the channel's
+    // own numbering has fallen behind the input's, so a write that finds it behind rejoins the
+    // input's numbering, and the channel is held back until its filter window holds no older sample.
+    if (ch % 16 < 4) begin : g_leader
+      assign rejoin_due = 1'b0;
+      assign rejoin_slot = '0;
+      assign restart_count = '0;
       assign warming_q = 1'b0;
     end else begin : g_follower
-      logic [1:0] missed;
-      logic [6:0] since_rejoin;
-      logic       warming;
-      logic       fresh;
+      localparam int GROUP = (ch % 16) / 4;
 
-      assign absent = missed == 2'd3;
+      logic              leads;
+      logic signed [2:0] lag;
+      logic [6:0]        since_rejoin;
+      logic              warming;
+      logic              fresh;
 
-      // count the leading channel's writes since this channel's own
+      assign leads = lead[3*SOURCE + GROUP - 1];
+      assign rejoin_due = (lag >= 3'sd2) | ((lag == 3'sd1) & ~wr_stand_in);
+
+      // take the input's number for this write
+      always_comb begin
+        case ({leads, wr_stand_in})
+          2'b01:   rejoin_slot = slot_before_last[SOURCE];
+          2'b10:   rejoin_slot = leading_count[SOURCE][6:0];
+          default: rejoin_slot = last_slot[SOURCE];
+        endcase
+      end
+
+      // A leading group's sample written in a restart is sample 0 of group 1's first period.
+      assign restart_count = {15'd0, leads & (write_hit | (restart_held[SOURCE] & write_count[0]))};
+
+      // follow the lag
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          missed <= '0;
-        end else if (restart[SOURCE] || write_hit) begin
-          missed <= '0;
-        end else if (leading_write[SOURCE] && !absent) begin
-          missed <= missed + 2'd1;
+          lag <= -3'sd1;
+        end else if (restart[SOURCE]) begin
+          lag <= (leads && !restart_count[0]) ? 3'sd0 : -3'sd1;
+        end else if (write_hit) begin
+          if (rejoins) begin
+            lag <= wr_stand_in ? 3'sd0 : -3'sd1;
+          end else if (lag != -3'sd4) begin
+            lag <= lag - 3'sd1;
+          end
+        end else if (leading_write[SOURCE] && lag != 3'sd3) begin
+          lag <= lag + 3'sd1;
         end
       end
 
@@ -319,7 +374,7 @@ module sequencer
       assign warming_q = warming;
     end
 
-    assign rejoins = write_hit & absent;
+    assign rejoins = write_hit & rejoin_due & ~restart[SOURCE];
     assign held = warming_q;
 
     // count written samples
@@ -327,9 +382,9 @@ module sequencer
       if (!rst_n) begin
         write_count <= '0;
       end else if (restart[SOURCE]) begin
-        write_count <= '0;
+        write_count <= restart_count;
       end else if (rejoins) begin
-        write_count <= leading_count[SOURCE];
+        write_count <= rejoin_count;
       end else begin
         write_count <= write_count + 16'(write_hit);
       end
@@ -346,18 +401,19 @@ module sequencer
       end
     end
 
-    // A behind channel keeps the credit of its round through a whole-input update. A channel
-    // resynchronised alone takes the tick's credit, because the others stand at P_t with it and
-    // issue the round's sample from there.
+    // A behind channel keeps the credit of its round through a whole-input update, and every
+    // channel keeps the credit of a tick at the same edge. At a tick the channels that keep up
+    // stand at P_t, so a channel resynchronised alone takes the tick's credit and issues the
+    // round's sample with them.
     always_comb begin
       if (restart[SOURCE]) begin
         deficit_other = '0;
       end else if (alone_resync) begin
         deficit_other = 5'd1;
       end else if (mode_switch[SOURCE]) begin
-        deficit_other = 5'(behind[ch]);
+        deficit_other = 5'(behind[ch]) + 5'(tick);
       end else if (whole_resync[SOURCE]) begin
-        deficit_other = 5'(keeps_round);
+        deficit_other = 5'(keeps_round) + 5'(tick);
       end else if (tick) begin
         deficit_other = deficit + 5'd1;
       end else begin
@@ -410,13 +466,22 @@ module sequencer
 
     assign old_mode[ch] = defer_mode_q;
 
-    // Readiness, presence and first-tap words follow the position one edge late
-    // after a resynchronisation and two edges late after an issue. Nothing reads
-    // them then: the sequencer is busy for the whole sample, and a channel that a
-    // resynchronisation moves has no credit, since a behind channel keeps its
-    // position.
+    // Readiness, presence and first-tap words follow the position one edge late after a
+    // resynchronisation and two edges late after an issue. The sequencer is busy for the whole
+    // sample after an issue, and a channel that a resynchronisation moved is kept from issue in
+    // the next cycle, since it can hold the tick's credit.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        moved_q <= 1'b0;
+      end else begin
+        moved_q <= resync & ~restart[SOURCE] & ~keeps_round;
+      end
+    end
+
+    assign moved[ch] = moved_q;
+
     // Split readiness after the edge into the fill before it and this edge's write, which comes late.
-    // A warming channel is neither ready nor present.
+    // A warming channel is neither ready nor present, nor is one at its rejoining write.
     assign ready_now[ch] = ~held & ($signed(fill) >= $signed({9'd0, channel_threshold}));
     assign ready_short[ch] = ~held & ($signed(fill) == $signed({9'd0, channel_threshold}) - 16'sd1);
     assign present_now = ~held & ($signed(fill) > 16'sd0);
@@ -428,8 +493,8 @@ module sequencer
         present_q <= 1'b0;
         eligible_q <= 1'b0;
       end else begin
-        ready_q <= ready_now[ch] | (write_hit & ready_short[ch]);
-        present_q <= present_now | (write_hit & present_short);
+        ready_q <= ~rejoins & (ready_now[ch] | (write_hit & ready_short[ch]));
+        present_q <= ~rejoins & (present_now | (write_hit & present_short));
         eligible_q <= (deficit >= ready_deficit[SOURCE]) & (deficit >= written_deficit[SOURCE]);
       end
     end
@@ -468,7 +533,7 @@ module sequencer
     assign fraction[16*ch +: 16] = position[15:0];
     assign parity[LANE_BITS*ch +: LANE_BITS] = position_integer[LANE_BITS-1:0];
     assign write_slot[7*ch +: 7] = restart[SOURCE] ? 7'd0
-                                 : absent ? leading_count[SOURCE][6:0] - 7'd1 : write_count[6:0];
+                                 : rejoin_due ? rejoin_slot : write_count[6:0];
 
     if (ch % 16 == 0) begin : g_first_count
       assign first_write_count[16*SOURCE +: 16] = write_count;
@@ -536,7 +601,7 @@ module sequencer
     assign input_open[i] = ~(threshold_changed & running[i]) & ~mode_switch[i] & ~all_full[i];
   end
 
-  assign request = ready & eligible & has_credit & channel_room & {{16{input_open[1]}}, {16{input_open[0]}}}
+  assign request = ready & eligible & ~moved & has_credit & channel_room & {{16{input_open[1]}}, {16{input_open[0]}}}
                  & {CHANNELS{enable & ~busy}};
   assign request_upper = request & upper_mask;
   assign grant = (|request_upper) ? request_upper & ~lower_or(request_upper) : request & ~lower_or(request);
