@@ -240,6 +240,9 @@ module afs_model (
   logic [3:0]  offer_channel [2];
   logic [23:0] offer_sample [2];
   logic [7:0]  offer_tag [2];
+  logic [1:0]  offer_stand_in;
+  logic [1:0]  fresh;
+  logic [3:1]  group_lead [2];
   logic [1:0]  corrected_event;
   logic [1:0]  uncorrectable_event;
   logic [1:0]  checksum_event;
@@ -968,6 +971,7 @@ module afs_model (
       offer_channel[i] = {pending_packet[i].group, offset[1:0]};
       offer_sample[i] = pending_packet[i].samples[offset[1:0]];
       offer_tag[i] = pending_tag[i];
+      offer_stand_in[i] = pending_twice[i] && offset < 4;
       first_offer[i] = offer_valid[i] && offset == 0 && pending_packet[i].group == 2'd0;
       corrected_event[i] = active && offset == 0 && pending_packet[i].accepted && pending_packet[i].corrected;
       uncorrectable_event[i] = active && offset == 0 && pending_packet[i].uncorrectable;
@@ -1020,6 +1024,9 @@ module afs_model (
       pending_restart <= 2'b00;
       drop_restart <= 2'b00;
       live <= 2'b00;
+      fresh <= 2'b11;
+      for (int i = 0; i < 2; i++)
+        group_lead[i] <= 3'b000;
     end else begin
       drop_restart <= dropped_event;
       for (int i = 0; i < 2; i++) begin
@@ -1073,6 +1080,17 @@ module afs_model (
             live[i] <= 1'b0;
           loss_count[i] <= loss_count[i] + 14'd1;
         end
+
+        // Learn which groups lead group 1 while the input starts afresh. A restart by a drop or a
+        // gap keeps the order.
+        if (fresh[i] && offer_valid[i] && now == pending_cycle[i] && pending_packet[i].group != 2'd0)
+          group_lead[i][pending_packet[i].group] <= 1'b1;
+        if (extract_enable[i] && !drop_restart[i] && !gap_restart[i] && first_offer[i])
+          fresh[i] <= 1'b0;
+        if (!extract_enable[i] || lost[i]) begin
+          fresh[i] <= 1'b1;
+          group_lead[i] <= 3'b000;
+        end
       end
     end
   end
@@ -1083,12 +1101,14 @@ module afs_model (
   logic [3:0]  queue_channel [2][QUEUE_DEPTH];
   logic [23:0] queue_sample [2][QUEUE_DEPTH];
   logic [7:0]  queue_tag [2][QUEUE_DEPTH];
+  logic        queue_stand_in [2][QUEUE_DEPTH];
   logic [3:0]  queue_head [2];
   logic [3:0]  queue_count [2];
   logic        writer_take;
   logic        writer_source;
   logic [23:0] writer_sample;
   logic [7:0]  writer_tag;
+  logic        writer_stand_in;
   logic [1:0]  writer_pop;
   logic [1:0]  offer_lost;
   logic [1:0]  writer_drop;
@@ -1100,8 +1120,11 @@ module afs_model (
   logic        tag_changes;
   logic [6:0]  writer_slot;
   logic [7:0]  stored_tag;
-  logic [1:0]  missed [CHANNELS];
+  logic signed [2:0] lag [CHANNELS];
+  logic [CHANNELS-1:0] leading;
+  logic [CHANNELS-1:0] restart_written;
   logic        rejoining;
+  logic [15:0] input_number;
   logic [15:0] writer_number;
 
   // input 0 first
@@ -1118,6 +1141,7 @@ module afs_model (
     wr_channel = {writer_source, queue_channel[writer_source][queue_head[writer_source]]};
     writer_sample = queue_sample[writer_source][queue_head[writer_source]];
     writer_tag = queue_tag[writer_source][queue_head[writer_source]];
+    writer_stand_in = queue_stand_in[writer_source][queue_head[writer_source]];
 
     // an input in restart writes slot 0 and never drops
     wr_valid = writer_take && (restart[writer_source] || !full[wr_channel]);
@@ -1136,14 +1160,22 @@ module afs_model (
   // meet in one cycle.
   assign dropped_event = offer_lost | writer_drop;
 
-  // Number the sample. The write of a channel that missed three of channel 16i's writes takes
-  // the number of channel 16i's last sample.
+  // channels of the groups that lead group 1 in a sample period
   always_comb begin
-    rejoining = wr_valid && !restart[writer_source] && wr_channel[3:0] != 4'd0 && missed[wr_channel] == 2'd3;
+    for (int ch = 0; ch < CHANNELS; ch++)
+      leading[ch] = ch % 16 >= 4 && group_lead[ch / 16][(ch % 16) / 4];
+  end
+
+  // Number the sample. A channel of groups 2 to 4 whose lag reaches 1, or 2 for a stand-in, takes
+  // the input's number for its write.
+  always_comb begin
+    input_number = write_count[{writer_source, 4'd0}] - 16'd1 + 16'(leading[wr_channel]) - 16'(writer_stand_in);
+    rejoining = wr_valid && !restart[writer_source] && wr_channel[3:2] != 2'd0
+                && $signed(lag[wr_channel]) >= (writer_stand_in ? 3'sd2 : 3'sd1);
     if (restart[writer_source])
       writer_number = 16'd0;
     else if (rejoining)
-      writer_number = write_count[{writer_source, 4'd0}] - 16'd1;
+      writer_number = input_number;
     else
       writer_number = write_count[wr_channel];
   end
@@ -1220,6 +1252,7 @@ module afs_model (
           queue_channel[i][tail] <= offer_channel[i];
           queue_sample[i][tail] <= offer_sample[i];
           queue_tag[i][tail] <= offer_tag[i];
+          queue_stand_in[i][tail] <= offer_stand_in[i];
         end
         if (writer_pop[i])
           queue_head[i] <= (queue_head[i] == 4'(QUEUE_DEPTH - 1)) ? 4'd0 : queue_head[i] + 4'd1;
@@ -1354,6 +1387,8 @@ module afs_model (
   logic [CHANNELS-1:0] resync;
   logic [POS_W-1:0] resync_position [2];
   logic [CHANNELS-1:0] round_mark;
+  logic [CHANNELS-1:0] moved;
+  logic [15:0] moved_from [CHANNELS];
   logic [CHANNELS-1:0] switch_mark;
   logic [6:0]  rejoined_writes [CHANNELS];
   logic [CHANNELS-1:0] switch_old_direct;
@@ -1378,10 +1413,7 @@ module afs_model (
   // level one cycle late, so that a CHANNEL_CONTROL write reaches ready one cycle after it shows in
   // the register. Eligibility is registered from the deficits before the edge and the readiness
   // after it, so it is written here with the deficits one cycle late.
-  // Reading (warm-ready): both are 0 after an edge that ends a cycle of warm-up, and also after the
-  // rejoining write's edge, because a warming channel is neither ready nor present. The warm-up as
-  // registered before the edge alone would let the channel issue from its old window in the cycle
-  // after it rejoins.
+  // Both are 0 after an edge that ends a cycle of warm-up and after the edge of a rejoining write.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       threshold_before <= 7'd64;
@@ -1396,11 +1428,14 @@ module afs_model (
     end
   end
 
+  // After an edge at which a resynchronisation set the position, readiness and presence still
+  // count from the position before that edge.
   always_comb begin
     for (int ch = 0; ch < CHANNELS; ch++) begin
       automatic logic [15:0] fill = write_count[ch] - position[ch][36:21];
-      ready[ch] = $signed(fill) >= $signed({9'd0, threshold_before}) && !warming_before[ch] && !warming[ch];
-      present[ch] = $signed(fill) > 16'sd0 && !warming_before[ch] && !warming[ch];
+      automatic logic [15:0] ready_fill = write_count[ch] - (moved[ch] ? moved_from[ch] : position[ch][36:21]);
+      ready[ch] = $signed(ready_fill) >= $signed({9'd0, threshold_before}) && !warming_before[ch] && !warming[ch];
+      present[ch] = $signed(ready_fill) > 16'sd0 && !warming_before[ch] && !warming[ch];
       full[ch] = $signed(fill) >= 16'sd126;
     end
     for (int ch = 0; ch < CHANNELS; ch++) begin
@@ -1434,7 +1469,7 @@ module afs_model (
     for (int i = 0; i < 2; i++)
       issue_hold[i] = input_stalled[i] || mode_switch[i] || (threshold_changed && running[i]);
     for (int ch = 0; ch < CHANNELS; ch++)
-      candidate[ch] = ready[ch] && eligible[ch] && deficit[ch] != 5'd0 && !issue_hold[ch / 16]
+      candidate[ch] = ready[ch] && eligible[ch] && !moved[ch] && deficit[ch] != 5'd0 && !issue_hold[ch / 16]
                       && (channel_direct[ch] ? room_direct : room_store);
   end
 
@@ -1481,6 +1516,7 @@ module afs_model (
       channel_live <= '0;
       channel_slip <= '0;
       round_mark <= '0;
+      moved <= '0;
       switch_mark <= '0;
       switch_old_direct <= '0;
       last_issued <= 5'd31;
@@ -1501,20 +1537,25 @@ module afs_model (
         automatic int i = ch / 16;
         automatic logic issued = issue_valid && issue_channel == 5'(ch);
 
-        // write count, or the input's numbering at a rejoining write
+        // position set by a resynchronisation at this edge, and the integer part it had before
+        moved[ch] <= !restart[i] && resync[ch] && !(input_resync[i] && behind[ch]);
+        moved_from[ch] <= position[ch][36:21];
+
+        // write count, or the input's numbering at a rejoining write. In restart a leading
+        // channel counts the sample that it wrote there, which belongs to group 1's first period.
         if (restart[i])
-          write_count[ch] <= 16'd0;
+          write_count[ch] <= 16'(leading[ch] && ((wr_valid && wr_channel == 5'(ch)) || restart_written[ch]));
         else if (wr_valid && wr_channel == 5'(ch))
-          write_count[ch] <= rejoining ? write_count[16 * i] : write_count[ch] + 16'd1;
+          write_count[ch] <= rejoining ? input_number + 16'd1 : write_count[ch] + 16'd1;
 
         // A restart or a resynchronisation beats the issue. The sample still issues from the
         // values before the edge. A behind channel of a whole input keeps its position, slip and
         // one credit, and is marked, so that it issues the sample of the round from there, also
         // when an earlier resynchronisation marked it already.
-        // A channel resynchronised alone takes the tick's credit, as the channels that keep up do.
+        // At a credit tick every channel takes the tick's credit with its resynchronisation, so
+        // that the input stands with the tracker as after a restart.
         // Reading (switch-resync): mode_switch does not stop a resynchronisation at its edge, which
-        // moves the channels as usual. A channel resynchronised alone there takes d = 1 and can
-        // issue a sample ahead of its input, and every other channel takes the switch's d.
+        // moves the channels as usual, and every channel that it leaves takes the switch's d.
         // Reading (marked-moved): a whole-input resynchronisation that finds a marked channel not
         // behind moves it with the others and clears its mark, because its next issue must then
         // step on from P_t rather than take P_t a second time.
@@ -1525,11 +1566,11 @@ module afs_model (
           round_mark[ch] <= 1'b0;
         end else if (resync[ch]) begin
           if (input_resync[i] && behind[ch]) begin
-            deficit[ch] <= 5'd1;
+            deficit[ch] <= 5'd1 + 5'(credit_tick[i]);
             round_mark[ch] <= 1'b1;
           end else begin
             position[ch] <= track_position[i];
-            deficit[ch] <= 5'(!input_resync[i]);
+            deficit[ch] <= input_resync[i] ? 5'(credit_tick[i]) : 5'd1;
             channel_slip[ch] <= 1'b1;
             round_mark[ch] <= 1'b0;
           end
@@ -1544,7 +1585,7 @@ module afs_model (
             round_mark[ch] <= 1'b0;
           end
           if (mode_switch[i])
-            deficit[ch] <= 5'(behind[ch]);
+            deficit[ch] <= 5'(behind[ch]) + 5'(credit_tick[i]);
           else
             deficit[ch] <= deficit[ch] - 5'(issued) + 5'(credit_tick[i]);
         end
@@ -1566,8 +1607,8 @@ module afs_model (
     end
   end
 
-  // Count channel 16i's writes since each other channel's own write, saturating at 3 (absent). A
-  // channel that rejoins warms up until its filter window holds only samples written since.
+  // Keep each channel's lag behind the input's numbering. A channel that rejoins warms up until
+  // its filter window holds only samples written since.
   // Reading (warm-window): "the fill lies between 0 and S" is read as 0 <= fill <= S, both ends
   // included, because a fill of S puts I on the rejoining sample itself.
   // Reading (warm-again): a rejoining write in the cycle that would end an earlier warm-up starts a
@@ -1575,8 +1616,9 @@ module afs_model (
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       warming <= '0;
+      restart_written <= '0;
       for (int ch = 0; ch < CHANNELS; ch++) begin
-        missed[ch] <= 2'd0;
+        lag[ch] <= -3'sd1;
         rejoined_writes[ch] <= 7'd0;
       end
     end else begin
@@ -1588,10 +1630,18 @@ module afs_model (
         automatic logic window_full = rejoined_writes[ch] == 7'd127
                                       || ($signed(fill) >= 16'sd0 && $signed(fill) <= $signed({9'd0, rejoined_writes[ch]}));
 
-        if (restart[i] || ch % 16 == 0 || written)
-          missed[ch] <= 2'd0;
-        else if (first_written && missed[ch] != 2'd3)
-          missed[ch] <= missed[ch] + 2'd1;
+        // lag of a channel of groups 2 to 4
+        restart_written[ch] <= restart[i] && (written || restart_written[ch]);
+        if (restart[i])
+          lag[ch] <= (leading[ch] && !written && !restart_written[ch]) ? 3'sd0 : -3'sd1;
+        else if (ch % 16 < 4)
+          lag[ch] <= -3'sd1;
+        else if (written && rejoining)
+          lag[ch] <= writer_stand_in ? 3'sd0 : -3'sd1;
+        else if (written && lag[ch] != -3'sd4)
+          lag[ch] <= lag[ch] - 3'sd1;
+        else if (first_written && lag[ch] != 3'sd3)
+          lag[ch] <= lag[ch] + 3'sd1;
 
         if (restart[i]) begin
           warming[ch] <= 1'b0;
