@@ -1878,6 +1878,7 @@ module afs_tb;
 `include "afs_tb_level.sv"
 `include "afs_tb_return.sv"
 `include "afs_tb_rejoin.sv"
+`include "afs_tb_order.sv"
 
   // Mode changes while both inputs play with crossfades, and playback starts after a switch.
   task automatic run_mode();
@@ -2035,6 +2036,7 @@ module afs_tb;
       "level_change": run_level_change();
       "group_return": run_group_return();
       "group_rejoin": run_group_rejoin();
+      "group_order": run_group_order();
       "mode": run_mode();
       "review": run_review();
       "review_reset": run_review_reset();

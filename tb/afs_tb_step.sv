@@ -54,8 +54,42 @@
   int step_lost_sample [2];
   int step_lost_group [2];
   int step_starts [2];
+  bit step_gate [2];
   logic [7:0] step_dbn [2][4];
   step_item_t step_items [2][$];
+
+  // Faults of single packets, by source and by sample * 4 + group - 1. A skipped packet is not sent
+  // and uses up its block number, a paused one is not sent and leaves it to the next packet.
+  typedef enum int {
+    STEP_LOST,
+    STEP_SKIPPED,
+    STEP_PAUSED,
+    STEP_CORRECTED,
+    STEP_CHECKSUM
+  } step_fault_t;
+
+  step_fault_t step_faults [2][int];
+
+  // Signals from STEP_TONE on are sines of 3,000,000 LSB, 700 Hz and 100 Hz more for each. A tone
+  // holds its value from sample n to n + 1 where step_flat marks n, so that the stand-in for a
+  // lost packet n carries the samples that the packet would have carried.
+  localparam int STEP_TONE = 1000;
+
+  bit step_flat [2][int];
+
+  function automatic logic signed [23:0] step_value(int i, int signal, int n);
+    real hertz;
+    int held;
+    if (signal < STEP_TONE) begin
+      return sample_value(signal, n);
+    end
+    held = 0;
+    foreach (step_flat[i][k]) begin
+      held += k < n ? 1 : 0;
+    end
+    hertz = 700.0 + 100.0 * real'(signal - STEP_TONE);
+    return 24'(longint'($floor(3000000.0 * $sin(2.0 * 3.141592653589793 * hertz * real'(n - held) / 48000.0) + 0.5)));
+  endfunction
 
   // Reset a source to whole frames of all four groups, each channel carrying its own signal.
   function automatic void step_source_reset(int i);
@@ -75,6 +109,9 @@
     step_lost_sample[i] = -1;
     step_lost_group[i] = 0;
     step_starts[i] = 0;
+    step_gate[i] = 0;
+    step_faults[i].delete();
+    step_flat[i].delete();
     for (int g = 0; g < 4; g++) begin
       step_dbn[i][g] = 8'd1;
     end
@@ -108,7 +145,9 @@
   endfunction
 
   // Send one packet; a lost one has two bits of one BCH lane inverted, which no receiver corrects.
-  function automatic void step_push_packet(int i, int group, int n, bit lost);
+  // A corrected one has one bit inverted, and a checksum fault a wrong CS bit 0.
+  function automatic void step_push_packet(int i, int group, int n, bit lost, bit corrected = 0,
+                                           bit checksum_bad = 0);
     logic [30:0][9:0] w;
     logic signed [23:0] value;
     logic [5:0][7:0] ecc;
@@ -122,7 +161,7 @@
     w[6] = udw(8'(n));
     w[7] = udw(8'(n >> 8));
     for (int c = 0; c < 4; c++) begin
-      value = sample_value(step_signal[16 * i + 4 * (group - 1) + c], n);
+      value = step_value(i, step_signal[16 * i + 4 * (group - 1) + c], n);
       w[8 + 4*c] = udw({value[3:0], n % 192 == 0, 3'b000});
       w[9 + 4*c] = udw(value[11:4]);
       w[10 + 4*c] = udw(value[19:12]);
@@ -137,9 +176,35 @@
       w[9][0] ^= 1'b1;
       w[13][0] ^= 1'b1;
     end
+    if (corrected) begin
+      w[10][3] ^= 1'b1;
+    end
+    if (checksum_bad) begin
+      w[30][0] ^= 1'b1;
+    end
     for (int k = 0; k < 31; k++) begin
       step_push(i, {1'b0, k == 30 && group == 1 && !lost, 1'b0, w[k]});
     end
+  endfunction
+
+  // Send a packet with its fault, if the case gave one.
+  function automatic void step_send(int i, int group, int n);
+    int key;
+    bit lost;
+    key = 4 * n + group - 1;
+    lost = n == step_lost_sample[i] && group == step_lost_group[i];
+    if (!step_faults[i].exists(key)) begin
+      step_push_packet(i, group, n, lost);
+      return;
+    end
+    case (step_faults[i][key])
+      STEP_LOST: step_push_packet(i, group, n, 1);
+      STEP_SKIPPED: step_dbn[i][group-1] = step_dbn[i][group-1] == 8'd255 ? 8'd1 : step_dbn[i][group-1] + 8'd1;
+      STEP_PAUSED: begin
+      end
+      STEP_CORRECTED: step_push_packet(i, group, n, lost, 1);
+      default: step_push_packet(i, group, n, lost, 0, 1);
+    endcase
   endfunction
 
   function automatic void step_add(int i, longint due, bit frame_start, int group, int n);
@@ -192,15 +257,15 @@
         if (step_items[i].size() == 0 && (step_prefill[i] > 0 || step_timed[i])) begin
           step_plan(i);
         end
-        while (step_items[i].size() > 0 && step_items[i][0].due <= cycle * 256 && step_queued(i) < 64) begin
+        while (step_items[i].size() > 0 && step_items[i][0].due <= cycle * 256 && step_queued(i) < 64
+               && !step_gate[i]) begin
           if (step_items[i][0].frame_start) begin
             if (step_items[i][0].sample + 1 == step_early_start[i]) begin
               step_early_frame[i] = step_starts[i];
             end
             step_push_frame_start(i);
           end else begin
-            step_push_packet(i, step_items[i][0].group, step_items[i][0].sample,
-                             step_items[i][0].sample == step_lost_sample[i] && step_items[i][0].group == step_lost_group[i]);
+            step_send(i, step_items[i][0].group, step_items[i][0].sample);
           end
           void'(step_items[i].pop_front());
           if (step_items[i].size() == 0 && step_prefill[i] > 0) begin
