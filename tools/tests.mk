@@ -173,9 +173,10 @@ group-rejoin:
 	$(call rejoin_runs,group-rejoin,$(REJOIN_CASES))
 
 # Case stalled_in_step runs stalled and also compares the rounds of channels 4 to 7 with the
-# others', about 0.3 M cycles. It is kept out of make test because it fails on the RTL as it stands,
-# where channels 4 to 7, resynchronised on their own after the stall's resynchronisation, issue a
-# sample ahead of the other channels of input 0.
+# others', about 0.3 M cycles. It is kept out of make test because its rounds must be equal to the
+# bit, while channels 4 to 7, resynchronised on their own at the tracked position, stand a few units
+# of 2^-21 from the others and give 1 LSB more in one round of seven. group-order's stall_return
+# judges the same property within a tolerance.
 rejoin-in-step:
 	$(call rejoin_runs,rejoin-in-step,stalled_in_step)
 
@@ -230,3 +231,34 @@ power-up:
 	done; \
 	[ -z "$$failed" ] || { echo "power-up: BENCH FAIL, seeds$$failed"; exit 1; }
 	@echo "power-up: BENCH PASS"
+
+# Top-level runs of the group order and lost-packet cases, one simulation a case, each about 0.1 to
+# 0.5 M cycles: a lost group-1 packet followed by a lost packet of group 3 (lost_pair), the same
+# in a quick catch-up (catch_up_loss), packet faults, gaps and late bursts (errors_no_stop), groups
+# 3 and 4 ahead of group 1 (order, order_restart), a group that leaves out one period
+# (single_pause), groups that return after a stall (stall_return) and the ready level after a
+# resynchronisation of a stored input (ready_after_resync)
+ORDER_CASES ?= lost_pair catch_up_loss errors_no_stop order order_restart single_pause stall_return ready_after_resync
+ORDER_LINES := 'ERROR|MISMATCH|lost|loses|faults|quick run|stop|return|pause|warmed|restart|resynchronised|rounds judged|positions|rejoining|issues judged|= [0-9]+, |group_order .*(passed|FAILED)'
+ORDER_FLAGS ?=
+
+.PHONY: group-order
+group-order:
+	@mkdir -p $(UNIT_DIR)
+	@failed=""; \
+	for name in $(ORDER_CASES); do \
+	  log=$(UNIT_DIR)/group_order_$$name.log; \
+	  echo "group-order: tb/afs_tb_order.sv, case $$name"; \
+	  $(GATE_SIM) -I tb $(RTL_ORDERED) $(STALE_BENCH) --top afs_tb --seed 1 +test=group_order +order_case=$$name \
+	    $(ORDER_FLAGS) 2>&1 | grep -av -E '^ +[0-9]+ (Reading|Writing) ' | tee $$log \
+	    | grep --line-buffered -E $(ORDER_LINES); \
+	  status=$${PIPESTATUS[0]}; \
+	  last="$$(grep -v '^poppy: ' $$log | tail -1)"; \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	    echo "group-order: case $$name PASS"; \
+	  else \
+	    echo "group-order: case $$name FAIL, exit $$status"; failed="$$failed $$name"; \
+	  fi; \
+	done; \
+	[ -z "$$failed" ] || { echo "group-order: BENCH FAIL, cases$$failed"; exit 1; }
+	@echo "group-order: BENCH PASS"
