@@ -492,6 +492,9 @@ Each ``rate_track`` unit holds, for its input i:
    * - step
      - 3.21 bits unsigned
      - conversion ratio, input samples per output sample; 1.0 is 2^21
+   * - istep
+     - 3.21 bits unsigned
+     - issue step, the step that P_t took at the last credit tick
    * - integ
      - 32 bits signed
      - integral of the fill error
@@ -506,7 +509,7 @@ Each ``rate_track`` unit holds, for its input i:
      - position in the five-frame sequence (0 to 4)
 
 Reset, ``enable`` low, the input disabled, or input loss put the unit in its
-start state: run = 0, P_t = 0, step = 2^21, integ = 0, acc = 0,
+start state: run = 0, P_t = 0, step = istep = 2^21, integ = 0, acc = 0,
 inc = 2545166 (2^32 / 1687.5, rounded), count = 0, seq = 0. The same event
 clears the write counts, read positions, deficits and live bits of the
 input's 16 channels (Sequencer), and its frame tag is kept. Except at reset,
@@ -535,8 +538,11 @@ after it reaches KP and KI::
     step  = clamp(2^21 + ((e << 16) >>> KP) + (integ_new >>> KI),
                   2^21 - 2^15, 2^21 + 2^15)
     P_t   = P_t + step_old
+    istep = step_old
 
-The new P_t uses the step in force before the tick. ``sat32`` clamps to
+The new P_t uses the step in force before the tick, and the channels advance
+by the same step until the next tick (Issue), so a channel that issues one
+sample between two ticks stands exactly at P_t at each of them. ``sat32`` clamps to
 [-2^31, 2^31-1], so the integral cannot wrap. KP and KI are the RATE
 register's shift fields (defaults 8 and 20). The clamp keeps the ratio within
 1.5625% of 1.
@@ -727,7 +733,7 @@ edge. Every channel that is not behind takes P = P_t (the tracker's value in
 that cycle), d = 0 and slip = 1. A behind channel keeps P and slip, takes
 d = 1 and is marked, so that it still issues the sample of the round from
 its old position. At that issue it takes the P_t of the resynchronisation
-in place of P + step, and slip = 1, so that its next sample is the others' next sample and starts its
+in place of P + istep, and slip = 1, so that its next sample is the others' next sample and starts its
 crossfade with theirs. A behind channel that is already marked, because it
 could not issue since an earlier resynchronisation, is treated in the same
 way and takes the P_t of the newest one at its issue. So no channel loses the
@@ -778,7 +784,7 @@ Room means ``occupancy + in_flight < 4``. Occupancy is the destination
 buffer's registered entry count. In flight counts samples of that destination
 issued but not yet entered into it.
 
-At the issue edge: ``P = P + step`` (the input's step in that cycle),
+At the issue edge: ``P = P + istep`` (the input's issue step in that cycle),
 ``d = d - 1`` (plus 1 if the input's credit tick is in the same cycle), live
 = 1, slip = 0. The sample computed carries the slip flag as it was before the
 edge, the channel number and the position before the edge.

@@ -141,6 +141,7 @@ module afs
   logic        discarded_event;
   logic        overrun_event;
   logic [2*STEP_W-1:0] step;
+  logic [2*STEP_W-1:0] issue_step;
   logic [15:0] frame_tag;
 
   csr u_csr (
@@ -307,6 +308,7 @@ module afs
       .running        (running[i]),
       .credit_tick    (credit_tick[i]),
       .step           (step[STEP_W*i +: STEP_W]),
+      .issue_step     (issue_step[STEP_W*i +: STEP_W]),
       .track_position (track_position[POS_W*i +: POS_W])
     );
   end
@@ -380,7 +382,7 @@ module afs
     .restart               (restart),
     .running               (running),
     .credit_tick           (credit_tick),
-    .step                  (step),
+    .step                  (issue_step),
     .track_position        (track_position),
     .wr_valid              (wr_valid),
     .wr_channel            (wr_channel),

@@ -20,6 +20,7 @@ module rate_track
   output logic              running,
   output logic              credit_tick,
   output logic [STEP_W-1:0] step,
+  output logic [STEP_W-1:0] issue_step,
   output logic [POS_W-1:0]  track_position
 );
 
@@ -223,11 +224,13 @@ module rate_track
       running <= 1'b0;
       track_position <= '0;
       step <= STEP_ONE;
+      issue_step <= STEP_ONE;
       integral <= 32'sd0;
     end else if (restart) begin
       running <= 1'b0;
       track_position <= '0;
       step <= STEP_ONE;
+      issue_step <= STEP_ONE;
       integral <= 32'sd0;
     end else begin
       if (write_count >= {8'd0, target}) begin
@@ -235,6 +238,9 @@ module rate_track
       end
       if (credit_tick) begin
         track_position <= track_position + POS_W'(step);
+        // The channels advance by the step that the tracker has just added, so a channel that
+        // keeps up stands exactly at the tracked position at every tick.
+        issue_step <= step;
         step <= step_next;
         integral <= integral_next;
       end
