@@ -751,6 +751,17 @@ for {set round 1} {$round <= 6} {incr round} {
     lappend kinds $kind
   }
   set latest [tcl::mathfunc::max {*}[lmap arrival $arrivals kind $kinds { expr {$kind eq "sram" ? [continue] : $arrival} }]]
+
+  # Report the register taps as built
+  if {$round == 1} {
+    foreach tap $tap_cells arrival $arrivals branch $tap_branches {
+      set pins [llength [clock_leaves [[$tap getFirstOutput] getNet]]]
+      if {$pins > 100} {
+        puts [format "cts: tap %s of branch %d, %d pins, mean arrival %.3f ns" [$tap getName] $branch $pins $arrival]
+      }
+    }
+  }
+
   set sequencer_mean [mean_arrival $sequencer]
   set added 0
   for {set branch 0} {$branch < [llength $branch_nodes]} {incr branch} {
