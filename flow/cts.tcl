@@ -202,8 +202,10 @@ proc partition {points size span} {
     [partition [lrange $sorted $cut end] $size $span]]
 }
 
-# Merge each part of fewer than least points into the nearest part within span
-proc gather {parts least span} {
+# Merge each part of fewer than least points into the nearest part within span, if the merged
+# part stays within size and span. Merged regardless, a 1,295-pin strip took in two scattered
+# parts and became a tap of 1,468 pins and 1.4 mm in height, which a tap size of 1,400 left whole.
+proc gather {parts least size span} {
   set kept {}
   set small {}
   foreach part $parts {
@@ -218,8 +220,10 @@ proc gather {parts least span} {
     set best -1
     set nearest $span
     for {set index 0} {$index < [llength $kept]} {incr index} {
-      set gap [distance $x $y {*}[middle [lindex $kept $index]]]
-      if {$gap <= $nearest} {
+      set other [lindex $kept $index]
+      set gap [distance $x $y {*}[middle $other]]
+      lassign [extent [concat $other $part]] - - width height
+      if {$gap <= $nearest && [llength $other] + [llength $part] <= $size && max($width, $height) <= $span} {
         set nearest $gap
         set best $index
       }
@@ -284,7 +288,7 @@ foreach gate $gates {
     }
   }
   set copy 0
-  foreach group [gather [partition $registers $gate_size $gate_span] [expr {$gate_size / 4}] $gate_span] {
+  foreach group [gather [partition $registers $gate_size $gate_span] [expr {$gate_size / 4}] $gate_size $gate_span] {
     if {$copy == 0} {
       set cell $gate
     } else {
@@ -329,7 +333,7 @@ foreach tap $taps {
 }
 
 # Group the other sinks into taps, one for each group of registers as far as the span allows
-foreach group [gather [partition $sinks $tap_size $tap_span] [expr {$tap_size / 4}] $tap_span] {
+foreach group [gather [partition $sinks $tap_size $tap_span] [expr {$tap_size / 4}] $tap_size $tap_span] {
   lassign [middle $group] x y
   lappend taps [list $x $y sinks [lmap entry $group { lindex $entry 2 }] [llength $group]]
 }
