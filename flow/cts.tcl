@@ -15,7 +15,6 @@ set buffer_cell sky130_fd_sc_hd__clkbuf_16
 set stage_length [expr {2000 * $dbu}]
 set first_length [expr {100 * $dbu}]
 set direct_length [expr {1000 * $dbu}]
-set near_length [expr {700 * $dbu}]
 set branch_gap [expr {400 * $dbu}]
 # A tap of 1,740 pins got a fourth tree level and reached 3.705 ns at ss; at most 1,600 pins a
 # tap, it was split in two and the latest register came to 3.474 ns.
@@ -479,8 +478,10 @@ proc spread {net x y taps name} {
 
 # Feed each branch from the nearest point of the trunk, a single tap directly and several
 # through a node at their middle. A branch nearer the port than the split point ends early and
-# is delayed to match when the tree is balanced. At the split point only a near branch hangs on
-# the trunk's wire, and each of the others has a start cell.
+# is delayed to match when the tree is balanced. Every branch has a start cell, at the split
+# point too. A branch hung on the split net's wire still needs a parity inverter at its tap, so
+# it saves no stage, and its wire loaded the copy of the split driver that carried it (0.43 pF
+# against 0.27 to 0.30 pF on the others).
 # Pick the trunk point that feeds a branch: the nearest, or an earlier one within the branch
 # gap of that distance, because each later point adds the trunk's stages ahead of it. The port's
 # own point is left out, so that the root keeps its one short load.
@@ -512,8 +513,7 @@ foreach trunk_point $trunk_points {
       lappend points $point
     }
   }
-  set direct [expr {$trunk_point eq [lindex $trunk_points end] ? $near_length : 0}]
-  set feeds [feeds $trunk_net $trunk_x $trunk_y $points clock_feed_[lsearch -exact $trunk_points $trunk_point] $direct]
+  set feeds [feeds $trunk_net $trunk_x $trunk_y $points clock_feed_[lsearch -exact $trunk_points $trunk_point] 0]
   foreach branch $members point $points feed $feeds {
     if {[lindex $branch 0 2] eq "gate"} {
       set master [expr {[turns $feed] % 2 ? $stage_cell : $buffer_cell}]
