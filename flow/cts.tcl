@@ -633,6 +633,35 @@ foreach entry [lsort -integer -decreasing -index 0 $far] {
 }
 puts "cts: $moved far loads of the split net shared by [llength $far_nets] drivers, $near near loads on [$split_driver getName]"
 
+# Share the first trunk stage's loads among copies of it, at most trunk_fanout on each, every copy
+# with a wire of its own to the next stage. On one driver, the split driver and its five copies
+# came to 0.525 pF with a 0.55 ns edge, which slowed every copy behind it. The loads with the
+# longest way on go to the copies, and the near loads stay on the first stage.
+set trunk_fanout 4
+set first_driver [[$first_net getFirstOutput] getInst]
+lassign [centre $first_driver] driver_x driver_y
+set far {}
+set near 0
+foreach iterm [$first_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set length [distance $driver_x $driver_y {*}[centre [$iterm getInst]]]
+  if {$length > $branch_gap} {
+    lappend far [list [expr {$length + [reach [$iterm getInst]]}] $iterm]
+  } else {
+    incr near
+  }
+}
+set first_copies [expr {int(ceil(($near + [llength $far]) / double($trunk_fanout))) - 1}]
+set moved 0
+for {set copy 1} {$copy <= $first_copies} {incr copy} {
+  set net [add_cell $stage_cell [[clock_input $first_driver] getNet] $driver_x $driver_y clock_trunk_first_$copy]
+  foreach entry [lrange [lsort -integer -decreasing -index 0 $far] $moved [expr {$moved + $trunk_fanout - 1}]] {
+    move_pin [lindex $entry 1] $net
+    incr moved
+  }
+}
+puts "cts: $moved far loads of [$first_net getName] on $first_copies copies of its driver, [expr {$near + [llength $far] - $moved}] left on it"
+
 # Route trunk and branch wires on met4 and met5 at double spacing and the least width. At
 # double width a trunk wire carried 0.23 fF/um extracted, and on these drivers load costs more
 # delay than the wider wire's lower resistance saves.
