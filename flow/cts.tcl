@@ -148,21 +148,70 @@ proc turns {net} {
   return $count
 }
 
-# Add repeaters along an L-shaped path, first along x, one every stage length and none at the
-# end point, and return the net that reaches the end point
+# Find the x at which a path turns upright: the end point's x if the upright run there crosses no
+# macro, else the middle of the gap between macros nearest the end point. The SRAMs block met4, so
+# an upright clock wire over them is routed round them. The split driver's copies stood below the
+# two coefficient SRAMs, and each wire came to 1,650 um after routing against 1,260 um between
+# its pins.
+proc turn {from_x from_y to_x to_y} {
+  upvar #0 macro_boxes macro_boxes
+  set low [expr {min($from_y, $to_y)}]
+  set high [expr {max($from_y, $to_y)}]
+  set spans {}
+  foreach box $macro_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$y2 > $low && $y1 < $high} {
+      lappend spans [list $x1 $x2]
+    }
+  }
+  set merged {}
+  set blocked 0
+  foreach span [lsort -integer -index 0 $spans] {
+    if {[llength $merged] && [lindex $span 0] <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], [lindex $span 1])}]
+    } else {
+      lappend merged $span
+    }
+    if {$to_x > [lindex $span 0] && $to_x < [lindex $span 1]} {
+      set blocked 1
+    }
+  }
+  if {!$blocked} {
+    return $to_x
+  }
+  set best $to_x
+  set nearest 1e12
+  foreach {gap_low gap_high} [lrange [join $merged] 1 end-1] {
+    set middle [expr {($gap_low + $gap_high) / 2}]
+    if {$middle >= min($from_x, $to_x) && $middle <= max($from_x, $to_x) && abs($middle - $to_x) < $nearest} {
+      set nearest [expr {abs($middle - $to_x)}]
+      set best $middle
+    }
+  }
+  return $best
+}
+
+# Add repeaters along a path, first along x to the turn, then upright, then along x to the end
+# point, one every stage length and none at the end point, and return the net that reaches the
+# end point
 proc run {net from_x from_y to_x to_y name} {
   upvar #0 stage_length stage_length stage_cell stage_cell
+  set turn_x [turn $from_x $from_y $to_x $to_y]
+  set corners [list [list $from_x $from_y] [list $turn_x $from_y] [list $turn_x $to_y] [list $to_x $to_y]]
   set length [distance $from_x $from_y $to_x $to_y]
   set segments [expr {max(1, int(ceil($length / double($stage_length))))}]
-  set first [expr {abs($to_x - $from_x)}]
   for {set segment 1} {$segment < $segments} {incr segment} {
     set along [expr {$length * $segment / double($segments)}]
-    if {$along <= $first} {
-      set x [expr {$from_x + ($to_x > $from_x ? 1 : -1) * $along}]
-      set y $from_y
-    } else {
-      set x $to_x
-      set y [expr {$from_y + ($to_y > $from_y ? 1 : -1) * ($along - $first)}]
+    foreach start [lrange $corners 0 end-1] end [lrange $corners 1 end] {
+      set leg [distance {*}$start {*}$end]
+      if {$along <= $leg} {
+        lassign $start x y
+        lassign $end end_x end_y
+        set x [expr {$x + ($end_x > $x ? 1 : ($end_x < $x ? -1 : 0)) * $along}]
+        set y [expr {$y + ($end_y > $y ? 1 : ($end_y < $y ? -1 : 0)) * $along}]
+        break
+      }
+      set along [expr {$along - $leg}]
     }
     set net [add_cell $stage_cell $net $x $y ${name}_$segment]
   }
