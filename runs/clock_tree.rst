@@ -888,3 +888,219 @@ Branch 9 is fed through a far trunk stage and a feed stage that each drive
 Neither brought the tree stage down, and the change was taken back
 (``841939e``) to keep release 1.4's layout. The fault that it mends stays
 open (``runs/testbench.rst``, A channel a sample ahead after a stall).
+
+
+Taps, feeds and the trunk's corner
+----------------------------------
+
+These runs take the tree back under the limit on the netlist of ``899f871``
+and leave room for a further change of a few hundred cells. The placement
+was built once from ``899f871`` in an empty folder (66,089 cells, as for
+final-42), and every trial below started from it. The unchanged script on
+that placement gave final-42's tree stage again: the latest tap at 3.375 ns
+before balancing and 3.025 to 3.384 ns in the clock report. A trial was judged
+by the clock report at the tree stage against 3.15 ns, because the routed
+maximum had come 0.21 to 0.27 ns above it.
+
+Each register tap's mean arrival before balancing, now printed by the tree
+stage, showed that only three taps were over 3.15 ns: the east tap (1,468
+pins, 3.375 ns), the sequencer's tap near the split point (923 pins,
+3.333 ns) and the north tap beside it (1,295 pins, 3.234 ns). The causes
+were these:
+
+* The east tap was a 1,295-pin strip that had taken in parts of 149 and 24
+  pins, so its tree spanned 892 x 1,363 um. ``gather`` merged a small part
+  into the nearest tap without checking the size or the span of the result.
+  ``partition`` halves at the median, so with 10,952 pins every size limit
+  from 1,369 to 2,737 gives the same parts, and only ``gather`` could make a
+  tap larger. This is why tree-30's limit of 1,400 left the tap whole.
+* The first trunk stage drove the split driver and its five copies at the
+  end of a 1.3 mm wire. A ``clkinv_16`` input is 0.038 pF, so six of them
+  came to more than the wire, and the stage carried 0.525 pF with a 0.55 ns
+  edge, which slowed every copy behind it.
+* The trunk turned north at the split point's x, below the two coefficient
+  SRAMs. The SRAMs block met4, so the routed wires of the split driver's
+  copies went round them. Those wires came to 1,650 um against 1,260 um
+  between their pins, which is most of what routing used to add.
+* Two branches near the split point hung on the split net's wire. They still
+  needed a parity inverter at their taps, and their 630 um of wire put
+  0.43 pF on one copy of the split driver.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 16 28
+
+   * - run
+     - change
+     - tree stage: latest tap, clock report max (ns)
+     - routed at ss (ns)
+   * - final-42
+     - unchanged script, rebuilt here to the tree stage
+     - 3.375, 3.384
+     - 2.891 to 3.604, skew 0.713
+   * - tree-31
+     - a small part joins a tap only within the tap's size and span
+     - 3.332, 3.345
+     - not routed
+   * - tree-32
+     - tree-31, and every branch at the split point has a start cell
+     - 3.336, 3.349
+     - not routed
+   * - tree-33
+     - tree-32 with ``-max_skew 0.3`` for the tree builder
+     - 3.336, 3.349 (the same trees)
+     - not routed, not kept
+   * - tree-34
+     - tree-32, and a copy of the first trunk stage takes its four far loads
+       with the longest way on
+     - 3.212, 3.224
+     - final-43: 2.774 to 3.376, skew 0.603
+   * - tree-35
+     - tree-34 with ``clkinv_16`` as the tree builder's root cell
+     - 3.320, 3.343
+     - not routed, not kept
+   * - tree-36
+     - tree-34 with each tap at the centre of its group's box
+     - 3.242, 3.256
+     - not routed, not kept
+   * - tree-37
+     - tree-34, and trunk and feed runs turn upright in the gap between
+       macros nearest the end point (the flow's)
+     - 3.157, 3.170
+     - final-44: 2.722 to 3.284, skew 0.562
+
+After tree-31 the east tap holds 1,444 pins within 892 x 718 um and reads
+3.208 ns before balancing. The 24-pin part is a tap of its own. tree-32 took
+the north tap from 3.233 to 3.122 ns and left the latest tap where it was.
+tree-34 put 0.38 pF on each of the two first-stage drivers, and every tap
+behind the split point came about 0.12 ns earlier. In tree-37 the split
+driver and its copies stand in the channel west of the coefficient SRAMs
+(x = 1,173 um), and their routed wires are within 75 um of their pin spans.
+
+The tree builder's own levels
+-----------------------------
+
+In tree-37 the latest tap is still the sequencer's 923-pin tap. The tree
+builder gave it four levels (1.26 ns): a ``clkinv_8`` root that drives six
+nodes over 600 um, then a ``clkbuf_16`` ahead of each inverter node. Rebuilt
+alone from tree-37's layout, the same tap got three levels and 0.90 ns. How
+deep the builder makes a tree depends on which nets share its call, so the
+trials below changed how the trees are built. None of them is kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 16 28
+
+   * - run
+     - change from tree-37
+     - tree stage: latest tap, clock report max (ns)
+     - routed at ss (ns)
+   * - tree-38
+     - ``-no_insertion_delay``
+     - 3.199, 3.374 (an SRAM clock pin, SRAMs 0.262 ns after the
+       sequencer's mean)
+     - not routed
+   * - tree-39
+     - one call for each tap net
+     - 3.113, 3.132
+     - not routed: the call for the tap behind the test clock mux took the
+       mux's 98 pins in too and left a 949 ps edge, and the stage took
+       about 7 minutes
+   * - tree-40
+     - ``-no_timing``, one call
+     - 3.157, 3.170
+     - not routed
+   * - tree-41
+     - one call for each tap and its mux net, with ``-no_timing``
+     - 3.368, 3.394 (a 17-pin tap of spare flops got six levels, 1.47 ns)
+     - not routed
+   * - tree-42, tree-43
+     - tree-41 with the taps of up to 100 pins in one call, after and
+       before the others
+     - 3.368, 3.394
+     - not routed
+   * - tree-44
+     - tree-41 with the taps of up to 100 pins in the first tap's call
+     - 3.073, 3.087
+     - final-45: 2.589 to 3.260, skew 0.670
+   * - tree-45
+     - tree-44 with a balance window of 0.2 ns
+     - did not settle in six rounds (49 buffers), 3.255
+     - not routed
+
+tree-44 gave every large tap three levels and the best tree stage, but
+routed it gained only 24 ps over final-44. Routing added 0.13 to 0.22 ns to
+the taps behind the split point and took 0.15 ns from the 17-pin tap of
+spare flops, so the skew came to 0.670 ns of the 0.7 ns allowed and the
+SRAMs to 0.280 ns before the sequencer's mean. tree-37's script stays the
+flow's, because its routed skew leaves 0.138 ns.
+
+final-44
+--------
+
+final-44 is tree-37's script routed and finished. The project's clock report
+on its extracted wires:
+
+.. code-block:: text
+
+   corner     min_ns     max_ns    skew_ns  sequencer    sram_mean   sram_off
+   ss          2.722      3.284      0.562      3.140        2.962     -0.178
+   clock report: ss latest at u_sequencer.g_channel[18].position[18]$_DFFE_PP0P_/CLK
+   tt          1.557      1.848      0.291      1.777        1.669     -0.108
+   ff          1.073      1.260      0.187      1.216        1.142     -0.074
+   clock report: PASS
+
+Routing now adds 0.114 ns to the tree stage's maximum, against 0.21 to
+0.27 ns before. The latest register is behind the sequencer's 923-pin tap,
+whose tap inverter switches at 1.928 ns, and that tap's four-level tree
+takes 1.36 ns routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - final-42
+     - final-44
+     - final-45 (not kept)
+   * - insertion at ss, extracted (ns)
+     - 2.891 to 3.604
+     - 2.722 to 3.284
+     - 2.589 to 3.260
+   * - skew at ss (ns)
+     - 0.713
+     - 0.562
+     - 0.670
+   * - SRAMs against the sequencer's mean at ss (ns)
+     -
+     - -0.178
+     - -0.280
+   * - setup WNS at ss, flow (ns)
+     - +0.732
+     - +0.390
+     - +0.447
+   * - hold WNS at ff, flow (ns)
+     - +0.209
+     - +0.210
+     - +0.211
+   * - overflow at global route
+     - 446 tracks, none short
+     - 442 tracks, none short
+     - 404 tracks, none short
+   * - DRC, antenna and wiring faults after routing
+     - 0
+     - 0
+     - 0
+
+final-44's worst setup path ends at ``u_sequencer.read_address[4][5]``, and
+no slew, load or fanout limit is broken in its final report. The SRAM clock
+pins arrive 0.178 ns before the mean of the sequencer's registers at ss on
+extracted wires, against 0.049 ns at the tree stage, because routing added
+0.14 ns to the taps behind the split point and almost nothing to the SRAMs'.
+final-43 (tree-34 routed) read +0.508 ns setup and +0.210 ns hold.
+
+Not run on final-44: the sign-off, the ECO revision and its clock report, the
+equivalence check and the gate-level simulation. The tree stage reads
+3.170 ns, 20 ps over the 3.15 ns aimed at. The margin for a further change of
+a few hundred cells rests on the runs before (a change of 563 cells moved the
+tree stage by 0.13 ns) and was not tried.
