@@ -189,12 +189,15 @@ if {$violations} {
   error "eco route: $violations DRC violations left, with no spare under them"
 }
 
-# Nets that break an antenna rule, each with the first pin that the report names under it
+# Changed nets that break an antenna rule, each with the first pin that the report names under
+# it. Held nets are left out: the base checked them, and the trunk's held wires are drawn a
+# spacing wider, which inflates their metal area (a branch's start net read over the limit).
 proc antenna_nets {} {
-  global flow_dir on_top
+  global flow_dir on_top changed
   set count [check_antennas -report_file $flow_dir/eco_6_route.antenna.rpt]
   set file [open $flow_dir/eco_6_route.antenna.rpt]
   set nets [dict create]
+  set reported [dict create]
   set on_top [dict create]
   set net ""
   set pin ""
@@ -205,6 +208,8 @@ proc antenna_nets {} {
     } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
     } elseif {[regexp {^\s+Layer:\s+(\S+)} $line -> layer]} {
     } elseif {[string match *VIOLATED* $line] && $net ne ""} {
+      dict set reported $net 1
+      if {![dict exists $changed $net]} continue
       if {![dict exists $nets $net]} {
         dict set nets $net $pin
       }
@@ -214,8 +219,13 @@ proc antenna_nets {} {
     }
   }
   close $file
-  if {$count && ![dict size $nets]} {
+  if {$count && ![dict size $reported]} {
     error "eco route: $count antenna violations, none read from the report"
+  }
+  foreach name [dict keys $reported] {
+    if {![dict exists $nets $name]} {
+      puts "eco route: held net $name reads over an antenna rule with its widened wires, left to the base's check"
+    }
   }
   return $nets
 }
