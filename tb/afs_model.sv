@@ -253,6 +253,7 @@ module afs_model (
   logic [1:0]  running;
   logic [1:0]  credit_tick;
   logic [STEP_W-1:0] step [2];
+  logic [STEP_W-1:0] issue_step [2];
   logic [POS_W-1:0]  track_position [2];
 
   // dline_write
@@ -1307,6 +1308,7 @@ module afs_model (
         running_bit[i] <= 1'b0;
         track_position[i] <= '0;
         step[i] <= STEP_ONE;
+        issue_step[i] <= STEP_ONE;
         integ[i] <= 32'sd0;
         fill_error[i] <= 8'sd0;
         nco_acc[i] <= 32'd0;
@@ -1324,6 +1326,7 @@ module afs_model (
           running_bit[i] <= 1'b0;
           track_position[i] <= '0;
           step[i] <= STEP_ONE;
+          issue_step[i] <= STEP_ONE;
           integ[i] <= 32'sd0;
           nco_acc[i] <= 32'd0;
           nco_inc[i] <= NCO_START;
@@ -1347,6 +1350,7 @@ module afs_model (
               ratio = 64'sd2097152 + 64'sd32768;
             integ[i] <= integ_new;
             step[i] <= STEP_W'(ratio);
+            issue_step[i] <= step[i];
             track_position[i] <= track_position[i] + POS_W'(step[i]);
           end
 
@@ -1579,7 +1583,7 @@ module afs_model (
           // Reading (jump-edge): the edge after the issue at which the step would be added is the
           // issue edge itself, so a marked channel takes the kept position there.
           if (issued) begin
-            position[ch] <= round_mark[ch] ? resync_position[i] : position[ch] + POS_W'(step[i]);
+            position[ch] <= round_mark[ch] ? resync_position[i] : position[ch] + POS_W'(issue_step[i]);
             channel_live[ch] <= 1'b1;
             channel_slip[ch] <= round_mark[ch];
             round_mark[ch] <= 1'b0;

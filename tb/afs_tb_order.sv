@@ -4,10 +4,10 @@
   // 100 samples of each group sent at once. Channels 8 to 15 of an input carry the tones of
   // channels 0 to 7, so each of them must give the same output as its partner eight below in
   // every round once it is in step. A channel resynchronised alone takes the tracked position,
-  // which differs from its partner's by the change of the step since the input was last aligned
-  // as a whole, up to about 1,300 units of 2^-21 of a sample in these runs, so outputs are judged
-  // within ORDER_TOLERANCE. A sample apart, the tones differ by more than that in all but a few
-  // rounds in a thousand.
+  // which its partner also holds if it issued once between each two ticks. A partner that caught
+  // up after a stall issued several samples with one issue step and can stand a few hundred units
+  // of 2^-21 away (258 in stall_return), so outputs are judged within ORDER_TOLERANCE. A sample
+  // apart, the tones differ by more than that in all but a few rounds in a thousand.
   localparam int ORDER_FRAME = 8;
   localparam int ORDER_SPREAD = 22;
   localparam int ORDER_PREFILL = 100;

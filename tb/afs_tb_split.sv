@@ -99,7 +99,7 @@
     end
     if (model.issue_valid && model.issue_channel == 5'd0) begin
       split_tag_now = split_middle_tag(model.position[0]);
-      split_tag_next = split_middle_tag(model.position[0] + 37'(model.step[0]));
+      split_tag_next = split_middle_tag(model.position[0] + 37'(model.issue_step[0]));
     end
 
     // The restart takes effect at the end of the cycle in which the input is not live, and an
