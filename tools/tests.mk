@@ -172,11 +172,8 @@ endef
 group-rejoin:
 	$(call rejoin_runs,group-rejoin,$(REJOIN_CASES))
 
-# Case stalled_in_step runs stalled and also compares the rounds of channels 4 to 7 with the
-# others', about 0.3 M cycles. It is kept out of make test because its rounds must be equal to the
-# bit, while channels 4 to 7, resynchronised on their own at the tracked position, stand a few units
-# of 2^-21 from the others and give 1 LSB more in one round of seven. group-order's stall_return
-# judges the same property within a tolerance.
+# Case stalled_in_step runs stalled and also compares the rounds of channels 4 to 7, resynchronised
+# on their own at the tracked position, with the others' to the bit, about 0.3 M cycles
 rejoin-in-step:
 	$(call rejoin_runs,rejoin-in-step,stalled_in_step)
 
