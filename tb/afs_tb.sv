@@ -1613,6 +1613,8 @@ module afs_tb;
     int overruns;
     int base;
     int most;
+    logic [7:0] newest;
+    int events;
     bring_up(1, 0, 72, 1, 2, 0);
     store.wr_ready_pct = 70;
     store.rq_ready_pct = 70;
@@ -1715,6 +1717,19 @@ module afs_tb;
     if (play.overruns_sure + play.overruns_maybe == 0) begin
       error("the playback reference expected no overrun in the long stall");
     end
+
+    // Playback restarts two frames behind the writer after the long stall, and 17 ticks of held
+    // requests then outlast the table entry of the head set's frame, whose requests may go silent.
+    // Just after a frame event, drop input 1 to the newest frame written whole, so that the held
+    // sets read frames that stay in the window until the tick that finds 16 of them.
+    `AFS_TB_WITHIN(play.plays_written(1), 40 * TICK_PAIR, "playback of a written frame of input 1")
+    events = sync.sent_frame[1].size();
+    `AFS_TB_WITHIN(sync.sent_frame[1].size() != events, 8 * TICK_PAIR, "a frame event of input 1")
+    newest = play.newest[1];
+    $display("%0.3f ns: input 1 drops to frame %0d, the newest whole one", $realtime, newest - 8'd1);
+    sync.send_extra(1, DROP, newest - 8'd1);
+    sync.shown[1] = newest - 8'd1;
+    wait_cycles(10);
 
     // A tick that finds 16 sets pending is skipped even though the head set completes in its cycle.
     regs.write(REG_OVERRUNS, 32'd0);

@@ -675,6 +675,10 @@ module afs_tb_play (
     return !effective_direct[i] && state[i] != IDLE;
   endfunction
 
+  function automatic bit plays_written(int i);
+    return !effective_direct[i] && state[i] == PLAYING && !new_silent[i];
+  endfunction
+
   // Requests still due on the port from the head set of an input, for channels written now.
   function automatic int head_left(int i);
     int total;
