@@ -1652,6 +1652,10 @@ module afs_tb;
       error($sformatf("STEP0 stayed within %h to %h, too near 1.0 to sweep the phases", low, high));
     end
     $display("%0.3f ns: STEP0 from %h to %h", $realtime, low, high);
+
+    // Set the proportional shift back to 8 once the phases have been swept. With a shift of 1 the
+    // step stays at its clamp, 1.5625% below 1.0, and one stored frame in about ten holds N+1.
+    regs.write(REG_RATE, rate_word(72, 8, 20, 2));
     `AFS_TB_WITHIN(play.sets_checked[1] > 0, 20 * TICK_PAIR, "playback of input 1")
 
     // stalls inside the credit limit: nothing lost, and no table entry taken before its sample is passed on
