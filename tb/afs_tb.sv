@@ -1735,6 +1735,10 @@ module afs_tb;
     sync.shown[1] = newest - 8'd1;
     wait_cycles(10);
 
+    // Let the sets of the older frames go first, since their table entries leave the window
+    // during the hold.
+    `AFS_TB_WITHIN(play.queued_sets(1) == 0, 2 * TICK_PAIR, "an empty read queue")
+
     // A tick that finds 16 sets pending is skipped even though the head set completes in its cycle.
     regs.write(REG_OVERRUNS, 32'd0);
     base = play.overruns_sure;
