@@ -2054,6 +2054,7 @@ module afs_tb;
       "step_lost": run_step_lost();
       "step_groups": run_step_groups();
       "step_below_tap": run_step_below_tap();
+      "step_return": run_step_return();
       "step_all": run_step_all();
       "stopped_groups": run_stopped_groups();
       "level_change": run_level_change();

@@ -173,6 +173,12 @@
     end
   end
 
+  function automatic void order_clear_rejoins();
+    for (int c = 0; c < 32; c++) begin
+      order_rejoins[c] = 0;
+    end
+  endfunction
+
   function automatic int order_rejoined(int low, int high);
     int count;
     count = 0;

@@ -4,7 +4,8 @@
   localparam longint STEP_PERIOD = 64'd432000;
 
   // +step_quiet leaves out the event of each case, so that its checks must pass on any design.
-  // +step_break=NAME puts a fault into one expectation (signal, silence, output), to see it fail.
+  // +step_break=NAME puts a fault into one expectation (signal, silence, output, rejoin), to see it
+  // fail.
   bit step_quiet = 0;
   string step_break = "";
 
@@ -1056,6 +1057,52 @@
     step_verdict("step_below_tap", 0, 0);
   endtask
 
+  // case: a group away for six sample periods, and a gap of two behind a leading group
+
+  // Both events fall in the prefill, so that the inputs start soon after. Group 2 of source 0
+  // misses samples 8 to 13, so its lag stands at 3 when it returns. Source 1 sends groups 3 and 4
+  // ahead of group 1 and skips group 4's block numbers of samples 8 and 9, so that group 4's packet
+  // of sample 10 restarts input 1 until group 1's packet. Group 3, written before that restart,
+  // keeps W = 0 through it and must rejoin at its next write.
+  localparam int STEP_AWAY_FROM = 8;
+  localparam int STEP_AWAY_PERIODS = 6;
+
+  task automatic run_step_return();
+    int rejoins_wanted;
+    step_clear();
+    order_clear_rejoins();
+    step_bring_up(1, 1, 1, 1, 72, 6);
+    step_first_group[1] = 3;
+    for (int n = STEP_AWAY_FROM; n < STEP_AWAY_FROM + STEP_AWAY_PERIODS && !step_quiet; n++) begin
+      step_faults[0][4 * n + 1] = STEP_PAUSED;
+    end
+    for (int n = STEP_AWAY_FROM; n < STEP_AWAY_FROM + 2 && !step_quiet; n++) begin
+      step_faults[1][4 * n + 3] = STEP_SKIPPED;
+    end
+    $display("%0.3f ns: group 2 of source 0 away for samples %0d to %0d, group 4 of source 1 two block numbers on at sample %0d",
+             $realtime, STEP_AWAY_FROM, STEP_AWAY_FROM + STEP_AWAY_PERIODS - 1, STEP_AWAY_FROM + 2);
+
+    // refill input 1 after its restart from the prefill
+    step_start_source(0, 72);
+    step_start_source(1, 72 + STEP_AWAY_FROM + 4);
+    wait_running(2'b11);
+    wait_ticks(4);
+
+    // see both groups rejoin in the model, whose ports the design must follow
+    rejoins_wanted = step_break == "rejoin" ? 5 : 4;
+    $display("%0.3f ns: rejoining writes of channels 4 to 7: %0d, of channels 24 to 27: %0d", $realtime,
+             order_rejoined(4, 7), order_rejoined(24, 27));
+    if (!step_quiet && order_rejoined(4, 7) != rejoins_wanted) begin
+      step_error($sformatf("%0d rejoining writes of channels 4 to 7, %0d expected", order_rejoined(4, 7),
+                           rejoins_wanted));
+    end
+    if (!step_quiet && order_rejoined(24, 27) != rejoins_wanted) begin
+      step_error($sformatf("%0d rejoining writes of channels 24 to 27, %0d expected", order_rejoined(24, 27),
+                           rejoins_wanted));
+    end
+    step_verdict("step_return", 0, 0);
+  endtask
+
   // every case in one run, a core reset before each but the first
 
   task automatic run_step_all();
@@ -1079,4 +1126,6 @@
     run_step_groups();
     step_core_reset();
     run_step_below_tap();
+    step_core_reset();
+    run_step_return();
   endtask
