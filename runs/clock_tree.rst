@@ -1104,3 +1104,28 @@ equivalence check and the gate-level simulation. The tree stage reads
 3.170 ns, 20 ps over the 3.15 ns aimed at. The margin for a further change of
 a few hundred cells rests on the runs before (a change of 563 cells moved the
 tree stage by 0.13 ns) and was not tried.
+
+On the group-numbering RTL
+--------------------------
+
+The group lag and order of ``bd15c3b`` and the issue step of ``e531656``
+change the sequencer, the write queue, the extractors and the rate trackers
+(65,978 cells and 10,868 registers at synthesis, against 66,089 cells for
+``899f871``). Laid out with release 1.4's tree script (final-46, at
+``bd15c3b``), the tree stage read 3.417 ns at ss and the routed layout 2.998
+to 3.614 ns, over the limit, with the latest register behind the sequencer's
+tap. With tree-37's script (final-47, at ``e531656``) the layout gave:
+
+.. code-block:: text
+
+   tree stage  ss  2.915  3.244  0.329   latest u_xfade.fade_position[21][1]
+   routed      ss  2.843  3.379  0.536   latest u_sequencer.g_channel[12].write_count[6]
+               tt  1.616  1.919  0.303
+               ff  1.109  1.316  0.208
+   clock report: PASS
+
+Routing added 0.135 ns to the tree stage's maximum. The guard change made
+again on final-47 (eco-33) reads 2.840 to 3.383 ns at ss. The margin is
+121 ps in the base and 117 ps in the ECO revision, from the project's clock
+report on the flow's extraction. The sign-off's figures are in
+``runs/signoff.rst``.

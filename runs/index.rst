@@ -976,6 +976,51 @@ implementation plan defines it.
      - 446 tracks at global route, none short
      - 0
      - insertion 2.891 to 3.604 ns, skew 0.713 (both over); not kept, ``899f871`` taken back
+   * - final-43
+     - RTL of ``899f871``, tree of tree-34 (``runs/clock_tree.rst``)
+     - 66,089 (synthesis)
+     - +0.508 (flow)
+     - 0.000
+     - +0.210 (flow)
+     - not read
+     - 0
+     - insertion 2.774 to 3.376 ns, skew 0.603; a trial
+   * - final-44
+     - RTL of ``899f871``, tree of tree-37 (the flow's from ``e932f2c``)
+     - 66,089 (synthesis)
+     - +0.390 (flow)
+     - 0.000
+     - +0.210 (flow)
+     - 442 tracks at global route, none short
+     - 0
+     - insertion 2.722 to 3.284 ns, skew 0.562; a trial
+   * - final-45
+     - final-44 with the small taps built in a call of their own (tree-44)
+     - 66,089 (synthesis)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - insertion to 3.260 ns, skew 0.670; not kept
+   * - final-46
+     - RTL of ``bd15c3b`` (group lag and order, tick credit), final-41's flow
+     - 65,782 (synthesis)
+     - +0.237 (flow)
+     - 0.000
+     - +0.166 (flow)
+     - not read
+     - 0
+     - insertion 2.998 to 3.614 ns, skew 0.616 (over); not kept
+   * - final-47
+     - RTL of ``e531656`` (and the issue step), the flow of ``e932f2c``
+     - 65,978 (synthesis)
+     - +0.470 (flow)
+     - 0.000
+     - +0.209 (flow)
+     - 1,425 tracks at global route, none short
+     - 0
+     - insertion 2.843 to 3.379 ns, skew 0.536; ECO eco-33 (flow of ``42af017``: +0.191 setup, +0.209 hold, 2.840 to 3.383 ns)
 
 Slacks of the cts-trial runs are before any repair after the tree. From cts-1
 on, hold is the worst at ff after repair, slacks up to cts-2 rest on placement
