@@ -77,7 +77,7 @@
       "+test=review_reset",
       "+test=frames",
       "+test=restarts +split_short",
-      "+test=aging",
+      "+test=aging +step_followon",
       "+test=guard",
       "+test=guard_reset"
     ]

@@ -2070,6 +2070,15 @@ module afs_tb;
     if ($test$plusargs("split_short")) begin
       split_short_after_reset();
     end
+
+    // Follow a run with the step cases that catch mutants of the issue and group logic, for a
+    // bench list that has no room for step_all.
+    if ($test$plusargs("step_followon")) begin
+      step_core_reset();
+      run_step_one_issued();
+      step_core_reset();
+      run_step_return();
+    end
     $display("%0.3f ns: %0s done after %0d cycles, %0d register accesses and %0d requests checked", $realtime, test,
              cycle, regs.accesses, play.requests_checked);
     $display("%0.3f ns: %0d reads of words never written, answered with the address pattern", $realtime,
