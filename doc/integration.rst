@@ -56,12 +56,48 @@ view has a target of its own that builds it for both.
 The SRAM has a typical view only, so timing inside the block that passes
 through an SRAM rests on a derated typical model and is an estimate.
 
-The views of release 1.4 were built with ``make handoff`` from final-41 and
-eco-32, in the build folder of signoff-19. Their sign-off results are in the
+The views of release 1.5 were built with ``make handoff`` from final-47 and
+eco-33, in the build folder of signoff-20. Their sign-off results are in the
 README's table of targets, and whatever is not signed off is listed there
 with its reason. The ECO revision's views come from a layout that is
 SIGNOFF OPEN, not signed off, on one item of the sign-off tool.
 
+
+Changes from release 1.4
+------------------------
+
+Release 1.5 mends two faults of the sequencer that let one group of an input
+fall a sample apart from the others, with a new layout of the base in the
+same outline, pins, SRAM places, power grid and spare plan, and the guard
+change made again from the new base's spare cells by a change of metal and
+vias alone. Replace every view of both revisions.
+
+The behaviour at the ports changes as follows (Toulonet-AFS specification,
+sections named):
+
+* Each group other than group 1 is numbered against channel 16i by a lag
+  that takes lost packets of either group into account, so a lost group-1
+  packet followed by a lost packet of another group no longer restarts that
+  group's numbering, and a group that pauses for one sample period while its
+  block numbers run on takes up the input's numbering again at its next
+  packet and warms up (Delay lines, Groups that leave and return).
+* The packets of a sample period can come in any order. The block learns
+  which groups come ahead of group 1 from the packets that arrive ahead of
+  group 1's first packet after the input starts afresh (after a reset, a
+  loss, or while the input is disabled or ``enable`` is low), and keeps that
+  order through restarts by a drop or a gap of two or more. A source must
+  therefore start with the first packet of a sample period and keep the
+  order of its packets. Release 1.4 assumed that group 1's packet leads.
+* A resynchronisation of a whole input or a mode switch at a credit tick
+  keeps that tick's credit, and every channel advances by the step that the
+  tracked position took at the last tick, so a channel resynchronised alone
+  later, such as a returning group's channel after its warm-up, issues the
+  same sample at the same position as the other channels. In release 1.4 it
+  issued a sample ahead after a stall of the output (Credit, Issue, Rate
+  tracking).
+* A channel whose position a resynchronisation set is not issued in the
+  next cycle, because its ready level is then judged at the old position
+  (Ready level, Issue).
 
 Changes from release 1.3
 ------------------------
