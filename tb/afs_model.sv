@@ -1289,6 +1289,7 @@ module afs_model (
   logic [11:0] nco_count [2];
   logic [2:0]  nco_sequence [2];
   logic [1:0]  nco_carry;
+  logic signed [31:0] nco_error [2];
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
@@ -1299,6 +1300,19 @@ module afs_model (
         credit_tick[i] = running[i] && gen_tick;
       else
         credit_tick[i] = running[i] && nco_carry[i];
+    end
+  end
+
+  // clamped phase error that a frame start in this cycle would give, in 1/4096 of a credit tick
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      automatic longint nominal = longint'(frame_base) + longint'(frame_pattern[nco_sequence[i]]);
+      automatic longint frame_error = (longint'(nco_count[i]) - nominal) * 4096 + longint'(nco_acc[i][31:20]) - 2048;
+      if (frame_error > 32768)
+        frame_error = 32768;
+      if (frame_error < -32768)
+        frame_error = -32768;
+      nco_error[i] = 32'(frame_error);
     end
   end
 
@@ -1357,15 +1371,8 @@ module afs_model (
           // frame-locked oscillator, held in direct mode
           if (running_bit[i] && !mode_effective[i]) begin
             if (frame_start[i]) begin
-              automatic longint nominal = longint'(frame_base) + longint'(frame_pattern[nco_sequence[i]]);
-              automatic longint frame_error = (longint'(nco_count[i]) - nominal) * 4096
-                                              + longint'(nco_acc[i][31:20]) - 2048;
-              if (frame_error > 32768)
-                frame_error = 32768;
-              if (frame_error < -32768)
-                frame_error = -32768;
-              nco_inc[i] <= nco_inc[i] - 32'((frame_error * 256) >>> rate_kf);
-              nco_acc[i] <= nco_sum[i] - 32'(frame_error * 1048576);
+              nco_inc[i] <= nco_inc[i] - 32'((longint'(nco_error[i]) * 256) >>> rate_kf);
+              nco_acc[i] <= nco_sum[i] - 32'(longint'(nco_error[i]) * 1048576);
               nco_count[i] <= {11'd0, nco_carry[i]};
               nco_sequence[i] <= (nco_sequence[i] == 3'd4) ? 3'd0 : nco_sequence[i] + 3'd1;
             end else begin
