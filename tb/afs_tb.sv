@@ -1902,6 +1902,7 @@ module afs_tb;
 `include "afs_tb_return.sv"
 `include "afs_tb_rejoin.sv"
 `include "afs_tb_order.sv"
+`include "afs_tb_clamp.sv"
 
   // Mode changes while both inputs play with crossfades, and playback starts after a switch.
   task automatic run_mode();
@@ -2065,6 +2066,7 @@ module afs_tb;
       "review": run_review();
       "review_reset": run_review_reset();
       "frames": run_frames();
+      "frame_clamp": run_frame_clamp();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if ($test$plusargs("split_short")) begin
