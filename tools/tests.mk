@@ -259,3 +259,21 @@ group-order:
 	done; \
 	[ -z "$$failed" ] || { echo "group-order: BENCH FAIL, cases$$failed"; exit 1; }
 	@echo "group-order: BENCH PASS"
+
+# Top-level run of a frame of each stored input split by a second frame start 7.5 sample periods
+# into it, so that the frame-locked oscillators meet phase errors within a tick of their clamp;
+# about 0.22 M cycles. CLAMP_RTL names another copy of the RTL to run it on.
+CLAMP_RTL ?= rtl
+CLAMP_LINES := 'ERROR|source [01]|frame starts? with|running|= [0-9]+, |frame_clamp (passed|FAILED)'
+
+.PHONY: frame-clamp
+frame-clamp:
+	@mkdir -p $(UNIT_DIR)
+	@echo "frame-clamp: tb/afs_tb_clamp.sv on $(CLAMP_RTL), about 0.22 M cycles"
+	@$(GATE_SIM) -I tb $(patsubst rtl/%,$(CLAMP_RTL)/%,$(RTL_ORDERED)) $(STALE_BENCH) --top afs_tb --seed 1 \
+	  +test=frame_clamp 2>&1 | grep -av -E '^ +[0-9]+ (Reading|Writing) ' | tee $(UNIT_DIR)/frame_clamp.log \
+	  | grep --line-buffered -E $(CLAMP_LINES); \
+	  status=$${PIPESTATUS[0]}; \
+	  last="$$(grep -v '^poppy: ' $(UNIT_DIR)/frame_clamp.log | tail -1)"; \
+	  [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || { echo "frame-clamp: BENCH FAIL, exit $$status"; exit 1; }
+	@echo "frame-clamp: BENCH PASS"
