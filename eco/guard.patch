@@ -68,7 +68,7 @@
        endcase
 --- a/tb/afs_tb.sv
 +++ b/tb/afs_tb.sv
-@@ -1954,6 +1954,7 @@
+@@ -2002,6 +2002,7 @@
    endtask
  
  `include "afs_tb_review.sv"
@@ -76,10 +76,10 @@
  
    // main sequence
  
-@@ -2000,6 +2001,8 @@
-       "review": run_review();
+@@ -2067,6 +2068,8 @@
        "review_reset": run_review_reset();
        "frames": run_frames();
+       "frame_clamp": run_frame_clamp();
 +      "guard": run_guard();
 +      "guard_reset": run_guard_reset();
        default: fail($sformatf("unknown test %s", test));
