@@ -139,7 +139,7 @@ either word of a beat, and may span beats with valid low between them.
      - 218 (24 user data words). Any other value: not an audio packet.
    * - 6, 7
      - CLK
-     - audio clock phase, not used
+     - audio clock phase, the packet's phase (Groups that leave and return)
    * - 8 to 11
      - CH1
      - channel 1 sample, words W0 to W3
@@ -220,7 +220,8 @@ packet of group g offers its four samples (CH1 to CH4, channels ch0 to ch0+3)
 to the write queue of its input in cycle t+4, one sample a cycle in channel
 order, so the last is offered in cycle t+7. The offer carries the channel,
 the 24-bit sample and the frame tag as registered in cycle t, so the four
-samples of a packet always carry one tag. The counters of the table increment
+samples of a packet always carry one tag, and the packet's alignment (Groups
+that leave and return). The counters of the table increment
 at the edge ending cycle t+4. Its block number is judged, and its offers and
 counts are given, only in cycles in which its input is enabled and ``enable``
 is high. The enables in cycle t do not matter.
@@ -277,7 +278,8 @@ A dropped sample (Write queue, Overwrite protection) and a gap of two or
 more packets (Missing packets) clear the live bit in the same way, so that
 the 16 channels of the input start again together. When the live bit is
 set and cleared at the same edge, the clear wins. Every edge that clears the
-live bit also empties the input's write queue (Write queue).
+live bit also empties the input's write queue (Write queue) and invalidates
+its phase history and kept phases (Groups that leave and return).
 STATUS shows the live state of each input.
 
 
@@ -290,8 +292,8 @@ Storage
 Each channel has a circular delay line of 128 samples. Sample number n of a
 channel is held in slot n mod 128. The channel's write count W[ch] (Write
 queue) numbers its samples: a write is sample W[ch], and W[ch] increments.
-A channel whose group leaves the source and comes back takes the input's
-numbering again when it returns (Groups that leave and return). With LANES = 2 the eight delay SRAMs form four bank pairs,
+A channel whose group leaves the source and comes back is moved to the
+input's numbering when it returns (Groups that leave and return). With LANES = 2 the eight delay SRAMs form four bank pairs,
 ``u_dline_q`` and ``u_dline_(q+4)``, which the floorplan places at the same
 height in the west and east columns. Channel ch belongs to group
 ``q = ch / (4*LANES)``, and sample n of it lies in SRAM
@@ -328,61 +330,89 @@ A source can stop embedding a group and start again while the input runs,
 since each group comes in packets of its own, and the packets of one sample
 period can come in any order. Group 1 cannot leave, because the input is lost
 without it (Input loss), so channel 16i numbers the input's sample periods.
-Each other group is numbered against it: the block learns which groups lead
-group 1 in a sample period, and counts for each of their channels how far
-the channel's own numbering lags the input's.
+Every other channel keeps a count of its own, W[ch], which each of its writes
+advances by one, and is moved to another number only where the audio clock
+phase shows that its group's packet belongs to another sample period of
+group 1. The order in which the packets of different groups arrive is not
+used, since it depends on the source, on where an enable or a loss falls and
+on bursts, and carries no sample period.
 
-The order is learned from the port. An input starts afresh after a core
-reset, and at every edge ending a cycle in which it is disabled, ``enable``
-is low or its loss time-out fires (Input loss). It stays fresh until the
-edge that sets its live bit by a group-1 first offer. Each group other than
-group 1 has a lead bit, cleared at every edge that starts the input afresh.
-While the input is fresh, the first offer of an accepted packet of the group
-sets the bit at the edge ending its cycle. A restart by a dropped sample or a
-gap of two or more keeps the bits, because the source has not changed. The
-block therefore takes the groups that come ahead of group 1's first packet
-after a fresh start as leading it in every sample period. It assumes that a
-source starts with the first packet of a sample period and keeps the order of
-its packets.
+The phase of a packet is its CLK after correction: bits 7 to 0 of word 6 as
+bits 7 to 0 and bits 7 to 0 of word 7 as bits 15 to 8. The packets of one
+sample period carry the same phase in every group, and a sample period's
+phase differs from those of the periods near it. Each input keeps:
 
-For a write of a channel of groups 2 to 4, the input's number for it is::
+* A phase history of four entries h0 to h3, each a phase and a valid bit,
+  for the last four writes of channel 16i. At the edge ending a cycle in
+  which group 1 offers its CH1 sample and the offer is not discarded (Write
+  queue), h1 to h3 take h0 to h2 and h0 takes the packet's phase, valid
+  unless the offer is a stand-in, whose own phase is not known. At the edge
+  ending every cycle in which the input is held in restart (Rate tracking)
+  or its live bit is cleared, every entry that takes no offer at that edge
+  becomes invalid. The history thus holds only writes of channel 16i since
+  the input last restarted.
+* For each of groups 2 to 4, a kept phase and a valid bit: the phase of the
+  group's latest packet since group 1's last CH1 offer. The kept phase of
+  group g is set at the edge ending each cycle in which g offers its CH1
+  sample. The kept phases of all three groups become invalid at the edge
+  ending each cycle in which group 1 offers its CH1 sample as no stand-in,
+  and at every edge that clears the live bit, ahead of a set at that edge.
 
-    n = W[16i] - 1 + lead - stand_in
+An accepted packet is compared in cycle t+3 (Outcome of a packet), with the
+history and kept phases as registered in that cycle. For a packet of groups
+2 to 4, the match is the least j for which hj is valid and holds the
+packet's phase, or none. A packet of group 1 hits group g when g's kept
+phase is valid and equal to the packet's phase. Each offer carries an
+alignment with its sample: the match on the offers of a packet of groups 2
+to 4, the hit of each group on group 1's CH1 offer, and nothing on a
+stand-in or on group 1's other offers.
 
-with W values as registered in that cycle, where ``lead`` is the group's lead
-bit and ``stand_in`` marks the first round of a doubled packet (Missing
-packets). The channel keeps a lag, a 3-bit signed count from -4 to 3, which
-is ``n - W[ch]`` for a write that is not a stand-in while the channel keeps
-up. It is 0 at each write in normal operation, -1 or -2 while a lost
-group-1 packet waits for its stand-in, and k when the group has missed k
-sample periods. At every edge outside a restart, a write of channel 16i
-raises the lag by 1, stopping at 3 (3 or more), and a write of the channel
-lowers it by 1, stopping at -4, or sets it as below.
+At every edge outside a restart, with W values as registered:
 
-A write of the channel rejoins the input's numbering when the lag is at least
-1, or at least 2 for a stand-in. It is written as sample n, W[ch] becomes
-n + 1, and the lag becomes -1 (0 for a stand-in). Every other write is sample
-W[ch] as usual. A lost packet of the group is doubled and so needs no
-rejoin, and a lost group-1 packet lowers the lag for a while and never raises
-it.
+* A write of channel ch of groups 2 to 4 whose sample carries match j has
+  the input's number ``n = W[16i] - 1 - j``. If n differs from W[ch], the
+  write moves the channel: the sample is written as sample n, W[ch] becomes
+  n + 1 and the channel starts to warm up. Every other write of the channel
+  is sample W[ch], and W[ch] increments.
+* A write of channel 16i whose sample hits group g sets W[ch] of each
+  channel ch of group g to W[16i] + 1. If that differs from W[ch], this
+  moves the channel too, which starts to warm up, its latest sample lying in
+  another slot than its sample period's.
 
-At every edge of a restart, W[ch] becomes 0 and the lag -1, except for a
-channel of a leading group. Such a channel takes W[ch] = 1 and a lag of -1
-if it is written at that edge or was written at an earlier edge of the same
-restart, and W[ch] = 0 with a lag of 0 otherwise. A sample written while the
-input is held in restart goes to slot 0. A leading group's sample written
-then belongs to the sample period of group 1's first packet, so it is sample
-0 with it.
+A group that loses nothing writes one sample a period, and the packets of a
+period carry one phase, so whatever the order of the packets a match or a
+hit gives the number that its own count gives, and the group keeps its
+count. A lost packet of any group is doubled (Missing packets) and needs no
+move: a stand-in carries no alignment, and group 1's stand-in leaves an
+invalid entry in the history, so a packet of the period that group 1 lost
+matches nothing and keeps its own count. A group that has missed sample
+periods, or whose count began on a packet of another period than group 1's
+(after an enable or a loss that falls between the packets of one period),
+moves at its first packet that comes at most four writes of channel 16i
+after group 1's packet of the same period, or at group 1's packet that
+follows its own. A source whose groups carry different phases in the same
+sample period, or that sends a group's packets more than four writes of
+channel 16i after group 1's, is numbered by the order of arrival after each
+restart.
 
-A channel that rejoins then warms up. A warming channel is neither ready nor
+At every edge of a restart, W[ch] becomes 0 for the channels of group 1. For
+a channel of groups 2 to 4 it becomes 1 if the channel is written at that
+edge or was written at an earlier edge of the same restart, and 0
+otherwise. A sample written while the input is held in restart goes to slot
+0. A packet of a group that comes ahead of group 1's first packet after a
+restart is therefore sample 0: when group 1's first packet hits the group,
+W[ch] is already 1, and a packet of an earlier period moves the group at
+the group's next packet.
+
+A channel that moves then warms up. A warming channel is neither ready nor
 present (Sequencer and issue), so it issues nothing until every slot that its
-filter reads holds a sample written since it rejoined. With S the channel's
-writes since it rejoined (counted from 1 at the rejoining write and stopping
-at 127), the channel stops warming at the edge ending the first cycle in
-which S is 127 or the fill (Overwrite protection) lies between 0 and S. A
-restart ends the warm-up. Since the fill stays close to the tracked fill, a
-returning channel issues again about TARGET samples after it rejoins, like
-every other channel of the input after a restart, and its position and
+filter reads holds a sample written since it moved. With S the channel's
+writes since it moved (1 at a write that moves it, 0 at a move by a hit, and
+stopping at 127), the channel stops warming at the edge ending the first
+cycle in which S is 127 or the fill (Overwrite protection) lies between 0
+and S. A restart ends the warm-up. Since the fill stays close to the tracked
+fill, a returning channel issues again about TARGET samples after it moves,
+like every other channel of the input after a restart, and its position and
 credit follow the rules of a channel that is not present (Credit) until then.
 While its group is away, a channel goes on issuing while its fill allows, so
 that the samples already in its delay line still play.
@@ -391,12 +421,12 @@ Write queue
 ~~~~~~~~~~~
 
 Each input has a write queue of 12 entries. An offer in cycle t enters the
-queue at the edge ending t, with its channel, sample, frame tag and
-stand-in mark. In each cycle the writer takes the head of input
+queue at the edge ending t, with its channel, sample, frame tag,
+stand-in mark and alignment. In each cycle the writer takes the head of input
 0's queue if it is not empty, else the head of input 1's, and writes it
 through port 0 of its SRAM at the edge ending that cycle. The channel's write
-count W[ch] (16 bits) increments at the same edge, or takes the input's
-numbering (Groups that leave and return). An offer to a full queue
+count W[ch] (16 bits) increments at the same edge, or is moved (Groups
+that leave and return). An offer to a full queue
 is lost and counted as dropped at the edge ending its cycle, and the input's
 live bit is cleared at the edge ending the next cycle. Input 0's queue never
 holds more than its head. The depth of 12 covers the worst case at the port:
@@ -615,13 +645,9 @@ Per-channel state
      - 1 bit, registered
      - d is at least the d of every channel of the input that is ready after
        the edge (below)
-   * - lag
-     - 3 bits, signed
-     - how far the channel's numbering lags the input's, for the channels
-       of groups 2 to 4 (Delay lines)
    * - warming, S
      - 1 bit, 7 bits
-     - the channel has rejoined and waits for its window to fill, and its
+     - the channel has moved and waits for its window to fill, and its
        writes since (Delay lines)
 
 Ready level
@@ -650,8 +676,8 @@ that is not running can still issue there on its readiness against the old L.
 ``signed(W_next - I_next) >= L``, where W_next and I_next are the values that
 W and I take at that same edge and L is the value registered before that
 edge. It is registered as 0 while the channel is warming (as registered
-before the edge) and at the edge of a rejoining write (Groups that leave and
-return). At an edge that sets the channel's position by a resynchronisation
+before the edge) and at an edge that moves the channel (Groups that leave
+and return). At an edge that sets the channel's position by a resynchronisation
 (Credit), I_next is I as registered before that edge, and the channel is not
 issued in the next cycle (Issue). Registered this way, ready needs no
 subtraction or add in the issue loop, which compares a register with a
