@@ -227,8 +227,7 @@ module afs
   logic [7:0]  offer_channel;
   logic [47:0] offer_sample;
   logic [15:0] offer_tag;
-  logic [1:0]  offer_stand_in;
-  logic [5:0]  lead;
+  logic [5:0]  offer_align;
   logic [1:0]  frame_start;
   logic [1:0]  input_drop;
   logic [1:0]  live_clear;
@@ -244,8 +243,7 @@ module afs
     .offer_channel       (offer_channel[3:0]),
     .offer_sample        (offer_sample[23:0]),
     .offer_tag           (offer_tag[7:0]),
-    .offer_stand_in      (offer_stand_in[0]),
-    .lead                (lead[2:0]),
+    .offer_align         (offer_align[2:0]),
     .frame_tag           (frame_tag[7:0]),
     .frame_start         (frame_start[0]),
     .input_drop          (input_drop[0]),
@@ -268,8 +266,7 @@ module afs
     .offer_channel       (offer_channel[7:4]),
     .offer_sample        (offer_sample[47:24]),
     .offer_tag           (offer_tag[15:8]),
-    .offer_stand_in      (offer_stand_in[1]),
-    .lead                (lead[5:3]),
+    .offer_align         (offer_align[5:3]),
     .frame_tag           (frame_tag[15:8]),
     .frame_start         (frame_start[1]),
     .input_drop          (input_drop[1]),
@@ -316,7 +313,7 @@ module afs
   // delay-line writes
   logic                wr_valid;
   logic [4:0]          wr_channel;
-  logic                wr_stand_in;
+  logic [2:0]          wr_align;
   logic [CHANNELS-1:0] dline_full;
   logic [CHANNELS*7-1:0] dline_write_slot;
   logic [DLINE_SRAMS-1:0] dline_csb0;
@@ -330,14 +327,14 @@ module afs
     .offer_channel (offer_channel),
     .offer_sample  (offer_sample),
     .offer_tag     (offer_tag),
-    .offer_stand_in (offer_stand_in),
+    .offer_align   (offer_align),
     .flush         (live_clear),
     .restart       (restart),
     .full          (dline_full),
     .write_slot    (dline_write_slot),
     .wr_valid      (wr_valid),
     .wr_channel    (wr_channel),
-    .wr_stand_in   (wr_stand_in),
+    .wr_align      (wr_align),
     .sram_csb      (dline_csb0),
     .sram_addr     (dline_addr0),
     .sram_din      (dline_din0),
@@ -386,8 +383,7 @@ module afs
     .track_position        (track_position),
     .wr_valid              (wr_valid),
     .wr_channel            (wr_channel),
-    .wr_stand_in           (wr_stand_in),
-    .lead                  (lead),
+    .wr_align              (wr_align),
     .full                  (dline_full),
     .write_slot            (dline_write_slot),
     .first_write_count     (first_write_count),

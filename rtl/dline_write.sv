@@ -9,7 +9,7 @@ module dline_write
   input  logic [7:0]               offer_channel,
   input  logic [47:0]              offer_sample,
   input  logic [15:0]              offer_tag,
-  input  logic [1:0]               offer_stand_in,
+  input  logic [5:0]               offer_align,
   input  logic [1:0]               flush,
   input  logic [1:0]               restart,
 
@@ -18,7 +18,7 @@ module dline_write
 
   output logic                     wr_valid,
   output logic [4:0]               wr_channel,
-  output logic                     wr_stand_in,
+  output logic [2:0]               wr_align,
   output logic [DLINE_SRAMS-1:0]   sram_csb,
   output logic [8:0]               sram_addr,
   output logic [31:0]              sram_din,
@@ -31,15 +31,15 @@ module dline_write
   localparam int LANE_BITS = $clog2(LANES);
   localparam int GROUP_BITS = $clog2(CHANNELS_PER_GROUP);
 
-  // queue heads, entries {stand-in mark, tag, sample, channel}
-  logic [36:0] head [2];
-  logic [36:0] incoming [2];
+  // queue heads, entries {alignment, tag, sample, channel}
+  logic [38:0] head [2];
+  logic [38:0] incoming [2];
   logic [1:0]  head_valid;
   logic [1:0]  take;
   logic [1:0]  lost;
 
   for (genvar i = 0; i < 2; i++) begin : g_incoming
-    assign incoming[i] = {offer_stand_in[i], offer_tag[8*i +: 8], offer_sample[24*i +: 24], offer_channel[4*i +: 4]};
+    assign incoming[i] = {offer_align[3*i +: 3], offer_tag[8*i +: 8], offer_sample[24*i +: 24], offer_channel[4*i +: 4]};
   end
 
   // take input 0 first
@@ -61,8 +61,8 @@ module dline_write
   end
 
   // queue input 1 behind its head register
-  logic [36:0] entry [DEPTH-1];
-  logic [36:0] entry_out;
+  logic [38:0] entry [DEPTH-1];
+  logic [38:0] entry_out;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] stored;
@@ -83,7 +83,7 @@ module dline_write
   always_comb begin
     entry_out = '0;
     for (int e = 0; e < DEPTH - 1; e++) begin
-      entry_out = entry_out | (entry[e] & {37{read_pointer == POINTER_BITS'(e)}});
+      entry_out = entry_out | (entry[e] & {39{read_pointer == POINTER_BITS'(e)}});
     end
   end
 
@@ -141,7 +141,7 @@ module dline_write
   end
 
   // write the head through port 0 unless its channel is full
-  logic [36:0] chosen;
+  logic [38:0] chosen;
   logic [4:0]  channel;
   logic [6:0]  slot;
   logic [2:0]  sram_index;
@@ -220,7 +220,7 @@ module dline_write
 
   assign wr_valid = write;
   assign wr_channel = channel;
-  assign wr_stand_in = chosen[36];
+  assign wr_align = chosen[38:36];
   assign sram_addr = {channel[GROUP_BITS-1:0], slot[6:LANE_BITS]};
   assign sram_din = {tag_written, chosen[27:4]};
 

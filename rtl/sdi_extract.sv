@@ -12,8 +12,7 @@ module sdi_extract
   output logic [3:0]  offer_channel,
   output logic [23:0] offer_sample,
   output logic [7:0]  offer_tag,
-  output logic        offer_stand_in,
-  output logic [3:1]  lead,
+  output logic [2:0]  offer_align,
   output logic [7:0]  frame_tag,
   output logic        frame_start,
   output logic        live,
@@ -429,6 +428,16 @@ module sdi_extract
     end
   end
 
+  // audio clock phase, CLK words 6 and 7
+  logic [15:0] phase;
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      phase[lane] = store[6][lane] ^ flip[lane][6];
+      phase[8 + lane] = store[7][lane] ^ flip[lane][7];
+    end
+  end
+
   assign kept_number = kept[group];
   assign after_one = (kept_number == 8'd255) ? 8'd1 : kept_number + 8'd1;
   assign after_two = (after_one == 8'd255) ? 8'd1 : after_one + 8'd1;
@@ -546,7 +555,6 @@ module sdi_extract
   assign offer_valid = offer_pending & enable;
   assign offer_channel = {offer_group, offer_number};
   assign offer_sample = held[0];
-  assign offer_stand_in = offer_again;
 
   // Live after the first group-1 CH1 offer of a packet, lost after 16384
   // cycles without one. A drop or a long gap clears it, and a clear beats a
@@ -574,25 +582,78 @@ module sdi_extract
     end
   end
 
-  // Learn the groups that lead group 1 in a sample period. An input that starts afresh, after a
-  // reset, a loss or while disabled, may come from another source, so its order is taken anew from
-  // the packets ahead of group 1's first one. A drop or a long gap keeps the order.
-  logic afresh;
+  // Match the packet's phase against group 1's last four CH1 offers, newest first, and group 1's
+  // phase against the latest packet of each other group since group 1's last one.
+  logic [3:0][15:0] phases;
+  logic [3:0]       phases_valid;
+  logic [15:0]      latest [1:3];
+  logic [3:1]       latest_valid;
+  logic [15:0]      packet_phase;
+  logic             match_found;
+  logic [1:0]       match_index;
+  logic [3:1]       hit;
+  logic [2:0]       align;
+
+  always_comb begin
+    match_found = 1'b0;
+    match_index = 2'd0;
+    for (int j = 3; j >= 0; j--) begin
+      if (phases_valid[j] && phases[j] == phase) begin
+        match_found = 1'b1;
+        match_index = 2'(j);
+      end
+    end
+    for (int g = 1; g <= 3; g++) begin
+      hit[g] = latest_valid[g] & (latest[g] == phase);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      afresh <= 1'b1;
-      lead <= '0;
-    end else if (!enable || lost) begin
-      afresh <= 1'b1;
-      lead <= '0;
-    end else begin
-      if (first_offer) begin
-        afresh <= 1'b0;
+      packet_phase <= 16'd0;
+      align <= 3'd0;
+    end else if (accept) begin
+      packet_phase <= phase;
+      align <= (group == 2'd0) ? hit : {match_found, match_index};
+    end
+  end
+
+  // A stand-in carries no alignment, and only group 1's CH1 offer carries its hits.
+  assign offer_align = (offer_again || (offer_group == 2'd0 && offer_number != 2'd0)) ? 3'd0 : align;
+
+  // Keep the phases of group 1's writes since the input last restarted. A stand-in's own phase is
+  // not known, so its entry is invalid.
+  logic group1_offer;
+  logic other_offer;
+
+  assign group1_offer = offer_valid & (offer_group == 2'd0) & (offer_number == 2'd0);
+  assign other_offer = offer_valid & (offer_group != 2'd0) & (offer_number == 2'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phases <= '0;
+      phases_valid <= '0;
+    end else if (live_clear) begin
+      phases_valid <= '0;
+    end else if (group1_offer) begin
+      phases <= {phases[2:0], packet_phase};
+      phases_valid <= {phases_valid[2:0] & {3{live}}, ~offer_again};
+    end else if (!live) begin
+      phases_valid <= '0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int g = 1; g <= 3; g++) begin
+        latest[g] <= 16'd0;
       end
-      if (afresh && offer_valid && offer_number == 2'd0 && offer_group != 2'd0) begin
-        lead[offer_group] <= 1'b1;
-      end
+      latest_valid <= '0;
+    end else if (live_clear || (group1_offer && !offer_again)) begin
+      latest_valid <= '0;
+    end else if (other_offer) begin
+      latest[offer_group] <= packet_phase;
+      latest_valid[offer_group] <= 1'b1;
     end
   end
 

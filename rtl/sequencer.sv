@@ -19,8 +19,7 @@ module sequencer
 
   input  logic                        wr_valid,
   input  logic [4:0]                  wr_channel,
-  input  logic                        wr_stand_in,
-  input  logic [5:0]                  lead,
+  input  logic [2:0]                  wr_align,
   output logic [CHANNELS-1:0]         full,
   output logic [CHANNELS*7-1:0]       write_slot,
   output logic [31:0]                 first_write_count,
@@ -201,15 +200,11 @@ module sequencer
   // count of each input's channel 16i, the input's sample numbering, and its writes
   logic [15:0] leading_count [2];
   logic [1:0]  leading_write;
-  logic [6:0]  slot_before_last [2];
-  logic [6:0]  last_slot [2];
   logic [1:0]  restart_held;
 
   for (genvar i = 0; i < 2; i++) begin : g_leading
     assign leading_count[i] = first_write_count[16*i +: 16];
     assign leading_write[i] = wr_valid & (wr_channel == 5'(16 * i));
-    assign slot_before_last[i] = leading_count[i][6:0] - 7'd2;
-    assign last_slot[i] = leading_count[i][6:0] - 7'd1;
 
     // note a restart that went on from the edge before
     always_ff @(posedge clk or negedge rst_n) begin
@@ -221,16 +216,13 @@ module sequencer
     end
   end
 
-  // Take the number after a rejoining write from the written channel's input and group. Only the
-  // slot, which addresses the SRAM in the same cycle, is formed in each channel.
-  logic [3:0]  group_leads [2];
-  logic        written_leads;
-  logic [15:0] rejoin_count;
+  // Number a write that matched group 1's write j back as W[16i] - 1 - j. Only the slot, which
+  // addresses the SRAM in the same cycle, is formed in each channel.
+  logic [15:0] matched_count;
+  logic [15:0] hit_count;
 
-  assign group_leads[0] = {lead[2:0], 1'b0};
-  assign group_leads[1] = {lead[5:3], 1'b0};
-  assign written_leads = group_leads[wr_channel[4]][wr_channel[3:2]];
-  assign rejoin_count = leading_count[wr_channel[4]] + {{15{wr_stand_in & ~written_leads}}, wr_stand_in ^ written_leads};
+  assign matched_count = leading_count[wr_channel[4]] - 16'd1 - {14'd0, wr_align[1:0]};
+  assign hit_count = leading_count[wr_channel[4]] + 16'd1;
 
   for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_channel
     localparam int SOURCE = ch / 16;
@@ -263,9 +255,10 @@ module sequencer
     logic             defer_mode_q;
     logic             moved_q;
     logic             jumps;
-    logic             rejoins;
-    logic             rejoin_due;
-    logic [6:0]       rejoin_slot;
+    logic             matched;
+    logic             moves;
+    logic             hit_moves;
+    logic [6:0]       matched_slot;
     logic [15:0]      restart_count;
     logic             warming_q;
     logic             held;
@@ -300,73 +293,53 @@ module sequencer
     // a sample; the sample goes to slot 0 instead.
     assign full[ch] = ~restart[SOURCE] & ($signed(fill) >= $signed({8'd0, full_limit}));
 
-    // Number the channels of groups 2 to 4 against channel 16i. The lag counts how far the channel's
-    // own numbering has fallen behind the input's, so a write that finds it behind rejoins the
-    // input's numbering, and the channel is held back until its filter window holds no older sample.
+    // Channels of groups 2 to 4 keep their own count. A write whose phase matched one of group 1's
+    // writes, or group 1's write that hits the group, moves the channel to the input's numbering,
+    // and the channel is held back until its filter window holds no older sample.
     if (ch % 16 < 4) begin : g_leader
-      assign rejoin_due = 1'b0;
-      assign rejoin_slot = '0;
+      assign matched = 1'b0;
+      assign matched_slot = '0;
+      assign moves = 1'b0;
+      assign hit_moves = 1'b0;
       assign restart_count = '0;
       assign warming_q = 1'b0;
     end else begin : g_follower
       localparam int GROUP = (ch % 16) / 4;
 
-      logic              leads;
-      logic signed [2:0] lag;
-      logic [6:0]        since_rejoin;
-      logic              warming;
-      logic              fresh;
+      logic [6:0] since_move;
+      logic       warming;
+      logic       fresh;
 
-      assign leads = lead[3*SOURCE + GROUP - 1];
-      assign rejoin_due = (lag >= 3'sd2) | ((lag == 3'sd1) & ~wr_stand_in);
+      assign matched = wr_align[2];
+      assign matched_slot = leading_count[SOURCE][6:0] - 7'd1 - {5'd0, wr_align[1:0]};
+      assign moves = write_hit & matched & (matched_count != write_count) & ~restart[SOURCE];
+      assign hit_moves = leading_write[SOURCE] & wr_align[GROUP - 1] & (hit_count != write_count)
+                       & ~restart[SOURCE];
 
-      // take the input's number for this write
-      always_comb begin
-        case ({leads, wr_stand_in})
-          2'b01:   rejoin_slot = slot_before_last[SOURCE];
-          2'b10:   rejoin_slot = leading_count[SOURCE][6:0];
-          default: rejoin_slot = last_slot[SOURCE];
-        endcase
-      end
+      // A sample written in a restart is sample 0.
+      assign restart_count = {15'd0, write_hit | (restart_held[SOURCE] & write_count[0])};
 
-      // A leading group's sample written in a restart is sample 0 of group 1's first period.
-      assign restart_count = {15'd0, leads & (write_hit | (restart_held[SOURCE] & write_count[0]))};
-
-      // follow the lag
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          lag <= -3'sd1;
-        end else if (restart[SOURCE]) begin
-          lag <= (leads && !restart_count[0]) ? 3'sd0 : -3'sd1;
-        end else if (write_hit) begin
-          if (rejoins) begin
-            lag <= wr_stand_in ? 3'sd0 : -3'sd1;
-          end else if (lag != -3'sd4) begin
-            lag <= lag - 3'sd1;
-          end
-        end else if (leading_write[SOURCE] && lag != 3'sd3) begin
-          lag <= lag + 3'sd1;
-        end
-      end
-
-      // Hold the channel while its fill reaches back past its first sample after rejoining.
-      assign fresh = (since_rejoin == 7'd127)
-                   | (fill[15:7] == '0 && fill[6:0] <= since_rejoin);
+      // Hold the channel while its fill reaches back past its first sample after moving.
+      assign fresh = (since_move == 7'd127)
+                   | (fill[15:7] == '0 && fill[6:0] <= since_move);
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           warming <= 1'b0;
-          since_rejoin <= '0;
+          since_move <= '0;
         end else if (restart[SOURCE]) begin
           warming <= 1'b0;
-          since_rejoin <= '0;
-        end else if (rejoins) begin
+          since_move <= '0;
+        end else if (moves) begin
           warming <= 1'b1;
-          since_rejoin <= 7'd1;
+          since_move <= 7'd1;
+        end else if (hit_moves) begin
+          warming <= 1'b1;
+          since_move <= 7'd0;
         end else begin
           warming <= warming & ~fresh;
-          if (write_hit && since_rejoin != 7'd127) begin
-            since_rejoin <= since_rejoin + 7'd1;
+          if (write_hit && since_move != 7'd127) begin
+            since_move <= since_move + 7'd1;
           end
         end
       end
@@ -374,7 +347,6 @@ module sequencer
       assign warming_q = warming;
     end
 
-    assign rejoins = write_hit & rejoin_due & ~restart[SOURCE];
     assign held = warming_q;
 
     // count written samples
@@ -383,8 +355,10 @@ module sequencer
         write_count <= '0;
       end else if (restart[SOURCE]) begin
         write_count <= restart_count;
-      end else if (rejoins) begin
-        write_count <= rejoin_count;
+      end else if (moves) begin
+        write_count <= matched_count + 16'd1;
+      end else if (hit_moves) begin
+        write_count <= hit_count;
       end else begin
         write_count <= write_count + 16'(write_hit);
       end
@@ -481,7 +455,7 @@ module sequencer
     assign moved[ch] = moved_q;
 
     // Split readiness after the edge into the fill before it and this edge's write, which comes late.
-    // A warming channel is neither ready nor present, nor is one at its rejoining write.
+    // A warming channel is neither ready nor present, nor is one at an edge that moves it.
     assign ready_now[ch] = ~held & ($signed(fill) >= $signed({9'd0, channel_threshold}));
     assign ready_short[ch] = ~held & ($signed(fill) == $signed({9'd0, channel_threshold}) - 16'sd1);
     assign present_now = ~held & ($signed(fill) > 16'sd0);
@@ -493,8 +467,8 @@ module sequencer
         present_q <= 1'b0;
         eligible_q <= 1'b0;
       end else begin
-        ready_q <= ~rejoins & (ready_now[ch] | (write_hit & ready_short[ch]));
-        present_q <= ~rejoins & (present_now | (write_hit & present_short));
+        ready_q <= ~moves & ~hit_moves & (ready_now[ch] | (write_hit & ready_short[ch]));
+        present_q <= ~moves & ~hit_moves & (present_now | (write_hit & present_short));
         eligible_q <= (deficit >= ready_deficit[SOURCE]) & (deficit >= written_deficit[SOURCE]);
       end
     end
@@ -533,7 +507,7 @@ module sequencer
     assign fraction[16*ch +: 16] = position[15:0];
     assign parity[LANE_BITS*ch +: LANE_BITS] = position_integer[LANE_BITS-1:0];
     assign write_slot[7*ch +: 7] = restart[SOURCE] ? 7'd0
-                                 : rejoin_due ? rejoin_slot : write_count[6:0];
+                                 : matched ? matched_slot : write_count[6:0];
 
     if (ch % 16 == 0) begin : g_first_count
       assign first_write_count[16*SOURCE +: 16] = write_count;
