@@ -68,7 +68,7 @@
        endcase
 --- a/tb/afs_tb.sv
 +++ b/tb/afs_tb.sv
-@@ -2002,6 +2002,7 @@
+@@ -2003,6 +2003,7 @@
    endtask
  
  `include "afs_tb_review.sv"
@@ -76,7 +76,7 @@
  
    // main sequence
  
-@@ -2067,6 +2068,8 @@
+@@ -2069,6 +2070,8 @@
        "review_reset": run_review_reset();
        "frames": run_frames();
        "frame_clamp": run_frame_clamp();

@@ -1903,6 +1903,7 @@ module afs_tb;
 `include "afs_tb_rejoin.sv"
 `include "afs_tb_order.sv"
 `include "afs_tb_clamp.sv"
+`include "afs_tb_numbering.sv"
 
   // Mode changes while both inputs play with crossfades, and playback starts after a switch.
   task automatic run_mode();
@@ -2062,6 +2063,7 @@ module afs_tb;
       "group_return": run_group_return();
       "group_rejoin": run_group_rejoin();
       "group_order": run_group_order();
+      "group_numbering": run_group_numbering();
       "mode": run_mode();
       "review": run_review();
       "review_reset": run_review_reset();
