@@ -277,3 +277,36 @@ frame-clamp:
 	  last="$$(grep -v '^poppy: ' $(UNIT_DIR)/frame_clamp.log | tail -1)"; \
 	  [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || { echo "frame-clamp: BENCH FAIL, exit $$status"; exit 1; }
 	@echo "frame-clamp: BENCH PASS"
+
+# Top-level runs of groups 2 to 4 numbered in step with group 1 when packets of different groups
+# come in an order that the learned lead bits take wrongly, one simulation a case: both inputs
+# enabled again between groups 2 and 3 of a sample period (enable_between), group 1 away past the
+# loss time while groups 2 to 4 go on (group1_away), and groups interleaved in a quick start of two
+# stored inputs (interleaved_start); about 0.9, 0.75 and 0.3 M cycles. A case passes only with its
+# own pass line and BENCH PASS. NUMBERING_RTL names another copy of the RTL to run them on.
+NUMBERING_CASES ?= enable_between group1_away interleaved_start
+NUMBERING_RTL ?= rtl
+NUMBERING_FLAGS ?=
+NUMBERING_LINES := 'ERROR|MISMATCH|source [01]|disabled|enabled|first offer|group 1|STATUS|run again|rounds compared|offered|judged|first word|warmed|group_numbering .*(passed|FAILED)'
+
+.PHONY: group-numbering
+group-numbering:
+	@mkdir -p $(UNIT_DIR)
+	@failed=""; \
+	for name in $(NUMBERING_CASES); do \
+	  log=$(UNIT_DIR)/group_numbering_$$name.log; \
+	  echo "group-numbering: tb/afs_tb_numbering.sv on $(NUMBERING_RTL), case $$name"; \
+	  $(GATE_SIM) -I tb $(patsubst rtl/%,$(NUMBERING_RTL)/%,$(RTL_ORDERED)) $(STALE_BENCH) --top afs_tb --seed 1 \
+	    +test=group_numbering +numbering_case=$$name $(NUMBERING_FLAGS) 2>&1 \
+	    | grep -av -E '^ +[0-9]+ (Reading|Writing) ' | tee $$log \
+	    | grep --line-buffered -E $(NUMBERING_LINES); \
+	  status=$${PIPESTATUS[0]}; \
+	  last="$$(grep -v '^poppy: ' $$log | tail -1)"; \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && grep -q "group_numbering $$name passed" $$log; then \
+	    echo "group-numbering: case $$name PASS"; \
+	  else \
+	    echo "group-numbering: case $$name FAIL, exit $$status"; failed="$$failed $$name"; \
+	  fi; \
+	done; \
+	[ -z "$$failed" ] || { echo "group-numbering: BENCH FAIL, cases$$failed"; exit 1; }
+	@echo "group-numbering: BENCH PASS"
