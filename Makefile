@@ -13,7 +13,7 @@ include model/model.mk
 all: place
 
 # What CI runs on every landing
-test: check-lock unit-tests power-up stale-table stopped-groups level-change group-return group-rejoin rejoin-in-step group-order frame-clamp split-restart split-alone gds-layers-test bench flow-ci
+test: check-lock unit-tests power-up stale-table stopped-groups level-change group-return group-rejoin rejoin-in-step group-order group-numbering frame-clamp split-restart split-alone gds-layers-test bench flow-ci
 	@echo "test: all checks passed"
 
 # Locked limits, design description, testbench runs, mutants and, since RTL freeze, coverage
