@@ -113,7 +113,8 @@ proc route_changed {names} {
 # microns. One between held nets alone comes from their widened copies in this session, since
 # their own wiring is not changed, and is left out.
 proc changed_violations {} {
-  global drc_report changed
+  global drc_report changed violation_nets
+  set violation_nets {}
   detailed_route -check_only -output_drc $drc_report
   set file [open $drc_report]
   set text [read $file]
@@ -134,6 +135,7 @@ proc changed_violations {} {
     }
     if {$touched} {
       lappend boxes [list $x1 $y1 $x2 $y2]
+      lappend violation_nets {*}$nets
     }
   }
   puts "eco route: [llength $boxes] violations on changed nets, [expr {$types - [llength $boxes]}] between held nets alone"
@@ -170,6 +172,23 @@ proc avoid_crowded {} {
       if {[string match spare_* [$inst getName]] && ![string match *_tie [$inst getName]] &&
           ![dict exists $bound_flops [$inst getName]]} {
         lappend names [$inst getName]
+      }
+    }
+  }
+
+  # Leave out a spare that drives a net of a violation too, since the new wires of a bound spare
+  # can run far from the spare itself.
+  global violation_nets
+  foreach name [lsort -unique $violation_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst_name [[$iterm getInst] getName]
+      if {[$iterm isOutputSignal] && [string match spare_* $inst_name] && ![string match *_tie $inst_name] &&
+          ![dict exists $bound_flops $inst_name]} {
+        lappend names $inst_name
       }
     }
   }
