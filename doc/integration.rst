@@ -63,6 +63,39 @@ with its reason. The ECO revision's views come from a layout that is
 SIGNOFF OPEN, not signed off, on one item of the sign-off tool.
 
 
+Changes from release 1.5
+------------------------
+
+Release 1.6 mends a fault of the extractor and the sequencer that left
+groups of an input a sample apart from the others when their packets came
+in another order than the block had learned, with a new layout of the base
+in the same outline, pins, SRAM places, power grid and spare plan, and the
+guard change made again from the new base's spare cells by a change of metal
+and vias alone. Replace every view of both revisions.
+
+The behaviour at the ports changes as follows (Toulonet-AFS specification,
+Groups that leave and return, Input loss, Write queue):
+
+* Each group other than group 1 keeps its own sample count. The packets of
+  a sample period carry one audio clock phase (CLK), and a group is moved to
+  group 1's numbering only where its packet's phase matches one of group
+  1's last four packets, or group 1's packet carries the phase of the
+  group's latest packet, and the two disagree with the group's count. The
+  order in which the packets of different groups arrive is no longer used,
+  so an input can be enabled, lost and found again at any point of a
+  running stream, its packets can come in any order and in bursts, and
+  groups that lost nothing keep their numbering through it all. Release 1.5
+  learned an order of the groups after each fresh start and assumed that
+  the source kept it.
+* A source must send the same CLK in the packets of one sample period of
+  every group, as ST 299-1 gives it for audio of one clock. A source whose
+  groups carry different phases, or that sends a group's packets more than
+  four group-1 packets after group 1's packet of the same period, is
+  numbered by the order of arrival after each restart.
+* A group that comes back after an absence, or whose count began on a
+  packet of another period, warms up after its move as before, and issues
+  again about TARGET samples later.
+
 Changes from release 1.4
 ------------------------
 
@@ -81,13 +114,13 @@ sections named):
   group's numbering, and a group that pauses for one sample period while its
   block numbers run on takes up the input's numbering again at its next
   packet and warms up (Delay lines, Groups that leave and return).
-* The packets of a sample period can come in any order. The block learns
-  which groups come ahead of group 1 from the packets that arrive ahead of
-  group 1's first packet after the input starts afresh (after a reset, a
-  loss, or while the input is disabled or ``enable`` is low), and keeps that
-  order through restarts by a drop or a gap of two or more. A source must
-  therefore start with the first packet of a sample period and keep the
-  order of its packets. Release 1.4 assumed that group 1's packet leads.
+* Release 1.5 learned which groups come ahead of group 1 from the packets
+  that arrived ahead of group 1's first packet after the input started
+  afresh, and numbered each group by where its packets fell among group 1's.
+  This held only for a source that started with the first packet of a
+  sample period and kept the order of its packets, and release 1.6 replaces
+  it (Changes from release 1.5). Release 1.4 assumed that group 1's packet
+  leads.
 * A resynchronisation of a whole input or a mode switch at a credit tick
   keeps that tick's credit, and every channel advances by the step that the
   tracked position took at the last tick, so a channel resynchronised alone
