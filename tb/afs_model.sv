@@ -241,8 +241,6 @@ module afs_model (
   logic [23:0] offer_sample [2];
   logic [7:0]  offer_tag [2];
   logic [1:0]  offer_stand_in;
-  logic [1:0]  fresh;
-  logic [3:1]  group_lead [2];
   logic [1:0]  corrected_event;
   logic [1:0]  uncorrectable_event;
   logic [1:0]  checksum_event;
@@ -792,8 +790,19 @@ module afs_model (
     logic             checksum_bad;
     logic [1:0]       group;
     logic [7:0]       block;
+    logic [15:0]      phase;
     logic [3:0][23:0] samples;
   } packet_t;
+
+  // what an offer carries to number its group: the history entry that the packet's phase matched,
+  // or the groups that group 1's CH1 offer hits
+  typedef struct packed {
+    logic       matched;
+    logic [1:0] match;
+    logic [3:1] hits;
+  } alignment_t;
+
+  alignment_t  offer_align [2];
 
   function automatic logic is_did(input logic [9:0] word);
     return word == 10'h2E7 || word == 10'h1E6 || word == 10'h1E5 || word == 10'h2E4;
@@ -914,8 +923,9 @@ module afs_model (
       result.checksum_bad = 1'b1;
     result.accepted = !result.uncorrectable && !result.checksum_bad;
 
-    // unpack DBN and CH1 to CH4
+    // unpack DBN, CLK and CH1 to CH4
     result.block = words[4][7:0];
+    result.phase = {words[7][7:0], words[6][7:0]};
     for (int channel = 0; channel < 4; channel++)
       result.samples[channel] = {words[8 + 4 * channel + 3][3:0], words[8 + 4 * channel + 2][7:0],
                                  words[8 + 4 * channel + 1][7:0], words[8 + 4 * channel][7:4]};
@@ -942,6 +952,13 @@ module afs_model (
   logic [1:0]  drop_restart;
   logic [3:0]  kept_valid [2];
   logic [7:0]  kept_block [2][4];
+  logic [1:0]  phase_offer;
+  logic [15:0] history_phase [2][4];
+  logic [3:0]  history_valid [2];
+  logic [15:0] kept_phase [2][1:3];
+  logic [3:1]  kept_phase_valid [2];
+  alignment_t  compared [2];
+  alignment_t  pending_align [2];
 
   assign sdi_data[0] = sdi0_data;
   assign sdi_data[1] = sdi1_data;
@@ -974,11 +991,17 @@ module afs_model (
       offer_tag[i] = pending_tag[i];
       offer_stand_in[i] = pending_twice[i] && offset < 4;
       first_offer[i] = offer_valid[i] && offset == 0 && pending_packet[i].group == 2'd0;
+      phase_offer[i] = offer_valid[i] && offset[1:0] == 2'd0;
       corrected_event[i] = active && offset == 0 && pending_packet[i].accepted && pending_packet[i].corrected;
       uncorrectable_event[i] = active && offset == 0 && pending_packet[i].uncorrectable;
       checksum_event[i] = active && offset == 0 && pending_packet[i].checksum_bad;
       // Reading (missing-cycle): MISSING counts in cycle t+4, with the other outcome counters.
       missing_event[i] = active && offset == 0 && (pending_twice[i] || pending_restart[i]);
+
+      // a stand-in carries no alignment, and group 1's offers other than CH1 carry none either
+      offer_align[i] = pending_align[i];
+      if (offer_stand_in[i] || (pending_packet[i].group == 2'd0 && offset[1:0] != 2'd0))
+        offer_align[i] = '0;
     end
   end
 
@@ -994,6 +1017,28 @@ module afs_model (
       judged = block_keep[i] && block != 8'd0 && kept_valid[i][g] && live[i] && extract_enable[i];
       gap_twice[i] = judged && gap == 1;
       gap_restart[i] = judged && gap >= 2;
+    end
+  end
+
+  // Compare the packet's phase in cycle t+3: groups 2 to 4 against the history, newest entry
+  // first, and group 1 against the kept phase of each other group.
+  // Reading (compare-enables): the comparison is not among the steps that the enables gate, so it
+  // is made whatever they are; only offers carry its result.
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      automatic logic [15:0] phase = pending_packet[i].phase;
+      compared[i] = '0;
+      if (pending_packet[i].group == 2'd0) begin
+        for (int g = 1; g <= 3; g++)
+          compared[i].hits[g] = kept_phase_valid[i][g] && kept_phase[i][g] == phase;
+      end else begin
+        for (int j = 3; j >= 0; j--) begin
+          if (history_valid[i][j] && history_phase[i][j] == phase) begin
+            compared[i].matched = 1'b1;
+            compared[i].match = 2'(j);
+          end
+        end
+      end
     end
   end
 
@@ -1025,9 +1070,15 @@ module afs_model (
       pending_restart <= 2'b00;
       drop_restart <= 2'b00;
       live <= 2'b00;
-      fresh <= 2'b11;
-      for (int i = 0; i < 2; i++)
-        group_lead[i] <= 3'b000;
+      for (int i = 0; i < 2; i++) begin
+        history_valid[i] <= 4'd0;
+        kept_phase_valid[i] <= 3'b000;
+        pending_align[i] <= '0;
+        for (int j = 0; j < 4; j++)
+          history_phase[i][j] <= 16'd0;
+        for (int g = 1; g <= 3; g++)
+          kept_phase[i][g] <= 16'd0;
+      end
     end else begin
       drop_restart <= dropped_event;
       for (int i = 0; i < 2; i++) begin
@@ -1082,15 +1133,33 @@ module afs_model (
           loss_count[i] <= loss_count[i] + 14'd1;
         end
 
-        // Learn which groups lead group 1 while the input starts afresh. A restart by a drop or a
-        // gap keeps the order.
-        if (fresh[i] && offer_valid[i] && now == pending_cycle[i] && pending_packet[i].group != 2'd0)
-          group_lead[i][pending_packet[i].group] <= 1'b1;
-        if (extract_enable[i] && !drop_restart[i] && !gap_restart[i] && first_offer[i])
-          fresh[i] <= 1'b0;
-        if (!extract_enable[i] || lost[i]) begin
-          fresh[i] <= 1'b1;
-          group_lead[i] <= 3'b000;
+        // the alignment of an accepted packet, compared in cycle t+3
+        if (block_keep[i])
+          pending_align[i] <= compared[i];
+
+        // Shift group 1's CH1 phase into the history, a stand-in's entry invalid. An offer at an
+        // edge that clears the live bit is discarded, and an input held in restart keeps no older
+        // entry.
+        // Reading (lost-offer): an offer lost to a full queue is dropped, not discarded, so it
+        // still shifts the history; the live bit is cleared at the next edge.
+        if (live_clear[i]) begin
+          history_valid[i] <= 4'd0;
+        end else if (phase_offer[i] && pending_packet[i].group == 2'd0) begin
+          for (int j = 1; j < 4; j++)
+            history_phase[i][j] <= history_phase[i][j - 1];
+          history_phase[i][0] <= pending_packet[i].phase;
+          history_valid[i] <= {history_valid[i][2:0] & {3{!restart[i]}}, !offer_stand_in[i]};
+        end else if (restart[i]) begin
+          history_valid[i] <= 4'd0;
+        end
+
+        // Keep the phase of each other group's latest packet since group 1's last CH1 offer that
+        // is no stand-in. A set at an edge that also clears them wins.
+        if (live_clear[i] || (phase_offer[i] && pending_packet[i].group == 2'd0 && !offer_stand_in[i]))
+          kept_phase_valid[i] <= 3'b000;
+        if (phase_offer[i] && pending_packet[i].group != 2'd0) begin
+          kept_phase[i][pending_packet[i].group] <= pending_packet[i].phase;
+          kept_phase_valid[i][pending_packet[i].group] <= 1'b1;
         end
       end
     end
@@ -1102,14 +1171,14 @@ module afs_model (
   logic [3:0]  queue_channel [2][QUEUE_DEPTH];
   logic [23:0] queue_sample [2][QUEUE_DEPTH];
   logic [7:0]  queue_tag [2][QUEUE_DEPTH];
-  logic        queue_stand_in [2][QUEUE_DEPTH];
+  alignment_t  queue_align [2][QUEUE_DEPTH];
   logic [3:0]  queue_head [2];
   logic [3:0]  queue_count [2];
   logic        writer_take;
   logic        writer_source;
   logic [23:0] writer_sample;
   logic [7:0]  writer_tag;
-  logic        writer_stand_in;
+  alignment_t  writer_align;
   logic [1:0]  writer_pop;
   logic [1:0]  offer_lost;
   logic [1:0]  writer_drop;
@@ -1121,12 +1190,11 @@ module afs_model (
   logic        tag_changes;
   logic [6:0]  writer_slot;
   logic [7:0]  stored_tag;
-  logic signed [2:0] lag [CHANNELS];
-  logic [CHANNELS-1:0] leading;
-  logic [CHANNELS-1:0] restart_written;
-  logic        rejoining;
-  logic [15:0] input_number;
+  logic        matched_write;
+  logic [15:0] matched_number;
   logic [15:0] writer_number;
+  logic [CHANNELS-1:0] hit_moves;
+  logic [CHANNELS-1:0] moving;
 
   // input 0 first
   always_comb begin
@@ -1142,7 +1210,7 @@ module afs_model (
     wr_channel = {writer_source, queue_channel[writer_source][queue_head[writer_source]]};
     writer_sample = queue_sample[writer_source][queue_head[writer_source]];
     writer_tag = queue_tag[writer_source][queue_head[writer_source]];
-    writer_stand_in = queue_stand_in[writer_source][queue_head[writer_source]];
+    writer_align = queue_align[writer_source][queue_head[writer_source]];
 
     // an input in restart writes slot 0 and never drops
     wr_valid = writer_take && (restart[writer_source] || !full[wr_channel]);
@@ -1161,24 +1229,26 @@ module afs_model (
   // meet in one cycle.
   assign dropped_event = offer_lost | writer_drop;
 
-  // channels of the groups that lead group 1 in a sample period
+  // Number the sample. A sample of groups 2 to 4 that matched history entry j is the input's
+  // sample W[16i] - 1 - j, and group 1's CH1 sample sets each group that it hits to W[16i] + 1.
+  // Either moves a channel whose own count differs.
   always_comb begin
-    for (int ch = 0; ch < CHANNELS; ch++)
-      leading[ch] = ch % 16 >= 4 && group_lead[ch / 16][(ch % 16) / 4];
-  end
-
-  // Number the sample. A channel of groups 2 to 4 whose lag reaches 1, or 2 for a stand-in, takes
-  // the input's number for its write.
-  always_comb begin
-    input_number = write_count[{writer_source, 4'd0}] - 16'd1 + 16'(leading[wr_channel]) - 16'(writer_stand_in);
-    rejoining = wr_valid && !restart[writer_source] && wr_channel[3:2] != 2'd0
-                && $signed(lag[wr_channel]) >= (writer_stand_in ? 3'sd2 : 3'sd1);
+    automatic logic [15:0] first_count = write_count[{writer_source, 4'd0}];
+    matched_number = first_count - 16'd1 - 16'(writer_align.match);
+    matched_write = wr_valid && !restart[writer_source] && wr_channel[3:2] != 2'd0 && writer_align.matched;
     if (restart[writer_source])
       writer_number = 16'd0;
-    else if (rejoining)
-      writer_number = input_number;
+    else if (matched_write)
+      writer_number = matched_number;
     else
       writer_number = write_count[wr_channel];
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      automatic int i = ch / 16;
+      hit_moves[ch] = ch % 16 >= 4 && wr_valid && !restart[i] && wr_channel == 5'(16 * i)
+                      && writer_align.hits[(ch % 16) / 4] && write_count[16 * i] + 16'd1 != write_count[ch];
+      moving[ch] = hit_moves[ch]
+                   || (matched_write && wr_channel == 5'(ch) && matched_number != write_count[ch]);
+    end
   end
 
   // A sample that carries a new tag but lies below M belongs to the frame of N, and one that carries
@@ -1253,7 +1323,7 @@ module afs_model (
           queue_channel[i][tail] <= offer_channel[i];
           queue_sample[i][tail] <= offer_sample[i];
           queue_tag[i][tail] <= offer_tag[i];
-          queue_stand_in[i][tail] <= offer_stand_in[i];
+          queue_align[i][tail] <= offer_align[i];
         end
         if (writer_pop[i])
           queue_head[i] <= (queue_head[i] == 4'(QUEUE_DEPTH - 1)) ? 4'd0 : queue_head[i] + 4'd1;
@@ -1401,7 +1471,8 @@ module afs_model (
   logic [CHANNELS-1:0] moved;
   logic [15:0] moved_from [CHANNELS];
   logic [CHANNELS-1:0] switch_mark;
-  logic [6:0]  rejoined_writes [CHANNELS];
+  logic [6:0]  writes_since_move [CHANNELS];
+  logic [CHANNELS-1:0] written_in_restart;
   logic [CHANNELS-1:0] switch_old_direct;
   logic [CHANNELS-1:0] channel_direct;
   logic [4:0]  last_issued;
@@ -1424,7 +1495,7 @@ module afs_model (
   // level one cycle late, so that a CHANNEL_CONTROL write reaches ready one cycle after it shows in
   // the register. Eligibility is registered from the deficits before the edge and the readiness
   // after it, so it is written here with the deficits one cycle late.
-  // Both are 0 after an edge that ends a cycle of warm-up and after the edge of a rejoining write.
+  // Both are 0 after an edge that ends a cycle of warm-up and after an edge that moves the channel.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       threshold_before <= 7'd64;
@@ -1552,12 +1623,14 @@ module afs_model (
         moved[ch] <= !restart[i] && resync[ch] && !(input_resync[i] && behind[ch]);
         moved_from[ch] <= position[ch][36:21];
 
-        // write count, or the input's numbering at a rejoining write. In restart a leading
-        // channel counts the sample that it wrote there, which belongs to group 1's first period.
+        // Count the write, from the number that it was written as. In restart a channel of groups
+        // 2 to 4 counts the sample that it wrote there.
         if (restart[i])
-          write_count[ch] <= 16'(leading[ch] && ((wr_valid && wr_channel == 5'(ch)) || restart_written[ch]));
+          write_count[ch] <= 16'(ch % 16 >= 4 && ((wr_valid && wr_channel == 5'(ch)) || written_in_restart[ch]));
         else if (wr_valid && wr_channel == 5'(ch))
-          write_count[ch] <= rejoining ? input_number + 16'd1 : write_count[ch] + 16'd1;
+          write_count[ch] <= writer_number + 16'd1;
+        else if (hit_moves[ch])
+          write_count[ch] <= write_count[16 * i] + 16'd1;
 
         // A restart or a resynchronisation beats the issue. The sample still issues from the
         // values before the edge. A behind channel of a whole input keeps its position, slip and
@@ -1618,51 +1691,35 @@ module afs_model (
     end
   end
 
-  // Keep each channel's lag behind the input's numbering. A channel that rejoins warms up until
-  // its filter window holds only samples written since.
+  // A channel that moves warms up until its filter window holds only samples written since.
   // Reading (warm-window): "the fill lies between 0 and S" is read as 0 <= fill <= S, both ends
-  // included, because a fill of S puts I on the rejoining sample itself.
-  // Reading (warm-again): a rejoining write in the cycle that would end an earlier warm-up starts a
-  // new one.
+  // included, because a fill of S puts I on the sample of the moving write itself.
+  // Reading (warm-again): a move in the cycle that would end an earlier warm-up starts a new one.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       warming <= '0;
-      restart_written <= '0;
-      for (int ch = 0; ch < CHANNELS; ch++) begin
-        lag[ch] <= -3'sd1;
-        rejoined_writes[ch] <= 7'd0;
-      end
+      written_in_restart <= '0;
+      for (int ch = 0; ch < CHANNELS; ch++)
+        writes_since_move[ch] <= 7'd0;
     end else begin
       for (int ch = 0; ch < CHANNELS; ch++) begin
         automatic int i = ch / 16;
         automatic logic written = wr_valid && wr_channel == 5'(ch);
-        automatic logic first_written = wr_valid && wr_channel == 5'(16 * i);
         automatic logic [15:0] fill = write_count[ch] - position[ch][36:21];
-        automatic logic window_full = rejoined_writes[ch] == 7'd127
-                                      || ($signed(fill) >= 16'sd0 && $signed(fill) <= $signed({9'd0, rejoined_writes[ch]}));
+        automatic logic window_full = writes_since_move[ch] == 7'd127
+                                      || ($signed(fill) >= 16'sd0 && $signed(fill) <= $signed({9'd0, writes_since_move[ch]}));
 
-        // lag of a channel of groups 2 to 4
-        restart_written[ch] <= restart[i] && (written || restart_written[ch]);
-        if (restart[i])
-          lag[ch] <= (leading[ch] && !written && !restart_written[ch]) ? 3'sd0 : -3'sd1;
-        else if (ch % 16 < 4)
-          lag[ch] <= -3'sd1;
-        else if (written && rejoining)
-          lag[ch] <= writer_stand_in ? 3'sd0 : -3'sd1;
-        else if (written && lag[ch] != -3'sd4)
-          lag[ch] <= lag[ch] - 3'sd1;
-        else if (first_written && lag[ch] != 3'sd3)
-          lag[ch] <= lag[ch] + 3'sd1;
+        written_in_restart[ch] <= restart[i] && (written || written_in_restart[ch]);
 
         if (restart[i]) begin
           warming[ch] <= 1'b0;
-          rejoined_writes[ch] <= 7'd0;
-        end else if (written && rejoining) begin
+          writes_since_move[ch] <= 7'd0;
+        end else if (moving[ch]) begin
           warming[ch] <= 1'b1;
-          rejoined_writes[ch] <= 7'd1;
+          writes_since_move[ch] <= 7'(written);
         end else begin
-          if (written && rejoined_writes[ch] != 7'd127)
-            rejoined_writes[ch] <= rejoined_writes[ch] + 7'd1;
+          if (written && writes_since_move[ch] != 7'd127)
+            writes_since_move[ch] <= writes_since_move[ch] + 7'd1;
           if (warming[ch] && window_full)
             warming[ch] <= 1'b0;
         end

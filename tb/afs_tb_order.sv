@@ -144,8 +144,8 @@
     int ch;
     int fill;
     int level;
-    if (model.wr_valid && model.rejoining) begin
-      order_rejoins[model.wr_channel]++;
+    for (int c = 0; c < 32; c++) begin
+      order_rejoins[c] += model.moving[c] ? 1 : 0;
     end
     for (int i = 0; i < 2; i++) begin
       order_tick_resyncs[i] += model.input_resync[i] && model.credit_tick[i] ? 1 : 0;

@@ -26,17 +26,18 @@
   bit rejoin_pending = 0;
 
   always @(negedge clk) begin
-    automatic int ch = int'(model.wr_channel);
-    if (rejoin_pending) begin
-      rejoin_stalled.push_back(model.input_stalled[rejoin_channel[$] / 16]);
-      rejoin_deficit.push_back(int'(model.deficit[rejoin_channel[$]]));
-      rejoin_pending = 0;
+    while (rejoin_stalled.size() < rejoin_channel.size()) begin
+      rejoin_stalled.push_back(model.input_stalled[rejoin_channel[rejoin_stalled.size()] / 16]);
+      rejoin_deficit.push_back(int'(model.deficit[rejoin_channel[rejoin_deficit.size()]]));
     end
-    if (model.wr_valid && model.rejoining) begin
-      rejoin_at.push_back(cycle);
-      rejoin_channel.push_back(ch);
-      rejoin_fill.push_back(rejoin_fill_of(ch));
-      rejoin_pending = 1;
+    rejoin_pending = 0;
+    for (int ch = 0; ch < 32; ch++) begin
+      if (model.moving[ch]) begin
+        rejoin_at.push_back(cycle);
+        rejoin_channel.push_back(ch);
+        rejoin_fill.push_back(rejoin_fill_of(ch));
+        rejoin_pending = 1;
+      end
     end
   end
 
@@ -313,17 +314,17 @@
       highest = fill > highest ? fill : highest;
       if (fill >= 0) begin
         fail($sformatf("channel 24 reached a fill of %0d during its warm-up, at S = %0d", fill,
-                       model.rejoined_writes[24]));
+                       model.writes_since_move[24]));
       end
       if (cycle > warm_until) begin
         fail("channel 24 still warms up 130 sample periods after it rejoined");
       end
     end
     $display("%0.3f ns: cycle %0d: channel 24 ends its warm-up at S = %0d with a fill of %0d, at most %0d since it rejoined",
-             $realtime, cycle, model.rejoined_writes[24], rejoin_fill_of(24), highest);
-    if (model.rejoined_writes[24] != 7'd127 || rejoin_outputs != 0) begin
+             $realtime, cycle, model.writes_since_move[24], rejoin_fill_of(24), highest);
+    if (model.writes_since_move[24] != 7'd127 || rejoin_outputs != 0) begin
       error($sformatf("channel 24 ended its warm-up at S = %0d, and channels 24 to 27 gave %0d outputs during it",
-                      model.rejoined_writes[24], rejoin_outputs));
+                      model.writes_since_move[24], rejoin_outputs));
     end
     rejoin_high = -1;
 
