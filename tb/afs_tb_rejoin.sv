@@ -16,8 +16,8 @@
   localparam int REJOIN_PAUSE_PERIODS = 8;
   localparam int REJOIN_STARVED_FILL = -24;
 
-  // rejoining writes in the model: cycle, channel, fill before the write, and the input's stall
-  // and the channel's deficit in the cycle after the write
+  // moves in the model: cycle, channel, fill before the move, and the input's stall and the
+  // channel's deficit in the cycle after it
   longint rejoin_at [$];
   int rejoin_channel [$];
   int rejoin_fill [$];
@@ -68,7 +68,7 @@
     rejoin_count(0, -1);
   endfunction
 
-  // index of a channel's first rejoining write, or -1
+  // index of a channel's first move, or -1
   function automatic int rejoin_find(int channel);
     foreach (rejoin_channel[k]) begin
       if (rejoin_channel[k] == channel) begin
@@ -118,7 +118,7 @@
     return at;
   endfunction
 
-  // case stalled: channel 6 rejoins while every present channel of input 0 stands at d = 16 or more
+  // case stalled: channel 6 moves while every present channel of input 0 stands at d = 16 or more
   // and the input waits for the credit tick that resynchronises it. After that resynchronisation
   // at a tick, channels 4 to 7 stand a sample ahead of the others, so only stalled_in_step compares
   // their rounds with the others'.
@@ -210,13 +210,13 @@
     sink.hold = 0;
     $display("%0.3f ns: cycle %0d: input 0 stalls, emb_ready high again", $realtime, cycle);
 
-    `AFS_TB_WITHIN(rejoin_find(6) >= 0 && !rejoin_pending, 2 * TICK_PAIR, "the rejoining write of channel 6")
+    `AFS_TB_WITHIN(rejoin_find(6) >= 0 && !rejoin_pending, 2 * TICK_PAIR, "the move of channel 6")
     k = rejoin_find(6);
-    $display("%0.3f ns: cycle %0d: channel 6 rejoins at a fill of %0d, input 0 %0s in the cycle after, channel 6 at d = %0d; resynchronisation due at the tick in cycle %0d",
+    $display("%0.3f ns: cycle %0d: channel 6 moves at a fill of %0d, input 0 %0s in the cycle after, channel 6 at d = %0d; resynchronisation due at the tick in cycle %0d",
              $realtime, rejoin_at[k], rejoin_fill[k], rejoin_stalled[k] ? "stalled" : "not stalled", rejoin_deficit[k],
              resync_tick);
     if (!rejoin_stalled[k] || rejoin_fill[k] >= 0 || rejoin_deficit[k] >= 16) begin
-      fail("the rejoining write of channel 6 missed the stall");
+      fail("the move of channel 6 missed the stall");
     end
 
     // channel 6 warms up, issues and fades in
@@ -254,11 +254,13 @@
                    $sformatf("two samples of source %0d after a pause", i))
   endtask
 
-  // case starved: channel 24 rejoins while input 1 reads ahead of its writes, so that its fill
-  // stays below 0 until the warm-up ends at S = 127. Its group then comes with doubled packets
-  // until its fill reaches 0, where a ready level of 0 makes it ready.
+  // case starved: channel 24 moves while input 1 reads ahead of its writes, so that its fill
+  // stays below 0 until the warm-up ends at S = 127. Its group then carries a phase of its own and
+  // comes with doubled packets until its fill reaches 0, where a ready level of 0 makes it ready.
+  // A doubled packet that matches a group-1 write moves the channel back to the input's number,
+  // so only a phase that matches none raises its count by two.
   task automatic rejoin_starved_case(string name);
-    longint rejoined_at;
+    longint moved_at;
     longint warm_until;
     longint crossed_at;
     int fill;
@@ -301,13 +303,13 @@
 
     // group 3 again, and its warm-up to S = 127 with the fill below 0 throughout
     step_groups[1] = 4'b1111;
-    `AFS_TB_WITHIN(rejoin_find(24) >= 0 && !rejoin_pending, 2 * TICK_PAIR, "the rejoining write of channel 24")
+    `AFS_TB_WITHIN(rejoin_find(24) >= 0 && !rejoin_pending, 2 * TICK_PAIR, "the move of channel 24")
     k = rejoin_find(24);
-    rejoined_at = rejoin_at[k];
-    $display("%0.3f ns: cycle %0d: channel 24 rejoins at a fill of %0d", $realtime, rejoined_at, rejoin_fill[k]);
+    moved_at = rejoin_at[k];
+    $display("%0.3f ns: cycle %0d: channel 24 moves at a fill of %0d", $realtime, moved_at, rejoin_fill[k]);
     rejoin_count(24, 27);
     highest = rejoin_fill[k];
-    warm_until = rejoined_at + 130 * TICK_PAIR / 2;
+    warm_until = moved_at + 130 * TICK_PAIR / 2;
     while (model.warming[24]) begin
       @(negedge clk);
       fill = rejoin_fill_of(24);
@@ -317,10 +319,10 @@
                        model.writes_since_move[24]));
       end
       if (cycle > warm_until) begin
-        fail("channel 24 still warms up 130 sample periods after it rejoined");
+        fail("channel 24 still warms up 130 sample periods after it moved");
       end
     end
-    $display("%0.3f ns: cycle %0d: channel 24 ends its warm-up at S = %0d with a fill of %0d, at most %0d since it rejoined",
+    $display("%0.3f ns: cycle %0d: channel 24 ends its warm-up at S = %0d with a fill of %0d, at most %0d since it moved",
              $realtime, cycle, model.writes_since_move[24], rejoin_fill_of(24), highest);
     if (model.writes_since_move[24] != 7'd127 || rejoin_outputs != 0) begin
       error($sformatf("channel 24 ended its warm-up at S = %0d, and channels 24 to 27 gave %0d outputs during it",
@@ -328,9 +330,11 @@
     end
     rejoin_high = -1;
 
-    // Skip a block number of group 3, so that its packet is doubled, while channel 24's fill is
-    // -2 or below at channel 16's write. No credit tick falls between that write and group 3's,
-    // so the fill is still the one that group 3's write finds.
+    // Give group 3 a phase of its own, then skip a block number of group 3, so that its packet is
+    // doubled, while channel 24's fill is -2 or below at channel 16's write. No credit tick falls
+    // between that write and group 3's, so the fill is still the one that group 3's write finds.
+    step_clk_offset[1][2] = 16'h8000;
+    $display("%0.3f ns: group 3 of source 1 carries CLK 0x8000 above its sample number", $realtime);
     doubled = 0;
     crossed_at = -1;
     while (crossed_at < 0) begin
@@ -370,7 +374,7 @@
     step_verdict($sformatf("group_rejoin %0s", name), 0, 0);
   endtask
 
-  // run: a rejoining channel at the edges of the presence and warm-up rules. Without a case
+  // run: a moving channel at the edges of the presence and warm-up rules. Without a case
   // named, stalled and starved run one after the other with a core reset between them.
   task automatic run_group_rejoin();
     string name;

@@ -59,6 +59,10 @@
   logic [7:0] step_dbn [2][4];
   step_item_t step_items [2][$];
 
+  // CLK of a packet: its sample number plus the group's offset, 0 unless the case sets one, so
+  // that a group with an offset carries a phase of its own
+  logic [15:0] step_clk_offset [2][4];
+
   // Faults of single packets, by source and by sample * 4 + group - 1. A skipped packet is not sent
   // and uses up its block number, a paused one is not sent and leaves it to the next packet.
   typedef enum int {
@@ -115,6 +119,7 @@
     step_flat[i].delete();
     for (int g = 0; g < 4; g++) begin
       step_dbn[i][g] = 8'd1;
+      step_clk_offset[i][g] = 16'd0;
     end
     for (int c = 16 * i; c < 16 * i + 16; c++) begin
       step_signal[c] = c;
@@ -152,6 +157,7 @@
     logic [30:0][9:0] w;
     logic signed [23:0] value;
     logic [5:0][7:0] ecc;
+    logic [15:0] phase;
     w[0] = 10'h000;
     w[1] = 10'h3FF;
     w[2] = 10'h3FF;
@@ -159,8 +165,9 @@
     w[4] = udw(step_dbn[i][group-1]);
     step_dbn[i][group-1] = step_dbn[i][group-1] == 8'd255 ? 8'd1 : step_dbn[i][group-1] + 8'd1;
     w[5] = 10'h218;
-    w[6] = udw(8'(n));
-    w[7] = udw(8'(n >> 8));
+    phase = 16'(n) + step_clk_offset[i][group-1];
+    w[6] = udw(phase[7:0]);
+    w[7] = udw(phase[15:8]);
     for (int c = 0; c < 4; c++) begin
       value = step_value(i, step_signal[16 * i + 4 * (group - 1) + c], n);
       w[8 + 4*c] = udw({value[3:0], n % 192 == 0, 3'b000});
