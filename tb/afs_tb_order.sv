@@ -131,10 +131,11 @@
              $realtime, difference[0], difference[1]);
   endtask
 
-  // rejoining writes and fill at every issue, in the model
+  // moves and fill at every issue, in the model
 
   bit order_fill_check = 0;
-  int order_rejoins [32];
+  int order_moves [32];
+  int order_hits [32];
   int order_issues = 0;
   int order_low_issues = 0;
   int order_tick_resyncs [2];
@@ -145,7 +146,8 @@
     int fill;
     int level;
     for (int c = 0; c < 32; c++) begin
-      order_rejoins[c] += model.moving[c] ? 1 : 0;
+      order_moves[c] += model.moving[c] ? 1 : 0;
+      order_hits[c] += model.hit_moves[c] ? 1 : 0;
     end
     for (int i = 0; i < 2; i++) begin
       order_tick_resyncs[i] += model.input_resync[i] && model.credit_tick[i] ? 1 : 0;
@@ -173,17 +175,18 @@
     end
   end
 
-  function automatic void order_clear_rejoins();
+  function automatic void order_clear_moves();
     for (int c = 0; c < 32; c++) begin
-      order_rejoins[c] = 0;
+      order_moves[c] = 0;
+      order_hits[c] = 0;
     end
   endfunction
 
-  function automatic int order_rejoined(int low, int high);
+  function automatic int order_moved(int low, int high);
     int count;
     count = 0;
     for (int c = low; c <= high; c++) begin
-      count += order_rejoins[c];
+      count += order_moves[c];
     end
     return count;
   endfunction
@@ -211,7 +214,8 @@
     order_moved_ready = 0;
     for (int c = 0; c < 32; c++) begin
       order_skip[c] = 0;
-      order_rejoins[c] = 0;
+      order_moves[c] = 0;
+      order_hits[c] = 0;
       step_signal[c] = STEP_TONE + c % 8 + c / 16;
     end
     if (order_break == "signal") begin
@@ -259,9 +263,9 @@
     `AFS_TB_WITHIN(step_next_sample[i] > n, limit, $sformatf("sample %0d of source %0d", n, i))
   endtask
 
-  // Wait for the warm-up of a range of channels that rejoined.
+  // Wait for the warm-up of a range of channels that moved.
   task automatic order_warm_up(int low, int high, string what);
-    `AFS_TB_WITHIN(order_rejoined(low, high) >= high - low + 1, 8 * TICK_PAIR, $sformatf("the rejoins of %0s", what))
+    `AFS_TB_WITHIN(order_moved(low, high) >= high - low + 1, 8 * TICK_PAIR, $sformatf("the moves of %0s", what))
     `AFS_TB_WITHIN(!order_warming(low, high), 140 * TICK_PAIR / 2, $sformatf("the end of the warm-up of %0s", what))
     $display("%0.3f ns: %0s warmed up", $realtime, what);
   endtask
@@ -295,12 +299,12 @@
     expect_counter(REG_DROPPED + 12'(i), 0, $sformatf("DROPPED%0d", i));
   endtask
 
-  function automatic void order_expect_rejoins(int expected, string what);
+  function automatic void order_expect_moves(int expected, string what);
     int count;
-    count = order_rejoined(0, 31);
-    $display("%0.3f ns: %0d rejoining writes %0s", $realtime, count, what);
+    count = order_moved(0, 31);
+    $display("%0.3f ns: %0d moves %0s", $realtime, count, what);
     if (count != expected) begin
-      step_error($sformatf("%0d rejoining writes %0s, %0d expected", count, what, expected));
+      step_error($sformatf("%0d moves %0s, %0d expected", count, what, expected));
     end
   endfunction
 
@@ -328,7 +332,7 @@
     order_until_sample(1, p + 2);
     order_compare = 0;
     order_judge(ORDER_WINDOW_ROUNDS, "after the losses");
-    order_expect_rejoins(0, "on either input");
+    order_expect_moves(0, "on either input");
     for (int i = 0; i < 2; i++) begin
       order_expect_counters(i, 2, 2);
     end
@@ -344,7 +348,7 @@
     $display("%0.3f ns: source 1 loses group 1's sample 11 and group 3's sample 12 in its catch-up", $realtime);
     order_start();
     order_judge(40, "after the catch-up");
-    order_expect_rejoins(0, "on either input");
+    order_expect_moves(0, "on either input");
     order_expect_counters(0, 0, 0);
     order_expect_counters(1, 2, 2);
     order_verdict(name, 36);
@@ -413,7 +417,7 @@
     order_until_sample(1, p + 32);
     order_compare = 0;
     order_judge(ORDER_WINDOW_ROUNDS, "after the faults");
-    order_expect_rejoins(0, "on either input");
+    order_expect_moves(0, "on either input");
     for (int i = 0; i < 2; i++) begin
       order_expect_counters(i, lost[i], missing[i], corrected[i], checksum[i]);
     end
@@ -421,12 +425,14 @@
     order_verdict(name, 30 + ORDER_WINDOW_ROUNDS);
   endtask
 
-  // case order: groups 3 and 4 ahead of group 1 in every sample period from power-up
+  // case order: groups 3 and 4 ahead of group 1 in every sample period from power-up. Their
+  // packets of the first period are written while the input waits for group 1 and count 1, and on
+  // their return group 1's next packet hits them and moves them.
   task automatic order_leading(string name);
     order_bring_up(1, 3);
     order_start();
     order_judge(20, "from the start with groups 3 and 4 first");
-    order_expect_rejoins(0, "from the start");
+    order_expect_moves(0, "from the start");
 
     // groups 3 and 4 stop for ten periods and return
     step_groups[0] = 4'b0011;
@@ -438,14 +444,16 @@
     $display("%0.3f ns: groups 3 and 4 return", $realtime);
     order_after_warm_up(8, 15);
     order_judge(ORDER_ROUNDS, "after the return");
-    order_expect_rejoins(16, "after the return");
+    order_expect_moves(16, "after the return");
     order_expect_counters(0, 0, 0);
     order_expect_counters(1, 0, 0);
     order_verdict(name, 20 + ORDER_ROUNDS - 4);
   endtask
 
   // case order_restart: groups 3 and 4 first, then a gap of two in group 1 of input 1 with a quick
-  // catch-up, so that input 1 restarts between a period's group 3 and 4 packets and its group 1
+  // catch-up, so that input 1 restarts between a period's group 3 and 4 packets and its group 1.
+  // Groups 3 and 4 wrote that period before the restart, so they count 0 through it and group 1's
+  // next packet moves them.
   task automatic order_restart(string name);
     order_bring_up(1, 3);
     order_start();
@@ -465,13 +473,14 @@
     order_warm_up(24, 31, "channels 24 to 31");
     wait_ticks(ORDER_FADE_TICKS);
     order_judge(ORDER_ROUNDS, "after the restart");
-    order_expect_rejoins(8, "after the restart");
+    order_expect_moves(8, "after the restart");
     order_expect_counters(0, 0, 0);
     order_expect_counters(1, 0, 1);
     order_verdict(name, 10 + ORDER_ROUNDS - 4);
   endtask
 
-  // case single_pause: group 3 leaves out one sample period and its block numbers run on
+  // case single_pause: group 3 leaves out one sample period and its block numbers run on, so its
+  // next packet matches group 1's newest write and moves it by one sample
   task automatic order_single_pause(string name);
     int p;
     order_bring_up(1, 1);
@@ -489,7 +498,7 @@
     order_compare = 0;
     order_skip_range(0, 31, 0);
     order_judge(ORDER_ROUNDS, "after the warm-up");
-    order_expect_rejoins(8, "after the pause");
+    order_expect_moves(8, "after the pause");
     order_expect_counters(0, 0, 0);
     order_expect_counters(1, 0, 0);
     order_verdict(name, 8 + ORDER_FADE_TICKS + ORDER_ROUNDS - 6);
@@ -528,7 +537,7 @@
     $display("%0.3f ns: groups 3 and 4 return after %0d sample periods", $realtime, ORDER_AWAY_PERIODS);
     order_after_warm_up(8, 15);
     order_judge(ORDER_ROUNDS, "after the return");
-    order_expect_rejoins(16, "after the return");
+    order_expect_moves(16, "after the return");
     order_expect_counters(0, 0, 0);
     order_expect_counters(1, 0, 0);
     order_verdict(name, 8 + ORDER_ROUNDS - 4);
@@ -596,7 +605,7 @@
     if (order_moved_ready == moved_earlier) begin
       step_error("no channel of input 1 was still ready at its old position after a resynchronisation");
     end
-    order_expect_rejoins(0, "on either input");
+    order_expect_moves(0, "on either input");
     order_verdict(name, 0);
   endtask
 

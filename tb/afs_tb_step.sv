@@ -1064,20 +1064,32 @@
     step_verdict("step_below_tap", 0, 0);
   endtask
 
-  // case: a group away for six sample periods, and a gap of two behind a leading group
+  // case: a group away for six sample periods, and a gap of two behind groups that come first
 
   // Both events fall in the prefill, so that the inputs start soon after. Group 2 of source 0
-  // misses samples 8 to 13, so its lag stands at 3 when it returns. Source 1 sends groups 3 and 4
-  // ahead of group 1 and skips group 4's block numbers of samples 8 and 9, so that group 4's packet
-  // of sample 10 restarts input 1 until group 1's packet. Group 3, written before that restart,
-  // keeps W = 0 through it and must rejoin at its next write.
+  // misses samples 8 to 13, so its packet of sample 14 matches group 1's newest write and moves
+  // channels 4 to 7 by six samples at their write. Source 1 sends groups 3 and 4 ahead of group 1
+  // and skips group 4's block numbers of samples 8 and 9, so that group 4's packet of sample 10
+  // restarts input 1 until group 1's packet. Group 4, written in that restart, counts 1, which
+  // group 1's hit confirms. Group 3, written before it, keeps W = 0, writes sample 11 as 0 and is
+  // moved by the hit of group 1's packet of sample 11.
   localparam int STEP_AWAY_FROM = 8;
   localparam int STEP_AWAY_PERIODS = 6;
 
+  // moves of a range of channels by a hit of group 1's packet
+  function automatic int step_hit_moves(int low, int high);
+    int count;
+    count = 0;
+    for (int c = low; c <= high; c++) begin
+      count += order_hits[c];
+    end
+    return count;
+  endfunction
+
   task automatic run_step_return();
-    int rejoins_wanted;
+    int moves_wanted;
     step_clear();
-    order_clear_rejoins();
+    order_clear_moves();
     step_bring_up(1, 1, 1, 1, 72, 6);
     step_first_group[1] = 3;
     for (int n = STEP_AWAY_FROM; n < STEP_AWAY_FROM + STEP_AWAY_PERIODS && !step_quiet; n++) begin
@@ -1095,17 +1107,21 @@
     wait_running(2'b11);
     wait_ticks(4);
 
-    // see both groups rejoin in the model, whose ports the design must follow
-    rejoins_wanted = step_break == "rejoin" ? 5 : 4;
-    $display("%0.3f ns: rejoining writes of channels 4 to 7: %0d, of channels 24 to 27: %0d", $realtime,
-             order_rejoined(4, 7), order_rejoined(24, 27));
-    if (!step_quiet && order_rejoined(4, 7) != rejoins_wanted) begin
-      step_error($sformatf("%0d rejoining writes of channels 4 to 7, %0d expected", order_rejoined(4, 7),
-                           rejoins_wanted));
+    // see each group move, or keep its count, in the model, whose ports the design must follow
+    moves_wanted = step_break == "rejoin" ? 5 : 4;
+    $display("%0.3f ns: moves of channels 4 to 7: %0d (%0d by a hit), of channels 24 to 27: %0d (%0d by a hit), of channels 28 to 31: %0d",
+             $realtime, order_moved(4, 7), step_hit_moves(4, 7), order_moved(24, 27), step_hit_moves(24, 27),
+             order_moved(28, 31));
+    if (!step_quiet && (order_moved(4, 7) != moves_wanted || step_hit_moves(4, 7) != 0)) begin
+      step_error($sformatf("%0d moves of channels 4 to 7, %0d by a hit, %0d at their writes expected", order_moved(4, 7),
+                           step_hit_moves(4, 7), moves_wanted));
     end
-    if (!step_quiet && order_rejoined(24, 27) != rejoins_wanted) begin
-      step_error($sformatf("%0d rejoining writes of channels 24 to 27, %0d expected", order_rejoined(24, 27),
-                           rejoins_wanted));
+    if (!step_quiet && (order_moved(24, 27) != moves_wanted || step_hit_moves(24, 27) != moves_wanted)) begin
+      step_error($sformatf("%0d moves of channels 24 to 27, %0d by a hit, %0d by a hit expected", order_moved(24, 27),
+                           step_hit_moves(24, 27), moves_wanted));
+    end
+    if (!step_quiet && order_moved(28, 31) != 0) begin
+      step_error($sformatf("%0d moves of channels 28 to 31, which counted their write in the restart", order_moved(28, 31)));
     end
     step_verdict("step_return", 0, 0);
   endtask
