@@ -139,12 +139,12 @@ group-return:
 	[ -z "$$failed" ] || { echo "group-return: BENCH FAIL, cases$$failed"; exit 1; }
 	@echo "group-return: BENCH PASS"
 
-# Top-level runs of a channel that rejoins at the edges of the presence and warm-up rules, one run
-# a case: channel 6 rejoins in a stall of input 0 (stalled), and channel 24 warms up with its fill
+# Top-level runs of a channel that moves at the edges of the presence and warm-up rules, one run
+# a case: channel 6 moves in a stall of input 0 (stalled), and channel 24 warms up with its fill
 # below 0 (starved); about 0.3 and 0.42 M cycles. The SRAM model's access lines are left out of
 # the log.
 REJOIN_CASES ?= stalled starved
-REJOIN_LINES := 'ERROR|MISMATCH|emb_ready|sends group|rejoins|restarted|paused|warm-up|reaches 0|gave|STALLS|MISSING|group_rejoin .*(passed|FAILED)'
+REJOIN_LINES := 'ERROR|MISMATCH|emb_ready|sends group|moves at|carries CLK|restarted|paused|warm-up|reaches 0|gave|STALLS|MISSING|group_rejoin .*(passed|FAILED)'
 
 # Run the named cases of group_rejoin, each in a simulation of its own
 define rejoin_runs
@@ -236,7 +236,7 @@ power-up:
 # (single_pause), groups that return after a stall (stall_return) and the ready level after a
 # resynchronisation of a stored input (ready_after_resync)
 ORDER_CASES ?= lost_pair catch_up_loss errors_no_stop order order_restart single_pause stall_return ready_after_resync
-ORDER_LINES := 'ERROR|MISMATCH|lost|loses|faults|quick run|stop|return|pause|warmed|restart|resynchronised|rounds judged|positions|rejoining|issues judged|= [0-9]+, |group_order .*(passed|FAILED)'
+ORDER_LINES := 'ERROR|MISMATCH|lost|loses|faults|quick run|stop|return|pause|warmed|restart|resynchronised|rounds judged|positions|[0-9]+ moves|issues judged|= [0-9]+, |group_order .*(passed|FAILED)'
 ORDER_FLAGS ?=
 
 .PHONY: group-order
