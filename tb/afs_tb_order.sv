@@ -191,6 +191,16 @@
     return count;
   endfunction
 
+  // moves of a range of channels by a hit of group 1's packet
+  function automatic int order_hit_moved(int low, int high);
+    int count;
+    count = 0;
+    for (int c = low; c <= high; c++) begin
+      count += order_hits[c];
+    end
+    return count;
+  endfunction
+
   function automatic bit order_warming(int low, int high);
     for (int c = low; c <= high; c++) begin
       if (model.warming[c]) begin
@@ -450,6 +460,39 @@
     order_verdict(name, 20 + ORDER_ROUNDS - 4);
   endtask
 
+  // case order_change: groups 3 and 4 come after group 1 from power-up and move ahead of it while
+  // the inputs run, then stop for ten periods and return ahead of group 1. An order learned at the
+  // start would take the returning groups for a period behind; the audio clock keeps them in step,
+  // and group 1's next packet moves them on their return.
+  task automatic order_change(string name);
+    order_bring_up(1, 1);
+    order_start();
+    order_judge(10, "with group 1 first");
+    for (int i = 0; i < 2; i++) begin
+      step_first_group[i] = 3;
+    end
+    $display("%0.3f ns: groups 3 and 4 ahead of group 1 from sample %0d of source 0 and %0d of source 1", $realtime,
+             step_next_sample[0], step_next_sample[1]);
+    order_judge(10, "after the change of order");
+    order_expect_moves(0, "after the change of order");
+
+    // groups 3 and 4 stop for ten periods and return
+    return_groups(4'b0011);
+    $display("%0.3f ns: groups 3 and 4 stop on both inputs", $realtime);
+    wait_ticks(10);
+    return_groups(4'b1111);
+    $display("%0.3f ns: groups 3 and 4 return", $realtime);
+    order_after_warm_up(8, 15);
+    order_judge(ORDER_ROUNDS, "after the return");
+    order_expect_moves(16, "after the return");
+    if (order_hit_moved(0, 31) != 16) begin
+      step_error($sformatf("%0d of the moves by a hit of group 1's packet, 16 expected", order_hit_moved(0, 31)));
+    end
+    order_expect_counters(0, 0, 0);
+    order_expect_counters(1, 0, 0);
+    order_verdict(name, 10 + 10 + ORDER_ROUNDS - 6);
+  endtask
+
   // case order_restart: groups 3 and 4 first, then a gap of two in group 1 of input 1 with a quick
   // catch-up, so that input 1 restarts between a period's group 3 and 4 packets and its group 1.
   // Groups 3 and 4 wrote that period before the restart, so they count 0 through it and group 1's
@@ -621,6 +664,7 @@
       "catch_up_loss": order_catch_up_loss(name);
       "errors_no_stop": order_errors_no_stop(name);
       "order": order_leading(name);
+      "order_change": order_change(name);
       "order_restart": order_restart(name);
       "single_pause": order_single_pause(name);
       "stall_return": order_stall_return(name);

@@ -1076,16 +1076,6 @@
   localparam int STEP_AWAY_FROM = 8;
   localparam int STEP_AWAY_PERIODS = 6;
 
-  // moves of a range of channels by a hit of group 1's packet
-  function automatic int step_hit_moves(int low, int high);
-    int count;
-    count = 0;
-    for (int c = low; c <= high; c++) begin
-      count += order_hits[c];
-    end
-    return count;
-  endfunction
-
   task automatic run_step_return();
     int moves_wanted;
     step_clear();
@@ -1110,15 +1100,15 @@
     // see each group move, or keep its count, in the model, whose ports the design must follow
     moves_wanted = step_break == "rejoin" ? 5 : 4;
     $display("%0.3f ns: moves of channels 4 to 7: %0d (%0d by a hit), of channels 24 to 27: %0d (%0d by a hit), of channels 28 to 31: %0d",
-             $realtime, order_moved(4, 7), step_hit_moves(4, 7), order_moved(24, 27), step_hit_moves(24, 27),
+             $realtime, order_moved(4, 7), order_hit_moved(4, 7), order_moved(24, 27), order_hit_moved(24, 27),
              order_moved(28, 31));
-    if (!step_quiet && (order_moved(4, 7) != moves_wanted || step_hit_moves(4, 7) != 0)) begin
+    if (!step_quiet && (order_moved(4, 7) != moves_wanted || order_hit_moved(4, 7) != 0)) begin
       step_error($sformatf("%0d moves of channels 4 to 7, %0d by a hit, %0d at their writes expected", order_moved(4, 7),
-                           step_hit_moves(4, 7), moves_wanted));
+                           order_hit_moved(4, 7), moves_wanted));
     end
-    if (!step_quiet && (order_moved(24, 27) != moves_wanted || step_hit_moves(24, 27) != moves_wanted)) begin
+    if (!step_quiet && (order_moved(24, 27) != moves_wanted || order_hit_moved(24, 27) != moves_wanted)) begin
       step_error($sformatf("%0d moves of channels 24 to 27, %0d by a hit, %0d by a hit expected", order_moved(24, 27),
-                           step_hit_moves(24, 27), moves_wanted));
+                           order_hit_moved(24, 27), moves_wanted));
     end
     if (!step_quiet && order_moved(28, 31) != 0) begin
       step_error($sformatf("%0d moves of channels 28 to 31, which counted their write in the restart", order_moved(28, 31)));
