@@ -136,6 +136,7 @@
   bit order_fill_check = 0;
   int order_moves [32];
   int order_hits [32];
+  int order_matches [4];
   int order_issues = 0;
   int order_low_issues = 0;
   int order_tick_resyncs [2];
@@ -148,6 +149,9 @@
     for (int c = 0; c < 32; c++) begin
       order_moves[c] += model.moving[c] ? 1 : 0;
       order_hits[c] += model.hit_moves[c] ? 1 : 0;
+    end
+    if (model.matched_write) begin
+      order_matches[model.writer_align.match]++;
     end
     for (int i = 0; i < 2; i++) begin
       order_tick_resyncs[i] += model.input_resync[i] && model.credit_tick[i] ? 1 : 0;
@@ -227,6 +231,9 @@
       order_moves[c] = 0;
       order_hits[c] = 0;
       step_signal[c] = STEP_TONE + c % 8 + c / 16;
+    end
+    for (int j = 0; j < 4; j++) begin
+      order_matches[j] = 0;
     end
     if (order_break == "signal") begin
       step_signal[9] = STEP_TONE + 8;
@@ -493,6 +500,40 @@
     order_verdict(name, 10 + 10 + ORDER_ROUNDS - 6);
   endtask
 
+  // case order_late: groups 2, 3 and 4 send each sample one, two and three periods after group
+  // 1's, so that their packets match the older entries of the phase history. Groups 3 and 4 stop
+  // for ten periods and return, and each is moved at its first write by a match two or three
+  // group-1 writes back.
+  task automatic order_late(string name);
+    order_bring_up(1, 1);
+    for (int i = 0; i < 2; i++) begin
+      for (int g = 1; g < 4; g++) begin
+        step_trail[i][g] = g;
+      end
+    end
+    order_start();
+    order_judge(10, "with groups 2 to 4 one to three periods late");
+    order_expect_moves(0, "from the start");
+
+    // groups 3 and 4 stop for ten periods and return
+    return_groups(4'b0011);
+    $display("%0.3f ns: groups 3 and 4 stop on both inputs", $realtime);
+    wait_ticks(10);
+    return_groups(4'b1111);
+    $display("%0.3f ns: groups 3 and 4 return", $realtime);
+    order_after_warm_up(8, 15);
+    order_judge(ORDER_ROUNDS, "after the return");
+    order_expect_moves(16, "after the return");
+    $display("%0.3f ns: writes matched to group-1 writes 0 to 3 back: %0d, %0d, %0d and %0d, %0d moves by a hit", $realtime,
+             order_matches[0], order_matches[1], order_matches[2], order_matches[3], order_hit_moved(0, 31));
+    if (order_matches[1] == 0 || order_matches[2] == 0 || order_matches[3] == 0 || order_hit_moved(0, 31) != 0) begin
+      step_error("the late groups did not match entries 1 to 3 of the history, or a hit moved a channel");
+    end
+    order_expect_counters(0, 0, 0);
+    order_expect_counters(1, 0, 0);
+    order_verdict(name, 10 + ORDER_ROUNDS - 4);
+  endtask
+
   // case order_restart: groups 3 and 4 first, then a gap of two in group 1 of input 1 with a quick
   // catch-up, so that input 1 restarts between a period's group 3 and 4 packets and its group 1.
   // Groups 3 and 4 wrote that period before the restart, so they count 0 through it and group 1's
@@ -665,6 +706,7 @@
       "errors_no_stop": order_errors_no_stop(name);
       "order": order_leading(name);
       "order_change": order_change(name);
+      "order_late": order_late(name);
       "order_restart": order_restart(name);
       "single_pause": order_single_pause(name);
       "stall_return": order_stall_return(name);

@@ -63,6 +63,10 @@
   // that a group with an offset carries a phase of its own
   logic [15:0] step_clk_offset [2][4];
 
+  // sample periods by which a group's packets follow group 1's, 0 unless the case sets them: the
+  // group sends its packet of sample n - trail after group 1's packet of sample n
+  int step_trail [2][4];
+
   // Faults of single packets, by source and by sample * 4 + group - 1. A skipped packet is not sent
   // and uses up its block number, a paused one is not sent and leaves it to the next packet.
   typedef enum int {
@@ -120,6 +124,7 @@
     for (int g = 0; g < 4; g++) begin
       step_dbn[i][g] = 8'd1;
       step_clk_offset[i][g] = 16'd0;
+      step_trail[i][g] = 0;
     end
     for (int c = 16 * i; c < 16 * i + 16; c++) begin
       step_signal[c] = c;
@@ -245,8 +250,8 @@
       if (g == 4 && n + 1 == step_early_start[i]) begin
         step_add(i, at + longint'(5 * step_spread[i]) * 128, 1, 0, n);
       end
-      if (step_groups[i][g-1]) begin
-        step_add(i, at + longint'(k * step_spread[i]) * 256, 0, g, n);
+      if (step_groups[i][g-1] && n >= step_trail[i][g-1]) begin
+        step_add(i, at + longint'(k * step_spread[i]) * 256, 0, g, n - step_trail[i][g-1]);
       end
     end
     step_next_sample[i]++;
