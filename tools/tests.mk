@@ -233,11 +233,12 @@ power-up:
 # 0.5 M cycles: a lost group-1 packet followed by a lost packet of group 3 (lost_pair), the same
 # in a quick catch-up (catch_up_loss), packet faults, gaps and late bursts (errors_no_stop), groups
 # 3 and 4 ahead of group 1 (order, order_restart) or moving ahead of it while the inputs run
-# (order_change), a group that leaves out one period
+# (order_change), groups 2 to 4 one to three periods behind it (order_late), a group that leaves
+# out one period
 # (single_pause), groups that return after a stall (stall_return) and the ready level after a
 # resynchronisation of a stored input (ready_after_resync)
-ORDER_CASES ?= lost_pair catch_up_loss errors_no_stop order order_change order_restart single_pause stall_return ready_after_resync
-ORDER_LINES := 'ERROR|MISMATCH|lost|loses|faults|quick run|ahead of group 1|stop|return|pause|warmed|restart|resynchronised|rounds judged|positions|[0-9]+ moves|issues judged|= [0-9]+, |group_order .*(passed|FAILED)'
+ORDER_CASES ?= lost_pair catch_up_loss errors_no_stop order order_change order_late order_restart single_pause stall_return ready_after_resync
+ORDER_LINES := 'ERROR|MISMATCH|lost|loses|faults|quick run|ahead of group 1|stop|return|pause|warmed|restart|resynchronised|rounds judged|positions|[0-9]+ moves|matched to|issues judged|= [0-9]+, |group_order .*(passed|FAILED)'
 ORDER_FLAGS ?=
 
 .PHONY: group-order
