@@ -343,10 +343,12 @@ sample period carry the same phase in every group, and a sample period's
 phase differs from those of the periods near it. Each input keeps:
 
 * A phase history of four entries h0 to h3, each a phase and a valid bit,
-  for the last four writes of channel 16i. At the edge ending a cycle in
-  which group 1 offers its CH1 sample and the offer is not discarded (Write
-  queue), h1 to h3 take h0 to h2 and h0 takes the packet's phase, valid
-  unless the offer is a stand-in, whose own phase is not known. At the edge
+  for group 1's last four CH1 offers. At the edge ending a cycle in which
+  group 1 offers its CH1 sample and the offer is not discarded at an edge
+  that clears the live bit (Write queue), h1 to h3 take h0 to h2 and h0
+  takes the packet's phase, valid unless the offer is a stand-in, whose own
+  phase is not known. An offer lost to a full queue shifts the history too,
+  and the live bit is cleared at the next edge. At the edge
   ending every cycle in which the input is held in restart (Rate tracking)
   or its live bit is cleared, every entry that takes no offer at that edge
   becomes invalid. The history thus holds only writes of channel 16i since
@@ -354,12 +356,15 @@ phase differs from those of the periods near it. Each input keeps:
 * For each of groups 2 to 4, a kept phase and a valid bit: the phase of the
   group's latest packet since group 1's last CH1 offer. The kept phase of
   group g is set at the edge ending each cycle in which g offers its CH1
-  sample. The kept phases of all three groups become invalid at the edge
-  ending each cycle in which group 1 offers its CH1 sample as no stand-in,
-  and at every edge that clears the live bit, ahead of a set at that edge.
+  sample, in either round of a doubled packet. The kept phases of all three
+  groups become invalid at the edge ending each cycle in which group 1
+  offers its CH1 sample as no stand-in, and at every edge that clears the
+  live bit. That clear wins over a set at the same edge, since the offer of
+  that cycle is discarded.
 
 An accepted packet is compared in cycle t+3 (Outcome of a packet), with the
-history and kept phases as registered in that cycle. For a packet of groups
+history and kept phases as registered in that cycle, whatever the enables;
+only its offers carry the result. For a packet of groups
 2 to 4, the match is the least j for which hj is valid and holds the
 packet's phase, or none. A packet of group 1 hits group g when g's kept
 phase is valid and equal to the packet's phase. Each offer carries an
@@ -421,8 +426,8 @@ Write queue
 ~~~~~~~~~~~
 
 Each input has a write queue of 12 entries. An offer in cycle t enters the
-queue at the edge ending t, with its channel, sample, frame tag,
-stand-in mark and alignment. In each cycle the writer takes the head of input
+queue at the edge ending t, with its channel, sample, frame tag and
+alignment. In each cycle the writer takes the head of input
 0's queue if it is not empty, else the head of input 1's, and writes it
 through port 0 of its SRAM at the edge ending that cycle. The channel's write
 count W[ch] (16 bits) increments at the same edge, or is moved (Groups
@@ -1738,3 +1743,15 @@ Changes after the freeze:
   frames, 480 requests of unwritten words in the run, and played the store's
   stale contents on those channels. The read decision is registered, so a
   read set issues no request in its first cycle at the head of the queue.
+* Groups 2 to 4 keep their own sample count and are moved to group 1's
+  numbering only by the audio clock phase that their packets carry (Groups
+  that leave and return), because the three cases of the top-level run
+  ``group_numbering`` failed. The block had numbered each group by where its
+  packets fell among group 1's, in an order learned after a fresh start. An
+  input enabled after group 2's packet of a sample period took groups 3 and
+  4 as leading group 1, and channels 8 to 15 output a sample apart from
+  channels 0 to 7 in 300 of 300 rounds compared; group 1 away past the loss
+  time made groups 2 to 4 lead in the same way; and a quick start in which
+  group 4's packet of sample 0 came after group 1's packet of sample 1 left
+  channels 12 to 15 a sample on and frames of input 0 not whole in the
+  store.
