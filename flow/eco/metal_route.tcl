@@ -176,8 +176,8 @@ proc avoid_crowded {} {
     }
   }
 
-  # Leave out a spare that drives a net of a violation too, since the new wires of a bound spare
-  # can run far from the spare itself.
+  # Leave out a bound spare on a net of a violation too, since the new wires of the net can run
+  # far from the spare itself.
   global violation_nets
   foreach name [lsort -unique $violation_nets] {
     set net [$block findNet $name]
@@ -186,7 +186,7 @@ proc avoid_crowded {} {
     }
     foreach iterm [$net getITerms] {
       set inst_name [[$iterm getInst] getName]
-      if {[$iterm isOutputSignal] && [string match spare_* $inst_name] && ![string match *_tie $inst_name] &&
+      if {[string match spare_* $inst_name] && ![string match *_tie $inst_name] &&
           ![dict exists $bound_flops $inst_name]} {
         lappend names $inst_name
       }
