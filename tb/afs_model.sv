@@ -1021,9 +1021,8 @@ module afs_model (
   end
 
   // Compare the packet's phase in cycle t+3: groups 2 to 4 against the history, newest entry
-  // first, and group 1 against the kept phase of each other group.
-  // Reading (compare-enables): the comparison is not among the steps that the enables gate, so it
-  // is made whatever they are; only offers carry its result.
+  // first, and group 1 against the kept phase of each other group. The enables do not gate the
+  // comparison, only the offers that carry its result.
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       automatic logic [15:0] phase = pending_packet[i].phase;
@@ -1139,9 +1138,8 @@ module afs_model (
 
         // Shift group 1's CH1 phase into the history, a stand-in's entry invalid. An offer at an
         // edge that clears the live bit is discarded, and an input held in restart keeps no older
-        // entry.
-        // Reading (lost-offer): an offer lost to a full queue is dropped, not discarded, so it
-        // still shifts the history; the live bit is cleared at the next edge.
+        // entry. An offer lost to a full queue shifts it like any other, because the live bit is
+        // cleared only at the next edge.
         if (live_clear[i]) begin
           history_valid[i] <= 4'd0;
         end else if (phase_offer[i] && pending_packet[i].group == 2'd0) begin
@@ -1154,10 +1152,11 @@ module afs_model (
         end
 
         // Keep the phase of each other group's latest packet since group 1's last CH1 offer that
-        // is no stand-in. A set at an edge that also clears them wins.
-        if (live_clear[i] || (phase_offer[i] && pending_packet[i].group == 2'd0 && !offer_stand_in[i]))
+        // is no stand-in, from either round of a doubled packet. The clear at an edge that clears
+        // the live bit wins over a set, because the offer of that cycle is discarded.
+        if (live_clear[i] || (phase_offer[i] && pending_packet[i].group == 2'd0 && !offer_stand_in[i])) begin
           kept_phase_valid[i] <= 3'b000;
-        if (phase_offer[i] && pending_packet[i].group != 2'd0) begin
+        end else if (phase_offer[i] && pending_packet[i].group != 2'd0) begin
           kept_phase[i][pending_packet[i].group] <= pending_packet[i].phase;
           kept_phase_valid[i][pending_packet[i].group] <= 1'b1;
         end
