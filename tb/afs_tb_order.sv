@@ -23,7 +23,8 @@
   localparam int ORDER_FADE_TICKS = 40;
 
   // +order_break=signal gives channel 9 another tone, +order_break=fill asks for a fill of L + 40
-  // at every issue, so that each check can be seen to fail.
+  // at every issue, and +order_break=offer_edge times loss_at_offer's packet a cycle late, so that
+  // each check can be seen to fail.
   string order_break = "";
 
   initial begin
@@ -693,6 +694,150 @@
     order_verdict(name, 0);
   endtask
 
+  // case loss_at_offer: group 4 comes first in each period, and group 1 stays away until the loss
+  // time-out clears the live bit at the edge of group 4's CH1 offer. Group 1 returns with its packet
+  // of that period, which carries the phase of group 4's packet. The offer at the clearing edge is
+  // discarded, so the clear of the kept phases wins and group 1's packet hits nothing. Channel 16i+12,
+  // whose sample was discarded, counts 0 through the restart and is moved by the hit of group 1's
+  // packet of the next period. The restart and the warm-up hide from the ports which of the two
+  // packets moved it, so the hits of group 1's returning packet are read from the model.
+  localparam longint ORDER_LOSS_CYCLES = 16384;
+
+  longint order_group1_offer [2];
+  longint order_group4_offer [2];
+  longint order_lost_at [2] = '{-1, -1};
+  logic [15:0] order_lost_phase [2];
+  logic [15:0] order_return_phase [2];
+  logic [3:1] order_return_hits [2];
+  bit order_lost_offer [2];
+
+  // Take group 1's first offers, group 4's CH1 offers and the loss time-outs from the model.
+  always @(negedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (model.first_offer[i]) begin
+        order_group1_offer[i] = cycle;
+        if (order_lost_at[i] >= 0 && order_return_phase[i] === 16'hxxxx) begin
+          order_return_phase[i] = model.pending_packet[i].phase;
+          order_return_hits[i] = model.offer_align[i].hits;
+        end
+      end
+      if (model.phase_offer[i] && model.pending_packet[i].group == 2'd3 && !model.offer_stand_in[i]) begin
+        order_group4_offer[i] = cycle;
+      end
+      if (model.lost[i] && order_lost_at[i] < 0) begin
+        order_lost_at[i] = cycle;
+        order_lost_offer[i] = model.phase_offer[i] && model.pending_packet[i].group == 2'd3;
+        order_lost_phase[i] = model.pending_packet[i].phase;
+      end
+    end
+  end
+
+  // position in the plan of a source's packet of a group and sample, or -1
+  function automatic int order_planned(int i, int group, int n);
+    foreach (step_items[i][k]) begin
+      if (!step_items[i][k].frame_start && step_items[i][k].group == group && step_items[i][k].sample == n) begin
+        return k;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Stop group 1 of a source after sample n - 1 and time a later period so that group 4's CH1 offer
+  // falls in the cycle whose edge the loss time-out clears. Returns the sample of that period.
+  task automatic order_time_loss(int i, int n, output int meet);
+    longint due;
+    longint latency;
+    longint loss_at;
+    longint target;
+    longint shift;
+    int periods;
+    `AFS_TB_WITHIN(order_planned(i, 4, n) >= 0, 2 * TICK_PAIR, $sformatf("the plan of sample %0d of source %0d", n, i))
+    due = step_items[i][order_planned(i, 4, n)].due;
+    for (int k = n; k < n + 40; k++) begin
+      step_faults[i][4 * k] = STEP_PAUSED;
+    end
+
+    // measure the cycles from a packet's due time to its CH1 offer
+    order_group4_offer[i] = -1;
+    `AFS_TB_WITHIN(order_group4_offer[i] >= 0, TICK_PAIR, $sformatf("group 4's offer of sample %0d on input %0d", n, i))
+    latency = order_group4_offer[i] - (due + 255) / 256;
+    loss_at = order_group1_offer[i] + ORDER_LOSS_CYCLES;
+    target = (loss_at - latency + (order_break == "offer_edge" ? 1 : 0)) * 256;
+
+    // shift the periods from n + 1 on, by at most half a period
+    periods = int'((target - due + STEP_PERIOD / 2) / STEP_PERIOD);
+    shift = target - due - longint'(periods) * STEP_PERIOD;
+    if (order_planned(i, 4, n + 1) >= 0) begin
+      fail($sformatf("sample %0d of source %0d was planned before its time could be shifted", n + 1, i));
+    end
+    step_next_due[i] += shift;
+    meet = n + periods;
+    for (int k = meet; k < n + 40; k++) begin
+      step_faults[i].delete(4 * k);
+    end
+    $display("%0.3f ns: source %0d: group 1 sends nothing from sample %0d to %0d, group 4's packet of sample %0d due in cycle %0d, %0d cycles before the loss time-out in cycle %0d",
+             $realtime, i, n, meet - 1, meet, target / 256, latency, loss_at);
+  endtask
+
+  task automatic order_loss_at_offer(string name);
+    int meet [2];
+    for (int i = 0; i < 2; i++) begin
+      order_lost_at[i] = -1;
+      order_return_phase[i] = 'x;
+    end
+
+    // Beats come in every cycle, so that an offer follows its packet's due time by a fixed latency.
+    sdi0.gaps = 0;
+    sdi1.gaps = 0;
+    order_bring_up(1, 4);
+    order_start();
+    order_judge(10, "from the start with group 4 first");
+    order_expect_moves(0, "from the start");
+
+    // group 1 away until the loss time-out meets group 4's CH1 offer
+    fork
+      order_time_loss(0, step_next_sample[0] + 1, meet[0]);
+      order_time_loss(1, step_next_sample[1] + 1, meet[1]);
+    join
+    for (int i = 0; i < 2; i++) begin
+      `AFS_TB_WITHIN(order_lost_at[i] >= 0 && order_return_phase[i] !== 16'hxxxx, 14 * TICK_PAIR,
+                     $sformatf("the loss of input %0d and group 1's return", i))
+      $display("%0.3f ns: input %0d lost in cycle %0d, %0s group 4's CH1 offer of phase %0d; group 1 returns with phase %0d, hits %b",
+               $realtime, i, order_lost_at[i], order_lost_offer[i] ? "at" : "not at", order_lost_phase[i],
+               order_return_phase[i], order_return_hits[i]);
+      if (!order_lost_offer[i] || order_lost_phase[i] != 16'(meet[i])) begin
+        step_error($sformatf("the loss of input %0d in cycle %0d missed group 4's CH1 offer of sample %0d", i,
+                             order_lost_at[i], meet[i]));
+      end
+      if (order_return_phase[i] != 16'(meet[i])) begin
+        step_error($sformatf("group 1 of input %0d returned with phase %0d, not %0d", i, order_return_phase[i],
+                             meet[i]));
+      end
+      if (order_return_hits[i] != 3'b000) begin
+        step_error($sformatf("group 1's returning packet on input %0d hit groups %b of the model, though the loss cleared the kept phases",
+                             i, order_return_hits[i]));
+      end
+    end
+
+    // channel 16i+12 moved by a hit of group 1's second packet, then in step
+    fork
+      order_wait_restart(0);
+      order_wait_restart(1);
+    join
+    for (int i = 0; i < 2; i++) begin
+      order_warm_up(16 * i + 12, 16 * i + 12, $sformatf("channel %0d", 16 * i + 12));
+    end
+    wait_ticks(ORDER_FADE_TICKS);
+    order_judge(ORDER_ROUNDS, "after the loss");
+    order_expect_moves(2, "after the loss");
+    if (order_hit_moved(0, 31) != 2) begin
+      step_error($sformatf("%0d of the moves by a hit of group 1's packet, 2 expected", order_hit_moved(0, 31)));
+    end
+    order_expect_counters(0, 0, 0);
+    order_expect_counters(1, 0, 0);
+    order_verdict(name, 10 + ORDER_ROUNDS - 4);
+  endtask
+
   // run: one case named with +order_case
   task automatic run_group_order();
     string name;
@@ -711,6 +856,7 @@
       "single_pause": order_single_pause(name);
       "stall_return": order_stall_return(name);
       "ready_after_resync": order_ready_after_resync(name);
+      "loss_at_offer": order_loss_at_offer(name);
       default: fail($sformatf("unknown +order_case %0s", name));
     endcase
   endtask
