@@ -235,10 +235,11 @@ power-up:
 # 3 and 4 ahead of group 1 (order, order_restart) or moving ahead of it while the inputs run
 # (order_change), groups 2 to 4 one to three periods behind it (order_late), a group that leaves
 # out one period
-# (single_pause), groups that return after a stall (stall_return) and the ready level after a
-# resynchronisation of a stored input (ready_after_resync)
-ORDER_CASES ?= lost_pair catch_up_loss errors_no_stop order order_change order_late order_restart single_pause stall_return ready_after_resync
-ORDER_LINES := 'ERROR|MISMATCH|lost|loses|faults|quick run|ahead of group 1|stop|return|pause|warmed|restart|resynchronised|rounds judged|positions|[0-9]+ moves|matched to|issues judged|= [0-9]+, |group_order .*(passed|FAILED)'
+# (single_pause), groups that return after a stall (stall_return), the ready level after a
+# resynchronisation of a stored input (ready_after_resync) and the loss time-out at the edge of
+# group 4's CH1 offer (loss_at_offer)
+ORDER_CASES ?= lost_pair catch_up_loss errors_no_stop order order_change order_late order_restart single_pause stall_return ready_after_resync loss_at_offer
+ORDER_LINES := 'ERROR|MISMATCH|lost|loses|faults|quick run|ahead of group 1|stop|return|pause|warmed|restart|resynchronised|rounds judged|positions|[0-9]+ moves|matched to|issues judged|sends nothing|= [0-9]+, |group_order .*(passed|FAILED)'
 ORDER_FLAGS ?=
 
 .PHONY: group-order
