@@ -446,6 +446,199 @@
     numbering_verdict(name);
   endtask
 
+  // faults_bursts: single faulted packets by sample period from the first, and three bursts of six
+  // periods, while both stored inputs play. No group misses two packets in a row, and a burst's first
+  // three periods and the one before it carry no fault, so that its first packets are offered in the
+  // order of NUMBERING_QUICK_ORDER. Each row is a period, a group and its fault.
+  localparam int NUMBERING_BURST_PERIODS = 6;
+  localparam int NUMBERING_BURST_AT [3] = '{14, 34, 52};
+  localparam int NUMBERING_FAULT_COUNT = 32;
+  localparam int NUMBERING_FAULTS [NUMBERING_FAULT_COUNT][3] = '{
+    '{0, 2, STEP_LOST}, '{3, 1, STEP_SKIPPED}, '{4, 3, STEP_LOST}, '{6, 1, STEP_CHECKSUM},
+    '{7, 4, STEP_CHECKSUM}, '{9, 1, STEP_LOST}, '{9, 2, STEP_SKIPPED}, '{11, 3, STEP_CORRECTED},
+    '{17, 1, STEP_LOST}, '{18, 4, STEP_SKIPPED}, '{19, 3, STEP_CHECKSUM},
+    '{22, 4, STEP_LOST}, '{24, 1, STEP_CHECKSUM}, '{25, 2, STEP_CHECKSUM}, '{27, 1, STEP_CORRECTED},
+    '{28, 3, STEP_SKIPPED}, '{30, 1, STEP_SKIPPED}, '{31, 4, STEP_LOST},
+    '{37, 1, STEP_SKIPPED}, '{38, 2, STEP_LOST}, '{39, 4, STEP_CHECKSUM},
+    '{42, 3, STEP_LOST}, '{43, 1, STEP_LOST}, '{45, 2, STEP_SKIPPED}, '{47, 4, STEP_CORRECTED},
+    '{48, 1, STEP_CHECKSUM}, '{49, 3, STEP_CHECKSUM},
+    '{55, 3, STEP_LOST}, '{56, 1, STEP_CHECKSUM}, '{57, 2, STEP_SKIPPED}, '{57, 4, STEP_LOST},
+    '{59, 1, STEP_LOST}};
+
+  // The last faulted sample plays about TARGET periods after it is sent, so rounds are judged from
+  // the start of playback to well past that.
+  localparam int NUMBERING_FAULT_ROUNDS = 200;
+
+  // +numbering_break=order sends the bursts in group order, and +numbering_break=record keeps the
+  // words on fs_wr_ out of the record, so that the order check and the frame count can be seen to
+  // fail.
+  string numbering_break = "";
+
+  initial begin
+    void'($value$plusargs("numbering_break=%s", numbering_break));
+  end
+
+  // Plan a burst of a source once sample first - 1 is planned: samples first on one every
+  // NUMBERING_QUICK cycles, each group at its offset from group 1, the last one on time. Returns the
+  // burst's first due time.
+  function automatic longint numbering_plan_burst(int i, int first, int periods);
+    step_item_t plan [longint];
+    step_item_t item;
+    longint due;
+    longint start;
+    longint at;
+    int offset;
+    due = step_next_due[i];
+    start = due + longint'(periods - 1) * (STEP_PERIOD - longint'(NUMBERING_QUICK) * 256);
+    for (int n = first; n < first + periods; n++) begin
+      at = start + longint'(NUMBERING_QUICK) * (n - first) * 256;
+      if (n % step_frame[i] == 0) begin
+        item.due = at - 8 * 256;
+        item.frame_start = 1;
+        item.group = 0;
+        item.sample = n;
+        plan[item.due] = item;
+      end
+      for (int g = 1; g <= 4; g++) begin
+        offset = numbering_break == "order" ? 20 * (g - 1) : NUMBERING_OFFSET[i][g-1];
+        item.due = at + longint'(offset) * 256;
+        item.frame_start = 0;
+        item.group = g;
+        item.sample = n;
+        plan[item.due] = item;
+      end
+    end
+    foreach (plan[key]) begin
+      step_add(i, key, plan[key].frame_start, plan[key].group, plan[key].sample);
+    end
+    step_next_sample[i] = first + periods;
+    step_next_due[i] = due + longint'(periods) * STEP_PERIOD;
+    return start;
+  endfunction
+
+  // Send the bursts of both sources, and check the order of each burst's first offers.
+  task automatic numbering_bursts(int p);
+    longint start [2];
+    int first;
+    for (int b = 0; b < 3; b++) begin
+      first = p + NUMBERING_BURST_AT[b];
+      fork
+        begin
+          `AFS_TB_WITHIN(step_next_sample[0] == first, longint'(first - p + 2) * TICK_PAIR, "the plan of a burst")
+          start[0] = numbering_plan_burst(0, first, NUMBERING_BURST_PERIODS);
+        end
+        begin
+          `AFS_TB_WITHIN(step_next_sample[1] == first, longint'(first - p + 2) * TICK_PAIR, "the plan of a burst")
+          start[1] = numbering_plan_burst(1, first, NUMBERING_BURST_PERIODS);
+        end
+      join
+
+      // watch the offers from just before the burst
+      `AFS_TB_UNTIL(cycle * 256 >= start[0] - 100 * 256)
+      for (int i = 0; i < 2; i++) begin
+        numbering_order[i] = "";
+        numbering_order_count[i] = 0;
+      end
+      numbering_order_watch = 1;
+      $display("%0.3f ns: sources 0 and 1 send samples %0d to %0d in a burst, one every %0d cycles, from cycles %0d and %0d",
+               $realtime, first, first + NUMBERING_BURST_PERIODS - 1, NUMBERING_QUICK, start[0] / 256,
+               start[1] / 256);
+      order_until_sample(0, first + NUMBERING_BURST_PERIODS);
+      order_until_sample(1, first + NUMBERING_BURST_PERIODS);
+      numbering_order_watch = 0;
+      for (int i = 0; i < 2; i++) begin
+        $display("%0.3f ns: input %0d offered the burst's first packets from groups %0s", $realtime, i,
+                 numbering_order[i]);
+        if (numbering_order[i] != NUMBERING_QUICK_ORDER[i]) begin
+          step_error($sformatf("input %0d offered the first packets of the burst from sample %0d from groups %0s, not %0s",
+                               i, first, numbering_order[i], NUMBERING_QUICK_ORDER[i]));
+        end
+      end
+    end
+  endtask
+
+  // case faults_bursts: packet faults, gaps of one and bursts with groups interleaved while both
+  // stored inputs play, no group leaving
+  task automatic numbering_faults_bursts(string name);
+    int p;
+    int lost;
+    int missing;
+    int corrected;
+    int checksum;
+    int moves;
+    string warmed;
+    numbering_bring_up(0, NUMBERING_STORED_FRAME);
+    numbering_words_on = numbering_break != "record";
+    numbering_warm_watch = 1;
+    order_clear_moves();
+    numbering_start();
+
+    // playback of both inputs
+    step_play(0);
+    `AFS_TB_WITHIN(int'(play.state[1]) == 2, 12 * sync.period, "playback of input 1")
+    reads_check[0] = 1;
+    reads_check[1] = 1;
+
+    // faults from sample p on both sources
+    p = (step_next_sample[0] > step_next_sample[1] ? step_next_sample[0] : step_next_sample[1]) + 4;
+    lost = 0;
+    missing = 0;
+    corrected = 0;
+    checksum = 0;
+    for (int k = 0; k < NUMBERING_FAULT_COUNT; k++) begin
+      for (int i = 0; i < 2; i++) begin
+        order_fault(i, p + NUMBERING_FAULTS[k][0], NUMBERING_FAULTS[k][1], step_fault_t'(NUMBERING_FAULTS[k][2]));
+      end
+      lost += NUMBERING_FAULTS[k][2] == STEP_LOST ? 1 : 0;
+      missing += NUMBERING_FAULTS[k][2] == STEP_CORRECTED ? 0 : 1;
+      corrected += NUMBERING_FAULTS[k][2] == STEP_CORRECTED ? 1 : 0;
+      checksum += NUMBERING_FAULTS[k][2] == STEP_CHECKSUM ? 1 : 0;
+    end
+    $display("%0.3f ns: faults on both sources from sample %0d: %0d uncorrectable, %0d skipped block numbers, %0d checksum faults, %0d corrected",
+             $realtime, p, lost, missing - lost - checksum, checksum, corrected);
+
+    // rounds of q and q+8 through the faults and bursts
+    fork
+      numbering_judge(NUMBERING_FAULT_ROUNDS, "stored playback", numbering_after_rounds, numbering_after_unequal);
+      numbering_bursts(p);
+    join
+    if (reads_judged < 16 * NUMBERING_FAULT_ROUNDS) begin
+      step_error($sformatf("only %0d frame-store reads judged, %0d wanted", reads_judged, 16 * NUMBERING_FAULT_ROUNDS));
+    end
+
+    // counters and status
+    for (int i = 0; i < 2; i++) begin
+      order_expect_counters(i, lost, missing, corrected, checksum);
+    end
+    regs.expect_value(REG_STATUS, 32'h33, 32'h33, "STATUS, both inputs live and running");
+
+    // words of the frames written whole, and the first round of each channel
+    for (int i = 0; i < 2; i++) begin
+      numbering_judge_frames(i);
+      numbering_judge_first_words(i);
+    end
+    $display("%0.3f ns: %0d frames of both inputs judged word by word, %0d channel frames not whole", $realtime,
+             numbering_frames, numbering_short);
+    if (numbering_frames < 2 * (NUMBERING_FAULT_ROUNDS / NUMBERING_STORED_FRAME)) begin
+      step_error($sformatf("only %0d frames judged, %0d wanted", numbering_frames,
+                           2 * (NUMBERING_FAULT_ROUNDS / NUMBERING_STORED_FRAME)));
+    end
+
+    // moves and warm-up in the reference model
+    moves = order_moved(0, 31);
+    warmed = "";
+    for (int c = 0; c < 32; c++) begin
+      warmed = numbering_warmed[c] ? {warmed, $sformatf(" %0d", c)} : warmed;
+    end
+    $display("%0.3f ns: %0d moves in the model, channels that warmed up:%0s", $realtime, moves,
+             warmed == "" ? " none" : warmed);
+    if (moves != 0 || warmed != "") begin
+      step_error($sformatf("%0d moves, and channels%0s warmed up, though no group left",
+                           moves, warmed == "" ? " none" : warmed));
+    end
+    numbering_verdict(name);
+  endtask
+
   // run: one case named with +numbering_case
   task automatic run_group_numbering();
     string name;
@@ -457,6 +650,7 @@
       "enable_between": numbering_enable_between(name);
       "group1_away": numbering_group1_away(name);
       "interleaved_start": numbering_interleaved_start(name);
+      "faults_bursts": numbering_faults_bursts(name);
       default: fail($sformatf("unknown +numbering_case %0s", name));
     endcase
   endtask
