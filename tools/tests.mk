@@ -284,13 +284,15 @@ frame-clamp:
 # Top-level runs of groups 2 to 4 numbered in step with group 1 when packets of different groups
 # come in an order that the learned lead bits take wrongly, one simulation a case: both inputs
 # enabled again between groups 2 and 3 of a sample period (enable_between), group 1 away past the
-# loss time while groups 2 to 4 go on (group1_away), and groups interleaved in a quick start of two
-# stored inputs (interleaved_start); about 0.9, 0.75 and 0.3 M cycles. A case passes only with its
-# own pass line and BENCH PASS. NUMBERING_RTL names another copy of the RTL to run them on.
-NUMBERING_CASES ?= enable_between group1_away interleaved_start
+# loss time while groups 2 to 4 go on (group1_away), groups interleaved in a quick start of two
+# stored inputs (interleaved_start), and single packet faults with bursts of interleaved groups while
+# both stored inputs play (faults_bursts); about 0.9, 0.75, 0.3 and 0.39 M cycles. A case passes only
+# with its own pass line and BENCH PASS. NUMBERING_RTL names another copy of the RTL to run them on,
+# and NUMBERING_FLAGS=+numbering_break=order or record makes faults_bursts fail.
+NUMBERING_CASES ?= enable_between group1_away interleaved_start faults_bursts
 NUMBERING_RTL ?= rtl
 NUMBERING_FLAGS ?=
-NUMBERING_LINES := 'ERROR|MISMATCH|source [01]|disabled|enabled|first offer|group 1|STATUS|run again|rounds compared|offered|judged|first word|warmed|group_numbering .*(passed|FAILED)'
+NUMBERING_LINES := 'ERROR|MISMATCH|source [01]|disabled|enabled|first offer|group 1|STATUS|run again|rounds compared|offered|judged|first word|warmed|burst|faults on|= [0-9]+, |group_numbering .*(passed|FAILED)'
 
 .PHONY: group-numbering
 group-numbering:
