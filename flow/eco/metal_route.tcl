@@ -146,6 +146,35 @@ proc drc_count {} {
 }
 route_changed [dict keys $changed]
 
+# Route the nets of the violations that are left again, and free a held signal net that a changed
+# net still meets to route it with them. Its held wire can stand on the only way into a pin of the
+# changed net: on the first layout of the new sequencer, a met1 stub of net15302 lay over the
+# access to an inverter input on _000990_ in every binding, and once freed the two still met on
+# met2 until both were routed again. Clock nets stay held.
+for {set round 1} {$round <= 3 && [drc_count] > 0} {incr round} {
+  set released {}
+  set rerouted {}
+  foreach name [lsort -unique $violation_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {[dict exists $changed $name]} {
+      lappend rerouted $name
+      continue
+    }
+    if {![$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} continue
+    foreach special [$net getSWires] {
+      odb::dbSWire_destroy $special
+    }
+    $net clearSpecial
+    set held [lsearch -all -inline -not -exact $held $net]
+    dict set changed $name 1
+    lappend released $name
+  }
+  if {![llength $released] && ![llength $rerouted]} break
+  puts "eco route: round $round routes [llength $rerouted] changed nets again and frees [llength $released] held nets: [join [concat $rerouted $released]]"
+  route_changed [concat $rerouted $released]
+}
+
 # Where the route does not close, the spares under the violations are written out, so that the
 # binding leaves them out in its next attempt. Their pins crowd under held wiring. Bound flops
 # keep their spare names and are left off the list, so that a later attempt binds each register
