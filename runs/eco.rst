@@ -677,3 +677,52 @@ the mapped patch can be read, and its slacks rest on global routes. The slew
 miss was not traced. Assigning the mapped gates to spare cells, the detailed
 route, timing on extracted wires and the sign-off of a guard revision built
 from spares were not run.
+
+eco-34 (not finished)
+---------------------
+
+The guard change was made again on final-48, the base of the sequencer whose
+groups 2 to 4 follow the audio clock phase. Its patch binds 255 spare cells
+and flops and touches 480 nets. No binding routed clean, and ``make
+eco-gds`` stops after its fifth attempt.
+
+The first route of every attempt left shorts on the changed nets. Where they
+lay under no spare, the stage gave up at once. Two changes of the route
+script (``flow/eco/metal_route.tcl``) took the count from 11 to 1:
+
+* The spares that the next binding leaves out now include every bound spare
+  on a net of a violation. The short between ``g_rate[0].u_rate_track.step[9]``
+  and the output of a spare buffer, which a slew repair had bound 605 um
+  from the driver of the net it splits, left the first binding that way, and
+  the second binding routed without it.
+* After the first route the nets of the violations are routed again, up to
+  three rounds, with the held signal nets they meet freed beside them. The
+  changed net ``_000990_`` (an ``inv_12`` output with ten loads and one new
+  load on a bound ``a21oi``) met a held stub of ``net15302`` over the
+  access to the input of ``rebuffer11734`` and a held pin net of
+  ``_081694_`` in every binding. Freed, both moved, but ``_000990_`` and
+  ``net15302`` then met on one met2 track at x = 1158 um, y = 1113.5 to
+  1116.5 um:
+
+.. code-block:: text
+
+   eco route: 2 violations on changed nets, 46 between held nets alone
+   eco route: round 1 routes 1 changed nets again and frees 2 held nets: _000990_ net12818 net15302
+   eco route: 1 violations on changed nets, 46 between held nets alone
+   violation type: Short
+     srcs: net:_000990_ net:net15302
+     bbox = (1157.9800, 1113.8500) - (1158.1200, 1116.5500) on Layer met2
+
+Three trials on the second binding did not close that short, and none of
+them is kept: freeing every held net within 3 um (73 nets, then 1,029) or
+1 um of the violations left hundreds of new violations; a reserve of 30% of
+each layer in the rounds' global route left the same short; and routing
+the freed nets first, with ``_000990_`` held as it lay, before routing it
+again left the same short too. A binding that reads ``_000990_`` through two
+inverters of the base was tried as well; the bound ``a21oi`` had no such copy
+nearer than ``_000990_`` itself.
+
+The route script at ``3451859`` holds the two kept changes. Not tried: an
+incremental route that keeps the base wiring of a changed net and routes
+only its new branch, and a base laid out with spare cells nearer the
+register port's read multiplexer.

@@ -1021,6 +1021,15 @@ implementation plan defines it.
      - 1,425 tracks at global route, none short
      - 0
      - insertion 2.843 to 3.379 ns, skew 0.536; ECO eco-33 (flow of ``42af017``: +0.191 setup, +0.209 hold, 2.840 to 3.383 ns)
+   * - final-48
+     - RTL of ``6eaf782`` (groups numbered by the audio clock phase), the flow of ``e932f2c``
+     - 67,137 (synthesis)
+     - +0.517 (flow)
+     - 0.000
+     - +0.153 (flow)
+     - 2,132 tracks at global route, none short
+     - 0
+     - insertion 2.832 to 3.374 ns, skew 0.542; ECO eco-34 not finished, one short left on met2 (``runs/eco.rst``)
 
 Slacks of the cts-trial runs are before any repair after the tree. From cts-1
 on, hold is the worst at ff after repair, slacks up to cts-2 rest on placement

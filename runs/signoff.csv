@@ -1,18 +1,18 @@
 name,figure,value
 afs,bench_cycles_per_output,32
-afs,cell_area_um2,861395
+afs,cell_area_um2,867317
 afs,core_area_um2,7.48433e+06
 afs,die_area_um2,7.60122e+06
-afs,excepted_endpoints,21502
+afs,excepted_endpoints,21980
 afs,exceptions,16
-afs,hold_slack_ns,0.202843
+afs,hold_slack_ns,0.161225
 afs,max_delays_ns,12
 afs,period_ns,12.345
-afs,power_mw,177.621
-afs,setup_slack_ns,0.441538
-afs,synth_cells,65968
-afs,timed_endpoints,65558
-afs,wire_length_um,5.85999e+06
+afs,power_mw,178.218
+afs,setup_slack_ns,0.706291
+afs,synth_cells,67127
+afs,timed_endpoints,66881
+afs,wire_length_um,6.02295e+06
 afs_eco,bench_cycles_per_output,32
 afs_eco,cell_area_um2,861395
 afs_eco,core_area_um2,7.48433e+06
