@@ -11,7 +11,9 @@ module queue_accept_miter (
   input  logic [7:0]   offer_channel,
   input  logic [47:0]  offer_sample,
   input  logic [15:0]  offer_tag,
+  input  logic [5:0]   offer_align,
   input  logic [1:0]   flush,
+  input  logic [1:0]   restart,
   input  logic [31:0]  full,
   input  logic [223:0] write_slot
 );
@@ -19,6 +21,7 @@ module queue_accept_miter (
   // both copies
   logic        wr_valid [2];
   logic [4:0]  wr_channel [2];
+  logic [2:0]  wr_align [2];
   logic [7:0]  sram_csb [2];
   logic [8:0]  sram_addr [2];
   logic [31:0] sram_din [2];
@@ -32,11 +35,14 @@ module queue_accept_miter (
     .offer_channel (offer_channel),
     .offer_sample  (offer_sample),
     .offer_tag     (offer_tag),
+    .offer_align   (offer_align),
     .flush         (flush),
+    .restart       (restart),
     .full          (full),
     .write_slot    (write_slot),
     .wr_valid      (wr_valid[0]),
     .wr_channel    (wr_channel[0]),
+    .wr_align      (wr_align[0]),
     .sram_csb      (sram_csb[0]),
     .sram_addr     (sram_addr[0]),
     .sram_din      (sram_din[0]),
@@ -51,11 +57,14 @@ module queue_accept_miter (
     .offer_channel (offer_channel),
     .offer_sample  (offer_sample),
     .offer_tag     (offer_tag),
+    .offer_align   (offer_align),
     .flush         (flush),
+    .restart       (restart),
     .full          (full),
     .write_slot    (write_slot),
     .wr_valid      (wr_valid[1]),
     .wr_channel    (wr_channel[1]),
+    .wr_align      (wr_align[1]),
     .sram_csb      (sram_csb[1]),
     .sram_addr     (sram_addr[1]),
     .sram_din      (sram_din[1]),
@@ -67,6 +76,7 @@ module queue_accept_miter (
   always_comb begin
     assert (wr_valid[0] == wr_valid[1]);
     assert (wr_channel[0] == wr_channel[1]);
+    assert (wr_align[0] == wr_align[1]);
     assert (sram_csb[0] == sram_csb[1]);
     assert (sram_addr[0] == sram_addr[1]);
     assert (sram_din[0] == sram_din[1]);
@@ -85,6 +95,13 @@ module queue_accept_miter (
     for (int e = 0; e < 11; e++) begin
       assert (u_reference.entry[e] == u_mutant.entry[e]);
     end
+    for (int i = 0; i < 2; i++) begin
+      assert (u_reference.newest_tag[i] == u_mutant.newest_tag[i]);
+      assert (u_reference.previous_tag[i] == u_mutant.previous_tag[i]);
+      assert (u_reference.mark[i] == u_mutant.mark[i]);
+      assert (u_reference.boundary[i] == u_mutant.boundary[i]);
+    end
+    assert (u_reference.boundary_open == u_mutant.boundary_open);
   end
 
 endmodule
