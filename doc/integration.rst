@@ -56,14 +56,11 @@ view has a target of its own that builds it for both.
 The SRAM has a typical view only, so timing inside the block that passes
 through an SRAM rests on a derated typical model and is an estimate.
 
-The base views of release 1.6 were built with ``make handoff-afs`` from
-final-48, in the build folder of signoff-22. Release 1.6 has no ECO
-revision, because the guard change does not route clean by a change of metal
-alone on final-48, so there are no ECO revision views of it. The ECO
-revision views of release 1.5 (eco-33) carry release 1.5's RTL and its
-numbering fault, and must not be used with the release 1.6 base. The sign-off
-results are in the README's table of targets, and whatever is not signed off
-is listed there with its reason.
+The views of release 1.6 were built with ``make handoff`` from final-48 and
+eco-34, in the build folder of signoff-22. Their sign-off results are in the
+README's table of targets, and whatever is not signed off is listed there
+with its reason. The ECO revision's views come from a layout that is
+SIGNOFF OPEN, not signed off, on one item of the sign-off tool.
 
 
 Changes from release 1.5
@@ -72,9 +69,9 @@ Changes from release 1.5
 Release 1.6 mends a fault of the extractor and the sequencer that left
 groups of an input a sample apart from the others when their packets came
 in another order than the block had learned, with a new layout of the base
-in the same outline, pins, SRAM places, power grid and spare plan. Replace
-every view of the base. The guard change was not made again on the new
-base, so release 1.6 has no ECO revision (Hand-off views).
+in the same outline, pins, SRAM places, power grid and spare plan, and the
+guard change made again from the new base's spare cells by a change of metal
+and vias alone. Replace every view of both revisions.
 
 The behaviour at the ports changes as follows (Toulonet-AFS specification,
 Groups that leave and return, Input loss, Write queue):

@@ -678,31 +678,42 @@ miss was not traced. Assigning the mapped gates to spare cells, the detailed
 route, timing on extracted wires and the sign-off of a guard revision built
 from spares were not run.
 
-eco-34 (not finished)
----------------------
+eco-34
+------
 
 The guard change was made again on final-48, the base of the sequencer whose
-groups 2 to 4 follow the audio clock phase. Its patch binds 255 spare cells
-and flops and touches 480 nets. No binding routed clean, and ``make
-eco-gds`` stops after its fifth attempt.
+groups 2 to 4 follow the audio clock phase. ``make eco-gds`` closed it in the
+fifth of its five attempts, in the build folder of signoff-22 at
+``3451859``: 0 cells added, removed, moved or resized, 492 nets touched, 0
+DRC violations on the changed nets, and flow setup +0.507 ns against the
+base's +0.517 ns, hold +0.153 ns at ff in both.
 
-The first route of every attempt left shorts on the changed nets. Where they
-lay under no spare, the stage gave up at once. Two changes of the route
-script (``flow/eco/metal_route.tcl``) took the count from 11 to 1:
+.. code-block:: text
 
-* The spares that the next binding leaves out now include every bound spare
-  on a net of a violation. The short between ``g_rate[0].u_rate_track.step[9]``
-  and the output of a spare buffer, which a slew repair had bound 605 um
-  from the driver of the net it splits, left the first binding that way, and
-  the second binding routed without it.
+   eco: attempt 1   11 violations on changed nets, 6 spares under them left out
+   eco: attempt 2   1 violation after the rounds, 1 spare left out
+   eco: attempt 3   1 violation after the rounds, 2 spares left out
+   eco: attempt 4   0 violations; the finish hands back 2 nets that miss a limit or slow a failing path
+   eco: attempt 5   0 violations, 0 DRC violations; finished
+
+With the route script as it stood before, every attempt stopped on
+violations of the changed nets. Two changes (``flow/eco/metal_route.tcl``,
+``1cf62d8``, ``93931e9`` and ``3451859``) let it go on:
+
+* The spares that the next binding leaves out include every bound spare on
+  a net of a violation, not only those under it. The first binding's short
+  between ``g_rate[0].u_rate_track.step[9]`` and the output of a spare buffer,
+  which a slew repair had bound 605 um from the driver of the net it splits,
+  lay under no spare, and the stage had given up at once. The second binding
+  routed without it.
 * After the first route the nets of the violations are routed again, up to
   three rounds, with the held signal nets they meet freed beside them. The
   changed net ``_000990_`` (an ``inv_12`` output with ten loads and one new
-  load on a bound ``a21oi``) met a held stub of ``net15302`` over the
-  access to the input of ``rebuffer11734`` and a held pin net of
-  ``_081694_`` in every binding. Freed, both moved, but ``_000990_`` and
-  ``net15302`` then met on one met2 track at x = 1158 um, y = 1113.5 to
-  1116.5 um:
+  load on a bound ``a21oi``) met a held stub of ``net15302`` over the access
+  to the input of ``rebuffer11734`` and a held pin net of ``_081694_`` in
+  every binding. Freed, both moved, and ``_000990_`` and ``net15302`` then
+  met on one met2 track at x = 1158 um, y = 1113.5 to 1116.5 um, over a spare
+  cell, which the next binding left out. The fourth binding routed clean.
 
 .. code-block:: text
 
@@ -713,16 +724,10 @@ script (``flow/eco/metal_route.tcl``) took the count from 11 to 1:
      srcs: net:_000990_ net:net15302
      bbox = (1157.9800, 1113.8500) - (1158.1200, 1116.5500) on Layer met2
 
-Three trials on the second binding did not close that short, and none of
-them is kept: freeing every held net within 3 um (73 nets, then 1,029) or
-1 um of the violations left hundreds of new violations; a reserve of 30% of
-each layer in the rounds' global route left the same short; and routing
-the freed nets first, with ``_000990_`` held as it lay, before routing it
-again left the same short too. A binding that reads ``_000990_`` through two
-inverters of the base was tried as well; the bound ``a21oi`` had no such copy
-nearer than ``_000990_`` itself.
-
-The route script at ``3451859`` holds the two kept changes. Not tried: an
-incremental route that keeps the base wiring of a changed net and routes
-only its new branch, and a base laid out with spare cells nearer the
-register port's read multiplexer.
+Four trials on the second binding, in the working build, were not kept,
+since none of them closed that short: freeing every held net within 3 um
+(73 nets, then 1,029) or 1 um of the violations left hundreds of new
+violations; a reserve of 30% of each layer in the rounds' global route and
+routing the freed nets first, with ``_000990_`` held as it lay, each left
+the same short; and a binding that reads a net through two inverters of the
+base found no such copy for the bound ``a21oi`` nearer than ``_000990_``.

@@ -1029,7 +1029,7 @@ implementation plan defines it.
      - +0.153 (flow)
      - 2,132 tracks at global route, none short
      - 0
-     - insertion 2.832 to 3.374 ns, skew 0.542; ECO eco-34 not finished, one short left on met2 (``runs/eco.rst``)
+     - insertion 2.832 to 3.374 ns, skew 0.542; ECO eco-34 (flow of ``3451859``: +0.507 setup, +0.153 hold, 2.835 to 3.381 ns)
 
 Slacks of the cts-trial runs are before any repair after the tree. From cts-1
 on, hold is the worst at ff after repair, slacks up to cts-2 rest on placement

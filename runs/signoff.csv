@@ -14,17 +14,17 @@ afs,synth_cells,67127
 afs,timed_endpoints,66881
 afs,wire_length_um,6.02295e+06
 afs_eco,bench_cycles_per_output,32
-afs_eco,cell_area_um2,861395
+afs_eco,cell_area_um2,867317
 afs_eco,core_area_um2,7.48433e+06
 afs_eco,die_area_um2,7.60122e+06
 afs_eco,eco_cells_changed,0
-afs_eco,excepted_endpoints,21524
+afs_eco,excepted_endpoints,22002
 afs_eco,exceptions,16
-afs_eco,hold_slack_ns,0.195694
+afs_eco,hold_slack_ns,0.162737
 afs_eco,max_delays_ns,12
 afs_eco,period_ns,12.345
-afs_eco,power_mw,177.661
-afs_eco,setup_slack_ns,0.323142
-afs_eco,synth_cells,66322
-afs_eco,timed_endpoints,65580
-afs_eco,wire_length_um,5.90567e+06
+afs_eco,power_mw,178.261
+afs_eco,setup_slack_ns,0.673483
+afs_eco,synth_cells,67281
+afs_eco,timed_endpoints,66903
+afs_eco,wire_length_um,6.08962e+06
